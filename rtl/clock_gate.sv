@@ -1,0 +1,19 @@
+// ============================================================================
+// clock_gate.sv    Latch-based clock gate with test enable
+// ============================================================================
+
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic clk_gated
+);
+
+  sg13g2_slgcp_1 cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (clk_gated)
+  );
+
+endmodule
