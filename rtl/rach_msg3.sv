@@ -1,0 +1,582 @@
+// ============================================================================
+// rach_msg3.sv    Msg3 demodulator group, contexts and LLR output
+// ============================================================================
+
+module rach_msg3 (
+  input  logic        clk_core,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // Payload buffers
+  output logic        pay_buf0_en,
+  output logic        pay_buf0_we,
+  output logic [8:0]  pay_buf0_addr,
+  output logic [63:0] pay_buf0_wdata,
+  input  logic [63:0] pay_buf0_rdata,
+  output logic        pay_buf1_en,
+  output logic        pay_buf1_we,
+  output logic [8:0]  pay_buf1_addr,
+  output logic [63:0] pay_buf1_wdata,
+  input  logic [63:0] pay_buf1_rdata,
+  output logic        pay_buf2_en,
+  output logic        pay_buf2_we,
+  output logic [8:0]  pay_buf2_addr,
+  output logic [63:0] pay_buf2_wdata,
+  input  logic [63:0] pay_buf2_rdata,
+
+  // Commands
+  input  logic [31:0] cmd_data,
+  input  logic        cmd_valid,
+  output logic        cmd_ready,
+
+  // LLR stream
+  output logic [63:0] llr_tdata,
+  output logic [7:0]  llr_tuser,
+  output logic        llr_tlast,
+  output logic        llr_tvalid,
+  input  logic        llr_tready,
+
+  // Configuration and status
+  input  logic [3:0]  cfg_loop_shift,
+  input  logic [3:0]  cfg_demap_shift,
+  input  logic [15:0] cfg_pilot_thresh,
+  input  logic [3:0]  cfg_expiry,
+  input  logic        stats_clear,
+  input  logic        core_open,
+  output logic [15:0] loop_max,
+  output logic        det_event,
+  output logic        drop_event,
+
+  // Payload tones from ingest
+  input  logic        m3_valid,
+  input  logic [1:0]  m3_carrier,
+  input  logic [2:0]  m3_symbol,
+  input  logic [3:0]  m3_tone,
+  input  logic [63:0] m3_data,
+  input  logic [1:0]  m3_buf,
+  input  logic [8:0]  m3_addr,
+  input  logic        pay_we,
+  input  logic [1:0]  pay_sel,
+  input  logic [8:0]  pay_addr,
+  input  logic [63:0] pay_wdata,
+
+  // Detections from the estimator
+  input  logic        det_valid,
+  output logic        det_ready,
+  input  logic [1:0]  det_carrier,
+  input  logic [5:0]  det_cand,
+  input  logic [15:0] det_ta,
+  input  logic [15:0] det_freq,
+  input  logic [15:0] det_score,
+
+  // Shared arctangent, estimator port
+  input  logic        est_atan_valid,
+  output logic        est_atan_ready,
+  input  logic [31:0] est_atan_x,
+  input  logic [31:0] est_atan_y,
+  input  logic [3:0]  est_atan_tag,
+  output logic        est_atan_res_valid,
+  output logic [15:0] est_atan_res_angle,
+  output logic [3:0]  est_atan_res_tag,
+
+  // Report queue
+  output logic        rq_valid,
+  input  logic        rq_ready,
+  output logic [63:0] rq_data
+);
+
+  // ---------------------------------------------------------------------------
+  // Contexts and reports
+  // ---------------------------------------------------------------------------
+
+  logic        cmd_pending;
+  logic [31:0] cmd_word;
+  logic        cmd_taken;
+
+  cmd_in command_port (
+    .clk         (clk_core),
+    .rst_n       (rst_n),
+    .core_open   (core_open),
+    .cmd_data    (cmd_data),
+    .cmd_valid   (cmd_valid),
+    .cmd_ready   (cmd_ready),
+    .cmd_pending (cmd_pending),
+    .cmd_word    (cmd_word),
+    .cmd_taken   (cmd_taken)
+  );
+
+  logic        ctx_start_valid;
+  logic [1:0]  ctx_start_carrier;
+  logic [5:0]  ctx_start_tag;
+  logic [15:0] ctx_start_fw;
+  logic [15:0] ctx_start_tw;
+  logic [15:0] ctx_start_score;
+  logic [6:0]  ctx_start_slots;
+  logic [3:0]  ctx_busy;
+  logic        ctx_end_valid;
+  logic [1:0]  ctx_end_carrier;
+  logic        ctx_end_code;
+  logic [15:0] ctx_end_rescore;
+  logic [15:0] ctx_end_fw;
+  logic        output_enable;
+
+  msg3_ctx contexts (
+    .clk               (clk_core),
+    .rst_n             (rst_n),
+    .cfg_expiry        (cfg_expiry),
+    .det_valid         (det_valid),
+    .det_ready         (det_ready),
+    .det_carrier       (det_carrier),
+    .det_cand          (det_cand),
+    .det_ta            (det_ta),
+    .det_freq          (det_freq),
+    .det_score         (det_score),
+    .det_event         (det_event),
+    .drop_event        (drop_event),
+    .cmd_pending       (cmd_pending),
+    .cmd_word          (cmd_word),
+    .cmd_taken         (cmd_taken),
+    .ctx_start_valid   (ctx_start_valid),
+    .ctx_start_carrier (ctx_start_carrier),
+    .ctx_start_tag     (ctx_start_tag),
+    .ctx_start_fw      (ctx_start_fw),
+    .ctx_start_tw      (ctx_start_tw),
+    .ctx_start_score   (ctx_start_score),
+    .ctx_start_slots   (ctx_start_slots),
+    .ctx_busy          (ctx_busy),
+    .ctx_end_valid     (ctx_end_valid),
+    .ctx_end_carrier   (ctx_end_carrier),
+    .ctx_end_code      (ctx_end_code),
+    .ctx_end_rescore   (ctx_end_rescore),
+    .ctx_end_fw        (ctx_end_fw),
+    .llr_tvalid        (llr_tvalid),
+    .llr_tready        (llr_tready),
+    .llr_tlast         (llr_tlast),
+    .llr_carrier       (llr_tuser[7:6]),
+    .output_enable     (output_enable),
+    .rq_valid          (rq_valid),
+    .rq_ready          (rq_ready),
+    .rq_data           (rq_data)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Shared arctangent
+  // ---------------------------------------------------------------------------
+
+  logic        ref_atan_early;
+  logic        ref_atan_valid;
+  logic [31:0] ref_atan_x;
+  logic [31:0] ref_atan_y;
+  logic [3:0]  ref_atan_tag;
+  logic        ref_atan_res_valid;
+  logic [15:0] ref_atan_res_angle;
+  logic [3:0]  ref_atan_res_tag;
+
+  atan_cordic arctangent (
+    .clk                (clk_core),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .ref_atan_early     (ref_atan_early),
+    .ref_atan_valid     (ref_atan_valid),
+    .ref_atan_x         (ref_atan_x),
+    .ref_atan_y         (ref_atan_y),
+    .ref_atan_tag       (ref_atan_tag),
+    .ref_atan_res_valid (ref_atan_res_valid),
+    .ref_atan_res_angle (ref_atan_res_angle),
+    .ref_atan_res_tag   (ref_atan_res_tag),
+    .est_atan_valid     (est_atan_valid),
+    .est_atan_ready     (est_atan_ready),
+    .est_atan_x         (est_atan_x),
+    .est_atan_y         (est_atan_y),
+    .est_atan_tag       (est_atan_tag),
+    .est_atan_res_valid (est_atan_res_valid),
+    .est_atan_res_angle (est_atan_res_angle),
+    .est_atan_res_tag   (est_atan_res_tag)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Refinement loop
+  // ---------------------------------------------------------------------------
+
+  logic         res_valid;
+  logic [1:0]   res_carrier;
+  logic [31:0]  res_x;
+  logic [31:0]  res_y;
+  logic [13:0]  res_mag;
+  logic [383:0] slot_h;
+
+  logic [3:0]   ctx_armed;
+  logic [3:0]   pilot_open;
+  logic [3:0]   pilot_setup;
+  logic [3:0]   pilot_parity;
+  logic [63:0]  pilot_theta;
+  logic [63:0]  ctx_tw;
+  logic [23:0]  ctx_tag;
+
+  logic         loop_hold;
+  logic         loop_early;
+  logic [1:0]   loop_early_carrier;
+  logic         loop_early_parity;
+  logic         loop_valid;
+  logic [1:0]   loop_carrier;
+  logic         loop_parity;
+  logic         loop_last;
+  logic [15:0]  loop_delta;
+  logic [15:0]  loop_base;
+  logic [127:0] slot_theta;
+  logic [127:0] slot_fw;
+
+  logic               dr_valid;
+  logic [1:0]         dr_carrier;
+  logic [5:0]         dr_tag;
+  logic               dr_first;
+  logic               dr_last;
+  logic signed [15:0] dr_y0_i;
+  logic signed [15:0] dr_y0_q;
+  logic signed [15:0] dr_y1_i;
+  logic signed [15:0] dr_y1_q;
+  logic signed [11:0] dr_h0_i;
+  logic signed [11:0] dr_h0_q;
+  logic signed [11:0] dr_h1_i;
+  logic signed [11:0] dr_h1_q;
+  logic               dr_space;
+
+  logic demod_active;
+
+  refine loop_filter (
+    .clk                (clk_core),
+    .rst_n              (rst_n),
+    .ctx_start_valid    (ctx_start_valid),
+    .ctx_start_carrier  (ctx_start_carrier),
+    .ctx_start_tag      (ctx_start_tag),
+    .ctx_start_fw       (ctx_start_fw),
+    .ctx_start_tw       (ctx_start_tw),
+    .ctx_start_score    (ctx_start_score),
+    .ctx_start_slots    (ctx_start_slots),
+    .ctx_busy           (ctx_busy),
+    .ctx_end_valid      (ctx_end_valid),
+    .ctx_end_carrier    (ctx_end_carrier),
+    .ctx_end_code       (ctx_end_code),
+    .ctx_end_rescore    (ctx_end_rescore),
+    .ctx_end_fw         (ctx_end_fw),
+    .cfg_loop_shift     (cfg_loop_shift),
+    .cfg_pilot_thresh   (cfg_pilot_thresh),
+    .stats_clear        (stats_clear),
+    .loop_max           (loop_max),
+    .m3_valid           (m3_valid),
+    .m3_carrier         (m3_carrier),
+    .m3_symbol          (m3_symbol),
+    .m3_tone            (m3_tone),
+    .res_valid          (res_valid),
+    .res_carrier        (res_carrier),
+    .res_x              (res_x),
+    .res_y              (res_y),
+    .res_mag            (res_mag),
+    .ref_atan_early     (ref_atan_early),
+    .ref_atan_valid     (ref_atan_valid),
+    .ref_atan_x         (ref_atan_x),
+    .ref_atan_y         (ref_atan_y),
+    .ref_atan_tag       (ref_atan_tag),
+    .ref_atan_res_valid (ref_atan_res_valid),
+    .ref_atan_res_angle (ref_atan_res_angle),
+    .ref_atan_res_tag   (ref_atan_res_tag),
+    .ctx_armed          (ctx_armed),
+    .pilot_open         (pilot_open),
+    .pilot_setup        (pilot_setup),
+    .pilot_parity       (pilot_parity),
+    .pilot_theta        (pilot_theta),
+    .ctx_tw             (ctx_tw),
+    .ctx_tag            (ctx_tag),
+    .loop_hold          (loop_hold),
+    .loop_early         (loop_early),
+    .loop_early_carrier (loop_early_carrier),
+    .loop_early_parity  (loop_early_parity),
+    .loop_valid         (loop_valid),
+    .loop_carrier       (loop_carrier),
+    .loop_parity        (loop_parity),
+    .loop_last          (loop_last),
+    .loop_delta         (loop_delta),
+    .loop_base          (loop_base),
+    .slot_theta         (slot_theta),
+    .slot_fw            (slot_fw),
+    .dr_valid           (dr_valid),
+    .dr_carrier         (dr_carrier),
+    .dr_first           (dr_first),
+    .dr_last            (dr_last),
+    .demod_active       (demod_active)
+  );
+
+  chan_est channel_estimate (
+    .clk          (clk_core),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .clock_enable (demod_active),
+    .m3_valid     (m3_valid),
+    .m3_carrier   (m3_carrier),
+    .m3_symbol    (m3_symbol),
+    .m3_tone      (m3_tone),
+    .m3_data      (m3_data),
+    .pilot_open   (pilot_open),
+    .pilot_setup  (pilot_setup),
+    .pilot_parity (pilot_parity),
+    .pilot_theta  (pilot_theta),
+    .ctx_tw       (ctx_tw),
+    .res_valid    (res_valid),
+    .res_carrier  (res_carrier),
+    .res_x        (res_x),
+    .res_y        (res_y),
+    .res_mag      (res_mag),
+    .slot_h       (slot_h)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Payload reads and derotation
+  // ---------------------------------------------------------------------------
+
+  logic        rd_valid;
+  logic [1:0]  rd_sel;
+  logic [8:0]  rd_addr;
+  logic        rd_grant;
+  logic [63:0] rd_data;
+
+  pay_port payload_port (
+    .clk            (clk_core),
+    .pay_we         (pay_we),
+    .pay_sel        (pay_sel),
+    .pay_addr       (pay_addr),
+    .pay_wdata      (pay_wdata),
+    .rd_valid       (rd_valid),
+    .rd_sel         (rd_sel),
+    .rd_addr        (rd_addr),
+    .rd_grant       (rd_grant),
+    .rd_data        (rd_data),
+    .pay_buf0_en    (pay_buf0_en),
+    .pay_buf0_we    (pay_buf0_we),
+    .pay_buf0_addr  (pay_buf0_addr),
+    .pay_buf0_wdata (pay_buf0_wdata),
+    .pay_buf0_rdata (pay_buf0_rdata),
+    .pay_buf1_en    (pay_buf1_en),
+    .pay_buf1_we    (pay_buf1_we),
+    .pay_buf1_addr  (pay_buf1_addr),
+    .pay_buf1_wdata (pay_buf1_wdata),
+    .pay_buf1_rdata (pay_buf1_rdata),
+    .pay_buf2_en    (pay_buf2_en),
+    .pay_buf2_we    (pay_buf2_we),
+    .pay_buf2_addr  (pay_buf2_addr),
+    .pay_buf2_wdata (pay_buf2_wdata),
+    .pay_buf2_rdata (pay_buf2_rdata)
+  );
+
+  logic        tone_valid;
+  logic [1:0]  tone_carrier;
+  logic [2:0]  tone_symbol;
+  logic [3:0]  tone_index;
+  logic        tone_parity;
+  logic        tone_fast;
+  logic        tone_first;
+  logic        tone_last;
+  logic [63:0] rot_data;
+
+  demod_seq sequencer (
+    .clk                (clk_core),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .clock_enable       (demod_active),
+    .m3_valid           (m3_valid),
+    .m3_carrier         (m3_carrier),
+    .m3_symbol          (m3_symbol),
+    .m3_tone            (m3_tone),
+    .m3_data            (m3_data),
+    .m3_buf             (m3_buf),
+    .ctx_armed          (ctx_armed),
+    .ctx_busy           (ctx_busy),
+    .loop_hold          (loop_hold),
+    .loop_early         (loop_early),
+    .loop_early_carrier (loop_early_carrier),
+    .loop_early_parity  (loop_early_parity),
+    .loop_valid         (loop_valid),
+    .loop_carrier       (loop_carrier),
+    .loop_parity        (loop_parity),
+    .loop_last          (loop_last),
+    .dr_space           (dr_space),
+    .rd_valid           (rd_valid),
+    .rd_sel             (rd_sel),
+    .rd_addr            (rd_addr),
+    .rd_grant           (rd_grant),
+    .rd_data            (rd_data),
+    .tone_valid         (tone_valid),
+    .tone_carrier       (tone_carrier),
+    .tone_symbol        (tone_symbol),
+    .tone_index         (tone_index),
+    .tone_parity        (tone_parity),
+    .tone_fast          (tone_fast),
+    .tone_first         (tone_first),
+    .tone_last          (tone_last),
+    .rot_data           (rot_data)
+  );
+
+  logic               rot_valid;
+  logic [1:0]         rot_carrier;
+  logic               rot_parity;
+  logic               rot_first;
+  logic               rot_last;
+  logic signed [11:0] rot_cos;
+  logic signed [11:0] rot_sin;
+
+  phase_gen phase_generator (
+    .clk          (clk_core),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .clock_enable (demod_active),
+    .tone_valid   (tone_valid),
+    .tone_carrier (tone_carrier),
+    .tone_symbol  (tone_symbol),
+    .tone_index   (tone_index),
+    .tone_parity  (tone_parity),
+    .tone_fast    (tone_fast),
+    .tone_first   (tone_first),
+    .tone_last    (tone_last),
+    .loop_delta   (loop_delta),
+    .loop_base    (loop_base),
+    .slot_theta   (slot_theta),
+    .slot_fw      (slot_fw),
+    .ctx_tw       (ctx_tw),
+    .rot_valid    (rot_valid),
+    .rot_carrier  (rot_carrier),
+    .rot_parity   (rot_parity),
+    .rot_first    (rot_first),
+    .rot_last     (rot_last),
+    .rot_cos      (rot_cos),
+    .rot_sin      (rot_sin)
+  );
+
+  derotator rotation (
+    .clk          (clk_core),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .clock_enable (demod_active),
+    .rot_valid    (rot_valid),
+    .rot_carrier  (rot_carrier),
+    .rot_parity   (rot_parity),
+    .rot_first    (rot_first),
+    .rot_last     (rot_last),
+    .rot_cos      (rot_cos),
+    .rot_sin      (rot_sin),
+    .rot_data     (rot_data),
+    .slot_h       (slot_h),
+    .ctx_tag      (ctx_tag),
+    .dr_valid     (dr_valid),
+    .dr_carrier   (dr_carrier),
+    .dr_tag       (dr_tag),
+    .dr_first     (dr_first),
+    .dr_last      (dr_last),
+    .dr_y0_i      (dr_y0_i),
+    .dr_y0_q      (dr_y0_q),
+    .dr_y1_i      (dr_y1_i),
+    .dr_y1_q      (dr_y1_q),
+    .dr_h0_i      (dr_h0_i),
+    .dr_h0_q      (dr_h0_q),
+    .dr_h1_i      (dr_h1_i),
+    .dr_h1_q      (dr_h1_q)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Combining, demapping and LLR output
+  // ---------------------------------------------------------------------------
+
+  // These clocks run from the placement command until the Msg3 end report,
+  // so the last LLR beats drain after the loop side has stopped.
+  logic clk_combine;
+  logic clk_pack;
+
+  clock_gate combine_gate (
+    .clk         (clk_core),
+    .enable      (output_enable),
+    .test_enable (scan_en),
+    .clk_gated   (clk_combine)
+  );
+
+  clock_gate pack_gate (
+    .clk         (clk_core),
+    .enable      (output_enable),
+    .test_enable (scan_en),
+    .clk_gated   (clk_pack)
+  );
+
+  logic               credit_return;
+  logic               z_valid;
+  logic [1:0]         z_carrier;
+  logic [5:0]         z_tag;
+  logic               z_last;
+  logic signed [29:0] z_i;
+  logic signed [29:0] z_q;
+
+  combiner combining (
+    .clk           (clk_combine),
+    .rst_n         (rst_n),
+    .dr_valid      (dr_valid),
+    .dr_carrier    (dr_carrier),
+    .dr_tag        (dr_tag),
+    .dr_first      (dr_first),
+    .dr_last       (dr_last),
+    .dr_y0_i       (dr_y0_i),
+    .dr_y0_q       (dr_y0_q),
+    .dr_y1_i       (dr_y1_i),
+    .dr_y1_q       (dr_y1_q),
+    .dr_h0_i       (dr_h0_i),
+    .dr_h0_q       (dr_h0_q),
+    .dr_h1_i       (dr_h1_i),
+    .dr_h1_q       (dr_h1_q),
+    .dr_space      (dr_space),
+    .credit_return (credit_return),
+    .z_valid       (z_valid),
+    .z_carrier     (z_carrier),
+    .z_tag         (z_tag),
+    .z_last        (z_last),
+    .z_i           (z_i),
+    .z_q           (z_q)
+  );
+
+  logic              soft_valid;
+  logic [1:0]        soft_carrier;
+  logic [5:0]        soft_tag;
+  logic              soft_last;
+  logic signed [7:0] soft_llr0;
+  logic signed [7:0] soft_llr1;
+
+  demapper demapping (
+    .clk             (clk_combine),
+    .rst_n           (rst_n),
+    .cfg_demap_shift (cfg_demap_shift),
+    .z_valid         (z_valid),
+    .z_carrier       (z_carrier),
+    .z_tag           (z_tag),
+    .z_last          (z_last),
+    .z_i             (z_i),
+    .z_q             (z_q),
+    .soft_valid      (soft_valid),
+    .soft_carrier    (soft_carrier),
+    .soft_tag        (soft_tag),
+    .soft_last       (soft_last),
+    .soft_llr0       (soft_llr0),
+    .soft_llr1       (soft_llr1)
+  );
+
+  llr_pack packing (
+    .clk           (clk_pack),
+    .rst_n         (rst_n),
+    .soft_valid    (soft_valid),
+    .soft_carrier  (soft_carrier),
+    .soft_tag      (soft_tag),
+    .soft_last     (soft_last),
+    .soft_llr0     (soft_llr0),
+    .soft_llr1     (soft_llr1),
+    .llr_tdata     (llr_tdata),
+    .llr_tuser     (llr_tuser),
+    .llr_tlast     (llr_tlast),
+    .llr_tvalid    (llr_tvalid),
+    .llr_tready    (llr_tready),
+    .credit_return (credit_return)
+  );
+
+endmodule
