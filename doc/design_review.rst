@@ -1,0 +1,189 @@
+###########################
+Sorrel-RACH Design Review
+###########################
+
+=========================
+1. Cases and their fixes
+=========================
+
+The architecture was reviewed before design work by working concrete cases
+through it step by step. Cases R1 to R12 come from the first reading and cases
+S1 to S5 from a second reading, and every fix is part of the Sorrel-RACH
+Specification. Each case is covered by a testbench run, named by its
+``+test`` argument, or by a run of the flow whose record is kept in runs/. No
+test or run has been made yet, so every case is open. The cases are listed in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 30 18 6
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - A hop class first touched after the first repetition adds into a word
+       that this occasion never wrote. A candidate whose middle hop is +6 in
+       the first repetition and -6 in the second adds its -6 product to data
+       left from reset or from the previous occasion.
+     - high
+     - The first repetition writes all four class words, with zero in the
+       class that it does not touch, and writes the candidate entry.
+     - ``+test=review_hops``, also on the netlist from random memory contents
+     - open
+   * - R2
+     - With one context per carrier seeded at detection, a second detection on
+       the carrier overwrites the first one's seed, and the next occasion
+       reseeds a context in the middle of its Msg3.
+     - high
+     - Detections are kept in a table by tag. The report carries the tag, and
+       the placement command loads the context from it. An unknown tag or a
+       busy context is refused with a report.
+     - ``+test=review_tags``
+     - open
+   * - R3
+     - With registered SRAM ports a read-modify-write spans three cycles, so
+       fill and drain make a pass at least 196 cycles long against a goal of
+       192 at two lanes.
+     - high
+     - Candidate frames overlap and passes run back to back. The pass figure
+       is the interval between the completions of consecutive passes.
+     - ``+test=workload`` (rep_cycles and lanes)
+     - open
+   * - R4
+     - When four carriers' pilots arrive back to back, pilot rotation and the
+       first data tones compete for the phase generator and derotator, and the
+       fourth carrier's loop takes 43 cycles.
+     - medium
+     - Pilot rotation has its own multipliers, and each context's first data
+       tone goes ahead of the data stream.
+     - ``+test=review_loop``
+     - open
+   * - R5
+     - When a Msg3 overlaps its carrier's next occasion, refinement re-scores a
+       candidate entry in the banks that already belongs to that occasion.
+     - medium
+     - The final score is kept in the detection table, and refinement
+       re-scores from there without reaching the banks.
+     - ``+test=review_tags``
+     - open
+   * - R6
+     - After a core reset the tone and command ports open about 15 cycles
+       before the configuration is reloaded, and over 120 cycles early when the
+       ring reset ends later. A ring reset followed by a core reset loads
+       values that were never written.
+     - high
+     - The ports stay closed until the reload completes, and the reload waits
+       for the ring reset to end. After a ring reset alone, staging is
+       refreshed from the active registers before the node accepts writes.
+     - ``+test=resets_core``, ``+test=resets_both``, ``+test=resets_ring``
+     - open
+   * - R7
+     - A ring reset asserted just before the core copies a commit can change
+       the word or its load enable inside the capture window, which tears the
+       active configuration.
+     - medium
+     - The committed word has no reset and changes only while the request is
+       low. The ring reset reaches the core half only through a synchronizer.
+     - ``+test=resets_ring`` (ring reset in each cycle of a commit)
+     - open
+   * - R8
+     - The five-symbol sums wrap at 16 bits for any tone above a fifth of full
+       scale, and the 32-bit class sums wrap after a few repetitions of a
+       strong preamble.
+     - medium
+     - Tones are shifted right by 3 before the sum and products by 7 before
+       accumulation, every sum saturates, and the formats and the threshold's
+       units are fixed. A full-scale preamble over 128 repetitions reaches 78%
+       of the class word range.
+     - ``+test=review_limits``
+     - open
+   * - R9
+     - The cell estimates leave out the multipliers. With no full-adder cell a
+       16 x 16 multiplier is about 800 cells, and the block lands above 40,000
+       cells.
+     - high
+     - Estimates count multipliers, complex products use three, sine, cosine
+       and channel words are 12 bits, and one combiner product serves both
+       antennas. ``LANES`` is set from the first synthesis, and the planned
+       size is corrected from it.
+     - First synthesis, cells by module
+     - open
+   * - R10
+     - The SRAM hold time on address and data is about 1 ns at the slow
+       corner. With the SRAM clock on the balanced tree about 500 input pins
+       miss hold and need about 1,000 delay cells.
+     - medium
+     - Each SRAM clock pin is tapped about 1 ns ahead of its registers'
+       leaves.
+     - Clock-tree run, hold on SRAM pins at both corners and the count of
+       hold buffers
+     - open
+   * - R11
+     - With the four-SRAM south row, 50% utilization and the estimated cell
+       area, the outline is 4.6:1 and not 4:1.
+     - medium
+     - The height follows from the measured cell area at 50%. Where the aspect
+       and the utilization disagree, the utilization holds.
+     - Floorplan check in CI, utilization and aspect in the README
+     - open
+   * - R12
+     - An arctangent at three iterations a cycle takes 7.6 to 8.6 ns at the
+       slow corner, and the loop budget left out the register stages to and
+       from the arctangent unit.
+     - medium
+     - Two iterations a cycle after normalization, with the register stages
+       counted. The loop is 21 of 24 cycles.
+     - ``+test=workload`` (loop_cycles), placed slow-corner timing of the
+       arctangent stages
+     - open
+   * - S1
+     - A new frequency applied to data tones whose channel estimate was taken
+       under the old phase leaves every combined tone with a phase error. The
+       data symbols before the pilot of slot *n* are worst, because they are
+       derotated after that pilot.
+     - high
+     - Slot *n*'s pilot corrects slot *n*'s buffered data onwards. Each data
+       tone's phase is the phase used at that pilot plus the new frequency
+       times the symbol distance from it.
+     - ``+test=review_loop``
+     - open
+   * - S2
+     - When four carriers' pilots arrive back to back, the residual product of
+       one carrier waits for the pilot rotation of the next on the same
+       multipliers, and the loop passes 24 cycles.
+     - medium
+     - The residual product has its own two complex 12 x 12 products.
+     - ``+test=review_loop``
+     - open
+   * - S3
+     - Detection tags have no lifetime. Unplaced entries fill the table, and a
+       late placement that names a tag whose entry has been freed and reused
+       loads another device's estimate into the context.
+     - high
+     - Tags carry a 2-bit generation, unplaced entries expire after EXPIRY
+       ticks, and placed entries are kept until their Msg3 ends.
+     - ``+test=review_tags``
+     - open
+   * - S4
+     - Reset recovery can activate settings that were written to staging but
+       never committed. When the two resets overlap, neither side holds a valid
+       word to load.
+     - high
+     - A core reset reloads only from the committed word. Overlapping resets
+       load the reset values on both sides before any port opens.
+     - ``+test=resets_core``, ``+test=resets_both``
+     - open
+   * - S5
+     - After a core reset in the middle of an occasion, new tones are added to
+       sums written before the reset, and a pass can run on the mixture and
+       report a false detection. A Msg3 slot cut by the reset is affected in
+       the same way.
+     - medium
+     - Tones are dropped until a new occasion or slot starts, and no pass runs
+       for that carrier before then.
+     - ``+test=resets_core``
+     - open

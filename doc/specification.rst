@@ -1,0 +1,900 @@
+#########################
+Sorrel-RACH Specification
+#########################
+
+==========
+1. Design
+==========
+
+Sorrel-RACH detects NB-IoT random-access preambles (NPRACH formats 0 and 1)
+and demodulates the early-data Msg3 (NPUSCH format 1) for four carriers with
+two receive antennas each. Tones arrive from the FFT front end on an
+AXI4-Stream port. Preamble tones are summed over each symbol group and
+correlated over the repetitions of an occasion, and every candidate whose score
+passes the threshold is reported to the uplink scheduler with its timing
+advance, residual frequency and score. The scheduler answers with a placement
+command, which loads one of four Msg3 contexts from the detection. The
+demodulator then derotates, combines and demaps the Msg3 tones and sends soft
+bits to the turbo decoder, while a refinement loop corrects the frequency from
+the pilot of every slot.
+
+The block is one flat level named ``rach`` with the top module ``rach_top``,
+built in IHP SG13G2 with seven single-port 512 x 64 SRAMs
+(RM_IHPSG13_1P_512x64_c2_bm_bist). The base revision is built first. The final
+revision adds Doppler-rate tracking as an ECO in the same outline and with the
+same pins (section 18).
+
+The main figures of the block are listed in the following table.
+
+===============================  =================================================
+Item                             Value
+===============================  =================================================
+Core clock ``clk_core``          118 MHz (8.474 ns)
+Ring clock ``clk_ring``          25 MHz (40 ns), asynchronous to ``clk_core``
+Scan shift                       25 MHz on both clock pins
+Carriers and antennas            4 and 2
+Correlator lanes ``LANES``       1 or 2, set from the first synthesis (section 17)
+Pass of one repetition           192 cycles at two lanes, 384 at one
+Refinement loop                  21 cycles against the specification's limit of 24
+Detection table                  16 entries
+Msg3 contexts                    4, one per carrier
+Memories                         seven single-port SRAMs of 512 words of 64 bits
+Corners                          slow 1.08 V 125 C for setup and hold,
+                                 fast 1.32 V -40 C for hold
+===============================  =================================================
+
+The ports and registers are specified in the Sorrel-RACH Interface, and the
+chip-level requirements in the Sorrel-RACH Integration Notes.
+
+==========
+2. Clocks
+==========
+
+Both clocks enter on the west edge, and their parameters are given in the
+following table.
+
+==============  ============  ==============  ==========================================
+Clock           Func period   Shift period    Contents
+==============  ============  ==============  ==========================================
+``clk_core``    8.474 ns      40 ns           every unit except those on ``clk_ring``
+``clk_ring``    40 ns         40 ns           ring node, staging registers, committed
+                                              word, status mirror
+==============  ============  ==============  ==========================================
+
+Setup uncertainty is 250 ps and hold uncertainty 50 ps in both modes, with 5%
+on-chip variation on cells and nets. The clocks are asynchronous. Every signal
+that crosses between them either passes a two-flop synchronizer (``sync_2ff``)
+or is a held word that is sampled only after a synchronized request. Each
+crossing is bounded by ``set_max_delay -ignore_clock_latency`` to one period of
+the capturing clock, with ``set_false_path -hold``. Clock groups are not used,
+so that every crossing path remains timed.
+
+Clock gates (``clock_gate`` on sg13g2_slgcp_1) are instantiated in the RTL on
+the correlator lanes, the estimator, the arctangent unit, the demodulator and
+the LLR packer. The enable of every gate comes from a flop on the ungated clock.
+
+==================================
+3. Resets and configuration
+==================================
+
+3.1 Reset synchronization
+-------------------------
+
+``rst_core_n`` and ``rst_ring_n`` are active low. Each is asserted
+asynchronously and released through a two-flop ``reset_sync`` in its own
+domain. Each half of a crossing handshake is cleared by the reset of its own
+domain and by the reset of the other domain, which reaches it only through a
+synchronizer. Memories are never reset. With ``test_mode`` at 1 the
+synchronizers are bypassed and the port resets act directly.
+
+Each reset must be held low for at least 160 ns (four ``clk_ring`` cycles, 19
+``clk_core`` cycles), with both clocks running. The length is set by the
+slower clock. A synchronizer in the ring domain sees a core reset within three
+ring cycles (one cycle of sampling uncertainty and two stages), and one further
+cycle lets the ring half of each handshake settle in its cleared state. The core
+domain sees a ring reset within three core cycles, which the same length covers
+with a wide margin. The SRAM wrappers' input registers have no reset and are
+flushed by the first core cycle of a reset.
+
+3.2 Configuration crossing
+--------------------------
+
+Configuration is written over the register ring into staging registers in the
+ring domain. A write to COMMIT copies staging into the committed word and
+raises a request. The committed word has no reset and is written only while the
+request is low. The core synchronizes the request, loads its active registers
+from the committed word, and raises an acknowledge, which the ring synchronizes
+before it drops the request (a four-phase handshake). A commit sets the ring's
+``committed_valid`` flag. A commit with ``CTRL.clear_stats`` set clears
+PASS_MAX and LOOP_MAX once, and the staging bit returns to 0 when it is
+committed.
+
+Status travels the other way in a second four-phase handshake that carries a
+snapshot of STATUS, PASS_MAX, LOOP_MAX and PASSES from the core to a mirror in
+the ring domain without pause. A mirror read therefore returns values that
+are less than 1 us old.
+
+New configuration applies from the cycle in which the active registers load.
+An occasion or a Msg3 in progress is not protected from a change of REPS or of
+the carrier enable, and its result is then undefined. Such changes are
+committed between occasions.
+
+3.3 Core reset
+--------------
+
+A core reset clears the data path, the pass queue, the detection table, the
+Msg3 contexts and the report queue, and closes the four core ports as given in
+the Sorrel-RACH Interface, section 8. After the release the core requests a
+reload, and the ring side answers with the committed word if
+``committed_valid`` is set and with the reset values otherwise. Uncommitted
+staging is never loaded. The tone and command ports open in the cycle after
+the active registers load. If a ring reset or refresh is in progress, the
+reload waits for it to end, and the two resets then overlap (section 3.5).
+
+After a core reset, the NPRACH tones of each carrier are accepted and dropped
+until symbol 0, tone 0 of a repetition that starts an occasion, and the NPUSCH
+tones until symbol 0, tone 0 of a slot. No pass runs for a carrier before its
+first new occasion, so that group sums left in the buffers from before the reset
+are never read.
+
+3.4 Ring reset
+--------------
+
+A ring reset clears staging and ``committed_valid`` and holds
+``ring_out_valid`` low. The active configuration and all traffic continue
+untouched. After the release the ring node requests a refresh, the core answers
+with its active registers, and the ring loads staging and the committed word
+from them and sets ``committed_valid``. Until the refresh completes, every
+frame addressed to the node is answered with the busy status and changes
+nothing, except that ID can be read.
+
+3.5 Ordering of the two resets
+------------------------------
+
+The resets overlap when either is asserted while the other is asserted or its
+recovery is incomplete. The recovery of the core ends when its ports open, and
+that of the ring when the refresh completes. The outcome of every ordering is
+given in the following table.
+
+=========================================  ====================================================
+Ordering                                   Outcome
+=========================================  ====================================================
+Core reset alone                           Active reloads the committed word. Staging is
+                                           kept.
+Ring reset alone                           Staging and the committed word load the active
+                                           values. Traffic continues.
+Core reset during a commit                 The core half is cleared. The reload takes the new
+                                           committed word, so the commit takes effect.
+Ring reset during a commit                 The core either completes the copy or drops it,
+                                           and active is wholly old or wholly new. The
+                                           refresh then copies active into staging.
+Core reset, then ring reset before the     Overlap. Staging, the committed word and active
+core recovers                              all load the reset values before any port opens.
+Ring reset, then core reset before the     Overlap, with the same outcome.
+ring recovers
+Both asserted together, or one inside      Overlap, with the same outcome.
+the other
+Core reset after the ring has recovered    Two separate resets, each with its own outcome.
+Ring reset after the core has recovered    Two separate resets, each with its own outcome.
+=========================================  ====================================================
+
+==========
+4. Modes
+==========
+
+The block has two timing modes, which are defined in the following table.
+
+=========  ============  =============  ========================================================
+Mode       ``scan_en``   ``test_mode``  Behaviour
+=========  ============  =============  ========================================================
+``func``   0             0              both clocks at their functional periods
+``shift``  1             1              both clocks at 40 ns, reset synchronizers bypassed,
+                                        clock gates forced open by their test enable
+=========  ============  =============  ========================================================
+
+==========================
+5. Units and pipeline
+==========================
+
+The data path is organized in three groups. The detection group D
+(``rach_detect``) holds ingest, the correlator, the estimator and the report
+queue. The Msg3 group M (``rach_msg3``) holds the arctangent unit, the detection
+table and contexts, and the demodulator with its refinement loop. The control
+group C in ``rach_top`` holds the ring node, the registers, the crossings and
+the reset synchronizers. Signals between groups are registered at their source.
+
+Ingest registers every tone beat, decodes its TUSER and classifies it. An
+NPRACH tone is scaled and added into the symbol-group sum in a preamble buffer.
+When the last tone of a repetition is written, ingest queues a pass request.
+The correlator runs each pass over all 48 candidates, accumulates the products
+into the hop-class words of the banks and updates the candidate scores. At the
+last repetition of an occasion, every candidate at or above the threshold
+enters the estimator's hit queue. The estimator turns the four hop-class sums
+of each hit into a timing advance and a frequency, and the detection table
+stores the result under a tag, which the report carries to the scheduler.
+
+An NPUSCH tone is written into a payload buffer, and two cycles after its port
+handshake the same tone is passed to the Msg3 group. Pilot tones go straight
+to the channel estimate. Data tones are read back from the payload buffers once
+the slot's pilot has been processed, derotated, combined over the antennas,
+demapped and packed into LLR beats.
+
+The units are listed in the following table, in the order of the data flow.
+
+==================  ======  =============================================================
+Unit                Group   Function
+==================  ======  =============================================================
+``tone_ingest``     D       tone port, TUSER decode, carrier schedules, five-symbol sums,
+                            payload writes
+``corr_ctrl``       D       pass queue, hop pattern, bank schedule
+``corr_lane``       D       conjugate product per cycle, antenna sum, scaling (x ``LANES``)
+``cand_update``     D       score add, threshold compare and entry write in one cycle
+                            (one per bank)
+``estimator``       D       hit queue, bank reads, timing advance and frequency
+``report_out``      D       report queue of 8 entries and the report port
+``atan_cordic``     M       pipelined vectoring arctangent, one request per cycle
+``msg3_ctx``        M       detection table, contexts, command decisions, report words
+``cmd_in``          M       command port
+``pay_port``        M       payload buffer port arbiter
+``demod_seq``       M       payload read sequence and prefetch of each first data tone
+``chan_est``        M       pilot rotation, DMRS correlation, channel estimate,
+                            residual product
+``refine``          M       residual angle, loop filter, frequency update, re-score
+``phase_gen``       M       phase of every data tone, sine and cosine
+``derotator``       M       two complex products, one per antenna
+``combiner``        M       tone queue and maximum-ratio combining on one complex product
+``demapper``        M       QPSK soft bits
+``llr_pack``        M       eight LLRs per beat, LLR port
+``ring_node``       C       ring frame decode, forwarding and answers
+``reg_file``        C       staging registers, committed word, status mirror
+``cfg_cross``       C       commit, reload, refresh and status handshakes
+==================  ======  =============================================================
+
+Complex products use three real multipliers. Sine, cosine and channel words are
+12 bits wide. The estimator and the scores use angles and magnitude
+approximations instead of products.
+
+============
+6. Memories
+============
+
+All seven memories are RM_IHPSG13_1P_512x64_c2_bm_bist behind the
+``sram_512x64`` wrapper, which registers the address, write data and controls
+at the macro and captures the macro output in a register with no logic in front
+of it. A request presented to the wrapper in cycle *t* is sampled by the macro
+at the end of cycle *t* + 1, and its read data is valid in cycle *t* + 3. The
+macro's clock-to-output time of 6.4 to 6.6 ns at the slow corner leaves no room
+for logic on the read path. Memories are never reset, and no word is read
+before it has been written in the current occasion or slot.
+
+The contents and address maps of the memories are given in the following
+table. Addresses are word addresses.
+
+=============  =========================================  ==============================================
+Instance       Contents                                   Address
+=============  =========================================  ==============================================
+``pre_buf0``   group sums of groups 0 and 2               128 carrier + 64 (group / 2) + tone,
+                                                          384 words used
+``pre_buf1``   group sums of groups 1 and 3               same as ``pre_buf0``
+``pay_buf0``   NPUSCH tones in the port's TDATA layout    64 carrier + 16 h + tone, where h is the
+``pay_buf1``                                              symbol (slot half A) or the symbol minus 3
+``pay_buf2``                                              (slot half B), 256 words used
+``acc_bank0``  hop-class words of even candidates         96 carrier + 4 (candidate / 2) + class
+                                                          for words 0 to 383, and candidate entries at
+                                                          384 + 24 carrier + candidate / 2
+``acc_bank1``  hop-class words of odd candidates          same as ``acc_bank0``
+=============  =========================================  ==============================================
+
+A hop-class word holds I in bits [31:0] and Q in bits [63:32], both signed and
+saturating. The classes are numbered 0 (hop +1), 1 (hop -1), 2 (hop +6) and 3
+(hop -6). A candidate entry holds the unsigned saturating score in bits [31:0]
+and the detected flag in bit 32, and bits [63:33] are 0.
+
+The payload buffers rotate by slot half. Each carrier counts its slots *n*
+modulo 3. Symbols 0 to 2 of slot *n* go to buffer A = 2 *n* mod 3, and symbols
+3 to 6 to buffer B = (2 *n* + 1) mod 3. The assignment is listed in the
+following table.
+
+===========  ==========  ==========
+*n* mod 3    Buffer A    Buffer B
+===========  ==========  ==========
+0            0           1
+1            2           0
+2            1           2
+===========  ==========  ==========
+
+Slot *n* + 1 writes its half B into the buffer that held half A of slot *n*.
+The data of slot *n* must therefore be read within one slot of its pilot, which
+the demodulator does at the air rate with a wide margin.
+
+The SRAM hold time on address and data is about 1 ns at the slow corner. Each
+macro clock pin is therefore tapped about 1 ns ahead of the leaves of its own
+wrapper registers (about 0.45 ns at the fast corner), which meets hold without
+delay cells and gives the read path the same time.
+
+===================
+7. Number formats
+===================
+
+7.1 Formats
+-----------
+
+The formats used along the data path are listed in the following table.
+Shifts are arithmetic, and angles are 16 bits with 2 pi = 65536.
+
+==============================  ============  ====================================================
+Quantity                        Bits          Rule
+==============================  ============  ====================================================
+Tone component at the port      16 signed     Q1.15
+NPRACH tone after scaling       13 signed     port value shifted right by 3
+Symbol-group sum                16 signed     sum of five scaled symbols, saturating
+Antenna product component       31 signed     Y(g+1) conj(Y(g)) of the group sums
+Product after antenna sum       32 signed     sum of both antennas, then shifted right by 7
+Hop-class word component        32 signed     accumulated over repetitions, saturating
+Candidate score                 32 unsigned   sum of magnitudes, saturating
+Detection score ``score16``     16 unsigned   score shifted right by 8, saturating
+Timing advance ``ta``           16 angle      phase per 3.75 kHz tone
+Frequency ``freq``              16 angle      phase per NPRACH symbol group
+Frequency word ``fw``           16 angle      phase per NPUSCH symbol
+Tone ramp ``tw``                16 angle      phase per 15 kHz tone
+Sine and cosine                 12 signed     round(2047 sin) and round(2047 cos) of the
+                                              upper 10 bits of the phase
+Rotated pilot component         17 signed     product shifted right by 11, not saturated
+Channel estimate component      12 signed     sum over 12 tones shifted right by 9
+Derotated data component        16 signed     product shifted right by 11, saturating
+Residual product component      25 signed     exact, sign-extended to 32 bits for the arctangent
+Combined tone component         29 signed     exact
+LLR                             8 signed      combined value shifted right by DEMAP.shift,
+                                              saturating
+==============================  ============  ====================================================
+
+The magnitude approximation is mag(I, Q) = max(\|I\|, \|Q\|) + min(\|I\|, \|Q\|) / 2,
+with each component limited to 31 bits first. It lies between 1 and 1.118 times
+the true magnitude.
+
+7.2 Preamble range
+------------------
+
+A full-scale preamble over the largest repetition count (REPS code 7, 128
+repetitions) does not saturate any hop-class word. The bound is taken for the
+worst input, with both components of every tone at -32768.
+
+#. After the shift by 3 a component is at most 4,096 in magnitude, so a
+   five-symbol sum is at most 20,480 and never reaches the 16-bit limit of
+   32,767.
+#. A product component I = ac + bd is at most 2 x 20,480\ :sup:`2` =
+   838,860,800 in magnitude, below 2\ :sup:`30`.
+#. The sum over two antennas is at most 1,677,721,600, below
+   2\ :sup:`31` - 1 = 2,147,483,647, and after the shift by 7 it is at most
+   13,107,200.
+#. Each repetition adds at most one product to each class, so after 128
+   repetitions a class word is at most 128 x 13,107,200 = 1,677,721,600, which
+   is 78% of the 32-bit range.
+
+For a tone of full-scale magnitude (32,768) the class words reach 838,860,800,
+which is 39% of the range. The score adds three magnitudes per repetition. For
+a full-scale magnitude it reaches at most 128 x 3 x 1.118 x 6,553,600 =
+2.81 x 10\ :sup:`9`, below 2\ :sup:`32` - 1 = 4.29 x 10\ :sup:`9`. Only in the
+corner case above does the score saturate, after 98 repetitions, which is
+harmless because the score only grows and the comparison is "at or above".
+The score of a noiseless tone of magnitude *A* on both antennas grows by about
+0.0183 *A*\ :sup:`2` per repetition, so the reset threshold of 16,384 is
+reached by *A* = 946 in one repetition and by 946 / sqrt(*N*) over *N*
+repetitions.
+
+7.3 Msg3 range
+--------------
+
+A rotated pilot tone keeps the magnitude of its input, at most
+32,768 sqrt(2) = 46,341, and multiplying by conj(d(t)) raises it to at most
+65,536. The sum over 12 tones is at most 786,432, and after the shift by 9 the
+channel estimate is at most 1,536 in magnitude, inside the 12-bit range without
+saturation. The combined value is at most 2 x 2 x 1,536 x 32,767 =
+2.01 x 10\ :sup:`8` per component, inside 29 bits.
+
+=============
+8. Correlator
+=============
+
+8.1 Hop pattern
+---------------
+
+Candidate *c* (0 to 47) lies in band *b* = *c* / 12 with index *u* = *c* mod 12.
+In repetition *r* of an occasion (*r* = 0 for the first), its tones in the four
+symbol groups are 12 *b* + *n*\ :sub:`g`, with
+
+::
+
+    n0 = (u + 7 r) mod 12
+    n1 = n0 + 1 if n0 is even, else n0 - 1
+    n2 = n1 + 6 if n1 < 6,     else n1 - 6
+    n3 = n2 + 1 if n2 is even, else n2 - 1
+
+The candidates of one band never share a tone in a group. An even *n0* gives
+the hops +1, +6 or -6, and -1, and an odd *n0* gives -1, +6 or -6, and +1, so
+each repetition touches three of the four classes. The classes +1 and -1 are
+touched in every repetition, and +6 and -6 depend on *n0*. Occasions of four or
+more repetitions touch both for every candidate.
+
+8.2 Products and accumulation
+-----------------------------
+
+For each pair of adjacent groups *g* and *g* + 1 the lane forms
+P = Y(g+1, a) conj(Y(g, a)) for both antennas *a*, sums the two and shifts the
+sum right by 7. The three products of a candidate are added to their classes,
+and the score grows by the sum of their magnitudes. In the first repetition of
+an occasion the four class words are written, not added. The three touched
+classes receive their products, the fourth receives zero, and the candidate
+entry receives this repetition's score increment. A class first touched in a
+later repetition therefore never adds to old data.
+
+At the last repetition (*r* = 2\ :sup:`REPS` - 1) ``cand_update`` compares the
+new score with THRESH (unsigned, at or above) and writes the detected flag. The
+add, the compare and the entry write take one cycle. Every detected candidate
+enters the hit queue, in ascending candidate order within a pass.
+
+8.3 Bank schedule
+-----------------
+
+A pass is one carrier's repetition over all 48 candidates. At two lanes, lane
+*k* serves the 24 candidates of bank *k* (even candidates in ``acc_bank0`` and
+odd ones in ``acc_bank1``). Each candidate needs four read-modify-writes (three
+class words and the entry), and a single-port bank takes two cycles for each,
+so a bank is busy for 24 x 4 x 2 = 192 cycles per pass. That is its whole
+bandwidth, and two banks bound a pass at 192 cycles for any number of lanes.
+The lanes match it, since each takes one antenna sample per cycle and a pass
+has 48 x 4 x 2 = 384 samples.
+
+The wrapper registers put three cycles between a read and the write that uses
+its data, so the candidate frames of a bank overlap. Reads go out in even
+cycles and writes in odd cycles, as given in the following table for the frame
+of candidate *j* of a bank, which starts at cycle F = 8 *j* of the pass.
+
+========  =========================================================
+Cycle     Bank access
+========  =========================================================
+F         read class word of the hop from group 0 to group 1
+F + 1     write entry of candidate *j* - 1
+F + 2     read class word of the hop from group 1 to group 2
+F + 3     write class word of the hop from group 0 to group 1
+F + 4     read class word of the hop from group 2 to group 3
+F + 5     write class word of the hop from group 1 to group 2
+F + 6     read entry
+F + 7     write class word of the hop from group 2 to group 3
+========  =========================================================
+
+The entry of candidate *j* is written in cycle F + 9, the first odd cycle of
+the next frame. In the first repetition no reads are needed, and the zero of
+the untouched class is written in cycle F. The last entry write of a pass falls
+in cycle 193, which is cycle 1 of the following pass, so passes of different
+carriers run back to back with no gap and complete every 192 cycles. The lanes
+run ahead of the bank schedule by the preamble read latency and their own
+pipeline.
+
+With one lane, the lane serves the two banks in turn, and each bank runs the
+same frame at half rate, so a pass takes 384 cycles.
+
+During a pass at two lanes each preamble buffer is read in half of the cycles
+(two words per lane in each 8-cycle frame), and ingest takes the other half.
+An NPRACH tone of a carrier whose pass is queued or running waits at the port
+until the pass has ended, so a carrier has at most one pass queued and the
+queue never holds more than four. Passes run in request order.
+
+The estimator reaches a bank only when no pass is running and the pass at the
+head of the queue, if any, is not ready to start. The first pass of a new
+occasion is not ready while the estimator still holds unread hits of the same
+carrier, because that pass overwrites their class words. The ring never
+reaches the banks.
+
+8.4 Pass figures
+----------------
+
+``pass_done`` is a pulse in the cycle in which a pass writes its last entry.
+PASS_MAX holds the longest interval between consecutive pulses, counted only
+when a pass was queued or running at the earlier pulse, so that idle time never
+counts. The testbench reads PASS_MAX and CAPS over the ring at the end of the
+workload, in which the repetitions of all four carriers end together, and
+prints ``FIGURE rep_cycles`` and ``FIGURE lanes``. The goal is
+rep_cycles x lanes <= 384, which both lane counts meet exactly, so no idle cycle
+between passes is allowed.
+
+==============
+9. Estimator
+==============
+
+For each hit, between passes, the estimator reads the four class words and the
+entry, and sends each class word (I, Q) to the arctangent unit. The four angles
+*a0* (+1), *a1* (-1), *a2* (+6) and *a3* (-6) give the estimates as follows,
+where wrap16 keeps the low 16 bits as a signed value.
+
+::
+
+    D1      = wrap16(a0 - a1)
+    t1      = D1 >>> 1
+    D6      = wrap16(a2 - a3)
+    e       = wrap16(D6 - 12 t1)
+    ta      = t1 + ((e * 5461) >>> 16)
+    freq    = wrap16(a0 - t1)
+    score16 = min(score >> 8, 65535)
+
+Here *t1* is the timing phase per 3.75 kHz tone from the +1 and -1 hops, which
+is unambiguous for timing offsets below 66.7 us in magnitude (the format 0
+cyclic prefix), and *e* / 12 refines it from
+the +6 and -6 hops (5461 / 65536 is 1/12 within 0.01%). The result
+(carrier, candidate, ``ta``, ``freq``, ``score16``) goes to the detection
+table in hit order.
+
+The arctangent unit serves the estimator and refinement on two request ports,
+and refinement always wins. The input is a signed 32-bit (x, y). Both are
+shifted until the larger magnitude fills 16 bits, ten vectoring iterations run
+at two per cycle, and the quadrant is corrected. The result is valid six cycles
+after the request is accepted and carries the requester and a 4-bit tag. One
+request is accepted per cycle. The angle is within 26 LSB (0.14 degree) of the
+exact angle of the input, and the angle of (0, 0) is 0.
+
+A hit whose class +6 or -6 was never touched in the occasion gets the angle 0
+for that class, so the correction *e* / 12 carries no information and the
+timing advance can be wrong by up to 1/24 of a turn (2,731 LSB). This happens
+in every one-repetition occasion and for *u* = 5 and *u* = 11 in a
+two-repetition occasion.
+
+======================
+10. Detection table
+======================
+
+The detection table in ``msg3_ctx`` holds 16 entries, whose fields are listed
+in the following table.
+
+==============  ====  ====================================================
+Field           Bits  Meaning
+==============  ====  ====================================================
+valid           1     entry holds a detection
+placed          1     a Msg3 has been placed from the entry
+generation      2     incremented at every allocation of the entry
+age             4     ticks since allocation, saturating at 15
+carrier         2     carrier of the detection
+candidate       6     candidate 0 to 47
+ta              16    timing advance
+freq            16    frequency
+score16         16    detection score
+==============  ====  ====================================================
+
+A detection is stored in the lowest free entry, and its tag is
+{generation, index}, six bits. When no entry is free the detection is dropped
+without a report and the drop count in STATUS is incremented. A core reset
+frees every entry and sets every generation to 0, so the first tag of an entry
+after a reset has generation 1.
+
+Unplaced entries age by one at a tick every 65,536 ``clk_core`` cycles
+(555 us). An entry is freed at the tick at which its age reaches EXPIRY, so it
+lives for more than EXPIRY - 1 and at most EXPIRY ticks. EXPIRY = 0 disables
+expiry. A placed entry does not age. It is kept until its Msg3 ends and is then
+freed. A stale tag is refused unless its index has since been allocated a
+multiple of four times, which brings the 2-bit generation back to the same
+value.
+
+A placement command names a tag and a carrier. It is refused when the opcode is
+not 1, when the entry is free or has another generation, when the entry's
+carrier differs, or when the carrier's context is active, checked in that
+order. An accepted command marks the entry placed and loads the carrier's
+context from it. A later detection on the same carrier therefore never changes
+a Msg3 in progress, and refinement re-scores from the table, never from the
+banks, which may by then hold the next occasion.
+
+=======================
+11. Msg3 demodulation
+=======================
+
+11.1 Context load
+-----------------
+
+The NPUSCH format 1 Msg3 uses 15 kHz tones, 12 tones and seven symbols per
+slot, with the DMRS pilot in symbol 3 and QPSK data in symbols 0, 1, 2, 4, 5
+and 6. An accepted command loads the carrier's context as follows.
+
+::
+
+    fw      = (freq * 3344) >>> 16     phase per NPUSCH symbol
+    tw      = 4 ta                     phase per 15 kHz tone
+    theta_p = 3 fw                     phase at the pilot of the first slot
+
+The factor 3344 / 65536 is the ratio of an NPUSCH symbol (1/14 ms) to a format 0
+symbol group (1.4 ms). A format 1 group lasts 1.6 ms, so for format 1 the
+starting frequency word is 14% too large. The phase error that this leaves is
+at most three symbols' worth of 14% of the residual frequency in the first slot,
+and the loop removes it from slot 2 onwards. The context also holds the slot count (1 to 64), the tag
+and ``score16``. The Msg3 starts with the first slot whose symbol 0, tone 0 of
+that carrier is accepted after the command.
+
+11.2 Slot processing
+--------------------
+
+The pilot sequence d(t), t = 0 to 11, is the fixed QPSK table
+(1+j, 1-j, -1+j, 1+j, -1-j, 1-j, 1+j, -1+j, -1-j, 1+j, 1-j, -1-j), the same for
+every carrier. For slot *n* of the Msg3 the following steps are taken, with all
+angles modulo 65536.
+
+::
+
+    p'(t,a) = p(t,a) exp(-j (theta_p + tw t))
+    H_a(n)  = sum over t of p'(t,a) conj(d(t))
+    R       = sum over a of H_a(n) conj(H_a(n-1))        slot 2 onwards
+    r       = atan(R), or 0 in slot 1
+    fw'     = fw + (((r >>> 3) + (r >>> 6) + (r >>> 9)) >>> LOOP.shift)
+    theta   = theta_p + fw' (s - 3) + tw t               data symbol s, tone t
+    y'(a)   = y(a) exp(-j theta)
+    theta_p = theta_p + 7 fw'                            for slot n + 1
+    fw      = fw'
+
+The sum of the three shifts approximates r / 7 within 0.2%, so the loop gain is
+2\ :sup:`-LOOP.shift` on the phase drift per symbol.
+
+Slot *n*'s pilot corrects slot *n*'s own data, including symbols 0 to 2, which
+wait in buffer A. Each data tone's phase is counted from the phase used at that
+pilot, theta_p, plus the new frequency times the symbol distance from the
+pilot. The channel estimate H\ :sub:`a`\ (n) absorbs any phase error at the
+pilot, so the data and their channel estimate always refer to the same phase.
+
+11.3 Combining and demapping
+----------------------------
+
+Each derotated tone is combined over the antennas as
+z = sum over a of conj(H_a(n)) y'(a), with one complex product used for both
+antennas in turn. The demapper forms LLR0 = sat8(Re z >>> DEMAP.shift) and
+LLR1 = sat8(Im z >>> DEMAP.shift), where a negative LLR stands for bit 1 of the
+QPSK symbol ((1 - 2 b0) + j (1 - 2 b1)) / sqrt(2).
+
+11.4 Re-score and end
+---------------------
+
+After the first slot's pilot, refinement forms m = mag(H\ :sub:`0`) +
+mag(H\ :sub:`1`) and rescore = sat16((score16 >> 1) + (m >> 1)). A rescore
+below PILOT_THRESH rejects the Msg3. No LLRs are sent for it, and a Msg3 end
+report with code 1 follows. Otherwise every slot is demodulated, and a Msg3 end
+report with code 0 follows the last LLR beat of the last slot. The entry is
+freed when its end report is queued.
+
+A stall of ``llr_tready`` stops the demodulator without loss of data as long as
+it is shorter than one slot of that carrier at the tone port. The demodulator
+keeps up when the slot starts of every carrier are at least 640 cycles apart
+(four carriers of 72 data tones at two combiner cycles each, plus the pipeline),
+which the air rate of 59,000 cycles per slot exceeds by far.
+
+=====================
+12. Refinement loop
+=====================
+
+The loop runs from the last pilot tone of a slot at the tone port to the first
+data tone of that slot derotated with the corrected frequency. Its stages are
+listed in the following table.
+
+=================================================  ======
+Stage                                              Cycles
+=================================================  ======
+Port register and ingest classification            2
+Pilot rotation with precomputed sine and cosine    2
+DMRS correlation and channel sum                   1
+Residual product and antenna sum                   2
+Register to the arctangent unit                    1
+Arctangent (normalize, 10 iterations, quadrant)    6
+Register back and loop filter                      1
+Phase of the first data tone                       2
+Sine and cosine                                    2
+Derotation                                         2
+Total                                              21
+=================================================  ======
+
+The 21 cycles leave 3 cycles below the specification's limit of 24. The first
+data tone of every context is read from its payload buffer before the pilot
+ends, so the SRAM read is outside the loop, and it goes into the phase
+generator and derotator ahead of the data stream. The residual product has its
+own two complex 12 x 12 products (six real multipliers), separate from the two
+complex 16 x 12 products of the pilot rotation. When the pilots of four
+carriers arrive back to back, each carrier's residual, arctangent request and
+first data tone therefore find their units free, and the bound holds for every
+carrier. Refinement has priority at the arctangent unit, so the loop never
+waits for the estimator.
+
+LOOP_MAX holds the longest loop over every slot that has a residual (slot 2
+onwards). If the handshake of the slot's last pilot tone (symbol 3, tone 11) is
+cycle 0, the loop count is the number of the cycle in which the slot's first
+data tone (symbol 0, tone 0) is valid at the derotator output. The testbench
+reads LOOP_MAX over the ring at the end of the workload and prints
+``FIGURE loop_cycles``. The goal is 24 or less.
+
+The loop filter and phase stages are kept to about 60% of the clock period in
+the base revision, so that the final revision can add its rate term without an
+extra stage.
+
+====================================
+13. Reports, commands and LLRs
+====================================
+
+Three kinds of report leave on the report port. A detection report carries the
+tag, candidate, ``ta``, ``freq`` and ``score16`` of a new table entry. A
+refusal report returns a refused command with its reason. A Msg3 end report
+carries the loaded ``ta``, the final frequency word and the rescore, with code
+0 for a completed and 1 for a rejected Msg3. Reports pass an 8-entry queue.
+When it is full, detections wait in the estimator and the command port closes.
+
+A command places one Msg3 of 1 to 64 slots and is either accepted silently or
+answered by a refusal report. LLR beats carry eight LLRs of four consecutive
+tones of one Msg3, 18 beats per slot, with the carrier and tag in TUSER and
+TLAST on the last beat of the Msg3. The bit fields, ordering rules and
+contention outcomes of all ports are given in the Sorrel-RACH Interface,
+sections 2 to 10.
+
+=============================
+14. Scan and clock gating
+=============================
+
+The flow replaces every flop by its scan equivalent and stitches eight chains,
+which are listed in the following table. The RTL carries the scan ports with
+``scan_out`` tied low.
+
+=========  =============  ==========================================================
+Chain      Clock          Contents
+=========  =============  ==========================================================
+0          ``clk_ring``   ring node, staging, committed word, status mirror
+1 to 7     ``clk_core``   every core flop, ordered by location from west to east
+=========  =============  ==========================================================
+
+No chain ends on the first stage of a synchronizer. Each chain stays in one
+clock domain, so no lock-up latch is needed. During shift the clock gates are
+opened by ``scan_en`` on their test enable, and ``test_mode`` bypasses the
+reset synchronizers. A scan shift simulation flushes every chain. The chain
+lengths are set by the first full synthesis and given in the README.
+
+Clock gates are placed on the units that are idle most of the time. The lanes
+and the estimator run only during passes and hits, the arctangent unit only for
+hits and residuals, the demodulator only while a context is active, and the LLR
+packer only while it holds a beat.
+
+===============
+15. Floorplan
+===============
+
+15.1 Outline
+------------
+
+Utilization is the standard-cell area of the base netlist after scan
+replacement, divided by the core area less the SRAM area. The base is placed at
+50%, and the final revision lands near 54% in the same outline. Each macro is
+784.48 um wide and 191.34 um high, so the seven take 1.0507 mm\ :sup:`2`.
+
+The width is set by the south row of four SRAMs with channels of 40, 80 and
+40 um between them:
+
+    W = 4 x 784.48 + 40 + 80 + 40 = 3,297.92 um,
+
+which is rounded up to 6,871 sites of 0.48 um, 3,298.08 um. The 80 um tone
+channel holds the 82 tone pins at a pitch of 0.96 um (78.7 um). The height
+follows from the cell area A at 50%:
+
+    H = (1.0507 mm\ :sup:`2` + A / 0.5) / W,
+
+rounded up to whole rows of 3.78 um. The resulting heights and aspects for the
+expected range of cell area are listed in the following table.
+
+==============================  ==========  =====  ======
+Cell area (mm\ :sup:`2`)        Height      Rows   Aspect
+==============================  ==========  =====  ======
+0.6                             684.2 um    181    4.8:1
+0.7                             744.7 um    197    4.4:1
+0.8                             805.1 um    213    4.1:1
+0.9                             865.6 um    229    3.8:1
+1.0                             926.1 um    245    3.6:1
+==============================  ==========  =====  ======
+
+Where the requested 4:1 aspect and 50% utilization disagree, the utilization
+holds and the aspect gives way. The outline is set at RTL freeze from the first
+synthesis and given in the README.
+
+15.2 Placement
+--------------
+
+The regions of the block are listed in the following table, from south to
+north and from west to east. Coordinates are taken from the south-west corner
+of the core.
+
+=============================  ================================================================
+Region                         Contents
+=============================  ================================================================
+South row (MX, pins north)     ``pre_buf0`` at x = 0, ``pre_buf1`` at 824.48 um, tone channel
+                               from 1,608.96 to 1,688.96 um, ``pay_buf0`` at 1,688.96 um,
+                               ``pay_buf1`` at 2,513.44 um
+North row (R0, pins south)     ``acc_bank0``, ``acc_bank1``, gap for the report and command pins,
+                               ``pay_buf2``, LLR pins at the east end
+West end of the band           ring node, register file, reset synchronizers, west pins
+Band, west half                lanes and ``cand_update``, between the preamble buffers and
+                               the banks
+Band, centre                   ingest beside the tone channel, estimator, arctangent unit,
+                               report queue
+Band, east half                ``msg3_ctx``, refinement, phase generator, derotator, channel
+                               estimate, combiner, demapper, LLR packer
+=============================  ================================================================
+
+The report and command interfaces have 100 pins and need 96 um of edge at
+0.96 um, and the LLR interface has 75 pins and needs 72 um. The channels between
+SRAMs carry only buffers, under soft placement blockages. A placement keep-out
+of 10 um runs along the pin edge of every SRAM for pin access. Extra room is
+left around refinement and the phase generator for the logic of the final
+revision. Paths between units more than 1 mm apart (ingest to ``pre_buf0``, the
+lanes to their banks, and the arctangent unit) are register to register.
+
+Signals are routed on Metal1 to Metal5. Over the SRAMs Metal1 to Metal4 are
+blocked, so the tone, accumulator and LLR buses cross the rows only in the
+channels and gaps.
+
+=====================================
+16. Power and clock distribution
+=====================================
+
+Metal1 carries the cell rails. TopMetal1 straps run north to south over the
+whole block and are its power pins (VDD and VSS). Metal5 straps run east to west
+over each SRAM and cross its Metal4 supply pins (VDD!, VDDARRAY! and VSS!),
+with VDDARRAY! tied to VDD. In the band Metal5 is left to signals, and the
+TopMetal1 straps reach the rails through via stacks. TopMetal2 belongs to the
+chip. Static IR drop is analysed with the feed points at the crossings of the
+chip's TopMetal2 straps with the block's TopMetal1 straps, at the pitch and
+with the budget share given in the Sorrel-RACH Integration Notes, section 5.
+The width and pitch of the TopMetal1 straps are chosen in the power-grid stage
+to meet that share, and are given in the README with the measured drop.
+
+The ``clk_core`` tree is built from the west pin in clusters of at most eight
+sinks. The SRAM clock pins hang on the register tree, tapped about 1 ns early
+as described in section 6, without a separate macro tree. Port registers are
+kept near the mean clock arrival so that every port budget sees the same
+latency. The ``clk_ring`` tree is local to the west end. Skew and insertion
+delay are measured after clock-tree synthesis and given in the README.
+
+==========
+17. Size
+==========
+
+The cell estimates count multipliers, because the kit has no full-adder cell.
+A 16 x 16 multiplier maps to about 800 cells, a 16 x 12 one to about 600 and a
+12 x 12 one to about 450. The estimates are listed in the following table.
+
+=================================  ===========  ==========================
+Unit                               Multipliers  Estimate (cells)
+=================================  ===========  ==========================
+``tone_ingest``                    0            2,500
+``corr_ctrl``                      0            600
+``corr_lane`` (each)               3            3,500
+``cand_update`` (two)              0            1,200 each
+``estimator``                      0            1,000
+``atan_cordic``                    0            2,500
+``msg3_ctx``                       0            2,500
+``pay_port``, ``demod_seq``        0            1,500
+``phase_gen``                      0            2,500
+``derotator``                      6            4,200
+``chan_est``                       12           7,200
+``combiner``                       3            2,200
+Combiner tone queue                0            4,300 (32 tones of 68 bits)
+``demapper``, ``llr_pack``         0            1,200
+``refine``                         0            1,500
+``report_out``, ``cmd_in``         0            800
+Ring node, registers, crossings    0            1,400
+SRAM wrapper registers             0            2,000 (980 registers)
+Total, two lanes (one lane)        27 (24)      about 47,300 (43,800)
+=================================  ===========  ==========================
+
+The lane count moves the total most. More than two lanes give no speed-up,
+because the banks bound a pass at 192 cycles (section 8.3). The first full
+synthesis counts the cells, and ``LANES`` is then set to 1 or 2, whichever
+total comes nearer the planned 30,500 cells. If the count is still off, the
+planned size is corrected from the measurement, and no logic is added or
+removed to reach a size. The measured count is given in the README.
+
+=====================
+18. Final revision
+=====================
+
+The final revision adds Doppler-rate tracking. Refinement estimates the
+slot-to-slot drift of the pilot residual as a signed 16-bit rate, which is
+added to the frequency word every slot. The phase generator gains the matching
+second-order term, and a rate-limit register is added. This is about 8% more
+logic in the same loop stages. It is applied as a patch to a copy of the RTL,
+resynthesized, and implemented by an ECO on the base database that keeps the
+matched cells in place, with the same limits, pins and outline.
