@@ -236,9 +236,9 @@ are defined in the following table.
 Byte    Contents
 ======  ==============================================================
 0       node address
-1       op, with bit 7 = 1 for a read, bits 6:5 the status of the answer
+1       register address
+2       op, with bit 7 = 1 for a read, bits 6:5 the status of the answer
         and bits 4:0 = 0
-2       register address
 3       data [31:24]
 4       data [23:16]
 5       data [15:8]
@@ -247,10 +247,12 @@ Byte    Contents
 
 The node forwards every byte with its strobe and start flag one ring cycle
 after it arrives. A frame whose byte 0 equals the node address (0x52) is
-answered in place. The status is written into bits 6:5 of byte 1, and for a
+answered in place. The status is written into bits 6:5 of byte 2, and for a
 successful read the register value replaces bytes 3 to 6. A write takes effect
 after byte 6, and only with status 00. The data bytes of an answer with another
-status carry no meaning. Frames for other addresses pass unchanged. A byte with
+status carry no meaning. The register address comes before the op byte
+because the status depends on the register and must be known when the op byte
+is forwarded. Frames for other addresses pass unchanged. A byte with
 ``ring_in_sof`` starts a new frame, and a frame cut short by it is forwarded
 and not acted on.
 

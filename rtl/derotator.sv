@@ -62,7 +62,7 @@ module derotator (
     endcase
   endfunction
 
-  // Partial product with its sign bit inverted; the matching constant and
+  // Partial product with its sign bit inverted. The matching constant and
   // the negation carries are collected in the last row.
   function automatic logic [W-1:0] booth_row(input logic [15:0] multiplicand, input logic [2:0] digit, input int k);
     logic [16:0] row;

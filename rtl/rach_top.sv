@@ -117,7 +117,9 @@ module rach_top #(
   logic         snapshot_take;
   logic         core_open;
 
-  reg_ring ring_registers (
+  reg_ring #(
+    .LANES (LANES)
+  ) ring_registers (
     .clk              (clk_ring),
     .rst_n            (ring_rst_n),
     .access_address   (access_address),

@@ -85,10 +85,6 @@ module reg_core (
       detections <= 8'd0;
       drops      <= 8'd0;
       passes     <= 32'd0;
-    end else if (stats_clear) begin
-      detections <= 8'd0;
-      drops      <= 8'd0;
-      passes     <= 32'd0;
     end else begin
       if (det_event) begin
         detections <= detections + 8'd1;

@@ -2,7 +2,9 @@
 // reg_ring.sv    Staging, committed word and status mirror
 // ============================================================================
 
-module reg_ring (
+module reg_ring #(
+  parameter int LANES = 1
+) (
   input  logic         clk,
   input  logic         rst_n,
 
@@ -43,8 +45,10 @@ module reg_ring (
   localparam logic [7:0] ADDRESS_PASS_MAX = 8'h0A;
   localparam logic [7:0] ADDRESS_LOOP_MAX = 8'h0B;
   localparam logic [7:0] ADDRESS_PASSES   = 8'h0C;
+  localparam logic [7:0] ADDRESS_CAPS     = 8'h0D;
 
-  localparam logic [31:0] IDENTITY = 32'h5241_4348;
+  localparam logic [31:0] IDENTITY     = 32'h5241_4348;
+  localparam logic [31:0] CAPABILITIES = {16'd0, 8'd16, 4'd4, 4'(LANES)};
 
   // Reset configuration
   localparam logic [3:0]  DEFAULT_ENABLE       = 4'hF;
@@ -277,6 +281,11 @@ module reg_ring (
         address_valid    = access_read;
         core_register    = 1'b1;
         access_read_data = mirror_passes;
+      end
+
+      ADDRESS_CAPS: begin
+        address_valid    = access_read;
+        access_read_data = CAPABILITIES;
       end
 
       default: begin

@@ -1,0 +1,99 @@
+# ============================================================================
+# settings.tcl    Flow settings of the rach block by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Kit and constraints
+# ----------------------------------------------------------------------------
+set kit_ref            $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef           $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef           $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_master        RM_IHPSG13_1P_512x64_c2_bm_bist
+set sram_lef           $kit_ref/sg13g2_sram/lef/$sram_master.lef
+set slow_libs          [list \
+    $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit_ref/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+set site               CoreSite
+set row_height         3.78
+set site_width         0.48
+set sdc_func           constraints/rach_func.sdc
+
+# Clock gates come only from the RTL, and the kit keeps the rest out of layout
+set dont_use           {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_sdfbbp_1 sg13g2_dfrbp_2}
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+set top                rach_top
+set synth_period       8474
+set abc_driver         sg13g2_buf_4
+set abc_load           15
+set tie_high           {sg13g2_tiehi L_HI}
+set tie_low            {sg13g2_tielo L_LO}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set utilization        0.50
+set core_margin        {9.6 7.56}
+set pin_keepout        10.0
+set pin_layers_west    {Metal3}
+set pin_layers_edge    {Metal2 Metal4}
+
+# SRAM rows from west to east, instances alternating with the gaps in um
+set south_row          {pre_buf0 40 pre_buf1 80 pay_buf0 40 pay_buf1}
+set north_row          {acc_bank0 40 acc_bank1 160 pay_buf2}
+
+# The height follows the netlist at the target utilization until the RTL
+# freezes, and is then fixed here for every later revision
+set frozen_height      {}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_twins {
+    sg13g2_dfrbpq_1    sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2    sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1     sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2     sg13g2_sdfrbp_2
+}
+set scan_chains        8
+set ring_chain         0
+set scan_column        40.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width         0.44
+set strap_width        2.2
+set strap_pitch        75.6
+set strap_offset       13.6
+set sram_strap_width   3.0
+set sram_strap_pitch   24.0
+set sram_strap_offset  6.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density      0.70
+set signal_layers      Metal2-Metal5
+
+# Inputs without an input delay, bounded by set_max_delay in the constraints
+set asynchronous_inputs {rst_core_n rst_ring_n}
+
+# Wire estimates before extraction, the kit's fitted values in kohm and pF per um
+set layer_rc {
+    Metal1    8.54576e-3    1.0e-10
+    Metal2    2.53519e-3    1.69121e-4
+    Metal3    1.54329e-3    1.82832e-4
+    Metal4    6.31424e-4    1.66454e-4
+    Metal5    6.84051e-4    8.57431e-5
+}
+set via_rc {
+    Via1      2.0e-3
+    Via2      2.0e-3
+    Via3      2.0e-3
+    Via4      2.0e-3
+    TopVia1   4.0e-4
+    TopVia2   2.2e-4
+}

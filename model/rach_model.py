@@ -1,0 +1,1544 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# rach_model.py    Reference model and testbench case generator
+# ==============================================================================
+
+import argparse
+import math
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import numpy as np
+
+# ------------------------------------------------------------------------------
+# Formats
+# ------------------------------------------------------------------------------
+
+ANGLE_UNITS = 65536
+UNIT_RADIANS = 2.0 * math.pi / ANGLE_UNITS
+
+CARRIERS = 4
+CANDIDATES = 48
+NPRACH_SYMBOLS = 20
+NPRACH_TONES = 48
+SLOT_SYMBOLS = 7
+SLOT_TONES = 12
+PILOT_SYMBOL = 3
+DATA_SYMBOLS = (0, 1, 2, 4, 5, 6)
+BEATS_PER_SLOT = 18
+TABLE_ENTRIES = 16
+TICK_CYCLES = 65536
+
+DMRS = ((1, 1), (1, -1), (-1, 1), (1, 1), (-1, -1), (1, -1),
+        (1, 1), (-1, 1), (-1, -1), (1, 1), (1, -1), (-1, -1))
+
+HOP_CLASS = {1: 0, -1: 1, 6: 2, -6: 3}
+
+# Tolerances of the fields that depend on the arctan's rounding
+ATAN_ERROR = 26
+TA_TOLERANCE = 8
+FREQ_TOLERANCE = 64
+FW_TOLERANCE = 16
+
+# ------------------------------------------------------------------------------
+# Registers
+# ------------------------------------------------------------------------------
+
+REG_ID = 0x00
+REG_CTRL = 0x01
+REG_THRESH = 0x02
+REG_REPS = 0x03
+REG_LOOP = 0x04
+REG_EXPIRY = 0x05
+REG_COMMIT = 0x08
+REG_STATUS = 0x09
+REG_PASS_MAX = 0x0A
+REG_LOOP_MAX = 0x0B
+REG_PASSES = 0x0C
+REG_CAPS = 0x0D
+
+ID_VALUE = 0x52414348
+
+
+@dataclass
+class Config:
+    enable: int = 0xF
+    threshold: int = 0x4000
+    reps: tuple = (0, 0, 0, 0)
+    loop_shift: int = 1
+    demap_shift: int = 6
+    pilot_threshold: int = 0x0100
+    expiry: int = 8
+
+    def reps_code(self, carrier):
+        return self.reps[carrier]
+
+    def registers(self):
+        reps_word = 0
+        for carrier, code in enumerate(self.reps):
+            reps_word |= code << (3 * carrier)
+        loop_word = self.loop_shift | (self.demap_shift << 8) | (self.pilot_threshold << 16)
+        return {
+            REG_CTRL: self.enable,
+            REG_THRESH: self.threshold,
+            REG_REPS: reps_word,
+            REG_LOOP: loop_word,
+            REG_EXPIRY: self.expiry,
+        }
+
+
+DEFAULTS = Config()
+
+# ------------------------------------------------------------------------------
+# Fixed-point helpers
+# ------------------------------------------------------------------------------
+
+
+def wrap16(value):
+    value &= 0xFFFF
+    return value - 0x10000 if value & 0x8000 else value
+
+
+def saturate_signed(value, bits):
+    high = (1 << (bits - 1)) - 1
+    low = -(1 << (bits - 1))
+    return max(low, min(high, value))
+
+
+def saturate_unsigned(value, bits):
+    return max(0, min((1 << bits) - 1, value))
+
+
+def to_unsigned16(value):
+    return value & 0xFFFF
+
+
+def reference_angle(x, y):
+    # The estimator's arctan of (0, 0) is taken as angle 0
+    if x == 0 and y == 0:
+        return 0
+    return wrap16(int(round(math.atan2(y, x) / UNIT_RADIANS)))
+
+
+def magnitude(i_value, q_value):
+    a = min(abs(i_value), (1 << 30) - 1)
+    b = min(abs(q_value), (1 << 30) - 1)
+    return max(a, b) + (min(a, b) >> 1)
+
+
+def hop_tones(u, repetition):
+    n0 = (u + 7 * repetition) % 12
+    n1 = n0 + 1 if n0 % 2 == 0 else n0 - 1
+    n2 = n1 + 6 if n1 < 6 else n1 - 6
+    n3 = n2 + 1 if n2 % 2 == 0 else n2 - 1
+    return n0, n1, n2, n3
+
+
+def estimate(words, angle_offsets=(0, 0, 0, 0)):
+    angles = [wrap16(reference_angle(i, q) + offset) for (i, q), offset in zip(words, angle_offsets)]
+    d1 = wrap16(angles[0] - angles[1])
+    t1 = d1 >> 1
+    d6 = wrap16(angles[2] - angles[3])
+    error = wrap16(d6 - 12 * t1)
+    ta = wrap16(t1 + ((error * 5461) >> 16))
+    freq = wrap16(angles[0] - t1)
+    return ta, freq, error
+
+
+def circular_distance(a, b):
+    return abs(wrap16(a - b))
+
+# ------------------------------------------------------------------------------
+# Tone beats
+# ------------------------------------------------------------------------------
+
+
+def nprach_user(carrier, first, symbol, tone):
+    return (carrier << 14) | (first << 12) | (symbol << 6) | tone
+
+
+def npusch_user(carrier, symbol, tone):
+    return (carrier << 14) | (1 << 13) | (symbol << 6) | tone
+
+
+def pack_tone(sample):
+    # sample: two antennas of (I, Q)
+    word = 0
+    for antenna in range(2):
+        word |= (sample[antenna][0] & 0xFFFF) << (32 * antenna)
+        word |= (sample[antenna][1] & 0xFFFF) << (32 * antenna + 16)
+    return word
+
+
+def unpack_tone(word):
+    values = []
+    for lane in range(4):
+        v = (word >> (16 * lane)) & 0xFFFF
+        values.append(v - 0x10000 if v & 0x8000 else v)
+    return ((values[0], values[1]), (values[2], values[3]))
+
+
+def quantize(samples):
+    real = np.clip(np.round(samples.real), -32768, 32767).astype(np.int64)
+    imag = np.clip(np.round(samples.imag), -32768, 32767).astype(np.int64)
+    return real, imag
+
+# ------------------------------------------------------------------------------
+# Detection path
+# ------------------------------------------------------------------------------
+
+
+@dataclass
+class Detection:
+    carrier: int
+    candidate: int
+    ta: int
+    freq: int
+    score: int
+    score16: int
+    words: list
+    empty_class: bool
+
+
+class Detector:
+    def __init__(self, config):
+        self.config = config
+        self.synced = [False] * CARRIERS
+        self.repetition = [0] * CARRIERS
+        self.reps_code = [0] * CARRIERS
+        self.groups = np.zeros((CARRIERS, 4, NPRACH_TONES, 2, 2), dtype=np.int64)
+        self.words = np.zeros((CARRIERS, CANDIDATES, 4, 2), dtype=np.int64)
+        self.scores = np.zeros((CARRIERS, CANDIDATES), dtype=np.int64)
+        self.passes = 0
+        self.detections = []
+        self.saturated_words = 0
+
+    def core_reset(self, config):
+        # Memories keep their contents, the schedule restarts
+        self.config = config
+        self.synced = [False] * CARRIERS
+        self.repetition = [0] * CARRIERS
+
+    def beat(self, user, data):
+        carrier = (user >> 14) & 3
+        if (user >> 13) & 1:
+            return
+        first = (user >> 12) & 1
+        symbol = (user >> 6) & 31
+        tone = user & 63
+        if tone >= NPRACH_TONES or symbol >= NPRACH_SYMBOLS:
+            return
+        if not (self.config.enable >> carrier) & 1:
+            return
+        if first and symbol == 0 and tone == 0:
+            self.synced[carrier] = True
+            self.repetition[carrier] = 0
+            self.reps_code[carrier] = self.config.reps_code(carrier)
+        if not self.synced[carrier]:
+            return
+
+        # five-symbol group sum
+        group = symbol // 5
+        sample = unpack_tone(data)
+        for antenna in range(2):
+            for part in range(2):
+                scaled = sample[antenna][part] >> 3
+                if symbol % 5 == 0:
+                    self.groups[carrier, group, tone, antenna, part] = scaled
+                else:
+                    total = int(self.groups[carrier, group, tone, antenna, part]) + scaled
+                    self.groups[carrier, group, tone, antenna, part] = saturate_signed(total, 16)
+
+        if symbol == NPRACH_SYMBOLS - 1 and tone == NPRACH_TONES - 1:
+            repetition = self.repetition[carrier]
+            last = repetition == (1 << self.reps_code[carrier]) - 1
+            self.run_pass(carrier, repetition, repetition == 0, last)
+            self.repetition[carrier] += 1
+            if last:
+                self.synced[carrier] = False
+
+    def run_pass(self, carrier, repetition, first, last):
+        self.passes += 1
+        hits = []
+        for candidate in range(CANDIDATES):
+            band, u = divmod(candidate, 12)
+            hop = hop_tones(u, repetition)
+            products = [None] * 4
+            increment = 0
+            for g in range(3):
+                tone0 = 12 * band + hop[g]
+                tone1 = 12 * band + hop[g + 1]
+                p_i = 0
+                p_q = 0
+                for antenna in range(2):
+                    y0_i, y0_q = (int(v) for v in self.groups[carrier, g, tone0, antenna])
+                    y1_i, y1_q = (int(v) for v in self.groups[carrier, g + 1, tone1, antenna])
+                    p_i += y1_i * y0_i + y1_q * y0_q
+                    p_q += y1_q * y0_i - y1_i * y0_q
+                p_i >>= 7
+                p_q >>= 7
+                products[HOP_CLASS[hop[g + 1] - hop[g]]] = (p_i, p_q)
+                increment += magnitude(p_i, p_q)
+            increment = saturate_unsigned(increment, 32)
+
+            # class words and candidate entry
+            for index in range(4):
+                product = products[index] if products[index] is not None else (0, 0)
+                for part in range(2):
+                    if first:
+                        value = product[part]
+                    else:
+                        value = int(self.words[carrier, candidate, index, part]) + product[part]
+                    if value != saturate_signed(value, 32):
+                        self.saturated_words += 1
+                    self.words[carrier, candidate, index, part] = saturate_signed(value, 32)
+            if first:
+                score = increment
+            else:
+                score = saturate_unsigned(int(self.scores[carrier, candidate]) + increment, 32)
+            self.scores[carrier, candidate] = score
+            if last and score >= self.config.threshold:
+                hits.append(candidate)
+
+        for candidate in hits:
+            words = [tuple(int(v) for v in self.words[carrier, candidate, index]) for index in range(4)]
+            ta, freq, _ = estimate(words)
+            score = int(self.scores[carrier, candidate])
+            self.detections.append(Detection(carrier, candidate, ta, freq, score, min(score >> 8, 0xFFFF),
+                                             words, any(word == (0, 0) for word in words)))
+
+# ------------------------------------------------------------------------------
+# Msg3 path
+# ------------------------------------------------------------------------------
+
+
+@dataclass
+class Msg3Result:
+    carrier: int
+    code: int
+    fw_start: int
+    fw_final: int
+    rescore: int
+    signs: list
+    margin_degrees: float
+    residuals: list
+
+
+def sine_cosine(phase):
+    index = (phase & 0xFFFF) >> 6
+    angle = 2.0 * math.pi * index / 1024.0
+    return int(round(2047 * math.sin(angle))), int(round(2047 * math.cos(angle)))
+
+
+def channel_estimate(pilot, theta_p, tw):
+    # Fixed-point pilot rotation and DMRS correlation of one antenna
+    total_i = 0
+    total_q = 0
+    for t in range(SLOT_TONES):
+        sine, cosine = sine_cosine(theta_p + tw * t)
+        p_i = int(pilot[t].real)
+        p_q = int(pilot[t].imag)
+        rotated_i = (p_i * cosine + p_q * sine) >> 11
+        rotated_q = (p_q * cosine - p_i * sine) >> 11
+        d_i, d_q = DMRS[t]
+        total_i += rotated_i * d_i + rotated_q * d_q
+        total_q += rotated_q * d_i - rotated_i * d_q
+    return complex(total_i >> 9, total_q >> 9)
+
+
+class Demodulator:
+    def __init__(self, config):
+        self.config = config
+
+    def run(self, carrier, freq, ta, score16, slots):
+        fw = (freq * 3344) >> 16
+        tw = wrap16(4 * ta)
+        theta_p = wrap16(3 * fw)
+        fw_start = fw
+        previous = None
+        signs = []
+        residuals = []
+        worst_margin = 90.0
+        code = None
+        for slot_index, slot in enumerate(slots):
+            channel = [channel_estimate(slot[PILOT_SYMBOL, :, a], theta_p, tw) for a in range(2)]
+            if slot_index == 0:
+                pilot_magnitude = sum(magnitude(int(h.real), int(h.imag)) for h in channel)
+                rescore = min(0xFFFF, (score16 >> 1) + (pilot_magnitude >> 1))
+                if (score16 >> 1) >= self.config.pilot_threshold:
+                    code = 0
+                elif pilot_magnitude == 0:
+                    code = 1
+                else:
+                    code = None
+                if code != 0:
+                    return Msg3Result(carrier, code, fw, fw, rescore, [], 0.0, [])
+            fw_new = fw
+            if previous is not None:
+                residual = sum(channel[a] * np.conj(previous[a]) for a in range(2))
+                r = reference_angle(residual.real, residual.imag)
+                residuals.append((fw, r))
+                step = (r >> 3) + (r >> 6) + (r >> 9)
+                fw_new = wrap16(fw + (step >> self.config.loop_shift))
+            for s in DATA_SYMBOLS:
+                for t in range(SLOT_TONES):
+                    theta = theta_p + fw_new * (s - PILOT_SYMBOL) + tw * t
+                    derotated = slot[s, t, :] * np.exp(-1j * UNIT_RADIANS * theta)
+                    combined = np.conj(channel[0]) * derotated[0] + np.conj(channel[1]) * derotated[1]
+                    signs.append(1 if combined.real < 0 else 0)
+                    signs.append(1 if combined.imag < 0 else 0)
+                    angle = math.degrees(math.atan2(combined.imag, combined.real)) % 90.0
+                    worst_margin = min(worst_margin, angle, 90.0 - angle)
+            theta_p = wrap16(theta_p + 7 * fw_new)
+            fw = fw_new
+            previous = channel
+        return Msg3Result(carrier, code, fw_start, fw, rescore, signs, worst_margin, residuals)
+
+# ------------------------------------------------------------------------------
+# Transmitters
+# ------------------------------------------------------------------------------
+
+
+@dataclass
+class User:
+    carrier: int
+    candidate: int
+    ta: int
+    freq: int
+    amplitude: float
+    gains: tuple = (1.0, 0.8)
+    phase: float = 0.0
+    wideband: bool = False
+    bits: list = field(default_factory=list)
+
+
+def nprach_repetition(carrier, repetition, first, users, noise, rng):
+    signal = np.zeros((NPRACH_SYMBOLS, NPRACH_TONES, 2), dtype=complex)
+    for user in users:
+        band, u = divmod(user.candidate, 12)
+        hop = hop_tones(u, repetition)
+        for symbol in range(NPRACH_SYMBOLS):
+            if user.wideband:
+                tones = range(12 * band, 12 * band + 12)
+                time = symbol
+            else:
+                tones = [12 * band + hop[symbol // 5]]
+                time = NPRACH_SYMBOLS * repetition + symbol
+            for tone in tones:
+                phase = UNIT_RADIANS * (user.ta * tone + user.freq * time / 5.0) + user.phase
+                for antenna in range(2):
+                    signal[symbol, tone, antenna] += user.amplitude * user.gains[antenna] * np.exp(1j * phase)
+    if noise > 0:
+        signal += rng.normal(0.0, noise, signal.shape) + 1j * rng.normal(0.0, noise, signal.shape)
+    real, imag = quantize(signal)
+    beats = []
+    for symbol in range(NPRACH_SYMBOLS):
+        for tone in range(NPRACH_TONES):
+            sample = [(int(real[symbol, tone, a]), int(imag[symbol, tone, a])) for a in range(2)]
+            beats.append((nprach_user(carrier, first, symbol, tone), pack_tone(sample)))
+    return beats
+
+
+def qpsk(bit0, bit1):
+    return complex(1 - 2 * bit0, 1 - 2 * bit1) / math.sqrt(2.0)
+
+
+def npusch_slot(carrier, user, slot_index, bits, noise, rng, silent=False):
+    signal = np.zeros((SLOT_SYMBOLS, SLOT_TONES, 2), dtype=complex)
+    if not silent:
+        frequency = user.freq * 3344.0 / 65536.0
+        position = 0
+        for symbol in range(SLOT_SYMBOLS):
+            for tone in range(SLOT_TONES):
+                if symbol == PILOT_SYMBOL:
+                    value = complex(*DMRS[tone]) / math.sqrt(2.0)
+                else:
+                    value = qpsk(bits[position], bits[position + 1])
+                    position += 2
+                phase = UNIT_RADIANS * (frequency * (SLOT_SYMBOLS * slot_index + symbol) + 4 * user.ta * tone)
+                phase += user.phase + 0.7
+                for antenna in range(2):
+                    signal[symbol, tone, antenna] = user.amplitude * user.gains[antenna] * value * np.exp(1j * phase)
+        if noise > 0:
+            signal += rng.normal(0.0, noise, signal.shape) + 1j * rng.normal(0.0, noise, signal.shape)
+    real, imag = quantize(signal)
+    received = real + 1j * imag
+    beats = []
+    for symbol in range(SLOT_SYMBOLS):
+        for tone in range(SLOT_TONES):
+            sample = [(int(real[symbol, tone, a]), int(imag[symbol, tone, a])) for a in range(2)]
+            beats.append((npusch_user(carrier, symbol, tone), pack_tone(sample)))
+    return beats, received
+
+
+def slot_bits_order(bits):
+    # Per beat: four tones, LLR0 then LLR1 of each, sign bit 1 for a negative LLR
+    masks = []
+    for beat in range(BEATS_PER_SLOT):
+        mask = 0
+        for k in range(8):
+            mask |= bits[8 * beat + k] << k
+        masks.append(mask)
+    return masks
+
+
+def interleave(streams):
+    merged = []
+    positions = [0] * len(streams)
+    while any(positions[i] < len(s) for i, s in enumerate(streams)):
+        for i, stream in enumerate(streams):
+            if positions[i] < len(stream):
+                merged.append(stream[positions[i]])
+                positions[i] += 1
+    return merged
+
+
+def spread(base, inserts):
+    # Distribute the insert blocks evenly through the base stream
+    if not inserts:
+        return list(base)
+    merged = []
+    step = max(1, len(base) // (len(inserts) + 1))
+    if step < SLOT_SPACING:
+        raise ValueError(f"slots spread {step} beats apart")
+    position = 0
+    for block in inserts:
+        merged.extend(base[position:position + step])
+        position += step
+        merged.extend(block)
+    merged.extend(base[position:])
+    return merged
+
+# ------------------------------------------------------------------------------
+# Script operations, shared with the testbench
+# ------------------------------------------------------------------------------
+
+OP_END = 0x00
+OP_RING_WRITE = 0x01
+OP_RING_READ = 0x02
+OP_COMMIT = 0x03
+OP_TONES = 0x04
+OP_WAIT_TONES = 0x05
+OP_WAIT_DETECTIONS = 0x06
+OP_PLACE = 0x07
+OP_COMMAND = 0x08
+OP_WAIT_MSG3 = 0x09
+OP_WAIT_CYCLES = 0x0A
+OP_LLR_READY = 0x0B
+OP_RPT_READY = 0x0C
+OP_EXPECT_STATUS = 0x0D
+OP_FIGURES = 0x0E
+OP_LOOP_CHECK = 0x0F
+OP_EXPECT_REPORTS = 0x10
+OP_EXPECT_PASSES = 0x11
+OP_COMMAND_BLOCKED = 0x12
+OP_WAIT_COMMANDS = 0x13
+OP_EXPIRY = 0x14
+OP_WAIT_QUIET = 0x15
+OP_RING_FOREIGN = 0x17
+OP_RING_STATUS = 0x18
+OP_RING_CUT = 0x19
+OP_STOP = 0xFF
+
+READY_HIGH = 0
+READY_RANDOM = 1
+READY_LOW = 2
+
+PACE_BURST = 0
+PACE_RANDOM = 1
+
+SEGMENT_CLEAR_FIRST = 1
+
+COMMAND_PLACE = 1
+REASON_UNKNOWN = 1
+REASON_BUSY = 2
+REASON_OPCODE = 3
+REASON_CARRIER = 4
+
+DETECTION_EMPTY_CLASS = 2
+
+# Slot starts of one carrier must be this far apart for the demodulator to keep up
+SLOT_SPACING = 700
+
+# ------------------------------------------------------------------------------
+# Case builder
+# ------------------------------------------------------------------------------
+
+
+class Case:
+    def __init__(self, name, seed, config=DEFAULTS):
+        self.name = name
+        self.rng = np.random.default_rng(seed)
+        self.config = config
+        self.detector = Detector(config)
+        self.beats = []
+        self.segments = []
+        self.ops = []
+        self.detections = []
+        self.msg3 = []
+        self.masks = []
+        self.placed_detections = set()
+        self.truth = []
+        self.table = [None] * TABLE_ENTRIES
+        self.drops = 0
+        self.new_detections = []
+
+    # model state
+    def model_reset(self, config):
+        self.config = config
+        self.detector.core_reset(config)
+        self.table = [None] * TABLE_ENTRIES
+
+    def expire_unplaced(self):
+        for index, entry in enumerate(self.table):
+            if entry is not None and entry not in self.placed_detections:
+                self.table[index] = None
+
+    # operations
+    def op(self, code, a=0, b=0, c=0):
+        self.ops.append((code, a, b, c))
+
+    def end_phase(self):
+        self.op(OP_END)
+
+    def ring_write(self, register, value):
+        self.op(OP_RING_WRITE, register, value)
+
+    def ring_read(self, register, value, mask=0xFFFFFFFF):
+        self.op(OP_RING_READ, register, value, mask)
+
+    def configure(self, config, clear_stats=False, commit=True, check=True):
+        for register, value in config.registers().items():
+            if register == REG_CTRL and clear_stats:
+                value |= 1 << 8
+            self.ring_write(register, value)
+        if check:
+            self.read_config(config)
+        if commit:
+            self.op(OP_COMMIT)
+            self.model_reset_config(config)
+            self.op(OP_EXPIRY, config.expiry)
+
+    def model_reset_config(self, config):
+        self.config = config
+        self.detector.config = config
+
+    def read_config(self, config):
+        for register, value in config.registers().items():
+            mask = 0xF if register == REG_CTRL else 0xFFFFFFFF
+            if register == REG_REPS:
+                mask = 0xFFF
+            if register == REG_LOOP:
+                mask = 0xFFFF0F0F
+            self.ring_read(register, value, mask)
+
+    # tone segments
+    def tones(self, beats, pacing=PACE_RANDOM, repeat=1):
+        start = len(self.beats)
+        self.beats.extend(beats)
+        return self.play(start, len(beats), pacing, repeat)
+
+    def play(self, start, count, pacing=PACE_RANDOM, repeat=1, flags=0):
+        self.segments.append((start, count, repeat, flags))
+        before_expected = len(self.new_detections)
+        for k in range(repeat):
+            for user, data in self.beats[start:start + count]:
+                if (k > 0 or flags & SEGMENT_CLEAR_FIRST) and not (user >> 13) & 1:
+                    user &= ~(1 << 12)
+                found = len(self.detector.detections)
+                self.detector.beat(user, data)
+                for detection in self.detector.detections[found:]:
+                    self.expect_detection(detection)
+                self.msg3_beat(user, data)
+        self.op(OP_TONES, len(self.segments) - 1, pacing)
+        return self.new_detections[before_expected:]
+
+    def expect_detection(self, detection):
+        # The lowest free entry takes the detection, a full table drops it
+        if None not in self.table:
+            self.drops += 1
+            return
+        flags = DETECTION_EMPTY_CLASS if detection.empty_class else 0
+        self.detections.append(dict(segment=len(self.segments) - 1, flags=flags, detection=detection))
+        index = len(self.detections) - 1
+        self.table[self.table.index(None)] = index
+        self.new_detections.append(index)
+
+    def wait_detections(self, timeout=200000):
+        self.op(OP_WAIT_DETECTIONS, 0, 0, timeout)
+
+    # Msg3 context model
+    def msg3_beat(self, user, data):
+        if not (user >> 13) & 1:
+            return
+        carrier = (user >> 14) & 3
+        symbol = (user >> 6) & 7
+        tone = user & 15
+        if symbol >= SLOT_SYMBOLS or tone >= SLOT_TONES:
+            return
+        for record in self.msg3:
+            if record["carrier"] != carrier or record["done"]:
+                continue
+            if not record["started"]:
+                if symbol == 0 and tone == 0:
+                    record["started"] = True
+                else:
+                    continue
+            if symbol == 0 and tone == 0:
+                record["slots_seen"].append(np.zeros((SLOT_SYMBOLS, SLOT_TONES, 2), dtype=complex))
+            sample = unpack_tone(data)
+            slot = record["slots_seen"][-1]
+            for antenna in range(2):
+                slot[symbol, tone, antenna] = complex(sample[antenna][0], sample[antenna][1])
+            if symbol == SLOT_SYMBOLS - 1 and tone == SLOT_TONES - 1 and len(record["slots_seen"]) == record["slots"]:
+                self.finish_msg3(record)
+            break
+
+    def finish_msg3(self, record):
+        record["done"] = True
+        if record["detection"] in self.table:
+            self.table[self.table.index(record["detection"])] = None
+        detection = self.detections[record["detection"]]["detection"]
+        demodulator = Demodulator(self.config)
+        result = demodulator.run(record["carrier"], detection.freq, detection.ta, detection.score16,
+                                 record["slots_seen"])
+        record["result"] = result
+        if result.code is None:
+            raise ValueError(f"{self.name}: Msg3 outcome of detection {record['detection']} depends on the pilot scale")
+        if result.code != record["code"]:
+            raise ValueError(f"{self.name}: Msg3 code {result.code}, planned {record['code']}")
+        if result.code == 0:
+            if result.signs != record["bits"]:
+                wrong = sum(1 for a, b in zip(result.signs, record["bits"]) if a != b)
+                raise ValueError(f"{self.name}: model demodulates {wrong} wrong bits")
+            if result.margin_degrees < 20.0:
+                raise ValueError(f"{self.name}: phase margin {result.margin_degrees:.1f} degrees")
+        record["fw_final"] = self.fw_bound(record, result)
+        record["rescore"] = result.rescore
+
+    def fw_bound(self, record, result):
+        # The final word is checked within FW_TOLERANCE, so the loop must keep every start error
+        # of FREQ_TOLERANCE and every residual angle error of twice ATAN_ERROR inside it
+        if result.code != 0:
+            return result.fw_final
+        start_error = (FREQ_TOLERANCE * 3344 >> 16) + 1
+        worst = 0
+        for start_offset in (-start_error, 0, start_error):
+            for angle_offset in (-2 * ATAN_ERROR, 0, 2 * ATAN_ERROR):
+                fw = wrap16(result.fw_start + start_offset)
+                for model_fw, model_residual in result.residuals:
+                    r = wrap16(model_residual + 7 * (model_fw - fw) + angle_offset)
+                    step = (r >> 3) + (r >> 6) + (r >> 9)
+                    fw = wrap16(fw + (step >> self.config.loop_shift))
+                worst = max(worst, circular_distance(fw, result.fw_final))
+        if worst > FW_TOLERANCE:
+            raise ValueError(f"{self.name}: final frequency word may move {worst} units")
+        return result.fw_final
+
+    def place(self, detection_index, user, slots, silent=False, nowait=False):
+        detection = self.detections[detection_index]["detection"]
+        code = 0 if (detection.score16 >> 1) >= self.config.pilot_threshold else 1
+        if code == 0 and detection.empty_class:
+            raise ValueError(f"{self.name}: Msg3 placed for a detection with an empty hop class")
+        bits = [] if code else [int(b) for b in self.rng.integers(0, 2, 144 * slots)]
+        record = dict(carrier=detection.carrier, detection=detection_index, reference=detection_index, slots=slots,
+                      code=code, user=user,
+                      bits=bits, silent=silent, started=False, done=False, slots_seen=[], fw_final=0,
+                      next_slot=0, mask_start=len(self.masks), pilot_threshold=self.config.pilot_threshold,
+                      rescore=0)
+        self.msg3.append(record)
+        for slot in range(slots if code == 0 else 0):
+            self.masks.extend(slot_bits_order(bits[144 * slot:144 * (slot + 1)]))
+        self.placed_detections.add(detection_index)
+        self.op(OP_PLACE, len(self.msg3) - 1, 1 if nowait else 0)
+        return len(self.msg3) - 1
+
+    def msg3_slot_beats(self, index, noise=40.0):
+        record = self.msg3[index]
+        slot = record["next_slot"]
+        record["next_slot"] += 1
+        bits = record["bits"][144 * slot:144 * (slot + 1)] if record["bits"] else [0] * 144
+        beats, _ = npusch_slot(record["carrier"], record["user"], slot, bits, noise if not record["silent"] else 0.0,
+                               self.rng, silent=record["silent"])
+        return beats
+
+    def idle_slot_beats(self, carrier, user=None, noise=40.0):
+        bits = [int(b) for b in self.rng.integers(0, 2, 144)]
+        if user is None:
+            user = User(carrier, 0, 0, 0, 3000.0, phase=self.rng.uniform(0, 6.28))
+        beats, _ = npusch_slot(carrier, user, 0, bits, noise, self.rng)
+        return beats
+
+    def slots(self, blocks, pacing=PACE_RANDOM, spacing=SLOT_SPACING):
+        found = []
+        for block in blocks:
+            found += self.tones(block, pacing)
+            self.op(OP_WAIT_TONES)
+            self.op(OP_WAIT_CYCLES, spacing)
+        return found
+
+    def wait_msg3(self, index, timeout=400000):
+        self.op(OP_WAIT_MSG3, index, 0, timeout)
+
+    def command(self, detection_index, reason, opcode=COMMAND_PLACE, carrier=None, generation_delta=0, slots=1,
+                nowait=False):
+        b = opcode | (generation_delta << 8) | ((slots - 1) << 16)
+        if carrier is not None:
+            b |= 0x10 | (carrier << 2)
+        c = reason | (0x100 if nowait else 0)
+        self.op(OP_COMMAND, detection_index, b, c)
+
+    def raw_command(self, data, reason, nowait=False):
+        self.op(OP_COMMAND, 0xFFFFFF, data, reason | (0x100 if nowait else 0))
+
+    # occasions
+    def occasion_beats(self, carrier, users, reps, noise=100.0, first=True):
+        for user in users:
+            self.truth.append((self.detector.passes, user))
+        beats = []
+        for repetition in range(reps):
+            beats.extend(nprach_repetition(carrier, repetition, 1 if (first and repetition == 0) else 0, users,
+                                           noise, self.rng))
+        return beats
+
+    # output files
+    def write(self, folder, command):
+        header = f"// generated by {command}, do not edit\n"
+        stem = folder / self.name
+
+        with open(f"{stem}_script.hex", "w") as handle:
+            handle.write(header)
+            for code, a, b, c in self.ops + [(OP_STOP, 0, 0, 0)]:
+                handle.write(f"{code:02x}{a & 0xFFFFFF:06x}{b & 0xFFFFFFFF:08x}{c & 0xFFFFFFFF:08x}\n")
+
+        with open(f"{stem}_tones.hex", "w") as handle:
+            handle.write(header)
+            handle.write(f"{len(self.beats):020x}\n")
+            for user, data in self.beats:
+                handle.write(f"{user:04x}{data:016x}\n")
+
+        with open(f"{stem}_segments.hex", "w") as handle:
+            handle.write(header)
+            handle.write(f"{len(self.segments):024x}\n")
+            for start, count, repeat, flags in self.segments:
+                handle.write(f"{start:08x}{count:08x}{repeat:04x}{flags:04x}\n")
+
+        with open(f"{stem}_detections.hex", "w") as handle:
+            handle.write(header)
+            handle.write(f"{len(self.detections):024x}\n")
+            for entry in self.detections:
+                d = entry["detection"]
+                handle.write(f"{entry['segment']:02x}00{entry['flags']:02x}{d.carrier:02x}"
+                             f"{d.candidate:02x}00{to_unsigned16(d.ta):04x}{to_unsigned16(d.freq):04x}"
+                             f"{d.score16:04x}\n")
+
+        with open(f"{stem}_msg3.hex", "w") as handle:
+            handle.write(header)
+            handle.write(f"{len(self.msg3):032x}\n")
+            for record in self.msg3:
+                handle.write(f"{record['reference']:04x}{record['slots']:02x}{record['code']:02x}"
+                             f"{to_unsigned16(record['fw_final']):04x}{record['pilot_threshold']:04x}"
+                             f"{record['mask_start']:08x}{record['carrier']:02x}{record['rescore']:04x}00\n")
+
+        with open(f"{stem}_bits.hex", "w") as handle:
+            handle.write(header)
+            handle.write(f"{len(self.masks):08x}\n")
+            for mask in self.masks:
+                handle.write(f"{mask:02x}\n")
+
+    # checks of the generated case against its own intent
+    def check(self):
+        for record in self.msg3:
+            if not record["done"]:
+                raise ValueError(f"{self.name}: Msg3 of detection {record['detection']} never completes")
+        for entry in self.detections:
+            d = entry["detection"]
+            worst_ta = 0
+            worst_freq = 0
+            for pattern in range(81):
+                offsets = []
+                value = pattern
+                for _ in range(4):
+                    offsets.append((value % 3 - 1) * ATAN_ERROR)
+                    value //= 3
+                ta, freq, _ = estimate(d.words, offsets)
+                worst_ta = max(worst_ta, circular_distance(ta, d.ta))
+                worst_freq = max(worst_freq, circular_distance(freq, d.freq))
+            if worst_ta > TA_TOLERANCE or worst_freq > FREQ_TOLERANCE:
+                raise ValueError(f"{self.name}: carrier {d.carrier} candidate {d.candidate} is not robust "
+                                 f"(ta {worst_ta}, freq {worst_freq})")
+        # estimates against the transmitted offsets
+        self.worst_truth = (0, 0)
+        for entry in self.detections:
+            d = entry["detection"]
+            if any(word == (0, 0) for word in d.words):
+                continue
+            users = [u for _, u in self.truth if u.carrier == d.carrier and
+                     (u.candidate == d.candidate or (u.wideband and u.candidate // 12 == d.candidate // 12))]
+            # clipped full-scale tones move the estimate, so they are left out here
+            users = [u for u in users if u.amplitude * max(abs(g) for g in u.gains) < 32767]
+            if not users:
+                continue
+            errors = [(circular_distance(d.ta, u.ta), circular_distance(d.freq, u.freq)) for u in users]
+            best = min(errors, key=lambda e: e[0] + e[1] / 10)
+            if best[0] > 60 or best[1] > 500:
+                raise ValueError(f"{self.name}: carrier {d.carrier} candidate {d.candidate} estimate off by {best}")
+            self.worst_truth = (max(self.worst_truth[0], best[0]), max(self.worst_truth[1], best[1]))
+        if self.detector.saturated_words:
+            raise ValueError(f"{self.name}: {self.detector.saturated_words} hop-class words saturate")
+
+# ------------------------------------------------------------------------------
+# Scenarios
+# ------------------------------------------------------------------------------
+
+
+def make_user(case, carrier, candidate, ta, freq, amplitude, wideband=False):
+    gains = tuple(case.rng.uniform(0.6, 1.0) * np.exp(1j * case.rng.uniform(0, 2 * math.pi)) for _ in range(2))
+    return User(carrier, candidate, ta, freq, amplitude, gains, case.rng.uniform(0, 2 * math.pi), wideband)
+
+
+def find(case, indices, carrier, candidate):
+    for index in indices:
+        detection = case.detections[index]["detection"]
+        if detection.carrier == carrier and detection.candidate == candidate:
+            return index
+    raise ValueError(f"{case.name}: carrier {carrier} candidate {candidate} is not detected")
+
+
+def expect_candidates(case, indices, wanted):
+    found = sorted((case.detections[i]["detection"].carrier, case.detections[i]["detection"].candidate)
+                   for i in indices)
+    if found != sorted(wanted):
+        raise ValueError(f"{case.name}: detections {found}, planned {sorted(wanted)}")
+
+
+def slot_block(case, carriers_records, carriers_idle=()):
+    # One slot of every listed carrier, with the four pilot symbols back to back
+    parts = []
+    for carrier, record in carriers_records:
+        beats = case.msg3_slot_beats(record) if record is not None else case.idle_slot_beats(carrier)
+        parts.append(beats)
+    for carrier in carriers_idle:
+        parts.append(case.idle_slot_beats(carrier))
+    head = interleave([p[:36] for p in parts])
+    pilots = [beat for p in parts for beat in p[36:48]]
+    tail = interleave([p[48:] for p in parts])
+    return head + pilots + tail
+
+
+def build_workload():
+    case = Case("workload", 101)
+    config = Config(reps=(2, 2, 2, 2))
+    case.ring_read(REG_ID, ID_VALUE)
+    case.ring_read(REG_CAPS, 0x1040, 0xFFF0)
+    case.op(OP_RING_FOREIGN)
+    case.configure(config, clear_stats=True)
+    case.op(OP_RING_STATUS, 0x06, 1, 2)
+    case.op(OP_RING_STATUS, REG_ID, 0, 2)
+    case.op(OP_RING_STATUS, REG_COMMIT, 1, 2)
+    case.op(OP_RING_CUT, REG_THRESH, 0x1234)
+    case.ring_read(REG_THRESH, config.threshold)
+    case.op(OP_LLR_READY, READY_RANDOM)
+    case.op(OP_RPT_READY, READY_RANDOM)
+
+    # first occasion on every carrier, repetitions ending together
+    users = {
+        0: [make_user(case, 0, 5, 700, 2500, 6000), make_user(case, 0, 30, -1500, -4000, 4500)],
+        1: [make_user(case, 1, 17, 2600, 800, 5000)],
+        2: [make_user(case, 2, 0, -300, -9000, 7000), make_user(case, 2, 47, 5200, 12000, 3500)],
+        3: [make_user(case, 3, 22, 11000, -15000, 5000)],
+    }
+    streams = [case.occasion_beats(c, users[c], 4) for c in range(CARRIERS)]
+    first = case.tones(interleave(streams))
+    expect_candidates(case, first, [(0, 5), (0, 30), (1, 17), (2, 0), (2, 47), (3, 22)])
+    case.wait_detections()
+
+    # Msg3 on every carrier while the second occasion runs
+    records = [
+        case.place(find(case, first, 0, 5), users[0][0], 3),
+        case.place(find(case, first, 1, 17), users[1][0], 4),
+        case.place(find(case, first, 2, 0), users[2][0], 3),
+        case.place(find(case, first, 3, 22), users[3][0], 2),
+    ]
+    blocks = []
+    for slot in range(4):
+        pairs = []
+        for carrier, record in enumerate(records):
+            active = slot < case.msg3[record]["slots"]
+            pairs.append((carrier, record if active else None))
+        blocks.append(slot_block(case, pairs))
+    second_users = {
+        0: [make_user(case, 0, 12, -4200, 3000, 5500)],
+        1: [make_user(case, 1, 40, 900, -6500, 6000)],
+        2: [],
+        3: [make_user(case, 3, 9, -7000, 9500, 5000)],
+    }
+    streams = [case.occasion_beats(c, second_users[c], 4) for c in range(CARRIERS)]
+    second = case.tones(spread(interleave(streams), blocks))
+    expect_candidates(case, second, [(0, 12), (1, 40), (3, 9)])
+    for record in records:
+        case.wait_msg3(record)
+    case.wait_detections()
+
+    # second round of Msg3, the late one on carrier 0
+    records = [
+        case.place(find(case, first, 0, 30), users[0][1], 2),
+        case.place(find(case, second, 1, 40), second_users[1][0], 2),
+        case.place(find(case, second, 3, 9), second_users[3][0], 3),
+    ]
+    blocks = []
+    for slot in range(3):
+        pairs = [(0, records[0] if slot < 2 else None), (1, records[1] if slot < 2 else None), (2, None),
+                 (3, records[2])]
+        blocks.append(slot_block(case, pairs))
+    case.slots(blocks)
+    case.wait_msg3(records[0])
+    last = case.place(find(case, second, 0, 12), second_users[0][0], 1)
+    case.slots([slot_block(case, [(0, last), (2, None)])])
+    for record in records[1:] + [last]:
+        case.wait_msg3(record)
+    case.op(OP_WAIT_TONES)
+    case.op(OP_WAIT_QUIET, 2000)
+    case.op(OP_EXPECT_PASSES, 32)
+    case.op(OP_EXPECT_STATUS, 0)
+    case.op(OP_FIGURES, 1)
+    case.end_phase()
+    return case
+
+
+def build_backpressure():
+    case = Case("backpressure", 202)
+    config = Config(reps=(1, 1, 1, 1))
+    case.configure(config, clear_stats=True)
+
+    # report queue fills behind a stalled scheduler
+    case.op(OP_RPT_READY, READY_LOW)
+    case.op(OP_LLR_READY, READY_HIGH)
+    candidates = {0: (2, 19, 33), 1: (7, 26, 44), 2: (13, 12, 38), 3: (3, 29, 46)}
+    users = {c: [make_user(case, c, k, int(case.rng.integers(-6000, 6000)), int(case.rng.integers(-12000, 12000)),
+                           5000 + 400 * i) for i, k in enumerate(candidates[c])] for c in range(CARRIERS)}
+    streams = [case.occasion_beats(c, users[c], 2) for c in range(CARRIERS)]
+    found = case.tones(interleave(streams), PACE_BURST)
+    expect_candidates(case, found, [(c, k) for c in range(CARRIERS) for k in candidates[c]])
+    case.op(OP_WAIT_TONES)
+    case.op(OP_WAIT_CYCLES, 4000)
+    case.raw_command((2 << 30) | (1 << 28) | (5 << 22), REASON_OPCODE, nowait=True)
+    case.op(OP_COMMAND_BLOCKED, 600)
+    case.op(OP_RPT_READY, READY_RANDOM)
+    case.wait_detections()
+    case.op(OP_WAIT_COMMANDS)
+
+    # LLR port stalled for thousands of cycles, shorter than a slot at the tone port, under a burst
+    case.op(OP_RPT_READY, READY_HIGH)
+    records = [case.place(find(case, found, c, candidates[c][0]), users[c][0], 3) for c in range(CARRIERS)]
+    second_users = {c: [make_user(case, c, candidates[c][1], 3000 - 1000 * c, 4000 * c - 5000, 5500)]
+                    for c in range(CARRIERS)}
+    occasion = interleave([case.occasion_beats(c, second_users[c], 2) for c in range(CARRIERS)])
+    chunk = len(occasion) // 3
+    more = []
+    for slot in range(3):
+        block = slot_block(case, [(c, records[c]) for c in range(CARRIERS)])
+        case.op(OP_LLR_READY, READY_LOW)
+        more += case.tones(block + occasion[chunk * slot:chunk * (slot + 1)], PACE_BURST)
+        case.op(OP_WAIT_CYCLES, 2500)
+        case.op(OP_LLR_READY, READY_RANDOM)
+        case.op(OP_WAIT_TONES)
+        case.op(OP_WAIT_CYCLES, SLOT_SPACING)
+    expect_candidates(case, more, [(c, candidates[c][1]) for c in range(CARRIERS)])
+    for record in records:
+        case.wait_msg3(record)
+    case.wait_detections()
+    case.op(OP_WAIT_TONES)
+    case.op(OP_WAIT_QUIET, 1000)
+    case.op(OP_EXPECT_STATUS, 0)
+    case.end_phase()
+    return case
+
+
+def build_hops():
+    case = Case("hops", 303)
+
+    # full-scale band at the largest repetition count
+    config = Config(reps=(0, 7, 0, 0))
+    case.configure(config, clear_stats=True)
+    loud = make_user(case, 1, 0, 1100, -2300, 46000.0, wideband=True)
+    loud.gains = (1.0, 1.0j)
+    block = case.occasion_beats(1, [loud], 1, noise=0.0)
+    start = len(case.beats)
+    case.beats.extend(block)
+    full = case.play(start, len(block), PACE_BURST, repeat=128)
+    expect_candidates(case, full, [(1, k) for k in range(12)])
+    for index in full:
+        if case.detections[index]["detection"].score16 != 0xFFFF:
+            raise ValueError("hops: full-scale score16 below full scale")
+    case.wait_detections(600000)
+
+    # middle hop +6 in the first repetition and -6 in the second, over old sums
+    config = Config(reps=(0, 7, 2, 0))
+    case.configure(config)
+    old = make_user(case, 2, 0, -5000, 14000, 9000)
+    beats = case.occasion_beats(2, [old], 4)
+
+    # illegal beats that alias onto group 1 and past the tone range
+    hop = hop_tones(0, 0)
+    beats.insert(600, (nprach_user(2, 0, 27, hop[1]), pack_tone(((30000, 30000), (-30000, 30000)))))
+    beats.insert(700, (nprach_user(2, 0, 7, 50), pack_tone(((30000, 0), (0, 30000)))))
+    beats.insert(900, (npusch_user(2, 7, 3), pack_tone(((1000, 0), (0, 1000)))))
+    beats.insert(901, (npusch_user(2, 2, 13), pack_tone(((1000, 0), (0, 1000)))))
+    found = case.tones(beats)
+    expect_candidates(case, found, [(2, 0)])
+    case.wait_detections()
+
+    config = Config(reps=(0, 7, 1, 0))
+    case.configure(config)
+    turning = make_user(case, 2, 0, 2100, -3100, 3000)
+    found = case.tones(case.occasion_beats(2, [turning], 2))
+    expect_candidates(case, found, [(2, 0)])
+    words = case.detections[found[0]]["detection"].words
+    if words[3] == (0, 0) or words[2] == (0, 0):
+        raise ValueError("hops: the turning hop does not reach both middle classes")
+    case.wait_detections()
+
+    # one-repetition occasion over a detected entry
+    config = Config(reps=(0, 7, 0, 0))
+    case.configure(config)
+    other = make_user(case, 2, 13, -800, 5000, 6000)
+    found = case.tones(case.occasion_beats(2, [other], 1))
+    expect_candidates(case, found, [(2, 13)])
+    case.wait_detections()
+    case.op(OP_WAIT_QUIET, 2000)
+    case.op(OP_EXPECT_STATUS, 0)
+    case.end_phase()
+    return case
+
+
+def build_contexts():
+    case = Case("contexts", 404)
+    config = Config(reps=(2, 2, 1, 0))
+    case.configure(config, clear_stats=True)
+    case.op(OP_LLR_READY, READY_RANDOM)
+    case.op(OP_RPT_READY, READY_RANDOM)
+
+    # two detections on one carrier, the weak one just over the threshold
+    strong = make_user(case, 0, 3, 1500, -2000, 6000)
+    weak = make_user(case, 0, 20, -2500, 7000, 650)
+    tune_amplitude(case, weak, 2, config.threshold, 0x6000, 0xC000)
+    found = case.tones(case.occasion_beats(0, [strong, weak], 4, noise=0.0))
+    expect_candidates(case, found, [(0, 3), (0, 20)])
+    first = find(case, found, 0, 3)
+    second = find(case, found, 0, 20)
+    if (case.detections[second]["detection"].score16 >> 1) >= config.pilot_threshold:
+        raise ValueError("contexts: the weak detection would pass the re-score")
+    case.wait_detections()
+
+    # Msg3 for the first, a new detection on its carrier in the middle of it
+    record = case.place(first, strong, 4)
+    newcomer = make_user(case, 0, 42, 4000, 1000, 5500)
+    occasion = case.occasion_beats(0, [newcomer], 4, noise=60.0)
+    slots = [case.msg3_slot_beats(record) for _ in range(4)]
+    during = case.tones(spread(occasion, slots[:3]))
+    expect_candidates(case, during, [(0, 42)])
+    case.wait_detections()
+    late = find(case, during, 0, 42)
+
+    # refused commands, the first while the Msg3 still waits for its last slot
+    case.command(late, REASON_BUSY)
+    case.op(OP_WAIT_CYCLES, SLOT_SPACING)
+    case.slots([slots[3]])
+    case.command(second, REASON_UNKNOWN, generation_delta=1)
+    case.command(second, REASON_UNKNOWN, generation_delta=3)
+    case.command(second, REASON_CARRIER, carrier=1)
+    case.command(second, REASON_OPCODE, opcode=0)
+    case.command(second, REASON_OPCODE, opcode=2)
+    case.command(second, REASON_OPCODE, opcode=3)
+    case.raw_command((1 << 30) | (2 << 28) | (0x0F << 22) | (3 << 16), REASON_UNKNOWN)
+    case.wait_msg3(record)
+    case.op(OP_WAIT_COMMANDS)
+    case.command(first, REASON_UNKNOWN)
+
+    # the late detection, then the weak one rejected by the re-score
+    record = case.place(late, newcomer, 2)
+    case.slots([case.msg3_slot_beats(record) for _ in range(2)])
+    case.wait_msg3(record)
+    rejected = case.place(second, weak, 2, silent=True)
+    case.slots([case.msg3_slot_beats(rejected) for _ in range(2)])
+    case.wait_msg3(rejected)
+
+    # a Msg3 that overlaps the next occasion of its carrier, with a high pilot threshold
+    config = Config(reps=(2, 2, 1, 0), pilot_threshold=0x7000)
+    case.configure(config)
+    loud = make_user(case, 1, 8, -900, 2500, 26000)
+    loud.gains = (1.0, 1.0j)
+    found = case.tones(case.occasion_beats(1, [loud], 4))
+    expect_candidates(case, found, [(1, 8)])
+    case.wait_detections()
+    record = case.place(found[0], loud, 3)
+    follower = make_user(case, 1, 33, 2000, -7000, 6000)
+    occasion = case.occasion_beats(1, [follower], 4)
+    slots = [case.msg3_slot_beats(record) for _ in range(3)]
+    overlap = case.tones(occasion[:960] + spread(occasion[960:], slots))
+    expect_candidates(case, overlap, [(1, 33)])
+    case.wait_msg3(record)
+    case.wait_detections()
+
+    # a one-slot Msg3 whose first tone follows the command at once
+    config = Config(reps=(2, 2, 1, 0))
+    case.configure(config)
+    quick = make_user(case, 2, 25, 300, -700, 7000)
+    found = case.tones(case.occasion_beats(2, [quick], 2))
+    case.wait_detections()
+    record = case.place(found[0], quick, 1)
+    case.tones(case.msg3_slot_beats(record), PACE_BURST)
+    case.wait_msg3(record)
+    case.op(OP_WAIT_QUIET, 2000)
+    case.op(OP_EXPECT_STATUS, 0)
+    case.end_phase()
+    return case
+
+
+def build_pilots():
+    case = Case("pilots", 505)
+    config = Config(reps=(1, 1, 1, 1), loop_shift=1)
+    case.configure(config, clear_stats=True)
+    case.op(OP_LLR_READY, READY_HIGH)
+    case.op(OP_RPT_READY, READY_HIGH)
+
+    plan = {0: [(4, 1200, 2200), (27, -3300, -5200)], 1: [(15, 2500, 6100)], 2: [(36, -600, -9100)],
+            3: [(10, 7100, 4400)]}
+    users = {c: [make_user(case, c, k, ta, freq, 6500) for k, ta, freq in plan[c]] for c in range(CARRIERS)}
+    found = case.tones(interleave([case.occasion_beats(c, users[c], 2) for c in range(CARRIERS)]))
+    case.wait_detections()
+
+    # a single carrier, latency checked at the ports
+    case.op(OP_LOOP_CHECK, 1)
+    record = case.place(find(case, found, 0, 4), users[0][0], 4)
+    case.slots([case.msg3_slot_beats(record) for _ in range(4)], PACE_BURST)
+    case.wait_msg3(record)
+    case.op(OP_LOOP_CHECK, 0)
+
+    # four carriers' pilots back to back
+    records = [case.place(find(case, found, 0, 27), users[0][1], 3)]
+    records += [case.place(find(case, found, c, plan[c][0][0]), users[c][0], 3) for c in (1, 2, 3)]
+    case.slots([slot_block(case, [(c, records[c]) for c in range(CARRIERS)]) for _ in range(3)], PACE_BURST)
+    for record in records:
+        case.wait_msg3(record)
+    case.op(OP_WAIT_QUIET, 1000)
+    case.op(OP_FIGURES, 0)
+    case.end_phase()
+    return case
+
+
+def build_table():
+    case = Case("table", 606)
+    config = Config(reps=(1, 1, 1, 1), expiry=2)
+    case.configure(config, clear_stats=True)
+    case.op(OP_RPT_READY, READY_RANDOM)
+    case.op(OP_LLR_READY, READY_HIGH)
+
+    # seventeen detections for sixteen entries, the last candidate dropped
+    candidates = [0, 2, 3, 7, 9, 13, 16, 18, 21, 24, 26, 30, 32, 37, 40, 44, 46]
+    users = [make_user(case, 0, k, int(case.rng.integers(-5000, 5000)), int(case.rng.integers(-9000, 9000)), 5000)
+             for k in candidates]
+    crowd = case.tones(case.occasion_beats(0, users, 2, noise=0.0))
+    expect_candidates(case, crowd, [(0, k) for k in candidates[:16]])
+    if case.drops != 1:
+        raise ValueError("table: one drop planned")
+    case.wait_detections()
+    case.op(OP_WAIT_QUIET, 3000)
+    case.op(OP_EXPECT_REPORTS, 16)
+    case.op(OP_EXPECT_STATUS, 1)
+
+    # an entry placed while alive, then its index reused
+    placed = case.place(crowd[0], users[0], 1)
+    case.slots([case.msg3_slot_beats(placed)])
+    case.wait_msg3(placed)
+    extra = make_user(case, 1, 6, 1000, 2000, 6000)
+    found = case.tones(case.occasion_beats(1, [extra], 2))
+    case.wait_detections()
+
+    # every unplaced entry expires after two ticks
+    case.op(OP_WAIT_CYCLES, 2 * TICK_CYCLES + 2000)
+    case.expire_unplaced()
+    case.command(found[0], REASON_UNKNOWN)
+    case.command(crowd[1], REASON_UNKNOWN)
+    again = make_user(case, 2, 30, -1000, -3000, 6000)
+    found = case.tones(case.occasion_beats(2, [again], 2))
+    case.wait_detections()
+    record = case.place(found[0], again, 1)
+    case.slots([case.msg3_slot_beats(record)])
+    case.wait_msg3(record)
+    case.op(OP_WAIT_QUIET, 1000)
+    case.end_phase()
+    return case
+
+
+def tune_amplitude(case, user, reps, threshold, low, high):
+    # Bisect the amplitude of a noise-free user until its score falls in [low, high)
+    lower, upper = 50.0, 20000.0
+    for _ in range(60):
+        trial = User(user.carrier, user.candidate, user.ta, user.freq, (lower + upper) / 2, user.gains, user.phase)
+        detector = Detector(Config(reps=(reps,) * CARRIERS, threshold=threshold))
+        rng = np.random.default_rng(0)
+        for repetition in range(1 << reps):
+            for beat in nprach_repetition(user.carrier, repetition, 1 if repetition == 0 else 0, [trial], 0.0, rng):
+                detector.beat(*beat)
+        score = int(detector.scores[user.carrier, user.candidate])
+        if low <= score < high:
+            user.amplitude = trial.amplitude
+            return user
+        if score < low:
+            lower = trial.amplitude
+        else:
+            upper = trial.amplitude
+    raise ValueError(f"{case.name}: no amplitude for a score in [{low:#x}, {high:#x})")
+
+
+def window_occasion(case, config, carrier, reps_code, window, strong_candidate, weak_candidate):
+    # A strong user and one whose score lies between two thresholds
+    strong = make_user(case, carrier, strong_candidate, int(case.rng.integers(-4000, 4000)),
+                       int(case.rng.integers(-8000, 8000)), 6000)
+    weak = make_user(case, carrier, weak_candidate, int(case.rng.integers(-4000, 4000)),
+                     int(case.rng.integers(-8000, 8000)), 1000)
+    tune_amplitude(case, weak, reps_code, config.threshold, window[0] + 0x400, window[1] - 0x400)
+    found = case.tones(case.occasion_beats(carrier, [strong, weak], 1 << reps_code, noise=0.0))
+    return found, strong, weak
+
+
+def build_reset_traffic():
+    case = Case("reset_traffic", 707)
+    config = Config(reps=(1, 1, 0, 1), threshold=0x3000)
+
+    # phase 0, setup
+    case.configure(config, clear_stats=True)
+    case.op(OP_LLR_READY, READY_HIGH)
+    case.op(OP_RPT_READY, READY_HIGH)
+    case.end_phase()
+
+    # phase 1, busy traffic cut by a core reset
+    owner = make_user(case, 1, 21, 1800, -2400, 6000)
+    found = case.tones(case.occasion_beats(1, [owner], 2))
+    case.wait_detections()
+    record = case.place(found[0], owner, 3)
+    slots = [slot_block(case, [(1, record)]) for _ in range(3)]
+    streams = [case.occasion_beats(0, [make_user(case, 0, 14, 500, 900, 5000)], 2),
+               case.occasion_beats(2, [make_user(case, 2, 3, -500, 1900, 5000)], 1),
+               case.occasion_beats(3, [make_user(case, 3, 44, 2500, -900, 5000)], 2)]
+    case.tones(spread(interleave(streams), slots))
+    case.wait_msg3(record)
+    case.wait_detections()
+    case.end_phase()
+    case.model_reset(config)
+
+    # phase 2, transfers waiting through the reset
+    first = make_user(case, 0, 0, -1300, 4100, 5000)
+    found = case.tones(case.occasion_beats(0, [first], 2), PACE_BURST)
+    expect_candidates(case, found, [(0, 0)])
+    case.raw_command((3 << 30) | (2 << 28) | (9 << 22), REASON_OPCODE, nowait=True)
+    case.wait_detections()
+    case.op(OP_WAIT_COMMANDS)
+    case.end_phase()
+
+    # phase 3, first half of an occasion
+    halves = case.occasion_beats(0, [make_user(case, 0, 7, 3000, -3000, 6000)], 2)
+    case.tones(halves[:1440])
+    case.op(OP_WAIT_TONES)
+    case.end_phase()
+    case.model_reset(config)
+
+    # phase 4, the rest is discarded until a new occasion
+    stale = halves[1440:]
+    stale += [(user & ~(1 << 12), data) for user, data in halves[:960]]
+    stale += case.idle_slot_beats(1)[36:]
+    stale += case.occasion_beats(2, [make_user(case, 2, 9, 0, 0, 6000)], 1, first=False)
+    case.tones(stale)
+    case.op(OP_WAIT_TONES)
+    case.op(OP_WAIT_QUIET, 3000)
+    renewed = make_user(case, 0, 7, -2200, 5100, 6000)
+    newcomer = make_user(case, 1, 38, 900, 300, 6000)
+    found = case.tones(interleave([case.occasion_beats(0, [renewed], 2), case.occasion_beats(1, [newcomer], 2)]))
+    expect_candidates(case, found, [(0, 7), (1, 38)])
+    case.wait_detections()
+    record = case.place(find(case, found, 1, 38), newcomer, 2)
+    case.slots([case.msg3_slot_beats(record) for _ in range(2)])
+    case.wait_msg3(record)
+    case.end_phase()
+
+    # phase 5, traffic through a ring reset
+    owner = make_user(case, 3, 16, -2900, 600, 6000)
+    found = case.tones(case.occasion_beats(3, [owner], 2))
+    case.wait_detections()
+    record = case.place(found[0], owner, 3)
+    slots = [slot_block(case, [(3, record)]) for _ in range(3)]
+    streams = [case.occasion_beats(0, [make_user(case, 0, 26, 1500, 2500, 5000)], 2),
+               case.occasion_beats(2, [make_user(case, 2, 40, -3500, -200, 5000)], 1)]
+    found = case.tones(spread(interleave(streams), slots))
+    expect_candidates(case, found, [(0, 26), (2, 40)])
+    case.wait_msg3(record)
+    case.wait_detections()
+    case.end_phase()
+    case.model_reset(config)
+
+    # phase 6, after a core reset the committed configuration holds
+    case.read_config(config)
+    found, strong, weak = window_occasion(case, config, 0, 1, (0x3000, 0x4000), 11, 35)
+    expect_candidates(case, found, [(0, 11), (0, 35)])
+    case.wait_detections()
+    case.op(OP_WAIT_QUIET, 1000)
+    case.end_phase()
+    return case
+
+
+RESET_CONFIG = Config(reps=(1, 1, 1, 0), threshold=0x2000, loop_shift=2, demap_shift=5, pilot_threshold=0x0180,
+                      expiry=7)
+DIRTY_CONFIG = Config(enable=0x7, reps=(2, 2, 2, 2), threshold=0x9000, loop_shift=3, demap_shift=7,
+                      pilot_threshold=0x0200, expiry=5)
+
+
+def post_traffic(case, config):
+    reps_code = config.reps_code(0)
+    found, strong, weak = window_occasion(case, config, 0, reps_code, (0x2000, 0x4000), 19, 42)
+    wanted = [(0, 19)] if config.threshold > 0x2000 else [(0, 19), (0, 42)]
+    expect_candidates(case, found, wanted)
+    case.wait_detections()
+    if reps_code > 0:
+        record = case.place(find(case, found, 0, 19), strong, 2)
+        case.slots([case.msg3_slot_beats(record) for _ in range(2)])
+        case.wait_msg3(record)
+    case.op(OP_WAIT_QUIET, 500)
+
+
+def build_reset_short():
+    case = Case("reset_short", 808)
+
+    # phase 0, setup
+    case.configure(RESET_CONFIG, clear_stats=True)
+    case.op(OP_LLR_READY, READY_RANDOM)
+    case.op(OP_RPT_READY, READY_RANDOM)
+    case.end_phase()
+
+    # phase 1, staging written but not committed
+    case.configure(DIRTY_CONFIG, commit=False)
+    case.end_phase()
+
+    # phase 2, traffic for the reset to cut
+    owner = make_user(case, 2, 31, -700, 3300, 6000)
+    found = case.tones(case.occasion_beats(2, [owner], 2))
+    case.wait_detections()
+    record = case.place(found[0], owner, 2)
+    slots = [slot_block(case, [(2, record)]) for _ in range(2)]
+    streams = [case.occasion_beats(0, [make_user(case, 0, 8, 2200, -1200, 5000)], 2),
+               case.occasion_beats(1, [make_user(case, 1, 28, -1800, 6600, 5000)], 2)]
+    case.tones(spread(interleave(streams), slots))
+    case.wait_msg3(record)
+    case.wait_detections()
+    case.end_phase()
+
+    # phase 3, after a core reset alone
+    case.model_reset(RESET_CONFIG)
+    case.read_config(DIRTY_CONFIG)
+    post_traffic(case, RESET_CONFIG)
+    case.configure(RESET_CONFIG, commit=False)
+    case.end_phase()
+
+    # phase 4, after a ring reset alone
+    case.model_reset(RESET_CONFIG)
+    case.read_config(RESET_CONFIG)
+    post_traffic(case, RESET_CONFIG)
+    case.end_phase()
+
+    # phase 5, after both resets
+    case.model_reset(DEFAULTS)
+    case.read_config(DEFAULTS)
+    post_traffic(case, DEFAULTS)
+    case.configure(RESET_CONFIG)
+    case.end_phase()
+    return case
+
+
+COMMIT_X = Config(enable=0xF, threshold=0x3000, reps=(1, 0, 0, 3), loop_shift=1, demap_shift=6,
+                  pilot_threshold=0x0100, expiry=8)
+COMMIT_Y = Config(enable=0x7, threshold=0x3800, reps=(1, 0, 0, 5), loop_shift=2, demap_shift=5,
+                  pilot_threshold=0x0140, expiry=9)
+COMMIT_A = Config(reps=(1, 1, 0, 0), threshold=0x2000, loop_shift=1, demap_shift=6, pilot_threshold=0x00C0,
+                  expiry=6)
+
+
+def build_reset_commit():
+    case = Case("reset_commit", 909)
+
+    # phase 0, setup
+    case.configure(COMMIT_X, clear_stats=True)
+    case.op(OP_LLR_READY, READY_HIGH)
+    case.op(OP_RPT_READY, READY_RANDOM)
+    case.end_phase()
+
+    # phase 1, background traffic through the ring resets
+    for occasion in range(4):
+        users0 = [make_user(case, 0, 6 + 9 * occasion, 800 * occasion - 1200, 2000 - 1500 * occasion, 6000)]
+        users1 = [make_user(case, 1, 40 - 7 * occasion, 1100, -3000 + 900 * occasion, 6000)]
+        found = case.tones(interleave([case.occasion_beats(0, users0, 2), case.occasion_beats(1, users1, 1)]))
+        expect_candidates(case, found, [(0, 6 + 9 * occasion), (1, 40 - 7 * occasion)])
+    case.wait_detections()
+    case.end_phase()
+
+    # phases 2 and 3, the two configurations written to staging
+    case.configure(COMMIT_X, commit=False, check=False)
+    case.end_phase()
+    case.configure(COMMIT_Y, commit=False, check=False)
+    case.end_phase()
+
+    # phase 4, a configuration to survive the resets
+    case.configure(COMMIT_A)
+    case.end_phase()
+
+    # phase 5, after a ring reset and then a core reset
+    case.model_reset(COMMIT_A)
+    case.read_config(COMMIT_A)
+    post_traffic(case, COMMIT_A)
+    case.end_phase()
+
+    # phase 6, the active configuration read back through a ring refresh
+    case.read_config(COMMIT_A)
+    case.end_phase()
+
+    # phase 7, after overlapping resets, with a beat and a command waiting at the closed ports
+    case.model_reset(DEFAULTS)
+    case.tones([(nprach_user(3, 0, 5, 0), pack_tone(((100, 0), (0, 100))))], PACE_BURST)
+    case.raw_command((2 << 30) | (3 << 28) | (4 << 22), REASON_OPCODE, nowait=True)
+    case.read_config(DEFAULTS)
+    post_traffic(case, DEFAULTS)
+    case.end_phase()
+    return case
+
+# ------------------------------------------------------------------------------
+# Output
+# ------------------------------------------------------------------------------
+
+BUILDERS = (build_workload, build_reset_traffic, build_reset_short, build_reset_commit, build_backpressure,
+            build_hops, build_contexts, build_pilots, build_table)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
+    parser.add_argument("--out", default="tests/cases", help="folder for the case files")
+    parser.add_argument("--only", nargs="*", help="case names to build")
+    arguments = parser.parse_args()
+    folder = Path(arguments.out)
+    folder.mkdir(parents=True, exist_ok=True)
+    command = "python3 model/rach_model.py"
+    for builder in BUILDERS:
+        name = builder.__name__[len("build_"):]
+        if arguments.only and name not in arguments.only:
+            continue
+        case = builder()
+        case.check()
+        case.write(folder, command)
+        print(f"{case.name:14s} beats {len(case.beats):7d}  segments {len(case.segments):3d}  "
+              f"detections {len(case.detections):3d}  msg3 {len(case.msg3):2d}  beats out {len(case.masks):5d}  "
+              f"passes {case.detector.passes:4d}  truth ta/freq {case.worst_truth}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

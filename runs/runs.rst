@@ -1,0 +1,18 @@
+################
+Sorrel-RACH Runs
+################
+
+The runs that decided something are listed in the following table. Figures
+are the slow corner in ``func``, from the flow's own reports.
+
+=====  ==========  ==========  ==================  =========  ===========  ======  ========  =====  ===============
+Run    Date        Commit      Stage reached       WNS (ns)   TNS (ns)     Hold    Overflow  DRC    Area (um2)
+=====  ==========  ==========  ==================  =========  ===========  ======  ========  =====  ===============
+T1     2026-12-23  5c46dc0     synthesis           n/a        n/a          n/a     n/a       n/a    2,702,998 (1)
+P1     2026-12-23  5c46dc0     global placement    -12.614    -8,625.9     n/a     n/a       n/a    1,989,736 (2)
+=====  ==========  ==========  ==================  =========  ===========  ======  ========  =====  ===============
+
+(1) Synthesized area with the seven SRAMs. (2) Placed standard-cell area, no
+SRAMs. Hold, overflow and DRC are not measured before the clock tree and
+routing. Each run has its record: T1 in trial_synthesis.rst, P1 in
+first_placement.rst.
