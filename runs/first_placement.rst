@@ -43,3 +43,10 @@ clock-tree stage and was not run.
 
 Nothing after placement was run. Hold, the fast corner, congestion and
 routing are not measured.
+
+Run P2 is the same flow from a clean checkout of commit 94a8496 under CI,
+with an empty home folder, which took 12.3 minutes for the whole CI. The
+floorplan is unchanged. Placement gave 127,900 cells, 1,989,974 um2, WNS
+-10.451 ns and TNS -8,116.5 ns. The worst path has the same cause. The
+difference from P1 comes from the flow's settings at the time of each run,
+since the RTL is the same.

@@ -10,9 +10,10 @@ Run    Date        Commit      Stage reached       WNS (ns)   TNS (ns)     Hold 
 =====  ==========  ==========  ==================  =========  ===========  ======  ========  =====  ===============
 T1     2026-12-23  5c46dc0     synthesis           n/a        n/a          n/a     n/a       n/a    2,702,998 (1)
 P1     2026-12-23  5c46dc0     global placement    -12.614    -8,625.9     n/a     n/a       n/a    1,989,736 (2)
+P2     2026-12-23  94a8496     global placement    -10.451    -8,116.5     n/a     n/a       n/a    1,989,974 (2)
 =====  ==========  ==========  ==================  =========  ===========  ======  ========  =====  ===============
 
 (1) Synthesized area with the seven SRAMs. (2) Placed standard-cell area, no
 SRAMs. Hold, overflow and DRC are not measured before the clock tree and
-routing. Each run has its record: T1 in trial_synthesis.rst, P1 in
+routing. Each run has its record: T1 in trial_synthesis.rst, P1 and P2 in
 first_placement.rst.

@@ -10,7 +10,7 @@ one flat block (`rach_top`) in IHP SG13G2 at 118 MHz, with seven
 RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs, built with the project's own Yosys and
 OpenROAD scripts driven by make.
 
-![Placement of run P1](doc/images/placement.png)
+![Placement of run P2](doc/images/placement.png)
 
 The design is **not signed off**. It is at the trial-netlist stage: the full RTL
 is written and placed, but no bench run passes yet, and size and timing are far
@@ -18,18 +18,17 @@ from their targets.
 
 ## Targets
 
-Figures come from commit 5c46dc0 (RTL) with the flow of this commit, runs T1 and
-P1 in `runs/`.
+Figures come from the CI run of commit 94a8496 (runs T1 and P2 in `runs/`).
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Core clock, slow corner, placed | WNS at least -0.42 ns (5% of 8.474 ns) | -12.614 ns (P1) | open |
+| Core clock, slow corner, placed | WNS at least -0.42 ns (5% of 8.474 ns) | -10.451 ns (P2) | open |
 | Size | about 30,500 cells (size check: 1.5 x 61,000) | 114,238 cells (T1) | open |
 | Correlator lanes | 1 or 2, nearer the planned size | 1 | set |
 | rep_cycles x lanes | at most 384 | not measured (bench fails) | open |
 | Refinement loop | at most 24 cycles | 21 in the unit test of the loop; not measured on the block | open |
-| Utilization | 50% of the core less the SRAMs | 49.86% (P1) | met |
-| Outline | about 4:1, set by 50% utilization | 3317.76 x 1481.76 um, 2.25:1 (P1) | aspect gives way to utilization |
+| Utilization | 50% of the core less the SRAMs | 49.86% (P2) | met |
+| Outline | about 4:1, set by 50% utilization | 3317.76 x 1481.76 um, 2.25:1 (P2) | aspect gives way to utilization |
 | Setup and hold at slow and fast corners, routed | no negative slack | not routed | open |
 | Static IR drop | within 3% per rail | not measured | open |
 | DRC, LVS | clean | no GDS | open |
@@ -45,9 +44,13 @@ Every miss stands in `signoff/pending` with its figure. The main ones are:
   Coverage and mutants wait for a passing bench.
 - Size: 3.7 times the planned cells (runs/trial_synthesis.rst). The plan is not
   corrected yet, because multiplier sharing comes first.
-- Timing: -12.6 ns at placement, from an unpipelined select and product in the
+- Timing: -10.5 ns at placement, from an unpipelined select and product in the
   channel estimate and several units around -2 ns (runs/first_placement.rst).
 - Not built yet: clock tree, routing, GDS, hand-off views, power and IR drop.
+- The locked `cells = 61000` is described as twice the planned 30,500, but the
+  size check reads `cells` as the planned size and allows 1.5 times it, so the
+  locked figure admits 91,500 cells, three times the specification's plan. The
+  item is pending until the limit is corrected.
 - Every row of the design-review table (doc/design_review.rst) is open, because
   none of its tests passes yet.
 
