@@ -37,11 +37,16 @@ Figures come from the CI run of commit 94a8496 (runs T1 and P2 in `runs/`).
 
 Every miss stands in `signoff/pending` with its figure. The main ones are:
 
-- The bench: no run passes. In the bench the ring node answers no frame, so no
-  configuration is committed. A frame sent to `rach_top` by a short scratch
-  simulation is answered, and the cause is not found yet. Detections also arrive
-  for carriers 1 and 3 only, with scores that differ from the reference model.
-  Coverage and mutants wait for a passing bench.
+- The bench: no run passes. Its port agents drive and sample in the code that
+  resumes after `@(posedge clk)`, which under Verilator's timing mode runs after
+  the design's flops have updated. The ring node therefore sees each start byte
+  with its old frame index and answers no frame, so no configuration is
+  committed, and handshakes on `tone_tready` are read after the edge. A frame
+  driven to `rach_top` by a plain sequence is answered. The agents must drive on
+  the falling edge and take handshakes from pre-edge values. Detections that
+  arrive only for carriers 1 and 3, with scores that differ from the reference
+  model, are not diagnosed apart from this. Coverage and mutants wait for a
+  passing bench.
 - Size: 3.7 times the planned cells (runs/trial_synthesis.rst). The plan is not
   corrected yet, because multiplier sharing comes first.
 - Timing: -10.5 ns at placement, from an unpipelined select and product in the
