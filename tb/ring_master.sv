@@ -47,19 +47,25 @@ module ring_master (
     end
   end
 
+  // Frames are driven a little after the edge, because code that resumes at
+  // the edge can run after the design's flops have already taken it
+  localparam realtime DRIVE_DELAY = 0.1;
+
   // The first bytes of a frame, left for the next start of frame to cut
   task automatic send_partial(input logic [7:0] frame [7], input int count);
     while (locked) @(posedge clk);
     locked = 1;
     for (int i = 0; i < count; i++) begin
       @(posedge clk);
-      ring_in_valid <= 1'b1;
-      ring_in_sof <= (i == 0);
-      ring_in_data <= frame[i];
+      #(DRIVE_DELAY);
+      ring_in_valid = 1'b1;
+      ring_in_sof = (i == 0);
+      ring_in_data = frame[i];
     end
     @(posedge clk);
-    ring_in_valid <= 1'b0;
-    ring_in_sof <= 1'b0;
+    #(DRIVE_DELAY);
+    ring_in_valid = 1'b0;
+    ring_in_sof = 1'b0;
     locked = 0;
   endtask
 
@@ -79,18 +85,21 @@ module ring_master (
         ok = 0;
         break;
       end
+      #(DRIVE_DELAY);
       while (i != 0 && gap_percent != 0 && $urandom_range(99) < gap_percent) begin
-        ring_in_valid <= 1'b0;
-        ring_in_sof <= 1'b0;
+        ring_in_valid = 1'b0;
+        ring_in_sof = 1'b0;
         @(posedge clk);
+        #(DRIVE_DELAY);
       end
-      ring_in_valid <= 1'b1;
-      ring_in_sof <= (i == 0);
-      ring_in_data <= frame[i];
+      ring_in_valid = 1'b1;
+      ring_in_sof = (i == 0);
+      ring_in_data = frame[i];
     end
     @(posedge clk);
-    ring_in_valid <= 1'b0;
-    ring_in_sof <= 1'b0;
+    #(DRIVE_DELAY);
+    ring_in_valid = 1'b0;
+    ring_in_sof = 1'b0;
     waited = 0;
     while (ok && received.size() < 7 && waited < ANSWER_CYCLES) begin
       if (!rst_n) ok = 0;

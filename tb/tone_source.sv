@@ -32,6 +32,14 @@ module tone_source (
   int     flushes = 0;
   int     accepted = 0;
   int     gap_percent = 35;
+  logic   ready_before_edge = 1'b0;
+
+  // Beats are driven a little after the edge, and tready is taken at the
+  // falling edge, because code that resumes at the rising edge can run after
+  // the design's flops have already taken it
+  localparam realtime DRIVE_DELAY = 0.1;
+
+  always @(negedge clk) ready_before_edge = tone_tready;
 
   task automatic load(input string name);
     $readmemh({"tests/cases/", name, "_tones.hex"}, beats);
@@ -68,6 +76,7 @@ module tone_source (
     int flags;
     int epoch;
     logic [15:0] user;
+    bit taken;
     start = int'(segments[item.segment + 1][95:64]);
     count = int'(segments[item.segment + 1][63:32]);
     repeats = int'(segments[item.segment + 1][31:16]);
@@ -83,18 +92,23 @@ module tone_source (
 
         if (item.pacing != PACE_BURST) begin
           while ($urandom_range(99) < gap_percent && epoch == flushes) begin
-            tone_tvalid <= 1'b0;
+            tone_tvalid = 1'b0;
             @(posedge clk);
+            #(DRIVE_DELAY);
           end
         end
-        tone_tvalid <= 1'b1;
-        tone_tuser <= user;
-        tone_tdata <= beats[start + i + 1][63:0];
-        do @(posedge clk); while (!tone_tready && epoch == flushes);
+        tone_tvalid = 1'b1;
+        tone_tuser = user;
+        tone_tdata = beats[start + i + 1][63:0];
+        do begin
+          @(posedge clk);
+          taken = ready_before_edge;
+          #(DRIVE_DELAY);
+        end while (!taken && epoch == flushes);
         if (epoch == flushes) accepted++;
       end
     end
-    tone_tvalid <= 1'b0;
+    tone_tvalid = 1'b0;
     playing = 0;
   endtask
 
@@ -104,6 +118,7 @@ module tone_source (
     tone_tdata = '0;
     forever begin
       @(posedge clk);
+      #(DRIVE_DELAY);
       if (pending.size() != 0) play(pending.pop_front());
     end
   end
