@@ -179,6 +179,7 @@ module atan_cordic (
   logic signed [15:0] norm_x;
   logic signed [15:0] norm_y;
   logic [3:0]         stage_tag [6:1];
+  logic               stage_zero [6:1];
 
   // Leading significant bit of the pair, by bytes and then within the byte
   function automatic logic [4:0] leading_position(input logic [31:0] x, input logic [31:0] y);
@@ -218,7 +219,8 @@ module atan_cordic (
     position = select_refine ? refine_position : estimator_position;
     norm_x <= 16'({x, 14'd0} >> position);
     norm_y <= 16'({y, 14'd0} >> position);
-    stage_tag[1] <= select_refine ? ref_atan_tag : est_atan_tag;
+    stage_tag[1]  <= select_refine ? ref_atan_tag : est_atan_tag;
+    stage_zero[1] <= x == '0 && y == '0;
   end
 
   // ---------------------------------------------------------------------------
@@ -302,7 +304,8 @@ module atan_cordic (
     cordic_y[2]  <= back_sum[1];
     cordic_z[2]  <= {turn[15] ^ fold_x_sign, turn[14:0]};
     reverse[2]    <= negative;
-    stage_tag[2] <= stage_tag[1];
+    stage_tag[2]  <= stage_tag[1];
+    stage_zero[2] <= stage_zero[1];
   end
 
   // ---------------------------------------------------------------------------
@@ -358,7 +361,8 @@ module atan_cordic (
       cordic_y[stage]  <= back_sum[BACK_BASE+1];
       cordic_z[stage]  <= back_sum[BACK_BASE+2][15:0];
       reverse[stage]   <= reverse[stage-1];
-      stage_tag[stage] <= stage_tag[stage-1];
+      stage_tag[stage]  <= stage_tag[stage-1];
+      stage_zero[stage] <= stage_zero[stage-1];
     end
   end
 
@@ -393,8 +397,9 @@ module atan_cordic (
     back_cin[11] = 1'b0;
   end
 
+  // The iterations give no defined angle for (0, 0), so it is forced to 0
   always_ff @(posedge clk_gated) begin
-    result_angle <= back_sum[11][15:0];
+    result_angle <= stage_zero[5] ? 16'd0 : back_sum[11][15:0];
     result_tag   <= stage_tag[5];
   end
 
