@@ -208,6 +208,8 @@ module rach_tb;
   // ==========================================================================
 
   int errors = 0;
+  int last_phase = -1;
+  int last_op_index = -1;
 
   function automatic int total_errors();
     return errors + scoreboard.errors + tones.errors;
@@ -252,7 +254,8 @@ module rach_tb;
       endcase
     end
     #(limit * 1.0e6);
-    fail($sformatf("watchdog expired after %0.1f ms", limit));
+    fail($sformatf("watchdog expired after %0.1f ms, in phase %0d at script line %0d", limit, last_phase,
+                   last_op_index));
     finish_run();
   end
 
@@ -530,6 +533,8 @@ module rach_tb;
       a = int'(script[pc][87:64]);
       b = script[pc][63:32];
       c = script[pc][31:0];
+      last_phase = phase;
+      last_op_index = pc;
       pc++;
       waited = 0;
       case (op)
@@ -787,7 +792,7 @@ module rach_tb;
       end
     join_any
     disable fork;
-    if (finished) fail("traffic ended beats_seen the core reset");
+    if (finished) fail("traffic ended before the core reset");
     random_offset();
     core_reset_assert();
     repeat (3) @(posedge clk_core);
@@ -883,7 +888,7 @@ module rach_tb;
               finished = 1;
             end
             begin
-              while (!cut) @(posedge clk_core);
+              wait (cut);
             end
           join_any
           disable fork;
