@@ -1092,8 +1092,9 @@ def build_hops():
 
     config = Config(reps=(0, 7, 1, 0))
     case.configure(config)
+    # reserved bit 11 set on every beat, which ingest must ignore
     turning = make_user(case, 2, 0, 2100, -3100, 3000)
-    found = case.tones(case.occasion_beats(2, [turning], 2))
+    found = case.tones([(user | 1 << 11, data) for user, data in case.occasion_beats(2, [turning], 2)])
     expect_candidates(case, found, [(2, 0)])
     words = case.detections[found[0]]["detection"].words
     if words[3] == (0, 0) or words[2] == (0, 0):

@@ -117,7 +117,7 @@ module tone_ingest (
     if (prach_symbol < 5'd5)  prach_group = 2'd0;
     group_start    = prach_symbol == 5'd0 || prach_symbol == 5'd5
                   || prach_symbol == 5'd10 || prach_symbol == 5'd15;
-    prach_legal    = !beat_user[11] && prach_symbol <= 5'd19 && prach_tone <= 6'd47;
+    prach_legal    = prach_symbol <= 5'd19 && prach_tone <= 6'd47;
     occasion_start = occasion_flag && prach_symbol == 5'd0 && prach_tone == 6'd0;
     repetition_end = prach_symbol == 5'd19 && prach_tone == 6'd47;
   end
@@ -131,8 +131,7 @@ module tone_ingest (
   always_comb begin
     pusch_symbol = beat_user[8:6];
     pusch_tone   = beat_user[3:0];
-    pusch_legal  = beat_user[12:9] == '0 && beat_user[5:4] == '0
-                && pusch_symbol <= 3'd6 && pusch_tone <= 4'd11;
+    pusch_legal  = pusch_symbol <= 3'd6 && pusch_tone <= 4'd11;
     slot_start   = pusch_symbol == 3'd0 && pusch_tone == 4'd0;
   end
 
