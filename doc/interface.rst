@@ -218,8 +218,11 @@ first failing check gives the reason of its refusal report. An accepted command
 sends no report. It marks the entry placed and loads the carrier's context,
 and the Msg3 starts with the first slot of that carrier whose symbol 0, tone 0
 is accepted after the command. The port accepts at most one command per cycle.
-``cmd_ready`` is low during a core reset and the reload that follows it, and
-while the report queue could not take a refusal report.
+``cmd_ready`` is low during a core reset and the reload that follows it, while
+a command waits for its decision, and while the report queue could not take a
+refusal report. Because ``cmd_ready`` is a flop, it already drops when the
+queue holds seven of its eight entries, so it is never high while the queue is
+full.
 
 ==================
 6. Register ring

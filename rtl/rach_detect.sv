@@ -75,6 +75,7 @@ module rach_detect #(
   input  logic        rq_valid,
   output logic        rq_ready,
   input  logic [63:0] rq_data,
+  output logic        rq_room,
 
   output logic [63:0] rpt_data,
   output logic        rpt_valid,
@@ -363,6 +364,7 @@ module rach_detect #(
     .rq_valid  (rq_valid),
     .rq_ready  (rq_ready),
     .rq_data   (rq_data),
+    .rq_room   (rq_room),
     .rpt_data  (rpt_data),
     .rpt_valid (rpt_valid),
     .rpt_ready (rpt_ready)

@@ -82,7 +82,8 @@ module rach_msg3 (
   // Report queue
   output logic        rq_valid,
   input  logic        rq_ready,
-  output logic [63:0] rq_data
+  output logic [63:0] rq_data,
+  input  logic        rq_room
 );
 
   // ---------------------------------------------------------------------------
@@ -97,6 +98,7 @@ module rach_msg3 (
     .clk         (clk_core),
     .rst_n       (rst_n),
     .core_open   (core_open),
+    .report_room (rq_room),
     .cmd_data    (cmd_data),
     .cmd_valid   (cmd_valid),
     .cmd_ready   (cmd_ready),

@@ -335,6 +335,7 @@ module rach_top #(
   logic        rq_valid;
   logic        rq_ready;
   logic [63:0] rq_data;
+  logic        rq_room;
 
   rach_detect #(
     .LANES (LANES)
@@ -401,6 +402,7 @@ module rach_top #(
     .rq_valid           (rq_valid),
     .rq_ready           (rq_ready),
     .rq_data            (rq_data),
+    .rq_room            (rq_room),
     .rpt_data           (rpt_data),
     .rpt_valid          (rpt_valid),
     .rpt_ready          (rpt_ready)
@@ -470,7 +472,8 @@ module rach_top #(
     .est_atan_res_tag   (est_atan_res_tag),
     .rq_valid           (rq_valid),
     .rq_ready           (rq_ready),
-    .rq_data            (rq_data)
+    .rq_data            (rq_data),
+    .rq_room            (rq_room)
   );
 
 endmodule

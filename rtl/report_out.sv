@@ -9,6 +9,7 @@ module report_out (
   input  logic        rq_valid,
   output logic        rq_ready,
   input  logic [63:0] rq_data,
+  output logic        rq_room,
 
   output logic [63:0] rpt_data,
   output logic        rpt_valid,
@@ -34,10 +35,12 @@ module report_out (
       count     <= '0;
       rpt_valid <= 1'b0;
       rq_ready  <= 1'b0;
+      rq_room   <= 1'b0;
     end else begin
       count     <= count_next;
       rpt_valid <= count_next != 0;
       rq_ready  <= count_next < 4'(DEPTH);
+      rq_room   <= count_next < 4'(DEPTH - 1);
     end
   end
 
