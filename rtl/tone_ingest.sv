@@ -89,51 +89,64 @@ module tone_ingest (
   // Classify
   // ==========================================================================
 
-  logic [1:0] carrier;
-  logic       channel_pusch;
-  logic       enabled;
+  // The TUSER fields are decoded at the port and held as flags beside the
+  // beat, which keeps the carrier select off the stall and queue paths
+  typedef struct packed {
+    logic [3:0] carrier;
+    logic       pusch;
+    logic       prach_legal;
+    logic       occasion_start;
+    logic       repetition_end;
+    logic       group_start;
+    logic [1:0] group;
+    logic       pusch_legal;
+    logic       slot_start;
+  } decode_t;
 
-  assign carrier       = beat_user[15:14];
-  assign channel_pusch = beat_user[13];
-  assign enabled       = cfg_enable[carrier];
+  function automatic decode_t decoded(input logic [15:0] user);
+    decode_t    flags;
+    logic [4:0] symbol;
+    logic [5:0] tone;
+    symbol = user[10:6];
+    tone   = user[5:0];
+    flags.carrier        = 4'(1) << user[15:14];
+    flags.pusch          = user[13];
+    flags.prach_legal    = symbol <= 5'd19 && tone <= 6'd47;
+    flags.occasion_start = user[12] && symbol == 5'd0 && tone == 6'd0;
+    flags.repetition_end = symbol == 5'd19 && tone == 6'd47;
+    flags.group_start    = symbol == 5'd0 || symbol == 5'd5 || symbol == 5'd10 || symbol == 5'd15;
+    flags.group          = 2'd3;
+    if (symbol < 5'd15) flags.group = 2'd2;
+    if (symbol < 5'd10) flags.group = 2'd1;
+    if (symbol < 5'd5)  flags.group = 2'd0;
+    flags.pusch_legal    = user[8:6] <= 3'd6 && user[3:0] <= 4'd11;
+    flags.slot_start     = user[8:6] == 3'd0 && user[3:0] == 4'd0;
+    return flags;
+  endfunction
 
-  // NPRACH fields
-  logic       occasion_flag;
-  logic [4:0] prach_symbol;
-  logic [5:0] prach_tone;
-  logic [1:0] prach_group;
-  logic       group_start;
-  logic       prach_legal;
-  logic       occasion_start;
-  logic       repetition_end;
+  decode_t beat;
 
-  always_comb begin
-    occasion_flag = beat_user[12];
-    prach_symbol  = beat_user[10:6];
-    prach_tone    = beat_user[5:0];
-    prach_group   = 2'd3;
-    if (prach_symbol < 5'd15) prach_group = 2'd2;
-    if (prach_symbol < 5'd10) prach_group = 2'd1;
-    if (prach_symbol < 5'd5)  prach_group = 2'd0;
-    group_start    = prach_symbol == 5'd0 || prach_symbol == 5'd5
-                  || prach_symbol == 5'd10 || prach_symbol == 5'd15;
-    prach_legal    = prach_symbol <= 5'd19 && prach_tone <= 6'd47;
-    occasion_start = occasion_flag && prach_symbol == 5'd0 && prach_tone == 6'd0;
-    repetition_end = prach_symbol == 5'd19 && prach_tone == 6'd47;
+  always_ff @(posedge clk) begin
+    if (handshake) begin
+      beat <= decoded(tone_tuser);
+    end
   end
 
-  // NPUSCH fields
+  logic [1:0] carrier;
+  logic [5:0] prach_tone;
   logic [2:0] pusch_symbol;
   logic [3:0] pusch_tone;
-  logic       pusch_legal;
+  logic       occasion_start;
+  logic       repetition_end;
   logic       slot_start;
 
-  always_comb begin
-    pusch_symbol = beat_user[8:6];
-    pusch_tone   = beat_user[3:0];
-    pusch_legal  = pusch_symbol <= 3'd6 && pusch_tone <= 4'd11;
-    slot_start   = pusch_symbol == 3'd0 && pusch_tone == 4'd0;
-  end
+  assign carrier        = beat_user[15:14];
+  assign prach_tone     = beat_user[5:0];
+  assign pusch_symbol   = beat_user[8:6];
+  assign pusch_tone     = beat_user[3:0];
+  assign occasion_start = beat.occasion_start;
+  assign repetition_end = beat.repetition_end;
+  assign slot_start     = beat.slot_start;
 
   // ==========================================================================
   // Carrier schedules
@@ -162,11 +175,11 @@ module tone_ingest (
   assign final_repetition = repetition[carrier] == 7'((8'd1 << reps_code[carrier]) - 8'd1);
 
   always_comb begin
-    prach_takes = beat_valid && !channel_pusch && prach_legal && enabled
-               && (prach_sync[carrier] || occasion_start);
-    pusch_takes = beat_valid && channel_pusch && pusch_legal && enabled
-               && (pusch_sync[carrier] || slot_start);
-    stall       = prach_takes && (pending[carrier] || queue_full);
+    prach_takes = beat_valid && !beat.pusch && beat.prach_legal
+               && |(beat.carrier & cfg_enable & (prach_sync | {4{occasion_start}}));
+    pusch_takes = beat_valid && beat.pusch && beat.pusch_legal
+               && |(beat.carrier & cfg_enable & (pusch_sync | {4{slot_start}}));
+    stall       = prach_takes && (|(beat.carrier & pending) || queue_full);
     beat_move   = beat_valid && !stall;
   end
 
@@ -331,10 +344,14 @@ module tone_ingest (
     logic [51:0] addend;
   } operation_t;
 
-  // Two-entry shift queue, head in entry 0
-  operation_t queue [2];
-  logic       queue_push;
-  logic       queue_pop;
+  // Two-entry ring. The free entry at the tail takes every arriving
+  // operation, and a push only moves the tail, so the stall decision never
+  // drives the entry enables.
+  operation_t  queue [2];
+  logic        queue_head;
+  logic        queue_tail;
+  logic        queue_push;
+  logic        queue_pop;
   operation_t  arriving;
   operation_t  head;
   logic [51:0] scaled;
@@ -343,34 +360,33 @@ module tone_ingest (
     for (int k = 0; k < 4; k++) begin
       scaled[13*k +: 13] = beat_data[16*k+3 +: 13];
     end
-    arriving.buffer     = prach_group[0];
-    arriving.addr       = {carrier, prach_group[1], prach_tone};
-    arriving.write_only = group_start;
+    arriving.buffer     = beat.group[0];
+    arriving.addr       = {carrier, beat.group[1], prach_tone};
+    arriving.write_only = beat.group_start;
     arriving.request    = repetition_end;
     arriving.addend     = scaled;
     queue_push = prach_takes && !stall;
-    head       = queue[0];
+    head       = queue[queue_head];
   end
 
   assign queue_full       = queue_count == 2'd2;
   assign queue_count_next = queue_count + 2'(queue_push) - 2'(queue_pop);
 
   always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      queue[0] <= (queue_push && queue_count == 2'd1) ? arriving : queue[1];
-    end else if (queue_push && queue_count == 2'd0) begin
-      queue[0] <= arriving;
-    end
-    if (queue_push && queue_count_next == 2'd2) begin
-      queue[1] <= arriving;
+    if (!queue_full) begin
+      queue[queue_tail] <= arriving;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= '0;
+      queue_head  <= 1'b0;
+      queue_tail  <= 1'b0;
     end else begin
       queue_count <= queue_count_next;
+      if (queue_pop)  queue_head <= !queue_head;
+      if (queue_push) queue_tail <= !queue_tail;
     end
   end
 
@@ -451,7 +467,7 @@ module tone_ingest (
       flight_addr[k]    <= flight_addr[k-1];
       flight_request[k] <= flight_request[k-1];
     end
-    if (issue_read) begin
+    if (addend_count != 2'd3) begin
       addend_fifo[addend_tail] <= head.addend;
     end
   end
