@@ -87,10 +87,15 @@ module report_out (
     end
   end
 
+  // rpt_ready is the last select in front of the port register
+  logic [63:0] next_word;
+  logic [63:0] held_word;
+
+  assign next_word = stored != 0 ? entry[head] : rq_data;
+  assign held_word = rpt_valid ? rpt_data : next_word;
+
   always_ff @(posedge clk) begin
-    if (advance) begin
-      rpt_data <= stored != 0 ? entry[head] : rq_data;
-    end
+    rpt_data <= rpt_ready ? next_word : held_word;
   end
 
 endmodule

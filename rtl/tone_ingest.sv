@@ -64,9 +64,11 @@ module tone_ingest (
   logic [63:0] beat_data;
   logic [15:0] beat_user;
   logic        beat_move;
+  logic        beat_hold;
   logic        handshake;
 
   assign handshake = tone_tvalid && tone_tready;
+  assign beat_hold = beat_valid && !beat_move;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -78,8 +80,11 @@ module tone_ingest (
     end
   end
 
+  // The register loads whenever its beat is not held. Ready is always low
+  // while a beat is held, so every handshake finds it loading, and the late
+  // tvalid reaches only the valid bit and ready.
   always_ff @(posedge clk) begin
-    if (handshake) begin
+    if (!beat_hold) begin
       beat_data <= tone_tdata;
       beat_user <= tone_tuser;
     end
@@ -127,7 +132,7 @@ module tone_ingest (
   decode_t beat;
 
   always_ff @(posedge clk) begin
-    if (handshake) begin
+    if (!beat_hold) begin
       beat <= decoded(tone_tuser);
     end
   end
@@ -259,24 +264,22 @@ module tone_ingest (
   // Ready comes from a flop and is lowered one cycle ahead for any NPRACH beat
   // that might have to wait. A beat that turns out to be dropped costs one bubble.
   // A held beat is taken into the port register and waits there with ready low.
-  logic        next_beat_valid;
-  logic [15:0] next_beat_user;
-  logic        next_may_stall;
+  logic        arriving_may_stall;
+  logic        held_may_stall;
   logic [1:0]  queue_count;
   logic [1:0]  queue_count_next;
 
   always_comb begin
-    next_beat_valid = handshake || (beat_valid && !beat_move);
-    next_beat_user  = handshake ? tone_tuser : beat_user;
-    next_may_stall  = !next_beat_user[13]
-                   && (pending_next[next_beat_user[15:14]] || queue_count_next == 2'd2);
+    arriving_may_stall = !tone_tuser[13]
+                      && (pending_next[tone_tuser[15:14]] || queue_count_next == 2'd2);
+    held_may_stall     = !beat.pusch && (|(beat.carrier & pending_next) || queue_count_next == 2'd2);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tone_tready <= 1'b0;
     end else begin
-      tone_tready <= core_open && !(next_beat_valid && next_may_stall);
+      tone_tready <= core_open && !(handshake ? arriving_may_stall : beat_hold && held_may_stall);
     end
   end
 
