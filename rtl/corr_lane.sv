@@ -554,35 +554,47 @@ module corr_lane #(
 
   // Pair sums carry at most 27 bits. The 31-bit clamp before the magnitude can
   // never act and is left out.
-  logic [26:0] flipped_re;
-  logic [26:0] flipped_im;
-  logic [26:0] abs_re;
-  logic [26:0] abs_im;
+  logic [26:0]    flipped_re;
+  logic [26:0]    flipped_im;
+  logic [WIDTH:0] flipped_difference;
+  logic           flipped_equal;
+  logic [26:0]    abs_re;
+  logic [26:0]    abs_im;
+  logic           re_major;
 
   assign flipped_re = pair_re ^ {27{pair_re[26]}};
   assign flipped_im = pair_im ^ {27{pair_im[26]}};
 
+  // The larger magnitude is chosen from the ones' complements, beside the
+  // absolute values. A tie there is broken by the signs, since a negative
+  // component is one larger than its complement.
+  always_comb begin
+    flipped_difference = prefix_add(vector_t'(flipped_re), ~vector_t'(flipped_im), 1'b1);
+    flipped_equal      = flipped_re == flipped_im;
+  end
+
   always_ff @(posedge clk_lane) begin
     if (add_step) begin
-      abs_re <= 27'(prefix_add(vector_t'(flipped_re), '0, pair_re[26]));
-      abs_im <= 27'(prefix_add(vector_t'(flipped_im), '0, pair_im[26]));
+      abs_re   <= 27'(prefix_add(vector_t'(flipped_re), '0, pair_re[26]));
+      abs_im   <= 27'(prefix_add(vector_t'(flipped_im), '0, pair_im[26]));
+      re_major <= !flipped_difference[WIDTH-1] && (!flipped_equal || pair_re[26] || !pair_im[26]);
     end
   end
 
-  logic [WIDTH:0] major_re;
-  logic [WIDTH:0] major_im;
-  logic [WIDTH:0] compare;
+  logic [26:0]    major;
+  logic [26:0]    minor;
+  logic [WIDTH:0] major_sum;
   logic [27:0]    magnitude;
 
   always_comb begin
-    major_re = prefix_add(vector_t'(abs_re), vector_t'(abs_im[26:1]), 1'b0);
-    major_im = prefix_add(vector_t'(abs_im), vector_t'(abs_re[26:1]), 1'b0);
-    compare  = prefix_add(vector_t'(abs_re), ~vector_t'(abs_im), 1'b1);
+    major     = re_major ? abs_re : abs_im;
+    minor     = re_major ? abs_im : abs_re;
+    major_sum = prefix_add(vector_t'(major), vector_t'(minor[26:1]), 1'b0);
   end
 
   always_ff @(posedge clk_lane) begin
     if (age_valid[14] || age_valid[16] || age_valid[18]) begin
-      magnitude <= compare[WIDTH-1] ? major_im[27:0] : major_re[27:0];
+      magnitude <= major_sum[27:0];
     end
   end
 
