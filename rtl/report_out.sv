@@ -77,16 +77,13 @@ module report_out (
   // Entries
   // ==========================================================================
 
-  // rpt_ready is the last select in front of entry 0, between the word taken
-  // after a pop and the word taken when the port is idle
-  logic [63:0] ready_word;
-  logic [63:0] idle_word;
-
-  assign ready_word = valid[1] ? entry[1] : entry[0];
-  assign idle_word  = (valid[1] && !valid[0]) ? entry[1] : entry[0];
-
+  // Entry 0 copies entry 1 whenever its own word is taken or invalid, even
+  // when entry 1 is empty, since the copy is then marked invalid. This keeps
+  // the select to rpt_ready and one flag.
   always_ff @(posedge clk) begin
-    entry[0] <= rpt_ready ? ready_word : idle_word;
+    if (rpt_ready || !valid[0]) begin
+      entry[0] <= entry[1];
+    end
     for (int k = 1; k < DEPTH - 1; k++) begin
       if (move[k+1]) begin
         entry[k] <= entry[k+1];
