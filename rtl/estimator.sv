@@ -317,11 +317,9 @@ module estimator (
   // ==========================================================================
 
   // ta = t1 + e / 12 with e / 12 taken as (e * 5461) >>> 16, and 5461 = 21 * 257 + 64
+  // The angles hold still through the computation, so they are read directly
   logic signed [15:0] half_step;
-  logic signed [15:0] wide_step;
-  logic signed [15:0] first_angle;
   logic signed [15:0] residual;
-  logic signed [15:0] frequency;
   logic signed [20:0] times21;
   logic signed [22:0] partial;
   logic signed [28:0] product;
@@ -329,15 +327,12 @@ module estimator (
 
   always_ff @(posedge clk_gated) begin
     if (compute_step) begin
-      half_step   <= $signed(16'(angle[0] - angle[1])) >>> 1;
-      wide_step   <= $signed(16'(angle[2] - angle[3]));
-      first_angle <= $signed(angle[0]);
-      residual    <= wide_step - (half_step <<< 3) - (half_step <<< 2);
-      frequency   <= first_angle - half_step;
-      times21     <= 21'(residual) + (21'(residual) <<< 2) + (21'(residual) <<< 4);
-      partial     <= 23'(times21) + (23'(residual) <<< 6);
-      product     <= 29'(partial) + (29'(times21) <<< 8);
-      advance     <= half_step + 16'(product >>> 16);
+      half_step <= $signed(16'(angle[0] - angle[1])) >>> 1;
+      residual  <= $signed(16'(angle[2] - angle[3])) - (half_step <<< 3) - (half_step <<< 2);
+      times21   <= 21'(residual) + (21'(residual) <<< 2) + (21'(residual) <<< 4);
+      partial   <= 23'(times21) + (23'(residual) <<< 6);
+      product   <= 29'(partial) + (29'(times21) <<< 8);
+      advance   <= half_step + 16'(product >>> 16);
     end
   end
 
@@ -346,7 +341,7 @@ module estimator (
       det_carrier <= carrier;
       det_cand    <= {hit_index, hit_bank};
       det_ta      <= advance;
-      det_freq    <= frequency;
+      det_freq    <= angle[0] - half_step;
       det_score   <= hit_bank ? score_odd : score_even;
     end
   end
