@@ -92,7 +92,7 @@ module atan_cordic (
     if (!rst_n) begin
       stage_valid  <= '0;
       stage_refine <= '0;
-      gate_enable  <= 1'b0;
+      gate_enable  <= 1'b1;
     end else begin
       stage_valid  <= stage_valid_next;
       stage_refine <= {stage_refine[5:1], take_refine};

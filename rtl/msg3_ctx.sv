@@ -21,6 +21,8 @@ module msg3_ctx (
   input  logic [31:0] cmd_word,
   output logic        cmd_taken,
 
+  output logic        ctx_arm_valid,
+  output logic [1:0]  ctx_arm_carrier,
   output logic        ctx_start_valid,
   output logic [1:0]  ctx_start_carrier,
   output logic [5:0]  ctx_start_tag,
@@ -266,7 +268,7 @@ module msg3_ctx (
       busy         <= '0;
       end_seen     <= '0;
       last_seen    <= '0;
-      output_enable <= 1'b0;
+      output_enable <= 1'b1;
     end else begin
       for (int c = 0; c < 4; c++) begin
         if (end_grant && end_carrier == 2'(c)) begin
@@ -384,6 +386,12 @@ module msg3_ctx (
       load_slots   <= {1'b0, cmd_slots_minus_one} + 7'd1;
     end
   end
+
+  // The context is armed at once, so that a slot that starts right after the
+  // command is taken. Its parameters follow three cycles later, well ahead
+  // of the slot's pilot.
+  assign ctx_arm_valid   = load_valid;
+  assign ctx_arm_carrier = load_carrier;
 
   // The entry is read a cycle after the decision, which keeps the command
   // index off the wide data multiplexers. A placed entry is never rewritten.

@@ -105,6 +105,8 @@ module rach_msg3 (
     .cmd_taken   (cmd_taken)
   );
 
+  logic        ctx_arm_valid;
+  logic [1:0]  ctx_arm_carrier;
   logic        ctx_start_valid;
   logic [1:0]  ctx_start_carrier;
   logic [5:0]  ctx_start_tag;
@@ -136,6 +138,8 @@ module rach_msg3 (
     .cmd_pending       (cmd_pending),
     .cmd_word          (cmd_word),
     .cmd_taken         (cmd_taken),
+    .ctx_arm_valid     (ctx_arm_valid),
+    .ctx_arm_carrier   (ctx_arm_carrier),
     .ctx_start_valid   (ctx_start_valid),
     .ctx_start_carrier (ctx_start_carrier),
     .ctx_start_tag     (ctx_start_tag),
@@ -246,6 +250,8 @@ module rach_msg3 (
   refine loop_filter (
     .clk                (clk_core),
     .rst_n              (rst_n),
+    .ctx_arm_valid      (ctx_arm_valid),
+    .ctx_arm_carrier    (ctx_arm_carrier),
     .ctx_start_valid    (ctx_start_valid),
     .ctx_start_carrier  (ctx_start_carrier),
     .ctx_start_tag      (ctx_start_tag),

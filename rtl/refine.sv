@@ -6,6 +6,8 @@ module refine (
   input  logic         clk,
   input  logic         rst_n,
 
+  input  logic         ctx_arm_valid,
+  input  logic [1:0]   ctx_arm_carrier,
   input  logic         ctx_start_valid,
   input  logic [1:0]   ctx_start_carrier,
   input  logic [5:0]   ctx_start_tag,
@@ -363,7 +365,7 @@ module refine (
           loop_pending[c] <= 1'b0;
         end
 
-        if (ctx_start_valid && (ctx_start_carrier == 2'(c)) && !ctx_busy[c]) begin
+        if (ctx_arm_valid && (ctx_arm_carrier == 2'(c))) begin
           state[c]       <= ARMED;
           pilots_done[c] <= '0;
           parity[c]      <= 1'b0;
@@ -411,7 +413,7 @@ module refine (
     end
 
     always_ff @(posedge clk) begin
-      if (ctx_start_valid && (ctx_start_carrier == 2'(c)) && !ctx_busy[c]) begin
+      if (ctx_start_valid && (ctx_start_carrier == 2'(c))) begin
         tag[c]       <= ctx_start_tag;
         score[c]     <= ctx_start_score;
         rescore[c]   <= ctx_start_score;
@@ -512,9 +514,9 @@ module refine (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      demod_active <= 1'b0;
+      demod_active <= 1'b1;
     end else begin
-      demod_active <= (|ctx_busy) || ctx_start_valid;
+      demod_active <= (|ctx_busy) || ctx_arm_valid;
     end
   end
 
