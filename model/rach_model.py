@@ -326,8 +326,9 @@ class Msg3Result:
 
 
 def sine_cosine(phase):
+    # Sampled at the middle of each of the 1024 steps of a turn
     index = (phase & 0xFFFF) >> 6
-    angle = 2.0 * math.pi * index / 1024.0
+    angle = 2.0 * math.pi * (index + 0.5) / 1024.0
     return int(round(2047 * math.sin(angle))), int(round(2047 * math.cos(angle)))
 
 

@@ -28,9 +28,11 @@ module chan_est (
   output logic [383:0] slot_h
 );
 
-  localparam int W = 28;
-  localparam int ROWS = 25;
-  localparam int ACC = 21;
+  localparam int W     = 28;
+  localparam int ACC   = 21;
+  localparam int RES   = 25;
+  localparam int ROWS  = 8;
+  localparam int DEPTH = 4;
 
   logic clk_gated;
 
@@ -42,7 +44,7 @@ module chan_est (
   );
 
   // ---------------------------------------------------------------------------
-  // Carry-save multiplier functions
+  // Multiplier functions
   // ---------------------------------------------------------------------------
 
   // Radix-4 Booth digit as {negative, one, two}
@@ -56,26 +58,29 @@ module chan_est (
     endcase
   endfunction
 
-  // Partial products of a 16-bit or 12-bit multiplicand with the sign bit
-  // inverted. The matching constants and negation carries go in one row.
-  function automatic logic [W-1:0] wide_row(input logic [15:0] multiplicand, input logic [2:0] digit, input int k);
-    logic [16:0] row;
-    row = digit[1] ? {multiplicand[15], multiplicand} : digit[0] ? {multiplicand, 1'b0} : 17'd0;
-    if (digit[2]) begin
-      row = ~row;
+  // Partial products of a 17-bit multiplicand and a 14-bit factor, with every
+  // sign bit inverted. The constants of the inverted signs and the negation
+  // carries are collected in the last row.
+  function automatic logic [ROWS-1:0][W-1:0] booth_rows(input logic [16:0] multiplicand, input logic [13:0] factor,
+                                                        input int digits);
+    logic [ROWS-1:0][W-1:0] rows;
+    logic [W-1:0]           constant;
+    rows = '0;
+    constant = '0;
+    for (int k = 0; k < digits; k++) begin
+      logic [2:0]  digit;
+      logic [17:0] row;
+      digit = booth_digit({factor[2*k+1], factor[2*k], (k == 0) ? 1'b0 : factor[2*k-1]});
+      row = digit[1] ? {multiplicand[16], multiplicand} : digit[0] ? {multiplicand, 1'b0} : 18'd0;
+      if (digit[2]) begin
+        row = ~row;
+      end
+      row[17] = ~row[17];
+      rows[k] = W'(row) << (2 * k);
+      constant = constant + (W'(digit[2]) << (2 * k)) - (W'(1) << (17 + 2 * k));
     end
-    row[16] = ~row[16];
-    return W'(row) << (2 * k);
-  endfunction
-
-  function automatic logic [W-1:0] narrow_row(input logic [11:0] multiplicand, input logic [2:0] digit, input int k);
-    logic [12:0] row;
-    row = digit[1] ? {multiplicand[11], multiplicand} : digit[0] ? {multiplicand, 1'b0} : 13'd0;
-    if (digit[2]) begin
-      row = ~row;
-    end
-    row[12] = ~row[12];
-    return W'(row) << (2 * k);
+    rows[ROWS-1] = constant;
+    return rows;
   endfunction
 
   function automatic logic [1:0][W-1:0] compress(input logic [ROWS-1:0][W-1:0] rows_in);
@@ -84,7 +89,7 @@ module chan_est (
     int next;
     rows = rows_in;
     count = ROWS;
-    for (int level = 0; level < 8; level++) begin
+    for (int level = 0; level < 5; level++) begin
       if (count > 2) begin
         next = 0;
         for (int i = 0; i < ROWS; i += 3) begin
@@ -113,53 +118,10 @@ module chan_est (
     return {rows[1], rows[0]};
   endfunction
 
-  function automatic logic [2:0] digit_of(input logic [11:0] factor, input int k, input logic negate);
-    logic [2:0] digit;
-    digit = booth_digit({factor[2*k+1], factor[2*k], (k == 0) ? 1'b0 : factor[2*k-1]});
-    if (negate && (digit[1] || digit[0])) begin
-      digit[2] = ~digit[2];
-    end
-    return digit;
-  endfunction
-
-  // first * factor_first + second * factor_second, 16-bit multiplicands
-  function automatic logic [1:0][W-1:0] wide_pair(input logic [15:0] first, input logic [11:0] factor_first,
-                                                  input logic [15:0] second, input logic [11:0] factor_second,
-                                                  input logic negate_second);
-    logic [ROWS-1:0][W-1:0] rows;
-    logic [W-1:0]           constant;
-    rows = '0;
-    constant = '0;
-    for (int k = 0; k < 6; k++) begin
-      logic [2:0] digit_first;
-      logic [2:0] digit_second;
-      digit_first  = digit_of(factor_first, k, 1'b0);
-      digit_second = digit_of(factor_second, k, negate_second);
-      rows[k]     = wide_row(first, digit_first, k);
-      rows[6 + k] = wide_row(second, digit_second, k);
-      constant = constant + (W'(digit_first[2]) << (2 * k)) + (W'(digit_second[2]) << (2 * k)) - (W'(2) << (16 + 2 * k));
-    end
-    rows[12] = constant;
-    return compress(rows);
-  endfunction
-
-  // Sum of four 12 x 12 products, the residual of both antennas
-  function automatic logic [1:0][W-1:0] narrow_quad(input logic [3:0][11:0] multiplicand, input logic [3:0][11:0] factor,
-                                                    input logic [3:0] negate);
-    logic [ROWS-1:0][W-1:0] rows;
-    logic [W-1:0]           constant;
-    rows = '0;
-    constant = '0;
-    for (int p = 0; p < 4; p++) begin
-      for (int k = 0; k < 6; k++) begin
-        logic [2:0] digit;
-        digit = digit_of(factor[p], k, negate[p]);
-        rows[6 * p + k] = narrow_row(multiplicand[p], digit, k);
-        constant = constant + (W'(digit[2]) << (2 * k)) - (W'(1) << (12 + 2 * k));
-      end
-    end
-    rows[24] = constant;
-    return compress(rows);
+  // Three rows to two, with a free carry-in at bit 0
+  function automatic logic [1:0][W-1:0] full_add(input logic [W-1:0] a, input logic [W-1:0] b, input logic [W-1:0] c,
+                                                 input logic carry_in);
+    return {(((a & b) | (a & c) | (b & c)) << 1) | W'(carry_in), a ^ b ^ c};
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -167,22 +129,40 @@ module chan_est (
   // ---------------------------------------------------------------------------
 
   // Sklansky adders with every level kept as its own net, because synthesis
-  // otherwise folds them back into ripple chains. Adders 0 to 3 finish the
-  // pilot products, 4 to 7 accumulate, 8 and 9 finish the residual.
+  // otherwise folds them back into ripple chains. Adders 0 and 1 form the
+  // pre-sums of the multipliers, 2 to 5 finish the products, and 6 to 9
+  // accumulate the estimate or, on 6 and 7, sum the residual.
   localparam int ADDERS = 10;
   logic [ADDERS-1:0][W-1:0] add_a;
   logic [ADDERS-1:0][W-1:0] add_b;
+  logic [ADDERS-1:0]        add_carry;
   logic [ADDERS-1:0][W-1:0] add_sum;
 
+  function automatic int adder_width(input int n);
+    if (n < 2) begin
+      return 17;
+    end else if (n < 6) begin
+      return W;
+    end else if (n < 8) begin
+      return RES;
+    end else begin
+      return ACC;
+    end
+  endfunction
+
   for (genvar n = 0; n < ADDERS; n++) begin : adder
-    localparam int WIDTH = (n >= 4 && n < 8) ? ACC : W;
+    localparam int WIDTH = adder_width(n);
     localparam int LEVELS = $clog2(WIDTH);
     (* keep *) logic [LEVELS:0][WIDTH-1:0] carry_generate;
     (* keep *) logic [LEVELS-1:0][WIDTH-1:0] carry_propagate;
+    logic [WIDTH-1:0] operand_a;
+    logic [WIDTH-1:0] operand_b;
     logic [WIDTH-1:0] half_sum;
 
-    assign half_sum           = add_a[n][WIDTH-1:0] ^ add_b[n][WIDTH-1:0];
-    assign carry_generate[0]  = add_a[n][WIDTH-1:0] & add_b[n][WIDTH-1:0];
+    assign operand_a          = add_a[n][WIDTH-1:0];
+    assign operand_b          = add_b[n][WIDTH-1:0];
+    assign half_sum           = operand_a ^ operand_b;
+    assign carry_generate[0]  = (operand_a & operand_b) | WIDTH'(half_sum[0] & add_carry[n]);
     assign carry_propagate[0] = half_sum;
 
     for (genvar level = 0; level < LEVELS; level++) begin : prefix_level
@@ -202,7 +182,7 @@ module chan_est (
       end
     end
 
-    assign add_sum[n] = W'(half_sum ^ {carry_generate[LEVELS][WIDTH-2:0], 1'b0});
+    assign add_sum[n] = W'(half_sum ^ {carry_generate[LEVELS][WIDTH-2:0], add_carry[n]});
   end
 
   // ---------------------------------------------------------------------------
@@ -210,8 +190,8 @@ module chan_est (
   // ---------------------------------------------------------------------------
 
   // Each context keeps the factors of its next four pilot tones, indexed by
-  // tone modulo 4. A tone taken at the port starts the factor four tones on,
-  // three cycles before that tone can arrive at the earliest.
+  // tone modulo 4. A tone that enters the multipliers starts the factor four
+  // tones on, three cycles before that tone can follow at the earliest.
   logic [15:0]      generate_phase [4];
   logic [3:0]       generated      [4];
   logic [3:0]       consumed       [4];
@@ -235,26 +215,12 @@ module chan_est (
     generate_carrier = pick[0] ? 2'd0 : pick[1] ? 2'd1 : pick[2] ? 2'd2 : 2'd3;
   end
 
-  // Phase of each DMRS symbol, added so that the factor also removes it
-  function automatic logic [15:6] dmrs_phase(input logic [3:0] tone);
-    case (tone)
-      4'd0, 4'd3, 4'd6, 4'd9: return 10'h080;
-      4'd1, 4'd5, 4'd10:      return 10'h380;
-      4'd2, 4'd7:             return 10'h180;
-      default:                return 10'h280;
-    endcase
-  endfunction
-
-  logic [15:6] factor_phase;
-
-  assign factor_phase = generate_phase[generate_carrier][15:6] + dmrs_phase(generated[generate_carrier]);
-
   logic signed [11:0] factor_cos;
   logic signed [11:0] factor_sin;
 
   sincos_table table_pilot (
     .clk    (clk_gated),
-    .phase  (factor_phase),
+    .phase  (generate_phase[generate_carrier][15:6]),
     .cosine (factor_cos),
     .sine   (factor_sin)
   );
@@ -276,9 +242,56 @@ module chan_est (
     factor_slot    <= {factor_slot[0], generated[generate_carrier][1:0]};
   end
 
+  // ---------------------------------------------------------------------------
+  // Pilot queue
+  // ---------------------------------------------------------------------------
+
+  // The residual of a slot takes the multipliers for one cycle after the
+  // slot's last pilot tone. A pilot tone of another carrier that arrives then
+  // waits here, and tones behind it follow in order. One cycle is added for
+  // each earlier carrier whose residual runs inside a burst of pilots, so the
+  // fourth of four carriers' back-to-back pilots waits three cycles.
   logic pilot_event;
+  logic residual_slot;
+  logic operand_load;
 
   assign pilot_event = m3_valid && (m3_symbol == 3'd3) && pilot_open[m3_carrier];
+
+  logic [DEPTH-1:0][69:0] queue;
+  logic [1:0]             write_pointer;
+  logic [1:0]             read_pointer;
+  logic [2:0]             queue_count;
+  logic                   queue_pop;
+  logic                   queue_push;
+  logic [69:0]            next_tone;
+
+  assign queue_pop  = (queue_count != 3'd0) && !residual_slot;
+  assign queue_push = pilot_event && ((queue_count != 3'd0) || residual_slot);
+  assign next_tone  = (queue_count != 3'd0) ? queue[read_pointer] : {m3_carrier, m3_tone, m3_data};
+
+  assign operand_load = queue_pop || (pilot_event && !queue_push);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      queue_count   <= '0;
+    end else begin
+      if (queue_push) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (queue_pop) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+      queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (queue_push) begin
+      queue[write_pointer] <= {m3_carrier, m3_tone, m3_data};
+    end
+  end
 
   for (genvar c = 0; c < 4; c++) begin : generator
     logic take;
@@ -296,8 +309,8 @@ module chan_est (
         if (take) begin
           generated[c] <= generated[c] + 4'd1;
         end
-        if (pilot_event && (m3_carrier == 2'(c))) begin
-          consumed[c] <= m3_tone + 4'd1;
+        if (operand_load && (next_tone[69:68] == 2'(c))) begin
+          consumed[c] <= next_tone[67:64] + 4'd1;
         end
       end
     end
@@ -317,91 +330,223 @@ module chan_est (
   end
 
   // ---------------------------------------------------------------------------
-  // Pilot rotation
+  // Operand register
   // ---------------------------------------------------------------------------
 
-  // p * (cos - j sin), both antennas, in carry-save form and then resolved
-  logic [3:0][1:0][W-1:0] product;
-  logic [1:0]             stage_valid;
-  logic [1:0][1:0]        stage_carrier;
-  logic [1:0][3:0]        stage_tone;
+  // Complex product (a + j b) (c + j d) on three multipliers:
+  //   k1 = c (a + b), k2 = a (d - c), k3 = b (c + d)
+  //   real = k1 - k3, imaginary = k1 + k2
+  // A pilot tone p takes c = cos and d = -sin. The residual takes a + j b =
+  // H(n) and c + j d = conj(H(n-1)), per antenna.
+  logic                   operand_valid;
+  logic                   operand_residual;
+  logic [1:0]             operand_carrier;
+  logic [3:0]             operand_tone;
+  logic [1:0][15:0]       operand_a;
+  logic [1:0][15:0]       operand_b;
+  logic [1:0][11:0]       operand_c;
+  logic [1:0][12:0]       operand_difference;
+  logic [1:0][12:0]       operand_sum;
+
+  // Residual operands, loaded as the last pilot tone's estimate completes
+  logic                   product_valid;
+  logic                   product_residual;
+  logic [1:0]             product_carrier;
+  logic [3:0]             product_tone;
+  logic [1:0][1:0][11:0]  channel;
+  logic [1:0][47:0]       estimate [4];
+
+  assign residual_slot = product_valid && !product_residual && (product_tone == 4'd11);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_valid <= '0;
+      operand_valid <= 1'b0;
     end else begin
-      stage_valid <= {stage_valid[0], pilot_event};
+      operand_valid <= operand_load || residual_slot;
     end
   end
 
   always_ff @(posedge clk_gated) begin
-    logic [23:0] factor;
-    factor = factor_store[m3_carrier][m3_tone[1:0]];
-    product[0] <= wide_pair(m3_data[15:0],  factor[11:0], m3_data[31:16], factor[23:12], 1'b0);
-    product[1] <= wide_pair(m3_data[31:16], factor[11:0], m3_data[15:0],  factor[23:12], 1'b1);
-    product[2] <= wide_pair(m3_data[47:32], factor[11:0], m3_data[63:48], factor[23:12], 1'b0);
-    product[3] <= wide_pair(m3_data[63:48], factor[11:0], m3_data[47:32], factor[23:12], 1'b1);
-    stage_carrier <= {stage_carrier[0], m3_carrier};
-    stage_tone    <= {stage_tone[0], m3_tone};
+    logic [23:0]       factor;
+    logic signed [12:0] cosine;
+    logic signed [12:0] negative_sine;
+    logic [47:0]       previous;
+
+    factor        = factor_store[next_tone[69:68]][next_tone[65:64]];
+    cosine        = 13'(signed'(factor[11:0]));
+    negative_sine = -13'(signed'(factor[23:12]));
+    previous      = estimate[product_carrier][!slot_parity[product_carrier]];
+
+    operand_residual <= residual_slot;
+    if (residual_slot) begin
+      operand_carrier <= product_carrier;
+      for (int a = 0; a < 2; a++) begin
+        logic signed [12:0] previous_i;
+        logic signed [12:0] previous_q;
+        previous_i = 13'(signed'(previous[24*a +: 12]));
+        previous_q = 13'(signed'(previous[24*a + 12 +: 12]));
+        operand_a[a]          <= 16'(signed'(channel[a][0]));
+        operand_b[a]          <= 16'(signed'(channel[a][1]));
+        operand_c[a]          <= previous_i[11:0];
+        operand_difference[a] <= -previous_q - previous_i;
+        operand_sum[a]        <= previous_i - previous_q;
+      end
+    end else begin
+      operand_carrier <= next_tone[69:68];
+      operand_tone    <= next_tone[67:64];
+      for (int a = 0; a < 2; a++) begin
+        operand_a[a]          <= next_tone[32*a +: 16];
+        operand_b[a]          <= next_tone[32*a + 16 +: 16];
+        operand_c[a]          <= factor[11:0];
+        operand_difference[a] <= negative_sine - cosine;
+        operand_sum[a]        <= cosine + negative_sine;
+      end
+    end
   end
 
-  logic [3:0][16:0]       rotated;
-  logic [1:0][1:0][W-1:0] residual;
+  // ---------------------------------------------------------------------------
+  // Products
+  // ---------------------------------------------------------------------------
+
+  logic [1:0][1:0][W-1:0] product_k1;
+  logic [1:0][1:0][W-1:0] product_k2;
+  logic [1:0][1:0][W-1:0] product_k3;
+  logic [3:0][10:0]       magnitude;
+
+  for (genvar a = 0; a < 2; a++) begin : pre_sum
+    assign add_a[a]     = W'(signed'(operand_a[a]));
+    assign add_b[a]     = W'(signed'(operand_b[a]));
+    assign add_carry[a] = 1'b0;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= operand_valid;
+    end
+  end
 
   always_ff @(posedge clk_gated) begin
+    product_residual <= operand_residual;
+    product_carrier  <= operand_carrier;
+    product_tone     <= operand_tone;
+    for (int a = 0; a < 2; a++) begin
+      product_k1[a] <= compress(booth_rows(add_sum[a][16:0], 14'(signed'(operand_c[a])), 6));
+      product_k2[a] <= compress(booth_rows(17'(signed'(operand_a[a])), 14'(signed'(operand_difference[a])), 7));
+      product_k3[a] <= compress(booth_rows(17'(signed'(operand_b[a])), 14'(signed'(operand_sum[a])), 7));
+    end
+
+    // Component magnitudes of the new estimate for the re-score
     for (int k = 0; k < 4; k++) begin
-      rotated[k] <= 17'(signed'(add_sum[k]) >>> 11);
+      logic [11:0] component;
+      component    = (k[0] ? operand_b[k >> 1][11:0] : operand_a[k >> 1][11:0]);
+      magnitude[k] <= component[11] ? 11'(-component) : component[10:0];
     end
   end
 
   // ---------------------------------------------------------------------------
-  // DMRS correlation and channel sum
+  // Product sums and DMRS correlation
   // ---------------------------------------------------------------------------
 
+  // Sign of each DMRS component, bit t for tone t
+  localparam logic [11:0] DMRS_NEGATIVE_I = 12'b1001_1001_0100;
+  localparam logic [11:0] DMRS_NEGATIVE_Q = 12'b1101_0011_0010;
+
+  logic [1:0][W-1:0] product_real;
+  logic [1:0][W-1:0] product_imaginary;
+
+  for (genvar a = 0; a < 2; a++) begin : product_sum
+    logic [1:0][W-1:0] real_first;
+    logic [1:0][W-1:0] real_second;
+    logic [1:0][W-1:0] imaginary_first;
+    logic [1:0][W-1:0] imaginary_second;
+
+    // k1 - k3, with the two carries of the inverted rows
+    assign real_first  = full_add(product_k1[a][0], product_k1[a][1], ~product_k3[a][0], 1'b0);
+    assign real_second = full_add(real_first[0], real_first[1] | W'(1), ~product_k3[a][1], 1'b0);
+    assign add_a[2 + a]     = real_second[0];
+    assign add_b[2 + a]     = real_second[1];
+    assign add_carry[2 + a] = 1'b1;
+
+    assign imaginary_first  = full_add(product_k1[a][0], product_k1[a][1], product_k2[a][0], 1'b0);
+    assign imaginary_second = full_add(imaginary_first[0], imaginary_first[1], product_k2[a][1], 1'b0);
+    assign add_a[4 + a]     = imaginary_second[0];
+    assign add_b[4 + a]     = imaginary_second[1];
+    assign add_carry[4 + a] = 1'b0;
+
+    assign product_real[a]      = add_sum[2 + a];
+    assign product_imaginary[a] = add_sum[4 + a];
+  end
+
+  // Rotated pilot, shifted right by 11, times conj(d), added to the estimate.
+  // The residual instead sums the two antennas' products on adders 6 and 7.
   logic [3:0][ACC-1:0] accumulator [4];
-  logic [1:0][47:0]    estimate    [4];
-  logic [3:0][11:0]    current;
-  logic [3:0][11:0]    previous;
-  logic                sum_valid;
-  logic [1:0]          sum_carrier;
+  logic [3:0][ACC-1:0] total;
 
-  // Operands of every adder: pilot products, accumulation, residual
-  logic [3:0][ACC-1:0] running;
+  always_comb begin
+    logic               negative_i;
+    logic               negative_q;
+    logic [3:0][W-1:0]  rotated;
+    logic [3:0][W-1:0]  base;
+    logic [3:0][1:0][W-1:0] partial;
 
-  assign running = (stage_tone[1] == 4'd0) ? '0 : accumulator[stage_carrier[1]];
+    negative_i = DMRS_NEGATIVE_I[product_tone];
+    negative_q = DMRS_NEGATIVE_Q[product_tone];
+    for (int a = 0; a < 2; a++) begin
+      rotated[2*a]     = W'(signed'(product_real[a]) >>> 11);
+      rotated[2*a + 1] = W'(signed'(product_imaginary[a]) >>> 11);
+    end
+    for (int k = 0; k < 4; k++) begin
+      base[k] = (product_tone == 4'd0) ? '0 : W'(signed'(accumulator[product_carrier][k]));
+    end
 
-  for (genvar k = 0; k < 4; k++) begin : product_operand
-    assign add_a[k]     = product[k][0];
-    assign add_b[k]     = product[k][1];
-    assign add_a[4 + k] = W'(running[k]);
-    assign add_b[4 + k] = W'(ACC'(signed'(rotated[k])));
+    // I += d_i r_i + d_q r_q, Q += d_i r_q - d_q r_i
+    for (int a = 0; a < 2; a++) begin
+      partial[2*a] = full_add(base[2*a],
+                              negative_i ? ~rotated[2*a] : rotated[2*a],
+                              negative_q ? ~rotated[2*a + 1] : rotated[2*a + 1],
+                              negative_i);
+      partial[2*a + 1] = full_add(base[2*a + 1],
+                                  negative_i ? ~rotated[2*a + 1] : rotated[2*a + 1],
+                                  negative_q ? rotated[2*a] : ~rotated[2*a],
+                                  negative_i);
+    end
+
+    for (int k = 0; k < 4; k++) begin
+      add_a[6 + k] = partial[k][0];
+      add_b[6 + k] = partial[k][1];
+    end
+    add_carry[6] = negative_q;
+    add_carry[7] = !negative_q;
+    add_carry[8] = negative_q;
+    add_carry[9] = !negative_q;
+
+    if (product_residual) begin
+      add_a[6]     = product_real[0];
+      add_b[6]     = product_real[1];
+      add_carry[6] = 1'b0;
+      add_a[7]     = product_imaginary[0];
+      add_b[7]     = product_imaginary[1];
+      add_carry[7] = 1'b0;
+    end
   end
 
-  for (genvar k = 0; k < 2; k++) begin : residual_operand
-    assign add_a[8 + k] = residual[k][0];
-    assign add_b[8 + k] = residual[k][1];
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sum_valid <= 1'b0;
-    end else begin
-      sum_valid <= stage_valid[1] && (stage_tone[1] == 4'd11);
+  // Estimate write
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      total[k] = add_sum[6 + k][ACC-1:0];
+      channel[k >> 1][k & 1] = total[k][ACC-1:9];
     end
   end
 
   always_ff @(posedge clk_gated) begin
-    logic [3:0][11:0] channel;
-    channel = {add_sum[7][ACC-1:9], add_sum[6][ACC-1:9], add_sum[5][ACC-1:9], add_sum[4][ACC-1:9]};
-    if (stage_valid[1]) begin
-      accumulator[stage_carrier[1]] <= {add_sum[7][ACC-1:0], add_sum[6][ACC-1:0], add_sum[5][ACC-1:0], add_sum[4][ACC-1:0]};
+    if (product_valid && !product_residual) begin
+      accumulator[product_carrier] <= total;
     end
-    if (stage_valid[1] && (stage_tone[1] == 4'd11)) begin
-      estimate[stage_carrier[1]][slot_parity[stage_carrier[1]]] <= channel;
+    if (residual_slot) begin
+      estimate[product_carrier][slot_parity[product_carrier]] <= channel;
     end
-    current     <= channel;
-    previous    <= estimate[stage_carrier[1]][!slot_parity[stage_carrier[1]]];
-    sum_carrier <= stage_carrier[1];
   end
 
   for (genvar c = 0; c < 4; c++) begin : export_estimate
@@ -410,35 +555,8 @@ module chan_est (
   end
 
   // ---------------------------------------------------------------------------
-  // Residual against the previous slot
+  // Residual and magnitude
   // ---------------------------------------------------------------------------
-
-  // H * conj(Hp): I = a c + b d and Q = b c - a d, summed over both antennas
-  logic [3:0][10:0]       magnitude;
-  logic                   residual_valid;
-  logic [1:0]             residual_carrier;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      residual_valid <= 1'b0;
-      res_valid      <= 1'b0;
-    end else begin
-      residual_valid <= sum_valid;
-      res_valid      <= residual_valid;
-    end
-  end
-
-  always_ff @(posedge clk_gated) begin
-    residual[0] <= narrow_quad({current[3], current[2], current[1], current[0]},
-                               {previous[3], previous[2], previous[1], previous[0]}, 4'b0000);
-    residual[1] <= narrow_quad({current[2], current[3], current[0], current[1]},
-                               {previous[3], previous[2], previous[1], previous[0]}, 4'b1010);
-    magnitude[0] <= current[0][11] ? 11'(-current[0]) : current[0][10:0];
-    magnitude[1] <= current[1][11] ? 11'(-current[1]) : current[1][10:0];
-    magnitude[2] <= current[2][11] ? 11'(-current[2]) : current[2][10:0];
-    magnitude[3] <= current[3][11] ? 11'(-current[3]) : current[3][10:0];
-    residual_carrier <= sum_carrier;
-  end
 
   // mag = max(|I|, |Q|) + min(|I|, |Q|) / 2 per antenna
   function automatic logic [12:0] approximate_magnitude(input logic [10:0] in_phase, input logic [10:0] quadrature);
@@ -449,12 +567,22 @@ module chan_est (
     return {2'd0, larger} + {3'd0, smaller[10:1]};
   endfunction
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_valid <= 1'b0;
+    end else begin
+      res_valid <= product_valid && product_residual;
+    end
+  end
+
   always_ff @(posedge clk_gated) begin
-    res_x       <= 32'(signed'(add_sum[8]));
-    res_y       <= 32'(signed'(add_sum[9]));
-    res_mag     <= {1'b0, approximate_magnitude(magnitude[0], magnitude[1])} +
-                   {1'b0, approximate_magnitude(magnitude[2], magnitude[3])};
-    res_carrier <= residual_carrier;
+    if (product_valid && product_residual) begin
+      res_x       <= 32'(signed'(add_sum[6][RES-1:0]));
+      res_y       <= 32'(signed'(add_sum[7][RES-1:0]));
+      res_mag     <= {1'b0, approximate_magnitude(magnitude[0], magnitude[1])} +
+                     {1'b0, approximate_magnitude(magnitude[2], magnitude[3])};
+      res_carrier <= product_carrier;
+    end
   end
 
 endmodule
