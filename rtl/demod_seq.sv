@@ -134,7 +134,11 @@ module demod_seq (
   // ---------------------------------------------------------------------------
 
   // Tones of one carrier go out in whole groups of four. A group starts only
-  // when all four are written, and no other carrier enters until it is done.
+  // when all four are written and the combiner has space, and no other carrier
+  // enters until it is done. A started group and a first data tone on its loop
+  // result do not wait for space, which keeps the loop bound under a stalled
+  // LLR port. The combiner queue holds 32 tones against a space limit of 15,
+  // which covers the tones in flight, a group and four first tones.
   logic       group_active;
   logic [1:0] group_carrier;
   logic       next_valid;
@@ -224,12 +228,12 @@ module demod_seq (
     next_start   = 1'b0;
 
     if (continuing) begin
-      next_valid = dr_space;
+      next_valid = 1'b1;
       next_held  = held_tone(owner, after_symbol, after_tone);
       if (!issued) begin
         next_sel = start_sel[owner];
       end
-    end else if (fast_ready && dr_space) begin
+    end else if (fast_ready) begin
       next_valid   = 1'b1;
       next_carrier = loop_early_carrier;
       next_symbol  = 3'd0;
