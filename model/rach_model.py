@@ -352,7 +352,7 @@ class Demodulator:
     def __init__(self, config):
         self.config = config
 
-    def run(self, carrier, freq, ta, score16, slots):
+    def run(self, carrier, freq, ta, score16, slots, variant=None):
         fw = (freq * 3344) >> 16
         tw = wrap16(4 * ta)
         theta_p = wrap16(3 * fw)
@@ -383,8 +383,13 @@ class Demodulator:
                 step = (r >> 3) + (r >> 6) + (r >> 9)
                 fw_new = wrap16(fw + (step >> self.config.loop_shift))
             for s in DATA_SYMBOLS:
+                # Variants that a test must tell apart: the correction applied
+                # from the next slot, or only to the symbols after the pilot
+                fw_data = fw_new
+                if variant == "next_slot" or (variant == "after_pilot" and s < PILOT_SYMBOL):
+                    fw_data = fw
                 for t in range(SLOT_TONES):
-                    theta = theta_p + fw_new * (s - PILOT_SYMBOL) + tw * t
+                    theta = theta_p + fw_data * (s - PILOT_SYMBOL) + tw * t
                     derotated = slot[s, t, :] * np.exp(-1j * UNIT_RADIANS * theta)
                     combined = np.conj(channel[0]) * derotated[0] + np.conj(channel[1]) * derotated[1]
                     signs.append(1 if combined.real < 0 else 0)
@@ -412,6 +417,7 @@ class User:
     phase: float = 0.0
     wideband: bool = False
     bits: list = field(default_factory=list)
+    step: float = 0.0
 
 
 def nprach_repetition(carrier, repetition, first, users, noise, rng):
@@ -457,7 +463,10 @@ def npusch_slot(carrier, user, slot_index, bits, noise, rng, silent=False):
                 else:
                     value = qpsk(bits[position], bits[position + 1])
                     position += 2
-                phase = UNIT_RADIANS * (frequency * (SLOT_SYMBOLS * slot_index + symbol) + 4 * user.ta * tone)
+                # The frequency rises by step from the second slot on
+                time = SLOT_SYMBOLS * slot_index + symbol
+                phase = UNIT_RADIANS * (frequency * time + user.step * max(0, time - SLOT_SYMBOLS + 1) +
+                                        4 * user.ta * tone)
                 phase += user.phase + 0.7
                 for antenna in range(2):
                     signal[symbol, tone, antenna] = user.amplitude * user.gains[antenna] * value * np.exp(1j * phase)
@@ -540,6 +549,7 @@ OP_WAIT_QUIET = 0x15
 OP_RING_FOREIGN = 0x17
 OP_RING_STATUS = 0x18
 OP_RING_CUT = 0x19
+OP_LOOP_BOUND = 0x1A
 OP_STOP = 0xFF
 
 READY_HIGH = 0
@@ -715,6 +725,11 @@ class Case:
                 raise ValueError(f"{self.name}: model demodulates {wrong} wrong bits")
             if result.margin_degrees < 20.0:
                 raise ValueError(f"{self.name}: phase margin {result.margin_degrees:.1f} degrees")
+            for variant in record["wrong_variants"]:
+                other = demodulator.run(record["carrier"], detection.freq, detection.ta, detection.score16,
+                                        record["slots_seen"], variant)
+                if other.signs == record["bits"]:
+                    raise ValueError(f"{self.name}: the {variant} variant also demodulates every bit")
         record["fw_final"] = self.fw_bound(record, result)
         record["rescore"] = result.rescore
 
@@ -737,7 +752,7 @@ class Case:
             raise ValueError(f"{self.name}: final frequency word may move {worst} units")
         return result.fw_final
 
-    def place(self, detection_index, user, slots, silent=False, nowait=False):
+    def place(self, detection_index, user, slots, silent=False, nowait=False, wrong_variants=()):
         detection = self.detections[detection_index]["detection"]
         code = 0 if (detection.score16 >> 1) >= self.config.pilot_threshold else 1
         if code == 0 and detection.empty_class:
@@ -747,7 +762,7 @@ class Case:
                       code=code, user=user,
                       bits=bits, silent=silent, started=False, done=False, slots_seen=[], fw_final=0,
                       next_slot=0, mask_start=len(self.masks), pilot_threshold=self.config.pilot_threshold,
-                      rescore=0)
+                      rescore=0, wrong_variants=wrong_variants)
         self.msg3.append(record)
         for slot in range(slots if code == 0 else 0):
             self.masks.extend(slot_bits_order(bits[144 * slot:144 * (slot + 1)]))
@@ -1198,6 +1213,11 @@ def build_contexts():
     return case
 
 
+# Frequency step of the stepping user in the pilots case from its second slot
+# on, in angle units per symbol (18 degrees)
+FREQUENCY_STEP = 3277.0
+
+
 def build_pilots():
     case = Case("pilots", 505)
     config = Config(reps=(1, 1, 1, 1), loop_shift=1)
@@ -1224,6 +1244,19 @@ def build_pilots():
     case.slots([slot_block(case, [(c, records[c]) for c in range(CARRIERS)]) for _ in range(3)], PACE_BURST)
     for record in records:
         case.wait_msg3(record)
+    case.op(OP_LOOP_BOUND, 24)
+
+    # a frequency step after the first slot, which only decodes when each
+    # slot's own pilot corrects all of its data symbols
+    config = Config(reps=(1, 1, 1, 1), loop_shift=0)
+    case.configure(config)
+    stepping = make_user(case, 1, 20, 1800, 3000, 6500)
+    found = case.tones(case.occasion_beats(1, [stepping], 2))
+    case.wait_detections()
+    stepping.step = FREQUENCY_STEP
+    record = case.place(find(case, found, 1, 20), stepping, 4, wrong_variants=("next_slot", "after_pilot"))
+    case.slots([case.msg3_slot_beats(record, noise=10.0) for _ in range(4)], PACE_BURST)
+    case.wait_msg3(record)
     case.op(OP_WAIT_QUIET, 1000)
     case.op(OP_FIGURES, 0)
     case.end_phase()
@@ -1268,6 +1301,29 @@ def build_table():
     case.wait_detections()
     record = case.place(found[0], again, 1)
     case.slots([case.msg3_slot_beats(record)])
+    case.wait_msg3(record)
+    stale = found[0]
+
+    # the fourth allocation of entry 0 wraps its generation to 0, and the
+    # previous tag of the entry is refused
+    config = Config(reps=(1, 1, 1, 1), expiry=1)
+    case.configure(config)
+    wrapped = make_user(case, 3, 10, 2500, 1500, 6000)
+    found = case.tones(case.occasion_beats(3, [wrapped], 2))
+    case.wait_detections()
+    record = case.place(found[0], wrapped, 2)
+    case.command(stale, REASON_UNKNOWN)
+
+    # the placed entry outlives its expiry until the Msg3 ends, while a later
+    # detection takes the next entry
+    slots = [case.msg3_slot_beats(record) for _ in range(2)]
+    case.slots([slots[0]])
+    later = make_user(case, 2, 34, -2000, 4000, 6000)
+    case.tones(case.occasion_beats(2, [later], 2))
+    case.wait_detections()
+    case.op(OP_WAIT_CYCLES, TICK_CYCLES + 2000)
+    case.command(found[0], REASON_BUSY)
+    case.slots([slots[1]])
     case.wait_msg3(record)
     case.op(OP_WAIT_QUIET, 1000)
     case.end_phase()

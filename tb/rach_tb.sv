@@ -56,6 +56,7 @@ module rach_tb;
   localparam int OP_RING_FOREIGN     = 'h17;
   localparam int OP_RING_STATUS      = 'h18;
   localparam int OP_RING_CUT         = 'h19;
+  localparam int OP_LOOP_BOUND       = 'h1A;
   localparam int OP_STOP             = 'hFF;
 
   localparam int RAW_COMMAND = 32'h00FF_FFFF;
@@ -672,6 +673,12 @@ module rach_tb;
         end
 
         OP_RING_CUT: ring_cut(8'(a), b);
+
+        OP_LOOP_BOUND: begin
+          ring_read(REG_LOOP_MAX, value);
+          $display("LOOP_MAX %0d cycles against a bound of %0d", value[15:0], a);
+          if (int'(value[15:0]) > a) fail($sformatf("LOOP_MAX %0d above %0d", value[15:0], a));
+        end
 
         default: begin
           fail($sformatf("unknown script operation %02h at %0d", op, pc - 1));
