@@ -83,17 +83,16 @@ module demod_seq (
   logic            next_last    [4];
   logic            first_held   [4];
   logic            first_parity [4];
-  logic            capturing    [4];
-  logic [3:0][63:0] first_group [4];
+  logic [63:0]     first_tone   [4];
 
   // Next tone of a context available in its payload buffer
   function automatic logic written(input logic [1:0] c, input logic [2:0] data_symbol, input logic [3:0] tone);
     return (write_parity[c] != read_parity[c]) || (position_of(data_symbol, tone) < write_count[c]);
   endfunction
 
-  // First group of the slot held from the ingest events
+  // First data tone of the slot held from the ingest events
   function automatic logic held_tone(input logic [1:0] c, input logic [2:0] data_symbol, input logic [3:0] tone);
-    return (data_symbol == 3'd0) && (tone < 4'd4) && first_held[c] && (first_parity[c] == read_parity[c]);
+    return (data_symbol == 3'd0) && (tone == 4'd0) && first_held[c] && (first_parity[c] == read_parity[c]);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -101,7 +100,7 @@ module demod_seq (
   // ---------------------------------------------------------------------------
 
   // A tone is presented one cycle before it may go out. A payload read goes
-  // out when the port grants it, a held first-group tone at once.
+  // out when the port grants it, a held first tone at once.
   logic       request_valid;
   logic [1:0] request_carrier;
   logic [2:0] request_symbol;
@@ -196,14 +195,20 @@ module demod_seq (
       end else begin
         held_ready[c] = held_tone(2'(c), read_symbol[c], read_tone[c]);
         ready[c] = running[c] && read_open[c] && !(issued && (request_carrier == 2'(c))) &&
-                   (held_ready[c] || (!(m3_valid && (m3_buf == start_sel[c])) &&
-                                      written(2'(c), read_symbol[c], read_tone[c] + 4'd3)));
+                   !(m3_valid && (m3_buf == start_sel[c])) &&
+                   (held_ready[c] || written(2'(c), read_symbol[c], read_tone[c] + 4'd3));
       end
     end
 
-    // Held first groups go first. While a loop result is due only they may
-    // start, since they need no payload read and always finish in four cycles.
-    allowed = ((ready & held_ready) != 4'd0 || loop_hold) ? ready & held_ready : ready;
+    // Groups with a held first tone go first. No group starts while a loop
+    // result is due, so that its first tone finds the sequencer free.
+    if (loop_hold) begin
+      allowed = '0;
+    end else if ((ready & held_ready) != 4'd0) begin
+      allowed = ready & held_ready;
+    end else begin
+      allowed = ready;
+    end
 
     // A first data tone held from ingest can go in the cycle of its loop result
     fast_ready = loop_early && running[loop_early_carrier] && !read_open[loop_early_carrier] &&
@@ -238,6 +243,7 @@ module demod_seq (
       next_carrier = loop_early_carrier;
       next_symbol  = 3'd0;
       next_tone    = 4'd0;
+      next_sel     = start_sel[loop_early_carrier];
       next_held    = 1'b1;
       next_fast    = 1'b1;
       next_start   = 1'b1;
@@ -334,7 +340,7 @@ module demod_seq (
     assign issue_here = issued && (request_carrier == 2'(c));
     assign slot_done  = issue_here && (request_symbol == 3'd5) && (request_tone == 4'd11);
 
-    // The next slot's first group is taken only once the last one is used
+    // The next slot's first tone is taken only once the last one is used
     assign capture_start = slot_start &&
                            (ctx_armed[c] || (running[c] && !first_held[c] && (first_use[c] == 3'd0) &&
                                              !(issue_here && request_held)));
@@ -345,7 +351,6 @@ module demod_seq (
         read_open[c]    <= 1'b0;
         next_open[c]    <= 1'b0;
         first_held[c]   <= 1'b0;
-        capturing[c]    <= 1'b0;
         first_use[c]    <= '0;
         write_count[c]  <= '0;
         write_parity[c] <= 1'b0;
@@ -360,7 +365,6 @@ module demod_seq (
         read_open[c]  <= 1'b0;
         next_open[c]  <= 1'b0;
         first_held[c] <= 1'b0;
-        capturing[c]  <= 1'b0;
         first_use[c]  <= '0;
       end else begin
         first_use[c] <= {first_use[c][1:0], issue_here && request_held};
@@ -383,21 +387,13 @@ module demod_seq (
         end
 
         if (capture_start) begin
-          capturing[c]    <= 1'b1;
-          first_held[c]   <= 1'b0;
+          first_held[c]   <= 1'b1;
           first_parity[c] <= ctx_armed[c] ? 1'b0 : !write_parity[c];
-        end else if (capturing[c] && event_here) begin
-          if ((m3_symbol == 3'd0) && (m3_tone == 4'd3)) begin
-            capturing[c]  <= 1'b0;
-            first_held[c] <= 1'b1;
-          end else if (m3_symbol != 3'd0) begin
-            capturing[c] <= 1'b0;
-          end
         end
 
         // Demodulator side
         if (issue_here) begin
-          if (request_held && (request_tone == 4'd3)) begin
+          if (request_held) begin
             first_held[c] <= 1'b0;
           end
           if (slot_done) begin
@@ -428,8 +424,8 @@ module demod_seq (
     end
 
     always_ff @(posedge clk_gated) begin
-      if (ctx_busy[c] && (capture_start || (capturing[c] && event_here && (m3_symbol == 3'd0)))) begin
-        first_group[c][m3_tone[1:0]] <= m3_data;
+      if (capture_start) begin
+        first_tone[c] <= m3_data;
       end
       if (event_here) begin
         if (m3_symbol < 3'd3) begin
@@ -447,13 +443,11 @@ module demod_seq (
 
   logic [2:0]      data_held;
   logic [2:0][1:0] data_carrier;
-  logic [2:0][1:0] data_tone;
 
   always_ff @(posedge clk_gated) begin
     data_held    <= {data_held[1:0], request_held};
     data_carrier <= {data_carrier[1:0], request_carrier};
-    data_tone    <= {data_tone[1:0], request_tone[1:0]};
-    rot_data     <= data_held[2] ? first_group[data_carrier[2]][data_tone[2]] : rd_data;
+    rot_data     <= data_held[2] ? first_tone[data_carrier[2]] : rd_data;
   end
 
 endmodule
