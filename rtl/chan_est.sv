@@ -32,7 +32,8 @@ module chan_est (
   localparam int ACC   = 21;
   localparam int RES   = 25;
   localparam int ROWS  = 8;
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 3;
+  localparam int ENTRY = 94;
 
   logic clk_gated;
 
@@ -130,8 +131,8 @@ module chan_est (
 
   // Sklansky adders with every level kept as its own net, because synthesis
   // otherwise folds them back into ripple chains. Adders 0 and 1 form the
-  // pre-sums of the multipliers, 2 to 5 finish the products, and 6 to 9
-  // accumulate the estimate or, on 6 and 7, sum the residual.
+  // pre-sums of the multipliers, 2 to 5 finish the products or, on 2 and 4,
+  // the residual, and 6 to 9 accumulate the estimate.
   localparam int ADDERS = 10;
   logic [ADDERS-1:0][W-1:0] add_a;
   logic [ADDERS-1:0][W-1:0] add_b;
@@ -143,8 +144,6 @@ module chan_est (
       return 17;
     end else if (n < 6) begin
       return W;
-    end else if (n < 8) begin
-      return RES;
     end else begin
       return ACC;
     end
@@ -190,8 +189,9 @@ module chan_est (
   // ---------------------------------------------------------------------------
 
   // Each context keeps the factors of its next four pilot tones, indexed by
-  // tone modulo 4. A tone that enters the multipliers starts the factor four
-  // tones on, three cycles before that tone can follow at the earliest.
+  // tone modulo 4. A pilot tone takes its factor as it arrives and starts the
+  // factor four tones on, three cycles before that tone can follow at the
+  // earliest.
   logic [15:0]      generate_phase [4];
   logic [3:0]       generated      [4];
   logic [3:0]       consumed       [4];
@@ -247,49 +247,58 @@ module chan_est (
   // ---------------------------------------------------------------------------
 
   // The residual of a slot takes the multipliers for one cycle after the
-  // slot's last pilot tone. A pilot tone of another carrier that arrives then
-  // waits here, and tones behind it follow in order. One cycle is added for
-  // each earlier carrier whose residual runs inside a burst of pilots, so the
-  // fourth of four carriers' back-to-back pilots waits three cycles.
-  logic pilot_event;
-  logic residual_slot;
-  logic operand_load;
+  // slot's last pilot tone. A pilot tone that arrives then waits here with its
+  // factor, and tones behind it follow in order. Each earlier carrier whose
+  // residual falls inside a burst of pilots adds one cycle, so the fourth of
+  // four carriers' back-to-back pilots waits three cycles and the queue never
+  // holds more than three tones, because a carrier's next pilot follows its
+  // 72 data tones.
+  logic              pilot_event;
+  logic              residual_slot;
+  logic [ENTRY-1:0]  arrival;
+  logic [DEPTH-1:0][ENTRY-1:0] queue;
+  logic [DEPTH:0]    queue_fill;
+  logic              queue_pop;
+  logic              queue_push;
+  logic [ENTRY-1:0]  next_tone;
+  logic              operand_load;
 
   assign pilot_event = m3_valid && (m3_symbol == 3'd3) && pilot_open[m3_carrier];
+  assign arrival     = {factor_store[m3_carrier][m3_tone[1:0]], m3_carrier, m3_tone, m3_data};
 
-  logic [DEPTH-1:0][69:0] queue;
-  logic [1:0]             write_pointer;
-  logic [1:0]             read_pointer;
-  logic [2:0]             queue_count;
-  logic                   queue_pop;
-  logic                   queue_push;
-  logic [69:0]            next_tone;
-
-  assign queue_pop  = (queue_count != 3'd0) && !residual_slot;
-  assign queue_push = pilot_event && ((queue_count != 3'd0) || residual_slot);
-  assign next_tone  = (queue_count != 3'd0) ? queue[read_pointer] : {m3_carrier, m3_tone, m3_data};
-
+  assign queue_pop    = queue_fill[1] && !residual_slot;
+  assign queue_push   = pilot_event && (queue_fill[1] || residual_slot);
+  assign next_tone    = queue_fill[1] ? queue[0] : arrival;
   assign operand_load = queue_pop || (pilot_event && !queue_push);
 
+  // Fill level as a thermometer code, bit k set with k or more tones queued
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      queue_count   <= '0;
-    end else begin
-      if (queue_push) begin
-        write_pointer <= write_pointer + 2'd1;
-      end
-      if (queue_pop) begin
-        read_pointer <= read_pointer + 2'd1;
-      end
-      queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
+      queue_fill <= 4'b0001;
+    end else if (queue_push && !queue_pop) begin
+      queue_fill <= {queue_fill[DEPTH-1:0], 1'b1};
+    end else if (queue_pop && !queue_push) begin
+      queue_fill <= {1'b0, queue_fill[DEPTH:1]};
     end
   end
 
+  // Entry 0 is the head. A push goes to the first free entry, after the shift
+  // of a pop in the same cycle.
+  logic [DEPTH+1:0] fill;
+
+  assign fill = {1'b0, queue_fill};
+
   always_ff @(posedge clk_gated) begin
-    if (queue_push) begin
-      queue[write_pointer] <= {m3_carrier, m3_tone, m3_data};
+    for (int k = 0; k < DEPTH; k++) begin
+      if (queue_pop) begin
+        if (queue_push && fill[k + 1] && !fill[k + 2]) begin
+          queue[k] <= arrival;
+        end else if (k + 1 < DEPTH) begin
+          queue[k] <= queue[k + 1];
+        end
+      end else if (queue_push && fill[k] && !fill[k + 1]) begin
+        queue[k] <= arrival;
+      end
     end
   end
 
@@ -309,8 +318,8 @@ module chan_est (
         if (take) begin
           generated[c] <= generated[c] + 4'd1;
         end
-        if (operand_load && (next_tone[69:68] == 2'(c))) begin
-          consumed[c] <= next_tone[67:64] + 4'd1;
+        if (pilot_event && (m3_carrier == 2'(c))) begin
+          consumed[c] <= m3_tone + 4'd1;
         end
       end
     end
@@ -345,18 +354,15 @@ module chan_est (
   logic [1:0][15:0]       operand_a;
   logic [1:0][15:0]       operand_b;
   logic [1:0][11:0]       operand_c;
-  logic [1:0][12:0]       operand_difference;
-  logic [1:0][12:0]       operand_sum;
+  logic [1:0][11:0]       operand_d;
 
-  // Residual operands, loaded as the last pilot tone's estimate completes
+  // Stage registers and estimates used ahead of their sections
   logic                   product_valid;
   logic                   product_residual;
   logic [1:0]             product_carrier;
   logic [3:0]             product_tone;
   logic [1:0][1:0][11:0]  channel;
   logic [1:0][47:0]       estimate [4];
-
-  assign residual_slot = product_valid && !product_residual && (product_tone == 4'd11);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -367,39 +373,29 @@ module chan_est (
   end
 
   always_ff @(posedge clk_gated) begin
-    logic [23:0]       factor;
-    logic signed [12:0] cosine;
-    logic signed [12:0] negative_sine;
-    logic [47:0]       previous;
+    logic [23:0] factor;
+    logic [47:0] previous;
 
-    factor        = factor_store[next_tone[69:68]][next_tone[65:64]];
-    cosine        = 13'(signed'(factor[11:0]));
-    negative_sine = -13'(signed'(factor[23:12]));
-    previous      = estimate[product_carrier][!slot_parity[product_carrier]];
+    factor   = next_tone[93:70];
+    previous = estimate[product_carrier][!slot_parity[product_carrier]];
 
     operand_residual <= residual_slot;
     if (residual_slot) begin
       operand_carrier <= product_carrier;
       for (int a = 0; a < 2; a++) begin
-        logic signed [12:0] previous_i;
-        logic signed [12:0] previous_q;
-        previous_i = 13'(signed'(previous[24*a +: 12]));
-        previous_q = 13'(signed'(previous[24*a + 12 +: 12]));
-        operand_a[a]          <= 16'(signed'(channel[a][0]));
-        operand_b[a]          <= 16'(signed'(channel[a][1]));
-        operand_c[a]          <= previous_i[11:0];
-        operand_difference[a] <= -previous_q - previous_i;
-        operand_sum[a]        <= previous_i - previous_q;
+        operand_a[a] <= 16'(signed'(channel[a][0]));
+        operand_b[a] <= 16'(signed'(channel[a][1]));
+        operand_c[a] <= previous[24*a +: 12];
+        operand_d[a] <= -previous[24*a + 12 +: 12];
       end
     end else begin
       operand_carrier <= next_tone[69:68];
       operand_tone    <= next_tone[67:64];
       for (int a = 0; a < 2; a++) begin
-        operand_a[a]          <= next_tone[32*a +: 16];
-        operand_b[a]          <= next_tone[32*a + 16 +: 16];
-        operand_c[a]          <= factor[11:0];
-        operand_difference[a] <= negative_sine - cosine;
-        operand_sum[a]        <= cosine + negative_sine;
+        operand_a[a] <= next_tone[32*a +: 16];
+        operand_b[a] <= next_tone[32*a + 16 +: 16];
+        operand_c[a] <= factor[11:0];
+        operand_d[a] <= -factor[23:12];
       end
     end
   end
@@ -413,6 +409,19 @@ module chan_est (
   logic [1:0][1:0][W-1:0] product_k3;
   logic [3:0][10:0]       magnitude;
 
+  // Decisions of the next stage, registered here to keep their fanout off it
+  logic                   residual_next;
+  logic [3:0]             accumulate_write;
+  logic [3:0][1:0]        estimate_write;
+  logic                   continue_sum;
+  logic                   negative_i;
+  logic                   negative_q;
+  logic [3:0][ACC-1:0]    stored_base;
+
+  // Sign of each DMRS component, bit t for tone t
+  localparam logic [11:0] DMRS_NEGATIVE_I = 12'b1001_1001_0100;
+  localparam logic [11:0] DMRS_NEGATIVE_Q = 12'b1101_0011_0010;
+
   for (genvar a = 0; a < 2; a++) begin : pre_sum
     assign add_a[a]     = W'(signed'(operand_a[a]));
     assign add_b[a]     = W'(signed'(operand_b[a]));
@@ -421,9 +430,20 @@ module chan_est (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_valid <= 1'b0;
+      product_valid    <= 1'b0;
+      residual_next    <= 1'b0;
+      accumulate_write <= '0;
+      estimate_write   <= '0;
     end else begin
       product_valid <= operand_valid;
+      residual_next <= operand_valid && !operand_residual && (operand_tone == 4'd11);
+      for (int c = 0; c < 4; c++) begin
+        accumulate_write[c]  <= operand_valid && !operand_residual && (operand_carrier == 2'(c));
+        estimate_write[c][0] <= operand_valid && !operand_residual && (operand_carrier == 2'(c)) &&
+                                (operand_tone == 4'd11) && !slot_parity[c];
+        estimate_write[c][1] <= operand_valid && !operand_residual && (operand_carrier == 2'(c)) &&
+                                (operand_tone == 4'd11) && slot_parity[c];
+      end
     end
   end
 
@@ -432,10 +452,22 @@ module chan_est (
     product_carrier  <= operand_carrier;
     product_tone     <= operand_tone;
     for (int a = 0; a < 2; a++) begin
+      logic [12:0] difference;
+      logic [12:0] sum;
+      difference = 13'(signed'(operand_d[a])) - 13'(signed'(operand_c[a]));
+      sum        = 13'(signed'(operand_c[a])) + 13'(signed'(operand_d[a]));
       product_k1[a] <= compress(booth_rows(add_sum[a][16:0], 14'(signed'(operand_c[a])), 6));
-      product_k2[a] <= compress(booth_rows(17'(signed'(operand_a[a])), 14'(signed'(operand_difference[a])), 7));
-      product_k3[a] <= compress(booth_rows(17'(signed'(operand_b[a])), 14'(signed'(operand_sum[a])), 7));
+      product_k2[a] <= compress(booth_rows(17'(signed'(operand_a[a])), 14'(signed'(difference)), 7));
+      product_k3[a] <= compress(booth_rows(17'(signed'(operand_b[a])), 14'(signed'(sum)), 7));
     end
+
+    // Estimate that the next tone adds to: none for tone 0, the sum just
+    // formed for the same carrier's previous tone, or the stored one
+    continue_sum <= (operand_tone != 4'd0) && product_valid && !product_residual &&
+                    (product_carrier == operand_carrier);
+    stored_base  <= (operand_tone == 4'd0) ? '0 : accumulator[operand_carrier];
+    negative_i   <= DMRS_NEGATIVE_I[operand_tone];
+    negative_q   <= DMRS_NEGATIVE_Q[operand_tone];
 
     // Component magnitudes of the new estimate for the re-score
     for (int k = 0; k < 4; k++) begin
@@ -449,56 +481,65 @@ module chan_est (
   // Product sums and DMRS correlation
   // ---------------------------------------------------------------------------
 
-  // Sign of each DMRS component, bit t for tone t
-  localparam logic [11:0] DMRS_NEGATIVE_I = 12'b1001_1001_0100;
-  localparam logic [11:0] DMRS_NEGATIVE_Q = 12'b1101_0011_0010;
+  // k1 - k3 and k1 + k2 in carry-save form, with the two carries of the
+  // inverted rows of k3 in the free bits
+  logic [1:0][1:0][W-1:0] real_rows;
+  logic [1:0][1:0][W-1:0] imaginary_rows;
 
-  logic [1:0][W-1:0] product_real;
-  logic [1:0][W-1:0] product_imaginary;
-
-  for (genvar a = 0; a < 2; a++) begin : product_sum
+  for (genvar a = 0; a < 2; a++) begin : product_rows
     logic [1:0][W-1:0] real_first;
-    logic [1:0][W-1:0] real_second;
     logic [1:0][W-1:0] imaginary_first;
-    logic [1:0][W-1:0] imaginary_second;
 
-    // k1 - k3, with the two carries of the inverted rows
-    assign real_first  = full_add(product_k1[a][0], product_k1[a][1], ~product_k3[a][0], 1'b0);
-    assign real_second = full_add(real_first[0], real_first[1] | W'(1), ~product_k3[a][1], 1'b0);
-    assign add_a[2 + a]     = real_second[0];
-    assign add_b[2 + a]     = real_second[1];
-    assign add_carry[2 + a] = 1'b1;
-
-    assign imaginary_first  = full_add(product_k1[a][0], product_k1[a][1], product_k2[a][0], 1'b0);
-    assign imaginary_second = full_add(imaginary_first[0], imaginary_first[1], product_k2[a][1], 1'b0);
-    assign add_a[4 + a]     = imaginary_second[0];
-    assign add_b[4 + a]     = imaginary_second[1];
-    assign add_carry[4 + a] = 1'b0;
-
-    assign product_real[a]      = add_sum[2 + a];
-    assign product_imaginary[a] = add_sum[4 + a];
+    assign real_first        = full_add(product_k1[a][0], product_k1[a][1], ~product_k3[a][0], 1'b1);
+    assign real_rows[a]      = full_add(real_first[0], real_first[1], ~product_k3[a][1], 1'b1);
+    assign imaginary_first   = full_add(product_k1[a][0], product_k1[a][1], product_k2[a][0], 1'b0);
+    assign imaginary_rows[a] = full_add(imaginary_first[0], imaginary_first[1], product_k2[a][1], 1'b0);
   end
 
-  // Rotated pilot, shifted right by 11, times conj(d), added to the estimate.
-  // The residual instead sums the two antennas' products on adders 6 and 7.
+  // The residual adds the two antennas' rows on adders 2 and 4
+  logic [1:0][W-1:0] residual_real;
+  logic [1:0][W-1:0] residual_imaginary;
+
+  always_comb begin
+    logic [1:0][W-1:0] partial;
+    partial            = full_add(real_rows[0][0], real_rows[0][1], real_rows[1][0], 1'b0);
+    residual_real      = full_add(partial[0], partial[1], real_rows[1][1], 1'b0);
+    partial            = full_add(imaginary_rows[0][0], imaginary_rows[0][1], imaginary_rows[1][0], 1'b0);
+    residual_imaginary = full_add(partial[0], partial[1], imaginary_rows[1][1], 1'b0);
+  end
+
+  for (genvar a = 0; a < 2; a++) begin : product_sum
+    if (a == 0) begin : shared
+      assign add_a[2] = product_residual ? residual_real[0] : real_rows[0][0];
+      assign add_b[2] = product_residual ? residual_real[1] : real_rows[0][1];
+      assign add_a[4] = product_residual ? residual_imaginary[0] : imaginary_rows[0][0];
+      assign add_b[4] = product_residual ? residual_imaginary[1] : imaginary_rows[0][1];
+    end else begin : own
+      assign add_a[3] = real_rows[1][0];
+      assign add_b[3] = real_rows[1][1];
+      assign add_a[5] = imaginary_rows[1][0];
+      assign add_b[5] = imaginary_rows[1][1];
+    end
+    assign add_carry[2 + a] = 1'b0;
+    assign add_carry[4 + a] = 1'b0;
+  end
+
+  // Rotated pilot, shifted right by 11, times conj(d), added to the estimate
   logic [3:0][ACC-1:0] accumulator [4];
+  logic [3:0][ACC-1:0] running;
   logic [3:0][ACC-1:0] total;
 
   always_comb begin
-    logic               negative_i;
-    logic               negative_q;
-    logic [3:0][W-1:0]  rotated;
-    logic [3:0][W-1:0]  base;
+    logic [3:0][W-1:0]      rotated;
+    logic [3:0][W-1:0]      base;
     logic [3:0][1:0][W-1:0] partial;
 
-    negative_i = DMRS_NEGATIVE_I[product_tone];
-    negative_q = DMRS_NEGATIVE_Q[product_tone];
-    for (int a = 0; a < 2; a++) begin
-      rotated[2*a]     = W'(signed'(product_real[a]) >>> 11);
-      rotated[2*a + 1] = W'(signed'(product_imaginary[a]) >>> 11);
-    end
+    rotated[0] = W'(signed'(add_sum[2]) >>> 11);
+    rotated[1] = W'(signed'(add_sum[4]) >>> 11);
+    rotated[2] = W'(signed'(add_sum[3]) >>> 11);
+    rotated[3] = W'(signed'(add_sum[5]) >>> 11);
     for (int k = 0; k < 4; k++) begin
-      base[k] = (product_tone == 4'd0) ? '0 : W'(signed'(accumulator[product_carrier][k]));
+      base[k] = W'(signed'(continue_sum ? running[k] : stored_base[k]));
     end
 
     // I += d_i r_i + d_q r_q, Q += d_i r_q - d_q r_i
@@ -516,36 +557,29 @@ module chan_est (
     for (int k = 0; k < 4; k++) begin
       add_a[6 + k] = partial[k][0];
       add_b[6 + k] = partial[k][1];
+      total[k]     = add_sum[6 + k][ACC-1:0];
+      channel[k >> 1][k & 1] = total[k][ACC-1:9];
     end
     add_carry[6] = negative_q;
     add_carry[7] = !negative_q;
     add_carry[8] = negative_q;
     add_carry[9] = !negative_q;
-
-    if (product_residual) begin
-      add_a[6]     = product_real[0];
-      add_b[6]     = product_real[1];
-      add_carry[6] = 1'b0;
-      add_a[7]     = product_imaginary[0];
-      add_b[7]     = product_imaginary[1];
-      add_carry[7] = 1'b0;
-    end
   end
 
   // Estimate write
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      total[k] = add_sum[6 + k][ACC-1:0];
-      channel[k >> 1][k & 1] = total[k][ACC-1:9];
-    end
-  end
+  assign residual_slot = residual_next;
 
   always_ff @(posedge clk_gated) begin
-    if (product_valid && !product_residual) begin
-      accumulator[product_carrier] <= total;
-    end
-    if (residual_slot) begin
-      estimate[product_carrier][slot_parity[product_carrier]] <= channel;
+    running <= total;
+    for (int c = 0; c < 4; c++) begin
+      if (accumulate_write[c]) begin
+        accumulator[c] <= total;
+      end
+      for (int p = 0; p < 2; p++) begin
+        if (estimate_write[c][p]) begin
+          estimate[c][p] <= channel;
+        end
+      end
     end
   end
 
@@ -576,9 +610,9 @@ module chan_est (
   end
 
   always_ff @(posedge clk_gated) begin
-    if (product_valid && product_residual) begin
-      res_x       <= 32'(signed'(add_sum[6][RES-1:0]));
-      res_y       <= 32'(signed'(add_sum[7][RES-1:0]));
+    if (product_residual) begin
+      res_x       <= 32'(signed'(add_sum[2][RES-1:0]));
+      res_y       <= 32'(signed'(add_sum[4][RES-1:0]));
       res_mag     <= {1'b0, approximate_magnitude(magnitude[0], magnitude[1])} +
                      {1'b0, approximate_magnitude(magnitude[2], magnitude[3])};
       res_carrier <= product_carrier;

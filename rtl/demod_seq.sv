@@ -66,6 +66,38 @@ module demod_seq (
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Ingest events
+  // ---------------------------------------------------------------------------
+
+  // Payload tones are taken one cycle late, because ingest sits across the
+  // band. Reads only follow writes, so the delay costs no more than a cycle
+  // at a group start.
+  logic        event_valid;
+  logic [1:0]  event_carrier;
+  logic [2:0]  event_symbol;
+  logic [3:0]  event_tone;
+  logic [1:0]  event_buf;
+  logic [63:0] event_data;
+  logic [3:0]  event_armed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_valid <= 1'b0;
+    end else begin
+      event_valid <= m3_valid;
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    event_carrier <= m3_carrier;
+    event_symbol  <= m3_symbol;
+    event_tone    <= m3_tone;
+    event_buf     <= m3_buf;
+    event_data    <= m3_data;
+    event_armed   <= ctx_armed;
+  end
+
+  // ---------------------------------------------------------------------------
   // Context registers
   // ---------------------------------------------------------------------------
 
@@ -191,11 +223,11 @@ module demod_seq (
       start_sel[c] = (read_symbol[c] < 3'd3) ? buffer_early[c][read_parity[c]] : buffer_late[c][read_parity[c]];
       if (following && (request_carrier == 2'(c))) begin
         held_ready[c] = 1'b0;
-        ready[c] = !follow_end && follow_written && !(m3_valid && (m3_buf == follow_sel));
+        ready[c] = !follow_end && follow_written && !(event_valid && (event_buf == follow_sel));
       end else begin
         held_ready[c] = held_tone(2'(c), read_symbol[c], read_tone[c]);
         ready[c] = running[c] && read_open[c] && !(issued && (request_carrier == 2'(c))) &&
-                   !(m3_valid && (m3_buf == start_sel[c])) &&
+                   !(event_valid && (event_buf == start_sel[c])) &&
                    (held_ready[c] || written(2'(c), read_symbol[c], read_tone[c] + 4'd3));
       end
     end
@@ -335,14 +367,14 @@ module demod_seq (
     logic slot_done;
     logic capture_start;
 
-    assign event_here = m3_valid && (m3_carrier == 2'(c));
-    assign slot_start = event_here && (m3_symbol == 3'd0) && (m3_tone == 4'd0);
+    assign event_here = event_valid && (event_carrier == 2'(c));
+    assign slot_start = event_here && (event_symbol == 3'd0) && (event_tone == 4'd0);
     assign issue_here = issued && (request_carrier == 2'(c));
     assign slot_done  = issue_here && (request_symbol == 3'd5) && (request_tone == 4'd11);
 
     // The next slot's first tone is taken only once the last one is used
     assign capture_start = slot_start &&
-                           (ctx_armed[c] || (running[c] && !first_held[c] && (first_use[c] == 3'd0) &&
+                           (event_armed[c] || (running[c] && !first_held[c] && (first_use[c] == 3'd0) &&
                                              !(issue_here && request_held)));
 
     always_ff @(posedge clk_gated or negedge rst_n) begin
@@ -370,7 +402,7 @@ module demod_seq (
         first_use[c] <= {first_use[c][1:0], issue_here && request_held};
 
         // Ingest side
-        if (ctx_armed[c] && slot_start) begin
+        if (event_armed[c] && slot_start) begin
           running[c]      <= 1'b1;
           write_parity[c] <= 1'b0;
           write_count[c]  <= 7'd1;
@@ -383,12 +415,12 @@ module demod_seq (
           write_parity[c] <= !write_parity[c];
           write_count[c]  <= 7'd1;
         end else if (running[c] && event_here) begin
-          write_count[c] <= {m3_symbol, 4'd0} - {2'd0, m3_symbol, 2'd0} + {3'd0, m3_tone} + 7'd1;
+          write_count[c] <= {event_symbol, 4'd0} - {2'd0, event_symbol, 2'd0} + {3'd0, event_tone} + 7'd1;
         end
 
         if (capture_start) begin
           first_held[c]   <= 1'b1;
-          first_parity[c] <= ctx_armed[c] ? 1'b0 : !write_parity[c];
+          first_parity[c] <= event_armed[c] ? 1'b0 : !write_parity[c];
         end
 
         // Demodulator side
@@ -425,13 +457,13 @@ module demod_seq (
 
     always_ff @(posedge clk_gated) begin
       if (capture_start) begin
-        first_tone[c] <= m3_data;
+        first_tone[c] <= event_data;
       end
       if (event_here) begin
-        if (m3_symbol < 3'd3) begin
-          buffer_early[c][(ctx_armed[c] && slot_start) ? 1'b0 : (slot_start ? !write_parity[c] : write_parity[c])] <= m3_buf;
+        if (event_symbol < 3'd3) begin
+          buffer_early[c][(event_armed[c] && slot_start) ? 1'b0 : (slot_start ? !write_parity[c] : write_parity[c])] <= event_buf;
         end else begin
-          buffer_late[c][write_parity[c]] <= m3_buf;
+          buffer_late[c][write_parity[c]] <= event_buf;
         end
       end
     end

@@ -238,8 +238,12 @@ module msg3_ctx (
     last_beat_carrier <= llr_carrier;
   end
 
-  // End ready per carrier
+  // End ready per carrier, registered from the next state of its inputs so
+  // that the report select starts at a flop
   logic [3:0] end_ready;
+  logic [3:0] end_seen_next;
+  logic [3:0] last_seen_next;
+  logic [3:0] end_code_next;
   logic       end_request;
   logic       end_grant;
   logic [1:0] end_carrier;
@@ -247,7 +251,20 @@ module msg3_ctx (
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      end_ready[c] = end_seen[c] && (end_code[c] || last_seen[c]);
+      end_seen_next[c]  = end_seen[c];
+      last_seen_next[c] = last_seen[c];
+      end_code_next[c]  = end_code[c];
+      if (end_grant && end_carrier == 2'(c)) begin
+        end_seen_next[c]  = 1'b0;
+        last_seen_next[c] = 1'b0;
+      end
+      if (ctx_end_valid && ctx_end_carrier == 2'(c)) begin
+        end_seen_next[c] = 1'b1;
+        end_code_next[c] = ctx_end_code;
+      end
+      if (last_beat && last_beat_carrier == 2'(c)) begin
+        last_seen_next[c] = 1'b1;
+      end
     end
   end
 
@@ -265,28 +282,23 @@ module msg3_ctx (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy         <= '0;
-      end_seen     <= '0;
-      last_seen    <= '0;
+      busy          <= '0;
+      end_seen      <= '0;
+      last_seen     <= '0;
+      end_ready     <= '0;
       output_enable <= 1'b1;
     end else begin
+      end_seen  <= end_seen_next;
+      last_seen <= last_seen_next;
       for (int c = 0; c < 4; c++) begin
+        end_ready[c] <= end_seen_next[c] && (end_code_next[c] || last_seen_next[c]);
+
         if (end_grant && end_carrier == 2'(c)) begin
-          busy[c]      <= 1'b0;
-          end_seen[c]  <= 1'b0;
-          last_seen[c] <= 1'b0;
+          busy[c] <= 1'b0;
         end
 
         if (cmd_accept && cmd_carrier == 2'(c)) begin
           busy[c] <= 1'b1;
-        end
-
-        if (ctx_end_valid && ctx_end_carrier == 2'(c)) begin
-          end_seen[c] <= 1'b1;
-        end
-
-        if (last_beat && last_beat_carrier == 2'(c)) begin
-          last_seen[c] <= 1'b1;
         end
       end
 
