@@ -35,7 +35,7 @@ Scan shift                       25 MHz on both clock pins
 Carriers and antennas            4 and 2
 Correlator lanes ``LANES``       1 or 2, set from the first synthesis (section 17)
 Pass of one repetition           192 cycles at two lanes, 384 at one
-Refinement loop                  21 cycles against the specification's limit of 24
+Refinement loop                  21 to 24 cycles against the specification's limit of 24
 Detection table                  16 entries
 Msg3 contexts                    4, one per carrier
 Memories                         seven single-port SRAMs of 512 words of 64 bits
@@ -71,7 +71,9 @@ so that every crossing path remains timed.
 
 Clock gates (``clock_gate`` on sg13g2_slgcp_1) are instantiated in the RTL on
 the correlator lanes, the estimator, the arctangent unit, the demodulator and
-the LLR packer. The enable of every gate comes from a flop on the ungated clock.
+the LLR packer. The enable of every gate comes from a flop on the ungated clock,
+and it is 1 during a core reset, so that the flops behind the gate take their
+reset values with the clock running.
 
 ==================================
 3. Resets and configuration
@@ -236,7 +238,8 @@ Unit                Group   Function
 ``msg3_ctx``        M       detection table, contexts, command decisions, report words
 ``cmd_in``          M       command port
 ``pay_port``        M       payload buffer port arbiter
-``demod_seq``       M       payload read sequence and prefetch of each first data tone
+``demod_seq``       M       payload read sequence and the held first data tone of each
+                            slot
 ``chan_est``        M       pilot rotation, DMRS correlation, channel estimate,
                             residual product
 ``refine``          M       residual angle, loop filter, frequency update, re-score
@@ -337,8 +340,9 @@ Timing advance ``ta``           16 angle      phase per 3.75 kHz tone
 Frequency ``freq``              16 angle      phase per NPRACH symbol group
 Frequency word ``fw``           16 angle      phase per NPUSCH symbol
 Tone ramp ``tw``                16 angle      phase per 15 kHz tone
-Sine and cosine                 12 signed     round(2047 sin) and round(2047 cos) of the
-                                              upper 10 bits of the phase
+Sine and cosine                 12 signed     round(2047 sin) and round(2047 cos) at the
+                                              middle of the step given by the upper 10 bits
+                                              of the phase
 Rotated pilot component         17 signed     product shifted right by 11, not saturated
 Channel estimate component      12 signed     sum over 12 tones shifted right by 9
 Derotated data component        16 signed     product shifted right by 11, saturating
@@ -685,15 +689,22 @@ Total                                              21
 =================================================  ======
 
 The 21 cycles leave 3 cycles below the specification's limit of 24. The first
-data tone of every context is read from its payload buffer before the pilot
-ends, so the SRAM read is outside the loop, and it goes into the phase
-generator and derotator ahead of the data stream. The residual product has its
-own two complex 12 x 12 products (six real multipliers), separate from the two
-complex 16 x 12 products of the pilot rotation. When the pilots of four
-carriers arrive back to back, each carrier's residual, arctangent request and
-first data tone therefore find their units free, and the bound holds for every
-carrier. Refinement has priority at the arctangent unit, so the loop never
-waits for the estimator.
+data tone of every slot is held from the ingest event that writes it into the
+payload buffer, so no SRAM read is in the loop, and it goes into the phase
+generator and derotator ahead of the data stream. It does not wait for space in
+the combiner queue, and no group of data tones starts while a loop result is
+due. Refinement has priority at the arctangent unit, so the loop never waits
+for the estimator.
+
+The residual product runs on the six multipliers of the pilot rotation, in the
+cycle after the slot's last pilot tone has been added into its estimate. A
+pilot tone that arrives in that cycle waits in a queue of three tones, and the
+tones behind it follow in order until a cycle without a pilot tone drains it.
+When the pilots of four carriers arrive back to back, the residuals of the
+first three carriers therefore delay the later pilots by one, two and three
+cycles, and the fourth carrier's loop takes 24 cycles. A carrier's next pilot
+follows its 72 data tones, which drain the queue, so it never holds more than
+three tones.
 
 LOOP_MAX holds the longest loop over every slot that has a residual (slot 2
 onwards). If the handshake of the slot's last pilot tone (symbol 3, tone 11) is
@@ -869,7 +880,7 @@ Unit                               Multipliers  Estimate (cells)
 ``pay_port``, ``demod_seq``        0            1,500
 ``phase_gen``                      0            2,500
 ``derotator``                      6            4,200
-``chan_est``                       12           7,200
+``chan_est``                       6            4,500
 ``combiner``                       3            2,200
 Combiner tone queue                0            4,300 (32 tones of 68 bits)
 ``demapper``, ``llr_pack``         0            1,200
@@ -877,7 +888,7 @@ Combiner tone queue                0            4,300 (32 tones of 68 bits)
 ``report_out``, ``cmd_in``         0            800
 Ring node, registers, crossings    0            1,400
 SRAM wrapper registers             0            2,000 (980 registers)
-Total, two lanes (one lane)        27 (24)      about 47,300 (43,800)
+Total, two lanes (one lane)        21 (18)      about 44,600 (41,100)
 =================================  ===========  ==========================
 
 The lane count moves the total most. More than two lanes give no speed-up,
