@@ -417,6 +417,7 @@ module chan_est (
   logic                   negative_i;
   logic                   negative_q;
   logic [3:0][ACC-1:0]    stored_base;
+  logic [3:0][ACC-1:0]    accumulator [4];
 
   // Sign of each DMRS component, bit t for tone t
   localparam logic [11:0] DMRS_NEGATIVE_I = 12'b1001_1001_0100;
@@ -525,7 +526,6 @@ module chan_est (
   end
 
   // Rotated pilot, shifted right by 11, times conj(d), added to the estimate
-  logic [3:0][ACC-1:0] accumulator [4];
   logic [3:0][ACC-1:0] running;
   logic [3:0][ACC-1:0] total;
 
