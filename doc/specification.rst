@@ -644,6 +644,29 @@ antennas in turn. The demapper forms LLR0 = sat8(Re z >>> DEMAP.shift) and
 LLR1 = sat8(Im z >>> DEMAP.shift), where a negative LLR stands for bit 1 of the
 QPSK symbol ((1 - 2 b0) + j (1 - 2 b1)) / sqrt(2).
 
+The combiner takes one tone every two cycles, and its complex product uses
+three real multipliers (conj(h) y with the pre-sums h_i - h_q, y_q - y_i and
+y_i + y_q), so it contains no full-rate datapath. At the air rate the four
+carriers bring 288 data tones per slot of 59,000 cycles, one tone per 205
+cycles, and the payload buffers absorb every burst (the 36 tones of symbols 0
+to 2 wait there for the pilot). The tone queue in front of the combiner
+therefore only has to cover the sequencer's reaction time, not a burst. The
+sequencer starts a tone only while the combiner grants space, and a tone it
+starts reaches the combiner seven cycles later (request register, four phase
+stages and two derotation stages), so at most eight tones are on their way
+when the grant falls. Space is granted while at most 7 tones are queued, and
+the queue holds 16 tones of 68 bits, the tone in the multiplier included.
+The threshold of 7 keeps space open for the first data tone of each carrier
+when four carriers' pilots arrive back to back, since each carrier then has
+only its held first group of four tones queued when the next loop result
+arrives.
+
+The LLR packer holds one beat being assembled and one on offer to the port.
+The combiner reserves room for a tone there when it starts the tone, from
+eight credits that return four at a time with every accepted beat, so the
+packer never overflows and nothing behind the queue stalls. Eight credits
+keep the combiner at its full rate while ``llr_tready`` stays high.
+
 11.4 Re-score and end
 ---------------------
 
@@ -871,13 +894,13 @@ Unit                               Multipliers  Estimate (cells)
 ``derotator``                      6            4,200
 ``chan_est``                       12           7,200
 ``combiner``                       3            2,200
-Combiner tone queue                0            4,300 (32 tones of 68 bits)
+Combiner tone queue                0            2,200 (16 tones of 68 bits)
 ``demapper``, ``llr_pack``         0            1,200
 ``refine``                         0            1,500
 ``report_out``, ``cmd_in``         0            800
 Ring node, registers, crossings    0            1,400
 SRAM wrapper registers             0            2,000 (980 registers)
-Total, two lanes (one lane)        27 (24)      about 47,300 (43,800)
+Total, two lanes (one lane)        27 (24)      about 45,200 (41,700)
 =================================  ===========  ==========================
 
 The lane count moves the total most. More than two lanes give no speed-up,

@@ -31,13 +31,15 @@ module combiner (
   output logic signed [29:0] z_q
 );
 
+  localparam int W = 30;
+
   // ---------------------------------------------------------------------------
   // Channel estimate banks
   // ---------------------------------------------------------------------------
 
   // Channel estimates and tags are stored per carrier and slot, not per queued
-  // tone. Two banks per carrier suffice because a slot has 72 data tones and
-  // the queue holds 32.
+  // tone. Two banks per carrier let the first tone of a slot enter while the
+  // last tones of the previous slot still wait.
   logic [3:0]  write_bank;
   logic [11:0] bank_h0_i [8];
   logic [11:0] bank_h0_q [8];
@@ -71,32 +73,43 @@ module combiner (
   // Tone queue
   // ---------------------------------------------------------------------------
 
-  localparam int ENTRY_WIDTH = 68;
+  // Up to eight tones are on their way from the sequencer when dr_space
+  // falls, so space is granted at seven queued tones and the queue holds
+  // sixteen, the tone in the multiplier included.
+  localparam int DEPTH       = 16;
+  localparam int SPACE       = 7;
+  localparam int ENTRY_WIDTH = 65;
 
-  // Tones that llr_pack can hold (one beat being assembled, two waiting)
-  localparam int CREDITS = 12;
+  // Tones that llr_pack can hold (one beat being assembled, one on offer)
+  localparam int CREDITS = 8;
 
-  logic [ENTRY_WIDTH-1:0] queue [32];
-  logic [4:0]             write_pointer;
-  logic [4:0]             read_pointer;
-  logic [5:0]             queue_count;
-  logic [5:0]             queue_count_next;
+  logic [ENTRY_WIDTH-1:0] queue [DEPTH];
+  logic [2:0]             queue_slot [DEPTH];
+  logic [3:0]             write_pointer;
+  logic [3:0]             read_pointer;
+  logic [4:0]             queue_count;
+  logic [4:0]             queue_count_next;
   logic [3:0]             credit_count;
   logic [3:0]             credit_count_next;
-  logic                   pop;
   logic                   queue_filled;
   logic                   credit_open;
-  logic                   head_open;
+  logic                   start;
+  logic                   second;
 
   always_ff @(posedge clk) begin
     if (dr_valid) begin
-      queue[write_pointer] <= {dr_carrier, entry_bank, dr_last,
-                               dr_y1_q, dr_y1_i, dr_y0_q, dr_y0_i};
+      queue[write_pointer]      <= {dr_last, dr_y1_q, dr_y1_i, dr_y0_q, dr_y0_i};
+      queue_slot[write_pointer] <= {dr_carrier, entry_bank};
     end
   end
 
-  assign queue_count_next  = queue_count + {5'd0, dr_valid} - {5'd0, pop};
-  assign credit_count_next = credit_count - {3'd0, pop} + (credit_return ? 4'd4 : 4'd0);
+  // The head tone is read twice, once per antenna, and leaves the queue with
+  // the second read. LLR storage is reserved with the first read, since
+  // nothing behind the queue can stall.
+  assign start = queue_filled && credit_open && !second;
+
+  assign queue_count_next  = queue_count + {4'd0, dr_valid} - {4'd0, second};
+  assign credit_count_next = credit_count - {3'd0, start} + (credit_return ? 4'd4 : 4'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -106,70 +119,53 @@ module combiner (
       credit_count  <= 4'(CREDITS);
       queue_filled  <= 1'b0;
       credit_open   <= 1'b1;
-      head_open     <= 1'b1;
+      second        <= 1'b0;
       dr_space      <= 1'b1;
     end else begin
       if (dr_valid) begin
-        write_pointer <= write_pointer + 5'd1;
+        write_pointer <= write_pointer + 4'd1;
       end
-      if (pop) begin
-        read_pointer <= read_pointer + 5'd1;
+      if (second) begin
+        read_pointer <= read_pointer + 4'd1;
       end
       queue_count  <= queue_count_next;
       credit_count <= credit_count_next;
-
-      // Pop conditions are registered to keep the pop fanout off the counters
-      queue_filled <= (queue_count_next != 6'd0);
+      queue_filled <= (queue_count_next != 5'd0);
       credit_open  <= (credit_count_next != 4'd0);
-      head_open    <= !pop;
-
-      // Space is granted at 15 queued tones, not 16, so that a tone presented
-      // in the same cycle as a new read is covered as well.
-      dr_space <= (queue_count_next <= 6'd15);
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Head tone, two cycles each
-  // ---------------------------------------------------------------------------
-
-  logic               head_valid;
-  logic               head_antenna;
-  logic [1:0]         head_carrier;
-  logic               head_bank;
-  logic               head_last;
-  logic signed [15:0] head_y1_q;
-  logic signed [15:0] head_y1_i;
-  logic signed [15:0] head_y0_q;
-  logic signed [15:0] head_y0_i;
-
-  // LLR storage is reserved when a tone is popped, since nothing behind the
-  // queue can stall.
-  assign pop = queue_filled && credit_open && head_open;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      head_valid   <= 1'b0;
-      head_antenna <= 1'b0;
-    end else if (pop) begin
-      head_valid   <= 1'b1;
-      head_antenna <= 1'b0;
-    end else if (head_valid) begin
-      head_valid   <= !head_antenna;
-      head_antenna <= !head_antenna;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      {head_carrier, head_bank, head_last,
-       head_y1_q, head_y1_i, head_y0_q, head_y0_i} <= queue[read_pointer];
+      second       <= start;
+      dr_space     <= (queue_count_next <= 5'(SPACE));
     end
   end
 
   // ---------------------------------------------------------------------------
   // Operand select
   // ---------------------------------------------------------------------------
+
+  logic [1:0]         head_carrier;
+  logic               head_last;
+  logic signed [15:0] head_y1_q;
+  logic signed [15:0] head_y1_i;
+  logic signed [15:0] head_y0_q;
+  logic signed [15:0] head_y0_i;
+  logic [2:0]         head_slot;
+
+  assign {head_last, head_y1_q, head_y1_i, head_y0_q, head_y0_i} = queue[read_pointer];
+  assign head_carrier = head_slot[2:1];
+
+  // The slot of the head tone is looked up one cycle ahead, so that the bank
+  // select does not wait for the queue read. A tone written into an empty
+  // queue is taken from the input.
+  logic [3:0] next_read_pointer;
+
+  assign next_read_pointer = second ? read_pointer + 4'd1 : read_pointer;
+
+  always_ff @(posedge clk) begin
+    if (dr_valid && (write_pointer == next_read_pointer)) begin
+      head_slot <= {dr_carrier, entry_bank};
+    end else begin
+      head_slot <= queue_slot[next_read_pointer];
+    end
+  end
 
   logic               operand_valid;
   logic               operand_antenna;
@@ -181,104 +177,24 @@ module combiner (
   logic signed [15:0] operand_y_i;
   logic signed [15:0] operand_y_q;
 
-  logic [2:0] head_slot;
-
-  assign head_slot = {head_carrier, head_bank};
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_valid <= 1'b0;
     end else begin
-      operand_valid <= head_valid;
+      operand_valid <= start || second;
     end
   end
 
   always_ff @(posedge clk) begin
-    operand_antenna <= head_antenna;
+    operand_antenna <= second;
     operand_carrier <= head_carrier;
     operand_tag     <= bank_tag[head_slot];
     operand_last    <= head_last;
-    operand_h_i     <= head_antenna ? bank_h1_i[head_slot] : bank_h0_i[head_slot];
-    operand_h_q     <= head_antenna ? bank_h1_q[head_slot] : bank_h0_q[head_slot];
-    operand_y_i     <= head_antenna ? head_y1_i : head_y0_i;
-    operand_y_q     <= head_antenna ? head_y1_q : head_y0_q;
+    operand_h_i     <= second ? bank_h1_i[head_slot] : bank_h0_i[head_slot];
+    operand_h_q     <= second ? bank_h1_q[head_slot] : bank_h0_q[head_slot];
+    operand_y_i     <= second ? head_y1_i : head_y0_i;
+    operand_y_q     <= second ? head_y1_q : head_y0_q;
   end
-
-  // ---------------------------------------------------------------------------
-  // Carry-save arithmetic
-  // ---------------------------------------------------------------------------
-
-  // Products and sums are kept as two carry-save rows until the last two
-  // stages, because the kit has no full adder and a carry chain of 30 bits
-  // does not fit in one cycle behind a multiplier. Every partial-product row
-  // has its sign bit inverted so that no row is sign extended, and a constant
-  // row restores the value modulo 2^30.
-  localparam logic [29:0] CORRECTION_16X13 = 30'h2800_9000;
-  localparam logic [29:0] CORRECTION_17X12 = 30'h2801_0800;
-
-  function automatic logic [1:0][29:0] compress(input logic [29:0] x,
-                                                input logic [29:0] y,
-                                                input logic [29:0] z);
-    logic [1:0][29:0] result;
-    result[0] = x ^ y ^ z;
-    result[1] = ((x & y) | (x & z) | (y & z)) << 1;
-    return result;
-  endfunction
-
-  function automatic logic [13:0][29:0] rows_16x13(input logic [15:0] a,
-                                                   input logic [12:0] b);
-    logic [13:0][29:0] rows;
-    logic [15:0]       part;
-    logic [16:0]       negated;
-    rows = '0;
-    for (int j = 0; j < 12; j++) begin
-      part     = b[j] ? a : 16'd0;
-      part[15] = !part[15];
-      rows[j]  = 30'(part) << j;
-    end
-    negated     = ~(b[12] ? {a[15], a} : 17'd0);
-    negated[16] = !negated[16];
-    rows[12]    = 30'(negated) << 12;
-    rows[13]    = CORRECTION_16X13;
-    return rows;
-  endfunction
-
-  function automatic logic [13:0][29:0] rows_17x12(input logic [16:0] a,
-                                                   input logic [11:0] b);
-    logic [13:0][29:0] rows;
-    logic [16:0]       part;
-    logic [17:0]       negated;
-    rows = '0;
-    for (int j = 0; j < 11; j++) begin
-      part     = b[j] ? a : 17'd0;
-      part[16] = !part[16];
-      rows[j]  = 30'(part) << j;
-    end
-    negated     = ~(b[11] ? {a[16], a} : 18'd0);
-    negated[17] = !negated[17];
-    rows[11]    = 30'(negated) << 11;
-    rows[12]    = CORRECTION_17X12;
-    return rows;
-  endfunction
-
-  // Rows are taken three at a time from a queue and their two results are
-  // appended, which gives a six-level tree for fourteen rows.
-  function automatic logic [1:0][29:0] reduce_rows(input logic [13:0][29:0] rows);
-    logic [37:0][29:0] pending;
-    pending       = '0;
-    pending[13:0] = rows;
-    for (int i = 0; i < 12; i++) begin
-      {pending[15 + 2 * i], pending[14 + 2 * i]} = compress(pending[3 * i], pending[3 * i + 1], pending[3 * i + 2]);
-    end
-    return pending[37:36];
-  endfunction
-
-  function automatic logic [1:0][29:0] reduce_four(input logic [1:0][29:0] first,
-                                                   input logic [1:0][29:0] second);
-    logic [1:0][29:0] partial;
-    partial = compress(first[0], first[1], second[0]);
-    return compress(partial[0], partial[1], second[1]);
-  endfunction
 
   // ---------------------------------------------------------------------------
   // Pre-adders
@@ -321,127 +237,157 @@ module combiner (
   end
 
   // ---------------------------------------------------------------------------
-  // Products
+  // Carry-save multiplier functions
   // ---------------------------------------------------------------------------
 
-  logic             product_valid;
-  logic             product_antenna;
-  logic [1:0]       product_carrier;
-  logic [5:0]       product_tag;
-  logic             product_last;
-  logic [1:0][29:0] product_k1;
-  logic [1:0][29:0] product_k2;
-  logic [1:0][29:0] product_k3;
+  // Radix-4 Booth digit as {negative, one, two}
+  function automatic logic [2:0] booth_digit(input logic [2:0] bits);
+    case (bits)
+      3'b001, 3'b010: return 3'b010;
+      3'b011:         return 3'b001;
+      3'b100:         return 3'b101;
+      3'b101, 3'b110: return 3'b110;
+      default:        return 3'b000;
+    endcase
+  endfunction
+
+  // Rows of multiplicand * factor for a signed multiplicand of `width` bits
+  // (sign-extended to 18) and a signed factor of 2 * `digits` bits (sign-
+  // extended to 14). Every row has its sign bit inverted, so nothing is sign
+  // extended. The negation carry of digit k sits at bit 2k of row k + 1,
+  // below that row's first bit, and the last one and the offset of the
+  // inverted sign bits make up row `digits`.
+  function automatic logic [7:0][W-1:0] booth_rows(input logic [17:0] multiplicand, input int width,
+                                                   input logic [13:0] factor, input int digits);
+    logic [7:0][W-1:0] rows;
+    logic [W-1:0]      constant;
+    logic [18:0]       part;
+    logic [2:0]        digit;
+    rows     = '0;
+    constant = '0;
+    for (int k = 0; k < digits; k++) begin
+      digit = booth_digit({factor[2*k+1], factor[2*k], (k == 0) ? 1'b0 : factor[2*k-1]});
+      part  = digit[1] ? {multiplicand[17], multiplicand} : digit[0] ? {multiplicand, 1'b0} : 19'd0;
+      if (digit[2]) begin
+        part = ~part;
+      end
+      part[width] = ~part[width];
+      rows[k]  = rows[k] | ((W'(part) & ((W'(1) << (width + 1)) - W'(1))) << (2 * k));
+      constant = constant - (W'(1) << (width + 2 * k));
+      if (k + 1 < digits) begin
+        rows[k+1] = W'(digit[2]) << (2 * k);
+      end else begin
+        constant = constant + (W'(digit[2]) << (2 * k));
+      end
+    end
+    rows[digits] = constant;
+    return rows;
+  endfunction
+
+  // Rows are taken three at a time from a queue and their two results are
+  // appended, so rows placed late in the list enter the tree late.
+  function automatic logic [1:0][W-1:0] reduce(input logic [15:0][W-1:0] rows, input int count);
+    logic [43:0][W-1:0] pending;
+    logic [W-1:0]       x;
+    logic [W-1:0]       y;
+    logic [W-1:0]       z;
+    pending        = '0;
+    pending[15:0]  = rows;
+    for (int i = 0; i < count - 2; i++) begin
+      x = pending[3 * i];
+      y = pending[3 * i + 1];
+      z = pending[3 * i + 2];
+      pending[count + 2 * i]     = x ^ y ^ z;
+      pending[count + 2 * i + 1] = ((x & y) | (x & z) | (y & z)) << 1;
+    end
+    return {pending[3 * count - 5], pending[3 * count - 6]};
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Products and antenna sum
+  // ---------------------------------------------------------------------------
+
+  // The first antenna's sum is held in carry-save form and enters the tree of
+  // the second antenna, so the whole combined value is ready one cycle later.
+  logic [7:0][W-1:0] rows_k1;
+  logic [7:0][W-1:0] rows_k2;
+  logic [7:0][W-1:0] rows_k3;
+  logic [1:0][W-1:0] k1;
+  logic [1:0][W-1:0] held_i;
+  logic [1:0][W-1:0] held_q;
+  logic [1:0][W-1:0] total_i;
+  logic [1:0][W-1:0] total_q;
+  logic [15:0][W-1:0] tree_k1;
+  logic [15:0][W-1:0] tree_i;
+  logic [15:0][W-1:0] tree_q;
+
+  assign rows_k1 = booth_rows(18'(sum_y_i), 16, 14'(sum_h_difference), 7);
+  assign rows_k2 = booth_rows(18'(sum_y_difference), 17, 14'(sum_h_i), 6);
+  assign rows_k3 = booth_rows(18'(sum_y_total), 17, 14'(sum_h_q), 6);
+  assign tree_k1 = (16 * W)'(rows_k1);
+  assign k1      = reduce(tree_k1, 8);
+
+  always_comb begin
+    tree_i = '0;
+    tree_q = '0;
+    for (int r = 0; r < 7; r++) begin
+      tree_i[r] = rows_k3[r];
+      tree_q[r] = rows_k2[r];
+    end
+    tree_i[7] = sum_antenna ? held_i[0] : '0;
+    tree_i[8] = sum_antenna ? held_i[1] : '0;
+    tree_q[7] = sum_antenna ? held_q[0] : '0;
+    tree_q[8] = sum_antenna ? held_q[1] : '0;
+    tree_i[9]  = k1[0];
+    tree_i[10] = k1[1];
+    tree_q[9]  = k1[0];
+    tree_q[10] = k1[1];
+  end
+
+  assign total_i = reduce(tree_i, 11);
+  assign total_q = reduce(tree_q, 11);
+
+  logic       held_complete;
+  logic [1:0] held_carrier;
+  logic [5:0] held_tag;
+  logic       held_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_valid <= 1'b0;
+      held_complete <= 1'b0;
     end else begin
-      product_valid <= sum_valid;
+      held_complete <= sum_valid && sum_antenna;
     end
   end
 
+  // The second antenna always follows the first in the next cycle, so the
+  // held sum needs no enable.
   always_ff @(posedge clk) begin
-    product_antenna <= sum_antenna;
-    product_carrier <= sum_carrier;
-    product_tag     <= sum_tag;
-    product_last    <= sum_last;
-    product_k1      <= reduce_rows(rows_16x13(sum_y_i, sum_h_difference));
-    product_k2      <= reduce_rows(rows_17x12(sum_y_difference, sum_h_i));
-    product_k3      <= reduce_rows(rows_17x12(sum_y_total, sum_h_q));
+    held_i       <= total_i;
+    held_q       <= total_q;
+    held_carrier <= sum_carrier;
+    held_tag     <= sum_tag;
+    held_last    <= sum_last;
   end
 
   // ---------------------------------------------------------------------------
-  // Antenna sum
+  // Carry propagation
   // ---------------------------------------------------------------------------
-
-  logic [1:0][29:0] antenna_i;
-  logic [1:0][29:0] antenna_q;
-  logic [1:0][29:0] first_i;
-  logic [1:0][29:0] first_q;
-
-  assign antenna_i = reduce_four(product_k1, product_k3);
-  assign antenna_q = reduce_four(product_k1, product_k2);
-
-  always_ff @(posedge clk) begin
-    if (product_valid && !product_antenna) begin
-      first_i <= antenna_i;
-      first_q <= antenna_q;
-    end
-  end
-
-  logic             term_valid;
-  logic [1:0]       term_carrier;
-  logic [5:0]       term_tag;
-  logic             term_last;
-  logic [1:0][29:0] term_i;
-  logic [1:0][29:0] term_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      term_valid <= 1'b0;
-    end else begin
-      term_valid <= product_valid && product_antenna;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    term_carrier <= product_carrier;
-    term_tag     <= product_tag;
-    term_last    <= product_last;
-    term_i       <= reduce_four(antenna_i, first_i);
-    term_q       <= reduce_four(antenna_q, first_q);
-  end
-
-  // ---------------------------------------------------------------------------
-  // Carry propagation, low half then high half
-  // ---------------------------------------------------------------------------
-
-  logic        low_valid;
-  logic [1:0]  low_carrier;
-  logic [5:0]  low_tag;
-  logic        low_last;
-  logic [15:0] low_i;
-  logic [15:0] low_q;
-  logic [14:0] high_i_sum;
-  logic [14:0] high_i_carry;
-  logic [14:0] high_q_sum;
-  logic [14:0] high_q_carry;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      low_valid <= 1'b0;
-    end else begin
-      low_valid <= term_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    low_carrier  <= term_carrier;
-    low_tag      <= term_tag;
-    low_last     <= term_last;
-    low_i        <= {1'b0, term_i[0][14:0]} + {1'b0, term_i[1][14:0]};
-    low_q        <= {1'b0, term_q[0][14:0]} + {1'b0, term_q[1][14:0]};
-    high_i_sum   <= term_i[0][29:15];
-    high_i_carry <= term_i[1][29:15];
-    high_q_sum   <= term_q[0][29:15];
-    high_q_carry <= term_q[1][29:15];
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       z_valid <= 1'b0;
     end else begin
-      z_valid <= low_valid;
+      z_valid <= held_complete;
     end
   end
 
   always_ff @(posedge clk) begin
-    z_carrier <= low_carrier;
-    z_tag     <= low_tag;
-    z_last    <= low_last;
-    z_i       <= {high_i_sum + high_i_carry + 15'(low_i[15]), low_i[14:0]};
-    z_q       <= {high_q_sum + high_q_carry + 15'(low_q[15]), low_q[14:0]};
+    z_carrier <= held_carrier;
+    z_tag     <= held_tag;
+    z_last    <= held_last;
+    z_i       <= held_i[0] + held_i[1];
+    z_q       <= held_q[0] + held_q[1];
   end
 
 endmodule

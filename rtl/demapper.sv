@@ -22,19 +22,25 @@ module demapper (
   output logic signed [7:0]  soft_llr1
 );
 
-  logic signed [29:0] shifted_i;
-  logic signed [29:0] shifted_q;
+  // Bits at and above position DEMAP.shift + 7 that differ from the sign
+  // mean the shifted value does not fit in 8 bits.
+  logic [28:7] high_mask;
 
-  assign shifted_i = z_i >>> cfg_demap_shift;
-  assign shifted_q = z_q >>> cfg_demap_shift;
+  always_comb begin
+    for (int i = 7; i <= 28; i++) begin
+      high_mask[i] = (i >= 32'(cfg_demap_shift) + 7);
+    end
+  end
 
-  function automatic logic signed [7:0] saturate(input logic signed [29:0] value);
-    if (value > 30'sd127) begin
-      return 8'sd127;
-    end else if (value < -30'sd128) begin
-      return -8'sd128;
+  function automatic logic signed [7:0] soft_bit(input logic signed [29:0] value,
+                                                 input logic [3:0]         shift,
+                                                 input logic [28:7]        mask);
+    logic [28:7] differs;
+    differs = value[28:7] ^ {22{value[29]}};
+    if ((differs & mask) != '0) begin
+      return value[29] ? -8'sd128 : 8'sd127;
     end else begin
-      return value[7:0];
+      return 8'(value[5'(shift) +: 8]);
     end
   endfunction
 
@@ -50,8 +56,8 @@ module demapper (
     soft_carrier <= z_carrier;
     soft_tag     <= z_tag;
     soft_last    <= z_last;
-    soft_llr0    <= saturate(shifted_i);
-    soft_llr1    <= saturate(shifted_q);
+    soft_llr0    <= soft_bit(z_i, cfg_demap_shift, high_mask);
+    soft_llr1    <= soft_bit(z_q, cfg_demap_shift, high_mask);
   end
 
 endmodule

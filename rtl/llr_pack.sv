@@ -61,39 +61,22 @@ module llr_pack (
     end
   end
 
-  logic [72:0] assembly_beat;
-
-  assign assembly_beat = {assembly_last, assembly_user,
-                          assembly_pair[3], assembly_pair[2],
-                          assembly_pair[1], assembly_pair[0]};
-
   // ---------------------------------------------------------------------------
-  // Two-beat output queue
+  // Output beat
   // ---------------------------------------------------------------------------
 
-  logic        waiting_valid;
-  logic [72:0] waiting_beat;
-  logic        head_free;
-  logic        head_load;
-  logic        waiting_load;
-
-  assign head_free    = !llr_tvalid || llr_tready;
-  assign move         = assembly_full && (!waiting_valid || head_free);
-  assign head_load    = head_free && (waiting_valid || assembly_full);
-  assign waiting_load = assembly_full && (waiting_valid == head_free);
+  // The combiner holds credits for the assembly and the beat on offer, so a
+  // full assembly never meets a fifth tone before it has moved out.
+  assign move = assembly_full && (!llr_tvalid || llr_tready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       llr_tvalid    <= 1'b0;
-      waiting_valid <= 1'b0;
       credit_return <= 1'b0;
     end else begin
       credit_return <= llr_tvalid && llr_tready;
-      if (head_free) begin
-        llr_tvalid    <= waiting_valid || assembly_full;
-        waiting_valid <= waiting_valid && assembly_full;
-      end else begin
-        waiting_valid <= waiting_valid || assembly_full;
+      if (!llr_tvalid || llr_tready) begin
+        llr_tvalid <= assembly_full;
       end
     end
   end
@@ -103,14 +86,10 @@ module llr_pack (
       llr_tdata <= '0;
       llr_tuser <= '0;
       llr_tlast <= 1'b0;
-    end else if (head_load) begin
-      {llr_tlast, llr_tuser, llr_tdata} <= waiting_valid ? waiting_beat : assembly_beat;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (waiting_load) begin
-      waiting_beat <= assembly_beat;
+    end else if (move) begin
+      llr_tdata <= {assembly_pair[3], assembly_pair[2], assembly_pair[1], assembly_pair[0]};
+      llr_tuser <= assembly_user;
+      llr_tlast <= assembly_last;
     end
   end
 
