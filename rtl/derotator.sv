@@ -35,8 +35,7 @@ module derotator (
   output logic signed [11:0] dr_h1_q
 );
 
-  localparam int W = 28;
-  localparam int ROWS = 13;
+  localparam int W = 29;
 
   logic clk_gated;
 
@@ -62,134 +61,185 @@ module derotator (
     endcase
   endfunction
 
-  // Partial product with its sign bit inverted. The matching constant and
-  // the negation carries are collected in the last row.
-  function automatic logic [W-1:0] booth_row(input logic [15:0] multiplicand, input logic [2:0] digit, input int k);
-    logic [16:0] row;
-    row = digit[1] ? {multiplicand[15], multiplicand} : digit[0] ? {multiplicand, 1'b0} : 17'd0;
-    if (digit[2]) begin
-      row = ~row;
-    end
-    row[16] = ~row[16];
-    return W'(row) << (2 * k);
-  endfunction
-
-  function automatic logic [1:0][W-1:0] compress(input logic [ROWS-1:0][W-1:0] rows_in);
-    logic [ROWS-1:0][W-1:0] rows;
-    int count;
-    int next;
-    rows = rows_in;
-    count = ROWS;
-    for (int level = 0; level < 6; level++) begin
-      if (count > 2) begin
-        next = 0;
-        for (int i = 0; i < ROWS; i += 3) begin
-          if (i + 2 < count) begin
-            logic [W-1:0] a;
-            logic [W-1:0] b;
-            logic [W-1:0] c;
-            a = rows[i];
-            b = rows[i+1];
-            c = rows[i+2];
-            rows[next]   = a ^ b ^ c;
-            rows[next+1] = ((a & b) | (a & c) | (b & c)) << 1;
-            next += 2;
-          end else if (i < count) begin
-            rows[next] = rows[i];
-            next += 1;
-            if (i + 1 < count) begin
-              rows[next] = rows[i+1];
-              next += 1;
-            end
-          end
-        end
-        count = next;
-      end
-    end
-    return {rows[1], rows[0]};
-  endfunction
-
-  // first * factor_first + second * factor_second, in carry-save form
-  function automatic logic [1:0][W-1:0] product_pair(input logic [15:0] first, input logic [11:0] factor_first,
-                                                     input logic [15:0] second, input logic [11:0] factor_second,
-                                                     input logic negate_second);
-    logic [ROWS-1:0][W-1:0] rows;
-    logic [W-1:0]           constant;
+  // Rows of multiplicand * factor, or of its negative, for a signed
+  // multiplicand of `width` bits (sign-extended to 18) and a signed factor of
+  // 2 * `digits` bits (sign-extended to 16). Every row has its sign bit
+  // inverted, so nothing is sign extended. The negation carry of digit k sits
+  // at bit 2k of row k + 1, below that row's first bit, and the last one and
+  // the offset of the inverted sign bits make up row `digits`.
+  function automatic logic [8:0][W-1:0] booth_rows(input logic [17:0] multiplicand, input int width,
+                                                   input logic [15:0] factor, input int digits,
+                                                   input logic negate);
+    logic [8:0][W-1:0] rows;
+    logic [W-1:0]      constant;
+    logic [18:0]       part;
+    logic [2:0]        digit;
+    rows     = '0;
     constant = '0;
-    for (int k = 0; k < 6; k++) begin
-      logic [2:0] digit_first;
-      logic [2:0] digit_second;
-      digit_first  = booth_digit({factor_first[2*k+1], factor_first[2*k], (k == 0) ? 1'b0 : factor_first[2*k-1]});
-      digit_second = booth_digit({factor_second[2*k+1], factor_second[2*k], (k == 0) ? 1'b0 : factor_second[2*k-1]});
-      if (negate_second && (digit_second[1] || digit_second[0])) begin
-        digit_second[2] = ~digit_second[2];
+    for (int k = 0; k < digits; k++) begin
+      digit = booth_digit({factor[2*k+1], factor[2*k], (k == 0) ? 1'b0 : factor[2*k-1]});
+      if (negate && (digit[1] || digit[0])) begin
+        digit[2] = ~digit[2];
       end
-      rows[k]     = booth_row(first, digit_first, k);
-      rows[6 + k] = booth_row(second, digit_second, k);
-      constant = constant + (W'(digit_first[2]) << (2 * k)) + (W'(digit_second[2]) << (2 * k)) - (W'(2) << (16 + 2 * k));
+      part = digit[1] ? {multiplicand[17], multiplicand} : digit[0] ? {multiplicand, 1'b0} : 19'd0;
+      if (digit[2]) begin
+        part = ~part;
+      end
+      part[width] = ~part[width];
+      rows[k]  = rows[k] | ((W'(part) & ((W'(1) << (width + 1)) - W'(1))) << (2 * k));
+      constant = constant - (W'(1) << (width + 2 * k));
+      if (k + 1 < digits) begin
+        rows[k+1] = W'(digit[2]) << (2 * k);
+      end else begin
+        constant = constant + (W'(digit[2]) << (2 * k));
+      end
     end
-    rows[12] = constant;
-    return compress(rows);
+    rows[digits] = constant;
+    return rows;
+  endfunction
+
+  // Rows are taken three at a time from a queue and their two results are
+  // appended, so rows placed late in the list enter the tree late. The
+  // reduction stops at `remaining` rows (two or three).
+  function automatic logic [2:0][W-1:0] reduce(input logic [10:0][W-1:0] rows, input int count,
+                                               input int remaining);
+    logic [28:0][W-1:0] pending;
+    logic [W-1:0]       x;
+    logic [W-1:0]       y;
+    logic [W-1:0]       z;
+    pending        = '0;
+    pending[10:0]  = rows;
+    for (int i = 0; i < count - remaining; i++) begin
+      x = pending[3 * i];
+      y = pending[3 * i + 1];
+      z = pending[3 * i + 2];
+      pending[count + 2 * i]     = x ^ y ^ z;
+      pending[count + 2 * i + 1] = ((x & y) | (x & z) | (y & z)) << 1;
+    end
+    if (remaining == 3) begin
+      return pending[3 * (count - 3) +: 3];
+    end else begin
+      return {W'(0), pending[3 * (count - 2) +: 2]};
+    end
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Prefix adders
+  // Pre-adders
   // ---------------------------------------------------------------------------
 
   // Sklansky adders with every level kept as its own net, because synthesis
-  // otherwise folds them back into ripple chains.
-  localparam int ADDERS = 4;
-  logic [ADDERS-1:0][W-1:0] add_a;
-  logic [ADDERS-1:0][W-1:0] add_b;
-  logic [ADDERS-1:0][W-1:0] add_sum;
+  // otherwise folds them into ripple chains, which do not leave time for the
+  // fanout of the sums into the partial products.
+  localparam int PRE_ADDERS = 4;
+  localparam int PRE_WIDTH  = 17;
+  localparam int PRE_LEVELS = 5;
 
-  for (genvar n = 0; n < ADDERS; n++) begin : adder
-    localparam int LEVELS = $clog2(W);
-    (* keep *) logic [LEVELS:0][W-1:0] carry_generate;
-    (* keep *) logic [LEVELS-1:0][W-1:0] carry_propagate;
-    logic [W-1:0] half_sum;
+  logic [PRE_ADDERS-1:0][PRE_WIDTH-1:0] pre_a;
+  logic [PRE_ADDERS-1:0][PRE_WIDTH-1:0] pre_b;
+  logic [PRE_ADDERS-1:0]                pre_carry;
+  logic [PRE_ADDERS-1:0][PRE_WIDTH-1:0] pre_sum;
 
-    assign half_sum           = add_a[n] ^ add_b[n];
-    assign carry_generate[0]  = add_a[n] & add_b[n];
-    assign carry_propagate[0] = half_sum;
+  for (genvar n = 0; n < PRE_ADDERS; n++) begin : pre_adder
+    (* keep *) logic [PRE_LEVELS:0][PRE_WIDTH-1:0]   carry_generate;
+    (* keep *) logic [PRE_LEVELS-1:0][PRE_WIDTH-1:0] carry_propagate;
+    logic [PRE_WIDTH-1:0] half_sum;
 
-    for (genvar level = 0; level < LEVELS; level++) begin : prefix_level
-      for (genvar i = 0; i < W; i++) begin : prefix_bit
+    // The carry into bit 0 is folded into its generate term
+    assign half_sum                         = pre_a[n] ^ pre_b[n];
+    assign carry_generate[0][0]             = (pre_a[n][0] & pre_b[n][0]) | (half_sum[0] & pre_carry[n]);
+    assign carry_generate[0][PRE_WIDTH-1:1] = pre_a[n][PRE_WIDTH-1:1] & pre_b[n][PRE_WIDTH-1:1];
+    assign carry_propagate[0]               = half_sum;
+
+    for (genvar level = 0; level < PRE_LEVELS; level++) begin : prefix_level
+      for (genvar i = 0; i < PRE_WIDTH; i++) begin : prefix_bit
         if (((i >> level) & 1) == 1) begin : merge
           localparam int J = ((i >> level) << level) - 1;
           assign carry_generate[level+1][i] = carry_generate[level][i] | (carry_propagate[level][i] & carry_generate[level][J]);
-          if (level + 1 < LEVELS) begin : next_propagate
+          if (level + 1 < PRE_LEVELS) begin : next_propagate
             assign carry_propagate[level+1][i] = carry_propagate[level][i] & carry_propagate[level][J];
           end
         end else begin : pass
           assign carry_generate[level+1][i] = carry_generate[level][i];
-          if (level + 1 < LEVELS) begin : next_propagate
+          if (level + 1 < PRE_LEVELS) begin : next_propagate
             assign carry_propagate[level+1][i] = carry_propagate[level][i];
           end
         end
       end
     end
 
-    assign add_sum[n] = half_sum ^ {carry_generate[LEVELS][W-2:0], 1'b0};
+    assign pre_sum[n] = half_sum ^ {carry_generate[PRE_LEVELS][PRE_WIDTH-2:0], pre_carry[n]};
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 1: partial products
+  // Stage 1: products in carry-save form
   // ---------------------------------------------------------------------------
 
-  // y * (cos - j sin) gives I = yi cos + yq sin and Q = yq cos - yi sin
-  logic [3:0][1:0][W-1:0] product;
-  logic                   stage_valid;
-  logic [1:0]             stage_carrier;
-  logic                   stage_parity;
-  logic                   stage_first;
-  logic                   stage_last;
+  // y (cos - j sin) with three multipliers per antenna:
+  //   p1 = cos (y_i + y_q), p2 = y_i (cos + sin), p3 = y_q (sin - cos)
+  //   I = p1 + p3, Q = p1 - p2
+  // The pre-sums are on the multiplicand side, so they settle while the
+  // factors are Booth coded, and cos + sin and sin - cos serve both antennas.
+  logic signed [12:0] cos_plus_sin;
+  logic signed [12:0] sin_minus_cos;
+
+  assign pre_a[0]      = PRE_WIDTH'(rot_cos);
+  assign pre_b[0]      = PRE_WIDTH'(rot_sin);
+  assign pre_carry[0]  = 1'b0;
+  assign pre_a[1]      = PRE_WIDTH'(rot_sin);
+  assign pre_b[1]      = ~PRE_WIDTH'(rot_cos);
+  assign pre_carry[1]  = 1'b1;
+  assign cos_plus_sin  = pre_sum[0][12:0];
+  assign sin_minus_cos = pre_sum[1][12:0];
+
+  // The register holds p1 as two rows and p3 and -p2 as three rows each.
+  // The last levels of their trees and the joining with p1 are left to the
+  // second stage, which has time to spare in front of its adder.
+  logic [1:0][1:0][W-1:0]      product_p1;
+  logic [1:0][1:0][2:0][W-1:0] product;
+  logic                        stage_valid;
+  logic [1:0]                  stage_carrier;
+  logic                        stage_parity;
+  logic                        stage_first;
+  logic                        stage_last;
+
+  for (genvar a = 0; a < 2; a++) begin : antenna
+    logic signed [15:0] y_i;
+    logic signed [15:0] y_q;
+    logic signed [16:0] y_total;
+    logic [8:0][W-1:0]  rows_p1;
+    logic [8:0][W-1:0]  rows_p2;
+    logic [8:0][W-1:0]  rows_p3;
+    logic [10:0][W-1:0] tree_p1;
+    logic [10:0][W-1:0] tree_i;
+    logic [10:0][W-1:0] tree_q;
+    logic [2:0][W-1:0]  sum_p1;
+
+    assign y_i                  = rot_data[32*a +: 16];
+    assign y_q                  = rot_data[32*a + 16 +: 16];
+    assign pre_a[2 + a]         = PRE_WIDTH'(y_i);
+    assign pre_b[2 + a]         = PRE_WIDTH'(y_q);
+    assign pre_carry[2 + a]     = 1'b0;
+    assign y_total              = pre_sum[2 + a];
+
+    assign rows_p1 = booth_rows(18'(y_total), 17, 16'(rot_cos), 6, 1'b0);
+    assign rows_p2 = booth_rows(18'(cos_plus_sin), 13, 16'(y_i), 8, 1'b1);
+    assign rows_p3 = booth_rows(18'(sin_minus_cos), 13, 16'(y_q), 8, 1'b0);
+
+    // The constant row of p1 is merged into those of p2 and p3
+    assign tree_p1 = (11 * W)'(rows_p1[5:0]);
+    assign tree_i  = (11 * W)'({rows_p3[8] + rows_p1[6], rows_p3[7:0]});
+    assign tree_q  = (11 * W)'({rows_p2[8] + rows_p1[6], rows_p2[7:0]});
+
+    assign sum_p1  = reduce(tree_p1, 6, 2);
+
+    always_ff @(posedge clk_gated) begin
+      product_p1[a] <= sum_p1[1:0];
+      product[a][0] <= reduce(tree_i, 9, 3);
+      product[a][1] <= reduce(tree_q, 9, 3);
+    end
+  end
 
   always_ff @(posedge clk_gated) begin
-    product[0] <= product_pair(rot_data[15:0],  rot_cos, rot_data[31:16], rot_sin, 1'b0);
-    product[1] <= product_pair(rot_data[31:16], rot_cos, rot_data[15:0],  rot_sin, 1'b1);
-    product[2] <= product_pair(rot_data[47:32], rot_cos, rot_data[63:48], rot_sin, 1'b0);
-    product[3] <= product_pair(rot_data[63:48], rot_cos, rot_data[47:32], rot_sin, 1'b1);
     stage_carrier <= rot_carrier;
     stage_parity  <= rot_parity;
     stage_first   <= rot_first;
@@ -207,20 +257,19 @@ module derotator (
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 2: carry propagation, scaling and saturation
+  // Stage 2: joining, carry propagation, scaling and saturation
   // ---------------------------------------------------------------------------
 
-  for (genvar k = 0; k < 4; k++) begin : product_operand
-    assign add_a[k] = product[k][0];
-    assign add_b[k] = product[k][1];
-  end
-
-  function automatic logic signed [15:0] scale(input logic [W-1:0] sum);
-    logic signed [16:0] scaled;
-    scaled = 17'(signed'(sum) >>> 11);
-    if (scaled > 17'sd32767) begin
+  function automatic logic signed [15:0] scale(input logic [1:0][W-1:0] first, input logic [2:0][W-1:0] second);
+    logic [2:0][W-1:0]   rows;
+    logic signed [W-1:0] sum;
+    logic signed [17:0]  scaled;
+    rows   = reduce((11 * W)'({second, first}), 5, 2);
+    sum    = rows[0] + rows[1];
+    scaled = 18'(sum >>> 11);
+    if (scaled > 18'sd32767) begin
       return 16'sh7fff;
-    end else if (scaled < -17'sd32768) begin
+    end else if (scaled < -18'sd32768) begin
       return 16'sh8000;
     end else begin
       return 16'(scaled);
@@ -230,10 +279,10 @@ module derotator (
   always_ff @(posedge clk_gated) begin
     logic [47:0] estimate;
     estimate = slot_h[{stage_carrier, stage_parity} * 48 +: 48];
-    dr_y0_i    <= scale(add_sum[0]);
-    dr_y0_q    <= scale(add_sum[1]);
-    dr_y1_i    <= scale(add_sum[2]);
-    dr_y1_q    <= scale(add_sum[3]);
+    dr_y0_i    <= scale(product_p1[0], product[0][0]);
+    dr_y0_q    <= scale(product_p1[0], product[0][1]);
+    dr_y1_i    <= scale(product_p1[1], product[1][0]);
+    dr_y1_q    <= scale(product_p1[1], product[1][1]);
     dr_h0_i    <= estimate[11:0];
     dr_h0_q    <= estimate[23:12];
     dr_h1_i    <= estimate[35:24];
