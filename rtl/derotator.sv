@@ -100,10 +100,11 @@ module derotator (
 
   // Rows are taken three at a time from a queue and their two results are
   // appended, so rows placed late in the list enter the tree late. The
-  // reduction stops at `remaining` rows (two or three).
-  function automatic logic [2:0][W-1:0] reduce(input logic [10:0][W-1:0] rows, input int count,
+  // reduction stops at `remaining` rows (two to four).
+  function automatic logic [3:0][W-1:0] reduce(input logic [10:0][W-1:0] rows, input int count,
                                                input int remaining);
     logic [28:0][W-1:0] pending;
+    logic [3:0][W-1:0]  result;
     logic [W-1:0]       x;
     logic [W-1:0]       y;
     logic [W-1:0]       z;
@@ -116,11 +117,11 @@ module derotator (
       pending[count + 2 * i]     = x ^ y ^ z;
       pending[count + 2 * i + 1] = ((x & y) | (x & z) | (y & z)) << 1;
     end
-    if (remaining == 3) begin
-      return pending[3 * (count - 3) +: 3];
-    end else begin
-      return {W'(0), pending[3 * (count - 2) +: 2]};
+    result = '0;
+    for (int r = 0; r < remaining; r++) begin
+      result[r] = pending[3 * (count - remaining) + r];
     end
+    return result;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -191,11 +192,11 @@ module derotator (
   assign cos_plus_sin  = pre_sum[0][12:0];
   assign sin_minus_cos = pre_sum[1][12:0];
 
-  // The register holds p1 as two rows and p3 and -p2 as three rows each.
+  // The register holds p1 as two rows and p3 and -p2 as four rows each.
   // The last levels of their trees and the joining with p1 are left to the
   // second stage, which has time to spare in front of its adder.
   logic [1:0][1:0][W-1:0]      product_p1;
-  logic [1:0][1:0][2:0][W-1:0] product;
+  logic [1:0][1:0][3:0][W-1:0] product;
   logic                        stage_valid;
   logic [1:0]                  stage_carrier;
   logic                        stage_parity;
@@ -212,7 +213,7 @@ module derotator (
     logic [10:0][W-1:0] tree_p1;
     logic [10:0][W-1:0] tree_i;
     logic [10:0][W-1:0] tree_q;
-    logic [2:0][W-1:0]  sum_p1;
+    logic [3:0][W-1:0]  sum_p1;
 
     assign y_i                  = rot_data[32*a +: 16];
     assign y_q                  = rot_data[32*a + 16 +: 16];
@@ -234,8 +235,8 @@ module derotator (
 
     always_ff @(posedge clk_gated) begin
       product_p1[a] <= sum_p1[1:0];
-      product[a][0] <= reduce(tree_i, 9, 3);
-      product[a][1] <= reduce(tree_q, 9, 3);
+      product[a][0] <= reduce(tree_i, 9, 4);
+      product[a][1] <= reduce(tree_q, 9, 4);
     end
   end
 
@@ -260,11 +261,11 @@ module derotator (
   // Stage 2: joining, carry propagation, scaling and saturation
   // ---------------------------------------------------------------------------
 
-  function automatic logic signed [15:0] scale(input logic [1:0][W-1:0] first, input logic [2:0][W-1:0] second);
-    logic [2:0][W-1:0]   rows;
+  function automatic logic signed [15:0] scale(input logic [1:0][W-1:0] first, input logic [3:0][W-1:0] second);
+    logic [3:0][W-1:0]   rows;
     logic signed [W-1:0] sum;
     logic signed [17:0]  scaled;
-    rows   = reduce((11 * W)'({second, first}), 5, 2);
+    rows   = reduce((11 * W)'({second, first}), 6, 2);
     sum    = rows[0] + rows[1];
     scaled = 18'(sum >>> 11);
     if (scaled > 18'sd32767) begin
