@@ -654,12 +654,18 @@ therefore only has to cover the sequencer's reaction time, not a burst. The
 sequencer starts a tone only while the combiner grants space, and a tone it
 starts reaches the combiner seven cycles later (request register, four phase
 stages and two derotation stages), so at most eight tones are on their way
-when the grant falls. Space is granted while at most 7 tones are queued, and
-the queue holds 16 tones of 68 bits, the tone in the multiplier included.
-The threshold of 7 keeps space open for the first data tone of each carrier
-when four carriers' pilots arrive back to back, since each carrier then has
-only its held first group of four tones queued when the next loop result
-arrives.
+when the grant falls. Space is granted while at most 11 tones are queued, and
+the queue holds 19 tones of 68 bits, the tone in the multiplier included.
+The sequencer sends tones in groups of four, and a group that loses the grant
+halfway holds back the first data tone of a carrier whose loop result
+arrives. With a lower threshold this happens often enough to lengthen the
+longest loop of the workload.
+
+A queued tone carries its carrier and slot parity. The combiner reads
+H\ :sub:`a`\ (n) from the channel estimate registers, and the tag from the
+context, when the tone enters its multiplier. Both stay unchanged for longer
+than a tone can wait, because the estimate of a slot parity is rewritten only
+by the pilot two slots later and the tag only after the Msg3 end report.
 
 The LLR packer holds one beat being assembled and one on offer to the port.
 The combiner reserves room for a tone there when it starts the tone, from
@@ -894,13 +900,13 @@ Unit                               Multipliers  Estimate (cells)
 ``derotator``                      6            4,200
 ``chan_est``                       12           7,200
 ``combiner``                       3            2,200
-Combiner tone queue                0            2,200 (16 tones of 68 bits)
+Combiner tone queue                0            2,550 (19 tones of 68 bits)
 ``demapper``, ``llr_pack``         0            1,200
 ``refine``                         0            1,500
 ``report_out``, ``cmd_in``         0            800
 Ring node, registers, crossings    0            1,400
 SRAM wrapper registers             0            2,000 (980 registers)
-Total, two lanes (one lane)        27 (24)      about 45,200 (41,700)
+Total, two lanes (one lane)        27 (24)      about 45,550 (42,050)
 =================================  ===========  ==========================
 
 The lane count moves the total most. More than two lanes give no speed-up,

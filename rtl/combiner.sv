@@ -8,18 +8,16 @@ module combiner (
 
   input  logic               dr_valid,
   input  logic [1:0]         dr_carrier,
-  input  logic [5:0]         dr_tag,
-  input  logic               dr_first,
+  input  logic               dr_parity,
   input  logic               dr_last,
   input  logic signed [15:0] dr_y0_i,
   input  logic signed [15:0] dr_y0_q,
   input  logic signed [15:0] dr_y1_i,
   input  logic signed [15:0] dr_y1_q,
-  input  logic signed [11:0] dr_h0_i,
-  input  logic signed [11:0] dr_h0_q,
-  input  logic signed [11:0] dr_h1_i,
-  input  logic signed [11:0] dr_h1_q,
   output logic               dr_space,
+
+  input  logic [383:0]       slot_h,
+  input  logic [23:0]        ctx_tag,
 
   input  logic               credit_return,
 
@@ -34,50 +32,14 @@ module combiner (
   localparam int W = 30;
 
   // ---------------------------------------------------------------------------
-  // Channel estimate banks
-  // ---------------------------------------------------------------------------
-
-  // Channel estimates and tags are stored per carrier and slot, not per queued
-  // tone. Two banks per carrier let the first tone of a slot enter while the
-  // last tones of the previous slot still wait.
-  logic [3:0]  write_bank;
-  logic [11:0] bank_h0_i [8];
-  logic [11:0] bank_h0_q [8];
-  logic [11:0] bank_h1_i [8];
-  logic [11:0] bank_h1_q [8];
-  logic [5:0]  bank_tag  [8];
-
-  logic entry_bank;
-
-  assign entry_bank = dr_first ? !write_bank[dr_carrier] : write_bank[dr_carrier];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_bank <= '0;
-    end else if (dr_valid && dr_first) begin
-      write_bank[dr_carrier] <= !write_bank[dr_carrier];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (dr_valid && dr_first) begin
-      bank_h0_i[{dr_carrier, entry_bank}] <= dr_h0_i;
-      bank_h0_q[{dr_carrier, entry_bank}] <= dr_h0_q;
-      bank_h1_i[{dr_carrier, entry_bank}] <= dr_h1_i;
-      bank_h1_q[{dr_carrier, entry_bank}] <= dr_h1_q;
-      bank_tag[{dr_carrier, entry_bank}]  <= dr_tag;
-    end
-  end
-
-  // ---------------------------------------------------------------------------
   // Tone queue
   // ---------------------------------------------------------------------------
 
   // Up to eight tones are on their way from the sequencer when dr_space
-  // falls, so space is granted at seven queued tones and the queue holds
-  // sixteen, the tone in the multiplier included.
-  localparam int DEPTH       = 16;
-  localparam int SPACE       = 7;
+  // falls, so the queue holds eight tones more than the grant threshold,
+  // the tone in the multiplier included.
+  localparam int SPACE       = 11;
+  localparam int DEPTH       = SPACE + 8;
   localparam int ENTRY_WIDTH = 65;
 
   // Tones that llr_pack can hold (one beat being assembled, one on offer)
@@ -85,8 +47,8 @@ module combiner (
 
   logic [ENTRY_WIDTH-1:0] queue [DEPTH];
   logic [2:0]             queue_slot [DEPTH];
-  logic [3:0]             write_pointer;
-  logic [3:0]             read_pointer;
+  logic [4:0]             write_pointer;
+  logic [4:0]             read_pointer;
   logic [4:0]             queue_count;
   logic [4:0]             queue_count_next;
   logic [3:0]             credit_count;
@@ -99,7 +61,7 @@ module combiner (
   always_ff @(posedge clk) begin
     if (dr_valid) begin
       queue[write_pointer]      <= {dr_last, dr_y1_q, dr_y1_i, dr_y0_q, dr_y0_i};
-      queue_slot[write_pointer] <= {dr_carrier, entry_bank};
+      queue_slot[write_pointer] <= {dr_carrier, dr_parity};
     end
   end
 
@@ -107,6 +69,10 @@ module combiner (
   // the second read. LLR storage is reserved with the first read, since
   // nothing behind the queue can stall.
   assign start = queue_filled && credit_open && !second;
+
+  function automatic logic [4:0] following(input logic [4:0] pointer);
+    return (pointer == 5'(DEPTH - 1)) ? 5'd0 : pointer + 5'd1;
+  endfunction
 
   assign queue_count_next  = queue_count + {4'd0, dr_valid} - {4'd0, second};
   assign credit_count_next = credit_count - {3'd0, start} + (credit_return ? 4'd4 : 4'd0);
@@ -123,10 +89,10 @@ module combiner (
       dr_space      <= 1'b1;
     end else begin
       if (dr_valid) begin
-        write_pointer <= write_pointer + 4'd1;
+        write_pointer <= following(write_pointer);
       end
       if (second) begin
-        read_pointer <= read_pointer + 4'd1;
+        read_pointer <= following(read_pointer);
       end
       queue_count  <= queue_count_next;
       credit_count <= credit_count_next;
@@ -152,16 +118,16 @@ module combiner (
   assign {head_last, head_y1_q, head_y1_i, head_y0_q, head_y0_i} = queue[read_pointer];
   assign head_carrier = head_slot[2:1];
 
-  // The slot of the head tone is looked up one cycle ahead, so that the bank
-  // select does not wait for the queue read. A tone written into an empty
-  // queue is taken from the input.
-  logic [3:0] next_read_pointer;
+  // The carrier and slot parity of the head tone are looked up one cycle
+  // ahead, so that the channel estimate select does not wait for the queue
+  // read. A tone written into an empty queue is taken from the input.
+  logic [4:0] next_read_pointer;
 
-  assign next_read_pointer = second ? read_pointer + 4'd1 : read_pointer;
+  assign next_read_pointer = second ? following(read_pointer) : read_pointer;
 
   always_ff @(posedge clk) begin
     if (dr_valid && (write_pointer == next_read_pointer)) begin
-      head_slot <= {dr_carrier, entry_bank};
+      head_slot <= {dr_carrier, dr_parity};
     end else begin
       head_slot <= queue_slot[next_read_pointer];
     end
@@ -185,13 +151,20 @@ module combiner (
     end
   end
 
+  // The channel estimate and tag are read at the chan_est and context
+  // registers, which hold a slot's estimate until the pilot two slots later
+  // and the tag until the Msg3 end report, long after its last tone leaves.
+  logic [47:0] head_estimate;
+
+  assign head_estimate = slot_h[head_slot * 48 +: 48];
+
   always_ff @(posedge clk) begin
     operand_antenna <= second;
     operand_carrier <= head_carrier;
-    operand_tag     <= bank_tag[head_slot];
+    operand_tag     <= ctx_tag[head_carrier * 6 +: 6];
     operand_last    <= head_last;
-    operand_h_i     <= second ? bank_h1_i[head_slot] : bank_h0_i[head_slot];
-    operand_h_q     <= second ? bank_h1_q[head_slot] : bank_h0_q[head_slot];
+    operand_h_i     <= second ? head_estimate[35:24] : head_estimate[11:0];
+    operand_h_q     <= second ? head_estimate[47:36] : head_estimate[23:12];
     operand_y_i     <= second ? head_y1_i : head_y0_i;
     operand_y_q     <= second ? head_y1_q : head_y0_q;
   end

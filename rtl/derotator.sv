@@ -17,22 +17,15 @@ module derotator (
   input  logic signed [11:0] rot_sin,
   input  logic [63:0]        rot_data,
 
-  input  logic [383:0]       slot_h,
-  input  logic [23:0]        ctx_tag,
-
   output logic               dr_valid,
   output logic [1:0]         dr_carrier,
-  output logic [5:0]         dr_tag,
+  output logic               dr_parity,
   output logic               dr_first,
   output logic               dr_last,
   output logic signed [15:0] dr_y0_i,
   output logic signed [15:0] dr_y0_q,
   output logic signed [15:0] dr_y1_i,
-  output logic signed [15:0] dr_y1_q,
-  output logic signed [11:0] dr_h0_i,
-  output logic signed [11:0] dr_h0_q,
-  output logic signed [11:0] dr_h1_i,
-  output logic signed [11:0] dr_h1_q
+  output logic signed [15:0] dr_y1_q
 );
 
   localparam int W = 29;
@@ -278,18 +271,12 @@ module derotator (
   endfunction
 
   always_ff @(posedge clk_gated) begin
-    logic [47:0] estimate;
-    estimate = slot_h[{stage_carrier, stage_parity} * 48 +: 48];
     dr_y0_i    <= scale(product_p1[0], product[0][0]);
     dr_y0_q    <= scale(product_p1[0], product[0][1]);
     dr_y1_i    <= scale(product_p1[1], product[1][0]);
     dr_y1_q    <= scale(product_p1[1], product[1][1]);
-    dr_h0_i    <= estimate[11:0];
-    dr_h0_q    <= estimate[23:12];
-    dr_h1_i    <= estimate[35:24];
-    dr_h1_q    <= estimate[47:36];
     dr_carrier <= stage_carrier;
-    dr_tag     <= ctx_tag[stage_carrier * 6 +: 6];
+    dr_parity  <= stage_parity;
     dr_first   <= stage_first;
     dr_last    <= stage_last;
   end

@@ -228,17 +228,13 @@ module rach_msg3 (
 
   logic               dr_valid;
   logic [1:0]         dr_carrier;
-  logic [5:0]         dr_tag;
+  logic               dr_parity;
   logic               dr_first;
   logic               dr_last;
   logic signed [15:0] dr_y0_i;
   logic signed [15:0] dr_y0_q;
   logic signed [15:0] dr_y1_i;
   logic signed [15:0] dr_y1_q;
-  logic signed [11:0] dr_h0_i;
-  logic signed [11:0] dr_h0_q;
-  logic signed [11:0] dr_h1_i;
-  logic signed [11:0] dr_h1_q;
   logic               dr_space;
 
   logic demod_active;
@@ -463,21 +459,15 @@ module rach_msg3 (
     .rot_cos      (rot_cos),
     .rot_sin      (rot_sin),
     .rot_data     (rot_data),
-    .slot_h       (slot_h),
-    .ctx_tag      (ctx_tag),
     .dr_valid     (dr_valid),
     .dr_carrier   (dr_carrier),
-    .dr_tag       (dr_tag),
+    .dr_parity    (dr_parity),
     .dr_first     (dr_first),
     .dr_last      (dr_last),
     .dr_y0_i      (dr_y0_i),
     .dr_y0_q      (dr_y0_q),
     .dr_y1_i      (dr_y1_i),
-    .dr_y1_q      (dr_y1_q),
-    .dr_h0_i      (dr_h0_i),
-    .dr_h0_q      (dr_h0_q),
-    .dr_h1_i      (dr_h1_i),
-    .dr_h1_q      (dr_h1_q)
+    .dr_y1_q      (dr_y1_q)
   );
 
   // ---------------------------------------------------------------------------
@@ -516,18 +506,15 @@ module rach_msg3 (
     .rst_n         (rst_n),
     .dr_valid      (dr_valid),
     .dr_carrier    (dr_carrier),
-    .dr_tag        (dr_tag),
-    .dr_first      (dr_first),
+    .dr_parity     (dr_parity),
     .dr_last       (dr_last),
     .dr_y0_i       (dr_y0_i),
     .dr_y0_q       (dr_y0_q),
     .dr_y1_i       (dr_y1_i),
     .dr_y1_q       (dr_y1_q),
-    .dr_h0_i       (dr_h0_i),
-    .dr_h0_q       (dr_h0_q),
-    .dr_h1_i       (dr_h1_i),
-    .dr_h1_q       (dr_h1_q),
     .dr_space      (dr_space),
+    .slot_h        (slot_h),
+    .ctx_tag       (ctx_tag),
     .credit_return (credit_return),
     .z_valid       (z_valid),
     .z_carrier     (z_carrier),
