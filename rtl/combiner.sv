@@ -49,6 +49,7 @@ module combiner (
   logic [2:0]             queue_slot [DEPTH];
   logic [4:0]             write_pointer;
   logic [4:0]             read_pointer;
+  logic [DEPTH-1:0]       read_select;
   logic [4:0]             queue_count;
   logic [4:0]             queue_count_next;
   logic [3:0]             credit_count;
@@ -81,6 +82,7 @@ module combiner (
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;
+      read_select   <= DEPTH'(1);
       queue_count   <= '0;
       credit_count  <= 4'(CREDITS);
       queue_filled  <= 1'b0;
@@ -93,6 +95,7 @@ module combiner (
       end
       if (second) begin
         read_pointer <= following(read_pointer);
+        read_select  <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       queue_count  <= queue_count_next;
       credit_count <= credit_count_next;
@@ -115,7 +118,18 @@ module combiner (
   logic signed [15:0] head_y0_i;
   logic [2:0]         head_slot;
 
-  assign {head_last, head_y1_q, head_y1_i, head_y0_q, head_y0_i} = queue[read_pointer];
+  // The head entry is selected by a one-hot copy of the read pointer, so the
+  // wide read needs no decoder behind the pointer register.
+  logic [ENTRY_WIDTH-1:0] head_entry;
+
+  always_comb begin
+    head_entry = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_entry = head_entry | (queue[i] & {ENTRY_WIDTH{read_select[i]}});
+    end
+  end
+
+  assign {head_last, head_y1_q, head_y1_i, head_y0_q, head_y0_i} = head_entry;
   assign head_carrier = head_slot[2:1];
 
   // The carrier and slot parity of the head tone are looked up one cycle
