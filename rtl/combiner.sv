@@ -133,18 +133,22 @@ module combiner (
   assign head_carrier = head_slot[2:1];
 
   // The carrier and slot parity of the head tone are looked up one cycle
-  // ahead, so that the channel estimate select does not wait for the queue
-  // read. A tone written into an empty queue is taken from the input.
+  // ahead, and kept one-hot as well, so that the channel estimate select
+  // waits neither for the queue read nor for a decoder. A tone written into
+  // an empty queue is taken from the input.
   logic [4:0] next_read_pointer;
 
   assign next_read_pointer = second ? following(read_pointer) : read_pointer;
 
+  logic [2:0] next_head_slot;
+  logic [7:0] head_slot_select;
+
+  assign next_head_slot = (dr_valid && (write_pointer == next_read_pointer)) ? {dr_carrier, dr_parity}
+                                                                             : queue_slot[next_read_pointer];
+
   always_ff @(posedge clk) begin
-    if (dr_valid && (write_pointer == next_read_pointer)) begin
-      head_slot <= {dr_carrier, dr_parity};
-    end else begin
-      head_slot <= queue_slot[next_read_pointer];
-    end
+    head_slot        <= next_head_slot;
+    head_slot_select <= 8'(1) << next_head_slot;
   end
 
   logic               operand_valid;
@@ -170,7 +174,12 @@ module combiner (
   // and the tag until the Msg3 end report, long after its last tone leaves.
   logic [47:0] head_estimate;
 
-  assign head_estimate = slot_h[head_slot * 48 +: 48];
+  always_comb begin
+    head_estimate = '0;
+    for (int i = 0; i < 8; i++) begin
+      head_estimate = head_estimate | (slot_h[48*i +: 48] & {48{head_slot_select[i]}});
+    end
+  end
 
   always_ff @(posedge clk) begin
     operand_antenna <= second;
