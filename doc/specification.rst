@@ -644,9 +644,10 @@ antennas in turn. The demapper forms LLR0 = sat8(Re z >>> DEMAP.shift) and
 LLR1 = sat8(Im z >>> DEMAP.shift), where a negative LLR stands for bit 1 of the
 QPSK symbol ((1 - 2 b0) + j (1 - 2 b1)) / sqrt(2).
 
-The combiner takes one tone every two cycles, and its complex product uses
-three real multipliers (conj(h) y with the pre-sums h_i - h_q, y_q - y_i and
-y_i + y_q), so it contains no full-rate datapath. At the air rate the four
+The combiner takes one tone every two cycles on one complex product of three
+real multipliers (conj(h) y with the pre-sums h_i - h_q, y_q - y_i and
+y_i + y_q), and its output follows a tone six cycles after the tone enters an
+empty queue. At the air rate the four
 carriers bring 288 data tones per slot of 59,000 cycles, one tone per 205
 cycles, and the payload buffers absorb every burst (the 36 tones of symbols 0
 to 2 wait there for the pilot). The tone queue in front of the combiner
