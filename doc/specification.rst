@@ -648,6 +648,36 @@ antennas in turn. The demapper forms LLR0 = sat8(Re z >>> DEMAP.shift) and
 LLR1 = sat8(Im z >>> DEMAP.shift), where a negative LLR stands for bit 1 of the
 QPSK symbol ((1 - 2 b0) + j (1 - 2 b1)) / sqrt(2).
 
+The combiner takes one tone every two cycles on one complex product of three
+real multipliers (conj(h) y with the pre-sums h_i - h_q, y_q - y_i and
+y_i + y_q), and its output follows a tone six cycles after the tone enters an
+empty queue. At the air rate the four
+carriers bring 288 data tones per slot of 59,000 cycles, one tone per 205
+cycles, and the payload buffers absorb every burst (the 36 tones of symbols 0
+to 2 wait there for the pilot). The tone queue in front of the combiner
+therefore only has to cover the sequencer's reaction time, not a burst. The
+sequencer starts a tone only while the combiner grants space, and a tone it
+starts reaches the combiner seven cycles later (request register, four phase
+stages and two derotation stages), so at most eight tones are on their way
+when the grant falls. Space is granted while at most 11 tones are queued, and
+the queue holds 19 tones of 68 bits, the tone in the multiplier included.
+The sequencer sends tones in groups of four, and a group that loses the grant
+halfway holds back the first data tone of a carrier whose loop result
+arrives. With a lower threshold this happens often enough to lengthen the
+longest loop of the workload.
+
+A queued tone carries its carrier and slot parity. The combiner reads
+H\ :sub:`a`\ (n) from the channel estimate registers, and the tag from the
+context, when the tone enters its multiplier. Both stay unchanged for longer
+than a tone can wait, because the estimate of a slot parity is rewritten only
+by the pilot two slots later and the tag only after the Msg3 end report.
+
+The LLR packer holds one beat being assembled and one on offer to the port.
+The combiner reserves room for a tone there when it starts the tone, from
+eight credits that return four at a time with every accepted beat, so the
+packer never overflows and nothing behind the queue stalls. Eight credits
+keep the combiner at its full rate while ``llr_tready`` stays high.
+
 11.4 Re-score and end
 ---------------------
 
@@ -882,13 +912,13 @@ Unit                               Multipliers  Estimate (cells)
 ``derotator``                      6            4,200
 ``chan_est``                       6            4,500
 ``combiner``                       3            2,200
-Combiner tone queue                0            4,300 (32 tones of 68 bits)
+Combiner tone queue                0            2,550 (19 tones of 68 bits)
 ``demapper``, ``llr_pack``         0            1,200
 ``refine``                         0            1,500
 ``report_out``, ``cmd_in``         0            800
 Ring node, registers, crossings    0            1,400
 SRAM wrapper registers             0            2,000 (980 registers)
-Total, two lanes (one lane)        21 (18)      about 44,600 (41,100)
+Total, two lanes (one lane)        21 (18)      about 42,850 (39,350)
 =================================  ===========  ==========================
 
 The lane count moves the total most. More than two lanes give no speed-up,
