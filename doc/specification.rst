@@ -655,22 +655,29 @@ empty queue. At the air rate the four
 carriers bring 288 data tones per slot of 59,000 cycles, one tone per 205
 cycles, and the payload buffers absorb every burst (the 36 tones of symbols 0
 to 2 wait there for the pilot). The tone queue in front of the combiner
-therefore only has to cover the sequencer's reaction time, not a burst. The
-sequencer starts a tone only while the combiner grants space, and a tone it
-starts reaches the combiner seven cycles later (request register, four phase
-stages and two derotation stages), so at most eight tones are on their way
-when the grant falls. Space is granted while at most 11 tones are queued, and
-the queue holds 19 tones of 68 bits, the tone in the multiplier included.
-The sequencer sends tones in groups of four, and a group that loses the grant
-halfway holds back the first data tone of a carrier whose loop result
-arrives. With a lower threshold this happens often enough to lengthen the
-longest loop of the workload.
+therefore only has to cover the sequencer's reaction time, not a burst.
+
+The sequencer issues tones in groups of four, and an issued tone reaches the
+combiner six cycles later (four phase stages and two derotation stages). Only
+a group start waits for the combiner's space flag. The rest of a started group
+and the first group of a slot that starts on its loop result (section 12) go
+without it. The combiner counts a group from the issue of its first tone, so
+tones on their way are never missed, and releases each tone as it leaves the
+queue. Space is granted while at most 4 tones are counted, which keeps the
+combiner at one tone every two cycles while ``llr_tready`` stays high. After
+the last grant the group started on it can follow, and each carrier can add
+one first group before the next grant, because its next first group follows
+the other 68 data tones of its slot. The count therefore never exceeds
+4 + 4 + 4 x 4 = 24, and the queue holds 24 tones of 68 bits, the tone in the
+multiplier included. The bound holds for a stall of any length, so a stalled
+LLR port only stops the sequencer.
 
 A queued tone carries its carrier and slot parity. The combiner reads
 H\ :sub:`a`\ (n) from the channel estimate registers, and the tag from the
-context, when the tone enters its multiplier. Both stay unchanged for longer
-than a tone can wait, because the estimate of a slot parity is rewritten only
-by the pilot two slots later and the tag only after the Msg3 end report.
+context, when the tone enters its multiplier. The tag changes only after the
+Msg3 end report, which follows the last LLR beat, and the estimate of a slot
+parity only with the last pilot tone two slots later. Within the stall limit of
+section 11.4 every tone has left the queue by then.
 
 The LLR packer holds one beat being assembled and one on offer to the port.
 The combiner reserves room for a tone there when it starts the tone, from
@@ -689,10 +696,13 @@ report with code 0 follows the last LLR beat of the last slot. The entry is
 freed when its end report is queued.
 
 A stall of ``llr_tready`` stops the demodulator without loss of data as long as
-it is shorter than one slot of that carrier at the tone port. The demodulator
-keeps up when the slot starts of every carrier are at least 640 cycles apart
-(four carriers of 72 data tones at two combiner cycles each, plus the pipeline),
-which the air rate of 59,000 cycles per slot exceeds by far.
+it is shorter than one slot of that carrier at the tone port. After a longer
+stall the LLRs of the slots in progress are undefined, because their payload
+words and channel estimates can be rewritten before their tones are combined.
+The demodulator keeps up when the slot starts of every carrier are at least
+640 cycles apart (four carriers of 72 data tones at two combiner cycles each,
+plus the pipeline), which the air rate of 59,000 cycles per slot exceeds by
+far.
 
 =====================
 12. Refinement loop
@@ -912,13 +922,13 @@ Unit                               Multipliers  Estimate (cells)
 ``derotator``                      6            4,200
 ``chan_est``                       6            4,500
 ``combiner``                       3            2,200
-Combiner tone queue                0            2,550 (19 tones of 68 bits)
+Combiner tone queue                0            3,200 (24 tones of 68 bits)
 ``demapper``, ``llr_pack``         0            1,200
 ``refine``                         0            1,500
 ``report_out``, ``cmd_in``         0            800
 Ring node, registers, crossings    0            1,400
 SRAM wrapper registers             0            2,000 (980 registers)
-Total, two lanes (one lane)        21 (18)      about 42,850 (39,350)
+Total, two lanes (one lane)        21 (18)      about 43,500 (40,000)
 =================================  ===========  ==========================
 
 The lane count moves the total most. More than two lanes give no speed-up,

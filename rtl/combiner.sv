@@ -6,6 +6,9 @@ module combiner (
   input  logic               clk,
   input  logic               rst_n,
 
+  input  logic               issue_valid,
+  input  logic [1:0]         issue_tone,
+
   input  logic               dr_valid,
   input  logic [1:0]         dr_carrier,
   input  logic               dr_parity,
@@ -35,11 +38,15 @@ module combiner (
   // Tone queue
   // ---------------------------------------------------------------------------
 
-  // Up to eight tones are on their way from the sequencer when dr_space
-  // falls, so the queue holds eight tones more than the grant threshold,
-  // the tone in the multiplier included.
-  localparam int SPACE       = 11;
-  localparam int DEPTH       = SPACE + 8;
+  // Space is counted from the sequencer's issue, four tones at the first tone
+  // of each group, so tones on their way are never missed. Only a group start
+  // waits for space, so the group started on the last grant and one first
+  // group per carrier on its loop result can still follow (4 + 16 tones).
+  // A threshold of 4 keeps the rate at one tone per two cycles. The issue is
+  // registered here, which costs nothing, because no group starts within
+  // three cycles of another group's first tone.
+  localparam int SPACE       = 4;
+  localparam int DEPTH       = SPACE + 20;
   localparam int ENTRY_WIDTH = 65;
 
   // Tones that llr_pack can hold (one beat being assembled, one on offer)
@@ -52,6 +59,9 @@ module combiner (
   logic [DEPTH-1:0]       read_select;
   logic [4:0]             queue_count;
   logic [4:0]             queue_count_next;
+  logic                   group_issued;
+  logic [4:0]             issued_count;
+  logic [4:0]             issued_count_next;
   logic [3:0]             credit_count;
   logic [3:0]             credit_count_next;
   logic                   queue_filled;
@@ -76,6 +86,7 @@ module combiner (
   endfunction
 
   assign queue_count_next  = queue_count + {4'd0, dr_valid} - {4'd0, second};
+  assign issued_count_next = issued_count + (group_issued ? 5'd4 : 5'd0) - {4'd0, second};
   assign credit_count_next = credit_count - {3'd0, start} + (credit_return ? 4'd4 : 4'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -84,6 +95,8 @@ module combiner (
       read_pointer  <= '0;
       read_select   <= DEPTH'(1);
       queue_count   <= '0;
+      group_issued  <= 1'b0;
+      issued_count  <= '0;
       credit_count  <= 4'(CREDITS);
       queue_filled  <= 1'b0;
       credit_open   <= 1'b1;
@@ -98,11 +111,13 @@ module combiner (
         read_select  <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       queue_count  <= queue_count_next;
+      group_issued <= issue_valid && (issue_tone == 2'd0);
+      issued_count <= issued_count_next;
       credit_count <= credit_count_next;
       queue_filled <= (queue_count_next != 5'd0);
       credit_open  <= (credit_count_next != 4'd0);
       second       <= start;
-      dr_space     <= (queue_count_next <= 5'(SPACE));
+      dr_space     <= (issued_count_next <= 5'(SPACE));
     end
   end
 

@@ -512,6 +512,8 @@ module rach_msg3 (
   combiner combining (
     .clk           (clk_combine),
     .rst_n         (rst_n),
+    .issue_valid   (tone_valid),
+    .issue_tone    (tone_index[1:0]),
     .dr_valid      (dr_valid),
     .dr_carrier    (dr_carrier),
     .dr_parity     (dr_parity),
