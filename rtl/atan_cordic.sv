@@ -111,8 +111,7 @@ module atan_cordic (
   // Prefix adders
   // ---------------------------------------------------------------------------
 
-  // Sklansky adders with every level kept as its own net, because synthesis
-  // otherwise folds them back into ripple chains too slow for two iterations.
+  // Sklansky adders, written out so that two iterations fit in a cycle.
   // The front bank takes the first iteration of a stage, the back bank the
   // second iteration and the angle.
   localparam int FRONT = 9;
@@ -128,8 +127,8 @@ module atan_cordic (
 
   for (genvar n = 0; n < FRONT + BACK; n++) begin : adder
     localparam int LEVELS = $clog2(W);
-    (* keep *) logic [LEVELS:0][W-1:0] carry_generate;
-    (* keep *) logic [LEVELS-1:0][W-1:0] carry_propagate;
+    logic [LEVELS:0][W-1:0] carry_generate;
+    logic [LEVELS-1:0][W-1:0] carry_propagate;
     logic [W-1:0] operand_a;
     logic [W-1:0] operand_b;
     logic         carry_in;

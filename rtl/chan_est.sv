@@ -32,7 +32,6 @@ module chan_est (
   localparam int ACC   = 21;
   localparam int RES   = 25;
   localparam int ROWS  = 8;
-  localparam int DEPTH = 3;
   localparam int ENTRY = 94;
 
   logic clk_gated;
@@ -129,11 +128,10 @@ module chan_est (
   // Prefix adders
   // ---------------------------------------------------------------------------
 
-  // Sklansky adders with every level kept as its own net, because synthesis
-  // otherwise folds them back into ripple chains. Adders 0 and 1 form the
-  // pre-sums of the multipliers, 2 to 5 finish the products or, on 2 and 4,
-  // the residual, and 6 to 9 accumulate the estimate.
-  localparam int ADDERS = 10;
+  // Sklansky adders, written out so that each carry takes log2 levels.
+  // Adders 0 and 1 form the pre-sums of the multipliers, 2 to 5 finish the
+  // products, 6 to 9 accumulate the estimate, and 10 and 11 sum the residual.
+  localparam int ADDERS = 12;
   logic [ADDERS-1:0][W-1:0] add_a;
   logic [ADDERS-1:0][W-1:0] add_b;
   logic [ADDERS-1:0]        add_carry;
@@ -144,16 +142,18 @@ module chan_est (
       return 17;
     end else if (n < 6) begin
       return W;
-    end else begin
+    end else if (n < 10) begin
       return ACC;
+    end else begin
+      return RES;
     end
   endfunction
 
   for (genvar n = 0; n < ADDERS; n++) begin : adder
     localparam int WIDTH = adder_width(n);
     localparam int LEVELS = $clog2(WIDTH);
-    (* keep *) logic [LEVELS:0][WIDTH-1:0] carry_generate;
-    (* keep *) logic [LEVELS-1:0][WIDTH-1:0] carry_propagate;
+    logic [LEVELS:0][WIDTH-1:0] carry_generate;
+    logic [LEVELS-1:0][WIDTH-1:0] carry_propagate;
     logic [WIDTH-1:0] operand_a;
     logic [WIDTH-1:0] operand_b;
     logic [WIDTH-1:0] half_sum;
@@ -247,57 +247,59 @@ module chan_est (
   // ---------------------------------------------------------------------------
 
   // The residual of a slot takes the multipliers for one cycle after the
-  // slot's last pilot tone. A pilot tone that arrives then waits here with its
+  // slot's last pilot tone. A pilot tone that arrives then waits with its
   // factor, and tones behind it follow in order. Each earlier carrier whose
   // residual falls inside a burst of pilots adds one cycle, so the fourth of
-  // four carriers' back-to-back pilots waits three cycles and the queue never
-  // holds more than three tones, because a carrier's next pilot follows its
-  // 72 data tones.
+  // four carriers' back-to-back pilots waits three cycles, and no more than
+  // three tones wait, because a carrier's next pilot follows its 72 data tones.
+  // A waiting tone first goes into a hold register that takes every arrival,
+  // so that the ingest event only decides one flop, and from there into a
+  // queue of two.
   logic              pilot_event;
   logic              residual_slot;
   logic [ENTRY-1:0]  arrival;
-  logic [DEPTH-1:0][ENTRY-1:0] queue;
-  logic [DEPTH:0]    queue_fill;
+  logic [ENTRY-1:0]  hold;
+  logic              hold_valid;
+  logic [1:0][ENTRY-1:0] queue;
+  logic [2:0]        queue_fill;
+  logic              operand_load;
   logic              queue_pop;
   logic              queue_push;
   logic [ENTRY-1:0]  next_tone;
-  logic              operand_load;
 
-  assign pilot_event = m3_valid && (m3_symbol == 3'd3) && pilot_open[m3_carrier];
-  assign arrival     = {factor_store[m3_carrier][m3_tone[1:0]], m3_carrier, m3_tone, m3_data};
+  assign pilot_event  = m3_valid && (m3_symbol == 3'd3) && pilot_open[m3_carrier];
+  assign arrival      = {factor_store[m3_carrier][m3_tone[1:0]], m3_carrier, m3_tone, m3_data};
+  assign operand_load = !residual_slot && (queue_fill[1] || hold_valid || pilot_event);
+  assign queue_pop    = !residual_slot && queue_fill[1];
+  assign queue_push   = hold_valid && (residual_slot || queue_fill[1]);
+  assign next_tone    = queue_fill[1] ? queue[0] : hold_valid ? hold : arrival;
 
-  assign queue_pop    = queue_fill[1] && !residual_slot;
-  assign queue_push   = pilot_event && (queue_fill[1] || residual_slot);
-  assign next_tone    = queue_fill[1] ? queue[0] : arrival;
-  assign operand_load = queue_pop || (pilot_event && !queue_push);
-
-  // Fill level as a thermometer code, bit k set with k or more tones queued
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_fill <= 4'b0001;
-    end else if (queue_push && !queue_pop) begin
-      queue_fill <= {queue_fill[DEPTH-1:0], 1'b1};
-    end else if (queue_pop && !queue_push) begin
-      queue_fill <= {1'b0, queue_fill[DEPTH:1]};
+      hold_valid <= 1'b0;
+      queue_fill <= 3'b001;
+    end else begin
+      hold_valid <= pilot_event && (residual_slot || queue_fill[1] || hold_valid);
+      if (queue_push && !queue_pop) begin
+        queue_fill <= {queue_fill[1:0], 1'b1};
+      end else if (queue_pop && !queue_push) begin
+        queue_fill <= {1'b0, queue_fill[2:1]};
+      end
     end
   end
 
   // Entry 0 is the head. A push goes to the first free entry, after the shift
   // of a pop in the same cycle.
-  logic [DEPTH+1:0] fill;
-
-  assign fill = {1'b0, queue_fill};
-
   always_ff @(posedge clk_gated) begin
-    for (int k = 0; k < DEPTH; k++) begin
-      if (queue_pop) begin
-        if (queue_push && fill[k + 1] && !fill[k + 2]) begin
-          queue[k] <= arrival;
-        end else if (k + 1 < DEPTH) begin
-          queue[k] <= queue[k + 1];
-        end
-      end else if (queue_push && fill[k] && !fill[k + 1]) begin
-        queue[k] <= arrival;
+    hold <= arrival;
+    if (queue_pop) begin
+      queue[0] <= (queue_push && !queue_fill[2]) ? hold : queue[1];
+      queue[1] <= hold;
+    end else if (queue_push) begin
+      if (queue_fill[1]) begin
+        queue[1] <= hold;
+      end else begin
+        queue[0] <= hold;
       end
     end
   end
@@ -497,7 +499,7 @@ module chan_est (
     assign imaginary_rows[a] = full_add(imaginary_first[0], imaginary_first[1], product_k2[a][1], 1'b0);
   end
 
-  // The residual adds the two antennas' rows on adders 2 and 4
+  // The residual adds the two antennas' rows on its own adders
   logic [1:0][W-1:0] residual_real;
   logic [1:0][W-1:0] residual_imaginary;
 
@@ -510,20 +512,20 @@ module chan_est (
   end
 
   for (genvar a = 0; a < 2; a++) begin : product_sum
-    if (a == 0) begin : shared
-      assign add_a[2] = product_residual ? residual_real[0] : real_rows[0][0];
-      assign add_b[2] = product_residual ? residual_real[1] : real_rows[0][1];
-      assign add_a[4] = product_residual ? residual_imaginary[0] : imaginary_rows[0][0];
-      assign add_b[4] = product_residual ? residual_imaginary[1] : imaginary_rows[0][1];
-    end else begin : own
-      assign add_a[3] = real_rows[1][0];
-      assign add_b[3] = real_rows[1][1];
-      assign add_a[5] = imaginary_rows[1][0];
-      assign add_b[5] = imaginary_rows[1][1];
-    end
+    assign add_a[2 + a]     = real_rows[a][0];
+    assign add_b[2 + a]     = real_rows[a][1];
     assign add_carry[2 + a] = 1'b0;
+    assign add_a[4 + a]     = imaginary_rows[a][0];
+    assign add_b[4 + a]     = imaginary_rows[a][1];
     assign add_carry[4 + a] = 1'b0;
   end
+
+  assign add_a[10]     = residual_real[0];
+  assign add_b[10]     = residual_real[1];
+  assign add_carry[10] = 1'b0;
+  assign add_a[11]     = residual_imaginary[0];
+  assign add_b[11]     = residual_imaginary[1];
+  assign add_carry[11] = 1'b0;
 
   // Rotated pilot, shifted right by 11, times conj(d), added to the estimate
   logic [3:0][ACC-1:0] running;
@@ -611,8 +613,8 @@ module chan_est (
 
   always_ff @(posedge clk_gated) begin
     if (product_residual) begin
-      res_x       <= 32'(signed'(add_sum[2][RES-1:0]));
-      res_y       <= 32'(signed'(add_sum[4][RES-1:0]));
+      res_x       <= 32'(signed'(add_sum[10][RES-1:0]));
+      res_y       <= 32'(signed'(add_sum[11][RES-1:0]));
       res_mag     <= {1'b0, approximate_magnitude(magnitude[0], magnitude[1])} +
                      {1'b0, approximate_magnitude(magnitude[2], magnitude[3])};
       res_carrier <= product_carrier;

@@ -400,8 +400,8 @@ module msg3_ctx (
   end
 
   // The context is armed at once, so that a slot that starts right after the
-  // command is taken. Its parameters follow three cycles later, well ahead
-  // of the slot's pilot.
+  // command is taken. Its parameters follow two cycles later, well ahead of
+  // the slot's pilot.
   assign ctx_arm_valid   = load_valid;
   assign ctx_arm_carrier = load_carrier;
 
@@ -433,56 +433,26 @@ module msg3_ctx (
   end
 
   // Frequency conversion, 3344 / 65536 taken as 209 / 4096
-  logic               scale_valid;
-  logic [1:0]         scale_carrier;
-  logic [5:0]         scale_tag;
-  logic [6:0]         scale_slots;
-  logic [15:0]        scale_tw;
-  logic [15:0]        scale_score;
-  logic signed [23:0] scale_high;
-  logic signed [23:0] scale_low;
   logic signed [23:0] scale_sum;
+
+  assign scale_sum = (24'(signed'(fetch_freq)) <<< 7) + (24'(signed'(fetch_freq)) <<< 6) +
+                     (24'(signed'(fetch_freq)) <<< 4) + 24'(signed'(fetch_freq));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      scale_valid <= 1'b0;
+      ctx_start_valid <= 1'b0;
     end else begin
-      scale_valid <= fetch_valid;
+      ctx_start_valid <= fetch_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    scale_carrier <= fetch_carrier;
-    scale_tag     <= fetch_tag;
-    scale_slots   <= fetch_slots;
-    scale_tw      <= fetch_tw;
-    scale_score   <= fetch_score;
-    scale_high    <= (24'(signed'(fetch_freq)) <<< 7) + (24'(signed'(fetch_freq)) <<< 6);
-    scale_low     <= (24'(signed'(fetch_freq)) <<< 4) + 24'(signed'(fetch_freq));
-  end
-
-  assign scale_sum = scale_high + scale_low;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ctx_start_valid   <= 1'b0;
-      ctx_start_carrier <= '0;
-      ctx_start_tag     <= '0;
-      ctx_start_fw      <= '0;
-      ctx_start_tw      <= '0;
-      ctx_start_score   <= '0;
-      ctx_start_slots   <= '0;
-    end else begin
-      ctx_start_valid <= scale_valid;
-      if (scale_valid) begin
-        ctx_start_carrier <= scale_carrier;
-        ctx_start_tag     <= scale_tag;
-        ctx_start_fw      <= 16'(scale_sum >>> 12);
-        ctx_start_tw      <= scale_tw;
-        ctx_start_score   <= scale_score;
-        ctx_start_slots   <= scale_slots;
-      end
-    end
+    ctx_start_carrier <= fetch_carrier;
+    ctx_start_tag     <= fetch_tag;
+    ctx_start_fw      <= 16'(scale_sum >>> 12);
+    ctx_start_tw      <= fetch_tw;
+    ctx_start_score   <= fetch_score;
+    ctx_start_slots   <= fetch_slots;
   end
 
   // ---------------------------------------------------------------------------

@@ -129,11 +129,10 @@ module phase_gen (
   // Stage 2: phase
   // ---------------------------------------------------------------------------
 
-  // Sklansky adder with every level kept as its own net, because synthesis
-  // otherwise folds it back into a ripple chain.
+  // Sklansky adder, written out so that each carry takes log2 levels
   localparam int LEVELS = 4;
-  (* keep *) logic [LEVELS:0][15:0] carry_generate;
-  (* keep *) logic [LEVELS-1:0][15:0] carry_propagate;
+  logic [LEVELS:0][15:0] carry_generate;
+  logic [LEVELS-1:0][15:0] carry_propagate;
   logic [15:0] half_sum;
   logic [15:0] phase_sum;
 

@@ -86,9 +86,9 @@ module refine (
   // Prefix adders
   // ---------------------------------------------------------------------------
 
-  // Sklansky adders with every level kept as its own net, because synthesis
-  // otherwise folds them back into ripple chains. They serve the loop filter,
-  // the frequency word, the next pilot phase and the next first-tone base.
+  // Sklansky adders, written out so that each carry takes log2 levels. They
+  // serve the loop filter, the frequency word, the next pilot phase and the
+  // next first-tone base.
   localparam int ADDERS = 4;
   logic [ADDERS-1:0][15:0] add_a;
   logic [ADDERS-1:0][15:0] add_b;
@@ -96,8 +96,8 @@ module refine (
 
   for (genvar n = 0; n < ADDERS; n++) begin : adder
     localparam int LEVELS = 4;
-    (* keep *) logic [LEVELS:0][15:0] carry_generate;
-    (* keep *) logic [LEVELS-1:0][15:0] carry_propagate;
+    logic [LEVELS:0][15:0] carry_generate;
+    logic [LEVELS-1:0][15:0] carry_propagate;
     logic [15:0] half_sum;
 
     assign half_sum           = add_a[n] ^ add_b[n];
@@ -133,7 +133,6 @@ module refine (
   context_state_t    state        [4];
   logic [5:0]        tag          [4];
   logic [15:0]       score        [4];
-  logic [15:0]       rescore      [4];
   logic [6:0]        slots        [4];
   logic [6:0]        pilots_done  [4];
   logic [15:0]       frequency    [4];
@@ -416,7 +415,6 @@ module refine (
       if (ctx_start_valid && (ctx_start_carrier == 2'(c))) begin
         tag[c]       <= ctx_start_tag;
         score[c]     <= ctx_start_score;
-        rescore[c]   <= ctx_start_score;
         slots[c]     <= ctx_start_slots;
         frequency[c] <= ctx_start_fw;
         ramp[c]      <= ctx_start_tw;
@@ -427,8 +425,9 @@ module refine (
         base[c]  <= 16'd2;
       end
 
+      // The re-score replaces the detection score once it is formed
       if (score_valid && (score_carrier == 2'(c))) begin
-        rescore[c] <= score_value;
+        score[c] <= score_value;
       end
 
       if (pilot_open[c] && last_pilot) begin
@@ -477,7 +476,7 @@ module refine (
   always_ff @(posedge clk) begin
     ctx_end_carrier <= end_select;
     ctx_end_code    <= end_code[end_select];
-    ctx_end_rescore <= rescore[end_select];
+    ctx_end_rescore <= score[end_select];
     ctx_end_fw      <= frequency[end_select];
   end
 
