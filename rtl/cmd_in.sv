@@ -6,6 +6,7 @@ module cmd_in (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        core_open,
+  input  logic        report_space,
 
   input  logic [31:0] cmd_data,
   input  logic        cmd_valid,
@@ -29,7 +30,7 @@ module cmd_in (
       cmd_ready   <= 1'b0;
     end else begin
       cmd_pending <= pending_next;
-      cmd_ready   <= core_open && !pending_next;
+      cmd_ready   <= core_open && report_space && !pending_next;
     end
   end
 

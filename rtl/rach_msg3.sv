@@ -94,15 +94,16 @@ module rach_msg3 (
   logic        cmd_taken;
 
   cmd_in command_port (
-    .clk         (clk_core),
-    .rst_n       (rst_n),
-    .core_open   (core_open),
-    .cmd_data    (cmd_data),
-    .cmd_valid   (cmd_valid),
-    .cmd_ready   (cmd_ready),
-    .cmd_pending (cmd_pending),
-    .cmd_word    (cmd_word),
-    .cmd_taken   (cmd_taken)
+    .clk          (clk_core),
+    .rst_n        (rst_n),
+    .core_open    (core_open),
+    .report_space (rq_ready),
+    .cmd_data     (cmd_data),
+    .cmd_valid    (cmd_valid),
+    .cmd_ready    (cmd_ready),
+    .cmd_pending  (cmd_pending),
+    .cmd_word     (cmd_word),
+    .cmd_taken    (cmd_taken)
   );
 
   logic        ctx_arm_valid;
