@@ -323,6 +323,7 @@ class Msg3Result:
     signs: list
     margin_degrees: float
     residuals: list
+    llrs: list = field(default_factory=list)
 
 
 def sine_cosine(phase):
@@ -330,6 +331,26 @@ def sine_cosine(phase):
     index = (phase & 0xFFFF) >> 6
     angle = 2.0 * math.pi * (index + 0.5) / 1024.0
     return int(round(2047 * math.sin(angle))), int(round(2047 * math.cos(angle)))
+
+
+def derotate(sample, theta):
+    # Data tone times exp(-j theta), shifted right by 11 and saturated to 16 bits
+    sine, cosine = sine_cosine(theta)
+    i_value = int(sample.real)
+    q_value = int(sample.imag)
+    return (saturate_signed((i_value * cosine + q_value * sine) >> 11, 16),
+            saturate_signed((q_value * cosine - i_value * sine) >> 11, 16))
+
+
+def llr_pair(channel, derotated, shift):
+    z_i = 0
+    z_q = 0
+    for h, (y_i, y_q) in zip(channel, derotated):
+        h_i = int(h.real)
+        h_q = int(h.imag)
+        z_i += h_i * y_i + h_q * y_q
+        z_q += h_i * y_q - h_q * y_i
+    return saturate_signed(z_i >> shift, 8), saturate_signed(z_q >> shift, 8)
 
 
 def channel_estimate(pilot, theta_p, tw):
@@ -359,6 +380,7 @@ class Demodulator:
         fw_start = fw
         previous = None
         signs = []
+        llrs = []
         residuals = []
         worst_margin = 90.0
         code = None
@@ -392,6 +414,8 @@ class Demodulator:
                     theta = theta_p + fw_data * (s - PILOT_SYMBOL) + tw * t
                     derotated = slot[s, t, :] * np.exp(-1j * UNIT_RADIANS * theta)
                     combined = np.conj(channel[0]) * derotated[0] + np.conj(channel[1]) * derotated[1]
+                    fixed = [derotate(slot[s, t, a], theta) for a in range(2)]
+                    llrs.extend(llr_pair(channel, fixed, self.config.demap_shift))
                     signs.append(1 if combined.real < 0 else 0)
                     signs.append(1 if combined.imag < 0 else 0)
                     angle = math.degrees(math.atan2(combined.imag, combined.real)) % 90.0
@@ -399,7 +423,7 @@ class Demodulator:
             theta_p = wrap16(theta_p + 7 * fw_new)
             fw = fw_new
             previous = channel
-        return Msg3Result(carrier, code, fw_start, fw, rescore, signs, worst_margin, residuals)
+        return Msg3Result(carrier, code, fw_start, fw, rescore, signs, worst_margin, residuals, llrs)
 
 # ------------------------------------------------------------------------------
 # Transmitters
@@ -594,6 +618,8 @@ class Case:
         self.table = [None] * TABLE_ENTRIES
         self.drops = 0
         self.new_detections = []
+        self.llr_values = 0
+        self.llr_unsaturated = 0
 
     # model state
     def model_reset(self, config):
@@ -730,6 +756,12 @@ class Case:
                                         record["slots_seen"], variant)
                 if other.signs == record["bits"]:
                     raise ValueError(f"{self.name}: the {variant} variant also demodulates every bit")
+        record["shifts"] = (self.config.loop_shift << 4) | self.config.demap_shift
+        self.llr_values += len(result.llrs)
+        self.llr_unsaturated += sum(1 for value in result.llrs if -128 < value < 127)
+        fixed_signs = [1 if value < 0 else 0 for value in result.llrs]
+        if result.code == 0 and fixed_signs != record["bits"]:
+            raise ValueError(f"{self.name}: fixed-point LLR signs differ from the transmitted bits")
         record["fw_final"] = self.fw_bound(record, result)
         record["rescore"] = result.rescore
 
@@ -855,7 +887,8 @@ class Case:
             for record in self.msg3:
                 handle.write(f"{record['reference']:04x}{record['slots']:02x}{record['code']:02x}"
                              f"{to_unsigned16(record['fw_final']):04x}{record['pilot_threshold']:04x}"
-                             f"{record['mask_start']:08x}{record['carrier']:02x}{record['rescore']:04x}00\n")
+                             f"{record['mask_start']:08x}{record['carrier']:02x}{record['rescore']:04x}"
+                             f"{record.get('shifts', 0):02x}\n")
 
         with open(f"{stem}_bits.hex", "w") as handle:
             handle.write(header)
@@ -945,7 +978,7 @@ def slot_block(case, carriers_records, carriers_idle=()):
 
 def build_workload():
     case = Case("workload", 101)
-    config = Config(reps=(2, 2, 2, 2))
+    config = Config(reps=(2, 2, 2, 2), demap_shift=13)
     case.ring_read(REG_ID, ID_VALUE)
     case.ring_read(REG_CAPS, 0x1040, 0xFFF0)
     case.op(OP_RING_FOREIGN)
@@ -1025,7 +1058,7 @@ def build_workload():
 
 def build_backpressure():
     case = Case("backpressure", 202)
-    config = Config(reps=(1, 1, 1, 1))
+    config = Config(reps=(1, 1, 1, 1), demap_shift=13)
     case.configure(config, clear_stats=True)
 
     # report queue fills behind a stalled scheduler
@@ -1221,7 +1254,7 @@ FREQUENCY_STEP = 3277.0
 
 def build_pilots():
     case = Case("pilots", 505)
-    config = Config(reps=(1, 1, 1, 1), loop_shift=1)
+    config = Config(reps=(1, 1, 1, 1), loop_shift=1, demap_shift=14)
     case.configure(config, clear_stats=True)
     case.op(OP_LLR_READY, READY_HIGH)
     case.op(OP_RPT_READY, READY_HIGH)
@@ -1249,7 +1282,7 @@ def build_pilots():
 
     # a frequency step after the first slot, which only decodes when each
     # slot's own pilot corrects all of its data symbols
-    config = Config(reps=(1, 1, 1, 1), loop_shift=0)
+    config = Config(reps=(1, 1, 1, 1), loop_shift=0, demap_shift=14)
     case.configure(config)
     stepping = make_user(case, 1, 20, 1800, 3000, 6500)
     found = case.tones(case.occasion_beats(1, [stepping], 2))
@@ -1594,7 +1627,8 @@ def main():
         case.write(folder, command)
         print(f"{case.name:14s} beats {len(case.beats):7d}  segments {len(case.segments):3d}  "
               f"detections {len(case.detections):3d}  msg3 {len(case.msg3):2d}  beats out {len(case.masks):5d}  "
-              f"passes {case.detector.passes:4d}  truth ta/freq {case.worst_truth}")
+              f"passes {case.detector.passes:4d}  truth ta/freq {case.worst_truth}  "
+              f"LLRs inside the 8-bit range {case.llr_unsaturated}/{case.llr_values}")
     return 0
 
 

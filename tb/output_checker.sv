@@ -13,6 +13,7 @@ module output_checker #(
   input  logic        rst_core_n,
   input  logic        rst_ring_n,
 
+  input  logic [63:0] tone_tdata,
   input  logic [15:0] tone_tuser,
   input  logic        tone_tvalid,
   input  logic        tone_tready,
@@ -40,6 +41,8 @@ module output_checker #(
   localparam int FREQ_TOLERANCE = 64;
   localparam int FW_TOLERANCE   = 16;
   localparam int TICK_CYCLES    = 65536;
+  localparam int ATAN_ERROR     = 26;
+  localparam int SLOT_WORDS     = 84;
 
   localparam int FREE  = 0;
   localparam int USED  = 1;
@@ -128,6 +131,14 @@ module output_checker #(
     return int'(msg3_line[m + 1][103:96]);
   endfunction
 
+  function automatic int msg3_loop_shift(input int m);
+    return int'(msg3_line[m + 1][7:4]);
+  endfunction
+
+  function automatic int msg3_demap_shift(input int m);
+    return int'(msg3_line[m + 1][3:0]);
+  endfunction
+
   // ==========================================================================
   // Expectations
   // ==========================================================================
@@ -136,6 +147,7 @@ module output_checker #(
   bit          det_matched [MAX_DETECTIONS];
   logic [5:0]  det_tag     [MAX_DETECTIONS];
   logic [15:0] det_ta      [MAX_DETECTIONS];
+  logic [15:0] det_freq    [MAX_DETECTIONS];
   logic [15:0] det_score   [MAX_DETECTIONS];
 
   typedef struct {
@@ -178,6 +190,7 @@ module output_checker #(
       det_matched[i] = 0;
       det_tag[i] = '0;
       det_ta[i] = '0;
+      det_freq[i] = '0;
       det_score[i] = '0;
     end
     for (int m = 0; m < MAX_MSG3; m++) msg3_done[m] = 0;
@@ -191,6 +204,310 @@ module output_checker #(
       table_gen[t] = '0;
       table_placed[t] = 0;
       table_allocated[t] = 0;
+    end
+  end
+
+  // ==========================================================================
+  // Msg3 reference in the specified fixed-point formats
+  // ==========================================================================
+
+  // Tones of every slot of a Msg3, taken at the tone port, by slot, symbol and tone
+  logic [63:0] captured      [MAX_MSG3][$];
+  int          capture_msg3  [4];
+  bit          capture_begun [4];
+
+  // Each hypothesis holds the frequency word, the pilot phase of the next slot
+  // and the channel estimate of the last slot, {fw, theta, H1 Q, H1 I, H0 Q, H0 I}
+  logic [95:0] hypotheses    [MAX_MSG3][$];
+  int          ref_slots     [MAX_MSG3];
+  logic [15:0] ref_tw        [MAX_MSG3];
+  bit          ref_rescored  [MAX_MSG3];
+  logic [15:0] ref_rescore   [MAX_MSG3];
+  logic [63:0] ref_beats     [MAX_MSG3][BEATS_PER_SLOT];
+  int          exact_slots = 0;
+
+  int sine_table   [1024];
+  int cosine_table [1024];
+
+  function automatic int round_real(input real value);
+    return value >= 0.0 ? $rtoi($floor(value + 0.5)) : -$rtoi($floor(0.5 - value));
+  endfunction
+
+  initial begin
+    real angle;
+    for (int i = 0; i < 1024; i++) begin
+      angle = 2.0 * 3.14159265358979323846 * (real'(i) + 0.5) / 1024.0;
+      sine_table[i] = round_real(2047.0 * $sin(angle));
+      cosine_table[i] = round_real(2047.0 * $cos(angle));
+    end
+    for (int c = 0; c < 4; c++) begin
+      capture_msg3[c] = -1;
+      capture_begun[c] = 0;
+    end
+  end
+
+  function automatic int component(input logic [63:0] word, input int antenna, input int part);
+    return int'($signed(word[32 * antenna + 16 * part +: 16]));
+  endfunction
+
+  function automatic longint saturate(input longint value, input int bits);
+    longint high;
+    high = (longint'(1) <<< (bits - 1)) - 1;
+    if (value > high) return high;
+    if (value < -high - 1) return -high - 1;
+    return value;
+  endfunction
+
+  function automatic int magnitude(input int i_value, input int q_value);
+    int a;
+    int b;
+    a = i_value < 0 ? -i_value : i_value;
+    b = q_value < 0 ? -q_value : q_value;
+    return a > b ? a + (b >>> 1) : b + (a >>> 1);
+  endfunction
+
+  // Pilot rotation and DMRS correlation of one antenna
+  function automatic void channel_estimate(input int m, input int slot, input logic [15:0] theta_p,
+                                           input logic [15:0] tw, output int channel [2][2]);
+    localparam int DMRS_I [12] = '{1, 1, -1, 1, -1, 1, 1, -1, -1, 1, 1, -1};
+    localparam int DMRS_Q [12] = '{1, -1, 1, 1, -1, -1, 1, 1, -1, 1, -1, -1};
+    logic [15:0] phase;
+    int sine;
+    int cosine;
+    longint p_i;
+    longint p_q;
+    longint rotated_i;
+    longint rotated_q;
+    longint total_i;
+    longint total_q;
+    for (int a = 0; a < 2; a++) begin
+      total_i = 0;
+      total_q = 0;
+      for (int t = 0; t < 12; t++) begin
+        phase = theta_p + tw * 16'(t);
+        sine = sine_table[phase[15:6]];
+        cosine = cosine_table[phase[15:6]];
+        p_i = component(captured[m][SLOT_WORDS * slot + 36 + t], a, 0);
+        p_q = component(captured[m][SLOT_WORDS * slot + 36 + t], a, 1);
+        rotated_i = (p_i * cosine + p_q * sine) >>> 11;
+        rotated_q = (p_q * cosine - p_i * sine) >>> 11;
+        total_i += rotated_i * DMRS_I[t] + rotated_q * DMRS_Q[t];
+        total_q += rotated_q * DMRS_I[t] - rotated_i * DMRS_Q[t];
+      end
+      channel[a][0] = int'(total_i >>> 9);
+      channel[a][1] = int'(total_q >>> 9);
+    end
+  endfunction
+
+  // The 144 LLRs of one slot for a given frequency word, compared with the received beats
+  function automatic int slot_mismatches(input int m, input int slot, input logic [15:0] theta_p,
+                                         input logic [15:0] fw, input int channel [2][2], input bit report);
+    localparam int SYMBOLS [6] = '{0, 1, 2, 4, 5, 6};
+    logic [15:0] phase;
+    int sine;
+    int cosine;
+    int shift;
+    int index;
+    int count;
+    longint y_i;
+    longint y_q;
+    longint z_i;
+    longint z_q;
+    longint derotated_i;
+    longint derotated_q;
+    logic [7:0] expected [2];
+    logic [7:0] received;
+    shift = msg3_demap_shift(m);
+    count = 0;
+    for (int k = 0; k < 6; k++) begin
+      for (int t = 0; t < 12; t++) begin
+        phase = theta_p + fw * 16'(SYMBOLS[k] - 3) + ref_tw[m] * 16'(t);
+        sine = sine_table[phase[15:6]];
+        cosine = cosine_table[phase[15:6]];
+        z_i = 0;
+        z_q = 0;
+        for (int a = 0; a < 2; a++) begin
+          y_i = component(captured[m][SLOT_WORDS * slot + 12 * SYMBOLS[k] + t], a, 0);
+          y_q = component(captured[m][SLOT_WORDS * slot + 12 * SYMBOLS[k] + t], a, 1);
+          derotated_i = saturate((y_i * cosine + y_q * sine) >>> 11, 16);
+          derotated_q = saturate((y_q * cosine - y_i * sine) >>> 11, 16);
+          z_i += channel[a][0] * derotated_i + channel[a][1] * derotated_q;
+          z_q += channel[a][0] * derotated_q - channel[a][1] * derotated_i;
+        end
+        expected[0] = 8'(saturate(z_i >>> shift, 8));
+        expected[1] = 8'(saturate(z_q >>> shift, 8));
+        index = 12 * k + t;
+        for (int b = 0; b < 2; b++) begin
+          received = ref_beats[m][index / 4][16 * (index % 4) + 8 * b +: 8];
+          if (received != expected[b]) begin
+            count++;
+            if (report && count <= 4) begin
+              $display("  Msg3 %0d slot %0d symbol %0d tone %0d LLR%0d = %0d, expected %0d", m, slot + 1,
+                       SYMBOLS[k], t, b, $signed(received), $signed(expected[b]));
+            end
+          end
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic void reference_start(input int m, input int detection);
+    logic [31:0] scaled;
+    scaled = 32'($signed(det_freq[detection]) * 3344) >>> 16;
+    ref_slots[m] = 0;
+    hypotheses[m].delete();
+    hypotheses[m].push_back({scaled[15:0], 16'(3 * scaled[15:0]), 64'h0});
+    ref_tw[m] = det_ta[detection] << 2;
+    ref_rescored[m] = 0;
+    ref_rescore[m] = '0;
+    captured[m].delete();
+  endfunction
+
+  function automatic void reference_rescore(input int m, input int detection, input int channel [2][2]);
+    int total;
+    total = magnitude(channel[0][0], channel[0][1]) + magnitude(channel[1][0], channel[1][1]);
+    total = int'(det_score[detection] >> 1) + (total >>> 1);
+    ref_rescore[m] = total > 65535 ? 16'hFFFF : 16'(total);
+    ref_rescored[m] = 1;
+  endfunction
+
+  // A slot's frequency word follows from the arctangent of its residual, which is
+  // specified to 26 LSB. Every word within that error whose LLRs match is kept as
+  // a hypothesis, and the end report's frequency word must be one of them.
+  function automatic void frequency_words(input int m, input logic [15:0] fw, input int channel [2][2],
+                                          input int previous [2][2], output logic [15:0] words [$]);
+    longint residual_i;
+    longint residual_q;
+    real exact;
+    int nominal;
+    int angle;
+    logic [15:0] step;
+    logic [15:0] candidate;
+    residual_i = 0;
+    residual_q = 0;
+    for (int a = 0; a < 2; a++) begin
+      residual_i += longint'(channel[a][0]) * previous[a][0] + longint'(channel[a][1]) * previous[a][1];
+      residual_q += longint'(channel[a][1]) * previous[a][0] - longint'(channel[a][0]) * previous[a][1];
+    end
+    exact = (residual_i == 0 && residual_q == 0) ? 0.0 :
+            $atan2(real'(residual_q), real'(residual_i)) * 65536.0 / (2.0 * 3.14159265358979323846);
+    nominal = round_real(exact);
+    words.delete();
+    for (int e = 0; e <= ATAN_ERROR; e++) begin
+      for (int sign = 0; sign < 2; sign++) begin
+        bit seen;
+        if (e == 0 && sign == 1) continue;
+        angle = sign ? nominal - e : nominal + e;
+        step = 16'($signed(16'(angle)) >>> 3) + 16'($signed(16'(angle)) >>> 6) + 16'($signed(16'(angle)) >>> 9);
+        candidate = fw + 16'($signed(step) >>> msg3_loop_shift(m));
+        seen = 0;
+        foreach (words[k]) if (words[k] == candidate) seen = 1;
+        if (!seen) words.push_back(candidate);
+      end
+    end
+  endfunction
+
+  function automatic void reference_slot(input int m, input int detection);
+    int slot;
+    int channel [2][2];
+    int previous [2][2];
+    logic [15:0] fw;
+    logic [15:0] theta;
+    logic [15:0] words [$];
+    logic [95:0] next [$];
+    logic [95:0] entry;
+    bit seen;
+    slot = ref_slots[m];
+    if (captured[m].size() < SLOT_WORDS * (slot + 1)) begin
+      fail($sformatf("Msg3 %0d slot %0d has LLRs but its tones were not seen at the port", m, slot + 1));
+      return;
+    end
+    foreach (hypotheses[m][h]) begin
+      fw = hypotheses[m][h][95:80];
+      theta = hypotheses[m][h][79:64];
+      for (int a = 0; a < 2; a++) begin
+        previous[a][0] = int'($signed(hypotheses[m][h][32 * a +: 16]));
+        previous[a][1] = int'($signed(hypotheses[m][h][32 * a + 16 +: 16]));
+      end
+      channel_estimate(m, slot, theta, ref_tw[m], channel);
+      if (slot == 0) begin
+        reference_rescore(m, detection, channel);
+        words.delete();
+        words.push_back(fw);
+      end else begin
+        frequency_words(m, fw, channel, previous, words);
+      end
+      foreach (words[k]) begin
+        if (next.size() < 64 && slot_mismatches(m, slot, theta, words[k], channel, 0) == 0) begin
+          entry = {words[k], theta + 16'(7 * words[k]), 16'(channel[1][1]), 16'(channel[1][0]),
+                   16'(channel[0][1]), 16'(channel[0][0])};
+          seen = 0;
+          foreach (next[j]) if (next[j] == entry) seen = 1;
+          if (!seen) next.push_back(entry);
+        end
+      end
+    end
+    if (next.size() == 0) begin
+      fw = hypotheses[m][0][95:80];
+      theta = hypotheses[m][0][79:64];
+      for (int a = 0; a < 2; a++) begin
+        previous[a][0] = int'($signed(hypotheses[m][0][32 * a +: 16]));
+        previous[a][1] = int'($signed(hypotheses[m][0][32 * a + 16 +: 16]));
+      end
+      channel_estimate(m, slot, theta, ref_tw[m], channel);
+      if (slot == 0) begin
+        words.delete();
+        words.push_back(fw);
+      end else begin
+        frequency_words(m, fw, channel, previous, words);
+      end
+      fail($sformatf("Msg3 %0d (carrier %0d) slot %0d: no frequency word within the arctangent's error gives the received LLRs (%0d words tried from %0d hypotheses, %0d of 144 differ at %04h)",
+                     m, det_carrier(detection), slot + 1, words.size(), hypotheses[m].size(),
+                     slot_mismatches(m, slot, theta, words[0], channel, 1), words[0]));
+      next.push_back({words[0], theta + 16'(7 * words[0]), 16'(channel[1][1]), 16'(channel[1][0]),
+                      16'(channel[0][1]), 16'(channel[0][0])});
+    end
+    exact_slots++;
+    hypotheses[m] = next;
+    ref_slots[m] = slot + 1;
+  endfunction
+
+  // Re-score of a Msg3 rejected after its first pilot
+  function automatic bit reference_rejected(input int m, input int detection);
+    int channel [2][2];
+    if (captured[m].size() < SLOT_WORDS) return 0;
+    channel_estimate(m, 0, hypotheses[m][0][79:64], ref_tw[m], channel);
+    reference_rescore(m, detection, channel);
+    return 1;
+  endfunction
+
+  function automatic bit final_word_possible(input int m, input logic [15:0] word);
+    foreach (hypotheses[m][h]) if (hypotheses[m][h][95:80] == word) return 1;
+    return 0;
+  endfunction
+
+  // NPUSCH tones of a carrier with a Msg3 placed, from its first slot start on
+  always @(negedge clk_core) begin
+    if (rst_core_n && tone_tvalid && tone_tready && tone_tuser[13]) begin
+      automatic int carrier = int'(tone_tuser[15:14]);
+      automatic int symbol = int'(tone_tuser[8:6]);
+      automatic int tone = int'(tone_tuser[3:0]);
+      automatic int m = capture_msg3[carrier];
+      if (m >= 0 && symbol < 7 && tone < 12) begin
+        if (symbol == 0 && tone == 0) begin
+          if (captured[m].size() < SLOT_WORDS * msg3_slots(m)) begin
+            for (int k = 0; k < SLOT_WORDS; k++) captured[m].push_back('x);
+            capture_begun[carrier] = 1;
+          end else begin
+            capture_msg3[carrier] = -1;
+            capture_begun[carrier] = 0;
+          end
+        end
+        if (capture_begun[carrier] && capture_msg3[carrier] == m) begin
+          captured[m][captured[m].size() - SLOT_WORDS + 12 * symbol + tone] = tone_tdata;
+        end
+      end
     end
   end
 
@@ -241,6 +558,9 @@ module output_checker #(
     if (msg3_code(index) == 0) beat_queue[carrier].push_back(m);
     end_queue[carrier].push_back(m);
     msg3_done[index] = 0;
+    reference_start(index, detection);
+    capture_msg3[carrier] = index;
+    capture_begun[carrier] = 0;
     pilot_cycles[carrier].delete();
     slot_started[carrier] = 0;
     table_placed[tag[3:0]] = 1;
@@ -255,6 +575,8 @@ module output_checker #(
       beat_queue[c].delete();
       end_queue[c].delete();
       pilot_cycles[c].delete();
+      capture_msg3[c] = -1;
+      capture_begun[c] = 0;
     end
     for (int t = 0; t < 16; t++) begin
       table_state[t] = FREE;
@@ -382,6 +704,7 @@ module output_checker #(
     det_matched[chosen] = 1;
     det_tag[chosen] = tag;
     det_ta[chosen] = word[47:32];
+    det_freq[chosen] = word[31:16];
     det_score[chosen] = word[15:0];
     detection_reports++;
     allocate_tag(tag);
@@ -463,6 +786,17 @@ module output_checker #(
     if ((code == 1) != (rescore < pilot)) begin
       fail($sformatf("Msg3 code %0d does not follow re-score %04h against threshold %04h", code, rescore, pilot));
     end
+    if (code == 1 && !ref_rescored[m.index]) void'(reference_rejected(m.index, m.detection));
+    if (!ref_rescored[m.index]) begin
+      fail($sformatf("Msg3 end report of tag %02h without a first pilot seen at the port", m.tag));
+    end else if (rescore != ref_rescore[m.index]) begin
+      fail($sformatf("Msg3 end report of tag %02h re-score %04h, specified %04h from the first pilot", m.tag, rescore,
+                     ref_rescore[m.index]));
+    end
+    if (m.beats_done && !final_word_possible(m.index, word[31:16])) begin
+      fail($sformatf("Msg3 end report of tag %02h frequency word %04h, which no slot's LLRs allow (%04h first)",
+                     m.tag, word[31:16], hypotheses[m.index][0][95:80]));
+    end
     msg3_done[m.index] = 1;
     table_state[m.tag[3:0]] = FREE;
   endtask
@@ -520,6 +854,10 @@ module output_checker #(
         fail($sformatf("carrier %0d tag %02h slot %0d beat %0d LLR %0d = %0d, transmitted bit %0d", carrier,
                        llr_tuser[5:0], slot, beat % BEATS_PER_SLOT, k, $signed(llr_tdata[8 * k +: 8]), mask[k]));
       end
+    end
+    ref_beats[beat_queue[carrier][0].index][beat % BEATS_PER_SLOT] = llr_tdata;
+    if (beat % BEATS_PER_SLOT == BEATS_PER_SLOT - 1) begin
+      reference_slot(beat_queue[carrier][0].index, beat_queue[carrier][0].detection);
     end
     if (llr_tlast != (beat == total - 1)) begin
       fail($sformatf("llr_tlast %0d on beat %0d of %0d (carrier %0d)", llr_tlast, beat, total, carrier));

@@ -189,6 +189,7 @@ module rach_tb;
     .cycle          (cycle),
     .rst_core_n     (rst_core_n),
     .rst_ring_n     (rst_ring_n),
+    .tone_tdata     (tone_tdata),
     .tone_tuser     (tone_tuser),
     .tone_tvalid    (tone_tvalid),
     .tone_tready    (tone_tready),
