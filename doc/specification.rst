@@ -133,6 +133,28 @@ staging is never loaded. The tone and command ports open in the cycle after
 the active registers load. If a ring reset or refresh is in progress, the
 reload waits for it to end, and the two resets then overlap (section 3.5).
 
+With the ring recovered, the reload takes a fixed number of edges of each
+clock, so the first cycle in which the ports take a transfer is bounded on both
+sides. Cycle 1 is the first ``clk_core`` edge at which ``rst_core_n`` is high.
+The steps are listed in the following table.
+
+=====================================================  ============  ==========================
+Step                                                   Clock         Edges
+=====================================================  ============  ==========================
+Reset synchronizer releases the core                   ``clk_core``  cycle 2
+Reset-level flop, ring-state synchronizer, snapshot,   ``clk_core``  cycle 6
+status request
+Status request seen by the ring                        ``clk_ring``  2
+Reload, send and configuration request flops           ``clk_ring``  3
+Request seen by the core, active registers loaded      ``clk_core``  3
+Port ready flops, first transfer                       ``clk_core``  2
+=====================================================  ============  ==========================
+
+The five ring edges end 160 to 200 ns (18.9 to 23.6 core cycles) after
+cycle 6, depending on the phase of ``clk_ring``. The first transfer on the tone
+and command ports therefore takes place at a ``clk_core`` edge from cycle 29 to
+cycle 34, and never earlier. Both ports open in the same cycle.
+
 After a core reset, the NPRACH tones of each carrier are accepted and dropped
 until symbol 0, tone 0 of a repetition that starts an occasion, and the NPUSCH
 tones until symbol 0, tone 0 of a slot. No pass runs for a carrier before its

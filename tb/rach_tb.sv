@@ -13,6 +13,8 @@ module rach_tb;
   localparam logic [7:0] OTHER_ADDRESS = 8'h17;
   localparam real        RING_PERIOD   = 40.0;
   localparam real        RESET_MINIMUM = 4 * RING_PERIOD;
+  localparam int         OPEN_FIRST    = 29;
+  localparam int         OPEN_LAST     = 34;
   localparam int         MAX_OPS       = 4096;
 
   localparam logic [7:0] REG_ID       = 8'h00;
@@ -768,6 +770,48 @@ module rach_tb;
     end
   endtask
 
+  // Time of the first clk_ring rising edge after a given time
+  realtime ring_edge_time = 0.0;
+
+  always @(posedge clk_ring) ring_edge_time = $realtime;
+
+  function automatic realtime next_ring_edge(input realtime after);
+    return ring_edge_time + RING_PERIOD * $ceil((after - ring_edge_time) / RING_PERIOD + 1.0e-9);
+  endfunction
+
+  // Core reset alone, released so that the first ring edge after core edge 4 of
+  // the release falls a given time after that edge. Cycle 1 is the first core
+  // edge that samples rst_core_n high, and the ports must first be open at an
+  // edge from OPEN_FIRST to OPEN_LAST.
+  task automatic core_reset_opening(input real ring_offset);
+    realtime edge4;
+    real offset;
+    int opened;
+    core_reset_assert();
+    #(RESET_MINIMUM);
+    for (int k = 0; k < 80; k++) begin
+      @(posedge clk_core);
+      edge4 = $realtime + 4 * core_period;
+      offset = next_ring_edge(edge4) - edge4;
+      if (offset >= ring_offset && offset < ring_offset + 2.0) break;
+    end
+    #(0.1);
+    rst_core_n = 1'b1;
+    opened = 0;
+    for (int count = 1; count <= 200 && opened == 0; count++) begin
+      @(negedge clk_core);
+      if (tone_tready != cmd_ready) fail($sformatf("tone_tready %0d and cmd_ready %0d differ before edge %0d",
+                                                   tone_tready, cmd_ready, count));
+      if (tone_tready) opened = count;
+      @(posedge clk_core);
+    end
+    $display("core reset with a ring edge %0.2f ns after core edge 4: ports open at core edge %0d", offset, opened);
+    if (opened < OPEN_FIRST || opened > OPEN_LAST) begin
+      fail($sformatf("ports open at core edge %0d after the core reset, specified %0d to %0d (ring edge %0.2f ns after edge 4)",
+                     opened, OPEN_FIRST, OPEN_LAST, offset));
+    end
+  endtask
+
   // ==========================================================================
   // Runs
   // ==========================================================================
@@ -880,6 +924,8 @@ module rach_tb;
 
     run_phase(0);
     snapshot_config(0);
+    for (int k = 0; k < 10; k++) core_reset_opening(4.0 * k + 0.5 * seed);
+    wait_core_ready();
     order = '{0, 1, 2};
     order.shuffle();
     foreach (order[k]) begin
