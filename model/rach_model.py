@@ -1329,7 +1329,8 @@ def build_table():
     case.op(OP_WAIT_CYCLES, 2 * TICK_CYCLES + 2000)
     case.expire_unplaced()
     case.command(found[0], REASON_UNKNOWN)
-    case.command(crowd[1], REASON_UNKNOWN)
+    for index in crowd[1:]:
+        case.command(index, REASON_UNKNOWN)
     again = make_user(case, 2, 30, -1000, -3000, 6000)
     found = case.tones(case.occasion_beats(2, [again], 2))
     case.wait_detections()
