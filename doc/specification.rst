@@ -343,7 +343,9 @@ Tone ramp ``tw``                16 angle      phase per 15 kHz tone
 Sine and cosine                 12 signed     round(2047 sin) and round(2047 cos) at the
                                               middle of the step given by the upper 10 bits
                                               of the phase
-Rotated pilot component         17 signed     product shifted right by 11, not saturated
+Pilot correlation term          18 signed     p exp(-j theta) conj(d), with the factor
+                                              exp(-j theta) conj(d) in 13-bit components,
+                                              shifted right by 11, not saturated
 Channel estimate component      12 signed     sum over 12 tones shifted right by 9
 Derotated data component        16 signed     product shifted right by 11, saturating
 Residual product component      25 signed     exact, sign-extended to 32 bits for the arctangent

@@ -333,18 +333,20 @@ def sine_cosine(phase):
 
 
 def channel_estimate(pilot, theta_p, tw):
-    # Fixed-point pilot rotation and DMRS correlation of one antenna
+    # Fixed-point DMRS correlation of one antenna: each tone is multiplied by
+    # exp(-j theta) conj(d), a factor of 13-bit components, and the product
+    # is shifted right by 11 before the sum
     total_i = 0
     total_q = 0
     for t in range(SLOT_TONES):
         sine, cosine = sine_cosine(theta_p + tw * t)
+        d_i, d_q = DMRS[t]
+        factor_cos = cosine * d_i - sine * d_q
+        factor_sin = sine * d_i + cosine * d_q
         p_i = int(pilot[t].real)
         p_q = int(pilot[t].imag)
-        rotated_i = (p_i * cosine + p_q * sine) >> 11
-        rotated_q = (p_q * cosine - p_i * sine) >> 11
-        d_i, d_q = DMRS[t]
-        total_i += rotated_i * d_i + rotated_q * d_q
-        total_q += rotated_q * d_i - rotated_i * d_q
+        total_i += (p_i * factor_cos + p_q * factor_sin) >> 11
+        total_q += (p_q * factor_cos - p_i * factor_sin) >> 11
     return complex(total_i >> 9, total_q >> 9)
 
 

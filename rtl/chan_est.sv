@@ -32,7 +32,7 @@ module chan_est (
   localparam int ACC   = 21;
   localparam int RES   = 25;
   localparam int ROWS  = 8;
-  localparam int ENTRY = 94;
+  localparam int ENTRY = 96;
 
   logic clk_gated;
 
@@ -196,7 +196,7 @@ module chan_est (
   logic [3:0]       generated      [4];
   logic [3:0]       consumed       [4];
   logic             slot_parity    [4];
-  logic [3:0][23:0] factor_store   [4];
+  logic [3:0][25:0] factor_store   [4];
 
   logic [3:0] need;
   logic [3:0] urgent;
@@ -227,7 +227,7 @@ module chan_est (
 
   logic [1:0]      factor_valid;
   logic [1:0][1:0] factor_carrier;
-  logic [1:0][1:0] factor_slot;
+  logic [1:0][3:0] factor_tone;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -239,7 +239,28 @@ module chan_est (
 
   always_ff @(posedge clk_gated) begin
     factor_carrier <= {factor_carrier[0], generate_carrier};
-    factor_slot    <= {factor_slot[0], generated[generate_carrier][1:0]};
+    factor_tone    <= {factor_tone[0], generated[generate_carrier]};
+  end
+
+  // The factor also multiplies by conj(d) of its tone, which is 1 +/- j or
+  // -1 +/- j: (cos - j sin) (d_i - j d_q) = (cos d_i - sin d_q) - j (sin d_i + cos d_q)
+  localparam logic [11:0] DMRS_NEGATIVE_I = 12'b1001_1001_0100;
+  localparam logic [11:0] DMRS_NEGATIVE_Q = 12'b1101_0011_0010;
+
+  logic signed [12:0] folded_cos;
+  logic signed [12:0] folded_sin;
+
+  always_comb begin
+    logic signed [12:0] cosine_i;
+    logic signed [12:0] sine_i;
+    logic signed [12:0] cosine_q;
+    logic signed [12:0] sine_q;
+    cosine_i   = DMRS_NEGATIVE_I[factor_tone[1]] ? -13'(factor_cos) : 13'(factor_cos);
+    sine_i     = DMRS_NEGATIVE_I[factor_tone[1]] ? -13'(factor_sin) : 13'(factor_sin);
+    cosine_q   = DMRS_NEGATIVE_Q[factor_tone[1]] ? -13'(factor_cos) : 13'(factor_cos);
+    sine_q     = DMRS_NEGATIVE_Q[factor_tone[1]] ? -13'(factor_sin) : 13'(factor_sin);
+    folded_cos = cosine_i - sine_q;
+    folded_sin = sine_i + cosine_q;
   end
 
   // ---------------------------------------------------------------------------
@@ -335,7 +356,7 @@ module chan_est (
       end
 
       if (factor_valid[1] && (factor_carrier[1] == 2'(c))) begin
-        factor_store[c][factor_slot[1]] <= {factor_sin, factor_cos};
+        factor_store[c][factor_tone[1][1:0]] <= {folded_sin, folded_cos};
       end
     end
   end
@@ -344,19 +365,19 @@ module chan_est (
   // Operand register
   // ---------------------------------------------------------------------------
 
-  // Complex product (a + j b) (c + j d) on three multipliers:
-  //   k1 = c (a + b), k2 = a (d - c), k3 = b (c + d)
-  //   real = k1 - k3, imaginary = k1 + k2
-  // A pilot tone p takes c = cos and d = -sin. The residual takes a + j b =
-  // H(n) and c + j d = conj(H(n-1)), per antenna.
+  // Complex product (a + j b) (c - j s) on three multipliers:
+  //   k1 = c (a + b), k2 = a (s + c), k3 = b (c - s)
+  //   real = k1 - k3, imaginary = k1 - k2
+  // A pilot tone p takes the folded factor of its tone. The residual takes
+  // a + j b = H(n) and c + j s = H(n-1), per antenna.
   logic                   operand_valid;
   logic                   operand_residual;
   logic [1:0]             operand_carrier;
   logic [3:0]             operand_tone;
   logic [1:0][15:0]       operand_a;
   logic [1:0][15:0]       operand_b;
-  logic [1:0][11:0]       operand_c;
-  logic [1:0][11:0]       operand_d;
+  logic [1:0][12:0]       operand_c;
+  logic [1:0][12:0]       operand_s;
 
   // Stage registers and estimates used ahead of their sections
   logic                   product_valid;
@@ -375,10 +396,10 @@ module chan_est (
   end
 
   always_ff @(posedge clk_gated) begin
-    logic [23:0] factor;
+    logic [25:0] factor;
     logic [47:0] previous;
 
-    factor   = next_tone[93:70];
+    factor   = next_tone[95:70];
     previous = estimate[product_carrier][!slot_parity[product_carrier]];
 
     operand_residual <= residual_slot;
@@ -387,8 +408,8 @@ module chan_est (
       for (int a = 0; a < 2; a++) begin
         operand_a[a] <= 16'(signed'(channel[a][0]));
         operand_b[a] <= 16'(signed'(channel[a][1]));
-        operand_c[a] <= previous[24*a +: 12];
-        operand_d[a] <= -previous[24*a + 12 +: 12];
+        operand_c[a] <= 13'(signed'(previous[24*a +: 12]));
+        operand_s[a] <= 13'(signed'(previous[24*a + 12 +: 12]));
       end
     end else begin
       operand_carrier <= next_tone[69:68];
@@ -396,8 +417,8 @@ module chan_est (
       for (int a = 0; a < 2; a++) begin
         operand_a[a] <= next_tone[32*a +: 16];
         operand_b[a] <= next_tone[32*a + 16 +: 16];
-        operand_c[a] <= factor[11:0];
-        operand_d[a] <= -factor[23:12];
+        operand_c[a] <= factor[12:0];
+        operand_s[a] <= factor[25:13];
       end
     end
   end
@@ -416,14 +437,9 @@ module chan_est (
   logic [3:0]             accumulate_write;
   logic [3:0][1:0]        estimate_write;
   logic                   continue_sum;
-  logic                   negative_i;
-  logic                   negative_q;
   logic [3:0][ACC-1:0]    stored_base;
   logic [3:0][ACC-1:0]    accumulator [4];
 
-  // Sign of each DMRS component, bit t for tone t
-  localparam logic [11:0] DMRS_NEGATIVE_I = 12'b1001_1001_0100;
-  localparam logic [11:0] DMRS_NEGATIVE_Q = 12'b1101_0011_0010;
 
   for (genvar a = 0; a < 2; a++) begin : pre_sum
     assign add_a[a]     = W'(signed'(operand_a[a]));
@@ -455,13 +471,13 @@ module chan_est (
     product_carrier  <= operand_carrier;
     product_tone     <= operand_tone;
     for (int a = 0; a < 2; a++) begin
-      logic [12:0] difference;
-      logic [12:0] sum;
-      difference = 13'(signed'(operand_d[a])) - 13'(signed'(operand_c[a]));
-      sum        = 13'(signed'(operand_c[a])) + 13'(signed'(operand_d[a]));
-      product_k1[a] <= compress(booth_rows(add_sum[a][16:0], 14'(signed'(operand_c[a])), 6));
-      product_k2[a] <= compress(booth_rows(17'(signed'(operand_a[a])), 14'(signed'(difference)), 7));
-      product_k3[a] <= compress(booth_rows(17'(signed'(operand_b[a])), 14'(signed'(sum)), 7));
+      logic [13:0] sum;
+      logic [13:0] difference;
+      sum        = 14'(signed'(operand_s[a])) + 14'(signed'(operand_c[a]));
+      difference = 14'(signed'(operand_c[a])) - 14'(signed'(operand_s[a]));
+      product_k1[a] <= compress(booth_rows(add_sum[a][16:0], 14'(signed'(operand_c[a])), 7));
+      product_k2[a] <= compress(booth_rows(17'(signed'(operand_a[a])), sum, 7));
+      product_k3[a] <= compress(booth_rows(17'(signed'(operand_b[a])), difference, 7));
     end
 
     // Estimate that the next tone adds to: none for tone 0, the sum just
@@ -469,8 +485,6 @@ module chan_est (
     continue_sum <= (operand_tone != 4'd0) && product_valid && !product_residual &&
                     (product_carrier == operand_carrier);
     stored_base  <= (operand_tone == 4'd0) ? '0 : accumulator[operand_carrier];
-    negative_i   <= DMRS_NEGATIVE_I[operand_tone];
-    negative_q   <= DMRS_NEGATIVE_Q[operand_tone];
 
     // Component magnitudes of the new estimate for the re-score
     for (int k = 0; k < 4; k++) begin
@@ -484,8 +498,8 @@ module chan_est (
   // Product sums and DMRS correlation
   // ---------------------------------------------------------------------------
 
-  // k1 - k3 and k1 + k2 in carry-save form, with the two carries of the
-  // inverted rows of k3 in the free bits
+  // k1 - k3 and k1 - k2 in carry-save form, with the two carries of each
+  // pair of inverted rows in the free bits
   logic [1:0][1:0][W-1:0] real_rows;
   logic [1:0][1:0][W-1:0] imaginary_rows;
 
@@ -495,8 +509,8 @@ module chan_est (
 
     assign real_first        = full_add(product_k1[a][0], product_k1[a][1], ~product_k3[a][0], 1'b1);
     assign real_rows[a]      = full_add(real_first[0], real_first[1], ~product_k3[a][1], 1'b1);
-    assign imaginary_first   = full_add(product_k1[a][0], product_k1[a][1], product_k2[a][0], 1'b0);
-    assign imaginary_rows[a] = full_add(imaginary_first[0], imaginary_first[1], product_k2[a][1], 1'b0);
+    assign imaginary_first   = full_add(product_k1[a][0], product_k1[a][1], ~product_k2[a][0], 1'b1);
+    assign imaginary_rows[a] = full_add(imaginary_first[0], imaginary_first[1], ~product_k2[a][1], 1'b1);
   end
 
   // The residual adds the two antennas' rows on its own adders
@@ -527,45 +541,24 @@ module chan_est (
   assign add_b[11]     = residual_imaginary[1];
   assign add_carry[11] = 1'b0;
 
-  // Rotated pilot, shifted right by 11, times conj(d), added to the estimate
+  // Correlation term of the pilot tone, shifted right by 11, added to the estimate
   logic [3:0][ACC-1:0] running;
   logic [3:0][ACC-1:0] total;
 
   always_comb begin
-    logic [3:0][W-1:0]      rotated;
-    logic [3:0][W-1:0]      base;
-    logic [3:0][1:0][W-1:0] partial;
+    logic [3:0][W-1:0] term;
 
-    rotated[0] = W'(signed'(add_sum[2]) >>> 11);
-    rotated[1] = W'(signed'(add_sum[4]) >>> 11);
-    rotated[2] = W'(signed'(add_sum[3]) >>> 11);
-    rotated[3] = W'(signed'(add_sum[5]) >>> 11);
+    term[0] = W'(signed'(add_sum[2]) >>> 11);
+    term[1] = W'(signed'(add_sum[4]) >>> 11);
+    term[2] = W'(signed'(add_sum[3]) >>> 11);
+    term[3] = W'(signed'(add_sum[5]) >>> 11);
     for (int k = 0; k < 4; k++) begin
-      base[k] = W'(signed'(continue_sum ? running[k] : stored_base[k]));
-    end
-
-    // I += d_i r_i + d_q r_q, Q += d_i r_q - d_q r_i
-    for (int a = 0; a < 2; a++) begin
-      partial[2*a] = full_add(base[2*a],
-                              negative_i ? ~rotated[2*a] : rotated[2*a],
-                              negative_q ? ~rotated[2*a + 1] : rotated[2*a + 1],
-                              negative_i);
-      partial[2*a + 1] = full_add(base[2*a + 1],
-                                  negative_i ? ~rotated[2*a + 1] : rotated[2*a + 1],
-                                  negative_q ? rotated[2*a] : ~rotated[2*a],
-                                  negative_i);
-    end
-
-    for (int k = 0; k < 4; k++) begin
-      add_a[6 + k] = partial[k][0];
-      add_b[6 + k] = partial[k][1];
-      total[k]     = add_sum[6 + k][ACC-1:0];
+      add_a[6 + k]     = W'(signed'(continue_sum ? running[k] : stored_base[k]));
+      add_b[6 + k]     = term[k];
+      add_carry[6 + k] = 1'b0;
+      total[k]         = add_sum[6 + k][ACC-1:0];
       channel[k >> 1][k & 1] = total[k][ACC-1:9];
     end
-    add_carry[6] = negative_q;
-    add_carry[7] = !negative_q;
-    add_carry[8] = negative_q;
-    add_carry[9] = !negative_q;
   end
 
   // Estimate write
