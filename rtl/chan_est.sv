@@ -28,7 +28,7 @@ module chan_est (
   output logic [383:0] slot_h
 );
 
-  localparam int W     = 28;
+  localparam int W     = 32;
   localparam int ACC   = 21;
   localparam int RES   = 25;
   localparam int ROWS  = 8;
@@ -130,8 +130,8 @@ module chan_est (
 
   // Sklansky adders, written out so that each carry takes log2 levels.
   // Adders 0 and 1 form the pre-sums of the multipliers, 2 to 5 finish the
-  // products, 6 to 9 accumulate the estimate, and 10 and 11 sum the residual.
-  localparam int ADDERS = 12;
+  // products into the estimate, and 6 and 7 sum the residual.
+  localparam int ADDERS = 8;
   logic [ADDERS-1:0][W-1:0] add_a;
   logic [ADDERS-1:0][W-1:0] add_b;
   logic [ADDERS-1:0]        add_carry;
@@ -142,8 +142,6 @@ module chan_est (
       return 17;
     end else if (n < 6) begin
       return W;
-    end else if (n < 10) begin
-      return ACC;
     end else begin
       return RES;
     end
@@ -203,9 +201,23 @@ module chan_est (
   logic       generate_valid;
   logic [1:0] generate_carrier;
 
-  for (genvar c = 0; c < 4; c++) begin : demand
-    assign need[c]   = (generated[c] != 4'd12) && ({1'b0, generated[c]} < {1'b0, consumed[c]} + 5'd4);
-    assign urgent[c] = need[c] && (consumed[c] != 4'd0);
+  // Demand is registered from the next state of both counters, so that the
+  // table address starts at a flop
+  logic [3:0] generated_next [4];
+  logic [3:0] consumed_next  [4];
+
+  always_ff @(posedge clk_gated or negedge rst_n) begin
+    if (!rst_n) begin
+      need   <= '0;
+      urgent <= '0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        need[c]   <= (generated_next[c] != 4'd12) &&
+                     ({1'b0, generated_next[c]} < {1'b0, consumed_next[c]} + 5'd4);
+        urgent[c] <= (generated_next[c] != 4'd12) &&
+                     ({1'b0, generated_next[c]} < {1'b0, consumed_next[c]} + 5'd4) && (consumed_next[c] != 4'd0);
+      end
+    end
   end
 
   always_comb begin
@@ -330,20 +342,29 @@ module chan_est (
 
     assign take = generate_valid && (generate_carrier == 2'(c)) && !pilot_setup[c];
 
+    always_comb begin
+      generated_next[c] = generated[c];
+      consumed_next[c]  = consumed[c];
+      if (pilot_setup[c]) begin
+        generated_next[c] = 4'd0;
+        consumed_next[c]  = 4'd0;
+      end else begin
+        if (take) begin
+          generated_next[c] = generated[c] + 4'd1;
+        end
+        if (pilot_event && (m3_carrier == 2'(c))) begin
+          consumed_next[c] = m3_tone + 4'd1;
+        end
+      end
+    end
+
     always_ff @(posedge clk_gated or negedge rst_n) begin
       if (!rst_n) begin
         generated[c] <= 4'd12;
         consumed[c]  <= 4'd12;
-      end else if (pilot_setup[c]) begin
-        generated[c] <= 4'd0;
-        consumed[c]  <= 4'd0;
       end else begin
-        if (take) begin
-          generated[c] <= generated[c] + 4'd1;
-        end
-        if (pilot_event && (m3_carrier == 2'(c))) begin
-          consumed[c] <= m3_tone + 4'd1;
-        end
+        generated[c] <= generated_next[c];
+        consumed[c]  <= consumed_next[c];
       end
     end
 
@@ -525,38 +546,35 @@ module chan_est (
     residual_imaginary = full_add(partial[0], partial[1], imaginary_rows[1][1], 1'b0);
   end
 
-  for (genvar a = 0; a < 2; a++) begin : product_sum
-    assign add_a[2 + a]     = real_rows[a][0];
-    assign add_b[2 + a]     = real_rows[a][1];
-    assign add_carry[2 + a] = 1'b0;
-    assign add_a[4 + a]     = imaginary_rows[a][0];
-    assign add_b[4 + a]     = imaginary_rows[a][1];
-    assign add_carry[4 + a] = 1'b0;
-  end
+  assign add_a[6]     = residual_real[0];
+  assign add_b[6]     = residual_real[1];
+  assign add_carry[6] = 1'b0;
+  assign add_a[7]     = residual_imaginary[0];
+  assign add_b[7]     = residual_imaginary[1];
+  assign add_carry[7] = 1'b0;
 
-  assign add_a[10]     = residual_real[0];
-  assign add_b[10]     = residual_real[1];
-  assign add_carry[10] = 1'b0;
-  assign add_a[11]     = residual_imaginary[0];
-  assign add_b[11]     = residual_imaginary[1];
-  assign add_carry[11] = 1'b0;
-
-  // Correlation term of the pilot tone, shifted right by 11, added to the estimate
+  // Correlation term of the pilot tone, shifted right by 11, added to the
+  // estimate. The estimate enters at bit 11, so that one adder both resolves
+  // the product and adds: floor((2048 e + x) / 2048) = e + floor(x / 2048).
   logic [3:0][ACC-1:0] running;
   logic [3:0][ACC-1:0] total;
 
   always_comb begin
-    logic [3:0][W-1:0] term;
+    logic [3:0][1:0][W-1:0] term;
 
-    term[0] = W'(signed'(add_sum[2]) >>> 11);
-    term[1] = W'(signed'(add_sum[4]) >>> 11);
-    term[2] = W'(signed'(add_sum[3]) >>> 11);
-    term[3] = W'(signed'(add_sum[5]) >>> 11);
+    term[0] = real_rows[0];
+    term[1] = imaginary_rows[0];
+    term[2] = real_rows[1];
+    term[3] = imaginary_rows[1];
     for (int k = 0; k < 4; k++) begin
-      add_a[6 + k]     = W'(signed'(continue_sum ? running[k] : stored_base[k]));
-      add_b[6 + k]     = term[k];
-      add_carry[6 + k] = 1'b0;
-      total[k]         = add_sum[6 + k][ACC-1:0];
+      logic [W-1:0]      base;
+      logic [1:0][W-1:0] rows;
+      base             = {continue_sum ? running[k] : stored_base[k], 11'd0};
+      rows             = full_add(term[k][0], term[k][1], base, 1'b0);
+      add_a[2 + k]     = rows[0];
+      add_b[2 + k]     = rows[1];
+      add_carry[2 + k] = 1'b0;
+      total[k]         = add_sum[2 + k][W-1:11];
       channel[k >> 1][k & 1] = total[k][ACC-1:9];
     end
   end
@@ -606,8 +624,8 @@ module chan_est (
 
   always_ff @(posedge clk_gated) begin
     if (product_residual) begin
-      res_x       <= 32'(signed'(add_sum[10][RES-1:0]));
-      res_y       <= 32'(signed'(add_sum[11][RES-1:0]));
+      res_x       <= 32'(signed'(add_sum[6][RES-1:0]));
+      res_y       <= 32'(signed'(add_sum[7][RES-1:0]));
       res_mag     <= {1'b0, approximate_magnitude(magnitude[0], magnitude[1])} +
                      {1'b0, approximate_magnitude(magnitude[2], magnitude[3])};
       res_carrier <= product_carrier;

@@ -38,6 +38,7 @@ module demod_seq (
   output logic [2:0]  tone_symbol,
   output logic [3:0]  tone_index,
   output logic        tone_parity,
+  output logic [7:0]  tone_select,
   output logic        tone_fast,
   output logic        tone_first,
   output logic        tone_last,
@@ -138,6 +139,7 @@ module demod_seq (
   logic [2:0] request_symbol;
   logic [3:0] request_tone;
   logic       request_parity;
+  logic [7:0] request_select;
   logic       request_held;
   logic       request_fast;
   logic       request_last;
@@ -156,6 +158,7 @@ module demod_seq (
   assign tone_symbol  = symbol_of(request_symbol);
   assign tone_index   = request_tone;
   assign tone_parity  = request_parity;
+  assign tone_select  = request_select;
   assign tone_fast    = request_fast;
   assign tone_first   = (request_symbol == 3'd0) && (request_tone == 4'd0);
   assign tone_last    = request_last;
@@ -330,6 +333,7 @@ module demod_seq (
       request_held    <= next_held;
       request_fast    <= next_fast;
       request_parity  <= read_parity[next_carrier];
+      request_select  <= 8'd1 << {next_carrier, read_parity[next_carrier]};
       request_last    <= read_last[next_carrier] && (next_symbol == 3'd5) && (next_tone == 4'd11);
       request_sel     <= next_sel;
     end

@@ -13,6 +13,7 @@ module phase_gen (
   input  logic [2:0]         tone_symbol,
   input  logic [3:0]         tone_index,
   input  logic               tone_parity,
+  input  logic [7:0]         tone_select,
   input  logic               tone_fast,
   input  logic               tone_first,
   input  logic               tone_last,
@@ -97,9 +98,15 @@ module phase_gen (
     logic                  single;
     logic                  double;
 
-    theta     = slot_theta[{tone_carrier, tone_parity} * 16 +: 16];
-    frequency = slot_fw[{tone_carrier, tone_parity} * 16 +: 16];
-    ramp      = ctx_tw[tone_carrier * 16 +: 16];
+    // One-hot selects from their own flops, by carrier and slot parity
+    theta     = '0;
+    frequency = '0;
+    ramp      = '0;
+    for (int k = 0; k < 8; k++) begin
+      theta     = theta | (slot_theta[16*k +: 16] & {16{tone_select[k]}});
+      frequency = frequency | (slot_fw[16*k +: 16] & {16{tone_select[k]}});
+      ramp      = ramp | (ctx_tw[16*(k >> 1) +: 16] & {16{tone_select[k]}});
+    end
 
     // Symbol distance to the pilot, -3 to 3
     distance = signed'({1'b0, tone_symbol}) - 4'sd3;

@@ -379,6 +379,7 @@ module rach_msg3 (
   logic [2:0]  tone_symbol;
   logic [3:0]  tone_index;
   logic        tone_parity;
+  logic [7:0]  tone_select;
   logic        tone_fast;
   logic        tone_first;
   logic        tone_last;
@@ -416,6 +417,7 @@ module rach_msg3 (
     .tone_symbol        (tone_symbol),
     .tone_index         (tone_index),
     .tone_parity        (tone_parity),
+    .tone_select        (tone_select),
     .tone_fast          (tone_fast),
     .tone_first         (tone_first),
     .tone_last          (tone_last),
@@ -440,6 +442,7 @@ module rach_msg3 (
     .tone_symbol  (tone_symbol),
     .tone_index   (tone_index),
     .tone_parity  (tone_parity),
+    .tone_select  (tone_select),
     .tone_fast    (tone_fast),
     .tone_first   (tone_first),
     .tone_last    (tone_last),
