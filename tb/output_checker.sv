@@ -266,7 +266,7 @@ module output_checker #(
     return a > b ? a + (b >>> 1) : b + (a >>> 1);
   endfunction
 
-  // Pilot rotation and DMRS correlation of one antenna
+  // DMRS correlation of one antenna, each tone times exp(-j theta) conj(d)
   function automatic void channel_estimate(input int m, input int slot, input logic [15:0] theta_p,
                                            input logic [15:0] tw, output int channel [2][2]);
     localparam int DMRS_I [12] = '{1, 1, -1, 1, -1, 1, 1, -1, -1, 1, 1, -1};
@@ -276,8 +276,8 @@ module output_checker #(
     int cosine;
     longint p_i;
     longint p_q;
-    longint rotated_i;
-    longint rotated_q;
+    longint factor_cos;
+    longint factor_sin;
     longint total_i;
     longint total_q;
     for (int a = 0; a < 2; a++) begin
@@ -289,10 +289,10 @@ module output_checker #(
         cosine = cosine_table[phase[15:6]];
         p_i = component(captured[m][SLOT_WORDS * slot + 36 + t], a, 0);
         p_q = component(captured[m][SLOT_WORDS * slot + 36 + t], a, 1);
-        rotated_i = (p_i * cosine + p_q * sine) >>> 11;
-        rotated_q = (p_q * cosine - p_i * sine) >>> 11;
-        total_i += rotated_i * DMRS_I[t] + rotated_q * DMRS_Q[t];
-        total_q += rotated_q * DMRS_I[t] - rotated_i * DMRS_Q[t];
+        factor_cos = cosine * DMRS_I[t] - sine * DMRS_Q[t];
+        factor_sin = sine * DMRS_I[t] + cosine * DMRS_Q[t];
+        total_i += (p_i * factor_cos + p_q * factor_sin) >>> 11;
+        total_q += (p_q * factor_cos - p_i * factor_sin) >>> 11;
       end
       channel[a][0] = int'(total_i >>> 9);
       channel[a][1] = int'(total_q >>> 9);
