@@ -19,6 +19,11 @@ QUICK_CHECKS  ?= lock,design,bench
 YOSYS         ?= yosys
 OPENROAD      ?= openroad -no_init -exit
 SIGNOFF       ?= signoff
+KLAYOUT_PY    ?= $(or $(PYTHON_EXE),python3)
+IVERILOG      ?= iverilog
+VVP           ?= vvp
+KIT_REF       := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM          := RM_IHPSG13_1P_512x64_c2_bm_bist
 
 export BUILD_DIR   := $(OUT)
 export DESIGN_JSON
@@ -37,6 +42,14 @@ inputs_floorplan := $(OUT)/synth.v flow/floorplan.tcl $(SCRIPTS) constraints/rac
 inputs_scan      := $(OUT)/floorplan.odb flow/scan.tcl $(SCRIPTS)
 inputs_pdn       := $(OUT)/scan.odb flow/pdn.tcl $(SCRIPTS)
 inputs_place     := $(OUT)/pdn.odb flow/place.tcl $(SCRIPTS) constraints/rach_func.sdc
+inputs_resize    := $(OUT)/place.odb flow/resize.tcl $(SCRIPTS) constraints/rach_func.sdc
+inputs_cts       := $(OUT)/resize.odb flow/cts.tcl $(SCRIPTS) constraints/rach_func.sdc
+inputs_repair    := $(OUT)/cts.odb flow/repair.tcl $(SCRIPTS) constraints/rach_func.sdc
+inputs_grt       := $(OUT)/repair.odb flow/grt.tcl $(SCRIPTS) constraints/rach_func.sdc
+inputs_route     := $(OUT)/grt.odb flow/route.tcl $(SCRIPTS)
+inputs_final     := $(OUT)/route.odb flow/final.tcl $(SCRIPTS) constraints/rach_func.sdc
+inputs_gds       := $(OUT)/final.odb flow/gds.py
+inputs_views     := $(OUT)/final.odb flow/views.tcl $(SCRIPTS) constraints/rach_func.sdc constraints/rach_shift.sdc
 
 $(OUT)/%.hash: $$(inputs_$$*) FORCE
 	@mkdir -p $(OUT)/logs $(OUT)/reports
@@ -69,11 +82,72 @@ $(OUT)/pdn.odb: $(OUT)/pdn.hash
 $(OUT)/place.odb: $(OUT)/place.hash
 	$(call stage,place,$(OPENROAD) flow/place.tcl)
 
+$(OUT)/resize.odb: $(OUT)/resize.hash
+	$(call stage,resize,$(OPENROAD) flow/resize.tcl)
+
+$(OUT)/cts.odb: $(OUT)/cts.hash
+	$(call stage,cts,$(OPENROAD) flow/cts.tcl)
+
+$(OUT)/repair.odb: $(OUT)/repair.hash
+	$(call stage,repair,$(OPENROAD) flow/repair.tcl)
+
+$(OUT)/grt.odb: $(OUT)/grt.hash
+	$(call stage,grt,$(OPENROAD) flow/grt.tcl)
+
+$(OUT)/route.odb: $(OUT)/route.hash
+	$(call stage,route,$(OPENROAD) flow/route.tcl)
+
+# The final stage also writes final.def, final.v, final.spef and final.sdc
+$(OUT)/final.odb: $(OUT)/final.hash
+	$(call stage,final,$(OPENROAD) flow/final.tcl)
+
+$(OUT)/final.gds: $(OUT)/gds.hash
+	$(call stage,gds,$(KLAYOUT_PY) flow/gds.py $(OUT)/final.def $@ rach_top \
+	    $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map \
+	    "$(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT_REF)/sg13g2_sram/lef/$(SRAM).lef" \
+	    "$(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_sram/gds/$(SRAM).gds")
+
+# Hand-off views, each Liberty corner in a session of its own
+$(OUT)/views/rach.lef: $(OUT)/views.hash $(OUT)/final.gds
+	@mkdir -p $(OUT)/views
+	$(call stage,views_slow,VIEW_CORNER=slow $(OPENROAD) flow/views.tcl)
+	$(call stage,views_fast,VIEW_CORNER=fast $(OPENROAD) flow/views.tcl)
+	$(call stage,views_typical,VIEW_CORNER=typical $(OPENROAD) flow/views.tcl)
+	cp $(OUT)/final.v $(OUT)/views/rach.v
+	cp $(OUT)/final.spef $(OUT)/views/rach.spef
+	cp $(OUT)/final.sdc $(OUT)/views/rach_func.sdc
+	cp $(OUT)/final.gds $(OUT)/views/rach.gds
+
 synth:     $(OUT)/synth.v
 floorplan: $(OUT)/floorplan.odb
 scan:      $(OUT)/scan.odb
 pdn:       $(OUT)/pdn.odb
 place:     $(OUT)/place.odb
+resize:    $(OUT)/resize.odb
+cts:       $(OUT)/cts.odb
+repair:    $(OUT)/repair.odb
+grt:       $(OUT)/grt.odb
+route:     $(OUT)/route.odb
+final:     $(OUT)/final.odb
+gds:       $(OUT)/final.gds
+views:     $(OUT)/views/rach.lef
+
+# ----------------------------------------------------------------------------
+# Simulation models
+# ----------------------------------------------------------------------------
+# Cell models are built from the kit's Liberty functions, whose flops update
+# with nonblocking assignments. The kit's Verilog primitives update in the
+# active region, so a zero-delay netlist behind a clock tree loses bits.
+SIM        := $(BUILD)/sim
+SIM_MODELS := scripts/sim_cells.v $(SIM)/cells.v \
+              $(KIT_REF)/sg13g2_sram/verilog/$(SRAM).v \
+              $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+NETLIST    ?= $(OUT)/final.v
+SIM_OUT    ?= $(SIM)
+
+$(SIM)/cells.v:
+	@mkdir -p $(SIM)
+	$(YOSYS) -q -p "read_liberty -ignore_miss_func $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $@"
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -92,6 +166,55 @@ check-floorplan-case: $(OUT)/place.odb
 	$(OPENROAD) tests/cases/bad_floorplan.tcl
 	! CHECK_DB=$(OUT)/cases/bad_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
 
+# Scan shift through every chain of the final netlist, lengths as stitched
+scan-flush: $(SIM)/cells.v $(NETLIST)
+	@mkdir -p $(SIM_OUT)
+	$(IVERILOG) -g2012 -o $(SIM_OUT)/scan_flush.vvp -s scan_flush_tb scripts/scan_flush_tb.v $(SIM_MODELS) $(NETLIST)
+	$(VVP) -n $(SIM_OUT)/scan_flush.vvp $$(awk '{printf "+length%d=%d ", $$1, $$2}' $(OUT)/reports/scan_chains.rpt) \
+	    | tee $(SIM_OUT)/scan_flush.log
+	grep -q '^PASS' $(SIM_OUT)/scan_flush.log
+
+# Control outputs of the final netlist known after reset, four-state
+reset-x: $(SIM)/cells.v $(NETLIST)
+	@mkdir -p $(SIM_OUT)
+	$(IVERILOG) -g2012 -o $(SIM_OUT)/reset_x.vvp -s reset_x_tb scripts/reset_x_tb.v $(SIM_MODELS) $(NETLIST)
+	$(VVP) -n $(SIM_OUT)/reset_x.vvp | tee $(SIM_OUT)/reset_x.log
+	grep -q '^PASS' $(SIM_OUT)/reset_x.log
+
+check-utilization: $(OUT)/final.odb
+	$(OPENROAD) scripts/check_utilization.tcl
+
+# Slow corner for the tree targets, fast for the SRAM lead's lower bound
+check-clocks: $(OUT)/final.odb
+	CHECK_CORNER=slow $(OPENROAD) scripts/check_clocks.tcl
+	CHECK_CORNER=fast $(OPENROAD) scripts/check_clocks.tcl
+
+# The block is flat, one level with no hardened partition, so flat timing
+# across a hierarchy is the sign-off's own timing of the level
+flat-timing:
+	@echo "rach is one flat level: its flat timing is the sign-off's timing check"
+
+# Each own check must fail on a bad input
+check-cases: $(OUT)/final.odb $(SIM)/cells.v
+	@mkdir -p $(OUT)/cases
+	python3 tests/cases/broken_scan_chain.py $(OUT)/final.v $(OUT)/cases/broken_scan_chain.v
+	! $(MAKE) --no-print-directory scan-flush NETLIST=$(OUT)/cases/broken_scan_chain.v SIM_OUT=$(BUILD)/sim_cases
+	python3 tests/cases/unreset_registers.py $(OUT)/final.v $(OUT)/cases/unreset_registers.v
+	! $(MAKE) --no-print-directory reset-x NETLIST=$(OUT)/cases/unreset_registers.v SIM_OUT=$(BUILD)/sim_cases
+	$(OPENROAD) tests/cases/shrunk_core.tcl
+	! CHECK_DB=$(OUT)/cases/shrunk_core.odb $(OPENROAD) scripts/check_utilization.tcl
+	$(OPENROAD) tests/cases/late_sram_clock.tcl
+	! CHECK_DB=$(OUT)/cases/late_sram_clock.odb $(OPENROAD) scripts/check_clocks.tcl
+
+# Everything from a clean checkout to GDS, the sign-off and the own checks
+signoff:
+	@status=0; \
+	for target in views scan-flush reset-x check-utilization check-clocks flat-timing check-cases; do \
+	    $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/rach || status=1; \
+	exit $$status
+
 # Every part runs, so that one landing shows all that fails
 ci:
 	@status=0; \
@@ -108,4 +231,4 @@ picture: $(OUT)/place.odb
 clean:
 	rm -rf $(OUT) $(BUILD)/signoff
 
-.PHONY: FORCE synth floorplan scan pdn place quick early check-floorplan check-floorplan-case ci picture clean
+.PHONY: FORCE synth floorplan scan pdn place resize cts repair grt route final gds views quick early check-floorplan check-floorplan-case scan-flush reset-x check-utilization check-clocks flat-timing check-cases signoff ci picture clean

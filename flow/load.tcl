@@ -39,3 +39,49 @@ proc set_wire_parasitics {} {
     set_wire_rc -signal -layers {Metal2 Metal3 Metal4 Metal5}
     set_wire_rc -clock -layers {Metal4 Metal5}
 }
+
+# Slow and fast views in one session, for the stages after the tree
+proc read_corners {} {
+    global slow_libs fast_libs
+    define_corners slow fast
+    foreach lib $slow_libs {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $fast_libs {
+        read_liberty -corner fast $lib
+    }
+}
+
+# Constraints against the built tree: port delays count from the mean clock
+# arrival, which needs wire estimates before the SDC and again after its loads
+proc read_constraints_after_tree {sdc parasitics} {
+    estimate_parasitics $parasitics
+    set ::clock_tree_built 1
+    read_constraints $sdc
+    estimate_parasitics $parasitics
+}
+
+# Timing summary of a stage, both corners
+proc report_stage {stage} {
+    global out
+    report_checks -path_delay max -group_path_count 5 -sort_by_slack -digits 3 \
+        -fields {slew cap fanout} > $out/reports/${stage}_setup.rpt
+    report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3 \
+        -fields {slew cap fanout} > $out/reports/${stage}_hold.rpt
+    set report [open $out/reports/${stage}_summary.rpt w]
+    puts $report [format "%-24s %10.3f ns" "setup WNS" [sta::worst_slack -max]]
+    puts $report [format "%-24s %10.3f ns" "setup TNS" [sta::total_negative_slack -max]]
+    puts $report [format "%-24s %10.3f ns" "hold WNS" [sta::worst_slack -min]]
+    puts $report [format "%-24s %10.3f ns" "hold TNS" [sta::total_negative_slack -min]]
+    set cells 0
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        incr cells
+        set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+    puts $report [format "%-24s %10d" "cells" $cells]
+    puts $report [format "%-24s %10.0f um2" "cell area" $area]
+    close $report
+}

@@ -13,6 +13,12 @@ set sram_lef           $kit_ref/sg13g2_sram/lef/$sram_master.lef
 set slow_libs          [list \
     $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit_ref/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+set fast_libs          [list \
+    $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit_ref/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
+set typical_libs       [list \
+    $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $kit_ref/sg13g2_sram/lib/${sram_master}_typ_1p20V_25C.lib]
 set site               CoreSite
 set row_height         3.78
 set site_width         0.48
@@ -97,3 +103,62 @@ set via_rc {
     TopVia1   4.0e-4
     TopVia2   2.2e-4
 }
+
+# ----------------------------------------------------------------------------
+# Placement repair
+# ----------------------------------------------------------------------------
+set port_buffer        sg13g2_buf_4
+
+# Setup repair works on the worst fifth of the failing endpoints. Paths that
+# miss by more than a nanosecond are left to the RTL.
+set repair_tns_percent 20
+set setup_margin       0.0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The kit's fanout limit of 8 holds on clock nets too
+set cts_buffers        {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer    sg13g2_buf_16
+set cts_cluster_size   8
+set cts_cluster_width  60
+set cts_buffer_spacing 100
+set cts_max_fanout     8
+
+# Each SRAM clock pin leads the leaves of its own registers by about the
+# macro's address and data hold time at the slow corner
+set sram_clock_pin     A_CLK
+set sram_clock_lead    1.0
+set sram_clock_buffer  sg13g2_buf_8
+
+# ----------------------------------------------------------------------------
+# Timing repair after the tree
+# ----------------------------------------------------------------------------
+set hold_margin        0.05
+set hold_buffer_limit  10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Share of each layer's tracks held back in global routing. Metal2 is held
+# back most because it carries the cell pins and the SRAM pins.
+set layer_adjustments {
+    Metal2    0.65
+    Metal3    0.50
+    Metal4    0.15
+    Metal5    0.15
+}
+set antenna_diode      sg13g2_antennanp
+set antenna_iterations 5
+set antenna_margin     10
+set route_end_iteration 64
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+# Filler only: decap cells next to routed wires break Metal1 spacing
+set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set cell_gds           $kit_ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+set sram_gds           $kit_ref/sg13g2_sram/gds/$sram_master.gds
+set layer_map          $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+set rcx_rules          $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

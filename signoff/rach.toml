@@ -2,7 +2,7 @@
 # rach.toml    Sign-off configuration of the rach block
 # ============================================================================
 
-include = "signoff/rach.limits.toml"
+include = ["signoff/rach.limits.toml", "signoff/rach.power.toml"]
 design  = "design.json"
 
 # ----------------------------------------------------------------------------

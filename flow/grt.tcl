@@ -1,0 +1,51 @@
+# ============================================================================
+# grt.tcl    Global routing and antenna repair
+# ============================================================================
+
+source flow/load.tcl
+
+read_corners
+read_db $out/repair.odb
+set_wire_parasitics
+read_constraints_after_tree $sdc_func -placement
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Overflow is read from the router's own totals, and stops the flow once the
+# congested database is written for inspection
+utl::teeStringBegin
+global_route -congestion_report_file $out/reports/congestion.rpt -congestion_iterations 100 \
+    -allow_congestion -verbose
+set log [utl::teeStringEnd]
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> overflow]} {
+    error "no overflow total in the global router's report"
+}
+set report [open $out/reports/grt_overflow.rpt w]
+puts $report [format "%-24s %10d" overflow $overflow]
+close $report
+if {$overflow > 0} {
+    write_db $out/grt_congested.odb
+    error "global routing leaves $overflow overflow"
+}
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+check_placement -verbose
+global_connect
+check_antennas -report_file $out/reports/grt_antennas.rpt
+
+# ----------------------------------------------------------------------------
+# Reports and checkpoint
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+report_stage grt
+write_db $out/grt.odb

@@ -1,0 +1,50 @@
+# ============================================================================
+# resize.tcl    Port buffers, repair and legalization after placement
+# ============================================================================
+
+source flow/load.tcl
+
+read_kit
+read_db $out/place.odb
+read_constraints $sdc_func
+set_wire_parasitics
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# buffer_ports skips inputs held by case analysis, so test_mode gets its buffer
+# by hand, at its pin
+set port [$block findBTerm test_mode]
+set box [[lindex [$port getBPins] 0] getBBox]
+insert_buffer -buffer_cell $port_buffer -net test_mode -buffer_name input_test_mode \
+    -location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]]
+
+# ----------------------------------------------------------------------------
+# Slew, capacitance and fanout
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+
+# ----------------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -skip_last_gasp
+
+# ----------------------------------------------------------------------------
+# Legalization and checkpoint
+# ----------------------------------------------------------------------------
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_stage resize
+write_db $out/resize.odb

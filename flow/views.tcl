@@ -1,0 +1,35 @@
+# ============================================================================
+# views.tcl    Hand-off LEF and Liberty of the block
+# ============================================================================
+
+source flow/load.tcl
+
+set corner $::env(VIEW_CORNER)
+set views  $out/views
+file mkdir $views
+
+set libs [dict get [list slow $slow_libs fast $fast_libs typical $typical_libs] $corner]
+foreach lib $libs {
+    read_liberty $lib
+}
+read_db $out/final.odb
+read_spef $out/final.spef
+
+# The chip drives the block's ports itself, so the view leaves out the SDC's
+# driving cell, which would otherwise be counted into every arc
+set source [open $sdc_func]
+set copy [open $views/rach_func_view.sdc w]
+foreach line [split [read $source] \n] {
+    if {![string match set_driving_cell* $line]} { puts $copy $line }
+}
+close $source
+close $copy
+set ::clock_tree_built 1
+read_constraints $views/rach_func_view.sdc
+read_spef $out/final.spef
+set_propagated_clock [all_clocks]
+
+write_timing_model -library_name rach_$corner -cell_name rach_top $views/rach_$corner.lib
+if {$corner eq "typical"} {
+    write_abstract_lef -bloat_occupied_layers $views/rach.lef
+}

@@ -1,0 +1,106 @@
+# ============================================================================
+# check_clocks.tcl    Skew, insertion delay and SRAM clock lead
+# ============================================================================
+
+source flow/settings.tcl
+set out $::env(BUILD_DIR)
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$out/final.odb"}]
+set spef     [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "$out/final.spef"}]
+set corner   [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "slow"}]
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+# Latest arrival less earliest arrival over the registers of one tree, and the
+# latest arrival, at the corner named, in ns
+set targets {
+    clk_core {skew 0.30 insertion 2.50}
+    clk_ring {skew 0.30 insertion 2.50}
+}
+set lead_window {0.70 1.30}
+
+foreach lib [dict get [list slow $slow_libs fast $fast_libs typical $typical_libs] $corner] {
+    read_liberty $lib
+}
+read_db $database
+read_spef $spef
+set ::clock_tree_built 1
+read_sdc $sdc_func
+read_spef $spef
+set_propagated_clock [all_clocks]
+sta::worst_slack_cmd max
+
+set failed 0
+proc result {ok what} {
+    global failed
+    puts [format "%-6s %s" [expr {$ok ? "pass" : "FAIL"}] $what]
+    if {!$ok} { incr failed }
+}
+
+# Latest arrival of a rising edge of the clock at a pin, in ns
+proc arrival {pin clock} {
+    set latest ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp "\\m$clock \\^ \\(clock prop\\)" [$path tag]]} continue
+        set time [sta::time_sta_ui [$path arrival]]
+        if {$latest eq "" || $time > $latest} { set latest $time }
+    }
+    $paths finish
+    return $latest
+}
+
+# ----------------------------------------------------------------------------
+# Registers of each tree
+# ----------------------------------------------------------------------------
+dict for {clock target} $targets {
+    set times {}
+    foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "direction == input && is_register_clock"] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq $sram_master} continue
+        set time [arrival $pin $clock]
+        if {$time ne ""} { lappend times $time }
+    }
+    if {![llength $times]} {
+        result 0 "$clock reaches no register"
+        continue
+    }
+    set earliest [tcl::mathfunc::min {*}$times]
+    set latest   [tcl::mathfunc::max {*}$times]
+    set mean     [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set skew     [expr {$latest - $earliest}]
+    result [expr {$skew <= [dict get $target skew]}] [format "%s skew %.3f ns over %d registers (target %.2f)" \
+        $clock $skew [llength $times] [dict get $target skew]]
+    result [expr {$latest <= [dict get $target insertion]}] [format "%s insertion delay %.3f ns, mean %.3f, earliest %.3f (target %.2f)" \
+        $clock $latest $mean $earliest [dict get $target insertion]]
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock lead
+# ----------------------------------------------------------------------------
+lassign $lead_window lead_min lead_max
+foreach sram [get_cells -filter "ref_name == $sram_master"] {
+    set name [get_full_name $sram]
+    set clock_time [arrival [get_pins $name/$sram_clock_pin] clk_core]
+    set times {}
+    foreach pin [get_pins -of_objects $sram -filter "direction != output"] {
+        foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set cell [get_cells -of_objects $driver]
+            if {![get_property [get_lib_cells -of_objects $cell] is_sequential]} continue
+            set time [arrival [get_pins [get_full_name $cell]/CLK] clk_core]
+            if {$time ne ""} { lappend times $time }
+        }
+    }
+    if {$clock_time eq "" || ![llength $times]} {
+        result 0 "$name: no clock arrival at the macro or its registers"
+        continue
+    }
+    set lead [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $clock_time}]
+    result [expr {$lead >= $lead_min && $lead <= $lead_max}] [format "%s clock %.3f ns ahead of its %d input registers (window %.2f to %.2f)" \
+        $name $lead [llength $times] $lead_min $lead_max]
+}
+
+if {$failed} {
+    error "$failed clock checks failed on $database at the $corner corner"
+}
+puts "clock checks passed on $database at the $corner corner"
