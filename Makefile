@@ -113,6 +113,7 @@ $(OUT)/views/rach.lef: $(OUT)/views.hash $(OUT)/final.gds
 	$(call stage,views_slow,VIEW_CORNER=slow $(OPENROAD) flow/views.tcl)
 	$(call stage,views_fast,VIEW_CORNER=fast $(OPENROAD) flow/views.tcl)
 	$(call stage,views_typical,VIEW_CORNER=typical $(OPENROAD) flow/views.tcl)
+	$(call stage,views_shift,VIEW_CORNER=slow VIEW_MODE=shift $(OPENROAD) flow/views.tcl)
 	cp $(OUT)/final.v $(OUT)/views/rach.v
 	cp $(OUT)/final.spef $(OUT)/views/rach.spef
 	cp $(OUT)/final.sdc $(OUT)/views/rach_func.sdc
@@ -228,7 +229,12 @@ picture: $(OUT)/place.odb
 	PLACE_DB=$(OUT)/place.odb DUMP_FILE=$(OUT)/place_boxes.txt $(OPENROAD) scripts/dump_placement.tcl > $(OUT)/logs/picture.log
 	python3 scripts/placement_picture.py $(OUT)/place_boxes.txt doc/images/placement.png
 
+# Routed layout picture, from the GDS with the kit's layer colours
+picture-routed: $(OUT)/final.gds
+	$(KLAYOUT_PY) scripts/layout_picture.py $(OUT)/final.gds \
+	    $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp $(OUT)/routed.png
+
 clean:
 	rm -rf $(OUT) $(BUILD)/signoff
 
-.PHONY: FORCE synth floorplan scan pdn place resize cts repair grt route final gds views quick early check-floorplan check-floorplan-case scan-flush reset-x check-utilization check-clocks flat-timing check-cases signoff ci picture clean
+.PHONY: FORCE synth floorplan scan pdn place resize cts repair grt route final gds views quick early check-floorplan check-floorplan-case scan-flush reset-x check-utilization check-clocks flat-timing check-cases signoff ci picture picture-routed clean

@@ -24,9 +24,11 @@ utl::teeStringBegin
 global_route -congestion_report_file $out/reports/congestion.rpt -congestion_iterations 100 \
     -allow_congestion -verbose
 set log [utl::teeStringEnd]
-if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> overflow]} {
+set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log]
+if {![llength $totals]} {
     error "no overflow total in the global router's report"
 }
+set overflow [lindex $totals end]
 set report [open $out/reports/grt_overflow.rpt w]
 puts $report [format "%-24s %10d" overflow $overflow]
 close $report

@@ -14,6 +14,18 @@ set block [ord::get_db_block]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+# Synthesis leaves one tie cell of each kind, whose nets reach every flop
+# without a reset and every SRAM test pin. Each load gets a tie cell of its own
+# beside it instead.
+foreach tie [list $tie_low $tie_high] {
+    lassign $tie cell port
+    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+    repair_tie_fanout -separation $tie_separation $library/$cell/$port
+}
+
+# ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
 buffer_ports -inputs -outputs -buffer_cell $port_buffer

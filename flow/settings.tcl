@@ -108,6 +108,7 @@ set via_rc {
 # Placement repair
 # ----------------------------------------------------------------------------
 set port_buffer        sg13g2_buf_4
+set tie_separation     2.0
 
 # Setup repair works on the worst fifth of the failing endpoints. Paths that
 # miss by more than a nanosecond are left to the RTL.

@@ -1,10 +1,11 @@
 # ============================================================================
-# views.tcl    Hand-off LEF and Liberty of the block
+# views.tcl    Hand-off LEF, Liberty and SDC of the block
 # ============================================================================
 
 source flow/load.tcl
 
 set corner $::env(VIEW_CORNER)
+set mode   [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
 set views  $out/views
 file mkdir $views
 
@@ -17,17 +18,23 @@ read_spef $out/final.spef
 
 # The chip drives the block's ports itself, so the view leaves out the SDC's
 # driving cell, which would otherwise be counted into every arc
-set source [open $sdc_func]
-set copy [open $views/rach_func_view.sdc w]
+set source [open constraints/rach_$mode.sdc]
+set copy [open $views/rach_${mode}_view.sdc w]
 foreach line [split [read $source] \n] {
     if {![string match set_driving_cell* $line]} { puts $copy $line }
 }
 close $source
 close $copy
 set ::clock_tree_built 1
-read_constraints $views/rach_func_view.sdc
+read_constraints $views/rach_${mode}_view.sdc
 read_spef $out/final.spef
 set_propagated_clock [all_clocks]
+
+# Constraints as measured on this layout, in plain SDC
+if {$mode eq "shift"} {
+    write_sdc -no_timestamp $views/rach_shift.sdc
+    exit
+}
 
 write_timing_model -library_name rach_$corner -cell_name rach_top $views/rach_$corner.lib
 if {$corner eq "typical"} {

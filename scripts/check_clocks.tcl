@@ -85,9 +85,9 @@ foreach sram [get_cells -filter "ref_name == $sram_master"] {
     set times {}
     foreach pin [get_pins -of_objects $sram -filter "direction != output"] {
         foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-            set cell [get_cells -of_objects $driver]
-            if {![get_property [get_lib_cells -of_objects $cell] is_sequential]} continue
-            set time [arrival [get_pins [get_full_name $cell]/CLK] clk_core]
+            set clock_pins [get_pins -quiet [get_full_name [get_cells -of_objects $driver]]/CLK]
+            if {![llength $clock_pins]} continue
+            set time [arrival $clock_pins clk_core]
             if {$time ne ""} { lappend times $time }
         }
     }

@@ -59,7 +59,7 @@ module scan_flush_tb;
   integer errors;
   integer value;
   reg [31:0] lfsr [CHAINS];
-  reg        sent [0:CHAINS-1][0:2*LONGEST+15];
+  reg        sent [0:CHAINS-1][0:LONGEST+127];
 
   initial begin
     longest = 0;
@@ -77,8 +77,8 @@ module scan_flush_tb;
       lfsr[chain] = 32'h1 + chain * 32'h9e37;
     end
 
-    // Two passes of the longest chain: the first fills, the second is compared
-    cycles = 2 * longest + 16;
+    // The longest chain fills, then 128 bits are compared at every output
+    cycles = longest + 128;
 
     errors = 0;
     for (cycle = 0; cycle < cycles; cycle = cycle + 1) begin
