@@ -94,18 +94,26 @@ without logic that depends on another input.
 ==========
 
 The block has one supply, VDD and VSS. Its power pins are the TopMetal1 straps,
-which run north to south over the whole block. The chip connects to them from
-TopMetal2 straps that run east to west over the block, one VDD and one VSS strap
-in every 200 um of height. The IR-drop analysis of the block assumes VDD straps
-centred 100 um above the south edge of the core and every 200 um from there, and
-VSS straps 100 um above each VDD strap. It takes the crossings of these straps
-with the block's TopMetal1 straps of the same net as ideal feed points. A chip
-grid at another pitch or offset needs the analysis to be run again.
+which run north to south over the whole height of the block. They are 2.2 um
+wide, and each net has one strap every 75.6 um. Measured from the west edge of
+the die, the VDD straps are centred at x = 61.0 um + n x 75.6 um (44 straps) and
+the VSS straps at x = 23.2 um + n x 75.6 um (46 straps).
+
+The chip connects to them from TopMetal2 straps that run east to west over the
+block, one VDD and one VSS strap in every 200 um of height. The IR-drop
+analysis of the block assumes VDD straps centred 100 um above the south edge of
+the core and every 200 um from there, and VSS straps 100 um above each VDD
+strap. This gives seven rows of each net over the 1,466.64 um core, and 308 VDD
+and 322 VSS feed points. The analysis takes the crossings of these straps with
+the block's TopMetal1 straps of the same net as ideal feed points. A chip grid
+at another pitch or offset needs the analysis to be run again, with the feed
+points regenerated from the power grid by the project's feed-point script.
 
 Static IR drop across the chip is held within 3% of VDD per rail. Of this, the
 block's share is 2% (24 mV at 1.2 V) from the feed points to the cell rails, and
 the chip keeps 1% for its own grid down to the TopMetal2 crossings over the
-block. The measured drop of the block is given in the README.
+block. The drop is analysed at the typical corner with the power of the
+functional workload. The measured drop of the block is given in the README.
 
 =========
 6. Scan

@@ -830,23 +830,65 @@ channels and gaps.
 16. Power and clock distribution
 =====================================
 
+16.1 Power grid
+---------------
+
 Metal1 carries the cell rails. TopMetal1 straps run north to south over the
 whole block and are its power pins (VDD and VSS). Metal5 straps run east to west
 over each SRAM and cross its Metal4 supply pins (VDD!, VDDARRAY! and VSS!),
 with VDDARRAY! tied to VDD. In the band Metal5 is left to signals, and the
 TopMetal1 straps reach the rails through via stacks. TopMetal2 belongs to the
-chip. Static IR drop is analysed with the feed points at the crossings of the
-chip's TopMetal2 straps with the block's TopMetal1 straps, at the pitch and
-with the budget share given in the Sorrel-RACH Integration Notes, section 5.
-The width and pitch of the TopMetal1 straps are chosen in the power-grid stage
-to meet that share, and are given in the README with the measured drop.
+chip. The straps are listed in the following table.
 
-The ``clk_core`` tree is built from the west pin in clusters of at most eight
-sinks. The SRAM clock pins hang on the register tree, tapped about 1 ns early
-as described in section 6, without a separate macro tree. Port registers are
-kept near the mean clock arrival so that every port budget sees the same
-latency. The ``clk_ring`` tree is local to the west end. Skew and insertion
-delay are measured after clock-tree synthesis and given in the README.
+=============  ==========  ==========  ===========================================
+Layer          Width       Pitch       Position
+=============  ==========  ==========  ===========================================
+Metal1         0.44 um     3.78 um     cell rails, every row
+Metal5         3.0 um      24 um       over each SRAM, first strap 6 um above its
+                                       lower edge
+TopMetal1      2.2 um      75.6 um     each net, whole height, VDD and VSS
+                                       alternating, 37.8 um apart
+=============  ==========  ==========  ===========================================
+
+Static IR drop is analysed with the feed points at the crossings of the chip's
+TopMetal2 straps with the block's TopMetal1 straps of the same net, at the
+pitch and with the budget share given in the Sorrel-RACH Integration Notes,
+section 5. The measured drop is given in the README.
+
+16.2 Clock trees
+----------------
+
+Each clock gets its own tree after placement repair, built from its west pin
+with sg13g2_buf_4, sg13g2_buf_8 and sg13g2_buf_16 and with clusters of at most
+eight sinks, because the kit's fanout limit of 8 holds on clock nets too. The
+branches behind the clock gates are balanced against the free branches. Port
+registers are kept near the mean clock arrival, so that every port budget sees
+the same latency.
+
+The SRAM clock pins are on the register tree, without a separate macro tree.
+Before the tree is built each SRAM clock pin is taken off the clock net, so that
+the tree balances registers only. Afterwards each pin gets its own
+sg13g2_buf_8, placed at the pin and driven from the tree node whose arrival is
+nearest the mean arrival of the SRAM's own input and read-data registers less
+the lead and the buffer's delay. The lead covers the macro's hold time on
+address and data (section 6) without delay cells, and the read path gains the
+same time.
+
+The targets of the trees are listed in the following table. They hold at the
+slow and fast corners with extracted parasitics, and are measured by the
+project's own clock script. Skew is the latest less the earliest arrival over
+the registers of one tree, and insertion delay the latest arrival, both from
+the clock pin. The skew target equals the window in which sign-off holds the
+port registers around the mean arrival.
+
+==========================================  =================================
+Target                                      Value
+==========================================  =================================
+Skew, each tree                             at most 0.30 ns
+Insertion delay, each tree                  at most 2.5 ns
+SRAM clock lead, slow corner                0.7 to 1.3 ns
+SRAM clock lead, fast corner                0.3 to 0.7 ns
+==========================================  =================================
 
 ==========
 17. Size

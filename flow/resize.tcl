@@ -11,7 +11,6 @@ set_wire_parasitics
 set_dont_use $dont_use
 
 set block [ord::get_db_block]
-estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Tie cells
@@ -24,6 +23,7 @@ foreach tie [list $tie_low $tie_high] {
     set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
     repair_tie_fanout -separation $tie_separation $library/$cell/$port
 }
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Port buffers

@@ -17,7 +17,14 @@ set targets {
     clk_core {skew 0.30 insertion 2.50}
     clk_ring {skew 0.30 insertion 2.50}
 }
-set lead_window {0.70 1.30}
+
+# Lead of each SRAM clock pin over the mean of its own registers, which covers
+# the macro's hold time on address and data at each corner
+set lead_windows {
+    slow    {0.70 1.30}
+    fast    {0.30 0.70}
+    typical {0.45 1.00}
+}
 
 foreach lib [dict get [list slow $slow_libs fast $fast_libs typical $typical_libs] $corner] {
     read_liberty $lib
@@ -78,7 +85,7 @@ dict for {clock target} $targets {
 # ----------------------------------------------------------------------------
 # SRAM clock lead
 # ----------------------------------------------------------------------------
-lassign $lead_window lead_min lead_max
+lassign [dict get $lead_windows $corner] lead_min lead_max
 foreach sram [get_cells -filter "ref_name == $sram_master"] {
     set name [get_full_name $sram]
     set clock_time [arrival [get_pins $name/$sram_clock_pin] clk_core]

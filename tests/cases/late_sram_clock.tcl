@@ -16,6 +16,9 @@ foreach inst [$block getInsts] {
     }
 }
 set register [[[[$sram findITerm {A_ADDR[0]}] getNet] getFirstOutput] getInst]
+while {[$register findITerm CLK] eq "NULL"} {
+    set register [[[[$register findITerm A] getNet] getFirstOutput] getInst]
+}
 set clock_pin [$sram findITerm $sram_clock_pin]
 $clock_pin disconnect
 $clock_pin connect [[$register findITerm CLK] getNet]

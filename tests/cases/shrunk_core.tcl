@@ -9,7 +9,7 @@ read_db $out/final.odb
 set block [ord::get_db_block]
 
 set core [$block getCoreArea]
-$block setCoreArea [odb::Rect [$core xMin] [$core yMin] [$core xMax] \
+$block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [$core xMax] \
     [expr {[$core yMax] - [$core dy] / 10}]]
 
 file mkdir $out/cases
