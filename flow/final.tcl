@@ -47,10 +47,14 @@ write_verilog $out/final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $out/final.spef
-read_spef $out/final.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $out/final.spef
+}
 set ::clock_tree_built 1
 read_constraints $sdc_func
-read_spef $out/final.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $out/final.spef
+}
 set_propagated_clock [all_clocks]
 report_stage final
 write_sdc -no_timestamp $out/final.sdc

@@ -8,9 +8,7 @@ read_kit
 read_db $out/grt.odb
 set_routing_layers -signal $signal_layers
 
-set route_args [list -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] end] \
-    -droute_end_iter $route_end_iteration -verbose 1]
+set route_args [list -droute_end_iter $route_end_iteration -verbose 1]
 
 detailed_route {*}$route_args -output_drc $out/reports/route_drc.rpt
 

@@ -32,7 +32,7 @@ sdc  = ["constraints/rach_shift.sdc"]
 # ----------------------------------------------------------------------------
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_out*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after global placement"
 
