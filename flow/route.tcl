@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl    Detailed routing with an antenna round
+# route.tcl    Detailed routing with antenna repair rounds
 # ============================================================================
 
 source flow/load.tcl
@@ -12,20 +12,26 @@ set route_args [list -droute_end_iter $route_end_iteration -verbose 1]
 
 detailed_route {*}$route_args -output_drc $out/reports/route_drc.rpt
 
-# Diodes for what the router's wires still break, then a second routing pass
-utl::teeStringBegin
-check_antennas -report_file $out/reports/route_antennas.rpt
-set log [utl::teeStringEnd]
-if {![regexp {Found (\d+) net violations} $log -> violations]} {
-    error "no antenna count in the checker's report"
+# Diodes for what the router's wires still break, each round followed by a
+# routing pass. On routed wires the repair takes one iteration a round.
+proc antenna_nets {} {
+    global out
+    utl::teeStringBegin
+    check_antennas -report_file $out/reports/route_antennas.rpt
+    set log [utl::teeStringEnd]
+    if {![regexp {Found (\d+) net violations} $log -> violations]} {
+        error "no antenna count in the checker's report"
+    }
+    return $violations
 }
-if {$violations > 0} {
-    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+
+for {set round 1} {$round <= $antenna_rounds && [antenna_nets] > 0} {incr round} {
+    repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
     detailed_placement
     check_placement -verbose
     global_connect
     detailed_route {*}$route_args -output_drc $out/reports/route_drc.rpt
-    check_antennas -report_file $out/reports/route_antennas.rpt
 }
+puts "antenna nets left: [antenna_nets]"
 
 write_db $out/route.odb

@@ -152,6 +152,7 @@ set layer_adjustments {
 set antenna_diode      sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin     10
+set antenna_rounds     3
 set route_end_iteration 64
 
 # ----------------------------------------------------------------------------
