@@ -1,0 +1,62 @@
+# ============================================================================
+# resize.tcl    Port buffers, repair and legalization after placement
+# ============================================================================
+
+source flow/load.tcl
+
+read_kit
+read_db $out/place.odb
+read_constraints $sdc_func
+set_wire_parasitics
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+# Synthesis leaves one tie cell of each kind, whose nets reach every flop
+# without a reset and every SRAM test pin. Each load gets a tie cell of its own
+# beside it instead.
+foreach tie [list $tie_low $tie_high] {
+    lassign $tie cell port
+    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+    repair_tie_fanout -separation $tie_separation $library/$cell/$port
+}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# buffer_ports skips inputs held by case analysis, so test_mode gets its buffer
+# by hand, at its pin
+set port [$block findBTerm test_mode]
+set box [[lindex [$port getBPins] 0] getBBox]
+insert_buffer -buffer_cell $port_buffer -net test_mode -buffer_name input_test_mode \
+    -location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]]
+
+# ----------------------------------------------------------------------------
+# Slew, capacitance and fanout
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+
+# ----------------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -skip_last_gasp
+
+# ----------------------------------------------------------------------------
+# Legalization and checkpoint
+# ----------------------------------------------------------------------------
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_stage resize
+write_db $out/resize.odb
