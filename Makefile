@@ -13,8 +13,8 @@ THREADS       ?= 8
 OUT           := $(BUILD)/rach
 CONFIG        := signoff/rach.toml
 
-# Add ,mutants once the testbench passes
-QUICK_CHECKS  ?= lock,design,bench
+# Mutants since the bench first passed, coverage since RTL freeze
+QUICK_CHECKS  ?= lock,design,bench,coverage,mutants
 
 YOSYS         ?= yosys
 OPENROAD      ?= openroad -no_init -exit

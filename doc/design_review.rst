@@ -156,7 +156,10 @@ the following table.
        one carrier waits for the pilot rotation of the next on the same
        multipliers, and the loop passes 24 cycles.
      - medium
-     - The residual product has its own two complex 12 x 12 products.
+     - The residual product stays on the six pilot multipliers, in the cycle
+       after the last pilot tone, and a pilot tone that meets it waits in a
+       three-tone queue. Four carriers' pilots back to back then give the
+       fourth carrier a loop of 24 cycles, exactly the limit.
      - ``+test=review_loop``
      - open
    * - S3
