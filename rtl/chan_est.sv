@@ -303,21 +303,35 @@ module chan_est (
   assign pilot_event  = m3_valid && (m3_symbol == 3'd3) && pilot_open[m3_carrier];
   assign arrival      = {factor_store[m3_carrier][m3_tone[1:0]], m3_carrier, m3_tone, m3_data};
   assign operand_load = !residual_slot && (queue_fill[1] || hold_valid || pilot_event);
-  assign queue_pop    = !residual_slot && queue_fill[1];
-  assign queue_push   = hold_valid && (residual_slot || queue_fill[1]);
   assign next_tone    = queue_fill[1] ? queue[0] : hold_valid ? hold : arrival;
+
+  // The queue's pop and push come from flops, set from the next state of the
+  // residual decision, the hold register and the fill level
+  logic       residual_coming;
+  logic       hold_valid_next;
+  logic [2:0] queue_fill_next;
+
+  always_comb begin
+    hold_valid_next = pilot_event && (residual_slot || queue_fill[1] || hold_valid);
+    queue_fill_next = queue_fill;
+    if (queue_push && !queue_pop) begin
+      queue_fill_next = {queue_fill[1:0], 1'b1};
+    end else if (queue_pop && !queue_push) begin
+      queue_fill_next = {1'b0, queue_fill[2:1]};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
       queue_fill <= 3'b001;
+      queue_pop  <= 1'b0;
+      queue_push <= 1'b0;
     end else begin
-      hold_valid <= pilot_event && (residual_slot || queue_fill[1] || hold_valid);
-      if (queue_push && !queue_pop) begin
-        queue_fill <= {queue_fill[1:0], 1'b1};
-      end else if (queue_pop && !queue_push) begin
-        queue_fill <= {1'b0, queue_fill[2:1]};
-      end
+      hold_valid <= hold_valid_next;
+      queue_fill <= queue_fill_next;
+      queue_pop  <= !residual_coming && queue_fill_next[1];
+      queue_push <= hold_valid_next && (residual_coming || queue_fill_next[1]);
     end
   end
 
@@ -457,8 +471,8 @@ module chan_est (
   logic                   residual_next;
   logic [3:0]             accumulate_write;
   logic [3:0][1:0]        estimate_write;
-  logic                   continue_sum;
   logic [3:0][ACC-1:0]    stored_base;
+  logic [3:0][ACC-1:0]    total;
   logic [3:0][ACC-1:0]    accumulator [4];
 
 
@@ -468,6 +482,8 @@ module chan_est (
     assign add_carry[a] = 1'b0;
   end
 
+  assign residual_coming = operand_valid && !operand_residual && (operand_tone == 4'd11);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid    <= 1'b0;
@@ -476,7 +492,7 @@ module chan_est (
       estimate_write   <= '0;
     end else begin
       product_valid <= operand_valid;
-      residual_next <= operand_valid && !operand_residual && (operand_tone == 4'd11);
+      residual_next <= residual_coming;
       for (int c = 0; c < 4; c++) begin
         accumulate_write[c]  <= operand_valid && !operand_residual && (operand_carrier == 2'(c));
         estimate_write[c][0] <= operand_valid && !operand_residual && (operand_carrier == 2'(c)) &&
@@ -501,11 +517,15 @@ module chan_est (
       product_k3[a] <= compress(booth_rows(17'(signed'(operand_b[a])), difference, 7));
     end
 
-    // Estimate that the next tone adds to: none for tone 0, the sum just
-    // formed for the same carrier's previous tone, or the stored one
-    continue_sum <= (operand_tone != 4'd0) && product_valid && !product_residual &&
-                    (product_carrier == operand_carrier);
-    stored_base  <= (operand_tone == 4'd0) ? '0 : accumulator[operand_carrier];
+    // Estimate that the next tone adds to: none for tone 0, the sum formed
+    // now for the same carrier's previous tone, or the stored one
+    if (operand_tone == 4'd0) begin
+      stored_base <= '0;
+    end else if (product_valid && !product_residual && (product_carrier == operand_carrier)) begin
+      stored_base <= total;
+    end else begin
+      stored_base <= accumulator[operand_carrier];
+    end
 
     // Component magnitudes of the new estimate for the re-score
     for (int k = 0; k < 4; k++) begin
@@ -556,8 +576,6 @@ module chan_est (
   // Correlation term of the pilot tone, shifted right by 11, added to the
   // estimate. The estimate enters at bit 11, so that one adder both resolves
   // the product and adds: floor((2048 e + x) / 2048) = e + floor(x / 2048).
-  logic [3:0][ACC-1:0] running;
-  logic [3:0][ACC-1:0] total;
 
   always_comb begin
     logic [3:0][1:0][W-1:0] term;
@@ -569,7 +587,7 @@ module chan_est (
     for (int k = 0; k < 4; k++) begin
       logic [W-1:0]      base;
       logic [1:0][W-1:0] rows;
-      base             = {continue_sum ? running[k] : stored_base[k], 11'd0};
+      base             = {stored_base[k], 11'd0};
       rows             = full_add(term[k][0], term[k][1], base, 1'b0);
       add_a[2 + k]     = rows[0];
       add_b[2 + k]     = rows[1];
@@ -583,7 +601,6 @@ module chan_est (
   assign residual_slot = residual_next;
 
   always_ff @(posedge clk_gated) begin
-    running <= total;
     for (int c = 0; c < 4; c++) begin
       if (accumulate_write[c]) begin
         accumulator[c] <= total;
