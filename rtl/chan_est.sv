@@ -301,7 +301,15 @@ module chan_est (
   logic [ENTRY-1:0]  next_tone;
 
   assign pilot_event  = m3_valid && (m3_symbol == 3'd3) && pilot_open[m3_carrier];
-  assign arrival      = {factor_store[m3_carrier][m3_tone[1:0]], m3_carrier, m3_tone, m3_data};
+  // Pilot tones of a carrier arrive in order, so an arriving tone is the one
+  // that the carrier's counter expects, and its factor is chosen ahead of it
+  logic [3:0][25:0] expected_factor;
+
+  for (genvar c = 0; c < 4; c++) begin : expected
+    assign expected_factor[c] = factor_store[c][consumed[c][1:0]];
+  end
+
+  assign arrival = {expected_factor[m3_carrier], m3_carrier, m3_tone, m3_data};
   assign operand_load = !residual_slot && (queue_fill[1] || hold_valid || pilot_event);
   assign next_tone    = queue_fill[1] ? queue[0] : hold_valid ? hold : arrival;
 

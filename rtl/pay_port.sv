@@ -4,6 +4,7 @@
 
 module pay_port (
   input  logic        clk,
+  input  logic        rst_n,
 
   input  logic        pay_we,
   input  logic [1:0]  pay_sel,
@@ -37,28 +38,51 @@ module pay_port (
   // Request arbitration
   // ---------------------------------------------------------------------------
 
+  // Ingest writes are registered here first, because ingest sits across the
+  // band, and the read grant then depends on local flops only. A write reaches
+  // its buffer one cycle after the ingest event, still ahead of any read of
+  // the word, since the sequencer takes the events a cycle late as well.
+  logic        write_valid;
+  logic [1:0]  write_sel;
+  logic [8:0]  write_addr;
+  logic [63:0] write_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= pay_we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_sel   <= pay_sel;
+    write_addr  <= pay_addr;
+    write_data  <= pay_wdata;
+  end
+
   logic [2:0] write_hit;
   logic [2:0] read_hit;
 
-  assign rd_grant = rd_valid && !(pay_we && (pay_sel == rd_sel));
+  assign rd_grant = rd_valid && !(write_valid && (write_sel == rd_sel));
 
   for (genvar k = 0; k < 3; k++) begin : select
-    assign write_hit[k] = pay_we && (pay_sel == 2'(k));
+    assign write_hit[k] = write_valid && (write_sel == 2'(k));
     assign read_hit[k]  = rd_valid && (rd_sel == 2'(k)) && !write_hit[k];
   end
 
   assign pay_buf0_en    = write_hit[0] || read_hit[0];
   assign pay_buf0_we    = write_hit[0];
-  assign pay_buf0_addr  = write_hit[0] ? pay_addr : rd_addr;
-  assign pay_buf0_wdata = pay_wdata;
+  assign pay_buf0_addr  = write_hit[0] ? write_addr : rd_addr;
+  assign pay_buf0_wdata = write_data;
   assign pay_buf1_en    = write_hit[1] || read_hit[1];
   assign pay_buf1_we    = write_hit[1];
-  assign pay_buf1_addr  = write_hit[1] ? pay_addr : rd_addr;
-  assign pay_buf1_wdata = pay_wdata;
+  assign pay_buf1_addr  = write_hit[1] ? write_addr : rd_addr;
+  assign pay_buf1_wdata = write_data;
   assign pay_buf2_en    = write_hit[2] || read_hit[2];
   assign pay_buf2_we    = write_hit[2];
-  assign pay_buf2_addr  = write_hit[2] ? pay_addr : rd_addr;
-  assign pay_buf2_wdata = pay_wdata;
+  assign pay_buf2_addr  = write_hit[2] ? write_addr : rd_addr;
+  assign pay_buf2_wdata = write_data;
 
   // ---------------------------------------------------------------------------
   // Read data, three cycles after the grant

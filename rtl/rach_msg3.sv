@@ -348,6 +348,7 @@ module rach_msg3 (
 
   pay_port payload_port (
     .clk            (clk_core),
+    .rst_n          (rst_n),
     .pay_we         (pay_we),
     .pay_sel        (pay_sel),
     .pay_addr       (pay_addr),
