@@ -59,3 +59,11 @@ reason = "core reset level and handshake acknowledge and request into clk_ring, 
 scheme = "qualified"
 from   = ["ring_registers.committed_config", "ring_registers.committed_clear", "core_registers.snapshot_word"]
 reason = "held words of the commit and status handshakes, loaded only after the synchronized request"
+
+# ----------------------------------------------------------------------------
+# Allowed structures
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["tone_tuser[11]"]
+reason = "reserved TUSER bit of an NPRACH beat, which ingest ignores as the interface specifies"

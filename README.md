@@ -10,54 +10,67 @@ one flat block (`rach_top`) in IHP SG13G2 at 118 MHz, with seven
 RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs, built with the project's own Yosys and
 OpenROAD scripts driven by make.
 
-![Placement of run P2](doc/images/placement.png)
+![Routed layout of run R1](doc/images/routed.png)
 
-The design is **not signed off**. It is at the trial-netlist stage: the full RTL
-is written and placed, but no bench run passes yet, and size and timing are far
-from their targets.
+The design is **not signed off**. The base revision's RTL is frozen, every bench
+run passes, placement meets its timing target, and the block has been taken
+through the clock trees and routing to GDS once (run R1). Routed setup timing,
+the size check and several sign-off checks are still open (see below).
+
+## RTL freeze
+
+The RTL of the base revision is frozen at commit FREEZE_COMMIT. Later RTL
+changes need a reason from a report, a review or a failing test. At that commit
+the base netlist after scan replacement has 1,585,319 um2 of standard cells.
+With the plan's rule (cell area over the core less the 1,050,717 um2 of the
+SRAMs) 50% utilization gives this outline:
+
+| Item | Value |
+|---|---|
+| Die | 3317.76 x 1296.54 um |
+| Core | 3298.56 x 1281.42 um |
+| Aspect | 2.57 to 1 (the plan's 4 to 1 gives way to utilization) |
+| Utilization | 49.91% (run P4) |
 
 ## Targets
 
-Figures come from the CI run of commit 94a8496 (runs T1 and P2 in `runs/`).
+Figures come from the runs named in the table, recorded in `runs/`. P4 and T2
+are runs of commit FIGURE_COMMIT. R1 is the routed run of commit bd3628f, an
+earlier integration of the same units, and its figures are not repeated on the
+frozen RTL yet.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Core clock, slow corner, placed | WNS at least -0.42 ns (5% of 8.474 ns) | -10.451 ns (P2) | open |
-| Size | about 30,500 cells (size check: 1.5 x 61,000) | 114,238 cells (T1) | open |
+| Core clock, slow corner, placed | WNS at least -0.42 ns (5% of 8.474 ns) | -0.215 ns, TNS -0.82 ns (P4) | met |
+| Core clock, slow and fast corners, routed | no negative slack | setup -1.267 ns, hold -0.047 ns (R1, flow's report) | open |
+| Size | planned 30,500 cells; size check at most 91,500 | 91,698 cells, buffers and ties aside (T2) | open |
 | Correlator lanes | 1 or 2, nearer the planned size | 1 | set |
-| rep_cycles x lanes | at most 384 | not measured (bench fails) | open |
-| Refinement loop | at most 24 cycles | 21 in the unit test of the loop; not measured on the block | open |
-| Utilization | 50% of the core less the SRAMs | 49.86% (P2) | met |
-| Outline | about 4:1, set by 50% utilization | 3317.76 x 1481.76 um, 2.25:1 (P2) | aspect gives way to utilization |
-| Setup and hold at slow and fast corners, routed | no negative slack | not routed | open |
-| Static IR drop | within 3% per rail | not measured | open |
-| DRC, LVS | clean | no GDS | open |
+| rep_cycles x lanes | at most 384 | 384 x 1 = 384 (bench) | met |
+| Refinement loop | at most 24 cycles | 21 in the workload, 24 with four carriers' pilots back to back (bench) | met |
+| Coverage | 90% of lines and of branches | 99.7% and 99.0% (CI) | met |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 16 of 20 (CI) | met |
+| Utilization | 50% of the core less the SRAMs | 49.91% (P4) | met |
+| Static IR drop | within 3% per rail | IR_FIGURE | IR_STATE |
+| DRC, LVS | clean | DRC_FIGURE | DRC_STATE |
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. The main ones are:
+Every miss stands in `signoff/pending` with its figure and reason. The main
+ones are:
 
-- The bench: no run passes. Its port agents drive and sample in the code that
-  resumes after `@(posedge clk)`, which under Verilator's timing mode runs after
-  the design's flops have updated. The ring node therefore sees each start byte
-  with its old frame index and answers no frame, so no configuration is
-  committed, and handshakes on `tone_tready` are read after the edge. A frame
-  driven to `rach_top` by a plain sequence is answered. The agents must drive on
-  the falling edge and take handshakes from pre-edge values. Detections that
-  arrive only for carriers 1 and 3, with scores that differ from the reference
-  model, are not diagnosed apart from this. Coverage and mutants wait for a
-  passing bench.
-- Size: 3.7 times the planned cells (runs/trial_synthesis.rst). The plan is not
-  corrected yet, because multiplier sharing comes first.
-- Timing: -10.5 ns at placement, from an unpipelined select and product in the
-  channel estimate and several units around -2 ns (runs/first_placement.rst).
-- Not built yet: clock tree, routing, GDS, hand-off views, power and IR drop.
+- Routed timing. Run R1 ends with -1.267 ns of setup slack at the slow corner,
+  in the channel estimate's product-to-operand paths, after being -0.308 ns
+  before routing. No timing repair or ECO runs on the routed database yet.
+- Size. The block synthesizes to 91,698 cells, three times the planned 30,500
+  and 0.2% above the size check's 91,500. The specification's size section gives
+  the measured count and why the unit estimates miss it (multipliers of 1,000
+  to 1,650 cells without a full-adder cell, and a multiplexer for every enabled
+  flop). The planned size is corrected there from the measurement.
 - The locked `cells = 61000` is described as twice the planned 30,500, but the
   size check reads `cells` as the planned size and allows 1.5 times it, so the
   locked figure admits 91,500 cells, three times the specification's plan. The
-  item is pending until the limit is corrected.
-- Every row of the design-review table (doc/design_review.rst) is open, because
-  none of its tests passes yet.
+  item stays pending until the limit is corrected.
+- SIGNOFF_OPEN_SUMMARY
 
 ## Layout of the repository
 
@@ -67,26 +80,28 @@ Every miss stands in `signoff/pending` with its figure. The main ones are:
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the reference model, which writes `tests/cases/` |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | synthesis, floorplan, scan, power grid and placement scripts |
+| `flow/` | synthesis, floorplan, scan, power grid, placement, clock tree, routing, final and view scripts |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
-| `scripts/` | the project's own checks (floorplan and scan targets) and the placement picture |
+| `scripts/` | the project's own checks (floorplan, scan flush, reset, utilization, clocks) and pictures |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Tools
 
 The project needs the installed `signoff` command (sign-off is only its SIGNOFF
-PASS), Yosys with read_slang, OpenROAD, Verilator 5, Python 3 with NumPy, GNU
-make and the IHP SG13G2 PDK in `$PDK_ROOT`.
+PASS), Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog, KLayout with
+its Python module, Python 3, GNU make and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/rach/` |
-| `make check-floorplan-case` | shows the floorplan check failing on a bad placement |
-| `make picture` | the placement picture of `doc/images/` |
+| `make final gds views` | the rest of the flow to the routed database, GDS and hand-off views (LEF, Liberty, netlist, SPEF, SDC) |
+| `make signoff` | everything from a clean checkout to GDS, the own checks, and `signoff run` in both modes |
+| `make check-floorplan-case`, `make check-cases` | show the own checks failing on bad inputs |
+| `make picture`, `make picture-routed` | the pictures of `doc/images/` |
 | `python3 model/rach_model.py` | regenerates `tests/cases/` |
 
 Each stage is redone when the content of its inputs changes. The thread count is
