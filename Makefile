@@ -187,8 +187,11 @@ check-utilization: $(OUT)/final.odb
 
 # Slow corner for the tree targets, fast for the SRAM lead's lower bound
 check-clocks: $(OUT)/final.odb
-	CHECK_CORNER=slow $(OPENROAD) scripts/check_clocks.tcl
-	CHECK_CORNER=fast $(OPENROAD) scripts/check_clocks.tcl
+	@status=0; \
+	for corner in slow fast; do \
+	    CHECK_CORNER=$$corner $(OPENROAD) scripts/check_clocks.tcl || status=1; \
+	done; \
+	exit $$status
 
 # The block is flat, one level with no hardened partition, so flat timing
 # across a hierarchy is the sign-off's own timing of the level
