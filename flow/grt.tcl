@@ -38,6 +38,26 @@ if {$overflow > 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+# Slew and capacitance first, then hold at both corners. Setup is left to the
+# RTL, since repair here costs more than it gains on the misses that remain.
+estimate_parasitics -global_routing
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
+
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations \
+    -max_buffer_percent $hold_buffer_limit
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/congestion_hold.rpt
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin

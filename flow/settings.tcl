@@ -135,7 +135,7 @@ set sram_clock_buffer  sg13g2_buf_8
 # ----------------------------------------------------------------------------
 # Timing repair after the tree
 # ----------------------------------------------------------------------------
-set hold_margin        0.05
+set hold_margin        0.10
 set hold_buffer_limit  10
 
 # ----------------------------------------------------------------------------
@@ -149,6 +149,8 @@ set layer_adjustments {
     Metal4    0.15
     Metal5    0.15
 }
+set route_slew_margin  20
+set route_cap_margin   20
 set antenna_diode      sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin     10
