@@ -111,8 +111,10 @@ foreach {row y orientation} [list $south_row $south_y MX $north_row $north_y R0]
     }
 }
 
-# Rows stop short of each pin edge, which leaves the keep-out strip free of cells
-cut_rows -halo_width_x 0 -halo_width_y $pin_keepout
+# Rows stop short of each pin edge, which leaves the keep-out strip free of
+# cells. They also stop short of the side edges, because cells and filler that
+# abut an SRAM break the kit's Metal1 and well spacing rules.
+cut_rows -halo_width_x $side_keepout -halo_width_y $pin_keepout
 
 # Channels carry only buffers
 foreach {row y} [list $south_row $south_y $north_row $north_y] {

@@ -43,6 +43,7 @@ set tie_low            {sg13g2_tielo L_LO}
 set utilization        0.50
 set core_margin        {9.6 7.56}
 set pin_keepout        10.0
+set side_keepout       1.92
 set pin_layers_west    {Metal3}
 set pin_layers_edge    {Metal2 Metal4}
 
