@@ -35,8 +35,8 @@ module msg3_ctx (
   input  logic        ctx_end_valid,
   input  logic [1:0]  ctx_end_carrier,
   input  logic        ctx_end_code,
-  input  logic [15:0] ctx_end_rescore,
-  input  logic [15:0] ctx_end_fw,
+  input  logic [63:0] ctx_score,
+  input  logic [63:0] ctx_fw,
 
   input  logic        llr_tvalid,
   input  logic        llr_tready,
@@ -219,8 +219,6 @@ module msg3_ctx (
   logic [3:0]  end_seen;
   logic [3:0]  last_seen;
   logic        end_code       [4];
-  logic [15:0] end_rescore    [4];
-  logic [15:0] end_fw         [4];
 
   logic       last_beat;
   logic [1:0] last_beat_carrier;
@@ -314,9 +312,7 @@ module msg3_ctx (
       end
 
       if (ctx_end_valid && ctx_end_carrier == 2'(c)) begin
-        end_code[c]    <= ctx_end_code;
-        end_rescore[c] <= ctx_end_rescore;
-        end_fw[c]      <= ctx_end_fw;
+        end_code[c] <= ctx_end_code;
       end
     end
   end
@@ -472,9 +468,12 @@ module msg3_ctx (
   logic [63:0] detection_word;
   logic [63:0] refusal_word;
 
+  // The final frequency word and re-score are read from the refinement
+  // registers, which hold them from the end of the context until a command
+  // places the carrier again, and that waits for this end report.
   assign end_word = {TYPE_END, end_carrier, active_tag[end_carrier],
                      5'd0, end_code[end_carrier], active_ta[end_carrier],
-                     end_fw[end_carrier], end_rescore[end_carrier]};
+                     ctx_fw[16*end_carrier +: 16], ctx_score[16*end_carrier +: 16]};
 
   assign detection_word = {TYPE_DETECTION, det_held_carrier,
                            entry_generation[free_index] + 2'd1, free_index,

@@ -120,8 +120,8 @@ module rach_msg3 (
   logic        ctx_end_valid;
   logic [1:0]  ctx_end_carrier;
   logic        ctx_end_code;
-  logic [15:0] ctx_end_rescore;
-  logic [15:0] ctx_end_fw;
+  logic [63:0] ctx_score;
+  logic [63:0] ctx_fw;
   logic        output_enable;
 
   msg3_ctx contexts (
@@ -153,8 +153,8 @@ module rach_msg3 (
     .ctx_end_valid     (ctx_end_valid),
     .ctx_end_carrier   (ctx_end_carrier),
     .ctx_end_code      (ctx_end_code),
-    .ctx_end_rescore   (ctx_end_rescore),
-    .ctx_end_fw        (ctx_end_fw),
+    .ctx_score         (ctx_score),
+    .ctx_fw            (ctx_fw),
     .llr_tvalid        (llr_tvalid),
     .llr_tready        (llr_tready),
     .llr_tlast         (llr_tlast),
@@ -261,8 +261,8 @@ module rach_msg3 (
     .ctx_end_valid      (ctx_end_valid),
     .ctx_end_carrier    (ctx_end_carrier),
     .ctx_end_code       (ctx_end_code),
-    .ctx_end_rescore    (ctx_end_rescore),
-    .ctx_end_fw         (ctx_end_fw),
+    .ctx_score          (ctx_score),
+    .ctx_fw             (ctx_fw),
     .cfg_loop_shift     (cfg_loop_shift),
     .cfg_pilot_thresh   (cfg_pilot_thresh),
     .stats_clear        (stats_clear),

@@ -19,8 +19,8 @@ module refine (
   output logic         ctx_end_valid,
   output logic [1:0]   ctx_end_carrier,
   output logic         ctx_end_code,
-  output logic [15:0]  ctx_end_rescore,
-  output logic [15:0]  ctx_end_fw,
+  output logic [63:0]  ctx_score,
+  output logic [63:0]  ctx_fw,
 
   input  logic [3:0]   cfg_loop_shift,
   input  logic [15:0]  cfg_pilot_thresh,
@@ -155,6 +155,8 @@ module refine (
     assign pilot_theta[16*c +: 16]   = theta[c];
     assign ctx_tw[16*c +: 16]        = ramp[c];
     assign ctx_tag[6*c +: 6]         = tag[c];
+    assign ctx_score[16*c +: 16]     = score[c];
+    assign ctx_fw[16*c +: 16]        = frequency[c];
     assign slot_theta[32*c +: 16]    = table_theta[c][0];
     assign slot_theta[32*c+16 +: 16] = table_theta[c][1];
     assign slot_fw[32*c +: 16]       = table_fw[c][0];
@@ -198,8 +200,8 @@ module refine (
   end
 
   always_ff @(posedge clk) begin
-    ref_atan_x    <= res_x;
-    ref_atan_y    <= res_y;
+    ref_atan_x    <= 32'(signed'(res_x[24:0]));
+    ref_atan_y    <= 32'(signed'(res_y[24:0]));
     ref_atan_tag  <= {1'b0, first_slot, res_carrier};
     score_carrier <= res_carrier;
     score_value   <= {1'b0, score[res_carrier][15:1]} + {3'd0, res_mag[13:1]};
@@ -476,8 +478,6 @@ module refine (
   always_ff @(posedge clk) begin
     ctx_end_carrier <= end_select;
     ctx_end_code    <= end_code[end_select];
-    ctx_end_rescore <= score[end_select];
-    ctx_end_fw      <= frequency[end_select];
   end
 
   // ---------------------------------------------------------------------------
