@@ -32,8 +32,7 @@ module chan_est (
   localparam int ACC   = 21;
   localparam int RES   = 25;
   localparam int ROWS  = 8;
-  localparam int DEPTH = 3;
-  localparam int ENTRY = 94;
+  localparam int ENTRY = 96;
 
   logic clk_gated;
 
@@ -129,11 +128,10 @@ module chan_est (
   // Prefix adders
   // ---------------------------------------------------------------------------
 
-  // Sklansky adders with every level kept as its own net, because synthesis
-  // otherwise folds them back into ripple chains. Adders 0 and 1 form the
-  // pre-sums of the multipliers, 2 to 5 finish the products or, on 2 and 4,
-  // the residual, and 6 to 9 accumulate the estimate.
-  localparam int ADDERS = 10;
+  // Sklansky adders, written out so that each carry takes log2 levels.
+  // Adders 0 and 1 form the pre-sums of the multipliers, 2 to 5 finish the
+  // products, 6 to 9 accumulate the estimate, and 10 and 11 sum the residual.
+  localparam int ADDERS = 12;
   logic [ADDERS-1:0][W-1:0] add_a;
   logic [ADDERS-1:0][W-1:0] add_b;
   logic [ADDERS-1:0]        add_carry;
@@ -144,16 +142,18 @@ module chan_est (
       return 17;
     end else if (n < 6) begin
       return W;
-    end else begin
+    end else if (n < 10) begin
       return ACC;
+    end else begin
+      return RES;
     end
   endfunction
 
   for (genvar n = 0; n < ADDERS; n++) begin : adder
     localparam int WIDTH = adder_width(n);
     localparam int LEVELS = $clog2(WIDTH);
-    (* keep *) logic [LEVELS:0][WIDTH-1:0] carry_generate;
-    (* keep *) logic [LEVELS-1:0][WIDTH-1:0] carry_propagate;
+    logic [LEVELS:0][WIDTH-1:0] carry_generate;
+    logic [LEVELS-1:0][WIDTH-1:0] carry_propagate;
     logic [WIDTH-1:0] operand_a;
     logic [WIDTH-1:0] operand_b;
     logic [WIDTH-1:0] half_sum;
@@ -196,7 +196,7 @@ module chan_est (
   logic [3:0]       generated      [4];
   logic [3:0]       consumed       [4];
   logic             slot_parity    [4];
-  logic [3:0][23:0] factor_store   [4];
+  logic [3:0][25:0] factor_store   [4];
 
   logic [3:0] need;
   logic [3:0] urgent;
@@ -227,7 +227,7 @@ module chan_est (
 
   logic [1:0]      factor_valid;
   logic [1:0][1:0] factor_carrier;
-  logic [1:0][1:0] factor_slot;
+  logic [1:0][3:0] factor_tone;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -239,7 +239,28 @@ module chan_est (
 
   always_ff @(posedge clk_gated) begin
     factor_carrier <= {factor_carrier[0], generate_carrier};
-    factor_slot    <= {factor_slot[0], generated[generate_carrier][1:0]};
+    factor_tone    <= {factor_tone[0], generated[generate_carrier]};
+  end
+
+  // The factor also multiplies by conj(d) of its tone, which is 1 +/- j or
+  // -1 +/- j: (cos - j sin) (d_i - j d_q) = (cos d_i - sin d_q) - j (sin d_i + cos d_q)
+  localparam logic [11:0] DMRS_NEGATIVE_I = 12'b1001_1001_0100;
+  localparam logic [11:0] DMRS_NEGATIVE_Q = 12'b1101_0011_0010;
+
+  logic signed [12:0] folded_cos;
+  logic signed [12:0] folded_sin;
+
+  always_comb begin
+    logic signed [12:0] cosine_i;
+    logic signed [12:0] sine_i;
+    logic signed [12:0] cosine_q;
+    logic signed [12:0] sine_q;
+    cosine_i   = DMRS_NEGATIVE_I[factor_tone[1]] ? -13'(factor_cos) : 13'(factor_cos);
+    sine_i     = DMRS_NEGATIVE_I[factor_tone[1]] ? -13'(factor_sin) : 13'(factor_sin);
+    cosine_q   = DMRS_NEGATIVE_Q[factor_tone[1]] ? -13'(factor_cos) : 13'(factor_cos);
+    sine_q     = DMRS_NEGATIVE_Q[factor_tone[1]] ? -13'(factor_sin) : 13'(factor_sin);
+    folded_cos = cosine_i - sine_q;
+    folded_sin = sine_i + cosine_q;
   end
 
   // ---------------------------------------------------------------------------
@@ -247,57 +268,59 @@ module chan_est (
   // ---------------------------------------------------------------------------
 
   // The residual of a slot takes the multipliers for one cycle after the
-  // slot's last pilot tone. A pilot tone that arrives then waits here with its
+  // slot's last pilot tone. A pilot tone that arrives then waits with its
   // factor, and tones behind it follow in order. Each earlier carrier whose
   // residual falls inside a burst of pilots adds one cycle, so the fourth of
-  // four carriers' back-to-back pilots waits three cycles and the queue never
-  // holds more than three tones, because a carrier's next pilot follows its
-  // 72 data tones.
+  // four carriers' back-to-back pilots waits three cycles, and no more than
+  // three tones wait, because a carrier's next pilot follows its 72 data tones.
+  // A waiting tone first goes into a hold register that takes every arrival,
+  // so that the ingest event only decides one flop, and from there into a
+  // queue of two.
   logic              pilot_event;
   logic              residual_slot;
   logic [ENTRY-1:0]  arrival;
-  logic [DEPTH-1:0][ENTRY-1:0] queue;
-  logic [DEPTH:0]    queue_fill;
+  logic [ENTRY-1:0]  hold;
+  logic              hold_valid;
+  logic [1:0][ENTRY-1:0] queue;
+  logic [2:0]        queue_fill;
+  logic              operand_load;
   logic              queue_pop;
   logic              queue_push;
   logic [ENTRY-1:0]  next_tone;
-  logic              operand_load;
 
-  assign pilot_event = m3_valid && (m3_symbol == 3'd3) && pilot_open[m3_carrier];
-  assign arrival     = {factor_store[m3_carrier][m3_tone[1:0]], m3_carrier, m3_tone, m3_data};
+  assign pilot_event  = m3_valid && (m3_symbol == 3'd3) && pilot_open[m3_carrier];
+  assign arrival      = {factor_store[m3_carrier][m3_tone[1:0]], m3_carrier, m3_tone, m3_data};
+  assign operand_load = !residual_slot && (queue_fill[1] || hold_valid || pilot_event);
+  assign queue_pop    = !residual_slot && queue_fill[1];
+  assign queue_push   = hold_valid && (residual_slot || queue_fill[1]);
+  assign next_tone    = queue_fill[1] ? queue[0] : hold_valid ? hold : arrival;
 
-  assign queue_pop    = queue_fill[1] && !residual_slot;
-  assign queue_push   = pilot_event && (queue_fill[1] || residual_slot);
-  assign next_tone    = queue_fill[1] ? queue[0] : arrival;
-  assign operand_load = queue_pop || (pilot_event && !queue_push);
-
-  // Fill level as a thermometer code, bit k set with k or more tones queued
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_fill <= 4'b0001;
-    end else if (queue_push && !queue_pop) begin
-      queue_fill <= {queue_fill[DEPTH-1:0], 1'b1};
-    end else if (queue_pop && !queue_push) begin
-      queue_fill <= {1'b0, queue_fill[DEPTH:1]};
+      hold_valid <= 1'b0;
+      queue_fill <= 3'b001;
+    end else begin
+      hold_valid <= pilot_event && (residual_slot || queue_fill[1] || hold_valid);
+      if (queue_push && !queue_pop) begin
+        queue_fill <= {queue_fill[1:0], 1'b1};
+      end else if (queue_pop && !queue_push) begin
+        queue_fill <= {1'b0, queue_fill[2:1]};
+      end
     end
   end
 
   // Entry 0 is the head. A push goes to the first free entry, after the shift
   // of a pop in the same cycle.
-  logic [DEPTH+1:0] fill;
-
-  assign fill = {1'b0, queue_fill};
-
   always_ff @(posedge clk_gated) begin
-    for (int k = 0; k < DEPTH; k++) begin
-      if (queue_pop) begin
-        if (queue_push && fill[k + 1] && !fill[k + 2]) begin
-          queue[k] <= arrival;
-        end else if (k + 1 < DEPTH) begin
-          queue[k] <= queue[k + 1];
-        end
-      end else if (queue_push && fill[k] && !fill[k + 1]) begin
-        queue[k] <= arrival;
+    hold <= arrival;
+    if (queue_pop) begin
+      queue[0] <= (queue_push && !queue_fill[2]) ? hold : queue[1];
+      queue[1] <= hold;
+    end else if (queue_push) begin
+      if (queue_fill[1]) begin
+        queue[1] <= hold;
+      end else begin
+        queue[0] <= hold;
       end
     end
   end
@@ -333,7 +356,7 @@ module chan_est (
       end
 
       if (factor_valid[1] && (factor_carrier[1] == 2'(c))) begin
-        factor_store[c][factor_slot[1]] <= {factor_sin, factor_cos};
+        factor_store[c][factor_tone[1][1:0]] <= {folded_sin, folded_cos};
       end
     end
   end
@@ -342,19 +365,19 @@ module chan_est (
   // Operand register
   // ---------------------------------------------------------------------------
 
-  // Complex product (a + j b) (c + j d) on three multipliers:
-  //   k1 = c (a + b), k2 = a (d - c), k3 = b (c + d)
-  //   real = k1 - k3, imaginary = k1 + k2
-  // A pilot tone p takes c = cos and d = -sin. The residual takes a + j b =
-  // H(n) and c + j d = conj(H(n-1)), per antenna.
+  // Complex product (a + j b) (c - j s) on three multipliers:
+  //   k1 = c (a + b), k2 = a (s + c), k3 = b (c - s)
+  //   real = k1 - k3, imaginary = k1 - k2
+  // A pilot tone p takes the folded factor of its tone. The residual takes
+  // a + j b = H(n) and c + j s = H(n-1), per antenna.
   logic                   operand_valid;
   logic                   operand_residual;
   logic [1:0]             operand_carrier;
   logic [3:0]             operand_tone;
   logic [1:0][15:0]       operand_a;
   logic [1:0][15:0]       operand_b;
-  logic [1:0][11:0]       operand_c;
-  logic [1:0][11:0]       operand_d;
+  logic [1:0][12:0]       operand_c;
+  logic [1:0][12:0]       operand_s;
 
   // Stage registers and estimates used ahead of their sections
   logic                   product_valid;
@@ -373,10 +396,10 @@ module chan_est (
   end
 
   always_ff @(posedge clk_gated) begin
-    logic [23:0] factor;
+    logic [25:0] factor;
     logic [47:0] previous;
 
-    factor   = next_tone[93:70];
+    factor   = next_tone[95:70];
     previous = estimate[product_carrier][!slot_parity[product_carrier]];
 
     operand_residual <= residual_slot;
@@ -385,8 +408,8 @@ module chan_est (
       for (int a = 0; a < 2; a++) begin
         operand_a[a] <= 16'(signed'(channel[a][0]));
         operand_b[a] <= 16'(signed'(channel[a][1]));
-        operand_c[a] <= previous[24*a +: 12];
-        operand_d[a] <= -previous[24*a + 12 +: 12];
+        operand_c[a] <= 13'(signed'(previous[24*a +: 12]));
+        operand_s[a] <= 13'(signed'(previous[24*a + 12 +: 12]));
       end
     end else begin
       operand_carrier <= next_tone[69:68];
@@ -394,8 +417,8 @@ module chan_est (
       for (int a = 0; a < 2; a++) begin
         operand_a[a] <= next_tone[32*a +: 16];
         operand_b[a] <= next_tone[32*a + 16 +: 16];
-        operand_c[a] <= factor[11:0];
-        operand_d[a] <= -factor[23:12];
+        operand_c[a] <= factor[12:0];
+        operand_s[a] <= factor[25:13];
       end
     end
   end
@@ -414,14 +437,9 @@ module chan_est (
   logic [3:0]             accumulate_write;
   logic [3:0][1:0]        estimate_write;
   logic                   continue_sum;
-  logic                   negative_i;
-  logic                   negative_q;
   logic [3:0][ACC-1:0]    stored_base;
   logic [3:0][ACC-1:0]    accumulator [4];
 
-  // Sign of each DMRS component, bit t for tone t
-  localparam logic [11:0] DMRS_NEGATIVE_I = 12'b1001_1001_0100;
-  localparam logic [11:0] DMRS_NEGATIVE_Q = 12'b1101_0011_0010;
 
   for (genvar a = 0; a < 2; a++) begin : pre_sum
     assign add_a[a]     = W'(signed'(operand_a[a]));
@@ -453,13 +471,13 @@ module chan_est (
     product_carrier  <= operand_carrier;
     product_tone     <= operand_tone;
     for (int a = 0; a < 2; a++) begin
-      logic [12:0] difference;
-      logic [12:0] sum;
-      difference = 13'(signed'(operand_d[a])) - 13'(signed'(operand_c[a]));
-      sum        = 13'(signed'(operand_c[a])) + 13'(signed'(operand_d[a]));
-      product_k1[a] <= compress(booth_rows(add_sum[a][16:0], 14'(signed'(operand_c[a])), 6));
-      product_k2[a] <= compress(booth_rows(17'(signed'(operand_a[a])), 14'(signed'(difference)), 7));
-      product_k3[a] <= compress(booth_rows(17'(signed'(operand_b[a])), 14'(signed'(sum)), 7));
+      logic [13:0] sum;
+      logic [13:0] difference;
+      sum        = 14'(signed'(operand_s[a])) + 14'(signed'(operand_c[a]));
+      difference = 14'(signed'(operand_c[a])) - 14'(signed'(operand_s[a]));
+      product_k1[a] <= compress(booth_rows(add_sum[a][16:0], 14'(signed'(operand_c[a])), 7));
+      product_k2[a] <= compress(booth_rows(17'(signed'(operand_a[a])), sum, 7));
+      product_k3[a] <= compress(booth_rows(17'(signed'(operand_b[a])), difference, 7));
     end
 
     // Estimate that the next tone adds to: none for tone 0, the sum just
@@ -467,8 +485,6 @@ module chan_est (
     continue_sum <= (operand_tone != 4'd0) && product_valid && !product_residual &&
                     (product_carrier == operand_carrier);
     stored_base  <= (operand_tone == 4'd0) ? '0 : accumulator[operand_carrier];
-    negative_i   <= DMRS_NEGATIVE_I[operand_tone];
-    negative_q   <= DMRS_NEGATIVE_Q[operand_tone];
 
     // Component magnitudes of the new estimate for the re-score
     for (int k = 0; k < 4; k++) begin
@@ -482,8 +498,8 @@ module chan_est (
   // Product sums and DMRS correlation
   // ---------------------------------------------------------------------------
 
-  // k1 - k3 and k1 + k2 in carry-save form, with the two carries of the
-  // inverted rows of k3 in the free bits
+  // k1 - k3 and k1 - k2 in carry-save form, with the two carries of each
+  // pair of inverted rows in the free bits
   logic [1:0][1:0][W-1:0] real_rows;
   logic [1:0][1:0][W-1:0] imaginary_rows;
 
@@ -493,11 +509,11 @@ module chan_est (
 
     assign real_first        = full_add(product_k1[a][0], product_k1[a][1], ~product_k3[a][0], 1'b1);
     assign real_rows[a]      = full_add(real_first[0], real_first[1], ~product_k3[a][1], 1'b1);
-    assign imaginary_first   = full_add(product_k1[a][0], product_k1[a][1], product_k2[a][0], 1'b0);
-    assign imaginary_rows[a] = full_add(imaginary_first[0], imaginary_first[1], product_k2[a][1], 1'b0);
+    assign imaginary_first   = full_add(product_k1[a][0], product_k1[a][1], ~product_k2[a][0], 1'b1);
+    assign imaginary_rows[a] = full_add(imaginary_first[0], imaginary_first[1], ~product_k2[a][1], 1'b1);
   end
 
-  // The residual adds the two antennas' rows on adders 2 and 4
+  // The residual adds the two antennas' rows on its own adders
   logic [1:0][W-1:0] residual_real;
   logic [1:0][W-1:0] residual_imaginary;
 
@@ -510,60 +526,39 @@ module chan_est (
   end
 
   for (genvar a = 0; a < 2; a++) begin : product_sum
-    if (a == 0) begin : shared
-      assign add_a[2] = product_residual ? residual_real[0] : real_rows[0][0];
-      assign add_b[2] = product_residual ? residual_real[1] : real_rows[0][1];
-      assign add_a[4] = product_residual ? residual_imaginary[0] : imaginary_rows[0][0];
-      assign add_b[4] = product_residual ? residual_imaginary[1] : imaginary_rows[0][1];
-    end else begin : own
-      assign add_a[3] = real_rows[1][0];
-      assign add_b[3] = real_rows[1][1];
-      assign add_a[5] = imaginary_rows[1][0];
-      assign add_b[5] = imaginary_rows[1][1];
-    end
+    assign add_a[2 + a]     = real_rows[a][0];
+    assign add_b[2 + a]     = real_rows[a][1];
     assign add_carry[2 + a] = 1'b0;
+    assign add_a[4 + a]     = imaginary_rows[a][0];
+    assign add_b[4 + a]     = imaginary_rows[a][1];
     assign add_carry[4 + a] = 1'b0;
   end
 
-  // Rotated pilot, shifted right by 11, times conj(d), added to the estimate
+  assign add_a[10]     = residual_real[0];
+  assign add_b[10]     = residual_real[1];
+  assign add_carry[10] = 1'b0;
+  assign add_a[11]     = residual_imaginary[0];
+  assign add_b[11]     = residual_imaginary[1];
+  assign add_carry[11] = 1'b0;
+
+  // Correlation term of the pilot tone, shifted right by 11, added to the estimate
   logic [3:0][ACC-1:0] running;
   logic [3:0][ACC-1:0] total;
 
   always_comb begin
-    logic [3:0][W-1:0]      rotated;
-    logic [3:0][W-1:0]      base;
-    logic [3:0][1:0][W-1:0] partial;
+    logic [3:0][W-1:0] term;
 
-    rotated[0] = W'(signed'(add_sum[2]) >>> 11);
-    rotated[1] = W'(signed'(add_sum[4]) >>> 11);
-    rotated[2] = W'(signed'(add_sum[3]) >>> 11);
-    rotated[3] = W'(signed'(add_sum[5]) >>> 11);
+    term[0] = W'(signed'(add_sum[2]) >>> 11);
+    term[1] = W'(signed'(add_sum[4]) >>> 11);
+    term[2] = W'(signed'(add_sum[3]) >>> 11);
+    term[3] = W'(signed'(add_sum[5]) >>> 11);
     for (int k = 0; k < 4; k++) begin
-      base[k] = W'(signed'(continue_sum ? running[k] : stored_base[k]));
-    end
-
-    // I += d_i r_i + d_q r_q, Q += d_i r_q - d_q r_i
-    for (int a = 0; a < 2; a++) begin
-      partial[2*a] = full_add(base[2*a],
-                              negative_i ? ~rotated[2*a] : rotated[2*a],
-                              negative_q ? ~rotated[2*a + 1] : rotated[2*a + 1],
-                              negative_i);
-      partial[2*a + 1] = full_add(base[2*a + 1],
-                                  negative_i ? ~rotated[2*a + 1] : rotated[2*a + 1],
-                                  negative_q ? rotated[2*a] : ~rotated[2*a],
-                                  negative_i);
-    end
-
-    for (int k = 0; k < 4; k++) begin
-      add_a[6 + k] = partial[k][0];
-      add_b[6 + k] = partial[k][1];
-      total[k]     = add_sum[6 + k][ACC-1:0];
+      add_a[6 + k]     = W'(signed'(continue_sum ? running[k] : stored_base[k]));
+      add_b[6 + k]     = term[k];
+      add_carry[6 + k] = 1'b0;
+      total[k]         = add_sum[6 + k][ACC-1:0];
       channel[k >> 1][k & 1] = total[k][ACC-1:9];
     end
-    add_carry[6] = negative_q;
-    add_carry[7] = !negative_q;
-    add_carry[8] = negative_q;
-    add_carry[9] = !negative_q;
   end
 
   // Estimate write
@@ -611,8 +606,8 @@ module chan_est (
 
   always_ff @(posedge clk_gated) begin
     if (product_residual) begin
-      res_x       <= 32'(signed'(add_sum[2][RES-1:0]));
-      res_y       <= 32'(signed'(add_sum[4][RES-1:0]));
+      res_x       <= 32'(signed'(add_sum[10][RES-1:0]));
+      res_y       <= 32'(signed'(add_sum[11][RES-1:0]));
       res_mag     <= {1'b0, approximate_magnitude(magnitude[0], magnitude[1])} +
                      {1'b0, approximate_magnitude(magnitude[2], magnitude[3])};
       res_carrier <= product_carrier;
