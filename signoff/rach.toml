@@ -2,7 +2,7 @@
 # rach.toml    Sign-off configuration of the rach block
 # ============================================================================
 
-include = "signoff/rach.limits.toml"
+include = ["signoff/rach.limits.toml", "signoff/rach.power.toml"]
 design  = "design.json"
 
 # ----------------------------------------------------------------------------
@@ -32,7 +32,7 @@ sdc  = ["constraints/rach_shift.sdc"]
 # ----------------------------------------------------------------------------
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_out*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after global placement"
 
