@@ -439,6 +439,12 @@ new score with THRESH (unsigned, at or above) and writes the detected flag. The
 add, the compare and the entry write take one cycle. Every detected candidate
 enters the hit queue, in ascending candidate order within a pass.
 
+The plan called for forwarding between back-to-back updates of one entry. The
+schedule of section 8.3 never issues them: the updates of one bank are at
+least eight cycles apart, and an entry's write reaches the bank six cycles
+after its read leaves the port. ``cand_update`` therefore reads every entry
+from the bank and forwards nothing.
+
 8.3 Bank schedule
 -----------------
 

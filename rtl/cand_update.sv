@@ -87,49 +87,15 @@ module cand_update #(
   end
 
   // ==========================================================================
-  // Recent updates
+  // Command
   // ==========================================================================
 
-  // An update sees the entry as it was when its read left the port. The six
-  // updates made since then are kept for forwarding.
-  localparam int DEPTH = 6;
-
-  logic        recent_valid [DEPTH];
-  logic [8:0]  recent_addr  [DEPTH];
-  logic [31:0] recent_score [DEPTH];
-
-  // ==========================================================================
-  // Command and address match
-  // ==========================================================================
-
-  logic             command_valid;
-  logic [8:0]       command_addr;
-  logic             command_first;
-  logic             command_last;
-  logic [DEPTH-1:0] command_match;
-  logic             command_stale;
-
-  logic             prepared_valid;
-  logic [8:0]       prepared_addr;
-  logic             prepared_first;
-  logic             prepared_last;
-
-  // Bit k is set when the update made k + 1 cycles before this one wrote the
-  // same entry. The two newest are still in the command and prepare stages.
-  logic [DEPTH-1:0] next_match;
-  logic [DEPTH-1:0] newest_match;
-
-  always_comb begin
-    next_match[0] = command_valid && command_addr == update_addr;
-    next_match[1] = prepared_valid && prepared_addr == update_addr;
-    for (int k = 2; k < DEPTH; k++) begin
-      next_match[k] = recent_valid[k-2] && recent_addr[k-2] == update_addr;
-    end
-    newest_match = '0;
-    for (int k = DEPTH - 1; k >= 0; k--) begin
-      if (next_match[k]) newest_match = DEPTH'(1) << k;
-    end
-  end
+  // Updates of one bank are at least eight cycles apart, so an entry's write
+  // always reaches the bank before its next read and no update is forwarded
+  logic        command_valid;
+  logic [8:0]  command_addr;
+  logic        command_first;
+  logic        command_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -143,31 +109,25 @@ module cand_update #(
     command_addr  <= update_addr;
     command_first <= update_first;
     command_last  <= update_last;
-    command_match <= newest_match;
-    command_stale <= next_match[DEPTH-1:1] == '0;
   end
 
   // ==========================================================================
   // Prepare
   // ==========================================================================
 
-  // Everything but a back-to-back update of one entry is settled here: the
-  // threshold less the increment, and the sum with the forwarded or read score.
+  // The threshold less the increment, and the sum with the read score
   logic [WIDTH:0] headroom;
-  logic [31:0]    source_score;
   logic [WIDTH:0] source_total;
 
   always_comb begin
-    headroom = prefix_add(vector_t'(threshold), ~vector_t'(update_increment), 1'b1);
-    source_score = command_stale ? old_score : '0;
-    for (int k = 1; k < DEPTH; k++) begin
-      source_score = source_score | (command_match[k] ? recent_score[k-1] : '0);
-    end
-    source_total = prefix_add(vector_t'(source_score), vector_t'(update_increment), 1'b0);
+    headroom     = prefix_add(vector_t'(threshold), ~vector_t'(update_increment), 1'b1);
+    source_total = prefix_add(vector_t'(old_score), vector_t'(update_increment), 1'b0);
   end
 
-  logic        prepared_chain;
-  logic [28:0] prepared_increment;
+  logic        prepared_valid;
+  logic [8:0]  prepared_addr;
+  logic        prepared_first;
+  logic        prepared_last;
   logic [31:0] prepared_limit;
   logic        prepared_reaches;
   logic [31:0] prepared_source;
@@ -182,14 +142,12 @@ module cand_update #(
   end
 
   always_ff @(posedge clk) begin
-    prepared_addr      <= command_addr;
-    prepared_first     <= command_first;
-    prepared_last      <= command_last;
-    prepared_chain     <= command_match[0] && !command_first;
-    prepared_increment <= update_increment[28:0];
-    prepared_limit     <= headroom[31:0];
-    prepared_reaches   <= headroom[WIDTH-1] || headroom[31:0] == '0;
-    prepared_source    <= source_score;
+    prepared_addr    <= command_addr;
+    prepared_first   <= command_first;
+    prepared_last    <= command_last;
+    prepared_limit   <= headroom[31:0];
+    prepared_reaches <= headroom[WIDTH-1] || headroom[31:0] == '0;
+    prepared_source  <= old_score;
     if (command_first) begin
       prepared_score <= 32'(update_increment[28:0]);
     end else begin
@@ -198,49 +156,22 @@ module cand_update #(
   end
 
   // ==========================================================================
-  // Score add, threshold compare and entry update
+  // Threshold compare and entry update
   // ==========================================================================
 
-  logic [WIDTH:0] chain_total;
-  logic [31:0]    base_score;
   logic [WIDTH:0] margin;
-  logic [31:0]    new_score;
   logic           detected;
 
-  // Only a back-to-back update of one entry adds here, the rest was prepared
   always_comb begin
-    chain_total = prefix_add(vector_t'(recent_score[0]), vector_t'(prepared_increment), 1'b0);
-    base_score  = prepared_chain ? recent_score[0] : prepared_source;
-    margin      = prefix_add(vector_t'(base_score), ~vector_t'(prepared_limit), 1'b1);
-    detected    = prepared_last && (prepared_reaches || (!prepared_first && !margin[WIDTH-1]));
-    if (prepared_chain) begin
-      new_score = chain_total[31:0] | {32{chain_total[32]}};
-    end else begin
-      new_score = prepared_score;
-    end
+    margin   = prefix_add(vector_t'(prepared_source), ~vector_t'(prepared_limit), 1'b1);
+    detected = prepared_last && (prepared_reaches || (!prepared_first && !margin[WIDTH-1]));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 0; k < DEPTH; k++) begin
-        recent_valid[k] <= 1'b0;
-      end
       hit <= 1'b0;
     end else begin
-      recent_valid[0] <= prepared_valid;
-      for (int k = 1; k < DEPTH; k++) begin
-        recent_valid[k] <= recent_valid[k-1];
-      end
       hit <= prepared_valid && detected;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    recent_addr[0]  <= prepared_addr;
-    recent_score[0] <= new_score;
-    for (int k = 1; k < DEPTH; k++) begin
-      recent_addr[k]  <= recent_addr[k-1];
-      recent_score[k] <= recent_score[k-1];
     end
   end
 
@@ -273,7 +204,7 @@ module cand_update #(
       bank_addr <= est_rd_addr;
     end
     if (prepared_valid) begin
-      bank_wdata <= {31'b0, detected, new_score};
+      bank_wdata <= {31'b0, detected, prepared_score};
     end else begin
       bank_wdata <= lane_req_wdata;
     end
