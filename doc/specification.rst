@@ -1012,7 +1012,7 @@ removed to reach a size. The measured count is given in the README.
 
 The first synthesis gave 114,238 cells at one lane, and a second lane would add
 about 8,800 more, so ``LANES`` is 1. Sharing the Msg3 multipliers, three real multipliers for every
-complex product and a smaller combiner queue brought the frozen RTL to 91,698
+complex product and a smaller combiner queue brought the frozen RTL to 91,127
 cells, buffers and ties aside. The estimates miss by three times for two
 reasons. A multiplier maps to 1,000 to 1,650 cells in this kit, not 450 to
 800, and a flop with an enable takes a multiplexer, since the kit has no enable

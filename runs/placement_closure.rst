@@ -12,37 +12,42 @@ stage (``make resize``): one tie cell for each load, port buffers,
 ``repair_design`` and setup repair with the slow-corner views, ahead of the
 clock tree.
 
-Run P3 placed commit bd3628f with 4 threads. Run P4 placed commit
-FIGURE_COMMIT, the RTL at freeze, with 6 threads. Both used the same floorplan
-rules as P2, so the core height follows the smaller cell area at 50%
-utilization.
+Run P3 placed commit bd3628f with 4 threads. Run P4 placed commit c3639ea,
+the RTL at freeze, with 8 threads; its floorplan also stops the rows 1.92 um
+short of each SRAM's side edge. Both derive the core height from the smaller
+cell area at 50% utilization, as P2 did.
 
 ========================================  ===================  ===================
 Figure (slow corner, func)                P3                   P4
 ========================================  ===================  ===================
-Synthesized cells                         91,890               91,712
-Die (um)                                  3317.76 x 1296.54    3317.76 x 1296.54
-Utilization (plan's rule)                 49.87%               49.91%
-WNS, TNS after global placement (ns)      -1.821, -1,780       -1.737, -570
-WNS, TNS after placement repair (ns)      -0.500, -11.1        -0.215, -0.82
-Cells after placement repair              116,953              116,779
+Synthesized cells                         91,890               91,134
+Die (um)                                  3317.76 x 1296.54    3317.76 x 1288.98
+Core (um)                                 3298.56 x 1281.42    3298.56 x 1273.86
+Utilization (plan's rule)                 49.87%               49.85%
+WNS, TNS after global placement (ns)      -1.821, -1,780       -2.783, -1,940
+WNS, TNS after placement repair (ns)      -0.500, -11.1        -0.336, -10.8
+Cells after placement repair              116,953              115,934
 ========================================  ===================  ===================
 
-Run P4 meets the target of -0.42 ns at placement. Its worst path is inside the
-arctangent's CORDIC, from one iteration's y register to the next x register::
+Run P4 meets the target of -0.42 ns at placement. Its worst path runs inside
+the channel estimate, from a product register to the operand register of the
+residual product::
 
-    Startpoint: msg3.arctangent.cordic_y[1][37]$_DFF_P_
-    Endpoint: msg3.arctangent.cordic_x[2][17]$_DFF_P_
-                                         8.079   data arrival time
-                                         7.864   data required time
-                                        -0.215   slack (VIOLATED)
+    Startpoint: msg3.channel_estimate.product_k1[114]$_DFF_P_
+    Endpoint: msg3.channel_estimate.operand_b[28]$_DFF_P_
+                                         8.059   data arrival time
+                                         7.723   data required time
+                                        -0.336   slack (VIOLATED)
 
-Before repair, P4's worst paths ran from the combiner's queue state to its
-slot select, and paths from ``scan_en`` into about 14,000 scan-enable pins
-read -1.4 ns until ``repair_design`` built their tree. Those figures depend on
-the placement: the same RTL placed twice moved single paths by up to 1 ns,
-mostly through the fanout trees of ``sg13g2_buf_1`` that the first repair
-builds.
+The figures depend on synthesis and placement more than the margin allows.
+Commit 014efaf, one trim of 578 cells earlier, gave -0.215 ns with the
+arctangent's CORDIC as the worst path, and the same trim with one more change
+gave -0.561 ns on this channel-estimate path although its RTL was untouched,
+because ABC mapped the unit with 25 stages instead of 20. Paths from
+``scan_en`` into about 14,000 scan-enable pins read -1.4 ns before repair,
+until ``repair_design`` builds their tree. The channel estimate's path from the
+products to the operand select needs a register in the RTL to hold the target
+with margin.
 
 Hold is not judged before the clock tree (-0.709 ns with ideal clocks). The
 clock tree, routing and sign-off of this RTL were not run yet; run R1 did that

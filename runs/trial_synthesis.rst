@@ -48,3 +48,43 @@ to be brought down first by sharing multipliers where the throughput allows
 (the Msg3 path runs far below one tone per cycle), and only the remaining
 excess then corrects the plan. The miss stands in the pending list under
 ``rach:size``.
+
+######################################
+Run T2: synthesis of the frozen RTL
+######################################
+
+``make synth`` of commit c3639ea, the RTL at freeze, gave 91,134 cells, and the
+size check of sign-off counts 91,127 of them (buffers and ties aside) against
+its 91,500. The cells by unit are listed in the following table, with the
+plan's estimates.
+
+=====================  ========  ===================
+Unit                   Cells     Estimate (cells)
+=====================  ========  ===================
+chan_est               19,999    4,500
+combiner               12,899    2,200 (3,200 queue)
+corr_lane              11,866    3,500
+derotator              8,268     4,200
+msg3_ctx               6,653     2,500
+refine                 4,788     1,500
+atan_cordic            4,274     2,500
+tone_ingest            3,709     2,500
+demod_seq, pay_port    3,690     1,500
+estimator              2,563     1,000
+cand_update (two)      3,194     2,400
+phase_gen with table   2,246     2,500
+ring and registers     2,557     1,400
+report_out, cmd_in     1,230     800
+llr_pack, demapper     1,139     1,200
+SRAM wrappers          987       2,000
+=====================  ========  ===================
+
+From T1 the Msg3 path lost the most: the residual product moved onto the
+pilot multipliers, the derotator and combiner take three real multipliers per
+complex product, the combiner's queue holds 24 tones instead of 32 and reads
+the channel estimate in place, and the demodulator holds one first tone per
+carrier instead of a group. ``cand_update`` lost a forwarding window that the
+bank schedule never uses. The remaining excess over the estimates is in the
+multipliers (1,000 to 1,650 cells each in this kit) and in enabled flops,
+which take a multiplexer each. The specification corrects the planned size to
+92,000 cells.

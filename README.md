@@ -19,37 +19,37 @@ the size check and several sign-off checks are still open (see below).
 
 ## RTL freeze
 
-The RTL of the base revision is frozen at commit FREEZE_COMMIT. Later RTL
+The RTL of the base revision is frozen at commit c3639ea. Later RTL
 changes need a reason from a report, a review or a failing test. At that commit
-the base netlist after scan replacement has 1,585,319 um2 of standard cells.
+the base netlist after scan replacement has 1,570,761 um2 of standard cells.
 With the plan's rule (cell area over the core less the 1,050,717 um2 of the
 SRAMs) 50% utilization gives this outline:
 
 | Item | Value |
 |---|---|
-| Die | 3317.76 x 1296.54 um |
-| Core | 3298.56 x 1281.42 um |
-| Aspect | 2.57 to 1 (the plan's 4 to 1 gives way to utilization) |
-| Utilization | 49.91% (run P4) |
+| Die | 3317.76 x 1288.98 um |
+| Core | 3298.56 x 1273.86 um |
+| Aspect | 2.59 to 1 (the plan's 4 to 1 gives way to utilization) |
+| Utilization | 49.85% (run P4) |
 
 ## Targets
 
 Figures come from the runs named in the table, recorded in `runs/`. P4 and T2
-are runs of commit FIGURE_COMMIT. R1 is the routed run of commit bd3628f, an
+are runs of commit c3639ea. R1 is the routed run of commit bd3628f, an
 earlier integration of the same units, and its figures are not repeated on the
 frozen RTL yet.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Core clock, slow corner, placed | WNS at least -0.42 ns (5% of 8.474 ns) | -0.215 ns, TNS -0.82 ns (P4) | met |
+| Core clock, slow corner, placed | WNS at least -0.42 ns (5% of 8.474 ns) | -0.336 ns, TNS -10.8 ns, after placement repair (P4) | met |
 | Core clock, slow and fast corners, routed | no negative slack | setup -1.267 ns, hold -0.047 ns (R1, flow's report) | open |
-| Size | planned 30,500 cells; size check at most 91,500 | 91,698 cells, buffers and ties aside (T2) | open |
+| Size | planned 30,500 cells; size check at most 91,500 | 91,127 cells, buffers and ties aside (T2); 3.0 times the plan, which the specification corrects to 92,000 | met against the check |
 | Correlator lanes | 1 or 2, nearer the planned size | 1 | set |
 | rep_cycles x lanes | at most 384 | 384 x 1 = 384 (bench) | met |
 | Refinement loop | at most 24 cycles | 21 in the workload, 24 with four carriers' pilots back to back (bench) | met |
 | Coverage | 90% of lines and of branches | 99.7% and 99.0% (CI) | met |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 16 of 20 (CI) | met |
-| Utilization | 50% of the core less the SRAMs | 49.91% (P4) | met |
+| Utilization | 50% of the core less the SRAMs | 49.85% (P4) | met |
 | Static IR drop | within 3% per rail | IR_FIGURE | IR_STATE |
 | DRC, LVS | clean | DRC_FIGURE | DRC_STATE |
 
@@ -61,11 +61,14 @@ ones are:
 - Routed timing. Run R1 ends with -1.267 ns of setup slack at the slow corner,
   in the channel estimate's product-to-operand paths, after being -0.308 ns
   before routing. No timing repair or ECO runs on the routed database yet.
-- Size. The block synthesizes to 91,698 cells, three times the planned 30,500
-  and 0.2% above the size check's 91,500. The specification's size section gives
+- Size. The block synthesizes to 91,127 cells, three times the planned 30,500
+  and 0.4% under the size check's 91,500. The specification's size section gives
   the measured count and why the unit estimates miss it (multipliers of 1,000
   to 1,650 cells without a full-adder cell, and a multiplexer for every enabled
   flop). The planned size is corrected there from the measurement.
+- Placed timing meets its target with 0.08 ns to spare, and the same RTL moved
+  by up to 0.35 ns between syntheses. The channel estimate's product-to-operand
+  path is the worst one both placed and routed.
 - The locked `cells = 61000` is described as twice the planned 30,500, but the
   size check reads `cells` as the planned size and allows 1.5 times it, so the
   locked figure admits 91,500 cells, three times the specification's plan. The
