@@ -103,8 +103,8 @@ The chip connects to them from TopMetal2 straps that run east to west over the
 block, one VDD and one VSS strap in every 200 um of height. The IR-drop
 analysis of the block assumes VDD straps centred 100 um above the south edge of
 the core and every 200 um from there, and VSS straps 100 um above each VDD
-strap. This gives seven rows of each net over the 1,466.64 um core, and 308 VDD
-and 322 VSS feed points. The analysis takes the crossings of these straps with
+strap. This gives six rows of each net over the 1,273.86 um core of the frozen
+outline, and 264 VDD and 276 VSS feed points. The analysis takes the crossings of these straps with
 the block's TopMetal1 straps of the same net as ideal feed points. A chip grid
 at another pitch or offset needs the analysis to be run again, with the feed
 points regenerated from the power grid by the project's feed-point script.
