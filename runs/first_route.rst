@@ -91,4 +91,54 @@ without reset, a shrunk core and a late SRAM clock).
 3. Sign-off
 ===========
 
-SIGNOFF_SECTION
+``signoff run signoff/rach.toml -j 6`` ran on R1's database, GDS and
+netlists. The machine was shared with other runs, and the run was stopped
+after about 70 minutes so that the session could end, before gatesim, rtl,
+routing, drc, clocks, sdc, constrained, exceptions, goals and mutants had
+ended. No verdict line and no report.json were written, so the run is not a
+sign-off run, and nothing is recorded in runs/signoff.csv. The checks that
+ended are listed in the following table. Those marked "pass" failed only on
+a pending row written before the run, which then had nothing under it.
+
+===========  ======================  ===============================================================
+Check        Result                  Tool's line or figure
+===========  ======================  ===============================================================
+design       pass                    14 of 14 items
+bench        pass                    14 of 14 items
+coverage     pass                    3 of 3 items
+size         fail                    91876 cells (at most 91500), buffers and ties aside
+structure    fail                    1 unread input: tone_tuser[11] (the reserved bit, now allowed)
+antenna      fail                    net10202 on Metal3 at fanout10185/A (ratio 280.46, at most 200.00)
+equiv        pass                    compared only with scan_en = 0
+placement    pass
+grid         pass
+lvs          pass                    the SRAMs are black boxes, not checked inside
+crossings    pass
+power        pass                    activity from a run without cell delays
+ir           error                   power.sources ... lies on no wire of VDD
+macros       pass
+parasitics   pass
+corners      pass
+electrical   fail                    49 slew and 95 capacitance pins over at slow, 59 SRAM outputs over 64 fF at typical
+slack        fail                    setup -1.636 ns at slow, hold -0.004087 ns at fast on tone_tdata[1]
+===========  ======================  ===============================================================
+
+The slack check's worst setup path is the same channel-estimate path as the
+flow's, 0.37 ns worse with sign-off's own extraction::
+
+    fail setup/func/slow_1p08V_125C: -1.636 ns (at least 0),
+      msg3.channel_estimate.product_k1[17]$_DFF_P_/Q to
+      msg3.channel_estimate.operand_a[10]$_DFF_P_/D; 953 of 42734 endpoints miss
+
+The IR check could not run, because the feed points had been written for the
+earlier outline with a 1,466.64 um core. They are regenerated for the frozen
+outline. The electrical misses come from the absence of repair after global
+routing in the flow of bd3628f; the flow now repairs slew, capacitance and
+hold on global-route parasitics, which a routed run of the frozen RTL has yet
+to show. An earlier full run of the first-placement RTL reached DRC and did
+not finish it in over two hours, and its partial results showed M1.b and well
+markers where rows abut the SRAM side edges. The floorplan now stops the rows
+1.92 um short of each SRAM.
+
+Not run: the routed flow and sign-off on the frozen RTL (commit c3639ea),
+an ECO stage on the routed database, and the power and IR figures.

@@ -50,8 +50,8 @@ frozen RTL yet.
 | Coverage | 90% of lines and of branches | 99.7% and 99.0% (CI) | met |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 16 of 20 (CI) | met |
 | Utilization | 50% of the core less the SRAMs | 49.85% (P4) | met |
-| Static IR drop | within 3% per rail | IR_FIGURE | IR_STATE |
-| DRC, LVS | clean | DRC_FIGURE | DRC_STATE |
+| Static IR drop, power | within 3% per rail | not analysed: R1's feed points were written for an earlier outline | open |
+| DRC, LVS | clean | LVS passes (R1); DRC did not end in any run | open |
 
 ## Open items
 
@@ -73,7 +73,18 @@ ones are:
   size check reads `cells` as the planned size and allows 1.5 times it, so the
   locked figure admits 91,500 cells, three times the specification's plan. The
   item stays pending until the limit is corrected.
-- SIGNOFF_OPEN_SUMMARY
+- No whole sign-off run has ended. The sign-off run on R1 was stopped before
+  its gatesim, rtl, drc and clock checks ended (runs/first_route.rst). Of the
+  checks that ended, design, bench, coverage, equiv, placement, grid, lvs,
+  crossings, power, macros, parasitics and corners passed, and antenna,
+  electrical and slack failed. The routed flow and sign-off of the frozen RTL
+  are the next run.
+- The clock tree of `clk_core` misses the skew and insertion-delay targets of
+  the specification (0.613 ns against 0.30 ns, 3.202 ns against 2.5 ns in R1),
+  because the gated branches are deep and the free ones are delayed to match.
+- Power and IR drop from the workload's activity are not recorded yet.
+- The block's own IR budget of 2% (integration notes) is not checked by the
+  sign-off command, which holds the block to the specification's 3%.
 
 ## Layout of the repository
 
