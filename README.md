@@ -120,3 +120,8 @@ its Python module, Python 3, GNU make and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 Each stage is redone when the content of its inputs changes. The thread count is
 set by `THREADS` (default 8).
+
+The hand-off views are written to `build/rach/views/`. The block is one flat
+level with no hardened partition, so flat timing across a hierarchy does not
+apply: the sign-off's own timing check is the flat timing (`make flat-timing`
+says so).
