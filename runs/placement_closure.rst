@@ -52,3 +52,6 @@ with margin.
 Hold is not judged before the clock tree (-0.709 ns with ideal clocks). The
 clock tree, routing and sign-off of this RTL were not run yet; run R1 did that
 for P3's commit.
+
+The placement picture in doc/images/placement.png is run P4's placed database,
+drawn by ``make picture``: the SRAM rows in grey, standard cells in blue.
