@@ -93,9 +93,8 @@ without reset, a shrunk core and a late SRAM clock).
 
 ``signoff run signoff/rach.toml -j 6`` ran on R1's database, GDS and
 netlists. The machine was shared with other runs, and the run was stopped
-after about 70 minutes so that the session could end, before gatesim, rtl,
-routing, drc, clocks, sdc, constrained, exceptions, goals and mutants had
-ended. No verdict line and no report.json were written, so the run is not a
+after 77 minutes so that the session could end, before drc, goals, record
+and mutants had ended. No verdict line and no report.json were written, so the run is not a
 sign-off run, and nothing is recorded in runs/signoff.csv. The checks that
 ended are listed in the following table. Those marked "pass" failed only on
 a pending row written before the run, which then had nothing under it.
@@ -121,6 +120,13 @@ parasitics   pass
 corners      pass
 electrical   fail                    49 slew and 95 capacitance pins over at slow, 59 SRAM outputs over 64 fF at typical
 slack        fail                    setup -1.636 ns at slow, hold -0.004087 ns at fast on tone_tdata[1]
+exceptions   pass                    3 of 3 items
+constrained  pass                    19 of 19 items
+clocks       fail                    slew 247.43 ps (at most 150) at typical, pay_buf1.rdata[37] clock pin
+sdc          pass                    21 of 21 items
+routing      pass                    the router's checker skips some LEF58_ENCLOSURE rules
+gatesim      pass
+rtl          fail                    644 of 14364 registers' next states differ from the RTL
 ===========  ======================  ===============================================================
 
 The slack check's worst setup path is the same channel-estimate path as the
@@ -129,6 +135,11 @@ flow's, 0.37 ns worse with sign-off's own extraction::
     fail setup/func/slow_1p08V_125C: -1.636 ns (at least 0),
       msg3.channel_estimate.product_k1[17]$_DFF_P_/Q to
       msg3.channel_estimate.operand_a[10]$_DFF_P_/D; 953 of 42734 endpoints miss
+
+The rtl check compared only with ``scan_en`` at 0 and left 14 RTL registers
+and 104 netlist registers without a partner (``detect.reports.entry`` among
+them), while equiv and gatesim passed on the same netlists. The 644 registers
+that it reports are not diagnosed yet.
 
 The IR check could not run, because the feed points had been written for the
 earlier outline with a 1,466.64 um core. They are regenerated for the frozen

@@ -74,10 +74,10 @@ ones are:
   locked figure admits 91,500 cells, three times the specification's plan. The
   item stays pending until the limit is corrected.
 - No whole sign-off run has ended. The sign-off run on R1 was stopped before
-  its gatesim, rtl, drc and clock checks ended (runs/first_route.rst). Of the
-  checks that ended, design, bench, coverage, equiv, placement, grid, lvs,
-  crossings, power, macros, parasitics and corners passed, and antenna,
-  electrical and slack failed. The routed flow and sign-off of the frozen RTL
+  its drc check ended (runs/first_route.rst). Of the checks that ended, design,
+  bench, coverage, equiv, gatesim, placement, grid, routing, lvs, crossings,
+  power, macros, parasitics, corners, sdc, constrained and exceptions passed,
+  and antenna, electrical, slack, clocks and rtl failed. The routed flow and sign-off of the frozen RTL
   are the next run.
 - The clock tree of `clk_core` misses the skew and insertion-delay targets of
   the specification (0.613 ns against 0.30 ns, 3.202 ns against 2.5 ns in R1),
