@@ -47,7 +47,8 @@ inputs_cts       := $(OUT)/resize.odb flow/cts.tcl $(SCRIPTS) constraints/rach_f
 inputs_repair    := $(OUT)/cts.odb flow/repair.tcl $(SCRIPTS) constraints/rach_func.sdc
 inputs_grt       := $(OUT)/repair.odb flow/grt.tcl $(SCRIPTS) constraints/rach_func.sdc
 inputs_route     := $(OUT)/grt.odb flow/route.tcl $(SCRIPTS)
-inputs_final     := $(OUT)/route.odb flow/final.tcl $(SCRIPTS) constraints/rach_func.sdc
+inputs_eco       := $(OUT)/route.odb flow/extract.tcl flow/eco.tcl $(SCRIPTS) constraints/rach_func.sdc
+inputs_final     := $(OUT)/eco.odb flow/final.tcl flow/extract.tcl flow/report.tcl $(SCRIPTS) constraints/rach_func.sdc
 inputs_gds       := $(OUT)/final.odb flow/gds.py
 inputs_views     := $(OUT)/final.odb flow/views.tcl $(SCRIPTS) constraints/rach_func.sdc constraints/rach_shift.sdc
 
@@ -97,9 +98,19 @@ $(OUT)/grt.odb: $(OUT)/grt.hash
 $(OUT)/route.odb: $(OUT)/route.hash
 	$(call stage,route,$(OPENROAD) flow/route.tcl)
 
-# The final stage also writes final.def, final.v, final.spef and final.sdc
+# Each corner's parasitics come from a session of their own
+$(OUT)/eco.odb: $(OUT)/eco.hash
+	$(call stage,extract_route_slow,EXTRACT_STAGE=route EXTRACT_CORNER=slow $(OPENROAD) flow/extract.tcl)
+	$(call stage,extract_route_fast,EXTRACT_STAGE=route EXTRACT_CORNER=fast $(OPENROAD) flow/extract.tcl)
+	$(call stage,eco,$(OPENROAD) flow/eco.tcl)
+
+# The final stage also writes final.def, final.v, final_CORNER.spef and final.sdc
 $(OUT)/final.odb: $(OUT)/final.hash
 	$(call stage,final,$(OPENROAD) flow/final.tcl)
+	$(call stage,extract_final_slow,EXTRACT_STAGE=final EXTRACT_CORNER=slow $(OPENROAD) flow/extract.tcl)
+	$(call stage,extract_final_fast,EXTRACT_STAGE=final EXTRACT_CORNER=fast $(OPENROAD) flow/extract.tcl)
+	$(call stage,extract_final_typical,EXTRACT_STAGE=final EXTRACT_CORNER=typical $(OPENROAD) flow/extract.tcl)
+	$(call stage,report,$(OPENROAD) flow/report.tcl)
 
 $(OUT)/final.gds: $(OUT)/gds.hash
 	$(call stage,gds,$(KLAYOUT_PY) flow/gds.py $(OUT)/final.def $@ rach_top \
@@ -115,7 +126,7 @@ $(OUT)/views/rach.lef: $(OUT)/views.hash $(OUT)/final.gds
 	$(call stage,views_typical,VIEW_CORNER=typical $(OPENROAD) flow/views.tcl)
 	$(call stage,views_shift,VIEW_CORNER=slow VIEW_MODE=shift $(OPENROAD) flow/views.tcl)
 	cp $(OUT)/final.v $(OUT)/views/rach.v
-	cp $(OUT)/final.spef $(OUT)/views/rach.spef
+	for corner in slow fast typical; do cp $(OUT)/final_$$corner.spef $(OUT)/views/rach_$$corner.spef; done
 	cp $(OUT)/final.sdc $(OUT)/views/rach_func.sdc
 	cp $(OUT)/final.gds $(OUT)/views/rach.gds
 
@@ -129,6 +140,7 @@ cts:       $(OUT)/cts.odb
 repair:    $(OUT)/repair.odb
 grt:       $(OUT)/grt.odb
 route:     $(OUT)/route.odb
+eco:       $(OUT)/eco.odb
 final:     $(OUT)/final.odb
 gds:       $(OUT)/final.gds
 views:     $(OUT)/views/rach.lef

@@ -8,8 +8,9 @@ Sorrel-RACH Integration Notes
 
 Sorrel-RACH is delivered as one hard block, ``rach``, with the top module
 ``rach_top``. The hand-off views are GDS, LEF, Liberty at the slow, fast and
-typical corners, the netlist, SPEF and SDC for the ``func`` and ``shift``
-modes. The outline is about 3.3 mm wide with the long edges facing north and
+typical corners, the netlist, SPEF at each corner (maximum RC with the slow
+cells, minimum RC with the fast ones, nominal with the typical ones) and SDC for
+the ``func`` and ``shift`` modes. The outline is about 3.3 mm wide with the long edges facing north and
 south. Its height is set at RTL freeze from the first synthesis and given in the
 README. The final revision keeps the outline and every pin of the base revision,
 so the chip needs no change when it is absorbed.

@@ -5,7 +5,7 @@
 source flow/load.tcl
 
 read_corners
-read_db $out/route.odb
+read_db $out/eco.odb
 set_wire_parasitics
 set block [ord::get_db_block]
 
@@ -35,29 +35,10 @@ regexp {Found (\d+) net violations} $log -> antenna_nets
 # ----------------------------------------------------------------------------
 # Checkpoint and exchange files
 # ----------------------------------------------------------------------------
-# The database and DEF are written ahead of extraction, which drops the
-# router's patches
+# Extraction runs in sessions of its own, one for each corner's rules
 write_db $out/final.odb
 write_def $out/final.def
 write_verilog $out/final.v
-
-# ----------------------------------------------------------------------------
-# Timing on extracted parasitics
-# ----------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $out/final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $out/final.spef
-}
-set ::clock_tree_built 1
-read_constraints $sdc_func
-foreach corner {slow fast} {
-    read_spef -corner $corner $out/final.spef
-}
-set_propagated_clock [all_clocks]
-report_stage final
-write_sdc -no_timestamp $out/final.sdc
-set report [open $out/reports/final_summary.rpt a]
+set report [open $out/reports/final_checks.rpt w]
 puts $report [format "%-24s %10s" "antenna nets" $antenna_nets]
 close $report

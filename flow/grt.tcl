@@ -40,18 +40,26 @@ if {$overflow > 0} {
 # ----------------------------------------------------------------------------
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
-# Slew and capacitance first, then hold at both corners. Setup is left to the
-# RTL, since repair here costs more than it gains on the misses that remain.
+# The router tracks what each repair changes between its start and end marks,
+# and routes only those nets again
 estimate_parasitics -global_routing
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 global_route -start_incremental
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
 
+# Setup here sees the routes' detours, which placement estimates miss by about
+# a nanosecond, and reads close to the sign-off extraction at the slow corner
 estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns $repair_tns_percent -skip_last_gasp
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/congestion_setup.rpt
+
+estimate_parasitics -global_routing
+global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations \
     -max_buffer_percent $hold_buffer_limit
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/congestion_hold.rpt
 check_placement -verbose

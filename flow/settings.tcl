@@ -150,6 +150,7 @@ set layer_adjustments {
     Metal4    0.15
     Metal5    0.15
 }
+set route_setup_margin 0.10
 set route_slew_margin  20
 set route_cap_margin   20
 set antenna_diode      sg13g2_antennanp
@@ -159,6 +160,12 @@ set antenna_rounds     3
 set route_end_iteration 64
 
 # ----------------------------------------------------------------------------
+# Repair on the routed database
+# ----------------------------------------------------------------------------
+set eco_setup_margin   0.05
+set eco_hold_margin    0.05
+
+# ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------
 # Filler only: decap cells next to routed wires break Metal1 spacing
@@ -166,4 +173,10 @@ set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set cell_gds           $kit_ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 set sram_gds           $kit_ref/sg13g2_sram/gds/$sram_master.gds
 set layer_map          $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
-set rcx_rules          $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# Extraction rules by corner: maximum RC with the slow cells, minimum with the
+# fast ones, as the sign-off timing pairs them
+set rcx_dir            $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+set rcx_rules          [dict create \
+    slow    $rcx_dir/ihp-sg13g2.max.magic.rules \
+    fast    $rcx_dir/ihp-sg13g2.min.magic.rules \
+    typical $rcx_dir/ihp-sg13g2.nom.magic.rules]

@@ -14,7 +14,7 @@ foreach lib $libs {
     read_liberty $lib
 }
 read_db $out/final.odb
-read_spef $out/final.spef
+read_spef $out/final_$corner.spef
 
 # The chip drives the block's ports itself, so the view leaves out the SDC's
 # driving cell, which would otherwise be counted into every arc
@@ -27,7 +27,7 @@ close $source
 close $copy
 set ::clock_tree_built 1
 read_constraints $views/rach_${mode}_view.sdc
-read_spef $out/final.spef
+read_spef $out/final_$corner.spef
 set_propagated_clock [all_clocks]
 
 # Constraints as measured on this layout, in plain SDC

@@ -5,8 +5,8 @@
 source flow/settings.tcl
 set out $::env(BUILD_DIR)
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$out/final.odb"}]
-set spef     [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "$out/final.spef"}]
 set corner   [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "slow"}]
+set spef     [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "$out/final_$corner.spef"}]
 
 # ----------------------------------------------------------------------------
 # Targets

@@ -5,6 +5,9 @@
 include = ["signoff/rach.limits.toml", "signoff/rach.power.toml"]
 design  = "design.json"
 
+# Time-outs doubled for the 4.3 mm2 die, whose DRC alone takes hours
+patience = 2
+
 # ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------

@@ -1,0 +1,112 @@
+# ============================================================================
+# eco.tcl    Timing repair on the routed database
+# ============================================================================
+
+source flow/load.tcl
+
+read_corners
+read_db $out/route.odb
+set_wire_parasitics
+set ::clock_tree_built 1
+read_constraints $sdc_func
+foreach corner {slow fast} {
+    read_spef -corner $corner $out/route_$corner.spef
+}
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+set block [ord::get_db_block]
+report_stage eco_start
+
+# ----------------------------------------------------------------------------
+# Snapshot
+# ----------------------------------------------------------------------------
+# A net is routed again when one of its cells is new, resized or moved, or
+# when the repair changed the pins on it
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] {
+        string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]
+}
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins_before [$net getName] [net_pins $net]
+}
+
+# ----------------------------------------------------------------------------
+# Repair on extracted parasitics
+# ----------------------------------------------------------------------------
+# Nets that the repair creates have no extracted parasitics, so buffering is
+# left to the global-route stage and setup is mended by sizing here
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_last_gasp
+repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations \
+    -max_buffer_percent $hold_buffer_limit
+detailed_placement
+check_placement -verbose
+
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set changed $name $net
+    }
+}
+set wires 0
+dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr wires
+    }
+}
+puts "eco: [dict size $changed] nets changed, $wires wires removed"
+global_route -end_incremental -congestion_report_file $out/reports/congestion_eco.rpt
+global_connect
+
+# ----------------------------------------------------------------------------
+# Routing of the changed nets
+# ----------------------------------------------------------------------------
+set_routing_layers -signal $signal_layers
+set route_args [list -droute_end_iter $route_end_iteration -verbose 1]
+detailed_route {*}$route_args -output_drc $out/reports/eco_drc.rpt
+
+proc antenna_nets {} {
+    global out
+    utl::teeStringBegin
+    check_antennas -report_file $out/reports/eco_antennas.rpt
+    set log [utl::teeStringEnd]
+    if {![regexp {Found (\d+) net violations} $log -> violations]} {
+        error "no antenna count in the checker's report"
+    }
+    return $violations
+}
+
+for {set round 1} {$round <= $antenna_rounds && [antenna_nets] > 0} {incr round} {
+    repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
+    detailed_placement
+    check_placement -verbose
+    global_connect
+    detailed_route {*}$route_args -output_drc $out/reports/eco_drc.rpt
+}
+puts "antenna nets left: [antenna_nets]"
+
+set report [open $out/reports/eco_summary.rpt w]
+puts $report [format "%-24s %10d" "nets routed again" [dict size $changed]]
+close $report
+write_db $out/eco.odb

@@ -1,0 +1,16 @@
+# ============================================================================
+# report.tcl    Timing of the final database on extracted parasitics
+# ============================================================================
+
+source flow/load.tcl
+
+read_corners
+read_db $out/final.odb
+set ::clock_tree_built 1
+read_constraints $sdc_func
+foreach corner {slow fast} {
+    read_spef -corner $corner $out/final_$corner.spef
+}
+set_propagated_clock [all_clocks]
+report_stage final
+write_sdc -no_timestamp $out/final.sdc
