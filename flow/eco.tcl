@@ -45,8 +45,7 @@ foreach net [$block getNets] {
 # left to the global-route stage and setup is mended by sizing here
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_last_gasp
-repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations \
-    -max_buffer_percent $hold_buffer_limit
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_limit
 detailed_placement
 check_placement -verbose
 

@@ -52,14 +52,16 @@ global_route -end_incremental -congestion_report_file $out/reports/congestion_re
 # a nanosecond, and reads close to the sign-off extraction at the slow corner
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin $route_setup_margin -repair_tns $repair_tns_percent -skip_last_gasp
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_last_gasp
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/congestion_setup.rpt
 
+# Hold buffers may not cost setup here. Allowed to, the repair put a 0.64 ns
+# delay cell ahead of a select register's whole fanout tree to mend a scan
+# input at its end, and setup fell from -0.28 to -0.95 ns.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations \
-    -max_buffer_percent $hold_buffer_limit
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/congestion_hold.rpt
 check_placement -verbose
