@@ -222,13 +222,14 @@ check-cases: $(OUT)/final.odb $(SIM)/cells.v
 	$(OPENROAD) tests/cases/late_sram_clock.tcl
 	! CHECK_DB=$(OUT)/cases/late_sram_clock.odb $(OPENROAD) scripts/check_clocks.tcl
 
-# Everything from a clean checkout to GDS, the sign-off and the own checks
+# Everything from a clean checkout to GDS, the sign-off and the own checks.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run's figures.
 signoff:
 	@status=0; \
 	for target in views scan-flush reset-x check-utilization check-clocks flat-timing check-cases; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/rach || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/rach $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # Every part runs, so that one landing shows all that fails

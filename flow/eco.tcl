@@ -9,10 +9,22 @@ read_db $out/route.odb
 set_wire_parasitics
 set ::clock_tree_built 1
 read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+
+# The repair needs the global router's routes of every net, which the
+# database does not keep once the antenna rounds have changed some nets
+# (RSZ-0074), and the router's marks, without which a pin swap stops in its
+# callback. Nets that the repair changes are estimated from those routes, and
+# all others read the extracted parasitics.
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 100 -allow_congestion
+global_route -start_incremental
+estimate_parasitics -global_routing
 foreach corner {slow fast} {
     read_spef -corner $corner $out/route_$corner.spef
 }
-set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set block [ord::get_db_block]
 report_stage eco_start
@@ -41,10 +53,11 @@ foreach net [$block getNets] {
 # ----------------------------------------------------------------------------
 # Repair on extracted parasitics
 # ----------------------------------------------------------------------------
-# Nets that the repair creates have no extracted parasitics, so buffering is
-# left to the global-route stage and setup is mended by sizing here
-global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_last_gasp
+# Setup is mended by sizing and pin swaps here, so that few nets change.
+# Buffer removal stops the router when it merges a net that lies within one
+# of its cells (GRT-0013).
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal \
+    -skip_gate_cloning -skip_last_gasp
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_limit
 detailed_placement
 check_placement -verbose
@@ -66,12 +79,18 @@ foreach net [$block getNets] {
         dict set changed $name $net
     }
 }
+# A pin taken off and put back marks its net for routing
 set wires 0
 dict for {name net} $changed {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
         incr wires
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
     }
 }
 puts "eco: [dict size $changed] nets changed, $wires wires removed"
