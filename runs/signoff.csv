@@ -1,0 +1,19 @@
+name,figure,value
+rach,bench_cycles,100097
+rach,bench_lanes,1
+rach,bench_loop_cycles,21
+rach,bench_rep_cycles,384
+rach,cell_area_um2,1.92006e+06
+rach,core_area_um2,4.2019e+06
+rach,correlator_lane_cycles,384
+rach,die_area_um2,4.27653e+06
+rach,excepted_endpoints,1908
+rach,exceptions,15
+rach,hold_slack_ns,0.081393
+rach,max_delays_ns,48.474
+rach,period_ns,8.474
+rach,power_mw,96.0471
+rach,setup_slack_ns,-0.760439
+rach,synth_cells,91127
+rach,timed_endpoints,72265
+rach,wire_length_um,5.31282e+06
