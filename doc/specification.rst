@@ -747,9 +747,9 @@ Stage                                              Cycles
 =================================================  ======
 Port register and ingest classification            2
 Pilot rotation with precomputed sine and cosine    2
-DMRS correlation and channel sum                   1
-Residual product and antenna sum                   2
-Register to the arctangent unit                    1
+DMRS correlation and channel sum                   2
+Residual product                                   1
+Antenna sum into the arctangent request register   1
 Arctangent (normalize, 10 iterations, quadrant)    6
 Register back and loop filter                      1
 Phase of the first data tone                       2
@@ -765,6 +765,13 @@ generator and derotator ahead of the data stream. It does not wait for space in
 the combiner queue, and no group of data tones starts while a loop result is
 due. Refinement has priority at the arctangent unit, so the loop never waits
 for the estimator.
+
+The channel sum takes two cycles. The first compresses each correlation term
+to two rows and the carry out of its low 11 bits, and the second adds them to
+the estimate, so that no cycle holds both the product rows and the carry
+propagation. The residual's antenna sum is not registered in the channel
+estimate but feeds the arctangent request register in refinement directly,
+which keeps the loop at 21 cycles.
 
 The residual product runs on the six multipliers of the pilot rotation, in the
 cycle after the slot's last pilot tone has been added into its estimate. A

@@ -129,8 +129,8 @@ module chan_est (
   // ---------------------------------------------------------------------------
 
   // Sklansky adders, written out so that each carry takes log2 levels.
-  // Adders 0 and 1 form the pre-sums of the multipliers, 2 to 5 finish the
-  // products into the estimate, and 6 and 7 sum the residual.
+  // Adders 0 and 1 form the pre-sums of the multipliers, 2 to 5 add the
+  // correlation terms into the estimate, and 6 and 7 sum the residual.
   localparam int ADDERS = 8;
   logic [ADDERS-1:0][W-1:0] add_a;
   logic [ADDERS-1:0][W-1:0] add_b;
@@ -141,7 +141,7 @@ module chan_est (
     if (n < 2) begin
       return 17;
     end else if (n < 6) begin
-      return W;
+      return ACC;
     end else begin
       return RES;
     end
@@ -427,6 +427,7 @@ module chan_est (
   logic                   product_residual;
   logic [1:0]             product_carrier;
   logic [3:0]             product_tone;
+  logic [1:0]             sum_carrier;
   logic [1:0][1:0][11:0]  channel;
   logic [1:0][47:0]       estimate [4];
 
@@ -438,16 +439,29 @@ module chan_est (
     end
   end
 
+  // One-hot selects of the previous estimate and of the stored base, each
+  // registered a stage ahead of its use to keep the carrier's fanout off the
+  // sum stage
+  logic [3:0][1:0]        previous_select;
+  logic [3:0]             base_select;
+  logic                   base_zero;
+  logic                   base_forward;
+
   always_ff @(posedge clk_gated) begin
     logic [25:0] factor;
     logic [47:0] previous;
 
     factor   = next_tone[95:70];
-    previous = estimate[product_carrier][!slot_parity[product_carrier]];
+    previous = '0;
+    for (int c = 0; c < 4; c++) begin
+      for (int p = 0; p < 2; p++) begin
+        previous = previous | ({48{previous_select[c][p]}} & estimate[c][p]);
+      end
+    end
 
     operand_residual <= residual_slot;
     if (residual_slot) begin
-      operand_carrier <= product_carrier;
+      operand_carrier <= sum_carrier;
       for (int a = 0; a < 2; a++) begin
         operand_a[a] <= 16'(signed'(channel[a][0]));
         operand_b[a] <= 16'(signed'(channel[a][1]));
@@ -473,16 +487,6 @@ module chan_est (
   logic [1:0][1:0][W-1:0] product_k1;
   logic [1:0][1:0][W-1:0] product_k2;
   logic [1:0][1:0][W-1:0] product_k3;
-  logic [3:0][10:0]       magnitude;
-
-  // Decisions of the next stage, registered here to keep their fanout off it
-  logic                   residual_next;
-  logic [3:0]             accumulate_write;
-  logic [3:0][1:0]        estimate_write;
-  logic [3:0][ACC-1:0]    stored_base;
-  logic [3:0][ACC-1:0]    total;
-  logic [3:0][ACC-1:0]    accumulator [4];
-
 
   for (genvar a = 0; a < 2; a++) begin : pre_sum
     assign add_a[a]     = W'(signed'(operand_a[a]));
@@ -490,24 +494,11 @@ module chan_est (
     assign add_carry[a] = 1'b0;
   end
 
-  assign residual_coming = operand_valid && !operand_residual && (operand_tone == 4'd11);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_valid    <= 1'b0;
-      residual_next    <= 1'b0;
-      accumulate_write <= '0;
-      estimate_write   <= '0;
+      product_valid <= 1'b0;
     end else begin
       product_valid <= operand_valid;
-      residual_next <= residual_coming;
-      for (int c = 0; c < 4; c++) begin
-        accumulate_write[c]  <= operand_valid && !operand_residual && (operand_carrier == 2'(c));
-        estimate_write[c][0] <= operand_valid && !operand_residual && (operand_carrier == 2'(c)) &&
-                                (operand_tone == 4'd11) && !slot_parity[c];
-        estimate_write[c][1] <= operand_valid && !operand_residual && (operand_carrier == 2'(c)) &&
-                                (operand_tone == 4'd11) && slot_parity[c];
-      end
     end
   end
 
@@ -515,6 +506,11 @@ module chan_est (
     product_residual <= operand_residual;
     product_carrier  <= operand_carrier;
     product_tone     <= operand_tone;
+    base_zero    <= operand_tone == 4'd0;
+    base_forward <= product_valid && !product_residual && (product_carrier == operand_carrier);
+    for (int c = 0; c < 4; c++) begin
+      base_select[c] <= operand_carrier == 2'(c);
+    end
     for (int a = 0; a < 2; a++) begin
       logic [13:0] sum;
       logic [13:0] difference;
@@ -524,27 +520,10 @@ module chan_est (
       product_k2[a] <= compress(booth_rows(17'(signed'(operand_a[a])), sum, 7));
       product_k3[a] <= compress(booth_rows(17'(signed'(operand_b[a])), difference, 7));
     end
-
-    // Estimate that the next tone adds to: none for tone 0, the sum formed
-    // now for the same carrier's previous tone, or the stored one
-    if (operand_tone == 4'd0) begin
-      stored_base <= '0;
-    end else if (product_valid && !product_residual && (product_carrier == operand_carrier)) begin
-      stored_base <= total;
-    end else begin
-      stored_base <= accumulator[operand_carrier];
-    end
-
-    // Component magnitudes of the new estimate for the re-score
-    for (int k = 0; k < 4; k++) begin
-      logic [11:0] component;
-      component    = (k[0] ? operand_b[k >> 1][11:0] : operand_a[k >> 1][11:0]);
-      magnitude[k] <= component[11] ? 11'(-component) : component[10:0];
-    end
   end
 
   // ---------------------------------------------------------------------------
-  // Product sums and DMRS correlation
+  // Product sums and DMRS correlation terms
   // ---------------------------------------------------------------------------
 
   // k1 - k3 and k1 - k2 in carry-save form, with the two carries of each
@@ -561,6 +540,130 @@ module chan_est (
     assign imaginary_first   = full_add(product_k1[a][0], product_k1[a][1], ~product_k2[a][0], 1'b1);
     assign imaginary_rows[a] = full_add(imaginary_first[0], imaginary_first[1], ~product_k2[a][1], 1'b1);
   end
+
+  // Each correlation term enters the estimate shifted right by 11. Its two
+  // rows are kept from bit 11 up, with the carry out of the bits below, so
+  // that the sum stage adds floor(x / 2048) with a single adder.
+  logic [3:0][1:0][ACC-1:0] term_high;
+  logic [3:0]               term_carry;
+
+  // Decisions of the sum stage, registered here to keep their fanout off it
+  logic                     residual_next;
+  logic [3:0]               accumulate_write;
+  logic [3:0][1:0]          estimate_write;
+  logic [3:0][ACC-1:0]      stored_base;
+  logic [3:0][ACC-1:0]      total;
+  logic [3:0][ACC-1:0]      accumulator [4];
+
+  assign residual_coming = product_valid && !product_residual && (product_tone == 4'd11);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      residual_next    <= 1'b0;
+      accumulate_write <= '0;
+      estimate_write   <= '0;
+    end else begin
+      residual_next <= residual_coming;
+      for (int c = 0; c < 4; c++) begin
+        accumulate_write[c]  <= product_valid && !product_residual && (product_carrier == 2'(c));
+        estimate_write[c][0] <= product_valid && !product_residual && (product_carrier == 2'(c)) &&
+                                (product_tone == 4'd11) && !slot_parity[c];
+        estimate_write[c][1] <= product_valid && !product_residual && (product_carrier == 2'(c)) &&
+                                (product_tone == 4'd11) && slot_parity[c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    logic [3:0][1:0][W-1:0] term;
+    logic [3:0][ACC-1:0]    stored;
+
+    term[0] = real_rows[0];
+    term[1] = imaginary_rows[0];
+    term[2] = real_rows[1];
+    term[3] = imaginary_rows[1];
+    for (int k = 0; k < 4; k++) begin
+      term_high[k]  <= {term[k][1][W-1:11], term[k][0][W-1:11]};
+      term_carry[k] <= 1'(12'({1'b0, term[k][0][10:0]} + {1'b0, term[k][1][10:0]}) >> 11);
+    end
+    sum_carrier <= product_carrier;
+    for (int c = 0; c < 4; c++) begin
+      previous_select[c][0] <= (product_carrier == 2'(c)) && slot_parity[c];
+      previous_select[c][1] <= (product_carrier == 2'(c)) && !slot_parity[c];
+    end
+
+    // Estimate that the next term adds to: none for tone 0, the sum formed
+    // now for the same carrier's previous tone, or the stored one
+    stored = '0;
+    for (int c = 0; c < 4; c++) begin
+      stored = stored | ({4*ACC{base_select[c]}} & accumulator[c]);
+    end
+    if (base_zero) begin
+      stored_base <= '0;
+    end else if (base_forward) begin
+      stored_base <= total;
+    end else begin
+      stored_base <= stored;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Estimate sum
+  // ---------------------------------------------------------------------------
+
+  // floor((2048 e + x) / 2048) = e + floor(x / 2048), with the carry out of
+  // the low bits of x in the free bit of the carry row
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      logic [1:0][W-1:0] rows;
+      rows             = full_add(W'(term_high[k][0]), W'(term_high[k][1]), W'(stored_base[k]), term_carry[k]);
+      add_a[2 + k]     = rows[0];
+      add_b[2 + k]     = rows[1];
+      add_carry[2 + k] = 1'b0;
+      total[k]         = add_sum[2 + k][ACC-1:0];
+      channel[k >> 1][k & 1] = total[k][ACC-1:9];
+    end
+  end
+
+  // Estimate write
+  assign residual_slot = residual_next;
+
+  // The slot's estimate is copied from the accumulator in the next cycle, so
+  // that the sum drives only the accumulator, the forward and the operands.
+  // Nothing reads an estimate of the same parity within the cycle gained.
+  logic [3:0][1:0] estimate_copy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      estimate_copy <= '0;
+    end else begin
+      estimate_copy <= estimate_write;
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    for (int c = 0; c < 4; c++) begin
+      if (accumulate_write[c]) begin
+        accumulator[c] <= total;
+      end
+      for (int p = 0; p < 2; p++) begin
+        if (estimate_copy[c][p]) begin
+          for (int k = 0; k < 4; k++) begin
+            estimate[c][p][12*k +: 12] <= accumulator[c][k][ACC-1:9];
+          end
+        end
+      end
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : export_estimate
+    assign slot_h[96*c +: 48]      = estimate[c][0];
+    assign slot_h[96*c + 48 +: 48] = estimate[c][1];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Residual and magnitude
+  // ---------------------------------------------------------------------------
 
   // The residual adds the two antennas' rows on its own adders
   logic [1:0][W-1:0] residual_real;
@@ -581,56 +684,20 @@ module chan_est (
   assign add_b[7]     = residual_imaginary[1];
   assign add_carry[7] = 1'b0;
 
-  // Correlation term of the pilot tone, shifted right by 11, added to the
-  // estimate. The estimate enters at bit 11, so that one adder both resolves
-  // the product and adds: floor((2048 e + x) / 2048) = e + floor(x / 2048).
+  // The residual leaves from the product registers without a register of
+  // its own. The refinement unit registers it in the cycle that the register
+  // here would have taken, so the sum stage costs no cycle of the loop.
+  assign res_valid   = product_valid && product_residual;
+  assign res_carrier = product_carrier;
+  assign res_x       = 32'(signed'(add_sum[6][RES-1:0]));
+  assign res_y       = 32'(signed'(add_sum[7][RES-1:0]));
 
-  always_comb begin
-    logic [3:0][1:0][W-1:0] term;
+  // mag = max(|I|, |Q|) + min(|I|, |Q|) / 2 per antenna, from the estimate
+  // while the residual is in the operand register
+  function automatic logic [10:0] component_magnitude(input logic [11:0] component);
+    return component[11] ? 11'(-component) : component[10:0];
+  endfunction
 
-    term[0] = real_rows[0];
-    term[1] = imaginary_rows[0];
-    term[2] = real_rows[1];
-    term[3] = imaginary_rows[1];
-    for (int k = 0; k < 4; k++) begin
-      logic [W-1:0]      base;
-      logic [1:0][W-1:0] rows;
-      base             = {stored_base[k], 11'd0};
-      rows             = full_add(term[k][0], term[k][1], base, 1'b0);
-      add_a[2 + k]     = rows[0];
-      add_b[2 + k]     = rows[1];
-      add_carry[2 + k] = 1'b0;
-      total[k]         = add_sum[2 + k][W-1:11];
-      channel[k >> 1][k & 1] = total[k][ACC-1:9];
-    end
-  end
-
-  // Estimate write
-  assign residual_slot = residual_next;
-
-  always_ff @(posedge clk_gated) begin
-    for (int c = 0; c < 4; c++) begin
-      if (accumulate_write[c]) begin
-        accumulator[c] <= total;
-      end
-      for (int p = 0; p < 2; p++) begin
-        if (estimate_write[c][p]) begin
-          estimate[c][p] <= channel;
-        end
-      end
-    end
-  end
-
-  for (genvar c = 0; c < 4; c++) begin : export_estimate
-    assign slot_h[96*c +: 48]      = estimate[c][0];
-    assign slot_h[96*c + 48 +: 48] = estimate[c][1];
-  end
-
-  // ---------------------------------------------------------------------------
-  // Residual and magnitude
-  // ---------------------------------------------------------------------------
-
-  // mag = max(|I|, |Q|) + min(|I|, |Q|) / 2 per antenna
   function automatic logic [12:0] approximate_magnitude(input logic [10:0] in_phase, input logic [10:0] quadrature);
     logic [10:0] larger;
     logic [10:0] smaller;
@@ -639,22 +706,17 @@ module chan_est (
     return {2'd0, larger} + {3'd0, smaller[10:1]};
   endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      res_valid <= 1'b0;
-    end else begin
-      res_valid <= product_valid && product_residual;
+  logic [1:0][12:0] antenna_magnitude;
+
+  always_ff @(posedge clk_gated) begin
+    if (operand_residual) begin
+      for (int a = 0; a < 2; a++) begin
+        antenna_magnitude[a] <= approximate_magnitude(component_magnitude(operand_a[a][11:0]),
+                                                      component_magnitude(operand_b[a][11:0]));
+      end
     end
   end
 
-  always_ff @(posedge clk_gated) begin
-    if (product_residual) begin
-      res_x       <= 32'(signed'(add_sum[6][RES-1:0]));
-      res_y       <= 32'(signed'(add_sum[7][RES-1:0]));
-      res_mag     <= {1'b0, approximate_magnitude(magnitude[0], magnitude[1])} +
-                     {1'b0, approximate_magnitude(magnitude[2], magnitude[3])};
-      res_carrier <= product_carrier;
-    end
-  end
+  assign res_mag = {1'b0, antenna_magnitude[0]} + {1'b0, antenna_magnitude[1]};
 
 endmodule
