@@ -20,6 +20,7 @@
     "rtl/atan_cordic.sv",
     "rtl/pay_port.sv",
     "rtl/demod_seq.sv",
+    "rtl/prefix_adder.sv",
     "rtl/chan_est.sv",
     "rtl/refine.sv",
     "rtl/phase_gen.sv",

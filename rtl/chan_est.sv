@@ -128,7 +128,6 @@ module chan_est (
   // Prefix adders
   // ---------------------------------------------------------------------------
 
-  // Sklansky adders, written out so that each carry takes log2 levels.
   // Adders 0 and 1 form the pre-sums of the multipliers, 2 to 5 add the
   // correlation terms into the estimate, and 6 and 7 sum the residual.
   localparam int ADDERS = 8;
@@ -147,39 +146,22 @@ module chan_est (
     end
   endfunction
 
+  // Each adder is a module of its own, so that synthesis maps its carry tree
+  // for delay and does not trade it for area against the unit's other paths
   for (genvar n = 0; n < ADDERS; n++) begin : adder
     localparam int WIDTH = adder_width(n);
-    localparam int LEVELS = $clog2(WIDTH);
-    logic [LEVELS:0][WIDTH-1:0] carry_generate;
-    logic [LEVELS-1:0][WIDTH-1:0] carry_propagate;
-    logic [WIDTH-1:0] operand_a;
-    logic [WIDTH-1:0] operand_b;
-    logic [WIDTH-1:0] half_sum;
+    logic [WIDTH-1:0] sum;
 
-    assign operand_a          = add_a[n][WIDTH-1:0];
-    assign operand_b          = add_b[n][WIDTH-1:0];
-    assign half_sum           = operand_a ^ operand_b;
-    assign carry_generate[0]  = (operand_a & operand_b) | WIDTH'(half_sum[0] & add_carry[n]);
-    assign carry_propagate[0] = half_sum;
+    prefix_adder #(
+      .WIDTH (WIDTH)
+    ) add (
+      .a        (add_a[n][WIDTH-1:0]),
+      .b        (add_b[n][WIDTH-1:0]),
+      .carry_in (add_carry[n]),
+      .sum      (sum)
+    );
 
-    for (genvar level = 0; level < LEVELS; level++) begin : prefix_level
-      for (genvar i = 0; i < WIDTH; i++) begin : prefix_bit
-        if (((i >> level) & 1) == 1) begin : merge
-          localparam int J = ((i >> level) << level) - 1;
-          assign carry_generate[level+1][i] = carry_generate[level][i] | (carry_propagate[level][i] & carry_generate[level][J]);
-          if (level + 1 < LEVELS) begin : next_propagate
-            assign carry_propagate[level+1][i] = carry_propagate[level][i] & carry_propagate[level][J];
-          end
-        end else begin : pass
-          assign carry_generate[level+1][i] = carry_generate[level][i];
-          if (level + 1 < LEVELS) begin : next_propagate
-            assign carry_propagate[level+1][i] = carry_propagate[level][i];
-          end
-        end
-      end
-    end
-
-    assign add_sum[n] = W'(half_sum ^ {carry_generate[LEVELS][WIDTH-2:0], add_carry[n]});
+    assign add_sum[n] = W'(sum);
   end
 
   // ---------------------------------------------------------------------------
