@@ -128,9 +128,9 @@ module chan_est (
   // Prefix adders
   // ---------------------------------------------------------------------------
 
-  // Adders 0 and 1 form the pre-sums of the multipliers, 2 to 5 add the
-  // correlation terms into the estimate, and 6 and 7 sum the residual.
-  localparam int ADDERS = 8;
+  // Adders 0, 1 and 8 to 11 form the pre-sums of the multipliers, 2 to 5 add
+  // the correlation terms into the estimate, and 6 and 7 sum the residual.
+  localparam int ADDERS = 12;
   logic [ADDERS-1:0][W-1:0] add_a;
   logic [ADDERS-1:0][W-1:0] add_b;
   logic [ADDERS-1:0]        add_carry;
@@ -141,8 +141,10 @@ module chan_est (
       return 17;
     end else if (n < 6) begin
       return ACC;
-    end else begin
+    end else if (n < 8) begin
       return RES;
+    end else begin
+      return 14;
     end
   endfunction
 
@@ -471,9 +473,15 @@ module chan_est (
   logic [1:0][1:0][W-1:0] product_k3;
 
   for (genvar a = 0; a < 2; a++) begin : pre_sum
-    assign add_a[a]     = W'(signed'(operand_a[a]));
-    assign add_b[a]     = W'(signed'(operand_b[a]));
-    assign add_carry[a] = 1'b0;
+    assign add_a[a]           = W'(signed'(operand_a[a]));
+    assign add_b[a]           = W'(signed'(operand_b[a]));
+    assign add_carry[a]       = 1'b0;
+    assign add_a[8 + 2*a]     = W'(signed'(operand_s[a]));
+    assign add_b[8 + 2*a]     = W'(signed'(operand_c[a]));
+    assign add_carry[8 + 2*a] = 1'b0;
+    assign add_a[9 + 2*a]     = W'(signed'(operand_c[a]));
+    assign add_b[9 + 2*a]     = ~W'(signed'(operand_s[a]));
+    assign add_carry[9 + 2*a] = 1'b1;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -494,13 +502,9 @@ module chan_est (
       base_select[c] <= operand_carrier == 2'(c);
     end
     for (int a = 0; a < 2; a++) begin
-      logic [13:0] sum;
-      logic [13:0] difference;
-      sum        = 14'(signed'(operand_s[a])) + 14'(signed'(operand_c[a]));
-      difference = 14'(signed'(operand_c[a])) - 14'(signed'(operand_s[a]));
       product_k1[a] <= compress(booth_rows(add_sum[a][16:0], 14'(signed'(operand_c[a])), 7));
-      product_k2[a] <= compress(booth_rows(17'(signed'(operand_a[a])), sum, 7));
-      product_k3[a] <= compress(booth_rows(17'(signed'(operand_b[a])), difference, 7));
+      product_k2[a] <= compress(booth_rows(17'(signed'(operand_a[a])), add_sum[8 + 2*a][13:0], 7));
+      product_k3[a] <= compress(booth_rows(17'(signed'(operand_b[a])), add_sum[9 + 2*a][13:0], 7));
     end
   end
 
