@@ -83,14 +83,16 @@ module chan_est (
     return rows;
   endfunction
 
-  function automatic logic [1:0][W-1:0] compress(input logic [ROWS-1:0][W-1:0] rows_in);
+  // Three levels of 3:2 compression take the eight rows to three. The fourth
+  // level is left to the stage after the product register, which has room.
+  function automatic logic [2:0][W-1:0] compress(input logic [ROWS-1:0][W-1:0] rows_in);
     logic [ROWS-1:0][W-1:0] rows;
     int count;
     int next;
     rows = rows_in;
     count = ROWS;
     for (int level = 0; level < 5; level++) begin
-      if (count > 2) begin
+      if (count > 3) begin
         next = 0;
         for (int i = 0; i < ROWS; i += 3) begin
           if (i + 2 < count) begin
@@ -115,7 +117,7 @@ module chan_est (
         count = next;
       end
     end
-    return {rows[1], rows[0]};
+    return {rows[2], rows[1], rows[0]};
   endfunction
 
   // Three rows to two, with a free carry-in at bit 0
@@ -468,9 +470,9 @@ module chan_est (
   // Products
   // ---------------------------------------------------------------------------
 
-  logic [1:0][1:0][W-1:0] product_k1;
-  logic [1:0][1:0][W-1:0] product_k2;
-  logic [1:0][1:0][W-1:0] product_k3;
+  logic [1:0][2:0][W-1:0] product_k1;
+  logic [1:0][2:0][W-1:0] product_k2;
+  logic [1:0][2:0][W-1:0] product_k3;
 
   for (genvar a = 0; a < 2; a++) begin : pre_sum
     assign add_a[a]           = W'(signed'(operand_a[a]));
@@ -512,19 +514,25 @@ module chan_est (
   // Product sums and DMRS correlation terms
   // ---------------------------------------------------------------------------
 
-  // k1 - k3 and k1 - k2 in carry-save form, with the two carries of each
-  // pair of inverted rows in the free bits
+  // k1 - k3 and k1 - k2 in carry-save form, with the carries of the three
+  // inverted rows in the free bits
   logic [1:0][1:0][W-1:0] real_rows;
   logic [1:0][1:0][W-1:0] imaginary_rows;
 
   for (genvar a = 0; a < 2; a++) begin : product_rows
-    logic [1:0][W-1:0] real_first;
-    logic [1:0][W-1:0] imaginary_first;
+    logic [1:0][W-1:0] first;
+    logic [1:0][W-1:0] real_negative;
+    logic [1:0][W-1:0] real_second;
+    logic [1:0][W-1:0] imaginary_negative;
+    logic [1:0][W-1:0] imaginary_second;
 
-    assign real_first        = full_add(product_k1[a][0], product_k1[a][1], ~product_k3[a][0], 1'b1);
-    assign real_rows[a]      = full_add(real_first[0], real_first[1], ~product_k3[a][1], 1'b1);
-    assign imaginary_first   = full_add(product_k1[a][0], product_k1[a][1], ~product_k2[a][0], 1'b1);
-    assign imaginary_rows[a] = full_add(imaginary_first[0], imaginary_first[1], ~product_k2[a][1], 1'b1);
+    assign first              = full_add(product_k1[a][0], product_k1[a][1], product_k1[a][2], 1'b0);
+    assign real_negative      = full_add(~product_k3[a][0], ~product_k3[a][1], ~product_k3[a][2], 1'b1);
+    assign real_second        = full_add(first[0], first[1], real_negative[0], 1'b1);
+    assign real_rows[a]       = full_add(real_second[0], real_second[1], real_negative[1], 1'b1);
+    assign imaginary_negative = full_add(~product_k2[a][0], ~product_k2[a][1], ~product_k2[a][2], 1'b1);
+    assign imaginary_second   = full_add(first[0], first[1], imaginary_negative[0], 1'b1);
+    assign imaginary_rows[a]  = full_add(imaginary_second[0], imaginary_second[1], imaginary_negative[1], 1'b1);
   end
 
   // Each correlation term enters the estimate shifted right by 11. Its two
