@@ -26,14 +26,34 @@ set lead_windows {
     typical {0.45 1.00}
 }
 
+# Parasitics from the extracted SPEF, or with CHECK_SPEF=placement estimated
+# from placement for a tree that is not routed yet
+proc read_parasitics {} {
+    global spef layer_rc via_rc signal_layers
+    if {$spef ne "placement"} {
+        read_spef $spef
+        return
+    }
+    foreach {layer resistance capacitance} $layer_rc {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    }
+    foreach {via resistance} $via_rc {
+        set_layer_rc -via $via -resistance $resistance
+    }
+    set_routing_layers -signal $signal_layers
+    set_wire_rc -signal -layers {Metal2 Metal3 Metal4 Metal5}
+    set_wire_rc -clock -layers {Metal4 Metal5}
+    estimate_parasitics -placement
+}
+
 foreach lib [dict get [list slow $slow_libs fast $fast_libs typical $typical_libs] $corner] {
     read_liberty $lib
 }
 read_db $database
-read_spef $spef
+read_parasitics
 set ::clock_tree_built 1
 read_sdc $sdc_func
-read_spef $spef
+read_parasitics
 set_propagated_clock [all_clocks]
 sta::worst_slack_cmd max
 
