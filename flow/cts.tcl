@@ -70,7 +70,6 @@ clock_tree_synthesis \
     -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_width \
     -distance_between_buffers $cts_buffer_spacing \
-    -balance_levels \
     -repair_clock_nets
 
 set_propagated_clock [all_clocks]

@@ -124,8 +124,12 @@ set cts_buffers        {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer    sg13g2_buf_16
 set cts_cluster_size   8
 set cts_cluster_width  60
-set cts_buffer_spacing 100
 set cts_max_fanout     8
+
+# A buf_16 stage costs about 0.11 ns at the slow corner whether it drives 190
+# or 300 um of Metal4, so repeaters are spaced by the wire's own delay, not by
+# the cluster pitch
+set cts_buffer_spacing 300
 
 # Each SRAM clock pin leads the leaves of its own registers by about the
 # macro's address and data hold time at the slow corner
