@@ -61,6 +61,105 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gate copies
+# ----------------------------------------------------------------------------
+# A gate whose registers spread over a whole unit drives a subtree as wide as
+# the unit, several levels deeper than the free registers' tree, and the
+# builder then delays the free branches to match. Each gate is instead copied
+# once for every clock_gate_group registers, grouped by location, and every
+# copy is placed at the centre of its own group. The copies share the clock,
+# enable and test enable nets, so each register keeps the same gated clock.
+
+# Centre of a list of {x y ...} points
+proc centre {points} {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+}
+
+# Groups of nearby points by k-means, seeded with equal slices along x
+proc location_groups {points count} {
+    set sorted [lsort -real -index 0 $points]
+    set size [expr {double([llength $sorted]) / $count}]
+    set centres {}
+    for {set i 0} {$i < $count} {incr i} {
+        lappend centres [centre [lrange $sorted [expr {int($i * $size)}] [expr {int(($i + 1) * $size) - 1}]]]
+    }
+    for {set pass 0} {$pass < 20} {incr pass} {
+        set groups [dict create]
+        foreach point $points {
+            lassign $point x y
+            set best 0
+            set best_distance Inf
+            set index 0
+            foreach centre $centres {
+                set distance [expr {($x - [lindex $centre 0]) ** 2 + ($y - [lindex $centre 1]) ** 2}]
+                if {$distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+                incr index
+            }
+            dict lappend groups $best $point
+        }
+        set moved {}
+        for {set index 0} {$index < $count} {incr index} {
+            if {[dict exists $groups $index]} {
+                lappend moved [centre [dict get $groups $index]]
+            } else {
+                lappend moved [lindex $centres $index]
+            }
+        }
+        if {$moved eq $centres} break
+        set centres $moved
+    }
+    dict values $groups
+}
+
+set gate_master [$db findMaster $clock_gate_cell]
+foreach gate [$block getInsts] {
+    if {[$gate getMaster] ne $gate_master} continue
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set points {}
+    foreach iterm [$gated_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend points [list $x $y $iterm]
+    }
+    set count [expr {int(ceil(double([llength $points]) / $clock_gate_group))}]
+    if {$count < 2} continue
+
+    set index 0
+    foreach group [location_groups $points $count] {
+        if {$index == 0} {
+            set copy $gate
+        } else {
+            set copy [odb::dbInst_create $block $gate_master "[$gate getName]_$index"]
+            set net [odb::dbNet_create $block "[$gated_net getName]_$index"]
+            $net setSigType CLOCK
+            foreach pin {CLK GATE SCE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            [$copy findITerm GCLK] connect $net
+            foreach point $group {
+                set iterm [lindex $point 2]
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        lassign [centre $group] x y
+        $copy setLocation [expr {round($x)}] [expr {round($y)}]
+        $copy setPlacementStatus PLACED
+        incr index
+    }
+    puts [format "%-44s %5d registers, %2d copies" [$gate getName] [llength $points] $count]
+}
+
+# ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
 clock_tree_synthesis \

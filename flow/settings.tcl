@@ -131,6 +131,11 @@ set cts_max_fanout     8
 # the cluster pitch
 set cts_buffer_spacing 300
 
+# Each clock gate is copied once for every group of about this many registers,
+# so that a copy drives a local subtree of two or three buffer levels
+set clock_gate_cell    sg13g2_slgcp_1
+set clock_gate_group   128
+
 # Each SRAM clock pin leads the leaves of its own registers by about the
 # macro's address and data hold time at the slow corner
 set sram_clock_pin     A_CLK
