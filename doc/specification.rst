@@ -956,12 +956,16 @@ port budget sees the same latency.
 
 The SRAM clock pins are on the register tree, without a separate macro tree.
 Before the tree is built each SRAM clock pin is taken off the clock net, so that
-the tree balances registers only. Afterwards each pin gets its own
-sg13g2_buf_8, placed at the pin and driven from the tree node whose arrival is
-nearest the mean arrival of the SRAM's own input and read-data registers less
-the lead and the buffer's delay. The lead covers the macro's hold time on
-address and data (section 6) without delay cells, and the read path gains the
-same time.
+the tree balances registers only. A lead of 1 ns is about half the insertion
+delay, so the tree net with the right arrival lies near the root, up to 1.5 mm
+from its SRAM. Each pin is therefore driven by its own chain of sg13g2_buf_16
+repeaters, at most 600 um apart, which starts beside the driver of an ungated
+tree net and ends at the pin. The net is the one whose arrival, with the
+chain's delay, is nearest the mean arrival of the SRAM's own input and
+read-data registers less the lead. The choice is corrected from the measured
+lead until it lies within 0.1 ns of the lead. The lead covers the macro's hold
+time on address and data (section 6) without delay cells, and the read path
+gains the same time.
 
 The targets of the trees are listed in the following table. They hold at the
 slow and fast corners with extracted parasitics, and are measured by the

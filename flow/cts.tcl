@@ -177,62 +177,151 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # SRAM clock taps
 # ----------------------------------------------------------------------------
-# Walk up the tree from the register nearest the mean arrival of the SRAM's
-# own registers, and hang a buffer for the SRAM clock pin on the net whose
-# arrival is closest to the mean less the lead and the buffer's own delay.
+# A lead of 1 ns is about half the tree's insertion delay, so the tap node lies
+# near the root, up to 1.5 mm from its SRAM. A long wire hung on that node
+# would slow every register below it. Each SRAM clock pin is driven instead by
+# its own chain of repeaters, which starts beside the driver of the tap net.
 set tap_master [$db findMaster $sram_clock_buffer]
-sta::worst_slack_cmd max
-set buffer_delay 0.15
-set added {}
-set report [open $out/reports/sram_clock.rpt w]
-puts $report [format "%-12s %10s %10s %10s  %s" SRAM "registers" "tap (ns)" "lead (ns)" "tap net"]
 
-dict for {sram registers} $srams {
-    set arrivals {}
+proc mean_arrival {registers} {
+    set total 0.0
     foreach register $registers {
-        lappend arrivals [list [clock_arrival [sta::find_pin "[$register getName]/CLK"]] $register]
+        set total [expr {$total + [clock_arrival [sta::find_pin "[$register getName]/CLK"]]}]
     }
-    set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 0}]] / [llength $arrivals]}]
-    set nearest [lindex [lsort -real -index 0 [lmap entry $arrivals {
-        list [expr {abs([lindex $entry 0] - $mean)}] [lindex $entry 1]
-    }]] 0 1]
+    expr {$total / [llength $registers]}
+}
 
-    set target [expr {$mean - $sram_clock_lead - $buffer_delay}]
-    set best ""
-    set net [[$nearest findITerm CLK] getNet]
-    while {$net ne "NULL"} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} break
-        set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
-        if {[dict exists $added $net]} { incr loads [dict get $added $net] }
-        set arrival [clock_arrival [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
-        if {$loads < $cts_max_fanout && ($best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target))} {
-            set best [list $net $arrival]
+proc net_arrival {net} {
+    set driver [$net getFirstOutput]
+    clock_arrival [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+}
+
+proc sram_lead {sram registers} {
+    global sram_clock_pin
+    expr {[mean_arrival $registers] - [clock_arrival [sta::find_pin "[$sram getName]/$sram_clock_pin"]]}
+}
+
+proc repeater_count {net sram} {
+    global sram_clock_spacing sram_clock_pin
+    lassign [[$net getFirstOutput] getAvgXY] found x y
+    set pin_box [[$sram findITerm $sram_clock_pin] getBBox]
+    set distance [expr {abs([$pin_box xMin] - $x) + abs([$pin_box yMin] - $y)}]
+    expr {max(1, int(ceil(double($distance) / [ord::microns_to_dbu $sram_clock_spacing])))}
+}
+
+# Nets of the ungated clk_core tree, from the root down through its buffers
+proc tree_nets {root} {
+    global cts_buffers
+    set nets {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[$net getFirstOutput] ne "NULL"} {
+            lappend nets $net
         }
-        set input [[$driver getInst] findITerm A]
-        if {$input eq "NULL"} break
-        set net [$input getNet]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [[$inst getMaster] getName] ni $cts_buffers} continue
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL"} {
+                lappend queue $output
+            }
+        }
+    }
+    return $nets
+}
+
+# Replaces the SRAM's chain by one from the net's driver to the clock pin
+proc connect_tap {sram net} {
+    global block tap_master chains taps sram_clock_pin
+    if {[dict exists $chains $sram]} {
+        foreach {buffer chain_net} [dict get $chains $sram] {
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $chain_net
+        }
+    }
+    set name [string map {. _} [lindex [split [$sram getName] /] 0]]
+    set count [repeater_count $net $sram]
+    lassign [[$net getFirstOutput] getAvgXY] found x0 y0
+    set pin_box [[$sram findITerm $sram_clock_pin] getBBox]
+    set x1 [$pin_box xMin]
+    set y1 [$pin_box yMin]
+    set chain {}
+    set input $net
+    for {set index 0} {$index < $count} {incr index} {
+        set suffix [expr {$index ? "_$index" : ""}]
+        set buffer [odb::dbInst_create $block $tap_master "clock_tap_$name$suffix"]
+        set output [odb::dbNet_create $block "clock_tap_net_$name$suffix"]
+        $output setSigType CLOCK
+        $buffer setLocation [expr {$x0 + ($x1 - $x0) * $index / $count}] [expr {$y0 + ($y1 - $y0) * $index / $count}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm X] connect $output
+        lappend chain $buffer $output
+        set input $output
+    }
+    [$sram findITerm $sram_clock_pin] connect $input
+    dict set chains $sram $chain
+    dict set taps $sram $net
+}
+
+proc free_load {net} {
+    global cts_max_fanout
+    expr {[llength [$net getITerms]] - 1 < $cts_max_fanout}
+}
+
+# First choice over every ungated net, with an assumed delay for each repeater
+sta::worst_slack_cmd max
+set repeater_delay 0.14
+set candidates {}
+foreach net [tree_nets [$block findNet clk_core]] {
+    lappend candidates [list $net [net_arrival $net]]
+}
+set chains {}
+set taps   {}
+dict for {sram registers} $srams {
+    set mean [mean_arrival $registers]
+    set best ""
+    foreach candidate $candidates {
+        lassign $candidate net arrival
+        if {![free_load $net]} continue
+        set error [expr {abs($mean - $arrival - $repeater_delay * [repeater_count $net $sram] - $sram_clock_lead)}]
+        if {$best eq "" || $error < [lindex $best 1]} {
+            set best [list $net $error]
+        }
     }
     if {$best eq ""} {
         error "no tap with a free load for [$sram getName]"
     }
-
-    dict set taps $sram [list $mean [lindex $best 0]]
-    dict incr added [lindex $best 0]
+    connect_tap $sram [lindex $best 0]
 }
 
-# Buffers go in once every tap is chosen, since each one moves the arrivals
-dict for {sram tap} $taps {
-    set name [string map {. _} [lindex [split [$sram getName] /] 0]]
-    set buffer [odb::dbInst_create $block $tap_master "clock_tap_$name"]
-    set tap_net [odb::dbNet_create $block "clock_tap_net_$name"]
-    $tap_net setSigType CLOCK
-    set pin_box [[$sram findITerm $sram_clock_pin] getBBox]
-    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [lindex $tap 1]
-    [$buffer findITerm X] connect $tap_net
-    [$sram findITerm $sram_clock_pin] connect $tap_net
+# Corrections from the measured lead. Moving the tap shifts the lead by the
+# difference of the two nets' arrivals and repeater counts.
+for {set pass 0} {$pass < 4} {incr pass} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set moved 0
+    dict for {sram registers} $srams {
+        set lead [sram_lead $sram $registers]
+        if {abs($lead - $sram_clock_lead) <= $sram_lead_band} continue
+        set current [dict get $taps $sram]
+        set base [expr {$lead + [net_arrival $current] + $repeater_delay * [repeater_count $current $sram]}]
+        set best [list $current [expr {abs($lead - $sram_clock_lead)}]]
+        foreach candidate $candidates {
+            lassign $candidate net
+            if {$net eq $current || ![free_load $net]} continue
+            set error [expr {abs($base - [net_arrival $net] - $repeater_delay * [repeater_count $net $sram] - $sram_clock_lead)}]
+            if {$error < [lindex $best 1] - 0.02} {
+                set best [list $net $error]
+            }
+        }
+        if {[lindex $best 0] ne $current} {
+            connect_tap $sram [lindex $best 0]
+            incr moved
+        }
+    }
+    if {!$moved} break
 }
 
 # ----------------------------------------------------------------------------
@@ -244,16 +333,13 @@ global_connect
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
-dict for {sram tap} $taps {
-    set net [lindex $tap 1]
-    set times {}
-    foreach register [dict get $srams $sram] {
-        lappend times [clock_arrival [sta::find_pin "[$register getName]/CLK"]]
-    }
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+set report [open $out/reports/sram_clock.rpt w]
+puts $report [format "%-12s %10s %10s %10s %10s  %s" SRAM "registers" "tap (ns)" "lead (ns)" "repeaters" "tap net"]
+dict for {sram registers} $srams {
     set arrival [clock_arrival [sta::find_pin "[$sram getName]/$sram_clock_pin"]]
-    puts $report [format "%-12s %10d %10.3f %10.3f  %s" [lindex [split [$sram getName] .] 0] \
-        [llength [dict get $srams $sram]] $arrival [expr {$mean - $arrival}] [$net getName]]
+    puts $report [format "%-12s %10d %10.3f %10.3f %10d  %s" [lindex [split [$sram getName] .] 0] \
+        [llength $registers] $arrival [sram_lead $sram $registers] \
+        [expr {[llength [dict get $chains $sram]] / 2}] [[dict get $taps $sram] getName]]
 }
 close $report
 

@@ -140,7 +140,12 @@ set clock_gate_group   128
 # macro's address and data hold time at the slow corner
 set sram_clock_pin     A_CLK
 set sram_clock_lead    1.0
-set sram_clock_buffer  sg13g2_buf_8
+set sram_lead_band     0.10
+
+# Every repeater of an SRAM clock chain drives only the next one, so the chain
+# takes twice the tree's spacing
+set sram_clock_buffer  sg13g2_buf_16
+set sram_clock_spacing 600
 
 # ----------------------------------------------------------------------------
 # Timing repair after the tree
