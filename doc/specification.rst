@@ -942,17 +942,25 @@ section 5. The measured drop is given in the README.
 Each clock gets its own tree after placement repair, built from its west pin
 with sg13g2_buf_4, sg13g2_buf_8 and sg13g2_buf_16 and with clusters of at most
 eight sinks, because the kit's fanout limit of 8 holds on clock nets too.
-Repeaters on the trunks are 300 um apart, because a buffer stage costs about
-0.11 ns at the slow corner whatever the wire below that length adds.
+Repeaters on the trunks are 300 um apart, because a buffer stage costs 0.11 to
+0.13 ns at the slow corner whether it drives 190 or 410 um of wire.
 
 Each clock gate of the RTL is copied in the layout once for every 128 registers
 that it clocks. The registers are grouped by location, and each copy is placed
 at the centre of its own group, so that it drives a local subtree instead of
 one as wide as its unit. The copies share the gate's clock, enable and
 test-enable nets, so every register sees the same gated clock as in the
-netlist. The branches behind the clock gates are balanced against the free
-branches. Port registers are kept near the mean clock arrival, so that every
-port budget sees the same latency.
+netlist.
+
+The branches behind the clock gates are balanced against the free branches
+after the tree is built. A clock net that the builder leaves with more than
+eight loads is split into parts of at most eight nearby pins, each with its
+own buffer. The registers behind each gate copy form one group and the free
+registers another, and each group is delayed at its input by whole
+sg13g2_buf_4 stages until its mean arrival is within half a stage of the
+latest group's. A leaf net whose earliest register leads the latest register
+by more than 0.25 ns is delayed in the same way. Port registers are kept near
+the mean clock arrival, so that every port budget sees the same latency.
 
 The SRAM clock pins are on the register tree, without a separate macro tree.
 Before the tree is built each SRAM clock pin is taken off the clock net, so that

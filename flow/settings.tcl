@@ -126,8 +126,8 @@ set cts_cluster_size   8
 set cts_cluster_width  60
 set cts_max_fanout     8
 
-# A buf_16 stage costs about 0.11 ns at the slow corner whether it drives 190
-# or 300 um of Metal4, so repeaters are spaced by the wire's own delay, not by
+# A buf_16 stage costs 0.11 to 0.13 ns at the slow corner whether it drives 190
+# or 410 um of wire, so repeaters are spaced by the wire's own delay, not by
 # the cluster pitch
 set cts_buffer_spacing 300
 
@@ -135,6 +135,13 @@ set cts_buffer_spacing 300
 # so that a copy drives a local subtree of two or three buffer levels
 set clock_gate_cell    sg13g2_slgcp_1
 set clock_gate_group   128
+
+# Delay buffers that balance the branches, about 0.13 ns each at the slow
+# corner. Leaf nets further ahead of the latest register than the window get
+# some too, which keeps 0.05 ns of the 0.30 ns skew target for routing.
+set clock_trim_buffer  sg13g2_buf_4
+set clock_trim_step    0.13
+set clock_trim_window  0.25
 
 # Each SRAM clock pin leads the leaves of its own registers by about the
 # macro's address and data hold time at the slow corner
