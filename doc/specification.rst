@@ -970,8 +970,10 @@ from its SRAM. Each pin is therefore driven by its own chain of sg13g2_buf_16
 repeaters, at most 600 um apart, which starts beside the driver of an ungated
 tree net and ends at the pin. The net is the one whose arrival, with the
 chain's delay, is nearest the mean arrival of the SRAM's own input and
-read-data registers less the lead. The choice is corrected from the measured
-lead until it lies within 0.1 ns of the lead. The lead covers the macro's hold
+read-data registers less the lead. A net on the clock path of those registers
+is preferred while it gives the lead within 0.1 ns, because the path that it
+shares with them is spared the derates in the hold check. The choice is
+corrected from the measured lead until it lies within 0.1 ns of the lead. The lead covers the macro's hold
 time on address and data (section 6) without delay cells, and the read path
 gains the same time.
 

@@ -405,7 +405,8 @@ proc tree_nets {root} {
         }
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || [[$inst getMaster] getName] ni $cts_buffers} continue
+            if {![$iterm isInputSignal] || [[$inst getMaster] getName] ni $cts_buffers
+                || [string match clock_tap_* [$inst getName]]} continue
             set output [[$inst findITerm X] getNet]
             if {$output ne "NULL"} {
                 lappend queue $output
@@ -454,30 +455,79 @@ proc free_load {net} {
     expr {[llength [$net getITerms]] - 1 < $cts_max_fanout}
 }
 
-# First choice over every ungated net, with an assumed delay for each repeater
-sta::worst_slack_cmd max
-set repeater_delay 0.14
-set candidates {}
-foreach net [tree_nets [$block findNet clk_core]] {
-    lappend candidates [list $net [net_arrival $net]]
+# Ungated nets above the registers of an SRAM, which share their clock path
+proc ancestor_nets {registers} {
+    global clock_gate_cell
+    set nets {}
+    foreach register $registers {
+        set path {}
+        set net [[$register findITerm CLK] getNet]
+        while {$net ne "NULL"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set inst [$driver getInst]
+            if {[[$inst getMaster] getName] eq $clock_gate_cell} {
+                set path {}
+                set net [[$inst findITerm CLK] getNet]
+                continue
+            }
+            lappend path $net
+            set net [[$inst findITerm A] getNet]
+        }
+        foreach net $path {
+            dict set nets $net 1
+        }
+    }
+    return $nets
 }
-set chains {}
-set taps   {}
-dict for {sram registers} $srams {
-    set mean [mean_arrival $registers]
-    set best ""
+
+# The tap whose arrival, with its chain's assumed delay, best gives the lead,
+# where base is the lead that the SRAM would have at zero arrival. A net on
+# the clock path of the SRAM's own registers is taken while it lies within the
+# band, because the path that it shares with them is spared the derates in
+# the hold check.
+proc choose_tap {sram base} {
+    global candidates ancestors repeater_delay sram_clock_lead sram_lead_band
+    set best {}
     foreach candidate $candidates {
         lassign $candidate net arrival
         if {![free_load $net]} continue
-        set error [expr {abs($mean - $arrival - $repeater_delay * [repeater_count $net $sram] - $sram_clock_lead)}]
-        if {$best eq "" || $error < [lindex $best 1]} {
-            set best [list $net $error]
+        set error [expr {abs($base - $arrival - $repeater_delay * [repeater_count $net $sram] - $sram_clock_lead)}]
+        set kinds [expr {[dict exists [dict get $ancestors $sram] $net] ? {own any} : {any}}]
+        foreach kind $kinds {
+            if {![dict exists $best $kind] || $error < [lindex [dict get $best $kind] 1]} {
+                dict set best $kind [list $net $error]
+            }
         }
     }
-    if {$best eq ""} {
+    if {![dict exists $best any]} {
         error "no tap with a free load for [$sram getName]"
     }
-    connect_tap $sram [lindex $best 0]
+    if {[dict exists $best own] && [lindex [dict get $best own] 1] <= $sram_lead_band} {
+        return [lindex [dict get $best own] 0]
+    }
+    lindex [dict get $best any] 0
+}
+
+proc tree_arrivals {} {
+    global block
+    set candidates {}
+    foreach net [tree_nets [$block findNet clk_core]] {
+        lappend candidates [list $net [net_arrival $net]]
+    }
+    return $candidates
+}
+
+# First choice with an assumed delay for each repeater
+sta::worst_slack_cmd max
+set repeater_delay 0.14
+set candidates [tree_arrivals]
+set ancestors  {}
+set chains     {}
+set taps       {}
+dict for {sram registers} $srams {
+    dict set ancestors $sram [ancestor_nets $registers]
+    connect_tap $sram [choose_tap $sram [mean_arrival $registers]]
 }
 
 # Corrections from the measured lead. Moving the tap shifts the lead by the
@@ -485,23 +535,15 @@ dict for {sram registers} $srams {
 for {set pass 0} {$pass < 4} {incr pass} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
+    set candidates [tree_arrivals]
     set moved 0
     dict for {sram registers} $srams {
         set lead [sram_lead $sram $registers]
         if {abs($lead - $sram_clock_lead) <= $sram_lead_band} continue
         set current [dict get $taps $sram]
-        set base [expr {$lead + [net_arrival $current] + $repeater_delay * [repeater_count $current $sram]}]
-        set best [list $current [expr {abs($lead - $sram_clock_lead)}]]
-        foreach candidate $candidates {
-            lassign $candidate net
-            if {$net eq $current || ![free_load $net]} continue
-            set error [expr {abs($base - [net_arrival $net] - $repeater_delay * [repeater_count $net $sram] - $sram_clock_lead)}]
-            if {$error < [lindex $best 1] - 0.02} {
-                set best [list $net $error]
-            }
-        }
-        if {[lindex $best 0] ne $current} {
-            connect_tap $sram [lindex $best 0]
+        set tap [choose_tap $sram [expr {$lead + [net_arrival $current] + $repeater_delay * [repeater_count $current $sram]}]]
+        if {$tap ne $current} {
+            connect_tap $sram $tap
             incr moved
         }
     }
