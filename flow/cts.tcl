@@ -235,9 +235,9 @@ estimate_parasitics -placement
 # Gated and free branches
 # ----------------------------------------------------------------------------
 # The builder balances the gates' subtrees against the free registers by mean
-# arrival before legalization, and its delay buffers left single subtrees up
-# to 0.15 ns off, so it inserts none here. The registers behind each clock gate
-# form one group, and the free registers another. Each group is delayed at its
+# arrival before legalization, and its delay buffers leave single subtrees up
+# to 0.15 ns off. The registers behind each clock gate form one group, and the
+# free registers another. Each group is delayed at its
 # input, the gate's clock pin or the free tree's root, by whole buffers until
 # its mean arrival is within half a buffer of the latest group's. Leaf nets
 # still further ahead of the latest register than clock_trim_window then get
