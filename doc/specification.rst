@@ -958,13 +958,13 @@ eight loads is split into parts of at most eight nearby pins, each with its
 own buffer. The registers behind each gate copy form one group and the free
 registers another, and each group is delayed at its input by whole
 sg13g2_buf_4 stages until its mean arrival is within half a stage of the
-latest group's. A leaf net whose earliest register leads the latest register
-by more than 0.25 ns is delayed in the same way. Port registers are kept near
-the mean clock arrival, so that every port budget sees the same latency.
+latest group's. This follows the SRAM taps below, whose chains load the nets
+that they start from. Port registers are kept near the mean clock arrival, so
+that every port budget sees the same latency.
 
 The SRAM clock pins are on the register tree, without a separate macro tree.
 Before the tree is built each SRAM clock pin is taken off the clock net, so that
-the tree balances registers only. A lead of 1 ns is about half the insertion
+the tree balances registers only. A lead of about 1 ns is half the insertion
 delay, so the tree net with the right arrival lies near the root, up to 1.5 mm
 from its SRAM. Each pin is therefore driven by its own chain of sg13g2_buf_16
 repeaters, at most 600 um apart, which starts beside the driver of an ungated
@@ -972,8 +972,10 @@ tree net and ends at the pin. The net is the one whose arrival, with the
 chain's delay, is nearest the mean arrival of the SRAM's own input and
 read-data registers less the lead. A net on the clock path of those registers
 is preferred while it gives the lead within 0.1 ns, because the path that it
-shares with them is spared the derates in the hold check. The choice is
-corrected from the measured lead until it lies within 0.1 ns of the lead. The lead covers the macro's hold
+shares with them is spared the derates in the hold check. Such a tap still
+lies near the root and earns little of that credit, so the lead aimed at is
+1.1 ns. The choice is corrected from the measured lead, once more after the
+branches are balanced, until it lies within 0.1 ns of the aim. The lead covers the macro's hold
 time on address and data (section 6) without delay cells, and the read path
 gains the same time.
 

@@ -232,133 +232,6 @@ puts "clock fanout: $splits buffers added"
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Gated and free branches
-# ----------------------------------------------------------------------------
-# The builder balances the gates' subtrees against the free registers by mean
-# arrival before legalization, and its delay buffers leave single subtrees up
-# to 0.15 ns off. The registers behind each clock gate form one group, and the
-# free registers another. Each group is delayed at its
-# input, the gate's clock pin or the free tree's root, by whole buffers until
-# its mean arrival is within half a buffer of the latest group's. Leaf nets
-# still further ahead of the latest register than clock_trim_window then get
-# buffers in front of their drivers.
-set trim_master [$db findMaster $clock_trim_buffer]
-set trims 0
-
-# Arrival of each register of clk_core, with the net that clocks it
-proc register_arrivals {} {
-    global sram_master
-    set registers {}
-    foreach pin [get_pins -of_objects [all_registers -clock clk_core -edge_triggered] \
-                     -filter "direction == input && is_register_clock"] {
-        if {[get_property [get_cells -of_objects $pin] ref_name] eq $sram_master} continue
-        set arrival [clock_arrival $pin]
-        if {$arrival ne ""} {
-            lappend registers [list [[sta::sta_to_db_pin $pin] getNet] $arrival]
-        }
-    }
-    return $registers
-}
-
-# Input pin of the group that a clock net belongs to: the nearest clock gate's
-# clock pin above it, or the clock pin of the tree's top buffer
-proc group_input {net} {
-    global group_of clock_gate_cell
-    if {[dict exists $group_of $net]} {
-        return [dict get $group_of $net]
-    }
-    set inst [[$net getFirstOutput] getInst]
-    set input [$inst findITerm A]
-    if {[[$inst getMaster] getName] eq $clock_gate_cell} {
-        set group [$inst findITerm CLK]
-    } elseif {[[$input getNet] getFirstOutput] eq "NULL"} {
-        set group $input
-    } else {
-        set group [group_input [$input getNet]]
-    }
-    dict set group_of $net $group
-    return $group
-}
-
-# Puts a chain of delay buffers in front of an input pin
-proc delay_input {input count} {
-    global block trim_master trims
-    set upstream [$input getNet]
-    $input disconnect
-    lassign [[$input getInst] getLocation] x y
-    for {set index 0} {$index < $count} {incr index} {
-        set buffer [odb::dbInst_create $block $trim_master "clock_trim_$trims"]
-        set output [odb::dbNet_create $block "clock_trim_net_$trims"]
-        $output setSigType CLOCK
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $upstream
-        [$buffer findITerm X] connect $output
-        set upstream $output
-        incr trims
-    }
-    $input connect $upstream
-}
-
-# Group means, against the latest mean found at the start
-set target ""
-for {set pass 0} {$pass < 3} {incr pass} {
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set group_of {}
-    set groups {}
-    foreach register [register_arrivals] {
-        lassign $register net arrival
-        dict lappend groups [group_input $net] $arrival
-    }
-    set means [dict map {input arrivals} $groups {
-        expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
-    }]
-    if {$target eq ""} {
-        set target [tcl::mathfunc::max {*}[dict values $means]]
-    }
-    set delayed 0
-    dict for {input mean} $means {
-        set count [expr {int(floor(($target - $mean) / $clock_trim_step + 0.5))}]
-        if {$count > 0} {
-            delay_input $input $count
-            incr delayed
-        }
-    }
-    puts [format "group balance pass %d: %d groups, target %.3f ns, %d delayed" \
-        $pass [dict size $means] $target $delayed]
-    if {!$delayed} break
-}
-
-# Leaf nets, never beyond the latest register
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-set leaves {}
-foreach register [register_arrivals] {
-    lassign $register net arrival
-    dict lappend leaves $net $arrival
-}
-set latest [tcl::mathfunc::max {*}[concat {*}[dict values $leaves]]]
-set floor [expr {$latest - $clock_trim_window}]
-set delayed 0
-dict for {net arrivals} $leaves {
-    set earliest [tcl::mathfunc::min {*}$arrivals]
-    set room [expr {$latest - [tcl::mathfunc::max {*}$arrivals]}]
-    set count [expr {min(int(ceil(($floor - $earliest) / $clock_trim_step)), int(floor($room / $clock_trim_step)))}]
-    if {$count > 0} {
-        set driver [[$net getFirstOutput] getInst]
-        set input [$driver findITerm A]
-        if {$input eq "NULL"} {
-            set input [$driver findITerm CLK]
-        }
-        delay_input $input $count
-        incr delayed
-    }
-}
-puts [format "leaf trim: latest %.3f ns, %d leaf nets delayed, %d buffers in all" $latest $delayed $trims]
-estimate_parasitics -placement
-
-# ----------------------------------------------------------------------------
 # SRAM clock taps
 # ----------------------------------------------------------------------------
 # A lead of 1 ns is about half the tree's insertion delay, so the tap node lies
@@ -532,23 +405,135 @@ dict for {sram registers} $srams {
 
 # Corrections from the measured lead. Moving the tap shifts the lead by the
 # difference of the two nets' arrivals and repeater counts.
-for {set pass 0} {$pass < 4} {incr pass} {
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set candidates [tree_arrivals]
-    set moved 0
-    dict for {sram registers} $srams {
-        set lead [sram_lead $sram $registers]
-        if {abs($lead - $sram_clock_lead) <= $sram_lead_band} continue
-        set current [dict get $taps $sram]
-        set tap [choose_tap $sram [expr {$lead + [net_arrival $current] + $repeater_delay * [repeater_count $current $sram]}]]
-        if {$tap ne $current} {
-            connect_tap $sram $tap
-            incr moved
+proc correct_taps {} {
+    global srams taps candidates repeater_delay sram_clock_lead sram_lead_band
+    for {set pass 0} {$pass < 4} {incr pass} {
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        set candidates [tree_arrivals]
+        set moved 0
+        dict for {sram registers} $srams {
+            set lead [sram_lead $sram $registers]
+            if {abs($lead - $sram_clock_lead) <= $sram_lead_band} continue
+            set current [dict get $taps $sram]
+            set tap [choose_tap $sram [expr {$lead + [net_arrival $current] + $repeater_delay * [repeater_count $current $sram]}]]
+            if {$tap ne $current} {
+                connect_tap $sram $tap
+                incr moved
+            }
+        }
+        if {!$moved} break
+    }
+}
+correct_taps
+
+# ----------------------------------------------------------------------------
+# Gated and free branches
+# ----------------------------------------------------------------------------
+# The builder balances the gates' subtrees against the free registers by mean
+# arrival before legalization, and its delay buffers leave single subtrees up
+# to 0.15 ns off. The registers behind each clock gate form one group, and the
+# free registers another. Each group is delayed at its input, the gate's clock
+# pin or the free tree's root, by whole buffers until its mean arrival is
+# within half a buffer of the latest group's. This comes after the SRAM taps,
+# whose chains load the nets that they start from.
+set trim_master [$db findMaster $clock_trim_buffer]
+set trims 0
+
+# Arrival of each register of clk_core, with the net that clocks it
+proc register_arrivals {} {
+    global sram_master
+    set registers {}
+    foreach pin [get_pins -of_objects [all_registers -clock clk_core -edge_triggered] \
+                     -filter "direction == input && is_register_clock"] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq $sram_master} continue
+        set arrival [clock_arrival $pin]
+        if {$arrival ne ""} {
+            lappend registers [list [[sta::sta_to_db_pin $pin] getNet] $arrival]
         }
     }
-    if {!$moved} break
+    return $registers
 }
+
+# Input pin of the group that a clock net belongs to: the nearest clock gate's
+# clock pin above it, or the clock pin of the tree's top buffer
+proc group_input {net} {
+    global group_of clock_gate_cell
+    if {[dict exists $group_of $net]} {
+        return [dict get $group_of $net]
+    }
+    set inst [[$net getFirstOutput] getInst]
+    set input [$inst findITerm A]
+    if {[[$inst getMaster] getName] eq $clock_gate_cell} {
+        set group [$inst findITerm CLK]
+    } elseif {[[$input getNet] getFirstOutput] eq "NULL"} {
+        set group $input
+    } else {
+        set group [group_input [$input getNet]]
+    }
+    dict set group_of $net $group
+    return $group
+}
+
+# Puts a chain of delay buffers in front of an input pin
+proc delay_input {input count} {
+    global block trim_master trims
+    set upstream [$input getNet]
+    $input disconnect
+    lassign [[$input getInst] getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+        set buffer [odb::dbInst_create $block $trim_master "clock_trim_$trims"]
+        set output [odb::dbNet_create $block "clock_trim_net_$trims"]
+        $output setSigType CLOCK
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $upstream
+        [$buffer findITerm X] connect $output
+        set upstream $output
+        incr trims
+    }
+    $input connect $upstream
+}
+
+# Group means, against the latest mean found at the start
+proc balance_groups {} {
+    global group_of clock_trim_step
+    set target ""
+    for {set pass 0} {$pass < 3} {incr pass} {
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        set group_of {}
+        set groups {}
+        foreach register [register_arrivals] {
+            lassign $register net arrival
+            dict lappend groups [group_input $net] $arrival
+        }
+        set means [dict map {input arrivals} $groups {
+            expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+        }]
+        if {$target eq ""} {
+            set target [tcl::mathfunc::max {*}[dict values $means]]
+        }
+        set delayed 0
+        dict for {input mean} $means {
+            set count [expr {int(floor(($target - $mean) / $clock_trim_step + 0.5))}]
+            if {$count > 0} {
+                delay_input $input $count
+                incr delayed
+            }
+        }
+        puts [format "group balance pass %d: %d groups, target %.3f ns, %d delayed" \
+            $pass [dict size $means] $target $delayed]
+        if {!$delayed} break
+    }
+}
+balance_groups
+
+# A group delayed below an SRAM's tap moves its lead, and a moved tap loads
+# another net, so both steps are repeated once
+correct_taps
+balance_groups
+
 
 # ----------------------------------------------------------------------------
 # Legalization, checks and checkpoint

@@ -136,17 +136,16 @@ set cts_buffer_spacing 300
 set clock_gate_cell    sg13g2_slgcp_1
 set clock_gate_group   128
 
-# Delay buffers that balance the branches, about 0.13 ns each at the slow
-# corner. Leaf nets further ahead of the latest register than the window get
-# some too, which keeps 0.05 ns of the 0.30 ns skew target for routing.
+# Delay buffers that balance the branches, about 0.13 ns each at the slow corner
 set clock_trim_buffer  sg13g2_buf_4
 set clock_trim_step    0.13
-set clock_trim_window  0.25
 
 # Each SRAM clock pin leads the leaves of its own registers by about the
-# macro's address and data hold time at the slow corner
+# macro's address and data hold time at the slow corner. The aim lies 0.1 ns
+# above it because a tap near the root shares little of the registers' clock
+# path and so earns little reconvergence credit in the hold check.
 set sram_clock_pin     A_CLK
-set sram_clock_lead    1.0
+set sram_clock_lead    1.1
 set sram_lead_band     0.10
 
 # Every repeater of an SRAM clock chain drives only the next one, so the chain
