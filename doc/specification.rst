@@ -948,19 +948,43 @@ section 5. The measured drop is given in the README.
 
 Each clock gets its own tree after placement repair, built from its west pin
 with sg13g2_buf_4, sg13g2_buf_8 and sg13g2_buf_16 and with clusters of at most
-eight sinks, because the kit's fanout limit of 8 holds on clock nets too. The
-branches behind the clock gates are balanced against the free branches. Port
-registers are kept near the mean clock arrival, so that every port budget sees
-the same latency.
+eight sinks, because the kit's fanout limit of 8 holds on clock nets too.
+Repeaters on the trunks are 300 um apart, because a buffer stage costs 0.11 to
+0.13 ns at the slow corner whether it drives 190 or 410 um of wire.
+
+Each clock gate of the RTL is copied in the layout once for every 128 registers
+that it clocks. The registers are grouped by location, and each copy is placed
+at the centre of its own group, so that it drives a local subtree instead of
+one as wide as its unit. The copies share the gate's clock, enable and
+test-enable nets, so every register sees the same gated clock as in the
+netlist.
+
+The branches behind the clock gates are balanced against the free branches
+after the tree is built. A clock net that the builder leaves with more than
+eight loads is split into parts of at most eight nearby pins, each with its
+own buffer. The registers behind each gate copy form one group and the free
+registers another, and each group is delayed at its input by whole
+sg13g2_buf_4 stages until its mean arrival is within half a stage of the
+latest group's. This follows the SRAM taps below, whose chains load the nets
+that they start from. Port registers are kept near the mean clock arrival, so
+that every port budget sees the same latency.
 
 The SRAM clock pins are on the register tree, without a separate macro tree.
 Before the tree is built each SRAM clock pin is taken off the clock net, so that
-the tree balances registers only. Afterwards each pin gets its own
-sg13g2_buf_8, placed at the pin and driven from the tree node whose arrival is
-nearest the mean arrival of the SRAM's own input and read-data registers less
-the lead and the buffer's delay. The lead covers the macro's hold time on
-address and data (section 6) without delay cells, and the read path gains the
-same time.
+the tree balances registers only. A lead of about 1 ns is half the insertion
+delay, so the tree net with the right arrival lies near the root, up to 1.5 mm
+from its SRAM. Each pin is therefore driven by its own chain of sg13g2_buf_16
+repeaters, at most 600 um apart, which starts beside the driver of an ungated
+tree net and ends at the pin. The net is the one whose arrival, with the
+chain's delay, is nearest the mean arrival of the SRAM's own input and
+read-data registers less the lead. A net on the clock path of those registers
+is preferred while it gives the lead within 0.1 ns, because the path that it
+shares with them is spared the derates in the hold check. Such a tap still
+lies near the root and earns little of that credit, so the lead aimed at is
+1.1 ns. The choice is corrected from the measured lead, once more after the
+branches are balanced, until it lies within 0.1 ns of the aim. The lead covers the macro's hold
+time on address and data (section 6) without delay cells, and the read path
+gains the same time.
 
 The targets of the trees are listed in the following table. They hold at the
 slow and fast corners with extracted parasitics, and are measured by the

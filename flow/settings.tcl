@@ -124,14 +124,34 @@ set cts_buffers        {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer    sg13g2_buf_16
 set cts_cluster_size   8
 set cts_cluster_width  60
-set cts_buffer_spacing 100
 set cts_max_fanout     8
 
+# A buf_16 stage costs 0.11 to 0.13 ns at the slow corner whether it drives 190
+# or 410 um of wire, so repeaters are spaced by the wire's own delay, not by
+# the cluster pitch
+set cts_buffer_spacing 300
+
+# Each clock gate is copied once for every group of about this many registers,
+# so that a copy drives a local subtree of two or three buffer levels
+set clock_gate_cell    sg13g2_slgcp_1
+set clock_gate_group   128
+
+# Delay buffers that balance the branches, about 0.13 ns each at the slow corner
+set clock_trim_buffer  sg13g2_buf_4
+set clock_trim_step    0.13
+
 # Each SRAM clock pin leads the leaves of its own registers by about the
-# macro's address and data hold time at the slow corner
+# macro's address and data hold time at the slow corner. The aim lies 0.1 ns
+# above it because a tap near the root shares little of the registers' clock
+# path and so earns little reconvergence credit in the hold check.
 set sram_clock_pin     A_CLK
-set sram_clock_lead    1.0
-set sram_clock_buffer  sg13g2_buf_8
+set sram_clock_lead    1.1
+set sram_lead_band     0.10
+
+# Every repeater of an SRAM clock chain drives only the next one, so the chain
+# takes twice the tree's spacing
+set sram_clock_buffer  sg13g2_buf_16
+set sram_clock_spacing 600
 
 # ----------------------------------------------------------------------------
 # Timing repair after the tree
