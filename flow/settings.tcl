@@ -193,10 +193,3 @@ set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set cell_gds           $kit_ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 set sram_gds           $kit_ref/sg13g2_sram/gds/$sram_master.gds
 set layer_map          $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
-# Extraction rules by corner: maximum RC with the slow cells, minimum with the
-# fast ones, as the sign-off timing pairs them
-set rcx_dir            $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-set rcx_rules          [dict create \
-    slow    $rcx_dir/ihp-sg13g2.max.magic.rules \
-    fast    $rcx_dir/ihp-sg13g2.min.magic.rules \
-    typical $rcx_dir/ihp-sg13g2.nom.magic.rules]
