@@ -98,11 +98,15 @@ $(OUT)/grt.odb: $(OUT)/grt.hash
 $(OUT)/route.odb: $(OUT)/route.hash
 	$(call stage,route,$(OPENROAD) flow/route.tcl)
 
-# Each corner's parasitics come from a session of their own
+# Two rounds of repair on extracted parasitics, each corner's from a session
+# of its own. The second round mends what the first one's wires still miss.
 $(OUT)/eco.odb: $(OUT)/eco.hash
 	$(call stage,extract_route_slow,EXTRACT_STAGE=route EXTRACT_CORNER=slow $(OPENROAD) flow/extract.tcl)
 	$(call stage,extract_route_fast,EXTRACT_STAGE=route EXTRACT_CORNER=fast $(OPENROAD) flow/extract.tcl)
-	$(call stage,eco,$(OPENROAD) flow/eco.tcl)
+	$(call stage,eco_round1,ECO_FROM=route ECO_TO=eco_round1 $(OPENROAD) flow/eco.tcl)
+	$(call stage,extract_round1_slow,EXTRACT_STAGE=eco_round1 EXTRACT_CORNER=slow $(OPENROAD) flow/extract.tcl)
+	$(call stage,extract_round1_fast,EXTRACT_STAGE=eco_round1 EXTRACT_CORNER=fast $(OPENROAD) flow/extract.tcl)
+	$(call stage,eco_round2,ECO_FROM=eco_round1 ECO_TO=eco $(OPENROAD) flow/eco.tcl)
 
 # The final stage also writes final.def, final.v, final_CORNER.spef and final.sdc
 $(OUT)/final.odb: $(OUT)/final.hash

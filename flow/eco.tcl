@@ -4,30 +4,32 @@
 
 source flow/load.tcl
 
+# Each round reads the database and parasitics of the one before
+set from $::env(ECO_FROM)
+set to   $::env(ECO_TO)
+
 read_corners
-read_db $out/route.odb
+read_db $out/$from.odb
 set_wire_parasitics
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 
-# The repair needs the global router's routes of every net, which the
-# database does not keep once the antenna rounds have changed some nets
-# (RSZ-0074), and the router's marks, without which a pin swap stops in its
-# callback. Nets that the repair changes are estimated from those routes, and
-# all others read the extracted parasitics.
+# The router is started on every net, since a pin swap stops in its callback
+# otherwise. The repair then times every net, the ones that it changes too,
+# on the extracted parasitics. Estimates from the global routes, which the
+# repair takes inside the router's marks, read a 136 fF net of the worst path
+# as short, and the stage ended at -0.975 ns where it expected +0.055 ns.
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations 100 -allow_congestion
-global_route -start_incremental
-estimate_parasitics -global_routing
 foreach corner {slow fast} {
-    read_spef -corner $corner $out/route_$corner.spef
+    read_spef -corner $corner $out/${from}_$corner.spef
 }
 set_dont_use $dont_use
 set block [ord::get_db_block]
-report_stage eco_start
+report_stage ${to}_start
 
 # ----------------------------------------------------------------------------
 # Snapshot
@@ -79,7 +81,9 @@ foreach net [$block getNets] {
         dict set changed $name $net
     }
 }
-# A pin taken off and put back marks its net for routing
+# The marks start after the repair. A pin taken off and put back marks its net
+# for routing.
+global_route -start_incremental
 set wires 0
 dict for {name net} $changed {
     set wire [$net getWire]
@@ -94,7 +98,7 @@ dict for {name net} $changed {
     }
 }
 puts "eco: [dict size $changed] nets changed, $wires wires removed"
-global_route -end_incremental -congestion_report_file $out/reports/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $out/reports/congestion_$to.rpt
 global_connect
 
 # ----------------------------------------------------------------------------
@@ -102,12 +106,12 @@ global_connect
 # ----------------------------------------------------------------------------
 set_routing_layers -signal $signal_layers
 set route_args [list -droute_end_iter $route_end_iteration -verbose 1]
-detailed_route {*}$route_args -output_drc $out/reports/eco_drc.rpt
+detailed_route {*}$route_args -output_drc $out/reports/${to}_drc.rpt
 
 proc antenna_nets {} {
-    global out
+    global out to
     utl::teeStringBegin
-    check_antennas -report_file $out/reports/eco_antennas.rpt
+    check_antennas -report_file $out/reports/${to}_antennas.rpt
     set log [utl::teeStringEnd]
     if {![regexp {Found (\d+) net violations} $log -> violations]} {
         error "no antenna count in the checker's report"
@@ -120,11 +124,11 @@ for {set round 1} {$round <= $antenna_rounds && [antenna_nets] > 0} {incr round}
     detailed_placement
     check_placement -verbose
     global_connect
-    detailed_route {*}$route_args -output_drc $out/reports/eco_drc.rpt
+    detailed_route {*}$route_args -output_drc $out/reports/${to}_drc.rpt
 }
 puts "antenna nets left: [antenna_nets]"
 
-set report [open $out/reports/eco_summary.rpt w]
+set report [open $out/reports/${to}_summary.rpt w]
 puts $report [format "%-24s %10d" "nets routed again" [dict size $changed]]
 close $report
-write_db $out/eco.odb
+write_db $out/$to.odb
