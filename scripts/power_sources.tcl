@@ -25,23 +25,30 @@ puts $file "# with the chip's TopMetal2 straps of the same net, at a pitch of $c
 puts $file ""
 puts $file "\[power\]"
 foreach name {VDD VSS} {
-    set straps {}
+    # Straps stop at the SRAMs, so a feed point goes only where a strap's own
+    # segment covers the chip strap's height
+    set segments {}
     foreach swire [[$block findNet $name] getSWires] {
         foreach wire [$swire getWires] {
             if {[$wire getTechLayer] eq "NULL" || [[$wire getTechLayer] getName] ne "TopMetal1"} continue
-            lappend straps [expr {([ord::dbu_to_microns [$wire xMin]] + [ord::dbu_to_microns [$wire xMax]]) / 2}]
+            lappend segments [list \
+                [expr {([ord::dbu_to_microns [$wire xMin]] + [ord::dbu_to_microns [$wire xMax]]) / 2}] \
+                [ord::dbu_to_microns [$wire yMin]] [ord::dbu_to_microns [$wire yMax]]]
         }
     }
-    if {![llength $straps]} {
+    if {![llength $segments]} {
         error "$name has no TopMetal1 strap in $database"
     }
     set points {}
     for {set y [expr {$core_y0 + [dict get $chip_offset $name]}]} {$y < $core_y1} {set y [expr {$y + $chip_pitch}]} {
-        foreach x [lsort -real $straps] {
-            lappend points [format {["TopMetal1", %.2f, %.2f]} $x $y]
+        foreach segment [lsort -real -index 0 $segments] {
+            lassign $segment x bottom top
+            if {$y > $bottom && $y < $top} {
+                lappend points [format {["TopMetal1", %.2f, %.2f]} $x $y]
+            }
         }
     }
     puts $file "sources.$name = \[\n    [join $points ",\n    "],\n\]"
-    puts "$name: [llength $straps] straps, [llength $points] feed points"
+    puts "$name: [llength $segments] strap segments, [llength $points] feed points"
 }
 close $file
