@@ -55,12 +55,13 @@ foreach net [$block getNets] {
 # ----------------------------------------------------------------------------
 # Repair on extracted parasitics
 # ----------------------------------------------------------------------------
-# Setup is mended by sizing and pin swaps here, so that few nets change.
-# Buffer removal stops the router when it merges a net that lies within one
-# of its cells (GRT-0013).
 # Slew and capacitance first: global-route estimates had left 44 slew and 68
 # capacitance pins over at the slow corner in run R2, SRAM outputs among them
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+
+# Setup is mended by sizing and pin swaps here, so that few nets change.
+# Buffer removal stops the router when it merges a net that lies within one
+# of its cells (GRT-0013).
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal \
     -skip_gate_cloning -skip_last_gasp
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_limit
