@@ -43,7 +43,9 @@ set tie_low            {sg13g2_tielo L_LO}
 set utilization        0.50
 set core_margin        {9.6 7.56}
 set pin_keepout        10.0
-set side_keepout       1.92
+# The well of a row's last cell reaches 0.24 um past it, and the kit wants
+# 1.8 um of PWell to the SRAM's own NWell (NW.b1), so 2.04 um on the site grid
+set side_keepout       2.40
 set pin_layers_west    {Metal3}
 set pin_layers_edge    {Metal2 Metal4}
 
@@ -51,9 +53,9 @@ set pin_layers_edge    {Metal2 Metal4}
 set south_row          {pre_buf0 40 pre_buf1 80 pay_buf0 40 pay_buf1}
 set north_row          {acc_bank0 40 acc_bank1 160 pay_buf2}
 
-# The height follows the netlist at the target utilization until the RTL
-# freezes, and is then fixed here for every later revision
-set frozen_height      {}
+# The height followed the netlist at the target utilization until the RTL
+# froze at c3639ea, and is fixed for every later revision
+set frozen_height      1273.86
 
 # ----------------------------------------------------------------------------
 # Scan
