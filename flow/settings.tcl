@@ -43,7 +43,9 @@ set tie_low            {sg13g2_tielo L_LO}
 set utilization        0.50
 set core_margin        {9.6 7.56}
 set pin_keepout        10.0
-set side_keepout       1.92
+# The well of a row's last cell reaches 0.24 um past it, and the kit wants
+# 1.8 um of PWell to the SRAM's own NWell (NW.b1), so 2.04 um on the site grid
+set side_keepout       2.40
 set pin_layers_west    {Metal3}
 set pin_layers_edge    {Metal2 Metal4}
 
@@ -51,9 +53,9 @@ set pin_layers_edge    {Metal2 Metal4}
 set south_row          {pre_buf0 40 pre_buf1 80 pay_buf0 40 pay_buf1}
 set north_row          {acc_bank0 40 acc_bank1 160 pay_buf2}
 
-# The height follows the netlist at the target utilization until the RTL
-# freezes, and is then fixed here for every later revision
-set frozen_height      {}
+# The height followed the netlist at the target utilization until the RTL
+# froze at c3639ea, and is fixed for every later revision
+set frozen_height      1273.86
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -124,14 +126,34 @@ set cts_buffers        {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer    sg13g2_buf_16
 set cts_cluster_size   8
 set cts_cluster_width  60
-set cts_buffer_spacing 100
 set cts_max_fanout     8
 
+# A buf_16 stage costs 0.11 to 0.13 ns at the slow corner whether it drives 190
+# or 410 um of wire, so repeaters are spaced by the wire's own delay, not by
+# the cluster pitch
+set cts_buffer_spacing 300
+
+# Each clock gate is copied once for every group of about this many registers,
+# so that a copy drives a local subtree of two or three buffer levels
+set clock_gate_cell    sg13g2_slgcp_1
+set clock_gate_group   128
+
+# Delay buffers that balance the branches, about 0.13 ns each at the slow corner
+set clock_trim_buffer  sg13g2_buf_4
+set clock_trim_step    0.13
+
 # Each SRAM clock pin leads the leaves of its own registers by about the
-# macro's address and data hold time at the slow corner
+# macro's address and data hold time at the slow corner. The aim lies 0.1 ns
+# above it because a tap near the root shares little of the registers' clock
+# path and so earns little reconvergence credit in the hold check.
 set sram_clock_pin     A_CLK
-set sram_clock_lead    1.0
-set sram_clock_buffer  sg13g2_buf_8
+set sram_clock_lead    1.1
+set sram_lead_band     0.10
+
+# Every repeater of an SRAM clock chain drives only the next one, so the chain
+# takes twice the tree's spacing
+set sram_clock_buffer  sg13g2_buf_16
+set sram_clock_spacing 600
 
 # ----------------------------------------------------------------------------
 # Timing repair after the tree
@@ -173,10 +195,3 @@ set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set cell_gds           $kit_ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 set sram_gds           $kit_ref/sg13g2_sram/gds/$sram_master.gds
 set layer_map          $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
-# Extraction rules by corner: maximum RC with the slow cells, minimum with the
-# fast ones, as the sign-off timing pairs them
-set rcx_dir            $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-set rcx_rules          [dict create \
-    slow    $rcx_dir/ihp-sg13g2.max.magic.rules \
-    fast    $rcx_dir/ihp-sg13g2.min.magic.rules \
-    typical $rcx_dir/ihp-sg13g2.nom.magic.rules]
