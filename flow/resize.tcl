@@ -38,6 +38,34 @@ insert_buffer -buffer_cell $port_buffer -net test_mode -buffer_name input_test_m
     -location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]]
 
 # ----------------------------------------------------------------------------
+# SRAM output buffers
+# ----------------------------------------------------------------------------
+# An SRAM output may drive 64 fF (its Liberty's max_capacitance), and repair
+# does not buffer a macro's output: run R2 left 42 of them over, up to
+# 99.9 fF. Each read-data net gets a buffer at its pin, kept out of later
+# repairs so that none removes it.
+set sram_buffers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    foreach iterm [$inst getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        if {[llength [$net getITerms]] < 2} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} { error "no pin shape on [$inst getName]/[[$iterm getMTerm] getName]" }
+        set name [string map {/ _ [ _ ] _} "[$inst getName]_[[$iterm getMTerm] getName]"]
+        set buffer [insert_buffer -buffer_cell $port_buffer -net [$net getName] \
+            -buffer_name dout_$name -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+        incr sram_buffers
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match dout_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+puts "SRAM output buffers: $sram_buffers"
+
+# ----------------------------------------------------------------------------
 # Slew, capacitance and fanout
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
