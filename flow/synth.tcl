@@ -27,7 +27,15 @@ hierarchy -check -top $top
 # ----------------------------------------------------------------------------
 # Units keep their boundaries until mapped, so that cells can be counted by
 # module and equal registers of two lanes are not merged into one.
-synth -top $top -noabc
+# Memories become registers before synthesis, one per word and without wider
+# ports, and no register joins a memory read port. The sign-off's RTL check
+# pairs registers by name, and in run R2 it found 104 flops named by words
+# four times wider than the RTL's (detect.reports.entry[0][0..255] for eight
+# 64-bit entries) and two read-port flops with no name at all.
+yosys proc
+opt_clean
+memory -nowiden -nordff
+synth -top $top -noabc -nordff
 
 # ----------------------------------------------------------------------------
 # Mapping
