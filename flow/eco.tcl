@@ -95,10 +95,12 @@ dict for {name net} $changed {
         odb::dbWire_destroy $wire
         incr wires
     }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
+    # A pin of a dont-touch cell (an SRAM output buffer) can't be taken off
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] isDoNotTouch]} continue
         $iterm disconnect
         $iterm connect $net
+        break
     }
 }
 puts "eco: [dict size $changed] nets changed, $wires wires removed"
