@@ -24,7 +24,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # ----------------------------------------------------------------------------
 [[mode]]
 name = "func"
-sdc  = ["constraints/rach_func.sdc"]
+sdc  = ["constraints/rach_func.sdc", "constraints/rach_func_mode.sdc"]
 
 [[mode]]
 name = "shift"

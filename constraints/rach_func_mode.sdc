@@ -1,0 +1,10 @@
+# ============================================================================
+# rach_func_mode.sdc    Case analysis of the func sign-off mode, after rach_func.sdc
+# ============================================================================
+
+# The specification's mode table holds scan_en at 0 in func. The flow's
+# constraints leave it free, so that the flow also repairs setup and hold on
+# the scan-enable tree; the sign-off's func mode holds it as the table does.
+# No sign-off mode times a change of scan_en: shift holds it at 1, and the
+# flow times it at the functional period, the stricter of the two clocks.
+set_case_analysis 0 [get_ports scan_en]
