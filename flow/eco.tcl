@@ -134,7 +134,30 @@ for {set round 1} {$round <= $antenna_rounds && [antenna_nets] > 0} {incr round}
 }
 puts "antenna nets left: [antenna_nets]"
 
+# Every signal net with a driver and a load should have wires. In run R4 the
+# nets that a round created were left without wires by that round and routed
+# only by the next one: the first round left 104 (net26909 to net27012), the
+# second round one (net27013), which the sign-off found with no parasitics.
+# The cause is not found yet. They are listed, and the stage goes on.
+proc unrouted_nets {block} {
+    set names {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} { lappend names [$net getName] }
+    }
+    return $names
+}
+set unrouted [unrouted_nets $block]
+set report [open $out/reports/${to}_unrouted.rpt w]
+puts $report [join $unrouted \n]
+close $report
+if {[llength $unrouted] > 0} {
+    puts "WARNING: [llength $unrouted] nets without wires: [lrange $unrouted 0 9]"
+}
+
 set report [open $out/reports/${to}_summary.rpt w]
 puts $report [format "%-24s %10d" "nets routed again" [dict size $changed]]
+puts $report [format "%-24s %10d" "nets without wires" [llength $unrouted]]
 close $report
 write_db $out/$to.odb
