@@ -10,12 +10,20 @@ one flat block (`rach_top`) in IHP SG13G2 at 118 MHz, with seven
 RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs, built with the project's own Yosys and
 OpenROAD scripts driven by make.
 
-![Routed layout of run R1](doc/images/routed.png)
+![Routed layout of run R4](doc/images/routed.png)
 
-The design is **not signed off**. The base revision's RTL is frozen, every bench
-run passes, placement meets its timing target, and the block has been taken
-through the clock trees and routing to GDS once (run R1). Routed setup timing,
-the size check and several sign-off checks are still open (see below).
+The design is **not signed off**. The last whole sign-off run is R4's
+(commit 0ac683b, recorded in `runs/third_route.rst`), which fails on one
+open net (routing, lvs and parasitics) and had not ended its drc check, in
+the last of eight rule decks, when this file was written. Its
+functional setup miss is only on `scan_en` paths, which the specification's
+func mode holds at 0; with that case analysis added to the sign-off's func
+mode (commit 48abe6e) the same database passed the slack check, +0.057 ns
+of setup and +0.100 ns of hold. What is closed and what is open is listed
+below. Figures in this file come from runs R2 (commit 8f20eeb) and R4
+(commit 0ac683b) as the tables say; the commit that carries this file adds
+the synthesis, sign-off configuration and flow changes listed under "After
+run R4", which no whole run has taken yet.
 
 ## RTL freeze
 
@@ -30,61 +38,116 @@ SRAMs) 50% utilization gives this outline:
 | Die | 3317.76 x 1288.98 um |
 | Core | 3298.56 x 1273.86 um |
 | Aspect | 2.59 to 1 (the plan's 4 to 1 gives way to utilization) |
-| Utilization | 49.85% (run P4) |
+| Utilization | 49.85% (run P4), 49.95% on R4's final database |
+
+RTL changes after the freeze, each with its reason:
+
+| Commits | Change | Reason |
+|---|---|---|
+| 808c660, d7ad0c7, 5a0751f, f78740b | channel estimate: channel sum over two stages, adders as `prefix_adder`, multiplier pre-sums on prefix adders, products registered as three rows | the sign-off's slack check of runs R1 and R2 (-0.760 ns in R2) and the flow's reports put the worst path in the channel estimate, product to operand |
+
+The bench passes on every one of them, the refinement loop stays at 21 cycles
+in the workload (24 at most), and coverage and mutants stay above their bars.
 
 ## Targets
 
-Figures come from the runs named in the table, recorded in `runs/`. P4 and T2
-are runs of commit c3639ea. R1 is the routed run of commit bd3628f, an
-earlier integration of the same units, and its figures are not repeated on the
-frozen RTL yet.
-
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Core clock, slow corner, placed | WNS at least -0.42 ns (5% of 8.474 ns) | -0.336 ns, TNS -10.8 ns, after placement repair (P4) | met |
-| Core clock, slow and fast corners, routed | no negative slack | setup -1.267 ns, hold -0.047 ns (R1, flow's report) | open |
-| Size | planned 30,500 cells; size check at most 91,500 | 91,127 cells, buffers and ties aside (T2); 3.0 times the plan, which the specification corrects to 92,000 | met against the check |
+| Core clock, slow and fast corners, routed | no negative slack | sign-off on R4: setup -1.388 ns, all of it on `scan_en` paths that the func mode holds at 0; with that case analysis +0.057 ns of setup and +0.100 ns of hold | met with the func mode's case analysis (partial run on R4) |
+| Size | planned 30,500 cells; size check at most 91,500 | 89,058 cells (R4), 90,546 with the word-by-word memory mapping (R5) | met against the check |
 | Correlator lanes | 1 or 2, nearer the planned size | 1 | set |
 | rep_cycles x lanes | at most 384 | 384 x 1 = 384 (bench) | met |
 | Refinement loop | at most 24 cycles | 21 in the workload, 24 with four carriers' pilots back to back (bench) | met |
-| Coverage | 90% of lines and of branches | 99.7% and 99.0% (CI) | met |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 16 of 20 (CI) | met |
-| Utilization | 50% of the core less the SRAMs | 49.85% (P4) | met |
-| Static IR drop, power | within 3% per rail | not analysed: R1's feed points were written for an earlier outline | open |
-| DRC, LVS | clean | LVS passes (R1); DRC did not end in any run | open |
+| Coverage | 90% of lines and of branches | passed, 3 of 3 items (R4 sign-off, CI) | met |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 16 of 20 (R4 sign-off) | met |
+| Utilization | 50% of the core less the SRAMs | 49.95% (R4) | met |
+| `clk_core` skew | at most 0.30 ns | 0.302 ns over 13,825 registers (R4, slow corner) | open |
+| `clk_core` insertion delay | at most 2.5 ns | 2.658 ns (R4, slow corner) | open |
+| SRAM clock lead | 0.70 to 1.30 ns ahead of the input registers at the slow corner, 0.30 to 0.70 at the fast | 1.145 to 1.319 ns slow, `acc_bank1` (1.318) and `pre_buf1` (1.319) over; 0.508 to 0.591 ns fast (R4) | open |
+| Static IR drop | within 3% per rail | worst 1.35 mV on VDD (0.11%), 1.06 mV on VSS (0.09%) at 259 and 266 feed points (R4 sign-off) | met |
+| Power | recorded from the workload's activity | 98.9 mW from the workload's activity, SRAMs 7.5 mW (sum of R4 sign-off's instance powers) | recorded |
+| DRC, LVS | clean | LVS: one open net (R4); DRC: seven of eight rule decks without a marker, the NW.b1 wells deck among them, the last deck not ended (R4) | open |
 
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure and reason. The main
 ones are:
 
-- Routed timing. Run R1 ends with -1.267 ns of setup slack at the slow corner,
-  in the channel estimate's product-to-operand paths, after being -0.308 ns
-  before routing. No timing repair or ECO runs on the routed database yet.
-- Size. The block synthesizes to 91,127 cells, three times the planned 30,500
-  and 0.4% under the size check's 91,500. The specification's size section gives
-  the measured count and why the unit estimates miss it (multipliers of 1,000
-  to 1,650 cells without a full-adder cell, and a multiplexer for every enabled
-  flop). The planned size is corrected there from the measurement.
-- Placed timing meets its target with 0.08 ns to spare, and the same RTL moved
-  by up to 0.35 ns between syntheses. The channel estimate's product-to-operand
-  path is the worst one both placed and routed.
+- One open net in R4's GDS (net27013, the one hold buffer of the second eco
+  round), which fails the sign-off's routing, parasitics and lvs checks. Each
+  eco round leaves the nets that it creates without wires, and only the next
+  round routes them; the cause is not found (see the weaknesses).
+- Five SRAM data inputs over their 0.5952 ns slew limit at the slow corner
+  (worst 0.667 ns), which the repair on extracted parasitics does not reach.
+- The clock tree of `clk_core`: skew 0.302 ns against 0.30 ns and insertion
+  delay 2.658 ns against 2.5 ns, and two SRAM clocks 0.018 and 0.019 ns ahead
+  of the lead window (own clock check on R4).
+- DRC of R4's GDS had not ended when this file was written; the rows moved
+  2.40 um from the SRAM sides cleared R2's 133 NW.b1 markers in the wells
+  deck.
+- The RTL check failed on R4 (644 of 14,555 next states, from the naming of
+  memory flops). The landed synthesis and `[[retimed]]` list passed it on a
+  synthesized netlist; no final netlist of them has been checked yet.
+- Timing: R4 meets setup and hold at sign-off only with the func mode's case
+  analysis of `scan_en`, which came after the whole run (partial run of the
+  slack check on the same database). The flow itself still misses on the
+  `scan_en` tree.
 - The locked `cells = 61000` is described as twice the planned 30,500, but the
   size check reads `cells` as the planned size and allows 1.5 times it, so the
   locked figure admits 91,500 cells, three times the specification's plan. The
   item stays pending until the limit is corrected.
-- No whole sign-off run has ended. The sign-off run on R1 was stopped before
-  its drc check ended (runs/first_route.rst). Of the checks that ended, design,
-  bench, coverage, equiv, gatesim, placement, grid, routing, lvs, crossings,
-  power, macros, parasitics, corners, sdc, constrained and exceptions passed,
-  and antenna, electrical, slack, clocks and rtl failed. The routed flow and sign-off of the frozen RTL
-  are the next run.
-- The clock tree of `clk_core` misses the skew and insertion-delay targets of
-  the specification (0.613 ns against 0.30 ns, 3.202 ns against 2.5 ns in R1),
-  because the gated branches are deep and the free ones are delayed to match.
-- Power and IR drop from the workload's activity are not recorded yet.
-- The block's own IR budget of 2% (integration notes) is not checked by the
-  sign-off command, which holds the block to the specification's 3%.
+
+## After run R4
+
+These changes came after R4's database was built. No whole run has taken
+them yet:
+
+- Synthesis maps memories to registers word by word, with no flop joined to a
+  memory read port (commit 94a36e3), and the sign-off configuration lists
+  twelve flops that synthesis removes under `[[retimed]]` (commit 10a3aac).
+  R2's sign-off found 644 of 14,253 next states different from the RTL,
+  because synthesis had named flops by words four times wider than the RTL's.
+  On the synthesized netlist of the new mapping the RTL check passed in a
+  trial of its own, with 72 of 45,076 compare points resting on random
+  cycles. Run R5 took the new synthesis through routing and the first eco
+  round and was stopped (`runs/third_route.rst`).
+- The func sign-off mode reads `constraints/rach_func_mode.sdc` after the
+  flow's constraints, holding `scan_en` at 0 as the specification's mode table
+  does. No sign-off mode times a change of `scan_en`: shift holds it at 1.
+- The eco stage lists the signal nets that it leaves without wires
+  (`reports/eco_unrouted.rpt`).
+
+## Weaknesses found and not yet mended
+
+- The eco stage leaves the nets that a round creates without wires until the
+  next round routes them: R4's first round left 104, its second round one
+  (net27013), which is open in R4's GDS. The second round's extraction was
+  therefore optimistic (-0.086 ns at its start, -0.277 ns functional at the
+  end). The cause is not found.
+- The eco stage's repair times a net that it creates without wires
+  (EST-0027, wire-load models), so it sized an `sg13g2_buf_1` that drives
+  279 fF once routed on the `scan_en` tree.
+- No sign-off mode times a change of `scan_en`. The flow times it at the
+  functional period and misses by up to 1.435 ns on R4; the test clock of the
+  shift mode is 40 ns.
+- Ten of the twelve flops listed under `[[retimed]]` were not traced in the
+  synthesis log, and what they feed rests on the RTL check's random cycles.
+- The combiner queue's bound was proved only in a scratch session, which the
+  repository does not hold. The candidate update's forwarding is argued in its
+  comments, not proved.
+- The channel estimate's residual outputs are now combinational into the
+  refinement, and its slot estimate is written one cycle later than before;
+  both are argued from the bench, not proved.
+- In R4's sign-off, mutants 5 (refinement parity never reset), 12 (channel
+  estimate product row) and 19 (demapper mask) of the thirty over all modules,
+  and 92, 96, 101 and 106 of the twenty in control logic, survive the bench.
+  Each needs a better test.
+- The block's own IR share of 2% (integration notes) is not checked by the
+  sign-off command, which holds the block to the specification's 3%, and no
+  own check stands in for it.
+- CI takes 23 to 26 minutes, mostly the mutants, over the aim of 20.
+- The RTL check's diagnosis for R2 (naming of memory flops) rests on the
+  check's lists and on the trial on the new synthesis, not on a proof.
 
 ## Layout of the repository
 
@@ -112,8 +175,8 @@ its Python module, Python 3, GNU make and the IHP SG13G2 PDK in `$PDK_ROOT`.
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/rach/` |
-| `make final gds views` | the rest of the flow to the routed database, GDS and hand-off views (LEF, Liberty, netlist, SPEF, SDC) |
-| `make signoff` | everything from a clean checkout to GDS, the own checks, and `signoff run` in both modes |
+| `make route`, `make eco`, `make final gds views` | the rest of the flow: resize (with a buffer at each SRAM read-data pin), clock trees, repair, global and detailed routing, two eco rounds on extracted parasitics, fill and supply connections, extraction at three corners, GDS and hand-off views (LEF, Liberty, netlist, SPEF, SDC) |
+| `make signoff` | everything from a clean checkout to GDS, the own checks (scan flush, reset, utilization, clocks, and each of them on a bad input), and `signoff run` in both modes; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make check-floorplan-case`, `make check-cases` | show the own checks failing on bad inputs |
 | `make picture`, `make picture-routed` | the pictures of `doc/images/` |
 | `python3 model/rach_model.py` | regenerates `tests/cases/` |
