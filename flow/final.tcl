@@ -13,7 +13,22 @@ set block [ord::get_db_block]
 # Filler
 # ----------------------------------------------------------------------------
 filler_placement $fill_cells
+
+# global_connect skips dont-touch cells, and the SRAM output buffers are
+# dont-touch from the resize stage on: run R4 left their 896 supply pins on no
+# net. Each is released for the connection and kept again after it.
+set kept [lmap inst [$block getInsts] { expr {[$inst isDoNotTouch] ? $inst : [continue]} }]
+foreach inst $kept { $inst setDoNotTouch 0 }
 global_connect
+foreach inst $kept { $inst setDoNotTouch 1 }
+set loose 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr loose }
+    }
+}
+if {$loose > 0} { error "$loose supply pins on no net" }
+puts "dont-touch cells connected to the grid: [llength $kept]"
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
