@@ -70,8 +70,10 @@ in the workload (24 at most), and coverage and mutants stay above their bars.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure and reason. The main
-ones are:
+The misses of R4 stand in `signoff/pending` with their figures and reasons,
+but for the RTL check and the setup slack, which this commit's synthesis and
+func mode are expected to close, and DRC, which had not ended. The main ones
+are:
 
 - One open net in R4's GDS (net27013, the one hold buffer of the second eco
   round), which fails the sign-off's routing, parasitics and lvs checks. Each
@@ -86,8 +88,9 @@ ones are:
   2.40 um from the SRAM sides cleared R2's 133 NW.b1 markers in the wells
   deck.
 - The RTL check failed on R4 (644 of 14,555 next states, from the naming of
-  memory flops). The landed synthesis and `[[retimed]]` list passed it on a
-  synthesized netlist; no final netlist of them has been checked yet.
+  memory flops). The synthesis and `[[retimed]]` list of this commit passed it on
+  a synthesized netlist; no final netlist of them has been checked yet, and
+  signoff/pending has no row for it.
 - Timing: R4 meets setup and hold at sign-off only with the func mode's case
   analysis of `scan_en`, which came after the whole run (partial run of the
   slack check on the same database). The flow itself still misses on the
