@@ -16,7 +16,7 @@ R1     2026-12-24  bd3628f     GDS, sign-off       -1.267     -165.2       -0.04
 T2     2026-12-24  c3639ea     synthesis           n/a        n/a          n/a     n/a       n/a    2,419,277 (1)
 P4     2026-12-24  c3639ea     placement repair    -0.336     -10.8        n/a     n/a       n/a    1,754,643 (2)
 R2     2026-12-24  8f20eeb     GDS, sign-off       -0.975     -44.2        +0.056  0         133    1,918,712 (2)
-R4     2026-12-24  0ac683b     GDS, sign-off       -1.435     -624.9       +0.053  0         n/a    1,943,527 (2)
+R4     2026-12-24  0ac683b     GDS, sign-off       -1.435     -624.9       +0.053  0         0      1,943,527 (2)
 R5     2026-12-24  94a36e3     eco round 1         -0.307     -1.4         -0.012  0         n/a    1,939,790 (2)
 =====  ==========  ==========  ==================  =========  ===========  ======  ========  =====  ===============
 
@@ -32,5 +32,5 @@ sign-off's marker count. Its sign-off figures were -0.760 ns of setup and
 its functional WNS is -0.277 ns, and the sign-off's, with the func mode
 holding ``scan_en`` at 0, +0.057 ns, recorded in third_route.rst. R5's
 figures are the extraction read at the start of its second eco round, where
-it was stopped. R4's DRC had not ended when this table was written. runs/signoff.csv still
-holds R2's recorded figures, since R4's run had not ended to record its own.
+it was stopped. R4's DRC figure is the sign-off's
+marker count, and runs/signoff.csv holds R4's recorded sign-off figures.

@@ -103,10 +103,14 @@ own check failed again on its bad input (``make check-cases``).
 
 ``signoff run signoff/rach.toml -j 14 --out build/signoff/rach --record`` ran
 on R4's database, GDS and netlists with the configuration of commit 0ac683b,
-and had not ended when this record was written: its drc check was still in
-the last of its rule decks. Every other check had ended, as the table shows,
-so the run's verdict is FAIL whatever drc gives (routing, lvs and parasitics
-failed and had no pending row).
+and ended after 5,020 s of drc with this verdict::
+
+    SIGNOFF FAIL rach (not signed off): 22 passed; failed: routing, drc, lvs,
+    parasitics; open: rtl, slack, electrical; not applicable: frozen, rebuilt,
+    levels, faults, record
+
+drc failed only on its pending row from R2: the GDS has no marker. The
+recorded figures are in runs/signoff.csv.
 
 ===========  ======================  ===============================================================
 Check        Result                  Tool's line or figure
@@ -117,7 +121,7 @@ bench        pass                    14 of 14 items
 coverage     pass                    3 of 3 items
 mutants      pass                    27 of 30, 16 of 20 in control logic
 gatesim      pass                    20 of 20 items
-size         pass                    89,058 cells (at most 91,500)
+size         pass                    89,051 cells (at most 91,500)
 structure    pass                    7 of 7 items
 equiv        pass                    6 of 6 items, compared with scan_en = 0
 crossings    pass                    6 of 6 items
@@ -129,7 +133,7 @@ antenna      pass                    1 of 1 items
 lvs          fail                    net27013 in 2 pieces
 parasitics   fail                    net27013 without parasitics at all three corners
 corners      pass                    12 of 12 items
-power        pass                    4 of 4 items; the instances' power sums to 98.9 mW (SRAMs 7.5 mW)
+power        pass                    98.9 mW on the workload (SRAMs 7.5 mW)
 ir           pass                    worst drop 1.35 mV on VDD (0.11%), 1.06 mV on VSS (0.09%)
 electrical   open                    5 SRAM data inputs over 0.5952 ns of slew at slow (worst 0.667 ns)
 slack        open                    setup -1.388 ns at slow, scan_en to a clock gate's SCE, 1,340 of 43,056 endpoints; hold passes
@@ -138,8 +142,8 @@ sdc          pass                    21 of 21 items
 constrained  pass                    19 of 19 items
 exceptions   pass                    3 of 3 items
 rtl          open                    644 of 14,555 next states differ, memory flops named by wider words
-drc          not ended               seven of eight rule decks ended with 0 markers, the wells deck
-                                     (NW.b1) among them; the largest deck was still running
+drc          fail (stale row)        no marker in any deck, NW.b1 included; density not checked
+goals        pass                    2 of 2 items
 ===========  ======================  ===============================================================
 
 The failures of routing, lvs and parasitics are all the one open net that

@@ -13,9 +13,9 @@ OpenROAD scripts driven by make.
 ![Routed layout of run R4](doc/images/routed.png)
 
 The design is **not signed off**. The last whole sign-off run is R4's
-(commit 0ac683b, recorded in `runs/third_route.rst`), which fails on one
-open net (routing, lvs and parasitics) and had not ended its drc check, in
-the last of eight rule decks, when this file was written. Its
+(commit 0ac683b, recorded in `runs/third_route.rst`): SIGNOFF FAIL, on one
+open net (routing, lvs and parasitics) and on R2's stale drc row, as the GDS
+has no DRC marker; rtl, slack and electrical open. Its
 functional setup miss is only on `scan_en` paths, which the specification's
 func mode holds at 0; with that case analysis added to the sign-off's func
 mode (commit 48abe6e) the same database passed the slack check, +0.057 ns
@@ -65,15 +65,14 @@ in the workload (24 at most), and coverage and mutants stay above their bars.
 | `clk_core` insertion delay | at most 2.5 ns | 2.658 ns (R4, slow corner) | open |
 | SRAM clock lead | 0.70 to 1.30 ns ahead of the input registers at the slow corner, 0.30 to 0.70 at the fast | 1.145 to 1.319 ns slow, `acc_bank1` (1.318) and `pre_buf1` (1.319) over; 0.508 to 0.591 ns fast (R4) | open |
 | Static IR drop | within 3% per rail | worst 1.35 mV on VDD (0.11%), 1.06 mV on VSS (0.09%) at 259 and 266 feed points (R4 sign-off) | met |
-| Power | recorded from the workload's activity | 98.9 mW from the workload's activity, SRAMs 7.5 mW (sum of R4 sign-off's instance powers) | recorded |
-| DRC, LVS | clean | LVS: one open net (R4); DRC: seven of eight rule decks without a marker, the NW.b1 wells deck among them, the last deck not ended (R4) | open |
+| Power | recorded from the workload's activity | 98.9 mW from the workload's activity, SRAMs 7.5 mW (R4 sign-off) | recorded |
+| DRC, LVS | clean | DRC: no marker (R4 sign-off, NW.b1 cleared); LVS: one open net (R4) | DRC met, LVS open |
 
 ## Open items
 
 The misses of R4 stand in `signoff/pending` with their figures and reasons,
 but for the RTL check and the setup slack, which this commit's synthesis and
-func mode are expected to close, and DRC, which had not ended. The main ones
-are:
+func mode are expected to close. The main ones are:
 
 - One open net in R4's GDS (net27013, the one hold buffer of the second eco
   round), which fails the sign-off's routing, parasitics and lvs checks. Each
@@ -84,9 +83,6 @@ are:
 - The clock tree of `clk_core`: skew 0.302 ns against 0.30 ns and insertion
   delay 2.658 ns against 2.5 ns, and two SRAM clocks 0.018 and 0.019 ns ahead
   of the lead window (own clock check on R4).
-- DRC of R4's GDS had not ended when this file was written; the rows moved
-  2.40 um from the SRAM sides cleared R2's 133 NW.b1 markers in the wells
-  deck.
 - The RTL check failed on R4 (644 of 14,555 next states, from the naming of
   memory flops). The synthesis and `[[retimed]]` list of this commit passed it on
   a synthesized netlist; no final netlist of them has been checked yet, and
