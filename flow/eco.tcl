@@ -67,6 +67,9 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffe
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_limit
 detailed_placement
 check_placement -verbose
+# What the repair leaves over its limits at either corner, read on its own
+# parasitics (new nets on wire-load estimates, EST-0027)
+report_check_types -max_slew -max_capacitance -violators > $out/reports/${to}_drv.rpt
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -85,8 +88,14 @@ foreach net [$block getNets] {
         dict set changed $name $net
     }
 }
-# The marks start after the repair. A pin taken off and put back marks its net
-# for routing.
+# The marks start after the repair, so that the repair reads extracted
+# parasitics throughout. The router, though, knows only the nets that existed
+# at its last full run, and in run R4 each round's new nets (repair and hold
+# buffers) got no guides and no wires in that round: 104 in the first, one
+# (net27013) in the second, which the sign-off found open. A second full run
+# after the repair takes in the new nets; the marks then route the changed
+# ones again.
+global_route -congestion_iterations 100 -allow_congestion
 global_route -start_incremental
 set wires 0
 dict for {name net} $changed {
@@ -134,11 +143,9 @@ for {set round 1} {$round <= $antenna_rounds && [antenna_nets] > 0} {incr round}
 }
 puts "antenna nets left: [antenna_nets]"
 
-# Every signal net with a driver and a load should have wires. In run R4 the
-# nets that a round created were left without wires by that round and routed
-# only by the next one: the first round left 104 (net26909 to net27012), the
-# second round one (net27013), which the sign-off found with no parasitics.
-# The cause is not found yet. They are listed, and the stage goes on.
+# Every signal net with a driver and a load should have wires. They are
+# listed, and the stage stops if any is left: an open net fails routing,
+# parasitics and LVS at sign-off.
 proc unrouted_nets {block} {
     set names {}
     foreach net [$block getNets] {
@@ -152,12 +159,12 @@ set unrouted [unrouted_nets $block]
 set report [open $out/reports/${to}_unrouted.rpt w]
 puts $report [join $unrouted \n]
 close $report
-if {[llength $unrouted] > 0} {
-    puts "WARNING: [llength $unrouted] nets without wires: [lrange $unrouted 0 9]"
-}
 
 set report [open $out/reports/${to}_summary.rpt w]
 puts $report [format "%-24s %10d" "nets routed again" [dict size $changed]]
 puts $report [format "%-24s %10d" "nets without wires" [llength $unrouted]]
 close $report
+if {[llength $unrouted] > 0} {
+    error "[llength $unrouted] signal nets without wires, see $out/reports/${to}_unrouted.rpt"
+}
 write_db $out/$to.odb

@@ -14,3 +14,5 @@ foreach corner {slow fast} {
 set_propagated_clock [all_clocks]
 report_stage final
 write_sdc -no_timestamp $out/final.sdc
+# Slew and capacitance over their limits at either corner
+report_check_types -max_slew -max_capacitance -violators > $out/reports/final_drv.rpt
