@@ -60,10 +60,45 @@ foreach inst [$block getInsts] {
         incr sram_buffers
     }
 }
-foreach inst [$block getInsts] {
-    if {[string match dout_* [$inst getName]]} { $inst setDoNotTouch 1 }
-}
 puts "SRAM output buffers: $sram_buffers"
+
+# ----------------------------------------------------------------------------
+# SRAM input buffers
+# ----------------------------------------------------------------------------
+# An SRAM input allows 0.595 ns of slew at the slow corner. Weak scan flops
+# drive some of them from 200 to 450 um away, and the routed nets detour
+# around the macros: run R6's first eco round still read 0.71 ns at
+# acc_bank0 A_DIN[62] (264 um, sg13g2_sdfrbpq_1) after its repair. Each input
+# whose driver lies farther than sram_input_reach gets a buffer at its pin.
+set sram_input_reach 150.0
+set sram_input_buffers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] ne "SIGNAL"} continue
+        if {[[$iterm getMTerm] getName] eq $sram_clock_pin} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} { error "no pin shape on [$inst getName]/[[$iterm getMTerm] getName]" }
+        set reach 0.0
+        foreach driver [$net getITerms] {
+            if {[$driver getIoType] ne "OUTPUT"} continue
+            lassign [$driver getAvgXY] found driver_x driver_y
+            set reach [expr {[ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]}]
+        }
+        if {$reach <= $sram_input_reach} continue
+        set name [string map {/ _ [ _ ] _} "[$inst getName]_[[$iterm getMTerm] getName]"]
+        insert_buffer -buffer_cell $port_buffer -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+            -buffer_name din_$name -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        incr sram_input_buffers
+    }
+}
+puts "SRAM input buffers: $sram_input_buffers"
+
+foreach inst [$block getInsts] {
+    if {[string match dout_* [$inst getName]] || [string match din_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
 
 # ----------------------------------------------------------------------------
 # Slew, capacitance and fanout
