@@ -433,10 +433,11 @@ correct_taps
 # The builder balances the gates' subtrees against the free registers by mean
 # arrival before legalization, and its delay buffers leave single subtrees up
 # to 0.15 ns off. The registers behind each clock gate form one group, and the
-# free registers another. Each group is delayed at its input, the gate's clock
-# pin or the free tree's root, by whole buffers until its mean arrival is
-# within half a buffer of the latest group's. This comes after the SRAM taps,
-# whose chains load the nets that they start from.
+# free registers below each buffer that leads to registers only form another.
+# Each group is delayed at its input, the gate's clock pin or that buffer's
+# input, by whole buffers until its mean arrival is within half a buffer of
+# the latest group's. This comes after the SRAM taps, whose chains load the
+# nets that they start from.
 set trim_master [$db findMaster $clock_trim_buffer]
 set trims 0
 
@@ -455,8 +456,34 @@ proc register_arrivals {} {
     return $registers
 }
 
+# A clock net that reaches only registers, through buffers, so that a delay
+# at its driver's input moves no clock gate and no SRAM tap
+proc registers_only {net} {
+    global registers_only_of clock_gate_cell sram_master
+    if {[dict exists $registers_only_of $net]} {
+        return [dict get $registers_only_of $net]
+    }
+    set only 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set output [$inst findITerm X]
+        if {$master in [list $clock_gate_cell $sram_master] || [string match clock_tap_* [$inst getName]]} {
+            set only 0
+        } elseif {$output ne "NULL" && [$output getNet] ne "NULL" && ![registers_only [$output getNet]]} {
+            set only 0
+        }
+        if {!$only} break
+    }
+    dict set registers_only_of $net $only
+    return $only
+}
+
 # Input pin of the group that a clock net belongs to: the nearest clock gate's
-# clock pin above it, or the clock pin of the tree's top buffer
+# clock pin above it, or the input of the highest buffer below which there are
+# registers only. A delay at the clock port would move every group and every
+# SRAM tap alike.
 proc group_input {net} {
     global group_of clock_gate_cell
     if {[dict exists $group_of $net]} {
@@ -466,7 +493,7 @@ proc group_input {net} {
     set input [$inst findITerm A]
     if {[[$inst getMaster] getName] eq $clock_gate_cell} {
         set group [$inst findITerm CLK]
-    } elseif {[[$input getNet] getFirstOutput] eq "NULL"} {
+    } elseif {[[$input getNet] getFirstOutput] eq "NULL" || ![registers_only [$input getNet]]} {
         set group $input
     } else {
         set group [group_input [$input getNet]]
@@ -497,12 +524,13 @@ proc delay_input {input count} {
 
 # Group means, against the latest mean found at the start
 proc balance_groups {} {
-    global group_of clock_trim_step
+    global group_of registers_only_of clock_trim_step
     set target ""
     for {set pass 0} {$pass < 3} {incr pass} {
         estimate_parasitics -placement
         sta::worst_slack_cmd max
         set group_of {}
+        set registers_only_of {}
         set groups {}
         foreach register [register_arrivals] {
             lassign $register net arrival
