@@ -960,14 +960,20 @@ test-enable nets, so every register sees the same gated clock as in the
 netlist.
 
 The branches behind the clock gates are balanced against the free branches
-after the tree is built. A clock net that the builder leaves with more than
-eight loads is split into parts of at most eight nearby pins, each with its
-own buffer. The registers behind each gate copy form one group and the free
-registers another, and each group is delayed at its input by whole
-sg13g2_buf_4 stages until its mean arrival is within half a stage of the
-latest group's. This follows the SRAM taps below, whose chains load the nets
-that they start from. Port registers are kept near the mean clock arrival, so
-that every port budget sees the same latency.
+after the tree is built. The builder's own delay buffers, which make the free
+registers' tree later than every gated branch, are removed first. A clock net
+that the builder leaves with more than eight loads is split into parts of at
+most eight nearby pins, each with its own buffer, and a register that the
+builder hangs on a branching net gets a buffer of its own, since it would
+otherwise be clocked a stage early. The registers behind each gate copy form
+one group, and the free registers below each buffer that leads to registers
+only form another. No group is delayed at the clock port, where a delay would
+move every group and every SRAM tap alike. Each group is delayed at its input
+by whole sg13g2_buf_4 stages of about 0.15 ns, as long as its mean arrival
+ends at most a fifth of a stage past the latest group's, because the latest
+group sets the insertion delay. This follows the SRAM taps below, whose chains
+load the nets that they start from. Port registers are kept near the mean
+clock arrival, so that every port budget sees the same latency.
 
 The SRAM clock pins are on the register tree, without a separate macro tree.
 Before the tree is built each SRAM clock pin is taken off the clock net, so that

@@ -174,6 +174,28 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
+# Builder's delay buffers
+# ----------------------------------------------------------------------------
+# The builder's own delay buffers make the free registers' tree later than
+# every gated branch, and each gated branch would then be trimmed up to it.
+# They are removed, and the branches are balanced against the latest one as
+# built.
+set delay_buffers [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] delaybuf_*]
+foreach name $delay_buffers {
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+puts "builder's delay buffers removed: [llength $delay_buffers]"
+
+# ----------------------------------------------------------------------------
 # Clock fanout
 # ----------------------------------------------------------------------------
 # Where a small subtree's branches are shorter than the buffer spacing, the
@@ -229,6 +251,45 @@ while {$overloaded} {
     }
 }
 puts "clock fanout: $splits buffers added"
+
+# A register that the builder hangs on a branching net, beside the buffers of
+# the next level, is clocked a whole stage early. Such registers get a buffer
+# of their own.
+set leaf_master [$db findMaster $clock_trim_buffer]
+set leaves 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+    set registers {}
+    set buffers 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master getName] eq $sram_master} continue
+        set output [[$iterm getInst] findITerm X]
+        if {$output ne "NULL"} {
+            if {[$output getNet] ne "NULL"} { incr buffers }
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$master getName] ne $clock_gate_cell} {
+            lassign [$iterm getAvgXY] found x y
+            lappend registers [list $x $y $iterm]
+        }
+    }
+    if {!$buffers || ![llength $registers]} continue
+    set buffer [odb::dbInst_create $block $leaf_master "clock_leaf_$leaves"]
+    set output [odb::dbNet_create $block "clock_leaf_net_$leaves"]
+    $output setSigType CLOCK
+    lassign [centre $registers] x y
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    foreach point $registers {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    incr leaves
+}
+puts "registers on branching nets: $leaves buffers added"
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -266,7 +327,8 @@ proc repeater_count {net sram} {
     expr {max(1, int(ceil(double($distance) / [ord::microns_to_dbu $sram_clock_spacing])))}
 }
 
-# Nets of the ungated clk_core tree, from the root down through its buffers
+# Nets of the ungated clk_core tree, from the root down through its buffers,
+# without the SRAM chains and the trim buffers
 proc tree_nets {root} {
     global cts_buffers
     set nets {}
@@ -279,7 +341,7 @@ proc tree_nets {root} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             if {![$iterm isInputSignal] || [[$inst getMaster] getName] ni $cts_buffers
-                || [string match clock_tap_* [$inst getName]]} continue
+                || [string match clock_t*_* [$inst getName]]} continue
             set output [[$inst findITerm X] getNet]
             if {$output ne "NULL"} {
                 lappend queue $output
@@ -430,14 +492,12 @@ correct_taps
 # ----------------------------------------------------------------------------
 # Gated and free branches
 # ----------------------------------------------------------------------------
-# The builder balances the gates' subtrees against the free registers by mean
-# arrival before legalization, and its delay buffers leave single subtrees up
-# to 0.15 ns off. The registers behind each clock gate form one group, and the
-# free registers below each buffer that leads to registers only form another.
-# Each group is delayed at its input, the gate's clock pin or that buffer's
-# input, by whole buffers until its mean arrival is within half a buffer of
-# the latest group's. This comes after the SRAM taps, whose chains load the
-# nets that they start from.
+# The registers behind each clock gate form one group, and the free registers
+# below each buffer that leads to registers only form another. Each group is
+# delayed at its input, the gate's clock pin or that buffer's input, by whole
+# buffers until its mean arrival lies within a stage below the latest group's
+# or a fifth of a stage above it. This comes after the SRAM taps, whose
+# chains load the nets that they start from.
 set trim_master [$db findMaster $clock_trim_buffer]
 set trims 0
 
@@ -522,10 +582,12 @@ proc delay_input {input count} {
     $input connect $upstream
 }
 
-# Group means, against the latest mean found at the start
+# Group means, against the latest mean found on the first call. A later call
+# keeps that target, so that a group made later by a tap chain cannot raise
+# every other group by a stage.
+set balance_target ""
 proc balance_groups {} {
-    global group_of registers_only_of clock_trim_step
-    set target ""
+    global group_of registers_only_of clock_trim_step clock_trim_overrun balance_target
     for {set pass 0} {$pass < 3} {incr pass} {
         estimate_parasitics -placement
         sta::worst_slack_cmd max
@@ -539,12 +601,13 @@ proc balance_groups {} {
         set means [dict map {input arrivals} $groups {
             expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
         }]
-        if {$target eq ""} {
-            set target [tcl::mathfunc::max {*}[dict values $means]]
+        if {$balance_target eq ""} {
+            set balance_target [tcl::mathfunc::max {*}[dict values $means]]
         }
+        set target $balance_target
         set delayed 0
         dict for {input mean} $means {
-            set count [expr {int(floor(($target - $mean) / $clock_trim_step + 0.5))}]
+            set count [expr {int(floor(($target - $mean) / $clock_trim_step + $clock_trim_overrun))}]
             if {$count > 0} {
                 delay_input $input $count
                 incr delayed

@@ -138,9 +138,13 @@ set cts_buffer_spacing 300
 set clock_gate_cell    sg13g2_slgcp_1
 set clock_gate_group   128
 
-# Delay buffers that balance the branches, about 0.13 ns each at the slow corner
+# Delay buffers that balance the branches, about 0.15 ns each at the slow
+# corner. A group is delayed by a stage where that puts its mean at most a
+# fifth of a stage past the target, because the latest group sets the
+# insertion delay.
 set clock_trim_buffer  sg13g2_buf_4
-set clock_trim_step    0.13
+set clock_trim_step    0.15
+set clock_trim_overrun 0.2
 
 # Each SRAM clock pin leads the leaves of its own registers by about the
 # macro's address and data hold time at the slow corner. The aim lies 0.1 ns
