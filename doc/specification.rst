@@ -976,21 +976,25 @@ load the nets that they start from. Port registers are kept near the mean
 clock arrival, so that every port budget sees the same latency.
 
 The SRAM clock pins are on the register tree, without a separate macro tree.
-Before the tree is built each SRAM clock pin is taken off the clock net, so that
-the tree balances registers only. A lead of about 1 ns is half the insertion
-delay, so the tree net with the right arrival lies near the root, up to 1.5 mm
-from its SRAM. Each pin is therefore driven by its own chain of sg13g2_buf_16
-repeaters, at most 600 um apart, which starts beside the driver of an ungated
-tree net and ends at the pin. The net is the one whose arrival, with the
-chain's delay, is nearest the mean arrival of the SRAM's own input and
+Before the tree is built each SRAM clock pin is taken off the clock net, so
+that the tree balances registers only. A lead of about 1 ns is half the
+insertion delay, so the tree net with the right arrival lies near the root, up
+to 1.5 mm from its SRAM. Each pin is therefore driven by its own chain of
+sg13g2_buf_16 repeaters, at most 600 um apart, which starts beside the driver
+of an ungated tree net and ends at the pin. The net is the one whose arrival,
+with the chain's delay, is nearest the mean arrival of the SRAM's own input and
 read-data registers less the lead. A net on the clock path of those registers
-is preferred while it gives the lead within 0.1 ns, because the path that it
-shares with them is spared the derates in the hold check. Such a tap still
-lies near the root and earns little of that credit, so the lead aimed at is
-1.1 ns. The choice is corrected from the measured lead, once more after the
-branches are balanced, until it lies within 0.1 ns of the aim. The lead covers the macro's hold
-time on address and data (section 6) without delay cells, and the read path
-gains the same time.
+is preferred while it gives the lead within 0.05 ns, because the path that it
+shares with them is spared the derates in the hold check. Such a tap still lies
+near the root and earns little of that credit, so the lead wanted on the routed
+tree is about 1.1 ns. The routes add 0.09 to 0.15 ns more to the registers'
+clock paths than to the SRAM chains (run R4), so the flow aims at 1.05 ns on
+placement estimates, which keeps the routed lead below 1.3 ns. Hold is repaired
+on the same estimates, so a lower aim costs hold buffers at the SRAM inputs.
+The choice is corrected from the measured lead after each balancing of the
+branches, until it lies within 0.05 ns of the aim or no tap comes nearer. The
+lead covers the macro's hold time on address and data (section 6) without delay
+cells, and the read path gains the same time.
 
 The targets of the trees are listed in the following table. They hold at the
 slow and fast corners with extracted parasitics, and are measured by the

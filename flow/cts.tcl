@@ -620,10 +620,11 @@ proc balance_groups {} {
 }
 balance_groups
 
-# A group delayed below an SRAM's tap moves its lead, and a moved tap loads
-# another net, so both steps are repeated once
+# A delayed group moves the mean arrival of an SRAM's registers, and a moved
+# tap loads another net, so both steps are repeated, the taps last
 correct_taps
 balance_groups
+correct_taps
 
 
 # ----------------------------------------------------------------------------

@@ -147,12 +147,16 @@ set clock_trim_step    0.15
 set clock_trim_overrun 0.2
 
 # Each SRAM clock pin leads the leaves of its own registers by about the
-# macro's address and data hold time at the slow corner. The aim lies 0.1 ns
-# above it because a tap near the root shares little of the registers' clock
-# path and so earns little reconvergence credit in the hold check.
+# macro's address and data hold time at the slow corner, plus 0.1 ns because a
+# tap near the root shares little of the registers' clock path and so earns
+# little reconvergence credit in the hold check. The routes add 0.09 to
+# 0.15 ns more to the registers' clock paths than to the SRAM chains, so the
+# lead aimed at on placement estimates lies below the 1.1 ns wanted on the
+# routed tree. Aiming lower still costs hold buffers at the SRAM inputs,
+# because hold is repaired on the estimates.
 set sram_clock_pin     A_CLK
-set sram_clock_lead    1.1
-set sram_lead_band     0.10
+set sram_clock_lead    1.05
+set sram_lead_band     0.05
 
 # Every repeater of an SRAM clock chain drives only the next one, so the chain
 # takes twice the tree's spacing
