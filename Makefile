@@ -13,8 +13,11 @@ THREADS       ?= 8
 OUT           := $(BUILD)/rach
 CONFIG        := signoff/rach.toml
 
-# Mutants since the bench first passed, coverage since RTL freeze
+# Mutants since the bench first passed, coverage since RTL freeze. The
+# simulations of these checks run side by side, so they get more jobs than the
+# flow's threads.
 QUICK_CHECKS  ?= lock,design,bench,coverage,mutants
+QUICK_JOBS    ?= 14
 
 YOSYS         ?= yosys
 OPENROAD      ?= openroad -no_init -exit
@@ -170,7 +173,7 @@ $(SIM)/cells.v:
 # Checks
 # ----------------------------------------------------------------------------
 quick:
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only $(QUICK_CHECKS)
+	$(SIGNOFF) run $(CONFIG) -j $(QUICK_JOBS) --only $(QUICK_CHECKS)
 
 early: $(OUT)/place.odb
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --early $(OUT)/place.odb --out $(BUILD)/signoff/rach.early
