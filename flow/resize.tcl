@@ -96,8 +96,10 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM input buffers: $sram_input_buffers"
 
+# Only the output buffers are dont-touch. Hold repair stops (RSZ-3009) on a
+# net whose one load is a dont-touch cell, as an input buffer's net can be.
 foreach inst [$block getInsts] {
-    if {[string match dout_* [$inst getName]] || [string match din_* [$inst getName]]} { $inst setDoNotTouch 1 }
+    if {[string match dout_* [$inst getName]]} { $inst setDoNotTouch 1 }
 }
 
 # ----------------------------------------------------------------------------
