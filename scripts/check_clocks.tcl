@@ -106,17 +106,30 @@ dict for {clock target} $targets {
 # SRAM clock lead
 # ----------------------------------------------------------------------------
 lassign [dict get $lead_windows $corner] lead_min lead_max
+
+# Register that drives an input pin, through the input and hold buffers that
+# the flow puts in front of the SRAMs
+proc register_behind {pin} {
+    for {set level 0} {$level < 8} {incr level} {
+        set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+        if {[llength $drivers] != 1} { return "" }
+        set cell [get_cells -of_objects $drivers]
+        if {[llength [get_pins -quiet [get_full_name $cell]/CLK]]} { return $cell }
+        set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+        if {[llength $inputs] != 1} { return "" }
+        set pin $inputs
+    }
+    return ""
+}
 foreach sram [get_cells -filter "ref_name == $sram_master"] {
     set name [get_full_name $sram]
     set clock_time [arrival [get_pins $name/$sram_clock_pin] clk_core]
     set times {}
     foreach pin [get_pins -of_objects $sram -filter "direction != output"] {
-        foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-            set clock_pins [get_pins -quiet [get_full_name [get_cells -of_objects $driver]]/CLK]
-            if {![llength $clock_pins]} continue
-            set time [arrival $clock_pins clk_core]
-            if {$time ne ""} { lappend times $time }
-        }
+        set driver [register_behind $pin]
+        if {$driver eq ""} continue
+        set time [arrival [get_pins [get_full_name $driver]/CLK] clk_core]
+        if {$time ne ""} { lappend times $time }
     }
     if {$clock_time eq "" || ![llength $times]} {
         result 0 "$name: no clock arrival at the macro or its registers"
