@@ -83,7 +83,8 @@
       "+test=hops",
       "+test=contexts",
       "+test=pilots",
-      "+test=table"
+      "+test=table",
+      "+test=ranges"
     ]
   },
   "spec": "doc/specification.rst",

@@ -136,7 +136,9 @@ def hop_tones(u, repetition):
 
 
 def estimate(words, angle_offsets=(0, 0, 0, 0)):
-    angles = [wrap16(reference_angle(i, q) + offset) for (i, q), offset in zip(words, angle_offsets)]
+    # The angle of (0, 0) is exactly 0, so no arctan error applies to it
+    angles = [wrap16(reference_angle(i, q) + (offset if (i, q) != (0, 0) else 0))
+              for (i, q), offset in zip(words, angle_offsets)]
     d1 = wrap16(angles[0] - angles[1])
     t1 = d1 >> 1
     d6 = wrap16(angles[2] - angles[3])
@@ -508,6 +510,71 @@ def npusch_slot(carrier, user, slot_index, bits, noise, rng, silent=False):
     return beats, received
 
 
+def designed_slot(carrier, pilots, directions, amplitudes, bits):
+    # Pilot tones as given, and each data tone a QPSK symbol (1 - 2 b0) + j (1 - 2 b1)
+    # times its amplitude and the direction of each antenna
+    beats = []
+    position = 0
+    for symbol in range(SLOT_SYMBOLS):
+        for tone in range(SLOT_TONES):
+            if symbol == PILOT_SYMBOL:
+                sample = [(int(pilots[tone][a].real), int(pilots[tone][a].imag)) for a in range(2)]
+            else:
+                value = complex(1 - 2 * bits[position], 1 - 2 * bits[position + 1]) * amplitudes[position // 2]
+                position += 2
+                sample = []
+                for antenna in range(2):
+                    rotated = value * directions[antenna]
+                    sample.append((int(np.clip(np.round(rotated.real), -32767, 32767)),
+                                   int(np.clip(np.round(rotated.imag), -32767, 32767))))
+            beats.append((npusch_user(carrier, symbol, tone), pack_tone(sample)))
+    return beats
+
+
+def pilot_row(channel):
+    # Pilot of one antenna whose estimate at theta 0 comes near the given channel
+    scale = 512.0 / (2 * SLOT_TONES) * 2048.0 / 2047.0
+    row = []
+    for d_i, d_q in DMRS:
+        value = channel * complex(d_i, d_q) * scale
+        row.append(complex(int(np.clip(np.round(value.real), -32767, 32767)),
+                           int(np.clip(np.round(value.imag), -32767, 32767))))
+    return row
+
+
+def fit_last_tone(row, theta_p, tw, target):
+    # Moves the last pilot tone so that the estimate equals target exactly, or
+    # returns None. The sum is aimed at the middle of the target's step of 512.
+    sine, cosine = sine_cosine(theta_p + tw * (SLOT_TONES - 1))
+    d_i, d_q = DMRS[SLOT_TONES - 1]
+    factor_cos = cosine * d_i - sine * d_q
+    factor_sin = sine * d_i + cosine * d_q
+    total_i = 0
+    total_q = 0
+    for t in range(SLOT_TONES - 1):
+        sine_t, cosine_t = sine_cosine(theta_p + tw * t)
+        e_i, e_q = DMRS[t]
+        f_cos = cosine_t * e_i - sine_t * e_q
+        f_sin = sine_t * e_i + cosine_t * e_q
+        total_i += (int(row[t].real) * f_cos + int(row[t].imag) * f_sin) >> 11
+        total_q += (int(row[t].imag) * f_cos - int(row[t].real) * f_sin) >> 11
+    want_i = (512 * int(target.real) + 256 - total_i) * 2048
+    want_q = (512 * int(target.imag) + 256 - total_q) * 2048
+    norm = factor_cos * factor_cos + factor_sin * factor_sin
+    base_i = round((want_i * factor_cos - want_q * factor_sin) / norm)
+    base_q = round((want_i * factor_sin + want_q * factor_cos) / norm)
+    for step_i in (0, 1, -1, 2, -2):
+        for step_q in (0, 1, -1, 2, -2):
+            p_i = base_i + step_i
+            p_q = base_q + step_q
+            if max(abs(p_i), abs(p_q)) > 32767:
+                continue
+            trial = row[:-1] + [complex(p_i, p_q)]
+            if channel_estimate(trial, theta_p, tw) == target:
+                return trial
+    return None
+
+
 def slot_bits_order(bits):
     # Per beat: four tones, LLR0 then LLR1 of each, sign bit 1 for a negative LLR
     masks = []
@@ -576,6 +643,7 @@ OP_RING_FOREIGN = 0x17
 OP_RING_STATUS = 0x18
 OP_RING_CUT = 0x19
 OP_LOOP_BOUND = 0x1A
+OP_WAIT_DROPS = 0x1B
 OP_STOP = 0xFF
 
 READY_HIGH = 0
@@ -789,7 +857,7 @@ class Case:
     def place(self, detection_index, user, slots, silent=False, nowait=False, wrong_variants=()):
         detection = self.detections[detection_index]["detection"]
         code = 0 if (detection.score16 >> 1) >= self.config.pilot_threshold else 1
-        if code == 0 and detection.empty_class:
+        if code == 0 and detection.empty_class and any(word != (0, 0) for word in detection.words):
             raise ValueError(f"{self.name}: Msg3 placed for a detection with an empty hop class")
         bits = [] if code else [int(b) for b in self.rng.integers(0, 2, 144 * slots)]
         record = dict(carrier=detection.carrier, detection=detection_index, reference=detection_index, slots=slots,
@@ -812,6 +880,13 @@ class Case:
         beats, _ = npusch_slot(record["carrier"], record["user"], slot, bits, noise if not record["silent"] else 0.0,
                                self.rng, silent=record["silent"])
         return beats
+
+    def designed_beats(self, index, pilots, directions, amplitudes):
+        record = self.msg3[index]
+        slot = record["next_slot"]
+        record["next_slot"] += 1
+        bits = record["bits"][144 * slot:144 * (slot + 1)]
+        return designed_slot(record["carrier"], pilots, directions, amplitudes, bits)
 
     def idle_slot_beats(self, carrier, user=None, noise=40.0):
         bits = [int(b) for b in self.rng.integers(0, 2, 144)]
@@ -972,6 +1047,10 @@ def slot_block(case, carriers_records, carriers_idle=()):
         parts.append(beats)
     for carrier in carriers_idle:
         parts.append(case.idle_slot_beats(carrier))
+    return merge_slots(parts)
+
+
+def merge_slots(parts):
     head = interleave([p[:36] for p in parts])
     pilots = [beat for p in parts for beat in p[36:48]]
     tail = interleave([p[48:] for p in parts])
@@ -1605,12 +1684,102 @@ def build_reset_commit():
     case.end_phase()
     return case
 
+
+def range_config(demap_shift):
+    return Config(threshold=0, loop_shift=0, demap_shift=demap_shift, pilot_threshold=0, expiry=0)
+
+
+def zero_occasion(case, carrier):
+    # Every candidate of an all-zero occasion meets a threshold of 0, and all its
+    # class words are (0, 0), so ta, freq and score16 are exactly 0
+    found = case.tones(case.occasion_beats(carrier, [], 1, noise=0.0), PACE_BURST)
+    case.wait_detections()
+
+    # The estimator is still working through the dropped candidates after the
+    # last report, and an entry freed before it ends would take one of them
+    case.op(OP_WAIT_DROPS, case.drops % 256)
+    return found
+
+
+def set_demap_shift(case, shift):
+    config = range_config(shift)
+    case.ring_write(REG_LOOP, config.registers()[REG_LOOP])
+    case.op(OP_COMMIT)
+    case.model_reset_config(config)
+
+
+def sweep_slot(case, record, shift):
+    # A real channel on both antennas and data amplitudes rising over six
+    # octaves, so that the combined values run from 2^(shift + 4) to
+    # 2^(shift + 10) and the LLRs lie on both sides of the 8-bit limit
+    row = pilot_row(2 ** min(10, max(2, (shift + 5) // 2)))
+    channel = channel_estimate(row, 0, 0)
+    start = 2 ** (shift + 4) / (2 * channel.real)
+    amplitudes = [max(1, int(round(start * 64 ** (k / 71)))) for k in range(72)]
+    return case.designed_beats(record, [(p, p) for p in row], (1, 1), amplitudes)
+
+
+def cancelling_slot(case, record, slot):
+    # An estimate near full scale on antenna 0, and on antenna 1 the same or,
+    # in odd slots, exactly its negative, so that every residual is (0, 0)
+    while True:
+        target = case.rng.uniform(900, 1450) * np.exp(1j * case.rng.uniform(0, 2 * math.pi))
+        first = pilot_row(target)
+        channel = channel_estimate(first, 0, 0)
+        second = first if slot % 2 == 0 else fit_last_tone([-p for p in first], 0, 0, -channel)
+        if second is not None:
+            break
+    direction = channel / abs(channel)
+    directions = (direction, direction if slot % 2 == 0 else -direction)
+    amplitudes = [float(a) for a in case.rng.uniform(40, 600, 72)]
+    return case.designed_beats(record, list(zip(first, second)), directions, amplitudes)
+
+
+def build_ranges():
+    case = Case("ranges", 1111)
+    case.configure(range_config(0), clear_stats=True)
+    case.op(OP_LLR_READY, READY_HIGH)
+    case.op(OP_RPT_READY, READY_HIGH)
+
+    # an all-zero occasion fills the table, and 32 candidates are dropped
+    zeros = zero_occasion(case, 0)
+    expect_candidates(case, zeros, [(0, k) for k in range(TABLE_ENTRIES)])
+
+    # one slot at every demap shift, the first three freeing their entries
+    # for all-zero occasions of the other carriers
+    entries = {}
+    for shift in range(16):
+        set_demap_shift(case, shift)
+        record = case.place(zeros[shift], None, 1)
+        case.tones(sweep_slot(case, record, shift), PACE_BURST)
+        case.wait_msg3(record)
+        if shift < CARRIERS - 1:
+            found = zero_occasion(case, shift + 1)
+            expect_candidates(case, found, [(shift + 1, 0)])
+            entries[shift + 1] = found[0]
+    found = zero_occasion(case, 0)
+    expect_candidates(case, found, [(0, k) for k in range(TABLE_ENTRIES - 3)])
+    entries[0] = found[0]
+
+    # 64 slots on every carrier, with full-scale estimates and a residual of
+    # exactly zero, so the frequency word must hold at 0
+    set_demap_shift(case, 12)
+    records = [case.place(entries[c], None, 64) for c in range(CARRIERS)]
+    blocks = [merge_slots([cancelling_slot(case, record, slot) for record in records]) for slot in range(64)]
+    case.slots(blocks, PACE_BURST)
+    for record in records:
+        case.wait_msg3(record)
+    case.op(OP_WAIT_QUIET, 1000)
+    case.op(OP_EXPECT_STATUS, case.drops % 256)
+    case.end_phase()
+    return case
+
 # ------------------------------------------------------------------------------
 # Output
 # ------------------------------------------------------------------------------
 
 BUILDERS = (build_workload, build_reset_traffic, build_reset_short, build_reset_commit, build_backpressure,
-            build_hops, build_contexts, build_pilots, build_table)
+            build_hops, build_contexts, build_pilots, build_table, build_ranges)
 
 
 def main():

@@ -34,7 +34,7 @@ module output_checker #(
 
   localparam int MAX_DETECTIONS = 256;
   localparam int MAX_MSG3       = 64;
-  localparam int MAX_BEATS      = 4096;
+  localparam int MAX_BEATS      = 8192;
   localparam int BEATS_PER_SLOT = 18;
   localparam int LOOP_BOUND     = 24;
   localparam int TA_TOLERANCE   = 8;
@@ -394,6 +394,12 @@ module output_checker #(
             $atan2(real'(residual_q), real'(residual_i)) * 65536.0 / (2.0 * 3.14159265358979323846);
     nominal = round_real(exact);
     words.delete();
+
+    // The angle of (0, 0) is exactly 0, with no arctan error
+    if (residual_i == 0 && residual_q == 0) begin
+      words.push_back(fw);
+      return;
+    end
     for (int e = 0; e <= ATAN_ERROR; e++) begin
       for (int sign = 0; sign < 2; sign++) begin
         bit seen;

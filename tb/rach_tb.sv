@@ -59,6 +59,7 @@ module rach_tb;
   localparam int OP_RING_STATUS      = 'h18;
   localparam int OP_RING_CUT         = 'h19;
   localparam int OP_LOOP_BOUND       = 'h1A;
+  localparam int OP_WAIT_DROPS       = 'h1B;
   localparam int OP_STOP             = 'hFF;
 
   localparam int RAW_COMMAND = 32'h00FF_FFFF;
@@ -686,6 +687,19 @@ module rach_tb;
           ring_read(REG_LOOP_MAX, value);
           $display("LOOP_MAX %0d cycles against a bound of %0d", value[15:0], a);
           if (int'(value[15:0]) > a) fail($sformatf("LOOP_MAX %0d above %0d", value[15:0], a));
+        end
+
+        // Dropped detections are seen only in the STATUS count
+        OP_WAIT_DROPS: begin
+          ring_read(REG_STATUS, value);
+          while (value[23:16] != 8'(a)) begin
+            if (++waited > 400) begin
+              fail($sformatf("STATUS drops %0d, %0d expected", value[23:16], a));
+              break;
+            end
+            repeat (16) @(posedge clk_ring);
+            ring_read(REG_STATUS, value);
+          end
         end
 
         default: begin
