@@ -59,7 +59,7 @@ in the workload (24 at most), and coverage and mutants stay above their bars.
 | rep_cycles x lanes | at most 384 | 384 x 1 = 384 (bench) | met |
 | Refinement loop | at most 24 cycles | 21 in the workload, 24 with four carriers' pilots back to back (bench) | met |
 | Coverage | 90% of lines and of branches | passed, 3 of 3 items (R4 sign-off, CI) | met |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 16 of 20 (R4 sign-off) | met |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 16 of 20 (bench and mutants run on commit 93afbce) | met |
 | Utilization | 50% of the core less the SRAMs | 49.95% (R4) | met |
 | `clk_core` skew | at most 0.30 ns | 0.302 ns over 13,825 registers (R4, slow corner) | open |
 | `clk_core` insertion delay | at most 2.5 ns | 2.658 ns (R4, slow corner) | open |
@@ -137,10 +137,22 @@ them yet:
 - The channel estimate's residual outputs are now combinational into the
   refinement, and its slot estimate is written one cycle later than before;
   both are argued from the bench, not proved.
-- In R4's sign-off, mutants 5 (refinement parity never reset), 12 (channel
-  estimate product row) and 19 (demapper mask) of the thirty over all modules,
-  and 92, 96, 101 and 106 of the twenty in control logic, survive the bench.
-  Each needs a better test.
+- Of the mutants that survived R4's bench, 12 (channel estimate product row)
+  and 19 (demapper mask) are caught by `+test=ranges`. The other five change
+  nothing at the ports, which rests on the following arguments and on the
+  bench, not on a proof:
+  - 5 (parity of carrier 1 never reset): the placement command clears the
+    parity before any unit reads it, and after a core reset no context runs
+    without a placement.
+  - 92 (read enable of `pay_buf1` held high): a write then also drives the
+    written word to the SRAM output, but every read word is taken three
+    cycles after its request, before a later write can reach the output.
+  - 96 (`start_carrier` loaded in the other cycles) and 101 (`group_carrier`
+    never loaded): tones 1 to 3 of a group always follow the tone before them
+    on the same carrier, so both registers differ only in cycles in which the
+    sequencer does not use them, or in the fields of an empty request.
+  - 106 (a bank 1 read beside each class read of an even hit): the estimator
+    takes bank 1's data only from its own scan and odd-hit reads.
 - The block's own IR share of 2% (integration notes) is not checked by the
   sign-off command, which holds the block to the specification's 3%, and no
   own check stands in for it.
