@@ -10,20 +10,18 @@ one flat block (`rach_top`) in IHP SG13G2 at 118 MHz, with seven
 RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs, built with the project's own Yosys and
 OpenROAD scripts driven by make.
 
-![Routed layout of run R4](doc/images/routed.png)
+![Routed layout of run R6](doc/images/routed.png)
 
-The design is **not signed off**. The last whole sign-off run is R4's
-(commit 0ac683b, recorded in `runs/third_route.rst`): SIGNOFF FAIL, on one
-open net (routing, lvs and parasitics) and on R2's stale drc row, as the GDS
-has no DRC marker; rtl, slack and electrical open. Its
-functional setup miss is only on `scan_en` paths, which the specification's
-func mode holds at 0; with that case analysis added to the sign-off's func
-mode (commit 48abe6e) the same database passed the slack check, +0.057 ns
-of setup and +0.100 ns of hold. What is closed and what is open is listed
-below. Figures in this file come from runs R2 (commit 8f20eeb) and R4
-(commit 0ac683b) as the tables say; the commit that carries this file adds
-the synthesis, sign-off configuration and flow changes listed under "After
-run R4", which no whole run has taken yet.
+The design is **not signed off**. The last whole sign-off run is R6's (commit
+696c054, recorded in `runs/fourth_route.rst`): SIGNOFF FAIL. Setup passes with
++0.136 ns and hold with +0.081 ns in both modes, the GDS has no DRC marker, and
+LVS, routing and parasitics pass their checks; they fail only on the pending
+rows that R4's open net had left, which this commit removes. What stays open
+is the RTL check on the final netlist, 12 SRAM data inputs over their slew
+limit, and the skew and insertion delay of the `clk_core` tree (own clock
+check). Figures in this file come from R6 unless a table names another run.
+The commit that carries this file adds the flow changes listed under "After
+run R6", which no whole run has taken yet.
 
 ## RTL freeze
 
@@ -53,82 +51,75 @@ in the workload (24 at most), and coverage and mutants stay above their bars.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Core clock, slow and fast corners, routed | no negative slack | sign-off on R4: setup -1.388 ns, all of it on `scan_en` paths that the func mode holds at 0; with that case analysis +0.057 ns of setup and +0.100 ns of hold | met with the func mode's case analysis (partial run on R4) |
-| Size | planned 30,500 cells; size check at most 91,500 | 89,058 cells (R4), 90,546 with the word-by-word memory mapping (R5) | met against the check |
+| Core clock, slow and fast corners, routed | no negative slack | sign-off on R6: setup +0.136 ns, hold +0.081 ns, 59,283 endpoints timed | met |
+| Size | planned 30,500 cells; size check at most 91,500 | 90,532 cells, buffers and ties aside (R6 sign-off) | met against the check |
 | Correlator lanes | 1 or 2, nearer the planned size | 1 | set |
 | rep_cycles x lanes | at most 384 | 384 x 1 = 384 (bench) | met |
 | Refinement loop | at most 24 cycles | 21 in the workload, 24 with four carriers' pilots back to back (bench) | met |
-| Coverage | 90% of lines and of branches | passed, 3 of 3 items (R4 sign-off, CI) | met |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 16 of 20 (bench and mutants run on commit 93afbce) | met |
-| Utilization | 50% of the core less the SRAMs | 49.95% (R4) | met |
-| `clk_core` skew | at most 0.30 ns | 0.302 ns over 13,825 registers (R4, slow corner) | open |
-| `clk_core` insertion delay | at most 2.5 ns | 2.658 ns (R4, slow corner) | open |
-| SRAM clock lead | 0.70 to 1.30 ns ahead of the input registers at the slow corner, 0.30 to 0.70 at the fast | 1.145 to 1.319 ns slow, `acc_bank1` (1.318) and `pre_buf1` (1.319) over; 0.508 to 0.591 ns fast (R4) | open |
-| Static IR drop | within 3% per rail | worst 1.35 mV on VDD (0.11%), 1.06 mV on VSS (0.09%) at 259 and 266 feed points (R4 sign-off) | met |
-| Power | recorded from the workload's activity | 98.9 mW from the workload's activity, SRAMs 7.5 mW (R4 sign-off) | recorded |
-| DRC, LVS | clean | DRC: no marker (R4 sign-off, NW.b1 cleared); LVS: one open net (R4) | DRC met, LVS open |
+| Coverage | 90% of lines and of branches | 99.7% of lines, 99.0% of branches (R6 sign-off, 3 of 3 items) | met |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 16 of 20 (R6 sign-off); 29 of 30, 16 of 20 with `+test=ranges` (bench and mutants run on commit 93afbce) | met |
+| Utilization | 50% of the core less the SRAMs | 50.05% (R6) | met |
+| `clk_core` skew | at most 0.30 ns | 0.436 ns over 13,820 registers (R6, slow corner) | open |
+| `clk_core` insertion delay | at most 2.5 ns | 2.845 ns (R6, slow corner) | open |
+| SRAM clock lead | 0.70 to 1.30 ns ahead of the input registers at the slow corner, 0.30 to 0.70 at the fast | 1.162 to 1.269 ns slow, 0.522 to 0.575 ns fast (R6) | met |
+| Static IR drop | within 3% per rail | worst 1.17 mV on VDD (0.10%), 1.20 mV on VSS (0.10%) at 259 and 266 feed points (R6 sign-off) | met |
+| Power | recorded from the workload's activity | 98.7 mW from the workload's activity, clock 46.2 mW, SRAMs 7.5 mW (R6 sign-off, typical corner) | recorded |
+| DRC, LVS | clean | no DRC marker in 862 rules, density not checked; LVS passes its items (R6 sign-off) | met |
 
 ## Open items
 
-The misses of R4 stand in `signoff/pending` with their figures and reasons,
-but for the RTL check and the setup slack, which this commit's synthesis and
-func mode are expected to close. The main ones are:
+The misses of R6 stand in `signoff/pending` with their figures and reasons:
 
-- One open net in R4's GDS (net27013, the one hold buffer of the second eco
-  round), which fails the sign-off's routing, parasitics and lvs checks. Each
-  eco round leaves the nets that it creates without wires, and only the next
-  round routes them; the cause is not found (see the weaknesses).
-- Five SRAM data inputs over their 0.5952 ns slew limit at the slow corner
-  (worst 0.667 ns), which the repair on extracted parasitics does not reach.
-- The clock tree of `clk_core`: skew 0.302 ns against 0.30 ns and insertion
-  delay 2.658 ns against 2.5 ns, and two SRAM clocks 0.018 and 0.019 ns ahead
-  of the lead window (own clock check on R4).
-- The RTL check failed on R4 (644 of 14,555 next states, from the naming of
-  memory flops). The synthesis and `[[retimed]]` list of this commit passed it on
-  a synthesized netlist; no final netlist of them has been checked yet, and
-  signoff/pending has no row for it.
-- Timing: R4 meets setup and hold at sign-off only with the func mode's case
-  analysis of `scan_en`, which came after the whole run (partial run of the
-  slack check on the same database). The flow itself still misses on the
-  `scan_en` tree.
+- The RTL check found 523 of 14,475 next states different on R6's final
+  netlist, starting from the refinement loop's `end_code`, `end_pending` and
+  `loop_pending`, whose twelve flops it could not pair. The equivalence check
+  proved the same final netlist equal to the synthesized one, and the RTL check
+  passed on the synthesized netlist in a trial of its own, so the cause is not
+  found yet.
+- Twelve SRAM data inputs are over their 0.5952 ns slew limit at the slow
+  corner (worst `acc_bank0` A_DIN[57], 0.707 ns). Weak scan flops drive them
+  from up to 450 um, and the repair on extracted parasitics does not reach
+  them.
+- The `clk_core` tree misses its skew (0.436 ns against 0.30) and insertion
+  delay (2.845 ns against 2.5) targets at the slow corner.
 - The locked `cells = 61000` is described as twice the planned 30,500, but the
   size check reads `cells` as the planned size and allows 1.5 times it, so the
   locked figure admits 91,500 cells, three times the specification's plan. The
   item stays pending until the limit is corrected.
 
-## After run R4
+## After run R6
 
-These changes came after R4's database was built. No whole run has taken
-them yet:
+These changes came after R6's database was built, and no whole run has taken
+them yet. Run R7 (commit fffb9e7's flow) had reached detailed routing when
+this file was written.
 
-- Synthesis maps memories to registers word by word, with no flop joined to a
-  memory read port (commit 94a36e3), and the sign-off configuration lists
-  twelve flops that synthesis removes under `[[retimed]]` (commit 10a3aac).
-  R2's sign-off found 644 of 14,253 next states different from the RTL,
-  because synthesis had named flops by words four times wider than the RTL's.
-  On the synthesized netlist of the new mapping the RTL check passed in a
-  trial of its own, with 72 of 45,076 compare points resting on random
-  cycles. Run R5 took the new synthesis through routing and the first eco
-  round and was stopped (`runs/third_route.rst`).
-- The func sign-off mode reads `constraints/rach_func_mode.sdc` after the
-  flow's constraints, holding `scan_en` at 0 as the specification's mode table
-  does. No sign-off mode times a change of `scan_en`: shift holds it at 1.
-- The eco stage lists the signal nets that it leaves without wires
-  (`reports/eco_unrouted.rpt`).
+- Clock tree (run C1, `runs/clock_tree.rst`): the builder's own delay buffers
+  are removed, the free registers are balanced below their own subtree instead
+  of at the clock port, trims stop at the latest group, and the SRAM taps aim
+  at 1.05 ns on estimates. On placement estimates at the slow corner the skew
+  went from 0.384 to 0.157 ns and the insertion delay from 2.552 to 2.058 ns.
+  R4 and R6 both read 0.05 ns more skew and 0.29 ns more insertion delay once
+  routed than their estimates, which would give about 0.21 and 2.35 ns.
+- Resize: each SRAM input whose driver lies more than 150 um away gets a
+  buffer at its pin (200 inputs on the current placement).
+- The clock check traces each SRAM's input registers through the input and
+  hold buffers in front of its pins, so every SRAM counts its 76 input
+  registers. On R6 the leads move by at most 0.014 ns.
+- The testbench has a run `+test=ranges` (LLRs on both sides of the limit at
+  every demap shift, and Msg3 slots with an exactly zero residual).
+- CI runs the bench, coverage and mutant simulations 14 side by side
+  (`QUICK_JOBS`).
 
 ## Weaknesses found and not yet mended
 
-- The eco stage leaves the nets that a round creates without wires until the
-  next round routes them: R4's first round left 104, its second round one
-  (net27013), which is open in R4's GDS. The second round's extraction was
-  therefore optimistic (-0.086 ns at its start, -0.277 ns functional at the
-  end). The cause is not found.
-- The eco stage's repair times a net that it creates without wires
-  (EST-0027, wire-load models), so it sized an `sg13g2_buf_1` that drives
-  279 fF once routed on the `scan_en` tree.
+- Each eco round now routes the nets that it creates (R6: no net without
+  wires after either round), but its repair still times those nets on
+  wire-load models until the next extraction (EST-0027).
+- Run R6 began from R5's databases through detailed routing, whose stage
+  inputs were equal in content, and not from a clean checkout.
 - No sign-off mode times a change of `scan_en`. The flow times it at the
-  functional period and misses by up to 1.435 ns on R4; the test clock of the
-  shift mode is 40 ns.
+  functional period and misses by 0.399 ns on R6's final database; the test
+  clock of the shift mode is 40 ns.
 - Ten of the twelve flops listed under `[[retimed]]` were not traced in the
   synthesis log, and what they feed rests on the RTL check's random cycles.
 - The combiner queue's bound was proved only in a scratch session, which the
@@ -156,7 +147,20 @@ them yet:
 - The block's own IR share of 2% (integration notes) is not checked by the
   sign-off command, which holds the block to the specification's 3%, and no
   own check stands in for it.
-- CI takes 23 to 26 minutes, mostly the mutants, over the aim of 20.
+- CI took 25 to 29 minutes at 8 simulation jobs, mostly the mutants, over the
+  aim of 20 (see the README's CI figure below for 14 jobs).
+- Mutant 12 is caught because about seven of the run's 252 residual products
+  meet the lost carry; the run has a fixed seed, so the catch repeats, but a
+  pilot sum on a multiple of 512 is not tested on purpose.
+- The interface document does not say when the hits of a detection pass are
+  decided: the estimator goes on through a pass's hits after its last report,
+  so an entry freed then takes a later candidate.
+- The resize stage and the tree builder find an SRAM's registers only where
+  they drive its pins directly. With the new input buffers, the SRAM taps are
+  aimed from fewer registers than the clock check measures.
+- The SRAM clock leads of run C1 rest on placement estimates and R4's offsets,
+  and the reworked balancing puts 161 hold buffers in front of SRAM inputs
+  against 33 before.
 - The RTL check's diagnosis for R2 (naming of memory flops) rests on the
   check's lists and on the trial on the new synthesis, not on a proof.
 
@@ -186,14 +190,15 @@ its Python module, Python 3, GNU make and the IHP SG13G2 PDK in `$PDK_ROOT`.
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/rach/` |
-| `make route`, `make eco`, `make final gds views` | the rest of the flow: resize (with a buffer at each SRAM read-data pin), clock trees, repair, global and detailed routing, two eco rounds on extracted parasitics, fill and supply connections, extraction at three corners, GDS and hand-off views (LEF, Liberty, netlist, SPEF, SDC) |
+| `make route`, `make eco`, `make final gds views` | the rest of the flow: resize (with a buffer at each SRAM read-data pin and at each far-driven SRAM input), clock trees, repair, global and detailed routing, two eco rounds on extracted parasitics, fill and supply connections, extraction at three corners, GDS and hand-off views (LEF, Liberty, netlist, SPEF, SDC) |
 | `make signoff` | everything from a clean checkout to GDS, the own checks (scan flush, reset, utilization, clocks, and each of them on a bad input), and `signoff run` in both modes; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make check-floorplan-case`, `make check-cases` | show the own checks failing on bad inputs |
 | `make picture`, `make picture-routed` | the pictures of `doc/images/` |
 | `python3 model/rach_model.py` | regenerates `tests/cases/` |
 
 Each stage is redone when the content of its inputs changes. The thread count is
-set by `THREADS` (default 8).
+set by `THREADS` (default 8), and the simulations of `make ci` by `QUICK_JOBS`
+(default 14).
 
 The hand-off views are written to `build/rach/views/`. The block is one flat
 level with no hardened partition, so flat timing across a hierarchy does not
