@@ -123,11 +123,23 @@ The RTL check's lines::
 
 Its list of points holds 3 register groups that differ, 520 unmatched and 38
 undecided registers, and 91 registers with no partner. The equivalence check
-of the same run proved the final netlist equal to the synthesized one, and
-the RTL check passed on that synthesized netlist (the same file, compared by
-content) in a trial of its own. Why the check cannot pair the refinement
-loop's registers in the final netlist was not found in this session; it has
-a row in signoff/pending.
+of the same run proved the final netlist equal to the synthesized one.
+
+The RTL check was then run alone (``signoff run ... --only rtl``, 3 to 6
+jobs), with the configuration of this commit and ``files.odb`` set in turn to
+R6's scan, repair, route, eco_round1, eco and final databases. Every one of
+them passed, the final database too::
+
+    PASS  rtl          7 of 7 items passed, 545 s
+        note: not a full proof: 72 of 45076 compare points rest on 20000
+        random cycles (detect.bank[0].update.command_addr[7], ...)
+
+The same command gave two verdicts on the same database, netlist and RTL,
+failing only inside the whole run, so the row in signoff/pending is a tool
+row and the check is to be tried again in the next whole run. No own check
+stands in for it, since one would copy the command's RTL check; the command's
+equivalence check and its gate-level simulation of the bench passed on the
+same netlist.
 
 Not run: a whole run of the reworked tree, the SRAM input buffers and the new
 bench run, which came after R6.
