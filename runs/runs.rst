@@ -20,7 +20,7 @@ R4     2026-12-24  0ac683b     GDS, sign-off       -1.435     -624.9       +0.05
 R5     2026-12-24  94a36e3     eco round 1         -0.307     -1.4         -0.012  0         n/a    1,939,790 (2)
 R6     2026-12-24  696c054     GDS, sign-off       -0.399     -5.3         +0.054  0         0      1,941,018 (2)
 C1     2026-12-24  393f124     global route        -0.205     -0.3         +0.071  0         n/a    1,938,128 (2)
-R7     2026-12-24  fffb9e7     eco round 1         -0.302     -2.4         +0.058  0         n/a    n/a
+R7     2026-12-24  fffb9e7     final               -0.009     -0.0         +0.060  0         n/a    1,941,317 (2)
 =====  ==========  ==========  ==================  =========  ===========  ======  ========  =====  ===============
 
 (1) Synthesized area with the seven SRAMs. (2) Placed standard-cell area, no
@@ -41,4 +41,4 @@ holds R6's recorded sign-off figures.
 R6's WNS and TNS are the flow's, with ``scan_en`` free, and its figures up to
 detailed routing are R5's; the sign-off read +0.136 ns of setup and +0.081 ns
 of hold, and its DRC figure is the sign-off's marker count. R7's figures are
-the functional timing (``scan_en`` at 0) after its first eco round.
+the flow's final report; it had no sign-off.

@@ -20,8 +20,9 @@ rows that R4's open net had left, which this commit removes. What stays open
 is the RTL check, which failed on the final netlist inside the whole run and
 passed on the same database run alone (a tool row), 12 SRAM data inputs over
 their slew limit, and the skew and insertion delay of the `clk_core` tree (own
-clock check). Run R7 (`runs/fifth_route.rst`) met the tree's targets and left
-no SRAM input over its limit after its first eco round, and was not finished. Figures in this file come from R6 unless a table names another run.
+clock check). Run R7 (`runs/fifth_route.rst`) took the changes since R6 to a
+final database that meets the tree's targets and has no SRAM input over its
+slew limit, without a sign-off run. Figures in this file come from R6 unless a table names another run.
 The commit that carries this file adds the flow changes listed under "After
 run R6", which no whole run has taken yet.
 
@@ -61,8 +62,8 @@ in the workload (24 at most), and coverage and mutants stay above their bars.
 | Coverage | 90% of lines and of branches | 99.7% of lines, 99.0% of branches (R6 sign-off, 3 of 3 items) | met |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 16 of 20 (R6 sign-off); 29 of 30, 16 of 20 with `+test=ranges` (bench and mutants run on commit 93afbce) | met |
 | Utilization | 50% of the core less the SRAMs | 50.05% (R6) | met |
-| `clk_core` skew | at most 0.30 ns | 0.436 ns over 13,820 registers (R6, slow corner); 0.211 ns on R7 after its first eco round | open |
-| `clk_core` insertion delay | at most 2.5 ns | 2.845 ns (R6, slow corner); 2.304 ns on R7 after its first eco round | open |
+| `clk_core` skew | at most 0.30 ns | 0.436 ns over 13,820 registers (R6, slow corner); 0.209 ns on R7's final database, not signed off | open |
+| `clk_core` insertion delay | at most 2.5 ns | 2.845 ns (R6, slow corner); 2.301 ns on R7's final database, not signed off | open |
 | SRAM clock lead | 0.70 to 1.30 ns ahead of the input registers at the slow corner, 0.30 to 0.70 at the fast | 1.162 to 1.269 ns slow, 0.522 to 0.575 ns fast (R6) | met |
 | Static IR drop | within 3% per rail | worst 1.17 mV on VDD (0.10%), 1.20 mV on VSS (0.10%) at 259 and 266 feed points (R6 sign-off) | met |
 | Power | recorded from the workload's activity | 98.7 mW from the workload's activity, clock 46.2 mW, SRAMs 7.5 mW (R6 sign-off, typical corner) | recorded |
@@ -85,7 +86,7 @@ The misses of R6 stand in `signoff/pending` with their figures and reasons:
   corner on R6 (worst `acc_bank0` A_DIN[57], 0.707 ns). Weak scan flops drive
   them from up to 450 um, and the repair on extracted parasitics does not
   reach them. The buffers that the resize stage now puts at these pins left
-  none over the limit on R7 after its first eco round.
+  none over the limit on R7's final database.
 - The `clk_core` tree misses its skew (0.436 ns against 0.30) and insertion
   delay (2.845 ns against 2.5) targets at the slow corner.
 - The locked `cells = 61000` is described as twice the planned 30,500, but the
@@ -96,11 +97,11 @@ The misses of R6 stand in `signoff/pending` with their figures and reasons:
 ## After run R6
 
 These changes came after R6's database was built, and no whole run has taken
-them yet. Run R7 took them through detailed routing and its first eco round
-(`runs/fifth_route.rst`): the own clock check read a skew of 0.211 ns and an
-insertion delay of 2.304 ns at the slow corner, every SRAM lead within its
-window, and no SRAM input over its slew limit; functional setup was -0.302 ns
-before the second eco round, on the flow's extraction.
+them yet. Run R7 took them to a final database (`runs/fifth_route.rst`): the
+own clock check read a skew of 0.209 ns and an insertion delay of 2.301 ns at
+the slow corner, every SRAM lead within its window, and no pin is over a slew
+or capacitance limit; on the flow's extraction functional setup is -0.001 ns
+on one endpoint and hold +0.060 ns. The sign-off was not run on R7.
 
 - Clock tree (run C1, `runs/clock_tree.rst`): the builder's own delay buffers
   are removed, the free registers are balanced below their own subtree instead
@@ -109,7 +110,7 @@ before the second eco round, on the flow's extraction.
   went from 0.384 to 0.157 ns and the insertion delay from 2.552 to 2.058 ns.
   R4 and R6 both read 0.05 ns more skew and 0.29 ns more insertion delay once
   routed than their estimates, which gave about 0.21 and 2.35 ns; R7's routed
-  tree read 0.211 and 2.304 ns.
+  tree read 0.209 and 2.301 ns.
 - Resize: each SRAM input whose driver lies more than 150 um away gets a
   buffer at its pin (200 inputs on the current placement).
 - The clock check traces each SRAM's input registers through the input and
