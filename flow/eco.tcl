@@ -65,6 +65,82 @@ foreach net [$block getNets] {
 # capacitance pins over at the slow corner in run R2, SRAM outputs among them
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 
+# repair_design judges a routed net by its Steiner estimate, and leaves a net
+# whose route reads much longer. In run R8 a 557 um net read 169 fF on its
+# extraction, and slewed 2.51 ns into an SRAM input register against a limit
+# of 2.507; a 900 um net read 307.7 fF on a flop's Q (limit 300). Such a
+# net's far loads get a buffer of their own, halfway between the driver and
+# them. Slew is taken against a limit lowered for the session, so that pins
+# just under the kit's limit go too; capacitance against each pin's own
+# limit, since the buffer halves the load.
+set_max_transition $eco_max_transition [current_design]
+proc overloaded_nets {block} {
+    utl::teeStringBegin
+    report_check_types -max_slew -max_capacitance -violators
+    set report [utl::teeStringEnd]
+    set nets [dict create]
+    foreach line [split $report \n] {
+        if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
+        set cut [string last / $name]
+        if {$cut < 0} continue
+        # The report gives names plain, the database with brackets escaped
+        set cell [string range $name 0 $cut-1]
+        set inst [$block findInst $cell]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $cell]]
+        }
+        if {$inst eq "NULL"} { error "eco: no cell for pin $name of the check's report" }
+        set iterm [$inst findITerm [string range $name $cut+1 end]]
+        if {$iterm eq "NULL"} { error "eco: no pin $name of the check's report" }
+        set net [$iterm getNet]
+        if {$net ne "NULL"} { dict set nets [$net getName] 1 }
+    }
+    dict keys $nets
+}
+set split_master [[ord::get_db] findMaster $eco_split_buffer]
+set splits 0
+foreach name [overloaded_nets $block] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found dx dy
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y $iterm]
+    }
+    if {![llength $loads]} continue
+    set loads [lsort -real -index 0 $loads]
+    set reach [lindex $loads end 0]
+    set far [lmap load $loads {
+        if {[lindex $load 0] < $reach / 2.0} continue
+        set load
+    }]
+    set fx 0.0
+    set fy 0.0
+    foreach load $far {
+        set fx [expr {$fx + [lindex $load 1] / double([llength $far])}]
+        set fy [expr {$fy + [lindex $load 2] / double([llength $far])}]
+    }
+    set buffer [odb::dbInst_create $block $split_master "eco_split_${to}_$splits"]
+    set output [odb::dbNet_create $block "eco_split_net_${to}_$splits"]
+    $buffer setLocation [expr {round(($dx + $fx) / 2.0)}] [expr {round(($dy + $fy) / 2.0)}]
+    $buffer setPlacementStatus PLACED
+    foreach load $far {
+        set iterm [lindex $load 3]
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    puts "eco: $name split, [llength $far] of [llength $loads] loads over [expr {$reach / 1000.0}] um behind [$buffer getName]"
+    incr splits
+}
+global_connect
+puts "eco: $splits overloaded nets split"
+
 # Setup is mended by sizing and pin swaps here, so that few nets change.
 # Buffer removal stops the router when it merges a net that lies within one
 # of its cells (GRT-0013).
@@ -125,7 +201,7 @@ global_connect
 # ----------------------------------------------------------------------------
 # Routing of the changed nets
 # ----------------------------------------------------------------------------
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set route_args [list -droute_end_iter $route_end_iteration -verbose 1]
 detailed_route {*}$route_args -output_drc $out/reports/${to}_drc.rpt
 

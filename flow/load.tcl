@@ -28,14 +28,14 @@ proc read_constraints {sdc} {
 }
 
 proc set_wire_parasitics {} {
-    global layer_rc via_rc signal_layers
+    global layer_rc via_rc signal_layers clock_layers
     foreach {layer resistance capacitance} $layer_rc {
         set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
     }
     foreach {via resistance} $via_rc {
         set_layer_rc -via $via -resistance $resistance
     }
-    set_routing_layers -signal $signal_layers
+    set_routing_layers -signal $signal_layers -clock $clock_layers
     set_wire_rc -signal -layers {Metal2 Metal3 Metal4 Metal5}
     set_wire_rc -clock -layers {Metal4 Metal5}
 }

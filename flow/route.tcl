@@ -6,7 +6,7 @@ source flow/load.tcl
 
 read_kit
 read_db $out/grt.odb
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set route_args [list -droute_end_iter $route_end_iteration -verbose 1]
 

@@ -90,6 +90,13 @@ set sram_strap_offset  6.0
 # ----------------------------------------------------------------------------
 set place_density      0.70
 set signal_layers      Metal2-Metal5
+# Clock nets that drive buffers, not registers, on the two thick-pitch layers
+# that their estimates assume. In run R8 the router put 61% of that wire on
+# Metal2 and Metal3, at three to four times the resistance, and the routed
+# insertion delay came out 0.35 ns over the estimate. Global routing of run
+# R8's database with this range took the global-route reading from 3.035 to
+# 2.208 ns and the skew from 0.307 to 0.193 ns, with no overflow (run C3).
+set clock_layers       Metal4-Metal5
 
 # Inputs without an input delay, bounded by set_max_delay in the constraints
 set asynchronous_inputs {rst_core_n rst_ring_n}
@@ -198,6 +205,10 @@ set route_end_iteration 64
 # ----------------------------------------------------------------------------
 set eco_setup_margin   0.05
 set eco_hold_margin    0.05
+# Slew limit of the eco session, 5% under the kit's 2.507 ns at the slow
+# corner, and the buffer that splits a net still over a limit after repair
+set eco_max_transition 2.38
+set eco_split_buffer   sg13g2_buf_4
 
 # ----------------------------------------------------------------------------
 # Finishing
