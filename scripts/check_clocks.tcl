@@ -26,11 +26,13 @@ set lead_windows {
     typical {0.45 1.00}
 }
 
-# Parasitics from the extracted SPEF, or with CHECK_SPEF=placement estimated
-# from placement for a tree that is not routed yet
+# Parasitics from the extracted SPEF, with CHECK_SPEF=placement estimated from
+# placement for a tree that is not routed yet, or with CHECK_SPEF=global_route
+# from the global router's own routes. CHECK_CLOCK_LAYERS=none routes the
+# clock nets on the signal layers, as the flow did before run C3.
 proc read_parasitics {} {
-    global spef layer_rc via_rc signal_layers
-    if {$spef ne "placement"} {
+    global spef layer_rc via_rc signal_layers clock_layers layer_adjustments
+    if {$spef ni {placement global_route}} {
         read_spef $spef
         return
     }
@@ -40,17 +42,30 @@ proc read_parasitics {} {
     foreach {via resistance} $via_rc {
         set_layer_rc -via $via -resistance $resistance
     }
-    set_routing_layers -signal $signal_layers
     set_wire_rc -signal -layers {Metal2 Metal3 Metal4 Metal5}
     set_wire_rc -clock -layers {Metal4 Metal5}
-    estimate_parasitics -placement
+    if {$spef eq "placement"} {
+        set_routing_layers -signal $signal_layers
+        estimate_parasitics -placement
+        return
+    }
+    set clocks [expr {[info exists ::env(CHECK_CLOCK_LAYERS)] ? $::env(CHECK_CLOCK_LAYERS) : $clock_layers}]
+    if {$clocks eq "none"} {
+        set_routing_layers -signal $signal_layers
+    } else {
+        set_routing_layers -signal $signal_layers -clock $clocks
+    }
+    foreach {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_iterations 100 -allow_congestion
+    estimate_parasitics -global_routing
 }
 
 foreach lib [dict get [list slow $slow_libs fast $fast_libs typical $typical_libs] $corner] {
     read_liberty $lib
 }
 read_db $database
-read_parasitics
 set ::clock_tree_built 1
 read_sdc $sdc_func
 read_parasitics
