@@ -5,7 +5,8 @@
 source flow/load.tcl
 
 read_corners
-read_db $out/eco.odb
+set start [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "closure"}]
+read_db $out/$start.odb
 set_wire_parasitics
 set block [ord::get_db_block]
 
