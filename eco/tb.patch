@@ -264,7 +264,24 @@ diff -ruN a/tb/output_checker.sv b/tb/output_checker.sv
      return 0;
    endfunction
  
-@@ -801,8 +896,9 @@
+@@ -607,6 +702,16 @@
+     rpt_ready = 1'b0;
+   end
+ 
++  // Defaults for a new case
++  function automatic void restart();
++    llr_mode = 0;
++    rpt_mode = 0;
++    llr_hold = 0;
++    rpt_hold = 0;
++    loop_check = 0;
++    expiry_ticks = 8;
++  endfunction
++
+   function automatic logic random_ready(inout int hold);
+     if (hold > 0) begin
+       hold--;
+@@ -801,8 +906,9 @@
      end
      if (m.beats_done && !final_word_possible(m.index, word[31:16])) begin
        fail($sformatf("Msg3 end report of tag %02h frequency word %04h, which no slot's LLRs allow (%04h first)",
@@ -286,21 +303,61 @@ diff -ruN a/tb/rach_tb.sv b/tb/rach_tb.sv
    localparam logic [7:0] REG_COMMIT   = 8'h08;
    localparam logic [7:0] REG_STATUS   = 8'h09;
    localparam logic [7:0] REG_PASS_MAX = 8'h0A;
-@@ -78,10 +79,13 @@
+@@ -78,10 +79,17 @@
    real ring_phase;
    int  seed = 0;
    string test;
++  string second_test;
++  string run_name;
 +  string cases;
  
 +  // The case folder is relative to the folder that the bench runs from
    initial begin
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      if (!$value$plusargs("test=%s", test)) test = "workload";
++    if (!$value$plusargs("then=%s", second_test)) second_test = "";
++    run_name = second_test == "" ? test : {test, " then ", second_test};
 +    if (!$value$plusargs("cases=%s", cases)) cases = "tests/cases/";
      if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.474;
      void'($urandom(seed));
      ring_phase = 3.137 + 1.91 * (seed % 7);
-@@ -392,20 +396,22 @@
+@@ -231,7 +239,7 @@
+ 
+   task automatic finish_run();
+     if (total_errors() == 0) begin
+-      $display("run %s seed %0d: %0d core cycles, %0d tone beats, %0d LLR beats, %0d detections", test, seed,
++      $display("run %s seed %0d: %0d core cycles, %0d tone beats, %0d LLR beats, %0d detections", run_name, seed,
+                cycle, tones.accepted, scoreboard.llr_beats_total, scoreboard.detection_reports);
+       $display("BENCH PASS");
+     end else begin
+@@ -248,15 +256,20 @@
+     end
+   end
+ 
++  function automatic real case_limit(input string name);
++    case (name)
++      "hops":          return 6.0;
++      "reset_traffic": return 4.0;
++      "pilots":        return 2.0;
++      default:         return 3.0;
++    endcase
++  endfunction
++
+   initial begin
+     real limit;
+     if (!$value$plusargs("watchdog_ms=%f", limit)) begin
+-      case (test)
+-        "hops":          limit = 6.0;
+-        "reset_traffic": limit = 4.0;
+-        "pilots":        limit = 2.0;
+-        default:         limit = 3.0;
+-      endcase
++      limit = case_limit(test);
++      if (second_test != "") limit += case_limit(second_test);
+     end
+     #(limit * 1.0e6);
+     fail($sformatf("watchdog expired after %0.1f ms, in phase %0d at script line %0d", limit, last_phase,
+@@ -392,20 +405,22 @@
    logic [31:0] staging_written [16];
    logic [31:0] config_snapshot [4][16];
  
@@ -309,26 +366,30 @@ diff -ruN a/tb/rach_tb.sv b/tb/rach_tb.sv
 +  localparam logic [31:0] READBACK_MASK [7] = '{32'h0, 32'h0000_000F, 32'hFFFF_FFFF, 32'h0000_0FFF,
 +                                                 32'hFFFF_0F0F, 32'h0000_000F, 32'h000F_7FFF};
  
-+  // RATE_LIMIT starts from its reset value, since cases may never write it
-   initial begin
+-  initial begin
++  // Every case starts from a power-on, so the register copies start from the
++  // reset values. RATE_LIMIT is set, since cases may never write it.
++  task automatic load_case(input string name);
      for (int r = 0; r < 16; r++) begin
        staging_written[r] = '0;
        for (int k = 0; k < 4; k++) config_snapshot[k][r] = '0;
      end
-+    staging_written[REG_RATE] = 32'h0003_0000;
-   end
- 
-   task automatic load_case(input string name);
+-  end
+-
+-  task automatic load_case(input string name);
 -    $readmemh({"tests/cases/", name, "_script.hex"}, script);
 -    tones.load(name);
 -    scoreboard.load(name);
++    staging_written[REG_RATE] = 32'h0003_0000;
 +    $readmemh({cases, name, "_script.hex"}, script);
 +    tones.load(cases, name);
 +    scoreboard.load(cases, name);
++    scoreboard.restart();
++    phase_start.delete();
      phase_start.push_back(0);
      for (int pc = 0; pc < MAX_OPS; pc++) begin
        if (script[pc][95:88] == OP_STOP) break;
-@@ -417,14 +423,14 @@
+@@ -417,14 +432,14 @@
      for (int r = 0; r < 16; r++) config_snapshot[slot][r] = staging_written[r];
    endfunction
  
@@ -345,7 +406,7 @@ diff -ruN a/tb/rach_tb.sv b/tb/rach_tb.sv
        ring_read(8'(r), value);
        if ((value & READBACK_MASK[r]) != (config_snapshot[first][r] & READBACK_MASK[r])) same_first = 0;
        if ((value & READBACK_MASK[r]) != (config_snapshot[second][r] & READBACK_MASK[r])) same_second = 0;
-@@ -1081,6 +1087,96 @@
+@@ -1081,18 +1096,109 @@
      join
    endtask
  
@@ -442,13 +503,40 @@ diff -ruN a/tb/rach_tb.sv b/tb/rach_tb.sv
    // ==========================================================================
    // Main sequence
    // ==========================================================================
-@@ -1093,6 +1189,7 @@
+ 
+-  initial begin
+-    ring.gap_percent = (test == "workload") ? 20 : 0;
+-    load_case(test);
++  task automatic play_case(input string name);
++    ring.gap_percent = (name == "workload") ? 20 : 0;
++    load_case(name);
+     power_on();
+-    case (test)
++    case (name)
        "reset_traffic": test_reset_traffic();
        "reset_short":   test_reset_short();
        "reset_commit":  test_reset_commit();
 +      "rate_reset":    test_rate_reset();
        default:         test_script_only();
      endcase
+ 
+@@ -1104,6 +1210,17 @@
+       if (scoreboard.end_queue[c].size() != 0) fail($sformatf("Msg3 of carrier %0d still open at the end", c));
+     end
+     if (!tones.idle() || !commands.idle()) fail("drivers still busy at the end");
++  endtask
++
++  // A second case (+then) follows the first after a fresh power-on, so that
++  // a run can take two cases
++  initial begin
++    play_case(test);
++    if (second_test != "") begin
++      $display("case %s ended, case %s follows", test, second_test);
++      test = second_test;
++      play_case(test);
++    end
+     finish_run();
+   end
  
 diff -ruN a/tb/tone_source.sv b/tb/tone_source.sv
 --- a/tb/tone_source.sv
