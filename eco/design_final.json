@@ -76,7 +76,7 @@
     "plusargs": [
       "+test=workload +cases=build/final/tree/tests/cases/",
       "+test=rate_drift +cases=build/final/tree/tests/cases/",
-      "+test=rate_write +cases=build/final/tree/tests/cases/",
+      "+test=rate_write +then=ranges +cases=build/final/tree/tests/cases/",
       "+test=rate_reset +cases=build/final/tree/tests/cases/",
       "+test=rate_shift +cases=build/final/tree/tests/cases/",
       "+test=rate_pilots +cases=build/final/tree/tests/cases/",
@@ -84,8 +84,8 @@
       "+test=reset_traffic +cases=build/final/tree/tests/cases/",
       "+test=reset_short +seed=1 +cases=build/final/tree/tests/cases/",
       "+test=reset_commit +cases=build/final/tree/tests/cases/",
-      "+test=contexts +cases=build/final/tree/tests/cases/",
-      "+test=pilots +cases=build/final/tree/tests/cases/"
+      "+test=contexts +then=backpressure +cases=build/final/tree/tests/cases/",
+      "+test=pilots +then=table +cases=build/final/tree/tests/cases/"
     ]
   },
   "spec": "doc/specification.rst",
