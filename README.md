@@ -147,6 +147,16 @@ The misses of R8 stand in `signoff/pending` with their figures and reasons:
 - The tree builder finds each SRAM's input registers through the buffers in
   front of its pins, as the clock check does.
 - The eco rounds hold `scan_en` at 0 (run E1).
+- Final revision bench: a run can play a second case after a fresh power-on
+  (`+then=NAME`). The runs pilots, contexts and rate_write of the final
+  revision go on with the base's table, backpressure and ranges cases, which
+  before were reached only by the extra bench of `signoff/rach_final.toml`.
+  By its own twelve runs alone the mutant check now catches 29 of 30 mutants
+  and 16 of 20 in control logic (27 and 12 before), the same figures as with
+  the extra bench, and the runs take 9.3 s of RTL simulation together (7.1 s
+  before). Coverage by the own runs alone is 99.6% of lines and 98.8% of
+  branches. The runs' random stimulus differs since this change of the
+  bench, and the workload's cycle count is 99,526 instead of 98,856.
 
 ## Weaknesses found and not yet mended
 
@@ -193,10 +203,10 @@ The misses of R8 stand in `signoff/pending` with their figures and reasons:
   the integration notes; the sign-off command holds the block to the
   specification's 3%, and no own check stands in for the 2%.
 - Final revision: its layout, the ECO stage on the base database, its views
-  and its place in `make signoff` and CI are not written. Its mutant check
-  failed once with its twelve runs alone (12 of 20 control mutants against
-  14), and the run with the base's other runs added did not finish. Its rate
-  check accepts a settled rate within 400 units of the drift, and
+  and its place in `make signoff` and CI are not written. Its five mutant
+  survivors (5, 92, 96, 100 and 106) are the same changes as the base's
+  five, its 100 being the base's 101, and rest on the same arguments. Its
+  rate check accepts a settled rate within 400 units of the drift, and
   `+test=rate_shift` catches a shift that acts as 13 to 15, not 9 to 12.
 
 
