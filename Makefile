@@ -51,8 +51,7 @@ inputs_repair    := $(OUT)/cts.odb flow/repair.tcl $(SCRIPTS) constraints/rach_f
 inputs_grt       := $(OUT)/repair.odb flow/grt.tcl $(SCRIPTS) constraints/rach_func.sdc
 inputs_route     := $(OUT)/grt.odb flow/route.tcl $(SCRIPTS)
 inputs_eco       := $(OUT)/route.odb flow/extract.tcl flow/eco.tcl $(SCRIPTS) constraints/rach_func.sdc constraints/rach_func_mode.sdc
-inputs_closure   := $(OUT)/eco.odb flow/extract.tcl flow/eco.tcl $(SCRIPTS) constraints/rach_func.sdc constraints/rach_func_mode.sdc
-inputs_final     := $(OUT)/closure.odb flow/final.tcl flow/extract.tcl flow/report.tcl $(SCRIPTS) constraints/rach_func.sdc
+inputs_final     := $(OUT)/eco.odb flow/final.tcl flow/extract.tcl flow/report.tcl $(SCRIPTS) constraints/rach_func.sdc
 inputs_gds       := $(OUT)/final.odb flow/gds.py
 inputs_views     := $(OUT)/final.odb flow/views.tcl $(SCRIPTS) constraints/rach_func.sdc constraints/rach_shift.sdc
 
@@ -112,13 +111,6 @@ $(OUT)/eco.odb: $(OUT)/eco.hash
 	$(call stage,extract_round1_fast,EXTRACT_STAGE=eco_round1 EXTRACT_CORNER=fast $(OPENROAD) flow/extract.tcl)
 	$(call stage,eco_round2,ECO_FROM=eco_round1 ECO_TO=eco $(OPENROAD) flow/eco.tcl)
 
-# A third round on the second one's extraction. The second round's own
-# reroutes moved two func endpoints to -0.018 ns in run R9.
-$(OUT)/closure.odb: $(OUT)/closure.hash
-	$(call stage,extract_eco_slow,EXTRACT_STAGE=eco EXTRACT_CORNER=slow $(OPENROAD) flow/extract.tcl)
-	$(call stage,extract_eco_fast,EXTRACT_STAGE=eco EXTRACT_CORNER=fast $(OPENROAD) flow/extract.tcl)
-	$(call stage,eco_round3,ECO_FROM=eco ECO_TO=closure $(OPENROAD) flow/eco.tcl)
-
 # The final stage also writes final.def, final.v, final_CORNER.spef and final.sdc
 $(OUT)/final.odb: $(OUT)/final.hash
 	$(call stage,final,$(OPENROAD) flow/final.tcl)
@@ -156,7 +148,6 @@ repair:    $(OUT)/repair.odb
 grt:       $(OUT)/grt.odb
 route:     $(OUT)/route.odb
 eco:       $(OUT)/eco.odb
-closure:   $(OUT)/closure.odb
 final:     $(OUT)/final.odb
 gds:       $(OUT)/final.gds
 views:     $(OUT)/views/rach.lef
@@ -389,4 +380,4 @@ picture-routed: $(OUT)/final.gds
 clean:
 	rm -rf $(OUT) $(BUILD)/signoff
 
-.PHONY: FORCE synth floorplan scan pdn place resize cts repair grt route eco closure final gds views quick assertions assertion-cases early check-floorplan check-floorplan-case scan-flush reset-x check-utilization check-clocks flat-timing check-cases signoff ci picture picture-routed clean final-tree final-cases
+.PHONY: FORCE synth floorplan scan pdn place resize cts repair grt route final gds views quick assertions assertion-cases early check-floorplan check-floorplan-case scan-flush reset-x check-utilization check-clocks flat-timing check-cases signoff ci picture picture-routed clean final-tree final-cases

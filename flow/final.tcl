@@ -5,8 +5,7 @@
 source flow/load.tcl
 
 read_corners
-set start [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "closure"}]
-read_db $out/$start.odb
+read_db $out/eco.odb
 set_wire_parasitics
 set block [ord::get_db_block]
 
