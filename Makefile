@@ -181,6 +181,87 @@ final-cases: final-tree
 	done
 
 # ----------------------------------------------------------------------------
+# Final revision layout
+# ----------------------------------------------------------------------------
+# The drop is laid out as an ECO on the base's final database. Its RTL is
+# synthesized by the base's script, the cones that it changes are found
+# against the base's synthesis netlist and copied into the base database, and
+# the base's own eco, final, extraction and GDS scripts then run on the copy
+# in a build folder of its own.
+FINAL_OUT     := $(BUILD)/rach_final
+FINAL_JSON    := eco/design_final.json
+FINAL_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FINAL_JSON)"))["files"]))' 2>/dev/null)
+FINAL_STAMP   := $(BUILD)/final/tree.stamp
+FINAL_SOURCES := $(shell git ls-files rtl tb model tests 2>/dev/null)
+SLOW_LIBERTY  := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                 $(KIT_REF)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+
+$(FINAL_STAMP): $(FINAL_PATCHES) $(FINAL_SOURCES)
+	$(MAKE) --no-print-directory final-tree
+	touch $@
+
+$(FINAL_RTL): $(FINAL_STAMP) ;
+
+inputs_final_synth := $(FINAL_JSON) $(FINAL_RTL) flow/synth.tcl flow/settings.tcl
+inputs_final_patch := $(FINAL_OUT)/synth.v $(OUT)/synth.v $(OUT)/final.odb flow/cones.py flow/patch.tcl $(SCRIPTS)
+inputs_final_eco   := $(FINAL_OUT)/patch.odb flow/extract.tcl flow/eco.tcl $(SCRIPTS) constraints/rach_func.sdc \
+                      constraints/rach_func_mode.sdc
+inputs_final_final := $(FINAL_OUT)/eco.odb flow/final.tcl flow/extract.tcl flow/report.tcl $(SCRIPTS) \
+                      constraints/rach_func.sdc
+inputs_final_gds   := $(FINAL_OUT)/final.odb flow/gds.py
+
+$(FINAL_OUT)/%.hash: $$(inputs_final_$$*) FORCE
+	@mkdir -p $(FINAL_OUT)/logs $(FINAL_OUT)/reports
+	@sha256sum $(inputs_final_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+define final_stage
+	@echo "==> final $(1)"
+	@start=$$(date +%s); \
+	BUILD_DIR=$(FINAL_OUT) $(2) > $(FINAL_OUT)/logs/$(1).log 2>&1 || { tail -n 40 $(FINAL_OUT)/logs/$(1).log; echo "$(1) failed, see $(FINAL_OUT)/logs/$(1).log"; exit 1; }; \
+	echo "    $(1) done in $$(( $$(date +%s) - start )) s" | tee -a $(FINAL_OUT)/reports/runtime.rpt
+endef
+
+$(FINAL_OUT)/synth.v: $(FINAL_OUT)/synth.hash
+	$(call final_stage,synth,DESIGN_JSON=$(FINAL_JSON) TMPDIR=/tmp $(YOSYS) -c flow/synth.tcl)
+
+$(FINAL_OUT)/patch.odb: $(FINAL_OUT)/patch.hash
+	$(call final_stage,cones,python3 flow/cones.py $(OUT)/synth.v $(FINAL_OUT)/synth.v --liberty $(SLOW_LIBERTY) \
+	    --plan $(FINAL_OUT)/cones.tcl --report $(FINAL_OUT)/reports/cones.rpt)
+	$(call final_stage,patch,BASE_DIR=$(OUT) $(OPENROAD) flow/patch.tcl)
+
+# The base's two repair rounds. The first one's global routing gives the new
+# and changed nets their guides, and its detailed routing their wires. They
+# have no parasitics before it, so its repair times them on pin loads alone,
+# and the second round repairs them on their extraction.
+$(FINAL_OUT)/eco.odb: $(FINAL_OUT)/eco.hash
+	$(call final_stage,extract_patch_slow,EXTRACT_STAGE=patch EXTRACT_CORNER=slow $(OPENROAD) flow/extract.tcl)
+	$(call final_stage,extract_patch_fast,EXTRACT_STAGE=patch EXTRACT_CORNER=fast $(OPENROAD) flow/extract.tcl)
+	$(call final_stage,eco_round1,ECO_FROM=patch ECO_TO=eco_round1 $(OPENROAD) flow/eco.tcl)
+	$(call final_stage,extract_round1_slow,EXTRACT_STAGE=eco_round1 EXTRACT_CORNER=slow $(OPENROAD) flow/extract.tcl)
+	$(call final_stage,extract_round1_fast,EXTRACT_STAGE=eco_round1 EXTRACT_CORNER=fast $(OPENROAD) flow/extract.tcl)
+	$(call final_stage,eco_round2,ECO_FROM=eco_round1 ECO_TO=eco $(OPENROAD) flow/eco.tcl)
+
+$(FINAL_OUT)/final.odb: $(FINAL_OUT)/final.hash
+	$(call final_stage,final,$(OPENROAD) flow/final.tcl)
+	$(call final_stage,extract_final_slow,EXTRACT_STAGE=final EXTRACT_CORNER=slow $(OPENROAD) flow/extract.tcl)
+	$(call final_stage,extract_final_fast,EXTRACT_STAGE=final EXTRACT_CORNER=fast $(OPENROAD) flow/extract.tcl)
+	$(call final_stage,extract_final_typical,EXTRACT_STAGE=final EXTRACT_CORNER=typical $(OPENROAD) flow/extract.tcl)
+	$(call final_stage,report,$(OPENROAD) flow/report.tcl)
+
+$(FINAL_OUT)/final.gds: $(FINAL_OUT)/gds.hash
+	$(call final_stage,gds,$(KLAYOUT_PY) flow/gds.py $(FINAL_OUT)/final.def $@ rach_top \
+	    $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map \
+	    "$(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT_REF)/sg13g2_sram/lef/$(SRAM).lef" \
+	    "$(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_sram/gds/$(SRAM).gds")
+
+final-synth:  $(FINAL_OUT)/synth.v
+final-patch:  $(FINAL_OUT)/patch.odb
+final-eco:    $(FINAL_OUT)/eco.odb
+final-layout: $(FINAL_OUT)/final.odb
+final-gds:    $(FINAL_OUT)/final.gds
+
+# ----------------------------------------------------------------------------
 # Simulation models
 # ----------------------------------------------------------------------------
 # Cell models are built from the kit's Liberty functions, whose flops update
@@ -192,6 +273,7 @@ SIM_MODELS := scripts/sim_cells.v $(SIM)/cells.v \
               $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 NETLIST    ?= $(OUT)/final.v
 SIM_OUT    ?= $(SIM)
+CHAINS     ?= $(OUT)/reports/scan_chains.rpt
 
 $(SIM)/cells.v:
 	@mkdir -p $(SIM)
@@ -218,7 +300,7 @@ check-floorplan-case: $(OUT)/place.odb
 scan-flush: $(SIM)/cells.v $(NETLIST)
 	@mkdir -p $(SIM_OUT)
 	$(IVERILOG) -g2012 -o $(SIM_OUT)/scan_flush.vvp -s scan_flush_tb scripts/scan_flush_tb.v $(SIM_MODELS) $(NETLIST)
-	$(VVP) -n $(SIM_OUT)/scan_flush.vvp $$(awk '{printf "+length%d=%d ", $$1, $$2}' $(OUT)/reports/scan_chains.rpt) \
+	$(VVP) -n $(SIM_OUT)/scan_flush.vvp $$(awk '{printf "+length%d=%d ", $$1, $$2}' $(CHAINS)) \
 	    | tee $(SIM_OUT)/scan_flush.log
 	grep -q '^PASS' $(SIM_OUT)/scan_flush.log
 
@@ -231,6 +313,15 @@ reset-x: $(SIM)/cells.v $(NETLIST)
 
 check-utilization: $(OUT)/final.odb
 	$(OPENROAD) scripts/check_utilization.tcl
+
+# The final revision's flush and utilization, the latter against the
+# specification's 54%
+final-scan-flush: $(SIM)/cells.v $(FINAL_OUT)/final.odb
+	$(MAKE) --no-print-directory scan-flush NETLIST=$(FINAL_OUT)/final.v SIM_OUT=$(BUILD)/sim_final \
+	    CHAINS=$(FINAL_OUT)/reports/scan_chains.rpt
+
+final-check-utilization: $(FINAL_OUT)/final.odb
+	BUILD_DIR=$(FINAL_OUT) CHECK_TARGET=54.0 $(OPENROAD) scripts/check_utilization.tcl
 
 # Slow corner for the tree targets, fast for the SRAM lead's lower bound
 check-clocks: $(OUT)/final.odb
@@ -380,4 +471,4 @@ picture-routed: $(OUT)/final.gds
 clean:
 	rm -rf $(OUT) $(BUILD)/signoff
 
-.PHONY: FORCE synth floorplan scan pdn place resize cts repair grt route final gds views quick assertions assertion-cases early check-floorplan check-floorplan-case scan-flush reset-x check-utilization check-clocks flat-timing check-cases signoff ci picture picture-routed clean final-tree final-cases
+.PHONY: FORCE final-synth final-patch final-eco final-layout final-gds final-scan-flush final-check-utilization synth floorplan scan pdn place resize cts repair grt route final gds views quick assertions assertion-cases early check-floorplan check-floorplan-case scan-flush reset-x check-utilization check-clocks flat-timing check-cases signoff ci picture picture-routed clean final-tree final-cases

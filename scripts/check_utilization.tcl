@@ -8,7 +8,7 @@ set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$out/fin
 set netlist  [expr {[info exists ::env(CHECK_NETLIST)] ? $::env(CHECK_NETLIST) : "$out/synth.v"}]
 
 # Base revision at 50%, within one point
-set target 50.0
+set target [expr {[info exists ::env(CHECK_TARGET)] ? $::env(CHECK_TARGET) : 50.0}]
 set margin  1.0
 
 read_lef $tech_lef

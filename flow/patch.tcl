@@ -1,0 +1,671 @@
+# ============================================================================
+# patch.tcl    Changed cones of the final revision on the base database
+# ============================================================================
+
+source flow/load.tcl
+
+read_db $::env(BASE_DIR)/final.odb
+source $out/cones.tcl
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+proc um {value} {
+    ord::dbu_to_microns $value
+}
+
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] {
+        string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]
+}
+
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Antenna diodes are no loads, or they would keep dead nets alive
+proc load_count {net} {
+    global antenna_diode
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $antenna_diode} { incr loads }
+    }
+    expr {$loads + [llength [$net getBTerms]]}
+}
+
+proc is_buffer {inst} {
+    string match sg13g2_buf_* [[$inst getMaster] getName]
+}
+
+proc is_delay {inst} {
+    string match sg13g2_dlygate* [[$inst getMaster] getName]
+}
+
+# ----------------------------------------------------------------------------
+# Snapshot
+# ----------------------------------------------------------------------------
+remove_fillers
+
+set status_before [dict create]
+foreach inst [$block getInsts] {
+    dict set status_before $inst [$inst getPlacementStatus]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins_before [$net getName] [net_pins $net]
+}
+set cells_before [dict size $status_before]
+
+# ----------------------------------------------------------------------------
+# Scan chain links
+# ----------------------------------------------------------------------------
+# A chain runs from a flop's Q to the next flop's SCD, directly or through the
+# repair's buffers, and from the last flop to the buffer of its scan_out.
+# Buffers on the way may also drive functional loads, so a chain is cut and
+# joined at its far end only.
+proc chain_end {net {depth 0}} {
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} { return [list $bterm] }
+    }
+    set ends {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            lappend ends $iterm
+        } elseif {$depth < 8 && ([is_buffer $inst] || [is_delay $inst])} {
+            set below [chain_end [[$inst findITerm X] getNet] [expr {$depth + 1}]]
+            if {[llength $below] == 1 && [string match *dbBTerm [lindex $below 0]]} {
+                lappend ends $iterm
+            } else {
+                lappend ends {*}$below
+            }
+        }
+    }
+    return $ends
+}
+
+# ----------------------------------------------------------------------------
+# Registers that the final RTL no longer has
+# ----------------------------------------------------------------------------
+# Each one leaves its chain, whose next link takes the register's own scan input
+set removed_cells 0
+foreach name $removed_registers {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "patch: no register $name in the base database" }
+    set scan_input [[$inst findITerm SCD] getNet]
+    foreach link [chain_end [[$inst findITerm Q] getNet]] {
+        $link disconnect
+        $link connect $scan_input
+    }
+    odb::dbInst_destroy $inst
+    incr removed_cells
+}
+
+# ----------------------------------------------------------------------------
+# Sources of the copied cones
+# ----------------------------------------------------------------------------
+# A base net is taken at its driver. The nets behind its repair buffers carry
+# the same signal, and each new load is moved to the nearest of them once the
+# new cells are placed. Ports and SRAM outputs are taken behind their buffers.
+set new_cells  {}
+set new_nets   [dict create]
+set base_loads {}
+set ties       0
+
+proc new_net {name} {
+    global block new_nets
+    if {[dict exists $new_nets $name]} { return [dict get $new_nets $name] }
+    set net_name "eco_[string trimleft $name _]"
+    if {[$block findNet $net_name] ne "NULL"} { error "patch: net $net_name is in the base database" }
+    set net [odb::dbNet_create $block $net_name]
+    dict set new_nets $name $net
+    return $net
+}
+
+proc buffered_net {net} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && ([is_buffer $inst] || [is_delay $inst])} {
+            return [[$inst findITerm X] getNet]
+        }
+    }
+    return $net
+}
+
+proc connect_source {iterm spec} {
+    global block db ties tie_high tie_low new_cells base_loads
+    lassign $spec kind name pin
+    switch $kind {
+        new {
+            $iterm connect [new_net $name]
+        }
+        const {
+            set tie [expr {$name ? $tie_high : $tie_low}]
+            set inst [odb::dbInst_create $block [$db findMaster [lindex $tie 0]] "eco_tie_$ties"]
+            set net [odb::dbNet_create $block "eco_tie_net_$ties"]
+            [$inst findITerm [lindex $tie 1]] connect $net
+            $iterm connect $net
+            lappend new_cells $inst
+            incr ties
+        }
+        cell {
+            set driver [$block findInst $name]
+            if {$driver eq "NULL"} { error "patch: no base cell $name" }
+            set net [[$driver findITerm $pin] getNet]
+            $iterm connect $net
+            lappend base_loads [list $iterm $net]
+        }
+        sram {
+            set net [buffered_net [[[$block findInst $name] findITerm $pin] getNet]]
+            $iterm connect $net
+            lappend base_loads [list $iterm $net]
+        }
+        port {
+            set net [buffered_net [[$block findBTerm $name] getNet]]
+            $iterm connect $net
+            lappend base_loads [list $iterm $net]
+        }
+        default {
+            error "patch: source $spec"
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# New registers and copied cells
+# ----------------------------------------------------------------------------
+set new_registers {}
+foreach entry $added_registers {
+    lassign $entry name master connections clock
+    set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master]] $name]
+    foreach {pin spec} $connections {
+        connect_source [$inst findITerm $pin] $spec
+    }
+    lappend new_cells $inst
+    lappend new_registers [list $inst $clock]
+}
+
+foreach entry $copied_cells {
+    lassign $entry name master connections
+    set inst [odb::dbInst_create $block [$db findMaster $master] "eco_[string trimleft $name _]"]
+    if {$inst eq "NULL"} { error "patch: cell $name could not be made" }
+    foreach {pin spec} $connections {
+        connect_source [$inst findITerm $pin] $spec
+    }
+    lappend new_cells $inst
+}
+set copied [llength $copied_cells]
+
+# ----------------------------------------------------------------------------
+# Changed pins
+# ----------------------------------------------------------------------------
+# An SRAM input keeps the buffer that the resize stage put at its pin, and an
+# output port keeps its port buffer
+foreach entry $changed_pins {
+    lassign $entry kind name pin spec
+    if {$kind eq "port"} {
+        set driver [[[$block findBTerm $name] getNet] getFirstOutput]
+        set iterm [[$driver getInst] findITerm A]
+    } else {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "patch: no base cell $name" }
+        set iterm [$inst findITerm $pin]
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$kind eq "sram" && $driver ne "NULL" && [string match din_* [[$driver getInst] getName]]} {
+            set iterm [[$driver getInst] findITerm A]
+        }
+    }
+    $iterm disconnect
+    connect_source $iterm $spec
+}
+
+# ----------------------------------------------------------------------------
+# Cells that drive nothing
+# ----------------------------------------------------------------------------
+proc drives_nothing {inst} {
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        incr outputs
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [load_count $net] > 0} { return 0 }
+    }
+    expr {$outputs > 0}
+}
+
+set kept_masters [list $sram_master $clock_gate_cell {*}[dict values $scan_twins]]
+set pending [$block getInsts]
+set gone [dict create]
+while {[llength $pending]} {
+    set next {}
+    foreach inst $pending {
+        if {[dict exists $gone $inst]} continue
+        if {[[$inst getMaster] getName] in $kept_masters || ![drives_nothing $inst]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal] || [$net isSpecial]} continue
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL" && [$driver getInst] ne $inst} { lappend next [$driver getInst] }
+        }
+        dict set gone $inst 1
+        odb::dbInst_destroy $inst
+        incr removed_cells
+    }
+    set pending [lsort -unique $next]
+}
+
+# Diodes on nets that lost their driver, then nets left without pins
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $antenna_diode} continue
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        odb::dbInst_destroy $inst
+        incr removed_cells
+    }
+}
+set floating {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        odb::dbNet_destroy $net
+    } elseif {[$net getFirstOutput] eq "NULL" && ![llength [$net getBTerms]]} {
+        lappend floating [list [$net getName] [net_pins $net]]
+    }
+}
+if {[llength $floating]} {
+    error "patch: [llength $floating] nets with loads and no driver, the first [lrange $floating 0 4]"
+}
+
+# ----------------------------------------------------------------------------
+# Placement of the new cells
+# ----------------------------------------------------------------------------
+# Each new cell moves to the mean of the pins that it connects to, the base
+# cells' fixed and the new ones' as they move, until the positions settle.
+# Wide nets (resets, constants) pull nowhere in particular and are left out.
+set movable [dict create]
+foreach inst $new_cells {
+    dict set movable $inst 1
+}
+set neighbours [dict create]
+foreach inst $new_cells {
+    set fixed {}
+    set moving {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        if {[llength [$net getITerms]] > 24} continue
+        foreach other [$net getITerms] {
+            set other_inst [$other getInst]
+            if {$other_inst eq $inst} continue
+            if {[dict exists $movable $other_inst]} {
+                lappend moving $other_inst
+            } else {
+                lappend fixed [centre_of $other_inst]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend fixed [list [$box xMin] [$box yMin]]
+        }
+    }
+    dict set neighbours $inst [list $fixed $moving]
+}
+
+set core [$block getCoreArea]
+set start [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+set position [dict create]
+foreach inst $new_cells {
+    lassign [dict get $neighbours $inst] fixed moving
+    if {[llength $fixed]} {
+        set x 0.0
+        set y 0.0
+        foreach point $fixed {
+            set x [expr {$x + [lindex $point 0]}]
+            set y [expr {$y + [lindex $point 1]}]
+        }
+        dict set position $inst [list [expr {$x / [llength $fixed]}] [expr {$y / [llength $fixed]}]]
+    } else {
+        dict set position $inst $start
+    }
+}
+for {set pass 0} {$pass < 40} {incr pass} {
+    foreach inst $new_cells {
+        lassign [dict get $neighbours $inst] fixed moving
+        set count [expr {[llength $fixed] + [llength $moving]}]
+        if {!$count} continue
+        set x 0.0
+        set y 0.0
+        foreach point $fixed {
+            set x [expr {$x + [lindex $point 0]}]
+            set y [expr {$y + [lindex $point 1]}]
+        }
+        foreach other $moving {
+            set point [dict get $position $other]
+            set x [expr {$x + [lindex $point 0]}]
+            set y [expr {$y + [lindex $point 1]}]
+        }
+        dict set position $inst [list [expr {$x / $count}] [expr {$y / $count}]]
+    }
+}
+foreach inst $new_cells {
+    lassign [dict get $position $inst] x y
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+}
+
+# Loads on base nets move to the nearest net of the same signal
+proc signal_nets {net} {
+    global signal_nets_of
+    if {[dict exists $signal_nets_of $net]} { return [dict get $signal_nets_of $net] }
+    set seen [dict create $net 1]
+    set nets [list $net]
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || !([is_buffer $inst] || [is_delay $inst])} continue
+            set output [[$inst findITerm X] getNet]
+            if {$output eq "NULL" || [$output getSigType] ne "SIGNAL" || [dict exists $seen $output]} continue
+            dict set seen $output 1
+            lappend nets $output
+            lappend queue $output
+        }
+    }
+    dict set signal_nets_of $net $nets
+    return $nets
+}
+set signal_nets_of [dict create]
+
+set moved_loads 0
+foreach entry $base_loads {
+    lassign $entry iterm net
+    set nets [signal_nets $net]
+    if {[llength $nets] < 2} continue
+    set here [centre_of [$iterm getInst]]
+    set best $net
+    set best_distance Inf
+    foreach candidate $nets {
+        set driver [$candidate getFirstOutput]
+        if {$driver eq "NULL" || [load_count $candidate] >= $cts_max_fanout} continue
+        set gap [distance $here [centre_of [$driver getInst]]]
+        if {$gap < $best_distance} {
+            set best $candidate
+            set best_distance $gap
+        }
+    }
+    if {$best ne $net} {
+        $iterm disconnect
+        $iterm connect $best
+        incr moved_loads
+    }
+}
+puts "patch: $moved_loads loads moved behind repair buffers"
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# Clock port behind a clock pin, through clock gates and buffers
+proc clock_source {net} {
+    for {set level 0} {$level < 64} {incr level} {
+        set bterm [$net get1stBTerm]
+        if {$bterm ne "NULL"} { return [$bterm getName] }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        set input [$inst findITerm [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Each new flop joins the chain of the nearest base flop of its clock domain,
+# right after it, and shares that flop's scan-enable net. A synchronizer's
+# first stage is never followed by anything but its second.
+set chain_flops {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni [dict values $scan_twins] || [dict exists $movable $inst]} continue
+    if {[string match *stage1* [$inst getName]]} continue
+    set scan_input [[$inst findITerm SCD] getNet]
+    if {$scan_input eq "NULL"} continue
+    set root [lindex [split [clock_source [[$inst findITerm CLK] getNet]] /] 0]
+    lappend chain_flops [list $inst $root [centre_of $inst]]
+}
+
+
+# Flops in buckets of 100 um, searched ring by ring
+set bucket_size [ord::microns_to_dbu 100]
+set buckets [dict create]
+foreach entry $chain_flops {
+    lassign [lindex $entry 2] x y
+    dict lappend buckets "[lindex $entry 1],[expr {$x / $bucket_size}],[expr {$y / $bucket_size}]" $entry
+}
+
+proc nearest_flop {domain point} {
+    global buckets bucket_size
+    lassign $point x y
+    set bx [expr {$x / $bucket_size}]
+    set by [expr {$y / $bucket_size}]
+    for {set ring 0} {$ring < 50} {incr ring} {
+        set best ""
+        set best_distance Inf
+        for {set i [expr {$bx - $ring}]} {$i <= $bx + $ring} {incr i} {
+            for {set j [expr {$by - $ring}]} {$j <= $by + $ring} {incr j} {
+                if {max(abs($i - $bx), abs($j - $by)) != $ring || ![dict exists $buckets "$domain,$i,$j"]} continue
+                foreach entry [dict get $buckets "$domain,$i,$j"] {
+                    set gap [distance $point [lindex $entry 2]]
+                    if {$gap < $best_distance} {
+                        set best [lindex $entry 0]
+                        set best_distance $gap
+                    }
+                }
+            }
+        }
+        if {$best ne ""} { return $best }
+    }
+    error "patch: no flop of $domain near $point"
+}
+
+foreach entry $new_registers {
+    lassign $entry inst clock
+    set anchor [nearest_flop [lindex [split $clock /] 0] [centre_of $inst]]
+    set output [[$anchor findITerm Q] getNet]
+    set links [chain_end $output]
+    if {[llength $links] != 1} {
+        error "patch: [$anchor getName] has [llength $links] chain links"
+    }
+    set link [lindex $links 0]
+    [$inst findITerm SCD] connect $output
+    [$inst findITerm SCE] connect [[$anchor findITerm SCE] getNet]
+    $link disconnect
+    $link connect [[$inst findITerm Q] getNet]
+}
+
+# Chain lengths from each scan input to its scan output, for the flush
+proc next_flop {net} {
+    set ends [chain_end $net]
+    if {[llength $ends] != 1} { error "patch: [$net getName] has [llength $ends] chain ends" }
+    set end [lindex $ends 0]
+    if {[string match *dbBTerm $end] || [[$end getMTerm] getName] ne "SCD"} { return "" }
+    return [$end getInst]
+}
+
+set report [open $out/reports/scan_chains.rpt w]
+for {set index 0} {$index < $scan_chains} {incr index} {
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set flops {}
+    while {[set flop [next_flop $net]] ne ""} {
+        lappend flops $flop
+        if {[llength $flops] > 20000} { error "patch: chain $index does not end" }
+        set net [[$flop findITerm Q] getNet]
+    }
+    puts $report [format "%-4d %6d  %s  %s" $index [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+}
+close $report
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# A new flop hangs on the nearest leaf net of its own clock and gate that has
+# a free load within the kit's fanout limit. The others are grouped by place,
+# up to that limit, and each group gets a leaf buffer of its own beside the
+# leaves of the same parent.
+set leaves [dict create]
+dict for {clock references} $clock_references {
+    set nets [dict create]
+    foreach name $references {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set net [[$inst findITerm CLK] getNet]
+        if {$net eq "NULL" || [dict exists $nets $net]} continue
+        dict set nets $net [centre_of [[$net getFirstOutput] getInst]]
+    }
+    dict set leaves $clock $nets
+}
+
+set reach [ord::microns_to_dbu $cts_cluster_width]
+set homeless [dict create]
+foreach entry $new_registers {
+    lassign $entry inst clock
+    set here [centre_of $inst]
+    set best ""
+    set best_distance $reach
+    dict for {net point} [dict get $leaves $clock] {
+        if {[load_count $net] >= $cts_max_fanout} continue
+        set gap [distance $here $point]
+        if {$gap < $best_distance} {
+            set best $net
+            set best_distance $gap
+        }
+    }
+    if {$best ne ""} {
+        [$inst findITerm CLK] connect $best
+    } else {
+        dict lappend homeless $clock [list $inst $here]
+    }
+}
+
+set clock_buffers 0
+dict for {clock flops} $homeless {
+    while {[llength $flops]} {
+        set first [lindex $flops 0]
+        set sorted [lsort -integer -index 0 [lmap entry $flops {
+            list [distance [lindex $first 1] [lindex $entry 1]] $entry
+        }]]
+        set group [lmap item [lrange $sorted 0 [expr {$cts_max_fanout - 1}]] {lindex $item 1}]
+        set flops [lmap item [lrange $sorted $cts_max_fanout end] {lindex $item 1}]
+        set x 0
+        set y 0
+        foreach entry $group {
+            incr x [lindex $entry 1 0]
+            incr y [lindex $entry 1 1]
+        }
+        set centre [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+
+        # Parent with a free load: above the nearest leaf buffer, or the leaf
+        # net itself where a clock gate drives it. Where every such parent is
+        # full, the nearest leaf net with a free load takes the buffer one
+        # stage lower, and hold repair covers the later edge.
+        set best ""
+        foreach tier {parent leaf} {
+            set best_distance Inf
+            dict for {net point} [dict get $leaves $clock] {
+                set driver [[$net getFirstOutput] getInst]
+                if {$tier eq "parent" && [$driver findITerm A] ne "NULL" && [is_buffer $driver]} {
+                    set parent [[$driver findITerm A] getNet]
+                } else {
+                    set parent $net
+                }
+                if {[load_count $parent] >= $cts_max_fanout} continue
+                set gap [distance $centre $point]
+                if {$gap < $best_distance} {
+                    set best [list $parent [$driver getMaster]]
+                    set best_distance $gap
+                }
+            }
+            if {$best ne ""} break
+        }
+        if {$best eq ""} { error "patch: no clock net of $clock with a free load" }
+        lassign $best parent master
+        set buffer [odb::dbInst_create $block $master "clock_eco_$clock_buffers"]
+        set output [odb::dbNet_create $block "clock_eco_net_$clock_buffers"]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm X] connect $output
+        $buffer setLocation [lindex $centre 0] [lindex $centre 1]
+        $buffer setPlacementStatus PLACED
+        foreach entry $group {
+            [[lindex $entry 0] findITerm CLK] connect $output
+        }
+        lappend new_cells $buffer
+        dict set movable $buffer 1
+        incr clock_buffers
+    }
+}
+puts "patch: $clock_buffers leaf buffers added"
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+# Every base cell is locked while the new ones find their sites, and placed
+# again after, so that later legalization may move them as before
+foreach inst [$block getInsts] {
+    if {![dict exists $movable $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement -max_displacement {2000 500}
+check_placement -verbose
+foreach inst [$block getInsts] {
+    if {![dict exists $movable $inst] && [$inst getPlacementStatus] eq "LOCKED"
+        && [dict get $status_before $inst] eq "PLACED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+global_connect
+
+# ----------------------------------------------------------------------------
+# Changed nets
+# ----------------------------------------------------------------------------
+# Nets whose pins changed lose their wires, and the eco round routes them
+set changed 0
+set wires 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
+    incr changed
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr wires
+    }
+}
+
+set cells_after 0
+foreach inst [$block getInsts] {
+    incr cells_after
+}
+set report [open $out/reports/patch.rpt w]
+puts $report [format "%-28s %8d" "registers added" [llength $added_registers]]
+puts $report [format "%-28s %8d" "registers removed" [llength $removed_registers]]
+puts $report [format "%-28s %8d" "changed pins" [llength $changed_pins]]
+puts $report [format "%-28s %8d" "cells copied" $copied]
+puts $report [format "%-28s %8d" "tie cells added" $ties]
+puts $report [format "%-28s %8d" "leaf buffers added" $clock_buffers]
+puts $report [format "%-28s %8d" "cells removed" $removed_cells]
+puts $report [format "%-28s %8d" "cells before" $cells_before]
+puts $report [format "%-28s %8d" "cells after" $cells_after]
+puts $report [format "%-28s %8d" "loads behind repair buffers" $moved_loads]
+puts $report [format "%-28s %8d" "nets changed" $changed]
+puts $report [format "%-28s %8d" "wires removed" $wires]
+close $report
+write_db $out/patch.odb
