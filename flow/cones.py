@@ -4,8 +4,10 @@
 
 import argparse
 import hashlib
+import os
 import random
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -37,6 +39,7 @@ def read_library(paths):
                     expression = found.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
                     if re.fullmatch(r"[\w()~&|^ ]+", expression) and not expression.strip().startswith("I"):
                         functions[(cell, pin)] = compile(expression, cell, "eval")
+                        functions[(cell, pin, "text")] = expression
     return outputs, functions
 
 
@@ -344,6 +347,81 @@ class Support:
         return self.memo[net]
 
 
+class Prover:
+    """Equivalence of net pairs of the two netlists by SAT, through Yosys and ABC"""
+
+    def __init__(self, base, base_keys, final, final_keys, functions, folder):
+        self.sides = {"b": (base, base_keys), "f": (final, final_keys)}
+        self.functions = functions
+        self.folder = folder
+
+    def prove(self, pairs):
+        leaves = {}
+        wires = {}
+        lines = []
+
+        def wire(side, net):
+            netlist, keys = self.sides[side]
+            stack = [net]
+            while stack:
+                top = stack.pop()
+                if (side, top) in wires:
+                    continue
+                leaf = keys.leaf(top)
+                if leaf is not None:
+                    if leaf == "const:0":
+                        wires[(side, top)] = "1'b0"
+                    elif leaf == "const:1":
+                        wires[(side, top)] = "1'b1"
+                    else:
+                        wires[(side, top)] = "x[%d]" % leaves.setdefault(leaf, len(leaves))
+                    continue
+                name, pin = netlist.driver[top]
+                cell_type, pins = netlist.cells[name]
+                inputs = {p: n for p, n in pins.items() if not netlist.is_output(cell_type, p)}
+                missing = [n for n in inputs.values() if (side, n) not in wires]
+                if missing:
+                    stack.append(top)
+                    stack.extend(missing)
+                    continue
+                label = "%s%d" % (side, len(wires))
+                wires[(side, top)] = label
+                text = self.functions[(cell_type, pin, "text")]
+                text = re.sub(r"\b([A-Za-z_]\w*)\b", lambda m: wires[(side, inputs[m.group(1)])], text)
+                lines.append("  wire %s = %s;" % (label, text))
+            return wires[(side, net)]
+
+        outputs = []
+        for final_net, base_net in pairs:
+            outputs.append("%s ^ %s" % (wire("f", final_net), wire("b", base_net)))
+        verilog = os.path.join(self.folder, "miter.v")
+        with open(verilog, "w") as file:
+            file.write("module miter(input [%d:0] x, output [%d:0] o);\n" % (max(len(leaves), 1) - 1, len(pairs) - 1))
+            file.write("\n".join(lines) + "\n")
+            for index, expression in enumerate(outputs):
+                file.write("  assign o[%d] = %s;\n" % (index, expression))
+            file.write("endmodule\n")
+        aiger = os.path.join(self.folder, "miter.aig")
+        mapping = os.path.join(self.folder, "miter.map")
+        proved = os.path.join(self.folder, "proved.aig")
+        subprocess.run(["yosys", "-q", "-p", "read_verilog %s; hierarchy -top miter; aigmap; "
+                        "write_aiger -map %s %s" % (verilog, mapping, aiger)], check=True)
+        subprocess.run(["yosys-abc", "-c", "&r %s; &fraig -x -C 2000; &sat -a -z -C 20000; &w %s" % (aiger, proved)],
+                       check=True, stdout=subprocess.DEVNULL)
+        order = {}
+        for line in open(mapping):
+            fields = line.split()
+            if fields[0] == "output":
+                order[int(fields[1])] = int(fields[2])
+        with open(proved, "rb") as file:
+            header = file.readline().split()
+            count = int(header[4])
+            literals = [int(file.readline()) for _ in range(count)]
+        if count != len(pairs):
+            raise SystemExit("miter has %d outputs for %d pairs" % (count, len(pairs)))
+        return {pairs[order[index]] for index, literal in enumerate(literals) if literal == 0}
+
+
 def clock_source(netlist, net):
     """Clock gates between a clock pin and its port, as a path of names"""
     path = []
@@ -414,16 +492,28 @@ def main():
     final_support = Support(final, final_keys, leaves)
 
     # Two nets match when their structure is the same, or when they read the
-    # same leaves and agree on every random pattern. The second test absorbs
-    # the different mappings that ABC gives an unchanged unit from run to run.
-    # A value that is nearly constant over the patterns (a wide compare) tells
-    # little, so such nets match only by structure.
+    # same leaves, agree on every random pattern and are then proved equal.
+    # The second test absorbs the different mappings that ABC gives an
+    # unchanged unit from one run to the next. A pair that random patterns
+    # cannot tell apart may still differ in a rare case (an address compare),
+    # so no pair is taken before its proof.
+    proven = set()
+    rejected = set()
+    asked = set()
+
+    def similar(final_net, base_net):
+        pair = (final_net, base_net)
+        if pair in rejected or not final_values.telling(final_net):
+            return False
+        if (final_values.value(final_net) != base_values.value(base_net)
+                or final_support.support(final_net) != base_support.support(base_net)):
+            return False
+        if pair not in proven:
+            asked.add(pair)
+        return True
+
     def same(final_net, base_net):
-        if final_keys.key(final_net) == base_keys.key(base_net):
-            return True
-        return (final_values.value(final_net) == base_values.value(base_net)
-                and final_values.telling(final_net)
-                and final_support.support(final_net) == base_support.support(base_net))
+        return final_keys.key(final_net) == base_keys.key(base_net) or similar(final_net, base_net)
 
     # Registers by name, without the suffix that gives their mapped type
     def registers(netlist):
@@ -440,30 +530,8 @@ def main():
             if kind_of(cell_type) in ("gate", "sram") and name not in (base.cells if netlist is final else final.cells):
                 raise SystemExit("clock gate or SRAM %s is in one netlist only" % name)
 
-    # Cone comparison
     base_roots = roots(base)
     final_roots = roots(final)
-    changed_roots = []
-    for root, net in sorted(final_roots.items()):
-        if root[0] == "register" and root[1] in added:
-            continue
-        if root not in base_roots:
-            raise SystemExit("pin %s has no counterpart in the base netlist" % (root,))
-        if not same(net, base_roots[root]):
-            changed_roots.append(root)
-
-    changed_registers = set()
-    for root in changed_roots:
-        if root[0] == "register":
-            changed_registers.add(root[1])
-    moved_clocks = []
-    for register in sorted(set(final_registers) & set(base_registers)):
-        base_clock = clock_source(base, base.cells[base_registers[register]][1]["CLK"])
-        final_clock = clock_source(final, final.cells[final_registers[register]][1]["CLK"])
-        if base_clock != final_clock:
-            moved_clocks.append(register)
-            changed_registers.add(register)
-
     # Every base net by its key and by its value, driven by a cell that the
     # layout keeps
     base_by_key = {}
@@ -484,67 +552,100 @@ def main():
         if not final_values.telling(net):
             return None
         for candidate in base_by_value.get(final_values.value(net), []):
-            if final_support.support(net) == base_support.support(candidate[2]):
+            if similar(net, candidate[2]):
                 return candidate
         return None
 
-    # Sources of the nets that the changed cones read: a base net of the same
-    # structure where there is one, otherwise a copy of the final netlist's
-    # driver, traced back until every leaf is a base net
-    copied = {}
-    sources = {}
-    new_names = {}
+    prover = Prover(base, base_keys, final, final_keys, functions, os.path.dirname(os.path.abspath(arguments.plan)))
+    for attempt in range(8):
+        asked.clear()
+        changed_roots = []
+        for root, net in sorted(final_roots.items()):
+            if root[0] == "register" and root[1] in added:
+                continue
+            if root not in base_roots:
+                raise SystemExit("pin %s has no counterpart in the base netlist" % (root,))
+            if not same(net, base_roots[root]):
+                changed_roots.append(root)
 
-    def source(net):
-        pending = [net]
-        while pending:
-            top = pending.pop()
-            if top in sources:
-                continue
-            if top.startswith("1'b"):
-                sources[top] = ("const", top[-1])
-                continue
-            driver = final.driver.get(top)
-            if driver is not None:
-                cell_type = final.cells[driver[0]][0]
-                if kind_of(cell_type) == "tie":
-                    sources[top] = ("const", "1" if cell_type == "sg13g2_tiehi" else "0")
-                    continue
-                if kind_of(cell_type) == "register" and register_name(driver[0]) in added:
-                    sources[top] = ("new", top)
-                    continue
-            found = base_match(top)
-            if found:
-                name, pin, _ = found
-                if name == "port":
-                    sources[top] = ("port", pin)
-                elif kind_of(base.cells[name][0]) == "sram":
-                    sources[top] = ("sram", name, pin)
-                else:
-                    sources[top] = ("cell", name, pin)
-                continue
-            if driver is None:
-                raise SystemExit("net %s of the final netlist has no driver and no base counterpart" % top)
-            name, pin = driver
-            cell_type, pins = final.cells[name]
-            if kind_of(cell_type) != "logic":
-                raise SystemExit("net %s is driven by %s %s, which has no base counterpart" % (top, cell_type, name))
-            sources[top] = ("new", top)
-            if name not in copied:
-                copied[name] = cell_type
-                for p, n in pins.items():
-                    if not final.is_output(cell_type, p):
-                        pending.append(n)
+        # Sources of the nets that the changed cones read: a base net of the same
+        # structure where there is one, otherwise a copy of the final netlist's
+        # driver, traced back until every leaf is a base net
+        copied = {}
+        sources = {}
 
-    root_sources = []
+        def source(net):
+            pending = [net]
+            while pending:
+                top = pending.pop()
+                if top in sources:
+                    continue
+                if top.startswith("1'b"):
+                    sources[top] = ("const", top[-1])
+                    continue
+                driver = final.driver.get(top)
+                if driver is not None:
+                    cell_type = final.cells[driver[0]][0]
+                    if kind_of(cell_type) == "tie":
+                        sources[top] = ("const", "1" if cell_type == "sg13g2_tiehi" else "0")
+                        continue
+                    if kind_of(cell_type) == "register" and register_name(driver[0]) in added:
+                        sources[top] = ("new", top)
+                        continue
+                found = base_match(top)
+                if found:
+                    name, pin, _ = found
+                    if name == "port":
+                        sources[top] = ("port", pin)
+                    elif kind_of(base.cells[name][0]) == "sram":
+                        sources[top] = ("sram", name, pin)
+                    else:
+                        sources[top] = ("cell", name, pin)
+                    continue
+                if driver is None:
+                    raise SystemExit("net %s of the final netlist has no driver and no base counterpart" % top)
+                name, pin = driver
+                cell_type, pins = final.cells[name]
+                if kind_of(cell_type) != "logic":
+                    raise SystemExit("net %s is driven by %s %s, which has no base counterpart" % (top, cell_type, name))
+                sources[top] = ("new", top)
+                if name not in copied:
+                    copied[name] = cell_type
+                    for p, n in pins.items():
+                        if not final.is_output(cell_type, p):
+                            pending.append(n)
+
+        root_sources = []
+        for root in changed_roots:
+            source(final_roots[root])
+            root_sources.append((root, final_roots[root]))
+        for register in added:
+            _, pins = final.cells[final_registers[register]]
+            for pin, net in pins.items():
+                if pin not in ("CLK", "Q", "Q_N"):
+                    source(net)
+
+        if not asked:
+            break
+        pairs = sorted(asked)
+        equal = prover.prove(pairs)
+        proven.update(equal)
+        rejected.update(set(pairs) - equal)
+        print("pass %d: %d pairs proved equal, %d differ or are undecided" % (attempt, len(equal), len(pairs) - len(equal)))
+    else:
+        raise SystemExit("matching did not settle")
+
+    changed_registers = set()
     for root in changed_roots:
-        source(final_roots[root])
-        root_sources.append((root, final_roots[root]))
-    for register in added:
-        _, pins = final.cells[final_registers[register]]
-        for pin, net in pins.items():
-            if pin not in ("CLK", "Q", "Q_N"):
-                source(net)
+        if root[0] == "register":
+            changed_registers.add(root[1])
+    moved_clocks = []
+    for register in sorted(set(final_registers) & set(base_registers)):
+        base_clock = clock_source(base, base.cells[base_registers[register]][1]["CLK"])
+        final_clock = clock_source(final, final.cells[final_registers[register]][1]["CLK"])
+        if base_clock != final_clock:
+            moved_clocks.append(register)
+            changed_registers.add(register)
 
     def spec(net):
         found = sources[net]
