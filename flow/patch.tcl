@@ -287,79 +287,22 @@ if {[llength $floating]} {
 # ----------------------------------------------------------------------------
 # Placement of the new cells
 # ----------------------------------------------------------------------------
-# Each new cell moves to the mean of the pins that it connects to, the base
-# cells' fixed and the new ones' as they move, until the positions settle.
-# Wide nets (resets, constants) pull nowhere in particular and are left out.
+# The base cells are locked and the new ones placed around them by the
+# global placer's incremental mode, which spreads them into free sites. Set
+# at the mean of their pins instead, they piled up beside the loop filter,
+# and global routing of the eco round was still working on the overflow
+# after 30 minutes.
 set movable [dict create]
 foreach inst $new_cells {
     dict set movable $inst 1
+    $inst setPlacementStatus NONE
 }
-set neighbours [dict create]
-foreach inst $new_cells {
-    set fixed {}
-    set moving {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-        if {[llength [$net getITerms]] > 24} continue
-        foreach other [$net getITerms] {
-            set other_inst [$other getInst]
-            if {$other_inst eq $inst} continue
-            if {[dict exists $movable $other_inst]} {
-                lappend moving $other_inst
-            } else {
-                lappend fixed [centre_of $other_inst]
-            }
-        }
-        foreach bterm [$net getBTerms] {
-            set box [$bterm getBBox]
-            lappend fixed [list [$box xMin] [$box yMin]]
-        }
-    }
-    dict set neighbours $inst [list $fixed $moving]
-}
-
-set core [$block getCoreArea]
-set start [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
-set position [dict create]
-foreach inst $new_cells {
-    lassign [dict get $neighbours $inst] fixed moving
-    if {[llength $fixed]} {
-        set x 0.0
-        set y 0.0
-        foreach point $fixed {
-            set x [expr {$x + [lindex $point 0]}]
-            set y [expr {$y + [lindex $point 1]}]
-        }
-        dict set position $inst [list [expr {$x / [llength $fixed]}] [expr {$y / [llength $fixed]}]]
-    } else {
-        dict set position $inst $start
+foreach inst [$block getInsts] {
+    if {![dict exists $movable $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
     }
 }
-for {set pass 0} {$pass < 40} {incr pass} {
-    foreach inst $new_cells {
-        lassign [dict get $neighbours $inst] fixed moving
-        set count [expr {[llength $fixed] + [llength $moving]}]
-        if {!$count} continue
-        set x 0.0
-        set y 0.0
-        foreach point $fixed {
-            set x [expr {$x + [lindex $point 0]}]
-            set y [expr {$y + [lindex $point 1]}]
-        }
-        foreach other $moving {
-            set point [dict get $position $other]
-            set x [expr {$x + [lindex $point 0]}]
-            set y [expr {$y + [lindex $point 1]}]
-        }
-        dict set position $inst [list [expr {$x / $count}] [expr {$y / $count}]]
-    }
-}
-foreach inst $new_cells {
-    lassign [dict get $position $inst] x y
-    $inst setLocation [expr {round($x)}] [expr {round($y)}]
-    $inst setPlacementStatus PLACED
-}
+global_placement -incremental -density $place_density -skip_io
 
 # Loads on base nets move to the nearest net of the same signal
 proc signal_nets {net} {
@@ -615,13 +558,8 @@ puts "patch: $clock_buffers leaf buffers added"
 # ----------------------------------------------------------------------------
 # Legalization
 # ----------------------------------------------------------------------------
-# Every base cell is locked while the new ones find their sites, and placed
-# again after, so that later legalization may move them as before
-foreach inst [$block getInsts] {
-    if {![dict exists $movable $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
+# The base cells stay locked while the new ones find their sites, and are
+# placed again after, so that later legalization may move them as before
 detailed_placement -max_displacement {2000 500}
 check_placement -verbose
 foreach inst [$block getInsts] {

@@ -99,8 +99,10 @@ The misses of R8 stand in `signoff/pending` with their figures and reasons:
   the check can start from a state the netlist can't reach. Run T4 removes
   the copy and narrows the twelve flops that synthesis removed; the check
   passed alone on a scan database of that RTL, and no whole run has taken it.
-- Final revision: the drop's layout, its ECO stage on the base database, its
-  sign-off and its views are not written.
+- Final revision: its ECO stage is written and ran once, on run R8's database
+  (run F1, `runs/final_eco.rst`). That base predates run T4's RTL, no whole
+  run has taken the stage, and the final revision's full sign-off and views
+  are not done.
 
 ## Changes since run R7
 
@@ -234,6 +236,8 @@ its Python module, Python 3, GNU make and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make picture`, `make picture-routed` | the pictures of `doc/images/` |
 | `python3 model/rach_model.py` | regenerates `tests/cases/` |
 | `make final-tree`, `make final-cases` | the final revision's sources (the frozen tree with the patches of `eco/`) in `build/final/tree`, and a check that its cases are what the patched model writes |
+| `make final-synth`, `make final-patch`, `make final-eco`, `make final-layout`, `make final-gds` | the final revision as an ECO on `build/rach/final.odb`: synthesis of the patched tree, the changed cones copied into the base database, two eco rounds, fill, extraction at three corners, reports and GDS, all in `build/rach_final/` |
+| `make final-scan-flush`, `make final-check-utilization` | the scan flush of the final revision's netlist and its utilization against 54% |
 
 Each stage is redone when the content of its inputs changes. The thread count is
 set by `THREADS` (default 8), and `make ci` runs its simulations on
