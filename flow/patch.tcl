@@ -241,36 +241,40 @@ proc drives_nothing {inst} {
     expr {$outputs > 0}
 }
 
+# A diode whose net lost its driver or every load protects nothing
 set kept_masters [list $sram_master $clock_gate_cell {*}[dict values $scan_twins]]
-set pending [$block getInsts]
-set gone [dict create]
-while {[llength $pending]} {
-    set next {}
-    foreach inst $pending {
-        if {[dict exists $gone $inst]} continue
-        if {[[$inst getMaster] getName] in $kept_masters || ![drives_nothing $inst]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || ![$iterm isInputSignal] || [$net isSpecial]} continue
-            set driver [$net getFirstOutput]
-            if {$driver ne "NULL" && [$driver getInst] ne $inst} { lappend next [$driver getInst] }
+proc remove_dead_cells {} {
+    global block kept_masters antenna_diode removed_cells
+    set pending [$block getInsts]
+    set gone [dict create]
+    while {[llength $pending]} {
+        set next {}
+        foreach inst $pending {
+            if {[dict exists $gone $inst]} continue
+            if {[[$inst getMaster] getName] in $kept_masters || ![drives_nothing $inst]} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || ![$iterm isInputSignal] || [$net isSpecial]} continue
+                set driver [$net getFirstOutput]
+                if {$driver ne "NULL" && [$driver getInst] ne $inst} { lappend next [$driver getInst] }
+            }
+            dict set gone $inst 1
+            odb::dbInst_destroy $inst
+            incr removed_cells
         }
-        dict set gone $inst 1
-        odb::dbInst_destroy $inst
-        incr removed_cells
+        set pending [lsort -unique $next]
     }
-    set pending [lsort -unique $next]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $antenna_diode} continue
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL" || [$net getFirstOutput] eq "NULL" || [load_count $net] == 0} {
+            odb::dbInst_destroy $inst
+            incr removed_cells
+        }
+    }
 }
+remove_dead_cells
 
-# Diodes on nets that lost their driver, then nets left without pins
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $antenna_diode} continue
-    set net [[$inst findITerm A] getNet]
-    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
-        odb::dbInst_destroy $inst
-        incr removed_cells
-    }
-}
 set floating {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -432,6 +436,9 @@ foreach entry $new_registers {
     $link connect [[$inst findITerm Q] getNet]
 }
 
+# Buffers of the old links that now drive nothing
+remove_dead_cells
+
 # Chain lengths from each scan input to its scan output, for the flush
 proc next_flop {net} {
     set ends [chain_end $net]
@@ -578,6 +585,10 @@ set changed 0
 set wires 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        odb::dbNet_destroy $net
+        continue
+    }
     set name [$net getName]
     if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
     incr changed
