@@ -10,10 +10,6 @@ source $out/cones.tcl
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
-proc um {value} {
-    ord::dbu_to_microns $value
-}
-
 proc net_pins {net} {
     lsort [lmap iterm [$net getITerms] {
         string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
@@ -50,6 +46,7 @@ proc is_delay {inst} {
 # ----------------------------------------------------------------------------
 # Snapshot
 # ----------------------------------------------------------------------------
+# Filler leaves first, so that the new cells find the free sites
 remove_fillers
 
 set status_before [dict create]
@@ -241,7 +238,8 @@ proc drives_nothing {inst} {
     expr {$outputs > 0}
 }
 
-# A diode whose net lost its driver or every load protects nothing
+# Registers, clock gates and SRAMs stay. A diode whose net lost its driver or
+# every load protects nothing.
 set kept_masters [list $sram_master $clock_gate_cell {*}[dict values $scan_twins]]
 proc remove_dead_cells {} {
     global block kept_masters antenna_diode removed_cells
@@ -275,6 +273,7 @@ proc remove_dead_cells {} {
 }
 remove_dead_cells
 
+# Every net that is read must still have a driver
 set floating {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue

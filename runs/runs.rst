@@ -27,6 +27,7 @@ R8     2026-12-24  7322b99     GDS, sign-off       -1.494     -805.8       +0.06
 E1     2026-12-25  f0237a2     eco round           +0.010     0.0          +0.066  n/a       n/a    n/a
 T3     2026-12-25  6bf1687     synthesis (final)   n/a        n/a          n/a     n/a       n/a    2,489,246 (1)
 T4     2026-12-25  0ee8eee     synthesis           n/a        n/a          n/a     n/a       n/a    2,421,282 (1)
+F1     2026-12-25  b26f90c     final eco round 1   n/a        n/a          n/a     n/a       n/a    n/a
 =====  ==========  ==========  ==================  =========  ===========  ======  ========  =====  ===============
 
 (1) Synthesized area with the seven SRAMs. (2) Placed standard-cell area, no
@@ -37,7 +38,7 @@ P2 in first_placement.rst, P3 and P4 in placement_closure.rst, R1 in
 first_route.rst, R2 in second_route.rst, R4 and R5 in third_route.rst, R6 in
 fourth_route.rst, C1 in clock_tree.rst, R7 in fifth_route.rst, T3 in
 final_synthesis.rst, T4 in retimed_flops.rst, O1 and C2 in outline.rst, R8 and E1 in
-whole_run.rst. Run R3's build was lost before its results were read, and it is
+whole_run.rst, F1 in final_eco.rst. Run R3's build was lost before its results were read, and it is
 not recorded. R2's DRC figure is the sign-off's marker count. Its sign-off
 figures were -0.760 ns of setup and +0.081 ns of hold. R4's WNS and TNS are the
 flow's, with ``scan_en`` free; its functional WNS is -0.277 ns, and the
@@ -55,3 +56,6 @@ sign-off read -0.058 ns of setup in the func mode and met hold. E1's figures
 are the func mode (``scan_en`` at 0) on its own extraction. O1's figures are
 its global-route stage's, and C2's its clock-tree stage's with repeaters
 600 um apart. R8's DRC had not ended when its record was written.
+F1 is the final revision's ECO on R8's database, and its first eco round was
+still in detailed routing when its record was written, so it has no timing
+figures yet.

@@ -152,6 +152,15 @@ The misses of R8 stand in `signoff/pending` with their figures and reasons:
 
 ## Weaknesses found and not yet mended
 
+- The final revision's ECO adds 28% to the routed wire of run R8's
+  database, and its first eco round's detailed routing began with 42,493
+  violations (run F1). The copied cones keep the final netlist's unbuffered
+  fanout until that round's repair, and the placer spreads them into free
+  sites away from the loop filter. `make signoff` does not yet build the
+  final revision.
+- The cone comparison takes a pair that random patterns cannot tell apart only
+  after a SAT proof, which ABC may leave undecided on a large cone. Such a
+  cone is then copied, which is safe but adds cells.
 - The eco rounds of run R8 repaired with `scan_en` free at the functional
   period. Round 1's slew repair put sg13g2_buf_1 cells on the scan-enable
   tree on wire-load estimates (EST-0027), the setup repair of both rounds
