@@ -12,7 +12,7 @@ import sys
 from collections import defaultdict
 
 # ----------------------------------------------------------------------------
-# Liberty pin directions
+# Liberty pin directions and functions
 # ----------------------------------------------------------------------------
 def read_library(paths):
     outputs = defaultdict(set)

@@ -598,6 +598,22 @@ foreach net [$block getNets] {
     }
 }
 
+# The diode repair names each new diode from a count of the ones there are,
+# and stopped on a name that was taken (SIGSEGV in setDiodeLoc) once the
+# patch had removed diodes from the middle of the numbering. The diodes are
+# numbered again without gaps.
+set diodes [lsort -dictionary [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq $antenna_diode ? [$inst getName] : [continue]}
+}]]
+set index 0
+foreach name $diodes {
+    [$block findInst $name] rename "diode_renumbered_$index"
+    incr index
+}
+for {set index 0} {$index < [llength $diodes]} {incr index} {
+    [$block findInst "diode_renumbered_$index"] rename "ANTENNA_[expr {$index + 1}]"
+}
+
 set cells_after 0
 foreach inst [$block getInsts] {
     incr cells_after
