@@ -4,7 +4,7 @@ Run F1: final revision as an ECO on run R8's database
 
 Run F1 lays out the final revision (Sorrel-RACH Specification, section 18) as
 an ECO on the base revision's routed database, with ``make final-gds`` on
-commit b26f90c. The base is run R8's build folder (``final.odb`` and
+commit 4b050cc. The base is run R8's build folder (``final.odb`` and
 ``synth.v`` of commit 7322b99), copied into ``build/rach``. R8 was built before
 run T4 narrowed twelve flops and moved the re-score's carrier tag, so the cones
 that T4 changed count as changed here as well, together with the drop's
@@ -61,11 +61,13 @@ holds an equal net, in the same sense, and otherwise its driver is copied.
   leaves of the nearest parent with a free load.
 - Every net whose pins changed loses its wires.
 
-The base's ``flow/eco.tcl`` then runs twice on ``build/rach_final``, each round
-on its own extraction, followed by ``flow/final.tcl``, ``flow/extract.tcl`` at
-three corners, ``flow/report.tcl`` and ``flow/gds.py``. The first round's global
+The base's ``flow/eco.tcl`` then runs once on ``build/rach_final``, on the
+patch's extraction, followed by ``flow/final.tcl``, ``flow/extract.tcl`` at
+three corners, ``flow/report.tcl`` and ``flow/gds.py``. The round's global
 routing gives the new nets their guides and its detailed routing their wires,
-so its repair times them on pin loads alone.
+so its repair times them on pin loads alone. The base takes a second round on
+the first one's extraction. The final revision was given one round to fit
+this run, and a second round is the next step.
 
 2. Changes
 ==========
@@ -112,9 +114,9 @@ synth               91 s        94,741 cells, 14,700 flops
 cones               41 s        5,814 pairs proved equal in two passes, 2 rejected
 patch               65 s        126,292 cells, HPWL +2% in legalization
 extract_patch       33 + 32 s   slow and fast
-eco_round1          over 55 min  still in detailed routing, iteration 3
-eco_round2          not run     see section 5
-final to GDS        not run
+eco_round1, first   61 min      routed to 0 violations in 46 min, then crashed in diode repair
+eco_round1          @SECOND@
+final to GDS        @FINAL@
 ==================  ==========  ===============================================================
 
 The first eco round started from setup -6.152 ns and hold -0.143 ns on the
@@ -128,13 +130,31 @@ final netlist gives no buffers. Its repair then read::
     [INFO RSZ-0032] Inserted 361 hold buffers.
     eco: 5165 nets changed, 3132 wires removed
 
-Global routing then added 1.6 mm of wire per mm of the base's, 7,446,151 um
-against 5,828,528 um, and the first pass of detailed routing left 42,493
-violations, most of them shorts on Metal2 to Metal5::
+The first pass of detailed routing laid 7,446,151 um of wire against the
+base's 5,828,528 um (28% more) and left 42,493 violations, most of them shorts
+on Metal2 to Metal5. The router cleared them in 46 minutes::
 
     [INFO DRT-0199]   Number of violations = 42493.
     [INFO DRT-0199]   Number of violations = 14559.
     [INFO DRT-0199]   Number of violations = 14357.
+    [INFO DRT-0199]   Number of violations = 178.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The antenna check then found 139 nets, and the diode repair stopped::
+
+    [INFO ANT-0002] Found 139 net violations.
+    Signal 11 received
+     2# odb::dbInst::getBBox() in /usr/local/bin/openroad.bin
+     3# grt::RepairAntennas::setDiodeLoc(odb::dbInst*, odb::dbITerm*, ...
+
+The crash reads the box of a diode that was not made. The base's 436 diodes
+were numbered ``ANTENNA_1`` to ``ANTENNA_436`` without gaps, the patch had
+removed 20 of them from the middle of that range, and a repair that takes the
+next name from a count of the diodes then meets a name that is taken. The
+patch now numbers the 416 that remain from 1 without gaps, and the round was
+run again. This cause is inferred from the trace and the numbering, and not
+proven.
 
 4. Results
 ==========
