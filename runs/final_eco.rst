@@ -115,8 +115,8 @@ cones               41 s        5,814 pairs proved equal in two passes, 2 reject
 patch               65 s        126,292 cells, HPWL +2% in legalization
 extract_patch       33 + 32 s   slow and fast
 eco_round1, first   61 min      routed to 0 violations in 46 min, then crashed in diode repair
-eco_round1          @SECOND@
-final to GDS        @FINAL@
+eco_round1          over 62 min  routed to 0 violations again, 289 diodes, antenna rounds running
+final to GDS        not ended   queued behind the round
 ==================  ==========  ===============================================================
 
 The first eco round started from setup -6.152 ns and hold -0.143 ns on the
@@ -155,6 +155,13 @@ next name from a count of the diodes then meets a name that is taken. The
 patch now numbers the 416 that remain from 1 without gaps, and the round was
 run again. This cause is inferred from the trace and the numbering, and not
 proven.
+
+In the second run of the round the router again reached 0 violations
+(42,592, 14,728, 14,338, 170, 2, 0), the check found 141 antenna nets, and
+the diode repair went through::
+
+    [INFO ANT-0002] Found 141 net violations.
+    [INFO GRT-0015] Inserted 289 diodes.
 
 4. Results
 ==========
@@ -206,10 +213,10 @@ chain lengths that the patch traced, passed::
 5. Open items
 =============
 
-- The first eco round's detailed routing had not converged when this record
-  was written, so no routed, filled or extracted database, no GDS and no
-  timing of the final revision exists. The second round, ``final.tcl``, the
-  extraction, the reports and the GDS did not run.
+- The eco round was still in its antenna rounds when this record was
+  written, so no filled or extracted database of the final revision, no GDS
+  and no timing of it on the flow's extraction exist yet. The base's second
+  eco round was not run for the final revision.
 - Equivalence, frozen pins and the scan flush were checked on the patched
   database before routing, not on ``final.odb``. The sign-off run with
   ``--out build/signoff_eq`` on the final database was not made.
