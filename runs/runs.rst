@@ -28,6 +28,10 @@ E1     2026-12-25  f0237a2     eco round           +0.010     0.0          +0.06
 T3     2026-12-25  6bf1687     synthesis (final)   n/a        n/a          n/a     n/a       n/a    2,489,246 (1)
 T4     2026-12-25  0ee8eee     synthesis           n/a        n/a          n/a     n/a       n/a    2,421,282 (1)
 C3     2026-12-25  7322b99     global route        n/a        n/a          n/a     0         n/a    n/a
+F1     2026-12-25  b26f90c     final eco round 1   n/a        n/a          n/a     n/a       n/a    n/a
+R9     2026-12-25  9d7a57d     GDS, sign-off       -0.239     -9.6         +0.050  0         0 (3)  1,938,617 (2)
+R9b    2026-12-25  368af62     eco round 3         -0.054     -0.1         +0.052  n/a       n/a    n/a
+R9c    2026-12-25  9d7a57d     eco round 3         -0.054     -0.1         +0.053  n/a       n/a    n/a
 =====  ==========  ==========  ==================  =========  ===========  ======  ========  =====  ===============
 
 (1) Synthesized area with the seven SRAMs. (2) Placed standard-cell area, no
@@ -38,7 +42,8 @@ P2 in first_placement.rst, P3 and P4 in placement_closure.rst, R1 in
 first_route.rst, R2 in second_route.rst, R4 and R5 in third_route.rst, R6 in
 fourth_route.rst, C1 in clock_tree.rst, R7 in fifth_route.rst, T3 in
 final_synthesis.rst, T4 in retimed_flops.rst, O1 and C2 in outline.rst, R8 and E1 in
-whole_run.rst, C3 in clock_layers.rst. Run R3's build was lost before its results were read, and it is
+whole_run.rst, C3 in clock_layers.rst, F1 in final_eco.rst, R9, R9b and R9c
+in ninth_run.rst. Run R3's build was lost before its results were read, and it is
 not recorded. R2's DRC figure is the sign-off's marker count. Its sign-off
 figures were -0.760 ns of setup and +0.081 ns of hold. R4's WNS and TNS are the
 flow's, with ``scan_en`` free; its functional WNS is -0.277 ns, and the
@@ -57,3 +62,10 @@ are the func mode (``scan_en`` at 0) on its own extraction. O1's figures are
 its global-route stage's, and C2's its clock-tree stage's with repeaters
 600 um apart. R8's DRC had not ended when its record was written. C3 routed R8's
 global-route database again with the clock range and read only the tree.
+F1 is the final revision's ECO on R8's database, and its first eco round was
+still in detailed routing when its record was written, so it has no timing
+figures yet. R9's WNS and TNS are the flow's final report with ``scan_en``
+free; the flow read -0.018 ns in the func mode and the sign-off +0.143 ns.
+R9b's and R9c's figures are the func mode on their own extraction, before
+fill. R9c ran R9b's round with a sizing step that was not kept, from
+uncommitted files on top of 9d7a57d.
