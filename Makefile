@@ -435,9 +435,10 @@ signoff: $(OUT)/final.gds
 	exit $$status
 
 # Every part runs, so that one landing shows all that fails. The sign-off's
-# simulations, the assertion bench and the flow to placement run side by side,
-# on 10, 3 and 2 cores.
-CI_QUICK_JOBS ?= 10
+# simulations, the assertion bench, the final revision's bench and early
+# checks, and the flow to placement run side by side, on 9, 2, 2 and 2 cores.
+CI_QUICK_JOBS ?= 9
+CI_FINAL_JOBS ?= 2
 CI_THREADS    ?= 2
 
 ci:
@@ -445,6 +446,7 @@ ci:
 	status=0; \
 	$(MAKE) --no-print-directory quick QUICK_JOBS=$(CI_QUICK_JOBS) > $(BUILD)/ci_quick.log 2>&1 & quick_pid=$$!; \
 	( $(MAKE) --no-print-directory assertions && $(MAKE) --no-print-directory assertion-cases ) > $(BUILD)/ci_assertions.log 2>&1 & assert_pid=$$!; \
+	$(MAKE) --no-print-directory final-ci > $(BUILD)/ci_final.log 2>&1 & final_pid=$$!; \
 	for target in place early check-floorplan; do \
 	    $(MAKE) --no-print-directory $$target THREADS=$(CI_THREADS) || status=1; \
 	done; \
@@ -452,7 +454,15 @@ ci:
 	cat $(BUILD)/ci_quick.log; \
 	wait $$assert_pid || status=1; \
 	cat $(BUILD)/ci_assertions.log; \
+	wait $$final_pid || status=1; \
+	cat $(BUILD)/ci_final.log; \
 	exit $$status
+
+# The final revision's own bench, and its constraints on its synthesized
+# netlist
+final-ci: $(FINAL_OUT)/synth.v
+	$(SIGNOFF) run signoff/rach_final.toml -j $(CI_FINAL_JOBS) --only lock,design,bench --out $(BUILD)/signoff/rach_final.bench
+	$(SIGNOFF) run signoff/rach_final.toml -j $(CI_FINAL_JOBS) --early $(FINAL_OUT)/synth.v --out $(BUILD)/signoff/rach_final.early
 
 # Placement picture for the README, from the placed database
 picture: $(OUT)/place.odb
@@ -467,4 +477,4 @@ picture-routed: $(OUT)/final.gds
 clean:
 	rm -rf $(OUT) $(BUILD)/signoff
 
-.PHONY: FORCE final-synth final-patch final-eco final-layout final-gds final-scan-flush final-check-utilization synth floorplan scan pdn place resize cts repair grt route final gds views quick assertions assertion-cases early check-floorplan check-floorplan-case scan-flush reset-x check-utilization check-clocks flat-timing check-cases signoff ci picture picture-routed clean final-tree final-cases
+.PHONY: FORCE final-synth final-patch final-eco final-layout final-gds final-scan-flush final-check-utilization synth floorplan scan pdn place resize cts repair grt route final gds views quick assertions assertion-cases early check-floorplan check-floorplan-case scan-flush reset-x check-utilization check-clocks flat-timing check-cases signoff ci final-ci picture picture-routed clean final-tree final-cases
