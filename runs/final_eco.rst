@@ -115,7 +115,7 @@ cones               41 s        5,814 pairs proved equal in two passes, 2 reject
 patch               65 s        126,292 cells, HPWL +2% in legalization
 extract_patch       33 + 32 s   slow and fast
 eco_round1, first   61 min      routed to 0 violations in 46 min, then crashed in diode repair
-eco_round1          over 79 min  0 violations, antenna nets 141, then 21, third pass running
+eco_round1          > 79 min    0 violations, antenna nets 141, then 21, third pass running
 final to GDS        not ended   queued behind the round
 ==================  ==========  ===============================================================
 
