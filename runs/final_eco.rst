@@ -216,16 +216,35 @@ chain lengths that the patch traced, passed::
     chain 1: 2204 flops flushed
     PASS scan flush of 8 chains, 2332 shift cycles
 
-5. Open items
+5. After the round
+==================
+
+The eco round ended after 6,841 s with 5,165 nets routed again and no
+antenna net left, and final, extraction at three corners, reports and GDS
+followed in 277 s. The final database is far from closed. The func mode on
+its own extraction read::
+
+    MEASURE slow  setup WNS  -24.095 TNS -13478.167  hold WNS   -0.106 TNS   -0.149
+    MEASURE fast  setup WNS   -1.719 TNS    -85.209  hold WNS   -0.099 TNS   -2.158
+
+and the final report lists slews up to 6.24 ns (limit 2.51 ns) at the
+inputs of copied cells (``eco_140777_/A0``) and the diodes beside them, on
+nets that the synthesis netlist leaves unbuffered. The round's repair ran
+before these nets had wires, on pin loads alone, and no second round
+followed. The sign-off's equivalence and frozen checks passed on the final
+database (``--only equiv,frozen``)::
+
+    PASS  equiv        6 of 6 items passed, 90 s
+    PASS  frozen       4 of 4 items passed, 144 s
+
+6. Open items
 =============
 
-- The eco round was still in its antenna rounds when this record was
-  written, so no filled or extracted database of the final revision, no GDS
-  and no timing of it on the flow's extraction exist yet. The base's second
-  eco round was not run for the final revision.
-- Equivalence, frozen pins and the scan flush were checked on the patched
-  database before routing, not on ``final.odb``. The sign-off run with
-  ``--out build/signoff_eq`` on the final database was not made.
+- The final database misses setup by 24 ns and slew by 3.7 ns (section 5).
+  The copied cones need their fanout buffered before routing, in the patch
+  or by a repair on placement estimates, and a second eco round.
+- The scan flush was checked on the patched database before routing, not on
+  ``final.odb``.
 - The utilization is 52.36%, 1.64 points under the 54% of the plan, so
   ``make final-check-utilization`` fails. The specification's own estimate
   from the trial synthesis was 53%.

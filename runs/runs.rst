@@ -28,7 +28,7 @@ E1     2026-12-25  f0237a2     eco round           +0.010     0.0          +0.06
 T3     2026-12-25  6bf1687     synthesis (final)   n/a        n/a          n/a     n/a       n/a    2,489,246 (1)
 T4     2026-12-25  0ee8eee     synthesis           n/a        n/a          n/a     n/a       n/a    2,421,282 (1)
 C3     2026-12-25  7322b99     global route        n/a        n/a          n/a     0         n/a    n/a
-F1     2026-12-25  b26f90c     final eco round 1   n/a        n/a          n/a     n/a       n/a    n/a
+F1     2026-12-25  4b050cc     final (final rev.)  -24.095    -13,478.2    -0.106  n/a       n/a    2,027,528 (2)
 R9     2026-12-25  9d7a57d     GDS, sign-off       -0.239     -9.6         +0.050  0         0      1,938,617 (2)
 R9b    2026-12-25  368af62     eco round 3         -0.054     -0.05        +0.052  n/a       n/a    n/a
 R9c    2026-12-25  9d7a57d     eco round 3         -0.054     -0.05        +0.053  n/a       n/a    n/a
@@ -62,9 +62,8 @@ are the func mode (``scan_en`` at 0) on its own extraction. O1's figures are
 its global-route stage's, and C2's its clock-tree stage's with repeaters
 600 um apart. R8's DRC had not ended when its record was written. C3 routed R8's
 global-route database again with the clock range and read only the tree.
-F1 is the final revision's ECO on R8's database, and its first eco round was
-still in detailed routing when its record was written, so it has no timing
-figures yet. R9's WNS and TNS are the flow's final report with ``scan_en``
+F1 is the final revision's ECO on R8's database; its figures are the func
+mode on its final extraction. R9's WNS and TNS are the flow's final report with ``scan_en``
 free; the flow read -0.018 ns in the func mode and the sign-off +0.143 ns.
 R9's DRC figure is the sign-off's (run S9, on R9's build folder).
 R9b's and R9c's figures are the func mode on their own extraction, before

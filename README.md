@@ -93,9 +93,9 @@ and against its bench:
 |---|---|---|---|
 | Mutants, own twelve runs | 26 of 30, and 14 of 20 in control logic | 29 of 30, 16 of 20 (`signoff run --only design,bench,coverage,mutants` on the merged bench) | met |
 | Coverage | 90% of lines and of branches | 99.6% of lines, 98.8% of branches (same run) | met |
-| Equivalence and frozen pins | the patched database equals its synthesis, pins and outline unchanged | equiv and frozen passed on F1's patched database before routing | partly |
+| Equivalence and frozen pins | the final database equals its synthesis, pins and outline unchanged | equiv 6 of 6 and frozen 4 of 4 items on F1's final database (`signoff run --only equiv,frozen`) | met |
 | Utilization | near 54% | 52.36% (F1, against its check's 54% within one point) | open |
-| Layout, timing, sign-off | as the base | F1's eco round was still routing at this commit; no final database, GDS or sign-off | open |
+| Layout, timing, sign-off | as the base | F1's final database: func setup -24.095 ns at the slow corner, hold -0.106 ns; slews up to 6.24 ns on copied nets left unbuffered; no sign-off beyond equiv and frozen | open |
 
 ## Open items
 
@@ -109,11 +109,13 @@ The open rows stand in `signoff/pending` with their figures and reasons:
 - `clk_core` skew: 0.305 ns against 0.30 ns (R9). R8 read 0.278 ns; the move
   of the trunks to Metal4 and Metal5 made the earliest registers 0.035 ns
   earlier and the latest only 0.008 ns.
-- Final revision: its ECO stage ran once, on run R8's database (run F1), and
-  its eco round had not ended at this commit. No final database, GDS, views or
-  sign-off of the final revision exist yet, `make signoff` does not build it,
-  and its utilization is 52.36% against about 54%. Release 1.0 is not
-  declared.
+- Final revision: its ECO stage ran once, on run R8's database (run F1). Its
+  final database passes equivalence and the frozen pins, but misses setup by
+  24 ns and slew by 3.7 ns, because the copied cones keep the synthesis
+  netlist's unbuffered fanout (up to 186) until the one eco round, which
+  repairs them before they have wires. No views or full sign-off of the
+  final revision exist, `make signoff` does not build it, and its
+  utilization is 52.36% against about 54%. Release 1.0 is not declared.
 - Run time: the base alone takes about 4 hours through sign-off; the final
   revision's ECO, which still has to join `make signoff`, must fit in the
   remaining 2 hours.
