@@ -50,7 +50,8 @@ inputs_cts       := $(OUT)/resize.odb flow/cts.tcl $(SCRIPTS) constraints/rach_f
 inputs_repair    := $(OUT)/cts.odb flow/repair.tcl $(SCRIPTS) constraints/rach_func.sdc
 inputs_grt       := $(OUT)/repair.odb flow/grt.tcl $(SCRIPTS) constraints/rach_func.sdc
 inputs_route     := $(OUT)/grt.odb flow/route.tcl $(SCRIPTS)
-inputs_eco       := $(OUT)/route.odb flow/extract.tcl flow/eco.tcl $(SCRIPTS) constraints/rach_func.sdc constraints/rach_func_mode.sdc
+inputs_eco       := $(OUT)/route.odb flow/extract.tcl flow/clock_balance.tcl flow/eco.tcl $(SCRIPTS) constraints/rach_func.sdc \
+                    constraints/rach_func_mode.sdc constraints/rach_shift.sdc
 inputs_final     := $(OUT)/eco.odb flow/final.tcl flow/extract.tcl flow/report.tcl $(SCRIPTS) constraints/rach_func.sdc
 inputs_gds       := $(OUT)/final.odb flow/gds.py
 inputs_views     := $(OUT)/final.odb flow/views.tcl $(SCRIPTS) constraints/rach_func.sdc constraints/rach_shift.sdc
@@ -103,10 +104,16 @@ $(OUT)/route.odb: $(OUT)/route.hash
 
 # Two rounds of repair on extracted parasitics, each corner's from a session
 # of its own. The second round mends what the first one's wires still miss.
+# Ahead of them the tree is balanced again on the routed figures, with the
+# hold slack of both modes at the fast corner from sessions of their own.
 $(OUT)/eco.odb: $(OUT)/eco.hash
 	$(call stage,extract_route_slow,EXTRACT_STAGE=route EXTRACT_CORNER=slow $(OPENROAD) flow/extract.tcl)
 	$(call stage,extract_route_fast,EXTRACT_STAGE=route EXTRACT_CORNER=fast $(OPENROAD) flow/extract.tcl)
-	$(call stage,eco_round1,ECO_FROM=route ECO_TO=eco_round1 $(OPENROAD) flow/eco.tcl)
+	$(call stage,clock_slack_func,BALANCE_STEP=slack BALANCE_MODE=func $(OPENROAD) flow/clock_balance.tcl)
+	$(call stage,clock_slack_shift,BALANCE_STEP=slack BALANCE_MODE=shift $(OPENROAD) flow/clock_balance.tcl)
+	$(call stage,clock_balance,BALANCE_STEP=apply $(OPENROAD) flow/clock_balance.tcl)
+	$(call stage,eco_round1,ECO_FROM=route ECO_DB=route_balanced ECO_NETS=$(OUT)/reports/clock_balance_nets.txt \
+	    ECO_TO=eco_round1 $(OPENROAD) flow/eco.tcl)
 	$(call stage,extract_round1_slow,EXTRACT_STAGE=eco_round1 EXTRACT_CORNER=slow $(OPENROAD) flow/extract.tcl)
 	$(call stage,extract_round1_fast,EXTRACT_STAGE=eco_round1 EXTRACT_CORNER=fast $(OPENROAD) flow/extract.tcl)
 	$(call stage,eco_round2,ECO_FROM=eco_round1 ECO_TO=eco $(OPENROAD) flow/eco.tcl)

@@ -4,12 +4,15 @@
 
 source flow/load.tcl
 
-# Each round reads the database and parasitics of the one before
+# Each round reads the database and parasitics of the one before. The first
+# reads the clock balance's database, with the routed stage's parasitics,
+# and routes the nets that the balance changed again (ECO_NETS).
 set from $::env(ECO_FROM)
 set to   $::env(ECO_TO)
+set database [expr {[info exists ::env(ECO_DB)] ? $::env(ECO_DB) : $from}]
 
 read_corners
-read_db $out/$from.odb
+read_db $out/$database.odb
 set_wire_parasitics
 set ::clock_tree_built 1
 read_constraints $sdc_func
@@ -169,6 +172,16 @@ foreach net [$block getNets] {
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
         dict set changed $name $net
     }
+}
+if {[info exists ::env(ECO_NETS)]} {
+    set file [open $::env(ECO_NETS)]
+    foreach name [split [string trim [read $file]] \n] {
+        if {$name eq ""} continue
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "eco: net $name of $::env(ECO_NETS) not found" }
+        dict set changed $name $net
+    }
+    close $file
 }
 # The marks start after the repair, so that the repair reads extracted
 # parasitics throughout. The router, though, knows only the nets that existed
