@@ -1010,6 +1010,18 @@ branches, until it lies within 0.05 ns of the aim or no tap comes nearer. The
 lead covers the macro's hold time on address and data (section 6) without delay
 cells, and the read path gains the same time.
 
+The balance is made on placement estimates, and the routes move the groups
+apart again. On run R9's extraction the group means spread over 0.22 ns, and
+the free registers alone over 0.28 ns. The tree is therefore balanced once
+more on the routed extraction, ahead of the first eco round. A group whose
+registers come within 0.03 ns of the insertion target loses the trim buffer in
+front of its input, and a leaf net whose registers start the skew window gets
+a trim buffer in front of its driver. Each move is made only where the
+registers' setup slack at the slow corner, their hold slack at the fast corner
+in both modes and the leads of the SRAMs that they feed can take it without a
+repair, with 0.05 ns to spare on setup and 0.03 ns on hold and the lead. The
+eco rounds that follow legalize and route the moved buffers.
+
 The targets of the trees are listed in the following table. They hold at the
 slow and fast corners with extracted parasitics, and are measured by the
 project's own clock script. Skew is the latest less the earliest arrival over

@@ -27,6 +27,12 @@ set balance_skew_guard       0.03
 set balance_setup_guard      0.05
 set balance_hold_guard       0.03
 
+# A leaf is delayed by a buffer of the leaf buffers' own type. A smaller one
+# loads the parent net less than the leaf buffer that it replaces there, and
+# on run R9's database the leaves beside the delayed ones then came 0.05 ns
+# earlier.
+set balance_leaf_buffer      sg13g2_buf_16
+
 # Register pins, split by direction
 proc register_pins {} {
     global sram_master
@@ -71,6 +77,29 @@ proc clock_arrival {pin} {
     return $latest
 }
 
+# Median delay of the leaf buffers, the drivers of nets that clock registers
+# only. A buffer in front of one drives a single input of the same type and
+# less wire than the leaf buffer itself.
+proc leaf_delay {} {
+    global balance_leaf_buffer
+    set delays {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $balance_leaf_buffer} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} { set leaf 0; break }
+        }
+        if {!$leaf} continue
+        set input [clock_arrival [sta::find_pin [$inst getName]/A]]
+        set output [clock_arrival [sta::find_pin [$inst getName]/X]]
+        if {$input ne "" && $output ne ""} { lappend delays [expr {$output - $input}] }
+    }
+    if {![llength $delays]} { error "no leaf buffers of $balance_leaf_buffer found" }
+    lindex [lsort -real $delays] [expr {[llength $delays] / 2}]
+}
+
 # ----------------------------------------------------------------------------
 # Hold slack at the fast corner
 # ----------------------------------------------------------------------------
@@ -111,6 +140,9 @@ if {$step eq "slack"} {
             puts $file [format "%s %.4f" [$inst getName] [expr {[clock_arrival [sta::find_pin [$inst getName]/X]] -
                                                              [clock_arrival [sta::find_pin [$inst getName]/A]]}]]
         }
+        close $file
+        set file [open $out/reports/balance_leaf_fast.txt w]
+        puts $file [format "%.4f" [leaf_delay]]
         close $file
     }
     exit
@@ -157,6 +189,10 @@ foreach line [split [read $file] \n] {
     dict set trims_fast {*}$fields
 }
 close $file
+set file [open $out/reports/balance_leaf_fast.txt]
+set leaf_delay_fast [string trim [read $file]]
+close $file
+if {![string is double -strict $leaf_delay_fast]} { error "balance_leaf_fast.txt: unparsed '$leaf_delay_fast'" }
 
 
 # Registers behind each SRAM's inputs, through its input and hold buffers,
@@ -331,8 +367,7 @@ foreach inst [$block getInsts] {
     dict set trim_delays [$inst getName] $delay
 }
 if {![llength $trims]} { error "no trim buffers in the tree" }
-set leaf_delay [tcl::mathfunc::max {*}[dict values $trim_delays]]
-set leaf_delay_fast [tcl::mathfunc::max {*}[dict values $trims_fast]]
+set leaf_delay [leaf_delay]
 
 set removed 0
 set touched {}
@@ -378,11 +413,11 @@ foreach trim $trims {
 # ----------------------------------------------------------------------------
 # Early leaves
 # ----------------------------------------------------------------------------
-# A leaf net whose registers start the skew window gets a trim buffer in
-# front of its driver, if the shift keeps it under the latest register
+# A leaf net whose registers start the skew window gets a buffer in front of
+# its driver, if the shift keeps it under the latest register
 set latest_now [latest]
 set window [expr {$latest_now - $balance_skew_target + $balance_skew_guard}]
-set master [[ord::get_db] findMaster $clock_trim_buffer]
+set master [[ord::get_db] findMaster $balance_leaf_buffer]
 set delay $leaf_delay
 set added 0
 dict for {net_name names} $clock_nets {
