@@ -79,6 +79,7 @@
       "+test=reset_short +seed=1",
       "+test=reset_short +seed=2",
       "+test=reset_commit",
+      "+test=reset_defaults",
       "+test=backpressure",
       "+test=hops",
       "+test=contexts",

@@ -6,7 +6,7 @@
 import argparse
 import math
 import sys
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from pathlib import Path
 
 import numpy as np
@@ -1774,6 +1774,57 @@ def build_reset_commit():
     return case
 
 
+SHIFTED_CONFIG = Config(reps=(1, 0, 0, 0), threshold=0x3000, loop_shift=2, demap_shift=10, pilot_threshold=0x00C0,
+                        expiry=6)
+
+
+def carrier0_msg3(case, config, candidate, slots, amplitude):
+    # The Msg3 amplitude puts most LLRs inside the 8-bit range at the shift in force
+    user = make_user(case, 0, candidate, int(case.rng.integers(-3000, 3000)), int(case.rng.integers(-6000, 6000)),
+                     6000)
+    found = case.tones(case.occasion_beats(0, [user], 1 << config.reps_code(0)))
+    expect_candidates(case, found, [(0, candidate)])
+    case.wait_detections()
+    record = case.place(found[0], replace(user, amplitude=amplitude), slots)
+    case.slots([case.msg3_slot_beats(record) for _ in range(slots)])
+    case.wait_msg3(record)
+    case.op(OP_WAIT_QUIET, 500)
+
+
+def build_reset_defaults():
+    case = Case("reset_defaults", 1010)
+
+    # phase 0, a demapper shift away from its reset value
+    case.configure(SHIFTED_CONFIG, clear_stats=True)
+    case.op(OP_LLR_READY, READY_RANDOM)
+    case.op(OP_RPT_READY, READY_RANDOM)
+    carrier0_msg3(case, SHIFTED_CONFIG, 13, 2, 1500)
+    case.end_phase()
+
+    # phase 1, after a core reset alone
+    case.model_reset(SHIFTED_CONFIG)
+    case.read_config(SHIFTED_CONFIG)
+    carrier0_msg3(case, SHIFTED_CONFIG, 27, 2, 1500)
+    case.end_phase()
+
+    # phase 2, a Msg3 for both resets to cut
+    carrier0_msg3(case, SHIFTED_CONFIG, 40, 3, 1500)
+    case.end_phase()
+
+    # phase 3, after both resets. REPS at its reset value gives occasions of one
+    # repetition, which leave a hop class empty and carry no Msg3, so REPS alone
+    # is written and LOOP keeps its reset value.
+    case.model_reset(DEFAULTS)
+    case.read_config(DEFAULTS)
+    config = replace(DEFAULTS, reps=(1, 0, 0, 0))
+    case.ring_write(REG_REPS, config.registers()[REG_REPS])
+    case.op(OP_COMMIT)
+    case.model_reset_config(config)
+    carrier0_msg3(case, config, 8, 2, 450)
+    case.end_phase()
+    return case
+
+
 def range_config(demap_shift):
     return Config(threshold=0, loop_shift=0, demap_shift=demap_shift, pilot_threshold=0, expiry=0)
 
@@ -2004,8 +2055,8 @@ def check_rate_settling():
 # Output
 # ------------------------------------------------------------------------------
 
-BUILDERS = (build_workload, build_reset_traffic, build_reset_short, build_reset_commit, build_backpressure,
-            build_hops, build_contexts, build_pilots, build_table, build_ranges)
+BUILDERS = (build_workload, build_reset_traffic, build_reset_short, build_reset_commit, build_reset_defaults,
+            build_backpressure, build_hops, build_contexts, build_pilots, build_table, build_ranges)
 
 
 def main():

@@ -1081,6 +1081,47 @@ module rach_tb;
     join
   endtask
 
+  task automatic test_reset_defaults();
+    bit cut;
+    int beats_seen;
+
+    run_phase(0);
+
+    // core reset alone at the minimum length
+    random_offset();
+    core_reset_assert();
+    #(RESET_MINIMUM);
+    rst_core_n = 1'b1;
+    wait_core_ready();
+    run_phase(1);
+
+    // both resets together at the minimum length, in the middle of a Msg3
+    cut = 0;
+    beats_seen = scoreboard.llr_beats_total;
+    fork
+      begin
+        fork
+          run_phase(2);
+          wait (cut);
+        join_any
+        disable fork;
+      end
+      begin
+        while (scoreboard.llr_beats_total < beats_seen + 20) @(posedge clk_core);
+        repeat ($urandom_range(300)) @(posedge clk_core);
+        random_offset();
+        cut = 1;
+        core_reset_assert();
+        rst_ring_n = 1'b0;
+        #(RESET_MINIMUM);
+        rst_core_n = 1'b1;
+        rst_ring_n = 1'b1;
+      end
+    join
+    wait_core_ready();
+    run_phase(3);
+  endtask
+
   // ==========================================================================
   // Main sequence
   // ==========================================================================
@@ -1090,10 +1131,11 @@ module rach_tb;
     load_case(test);
     power_on();
     case (test)
-      "reset_traffic": test_reset_traffic();
-      "reset_short":   test_reset_short();
-      "reset_commit":  test_reset_commit();
-      default:         test_script_only();
+      "reset_traffic":  test_reset_traffic();
+      "reset_short":    test_reset_short();
+      "reset_commit":   test_reset_commit();
+      "reset_defaults": test_reset_defaults();
+      default:          test_script_only();
     endcase
 
     // nothing left in flight
