@@ -91,7 +91,7 @@ diff -ruN a/model/rach_model.py b/model/rach_model.py
      case.op(OP_RING_STATUS, REG_ID, 0, 2)
      case.op(OP_RING_STATUS, REG_COMMIT, 1, 2)
      case.op(OP_RING_CUT, REG_THRESH, 0x1234)
-@@ -1864,6 +1890,263 @@
+@@ -1915,6 +1941,263 @@
      return case
  
  # ------------------------------------------------------------------------------
@@ -355,16 +355,16 @@ diff -ruN a/model/rach_model.py b/model/rach_model.py
  # Rate tracking check
  # ------------------------------------------------------------------------------
  
-@@ -2006,6 +2289,8 @@
+@@ -2057,6 +2340,8 @@
  
- BUILDERS = (build_workload, build_reset_traffic, build_reset_short, build_reset_commit, build_backpressure,
-             build_hops, build_contexts, build_pilots, build_table, build_ranges)
+ BUILDERS = (build_workload, build_reset_traffic, build_reset_short, build_reset_commit, build_reset_defaults,
+             build_backpressure, build_hops, build_contexts, build_pilots, build_table, build_ranges)
 +RATE_BUILDERS = (build_rate_drift, build_rate_write, build_rate_reset, build_rate_shift, build_rate_pilots,
 +                 build_rate_gap)
  
  
  def main():
-@@ -2013,14 +2298,17 @@
+@@ -2064,14 +2349,17 @@
      parser.add_argument("--out", default="tests/cases", help="folder for the case files")
      parser.add_argument("--only", nargs="*", help="case names to build")
      parser.add_argument("--check-rate", action="store_true", help="check the rate tracking loop and stop")

@@ -406,8 +406,8 @@ diff -ruN a/tb/rach_tb.sv b/tb/rach_tb.sv
        ring_read(8'(r), value);
        if ((value & READBACK_MASK[r]) != (config_snapshot[first][r] & READBACK_MASK[r])) same_first = 0;
        if ((value & READBACK_MASK[r]) != (config_snapshot[second][r] & READBACK_MASK[r])) same_second = 0;
-@@ -1081,18 +1096,109 @@
-     join
+@@ -1122,19 +1137,110 @@
+     run_phase(3);
    endtask
  
 +  // Runs a phase whose Msg3 a reset cuts after its first LLR beats (kind 0
@@ -513,14 +513,15 @@ diff -ruN a/tb/rach_tb.sv b/tb/rach_tb.sv
      power_on();
 -    case (test)
 +    case (name)
-       "reset_traffic": test_reset_traffic();
-       "reset_short":   test_reset_short();
-       "reset_commit":  test_reset_commit();
-+      "rate_reset":    test_rate_reset();
-       default:         test_script_only();
+       "reset_traffic":  test_reset_traffic();
+       "reset_short":    test_reset_short();
+       "reset_commit":   test_reset_commit();
+       "reset_defaults": test_reset_defaults();
++      "rate_reset":     test_rate_reset();
+       default:          test_script_only();
      endcase
  
-@@ -1104,6 +1210,17 @@
+@@ -1146,6 +1252,17 @@
        if (scoreboard.end_queue[c].size() != 0) fail($sformatf("Msg3 of carrier %0d still open at the end", c));
      end
      if (!tones.idle() || !commands.idle()) fail("drivers still busy at the end");
