@@ -83,7 +83,7 @@
       "+test=rate_gap +cases=build/final/tree/tests/cases/",
       "+test=reset_traffic +cases=build/final/tree/tests/cases/",
       "+test=reset_short +seed=1 +cases=build/final/tree/tests/cases/",
-      "+test=reset_commit +cases=build/final/tree/tests/cases/",
+      "+test=reset_commit +then=reset_defaults +cases=build/final/tree/tests/cases/",
       "+test=contexts +then=backpressure +cases=build/final/tree/tests/cases/",
       "+test=pilots +then=table +cases=build/final/tree/tests/cases/"
     ]
