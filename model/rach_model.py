@@ -1811,9 +1811,9 @@ def build_reset_defaults():
     carrier0_msg3(case, SHIFTED_CONFIG, 40, 3, 1500)
     case.end_phase()
 
-    # phase 3, after both resets. REPS at its reset value gives occasions of one
-    # repetition, which leave a hop class empty and carry no Msg3, so REPS alone
-    # is written and LOOP keeps its reset value.
+    # phase 3, after both resets. At the reset REPS an occasion has one
+    # repetition, whose detections leave a hop class empty and take no Msg3, so
+    # REPS alone is written and LOOP keeps its reset value.
     case.model_reset(DEFAULTS)
     case.read_config(DEFAULTS)
     config = replace(DEFAULTS, reps=(1, 0, 0, 0))
