@@ -181,7 +181,8 @@ cases are listed in the following table.
      - high
      - A core reset reloads only from the committed word. Overlapping resets
        load the reset values on both sides before any port opens.
-     - ``+test=reset_commit``, ``+test=reset_short``
+     - ``+test=reset_commit``, ``+test=reset_short``,
+       ``+test=reset_defaults``
      - closed
    * - S5
      - After a core reset in the middle of an occasion, new tones are added to

@@ -152,6 +152,12 @@ The open rows stand in `signoff/pending` with their figures and reasons:
   and GDS follow.
 - CI runs the final revision's own bench and its early checks on its
   synthesized netlist (`make final-ci`) beside the other parts.
+- The base bench has a twelfth run, `+test=reset_defaults`, whose LLRs after
+  a core reset and after both resets lie inside the 8-bit range, so that the
+  demapper shift in force is checked and not only the LLR signs. The final
+  revision's bench plays it after `reset_commit`. On commit d581a8d the
+  sign-off's bench, coverage (99.73% of lines, 99.04% of branches) and
+  mutants (28 of 30, 16 of 20 in control logic) passed with S9's figures.
 
 ## Weaknesses found and not yet mended
 
@@ -167,8 +173,6 @@ The open rows stand in `signoff/pending` with their figures and reasons:
   which take Metal2 and Metal3 at three to four times the resistance of
   Metal4 and Metal5. The extraction does not, and the routed tree gained
   8 ps, not the 0.8 ns that C3 read.
-- Mutant 22 of the base (`core_registers.cfg_demap_shift` never reset)
-  survived in R9's sign-off. It is not argued and has no test yet.
 - Since the `+then` change, every run of the final bench draws slightly
   different random stimulus; the workload's cycle figure moved from 98,856 to
   99,526, for a cause not pinned down.
@@ -188,11 +192,22 @@ The open rows stand in `signoff/pending` with their figures and reasons:
   (`make assertions`), not proved, and the sign-off's bench does not run
   these checkers, because it must not reach inside the design, so its
   coverage and mutants gain nothing from them.
-- Five mutant survivors (5, 92, 96, 101, 106) are argued to change nothing at
-  the ports, not proved:
+- Six mutant survivors (5, 22, 92, 96, 101, 106) are argued to change nothing
+  at the ports, not proved:
   - 5 (parity of carrier 1 never reset): the placement command clears the
     parity before any unit reads it, and after a core reset no context runs
     without a placement.
+  - 22 (`core_registers.cfg_demap_shift` never reset): after every core
+    reset the active registers are loaded whole from the committed word
+    before the tone and command ports open, and when the two resets overlap
+    the ring first writes the reset values into that word, so the held shift
+    never reaches the demapper. Run `+test=reset_defaults` checks both
+    outcomes at the minimum reset length. A committed shift of 10 holds
+    through a core reset alone, and after both resets, asserted in the
+    middle of a Msg3, the next Msg3 has the LLRs of the reset shift of 6,
+    with REPS written again and LOOP not. The run passes on a copy of the
+    RTL without that reset, and the mutant survived again in the sign-off's
+    mutant check of commit d581a8d.
   - 92 (read enable of `pay_buf1` held high): a write then also drives the
     written word to the SRAM output, but every read word is taken three
     cycles after its request, before a later write can reach the output.
@@ -213,8 +228,8 @@ The open rows stand in `signoff/pending` with their figures and reasons:
   specification's 3%, and no own check stands in for the 2%.
 - Final revision: its views and its place in `make signoff` are not
   written. Its five mutant
-  survivors (5, 92, 96, 100 and 106) are the same changes as the base's
-  five, its 100 being the base's 101, and rest on the same arguments. Its
+  survivors (5, 92, 96, 100 and 106) are the same changes as the base's 5,
+  92, 96, 101 and 106, and rest on the same arguments. Its
   rate check accepts a settled rate within 400 units of the drift, and
   `+test=rate_shift` catches a shift that acts as 13 to 15, not 9 to 12.
 
