@@ -230,13 +230,16 @@ $(FINAL_OUT)/patch.odb: $(FINAL_OUT)/patch.hash
 	    --plan $(FINAL_OUT)/cones.tcl --report $(FINAL_OUT)/reports/cones.rpt)
 	$(call final_stage,patch,BASE_DIR=$(OUT) $(OPENROAD) flow/patch.tcl)
 
-# One repair round of the base's, whose global routing gives the new and
-# changed nets their guides and whose detailed routing gives them wires. They
-# have no parasitics before it, so its repair times them on pin loads alone.
+# Two repair rounds of the base's. The first one's routing gives the new and
+# changed nets their wires, which they lack on the patch's extraction, and
+# the second one repairs them on their own extraction.
 $(FINAL_OUT)/eco.odb: $(FINAL_OUT)/eco.hash
 	$(call final_stage,extract_patch_slow,EXTRACT_STAGE=patch EXTRACT_CORNER=slow $(OPENROAD) flow/extract.tcl)
 	$(call final_stage,extract_patch_fast,EXTRACT_STAGE=patch EXTRACT_CORNER=fast $(OPENROAD) flow/extract.tcl)
-	$(call final_stage,eco_round1,ECO_FROM=patch ECO_TO=eco $(OPENROAD) flow/eco.tcl)
+	$(call final_stage,eco_round1,ECO_FROM=patch ECO_TO=eco_round1 $(OPENROAD) flow/eco.tcl)
+	$(call final_stage,extract_round1_slow,EXTRACT_STAGE=eco_round1 EXTRACT_CORNER=slow $(OPENROAD) flow/extract.tcl)
+	$(call final_stage,extract_round1_fast,EXTRACT_STAGE=eco_round1 EXTRACT_CORNER=fast $(OPENROAD) flow/extract.tcl)
+	$(call final_stage,eco_round2,ECO_FROM=eco_round1 ECO_TO=eco $(OPENROAD) flow/eco.tcl)
 
 $(FINAL_OUT)/final.odb: $(FINAL_OUT)/final.hash
 	$(call final_stage,final,$(OPENROAD) flow/final.tcl)

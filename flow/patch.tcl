@@ -4,6 +4,7 @@
 
 source flow/load.tcl
 
+read_corners
 read_db $::env(BASE_DIR)/final.odb
 source $out/cones.tcl
 
@@ -290,22 +291,57 @@ if {[llength $floating]} {
 # ----------------------------------------------------------------------------
 # Placement of the new cells
 # ----------------------------------------------------------------------------
-# The base cells are locked and the new ones placed around them by the
-# global placer's incremental mode, which spreads them into free sites. Set
-# at the mean of their pins instead, they piled up beside the loop filter,
-# and global routing of the eco round was still working on the overflow
-# after 30 minutes.
+# The base cells are locked, each new cell starts at the mean of its placed
+# neighbours, and the global placer spreads the new cells from there to the
+# base's density. Its incremental mode takes the target density down to the
+# movable cells' share of the free area (0.15), and in run F1 it spread them
+# over the whole die, with 28% more routed wire. Set at the mean alone and
+# legalized, they piled up beside the loop filter, and global routing of the
+# eco round was still working on the overflow after 30 minutes.
 set movable [dict create]
 foreach inst $new_cells {
     dict set movable $inst 1
     $inst setPlacementStatus NONE
 }
+set locked {}
 foreach inst [$block getInsts] {
     if {![dict exists $movable $inst] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
 }
-global_placement -incremental -density $place_density -skip_io
+
+# Cells of copied cones that read only other new cells are seeded in later
+# passes. Nets of more than 40 pins would pull everything to the middle.
+set seeded [dict create]
+for {set pass 0} {$pass < 8 && [dict size $seeded] < [llength $new_cells]} {incr pass} {
+    foreach inst $new_cells {
+        if {[dict exists $seeded $inst]} continue
+        set x 0.0
+        set y 0.0
+        set neighbours 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} continue
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst || ([dict exists $movable $neighbour] && ![dict exists $seeded $neighbour])} continue
+                lassign [centre_of $neighbour] nx ny
+                set x [expr {$x + $nx}]
+                set y [expr {$y + $ny}]
+                incr neighbours
+            }
+        }
+        if {$neighbours == 0} continue
+        $inst setLocation [expr {round($x / $neighbours)}] [expr {round($y / $neighbours)}]
+        $inst setPlacementStatus PLACED
+        dict set seeded $inst 1
+    }
+}
+if {[dict size $seeded] < [llength $new_cells]} {
+    error "patch: [expr {[llength $new_cells] - [dict size $seeded]}] new cells without a placed neighbour"
+}
+global_placement -skip_initial_place -density $place_density -skip_io
 
 # Loads on base nets move to the nearest net of the same signal
 proc signal_nets {net} {
@@ -564,17 +600,126 @@ puts "patch: $clock_buffers leaf buffers added"
 # ----------------------------------------------------------------------------
 # Legalization
 # ----------------------------------------------------------------------------
-# The base cells stay locked while the new ones find their sites, and are
+# The base cells stay locked until the repair below is legalized too, and are
 # placed again after, so that later legalization may move them as before
 detailed_placement -max_displacement {2000 500}
 check_placement -verbose
-foreach inst [$block getInsts] {
-    if {![dict exists $movable $inst] && [$inst getPlacementStatus] eq "LOCKED"
-        && [dict get $status_before $inst] eq "PLACED"} {
-        $inst setPlacementStatus PLACED
+global_connect
+
+# ----------------------------------------------------------------------------
+# Repair of the new nets on placement estimates
+# ----------------------------------------------------------------------------
+# The final netlist carries no buffers, and its copied cones drive up to 186
+# loads. In run F1 they reached the eco round unbuffered, whose repair timed
+# them without wires, and the final database missed setup by 24 ns. They are
+# buffered and sized here, before any routing. Every base cell and every net
+# whose pins did not change is kept out of the repair.
+set_wire_parasitics
+read_constraints_after_tree $sdc_func -placement
+read_sdc constraints/rach_func_mode.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+
+set new_signal_nets {}
+set kept_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} continue
+    set name [$net getName]
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} {
+        $net setDoNotTouch 1
+        lappend kept_nets $net
+    } elseif {[$net getSigType] eq "SIGNAL"} {
+        lappend new_signal_nets $net
     }
 }
+# A base cell that loads a new net stays open to the repair, which can't put
+# a buffer in front of a kept pin (RSZ-3006), until setup repair starts
+set kept_cells {}
+set boundary_cells {}
+set base_masters [dict create]
+foreach inst $locked {
+    if {[$inst isDoNotTouch]} continue
+    dict set base_masters $inst [[$inst getMaster] getName]
+    set boundary 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && ![$net isDoNotTouch]} {
+            set boundary 1
+            break
+        }
+    }
+    if {$boundary} {
+        lappend boundary_cells $inst
+    } else {
+        $inst setDoNotTouch 1
+        lappend kept_cells $inst
+    }
+}
+
+proc fanout_summary {nets} {
+    set worst 0
+    set over 0
+    foreach net $nets {
+        set loads [load_count $net]
+        if {$loads > $worst} { set worst $loads }
+        if {$loads > 8} { incr over }
+    }
+    list $worst $over
+}
+
+proc count_violators {file} {
+    set count 0
+    set source [open $file]
+    foreach line [split [read $source] \n] {
+        if {[string match *VIOLATED* $line]} { incr count }
+    }
+    close $source
+    return $count
+}
+
+report_stage patch_start
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/patch_start_drv.rpt
+lassign [fanout_summary $new_signal_nets] start_fanout start_over
+set start_drv [count_violators $out/reports/patch_start_drv.rpt]
+
+# Margins as in the eco rounds, so that the routed wires still fit
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+
+# A locked base cell that the repair sized up may overlap its neighbours, and
+# the legalizer can't move it, so each one gets its own size back. Its net is
+# buffered all the same.
+set base_resized 0
+dict for {inst master} $base_masters {
+    if {[[$inst getMaster] getName] eq $master} continue
+    $inst swapMaster [$db findMaster $master]
+    incr base_resized
+}
+estimate_parasitics -placement
+
+# Setup by sizing the new cells only, since a buffer in front of a kept
+# pin stops the repair. Hold is left to the eco rounds, which see the routed
+# clock and data wires.
+foreach inst $boundary_cells { $inst setDoNotTouch 1 }
+lappend kept_cells {*}$boundary_cells
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal \
+    -skip_gate_cloning -skip_last_gasp
+detailed_placement -max_displacement {2000 500}
+check_placement -verbose
 global_connect
+estimate_parasitics -placement
+
+set repaired_nets {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && ![$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} { lappend repaired_nets $net }
+}
+report_stage patch
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/patch_drv.rpt
+lassign [fanout_summary $repaired_nets] end_fanout end_over
+set end_drv [count_violators $out/reports/patch_drv.rpt]
+
+foreach net $kept_nets { $net setDoNotTouch 0 }
+foreach inst $kept_cells { $inst setDoNotTouch 0 }
+foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # ----------------------------------------------------------------------------
 # Changed nets
@@ -631,5 +776,9 @@ puts $report [format "%-28s %8d" "cells after" $cells_after]
 puts $report [format "%-28s %8d" "loads behind repair buffers" $moved_loads]
 puts $report [format "%-28s %8d" "nets changed" $changed]
 puts $report [format "%-28s %8d" "wires removed" $wires]
+puts $report [format "%-28s %8d %8d" "new nets, most loads" $start_fanout $end_fanout]
+puts $report [format "%-28s %8d %8d" "new nets over 8 loads" $start_over $end_over]
+puts $report [format "%-28s %8d %8d" "pins over a limit" $start_drv $end_drv]
+puts $report [format "%-28s %8d" "base cells sized back" $base_resized]
 close $report
 write_db $out/patch.odb
