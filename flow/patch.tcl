@@ -612,15 +612,14 @@ global_connect
 # The final netlist carries no buffers, and its copied cones drive up to 186
 # loads. In run F1 they reached the eco round unbuffered, whose repair timed
 # them without wires, and the final database missed setup by 24 ns. They are
-# buffered and sized here, before any routing. Every base cell and every net
-# whose pins did not change is kept out of the repair.
+# buffered and sized here, before any routing. The design repair leaves
+# every base cell and every net whose pins did not change alone.
 set_wire_parasitics
 read_constraints_after_tree $sdc_func -placement
 read_sdc constraints/rach_func_mode.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 
-set new_signal_nets {}
 set kept_nets {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net isDoNotTouch]} continue
@@ -628,14 +627,12 @@ foreach net [$block getNets] {
     if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} {
         $net setDoNotTouch 1
         lappend kept_nets $net
-    } elseif {[$net getSigType] eq "SIGNAL"} {
-        lappend new_signal_nets $net
     }
 }
+
 # A base cell that loads a new net stays open to the repair, which can't put
-# a buffer in front of a kept pin (RSZ-3006), until setup repair starts
+# a buffer in front of a kept pin (RSZ-3006)
 set kept_cells {}
-set boundary_cells {}
 set base_masters [dict create]
 foreach inst $locked {
     if {[$inst isDoNotTouch]} continue
@@ -648,39 +645,28 @@ foreach inst $locked {
             break
         }
     }
-    if {$boundary} {
-        lappend boundary_cells $inst
-    } else {
+    if {!$boundary} {
         $inst setDoNotTouch 1
         lappend kept_cells $inst
     }
 }
 
-proc fanout_summary {nets} {
-    set worst 0
-    set over 0
-    foreach net $nets {
-        set loads [load_count $net]
-        if {$loads > $worst} { set worst $loads }
-        if {$loads > 8} { incr over }
-    }
-    list $worst $over
-}
-
-proc count_violators {file} {
-    set count 0
+# Pins over their slew, capacitance and fanout limits in the check's report
+proc limit_violations {file} {
+    set counts [dict create slew 0 capacitance 0 fanout 0]
+    set kind ""
     set source [open $file]
     foreach line [split [read $source] \n] {
-        if {[string match *VIOLATED* $line]} { incr count }
+        if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} continue
+        if {$kind ne "" && [string match *VIOLATED* $line]} { dict incr counts $kind }
     }
     close $source
-    return $count
+    return $counts
 }
 
 report_stage patch_start
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/patch_start_drv.rpt
-lassign [fanout_summary $new_signal_nets] start_fanout start_over
-set start_drv [count_violators $out/reports/patch_start_drv.rpt]
+set start_violations [limit_violations $out/reports/patch_start_drv.rpt]
 
 # Margins as in the eco rounds, so that the routed wires still fit
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
@@ -688,38 +674,41 @@ repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 # A locked base cell that the repair sized up may overlap its neighbours, and
 # the legalizer can't move it, so each one gets its own size back. Its net is
 # buffered all the same.
-set base_resized 0
+set base_sized_back 0
 dict for {inst master} $base_masters {
     if {[[$inst getMaster] getName] eq $master} continue
     $inst swapMaster [$db findMaster $master]
-    incr base_resized
+    incr base_sized_back
 }
 estimate_parasitics -placement
 
-# Setup by sizing the new cells only, since a buffer in front of a kept
-# pin stops the repair. Hold is left to the eco rounds, which see the routed
-# clock and data wires.
-foreach inst $boundary_cells { $inst setDoNotTouch 1 }
-lappend kept_cells {*}$boundary_cells
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal \
-    -skip_gate_cloning -skip_last_gasp
+# The fanout repair leaves chains of four or five sg13g2_buf_1 on some nets,
+# so setup repair may buffer and size any cell on a failing path. A kept net
+# stops its buffering (ODB-0372), so nothing is kept now. On placement
+# estimates the base alone meets setup (+0.52 ns on run R9), so the paths
+# that it changes run through new logic. Base cells that it sizes are placed
+# again, so that the legalizer may move them.
+foreach net $kept_nets { $net setDoNotTouch 0 }
+foreach inst $kept_cells { $inst setDoNotTouch 0 }
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_gate_cloning \
+    -skip_last_gasp
+set base_sized 0
+dict for {inst master} $base_masters {
+    if {[[$inst getMaster] getName] eq $master} continue
+    $inst setPlacementStatus PLACED
+    incr base_sized
+}
 detailed_placement -max_displacement {2000 500}
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
 
-set repaired_nets {}
-foreach net [$block getNets] {
-    if {![$net isSpecial] && ![$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} { lappend repaired_nets $net }
-}
 report_stage patch
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/patch_drv.rpt
-lassign [fanout_summary $repaired_nets] end_fanout end_over
-set end_drv [count_violators $out/reports/patch_drv.rpt]
-
-foreach net $kept_nets { $net setDoNotTouch 0 }
-foreach inst $kept_cells { $inst setDoNotTouch 0 }
-foreach inst $locked { $inst setPlacementStatus PLACED }
+set end_violations [limit_violations $out/reports/patch_drv.rpt]
+foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
 
 # ----------------------------------------------------------------------------
 # Changed nets
@@ -776,9 +765,11 @@ puts $report [format "%-28s %8d" "cells after" $cells_after]
 puts $report [format "%-28s %8d" "loads behind repair buffers" $moved_loads]
 puts $report [format "%-28s %8d" "nets changed" $changed]
 puts $report [format "%-28s %8d" "wires removed" $wires]
-puts $report [format "%-28s %8d %8d" "new nets, most loads" $start_fanout $end_fanout]
-puts $report [format "%-28s %8d %8d" "new nets over 8 loads" $start_over $end_over]
-puts $report [format "%-28s %8d %8d" "pins over a limit" $start_drv $end_drv]
-puts $report [format "%-28s %8d" "base cells sized back" $base_resized]
+foreach kind {slew capacitance fanout} {
+    puts $report [format "%-28s %8d %8d" "pins over $kind limit" [dict get $start_violations $kind] \
+        [dict get $end_violations $kind]]
+}
+puts $report [format "%-28s %8d" "base cells sized back" $base_sized_back]
+puts $report [format "%-28s %8d" "base cells sized for setup" $base_sized]
 close $report
 write_db $out/patch.odb
