@@ -55,10 +55,12 @@ inputs_final     := $(OUT)/eco.odb flow/final.tcl flow/extract.tcl flow/report.t
 inputs_gds       := $(OUT)/final.odb flow/gds.py
 inputs_views     := $(OUT)/final.odb flow/views.tcl $(SCRIPTS) constraints/rach_func.sdc constraints/rach_shift.sdc
 
+# The new list goes to a file of its own process, because make signoff checks
+# the base's stages from two makes at once
 $(OUT)/%.hash: $$(inputs_$$*) FORCE
 	@mkdir -p $(OUT)/logs $(OUT)/reports
-	@sha256sum $(inputs_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $(inputs_$*) > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # Runs one stage into its log, and shows the end of the log when it fails
 define stage
@@ -209,11 +211,13 @@ inputs_final_eco   := $(FINAL_OUT)/patch.odb flow/extract.tcl flow/eco.tcl $(SCR
 inputs_final_final := $(FINAL_OUT)/eco.odb flow/final.tcl flow/extract.tcl flow/report.tcl $(SCRIPTS) \
                       constraints/rach_func.sdc
 inputs_final_gds   := $(FINAL_OUT)/final.odb flow/gds.py
+inputs_final_views := $(FINAL_OUT)/final.odb flow/views.tcl $(SCRIPTS) constraints/rach_func.sdc \
+                      constraints/rach_shift.sdc
 
 $(FINAL_OUT)/%.hash: $$(inputs_final_$$*) FORCE
 	@mkdir -p $(FINAL_OUT)/logs $(FINAL_OUT)/reports
-	@sha256sum $(inputs_final_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $(inputs_final_$*) > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 define final_stage
 	@echo "==> final $(1)"
@@ -254,11 +258,24 @@ $(FINAL_OUT)/final.gds: $(FINAL_OUT)/gds.hash
 	    "$(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT_REF)/sg13g2_sram/lef/$(SRAM).lef" \
 	    "$(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_sram/gds/$(SRAM).gds")
 
+# Hand-off views of the final revision, under the base's names in its own folder
+$(FINAL_OUT)/views/rach.lef: $(FINAL_OUT)/views.hash $(FINAL_OUT)/final.gds
+	@mkdir -p $(FINAL_OUT)/views
+	$(call final_stage,views_slow,VIEW_CORNER=slow $(OPENROAD) flow/views.tcl)
+	$(call final_stage,views_fast,VIEW_CORNER=fast $(OPENROAD) flow/views.tcl)
+	$(call final_stage,views_typical,VIEW_CORNER=typical $(OPENROAD) flow/views.tcl)
+	$(call final_stage,views_shift,VIEW_CORNER=slow VIEW_MODE=shift $(OPENROAD) flow/views.tcl)
+	cp $(FINAL_OUT)/final.v $(FINAL_OUT)/views/rach.v
+	for corner in slow fast typical; do cp $(FINAL_OUT)/final_$$corner.spef $(FINAL_OUT)/views/rach_$$corner.spef; done
+	cp $(FINAL_OUT)/final.sdc $(FINAL_OUT)/views/rach_func.sdc
+	cp $(FINAL_OUT)/final.gds $(FINAL_OUT)/views/rach.gds
+
 final-synth:  $(FINAL_OUT)/synth.v
 final-patch:  $(FINAL_OUT)/patch.odb
 final-eco:    $(FINAL_OUT)/eco.odb
 final-layout: $(FINAL_OUT)/final.odb
 final-gds:    $(FINAL_OUT)/final.gds
+final-views:  $(FINAL_OUT)/views/rach.lef
 
 # ----------------------------------------------------------------------------
 # Simulation models
@@ -321,6 +338,13 @@ final-scan-flush: $(SIM)/cells.v $(FINAL_OUT)/final.odb
 
 final-check-utilization: $(FINAL_OUT)/final.odb
 	BUILD_DIR=$(FINAL_OUT) CHECK_TARGET=54.0 $(OPENROAD) scripts/check_utilization.tcl
+
+final-check-clocks: $(FINAL_OUT)/final.odb
+	@status=0; \
+	for corner in slow fast; do \
+	    BUILD_DIR=$(FINAL_OUT) CHECK_CORNER=$$corner $(OPENROAD) scripts/check_clocks.tcl || status=1; \
+	done; \
+	exit $$status
 
 # Slow corner for the tree targets, fast for the SRAM lead's lower bound
 check-clocks: $(OUT)/final.odb
@@ -416,25 +440,49 @@ assertion-cases: $(ASSERT_BENCH)
 	done; \
 	exit $$status
 
-# Everything from a clean checkout to GDS, the sign-off and the own checks.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run's figures. The
-# views and the own checks run beside the sign-off, whose DRC takes longest,
-# and their output follows its verdict.
-OWN_CHECKS := views scan-flush reset-x check-utilization check-clocks flat-timing check-cases
+# Everything from a clean checkout to GDS, the sign-off and the own checks,
+# for both revisions. SIGNOFF_ARGS=--record renews runs/signoff.csv from the
+# run's figures. The views and the own checks run beside the sign-off, whose
+# DRC takes longest, and their output follows its verdict. The final
+# revision's layout starts once the base's GDS is built and runs beside the
+# base's sign-off. Its own sign-off and checks follow its GDS.
+OWN_CHECKS   := views scan-flush reset-x check-utilization check-clocks flat-timing check-cases
+FINAL_CHECKS := final-views final-scan-flush final-check-utilization final-check-clocks
+FINAL_CONFIG := signoff/rach_final.toml
 
-signoff: $(OUT)/final.gds
+# The cell models come first, because both revisions' flushes read them
+signoff: $(OUT)/final.gds $(SIM)/cells.v
 	@status=0; \
 	( own=0; for target in $(OWN_CHECKS); do \
 	      start=$$(date +%s); \
 	      $(MAKE) --no-print-directory $$target || { own=1; echo "$$target FAILED"; }; \
 	      echo "    $$target done in $$(( $$(date +%s) - start )) s"; \
 	  done; exit $$own ) > $(OUT)/logs/own_checks.log 2>&1 & own_pid=$$!; \
+	$(MAKE) --no-print-directory final-signoff > $(OUT)/logs/final_signoff.log 2>&1 & final_pid=$$!; \
 	start=$$(date +%s); \
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/rach $(SIGNOFF_ARGS) || status=1; \
 	echo "    signoff done in $$(( $$(date +%s) - start )) s" | tee -a $(OUT)/reports/runtime.rpt; \
 	wait $$own_pid || status=1; \
 	cat $(OUT)/logs/own_checks.log; \
 	grep "done in" $(OUT)/logs/own_checks.log >> $(OUT)/reports/runtime.rpt; \
+	wait $$final_pid || status=1; \
+	cat $(OUT)/logs/final_signoff.log; \
+	exit $$status
+
+final-signoff: $(FINAL_OUT)/final.gds $(SIM)/cells.v
+	@mkdir -p $(FINAL_OUT)/logs
+	@status=0; \
+	( own=0; for target in $(FINAL_CHECKS); do \
+	      start=$$(date +%s); \
+	      $(MAKE) --no-print-directory $$target || { own=1; echo "$$target FAILED"; }; \
+	      echo "    $$target done in $$(( $$(date +%s) - start )) s"; \
+	  done; exit $$own ) > $(FINAL_OUT)/logs/own_checks.log 2>&1 & own_pid=$$!; \
+	start=$$(date +%s); \
+	$(SIGNOFF) run $(FINAL_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/rach_final $(SIGNOFF_ARGS) || status=1; \
+	echo "    signoff done in $$(( $$(date +%s) - start )) s" | tee -a $(FINAL_OUT)/reports/runtime.rpt; \
+	wait $$own_pid || status=1; \
+	cat $(FINAL_OUT)/logs/own_checks.log; \
+	grep "done in" $(FINAL_OUT)/logs/own_checks.log >> $(FINAL_OUT)/reports/runtime.rpt; \
 	exit $$status
 
 # Every part runs, so that one landing shows all that fails. The sign-off's
@@ -480,4 +528,4 @@ picture-routed: $(OUT)/final.gds
 clean:
 	rm -rf $(OUT) $(BUILD)/signoff
 
-.PHONY: FORCE final-synth final-patch final-eco final-layout final-gds final-scan-flush final-check-utilization synth floorplan scan pdn place resize cts repair grt route final gds views quick assertions assertion-cases early check-floorplan check-floorplan-case scan-flush reset-x check-utilization check-clocks flat-timing check-cases signoff ci final-ci picture picture-routed clean final-tree final-cases
+.PHONY: FORCE final-synth final-patch final-eco final-layout final-gds final-views final-scan-flush final-check-utilization final-check-clocks final-signoff synth floorplan scan pdn place resize cts repair grt route final gds views quick assertions assertion-cases early check-floorplan check-floorplan-case scan-flush reset-x check-utilization check-clocks flat-timing check-cases signoff ci final-ci picture picture-routed clean final-tree final-cases
