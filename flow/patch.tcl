@@ -748,6 +748,24 @@ for {set index 0} {$index < [llength $diodes]} {incr index} {
     [$block findInst "diode_renumbered_$index"] rename "ANTENNA_[expr {$index + 1}]"
 }
 
+# Clock tree cells are made FIRM, so that the eco rounds' legalization
+# leaves them where they are. In the first try of run F2 it moved cells
+# around the hold buffers, and the router then found clk_core open at the
+# pin of its root buffer (wire25718, DRT-0206) with its route ending on the
+# pin's old place, after 52 minutes of routing.
+set clock_cells 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            $inst setPlacementStatus FIRM
+            incr clock_cells
+            break
+        }
+    }
+}
+
 set cells_after 0
 foreach inst [$block getInsts] {
     incr cells_after
@@ -771,5 +789,6 @@ foreach kind {slew capacitance fanout} {
 }
 puts $report [format "%-28s %8d" "base cells sized back" $base_sized_back]
 puts $report [format "%-28s %8d" "base cells sized for setup" $base_sized]
+puts $report [format "%-28s %8d" "clock cells kept in place" $clock_cells]
 close $report
 write_db $out/patch.odb
