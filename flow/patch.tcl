@@ -750,9 +750,9 @@ for {set index 0} {$index < [llength $diodes]} {incr index} {
 
 # Clock tree cells are made FIRM, so that the eco rounds' legalization
 # leaves them where they are. In the first try of run F2 it moved cells
-# around the hold buffers, and the router then found clk_core open at the
-# pin of its root buffer (wire25718, DRT-0206) with its route ending on the
-# pin's old place, after 52 minutes of routing.
+# around the hold buffers, and the router stopped on clk_core open at the
+# pin of its root buffer (wire25718, DRT-0206) once the round had run for
+# 65 minutes.
 set clock_cells 0
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED"} continue
