@@ -749,10 +749,11 @@ for {set index 0} {$index < [llength $diodes]} {incr index} {
 }
 
 # Clock tree cells are made FIRM, so that the eco rounds' legalization
-# leaves them where they are. In the first try of run F2 it moved cells
-# around the hold buffers, and the router stopped on clk_core open at the
-# pin of its root buffer (wire25718, DRT-0206) once the round had run for
-# 65 minutes.
+# leaves them and their wires where they are. In the first try of run F2 the
+# round's router stopped on clk_core open at the pin of its root buffer
+# (wire25718, DRT-0206) after 65 minutes. The cause is not found, and the
+# root buffer did not move when the round's repair and legalization were
+# replayed.
 set clock_cells 0
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED"} continue
