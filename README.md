@@ -83,7 +83,7 @@ The base revision's targets against run R9 and its sign-off S9:
 | Power | recorded from the workload's activity | 99.1 mW at the typical corner (R9's sign-off IR logs) | recorded |
 | DRC, LVS | clean | DRC 3 of 3 items (S9, density not checked by the command); LVS 10 of 10 items (R9 and S9) | met |
 | Scan flush, reset | every chain flushed, no control output unknown after reset | 8 chains, 2,105 shift cycles; outputs known 200 cycles after reset (R9) | met |
-| Flow run time | whole `make signoff` within about six hours with both revisions | base flow to GDS 7,595 s (2.1 h), base sign-off about 2 h more (R9, S9); the final revision is not yet part of `make signoff` | open |
+| Flow run time | whole `make signoff` within about six hours with both revisions | base flow to GDS 7,595 s (2.1 h), base sign-off about 2 h more (R9, S9); `make signoff` builds the final revision too, but has not yet run whole with it | open |
 | CI | about 20 minutes | 21.8 minutes on a clean clone of 729d25d with an empty HOME, with S9's DRC and the final revision's eco round running beside it | met |
 
 The final revision's targets against run F1, its ECO on run R8's database,
@@ -247,21 +247,22 @@ its Python module, Python 3, GNU make and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the bound assertions and their cases, the flow through placement, `signoff run --early` on the placed database, the floorplan check, and the final revision's bench and early checks (`make final-ci`) |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/rach/` |
 | `make route`, `make eco`, `make final gds views` | the rest of the flow: resize (with a buffer at each SRAM read-data pin and at each far-driven SRAM input), clock trees, repair, global and detailed routing, two eco rounds on extracted parasitics, fill and supply connections, extraction at three corners, GDS and hand-off views (LEF, Liberty, netlist, SPEF, SDC) |
-| `make signoff` | everything from a clean checkout to GDS, the own checks (scan flush, reset, utilization, clocks, and each of them on a bad input), and `signoff run` in both modes; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | both revisions from a clean checkout to GDS, the own checks (scan flush, reset, utilization, clocks, and each of them on a bad input), and `signoff run` of each; the final revision's layout runs beside the base's sign-off, and its own sign-off goes to `build/signoff/rach_final`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make check-floorplan-case`, `make check-cases` | show the own checks failing on bad inputs |
 | `make assertions`, `make assertion-cases` | every run of the bench with the checkers of `tb/rach_assertions.sv` bound into the RTL, and each checker stopping a run on a forced fault |
 | `make picture`, `make picture-routed` | the pictures of `doc/images/` |
 | `python3 model/rach_model.py` | regenerates `tests/cases/` |
 | `make final-tree`, `make final-cases` | the final revision's sources (the frozen tree with the patches of `eco/`) in `build/final/tree`, and a check that its cases are what the patched model writes |
-| `make final-synth`, `make final-patch`, `make final-eco`, `make final-layout`, `make final-gds` | the final revision as an ECO on `build/rach/final.odb`: synthesis of the patched tree, the changed cones copied into the base database, one eco round, fill, extraction at three corners, reports and GDS, all in `build/rach_final/` |
-| `make final-scan-flush`, `make final-check-utilization` | the scan flush of the final revision's netlist and its utilization against 54% |
+| `make final-synth`, `make final-patch`, `make final-eco`, `make final-layout`, `make final-gds`, `make final-views` | the final revision as an ECO on `build/rach/final.odb`: synthesis of the patched tree, the changed cones copied into the base database, placed from their neighbours and repaired on placement estimates, two eco rounds, fill, extraction at three corners, reports, GDS and hand-off views, all in `build/rach_final/` |
+| `make final-scan-flush`, `make final-check-utilization`, `make final-check-clocks`, `make final-signoff` | the scan flush of the final revision's netlist, its utilization against 54%, its clock check, and all of them beside its `signoff run` |
 
 Each stage is redone when the content of its inputs changes. The thread count is
 set by `THREADS` (default 8), and `make ci` runs its simulations on
 `CI_QUICK_JOBS` (default 9), the final revision's checks on `CI_FINAL_JOBS`
 (default 2) and the flow on `CI_THREADS` (default 2).
 
-The hand-off views are written to `build/rach/views/`. The block is one flat
+The hand-off views are written to `build/rach/views/` and, for the final
+revision, to `build/rach_final/views/`. The block is one flat
 level with no hardened partition, so flat timing across a hierarchy does not
 apply: the sign-off's own timing check is the flat timing (`make flat-timing`
 says so).
