@@ -732,6 +732,20 @@ foreach net [$block getNets] {
     }
 }
 
+# The nets from the clock ports to their root buffers are routed again
+# whole. Both tries of run F2's first eco round stopped on clk_core open at
+# the pin of its root buffer (wire25718, DRT-0206) in the router's last
+# passes, with the base's route of the net kept up to the Metal4 via above
+# that pin. The cause is not found, and clock cells made FIRM for the round
+# did not help.
+set clock_ports 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr clock_ports
+}
+
 # The diode repair names each new diode from a count of the ones there are,
 # and stopped on a name that was taken (SIGSEGV in setDiodeLoc) once the
 # patch had removed diodes from the middle of the numbering. The diodes are
@@ -746,25 +760,6 @@ foreach name $diodes {
 }
 for {set index 0} {$index < [llength $diodes]} {incr index} {
     [$block findInst "diode_renumbered_$index"] rename "ANTENNA_[expr {$index + 1}]"
-}
-
-# Clock tree cells are made FIRM, so that the eco rounds' legalization
-# leaves them and their wires where they are. In the first try of run F2 the
-# round's router stopped on clk_core open at the pin of its root buffer
-# (wire25718, DRT-0206) after 65 minutes. The cause is not found, and the
-# root buffer did not move when the round's repair and legalization were
-# replayed.
-set clock_cells 0
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-            $inst setPlacementStatus FIRM
-            incr clock_cells
-            break
-        }
-    }
 }
 
 set cells_after 0
@@ -790,6 +785,6 @@ foreach kind {slew capacitance fanout} {
 }
 puts $report [format "%-28s %8d" "base cells sized back" $base_sized_back]
 puts $report [format "%-28s %8d" "base cells sized for setup" $base_sized]
-puts $report [format "%-28s %8d" "clock cells kept in place" $clock_cells]
+puts $report [format "%-28s %8d" "clock port nets unrouted" $clock_ports]
 close $report
 write_db $out/patch.odb
