@@ -95,7 +95,7 @@ and against its bench:
 | Coverage | 90% of lines and of branches | 99.6% of lines, 98.8% of branches (same run) | met |
 | Equivalence and frozen pins | the final database equals its synthesis, pins and outline unchanged | equiv 6 of 6 and frozen 4 of 4 items on F1's final database (`signoff run --only equiv,frozen`) | met |
 | Utilization | near 54% | 52.36% (F1, against its check's 54% within one point) | open |
-| Layout, timing, sign-off | as the base | F1's final database: func setup -24.095 ns at the slow corner, hold -0.106 ns; slews up to 6.24 ns on copied nets left unbuffered; no sign-off beyond equiv and frozen | open |
+| Layout, timing, sign-off | as the base | F1's final database: func setup -24.095 ns at the slow corner, hold -0.106 ns; slews up to 6.24 ns on copied nets left unbuffered; no sign-off beyond equiv and frozen. F2 on R9's database: -0.260 ns and no pin over a slew or capacitance limit on placement estimates after the patch's repair; its first eco round stopped twice on an open clock net (DRT-0206) | open |
 
 ## Open items
 
@@ -109,13 +109,16 @@ The open rows stand in `signoff/pending` with their figures and reasons:
 - `clk_core` skew: 0.305 ns against 0.30 ns (R9). R8 read 0.278 ns; the move
   of the trunks to Metal4 and Metal5 made the earliest registers 0.035 ns
   earlier and the latest only 0.008 ns.
-- Final revision: its ECO stage ran once, on run R8's database (run F1). Its
-  final database passes equivalence and the frozen pins, but misses setup by
-  24 ns and slew by 3.7 ns, because the copied cones keep the synthesis
-  netlist's unbuffered fanout (up to 186) until the one eco round, which
-  repairs them before they have wires. No views or full sign-off of the
-  final revision exist, `make signoff` does not build it, and its
-  utilization is 52.36% against about 54%. Release 1.0 is not declared.
+- Final revision: its ECO ran whole once, on run R8's database (run F1),
+  whose final database passes equivalence and the frozen pins but misses
+  setup by 24 ns and slew by 3.7 ns on the copied cones' unbuffered fanout.
+  Run F2 on R9's database places the new cells from their neighbours and
+  repairs them on placement estimates before any routing (-0.260 ns, no pin
+  over a slew or capacitance limit), but its first eco round stopped twice
+  on `clk_core` open at the pin of its root buffer (DRT-0206), for a cause not
+  found. No views or full sign-off of the final revision exist yet, and its
+  utilization is 52.36% against about 54%, because the drop's logic is
+  smaller than its estimate. Release 1.0 is not declared.
 - Run time: the base alone takes about 4 hours through sign-off; the final
   revision's ECO, which still has to join `make signoff`, must fit in the
   remaining 2 hours.
@@ -152,6 +155,14 @@ The open rows stand in `signoff/pending` with their figures and reasons:
   and GDS follow.
 - CI runs the final revision's own bench and its early checks on its
   synthesized netlist (`make final-ci`) beside the other parts.
+- The final revision's patch seeds each new cell at the mean of its placed
+  neighbours and spreads the new cells at the base's density, and then
+  buffers and sizes the new and changed nets on placement estimates (run F2,
+  `runs/final_eco2.rst`). On R9's database the legalized HPWL is 5.86 m
+  against 6.55 m in the incremental mode, and the patched database reads
+  -0.260 ns on estimates. The final revision takes the base's two eco
+  rounds, has its own hand-off views, and `make signoff` builds and signs
+  off both revisions.
 
 ## Weaknesses found and not yet mended
 
@@ -172,12 +183,14 @@ The open rows stand in `signoff/pending` with their figures and reasons:
 - Since the `+then` change, every run of the final bench draws slightly
   different random stimulus; the workload's cycle figure moved from 98,856 to
   99,526, for a cause not pinned down.
-- The final revision's ECO adds 28% to the routed wire of run R8's
-  database, and its first eco round's detailed routing began with 42,493
-  violations (run F1). The copied cones keep the final netlist's unbuffered
-  fanout until that round's repair, and the placer spreads them into free
-  sites away from the loop filter. `make signoff` does not yet build the
-  final revision.
+- The final revision's first eco round breaks the base's route of
+  `clk_core` at the pin of its root buffer in its router's last passes
+  (DRT-0206, run F2), with the clock cells in place or FIRM alike. The patch
+  now routes the clock port nets again whole, which has not yet been seen
+  through.
+- The patch hangs each new flop on the scan-enable net of the flop that it
+  follows, and one leaf drives 24 scan-enable pins in F2. The func mode holds
+  `scan_en` at 0, so the patch's repair does not see these nets.
 - The cone comparison takes a pair that random patterns cannot tell apart only
   after a SAT proof, which ABC may leave undecided on a large cone. Such a
   cone is then copied, which is safe but adds cells.
