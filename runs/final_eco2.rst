@@ -134,9 +134,27 @@ For the second try the patch made the 3,222 clock tree cells FIRM, so that
 the round's legalization would leave them in place. The round routed from
 29,770 violations to 65 in four passes and stopped on the same net at the
 same pin in its guides pass, after 53 minutes. The cause
-is still not found. For the third try, which is running, the patch takes the
-wires off the two nets from the clock ports to their root buffers, so that
-the round routes them whole, and the clock cells are placed as before.
+is still not found. For the third try the patch takes the wire off
+``clk_core`` from its port to its root buffer, so that the round routes the
+net whole, and the clock cells are placed as before. The net of
+``clk_ring`` loses its wire anyway, because its pins change. The patch
+drops its antenna diode, since it takes a net that a port drives for one
+without a driver.
+
+The third try routed to 0 violations in 17 passes, the last ones on the
+guides and on stubborn tiles, without the open::
+
+    [INFO DRT-0199]   Number of violations = 29142.
+    [INFO DRT-0199]   Number of violations = 8713.
+    [INFO DRT-0199]   Number of violations = 8527.
+    [INFO DRT-0199]   Number of violations = 107.
+    [INFO DRT-0199]   Number of violations = 7.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 51 net violations.
+    [INFO GRT-0015] Inserted 81 diodes.
+
+Its routed wire was 6,706,604 um, 16% more than R9's 5.77 m (F1: 28%). The
+round was routing again after the diodes when this record was written.
 
 5. Stages
 =========
@@ -152,7 +170,7 @@ patch               277-325 s   126,290 cells, HPWL 5.96 m after repair
 extract_patch       85 s        slow and fast
 eco_round1, try 1   3,900 s     stopped on clk_core (DRT-0206) in the last routing pass
 eco_round1, try 2   3,200 s     the same, with the clock cells FIRM
-eco_round1, try 3   running     with the clock port nets routed again whole
+eco_round1, try 3   running     0 violations after 52 minutes, 51 antenna nets, 81 diodes
 ==================  ==========  ===============================================================
 
 The patch stage takes 5 minutes against F1's 65 s, mostly in the repair. A
@@ -202,13 +220,13 @@ drop's logic is smaller than its estimate. The specification expects about
 7. Open items
 =============
 
-- The first eco round has not ended on this patch. Its router breaks the
-  base's route of ``clk_core`` at the root buffer's pin in its last passes
-  (DRT-0206), twice, and the cause is not found. The third try runs with the
-  clock port nets routed whole, and the second round, final, extraction,
-  GDS, views, the scan flush, the clock check and the sign-off
-  (``signoff run signoff/rach_final.toml -j 4``) follow it in the
-  background.
+- The first eco round had not ended when this was recorded. Its router broke
+  the base's route of ``clk_core`` at the root buffer's pin in its last
+  passes (DRT-0206) twice, for a cause not found. The third try, with the
+  net routed whole, routed to 0 violations, and the second round, final,
+  extraction, GDS, views, the scan flush, the utilization and clock checks
+  and the sign-off (``signoff run signoff/rach_final.toml -j 4``) follow it.
+  Their figures are not in this record.
 - On global routes the patched database reads -2.384 ns against R9's
   -1.379 ns. The worst paths run through the loop filter's new adders
   (``msg3.loop_filter.step_carrier[0]`` to ``msg3.loop_filter.rate[1][8]``)
@@ -216,9 +234,14 @@ drop's logic is smaller than its estimate. The specification expects about
   rounds repair setup by sizing and pin swaps alone.
 - The patch hangs each new flop on the scan-enable net of the flop that it
   follows, and one leaf now drives 24 scan-enable pins. The func mode holds
-  ``scan_en`` at 0, so the repair does not see these nets. The shift mode's
-  fanout is not checked yet. Repairing the patch's nets with ``scan_en``
-  free would buffer them.
+  ``scan_en`` at 0, so the repair does not see these nets. In the shift mode
+  on placement estimates, 210 driver pins of the patched database are over
+  the fanout limit of 8 (R9's database: 4), and none over a slew or
+  capacitance limit. Repairing the patch's nets with ``scan_en`` free would
+  buffer them.
 - The 30 base cells that the patch's setup repair sized count as resized in
   the frozen check, and the cells that the legalizer moved for them as moved.
+- The patch removes the antenna diodes of nets that a port drives, as if
+  they had no driver (``clk_ring``'s among them). The eco rounds' antenna
+  repair adds diodes where the check asks for them.
 - ``make signoff`` with both revisions was not run whole.

@@ -95,7 +95,7 @@ and against its bench:
 | Coverage | 90% of lines and of branches | 99.6% of lines, 98.8% of branches (same run) | met |
 | Equivalence and frozen pins | the final database equals its synthesis, pins and outline unchanged | equiv 6 of 6 and frozen 4 of 4 items on F1's final database (`signoff run --only equiv,frozen`) | met |
 | Utilization | near 54% | 52.36% (F1, against its check's 54% within one point) | open |
-| Layout, timing, sign-off | as the base | F1's final database: func setup -24.095 ns at the slow corner, hold -0.106 ns; slews up to 6.24 ns on copied nets left unbuffered; no sign-off beyond equiv and frozen. F2 on R9's database: -0.260 ns and no pin over a slew or capacitance limit on placement estimates after the patch's repair; its first eco round stopped twice on an open clock net (DRT-0206) | open |
+| Layout, timing, sign-off | as the base | F1's final database: func setup -24.095 ns at the slow corner, hold -0.106 ns; slews up to 6.24 ns on copied nets left unbuffered; no sign-off beyond equiv and frozen. F2 on R9's database: -0.260 ns and no pin over a slew or capacitance limit on placement estimates after the patch's repair; its first eco round stopped twice on an open clock net (DRT-0206), and a third try with that net routed whole reached 0 violations | open |
 
 ## Open items
 
@@ -116,7 +116,8 @@ The open rows stand in `signoff/pending` with their figures and reasons:
   repairs them on placement estimates before any routing (-0.260 ns, no pin
   over a slew or capacitance limit), but its first eco round stopped twice
   on `clk_core` open at the pin of its root buffer (DRT-0206), for a cause not
-  found. No views or full sign-off of the final revision exist yet, and its
+  found, and a third try with that net routed whole reached 0 violations.
+  No views or full sign-off of the final revision exist yet, and its
   utilization is 52.36% against about 54%, because the drop's logic is
   smaller than its estimate. Release 1.0 is not declared.
 - Run time: the base alone takes about 4 hours through sign-off; the final
@@ -186,8 +187,8 @@ The open rows stand in `signoff/pending` with their figures and reasons:
 - The final revision's first eco round breaks the base's route of
   `clk_core` at the pin of its root buffer in its router's last passes
   (DRT-0206, run F2), with the clock cells in place or FIRM alike. The patch
-  now routes the clock port nets again whole, which has not yet been seen
-  through.
+  now routes that net again whole, and the third try's routing reached 0
+  violations, but the cause is not known.
 - The patch hangs each new flop on the scan-enable net of the flop that it
   follows, and one leaf drives 24 scan-enable pins in F2. The func mode holds
   `scan_en` at 0, so the patch's repair does not see these nets.
