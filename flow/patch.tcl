@@ -4,6 +4,7 @@
 
 source flow/load.tcl
 
+read_corners
 read_db $::env(BASE_DIR)/final.odb
 source $out/cones.tcl
 
@@ -290,22 +291,57 @@ if {[llength $floating]} {
 # ----------------------------------------------------------------------------
 # Placement of the new cells
 # ----------------------------------------------------------------------------
-# The base cells are locked and the new ones placed around them by the
-# global placer's incremental mode, which spreads them into free sites. Set
-# at the mean of their pins instead, they piled up beside the loop filter,
-# and global routing of the eco round was still working on the overflow
-# after 30 minutes.
+# The base cells are locked, each new cell starts at the mean of its placed
+# neighbours, and the global placer spreads the new cells from there to the
+# base's density. Its incremental mode takes the target density down to the
+# movable cells' share of the free area (0.15), and in run F1 it spread them
+# over the whole die, with 28% more routed wire. Set at the mean alone and
+# legalized, they piled up beside the loop filter, and global routing of the
+# eco round was still working on the overflow after 30 minutes.
 set movable [dict create]
 foreach inst $new_cells {
     dict set movable $inst 1
     $inst setPlacementStatus NONE
 }
+set locked {}
 foreach inst [$block getInsts] {
     if {![dict exists $movable $inst] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
 }
-global_placement -incremental -density $place_density -skip_io
+
+# Cells of copied cones that read only other new cells are seeded in later
+# passes. Nets of more than 40 pins would pull everything to the middle.
+set seeded [dict create]
+for {set pass 0} {$pass < 8 && [dict size $seeded] < [llength $new_cells]} {incr pass} {
+    foreach inst $new_cells {
+        if {[dict exists $seeded $inst]} continue
+        set x 0.0
+        set y 0.0
+        set neighbours 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} continue
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst || ([dict exists $movable $neighbour] && ![dict exists $seeded $neighbour])} continue
+                lassign [centre_of $neighbour] nx ny
+                set x [expr {$x + $nx}]
+                set y [expr {$y + $ny}]
+                incr neighbours
+            }
+        }
+        if {$neighbours == 0} continue
+        $inst setLocation [expr {round($x / $neighbours)}] [expr {round($y / $neighbours)}]
+        $inst setPlacementStatus PLACED
+        dict set seeded $inst 1
+    }
+}
+if {[dict size $seeded] < [llength $new_cells]} {
+    error "patch: [expr {[llength $new_cells] - [dict size $seeded]}] new cells without a placed neighbour"
+}
+global_placement -skip_initial_place -density $place_density -skip_io
 
 # Loads on base nets move to the nearest net of the same signal
 proc signal_nets {net} {
@@ -564,17 +600,115 @@ puts "patch: $clock_buffers leaf buffers added"
 # ----------------------------------------------------------------------------
 # Legalization
 # ----------------------------------------------------------------------------
-# The base cells stay locked while the new ones find their sites, and are
+# The base cells stay locked until the repair below is legalized too, and are
 # placed again after, so that later legalization may move them as before
 detailed_placement -max_displacement {2000 500}
 check_placement -verbose
-foreach inst [$block getInsts] {
-    if {![dict exists $movable $inst] && [$inst getPlacementStatus] eq "LOCKED"
-        && [dict get $status_before $inst] eq "PLACED"} {
-        $inst setPlacementStatus PLACED
+global_connect
+
+# ----------------------------------------------------------------------------
+# Repair of the new nets on placement estimates
+# ----------------------------------------------------------------------------
+# The final netlist carries no buffers, and its copied cones drive up to 186
+# loads. In run F1 they reached the eco round unbuffered, whose repair timed
+# them without wires, and the final database missed setup by 24 ns. They are
+# buffered and sized here, before any routing. The design repair leaves
+# every base cell and every net whose pins did not change alone.
+set_wire_parasitics
+read_constraints_after_tree $sdc_func -placement
+read_sdc constraints/rach_func_mode.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+
+set kept_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} continue
+    set name [$net getName]
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} {
+        $net setDoNotTouch 1
+        lappend kept_nets $net
     }
 }
+
+# A base cell that loads a new net stays open to the repair, which can't put
+# a buffer in front of a kept pin (RSZ-3006)
+set kept_cells {}
+set base_masters [dict create]
+foreach inst $locked {
+    if {[$inst isDoNotTouch]} continue
+    dict set base_masters $inst [[$inst getMaster] getName]
+    set boundary 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && ![$net isDoNotTouch]} {
+            set boundary 1
+            break
+        }
+    }
+    if {!$boundary} {
+        $inst setDoNotTouch 1
+        lappend kept_cells $inst
+    }
+}
+
+# Pins over their slew, capacitance and fanout limits in the check's report
+proc limit_violations {file} {
+    set counts [dict create slew 0 capacitance 0 fanout 0]
+    set kind ""
+    set source [open $file]
+    foreach line [split [read $source] \n] {
+        if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} continue
+        if {$kind ne "" && [string match *VIOLATED* $line]} { dict incr counts $kind }
+    }
+    close $source
+    return $counts
+}
+
+report_stage patch_start
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/patch_start_drv.rpt
+set start_violations [limit_violations $out/reports/patch_start_drv.rpt]
+
+# Margins as in the eco rounds, so that the routed wires still fit
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+
+# A locked base cell that the repair sized up may overlap its neighbours, and
+# the legalizer can't move it, so each one gets its own size back. Its net is
+# buffered all the same.
+set base_sized_back 0
+dict for {inst master} $base_masters {
+    if {[[$inst getMaster] getName] eq $master} continue
+    $inst swapMaster [$db findMaster $master]
+    incr base_sized_back
+}
+estimate_parasitics -placement
+
+# The fanout repair leaves chains of four or five sg13g2_buf_1 on some nets,
+# so setup repair may buffer and size any cell on a failing path. A kept net
+# stops its buffering (ODB-0372), so nothing is kept now. On placement
+# estimates the base alone meets setup (+0.52 ns on run R9), so the paths
+# that it changes run through new logic. Base cells that it sizes are placed
+# again, so that the legalizer may move them.
+foreach net $kept_nets { $net setDoNotTouch 0 }
+foreach inst $kept_cells { $inst setDoNotTouch 0 }
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_gate_cloning \
+    -skip_last_gasp
+set base_sized 0
+dict for {inst master} $base_masters {
+    if {[[$inst getMaster] getName] eq $master} continue
+    $inst setPlacementStatus PLACED
+    incr base_sized
+}
+detailed_placement -max_displacement {2000 500}
+check_placement -verbose
 global_connect
+estimate_parasitics -placement
+
+report_stage patch
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/patch_drv.rpt
+set end_violations [limit_violations $out/reports/patch_drv.rpt]
+foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
 
 # ----------------------------------------------------------------------------
 # Changed nets
@@ -596,6 +730,20 @@ foreach net [$block getNets] {
         odb::dbWire_destroy $wire
         incr wires
     }
+}
+
+# The nets from the clock ports to their root buffers are routed again
+# whole. Both tries of run F2's first eco round stopped on clk_core open at
+# the pin of its root buffer (wire25718, DRT-0206) in the router's last
+# passes, with the base's route of the net kept up to the Metal4 via above
+# that pin. The cause is not found, and clock cells made FIRM for the round
+# did not help.
+set clock_ports 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr clock_ports
 }
 
 # The diode repair names each new diode from a count of the ones there are,
@@ -631,5 +779,12 @@ puts $report [format "%-28s %8d" "cells after" $cells_after]
 puts $report [format "%-28s %8d" "loads behind repair buffers" $moved_loads]
 puts $report [format "%-28s %8d" "nets changed" $changed]
 puts $report [format "%-28s %8d" "wires removed" $wires]
+foreach kind {slew capacitance fanout} {
+    puts $report [format "%-28s %8d %8d" "pins over $kind limit" [dict get $start_violations $kind] \
+        [dict get $end_violations $kind]]
+}
+puts $report [format "%-28s %8d" "base cells sized back" $base_sized_back]
+puts $report [format "%-28s %8d" "base cells sized for setup" $base_sized]
+puts $report [format "%-28s %8d" "clock port nets unrouted" $clock_ports]
 close $report
 write_db $out/patch.odb

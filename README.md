@@ -83,7 +83,7 @@ The base revision's targets against run R9 and its sign-off S9:
 | Power | recorded from the workload's activity | 99.1 mW at the typical corner (R9's sign-off IR logs) | recorded |
 | DRC, LVS | clean | DRC 3 of 3 items (S9, density not checked by the command); LVS 10 of 10 items (R9 and S9) | met |
 | Scan flush, reset | every chain flushed, no control output unknown after reset | 8 chains, 2,105 shift cycles; outputs known 200 cycles after reset (R9) | met |
-| Flow run time | whole `make signoff` within about six hours with both revisions | base flow to GDS 7,595 s (2.1 h), base sign-off about 2 h more (R9, S9); the final revision is not yet part of `make signoff` | open |
+| Flow run time | whole `make signoff` within about six hours with both revisions | base flow to GDS 7,595 s (2.1 h), base sign-off about 2 h more (R9, S9); `make signoff` builds the final revision too, but has not yet run whole with it | open |
 | CI | about 20 minutes | 21.8 minutes on a clean clone of 729d25d with an empty HOME, with S9's DRC and the final revision's eco round running beside it | met |
 
 The final revision's targets against run F1, its ECO on run R8's database,
@@ -95,7 +95,7 @@ and against its bench:
 | Coverage | 90% of lines and of branches | 99.6% of lines, 98.8% of branches (same run) | met |
 | Equivalence and frozen pins | the final database equals its synthesis, pins and outline unchanged | equiv 6 of 6 and frozen 4 of 4 items on F1's final database (`signoff run --only equiv,frozen`) | met |
 | Utilization | near 54% | 52.36% (F1, against its check's 54% within one point) | open |
-| Layout, timing, sign-off | as the base | F1's final database: func setup -24.095 ns at the slow corner, hold -0.106 ns; slews up to 6.24 ns on copied nets left unbuffered; no sign-off beyond equiv and frozen | open |
+| Layout, timing, sign-off | as the base | F1's final database: func setup -24.095 ns at the slow corner, hold -0.106 ns; slews up to 6.24 ns on copied nets left unbuffered; no sign-off beyond equiv and frozen. F2 on R9's database: -0.260 ns and no pin over a slew or capacitance limit on placement estimates after the patch's repair; its first eco round stopped twice on an open clock net (DRT-0206), and a third try with that net routed whole reached 0 violations | open |
 
 ## Open items
 
@@ -109,13 +109,17 @@ The open rows stand in `signoff/pending` with their figures and reasons:
 - `clk_core` skew: 0.305 ns against 0.30 ns (R9). R8 read 0.278 ns; the move
   of the trunks to Metal4 and Metal5 made the earliest registers 0.035 ns
   earlier and the latest only 0.008 ns.
-- Final revision: its ECO stage ran once, on run R8's database (run F1). Its
-  final database passes equivalence and the frozen pins, but misses setup by
-  24 ns and slew by 3.7 ns, because the copied cones keep the synthesis
-  netlist's unbuffered fanout (up to 186) until the one eco round, which
-  repairs them before they have wires. No views or full sign-off of the
-  final revision exist, `make signoff` does not build it, and its
-  utilization is 52.36% against about 54%. Release 1.0 is not declared.
+- Final revision: its ECO ran whole once, on run R8's database (run F1),
+  whose final database passes equivalence and the frozen pins but misses
+  setup by 24 ns and slew by 3.7 ns on the copied cones' unbuffered fanout.
+  Run F2 on R9's database places the new cells from their neighbours and
+  repairs them on placement estimates before any routing (-0.260 ns, no pin
+  over a slew or capacitance limit), but its first eco round stopped twice
+  on `clk_core` open at the pin of its root buffer (DRT-0206), for a cause not
+  found, and a third try with that net routed whole reached 0 violations.
+  No views or full sign-off of the final revision exist yet, and its
+  utilization is 52.36% against about 54%, because the drop's logic is
+  smaller than its estimate. Release 1.0 is not declared.
 - Run time: the base alone takes about 4 hours through sign-off; the final
   revision's ECO, which still has to join `make signoff`, must fit in the
   remaining 2 hours.
@@ -158,6 +162,14 @@ The open rows stand in `signoff/pending` with their figures and reasons:
   revision's bench plays it after `reset_commit`. On commit d581a8d the
   sign-off's bench, coverage (99.73% of lines, 99.04% of branches) and
   mutants (28 of 30, 16 of 20 in control logic) passed with S9's figures.
+- The final revision's patch seeds each new cell at the mean of its placed
+  neighbours and spreads the new cells at the base's density, and then
+  buffers and sizes the new and changed nets on placement estimates (run F2,
+  `runs/final_eco2.rst`). On R9's database the legalized HPWL is 5.86 m
+  against 6.55 m in the incremental mode, and the patched database reads
+  -0.260 ns on estimates. The final revision takes the base's two eco
+  rounds, has its own hand-off views, and `make signoff` builds and signs
+  off both revisions.
 
 ## Weaknesses found and not yet mended
 
@@ -176,12 +188,14 @@ The open rows stand in `signoff/pending` with their figures and reasons:
 - Since the `+then` change, every run of the final bench draws slightly
   different random stimulus; the workload's cycle figure moved from 98,856 to
   99,526, for a cause not pinned down.
-- The final revision's ECO adds 28% to the routed wire of run R8's
-  database, and its first eco round's detailed routing began with 42,493
-  violations (run F1). The copied cones keep the final netlist's unbuffered
-  fanout until that round's repair, and the placer spreads them into free
-  sites away from the loop filter. `make signoff` does not yet build the
-  final revision.
+- The final revision's first eco round breaks the base's route of
+  `clk_core` at the pin of its root buffer in its router's last passes
+  (DRT-0206, run F2), with the clock cells in place or FIRM alike. The patch
+  now routes that net again whole, and the third try's routing reached 0
+  violations, but the cause is not known.
+- The patch hangs each new flop on the scan-enable net of the flop that it
+  follows, and one leaf drives 24 scan-enable pins in F2. The func mode holds
+  `scan_en` at 0, so the patch's repair does not see these nets.
 - The cone comparison takes a pair that random patterns cannot tell apart only
   after a SAT proof, which ABC may leave undecided on a large cone. Such a
   cone is then copied, which is safe but adds cells.
@@ -262,21 +276,22 @@ its Python module, Python 3, GNU make and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the bound assertions and their cases, the flow through placement, `signoff run --early` on the placed database, the floorplan check, and the final revision's bench and early checks (`make final-ci`) |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/rach/` |
 | `make route`, `make eco`, `make final gds views` | the rest of the flow: resize (with a buffer at each SRAM read-data pin and at each far-driven SRAM input), clock trees, repair, global and detailed routing, two eco rounds on extracted parasitics, fill and supply connections, extraction at three corners, GDS and hand-off views (LEF, Liberty, netlist, SPEF, SDC) |
-| `make signoff` | everything from a clean checkout to GDS, the own checks (scan flush, reset, utilization, clocks, and each of them on a bad input), and `signoff run` in both modes; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | both revisions from a clean checkout to GDS, the own checks (scan flush, reset, utilization, clocks, and each of them on a bad input), and `signoff run` of each; the final revision's layout runs beside the base's sign-off, and its own sign-off goes to `build/signoff/rach_final`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make check-floorplan-case`, `make check-cases` | show the own checks failing on bad inputs |
 | `make assertions`, `make assertion-cases` | every run of the bench with the checkers of `tb/rach_assertions.sv` bound into the RTL, and each checker stopping a run on a forced fault |
 | `make picture`, `make picture-routed` | the pictures of `doc/images/` |
 | `python3 model/rach_model.py` | regenerates `tests/cases/` |
 | `make final-tree`, `make final-cases` | the final revision's sources (the frozen tree with the patches of `eco/`) in `build/final/tree`, and a check that its cases are what the patched model writes |
-| `make final-synth`, `make final-patch`, `make final-eco`, `make final-layout`, `make final-gds` | the final revision as an ECO on `build/rach/final.odb`: synthesis of the patched tree, the changed cones copied into the base database, one eco round, fill, extraction at three corners, reports and GDS, all in `build/rach_final/` |
-| `make final-scan-flush`, `make final-check-utilization` | the scan flush of the final revision's netlist and its utilization against 54% |
+| `make final-synth`, `make final-patch`, `make final-eco`, `make final-layout`, `make final-gds`, `make final-views` | the final revision as an ECO on `build/rach/final.odb`: synthesis of the patched tree, the changed cones copied into the base database, placed from their neighbours and repaired on placement estimates, two eco rounds, fill, extraction at three corners, reports, GDS and hand-off views, all in `build/rach_final/` |
+| `make final-scan-flush`, `make final-check-utilization`, `make final-check-clocks`, `make final-signoff` | the scan flush of the final revision's netlist, its utilization against 54%, its clock check, and all of them beside its `signoff run` |
 
 Each stage is redone when the content of its inputs changes. The thread count is
 set by `THREADS` (default 8), and `make ci` runs its simulations on
 `CI_QUICK_JOBS` (default 9), the final revision's checks on `CI_FINAL_JOBS`
 (default 2) and the flow on `CI_THREADS` (default 2).
 
-The hand-off views are written to `build/rach/views/`. The block is one flat
+The hand-off views are written to `build/rach/views/` and, for the final
+revision, to `build/rach_final/views/`. The block is one flat
 level with no hardened partition, so flat timing across a hierarchy does not
 apply: the sign-off's own timing check is the flat timing (`make flat-timing`
 says so).
