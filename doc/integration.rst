@@ -114,8 +114,8 @@ Static IR drop across the chip is held within 3% of VDD per rail. Of this, the
 block's share is 2% (24 mV at 1.2 V) from the feed points to the cell rails, and
 the chip keeps 1% for its own grid down to the TopMetal2 crossings over the
 block. The drop is analysed at the typical corner with the power of the
-functional workload. Run R9 read a worst drop of 1.37 mV on VDD (0.11%) and
-1.23 mV on VSS (0.10%) at 99.1 mW, against the block's share of 24 mV (2%).
+functional workload. Run R10 read a worst drop of 1.37 mV on VDD (0.11%) and
+1.23 mV on VSS (0.10%) at 100.3 mW, against the block's share of 24 mV (2%).
 The sign-off holds the block to the specification's 3%, and the share is
 compared here, not by a check.
 

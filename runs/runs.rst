@@ -33,6 +33,8 @@ R9     2026-12-25  9d7a57d     GDS, sign-off       -0.239     -9.6         +0.05
 R9b    2026-12-25  368af62     eco round 3         -0.054     -0.05        +0.052  n/a       n/a    n/a
 R9c    2026-12-25  9d7a57d     eco round 3         -0.054     -0.05        +0.053  n/a       n/a    n/a
 F2     2026-12-25  18c89e0     patch (final rev.)  -0.260     -5.3         -0.003  n/a       n/a    2,014,703 (2)
+B1     2026-12-25  a5b6f82     eco round 1         n/a        n/a          n/a     n/a       n/a    n/a
+R10    2026-12-25  1153a81     GDS, sign-off       -0.250     -10.1        +0.050  0         0      1,941,234 (2)
 =====  ==========  ==========  ==================  =========  ===========  ======  ========  =====  ===============
 
 (1) Synthesized area with the seven SRAMs. (2) Placed standard-cell area, no
@@ -44,7 +46,7 @@ first_route.rst, R2 in second_route.rst, R4 and R5 in third_route.rst, R6 in
 fourth_route.rst, C1 in clock_tree.rst, R7 in fifth_route.rst, T3 in
 final_synthesis.rst, T4 in retimed_flops.rst, O1 and C2 in outline.rst, R8 and E1 in
 whole_run.rst, C3 in clock_layers.rst, F1 in final_eco.rst, R9, R9b and R9c
-in ninth_run.rst, F2 in final_eco2.rst. Run R3's build was lost before its results were read, and it is
+in ninth_run.rst, F2 in final_eco2.rst, B1 and R10 in tenth_run.rst. Run R3's build was lost before its results were read, and it is
 not recorded. R2's DRC figure is the sign-off's marker count. Its sign-off
 figures were -0.760 ns of setup and +0.081 ns of hold. R4's WNS and TNS are the
 flow's, with ``scan_en`` free; its functional WNS is -0.277 ns, and the
@@ -74,3 +76,8 @@ F2 is the final revision's ECO on R9's database. Its figures are the patched
 database's in the func mode on placement estimates, since its first eco
 round stopped twice on an open clock net (DRT-0206) and a third try was
 still running when it was recorded.
+B1 ran the clock balance on R9's routed database and one eco round, and was
+judged by the own clock check alone. R10 ran commit a5b6f82 up to detailed
+routing and 1153a81 from the eco stage on. Its WNS and TNS are the flow's final
+report with ``scan_en`` free; the sign-off read +0.029 ns in the func mode,
+and its DRC figure is the sign-off's.

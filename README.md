@@ -10,25 +10,22 @@ one flat block (`rach_top`) in IHP SG13G2 at 118 MHz, with seven
 RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs, built with the project's own Yosys and
 OpenROAD scripts driven by make.
 
-![Routed layout of run R9](doc/images/routed.png)
+![Routed layout of run R10](doc/images/routed.png)
 
-The base revision's layout from run R9 has **SIGNOFF PASS** at level `rach`
-in both modes, from a second sign-off of its build folder; the design as a
-whole is not released. The last whole run, R9, ran `make signoff`
-on a clean clone of commit 9d7a57d with an empty build folder
-(`runs/ninth_run.rst`). Its sign-off process was stopped by the machine's
-out-of-memory killer during DRC, after every other check had ended: slack,
-electrical and rtl found nothing left under their pending rows from run R8,
-and all other checks passed. Run S9 then ran `signoff run --record` on R9's
-build folder, with those three rows taken out of the pending list:
-**SIGNOFF PASS rach** (28 checks passed, DRC 3 of 3 items, in 89
-minutes).
-The own clock check misses skew by 5 ps and insertion delay by 2 ps at the
-slow corner. The figures in the tables below are R9's and S9's unless a row
-names another run. Commits after 9d7a57d change no stage of the base flow
-that R9 ran. They add the final revision's targets and bench, CI's final
-revision checks, options of the own clock and utilization checks, and the
-pending list.
+The base revision has **SIGNOFF PASS** at level `rach` in both modes from
+run R10, a whole `make signoff` from a clean clone with an empty build folder
+(`runs/tenth_run.rst`). R10 ran commit a5b6f82 up to detailed routing and
+commit 1153a81 from the eco stage on, since the clone was moved while it
+routed and the later commit changes only the clock balance, which no earlier
+stage reads. Of the project's own checks, scan flush, reset, utilization,
+clock skew and the SRAM clock leads pass; the clock insertion delay misses its
+target by 6 ps (2.506 ns against 2.5 ns) and stands in `signoff/pending` after
+four attempts. The design as a whole is not released: the final revision has
+no full sign-off yet. The figures in the tables below are R10's unless a row
+names another run. Later commits add the bench run `reset_defaults` (which
+changes the design file that synthesis reads, but no RTL), the final
+revision's patch and views, a `make signoff` rule that builds and signs off
+both revisions and has not run yet, and these records.
 
 ## RTL freeze
 
@@ -65,25 +62,25 @@ The base revision's targets against run R9 and its sign-off S9:
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Core clock, slow and fast corners, routed | no negative slack | func setup +0.143 ns (slow), hold +0.078 ns (fast); shift setup +18.731 ns, hold +0.078 ns (R9's sign-off timing; S9 slack 36 of 36 items) | met |
-| Size | planned 92,000 cells; size check at most 1.5 times | 90,325 cells synthesized (R9; size check 2 of 2 items) | met |
+| Core clock, slow and fast corners, routed | no negative slack | func setup +0.029 ns (slow), hold +0.078 ns (fast); shift setup +18.730 ns, hold +0.078 ns (R10's sign-off timing, slack 36 of 36 items; R9 read +0.143 ns of func setup) | met |
+| Size | planned 92,000 cells; size check at most 1.5 times | 90,325 cells synthesized (R10; size check 2 of 2 items) | met |
 | Outline | die area 4,250,000 to 4,290,000 um2, aspect 3.6 to 4.4 | 4,284,071 um2, 3.965 (floorplan check) | met |
 | Correlator lanes | 1 or 2, nearer the planned size | 1 | set |
 | rep_cycles x lanes | at most 384 | 384 x 1 = 384 (bench) | met |
 | Refinement loop | at most 24 cycles | 21 in the workload, 24 with four carriers' pilots back to back (bench) | met |
-| Coverage | 90% of lines and of branches | S9, 3 of 3 items | met |
-| Mutants | 26 of 30, and 14 of 20 in control logic | R9's sign-off, 2 of 2 items (survivors 5, 22, 92, 96, 101, 106) | met |
-| Utilization | 50% of the core less the SRAMs | 50.00% (R9, 90,318 cells with scan) | met |
-| `clk_core` skew | at most 0.30 ns | 0.305 ns over 13,820 registers (R9, slow corner) | open |
-| `clk_core` insertion delay | at most 2.5 ns | 2.502 ns (R9, slow corner) | open |
-| SRAM clock lead | 0.70 to 1.30 ns ahead of the input registers at the slow corner, 0.30 to 0.70 at the fast | 0.947 to 1.272 ns slow, 0.411 to 0.550 ns fast (R9) | met |
-| Slew and capacitance | within the kit's limits | no pin over (S9 electrical, 19 of 19 items) | met |
-| RTL check | every register's next state as in the RTL | 8 of 8 items in R9's sign-off (16 of 45,047 points on random runs) | met |
-| Static IR drop | within 3% per rail, 2% for the block | 1.37 mV on VDD (0.11%) and 1.23 mV on VSS (0.10%) at 271 and 276 feed points (R9's sign-off IR logs) | met |
-| Power | recorded from the workload's activity | 99.1 mW at the typical corner (R9's sign-off IR logs) | recorded |
-| DRC, LVS | clean | DRC 3 of 3 items (S9, density not checked by the command); LVS 10 of 10 items (R9 and S9) | met |
-| Scan flush, reset | every chain flushed, no control output unknown after reset | 8 chains, 2,105 shift cycles; outputs known 200 cycles after reset (R9) | met |
-| Flow run time | whole `make signoff` within about six hours with both revisions | base flow to GDS 7,595 s (2.1 h), base sign-off about 2 h more (R9, S9); `make signoff` builds the final revision too, but has not yet run whole with it | open |
+| Coverage | 90% of lines and of branches | R10's sign-off, 3 of 3 items | met |
+| Mutants | 26 of 30, and 14 of 20 in control logic | R10's sign-off, 2 of 2 items (survivors 5, 22, 92, 96, 101, 106) | met |
+| Utilization | 50% of the core less the SRAMs | 50.00% (R10, 90,318 cells with scan) | met |
+| `clk_core` skew | at most 0.30 ns | 0.281 ns over 13,820 registers (R10, slow corner; R9 0.305 ns) | met |
+| `clk_core` insertion delay | at most 2.5 ns | 2.506 ns (R10, slow corner; R9 2.502 ns) | open |
+| SRAM clock lead | 0.70 to 1.30 ns ahead of the input registers at the slow corner, 0.30 to 0.70 at the fast | 0.950 to 1.271 ns slow, 0.413 to 0.550 ns fast (R10) | met |
+| Slew and capacitance | within the kit's limits | no pin over (R10's sign-off, electrical 19 of 19 items) | met |
+| RTL check | every register's next state as in the RTL | 7 of 7 items in R10's sign-off (16 of 45,047 points on random runs) | met |
+| Static IR drop | within 3% per rail, 2% for the block | 1.37 mV on VDD (0.11%) and 1.23 mV on VSS (0.10%) at 271 and 276 feed points (R10's sign-off IR logs) | met |
+| Power | recorded from the workload's activity | 100.3 mW at the typical corner (R10's sign-off) | recorded |
+| DRC, LVS | clean | DRC 3 of 3 items (density not checked by the command); LVS 10 of 10 items (R10's sign-off) | met |
+| Scan flush, reset | every chain flushed, no control output unknown after reset | 8 chains, 2,105 shift cycles; outputs known 200 cycles after reset (R10) | met |
+| Flow run time | whole `make signoff` within about six hours with both revisions | base flow to GDS 10,619 s and sign-off 5,721 s, 4.5 h in all, with other runs beside it (R10); `make signoff` builds the final revision too since commit ee6c0bf, but has not yet run whole with it | open |
 | CI | about 20 minutes | 21.8 minutes on a clean clone of 729d25d with an empty HOME, with S9's DRC and the final revision's eco round running beside it | met |
 
 The final revision's targets against run F1, its ECO on run R8's database,
@@ -101,14 +98,14 @@ and against its bench:
 
 The open rows stand in `signoff/pending` with their figures and reasons:
 
-- `clk_core` insertion delay: 2.502 ns against 2.5 ns at the slow corner (R9).
-  It reads 2.208 ns on placement estimates and 2.261 ns on global routes, and
-  extraction adds 0.24 ns whose cause is not found. Three attempts have not
-  closed it: the reworked balancing (R7), trunk repeaters 600 um apart (R8,
-  2.510 ns) and trunks on Metal4 and Metal5 (R9, 2.502 ns).
-- `clk_core` skew: 0.305 ns against 0.30 ns (R9). R8 read 0.278 ns; the move
-  of the trunks to Metal4 and Metal5 made the earliest registers 0.035 ns
-  earlier and the latest only 0.008 ns.
+- `clk_core` insertion delay: 2.506 ns against 2.5 ns at the slow corner
+  (R10; R9 read 2.502 ns). The latest registers lie behind
+  `msg3.channel_estimate` gate_cell_6. The routed clock balance took the
+  trim buffer from six of the eight late groups, but kept this one's, since
+  its operand registers end the block's worst setup paths and its trim moves
+  them by 0.19 ns. Four attempts have not closed it: the reworked balancing
+  (R7), trunk repeaters 600 um apart (R8, 2.510 ns), trunks on Metal4 and
+  Metal5 (R9, 2.502 ns) and the routed clock balance (R10, 2.506 ns).
 - Final revision: its ECO ran whole once, on run R8's database (run F1),
   whose final database passes equivalence and the frozen pins but misses
   setup by 24 ns and slew by 3.7 ns on the copied cones' unbuffered fanout.
@@ -116,67 +113,44 @@ The open rows stand in `signoff/pending` with their figures and reasons:
   repairs them on placement estimates before any routing (-0.260 ns, no pin
   over a slew or capacitance limit), but its first eco round stopped twice
   on `clk_core` open at the pin of its root buffer (DRT-0206), for a cause not
-  found, and a third try with that net routed whole reached 0 violations.
-  No views or full sign-off of the final revision exist yet, and its
+  found, and a third try with that net routed whole reached 0 violations
+  and was stopped unfinished at the end of the session. No final database,
+  views or full sign-off of the final revision exist yet, and its
   utilization is 52.36% against about 54%, because the drop's logic is
   smaller than its estimate. Release 1.0 is not declared.
-- Run time: the base alone takes about 4 hours through sign-off; the final
-  revision's ECO, which still has to join `make signoff`, must fit in the
-  remaining 2 hours.
+- Run time: `make signoff` now builds and signs off both revisions, and has
+  not yet run whole. The base alone took 10,619 s to GDS in R10 with other runs
+  beside it, and 5,721 s for its sign-off.
 
-## Changes since run R8
+## Changes since run R9
 
-- Clock nets that drive buffers are routed on Metal4 and Metal5 (run C3,
-  `runs/clock_layers.rst`). 93% of R9's trunk wire lies there, against 38% in
-  R8; the routed insertion delay moved from 2.510 to 2.502 ns.
-- The eco rounds split a net whose far loads leave it over its slew or
-  capacitance limit after repair: a buffer halfway to them. R9's first round
-  split 26 nets, and the sign-off found no pin over its limit.
-- Run T4's RTL and the eco rounds with `scan_en` at 0 went through a whole
-  run: the RTL check and setup passed in R9.
-- A third eco round, with and without a sizing step for weak buffers, was
-  tried on copies of R9's build (runs R9b and R9c) and taken out again,
-  because the flow's own reading of the func mode fell from -0.018 to
-  -0.054 ns while the sign-off had read R9 at +0.143 ns.
-- The own clock check reads global-route parasitics (`CHECK_SPEF=global_route`),
-  and `scripts/clock_wire_layers.tcl` gives the routed clock wire by layer.
-- Final revision bench: a run can play a second case after a fresh power-on
-  (`+then=NAME`), so that its twelve runs carry the base's table,
-  backpressure and ranges cases. By its own runs alone the mutant check
-  catches 29 of 30 mutants and 16 of 20 in control logic, against 27 and 12
-  before.
-- Final revision ECO stage (`make final-synth` to `make final-gds`, run F1,
-  `runs/final_eco.rst`): the final RTL is synthesized by the base's script,
-  registers are paired by name, cones that differ from the base's are found
-  by structure, random patterns and a SAT proof (the structural
-  correspondence of "Incremental Logic Rectification", section IV), and only
-  those are copied into the base database. New flops become scan flops in the
-  nearest chain and hang on nearby leaf clock buffers, the new cells are
-  placed around the locked base cells, and one eco round, fill, extraction
-  and GDS follow.
-- CI runs the final revision's own bench and its early checks on its
-  synthesized netlist (`make final-ci`) beside the other parts.
+- A clock balance on the routed extraction runs ahead of the first eco round
+  (`flow/clock_balance.tcl`, `runs/tenth_run.rst`). It removes trim buffers
+  from late groups and puts a leaf buffer's twin in front of early leaves,
+  wherever setup, hold in both modes and the SRAM leads allow the move
+  without a repair. R10's skew fell from R9's 0.305 ns to 0.281 ns.
 - The base bench has a twelfth run, `+test=reset_defaults`, whose LLRs after
   a core reset and after both resets lie inside the 8-bit range, so that the
   demapper shift in force is checked and not only the LLR signs. The final
   revision's bench plays it after `reset_commit`. On commit d581a8d the
   sign-off's bench, coverage (99.73% of lines, 99.04% of branches) and
-  mutants (28 of 30, 16 of 20 in control logic) passed with S9's figures.
+  mutants (28 of 30, 16 of 20 in control logic) passed.
 - The final revision's patch seeds each new cell at the mean of its placed
   neighbours and spreads the new cells at the base's density, and then
   buffers and sizes the new and changed nets on placement estimates (run F2,
   `runs/final_eco2.rst`). On R9's database the legalized HPWL is 5.86 m
   against 6.55 m in the incremental mode, and the patched database reads
   -0.260 ns on estimates. The final revision takes the base's two eco
-  rounds, has its own hand-off views, and `make signoff` builds and signs
-  off both revisions.
+  rounds and has its own hand-off views (`make final-views`), and `make
+  signoff` builds and signs off both revisions. That rule has not run yet.
 
 ## Weaknesses found and not yet mended
 
-- R9's own sign-off process was killed by the out-of-memory killer, because
-  run S9, run R9c and the final revision's eco round ran beside it on the
-  same 47 GB machine. Its verdict comes from S9, a second sign-off of the same
-  build folder, not from the whole run itself.
+- R10's func setup margin at sign-off fell to +0.029 ns from R9's +0.143 ns.
+  The worst path runs from `detect.ingest.m3_addr[3]` to
+  `msg3.loop_filter.stamp[1][5]`, about 1.2 mm apart, and both ends' clock
+  arrivals lie within 4 ps of R9's, so the loss lies in the data path after
+  the eco rounds. Its cause was not traced.
 - The flow reads R9's func mode at -0.018 ns on its own extraction where the
   sign-off reads +0.143 ns, so the eco rounds chase endpoints that the
   sign-off passes, and a third round made the flow's reading worse (R9b,
