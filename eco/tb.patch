@@ -406,8 +406,8 @@ diff -ruN a/tb/rach_tb.sv b/tb/rach_tb.sv
        ring_read(8'(r), value);
        if ((value & READBACK_MASK[r]) != (config_snapshot[first][r] & READBACK_MASK[r])) same_first = 0;
        if ((value & READBACK_MASK[r]) != (config_snapshot[second][r] & READBACK_MASK[r])) same_second = 0;
-@@ -1122,19 +1137,110 @@
-     run_phase(3);
+@@ -1163,19 +1178,103 @@
+     play_phase(3);
    endtask
  
 +  // Runs a phase whose Msg3 a reset cuts after its first LLR beats (kind 0
@@ -417,21 +417,20 @@ diff -ruN a/tb/rach_tb.sv b/tb/rach_tb.sv
 +    bit cut;
 +    bit finished;
 +    int beats_seen;
++    int run;
 +    cut = 0;
 +    finished = 0;
 +    beats_seen = scoreboard.llr_beats_total;
++    run = start_phase(phase);
 +    fork
 +      begin
 +        fork
-+          begin
-+            run_phase(phase);
-+            finished = 1;
-+          end
-+          begin
-+            wait (cut);
-+          end
++          wait_phase(run);
++          wait (cut);
 +        join_any
 +        disable fork;
++        finished = phase_done[run];
++        stop_phase(run);
 +      end
 +      begin
 +        while (scoreboard.llr_beats_total < beats_seen + 40) @(posedge clk_core);
@@ -454,23 +453,17 @@ diff -ruN a/tb/rach_tb.sv b/tb/rach_tb.sv
 +  endtask
 +
 +  task automatic test_rate_reset();
-+    bit phase_done;
++    int run;
 +    int count;
 +    longint taken [$];
 +
-+    run_phase(0);
++    play_phase(0);
 +
 +    // core reset alone in a Msg3, with two placements waiting at the closed
 +    // command port, the second presented in the cycle after the first is taken
 +    reset_in_msg3(1, 0);
 +    repeat (3) @(posedge clk_core);
-+    phase_done = 0;
-+    fork
-+      begin
-+        run_phase(2);
-+        phase_done = 1;
-+      end
-+    join_none
++    run = start_phase(2);
 +    #(RESET_MINIMUM);
 +    rst_core_n = 1'b1;
 +    for (count = 1; count <= 200 && taken.size() < 2; count++) begin
@@ -487,17 +480,17 @@ diff -ruN a/tb/rach_tb.sv b/tb/rach_tb.sv
 +                       OPEN_FIRST, OPEN_LAST));
 +      end
 +    end
-+    while (!phase_done) @(posedge clk_core);
++    while (!phase_done[run]) @(posedge clk_core);
 +
 +    // ring reset alone in a Msg3, then the refreshed staging
 +    reset_in_msg3(3, 1);
 +    wait_refreshed();
-+    run_phase(4);
++    play_phase(4);
 +
 +    // both resets in a Msg3, then the reset values
 +    reset_in_msg3(5, 2);
 +    wait_core_ready();
-+    run_phase(6);
++    play_phase(6);
 +  endtask
 +
    // ==========================================================================
@@ -521,7 +514,7 @@ diff -ruN a/tb/rach_tb.sv b/tb/rach_tb.sv
        default:          test_script_only();
      endcase
  
-@@ -1146,6 +1252,17 @@
+@@ -1187,6 +1286,17 @@
        if (scoreboard.end_queue[c].size() != 0) fail($sformatf("Msg3 of carrier %0d still open at the end", c));
      end
      if (!tones.idle() || !commands.idle()) fail("drivers still busy at the end");

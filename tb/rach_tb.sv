@@ -711,6 +711,57 @@ module rach_tb;
   endtask
 
   // ==========================================================================
+  // Phase runner
+  // ==========================================================================
+  // Every phase of the script runs in a process of this loop, and a test only
+  // starts, awaits or stops it. Verilator inlines a task at each of its calls,
+  // and with run_phase called from 25 places the bench took 16 minutes to
+  // compile.
+
+  localparam int MAX_PHASE_RUNS = 64;
+
+  int     phase_requests [$];
+  int     phase_runs;
+  bit     phase_done [MAX_PHASE_RUNS];
+  process phase_process [MAX_PHASE_RUNS];
+
+  initial forever begin
+    int run;
+    int phase;
+    wait (phase_requests.size() != 0);
+    run = phase_runs++;
+    phase = phase_requests.pop_front();
+    if (run >= MAX_PHASE_RUNS) $fatal(1, "more than %0d phase runs", MAX_PHASE_RUNS);
+    fork
+      automatic int this_run = run;
+      automatic int this_phase = phase;
+      begin
+        phase_process[this_run] = process::self();
+        run_phase(this_phase);
+        phase_done[this_run] = 1'b1;
+      end
+    join_none
+  end
+
+  function automatic int start_phase(input int phase);
+    phase_requests.push_back(phase);
+    return phase_runs + phase_requests.size() - 1;
+  endfunction
+
+  task automatic wait_phase(input int run);
+    wait (phase_done[run]);
+  endtask
+
+  task automatic stop_phase(input int run);
+    wait (phase_process[run] != null);
+    if (!phase_done[run]) phase_process[run].kill();
+  endtask
+
+  task automatic play_phase(input int phase);
+    wait_phase(start_phase(phase));
+  endtask
+
+  // ==========================================================================
   // Resets
   // ==========================================================================
 
@@ -831,46 +882,39 @@ module rach_tb;
   // ==========================================================================
 
   task automatic test_script_only();
-    run_phase(0);
+    play_phase(0);
   endtask
 
   task automatic test_reset_traffic();
     bit finished;
-    bit phase_done;
+    int run;
     int beats_seen;
     int which;
     logic [31:0] value;
 
-    run_phase(0);
+    play_phase(0);
     snapshot_config(0);
 
     // core reset alone in the middle of detections and a Msg3
-    finished = 0;
     beats_seen = scoreboard.llr_beats_total;
+    run = start_phase(1);
     fork
-      begin
-        run_phase(1);
-        finished = 1;
-      end
+      wait_phase(run);
       begin
         while (scoreboard.llr_beats_total < beats_seen + 4) @(posedge clk_core);
         repeat ($urandom_range(300)) @(posedge clk_core);
       end
     join_any
     disable fork;
+    finished = phase_done[run];
+    stop_phase(run);
     if (finished) fail("traffic ended before the core reset");
     random_offset();
     core_reset_assert();
     repeat (3) @(posedge clk_core);
 
     // a tone and a command wait at the closed ports
-    phase_done = 0;
-    fork
-      begin
-        run_phase(2);
-        phase_done = 1;
-      end
-    join_none
+    run = start_phase(2);
     #(10 * RING_PERIOD);
     beats_seen = tones.accepted;
     rst_core_n = 1'b1;
@@ -878,23 +922,23 @@ module rach_tb;
       expect_port_opens(beats_seen, "core");
       first_status_after_core_reset();
     join
-    while (!phase_done) @(posedge clk_core);
+    while (!phase_done[run]) @(posedge clk_core);
 
     // core reset in the middle of an occasion
-    run_phase(3);
+    play_phase(3);
     random_offset();
     core_reset_assert();
     #(6 * RING_PERIOD);
     rst_core_n = 1'b1;
     wait_core_ready();
-    run_phase(4);
+    play_phase(4);
 
     // ring reset alone under traffic
     finished = 0;
     beats_seen = scoreboard.llr_beats_total;
     fork
       begin
-        run_phase(5);
+        play_phase(5);
         finished = 1;
       end
       begin
@@ -927,7 +971,7 @@ module rach_tb;
     rst_core_n = 1'b1;
     first_status_after_core_reset();
     wait_core_ready();
-    run_phase(6);
+    play_phase(6);
   endtask
 
   task automatic test_reset_short();
@@ -935,8 +979,9 @@ module rach_tb;
     bit cut;
     bit finished;
     int kind;
+    int run;
 
-    run_phase(0);
+    play_phase(0);
     snapshot_config(0);
     for (int k = 0; k < 10; k++) core_reset_opening(4.0 * k + 0.5 * seed);
     wait_core_ready();
@@ -945,21 +990,19 @@ module rach_tb;
     foreach (order[k]) begin
       kind = order[k];
       $display("minimum-length reset of kind %0d (0 core, 1 ring, 2 both)", kind);
-      run_phase(1);
+      play_phase(1);
       cut = 0;
       finished = 0;
+      run = start_phase(2);
       fork
         begin
           fork
-            begin
-              run_phase(2);
-              finished = 1;
-            end
-            begin
-              wait (cut);
-            end
+            wait_phase(run);
+            wait (cut);
           join_any
           disable fork;
+          finished = phase_done[run];
+          stop_phase(run);
         end
         begin
           repeat ($urandom_range(12000)) @(posedge clk_core);
@@ -976,12 +1019,13 @@ module rach_tb;
       join
       if (kind == 1 && !finished) fail("traffic under the ring reset did not finish");
       wait_core_ready();
-      run_phase(3 + kind);
+      play_phase(3 + kind);
     end
   endtask
 
   task automatic test_reset_commit();
     bit finished;
+    int background;
     int active;
     int target;
     int which;
@@ -990,26 +1034,20 @@ module rach_tb;
     bit ok;
     logic [31:0] value;
 
-    run_phase(0);
-    run_phase(2);
+    play_phase(0);
+    play_phase(2);
     snapshot_config(0);
-    run_phase(3);
+    play_phase(3);
     snapshot_config(1);
     active = 0;
 
     // background traffic runs through every ring reset
-    finished = 0;
-    fork
-      begin
-        run_phase(1);
-        finished = 1;
-      end
-    join_none
+    background = start_phase(1);
 
     // ring reset in each cycle of a commit transfer
     for (int k = -3; k <= 12; k++) begin
       target = 1 - active;
-      run_phase(2 + target);
+      play_phase(2 + target);
       fork
         begin
           ring_access(1'b0, REG_COMMIT, 32'h1, status, value, ok);
@@ -1033,10 +1071,10 @@ module rach_tb;
       wait_commit_settled();
       $display("ring reset in commit cycle %0d: configuration %0d, target %0d", k, which, target);
     end
-    while (!finished) @(posedge clk_core);
+    while (!phase_done[background]) @(posedge clk_core);
 
     // ring reset, then core reset, then the configuration read back
-    run_phase(4);
+    play_phase(4);
     random_offset();
     rst_ring_n = 1'b0;
     #(RESET_MINIMUM);
@@ -1047,13 +1085,13 @@ module rach_tb;
     #(RESET_MINIMUM);
     rst_core_n = 1'b1;
     wait_core_ready();
-    run_phase(5);
+    play_phase(5);
     random_offset();
     rst_ring_n = 1'b0;
     #(RESET_MINIMUM);
     rst_ring_n = 1'b1;
     wait_refreshed();
-    run_phase(6);
+    play_phase(6);
 
     // both resets, the ring released a microsecond after the core
     random_offset();
@@ -1063,7 +1101,7 @@ module rach_tb;
     rst_core_n = 1'b1;
     fork
       begin
-        run_phase(7);
+        play_phase(7);
         finished = 1;
       end
       begin
@@ -1084,8 +1122,9 @@ module rach_tb;
   task automatic test_reset_defaults();
     bit cut;
     int beats_seen;
+    int run;
 
-    run_phase(0);
+    play_phase(0);
 
     // core reset alone at the minimum length
     random_offset();
@@ -1093,18 +1132,20 @@ module rach_tb;
     #(RESET_MINIMUM);
     rst_core_n = 1'b1;
     wait_core_ready();
-    run_phase(1);
+    play_phase(1);
 
     // both resets together at the minimum length, in the middle of a Msg3
     cut = 0;
     beats_seen = scoreboard.llr_beats_total;
+    run = start_phase(2);
     fork
       begin
         fork
-          run_phase(2);
+          wait_phase(run);
           wait (cut);
         join_any
         disable fork;
+        stop_phase(run);
       end
       begin
         while (scoreboard.llr_beats_total < beats_seen + 20) @(posedge clk_core);
@@ -1119,7 +1160,7 @@ module rach_tb;
       end
     join
     wait_core_ready();
-    run_phase(3);
+    play_phase(3);
   endtask
 
   // ==========================================================================
