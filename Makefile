@@ -453,9 +453,15 @@ assertion-cases: $(ASSERT_BENCH)
 # DRC takes longest, and their output follows its verdict. The final
 # revision's layout starts once the base's GDS is built and runs beside the
 # base's sign-off. Its own sign-off and checks follow its GDS.
+# The base's sign-off shares the machine with the final revision's layout, and
+# the final revision's sign-off comes last, alone. Their job counts leave the
+# layouts' own thread count, and so their results, as they are.
 OWN_CHECKS   := views scan-flush reset-x check-utilization check-clocks flat-timing check-cases
 FINAL_CHECKS := final-views final-scan-flush final-check-utilization final-check-clocks
 FINAL_CONFIG := signoff/rach_final.toml
+BASE_SIGNOFF_JOBS  ?= 6
+FINAL_SIGNOFF_JOBS ?= 14
+SIGNOFF_JOBS       ?= $(THREADS)
 
 # The cell models come first, because both revisions' flushes read them
 signoff: $(OUT)/final.gds $(SIM)/cells.v
@@ -465,9 +471,10 @@ signoff: $(OUT)/final.gds $(SIM)/cells.v
 	      $(MAKE) --no-print-directory $$target || { own=1; echo "$$target FAILED"; }; \
 	      echo "    $$target done in $$(( $$(date +%s) - start )) s"; \
 	  done; exit $$own ) > $(OUT)/logs/own_checks.log 2>&1 & own_pid=$$!; \
-	$(MAKE) --no-print-directory final-signoff > $(OUT)/logs/final_signoff.log 2>&1 & final_pid=$$!; \
+	$(MAKE) --no-print-directory final-signoff SIGNOFF_JOBS=$(FINAL_SIGNOFF_JOBS) > $(OUT)/logs/final_signoff.log 2>&1 & \
+	final_pid=$$!; \
 	start=$$(date +%s); \
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/rach $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(BASE_SIGNOFF_JOBS) --out $(BUILD)/signoff/rach $(SIGNOFF_ARGS) || status=1; \
 	echo "    signoff done in $$(( $$(date +%s) - start )) s" | tee -a $(OUT)/reports/runtime.rpt; \
 	wait $$own_pid || status=1; \
 	cat $(OUT)/logs/own_checks.log; \
@@ -485,7 +492,7 @@ final-signoff: $(FINAL_OUT)/final.gds $(SIM)/cells.v
 	      echo "    $$target done in $$(( $$(date +%s) - start )) s"; \
 	  done; exit $$own ) > $(FINAL_OUT)/logs/own_checks.log 2>&1 & own_pid=$$!; \
 	start=$$(date +%s); \
-	$(SIGNOFF) run $(FINAL_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/rach_final $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run $(FINAL_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rach_final $(SIGNOFF_ARGS) || status=1; \
 	echo "    signoff done in $$(( $$(date +%s) - start )) s" | tee -a $(FINAL_OUT)/reports/runtime.rpt; \
 	wait $$own_pid || status=1; \
 	cat $(FINAL_OUT)/logs/own_checks.log; \

@@ -172,3 +172,39 @@ scheduler discard a Msg3 whose LLRs were cut short by it.
 Configuration is written into staging and takes effect only through a write to
 COMMIT. REPS and the carrier enables are committed between occasions, because
 a change in the middle of an occasion or a Msg3 leaves its result undefined.
+
+============================
+9. Revisions and views
+============================
+
+The block ships in two revisions with the same outline, pins, clocks, resets
+and budgets. The base revision serves terrestrial cells. The final revision
+adds Doppler-rate tracking (Sorrel-RACH Specification, section 18) and is an
+engineering change on the base revision's routed database, so every cell and
+wire outside the changed logic keeps its place. Both are rebuilt from one
+checkout by ``make signoff``, which lays out the base revision, then the final
+revision from the base's final database, and signs off both.
+
+The views of each revision are listed in the following table. The base
+revision's lie in ``build/rach/views`` and the final revision's in
+``build/rach_final/views``, under the same file names.
+
+=====================  ===========================================  ==========================
+View                   Content                                      Made by
+=====================  ===========================================  ==========================
+``rach.gds``           layout, cells merged from the kit            ``make views``
+``rach.lef``           abstract with pins and obstructions          ``make views``
+``rach.v``             netlist of the routed block                  ``make views``
+``rach_slow.lib``      timing model at the slow corner              ``make views``
+``rach_typical.lib``   timing model at the typical corner           ``make views``
+``rach_fast.lib``      timing model at the fast corner              ``make views``
+``rach_slow.spef``     parasitics, maximum RC                       ``make views``
+``rach_typical.spef``  parasitics, nominal RC                       ``make views``
+``rach_fast.spef``     parasitics, minimum RC                       ``make views``
+``rach_func.sdc``      constraints of the ``func`` mode             ``make views``
+``rach_shift.sdc``     constraints of the ``shift`` mode            ``make views``
+=====================  ===========================================  ==========================
+
+The final revision's views are made by ``make final-views``. Each Liberty
+corner is written in a session of its own, with only that corner's cells and
+parasitics loaded, so that the fast model carries the fast delays.
