@@ -149,8 +149,16 @@ The open rows stand in `signoff/pending` with their figures and reasons:
 - R10's func setup margin at sign-off fell to +0.029 ns from R9's +0.143 ns.
   The worst path runs from `detect.ingest.m3_addr[3]` to
   `msg3.loop_filter.stamp[1][5]`, about 1.2 mm apart, and both ends' clock
-  arrivals lie within 4 ps of R9's, so the loss lies in the data path after
-  the eco rounds. Its cause was not traced.
+  arrivals lie within 4 ps of R9's. A timing of both final databases on the
+  flow's own extraction puts the loss in the net from `fanout1351` to
+  `fanout1350`, which R9 drove through one sg13g2_buf_2. R10's first eco
+  round gave it an sg13g2_buf_1 (`fanout26644`), and its second round split
+  that overloaded net (`eco_split_eco_0`, sg13g2_buf_4) and put a long-wire
+  buffer behind the split (`wire26713`, sg13g2_buf_1), which drives 0.255 pF
+  at a slew of 1.317 ns. The path reads -0.117 ns there against R9's
+  +0.825 ns. The second round is the last, and it times the nets that it
+  adds on wire-load estimates (EST-0027), so no repair saw the path after the
+  split.
 - The flow reads R9's func mode at -0.018 ns on its own extraction where the
   sign-off reads +0.143 ns, so the eco rounds chase endpoints that the
   sign-off passes, and a third round made the flow's reading worse (R9b,
