@@ -102,6 +102,7 @@ proc overloaded_nets {block} {
 }
 set split_master [[ord::get_db] findMaster $eco_split_buffer]
 set splits 0
+set split_index 0
 foreach name [overloaded_nets $block] {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} continue
@@ -127,8 +128,15 @@ foreach name [overloaded_nets $block] {
         set fx [expr {$fx + [lindex $load 1] / double([llength $far])}]
         set fy [expr {$fy + [lindex $load 2] / double([llength $far])}]
     }
-    set buffer [odb::dbInst_create $block $split_master "eco_split_${to}_$splits"]
-    set output [odb::dbNet_create $block "eco_split_net_${to}_$splits"]
+    # The final revision's rounds run on a database that holds the base's
+    # split buffers under the same names
+    while {[$block findInst "eco_split_${to}_$split_index"] ne "NULL"
+           || [$block findNet "eco_split_net_${to}_$split_index"] ne "NULL"} {
+        incr split_index
+    }
+    set buffer [odb::dbInst_create $block $split_master "eco_split_${to}_$split_index"]
+    set output [odb::dbNet_create $block "eco_split_net_${to}_$split_index"]
+    incr split_index
     $buffer setLocation [expr {round(($dx + $fx) / 2.0)}] [expr {round(($dy + $fy) / 2.0)}]
     $buffer setPlacementStatus PLACED
     foreach load $far {

@@ -410,8 +410,8 @@ proc clock_source {net} {
 }
 
 # Each new flop joins the chain of the nearest base flop of its clock domain,
-# right after it, and shares that flop's scan-enable net. A synchronizer's
-# first stage is never followed by anything but its second.
+# right after it. A synchronizer's first stage is never followed by anything
+# but its second.
 set chain_flops {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni [dict values $scan_twins] || [dict exists $movable $inst]} continue
@@ -456,6 +456,51 @@ proc nearest_flop {domain point} {
     error "patch: no flop of $domain near $point"
 }
 
+# Scan-enable leaves hold the kit's fanout limit of 8. In run F2 each new flop
+# took its chain neighbour's leaf, and 210 leaves went over the limit in the
+# shift mode, which no repair sees because both modes hold scan_en constant.
+# A new flop takes the leaf of the nearest base flop that has room left.
+set scan_enable_fanout 8
+set enable_buckets [dict create]
+foreach entry $chain_flops {
+    lassign [lindex $entry 2] x y
+    dict lappend enable_buckets "[expr {$x / $bucket_size}],[expr {$y / $bucket_size}]" [lindex $entry 0]
+}
+set enable_loads [dict create]
+
+proc nearest_scan_enable {point} {
+    global enable_buckets enable_loads bucket_size scan_enable_fanout
+    lassign $point x y
+    set bx [expr {$x / $bucket_size}]
+    set by [expr {$y / $bucket_size}]
+    for {set ring 0} {$ring < 50} {incr ring} {
+        set best ""
+        set best_distance Inf
+        for {set i [expr {$bx - $ring}]} {$i <= $bx + $ring} {incr i} {
+            for {set j [expr {$by - $ring}]} {$j <= $by + $ring} {incr j} {
+                if {max(abs($i - $bx), abs($j - $by)) != $ring || ![dict exists $enable_buckets "$i,$j"]} continue
+                foreach flop [dict get $enable_buckets "$i,$j"] {
+                    set net [[$flop findITerm SCE] getNet]
+                    if {$net eq "NULL"} continue
+                    set name [$net getName]
+                    if {![dict exists $enable_loads $name]} { dict set enable_loads $name [load_count $net] }
+                    if {[dict get $enable_loads $name] >= $scan_enable_fanout} continue
+                    set gap [distance $point [centre_of $flop]]
+                    if {$gap < $best_distance} {
+                        set best $net
+                        set best_distance $gap
+                    }
+                }
+            }
+        }
+        if {$best ne ""} {
+            dict incr enable_loads [$best getName]
+            return $best
+        }
+    }
+    error "patch: no scan-enable leaf with room near $point"
+}
+
 foreach entry $new_registers {
     lassign $entry inst clock
     set anchor [nearest_flop [lindex [split $clock /] 0] [centre_of $inst]]
@@ -466,7 +511,7 @@ foreach entry $new_registers {
     }
     set link [lindex $links 0]
     [$inst findITerm SCD] connect $output
-    [$inst findITerm SCE] connect [[$anchor findITerm SCE] getNet]
+    [$inst findITerm SCE] connect [nearest_scan_enable [centre_of $inst]]
     $link disconnect
     $link connect [[$inst findITerm Q] getNet]
 }
@@ -786,5 +831,16 @@ foreach kind {slew capacitance fanout} {
 puts $report [format "%-28s %8d" "base cells sized back" $base_sized_back]
 puts $report [format "%-28s %8d" "base cells sized for setup" $base_sized]
 puts $report [format "%-28s %8d" "clock port nets unrouted" $clock_ports]
+set enable_nets [dict create]
+foreach inst [$block getInsts] {
+    set iterm [$inst findITerm SCE]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    dict set enable_nets [[$iterm getNet] getName] [$iterm getNet]
+}
+set enable_over 0
+dict for {name net} $enable_nets {
+    if {[load_count $net] > $scan_enable_fanout} { incr enable_over }
+}
+puts $report [format "%-28s %8d" "scan-enable nets over fanout" $enable_over]
 close $report
 write_db $out/patch.odb
