@@ -454,11 +454,13 @@ assertion-cases: $(ASSERT_BENCH)
 # revision's layout starts once the base's GDS is built and runs beside the
 # base's sign-off. Its own sign-off and checks follow its GDS.
 # The base's sign-off shares the machine with the final revision's layout, and
-# the final revision's sign-off comes last, alone. Their job counts leave the
-# layouts' own thread count, and so their results, as they are.
+# the final revision's sign-off comes last, alone. The layouts' results do not
+# depend on their thread count (run D1), so the base may take the whole machine
+# (THREADS=14) and the final revision its own share beside the sign-off.
 OWN_CHECKS   := views scan-flush reset-x check-utilization check-clocks flat-timing check-cases
 FINAL_CHECKS := final-views final-scan-flush final-check-utilization final-check-clocks
 FINAL_CONFIG := signoff/rach_final.toml
+FINAL_THREADS      ?= 8
 BASE_SIGNOFF_JOBS  ?= 6
 FINAL_SIGNOFF_JOBS ?= 14
 SIGNOFF_JOBS       ?= $(THREADS)
@@ -471,7 +473,8 @@ signoff: $(OUT)/final.gds $(SIM)/cells.v
 	      $(MAKE) --no-print-directory $$target || { own=1; echo "$$target FAILED"; }; \
 	      echo "    $$target done in $$(( $$(date +%s) - start )) s"; \
 	  done; exit $$own ) > $(OUT)/logs/own_checks.log 2>&1 & own_pid=$$!; \
-	$(MAKE) --no-print-directory final-signoff SIGNOFF_JOBS=$(FINAL_SIGNOFF_JOBS) > $(OUT)/logs/final_signoff.log 2>&1 & \
+	$(MAKE) --no-print-directory final-signoff THREADS=$(FINAL_THREADS) SIGNOFF_JOBS=$(FINAL_SIGNOFF_JOBS) \
+	    > $(OUT)/logs/final_signoff.log 2>&1 & \
 	final_pid=$$!; \
 	start=$$(date +%s); \
 	$(SIGNOFF) run $(CONFIG) -j $(BASE_SIGNOFF_JOBS) --out $(BUILD)/signoff/rach $(SIGNOFF_ARGS) || status=1; \
