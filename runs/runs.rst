@@ -35,6 +35,10 @@ R9c    2026-12-25  9d7a57d     eco round 3         -0.054     -0.05        +0.05
 F2     2026-12-25  18c89e0     patch (final rev.)  -0.260     -5.3         -0.003  n/a       n/a    2,014,703 (2)
 B1     2026-12-25  a5b6f82     eco round 1         n/a        n/a          n/a     n/a       n/a    n/a
 R10    2026-12-25  1153a81     GDS, sign-off       -0.250     -10.1        +0.050  0         0      1,941,234 (2)
+RL1    2026-12-25  61838cf     release check       n/a        n/a          n/a     n/a       0      n/a
+D1     2026-12-25  23e818f     detailed route      n/a        n/a          n/a     n/a       n/a    n/a
+F3     2026-12-25  0a631f3     GDS, sign-off       -5.865     -973.8       -0.081  n/a       n/a    2,033,543 (2)
+F4     2026-12-25  39dc100     eco round 2 start   -5.666     -1,430.7     -0.618  n/a       n/a    2,024,624 (2)
 =====  ==========  ==========  ==================  =========  ===========  ======  ========  =====  ===============
 
 (1) Synthesized area with the seven SRAMs. (2) Placed standard-cell area, no
@@ -46,7 +50,11 @@ first_route.rst, R2 in second_route.rst, R4 and R5 in third_route.rst, R6 in
 fourth_route.rst, C1 in clock_tree.rst, R7 in fifth_route.rst, T3 in
 final_synthesis.rst, T4 in retimed_flops.rst, O1 and C2 in outline.rst, R8 and E1 in
 whole_run.rst, C3 in clock_layers.rst, F1 in final_eco.rst, R9, R9b and R9c
-in ninth_run.rst, F2 in final_eco2.rst, B1 and R10 in tenth_run.rst. Run R3's build was lost before its results were read, and it is
+in ninth_run.rst, F2 in final_eco2.rst, B1 and R10 in tenth_run.rst, RL1
+in base_release.rst, D1 in thread_count.rst, and F3 to F5 in final_eco3.rst.
+RL1 is the sign-off's release check on R10's build, and D1 equals R10's
+databases. F3's figures are its final stage's; its sign-off read -5.685 ns of
+setup. F4's are those of its first round's extraction. Run R3's build was lost before its results were read, and it is
 not recorded. R2's DRC figure is the sign-off's marker count. Its sign-off
 figures were -0.760 ns of setup and +0.081 ns of hold. R4's WNS and TNS are the
 flow's, with ``scan_en`` free; its functional WNS is -0.277 ns, and the

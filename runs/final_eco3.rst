@@ -1,0 +1,163 @@
+##################################################################
+Runs F3 to F5: final revision as an ECO on run R10's database
+##################################################################
+
+Runs F3, F4 and F5 lay out the final revision (Sorrel-RACH Specification,
+section 18) as an ECO on the base revision's routed database of run R10,
+which holds the routed clock balance. R10's build folder was copied, and its
+stage hashes were checked against the commit's files. Each run used 8
+threads, with ``make final-gds`` (F3 with ``make final-signoff``), beside
+other runs on the same machine. The stages before the patch (final synthesis
+and the cone comparison) gave the same figures as in run F2.
+
+1. Run F3
+=========
+
+F3 is F2's flow with one change in the patch: a new flop takes the
+scan-enable leaf of the nearest base flop that has room under the fanout limit
+of 8, where F2 hung it on its chain neighbour's leaf (24 loads on one leaf,
+210 driver pins over the limit in the shift mode). F3's patch leaves no
+scan-enable net over the limit::
+
+    scan-enable nets over fanout        0
+    pins over slew limit             1559        0
+    pins over capacitance limit        32        0
+    setup WNS                    -0.167 ns
+
+The first eco round ran whole in 3,469 s, from 30,034 violations to 0, and
+the clock port net, routed again whole, did not break (DRT-0206 of F2). It
+found 65 antenna nets and placed 109 diodes, and left 6,722,148 um of wire.
+
+The second round stopped at once on a name: the split of an overloaded net
+names its buffer ``eco_split_eco_N``, and R10's own second round had already
+used ``eco_split_eco_0``. ``flow/eco.tcl`` now skips taken names, which
+changes nothing in the base, whose rounds never meet one. The hash files of
+the copied base were written again for the changed script, and the round was
+run by hand from the first round's database, in 3,895 s.
+
+That round started from -7.428 ns on the first round's extraction, sized 741
+cells, split 31 nets and routed 9,633 nets again, and the final stage read
+-5.865 ns. The worst path shows the cause::
+
+    2    0.235    3.163    2.477    5.667 v _134182_/Y (sg13g2_nand3_1)
+    1    0.592    8.812    6.448   13.605 ^ eco_143298_/Y (sg13g2_o21ai_1)
+                   0.347    0.005   16.340 ^ msg3.loop_filter.rate_shift[0][0]$_DFFE_PP_/D
+                                    -5.865   slack (VIOLATED)
+
+The net of ``eco_143298_`` runs 334 um between its two pins, but its route
+spans x = 2,449 to 3,428 um and y = 466 to 940 um, and it carries 0.55 pF. A
+global routing of the patched database already gives it 648 um, and
+1,642 um to a net of 560 um between its pins. The global router reports no
+overflow, so it routes around tiles that are full. Counted in 50 um bins, the
+new cells fill up to 52% of a bin over the loop filter (x = 2,950 to
+3,400 um, y = 600 to 1,000 um), where the base cells already fill about 70%,
+and 106 bins exceed 90% against 54 in the base. The placer was asked for the
+base's density of 0.70, which it applies to the free area of each bin, so
+the new cells took 70% of whatever space the base had left there.
+
+2. Sign-off of F3
+=================
+
+``signoff run signoff/rach_final.toml -j 8`` on F3's final database gave the
+following misses, besides the setup that the flow read::
+
+    FAIL  electrical   7 of 19 items passed
+            fail capacitance/func/slow_1p08V_125C: 6 pins over; worst eco_143298_/Y 591.7 fF (at most 300)
+    FAIL  parasitics   0 of 3 items passed
+            fail slow_1p08V_125C: 2 of 127401 loaded nets have no or partial parasitics (unrouted or open?): net4959, net4960
+    FAIL  slack        33 of 36 items passed
+            fail setup/func/slow_1p08V_125C: -5.6852 ns (at least 0), ... 220 of 29990 endpoints miss
+            fail hold/func/fast_1p32V_m40C: -0.11095 ns (at least 0), msg3.command_port.cmd_word[18]$_DFFE_PP_/Q to msg3.contexts.rq_data[18]$_DFFE_PN0P_/D
+    FAIL  lvs          9 of 10 items passed
+            fail opens: 2 opens: net4959 is in 2 pieces, the smallest with fanout4959/X (3091.92, 946.89)
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/typ_1p20V_25C: 615.98 ps (at most 150), msg3.loop_filter.rate[0][14]$_SDFFCE_PN0P_/CLK; 70 of 14700 pins over
+    PASS  frozen       4 of 4 items passed
+    PASS  equiv        6 of 6 items passed
+
+The project's own checks ran beside it. The scan flush passed through all
+eight chains, and the utilization read 52.36% against its 54% within one
+point, as in F2, since it counts the final synthesis netlist. The clock check
+failed at the slow corner: ``clk_core`` skew 1.160 ns and insertion delay
+3.341 ns, and ``pay_buf2``'s clock 1.315 ns ahead of its input registers,
+over the window's 1.30 ns.
+
+The frozen pins and outline, the equivalence with the final synthesis, the
+antenna check, placement, grid, crossings, corners and the bench passed.
+The two opens lie at ``fanout4959`` over the loop filter, where the second
+round rerouted its nets; the round's own check lists only nets without any
+wire and did not see them. The clock slew of 616 ps is at new flops that the
+patch hung on leaf nets of the tree far from them.
+
+3. Run F4
+=========
+
+F4 tried to give the router room: every base net with a pin in a bin where
+the new cells fill over a fifth of the area, or in the bins around one, lost
+its wire too (13,818 nets in 215 bins), so that the first round routed them
+with the new ones. The patch also asked the placer for its routability mode,
+which never engaged: the placement equals F3's to the unit (legalized HPWL
+5,884,572.7 um in both). The first round took 4,637 s and 6,706,041 um of
+wire, and the second round started from -5.666 ns, now on base nets in the
+same place::
+
+     3    0.478    1.473    0.878    6.382 ^ _128900_/Y (sg13g2_inv_2)
+     8    0.615    1.923    1.561    7.943 ^ fanout26815/X (sg13g2_buf_2)
+
+Ripping up moved the detours from the new nets to the base's, so the
+region's tracks, not the order of routing, are short. F4 was stopped in its
+second round.
+
+4. Run F5
+=========
+
+F5 is F3 with a lower density for the new cells. The placer fills 35% of
+each bin's free area with them, so that a bin at the core's mean of 0.50 ends
+near 0.68, under the base's own placement target of 0.70. Asked for its
+default overflow of 0.10, the placer diverged (GPL-0305), because the bins
+that the locked cells fill keep the overflow near 0.12. It now stops at 0.15.
+
+=============================  ==============  ==============
+Figure                         F3 (0.70)       F5 (0.35)
+=============================  ==============  ==============
+Legalized HPWL                 5,884,573 um    6,051,055 um
+Setup WNS on estimates         -0.167 ns       -0.473 ns
+Largest new-cell share of a    52%             26%
+50 um bin
+Bins over 90%                  106             80
+Global route of                648 um          158 um
+``eco_143298_``'s net
+=============================  ==============  ==============
+
+F5's first eco round began with 34,893 violations (F3: 30,034).
+
+5. Stages
+=========
+
+The stages and their run times are given in the following table.
+
+==================  ==========  ==========  ==========
+Stage               F3          F4          F5
+==================  ==========  ==========  ==========
+patch               195 s       226 s       about 250 s
+extract_patch       62 s        47 s        56 s
+eco_round1          3,469 s     4,637 s
+extract_round1      84 s
+eco_round2          3,895 s     stopped
+final to gds        312 s
+sign-off            (1)
+==================  ==========  ==========  ==========
+
+(1) Run with ``-j 8`` beside F4 and F5.
+
+6. Open items
+=============
+
+- The final revision misses setup by 5.7 ns at sign-off. Three different
+  attempts on R10's database have not closed it: the seeded placement at the
+  base's density with two repair rounds (F3), rerouting the base's nets in
+  the crowded bins (F4), and a lower density for the new cells (F5).
+- Two nets opened in the second round at ``fanout4959``, for a cause not
+  found, and the round's own check does not look for partial wires.
+- New flops hang on distant leaf nets, with clock slews up to 616 ps.
+- One hold path misses by 0.111 ns at the fast corner.

@@ -20,12 +20,17 @@ routed and the later commit changes only the clock balance, which no earlier
 stage reads. Of the project's own checks, scan flush, reset, utilization,
 clock skew and the SRAM clock leads pass; the clock insertion delay misses its
 target by 6 ps (2.506 ns against 2.5 ns) and stands in `signoff/pending` after
-four attempts. The design as a whole is not released: the final revision has
-no full sign-off yet. The figures in the tables below are R10's unless a row
-names another run. Later commits add the bench run `reset_defaults` (which
-changes the design file that synthesis reads, but no RTL), the final
-revision's patch and views, a `make signoff` rule that builds and signs off
-both revisions and has not run yet, and these records.
+four attempts. `signoff run --release` also passes on R10's build (run RL1,
+`runs/base_release.rst`). The design as a whole is not released: the final
+revision's layout misses setup by 5.7 ns at sign-off (runs F3 to F5,
+`runs/final_eco3.rst`), and `make signoff` has not run whole with both
+revisions. The figures in the tables below are R10's unless a row names
+another run. Later commits add the bench run `reset_defaults` (which changes
+the design file that synthesis reads, but no RTL), the final revision's
+patch, eco rounds and views, the two-revision `make signoff` rule, the bench's
+phase runner, and these records. None of them changes a base stage's result:
+the scan-enable and split-name changes of the patch and the eco rounds act
+only on the final revision's database.
 
 ## RTL freeze
 
@@ -83,16 +88,16 @@ The base revision's targets against run R9 and its sign-off S9:
 | Flow run time | whole `make signoff` within about six hours with both revisions | base flow to GDS 10,619 s and sign-off 5,721 s, 4.5 h in all, with other runs beside it (R10); `make signoff` builds the final revision too since commit ee6c0bf, but has not yet run whole with it | open |
 | CI | about 20 minutes | 8.0 minutes (479 s) on a clean clone of ffb855d with an empty HOME, passed, beside a layout run on 8 threads; the bench compiled in 16 minutes before its script phases moved into one runner process | closed |
 
-The final revision's targets against run F1, its ECO on run R8's database,
+The final revision's targets against run F3, its ECO on run R10's database,
 and against its bench:
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
 | Mutants, own twelve runs | 26 of 30, and 14 of 20 in control logic | 29 of 30, 16 of 20 (`signoff run --only design,bench,coverage,mutants` on the merged bench) | met |
 | Coverage | 90% of lines and of branches | 99.6% of lines, 98.8% of branches (same run) | met |
-| Equivalence and frozen pins | the final database equals its synthesis, pins and outline unchanged | equiv 6 of 6 and frozen 4 of 4 items on F1's final database (`signoff run --only equiv,frozen`) | met |
-| Utilization | near 54% | 52.36% (F1, against its check's 54% within one point) | open |
-| Layout, timing, sign-off | as the base | F1's final database: func setup -24.095 ns at the slow corner, hold -0.106 ns; slews up to 6.24 ns on copied nets left unbuffered; no sign-off beyond equiv and frozen. F2 on R9's database: -0.260 ns and no pin over a slew or capacitance limit on placement estimates after the patch's repair; its first eco round stopped twice on an open clock net (DRT-0206), and a third try with that net routed whole reached 0 violations | open |
+| Equivalence and frozen pins | the final database equals its synthesis, pins and outline unchanged | equiv 6 of 6 and frozen 4 of 4 items (F3's sign-off) | met |
+| Utilization | near 54% | 52.36% (F3; the check asks 54% within one point and fails) | open |
+| Layout, timing, sign-off | as the base | F3's sign-off: func setup -5.685 ns at the slow corner (220 endpoints), hold -0.111 ns at the fast; 14 pins over slew and 6 over capacitance; two nets open (LVS, parasitics); clock slew 616 ps at 70 new flops. Frozen, equiv, antenna, placement, grid, crossings, corners and bench pass. Own checks: scan flush passes, `clk_core` skew 1.160 ns and insertion 3.341 ns fail | open |
 
 ## Open items
 
@@ -106,21 +111,44 @@ The open rows stand in `signoff/pending` with their figures and reasons:
   them by 0.19 ns. Four attempts have not closed it: the reworked balancing
   (R7), trunk repeaters 600 um apart (R8, 2.510 ns), trunks on Metal4 and
   Metal5 (R9, 2.502 ns) and the routed clock balance (R10, 2.506 ns).
-- Final revision: its ECO ran whole once, on run R8's database (run F1),
-  whose final database passes equivalence and the frozen pins but misses
-  setup by 24 ns and slew by 3.7 ns on the copied cones' unbuffered fanout.
-  Run F2 on R9's database places the new cells from their neighbours and
-  repairs them on placement estimates before any routing (-0.260 ns, no pin
-  over a slew or capacitance limit), but its first eco round stopped twice
-  on `clk_core` open at the pin of its root buffer (DRT-0206), for a cause not
-  found, and a third try with that net routed whole reached 0 violations
-  and was stopped unfinished at the end of the session. No final database,
-  views or full sign-off of the final revision exist yet, and its
+- Final revision: three attempts on R10's database have not closed its
+  timing (`runs/final_eco3.rst`). Its new cells crowd the loop filter, where
+  the base cells already fill about 70% of the area, and the eco rounds route
+  the new nets around full tiles: a net of 334 um between its pins carries
+  0.55 pF, and F3 misses setup by 5.685 ns at sign-off. Rerouting the base's
+  nets in the crowded bins with the new ones moved the detours onto base nets
+  (F4, -5.666 ns at the start of its second round). A lower density for the
+  new cells (F5) halves their largest share of a bin. F3's sign-off also
+  found two nets opened by the second round, clock slews of 616 ps at new
+  flops, 1.160 ns of `clk_core` skew and one hold miss of 0.111 ns. Its
   utilization is 52.36% against about 54%, because the drop's logic is
   smaller than its estimate. Release 1.0 is not declared.
-- Run time: `make signoff` now builds and signs off both revisions, and has
-  not yet run whole. The base alone took 10,619 s to GDS in R10 with other runs
-  beside it, and 5,721 s for its sign-off.
+- Run time: `make signoff` builds and signs off both revisions and has not
+  run whole. Run D1 (`runs/thread_count.rst`) showed that the layout to
+  detailed routing does not depend on the thread count, so a whole run may
+  give the base all 14 cores (`THREADS=14`) and the final revision 8 beside the
+  base's sign-off. From R10 and F3, the base takes about 10,600 s to GDS on 8
+  threads, the final revision's layout about 8,000 s and each sign-off about
+  5,700 s, of which the DRC with the kit's extra rules takes most; a release
+  check takes 25 minutes. Whether the whole run ends within six hours is not
+  shown.
+
+## Changes since run R10
+
+- The bench's script phases run in one runner process that the tests start,
+  await and stop. Verilator inlines a task at every call, and with the phase
+  task called from 25 places the bench's largest C++ file took 16 minutes to
+  compile; it now takes 33 s. The twelve base runs print the same lines as
+  before, and the mutant check keeps its six survivors. CI fell from 29.1 to
+  8.0 minutes.
+- A new flop of the final revision takes the scan-enable leaf of the nearest
+  base flop with room under the fanout limit (none over it in F3, 210 driver
+  pins in F2), and the eco rounds' split buffers skip names that the base's
+  rounds already took (F3's second round stopped on one).
+- `make signoff` takes `THREADS` for the base's layout, `FINAL_THREADS` for
+  the final revision's beside the base's sign-off, and separate job counts
+  for the two sign-offs (run D1).
+- The integration notes list both revisions' views and how they are rebuilt.
 
 ## Changes since run R9
 
@@ -170,14 +198,11 @@ The open rows stand in `signoff/pending` with their figures and reasons:
 - Since the `+then` change, every run of the final bench draws slightly
   different random stimulus; the workload's cycle figure moved from 98,856 to
   99,526, for a cause not pinned down.
-- The final revision's first eco round breaks the base's route of
-  `clk_core` at the pin of its root buffer in its router's last passes
-  (DRT-0206, run F2), with the clock cells in place or FIRM alike. The patch
-  now routes that net again whole, and the third try's routing reached 0
-  violations, but the cause is not known.
-- The patch hangs each new flop on the scan-enable net of the flop that it
-  follows, and one leaf drives 24 scan-enable pins in F2. The func mode holds
-  `scan_en` at 0, so the patch's repair does not see these nets.
+- The final revision's first eco round broke the base's route of `clk_core`
+  at the pin of its root buffer in F2 (DRT-0206), for a cause not known. The
+  patch routes that net again whole, and F3's round did not break it. F3's
+  second round left two other nets open at `fanout4959`, which the round's
+  own check, looking only for nets without any wire, did not see.
 - The cone comparison takes a pair that random patterns cannot tell apart only
   after a SAT proof, which ABC may leave undecided on a large cone. Such a
   cone is then copied, which is safe but adds cells.
@@ -222,13 +247,15 @@ The open rows stand in `signoff/pending` with their figures and reasons:
 - The block's own IR share of 2% (integration notes) is compared by hand in
   the integration notes; the sign-off command holds the block to the
   specification's 3%, and no own check stands in for the 2%.
-- Final revision: its views and its place in `make signoff` are not
-  written. Its five mutant
-  survivors (5, 92, 96, 100 and 106) are the same changes as the base's 5,
-  92, 96, 101 and 106, and rest on the same arguments. Its
-  rate check accepts a settled rate within 400 units of the drift, and
-  `+test=rate_shift` catches a shift that acts as 13 to 15, not 9 to 12.
-
+- Final revision: its five mutant survivors (5, 92, 96, 100 and 106) are
+  the same changes as the base's 5, 92, 96, 101 and 106, and rest on the
+  same arguments. Its rate check accepts a settled rate within 400 units of
+  the drift, and `+test=rate_shift` catches a shift that acts as 13 to 15,
+  not 9 to 12. The patch hangs each new flop on the nearest leaf net of its
+  clock that has room, however far, and F3 read clock slews of 616 ps at 70
+  of them.
+- The eco rounds' thread-count independence is argued from run D1's stages
+  to detailed routing, not shown.
 
 ## Layout of the repository
 
