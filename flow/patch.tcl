@@ -341,7 +341,15 @@ for {set pass 0} {$pass < 8 && [dict size $seeded] < [llength $new_cells]} {incr
 if {[dict size $seeded] < [llength $new_cells]} {
     error "patch: [expr {[llength $new_cells] - [dict size $seeded]}] new cells without a placed neighbour"
 }
-global_placement -skip_initial_place -density $place_density -skip_io
+# Routability mode inflates new cells where the global router finds
+# congestion. In run F3 the new cells filled up to half of each 50 um bin
+# over the loop filter, and the first eco round detoured their nets around
+# the base's wires there.
+set_wire_parasitics
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_placement -skip_initial_place -density $place_density -skip_io -routability_driven
 
 # Loads on base nets move to the nearest net of the same signal
 proc signal_nets {net} {
@@ -777,6 +785,41 @@ foreach net [$block getNets] {
     }
 }
 
+# Base nets with a pin where the new cells fill over a fifth of a 50 um bin,
+# or in the bins around it, are routed again with the new ones. In run F3 the
+# first eco round routed a new net of 334 um between its pins through 0.55 pF
+# around the base's wires over the loop filter, and read -7.4 ns.
+set bin_size [ord::microns_to_dbu 50]
+set new_area [dict create]
+foreach inst [dict keys $movable] {
+    if {[$inst getPlacementStatus] eq "NONE"} continue
+    lassign [centre_of $inst] x y
+    set master [$inst getMaster]
+    dict incr new_area "[expr {$x / $bin_size}],[expr {$y / $bin_size}]" \
+        [expr {[$master getWidth] * [$master getHeight]}]
+}
+set crowded [dict create]
+dict for {bin area} $new_area {
+    if {$area < 0.2 * $bin_size * $bin_size} continue
+    lassign [split $bin ,] bx by
+    for {set i -1} {$i <= 1} {incr i} {
+        for {set j -1} {$j <= 1} {incr j} {
+            dict set crowded "[expr {$bx + $i}],[expr {$by + $j}]" 1
+        }
+    }
+}
+set crowded_wires 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        lassign [centre_of [$iterm getInst]] x y
+        if {![dict exists $crowded "[expr {$x / $bin_size}],[expr {$y / $bin_size}]"]} continue
+        odb::dbWire_destroy [$net getWire]
+        incr crowded_wires
+        break
+    }
+}
+
 # The nets from the clock ports to their root buffers are routed again
 # whole. Both tries of run F2's first eco round stopped on clk_core open at
 # the pin of its root buffer (wire25718, DRT-0206) in the router's last
@@ -824,6 +867,8 @@ puts $report [format "%-28s %8d" "cells after" $cells_after]
 puts $report [format "%-28s %8d" "loads behind repair buffers" $moved_loads]
 puts $report [format "%-28s %8d" "nets changed" $changed]
 puts $report [format "%-28s %8d" "wires removed" $wires]
+puts $report [format "%-28s %8d" "crowded bins" [dict size $crowded]]
+puts $report [format "%-28s %8d" "crowded wires removed" $crowded_wires]
 foreach kind {slew capacitance fanout} {
     puts $report [format "%-28s %8d %8d" "pins over $kind limit" [dict get $start_violations $kind] \
         [dict get $end_violations $kind]]
