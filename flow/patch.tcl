@@ -341,7 +341,16 @@ for {set pass 0} {$pass < 8 && [dict size $seeded] < [llength $new_cells]} {incr
 if {[dict size $seeded] < [llength $new_cells]} {
     error "patch: [expr {[llength $new_cells] - [dict size $seeded]}] new cells without a placed neighbour"
 }
-global_placement -skip_initial_place -density $place_density -skip_io
+
+# The placer fills that share of each bin's free area with new cells. At the
+# base's 0.70 (runs F2 to F4) a bin over the loop filter reached 0.92 in all,
+# and the eco rounds detoured the new nets around it (0.55 pF on a net of
+# 334 um between its pins, -5.9 ns). At 0.35 a bin at the core's mean of 0.50
+# ends near 0.68, under the base's own placement target. The bins that the
+# locked cells already fill keep the overflow near 0.12, and the placer
+# diverged when asked for its default of 0.10 (GPL-0305), so it stops at 0.15.
+set new_cell_density 0.35
+global_placement -skip_initial_place -density $new_cell_density -overflow 0.15 -skip_io
 
 # Loads on base nets move to the nearest net of the same signal
 proc signal_nets {net} {
