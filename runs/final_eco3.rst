@@ -58,8 +58,9 @@ the new cells took 70% of whatever space the base had left there.
 2. Sign-off of F3
 =================
 
-``signoff run signoff/rach_final.toml -j 8`` on F3's final database gave the
-following misses, besides the setup that the flow read::
+``signoff run signoff/rach_final.toml -j 8`` on F3's final database took
+6,950 s and ended in a fail, with the following misses besides the setup
+that the flow read::
 
     FAIL  electrical   7 of 19 items passed
             fail capacitance/func/slow_1p08V_125C: 6 pins over; worst eco_143298_/Y 591.7 fF (at most 300)
@@ -74,6 +75,8 @@ following misses, besides the setup that the flow read::
             fail slew/func/typ_1p20V_25C: 615.98 ps (at most 150), msg3.loop_filter.rate[0][14]$_SDFFCE_PN0P_/CLK; 70 of 14700 pins over
     PASS  frozen       4 of 4 items passed
     PASS  equiv        6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF FAIL rach_final (not signed off): 23 passed; failed: routing, lvs, parasitics, slack, clocks, electrical
 
 The project's own checks ran beside it. The scan flush passed through all
 eight chains, and the utilization read 52.36% against its 54% within one
@@ -82,8 +85,27 @@ failed at the slow corner: ``clk_core`` skew 1.160 ns and insertion delay
 3.341 ns, and ``pay_buf2``'s clock 1.315 ns ahead of its input registers,
 over the window's 1.30 ns.
 
-The frozen pins and outline, the equivalence with the final synthesis, the
-antenna check, placement, grid, crossings, corners and the bench passed.
+The frozen pins and outline, the equivalence with the final synthesis, DRC,
+antenna, placement, grid, crossings, corners, power, IR drop, the gate-level
+simulations, the RTL check, the bench, coverage and mutants passed. The
+routing check found the same two opens as LVS. The run wrote its figures to
+the record file, which was not kept, since the run failed.
+
+What the drop moved against the base is given in the following table, from
+R10's and F3's sign-offs (the base's IR figures from its IR logs).
+
+=============================  ==============  ==============
+Figure                         Base (R10)      Final (F3)
+=============================  ==============  ==============
+Synthesized cells              90,318          94,734
+Placed cell area               1,943,100 um2   2,036,085 um2
+Routed wire                    5,778,732 um    6,770,664 um
+Setup, func, slow              +0.029 ns       -5.685 ns
+Hold, func, fast               +0.078 ns       -0.111 ns
+Power, typical                 100.3 mW        103.6 mW
+IR drop, worst rail            1.37 mV         1.97 mV
+Utilization, plan's rule       50.00%          52.36%
+=============================  ==============  ==============
 The two opens lie at ``fanout4959`` over the loop filter, where the second
 round rerouted its nets; the round's own check lists only nets without any
 wire and did not see them. The clock slew of 616 ps is at new flops that the
@@ -129,7 +151,15 @@ Global route of                648 um          158 um
 ``eco_143298_``'s net
 =============================  ==============  ==============
 
-F5's first eco round began with 34,893 violations (F3: 30,034).
+F5's placement took the trial's failed first try, which diverged, and a
+second try. Its first eco round began with 34,893 violations (F3: 30,034), routed to
+0 in 3,217 s with 6,832,372 um of wire, and its extraction read -4.151 ns at
+the start of the second round, against F3's -7.428 ns and F4's -5.666 ns. The
+worst path has moved off the new nets. It runs from
+``msg3.contexts.end_ready[0]`` through the fanout tree of ``_128998_`` (a
+sg13g2_nor2_1 on 0.128 pF, then sg13g2_buf_1 leaves on up to 0.423 pF) into
+new logic that feeds ``msg3.contexts.rq_data[23]``, so the new cells' longer
+reach now loads the base's fanout trees, which the rounds only size.
 
 5. Stages
 =========
@@ -139,24 +169,32 @@ The stages and their run times are given in the following table.
 ==================  ==========  ==========  ==========
 Stage               F3          F4          F5
 ==================  ==========  ==========  ==========
-patch               195 s       226 s       about 250 s
+patch               195 s       226 s       185 s
 extract_patch       62 s        47 s        56 s
-eco_round1          3,469 s     4,637 s
-extract_round1      84 s
-eco_round2          3,895 s     stopped
-final to gds        312 s
-sign-off            (1)
+eco_round1          3,469 s     4,637 s     3,217 s
+extract_round1      84 s        77 s        76 s
+eco_round2          3,895 s     stopped     (1)
+final to gds        312 s       not run     (1)
+sign-off            6,950 s     not run     not run
 ==================  ==========  ==========  ==========
 
-(1) Run with ``-j 8`` beside F4 and F5.
+F3's sign-off ran with ``-j 8`` beside F4 and F5. (1) F5's second round was
+running when this record was written, and its figures are not in it. F3's
+figures give the final revision's layout about 8,100 s on 8 threads from
+the final synthesis to the GDS.
 
 6. Open items
 =============
 
-- The final revision misses setup by 5.7 ns at sign-off. Three different
-  attempts on R10's database have not closed it: the seeded placement at the
-  base's density with two repair rounds (F3), rerouting the base's nets in
-  the crowded bins (F4), and a lower density for the new cells (F5).
+- The final revision misses setup by 5.7 ns at sign-off (F3). Three
+  different attempts on R10's database have not closed it: the seeded
+  placement at the base's density with two repair rounds (F3), rerouting the
+  base's nets in the crowded bins (F4), and a lower density for the new cells
+  (F5). The best figure is F5's -4.151 ns at the start of its second round.
+  What limits it is the routing room over the loop filter, and then the
+  base's fanout trees that the new cells load from farther away. A next
+  attempt would let the placer move the base cells of the crowded bins with
+  the new ones, and let the rounds buffer, not only size.
 - Two nets opened in the second round at ``fanout4959``, for a cause not
   found, and the round's own check does not look for partial wires.
 - New flops hang on distant leaf nets, with clock slews up to 616 ps.

@@ -118,11 +118,16 @@ The open rows stand in `signoff/pending` with their figures and reasons:
   0.55 pF, and F3 misses setup by 5.685 ns at sign-off. Rerouting the base's
   nets in the crowded bins with the new ones moved the detours onto base nets
   (F4, -5.666 ns at the start of its second round). A lower density for the
-  new cells (F5) halves their largest share of a bin. F3's sign-off also
+  new cells (F5, now the patch's) halves their largest share of a bin and
+  reads -4.151 ns at the start of its second round, the best figure; the
+  worst path then runs through base fanout trees that the new cells load
+  from farther away, which the rounds only size. F3's sign-off also
   found two nets opened by the second round, clock slews of 616 ps at new
   flops, 1.160 ns of `clk_core` skew and one hold miss of 0.111 ns. Its
   utilization is 52.36% against about 54%, because the drop's logic is
-  smaller than its estimate. Release 1.0 is not declared.
+  smaller than its estimate. These misses stand in `signoff/pending` under
+  `rach_final` and as the own rows `final_clocks` and `final_utilization`.
+  Release 1.0 is not declared.
 - Run time: `make signoff` builds and signs off both revisions and has not
   run whole. Run D1 (`runs/thread_count.rst`) showed that the layout to
   detailed routing does not depend on the thread count, so a whole run may
@@ -145,6 +150,8 @@ The open rows stand in `signoff/pending` with their figures and reasons:
   base flop with room under the fanout limit (none over it in F3, 210 driver
   pins in F2), and the eco rounds' split buffers skip names that the base's
   rounds already took (F3's second round stopped on one).
+- The final revision's placer fills 35% of each bin's free area with new
+  cells, not the base's 70% (run F5).
 - `make signoff` takes `THREADS` for the base's layout, `FINAL_THREADS` for
   the final revision's beside the base's sign-off, and separate job counts
   for the two sign-offs (run D1).
