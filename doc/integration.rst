@@ -116,8 +116,9 @@ the chip keeps 1% for its own grid down to the TopMetal2 crossings over the
 block. The drop is analysed at the typical corner with the power of the
 functional workload. Run R10 read a worst drop of 1.37 mV on VDD (0.11%) and
 1.23 mV on VSS (0.10%) at 100.3 mW, against the block's share of 24 mV (2%).
-The sign-off holds the block to the specification's 3%, and the share is
-compared here, not by a check.
+The final revision's layout of run F3, which does not meet timing yet, read
+1.97 mV (0.16%) at 103.6 mW. The sign-off holds the block to the
+specification's 3%, and the share is compared here, not by a check.
 
 =========
 6. Scan
