@@ -97,7 +97,7 @@ and against its bench:
 | Coverage | 90% of lines and of branches | 99.6% of lines, 98.8% of branches (same run) | met |
 | Equivalence and frozen pins | the final database equals its synthesis, pins and outline unchanged | equiv 6 of 6 and frozen 4 of 4 items (F3's sign-off) | met |
 | Utilization | near 54% | 52.36% (F3; the check asks 54% within one point and fails) | open |
-| Layout, timing, sign-off | as the base | F3's sign-off: func setup -5.685 ns at the slow corner (220 endpoints), hold -0.111 ns at the fast; 14 pins over slew and 6 over capacitance; two nets open (LVS, parasitics); clock slew 616 ps at 70 new flops. Frozen, equiv, antenna, placement, grid, crossings, corners and bench pass. Own checks: scan flush passes, `clk_core` skew 1.160 ns and insertion 3.341 ns fail | open |
+| Layout, timing, sign-off | as the base | F3's sign-off: func setup -5.685 ns at the slow corner (220 endpoints), hold -0.111 ns at the fast; 14 pins over slew and 6 over capacitance; two nets open (LVS, parasitics); clock slew 616 ps at 70 new flops. Frozen, equiv, DRC, antenna, placement, grid, crossings, corners, power (103.6 mW), IR (1.97 mV), gate-level simulation, RTL check, bench, coverage and mutants pass (23 of 29). Own checks: scan flush passes, `clk_core` skew 1.160 ns and insertion 3.341 ns fail | open |
 
 ## Open items
 
@@ -133,8 +133,8 @@ The open rows stand in `signoff/pending` with their figures and reasons:
   detailed routing does not depend on the thread count, so a whole run may
   give the base all 14 cores (`THREADS=14`) and the final revision 8 beside the
   base's sign-off. From R10 and F3, the base takes about 10,600 s to GDS on 8
-  threads, the final revision's layout about 8,000 s and each sign-off about
-  5,700 s, of which the DRC with the kit's extra rules takes most; a release
+  threads, the final revision's layout about 8,100 s, and the sign-offs took
+  5,711 s (R10) and 6,950 s (F3), of which the DRC with the kit's extra rules takes most; a release
   check takes 25 minutes. Whether the whole run ends within six hours is not
   shown.
 
