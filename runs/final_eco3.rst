@@ -161,6 +161,14 @@ sg13g2_nor2_1 on 0.128 pF, then sg13g2_buf_1 leaves on up to 0.423 pF) into
 new logic that feeds ``msg3.contexts.rq_data[23]``, so the new cells' longer
 reach now loads the base's fanout trees, which the rounds only size.
 
+The second round split 21 overloaded nets, and its sizing (823 cells sized
+up, 368 pin swaps) took the setup on the first round's extraction from
+-4.151 ns to -0.223 ns, with 24 endpoints left, where F3's second round got
+only to -3.636 ns. It then put in 165 hold buffers and routed 6,385 nets
+again::
+
+    final |  0 |  823 |  0 |  0 |  368 |  +0.1% |  -0.223 |  -19.4 |  -2.1 |  24 | msg3.contexts.rq_data\[23\]$_DFFE_PN0P_/D
+
 5. Stages
 =========
 

@@ -119,9 +119,10 @@ The open rows stand in `signoff/pending` with their figures and reasons:
   nets in the crowded bins with the new ones moved the detours onto base nets
   (F4, -5.666 ns at the start of its second round). A lower density for the
   new cells (F5, now the patch's) halves their largest share of a bin and
-  reads -4.151 ns at the start of its second round, the best figure; the
-  worst path then runs through base fanout trees that the new cells load
-  from farther away, which the rounds only size. F3's sign-off also
+  reads -4.151 ns at the start of its second round; the worst path then runs
+  through base fanout trees that the new cells load from farther away. That
+  round's sizing reached -0.223 ns on the first round's extraction, where
+  F3's stopped at -3.636 ns; its routed result is not in this commit. F3's sign-off also
   found two nets opened by the second round, clock slews of 616 ps at new
   flops, 1.160 ns of `clk_core` skew and one hold miss of 0.111 ns. Its
   utilization is 52.36% against about 54%, because the drop's logic is
