@@ -86,7 +86,7 @@ The base revision's targets against run R9 and its sign-off S9:
 | DRC, LVS | clean | DRC 3 of 3 items (density not checked by the command); LVS 10 of 10 items (R10's sign-off) | met |
 | Scan flush, reset | every chain flushed, no control output unknown after reset | 8 chains, 2,105 shift cycles; outputs known 200 cycles after reset (R10) | met |
 | Flow run time | whole `make signoff` within about six hours with both revisions | base flow to GDS 10,619 s and sign-off 5,721 s, 4.5 h in all, with other runs beside it (R10); `make signoff` builds the final revision too since commit ee6c0bf, but has not yet run whole with it | open |
-| CI | about 20 minutes | 9.3 minutes (556 s) on a clean clone of 9e9ec05 with an empty HOME, passed, beside two layout runs on 16 threads (8.0 minutes on ffb855d); the bench compiled in 16 minutes before its script phases moved into one runner process | closed |
+| CI | about 20 minutes | 7.0 minutes (422 s) on a clean clone of 76dabca with an empty HOME, passed, beside a layout run on 8 threads (9.3 minutes on 9e9ec05 beside two); the bench compiled in 16 minutes before its script phases moved into one runner process | closed |
 
 The final revision's targets against run F3, its ECO on run R10's database,
 and against its bench:
