@@ -91,6 +91,9 @@ simulations, the RTL check, the bench, coverage and mutants passed. The
 routing check found the same two opens as LVS. The run wrote its figures to
 the record file, which was not kept, since the run failed.
 
+The routed layout of F3 is ``doc/images/routed_final_f3.png``, drawn from its
+GDS by ``scripts/layout_picture.py`` with the kit's layer colours.
+
 What the drop moved against the base is given in the following table, from
 R10's and F3's sign-offs (the base's IR figures from its IR logs).
 
