@@ -109,6 +109,10 @@ Power, typical                 100.3 mW        103.6 mW
 IR drop, worst rail            1.37 mV         1.97 mV
 Utilization, plan's rule       50.00%          52.36%
 =============================  ==============  ==============
+
+The frozen check of F3's sign-off counted what changed against R10's final
+database: 11,883 cells added, 6,321 removed, 274 resized and 4,292 moved,
+and 31,718 nets routed again.
 The two opens lie at ``fanout4959`` over the loop filter, where the second
 round rerouted its nets; the round's own check lists only nets without any
 wire and did not see them. The clock slew of 616 ps is at new flops that the
