@@ -176,6 +176,13 @@ again::
 
     final |  0 |  823 |  0 |  0 |  368 |  +0.1% |  -0.223 |  -19.4 |  -2.1 |  24 | msg3.contexts.rq_data\[23\]$_DFFE_PN0P_/D
 
+Its routing did not converge. The first pass ended its iterations with 16
+violations left, and the pass after the antenna repair (19 nets, 27 diodes)
+with 32. The next pass was at 48 when F5 was stopped, after 2,800 s of the
+round, at the end of the session. No routed database, extraction or
+sign-off of F5 exists, so its -0.223 ns rests on the first round's wires and
+on estimates for the nets that the round changed.
+
 5. Stages
 =========
 
@@ -188,13 +195,12 @@ patch               195 s       226 s       185 s
 extract_patch       62 s        47 s        56 s
 eco_round1          3,469 s     4,637 s     3,217 s
 extract_round1      84 s        77 s        76 s
-eco_round2          3,895 s     stopped     (1)
-final to gds        312 s       not run     (1)
+eco_round2          3,895 s     stopped     stopped
+final to gds        312 s       not run     not run
 sign-off            6,950 s     not run     not run
 ==================  ==========  ==========  ==========
 
-F3's sign-off ran with ``-j 8`` beside F4 and F5. (1) F5's second round was
-running when this record was written, and its figures are not in it. F3's
+F3's sign-off ran with ``-j 8`` beside F4 and F5. F3's
 figures give the final revision's layout about 8,100 s on 8 threads from
 the final synthesis to the GDS.
 
@@ -205,7 +211,9 @@ the final synthesis to the GDS.
   different attempts on R10's database have not closed it: the seeded
   placement at the base's density with two repair rounds (F3), rerouting the
   base's nets in the crowded bins (F4), and a lower density for the new cells
-  (F5). The best figure is F5's -4.151 ns at the start of its second round.
+  (F5). The best routed figure is F5's -4.151 ns at the start of its second
+  round, whose sizing then read -0.223 ns on estimates before its routing
+  stalled at 16 to 48 violations.
   What limits it is the routing room over the loop filter, and then the
   base's fanout trees that the new cells load from farther away. A next
   attempt would let the placer move the base cells of the crowded bins with
@@ -214,3 +222,5 @@ the final synthesis to the GDS.
   found, and the round's own check does not look for partial wires.
 - New flops hang on distant leaf nets, with clock slews up to 616 ps.
 - One hold path misses by 0.111 ns at the fast corner.
+- F5's second round left 16 and then 32 routing violations at the end of
+  its passes, in a region not yet located.

@@ -122,7 +122,9 @@ The open rows stand in `signoff/pending` with their figures and reasons:
   reads -4.151 ns at the start of its second round; the worst path then runs
   through base fanout trees that the new cells load from farther away. That
   round's sizing reached -0.223 ns on the first round's extraction, where
-  F3's stopped at -3.636 ns; its routed result is not in this commit. F3's sign-off also
+  F3's stopped at -3.636 ns, but the round's routing ended its passes with
+  16 and 32 violations and was stopped unfinished, so F5 has no routed
+  result. F3's sign-off also
   found two nets opened by the second round, clock slews of 616 ps at new
   flops, 1.160 ns of `clk_core` skew and one hold miss of 0.111 ns. Its
   utilization is 52.36% against about 54%, because the drop's logic is
