@@ -460,14 +460,16 @@ assertion-cases: $(ASSERT_BENCH)
 # revision's layout starts once the base's GDS is built and runs beside the
 # base's sign-off. Its own sign-off and checks follow its GDS.
 # The base's sign-off shares the machine with the final revision's layout, and
-# the final revision's sign-off comes last, alone. The layouts' results do not
-# depend on their thread count (run D1), so the base may take the whole machine
-# (THREADS=14) and the final revision its own share beside the sign-off.
+# the final revision's sign-off comes last, alone. The base's layout results do
+# not depend on its thread count (run D1), so the base may take the whole
+# machine (THREADS=14). The final revision's eco rounds do depend on it (run
+# R11), so FINAL_THREADS is pinned: 10 threads beside the base's sign-off on 4
+# jobs fill the machine's 15 cores without oversubscribing them.
 OWN_CHECKS   := views scan-flush reset-x check-utilization check-clocks flat-timing check-cases
 FINAL_CHECKS := final-views final-scan-flush final-check-utilization final-check-clocks
 FINAL_CONFIG := signoff/rach_final.toml
-FINAL_THREADS      ?= 8
-BASE_SIGNOFF_JOBS  ?= 6
+FINAL_THREADS      ?= 10
+BASE_SIGNOFF_JOBS  ?= 4
 FINAL_SIGNOFF_JOBS ?= 14
 SIGNOFF_JOBS       ?= $(THREADS)
 
