@@ -114,10 +114,11 @@ Static IR drop across the chip is held within 3% of VDD per rail. Of this, the
 block's share is 2% (24 mV at 1.2 V) from the feed points to the cell rails, and
 the chip keeps 1% for its own grid down to the TopMetal2 crossings over the
 block. The drop is analysed at the typical corner with the power of the
-functional workload. Run R10 read a worst drop of 1.37 mV on VDD (0.11%) and
-1.23 mV on VSS (0.10%) at 100.3 mW, against the block's share of 24 mV (2%).
-The final revision's layout of run F3, which does not meet timing yet, read
-1.97 mV (0.16%) at 103.6 mW. The sign-off holds the block to the
+functional workload. Runs R10 and R12 read a worst drop of 1.37 mV on VDD
+(0.11%) and 1.23 mV on VSS (0.10%) at 100.3 mW, against the block's share of
+24 mV (2%). The final revision's layout of run R12, in R12's sign-off of it,
+read 1.56 mV on VDD (0.13%) and 1.40 mV on VSS (0.12%) at 105.2 mW (run
+S12's power table). The sign-off holds the block to the
 specification's 3%, and the share is compared here, not by a check.
 
 =========

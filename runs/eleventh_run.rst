@@ -10,7 +10,7 @@ the final revision's layout (8 threads, ``FINAL_THREADS``), then the final
 revision's sign-off (14 jobs) and own checks. The clone lies outside the
 project's workspace, so the sign-off's lock check found no lock to compare
 (``N/A lock``); the lock is compared by ``signoff run --only lock,design`` in
-the workspace. Run F8's layout (``runs/final_eco5.rst``) ran beside it from
+the workspace. Run F8's layout (record "Run F8: final revision, estimates for unrouted nets") ran beside it from
 03:00 on, at the lowest scheduling priority (``nice 19``) on 6 threads, and
 a CI run of commit 2df4455 at the same priority for 11 minutes.
 
@@ -60,7 +60,7 @@ jobs, beside the final revision's layout.
 =================
 
 The final revision's layout ran the flow of commit 6380ddf, that of run F7
-(``runs/final_eco4.rst``), not F8's, on 8 threads beside the base's
+(record "Runs F6 and F7: final revision, opens, clock leaves and SRAM straps"), not F8's, on 8 threads beside the base's
 sign-off. Stage times::
 
     synth 102 s, cones 34 s, patch 333 s, extract_patch 57 s,

@@ -221,7 +221,7 @@ the final synthesis to the GDS.
 - Two nets opened in the second round at ``fanout4959``, for a cause not
   found, and the round's own check does not look for partial wires.
   (Later read again: the patch opened them, not the second round; see
-  ``runs/final_eco4.rst``, section 1.)
+  record "Runs F6 and F7: final revision, opens, clock leaves and SRAM straps", section 1.)
 - New flops hang on distant leaf nets, with clock slews up to 616 ps.
 - One hold path misses by 0.111 ns at the fast corner.
 - F5's second round left 16 and then 32 routing violations at the end of

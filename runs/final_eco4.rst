@@ -4,7 +4,7 @@ Runs F6 and F7: final revision, opens, clock leaves and SRAM straps
 
 Runs F6 and F7 lay out the final revision (Sorrel-RACH Specification,
 section 18) as an ECO on the base revision's routed database of run R10,
-as F3 to F5 did (``runs/final_eco3.rst``). Each started from a copy of F5's
+as F3 to F5 did (record "Runs F3 to F5: final revision as an ECO on run R10's database"). Each started from a copy of F5's
 build folder, whose base stages are R10's (``final.odb`` and ``synth.v``
 compare equal to R10's), with the stage hashes written again for the
 changed scripts. The final synthesis and the cone comparison were not run

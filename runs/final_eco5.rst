@@ -4,7 +4,7 @@ Run F8: final revision, estimates for unrouted nets
 
 Run F8 lays out the final revision (Sorrel-RACH Specification, section 18)
 as an ECO on the base revision's routed database of run R10, as F3 to F7
-did (``runs/final_eco3.rst``, ``runs/final_eco4.rst``). It started from a
+did (records "Runs F3 to F5" and "Runs F6 and F7"). It started from a
 copy of F7's build folder, whose base stages are R10's, with the stage
 hashes written again for the changed scripts; the final synthesis was not
 run again, its inputs being unchanged.
@@ -94,7 +94,7 @@ Two earlier starts were stopped: one at commit dfdf398 in its patch, when
 the legalization change came, and one at commit b095912 in its first
 round, after its patch had read -1.317 ns (above). F8 proper started at
 commit 2df4455 on 6 threads at the lowest scheduling priority, beside run
-R11 (``runs/eleventh_run.rst``), which held 14 threads throughout.
+R11 (record "Run R11: whole make signoff with both revisions"), which held 14 threads throughout.
 
 3. Patch and first round
 ========================

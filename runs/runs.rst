@@ -45,11 +45,15 @@ F7     2026-12-26  d6f5aaa     GDS                 -2.081     -769.0       +0.04
 R11    2026-12-26  6380ddf     GDS, sign-off       -0.250     -10.1        +0.050  0         0      1,941,234 (2)
 F8     2026-12-26  3c52051     GDS                 -0.897     -224.5       +0.046  n/a       0 (3)   2,042,867 (2)
 F8b    2026-12-26  7c11c76     GDS                 -0.887     -224.6       +0.050  n/a       0 (3)   2,043,357 (2)
+R12    2026-12-26  ad2af68     GDS, sign-off       -0.250     -10.1        +0.050  0         0      1,941,234 (2)
+RL2    2026-12-26  ad2af68     release check       n/a        n/a          n/a     n/a       0      n/a
+R12F   2026-12-26  ad2af68     GDS, sign-off       -0.920     -186.7       +0.050  n/a       0 (3)   2,042,686 (2)
+F9     2026-12-26  ad2af68 (4) eco round 1         n/a        n/a          n/a     n/a       0 (3)   n/a
 =====  ==========  ==========  ==================  =========  ===========  ======  ========  =====  ===============
 
 (1) Synthesized area with the seven SRAMs. (2) Placed standard-cell area, no
 SRAMs. (3) The detailed router's own count; the sign-off DRC of the GDS is in
-the run's record. Hold, overflow and DRC are not measured before the clock tree
+the run's record. (4) With a change that no commit holds, see the notes below. Hold, overflow and DRC are not measured before the clock tree
 and routing. Each run has its record: T1 and T2 in trial_synthesis.rst, P1 and
 P2 in first_placement.rst, P3 and P4 in placement_closure.rst, R1 in
 first_route.rst, R2 in second_route.rst, R4 and R5 in third_route.rst, R6 in
@@ -58,8 +62,8 @@ final_synthesis.rst, T4 in retimed_flops.rst, O1 and C2 in outline.rst, R8 and E
 whole_run.rst, C3 in clock_layers.rst, F1 in final_eco.rst, R9, R9b and R9c
 in ninth_run.rst, F2 in final_eco2.rst, B1 and R10 in tenth_run.rst, RL1
 in base_release.rst, D1 in thread_count.rst, F3 to F5 in final_eco3.rst,
-F6 and F7 in final_eco4.rst, R11 in eleventh_run.rst and F8 and
-F8b in final_eco5.rst.
+F6 and F7 in final_eco4.rst, R11 in eleventh_run.rst, F8 and
+F8b in final_eco5.rst, and R12, RL2, R12F and F9 in twelfth_run.rst.
 RL1 is the sign-off's release check on R10's build, and D1 equals R10's
 databases. F3's figures are its final stage's; its sign-off read -5.685 ns of
 setup. F4's to F6's are those of their first rounds' extractions; F6's DRC is its
@@ -72,7 +76,14 @@ reads -0.156 ns (TNS -2.5 ns). F8 ran its patch and first round at commit
 route the ports' nets again whole in both rounds; F8's first round did not
 run with them. F8b is F8 with the third round of commit 7c11c76; with
 ``scan_en`` at 0 it reads -0.152 ns, and its partial sign-off +0.053 ns.
-R11's figures equal R10's. Run R3's build was lost before its results were read, and it is
+R11's figures equal R10's. R12 is the base revision of the whole run of
+commit ad2af68 and R12F its final revision; R12's figures equal R10's.
+R12F's are its final stage's with ``scan_en`` free; the sign-off read
++0.041 ns of func setup and +0.021 ns of hold. RL2 is the release check
+on R12's build. F9 ran the patch of commit ad2af68 with a change to its clock leaves that
+no commit of the flow holds yet (record "Run R12: whole make signoff, final
+revision on estimates", section 4), and one eco round, on F8's inputs, and
+was judged by the own clock check. Run R3's build was lost before its results were read, and it is
 not recorded. R2's DRC figure is the sign-off's marker count. Its sign-off
 figures were -0.760 ns of setup and +0.081 ns of hold. R4's WNS and TNS are the
 flow's, with ``scan_en`` free; its functional WNS is -0.277 ns, and the
