@@ -141,7 +141,7 @@ The kernel's out-of-memory killer ended the sign-off's own process at 13:11
 (``Out of memory: Killed process 9433 (python3) ... anon-rss:10894952kB``),
 six minutes after run S12, below, started beside it, with a CI run and the
 first eco round of run F9 also running. The sign-off's DRC decks, left
-without their parent, were stopped by hand. The machine has 47 GB; the
+without their parent, were then ended by their process ids. The machine has 47 GB; the
 sign-off's process held about 10 GB and each of its larger DRC decks 3 to
 4 GB, so two sign-offs of the final revision do not fit beside other work.
 The sign-off's timing read func setup +0.041 ns at the slow corner and hold
@@ -186,7 +186,7 @@ the fast corner on skew (0.320 ns against 0.30; F8 read 0.284 ns); the
 pending row ``final_clocks``).
 
 ``make signoff`` does not run the four-state reset check on the final
-revision. Run by hand at 13:35 on R12's final netlist in the same clone
+revision. Run separately at 13:35 on R12's final netlist in the same clone
 (``make reset-x NETLIST=build/rach_final/final.v
 SIM_OUT=build/sim_final_reset``), it passed: ``PASS control outputs known in
 200 core cycles after reset``.

@@ -79,7 +79,7 @@ base's routed database in the same outline, with the same pins and limits.
 | SRAM clock lead | 0.70 to 1.30 ns ahead of the input registers at the slow corner, 0.30 to 0.70 at the fast | 0.950 to 1.271 ns slow, 0.413 to 0.550 ns fast | 0.932 to 1.322 ns slow (`pay_buf2` 1.322 ns over), 0.404 to 0.576 ns fast | base met, final open |
 | Static IR drop | within 3% per rail, 2% for the block | 1.37 mV on VDD (0.11%), 1.23 mV on VSS (0.10%) | 1.56 mV on VDD (0.13%), 1.40 mV on VSS (0.12%) (R12's sign-off, ir 2 of 2 items) | met |
 | Power | recorded from the workload's activity | 100.3 mW at the typical corner | 105.24 mW at the typical corner (sum of S12's power table; power 4 of 4 items) | recorded |
-| Scan flush, reset | every chain flushed, no control output unknown after reset | 8 chains, 2,105 shift cycles; outputs known 200 cycles after reset | 8 chains, 2,334 shift cycles; outputs known 200 cycles after reset (the reset check run by hand on R12's final netlist, `make reset-x NETLIST=build/rach_final/final.v`; `make signoff` runs it on the base only) | met |
+| Scan flush, reset | every chain flushed, no control output unknown after reset | 8 chains, 2,105 shift cycles; outputs known 200 cycles after reset | 8 chains, 2,334 shift cycles; outputs known 200 cycles after reset (the reset check run separately on R12's final netlist, `make reset-x NETLIST=build/rach_final/final.v`; `make signoff` runs it on the base only) | met |
 | Bench, coverage, mutants | the bench passes; 90% of lines and branches; 26 of 30 mutants, 14 of 20 in control logic | bench 16 of 16, coverage 3 of 3, mutants 2 of 2 items | bench 16 of 16, coverage 3 of 3 items (S12), mutants 2 of 2 items (R12's sign-off) | met |
 | Correlator lanes, rep_cycles x lanes | 1 or 2 lanes; at most 384 | 1 lane, 384 x 1 = 384 | as the base | met |
 | Refinement loop | at most 24 cycles | 21 in the workload, 24 with four carriers' pilots back to back (bench) | 21 in the workload (S12's bench figures) | met |
@@ -208,7 +208,7 @@ The open rows stand in `signoff/pending` with their figures and reasons.
 - The interface document (section 4) says when the hits of a detection pass
   are decided. No run of the bench frees an entry while the estimator still
   works through a pass's hits, so that order-free case is not tested.
-- The block's own IR share of 2% (integration notes) is compared by hand in
+- The block's own IR share of 2% (integration notes) is compared in
   the integration notes; the sign-off command holds the block to the
   specification's 3%, and no own check stands in for the 2%.
 - Final revision: its five mutant survivors (5, 92, 96, 100 and 106) are
@@ -225,7 +225,7 @@ The open rows stand in `signoff/pending` with their figures and reasons.
 - The final revision's hold margin at sign-off is thin: +0.021 ns at the
   fast corner in R12 (F8b +0.039 ns, the base +0.078 ns).
 - `make signoff` runs the four-state reset check on the base revision only.
-  Run by hand on R12's final netlist it passes (outputs known 200 cycles
+  Run separately on R12's final netlist it passes (outputs known 200 cycles
   after reset), but no make target of the final revision runs it yet.
 - The final revision's patch removes the tree builder's dummy loads
   (`clkload*`, 997 in R12) as cells that drive nothing, and with them the
