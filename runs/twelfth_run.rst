@@ -286,3 +286,15 @@ after four attempts; what the reads point to is the added load and wiring
 beside the base's clock nets in the crowded ``msg3`` area, which the ECO's
 clock leaves alone cannot balance, and a clock balance of the final
 revision on its routed extraction, as the base has, is the next step.
+
+That step was tried once, outside the flow: the base's clock balance stage
+(``flow/clock_balance.tcl``, with its new cells named apart from the base's
+and ``BALANCE_FROM=final``) on a copy of R12's final database and its
+extraction, slack steps and projection only, nothing routed. It keeps the
+trim buffer ``clock_trim_2``, behind which 6,466 registers of the ``msg3``
+tree and the latest one (2.759 ns) lie, because taking it out would leave
+``msg3.loop_filter.theta[63]`` 0.183 ns short of setup; it could only delay
+2,290 early leaves, and projects a skew of 0.573 ns (from 0.592) and the same
+insertion delay. The final revision's insertion delay is therefore bound to
+the setup of the loop filter, which the drop grew, and not only to its clock
+leaves.

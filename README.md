@@ -115,8 +115,11 @@ The open rows stand in `signoff/pending` with their figures and reasons.
   inputs, not taken into the flow), whose first round read skew 0.676 ns and
   insertion 2.913 ns where F8's read 0.563 ns and 2.774 ns. The reads point
   to the added load and wiring beside the base's clock nets in the `msg3`
-  area; a clock balance of the final revision on its routed extraction, as
-  the base has, is the next step.
+  area. The base's clock balance, tried outside the flow on R12's final
+  database, keeps the trim buffer in front of the latest 6,466 `msg3`
+  registers, since `msg3.loop_filter.theta[63]` would miss setup by
+  0.183 ns without it, and projects skew 0.573 ns: the insertion delay is
+  bound to the loop filter's setup, which the drop grew.
 - Final revision's utilization: 52.36% against about 54%, because the drop's
   logic is 4.9% more cells where the plan estimated 8%; nothing is padded.
 - Final revision's sign-off: no sign-off of it has ended (see Status), so it
