@@ -349,6 +349,10 @@ final-scan-flush: $(SIM)/cells.v $(FINAL_OUT)/final.odb
 	$(MAKE) --no-print-directory scan-flush NETLIST=$(FINAL_OUT)/final.v SIM_OUT=$(BUILD)/sim_final \
 	    CHAINS=$(FINAL_OUT)/reports/scan_chains.rpt
 
+# The base's four-state reset check on the final revision's netlist
+final-reset-x: $(SIM)/cells.v $(FINAL_OUT)/final.odb
+	$(MAKE) --no-print-directory reset-x NETLIST=$(FINAL_OUT)/final.v SIM_OUT=$(BUILD)/sim_final_reset
+
 final-check-utilization: $(FINAL_OUT)/final.odb
 	BUILD_DIR=$(FINAL_OUT) CHECK_TARGET=54.0 $(OPENROAD) scripts/check_utilization.tcl
 
@@ -466,7 +470,7 @@ assertion-cases: $(ASSERT_BENCH)
 # R11), so FINAL_THREADS is pinned: 10 threads beside the base's sign-off on 4
 # jobs fill the machine's 15 cores without oversubscribing them.
 OWN_CHECKS   := views scan-flush reset-x check-utilization check-clocks flat-timing check-cases
-FINAL_CHECKS := final-views final-scan-flush final-check-utilization final-check-clocks
+FINAL_CHECKS := final-views final-scan-flush final-reset-x final-check-utilization final-check-clocks
 FINAL_CONFIG := signoff/rach_final.toml
 FINAL_THREADS      ?= 10
 BASE_SIGNOFF_JOBS  ?= 4

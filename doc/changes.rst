@@ -15,6 +15,9 @@ Changes since run R11
   (``BASE_SIGNOFF_JOBS``), so that the two fill the machine's 15 cores. Run
   R12 wrote the final revision's GDS 3 h 53 min after the start, where R11
   took 5 h 5 min.
+- ``make signoff`` runs the base's four-state reset check on the final
+  revision's netlist too (``make final-reset-x``); run separately on R12's
+  final netlist, it passed.
 
 Changes since run R10
 =====================

@@ -21,8 +21,10 @@ The figures below come from run R12, at commit ad2af68, unless a cell names
 another run. R12 is `make signoff THREADS=14 SIGNOFF_ARGS=--record` on a
 clean clone of that commit with an empty build folder, with both revisions,
 started at 08:49 on 2026-12-26 (record "Run R12: whole make signoff, final
-revision on estimates"). Later commits change only records, documents and
-the pending list (b991bfe removes a row that no check needed any more).
+revision on estimates"). Later commits change records, documents and the
+pending list (b991bfe removes a row that no check needed any more), and add
+the four-state reset check of the final revision to `make signoff`
+(`final-reset-x`), which no stage reads.
 
 - Base revision: **SIGNOFF PASS** at level `rach` in both modes, and
   `signoff run --release` passes on R12's build (run RL2). Every figure
@@ -79,7 +81,7 @@ base's routed database in the same outline, with the same pins and limits.
 | SRAM clock lead | 0.70 to 1.30 ns ahead of the input registers at the slow corner, 0.30 to 0.70 at the fast | 0.950 to 1.271 ns slow, 0.413 to 0.550 ns fast | 0.932 to 1.322 ns slow (`pay_buf2` 1.322 ns over), 0.404 to 0.576 ns fast | base met, final open |
 | Static IR drop | within 3% per rail, 2% for the block | 1.37 mV on VDD (0.11%), 1.23 mV on VSS (0.10%) | 1.56 mV on VDD (0.13%), 1.40 mV on VSS (0.12%) (R12's sign-off, ir 2 of 2 items) | met |
 | Power | recorded from the workload's activity | 100.3 mW at the typical corner | 105.24 mW at the typical corner (sum of S12's power table; power 4 of 4 items) | recorded |
-| Scan flush, reset | every chain flushed, no control output unknown after reset | 8 chains, 2,105 shift cycles; outputs known 200 cycles after reset | 8 chains, 2,334 shift cycles; outputs known 200 cycles after reset (the reset check run separately on R12's final netlist, `make reset-x NETLIST=build/rach_final/final.v`; `make signoff` runs it on the base only) | met |
+| Scan flush, reset | every chain flushed, no control output unknown after reset | 8 chains, 2,105 shift cycles; outputs known 200 cycles after reset | 8 chains, 2,334 shift cycles; outputs known 200 cycles after reset (the reset check run separately on R12's final netlist; `make final-reset-x` now runs it in `make signoff`) | met |
 | Bench, coverage, mutants | the bench passes; 90% of lines and branches; 26 of 30 mutants, 14 of 20 in control logic | bench 16 of 16, coverage 3 of 3, mutants 2 of 2 items | bench 16 of 16, coverage 3 of 3 items (S12), mutants 2 of 2 items (R12's sign-off) | met |
 | Correlator lanes, rep_cycles x lanes | 1 or 2 lanes; at most 384 | 1 lane, 384 x 1 = 384 | as the base | met |
 | Refinement loop | at most 24 cycles | 21 in the workload, 24 with four carriers' pilots back to back (bench) | 21 in the workload (S12's bench figures) | met |
@@ -227,9 +229,10 @@ The open rows stand in `signoff/pending` with their figures and reasons.
   at 10 threads; F8 and F8b ran on 6.
 - The final revision's hold margin at sign-off is thin: +0.021 ns at the
   fast corner in R12 (F8b +0.039 ns, the base +0.078 ns).
-- `make signoff` runs the four-state reset check on the base revision only.
-  Run separately on R12's final netlist it passes (outputs known 200 cycles
-  after reset), but no make target of the final revision runs it yet.
+- `make signoff` ran the four-state reset check on the base revision only
+  up to R12. Run separately on R12's final netlist it passes (outputs known
+  200 cycles after reset); `make final-reset-x` now runs it beside the final
+  revision's sign-off, and no whole run has run that target yet.
 - The final revision's patch removes the tree builder's dummy loads
   (`clkload*`, 997 in R12) as cells that drive nothing, and with them the
   wires of the tree nets they loaded; the frozen check passes, since the
@@ -304,7 +307,7 @@ its Python module, Python 3, GNU make and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `python3 model/rach_model.py` | regenerates `tests/cases/` |
 | `make final-tree`, `make final-cases` | the final revision's sources (the frozen tree with the patches of `eco/`) in `build/final/tree`, and a check that its cases are what the patched model writes |
 | `make final-synth`, `make final-patch`, `make final-eco`, `make final-layout`, `make final-gds`, `make final-views` | the final revision as an ECO on `build/rach/final.odb`: synthesis of the patched tree, the changed cones copied into the base database, placed from their neighbours and repaired on placement estimates, two eco rounds, fill, extraction at three corners, reports, GDS and hand-off views, all in `build/rach_final/` |
-| `make final-scan-flush`, `make final-check-utilization`, `make final-check-clocks`, `make final-signoff` | the scan flush of the final revision's netlist, its utilization against 54%, its clock check, and all of them beside its `signoff run` |
+| `make final-scan-flush`, `make final-reset-x`, `make final-check-utilization`, `make final-check-clocks`, `make final-signoff` | the scan flush and the four-state reset check of the final revision's netlist, its utilization against 54%, its clock check, and all of them beside its `signoff run` |
 
 Each stage is redone when the content of its inputs changes. The thread count is
 set by `THREADS` (default 8); `make signoff` lays out the final revision on
