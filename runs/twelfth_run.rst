@@ -170,9 +170,12 @@ six minutes before R12's was killed::
     PASS  coverage     3 of 3 items passed, 1303 s
     PASS  power        4 of 4 items passed, 1460 s
     PASS  gatesim      24 of 24 items passed, 1688 s
+    PASS  ir           2 of 2 items passed, 1837 s
+    PASS  rtl          7 of 7 items passed, 1983 s
+    PASS  mutants      2 of 2 items passed, 2913 s
 
-At this record (13:34) S12 had reported 25 checks, all passed, and its RTL
-check, IR drop, mutants and DRC were still running. Its DRC's longest deck
+At this record (13:57) S12 had reported 28 checks, all passed, and its DRC
+was still running. Its DRC's longest deck
 (the kit's extra rules) started at 13:18; the base's took 1 h 34 min in R12.
 S12's figures line and verdict are not in this record.
 

@@ -38,10 +38,10 @@ the four-state reset check of the final revision to `make signoff`
   the memory; by then every check but DRC had reported and passed, except
   one LVS item that failed only on a stale pending row (`rach_final:lvs`,
   removed by b991bfe). Run S12 signs off R12's final build again at
-  b991bfe: at this commit 25 of its checks had passed (among them slack,
-  electrical, frozen, equiv, routing, LVS 10 of 10, power, gate-level
-  simulation, bench and coverage), none had failed, and its RTL check,
-  IR drop, mutants and DRC were still running.
+  b991bfe: at this commit 28 of its checks had passed (among them slack,
+  electrical, frozen, equiv, routing, LVS 10 of 10, power, IR drop, RTL
+  check, gate-level simulation, bench, coverage and mutants), none had
+  failed, and its DRC was still running.
 - Release 1.0 is not declared: the final revision has no sign-off that
   ended, its `signoff run --release` has not run, and the whole run that
   a release rests on did not end whole.
@@ -71,7 +71,7 @@ base's routed database in the same outline, with the same pins and limits.
 | Routing and parasitics | no short, no open, parasitics whole | routing 6 of 6, parasitics 3 of 3 items | routing 6 of 6, parasitics 3 of 3 items | met |
 | Frozen pins, outline and cells | the final database keeps the base's ports, pins, pin order and outline | n/a | frozen 4 of 4 items | met |
 | Equivalence | the database equals its synthesis | equiv 6 of 6 items | equiv 6 of 6 items | met |
-| RTL check | every register's next state as in the RTL | rtl 7 of 7 items | rtl 7 of 7 items (R12's sign-off) | met |
+| RTL check | every register's next state as in the RTL | rtl 7 of 7 items | rtl 7 of 7 items | met |
 | Gate-level simulation | the bench on the netlist | gatesim 24 of 24 items | gatesim 24 of 24 items | met |
 | Size | planned 92,000 cells; size check at most 1.5 times | 90,318 cells synthesized; size 2 of 2 items | size 2 of 2 items | met |
 | Outline | die area 4,250,000 to 4,290,000 um2, aspect 3.6 to 4.4 | 4,284,071 um2, aspect 3.965 (goals 6 of 6 items) | the base's outline (frozen) | met |
@@ -79,15 +79,15 @@ base's routed database in the same outline, with the same pins and limits.
 | `clk_core` skew | at most 0.30 ns | 0.281 ns slow, 0.171 ns fast | 0.592 ns slow, 0.320 ns fast | base met, final open |
 | `clk_core` insertion delay | at most 2.5 ns | 2.506 ns (slow) | 2.759 ns (slow) | open |
 | SRAM clock lead | 0.70 to 1.30 ns ahead of the input registers at the slow corner, 0.30 to 0.70 at the fast | 0.950 to 1.271 ns slow, 0.413 to 0.550 ns fast | 0.932 to 1.322 ns slow (`pay_buf2` 1.322 ns over), 0.404 to 0.576 ns fast | base met, final open |
-| Static IR drop | within 3% per rail, 2% for the block | 1.37 mV on VDD (0.11%), 1.23 mV on VSS (0.10%) | 1.56 mV on VDD (0.13%), 1.40 mV on VSS (0.12%) (R12's sign-off, ir 2 of 2 items) | met |
+| Static IR drop | within 3% per rail, 2% for the block | 1.37 mV on VDD (0.11%), 1.23 mV on VSS (0.10%) | 1.56 mV on VDD (0.13%), 1.40 mV on VSS (0.12%) (ir 2 of 2 items) | met |
 | Power | recorded from the workload's activity | 100.3 mW at the typical corner | 105.24 mW at the typical corner (sum of S12's power table; power 4 of 4 items) | recorded |
 | Scan flush, reset | every chain flushed, no control output unknown after reset | 8 chains, 2,105 shift cycles; outputs known 200 cycles after reset | 8 chains, 2,334 shift cycles; outputs known 200 cycles after reset (the reset check run separately on R12's final netlist; `make final-reset-x` now runs it in `make signoff`) | met |
-| Bench, coverage, mutants | the bench passes; 90% of lines and branches; 26 of 30 mutants, 14 of 20 in control logic | bench 16 of 16, coverage 3 of 3, mutants 2 of 2 items | bench 16 of 16, coverage 3 of 3 items (S12), mutants 2 of 2 items (R12's sign-off) | met |
+| Bench, coverage, mutants | the bench passes; 90% of lines and branches; 26 of 30 mutants, 14 of 20 in control logic | bench 16 of 16, coverage 3 of 3, mutants 2 of 2 items | bench 16 of 16, coverage 3 of 3, mutants 2 of 2 items | met |
 | Correlator lanes, rep_cycles x lanes | 1 or 2 lanes; at most 384 | 1 lane, 384 x 1 = 384 | as the base | met |
 | Refinement loop | at most 24 cycles | 21 in the workload, 24 with four carriers' pilots back to back (bench) | 21 in the workload (S12's bench figures) | met |
 | Release bars | `signoff run --release` passes | SIGNOFF PASS, 30 items (run RL2) | not run yet | base met, final open |
 | Flow run time | whole `make signoff` within about six hours with both revisions | R12: base to GDS 1 h 38 min on 14 threads; base sign-off 6,199 s on 4 jobs (DRC 6,187 s), ended at 3 h 23 min; final revision's layout on 10 threads beside it, GDS at 3 h 53 min (R11: 5 h 5 min) | final revision's sign-off killed at 4 h 22 min (out of memory, see Status); its end estimated at about 5 h 36 min, not measured | open |
-| CI | about 20 minutes | 13.6 minutes on a clean clone of b991bfe with an empty HOME, passed, at reduced priority beside the final revision's two sign-offs and run F9; later commits change only records and documents | | closed |
+| CI | about 20 minutes | 7.0 minutes on a clean clone of 28b2c20 with an empty HOME, passed, at reduced priority beside run S12 (13.6 minutes on b991bfe beside both sign-offs of the final revision and run F9); later commits change only records and documents | | closed |
 
 ## Open items
 
