@@ -118,7 +118,7 @@ functional workload. Runs R10 and R12 read a worst drop of 1.37 mV on VDD
 (0.11%) and 1.23 mV on VSS (0.10%) at 100.3 mW, against the block's share of
 24 mV (2%). The final revision's layout of run R12, in R12's sign-off of it,
 read 1.56 mV on VDD (0.13%) and 1.40 mV on VSS (0.12%) at 105.2 mW (run
-S12's power table). The sign-off holds the block to the
+S12). The sign-off holds the block to the
 specification's 3%, and the share is compared here, not by a check.
 
 =========

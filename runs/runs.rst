@@ -48,6 +48,7 @@ F8b    2026-12-26  7c11c76     GDS                 -0.887     -224.6       +0.05
 R12    2026-12-26  ad2af68     GDS, sign-off       -0.250     -10.1        +0.050  0         0      1,941,234 (2)
 RL2    2026-12-26  ad2af68     release check       n/a        n/a          n/a     n/a       0      n/a
 R12F   2026-12-26  ad2af68     GDS, sign-off       -0.920     -186.7       +0.050  n/a       0 (3)   2,042,686 (2)
+S12    2026-12-26  b991bfe     sign-off            n/a        n/a          n/a     n/a       0      n/a
 F9     2026-12-26  ad2af68 (4) eco round 1         n/a        n/a          n/a     n/a       0 (3)   n/a
 =====  ==========  ==========  ==================  =========  ===========  ======  ========  =====  ===============
 
@@ -63,7 +64,7 @@ whole_run.rst, C3 in clock_layers.rst, F1 in final_eco.rst, R9, R9b and R9c
 in ninth_run.rst, F2 in final_eco2.rst, B1 and R10 in tenth_run.rst, RL1
 in base_release.rst, D1 in thread_count.rst, F3 to F5 in final_eco3.rst,
 F6 and F7 in final_eco4.rst, R11 in eleventh_run.rst, F8 and
-F8b in final_eco5.rst, and R12, RL2, R12F and F9 in twelfth_run.rst.
+F8b in final_eco5.rst, and R12, RL2, R12F, S12 and F9 in twelfth_run.rst.
 RL1 is the sign-off's release check on R10's build, and D1 equals R10's
 databases. F3's figures are its final stage's; its sign-off read -5.685 ns of
 setup. F4's to F6's are those of their first rounds' extractions; F6's DRC is its
@@ -80,7 +81,8 @@ R11's figures equal R10's. R12 is the base revision of the whole run of
 commit ad2af68 and R12F its final revision; R12's figures equal R10's.
 R12F's are its final stage's with ``scan_en`` free; the sign-off read
 +0.041 ns of func setup and +0.021 ns of hold. RL2 is the release check
-on R12's build. F9 ran the patch of commit ad2af68 with a change to its clock leaves that
+on R12's build. S12 is the final revision's sign-off on R12's build,
+SIGNOFF PASS rach_final, setup +0.041 ns and hold +0.021 ns. F9 ran the patch of commit ad2af68 with a change to its clock leaves that
 no commit of the flow holds yet (record "Run R12: whole make signoff, final
 revision on estimates", section 4), and one eco round, on F8's inputs, and
 was judged by the own clock check. Run R3's build was lost before its results were read, and it is

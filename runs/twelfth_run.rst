@@ -173,11 +173,16 @@ six minutes before R12's was killed::
     PASS  ir           2 of 2 items passed, 1837 s
     PASS  rtl          7 of 7 items passed, 1983 s
     PASS  mutants      2 of 2 items passed, 2913 s
+    PASS  drc          3 of 3 items passed, 6263 s
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    figures: bench_rep_cycles=384 bench_lanes=1 bench_loop_cycles=21 bench_cycles=99526 synth_cells=94734 ... cell_area_um2=2.0454e+06 wire_length_um=6.7366e+06 power_mw=105.24 period_ns=8.474 setup_slack_ns=0.041114 hold_slack_ns=0.021289 timed_endpoints=76379 ... outline_aspect=3.9647
+    SIGNOFF PASS rach_final: 30 passed; not applicable: rebuilt, levels, faults, record
 
-At this record (13:57) S12 had reported 28 checks, all passed, and its DRC
-was still running. Its DRC's longest deck
-(the kit's extra rules) started at 13:18; the base's took 1 h 34 min in R12.
-S12's figures line and verdict are not in this record.
+S12 ended at 14:50. The final revision built by R12 is signed off at level
+``rach_final`` in both modes; its record (19 figures) is in
+``runs/signoff.csv``. Its DRC took 6,263 s, nearly all of it the kit's extra
+rules, one deck on one thread from 13:20 to 14:50.
 
 The own checks beside R12's sign-off: views 457 s; scan flush of 8 chains,
 2,334 shift cycles, passed; utilization 52.36% against 54% (fails, the
@@ -205,16 +210,15 @@ Cell area (um2)                1,941,234           2,042,686
 Utilization (own check)        50.00%              52.36%
 Func setup at sign-off (ns)    +0.029              +0.041
 Hold at sign-off (ns)          +0.078              +0.021
-Power, typical (mW)            100.29              105.24 (1)
+Power, typical (mW)            100.29              105.24
 IR drop, VDD / VSS (mV)        1.37 / 1.23         1.56 / 1.40
 =============================  ==================  ==================
 
 The patch added 755 registers and 8,810 copied cells, removed 183 registers
 and 6,338 cells (997 of them the tree builder's dummy loads), sized or moved
 189 base cells for setup and changed 17,642 nets; the three eco rounds routed
-3,477, 2,760 and 778 nets again. (1) The sum of the ``total_w`` column of
-S12's power table (the base's table sums to the base's recorded 100.29 mW);
-S12's figures line had not been written at this record. The sign-off's
+3,477, 2,760 and 778 nets again. The final revision's power is S12's
+recorded figure. The sign-off's
 frozen check (4 of 4 items) passed; its own counts of moved cells were not
 read here.
 

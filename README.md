@@ -30,21 +30,19 @@ the four-state reset check of the final revision to `make signoff`
   `signoff run --release` passes on R12's build (run RL2). Every figure
   equals runs R10 and R11. Its own checks pass but one: the `clk_core`
   insertion delay reads 2.506 ns against 2.5 ns, open after four attempts.
-- Final revision: not signed off yet. Every check of its sign-off that has
-  reported passes, with setup +0.041 ns and hold +0.021 ns, but no sign-off
-  of it has ended. R12's own sign-off of the final revision was killed by
-  the kernel's out-of-memory killer 30 minutes in (13:11), when a second
-  sign-off, a CI run and a trial layout, all started here beside it, took
-  the memory; by then every check but DRC had reported and passed, except
-  one LVS item that failed only on a stale pending row (`rach_final:lvs`,
-  removed by b991bfe). Run S12 signs off R12's final build again at
-  b991bfe: at this commit 28 of its checks had passed (among them slack,
-  electrical, frozen, equiv, routing, LVS 10 of 10, power, IR drop, RTL
-  check, gate-level simulation, bench, coverage and mutants), none had
-  failed, and its DRC was still running.
-- Release 1.0 is not declared: the final revision has no sign-off that
-  ended, its `signoff run --release` has not run, and the whole run that
-  a release rests on did not end whole.
+- Final revision: **SIGNOFF PASS** at level `rach_final` in both modes from
+  run S12 (30 passed; setup +0.041 ns, hold +0.021 ns, 105.24 mW), the
+  sign-off of R12's final build from a clone of commit b991bfe, which only
+  removes a pending row that no check needed any more (`rach_final:lvs`).
+  R12's own sign-off of the final revision was killed by the kernel's
+  out-of-memory killer 30 minutes in (13:11), when S12, a CI run and a trial
+  layout, all started here beside it, took the memory; every check of it
+  that had reported passed, but for the LVS item that failed on that row.
+  Its own checks pass the scan flush and the reset check, and miss the
+  clock tree and the utilization (open items).
+- Release 1.0 is not declared: `signoff run --release` has not run on the
+  final revision, and R12 did not end whole, since its final sign-off was
+  killed and S12 stands in for it.
 - Run time: R12 wrote the base's GDS 1 h 38 min and the final revision's
   3 h 53 min after the start; the base's sign-off ended at 3 h 23 min. The
   final revision's sign-off, had it not been killed, would have ended about
@@ -67,7 +65,7 @@ base's routed database in the same outline, with the same pins and limits.
 | Core clock, slow and fast corners, routed | no negative slack | func setup +0.029 ns (slow), hold +0.078 ns (fast); shift setup +18.730 ns; slack 36 of 36 items | func setup +0.041 ns (slow), hold +0.021 ns (fast); shift setup +18.215 ns; slack 36 of 36 items | met |
 | Slew and capacitance | within the kit's limits | electrical 19 of 19 items | electrical 19 of 19 items | met |
 | Clock slew, constraints, exceptions | as the sign-off's checks | clocks 16 of 16, sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 items | the same items pass | met |
-| DRC, LVS, antennas | clean | DRC 3 of 3 (density not checked by the command), LVS 10 of 10, antenna 1 of 1 items | LVS 10 of 10 and antenna 1 of 1 items (S12); DRC not ended (S12's still running at this commit; R12's killed) | base met, final open |
+| DRC, LVS, antennas | clean | DRC 3 of 3 (density not checked by the command), LVS 10 of 10, antenna 1 of 1 items | DRC 3 of 3 (density not checked by the command), LVS 10 of 10, antenna 1 of 1 items | met |
 | Routing and parasitics | no short, no open, parasitics whole | routing 6 of 6, parasitics 3 of 3 items | routing 6 of 6, parasitics 3 of 3 items | met |
 | Frozen pins, outline and cells | the final database keeps the base's ports, pins, pin order and outline | n/a | frozen 4 of 4 items | met |
 | Equivalence | the database equals its synthesis | equiv 6 of 6 items | equiv 6 of 6 items | met |
@@ -124,11 +122,12 @@ The open rows stand in `signoff/pending` with their figures and reasons.
   bound to the loop filter's setup, which the drop grew.
 - Final revision's utilization: 52.36% against about 54%, because the drop's
   logic is 4.9% more cells where the plan estimated 8%; nothing is padded.
-- Final revision's sign-off: no sign-off of it has ended (see Status), so it
-  has no verdict, and its release check has not run. Next: a whole
-  `make signoff` of the current commit with nothing else on the machine
-  (two sign-offs of the final revision side by side run out of memory),
-  then `signoff run --release` on both revisions.
+- Final revision's release check has not run, and no whole run has ended
+  whole with both revisions signed off (S12 signed off R12's final build
+  after R12's own sign-off of it was killed). Next: a whole `make signoff`
+  of the current commit with nothing else on the machine (two sign-offs of
+  the final revision side by side run out of memory), then `signoff run
+  --release` on both revisions.
 - Run time: open. No whole run with both revisions has ended yet; R12's
   would have ended about 5 h 36 min after its start by an estimate from the
   base's DRC time, which is no measurement.
