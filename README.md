@@ -120,6 +120,25 @@ The open rows stand in `signoff/pending` with their figures and reasons.
   registers, since `msg3.loop_filter.theta[63]` would miss setup by
   0.183 ns without it, and projects skew 0.573 ns: the insertion delay is
   bound to the loop filter's setup, which the drop grew.
+- The final revision's clock tree, continued: a timing of the base's and the
+  final revision's databases from R12 at the slow corner, buffer by buffer,
+  with the sign-off's parasitics (`scripts/leaf_arrivals.tcl` and
+  `scripts/compare_leaves.py`, run after R12 outside the flow) shows where:
+  177 of the patch's 191 new leaf buffers (`clock_eco_*`) belong to
+  `clk_core` and hang on 95 of its tree nets. The 419 base leaves on those
+  nets arrive 0.05 ns later, relative to the others, than the 399 base
+  leaves elsewhere (mean +0.001 ns against -0.051 ns; the earlier arrivals
+  elsewhere are taken to come from the removed dummy loads, not traced leaf
+  by leaf). Two level-7 nets take most of it.
+  `clknet_7_100_0_clk_core_regs`, driven from y = 805 um, gained
+  `clock_eco_76` and `clock_eco_95` at y = 525 and 597 um, within the
+  patch's 400 um reach of a parent, and its four leaves near the driver
+  arrive 0.24 to 0.27 ns later than in the base; on `clknet_7_99_0`,
+  `clkbuf_leaf_358` arrives 0.26 ns later. The latest registers then hang on
+  new leaf buffers one stage below those slowed leaves (`clock_eco_170`
+  below `clkbuf_leaf_222`, 2.701 ns at its output). A fifth attempt would
+  hold a new leaf buffer to a parent whose wire already passes near it, or
+  give a group its own parent from the level above; not yet run.
 - Final revision's utilization: 52.36% against about 54%, because the drop's
   logic is 4.9% more cells where the plan estimated 8%; nothing is padded.
 - Final revision's release check has not run, and no whole run has ended
@@ -132,7 +151,14 @@ The open rows stand in `signoff/pending` with their figures and reasons.
   would have ended about 5 h 36 min after its start by an estimate from the
   base's DRC time, which is no measurement.
 - Hold margin of the final revision: +0.021 ns at the fast corner, thin
-  against the base's +0.078 ns (a weakness, not a miss).
+  against the base's +0.078 ns (a weakness, not a miss). The worst hold
+  path is the input budget of `cmd_valid` into
+  `msg3.command_port.cmd_word[16]`: its capture clock passes
+  `clknet_7_100_0_clk_core_regs`, the net slowed by the new leaf buffers
+  (item above), and the stage from that net's driver to the output of
+  `clkbuf_leaf_223_clk_core_regs` takes 0.29 ns at the fast corner where
+  the base's takes 0.09 ns (the path's slack is +0.18 ns in the base; read
+  with the sign-off's parasitics outside the flow).
 
 ## Weaknesses found and not yet mended
 
@@ -281,7 +307,7 @@ in the workload (24 at most), and coverage and mutants stay above their bars.
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | synthesis, floorplan, scan, power grid, placement, clock tree, routing, final and view scripts |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
-| `scripts/` | the project's own checks (floorplan, scan flush, reset, utilization, clocks) and pictures |
+| `scripts/` | the project's own checks (floorplan, scan flush, reset, utilization, clocks), pictures, and reading aids that are no checks (clock arrivals buffer by buffer) |
 | `doc/` | specification, interface, integration notes, design review and the document "Sorrel-RACH Changes" (what was changed on the way, with the run that showed each) |
 | `eco/` | the final revision's RTL, bench, model and case changes as patches on the frozen tree |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -319,6 +345,12 @@ and signs off the final revision on `FINAL_SIGNOFF_JOBS` (default 14). `make ci`
 The picture at the top is drawn by `scripts/layout_picture.py` from the final
 revision's GDS (`$PYTHON_EXE scripts/layout_picture.py build/rach_final/final.gds
 $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp doc/images/routed_r12_final.png`).
+
+The clock arrivals of two databases are compared buffer by buffer with
+`CHECK_DB=DB CHECK_SPEF=SPEF CHECK_CORNER=slow LEAF_OUT=FILE openroad -no_splash
+-exit scripts/leaf_arrivals.tcl`, once for each revision, and then
+`python3 scripts/compare_leaves.py BASE FINAL`. It is a reading aid and
+judges nothing.
 
 The hand-off views are written to `build/rach/views/` and, for the final
 revision, to `build/rach_final/views/`. The block is one flat
