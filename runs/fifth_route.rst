@@ -3,7 +3,7 @@ Run R7: reworked clock balancing and SRAM input buffers, routed
 ##########################################################################
 
 Run R7 took the flow of commit fffb9e7 from synthesis with 8 threads: run
-C1's clock balancing (clock_tree.rst), a buffer at each SRAM input whose
+C1's clock balancing (record "Run C1: balancing of the clk_core tree"), a buffer at each SRAM input whose
 driver lies over 150 um away, and the clock check that traces an SRAM's
 input registers through buffers. It was still in its second eco round when
 the session ended, after its final stage and before its views were all

@@ -65,7 +65,7 @@ The seven SRAMs lead their input registers by 1.169 to 1.269 ns at the slow
 corner and 0.522 to 0.575 ns at the fast corner, all within their windows. At
 the fast corner the skew is 0.192 ns and the insertion delay 1.235 ns. Each
 own check failed again on its bad input. The tree of this synthesis is worse
-than R4's (0.302 and 2.658 ns); run C1 (clock_tree.rst) reworks its
+than R4's (0.302 and 2.658 ns); run C1 (record "Run C1: balancing of the clk_core tree") reworks its
 balancing.
 
 3. Sign-off

@@ -90,4 +90,4 @@ of the band. R7's worst path there was the Msg3 sequencer's read parity
 (-0.215 ns). The placement picture of R8 is doc/images/placement.png.
 
 The detailed routing, repair and sign-off of R8 are recorded in
-whole_run.rst.
+the record "Run R8: whole sign-off run in the 4:1 outline".

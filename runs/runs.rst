@@ -54,17 +54,41 @@ F9     2026-12-26  ad2af68 (4) eco round 1         n/a        n/a          n/a  
 
 (1) Synthesized area with the seven SRAMs. (2) Placed standard-cell area, no
 SRAMs. (3) The detailed router's own count; the sign-off DRC of the GDS is in
-the run's record. (4) With a change that no commit holds, see the notes below. Hold, overflow and DRC are not measured before the clock tree
-and routing. Each run has its record: T1 and T2 in trial_synthesis.rst, P1 and
-P2 in first_placement.rst, P3 and P4 in placement_closure.rst, R1 in
-first_route.rst, R2 in second_route.rst, R4 and R5 in third_route.rst, R6 in
-fourth_route.rst, C1 in clock_tree.rst, R7 in fifth_route.rst, T3 in
-final_synthesis.rst, T4 in retimed_flops.rst, O1 and C2 in outline.rst, R8 and E1 in
-whole_run.rst, C3 in clock_layers.rst, F1 in final_eco.rst, R9, R9b and R9c
-in ninth_run.rst, F2 in final_eco2.rst, B1 and R10 in tenth_run.rst, RL1
-in base_release.rst, D1 in thread_count.rst, F3 to F5 in final_eco3.rst,
-F6 and F7 in final_eco4.rst, R11 in eleventh_run.rst, F8 and
-F8b in final_eco5.rst, and R12, RL2, R12F, S12 and F9 in twelfth_run.rst.
+the run's record. (4) With a change that no commit holds, see the notes below.
+Hold, overflow and DRC are not measured before the clock tree and routing.
+
+Each run has its record, named here by its title:
+
+- T1 and T2: "Run T1: first synthesis of the block"
+- P1 and P2: "Run P1: first placement of the block"
+- P3 and P4: "Runs P3 and P4: placement of the integrated RTL"
+- R1: "Run R1: first routed run and sign-off"
+- R2: "Run R2: frozen RTL routed, ECO stage and sign-off"
+- R4 and R5: "Runs R4 and R5: reworked tree and channel estimate, SRAM output
+  buffers"
+- R6: "Run R6: eco rounds that route their own nets, func mode with scan_en
+  at 0"
+- C1: "Run C1: balancing of the clk_core tree"
+- R7: "Run R7: reworked clock balancing and SRAM input buffers, routed"
+- T3: "Run T3: synthesis of the final revision's RTL"
+- T4: "Run T4: flops that synthesis removed or merged"
+- O1 and C2: "Runs O1, C2 and R8: 4:1 outline"
+- R8 and E1: "Run R8: whole sign-off run in the 4:1 outline"
+- C3: "Run C3: clock trunks on Metal4 and Metal5"
+- F1: "Run F1: final revision as an ECO on run R8's database"
+- R9, R9b and R9c: "Runs R9, S9, R9b and R9c: whole run and closure"
+- F2: "Run F2: final revision as an ECO on run R9's database, second try"
+- B1 and R10: "Runs B1 and R10: clock balance on the routes"
+- RL1: "Run RL1: release check of the base revision"
+- D1: "Run D1: layout results against the thread count"
+- F3 to F5: "Runs F3 to F5: final revision as an ECO on run R10's database"
+- F6 and F7: "Runs F6 and F7: final revision, opens, clock leaves and SRAM
+  straps"
+- R11: "Run R11: whole make signoff with both revisions"
+- F8 and F8b: "Run F8: final revision, estimates for unrouted nets"
+- R12, RL2, R12F, S12 and F9: "Run R12: whole make signoff, final revision
+  on estimates"
+
 RL1 is the sign-off's release check on R10's build, and D1 equals R10's
 databases. F3's figures are its final stage's; its sign-off read -5.685 ns of
 setup. F4's to F6's are those of their first rounds' extractions; F6's DRC is its
@@ -90,7 +114,7 @@ not recorded. R2's DRC figure is the sign-off's marker count. Its sign-off
 figures were -0.760 ns of setup and +0.081 ns of hold. R4's WNS and TNS are the
 flow's, with ``scan_en`` free; its functional WNS is -0.277 ns, and the
 sign-off's, with the func mode holding ``scan_en`` at 0, +0.057 ns, recorded in
-third_route.rst. R5's figures are the extraction read at the start of its
+its record. R5's figures are the extraction read at the start of its
 second eco round, where it was stopped. C1's figures are its global-route
 stage's. R4's DRC figure is the sign-off's marker count, and runs/signoff.csv
 holds R6's recorded sign-off figures.

@@ -5,7 +5,7 @@ Run R8: whole sign-off run in the 4:1 outline
 Run R8 is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean clone of
 commit 7322b99 with an empty build folder, the first whole run from a clean
 checkout. Its outline and its stages up to global routing are recorded in
-outline.rst. The sign-off and the own checks ran side by side after the GDS.
+the record "Runs O1, C2 and R8: 4:1 outline". The sign-off and the own checks ran side by side after the GDS.
 
 1. Stages
 =========
@@ -62,7 +62,7 @@ coverage, macros, routing, constrained, exceptions, clocks, sdc, gatesim, ir
 mutants. The shift mode, which now times ``scan_en``, passed its setup and
 hold. The RTL check failed as it did inside R6, on a whole run from a clean
 checkout whose layout matches its RTL, so its cause lies in the design and
-not in a stale database; run T4 (retimed_flops.rst) gives the likely path and
+not in a stale database; run T4 (record "Run T4: flops that synthesis removed or merged") gives the likely path and
 its fix. The sign-off did not record its figures, because it had not ended,
 so runs/signoff.csv still holds R6's.
 
