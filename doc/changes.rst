@@ -6,6 +6,17 @@ The changes to the flow, the bench and the final revision's ECO, with the run
 that showed each, newest first. The README lists what is closed and open; this
 document keeps what was changed on the way.
 
+Changes since run R12
+=====================
+
+- Two reading aids, no checks: ``scripts/leaf_arrivals.tcl`` writes the
+  clock arrival at every clock buffer's output, and
+  ``scripts/compare_leaves.py`` compares two such files leaf by leaf. On
+  R12's databases they show the final revision's new leaf buffers slowing
+  the base leaves that share their parent nets (README, open items).
+- Records cite each other by title, and the runs table lists every record
+  by its title.
+
 Changes since run R11
 =====================
 

@@ -50,6 +50,12 @@ RL2    2026-12-26  ad2af68     release check       n/a        n/a          n/a  
 R12F   2026-12-26  ad2af68     GDS, sign-off       -0.920     -186.7       +0.050  n/a       0 (3)   2,042,686 (2)
 S12    2026-12-26  b991bfe     sign-off            n/a        n/a          n/a     n/a       0      n/a
 F9     2026-12-26  ad2af68 (4) eco round 1         n/a        n/a          n/a     n/a       0 (3)   n/a
+RL3    2026-12-26  a68123b     release check       n/a        n/a          n/a     n/a       0      n/a
+R13    2026-12-26  a68123b     GDS, sign-off       -0.250     -10.1        +0.050  0         0      1,941,234 (2)
+R13F   2026-12-26  a68123b     GDS, sign-off       -0.919     -233.5       +0.050  n/a       0 (3)   2,043,392 (2)
+F10    2026-12-26  a68123b (4) patch (final rev.)  n/a        n/a          n/a     n/a       n/a    n/a
+RL4    2026-12-26  a68123b     release check       n/a        n/a          n/a     n/a       0      n/a
+D2     2026-12-26  a68123b (4) patch (final rev.)  n/a        n/a          n/a     n/a       n/a    n/a
 =====  ==========  ==========  ==================  =========  ===========  ======  ========  =====  ===============
 
 (1) Synthesized area with the seven SRAMs. (2) Placed standard-cell area, no
@@ -88,6 +94,8 @@ Each run has its record, named here by its title:
 - F8 and F8b: "Run F8: final revision, estimates for unrouted nets"
 - R12, RL2, R12F, S12 and F9: "Run R12: whole make signoff, final revision
   on estimates"
+- RL3, R13, R13F, F10, RL4 and D2: "Run R13: whole make signoff with both
+  revisions, and the release checks"
 
 RL1 is the sign-off's release check on R10's build, and D1 equals R10's
 databases. F3's figures are its final stage's; its sign-off read -5.685 ns of
@@ -109,7 +117,14 @@ on R12's build. S12 is the final revision's sign-off on R12's build,
 SIGNOFF PASS rach_final, setup +0.041 ns and hold +0.021 ns. F9 ran the patch of commit ad2af68 with a change to its clock leaves that
 no commit of the flow holds yet (record "Run R12: whole make signoff, final
 revision on estimates", section 4), and one eco round, on F8's inputs, and
-was judged by the own clock check. Run R3's build was lost before its results were read, and it is
+was judged by the own clock check. R13 is the base revision of the whole run of commit
+a68123b and R13F its final revision; R13's figures equal R12's. R13F's are
+its final stage's with ``scan_en`` free; the sign-off read +0.010 ns of func
+setup and +0.027 ns of hold. RL3 is the final revision's release check on
+R12's build, RL4 the base's on R13's. F10 ran the patch stage alone with a
+change to the parents of new clock leaves, and D2 ran the patch stage and
+the start of the first eco round again on R13's inputs, with and without a
+change to the patch's order of removing dead cells. Run R3's build was lost before its results were read, and it is
 not recorded. R2's DRC figure is the sign-off's marker count. Its sign-off
 figures were -0.760 ns of setup and +0.081 ns of hold. R4's WNS and TNS are the
 flow's, with ``scan_en`` free; its functional WNS is -0.277 ns, and the

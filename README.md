@@ -17,52 +17,57 @@ routed database, in the same outline with the same pins.
 
 ## Status
 
-The figures below come from run R12, at commit ad2af68, unless a cell names
-another run. R12 is `make signoff THREADS=14 SIGNOFF_ARGS=--record` on a
-clean clone of that commit with an empty build folder, with both revisions,
-started at 08:49 on 2026-12-26 (record "Run R12: whole make signoff, final
-revision on estimates"). Later commits change records, documents and the
-pending list (b991bfe removes a row that no check needed any more), and add
-the four-state reset check of the final revision to `make signoff`
-(`final-reset-x`), which no stage reads.
+**Release 1.0** is the flow of commit a68123b. Its whole run R13 is
+`make signoff THREADS=14 SIGNOFF_ARGS=--record` on a clean clone of that
+commit with an empty build folder, with both revisions, started at 14:58 on
+2026-12-26 (record "Run R13: whole make signoff with both revisions, and the
+release checks"). Later commits change only records, documents and two
+reading aids that no stage reads (`scripts/leaf_arrivals.tcl`,
+`scripts/compare_leaves.py`). The release is the base revision of R13's
+build (equal to R12's) and the final revision of R12's build, with the open
+items below: the base's insertion delay, the final revision's clock tree
+and its utilization. The figures below come from R13 unless a cell names
+another run.
 
-- Base revision: **SIGNOFF PASS** at level `rach` in both modes, and
-  `signoff run --release` passes on R12's build (run RL2). Every figure
-  equals runs R10 and R11. Its own checks pass but one: the `clk_core`
-  insertion delay reads 2.506 ns against 2.5 ns, open after four attempts.
-- Final revision: **SIGNOFF PASS** at level `rach_final` in both modes from
-  run S12 (30 passed; setup +0.041 ns, hold +0.021 ns, 105.24 mW), the
-  sign-off of R12's final build from a clone of commit b991bfe, which only
-  removes a pending row that no check needed any more (`rach_final:lvs`).
-  R12's own sign-off of the final revision was killed by the kernel's
-  out-of-memory killer 30 minutes in (13:11), when S12, a CI run and a trial
-  layout, all started here beside it, took the memory; every check of it
-  that had reported passed, but for the LVS item that failed on that row.
-  Its own checks pass the scan flush and the reset check, and miss the
-  clock tree and the utilization (open items).
-- Release 1.0 is not declared: `signoff run --release` has not run on the
-  final revision, and R12 did not end whole, since its final sign-off was
-  killed and S12 stands in for it.
-- Run time: R12 wrote the base's GDS 1 h 38 min and the final revision's
-  3 h 53 min after the start; the base's sign-off ended at 3 h 23 min. The
-  final revision's sign-off, had it not been killed, would have ended about
-  5 h 36 min after the start, if its DRC took as long as the base's
-  (6,187 s): an estimate, not a measurement, so the six-hour target stays
-  open.
+- Base revision: **SIGNOFF PASS** at level `rach` in both modes (R13,
+  29 passed), and `signoff run --release` passes on R13's build (run RL4,
+  30 passed, record 21 of 21). R13's base database equals R12's byte for
+  byte, and every figure equals runs R10 to R12. Its own checks pass but
+  one: the `clk_core` insertion delay reads 2.506 ns against 2.5 ns, open
+  after four attempts.
+- Final revision: **SIGNOFF PASS** at level `rach_final` in both modes
+  (R13, 30 passed; func setup +0.010 ns, hold +0.027 ns, 105.27 mW).
+  `signoff run --release` passes on R12's build of the same flow (run RL3,
+  31 passed, record 21 of 21 against S12's figures), and has not run on
+  R13's. The final revision's layout is not reproduced from run to run:
+  R13's differs from R12's (setup +0.010 ns against +0.041 ns), since the
+  patch stage orders the database's nets differently each time and the eco
+  rounds route in that order (weaknesses). The released final revision is
+  therefore R12's build (S12 and RL3), and `runs/signoff.csv` keeps S12's
+  record of it; R13 shows that a clean rebuild of the commit signs off
+  too. Its own checks pass the scan flush and the reset check, and miss
+  the clock tree and the utilization (open items).
+- Run time: R13 wrote the base's GDS 1 h 37 min and the final revision's
+  3 h 53 min after the start; the base's sign-off ended at 3 h 9 min and
+  the final revision's at 5 h 26 min, and `make signoff` ended after
+  5 h 26 min 26 s, within the target of about six hours. It ends with
+  status 2, because the final revision's own utilization and clock checks
+  fail (open items); every sign-off passed.
 
 ## Targets
 
-Both revisions against the specification. The base's figures are R12's
-sign-off (`signoff run signoff/rach.toml`) and own checks. The final
-revision's are those of run S12, the sign-off of R12's final build
-(`signoff run signoff/rach_final.toml`), and R12's own checks, unless a cell
-names another run; R12's own sign-off of it gave the same figures for every
-check that reported before it was killed. The final revision is an ECO on the
-base's routed database in the same outline, with the same pins and limits.
+Both revisions against the specification. The base's figures are R13's
+sign-off (`signoff run signoff/rach.toml`) and own checks, which equal R12's.
+The final revision's are those of the released build, R12's: run S12, the
+sign-off of R12's final build (`signoff run signoff/rach_final.toml`), and
+R12's own checks, unless a cell names another run; where R13's rebuild of the
+final revision reads otherwise, the cell gives R13's figure too. The final
+revision is an ECO on the base's routed database in the same outline, with
+the same pins and limits.
 
 | Target | Specification | Base revision | Final revision | State |
 |---|---|---|---|---|
-| Core clock, slow and fast corners, routed | no negative slack | func setup +0.029 ns (slow), hold +0.078 ns (fast); shift setup +18.730 ns; slack 36 of 36 items | func setup +0.041 ns (slow), hold +0.021 ns (fast); shift setup +18.215 ns; slack 36 of 36 items | met |
+| Core clock, slow and fast corners, routed | no negative slack | func setup +0.029 ns (slow), hold +0.078 ns (fast); shift setup +18.730 ns; slack 36 of 36 items | func setup +0.041 ns (slow), hold +0.021 ns (fast); shift setup +18.215 ns; slack 36 of 36 items (R13's rebuild: +0.010 ns, +0.027 ns, +18.225 ns) | met |
 | Slew and capacitance | within the kit's limits | electrical 19 of 19 items | electrical 19 of 19 items | met |
 | Clock slew, constraints, exceptions | as the sign-off's checks | clocks 16 of 16, sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 items | the same items pass | met |
 | DRC, LVS, antennas | clean | DRC 3 of 3 (density not checked by the command), LVS 10 of 10, antenna 1 of 1 items | DRC 3 of 3 (density not checked by the command), LVS 10 of 10, antenna 1 of 1 items | met |
@@ -74,18 +79,18 @@ base's routed database in the same outline, with the same pins and limits.
 | Size | planned 92,000 cells; size check at most 1.5 times | 90,318 cells synthesized; size 2 of 2 items | size 2 of 2 items | met |
 | Outline | die area 4,250,000 to 4,290,000 um2, aspect 3.6 to 4.4 | 4,284,071 um2, aspect 3.965 (goals 6 of 6 items) | the base's outline (frozen) | met |
 | Utilization | 50% of the core less the SRAMs (base); near 54% (final) | 50.00% | 52.36% (the own check asks 54% within one point and fails; F3, F7 and F8 read the same) | base met, final open |
-| `clk_core` skew | at most 0.30 ns | 0.281 ns slow, 0.171 ns fast | 0.592 ns slow, 0.320 ns fast | base met, final open |
-| `clk_core` insertion delay | at most 2.5 ns | 2.506 ns (slow) | 2.759 ns (slow) | open |
-| SRAM clock lead | 0.70 to 1.30 ns ahead of the input registers at the slow corner, 0.30 to 0.70 at the fast | 0.950 to 1.271 ns slow, 0.413 to 0.550 ns fast | 0.932 to 1.322 ns slow (`pay_buf2` 1.322 ns over), 0.404 to 0.576 ns fast | base met, final open |
+| `clk_core` skew | at most 0.30 ns | 0.281 ns slow, 0.171 ns fast | 0.592 ns slow, 0.320 ns fast (R13's rebuild: 0.545 ns slow, 0.286 ns fast) | base met, final open |
+| `clk_core` insertion delay | at most 2.5 ns | 2.506 ns (slow) | 2.759 ns (slow; R13's rebuild the same) | open |
+| SRAM clock lead | 0.70 to 1.30 ns ahead of the input registers at the slow corner, 0.30 to 0.70 at the fast | 0.950 to 1.271 ns slow, 0.413 to 0.550 ns fast | 0.932 to 1.322 ns slow (`pay_buf2` 1.322 ns over; R13's rebuild 1.333 ns), 0.404 to 0.576 ns fast | base met, final open |
 | Static IR drop | within 3% per rail, 2% for the block | 1.37 mV on VDD (0.11%), 1.23 mV on VSS (0.10%) | 1.56 mV on VDD (0.13%), 1.40 mV on VSS (0.12%) (ir 2 of 2 items) | met |
 | Power | recorded from the workload's activity | 100.3 mW at the typical corner | 105.24 mW at the typical corner (sum of S12's power table; power 4 of 4 items) | recorded |
-| Scan flush, reset | every chain flushed, no control output unknown after reset | 8 chains, 2,105 shift cycles; outputs known 200 cycles after reset | 8 chains, 2,334 shift cycles; outputs known 200 cycles after reset (the reset check run separately on R12's final netlist; `make final-reset-x` now runs it in `make signoff`) | met |
+| Scan flush, reset | every chain flushed, no control output unknown after reset | 8 chains, 2,105 shift cycles; outputs known 200 cycles after reset | 8 chains, 2,334 shift cycles; outputs known 200 cycles after reset (R12's netlist, checked separately; R13's rebuild passes both inside `make signoff`) | met |
 | Bench, coverage, mutants | the bench passes; 90% of lines and branches; 26 of 30 mutants, 14 of 20 in control logic | bench 16 of 16, coverage 3 of 3, mutants 2 of 2 items | bench 16 of 16, coverage 3 of 3, mutants 2 of 2 items | met |
 | Correlator lanes, rep_cycles x lanes | 1 or 2 lanes; at most 384 | 1 lane, 384 x 1 = 384 | as the base | met |
 | Refinement loop | at most 24 cycles | 21 in the workload, 24 with four carriers' pilots back to back (bench) | 21 in the workload (S12's bench figures) | met |
-| Release bars | `signoff run --release` passes | SIGNOFF PASS, 30 items (run RL2) | not run yet | base met, final open |
-| Flow run time | whole `make signoff` within about six hours with both revisions | R12: base to GDS 1 h 38 min on 14 threads; base sign-off 6,199 s on 4 jobs (DRC 6,187 s), ended at 3 h 23 min; final revision's layout on 10 threads beside it, GDS at 3 h 53 min (R11: 5 h 5 min) | final revision's sign-off killed at 4 h 22 min (out of memory, see Status); its end estimated at about 5 h 36 min, not measured | open |
-| CI | about 20 minutes | 7.0 minutes on a clean clone of 28b2c20 with an empty HOME, passed, at reduced priority beside run S12 (13.6 minutes on b991bfe beside both sign-offs of the final revision and run F9); later commits change only records and documents | | closed |
+| Release bars | `signoff run --release` passes | SIGNOFF PASS, 30 items, on R13's build (run RL4; RL2 on R12's) | SIGNOFF PASS, 31 items, on R12's build (run RL3); not run on R13's rebuild | met |
+| Flow run time | whole `make signoff` within about six hours with both revisions | R13: base to GDS 1 h 37 min on 14 threads; base sign-off 5,519 s on 4 jobs (DRC 5,510 s), ended at 3 h 9 min; final revision's layout on 10 threads beside it, GDS at 3 h 53 min | final revision's sign-off 5,629 s on 14 jobs (DRC 5,619 s), ended at 5 h 26 min; whole run 5 h 26 min 26 s | met |
+| CI | about 20 minutes | 6.6 minutes on a clean clone of add7af9 with an empty HOME, passed, at reduced priority beside R13's final sign-off; later commits change only records and documents | | closed |
 
 ## Open items
 
@@ -141,15 +146,9 @@ The open rows stand in `signoff/pending` with their figures and reasons.
   give a group its own parent from the level above; not yet run.
 - Final revision's utilization: 52.36% against about 54%, because the drop's
   logic is 4.9% more cells where the plan estimated 8%; nothing is padded.
-- Final revision's release check has not run, and no whole run has ended
-  whole with both revisions signed off (S12 signed off R12's final build
-  after R12's own sign-off of it was killed). Next: a whole `make signoff`
-  of the current commit with nothing else on the machine (two sign-offs of
-  the final revision side by side run out of memory), then `signoff run
-  --release` on both revisions.
-- Run time: open. No whole run with both revisions has ended yet; R12's
-  would have ended about 5 h 36 min after its start by an estimate from the
-  base's DRC time, which is no measurement.
+- The final revision's release check ran on R12's build (RL3), not on
+  R13's rebuild, whose layout differs (weaknesses); it needs R13's record of
+  the final revision, which R13 wrote when it ended.
 - Hold margin of the final revision: +0.021 ns at the fast corner, thin
   against the base's +0.078 ns (a weakness, not a miss). The worst hold
   path is the input budget of `cmd_valid` into
@@ -246,18 +245,29 @@ The open rows stand in `signoff/pending` with their figures and reasons.
   same arguments. Its rate check accepts a settled rate within 400 units of
   the drift, and `+test=rate_shift` catches a shift that acts as 13 to 15,
   not 9 to 12.
-- The eco rounds depend on the thread count: the final revision's layout in
-  R11 (8 threads) read -2.128 ns and 126,927 cells where F7, the same flow on
-  14 threads, read -2.081 ns and 126,913 cells. Run D1 showed independence
-  only up to detailed routing. A figure of the final revision holds for the
-  thread count of its run. `make signoff` pins the final revision's layout
-  at 10 threads; F8 and F8b ran on 6.
-- The final revision's hold margin at sign-off is thin: +0.021 ns at the
-  fast corner in R12 (F8b +0.039 ns, the base +0.078 ns).
-- `make signoff` ran the four-state reset check on the base revision only
-  up to R12. Run separately on R12's final netlist it passes (outputs known
-  200 cycles after reset); `make final-reset-x` now runs it beside the final
-  revision's sign-off, and no whole run has run that target yet.
+- The final revision's layout is not reproducible. R12 and R13 ran the same
+  flow on the same inputs with the same 10 threads, and their patch reports
+  and first-round reports agree line for line, but R13's second round
+  started at -1.741 ns where R12's started at -0.656 ns, and R13 signs off
+  at +0.010 ns of setup where R12's build reads +0.041 ns. Their patch
+  databases hold the same cells, nets, names and places with the nets in a
+  different order, and four more runs of the patch stage alone on R13's
+  inputs gave four different orders, on one thread as on three (run D2 in
+  R13's record). The first eco round from R13's patch database gave R13's
+  count of router guides again in three runs (on 4 threads, with and
+  without address randomization), so the rounds follow the patch. A likely
+  cause is the patch's removal of dead cells, which sorts object handles,
+  that is memory addresses; a change that sorts by name exists and is not
+  in the flow (run D2: with it, two runs of the patch stage with address
+  randomization gave equal databases, where four without it did not and
+  two with randomization off did); it changes the final revision's layout,
+  so it waits for a whole run. The thread-count dependence that R11 and F7
+  seemed to show may be this same effect. A figure of the final revision
+  holds for its own build.
+- The final revision's margins at sign-off are thin: hold +0.021 ns at the
+  fast corner in R12 (R13's rebuild +0.027 ns, F8b +0.039 ns, the base
+  +0.078 ns), and setup +0.010 ns at the slow corner in R13's rebuild
+  (R12 +0.041 ns).
 - The final revision's patch removes the tree builder's dummy loads
   (`clkload*`, 997 in R12) as cells that drive nothing, and with them the
   wires of the tree nets they loaded; the frozen check passes, since the
