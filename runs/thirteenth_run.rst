@@ -1,6 +1,6 @@
-###################################################################
+#######################################################################
 Run R13: whole make signoff with both revisions, and the release checks
-###################################################################
+#######################################################################
 
 Run R13 is ``make signoff THREADS=14 SIGNOFF_ARGS=--record`` of commit
 a68123b on a clean clone with an empty build folder, started at 14:58:47 on
