@@ -5,58 +5,58 @@ Sorrel-RACH Runs
 The runs that decided something are listed in the following table. Figures
 are the slow corner in ``func``, from the flow's own reports.
 
-=====  ==========  ==========  ==================  =========  ===========  ======  ========  =====  ===============
-Run    Date        Commit      Stage reached       WNS (ns)   TNS (ns)     Hold    Overflow  DRC    Area (um2)
-=====  ==========  ==========  ==================  =========  ===========  ======  ========  =====  ===============
-T1     2026-12-23  5c46dc0     synthesis           n/a        n/a          n/a     n/a       n/a    2,702,998 (1)
-P1     2026-12-23  5c46dc0     global placement    -12.614    -8,625.9     n/a     n/a       n/a    1,989,736 (2)
-P2     2026-12-23  94a8496     global placement    -10.451    -8,116.5     n/a     n/a       n/a    1,989,974 (2)
-P3     2026-12-24  bd3628f     placement repair    -0.500     -11.1        n/a     n/a       n/a    1,770,760 (2)
-R1     2026-12-24  bd3628f     GDS, sign-off       -1.267     -165.2       -0.047  0         0 (3)  1,916,984 (2)
-T2     2026-12-24  c3639ea     synthesis           n/a        n/a          n/a     n/a       n/a    2,419,277 (1)
-P4     2026-12-24  c3639ea     placement repair    -0.336     -10.8        n/a     n/a       n/a    1,754,643 (2)
-R2     2026-12-24  8f20eeb     GDS, sign-off       -0.975     -44.2        +0.056  0         133    1,918,712 (2)
-R4     2026-12-24  0ac683b     GDS, sign-off       -1.435     -624.9       +0.053  0         0      1,943,527 (2)
-R5     2026-12-24  94a36e3     eco round 1         -0.307     -1.4         -0.012  0         n/a    1,939,790 (2)
-R6     2026-12-24  696c054     GDS, sign-off       -0.399     -5.3         +0.054  0         0      1,941,018 (2)
-C1     2026-12-24  393f124     global route        -0.205     -0.3         +0.071  0         n/a    1,938,128 (2)
-R7     2026-12-24  fffb9e7     final               -0.009     -0.0         +0.060  0         n/a    1,941,317 (2)
-O1     2026-12-24  f02cfe0     detailed route      -0.031     -0.1         +0.043  0         n/a    1,944,532 (2)
-C2     2026-12-24  f02cfe0     clock tree          -1.115     -47.4        n/a     n/a       n/a    1,921,011 (2)
-R8     2026-12-24  7322b99     GDS, sign-off       -1.494     -805.8       +0.066  0         n/a    1,946,047 (2)
-E1     2026-12-25  f0237a2     eco round           +0.010     0.0          +0.066  n/a       n/a    n/a
-T3     2026-12-25  6bf1687     synthesis (final)   n/a        n/a          n/a     n/a       n/a    2,489,246 (1)
-T4     2026-12-25  0ee8eee     synthesis           n/a        n/a          n/a     n/a       n/a    2,421,282 (1)
-C3     2026-12-25  7322b99     global route        n/a        n/a          n/a     0         n/a    n/a
-F1     2026-12-25  4b050cc     final (final rev.)  -24.095    -13,478.2    -0.106  n/a       n/a    2,027,528 (2)
-R9     2026-12-25  9d7a57d     GDS, sign-off       -0.239     -9.6         +0.050  0         0      1,938,617 (2)
-R9b    2026-12-25  368af62     eco round 3         -0.054     -0.05        +0.052  n/a       n/a    n/a
-R9c    2026-12-25  9d7a57d     eco round 3         -0.054     -0.05        +0.053  n/a       n/a    n/a
-F2     2026-12-25  18c89e0     patch (final rev.)  -0.260     -5.3         -0.003  n/a       n/a    2,014,703 (2)
-B1     2026-12-25  a5b6f82     eco round 1         n/a        n/a          n/a     n/a       n/a    n/a
-R10    2026-12-25  1153a81     GDS, sign-off       -0.250     -10.1        +0.050  0         0      1,941,234 (2)
-RL1    2026-12-25  61838cf     release check       n/a        n/a          n/a     n/a       0      n/a
-D1     2026-12-25  23e818f     detailed route      n/a        n/a          n/a     n/a       n/a    n/a
-F3     2026-12-25  0a631f3     GDS, sign-off       -5.865     -973.8       -0.081  n/a       n/a    2,033,543 (2)
-F4     2026-12-25  39dc100     eco round 2 start   -5.666     -1,430.7     -0.618  n/a       n/a    2,024,624 (2)
-F5     2026-12-25  07dea0d     eco round 2 start   -4.151     -1,235.1     -0.110  n/a       n/a    2,028,472 (2)
-F6     2026-12-25  e5e0c1f     eco round 2 start   -3.946     -1,256.0     -0.470  n/a       80 (3)  2,034,126 (2)
-F7     2026-12-26  d6f5aaa     GDS                 -2.081     -769.0       +0.047  n/a       80 (3)  2,039,473 (2)
-R11    2026-12-26  6380ddf     GDS, sign-off       -0.250     -10.1        +0.050  0         0      1,941,234 (2)
-F8     2026-12-26  3c52051     GDS                 -0.897     -224.5       +0.046  n/a       0 (3)   2,042,867 (2)
-F8b    2026-12-26  7c11c76     GDS                 -0.887     -224.6       +0.050  n/a       0 (3)   2,043,357 (2)
-R12    2026-12-26  ad2af68     GDS, sign-off       -0.250     -10.1        +0.050  0         0      1,941,234 (2)
-RL2    2026-12-26  ad2af68     release check       n/a        n/a          n/a     n/a       0      n/a
-R12F   2026-12-26  ad2af68     GDS, sign-off       -0.920     -186.7       +0.050  n/a       0 (3)   2,042,686 (2)
-S12    2026-12-26  b991bfe     sign-off            n/a        n/a          n/a     n/a       0      n/a
-F9     2026-12-26  ad2af68 (4) eco round 1         n/a        n/a          n/a     n/a       0 (3)   n/a
-RL3    2026-12-26  a68123b     release check       n/a        n/a          n/a     n/a       0      n/a
-R13    2026-12-26  a68123b     GDS, sign-off       -0.250     -10.1        +0.050  0         0      1,941,234 (2)
-R13F   2026-12-26  a68123b     GDS, sign-off       -0.919     -233.5       +0.050  n/a       0 (3)   2,043,392 (2)
-F10    2026-12-26  a68123b (4) patch (final rev.)  n/a        n/a          n/a     n/a       n/a    n/a
-RL4    2026-12-26  a68123b     release check       n/a        n/a          n/a     n/a       0      n/a
-D2     2026-12-26  a68123b (4) patch (final rev.)  n/a        n/a          n/a     n/a       n/a    n/a
-=====  ==========  ==========  ==================  =========  ===========  ======  ========  =====  ===============
+=====  ==========  ===========  ==================  =========  ===========  ======  ========  ========  ===============
+Run    Date        Commit       Stage reached       WNS (ns)   TNS (ns)     Hold    Overflow  DRC       Area (um2)
+=====  ==========  ===========  ==================  =========  ===========  ======  ========  ========  ===============
+T1     2026-12-23  5c46dc0      synthesis           n/a        n/a          n/a     n/a       n/a       2,702,998 (1)
+P1     2026-12-23  5c46dc0      global placement    -12.614    -8,625.9     n/a     n/a       n/a       1,989,736 (2)
+P2     2026-12-23  94a8496      global placement    -10.451    -8,116.5     n/a     n/a       n/a       1,989,974 (2)
+P3     2026-12-24  bd3628f      placement repair    -0.500     -11.1        n/a     n/a       n/a       1,770,760 (2)
+R1     2026-12-24  bd3628f      GDS, sign-off       -1.267     -165.2       -0.047  0         0 (3)     1,916,984 (2)
+T2     2026-12-24  c3639ea      synthesis           n/a        n/a          n/a     n/a       n/a       2,419,277 (1)
+P4     2026-12-24  c3639ea      placement repair    -0.336     -10.8        n/a     n/a       n/a       1,754,643 (2)
+R2     2026-12-24  8f20eeb      GDS, sign-off       -0.975     -44.2        +0.056  0         133       1,918,712 (2)
+R4     2026-12-24  0ac683b      GDS, sign-off       -1.435     -624.9       +0.053  0         0         1,943,527 (2)
+R5     2026-12-24  94a36e3      eco round 1         -0.307     -1.4         -0.012  0         n/a       1,939,790 (2)
+R6     2026-12-24  696c054      GDS, sign-off       -0.399     -5.3         +0.054  0         0         1,941,018 (2)
+C1     2026-12-24  393f124      global route        -0.205     -0.3         +0.071  0         n/a       1,938,128 (2)
+R7     2026-12-24  fffb9e7      final               -0.009     -0.0         +0.060  0         n/a       1,941,317 (2)
+O1     2026-12-24  f02cfe0      detailed route      -0.031     -0.1         +0.043  0         n/a       1,944,532 (2)
+C2     2026-12-24  f02cfe0      clock tree          -1.115     -47.4        n/a     n/a       n/a       1,921,011 (2)
+R8     2026-12-24  7322b99      GDS, sign-off       -1.494     -805.8       +0.066  0         n/a       1,946,047 (2)
+E1     2026-12-25  f0237a2      eco round           +0.010     0.0          +0.066  n/a       n/a       n/a
+T3     2026-12-25  6bf1687      synthesis (final)   n/a        n/a          n/a     n/a       n/a       2,489,246 (1)
+T4     2026-12-25  0ee8eee      synthesis           n/a        n/a          n/a     n/a       n/a       2,421,282 (1)
+C3     2026-12-25  7322b99      global route        n/a        n/a          n/a     0         n/a       n/a
+F1     2026-12-25  4b050cc      final (final rev.)  -24.095    -13,478.2    -0.106  n/a       n/a       2,027,528 (2)
+R9     2026-12-25  9d7a57d      GDS, sign-off       -0.239     -9.6         +0.050  0         0         1,938,617 (2)
+R9b    2026-12-25  368af62      eco round 3         -0.054     -0.05        +0.052  n/a       n/a       n/a
+R9c    2026-12-25  9d7a57d      eco round 3         -0.054     -0.05        +0.053  n/a       n/a       n/a
+F2     2026-12-25  18c89e0      patch (final rev.)  -0.260     -5.3         -0.003  n/a       n/a       2,014,703 (2)
+B1     2026-12-25  a5b6f82      eco round 1         n/a        n/a          n/a     n/a       n/a       n/a
+R10    2026-12-25  1153a81      GDS, sign-off       -0.250     -10.1        +0.050  0         0         1,941,234 (2)
+RL1    2026-12-25  61838cf      release check       n/a        n/a          n/a     n/a       0         n/a
+D1     2026-12-25  23e818f      detailed route      n/a        n/a          n/a     n/a       n/a       n/a
+F3     2026-12-25  0a631f3      GDS, sign-off       -5.865     -973.8       -0.081  n/a       n/a       2,033,543 (2)
+F4     2026-12-25  39dc100      eco round 2 start   -5.666     -1,430.7     -0.618  n/a       n/a       2,024,624 (2)
+F5     2026-12-25  07dea0d      eco round 2 start   -4.151     -1,235.1     -0.110  n/a       n/a       2,028,472 (2)
+F6     2026-12-25  e5e0c1f      eco round 2 start   -3.946     -1,256.0     -0.470  n/a       80 (3)    2,034,126 (2)
+F7     2026-12-26  d6f5aaa      GDS                 -2.081     -769.0       +0.047  n/a       80 (3)    2,039,473 (2)
+R11    2026-12-26  6380ddf      GDS, sign-off       -0.250     -10.1        +0.050  0         0         1,941,234 (2)
+F8     2026-12-26  3c52051      GDS                 -0.897     -224.5       +0.046  n/a       0 (3)     2,042,867 (2)
+F8b    2026-12-26  7c11c76      GDS                 -0.887     -224.6       +0.050  n/a       0 (3)     2,043,357 (2)
+R12    2026-12-26  ad2af68      GDS, sign-off       -0.250     -10.1        +0.050  0         0         1,941,234 (2)
+RL2    2026-12-26  ad2af68      release check       n/a        n/a          n/a     n/a       0         n/a
+R12F   2026-12-26  ad2af68      GDS, sign-off       -0.920     -186.7       +0.050  n/a       0 (3)     2,042,686 (2)
+S12    2026-12-26  b991bfe      sign-off            n/a        n/a          n/a     n/a       0         n/a
+F9     2026-12-26  ad2af68 (4)  eco round 1         n/a        n/a          n/a     n/a       0 (3)     n/a
+RL3    2026-12-26  a68123b      release check       n/a        n/a          n/a     n/a       0         n/a
+R13    2026-12-26  a68123b      GDS, sign-off       -0.250     -10.1        +0.050  0         0         1,941,234 (2)
+R13F   2026-12-26  a68123b      GDS, sign-off       -0.919     -233.5       +0.050  n/a       0 (3)     2,043,392 (2)
+F10    2026-12-26  a68123b (4)  patch (final rev.)  n/a        n/a          n/a     n/a       n/a       n/a
+RL4    2026-12-26  a68123b      release check       n/a        n/a          n/a     n/a       0         n/a
+D2     2026-12-26  a68123b (4)  patch (final rev.)  n/a        n/a          n/a     n/a       n/a       n/a
+=====  ==========  ===========  ==================  =========  ===========  ======  ========  ========  ===============
 
 (1) Synthesized area with the seven SRAMs. (2) Placed standard-cell area, no
 SRAMs. (3) The detailed router's own count; the sign-off DRC of the GDS is in
