@@ -99,10 +99,10 @@ R11 (record "Run R11: whole make signoff with both revisions"), which held 14 th
 3. Patch and first round
 ========================
 
-=====================================  ===============  ===============
+=====================================  ===============  ====================
 Figure                                 F7               F8
-=====================================  ===============  ===============
-Patch: design repair buffers          713              834
+=====================================  ===============  ====================
+Patch: design repair buffers           713              834
 Patch: setup repair buffers, sized     122, 429         494 + 36, 1,049 + 17
 Patch: chained buffers taken out       none             120
 Patch setup WNS, estimates             -0.543 ns        -0.319 ns
@@ -119,7 +119,7 @@ First round's open check               0 nets           0 nets
 Second round's start, setup (routed)   -4.377 ns        -1.651 ns
 Second round's start, setup TNS        -1,247.7 ns      -19.5 ns
 Second round's start, hold             -0.075 ns        -0.025 ns
-=====================================  ===============  ===============
+=====================================  ===============  ====================
 
 The patch's two setup passes read -0.559 ns and -0.030 ns on the scaled
 estimates after taking out 96 and 24 chained buffers; its legalization,

@@ -225,15 +225,15 @@ read here.
 3. Run time
 ===========
 
-=========================================  ===========  ==============
-Step                                       Ended        After the start
-=========================================  ===========  ==============
-Base's GDS (14 threads)                    10:27        1 h 38 min
-Final revision's patch                     10:36        1 h 47 min
-Base's sign-off (4 jobs) and own checks    12:12        3 h 23 min
-Final revision's GDS (10 threads)          12:41        3 h 53 min
-Final revision's sign-off (14 jobs)        killed 13:11 4 h 22 min
-=========================================  ===========  ==============
+=========================================  ============  ==============
+Step                                       Ended         After the start
+=========================================  ============  ==============
+Base's GDS (14 threads)                    10:27         1 h 38 min
+Final revision's patch                     10:36         1 h 47 min
+Base's sign-off (4 jobs) and own checks    12:12         3 h 23 min
+Final revision's GDS (10 threads)          12:41         3 h 53 min
+Final revision's sign-off (14 jobs)        killed 13:11  4 h 22 min
+=========================================  ============  ==============
 
 The base's layout and its sign-off took R11's times within 10% (R11 on 6
 jobs: 6,993 s; R12 on 4: 6,199 s). The final revision's layout took
