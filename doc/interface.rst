@@ -180,8 +180,12 @@ order 0, 1, 2, 4, 5, 6, and within a symbol from x(0) to x(11), which gives
 last slot. A rejected Msg3 sends no beats. Beats of Msg3s on different
 carriers may interleave at any beat. A stall of ``llr_tready`` loses no data
 while it is shorter than one slot of the stalled carrier at the tone port, with
-the slot starts of every carrier at least 640 cycles apart and the slots of a
-carrier sent at a steady pace (Sorrel-RACH Specification, section 11.4). After
+the slot starts of every carrier at least 640 cycles apart. This holds when
+slot *n* + 3 of every carrier starts at least one slot plus 1,090 cycles after
+the last pilot tone of its slot *n*, which a steady pace of 1,090 cycles or
+more meets, and when the four carriers send every slot in one burst within 336
+cycles of its start at a steady pace (Sorrel-RACH Specification, section
+11.4). After
 a longer stall the LLR values of the slots in progress are undefined, but every
 slot of the Msg3 still sends its 18 beats, ``llr_tlast`` marks the last of
 them, and the end report follows it.

@@ -338,10 +338,12 @@ region *r* = (2 *n* + *h*) mod 6, which lies in buffer *r* mod 3 with
 ===========  ===============  ===============
 
 The buffer and the half give *u*, which is 1 for a half A in buffer 1 and for
-a half B in buffers 0 and 2, so the demodulator needs no slot count of its own.
-A region is written again by the same half of slot *n* + 3, so the words of
-slot *n* stay until slot *n* + 3 starts. Section 11.4 gives the stall of the
-LLR port that this allows.
+a half B in buffers 0 and 2, so the demodulator addresses a half from the
+buffer that ingest reports for it and needs no copy of the ingest slot count.
+It records the buffers of the last three slots of each carrier, indexed by the
+Msg3's own slot count modulo 3 (section 11.2). A region is written again by
+the same half of slot *n* + 3, so the words of slot *n* stay until slot
+*n* + 3 starts. Section 11.4 gives the stall of the LLR port that this allows.
 
 The SRAM hold time on address and data is about 1 ns at the slow corner. Each
 macro clock pin is therefore tapped about 1 ns ahead of the leaves of its own
@@ -741,6 +743,16 @@ pilot, theta_p, plus the new frequency times the symbol distance from the
 pilot. The channel estimate H\ :sub:`a`\ (n) absorbs any phase error at the
 pilot, so the data and their channel estimate always refer to the same phase.
 
+Each carrier keeps H\ :sub:`0`\ (n) and H\ :sub:`1`\ (n), and fw' and
+theta_p of slot *n* for its data phases, in three entries indexed by *n*
+mod 3, where *n* counts the slots of the Msg3 from 0. Slot *n*'s estimate is
+written with its last pilot tone and its phase entries with its loop result,
+so both outlast the payload words of slot *n*, which stay until slot *n* + 3
+starts (section 6). The residual R reads the previous slot's
+entry, (*n* + 2) mod 3. The sequencer counts the slots of the Msg3 modulo 3 in
+step with refinement, and every data tone carries its slot's index to the
+phase generator and the combiner, which read the entries by it.
+
 11.3 Combining, transform decoding and demapping
 ------------------------------------------------
 
@@ -786,12 +798,12 @@ tone in the multiplier included. The threshold of 4 keeps the combiner at one
 tone every two cycles while ``llr_tready`` stays high. The bound holds for a
 stall of any length, so a stalled LLR port only stops the sequencer.
 
-A queued tone carries its carrier and slot parity. The combiner reads
+A queued tone carries its carrier and slot index. The combiner reads
 H\ :sub:`a`\ (n) from the channel estimate registers, and the tag from the
 context, when the tone enters its multiplier. The tag changes only after the
-Msg3 end report, which follows the last LLR beat, and the estimate of a slot
-parity only with the last pilot tone two slots later. Within the stall limit of
-section 11.4 every tone has left the queue by then.
+Msg3 end report, which follows the last LLR beat, and the estimate of slot *n*
+only with the last pilot tone of slot *n* + 3 (section 11.2). Within the stall
+limit of section 11.4 every tone has left the queue by then.
 
 The UE sends the 12 QPSK symbols x(i) of every data symbol
 transform-precoded as z(k) = (1/sqrt 12) sum over i of
@@ -928,31 +940,40 @@ plus the pipeline), which the air rate of 59,000 cycles per slot exceeds by
 far.
 
 A stall of ``llr_tready`` that is shorter than one slot of the stalled
-carrier at the tone port stops the demodulator without loss of data. The
-payload words of slot *n* stay until slot *n* + 3 starts (section 6), and its
-channel estimate until the last pilot tone of slot *n* + 2. After such a stall
-the sequencer reads the waiting slots in order, and every carrier's run
-follows at most three runs of the other carriers, so the last tone of slot
-*n* is combined no later than the length of the stall plus 610 cycles (576
-for the 288 data tones of four carriers, and the loop and pipeline) after the
-last pilot tone of slot *n*. That is before the last pilot tone of slot
-*n* + 2 as long as the slot starts are at least 640 cycles apart and the last
-pilot tones of slots *n* and *n* + 2 are at least one slot plus 610 cycles
-apart, which a front end that sends every slot at the same pace meets. The
-payload words stay a slot longer still.
+carrier at the tone port stops the demodulator without loss of data. Slot *n*
+keeps its payload words and buffer records at least until slot *n* + 3 starts
+(section 6), and its estimate and phase entries until the last pilot tone and
+the loop result of slot *n* + 3 (section 11.2), so every tone of slot *n* must
+be issued before slot *n* + 3 starts. After such a stall the sequencer reads
+the waiting slots in order, and every carrier's run follows at most three runs
+of the other carriers, which takes at most 610 cycles for the six runs of slot
+*n* (576 for the 288 data tones of four carriers at two combiner cycles each,
+and 34 for the loop and the pipeline). A run also waits in every cycle in
+which ingest writes the buffer that it starts on. Those writes are beats of
+slots *n* + 1 and *n* + 2 that go to the two buffers of slot *n*'s halves. A
+carrier whose ingest slot count (section 6) agrees modulo 3 with that of slot
+*n*'s carrier writes at most 84 of them (slot *n* + 1's half B and slot *n* + 2's half A),
+any other carrier at most 132, so there are at most 480. The last tone of slot
+*n* is therefore issued no later than the length of the stall plus 1,090
+cycles after the last pilot tone of slot *n*, and no data is lost when slot
+*n* + 3 starts at least one slot of the stalled carrier plus 1,090 cycles after
+the last pilot tone of slot *n*.
 
-The 610 cycles leave out one wait. Slot *n* + 2 writes its symbols 0 to 2 into
-the buffer of slot *n*'s half B, and the sequencer starts no run on a buffer
-that ingest writes, so the last runs of slot *n* can wait for those writes, 144
-cycles for four carriers sent in a burst. Slot *n* + 2's pilot follows them at
-once and rewrites slot *n*'s estimate. With four carriers in bursts, a stall
-just shorter than a slot therefore loses data at slot starts 760 and 870
-cycles apart, and none at 900 and 1,000, so the design does not yet meet this
-limit between 640 and about 900 cycles. The miss is listed as pending.
+With the slots of every carrier at a steady pace of *T* cycles and the last
+pilot tone of each slot *p* cycles after the slot starts, the condition is
+*p* + *T* + 1,090 <= 3 *T*, which holds for every *p* below *T* when *T* is at
+least 1,090. When the four carriers send each slot in one burst, with all its
+beats within 336 cycles of its start, the stall ends before cycle *p* of slot
+*n* + 1. Only the writes of that slot's later beats (at most 336 - *p*) and of
+slot *n* + 2 (at most 36 of each carrier whose ingest slot count agrees with
+that of slot *n*'s carrier and 84 of any other, 288 in all) can then follow it. The
+condition becomes *p* + *T* + 610 + (336 - *p*) + 288 <= 3 *T*, or
+*T* >= 617, so the spacing of 640 cycles that the demodulator needs to keep up
+also meets the stall limit.
 
 After a longer stall the LLRs of the slots in progress are undefined, because
-their channel estimates and then their payload words can be rewritten before
-their tones are combined. Their framing stays whole. The sequencer numbers the
+their payload words and then their channel estimates can be rewritten before
+their tones are issued. Their framing stays whole. The sequencer numbers the
 slots of a Msg3 from 0 in three counts per carrier: the slot being written, the
 loop results received, and the slot being read. A slot is read once its loop
 result has come, and the reader takes every slot in order, also one whose data
@@ -1582,7 +1603,7 @@ therefore keeps its 21 cycles, and 24 when the pilots of four carriers arrive
 back to back (section 12), against the specification's limit of 24.
 
 The data tones after the first take Q(\|s - 3\|) from the slot table of their
-carrier and slot parity as a ninth row of the first phase stage. A table kept
+carrier and slot index (section 11.2) as a ninth row of the first phase stage. A table kept
 per carrier is also kept per Msg3, because a carrier never holds two Msg3s at
 once. Each carrier has one context (section 1), a placement on a carrier whose
 context is active is refused (section 10), and the context stays active until
@@ -1651,21 +1672,21 @@ Item                                               Per unit     Flops
 =================================================  ===========  =======
 Rate, fractions of F and P, RATE_LIMIT copy,       75           300
 next slot's Q(1) to Q(3), per context
-Slot tables of Q(1) to Q(3), per carrier and       24           192
-slot parity
+Slot tables of Q(1) to Q(3), per carrier and       24           288
+slot index
 Rate pipeline, cycles 15 to 20                                  130
 RATE_LIMIT in staging, committed word, active                   76
 and status snapshot
-Total                                                           about 700
+Total                                                           about 800
 =================================================  ===========  =======
 
 The arithmetic adds the rate step (a 4-level shifter that stops at 8), the rate
 sum and clamp, the 24-bit advances of F and P, the constant product 2341 rho
 with its three rounded terms, the first-tone base, the carrier multiplexers of
 the pipeline and the ninth phase row with its select. With the kit's costs of
-section 17 this is about 4,000 cells of logic, and the 700 flops with their
-enable multiplexers add about 1,400 more. The estimate is about 5,400 cells, 6%
-of the frozen 91,127, and about 97,000 um\ :sup:`2` after scan replacement, 6%
+section 17 this is about 4,000 cells of logic, and the 800 flops with their
+enable multiplexers add about 1,600 more. The estimate is about 5,600 cells, 6%
+of the frozen 91,127, and about 100,000 um\ :sup:`2` after scan replacement, 6%
 of the base's 1,570,761 um\ :sup:`2`. The final revision then lands near 53%
 utilization in the base outline, against about 54% planned. The trial synthesis
 of the patch replaces this estimate.
