@@ -16,7 +16,7 @@ module chan_est (
 
   input  logic [3:0]   pilot_open,
   input  logic [3:0]   pilot_setup,
-  input  logic [3:0]   pilot_parity,
+  input  logic [7:0]   pilot_slot,
   input  logic [63:0]  pilot_theta,
   input  logic [19:0]  pilot_sequence,
   input  logic [63:0]  ctx_tw,
@@ -26,7 +26,7 @@ module chan_est (
   output logic [31:0]  res_x,
   output logic [31:0]  res_y,
   output logic [13:0]  res_mag,
-  output logic [383:0] slot_h
+  output logic [575:0] slot_h
 );
 
   localparam int W     = 32;
@@ -227,7 +227,7 @@ module chan_est (
   logic [15:0]      generate_phase [4];
   logic [3:0]       generated      [4];
   logic [3:0]       consumed       [4];
-  logic             slot_parity    [4];
+  logic [2:0]       slot_select    [4];
   logic [4:0]       slot_sequence  [4];
   logic [3:0][25:0] factor_store   [4];
 
@@ -437,7 +437,7 @@ module chan_est (
     always_ff @(posedge clk_gated) begin
       if (pilot_setup[c]) begin
         generate_phase[c] <= pilot_theta[16*c +: 16];
-        slot_parity[c]    <= pilot_parity[c];
+        slot_select[c]    <= 3'd1 << pilot_slot[2*c +: 2];
         slot_sequence[c]  <= pilot_sequence[5*c +: 5];
       end else if (take) begin
         generate_phase[c] <= generate_phase[c] + ctx_tw[16*c +: 16];
@@ -474,7 +474,7 @@ module chan_est (
   logic [3:0]             product_tone;
   logic [1:0]             sum_carrier;
   logic [1:0][1:0][11:0]  channel;
-  logic [1:0][47:0]       estimate [4];
+  logic [2:0][47:0]       estimate [4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -487,7 +487,7 @@ module chan_est (
   // One-hot selects of the previous estimate and of the stored base, each
   // registered a stage ahead of its use to keep the carrier's fanout off the
   // sum stage
-  logic [3:0][1:0]        previous_select;
+  logic [3:0][2:0]        previous_select;
   logic [3:0]             base_select;
   logic                   base_zero;
   logic                   base_forward;
@@ -499,8 +499,8 @@ module chan_est (
     factor   = next_tone[95:70];
     previous = '0;
     for (int c = 0; c < 4; c++) begin
-      for (int p = 0; p < 2; p++) begin
-        previous = previous | ({48{previous_select[c][p]}} & estimate[c][p]);
+      for (int k = 0; k < 3; k++) begin
+        previous = previous | ({48{previous_select[c][k]}} & estimate[c][k]);
       end
     end
 
@@ -603,7 +603,7 @@ module chan_est (
   // Decisions of the sum stage, registered here to keep their fanout off it
   logic                     residual_next;
   logic [3:0]               accumulate_write;
-  logic [3:0][1:0]          estimate_write;
+  logic [3:0][2:0]          estimate_write;
   logic [3:0][ACC-1:0]      stored_base;
   logic [3:0][ACC-1:0]      total;
   logic [3:0][ACC-1:0]      accumulator [4];
@@ -619,10 +619,10 @@ module chan_est (
       residual_next <= residual_coming;
       for (int c = 0; c < 4; c++) begin
         accumulate_write[c]  <= product_valid && !product_residual && (product_carrier == 2'(c));
-        estimate_write[c][0] <= product_valid && !product_residual && (product_carrier == 2'(c)) &&
-                                (product_tone == 4'd11) && !slot_parity[c];
-        estimate_write[c][1] <= product_valid && !product_residual && (product_carrier == 2'(c)) &&
-                                (product_tone == 4'd11) && slot_parity[c];
+        for (int k = 0; k < 3; k++) begin
+          estimate_write[c][k] <= product_valid && !product_residual && (product_carrier == 2'(c)) &&
+                                  (product_tone == 4'd11) && slot_select[c][k];
+        end
       end
     end
   end
@@ -640,9 +640,11 @@ module chan_est (
       term_carry[k] <= 1'(12'({1'b0, term[k][0][10:0]} + {1'b0, term[k][1][10:0]}) >> 11);
     end
     sum_carrier <= product_carrier;
+    // The previous slot's estimate lies one index below, modulo 3
     for (int c = 0; c < 4; c++) begin
-      previous_select[c][0] <= (product_carrier == 2'(c)) && slot_parity[c];
-      previous_select[c][1] <= (product_carrier == 2'(c)) && !slot_parity[c];
+      for (int k = 0; k < 3; k++) begin
+        previous_select[c][k] <= (product_carrier == 2'(c)) && slot_select[c][(k + 1) % 3];
+      end
     end
 
     // Estimate that the next term adds to: none for tone 0, the sum formed
@@ -683,8 +685,8 @@ module chan_est (
 
   // The slot's estimate is copied from the accumulator in the next cycle, so
   // that the sum drives only the accumulator, the forward and the operands.
-  // Nothing reads an estimate of the same parity within the cycle gained.
-  logic [3:0][1:0] estimate_copy;
+  // Nothing reads an estimate of the same slot index within the cycle gained.
+  logic [3:0][2:0] estimate_copy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -699,19 +701,19 @@ module chan_est (
       if (accumulate_write[c]) begin
         accumulator[c] <= total;
       end
-      for (int p = 0; p < 2; p++) begin
-        if (estimate_copy[c][p]) begin
-          for (int k = 0; k < 4; k++) begin
-            estimate[c][p][12*k +: 12] <= accumulator[c][k][ACC-1:9];
+      for (int k = 0; k < 3; k++) begin
+        if (estimate_copy[c][k]) begin
+          for (int j = 0; j < 4; j++) begin
+            estimate[c][k][12*j +: 12] <= accumulator[c][j][ACC-1:9];
           end
         end
       end
     end
   end
 
+  // Slot k modulo 3 of carrier c at entry 3 c + k
   for (genvar c = 0; c < 4; c++) begin : export_estimate
-    assign slot_h[96*c +: 48]      = estimate[c][0];
-    assign slot_h[96*c + 48 +: 48] = estimate[c][1];
+    assign slot_h[144*c +: 144] = estimate[c];
   end
 
   // ---------------------------------------------------------------------------

@@ -10,7 +10,7 @@ module combiner (
 
   input  logic               dr_valid,
   input  logic [1:0]         dr_carrier,
-  input  logic               dr_parity,
+  input  logic [1:0]         dr_slot,
   input  logic               dr_last,
   input  logic signed [15:0] dr_y0_i,
   input  logic signed [15:0] dr_y0_q,
@@ -18,7 +18,7 @@ module combiner (
   input  logic signed [15:0] dr_y1_q,
   output logic               dr_space,
 
-  input  logic [383:0]       slot_h,
+  input  logic [575:0]       slot_h,
   input  logic [23:0]        ctx_tag,
 
   input  logic               credit_return,
@@ -54,7 +54,7 @@ module combiner (
   localparam int CREDITS = 24;
 
   logic [ENTRY_WIDTH-1:0] queue [DEPTH];
-  logic [2:0]             queue_slot [DEPTH];
+  logic [3:0]             queue_slot [DEPTH];
   logic [POINTER-1:0]     write_pointer;
   logic [POINTER-1:0]     read_pointer;
   logic [DEPTH-1:0]       read_select;
@@ -73,7 +73,7 @@ module combiner (
   always_ff @(posedge clk) begin
     if (dr_valid) begin
       queue[write_pointer]      <= {dr_last, dr_y1_q, dr_y1_i, dr_y0_q, dr_y0_i};
-      queue_slot[write_pointer] <= {dr_carrier, dr_parity};
+      queue_slot[write_pointer] <= {dr_carrier, dr_slot};
     end
   end
 
@@ -132,7 +132,7 @@ module combiner (
   logic signed [15:0] head_y1_i;
   logic signed [15:0] head_y0_q;
   logic signed [15:0] head_y0_i;
-  logic [2:0]         head_slot;
+  logic [3:0]         head_slot;
 
   // The head entry is selected by a one-hot copy of the read pointer, so the
   // wide read needs no decoder behind the pointer register.
@@ -146,9 +146,9 @@ module combiner (
   end
 
   assign {head_last, head_y1_q, head_y1_i, head_y0_q, head_y0_i} = head_entry;
-  assign head_carrier = head_slot[2:1];
+  assign head_carrier = head_slot[3:2];
 
-  // The carrier and slot parity of the head tone are looked up one cycle
+  // The carrier and slot index of the head tone are looked up one cycle
   // ahead, and kept one-hot as well, so that the channel estimate select
   // waits neither for the queue read nor for a decoder. A tone written into
   // an empty queue is taken from the input.
@@ -156,15 +156,18 @@ module combiner (
 
   assign next_read_pointer = second ? following(read_pointer) : read_pointer;
 
-  logic [2:0] next_head_slot;
-  logic [7:0] head_slot_select;
+  logic [3:0]  next_head_slot;
+  logic [11:0] head_slot_select;
 
-  assign next_head_slot = (dr_valid && (write_pointer == next_read_pointer)) ? {dr_carrier, dr_parity}
+  assign next_head_slot = (dr_valid && (write_pointer == next_read_pointer)) ? {dr_carrier, dr_slot}
                                                                              : queue_slot[next_read_pointer];
 
+  // Carrier c and slot index k select estimate 3 c + k
   always_ff @(posedge clk) begin
-    head_slot        <= next_head_slot;
-    head_slot_select <= 8'(1) << next_head_slot;
+    head_slot <= next_head_slot;
+    for (int k = 0; k < 12; k++) begin
+      head_slot_select[k] <= next_head_slot == {2'(k / 3), 2'(k % 3)};
+    end
   end
 
   logic               operand_valid;
@@ -186,13 +189,13 @@ module combiner (
   end
 
   // The channel estimate and tag are read at the chan_est and context
-  // registers, which hold a slot's estimate until the pilot two slots later
+  // registers, which hold a slot's estimate until the pilot three slots later
   // and the tag until the Msg3 end report, long after its last tone leaves.
   logic [47:0] head_estimate;
 
   always_comb begin
     head_estimate = '0;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 12; i++) begin
       head_estimate = head_estimate | (slot_h[48*i +: 48] & {48{head_slot_select[i]}});
     end
   end

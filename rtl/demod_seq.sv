@@ -34,8 +34,8 @@ module demod_seq (
   output logic [1:0]  tone_carrier,
   output logic [2:0]  tone_symbol,
   output logic [3:0]  tone_index,
-  output logic        tone_parity,
-  output logic [7:0]  tone_select,
+  output logic [1:0]  tone_slot,
+  output logic [11:0] tone_select,
   output logic        tone_fast,
   output logic        tone_first,
   output logic        tone_last,
@@ -104,16 +104,21 @@ module demod_seq (
   // Slots are numbered from the first slot of the Msg3. A Msg3 has at most 64
   // slots, and the writer stops counting after the last one, so the numbers
   // never wrap and the reader follows every slot through a stall of any length.
+  // Each count also runs modulo 3, which indexes the slot's estimate, phase
+  // tables and buffer records.
   logic            running      [4];
   logic [6:0]      write_slot   [4];
+  logic [1:0]      write_index  [4];
   logic [6:0]      write_count  [4];
   logic            write_done   [4];
-  logic [1:0][1:0] buffer_early [4];
-  logic [1:0][1:0] buffer_late  [4];
+  logic [2:0][1:0] buffer_early [4];
+  logic [2:0][1:0] buffer_late  [4];
   logic [6:0]      read_slot    [4];
+  logic [1:0]      read_index   [4];
   logic [2:0]      read_symbol  [4];
   logic [3:0]      read_tone    [4];
   logic [6:0]      loops        [4];
+  logic [1:0]      loop_index   [4];
   logic            final_known  [4];
   logic            first_held   [4];
   logic [6:0]      first_slot   [4];
@@ -133,6 +138,19 @@ module demod_seq (
     assign reading_last[c] = final_known[c] && (read_slot[c] + 7'd1 == loops[c]);
   end
 
+  function automatic logic [1:0] index_after(input logic [1:0] index);
+    return (index == 2'd2) ? 2'd0 : index + 2'd1;
+  endfunction
+
+  // One-hot select of carrier c and slot index k at bit 3 c + k
+  function automatic logic [11:0] slot_decode(input logic [1:0] carrier, input logic [1:0] index);
+    logic [11:0] decode;
+    for (int k = 0; k < 12; k++) begin
+      decode[k] = (carrier == 2'(k / 3)) && (index == 2'(k % 3));
+    end
+    return decode;
+  endfunction
+
   // First data tone of the slot held from the ingest events
   function automatic logic held_tone(input logic [1:0] c, input logic [2:0] data_symbol, input logic [3:0] tone);
     return (data_symbol == 3'd0) && (tone == 4'd0) && first_held[c] && (first_slot[c] == read_slot[c]);
@@ -144,23 +162,23 @@ module demod_seq (
 
   // A tone is presented one cycle before it may go out. A payload read goes
   // out when the port grants it, a held first tone at once.
-  logic       request_valid;
-  logic [1:0] request_carrier;
-  logic [2:0] request_symbol;
-  logic [3:0] request_tone;
-  logic       request_parity;
-  logic [7:0] request_select;
-  logic       request_held;
-  logic       request_fast;
-  logic       request_start;
-  logic       request_rejoin;
-  logic       request_group;
-  logic       request_last;
-  logic [1:0] request_sel;
-  logic       previous_plain;
-  logic       blocked;
-  logic       issued;
-  logic       held_issued;
+  logic        request_valid;
+  logic [1:0]  request_carrier;
+  logic [2:0]  request_symbol;
+  logic [3:0]  request_tone;
+  logic [1:0]  request_slot;
+  logic [11:0] request_select;
+  logic        request_held;
+  logic        request_fast;
+  logic        request_start;
+  logic        request_rejoin;
+  logic        request_group;
+  logic        request_last;
+  logic [1:0]  request_sel;
+  logic        previous_plain;
+  logic        blocked;
+  logic        issued;
+  logic        held_issued;
 
   // The buffer and the half give the region of a slot half: halves A lie in
   // the upper words of buffer 1 only, and halves B in those of buffers 0 and 2
@@ -185,7 +203,7 @@ module demod_seq (
   assign tone_carrier = request_carrier;
   assign tone_symbol  = symbol_of(request_symbol);
   assign tone_index   = request_tone;
-  assign tone_parity  = request_parity;
+  assign tone_slot    = request_slot;
   assign tone_select  = request_select;
   assign tone_fast    = request_fast;
   assign tone_first   = (request_symbol == 3'd0) && (request_tone == 4'd0);
@@ -215,7 +233,7 @@ module demod_seq (
   logic       next_held;
   logic       next_fast;
   logic       next_start;
-  logic       next_parity;
+  logic [1:0] next_slot;
   logic [1:0] next_sel;
 
   always_comb begin
@@ -250,7 +268,7 @@ module demod_seq (
     // that ingest writes now, because ingest tends to stay on one buffer for a
     // symbol and would hold the run's first read.
     for (int c = 0; c < 4; c++) begin
-      start_sel[c] = (read_symbol[c] < 3'd3) ? buffer_early[c][read_slot[c][0]] : buffer_late[c][read_slot[c][0]];
+      start_sel[c] = (read_symbol[c] < 3'd3) ? buffer_early[c][read_index[c]] : buffer_late[c][read_index[c]];
       ready[c] = running[c] && (loops[c] != read_slot[c]) && !(issued && (request_carrier == 2'(c))) &&
                  !(event_valid && (event_buf == start_sel[c])) &&
                  written(2'(c), read_symbol[c], 4'd11);
@@ -282,7 +300,7 @@ module demod_seq (
     next_held    = 1'b0;
     next_fast    = 1'b0;
     next_start   = 1'b0;
-    next_parity  = read_slot[owner][0];
+    next_slot    = read_index[owner];
 
     if (fast_ready) begin
       next_valid   = 1'b1;
@@ -291,7 +309,7 @@ module demod_seq (
       next_tone    = 4'd0;
       next_held    = 1'b1;
       next_fast    = 1'b1;
-      next_parity  = loops[fast_carrier][0];
+      next_slot    = loop_index[fast_carrier];
     end else if (continuing) begin
       next_valid = dr_space || (after_tone[1:0] != 2'd0);
     end else if (dr_space && (ready != 4'd0)) begin
@@ -302,7 +320,7 @@ module demod_seq (
       next_tone    = read_tone[candidate];
       next_sel     = start_sel[candidate];
       next_held    = held_tone(candidate, read_symbol[candidate], read_tone[candidate]);
-      next_parity  = read_slot[candidate][0];
+      next_slot    = read_index[candidate];
     end
   end
 
@@ -338,8 +356,8 @@ module demod_seq (
     request_start   <= next_start;
     request_rejoin  <= !next_fast && (next_symbol == 3'd0) && (next_tone == 4'd1);
     request_group   <= !next_fast && ((next_tone[1:0] == 2'd0) || (next_start && (next_tone == 4'd1)));
-    request_parity  <= next_parity;
-    request_select  <= 8'd1 << {next_carrier, next_parity};
+    request_slot    <= next_slot;
+    request_select  <= slot_decode(next_carrier, next_slot);
     request_last    <= reading_last[next_carrier] && (next_symbol == 3'd5) && (next_tone == 4'd11);
     request_sel     <= next_sel;
   end
@@ -359,7 +377,7 @@ module demod_seq (
     logic slot_done;
     logic capture_start;
     logic recording;
-    logic event_parity;
+    logic [1:0] event_index;
 
     assign event_here = event_valid && (event_carrier == 2'(c));
     assign slot_start = event_here && (event_symbol == 3'd0) && (event_tone == 4'd0);
@@ -374,11 +392,11 @@ module demod_seq (
                            (event_armed[c] || (running[c] && !final_known[c] && !first_held[c] &&
                                              (first_use[c] == 3'd0) && !held_here));
 
-    // Buffer of each slot half, by slot parity. Slots after the last one of
+    // Buffer of each slot half, by slot index. Slots after the last one of
     // the Msg3 are not recorded, so they never hide the buffers of its last
     // slot from a reader that is behind.
-    assign recording    = event_here && !write_done[c] && !(slot_start && final_known[c]);
-    assign event_parity = (event_armed[c] && slot_start) ? 1'b0 : (slot_start ? !write_slot[c][0] : write_slot[c][0]);
+    assign recording   = event_here && !write_done[c] && !(slot_start && final_known[c]);
+    assign event_index = (event_armed[c] && slot_start) ? 2'd0 : (slot_start ? index_after(write_index[c]) : write_index[c]);
 
     always_ff @(posedge clk_gated or negedge rst_n) begin
       if (!rst_n) begin
@@ -386,12 +404,15 @@ module demod_seq (
         first_held[c]  <= 1'b0;
         first_use[c]   <= '0;
         write_slot[c]  <= '0;
+        write_index[c] <= '0;
         write_count[c] <= '0;
         write_done[c]  <= 1'b0;
         read_slot[c]   <= '0;
+        read_index[c]  <= '0;
         read_symbol[c] <= '0;
         read_tone[c]   <= '0;
         loops[c]       <= '0;
+        loop_index[c]  <= '0;
         final_known[c] <= 1'b0;
         first_slot[c]  <= '0;
         early_next[c]  <= 1'b0;
@@ -409,19 +430,23 @@ module demod_seq (
         if (event_armed[c] && slot_start) begin
           running[c]     <= 1'b1;
           write_slot[c]  <= '0;
+          write_index[c] <= '0;
           write_count[c] <= 7'd1;
           write_done[c]  <= 1'b0;
           read_slot[c]   <= '0;
+          read_index[c]  <= '0;
           read_symbol[c] <= '0;
           read_tone[c]   <= '0;
           loops[c]       <= '0;
+          loop_index[c]  <= '0;
           final_known[c] <= 1'b0;
           early_next[c]  <= 1'b0;
         end else if (running[c] && slot_start) begin
           if (final_known[c]) begin
             write_done[c] <= 1'b1;
           end else begin
-            write_slot[c] <= write_slot[c] + 7'd1;
+            write_slot[c]  <= write_slot[c] + 7'd1;
+            write_index[c] <= index_after(write_index[c]);
           end
           write_count[c] <= 7'd1;
         end else if (running[c] && event_here) begin
@@ -444,6 +469,7 @@ module demod_seq (
         end else if (issue_here) begin
           if (slot_done) begin
             read_slot[c]   <= read_slot[c] + 7'd1;
+            read_index[c]  <= index_after(read_index[c]);
             read_symbol[c] <= '0;
             read_tone[c]   <= {3'd0, early_next[c]};
             early_next[c]  <= 1'b0;
@@ -457,7 +483,8 @@ module demod_seq (
 
         // One loop result per slot, in slot order
         if (loop_valid && (loop_carrier == 2'(c))) begin
-          loops[c] <= loops[c] + 7'd1;
+          loops[c]      <= loops[c] + 7'd1;
+          loop_index[c] <= index_after(loop_index[c]);
           if (loop_last) begin
             final_known[c] <= 1'b1;
           end
@@ -471,9 +498,9 @@ module demod_seq (
       end
       if (recording) begin
         if (event_symbol < 3'd3) begin
-          buffer_early[c][event_parity] <= event_buf;
+          buffer_early[c][event_index] <= event_buf;
         end else begin
-          buffer_late[c][write_slot[c][0]] <= event_buf;
+          buffer_late[c][write_index[c]] <= event_buf;
         end
       end
     end

@@ -10,7 +10,7 @@ module derotator (
 
   input  logic               rot_valid,
   input  logic [1:0]         rot_carrier,
-  input  logic               rot_parity,
+  input  logic [1:0]         rot_slot,
   input  logic               rot_first,
   input  logic               rot_last,
   input  logic signed [11:0] rot_cos,
@@ -19,7 +19,7 @@ module derotator (
 
   output logic               dr_valid,
   output logic [1:0]         dr_carrier,
-  output logic               dr_parity,
+  output logic [1:0]         dr_slot,
   output logic               dr_first,
   output logic               dr_last,
   output logic signed [15:0] dr_y0_i,
@@ -192,7 +192,7 @@ module derotator (
   logic [1:0][1:0][3:0][W-1:0] product;
   logic                        stage_valid;
   logic [1:0]                  stage_carrier;
-  logic                        stage_parity;
+  logic [1:0]                  stage_slot;
   logic                        stage_first;
   logic                        stage_last;
 
@@ -235,7 +235,7 @@ module derotator (
 
   always_ff @(posedge clk_gated) begin
     stage_carrier <= rot_carrier;
-    stage_parity  <= rot_parity;
+    stage_slot    <= rot_slot;
     stage_first   <= rot_first;
     stage_last    <= rot_last;
   end
@@ -276,7 +276,7 @@ module derotator (
     dr_y1_i    <= scale(product_p1[1], product[1][0]);
     dr_y1_q    <= scale(product_p1[1], product[1][1]);
     dr_carrier <= stage_carrier;
-    dr_parity  <= stage_parity;
+    dr_slot    <= stage_slot;
     dr_first   <= stage_first;
     dr_last    <= stage_last;
   end

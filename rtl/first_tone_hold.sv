@@ -15,7 +15,7 @@ module first_tone_hold #(
 
   input  logic               dr_valid,
   input  logic [1:0]         dr_carrier,
-  input  logic               dr_parity,
+  input  logic [1:0]         dr_slot,
   input  logic               dr_first,
   input  logic               dr_last,
   input  logic signed [15:0] dr_y0_i,
@@ -25,7 +25,7 @@ module first_tone_hold #(
 
   output logic               join_valid,
   output logic [1:0]         join_carrier,
-  output logic               join_parity,
+  output logic [1:0]         join_slot,
   output logic               join_last,
   output logic signed [15:0] join_y0_i,
   output logic signed [15:0] join_y0_q,
@@ -69,12 +69,12 @@ module first_tone_hold #(
   // Held first tones
   // ---------------------------------------------------------------------------
 
-  logic [64:0] held [4];
-  logic [64:0] incoming;
+  logic [65:0] held [4];
+  logic [65:0] incoming;
   logic [1:0]  rejoin_here;
-  logic [64:0] rejoined;
+  logic [65:0] rejoined;
 
-  assign incoming    = {dr_parity, dr_y1_q, dr_y1_i, dr_y0_q, dr_y0_i};
+  assign incoming    = {dr_slot, dr_y1_q, dr_y1_i, dr_y0_q, dr_y0_i};
   assign rejoin_here = rejoin_carrier[REJOIN_DELAY-1];
 
   always_ff @(posedge clk_gated) begin
@@ -102,11 +102,11 @@ module first_tone_hold #(
     if (rejoin_pipe[REJOIN_DELAY-1]) begin
       join_carrier <= rejoin_here;
       join_last    <= 1'b0;
-      {join_parity, join_y1_q, join_y1_i, join_y0_q, join_y0_i} <= rejoined;
+      {join_slot, join_y1_q, join_y1_i, join_y0_q, join_y0_i} <= rejoined;
     end else begin
       join_carrier <= dr_carrier;
       join_last    <= dr_last;
-      {join_parity, join_y1_q, join_y1_i, join_y0_q, join_y0_i} <= incoming;
+      {join_slot, join_y1_q, join_y1_i, join_y0_q, join_y0_i} <= incoming;
     end
   end
 

@@ -12,21 +12,21 @@ module phase_gen (
   input  logic [1:0]         tone_carrier,
   input  logic [2:0]         tone_symbol,
   input  logic [3:0]         tone_index,
-  input  logic               tone_parity,
-  input  logic [7:0]         tone_select,
+  input  logic [1:0]         tone_slot,
+  input  logic [11:0]        tone_select,
   input  logic               tone_fast,
   input  logic               tone_first,
   input  logic               tone_last,
 
   input  logic [15:0]        loop_delta,
   input  logic [15:0]        loop_base,
-  input  logic [127:0]       slot_theta,
-  input  logic [127:0]       slot_fw,
+  input  logic [191:0]       slot_theta,
+  input  logic [191:0]       slot_fw,
   input  logic [63:0]        ctx_tw,
 
   output logic               rot_valid,
   output logic [1:0]         rot_carrier,
-  output logic               rot_parity,
+  output logic [1:0]         rot_slot,
   output logic               rot_first,
   output logic               rot_last,
   output logic signed [11:0] rot_cos,
@@ -101,14 +101,14 @@ module phase_gen (
     logic                  single;
     logic                  double;
 
-    // One-hot selects from their own flops, by carrier and slot parity
+    // One-hot selects from their own flops, by carrier and slot index
     theta     = '0;
     frequency = '0;
     ramp      = '0;
-    for (int k = 0; k < 8; k++) begin
+    for (int k = 0; k < 12; k++) begin
       theta     = theta | (slot_theta[16*k +: 16] & {16{tone_select[k]}});
       frequency = frequency | (slot_fw[16*k +: 16] & {16{tone_select[k]}});
-      ramp      = ramp | (ctx_tw[16*(k >> 1) +: 16] & {16{tone_select[k]}});
+      ramp      = ramp | (ctx_tw[16*(k / 3) +: 16] & {16{tone_select[k]}});
     end
 
     // Symbol distance to the pilot, -3 to 3
@@ -194,7 +194,7 @@ module phase_gen (
 
   logic [3:0]      stage_valid;
   logic [3:0][1:0] stage_carrier;
-  logic [3:0]      stage_parity;
+  logic [3:0][1:0] stage_slot;
   logic [3:0]      stage_first;
   logic [3:0]      stage_last;
 
@@ -208,14 +208,14 @@ module phase_gen (
 
   always_ff @(posedge clk_gated) begin
     stage_carrier <= {stage_carrier[2:0], tone_carrier};
-    stage_parity  <= {stage_parity[2:0], tone_parity};
+    stage_slot    <= {stage_slot[2:0], tone_slot};
     stage_first   <= {stage_first[2:0], tone_first};
     stage_last    <= {stage_last[2:0], tone_last};
   end
 
   assign rot_valid   = stage_valid[3];
   assign rot_carrier = stage_carrier[3];
-  assign rot_parity  = stage_parity[3];
+  assign rot_slot    = stage_slot[3];
   assign rot_first   = stage_first[3];
   assign rot_last    = stage_last[3];
 

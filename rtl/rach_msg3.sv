@@ -215,12 +215,12 @@ module rach_msg3 (
   logic [31:0]  res_x;
   logic [31:0]  res_y;
   logic [13:0]  res_mag;
-  logic [383:0] slot_h;
+  logic [575:0] slot_h;
 
   logic [3:0]   ctx_armed;
   logic [3:0]   pilot_open;
   logic [3:0]   pilot_setup;
-  logic [3:0]   pilot_parity;
+  logic [7:0]   pilot_slot;
   logic [63:0]  pilot_theta;
   logic [63:0]  ctx_tw;
   logic [23:0]  ctx_tag;
@@ -232,12 +232,12 @@ module rach_msg3 (
   logic         loop_last;
   logic [15:0]  loop_delta;
   logic [15:0]  loop_base;
-  logic [127:0] slot_theta;
-  logic [127:0] slot_fw;
+  logic [191:0] slot_theta;
+  logic [191:0] slot_fw;
 
   logic               dr_valid;
   logic [1:0]         dr_carrier;
-  logic               dr_parity;
+  logic [1:0]         dr_slot;
   logic               dr_first;
   logic               dr_last;
   logic signed [15:0] dr_y0_i;
@@ -290,7 +290,7 @@ module rach_msg3 (
     .ctx_armed          (ctx_armed),
     .pilot_open         (pilot_open),
     .pilot_setup        (pilot_setup),
-    .pilot_parity       (pilot_parity),
+    .pilot_slot         (pilot_slot),
     .pilot_theta        (pilot_theta),
     .ctx_tw             (ctx_tw),
     .ctx_tag            (ctx_tag),
@@ -298,7 +298,7 @@ module rach_msg3 (
     .loop_early_carrier (loop_early_carrier),
     .loop_valid         (loop_valid),
     .loop_carrier       (loop_carrier),
-    .loop_parity        (),
+    .loop_slot          (),
     .loop_last          (loop_last),
     .loop_delta         (loop_delta),
     .loop_base          (loop_base),
@@ -339,7 +339,7 @@ module rach_msg3 (
     .m3_data        (m3_data),
     .pilot_open     (pilot_open),
     .pilot_setup    (pilot_setup),
-    .pilot_parity   (pilot_parity),
+    .pilot_slot     (pilot_slot),
     .pilot_theta    (pilot_theta),
     .pilot_sequence (pilot_sequence),
     .ctx_tw         (ctx_tw),
@@ -394,8 +394,8 @@ module rach_msg3 (
   logic [1:0]  tone_carrier;
   logic [2:0]  tone_symbol;
   logic [3:0]  tone_index;
-  logic        tone_parity;
-  logic [7:0]  tone_select;
+  logic [1:0]  tone_slot;
+  logic [11:0] tone_select;
   logic        tone_fast;
   logic        tone_first;
   logic        tone_last;
@@ -431,7 +431,7 @@ module rach_msg3 (
     .tone_carrier       (tone_carrier),
     .tone_symbol        (tone_symbol),
     .tone_index         (tone_index),
-    .tone_parity        (tone_parity),
+    .tone_slot          (tone_slot),
     .tone_select        (tone_select),
     .tone_fast          (tone_fast),
     .tone_first         (tone_first),
@@ -443,7 +443,7 @@ module rach_msg3 (
 
   logic               rot_valid;
   logic [1:0]         rot_carrier;
-  logic               rot_parity;
+  logic [1:0]         rot_slot;
   logic               rot_first;
   logic               rot_last;
   logic signed [11:0] rot_cos;
@@ -458,7 +458,7 @@ module rach_msg3 (
     .tone_carrier (tone_carrier),
     .tone_symbol  (tone_symbol),
     .tone_index   (tone_index),
-    .tone_parity  (tone_parity),
+    .tone_slot    (tone_slot),
     .tone_select  (tone_select),
     .tone_fast    (tone_fast),
     .tone_first   (tone_first),
@@ -470,7 +470,7 @@ module rach_msg3 (
     .ctx_tw       (ctx_tw),
     .rot_valid    (rot_valid),
     .rot_carrier  (rot_carrier),
-    .rot_parity   (rot_parity),
+    .rot_slot     (rot_slot),
     .rot_first    (rot_first),
     .rot_last     (rot_last),
     .rot_cos      (rot_cos),
@@ -484,7 +484,7 @@ module rach_msg3 (
     .clock_enable (demod_active),
     .rot_valid    (rot_valid),
     .rot_carrier  (rot_carrier),
-    .rot_parity   (rot_parity),
+    .rot_slot     (rot_slot),
     .rot_first    (rot_first),
     .rot_last     (rot_last),
     .rot_cos      (rot_cos),
@@ -492,7 +492,7 @@ module rach_msg3 (
     .rot_data     (rot_data),
     .dr_valid     (dr_valid),
     .dr_carrier   (dr_carrier),
-    .dr_parity    (dr_parity),
+    .dr_slot      (dr_slot),
     .dr_first     (dr_first),
     .dr_last      (dr_last),
     .dr_y0_i      (dr_y0_i),
@@ -503,7 +503,7 @@ module rach_msg3 (
 
   logic               join_valid;
   logic [1:0]         join_carrier;
-  logic               join_parity;
+  logic [1:0]         join_slot;
   logic               join_last;
   logic signed [15:0] join_y0_i;
   logic signed [15:0] join_y0_q;
@@ -519,7 +519,7 @@ module rach_msg3 (
     .tone_carrier (tone_carrier),
     .dr_valid     (dr_valid),
     .dr_carrier   (dr_carrier),
-    .dr_parity    (dr_parity),
+    .dr_slot      (dr_slot),
     .dr_first     (dr_first),
     .dr_last      (dr_last),
     .dr_y0_i      (dr_y0_i),
@@ -528,7 +528,7 @@ module rach_msg3 (
     .dr_y1_q      (dr_y1_q),
     .join_valid   (join_valid),
     .join_carrier (join_carrier),
-    .join_parity  (join_parity),
+    .join_slot    (join_slot),
     .join_last    (join_last),
     .join_y0_i    (join_y0_i),
     .join_y0_q    (join_y0_q),
@@ -574,7 +574,7 @@ module rach_msg3 (
     .issue_valid   (tone_group),
     .dr_valid      (join_valid),
     .dr_carrier    (join_carrier),
-    .dr_parity     (join_parity),
+    .dr_slot       (join_slot),
     .dr_last       (join_last),
     .dr_y0_i       (join_y0_i),
     .dr_y0_q       (join_y0_q),

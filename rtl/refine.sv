@@ -50,7 +50,7 @@ module refine (
   output logic [3:0]   ctx_armed,
   output logic [3:0]   pilot_open,
   output logic [3:0]   pilot_setup,
-  output logic [3:0]   pilot_parity,
+  output logic [7:0]   pilot_slot,
   output logic [63:0]  pilot_theta,
   output logic [63:0]  ctx_tw,
   output logic [23:0]  ctx_tag,
@@ -59,12 +59,12 @@ module refine (
   output logic [1:0]   loop_early_carrier,
   output logic         loop_valid,
   output logic [1:0]   loop_carrier,
-  output logic         loop_parity,
+  output logic [1:0]   loop_slot,
   output logic         loop_last,
   output logic [15:0]  loop_delta,
   output logic [15:0]  loop_base,
-  output logic [127:0] slot_theta,
-  output logic [127:0] slot_fw,
+  output logic [191:0] slot_theta,
+  output logic [191:0] slot_fw,
 
   input  logic         dr_valid,
   input  logic [1:0]   dr_carrier,
@@ -137,28 +137,26 @@ module refine (
   logic [15:0]       ramp         [4];
   logic [15:0]       theta        [4];
   logic [15:0]       base         [4];
-  logic              parity       [4];
+  logic [1:0]        slot_index   [4];
   logic [15:0]       stamp        [4];
   logic              measure      [4];
   logic              end_pending  [4];
   logic              end_code     [4];
-  logic [1:0][15:0]  table_theta  [4];
-  logic [1:0][15:0]  table_fw     [4];
+  logic [2:0][15:0]  table_theta  [4];
+  logic [2:0][15:0]  table_fw     [4];
 
   for (genvar c = 0; c < 4; c++) begin : export_context
     assign ctx_busy[c]               = (state[c] != IDLE) || end_pending[c];
     assign ctx_armed[c]              = state[c] == ARMED;
     assign pilot_open[c]             = (state[c] == RUN) && (pilots_done[c] != slots[c]);
-    assign pilot_parity[c]           = parity[c];
+    assign pilot_slot[2*c +: 2]      = slot_index[c];
     assign pilot_theta[16*c +: 16]   = theta[c];
     assign ctx_tw[16*c +: 16]        = ramp[c];
     assign ctx_tag[6*c +: 6]         = tag[c];
     assign ctx_score[16*c +: 16]     = score[c];
     assign ctx_fw[16*c +: 16]        = frequency[c];
-    assign slot_theta[32*c +: 16]    = table_theta[c][0];
-    assign slot_theta[32*c+16 +: 16] = table_theta[c][1];
-    assign slot_fw[32*c +: 16]       = table_fw[c][0];
-    assign slot_fw[32*c+16 +: 16]    = table_fw[c][1];
+    assign slot_theta[48*c +: 48]    = table_theta[c];
+    assign slot_fw[48*c +: 48]       = table_fw[c];
   end
 
   // ---------------------------------------------------------------------------
@@ -248,7 +246,7 @@ module refine (
 
   always_ff @(posedge clk) begin
     loop_carrier <= result_carrier;
-    loop_parity  <= parity[result_carrier];
+    loop_slot    <= slot_index[result_carrier];
     loop_last    <= pilots_done[result_carrier] == slots[result_carrier];
     loop_delta   <= filtered;
     loop_base    <= base[result_carrier];
@@ -344,7 +342,7 @@ module refine (
       if (!rst_n) begin
         state[c]       <= IDLE;
         pilots_done[c] <= '0;
-        parity[c]      <= 1'b0;
+        slot_index[c]  <= 2'd0;
         measure[c]     <= 1'b0;
         end_pending[c] <= 1'b0;
         end_code[c]    <= 1'b0;
@@ -355,7 +353,7 @@ module refine (
         if (ctx_arm_valid && (ctx_arm_carrier == 2'(c))) begin
           state[c]       <= ARMED;
           pilots_done[c] <= '0;
-          parity[c]      <= 1'b0;
+          slot_index[c]  <= 2'd0;
           measure[c]     <= 1'b0;
         end
 
@@ -372,8 +370,9 @@ module refine (
           measure[c]     <= pilots_done[c] != 7'd0;
         end
 
+        // Slot count modulo 3, the index of the slot's estimate and tables
         if (loop_valid && (loop_carrier == 2'(c))) begin
-          parity[c] <= !parity[c];
+          slot_index[c] <= (slot_index[c] == 2'd2) ? 2'd0 : slot_index[c] + 2'd1;
         end
 
         if (update_valid && (update_carrier == 2'(c)) && !update_last) begin
@@ -432,8 +431,8 @@ module refine (
     always_ff @(posedge clk) begin
       if (loop_valid && (loop_carrier == 2'(c))) begin
         frequency[c]                  <= add_sum[1];
-        table_fw[c][loop_parity]      <= add_sum[1];
-        table_theta[c][loop_parity]   <= theta[c];
+        table_fw[c][loop_slot]        <= add_sum[1];
+        table_theta[c][loop_slot]     <= theta[c];
       end
     end
   end

@@ -105,9 +105,9 @@ module residual_timing_check (
   input logic            rst_n,
 
   input logic            residual_slot,
-  input logic [3:0][1:0] estimate_write,
-  input logic [3:0][1:0] estimate_copy,
-  input logic [3:0][1:0] previous_select,
+  input logic [3:0][2:0] estimate_write,
+  input logic [3:0][2:0] estimate_copy,
+  input logic [3:0][2:0] previous_select,
 
   input logic            res_valid,
   input logic [1:0]      res_carrier,
@@ -117,7 +117,7 @@ module residual_timing_check (
 
   input logic            combine_start,
   input logic            combine_second,
-  input logic [7:0]      combine_select,
+  input logic [11:0]     combine_select,
 
   input logic            llr_tready,
   input logic            m3_valid,
@@ -209,13 +209,13 @@ module residual_timing_check (
   always @(posedge clk) begin
     if (armed && rst_n) begin
       for (int c = 0; c < 4; c++) begin
-        for (int p = 0; p < 2; p++) begin
-          if (estimate_write[c][p] || estimate_copy[c][p]) begin
-            if ((combine_start || combine_second) && combine_select[2*c + p] && !beyond_limit[c]) begin
-              $error("combiner reads the estimate of carrier %0d parity %0d while it is written", c, p);
+        for (int k = 0; k < 3; k++) begin
+          if (estimate_write[c][k] || estimate_copy[c][k]) begin
+            if ((combine_start || combine_second) && combine_select[3*c + k] && !beyond_limit[c]) begin
+              $error("combiner reads the estimate of carrier %0d slot index %0d while it is written", c, k);
             end
-            if (residual_slot && previous_select[c][p]) begin
-              $error("residual reads the estimate of carrier %0d parity %0d while it is written", c, p);
+            if (residual_slot && previous_select[c][k]) begin
+              $error("residual reads the estimate of carrier %0d slot index %0d while it is written", c, k);
             end
           end
         end
