@@ -424,9 +424,9 @@ $(ASSERT_BENCH): $(DESIGN_JSON) $(RTL) $(BENCH_FILES) $(ASSERT_FILES)
 # A run that fails is reported as open, and fails nothing, only while
 # signoff/pending lists it under assertions_NAME with its figure and reason.
 # Runs of this bench alone. A stall of the LLR port longer than a slot leaves
-# LLR values undefined, which the sign-off's bench has no run for. The short
-# stall at slot starts 760 and 870 cycles apart is a miss that signoff/pending
-# lists, and it stays here until the design meets it.
+# LLR values undefined, which the sign-off's bench has no run for, and the
+# short stall runs four carriers in bursts at slot starts 640 to 870 cycles
+# apart beside it.
 ASSERT_EXTRA  := +test=long_stall +test=short_stall
 
 assertions: $(ASSERT_BENCH)

@@ -2750,24 +2750,30 @@ def main():
     return 0
 
 
-def build_short_stall():
-    # Four carriers with slot starts 760 and 870 cycles apart, sent in
-    # bursts, and the LLR port stalled for 10 cycles less than a slot from
-    # 200 cycles after the fourth slot starts. No data may be lost.
+SHORT_STALL_ROUNDS = (((760, 870), {0: (2, 19), 1: (7, 26), 2: (13, 12), 3: (3, 21)}),
+                      ((640, 700), {0: (5, 30), 1: (11, 40), 2: (20, 1), 3: (9, 33)}))
+
+
+def build_short_stall(rounds=SHORT_STALL_ROUNDS):
+    # Four carriers sent in bursts with slot starts 640 to 870 cycles apart,
+    # and the LLR port stalled for 10 cycles less than a slot from 200 cycles
+    # after the fourth slot starts. No data may be lost. Each round is one
+    # occasion with two detections per carrier, one for each spacing.
     case = Case("short_stall", 1313)
     config = Config(cells=TEST_CELLS, reps=(1, 1, 1, 1), demap_shift=13)
     case.configure(config, clear_stats=True)
     case.op(OP_RPT_READY, READY_HIGH)
     case.op(OP_LLR_READY, READY_HIGH)
-    candidates = {0: (2, 19), 1: (7, 26), 2: (13, 12), 3: (3, 21)}
-    users = {c: [make_user(case, c, k, int(case.rng.integers(-6000, 6000)), int(case.rng.integers(-12000, 12000)),
-                           5000 + 400 * i) for i, k in enumerate(candidates[c])] for c in range(CARRIERS)}
-    found = case.tones(interleave([case.occasion_beats(c, users[c], 2) for c in range(CARRIERS)]), PACE_BURST)
-    expect_candidates(case, found, [(c, k) for c in range(CARRIERS) for k in candidates[c]])
-    case.wait_detections()
-    for i, spacing in enumerate((760, 870)):
-        placements = [(c, find(case, found, c, candidates[c][i]), users[c][i]) for c in range(CARRIERS)]
-        stalled_slots(case, spacing, 200, spacing - 10, placements)
+    for spacings, candidates in rounds:
+        users = {c: [make_user(case, c, k, int(case.rng.integers(-6000, 6000)),
+                               int(case.rng.integers(-12000, 12000)), 5000 + 400 * i)
+                     for i, k in enumerate(candidates[c])] for c in range(CARRIERS)}
+        found = case.tones(interleave([case.occasion_beats(c, users[c], 2) for c in range(CARRIERS)]), PACE_BURST)
+        expect_candidates(case, found, [(c, k) for c in range(CARRIERS) for k in candidates[c]])
+        case.wait_detections()
+        for i, spacing in enumerate(spacings):
+            placements = [(c, find(case, found, c, candidates[c][i]), users[c][i]) for c in range(CARRIERS)]
+            stalled_slots(case, spacing, 200, spacing - 10, placements)
     case.op(OP_WAIT_QUIET, 1000)
     case.op(OP_EXPECT_STATUS, 0)
     case.end_phase()
