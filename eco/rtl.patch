@@ -3,9 +3,9 @@ diff -ruN a/rtl/phase_gen.sv b/rtl/phase_gen.sv
 +++ b/rtl/phase_gen.sv
 @@ -22,6 +22,7 @@
    input  logic [15:0]        loop_base,
-   input  logic [127:0]       slot_theta,
-   input  logic [127:0]       slot_fw,
-+  input  logic [191:0]       slot_quadratic,
+   input  logic [191:0]       slot_theta,
+   input  logic [191:0]       slot_fw,
++  input  logic [287:0]       slot_quadratic,
    input  logic [63:0]        ctx_tw,
  
    output logic               rot_valid,
@@ -43,10 +43,10 @@ diff -ruN a/rtl/phase_gen.sv b/rtl/phase_gen.sv
      frequency = '0;
      ramp      = '0;
 +    terms     = '0;
-     for (int k = 0; k < 8; k++) begin
+     for (int k = 0; k < 12; k++) begin
        theta     = theta | (slot_theta[16*k +: 16] & {16{tone_select[k]}});
        frequency = frequency | (slot_fw[16*k +: 16] & {16{tone_select[k]}});
-       ramp      = ramp | (ctx_tw[16*(k >> 1) +: 16] & {16{tone_select[k]}});
+       ramp      = ramp | (ctx_tw[16*(k / 3) +: 16] & {16{tone_select[k]}});
 +      terms     = terms | (slot_quadratic[24*k +: 24] & {24{tone_select[k]}});
      end
  
@@ -110,9 +110,9 @@ diff -ruN a/rtl/rach_msg3.sv b/rtl/rach_msg3.sv
    output logic [15:0] loop_max,
 @@ -234,6 +236,7 @@
    logic [15:0]  loop_base;
-   logic [127:0] slot_theta;
-   logic [127:0] slot_fw;
-+  logic [191:0] slot_quadratic;
+   logic [191:0] slot_theta;
+   logic [191:0] slot_fw;
++  logic [287:0] slot_quadratic;
  
    logic               dr_valid;
    logic [1:0]         dr_carrier;
@@ -145,7 +145,7 @@ diff -ruN a/rtl/rach_msg3.sv b/rtl/rach_msg3.sv
 -    .tone_carrier (tone_carrier),
 -    .tone_symbol  (tone_symbol),
 -    .tone_index   (tone_index),
--    .tone_parity  (tone_parity),
+-    .tone_slot    (tone_slot),
 -    .tone_select  (tone_select),
 -    .tone_fast    (tone_fast),
 -    .tone_first   (tone_first),
@@ -157,7 +157,7 @@ diff -ruN a/rtl/rach_msg3.sv b/rtl/rach_msg3.sv
 -    .ctx_tw       (ctx_tw),
 -    .rot_valid    (rot_valid),
 -    .rot_carrier  (rot_carrier),
--    .rot_parity   (rot_parity),
+-    .rot_slot     (rot_slot),
 -    .rot_first    (rot_first),
 -    .rot_last     (rot_last),
 -    .rot_cos      (rot_cos),
@@ -170,7 +170,7 @@ diff -ruN a/rtl/rach_msg3.sv b/rtl/rach_msg3.sv
 +    .tone_carrier   (tone_carrier),
 +    .tone_symbol    (tone_symbol),
 +    .tone_index     (tone_index),
-+    .tone_parity    (tone_parity),
++    .tone_slot      (tone_slot),
 +    .tone_select    (tone_select),
 +    .tone_fast      (tone_fast),
 +    .tone_first     (tone_first),
@@ -183,7 +183,7 @@ diff -ruN a/rtl/rach_msg3.sv b/rtl/rach_msg3.sv
 +    .ctx_tw         (ctx_tw),
 +    .rot_valid      (rot_valid),
 +    .rot_carrier    (rot_carrier),
-+    .rot_parity     (rot_parity),
++    .rot_slot       (rot_slot),
 +    .rot_first      (rot_first),
 +    .rot_last       (rot_last),
 +    .rot_cos        (rot_cos),
@@ -264,9 +264,9 @@ diff -ruN a/rtl/refine.sv b/rtl/refine.sv
  
 @@ -65,6 +67,7 @@
    output logic [15:0]  loop_base,
-   output logic [127:0] slot_theta,
-   output logic [127:0] slot_fw,
-+  output logic [191:0] slot_quadratic,
+   output logic [191:0] slot_theta,
+   output logic [191:0] slot_fw,
++  output logic [287:0] slot_quadratic,
  
    input  logic         dr_valid,
    input  logic [1:0]   dr_carrier,
@@ -283,8 +283,8 @@ diff -ruN a/rtl/refine.sv b/rtl/refine.sv
    logic [ADDERS-1:0][15:0] add_b;
    logic [ADDERS-1:0][15:0] add_sum;
 @@ -145,6 +147,15 @@
-   logic [1:0][15:0]  table_theta  [4];
-   logic [1:0][15:0]  table_fw     [4];
+   logic [2:0][15:0]  table_theta  [4];
+   logic [2:0][15:0]  table_fw     [4];
  
 +  // Rate state, loaded at placement
 +  logic [7:0]        frequency_fraction [4];
@@ -293,21 +293,20 @@ diff -ruN a/rtl/refine.sv b/rtl/refine.sv
 +  logic [14:0]       rate_limit         [4];
 +  logic [3:0]        rate_shift         [4];
 +  logic [2:0][7:0]   quadratic          [4];
-+  logic [1:0][23:0]  table_quadratic    [4];
++  logic [2:0][23:0]  table_quadratic    [4];
 +
    for (genvar c = 0; c < 4; c++) begin : export_context
      assign ctx_busy[c]               = (state[c] != IDLE) || end_pending[c];
      assign ctx_armed[c]              = state[c] == ARMED;
-@@ -159,6 +170,8 @@
-     assign slot_theta[32*c+16 +: 16] = table_theta[c][1];
-     assign slot_fw[32*c +: 16]       = table_fw[c][0];
-     assign slot_fw[32*c+16 +: 16]    = table_fw[c][1];
-+    assign slot_quadratic[48*c +: 24]    = table_quadratic[c][0];
-+    assign slot_quadratic[48*c+24 +: 24] = table_quadratic[c][1];
+@@ -157,6 +168,7 @@
+     assign ctx_fw[16*c +: 16]        = frequency[c];
+     assign slot_theta[48*c +: 48]    = table_theta[c];
+     assign slot_fw[48*c +: 48]       = table_fw[c];
++    assign slot_quadratic[72*c +: 72] = table_quadratic[c];
    end
  
    // ---------------------------------------------------------------------------
-@@ -255,55 +268,146 @@
+@@ -253,55 +265,146 @@
    end
  
    // ---------------------------------------------------------------------------
@@ -483,8 +482,8 @@ diff -ruN a/rtl/refine.sv b/rtl/refine.sv
    // ---------------------------------------------------------------------------
    // Context state
    // ---------------------------------------------------------------------------
-@@ -376,7 +480,8 @@
-           parity[c] <= !parity[c];
+@@ -375,7 +478,8 @@
+           slot_index[c] <= (slot_index[c] == 2'd2) ? 2'd0 : slot_index[c] + 2'd1;
          end
  
 -        if (update_valid && (update_carrier == 2'(c)) && !update_last) begin
@@ -493,7 +492,7 @@ diff -ruN a/rtl/refine.sv b/rtl/refine.sv
            pilot_setup[c] <= 1'b1;
          end
  
-@@ -401,16 +506,18 @@
+@@ -400,16 +504,18 @@
  
      always_ff @(posedge clk) begin
        if (ctx_start_valid && (ctx_start_carrier == 2'(c))) begin
@@ -519,7 +518,7 @@ diff -ruN a/rtl/refine.sv b/rtl/refine.sv
        end
  
        // The re-score replaces the detection score once it is formed
-@@ -422,18 +529,41 @@
+@@ -421,18 +527,41 @@
          stamp[c] <= now;
        end
  
@@ -546,13 +545,10 @@ diff -ruN a/rtl/refine.sv b/rtl/refine.sv
 +      end
 +
        if (loop_valid && (loop_carrier == 2'(c))) begin
--        frequency[c]                  <= add_sum[1];
--        table_fw[c][loop_parity]      <= add_sum[1];
--        table_theta[c][loop_parity]   <= theta[c];
-+        frequency[c]                    <= add_sum[1];
-+        table_fw[c][loop_parity]        <= add_sum[1];
-+        table_theta[c][loop_parity]     <= theta[c];
-+        table_quadratic[c][loop_parity] <= quadratic[c];
+         frequency[c]                  <= add_sum[1];
+         table_fw[c][loop_slot]        <= add_sum[1];
+         table_theta[c][loop_slot]     <= theta[c];
++        table_quadratic[c][loop_slot] <= quadratic[c];
 +      end
 +
 +      if (step_valid && (step_carrier == 2'(c))) begin
