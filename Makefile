@@ -456,7 +456,9 @@ ASSERT_CASES := queue_count:queue.over \
                 late_strobe:residual.strobe.0 \
                 residual_change:changed.within \
                 estimate_read:combiner.reads.the.estimate \
+                estimate_owner:for.a.tone.of.slot \
                 residual_read:residual.reads.the.estimate \
+                residual_owner:residual.of.carrier.[0-9].slot.[0-9]*.reads \
                 early_setup:before.its.sequence.index \
                 tone_order:expected.symbol \
                 complete_wait:complete.symbol.waits \

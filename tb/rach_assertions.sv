@@ -124,7 +124,9 @@ module residual_timing_check (
   input logic [1:0]      m3_carrier,
   input logic [2:0]      m3_symbol,
   input logic [3:0]      m3_tone,
-  input logic [3:0]      ctx_busy
+  input logic [3:0]      ctx_busy,
+  input logic            ctx_arm_valid,
+  input logic [1:0]      ctx_arm_carrier
 );
 
   logic [1:0] decided;
@@ -218,6 +220,49 @@ module residual_timing_check (
               $error("residual reads the estimate of carrier %0d slot index %0d while it is written", c, k);
             end
           end
+        end
+      end
+    end
+  end
+
+  // Every tone is combined with the estimate of its own slot, and every
+  // residual takes the previous slot's. Each entry's owner is the slot of
+  // the Msg3 whose pilot wrote it. Per carrier, the combiner takes the tones
+  // in slot order, 72 per slot.
+  int written  [4];
+  int combined [4];
+  int owner    [4][3];
+
+  always @(posedge clk) begin
+    if (armed && rst_n) begin
+      for (int i = 0; i < 12; i++) begin
+        if (combine_start && combine_select[i] && !beyond_limit[i / 3] && owner[i / 3][i % 3] != combined[i / 3] / 72) begin
+          $error("combiner reads the estimate of carrier %0d slot %0d for a tone of slot %0d",
+                 i / 3, owner[i / 3][i % 3], combined[i / 3] / 72);
+        end
+      end
+      for (int c = 0; c < 4; c++) begin
+        for (int k = 0; k < 3; k++) begin
+          if (residual_slot && previous_select[c][k] && written[c] > 0 && owner[c][k] != written[c] - 1) begin
+            $error("residual of carrier %0d slot %0d reads the estimate of slot %0d", c, written[c], owner[c][k]);
+          end
+        end
+      end
+    end
+    for (int c = 0; c < 4; c++) begin
+      if (!rst_n || (ctx_arm_valid && ctx_arm_carrier == 2'(c))) begin
+        written[c]  = 0;
+        combined[c] = 0;
+        for (int k = 0; k < 3; k++) owner[c][k] = -1;
+      end else begin
+        for (int k = 0; k < 3; k++) begin
+          if (estimate_copy[c][k]) begin
+            owner[c][k] = written[c];
+            written[c]++;
+          end
+        end
+        for (int k = 0; k < 3; k++) begin
+          if (combine_start && combine_select[3*c + k]) combined[c]++;
         end
       end
     end
@@ -535,7 +580,9 @@ bind rach_msg3 residual_timing_check residual_check (
   .m3_carrier      (m3_carrier),
   .m3_symbol       (m3_symbol),
   .m3_tone         (m3_tone),
-  .ctx_busy        (ctx_busy)
+  .ctx_busy        (ctx_busy),
+  .ctx_arm_valid   (ctx_arm_valid),
+  .ctx_arm_carrier (ctx_arm_carrier)
 );
 
 bind dmrs_index dmrs_index_check sequence_check (

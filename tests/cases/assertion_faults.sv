@@ -9,6 +9,19 @@ module assertion_faults;
   string fault;
 
   logic [31:0] shifted_x;
+  logic [11:0] moved_select;
+  logic [3:0][2:0] moved_previous;
+  int          residual_carrier;
+
+  // The same carrier's next entry, modulo 3
+  function automatic logic [11:0] next_entry(input logic [11:0] select);
+    logic [11:0] moved;
+    moved = '0;
+    for (int i = 0; i < 12; i++) begin
+      if (select[i]) moved[3 * (i / 3) + (i % 3 + 1) % 3] = 1'b1;
+    end
+    return moved;
+  endfunction
 
   // Waits for a condition at a falling edge, so that a force covers the
   // rising edge that follows
@@ -80,6 +93,34 @@ module assertion_faults;
         hold_cycle();
         release rach_tb.dut.msg3.combining.start;
         release rach_tb.dut.msg3.combining.head_slot_select;
+      end
+
+      // A combiner read of another entry of the same carrier, with no write
+      // of either entry near it
+      "estimate_owner": begin
+        do hold_cycle(); while (!(rach_tb.dut.msg3.combining.start &&
+                                  rach_tb.dut.msg3.channel_estimate.estimate_copy == '0 &&
+                                  rach_tb.dut.msg3.channel_estimate.estimate_write == '0));
+        moved_select = next_entry(rach_tb.dut.msg3.combining.head_slot_select);
+        force rach_tb.dut.msg3.combining.head_slot_select = moved_select;
+        hold_cycle();
+        release rach_tb.dut.msg3.combining.head_slot_select;
+      end
+
+      "residual_owner": begin
+        do begin
+          hold_cycle();
+          residual_carrier = -1;
+          for (int c = 0; c < 4; c++) begin
+            if (rach_tb.dut.msg3.channel_estimate.previous_select[c] != '0) residual_carrier = c;
+          end
+        end while (!(rach_tb.dut.msg3.channel_estimate.residual_slot && residual_carrier >= 0 &&
+                     rach_tb.dut.msg3.residual_check.written[residual_carrier] > 1));
+        // Two entries on is the slot before the previous, which nothing writes now
+        moved_previous = next_entry(next_entry(rach_tb.dut.msg3.channel_estimate.previous_select));
+        force rach_tb.dut.msg3.channel_estimate.previous_select = moved_previous;
+        hold_cycle();
+        release rach_tb.dut.msg3.channel_estimate.previous_select;
       end
 
       "residual_read": begin
