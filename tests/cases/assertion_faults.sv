@@ -95,10 +95,11 @@ module assertion_faults;
         release rach_tb.dut.msg3.combining.head_slot_select;
       end
 
-      // A combiner read of another entry of the same carrier, with no write
-      // of either entry near it
+      // A combiner read of another entry of the same carrier, once all three
+      // hold a slot, with no write of either entry near it
       "estimate_owner": begin
         do hold_cycle(); while (!(rach_tb.dut.msg3.combining.start &&
+                                  rach_tb.dut.msg3.residual_check.combined[rach_tb.dut.msg3.combining.head_carrier] >= 216 &&
                                   rach_tb.dut.msg3.channel_estimate.estimate_copy == '0 &&
                                   rach_tb.dut.msg3.channel_estimate.estimate_write == '0));
         moved_select = next_entry(rach_tb.dut.msg3.combining.head_slot_select);
