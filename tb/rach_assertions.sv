@@ -105,9 +105,9 @@ module residual_timing_check (
   input logic            rst_n,
 
   input logic            residual_slot,
-  input logic [3:0][1:0] estimate_write,
-  input logic [3:0][1:0] estimate_copy,
-  input logic [3:0][1:0] previous_select,
+  input logic [3:0][2:0] estimate_write,
+  input logic [3:0][2:0] estimate_copy,
+  input logic [3:0][2:0] previous_select,
 
   input logic            res_valid,
   input logic [1:0]      res_carrier,
@@ -117,14 +117,16 @@ module residual_timing_check (
 
   input logic            combine_start,
   input logic            combine_second,
-  input logic [7:0]      combine_select,
+  input logic [11:0]     combine_select,
 
   input logic            llr_tready,
   input logic            m3_valid,
   input logic [1:0]      m3_carrier,
   input logic [2:0]      m3_symbol,
   input logic [3:0]      m3_tone,
-  input logic [3:0]      ctx_busy
+  input logic [3:0]      ctx_busy,
+  input logic            ctx_arm_valid,
+  input logic [1:0]      ctx_arm_carrier
 );
 
   logic [1:0] decided;
@@ -209,15 +211,58 @@ module residual_timing_check (
   always @(posedge clk) begin
     if (armed && rst_n) begin
       for (int c = 0; c < 4; c++) begin
-        for (int p = 0; p < 2; p++) begin
-          if (estimate_write[c][p] || estimate_copy[c][p]) begin
-            if ((combine_start || combine_second) && combine_select[2*c + p] && !beyond_limit[c]) begin
-              $error("combiner reads the estimate of carrier %0d parity %0d while it is written", c, p);
+        for (int k = 0; k < 3; k++) begin
+          if (estimate_write[c][k] || estimate_copy[c][k]) begin
+            if ((combine_start || combine_second) && combine_select[3*c + k] && !beyond_limit[c]) begin
+              $error("combiner reads the estimate of carrier %0d slot index %0d while it is written", c, k);
             end
-            if (residual_slot && previous_select[c][p]) begin
-              $error("residual reads the estimate of carrier %0d parity %0d while it is written", c, p);
+            if (residual_slot && previous_select[c][k]) begin
+              $error("residual reads the estimate of carrier %0d slot index %0d while it is written", c, k);
             end
           end
+        end
+      end
+    end
+  end
+
+  // Every tone is combined with the estimate of its own slot, and every
+  // residual takes the previous slot's. Each entry's owner is the slot of
+  // the Msg3 whose pilot wrote it. Per carrier, the combiner takes the tones
+  // in slot order, 72 per slot.
+  int written  [4];
+  int combined [4];
+  int owner    [4][3];
+
+  always @(posedge clk) begin
+    if (armed && rst_n) begin
+      for (int i = 0; i < 12; i++) begin
+        if (combine_start && combine_select[i] && !beyond_limit[i / 3] && owner[i / 3][i % 3] != combined[i / 3] / 72) begin
+          $error("combiner reads the estimate of carrier %0d slot %0d for a tone of slot %0d",
+                 i / 3, owner[i / 3][i % 3], combined[i / 3] / 72);
+        end
+      end
+      for (int c = 0; c < 4; c++) begin
+        for (int k = 0; k < 3; k++) begin
+          if (residual_slot && previous_select[c][k] && written[c] > 0 && owner[c][k] != written[c] - 1) begin
+            $error("residual of carrier %0d slot %0d reads the estimate of slot %0d", c, written[c], owner[c][k]);
+          end
+        end
+      end
+    end
+    for (int c = 0; c < 4; c++) begin
+      if (!rst_n || (ctx_arm_valid && ctx_arm_carrier == 2'(c))) begin
+        written[c]  = 0;
+        combined[c] = 0;
+        for (int k = 0; k < 3; k++) owner[c][k] = -1;
+      end else begin
+        for (int k = 0; k < 3; k++) begin
+          if (estimate_copy[c][k]) begin
+            owner[c][k] = written[c];
+            written[c]++;
+          end
+        end
+        for (int k = 0; k < 3; k++) begin
+          if (combine_start && combine_select[3*c + k]) combined[c]++;
         end
       end
     end
@@ -535,7 +580,9 @@ bind rach_msg3 residual_timing_check residual_check (
   .m3_carrier      (m3_carrier),
   .m3_symbol       (m3_symbol),
   .m3_tone         (m3_tone),
-  .ctx_busy        (ctx_busy)
+  .ctx_busy        (ctx_busy),
+  .ctx_arm_valid   (ctx_arm_valid),
+  .ctx_arm_carrier (ctx_arm_carrier)
 );
 
 bind dmrs_index dmrs_index_check sequence_check (
