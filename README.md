@@ -19,15 +19,14 @@ routed database, in the same outline with the same pins.
 
 Main carries the repairs of ten defects found at the ports of `rach_top`,
 and of two checks that were weaker than the specification, on top of
-Release 1.0. The repairs change the RTL of both revisions, and that RTL has
-been laid out only as far as the base's first eco round (runs P5 to P8 and
-G1 to G3, record "Runs P5 to P8 and G1 to G3: layout trials of the
-port-defect repairs"), so **neither revision of main is signed off**. The
-whole run
-that lays out and signs off both revisions (`make signoff`, about five and
-a half hours) is the next work. Until it passes, **Release 1.0**, the flow
-and RTL of commit a68123b, remains the signed-off design, and the targets
-table gives its figures.
+Release 1.0. The repairs change the RTL of both revisions. Run R14, the
+whole `make signoff` of both revisions on commit 575d5dc, was in progress at
+this commit. That commit holds every repair but the last, the three-slot
+storage of slot estimates, phase entries and buffer records (commit
+2f64b37), which came after R14 started and has been taken only to
+placement, by CI. **Neither revision of main is signed off.** Until a whole
+run of main passes, **Release 1.0**, the flow and RTL of commit a68123b,
+remains the signed-off design, and the targets table gives its figures.
 
 The repairs are listed in the following table, each with the bench run
 that fails without it.
@@ -38,7 +37,7 @@ that fails without it.
 | The Msg3 pilot was one fixed table | each slot's pilot is the cell's NPUSCH base sequence, with group hopping from the slot number that the command gives (`dmrs_index`) | `pilots` |
 | NPUSCH transform precoding was never undone | a 12-point inverse DFT of every data symbol ahead of the demapper, scaled by a slot exponent ahead of it and by DEMAP.shift after it (`deprecode`); the decoder undoes the scrambling | `contexts`, `ranges` |
 | A stall of `llr_tready` longer than a slot broke the Msg3's framing and the next Msg3 | the sequencer counts written, opened and read slots per carrier | `backpressure`, `long_stall` |
-| A stall shorter than a slot lost data | payload words stay three slots (six regions) | `backpressure` |
+| A stall shorter than a slot lost data | payload words stay three slots (six regions), and so do each carrier's slot estimates, phase entries and buffer records, indexed by the slot count modulo 3 | `backpressure`, `short_stall` |
 | The tone port stopped at a new occasion while the estimator held hits | every pass releases its carrier, and only the new occasion's first pass waits | `contexts` |
 | The loop took 43 cycles with carriers interleaved beat by beat | whole-symbol runs, the first data tone on its loop result ahead of everything, and a first-tone hold that puts it back into its run | `workload` (loop patterns), `pilots` |
 | Two clock-gate enables were 0 during a core reset | both reset to 1 | `make power-up` |
@@ -48,21 +47,22 @@ that fails without it.
 The bench's loop figure now covers four carriers interleaved beat by beat,
 pilots back to back and random interleaving (24 cycles), and the shift
 constraints time `scan_en` on `clk_ring` as well, so that its hold into
-chain 0 is checked at the next sign-off.
+chain 0 is checked at sign-off. On run G3's routed database of the base,
+that hold reads +0.493 ns at the fast corner (read outside the flow).
 
 Main's own figures are given in the following table, from CI on commit
-5921723 and from runs P8 and G1 (RTL of commit 178fc45, which later
-commits leave alone).
+eb99594 (a clean clone with an empty HOME, 10.2 minutes, passed) and, for
+global routing, from run G1 on the RTL before the three-slot storage.
 
 | Item | Figure |
 |---|---|
-| Sign-off's bench, coverage and mutants | bench 16 of 16; lines 99.90%, branches 99.15%; mutants 30 of 30, 18 of 20 in control logic |
+| Sign-off's bench, coverage and mutants | bench 16 of 16; lines 99.90%, branches 99.16%; mutants 30 of 30, 18 of 20 in control logic |
 | Loop and pass figures | loop 24 cycles, rep_cycles 384 at 1 lane |
-| `make assertions` | 13 of 14 runs pass; `short_stall` is open (open items) |
+| `make assertions` | 14 of 14 runs pass, `short_stall` at slot starts 640, 700, 760 and 870 cycles apart included; 18 of 18 forced faults caught |
 | Final revision's bench | 16 of 16, on its rebased patches |
-| Synthesis | 98,641 cells (90,325 in Release 1.0) |
-| Placement | 54.12% of the core less the SRAMs, WNS -2.581 ns on estimates (P8) |
-| Global route | setup +0.045 ns, hold +0.095 ns, overflow 0, 131,198 cells (G1) |
+| Synthesis | 100,518 cells (90,325 in Release 1.0) |
+| Placement | 55.40% of the core less the SRAMs, WNS -3.297 ns on estimates (CI, 2 threads) |
+| Global route | setup +0.045 ns, hold +0.095 ns, overflow 0, 131,198 cells (G1 and R14, RTL of 575d5dc) |
 
 Release 1.0 stays as it was declared:
 
@@ -140,33 +140,16 @@ the same pins and limits.
 | Refinement loop | at most 24 cycles | 21 in the workload, 24 with four carriers' pilots back to back (bench) | 21 in the workload (S12's bench figures) | met in Release 1.0, whose bench left out carriers interleaved beat by beat (43 cycles there); main: 24 with them, more after a stall of `llr_tready` longer than a slot (open items) |
 | Release bars | `signoff run --release` passes | SIGNOFF PASS, 30 items, on R13's build (run RL4; RL2 on R12's) | SIGNOFF PASS, 31 items, on R12's build (run RL3); not run on R13's rebuild | met |
 | Flow run time | whole `make signoff` within about six hours with both revisions | R13: base to GDS 1 h 37 min on 14 threads; base sign-off 5,519 s on 4 jobs (DRC 5,510 s), ended at 3 h 9 min; final revision's layout on 10 threads beside it, GDS at 3 h 53 min | final revision's sign-off 5,629 s on 14 jobs (DRC 5,619 s), ended at 5 h 26 min; whole run 5 h 26 min 26 s | met |
-| CI | about 20 minutes | 9.1 minutes on a clean clone of 5921723 with an empty HOME, passed; 10.8 minutes on 88cdbfa at reduced priority beside a layout run, and 10.1 minutes on a5b4334, the last commit with a change outside the records, passed | | closed |
+| CI | about 20 minutes | 10.2 minutes on a clean clone of eb99594 with an empty HOME at reduced priority beside a layout run, passed (earlier: 9.1 minutes on 5921723, 10.1 minutes on a5b4334) | | closed |
 
 ## Open items
 
 The open rows stand in `signoff/pending` with their figures and reasons.
 
-- Main's RTL is laid out only as far as the base's first eco round and is
-  not signed off. The whole run of both revisions is the next work. The
-  clock, insertion-delay and utilization items further below are Release
-  1.0's.
-- The base's first eco round on main's RTL broke the route of `clk_ring`
-  (run G2: "Net 82341 clk_ring does not start from an iterm or a bterm",
-  found by the next extraction's check), as the final revision's rounds did
-  in runs F6 and F8 before they routed every port's net again whole. With
-  that setting, run G3's first round kept every net whole, and the flow now
-  takes it into the base's two rounds; G3's second round and the rest of the
-  base's layout had not ended at this commit.
-- A stall of `llr_tready` shorter than a slot loses data with four carriers
-  sent in bursts at slot starts 760 and 870 cycles apart (run
-  `short_stall` of `make assertions`, open in `signoff/pending` as
-  `assertions_short_stall`): "combiner reads the estimate of carrier 2
-  parity 1 while it is written". Slot n + 2 writes its symbols 0 to 2 into
-  the SRAM of slot n's half B, and the sequencer starts no run on a buffer
-  that ingest writes, so slot n's last run waits until slot n + 2's pilot
-  rewrites its estimate. A trial outside the bench passed at 900 and 1,000
-  cycles and failed at 700, 760 and 870. A repair changes the payload
-  rotation or the port arbitration; none is made yet.
+- Main's RTL is not signed off. Run R14 lays out commit 575d5dc, which
+  lacks the three-slot storage, and main needs one more whole run after it.
+  The clock, insertion-delay and utilization items further below are
+  Release 1.0's.
 - The refinement loop exceeds 24 cycles after a stall of `llr_tready`
   longer than a slot, when the reader is two slots behind or at the
   previous slot's tone 1 as the loop result comes: stress runs outside the
@@ -174,15 +157,15 @@ The open rows stand in `signoff/pending` with their figures and reasons.
   to 1,034 cycles. Sorrel-RACH Specification section 12 and the interface
   (section 9) state the case. No committed run shows it, and the bench's
   figure of 24 covers stalls shorter than a slot only.
-- Base utilization 54.12% against 50% (`base_utilization`): the repairs add
-  8,323 cells in the outline that the freeze fixed; nothing is cut. The
+- Base utilization 55.40% against 50% at placement in CI
+  (`base_utilization`): the repairs add 10,200 cells in the outline that the
+  freeze fixed; nothing is cut. The
   final revision's own check (54% within one point) will read its figure
   from the next whole run; the drop adds about 4.9% of cells, so it is
   expected above 55%.
 - The hold of `scan_en` into chain 0, which the shift constraints now time
-  on `clk_ring`, has not been read on a routed database. The flow's repair
-  stages read the func constraints, so a miss at the next sign-off would
-  need the same delay in them.
+  on `clk_ring`, has been read on run G3's routed base only (+0.493 ns at
+  the fast corner, outside the flow), not yet at sign-off.
 
 - `clk_core` insertion delay of the base: 2.506 ns against 2.5 ns at the
   slow corner (R10, R11 and R12; R9 read 2.502 ns). The latest registers lie
@@ -249,11 +232,12 @@ The open rows stand in `signoff/pending` with their figures and reasons.
 
 ## Weaknesses found and not yet mended
 
-- The stall limit of Interface section 3 holds only with the slots of a
-  carrier sent at a steady pace: the channel estimate stays two slots, so a
-  slot whose pilot comes much later in its slot than the pilot two slots on
-  can lose data after a stall shorter than a slot. Specification 11.4 gives
-  the condition.
+- The stall limit of Interface section 3 rests on a worst-case count, not
+  a proof: slot n + 3 must start at least one slot plus 1,090 cycles after
+  slot n's last pilot tone, or the four carriers must send each slot in one
+  burst at a steady pace of 640 cycles or more (Specification 11.4). The
+  `short_stall` run tries four spacings with the stall 200 cycles into the
+  fourth slot; no wider sweep is committed.
 - After a stall of a slot or more, the estimate checker of `make
   assertions` leaves that carrier alone until its Msg3 ends, which is
   looser than the specification's "slots in progress".
@@ -342,8 +326,8 @@ The open rows stand in `signoff/pending` with their figures and reasons.
   (`make assertions`), not proved, and the sign-off's bench does not run
   these checkers, because it must not reach inside the design, so its
   coverage and mutants gain nothing from them.
-- Main's mutant check (CI on 5921723) leaves two survivors in control
-  logic, 92 (read enable of `pay_buf1` held high) and 104 (the change that
+- Main's mutant check (CI on eb99594) leaves two survivors in control
+  logic, 92 (read enable of `pay_buf1` held high) and 105 (the change that
   Release 1.0's draw numbered 106), and catches the other four below. Both
   rest on the arguments given for 92 and 106.
 - In Release 1.0, six mutant survivors (5, 22, 92, 96, 101, 106) were argued
@@ -449,7 +433,7 @@ RTL changes after the freeze, each with its reason:
 | 13a9b3d, 1d10bd5 | Msg3 pilots of each cell's base sequence, with group hopping (`dmrs_index`, `hop_pattern`) | the fixed pilot table is no NPUSCH base sequence (bench run `pilots`) |
 | ea622f1, ef7f1d6, 178fc45 | transform decoding (`deprecode`), its slot exponent, and registered selects in its four-point stage | NPUSCH transform precoding was never undone (bench runs `contexts`, `ranges`); placement timing (run P8) |
 | 1243d6d, e0cabf0, 07820ff, a7ca81b, 20528e0 | whole-symbol runs, the first-tone hold, slot counts through any LLR stall, the combiner queue at its bound of 8 | long LLR stalls broke the framing; the loop took 43 cycles with interleaved carriers (bench runs `backpressure`, `long_stall`, `workload`) |
-| 4a69018 | payload words stay three slots | a stall shorter than a slot lost data (bench run `backpressure`) |
+| 4a69018, 2f64b37 | payload words stay three slots; slot estimates, phase entries and buffer records stay three slots, indexed by the slot count modulo 3 | a stall shorter than a slot lost data (bench run `backpressure`, `make assertions` run `short_stall`) |
 | 61d8f7f | every pass releases its carrier | the tone port stopped at a new occasion (bench run `contexts`) |
 | c8441c0 | two clock-gate enables reset to 1 | the gates' flops kept their power-up values (`make power-up`) |
 
