@@ -10,8 +10,14 @@ Changes since run R13
 =====================
 
 - The RTL of both revisions carries the repairs of the defects found at the
-  ports, and the bench checks each of them (README, status). None of this
-  RTL has been laid out past global routing (runs P5 to P8 and G1).
+  ports, and the bench checks each of them (README, status). Run R14 lays
+  out the RTL of commit 575d5dc; the three-slot storage of slot estimates,
+  phase entries and buffer records came after it, and only CI has placed
+  it.
+- The base's eco rounds route every port's net again whole, as the final
+  revision's do, since run G2's first round broke the route of
+  ``clk_ring``. Run G3's first round then routed 299 port nets among 3,525
+  and ended with no violation.
 - The final revision's patch sweeps dead cells by instance name, so that
   its database's order of nets repeats from run to run (run D2 found the
   sweep sorting object handles, that is memory addresses). It takes effect
