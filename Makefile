@@ -50,7 +50,7 @@ inputs_cts       := $(OUT)/resize.odb flow/cts.tcl $(SCRIPTS) constraints/rach_f
 inputs_repair    := $(OUT)/cts.odb flow/repair.tcl $(SCRIPTS) constraints/rach_func.sdc
 inputs_grt       := $(OUT)/repair.odb flow/grt.tcl $(SCRIPTS) constraints/rach_func.sdc
 inputs_route     := $(OUT)/grt.odb flow/route.tcl $(SCRIPTS)
-inputs_eco       := $(OUT)/route.odb flow/extract.tcl flow/clock_balance.tcl flow/eco.tcl $(SCRIPTS) constraints/rach_func.sdc \
+inputs_eco       := $(OUT)/route.odb flow/extract.tcl flow/clock_balance.tcl flow/eco.tcl flow/opens.tcl $(SCRIPTS) constraints/rach_func.sdc \
                     constraints/rach_func_mode.sdc constraints/rach_shift.sdc
 inputs_final     := $(OUT)/eco.odb flow/final.tcl flow/extract.tcl flow/report.tcl $(SCRIPTS) constraints/rach_func.sdc \
                     constraints/rach_func_mode.sdc
@@ -111,7 +111,11 @@ $(OUT)/route.odb: $(OUT)/route.hash
 # Ahead of them the tree is balanced again on the routed figures, with the
 # hold slack of both modes at the fast corner from sessions of their own.
 # Both eco rounds route every port's net again whole: run G2's first round
-# broke the kept route of clk_ring, as the final revision's did in F6.
+# broke the kept route of clk_ring, as the final revision's did in F6. Both
+# buffer, time the nets that they change on scaled estimates, keep the
+# routers off Metal4 over the SRAMs and route again any wire that misses a
+# pin, as the final revision's first two rounds do (flow/eco.tcl), since
+# run R14's second round, without estimates, ended at -0.968 ns.
 $(OUT)/eco.odb: $(OUT)/eco.hash
 	$(call stage,extract_route_slow,EXTRACT_STAGE=route EXTRACT_CORNER=slow $(OPENROAD) flow/extract.tcl)
 	$(call stage,extract_route_fast,EXTRACT_STAGE=route EXTRACT_CORNER=fast $(OPENROAD) flow/extract.tcl)
@@ -119,10 +123,12 @@ $(OUT)/eco.odb: $(OUT)/eco.hash
 	$(call stage,clock_slack_shift,BALANCE_STEP=slack BALANCE_MODE=shift $(OPENROAD) flow/clock_balance.tcl)
 	$(call stage,clock_balance,BALANCE_STEP=apply $(OPENROAD) flow/clock_balance.tcl)
 	$(call stage,eco_round1,ECO_FROM=route ECO_DB=route_balanced ECO_NETS=$(OUT)/reports/clock_balance_nets.txt \
-	    ECO_TO=eco_round1 ECO_PORT_NETS=1 $(OPENROAD) flow/eco.tcl)
+	    ECO_TO=eco_round1 ECO_PORT_NETS=1 ECO_ESTIMATE=1 ECO_BUFFERING=1 ECO_MACRO_BLOCKAGE=1 ECO_OPEN_CHECK=1 \
+	    $(OPENROAD) flow/eco.tcl)
 	$(call stage,extract_round1_slow,EXTRACT_STAGE=eco_round1 EXTRACT_CORNER=slow $(OPENROAD) flow/extract.tcl)
 	$(call stage,extract_round1_fast,EXTRACT_STAGE=eco_round1 EXTRACT_CORNER=fast $(OPENROAD) flow/extract.tcl)
-	$(call stage,eco_round2,ECO_FROM=eco_round1 ECO_TO=eco ECO_PORT_NETS=1 $(OPENROAD) flow/eco.tcl)
+	$(call stage,eco_round2,ECO_FROM=eco_round1 ECO_TO=eco ECO_PORT_NETS=1 ECO_ESTIMATE=1 ECO_BUFFERING=1 \
+	    ECO_MACRO_BLOCKAGE=1 ECO_OPEN_CHECK=1 $(OPENROAD) flow/eco.tcl)
 
 # The final stage also writes final.def, final.v, final_CORNER.spef and final.sdc
 $(OUT)/final.odb: $(OUT)/final.hash

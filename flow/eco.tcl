@@ -11,14 +11,17 @@ set from $::env(ECO_FROM)
 set to   $::env(ECO_TO)
 set database [expr {[info exists ::env(ECO_DB)] ? $::env(ECO_DB) : $from}]
 
-# The final revision's rounds (ECO_ESTIMATE=1) time the nets that have no
-# wires, and every net that their repair changes, on placement estimates with
-# the wire capacitance scaled to what run F7 extracted (eco_wire_cap_scale).
+# Every round (ECO_ESTIMATE=1) times the nets that have no wires, and every
+# net that its repair changes, on placement estimates with the wire
+# capacitance scaled to what run F7 extracted (eco_wire_cap_scale).
 # The parasitics that a round reads carry no net without wires, so run F7's
 # first round timed the 17,015 nets that its patch had changed with their pin
 # loads alone (-0.143 ns where the routed result read -4.377 ns) and put in
 # 500 hold buffers against them; its second round timed its split and hold
-# buffers' nets alike (-0.600 ns, routed -2.081 ns).
+# buffers' nets alike (-0.600 ns, routed -2.081 ns). The base's second round
+# in run R14 did the same with 18 design-repair buffers: -0.729 ns at its
+# start, +0.056 ns in its repair, -0.968 ns routed, on a buf_1 that the
+# route loaded with 0.321 pF.
 set estimate_changed [expr {[info exists ::env(ECO_ESTIMATE)] && $::env(ECO_ESTIMATE) eq "1"}]
 
 read_corners
@@ -262,7 +265,7 @@ puts "eco: $splits overloaded nets split, $splits_moved of them off halfway to k
 # round had no estimates to build a buffered net on; with them
 # (ECO_ESTIMATE=1), a trial of the first round's repair on F7's patch
 # database inserted 311 buffers, sized 635 cells and went from -2.476 to
-# -0.467 ns. The final revision's rounds set both.
+# -0.467 ns. Every round but the final revision's third sets both.
 set setup_moves [list -skip_buffering]
 if {[info exists ::env(ECO_BUFFERING)] && $::env(ECO_BUFFERING) eq "1"} {
     set setup_moves {}

@@ -350,8 +350,39 @@ for {set pass 0} {$pass < 8 && [dict size $seeded] < [llength $new_cells]} {incr
         dict set seeded $inst 1
     }
 }
+# A new cell whose nets all exceed 40 pins takes the mean of their placed
+# pins. In run R14 one such cell of the port repairs' RTL was left unseeded.
+set wide_seeded {}
+foreach inst $new_cells {
+    if {[dict exists $seeded $inst]} continue
+    set x 0.0
+    set y 0.0
+    set neighbours 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if {$neighbour eq $inst || ([dict exists $movable $neighbour] && ![dict exists $seeded $neighbour])} continue
+            lassign [centre_of $neighbour] nx ny
+            set x [expr {$x + $nx}]
+            set y [expr {$y + $ny}]
+            incr neighbours
+        }
+    }
+    if {$neighbours == 0} continue
+    $inst setLocation [expr {round($x / $neighbours)}] [expr {round($y / $neighbours)}]
+    $inst setPlacementStatus PLACED
+    dict set seeded $inst 1
+    lappend wide_seeded "[$inst getName] ([[$inst getMaster] getName], $neighbours pins)"
+}
+puts "patch: [llength $wide_seeded] new cells seeded on nets of more than 40 pins: [join $wide_seeded {, }]"
 if {[dict size $seeded] < [llength $new_cells]} {
-    error "patch: [expr {[llength $new_cells] - [dict size $seeded]}] new cells without a placed neighbour"
+    set unseeded [lmap inst $new_cells {
+        if {[dict exists $seeded $inst]} continue
+        $inst getName
+    }]
+    error "patch: [llength $unseeded] new cells without a placed neighbour: [join [lrange $unseeded 0 9] {, }]"
 }
 
 # The placer fills that share of each bin's free area with new cells. At the
