@@ -2780,8 +2780,71 @@ def build_short_stall(rounds=SHORT_STALL_ROUNDS):
     return case
 
 
+# Slot spacing, slot count and LLR stalls (start, length) of each round of the
+# stall-loop case, from the first slot start of the round
+STALL_LOOP_ROUNDS = ((700, 10, ((3 * 700 + 130, 1100), (3 * 700 + 1380, 900)),
+                      {0: 6, 1: 18, 2: 29, 3: 42}),
+                     (1000, 8, ((2 * 1000 + 600, 2500),),
+                      {0: 23, 1: 2, 2: 35, 3: 14}))
+
+
+def mixed_slots(case, spacing, stalls, placements, slots):
+    # Slots of four carriers interleaved beat by beat and mixed at random in
+    # turn, each sent in one burst, with the LLR port stalled. The LLR values
+    # are undefined from the slot in which the first stall of a slot or more
+    # starts.
+    case.op(OP_LLR_READY, READY_HIGH)
+    records = [case.place(detection, user, slots) for _, detection, user in placements]
+    long_stalls = [start for start, length in stalls if length >= spacing]
+    if long_stalls:
+        for record in records:
+            case.op(OP_LLR_UNDEFINED, record, min(long_stalls) // spacing)
+
+    events = []
+    for slot in range(slots):
+        parts = [case.msg3_slot_beats(record) for record in records]
+        block = interleave(parts) if slot % 2 == 0 else shuffle_streams(parts, case.rng)
+        events.append((slot * spacing, block))
+    for start, length in stalls:
+        events += [(start, (OP_LLR_READY, READY_LOW)), (start + length, (OP_LLR_READY, READY_HIGH))]
+    case.timed(events)
+    case.op(OP_WAIT_CYCLES, spacing)
+    case.op(OP_WAIT_TONES)
+    for record in records:
+        case.wait_msg3(record)
+
+
+def build_stall_loop(rounds=STALL_LOOP_ROUNDS):
+    # Four carriers whose beats are mixed, and the LLR port stalled for longer
+    # than a slot: at slot starts 700 cycles apart for 1,100 cycles from just
+    # ahead of the fourth slot's pilots, and again 150 cycles after that,
+    # while the readers are still two slots back; at 1,000 cycles apart for
+    # 2,500 cycles. LOOP_MAX is held to the specification's 24 cycles.
+    case = Case("stall_loop", 1414)
+    config = Config(cells=TEST_CELLS, reps=(1, 1, 1, 1), demap_shift=13)
+    case.configure(config, clear_stats=True)
+    case.op(OP_RPT_READY, READY_HIGH)
+    case.op(OP_LLR_READY, READY_HIGH)
+    users = {c: [make_user(case, c, candidates[c], int(case.rng.integers(-6000, 6000)),
+                           int(case.rng.integers(-12000, 12000)), 5000 + 400 * i)
+                 for i, (_, _, _, candidates) in enumerate(rounds)] for c in range(CARRIERS)}
+    found = case.tones(interleave([case.occasion_beats(c, users[c], 2) for c in range(CARRIERS)]), PACE_BURST)
+    expect_candidates(case, found, [(c, candidates[c]) for _, _, _, candidates in rounds for c in range(CARRIERS)])
+    case.wait_detections()
+
+    for i, (spacing, slots, stalls, candidates) in enumerate(rounds):
+        placements = [(c, find(case, found, c, candidates[c]), users[c][i]) for c in range(CARRIERS)]
+        mixed_slots(case, spacing, stalls, placements, slots)
+    case.op(OP_WAIT_QUIET, 1000)
+    case.op(OP_EXPECT_STATUS, 0)
+    case.op(OP_FIGURES, 0)
+    case.op(OP_LOOP_BOUND, 24)
+    case.end_phase()
+    return case
+
+
 # The assertion bench's own cases, which the sign-off's bench does not run
-BUILDERS += (build_long_stall, build_short_stall)
+BUILDERS += (build_long_stall, build_short_stall, build_stall_loop)
 
 
 if __name__ == "__main__":
