@@ -1093,7 +1093,9 @@ LOOP_MAX over the ring at the end of the workload, prints it as
 ``FIGURE loop_cycles`` and fails above 24, so the figure is the longest loop
 of these patterns and of the rest of the workload. The pilots run checks the
 same bound with four carriers beat by beat under a stall of the LLR port that
-is shorter than a slot.
+is shorter than a slot. The stall_loop run of the assertion bench reads
+LOOP_MAX against the same bound after stalls longer than a slot, with the
+beats of four carriers interleaved one by one and mixed at random.
 
 The loop filter and phase stages are kept to about 60% of the clock period in
 the base revision, so that the final revision can add its rate term without an
