@@ -58,7 +58,7 @@ global routing, from run G1 on the RTL before the three-slot storage.
 |---|---|
 | Sign-off's bench, coverage and mutants | bench 16 of 16; lines 99.90%, branches 99.16%; mutants 30 of 30, 18 of 20 in control logic |
 | Loop and pass figures | loop 24 cycles, rep_cycles 384 at 1 lane |
-| `make assertions` | 14 of 14 runs pass, `short_stall` at slot starts 640, 700, 760 and 870 cycles apart included; 18 of 18 forced faults caught |
+| `make assertions` | 14 of 15 runs pass, `short_stall` at slot starts 640, 700, 760 and 870 cycles apart included; `stall_loop` is open (LOOP_MAX 989); 18 of 18 forced faults caught |
 | Final revision's bench | 16 of 16, on its rebased patches |
 | Synthesis | 100,518 cells (90,325 in Release 1.0) |
 | Placement | 55.40% of the core less the SRAMs, WNS -3.297 ns on estimates (CI, 2 threads) |
@@ -137,7 +137,7 @@ the same pins and limits.
 | Scan flush, reset | every chain flushed, no control output unknown after reset | 8 chains, 2,105 shift cycles; outputs known 200 cycles after reset | 8 chains, 2,334 shift cycles; outputs known 200 cycles after reset (R12's netlist, checked separately; R13's rebuild passes both inside `make signoff`) | met |
 | Bench, coverage, mutants | the bench passes; 90% of lines and branches; 26 of 30 mutants, 14 of 20 in control logic | bench 16 of 16, coverage 3 of 3, mutants 2 of 2 items | bench 16 of 16, coverage 3 of 3, mutants 2 of 2 items | met |
 | Correlator lanes, rep_cycles x lanes | 1 or 2 lanes; at most 384 | 1 lane, 384 x 1 = 384 | as the base | met |
-| Refinement loop | at most 24 cycles | 21 in the workload, 24 with four carriers' pilots back to back (bench) | 21 in the workload (S12's bench figures) | met in Release 1.0, whose bench left out carriers interleaved beat by beat (43 cycles there); main: 24 with them, more after a stall of `llr_tready` longer than a slot (open items) |
+| Refinement loop | at most 24 cycles | 21 in the workload, 24 with four carriers' pilots back to back (bench) | 21 in the workload (S12's bench figures) | met in Release 1.0, whose bench left out carriers interleaved beat by beat (43 cycles there); main: 24 with them in the bench, 989 after stalls longer than a slot (`stall_loop`), 351 after one stall shorter than a slot at slot starts 700 apart (open items) |
 | Release bars | `signoff run --release` passes | SIGNOFF PASS, 30 items, on R13's build (run RL4; RL2 on R12's) | SIGNOFF PASS, 31 items, on R12's build (run RL3); not run on R13's rebuild | met |
 | Flow run time | whole `make signoff` within about six hours with both revisions | R13: base to GDS 1 h 37 min on 14 threads; base sign-off 5,519 s on 4 jobs (DRC 5,510 s), ended at 3 h 9 min; final revision's layout on 10 threads beside it, GDS at 3 h 53 min | final revision's sign-off 5,629 s on 14 jobs (DRC 5,619 s), ended at 5 h 26 min; whole run 5 h 26 min 26 s | met |
 | CI | about 20 minutes | 10.2 minutes on a clean clone of eb99594 with an empty HOME at reduced priority beside a layout run, passed (earlier: 9.1 minutes on 5921723, 10.1 minutes on a5b4334) | | closed |
@@ -151,12 +151,32 @@ The open rows stand in `signoff/pending` with their figures and reasons.
   The clock, insertion-delay and utilization items further below are
   Release 1.0's.
 - The refinement loop exceeds 24 cycles after a stall of `llr_tready`
-  longer than a slot, when the reader is two slots behind or at the
-  previous slot's tone 1 as the loop result comes: stress runs outside the
-  bench (four carriers mixed at random with a random `llr_tready`) read 360
-  to 1,034 cycles. Sorrel-RACH Specification section 12 and the interface
-  (section 9) state the case. No committed run shows it, and the bench's
-  figure of 24 covers stalls shorter than a slot only.
+  longer than a slot, because a slot's data tones are derotated only when
+  the sequencer reads the slot, and the reader is then one or two slots
+  behind. Run `stall_loop` of `make assertions` (four carriers interleaved,
+  stalls of 1,100, 900 and 2,500 cycles) reads LOOP_MAX 989 against 24 and
+  is open in `signoff/pending` as `assertions_stall_loop`; the same input
+  without its stalls reads 24 and passes (a run outside the bench).
+- The loop also exceeds 24 cycles after one stall shorter than a slot when
+  the slots are close: at slot starts 700 cycles apart a stall of 690
+  cycles read LOOP_MAX 351, with every LLR right, while at 1,000 apart a
+  stall of 990 cycles kept every loop at 21 to 24. This was read in a run
+  outside the bench, and no committed run shows it, so the bench's figure
+  of 24 holds only for stalls at wide slot spacing.
+- LOOP_MAX reads too low after a stall. A probe on `refine`, outside the
+  bench, read the slots' own loops (tone port to derotator) at 870 to
+  2,140 cycles where the register held 989: the register counts from the
+  carrier's latest last pilot tone, not from the slot's own, and a late
+  first tone of an earlier slot ends the next slot's measurement (one
+  sample read 5 cycles). Specification section 12 defines the loop per
+  slot, so this is a defect of the register; it is not mended.
+- Two stalls of `llr_tready`, each shorter than a slot, can lose data: at
+  slot starts 700 cycles apart, two stalls of 690 cycles 560 cycles apart
+  stopped the estimate checker ("combiner reads the estimate of carrier 2
+  slot 6 for a tone of slot 3"), in a run outside the bench. Interface
+  section 3 promises no loss for a stall shorter than a slot, and the
+  derivation in Specification 11.4 covers one stall from a reader that has
+  caught up. The miss is not mended and no committed run shows it.
 - Base utilization 55.40% against 50% at placement in CI
   (`base_utilization`): the repairs add 10,200 cells in the outline that the
   freeze fixed; nothing is cut. The
@@ -243,7 +263,7 @@ The open rows stand in `signoff/pending` with their figures and reasons.
   looser than the specification's "slots in progress".
 - The random power-up start runs only in `make power-up`, not in the
   sign-off's bench. The sign-off's bench takes at most 12 runs, so
-  `long_stall` and `short_stall` run only in `make assertions`, and the new
+  `long_stall`, `short_stall` and `stall_loop` run only in `make assertions`, and the new
   checks of the repairs are phases of existing runs.
 - The index of a Msg3's first pilot relies on `msg3_ctx` and `refine`
   taking four cycles from the arm to the first pilot setup, which only a
@@ -471,7 +491,7 @@ its Python module, Python 3, GNU make and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make route`, `make eco`, `make final gds views` | the rest of the flow: resize (with a buffer at each SRAM read-data pin and at each far-driven SRAM input), clock trees, repair, global and detailed routing, two eco rounds on extracted parasitics, fill and supply connections, extraction at three corners, GDS and hand-off views (LEF, Liberty, netlist, SPEF, SDC) |
 | `make signoff` | both revisions from a clean checkout to GDS, the own checks (scan flush, reset, utilization, clocks, and each of them on a bad input), and `signoff run` of each; the final revision's layout runs beside the base's sign-off, and its own sign-off goes to `build/signoff/rach_final`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make check-floorplan-case`, `make check-cases` | show the own checks failing on bad inputs |
-| `make assertions`, `make assertion-cases` | every run of the bench, and the runs `long_stall` and `short_stall`, with the checkers of `tb/rach_assertions.sv` bound into the RTL; a failing run that `signoff/pending` lists is reported as open; and each checker stopping a run on a forced fault |
+| `make assertions`, `make assertion-cases` | every run of the bench, and the runs `long_stall`, `short_stall` and `stall_loop`, with the checkers of `tb/rach_assertions.sv` bound into the RTL; a failing run that `signoff/pending` lists is reported as open; and each checker stopping a run on a forced fault |
 | `make power-up` | the reset-value run from random power-up states (24 seeds), with no report allowed |
 | `python3 scripts/hop_pattern.py` | regenerates `rtl/hop_pattern.sv`, the Gold-sequence table of the pilot index |
 | `make picture`, `make picture-routed` | the pictures of `doc/images/` |
