@@ -10,10 +10,17 @@ Changes since run R13
 =====================
 
 - The RTL of both revisions carries the repairs of the defects found at the
-  ports, and the bench checks each of them (README, status). Run R14 lays
-  out the RTL of commit 575d5dc; the three-slot storage of slot estimates,
+  ports, and the bench checks each of them (README, status). Run R15 lays
+  out the RTL of commit d2582c7; the three-slot storage of slot estimates,
   phase entries and buffer records came after it, and only CI has placed
   it.
+- The base's eco rounds buffer, time the nets that they change on scaled
+  estimates, keep the routers off Metal4 over the SRAMs and route again any
+  wire that misses a pin, as the final revision's first two rounds do. In
+  run R14, without estimates, they ended at -0.968 ns.
+- A new cell of the final revision's patch whose nets all exceed 40 pins
+  is seeded at the mean of their placed pins (run R14's patch stopped on
+  one).
 - The base's eco rounds route every port's net again whole, as the final
   revision's do, since run G2's first round broke the route of
   ``clk_ring``. Run G3's first round then routed 299 port nets among 3,525

@@ -62,6 +62,7 @@ P7     2026-12-27  ef7f1d6 (4)  global placement    -2.597     -8,707.8     n/a 
 P8     2026-12-27  178fc45      global placement    -2.581     -7,426.2     n/a     n/a       n/a       1,787,727 (2)
 G1     2026-12-27  178fc45      global route        +0.045     0.0          +0.095  0         n/a       2,088,175 (2)
 G2     2026-12-27  6e5da23      eco round 1         -1.384     -65.4        +0.025  0         0 (3)     2,089,461 (2)
+R14    2026-12-27  575d5dc      GDS                 -0.968     -27.5        +0.061  0         0 (3)     2,092,504 (2)
 =====  ==========  ===========  ==================  =========  ===========  ======  ========  ========  ===============
 
 (1) Synthesized area with the seven SRAMs. (2) Placed standard-cell area, no
@@ -104,6 +105,7 @@ Each run has its record, named here by its title:
   revisions, and the release checks"
 - P5 to P8 and G1 to G3: "Runs P5 to P8 and G1 to G3: layout trials of the
   port-defect repairs"
+- R14: "Run R14: whole make signoff of the port-defect repairs, stopped"
 
 RL1 is the sign-off's release check on R10's build, and D1 equals R10's
 databases. F3's figures are its final stage's; its sign-off read -5.685 ns of
@@ -173,3 +175,6 @@ are its first eco round's start on the routed extraction; the round's
 routing then broke ``clk_ring``, found by the next extraction's check. P7 ran commit
 ef7f1d6 with the first form of the four-point stage's change that 178fc45
 holds. Their WNS and TNS are the flow's placement and global-route reports.
+R14's figures are the base's final report, with ``scan_en`` at 0 as the
+sign-off's func mode has it; the run was stopped before the sign-off's
+slack check.

@@ -20,8 +20,12 @@ routed database, in the same outline with the same pins.
 Main carries the repairs of ten defects found at the ports of `rach_top`,
 and of two checks that were weaker than the specification, on top of
 Release 1.0. The repairs change the RTL of both revisions. Run R14, the
-whole `make signoff` of both revisions on commit 575d5dc, was in progress at
-this commit. That commit holds every repair but the last, the three-slot
+whole `make signoff` of commit 575d5dc, was stopped after the base's GDS:
+its eco rounds left the base at -0.968 ns, and the final revision's patch
+stopped on a cell that it could not seed (record "Run R14: whole make
+signoff of the port-defect repairs, stopped"). Run R15, the whole run of
+commit d2582c7, which takes the fixes of both, was in progress at this
+commit. Those commits hold every repair but the last, the three-slot
 storage of slot estimates, phase entries and buffer records (commit
 2f64b37), which came after R14 started and has been taken only to
 placement, by CI. **Neither revision of main is signed off.** Until a whole
@@ -146,7 +150,7 @@ the same pins and limits.
 
 The open rows stand in `signoff/pending` with their figures and reasons.
 
-- Main's RTL is not signed off. Run R14 lays out commit 575d5dc, which
+- Main's RTL is not signed off. Run R15 lays out commit d2582c7, which
   lacks the three-slot storage, and main needs one more whole run after it.
   The clock, insertion-delay and utilization items further below are
   Release 1.0's.
