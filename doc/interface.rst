@@ -178,17 +178,20 @@ Within a Msg3 the LLRs are sent slot by slot, SC-FDMA symbol by symbol in the
 order 0, 1, 2, 4, 5, 6, and within a symbol from x(0) to x(11), which gives
 144 LLRs in 18 beats per slot. ``llr_tlast`` is high on the last beat of the
 last slot. A rejected Msg3 sends no beats. Beats of Msg3s on different
-carriers may interleave at any beat. A stall of ``llr_tready`` loses no data
-while it is shorter than one slot of the stalled carrier at the tone port, with
-the slot starts of every carrier at least 640 cycles apart. This holds when
+carriers may interleave at any beat. A single stall of ``llr_tready`` loses no
+data while it is shorter than one slot of the stalled carrier at the tone port,
+with the slot starts of every carrier at least 640 cycles apart. This holds when
 slot *n* + 3 of every carrier starts at least one slot plus 1,090 cycles after
 the last pilot tone of its slot *n*, which a steady pace of 1,090 cycles or
 more meets, and when the four carriers send every slot in one burst within 336
 cycles of its start at a steady pace (Sorrel-RACH Specification, section
-11.4). After
-a longer stall the LLR values of the slots in progress are undefined, but every
-slot of the Msg3 still sends its 18 beats, ``llr_tlast`` marks the last of
-them, and the end report follows it.
+11.4). Stalls that follow each other lose no data while their sum, less the
+recovery between them that the same section allows, stays below one slot. No
+recovery is allowed at slot starts less than 912 cycles apart at four carriers,
+so there two stalls that add up to a slot or more are not covered while the
+slots keep coming. After a longer stall the LLR values of the slots in
+progress are undefined, but every slot of the Msg3 still sends its 18 beats,
+``llr_tlast`` marks the last of them, and the end report follows it.
 
 ================
 4. Report port
