@@ -2843,8 +2843,54 @@ def build_stall_loop(rounds=STALL_LOOP_ROUNDS):
     return case
 
 
+# Slot spacing, slot count and LLR stalls (start, length) from the first slot
+# start, with the port ready for 560 cycles between the stalls
+TWO_STALLS = (700, 10, ((3 * 700 + 200, 690), (3 * 700 + 200 + 690 + 560, 690)))
+STALL_CANDIDATES = {0: 8, 1: 21, 2: 33, 3: 45}
+
+
+def stall_series(case, spacing, stalls, placements, slots):
+    # Slots of four carriers in bursts at a steady pace, with the LLR port
+    # stalled at the given cycles
+    case.op(OP_LLR_READY, READY_HIGH)
+    records = [(carrier, case.place(detection, user, slots)) for carrier, detection, user in placements]
+    events = [(slot * spacing, slot_block(case, records)) for slot in range(slots)]
+    for start, length in stalls:
+        events += [(start, (OP_LLR_READY, READY_LOW)), (start + length, (OP_LLR_READY, READY_HIGH))]
+    case.timed(events)
+    case.op(OP_WAIT_CYCLES, spacing)
+    case.op(OP_WAIT_TONES)
+    for _, record in records:
+        case.wait_msg3(record)
+
+
+def stalls_case(name, seed, spacing, slots, stalls):
+    # Four carriers in bursts at a steady pace and two LLR stalls, each
+    # shorter than a slot. Every LLR is checked.
+    case = Case(name, seed)
+    config = Config(cells=TEST_CELLS, reps=(1, 1, 1, 1), demap_shift=13)
+    case.configure(config, clear_stats=True)
+    case.op(OP_RPT_READY, READY_HIGH)
+    case.op(OP_LLR_READY, READY_HIGH)
+    users = {c: make_user(case, c, k, int(case.rng.integers(-6000, 6000)), int(case.rng.integers(-12000, 12000)),
+                          5000 + 300 * c) for c, k in STALL_CANDIDATES.items()}
+    found = case.tones(interleave([case.occasion_beats(c, [users[c]], 2) for c in range(CARRIERS)]), PACE_BURST)
+    expect_candidates(case, found, list(STALL_CANDIDATES.items()))
+    case.wait_detections()
+    placements = [(c, find(case, found, c, k), users[c]) for c, k in STALL_CANDIDATES.items()]
+    stall_series(case, spacing, stalls, placements, slots)
+    case.op(OP_WAIT_QUIET, 1000)
+    case.op(OP_EXPECT_STATUS, 0)
+    case.end_phase()
+    return case
+
+
+def build_two_stalls():
+    return stalls_case("two_stalls", 1515, *TWO_STALLS)
+
+
 # The assertion bench's own cases, which the sign-off's bench does not run
-BUILDERS += (build_long_stall, build_short_stall, build_stall_loop)
+BUILDERS += (build_long_stall, build_short_stall, build_stall_loop, build_two_stalls)
 
 
 if __name__ == "__main__":
