@@ -976,27 +976,28 @@ Stalls that follow each other add up while the sequencer is behind, because it
 catches up only with the cycles that the slots leave spare. A stall leaves it
 behind by at most the stall's length. While the port is ready, each slot of
 each of *N* carriers brings 144 cycles of combiner work (72 data tones at two
-cycles) and 84 beats. Each beat holds the sequencer for at most one cycle,
-since a run start is refused and a read loses its grant only in a cycle in
-which ingest writes the buffer that it needs. At a steady pace of *T* cycles
-the sequencer therefore gains at least *T* - 228 *N* cycles per slot, or
-*T* - 912 at four carriers, and none is counted below that pace. With stall *k*
-of *s*\ :sub:`k` cycles following *g*\ :sub:`k` ready cycles, the backlog at its
-end is at most *E*\ :sub:`k` as follows.
+cycles) and 84 beats. A beat holds the sequencer for at most two cycles. A
+read loses its grant in the cycle in which ingest writes its buffer, and a run
+start that is refused in that cycle is tried again only in the next one. A hold
+of the sequencer delays the combiner by at most as many cycles, so at a steady
+pace of *T* cycles the sequencer gains at least *T* - 312 *N* cycles per slot,
+or *T* - 1,248 at four carriers, and none is counted below that pace. With
+stall *k* of *s*\ :sub:`k` cycles following *g*\ :sub:`k` ready cycles, the
+backlog at its end is at most *E*\ :sub:`k` as follows.
 
 ::
 
-    E(k) = max(0, E(k-1) - r g(k)) + s(k)      r = max(0, T - 228 N) / T
+    E(k) = max(0, E(k-1) - r g(k)) + s(k)      r = max(0, T - 312 N) / T
 
 *E* is 0 while no Msg3 is in progress. The sequencer then stands where a single
 stall of *E*\ :sub:`k` would leave a sequencer that had caught up, so stalls
 that follow each other lose no data when *E*\ :sub:`k` stays below one slot
-(*T*) at every stall and the pace meets the condition above. Below slot starts
-912 cycles apart at four carriers the limit of one slot therefore applies to
-the sum of all stalls while the slots keep coming. At 1,000 cycles, for
-example, two stalls of 690 cycles need at least 4,319 ready cycles between
-them (*E* = 690 - 380.1 + 690 = 999.9). At 700 cycles the same two stalls add
-up to 1,380 cycles at any distance, which the block does not promise. The
+(*T*) at every stall and the pace meets the condition above. At slot starts
+up to 1,248 cycles apart at four carriers the limit of one slot therefore
+applies to the sum of all stalls while the slots keep coming. At 1,300 cycles,
+for example, two stalls of 690 cycles need at least 2,001 ready cycles between
+them (*E* = 690 - 80.04 + 690 = 1,299.96). At 700 cycles the same two stalls
+add up to 1,380 cycles at any distance, which the block does not promise. The
 sequencer is then still behind from the first stall when the second one comes,
 and the estimate of slot *n* + 3 can replace that of slot *n* before every tone
 of slot *n* has been combined.
