@@ -433,9 +433,10 @@ $(ASSERT_BENCH): $(DESIGN_JSON) $(RTL) $(BENCH_FILES) $(ASSERT_FILES)
 # LLR values undefined, which the sign-off's bench has no run for, and the
 # short stall runs four carriers in bursts at slot starts 640 to 870 cycles
 # apart beside it. The stall-loop run reads LOOP_MAX after stalls longer than
-# a slot, with the beats of four carriers mixed. The two-stall run holds two
-# stalls shorter than a slot, 560 cycles apart, at slot starts 700 cycles apart.
-ASSERT_EXTRA  := +test=long_stall +test=short_stall +test=stall_loop +test=two_stalls
+# a slot, with the beats of four carriers mixed. The two-stall runs hold two
+# stalls shorter than a slot at slot starts 700 cycles apart, outside the
+# stall sum of the specification, and 1,300 cycles apart, at its limit.
+ASSERT_EXTRA  := +test=long_stall +test=short_stall +test=stall_loop +test=two_stalls +test=spaced_stalls
 
 assertions: $(ASSERT_BENCH)
 	@{ python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))'; \

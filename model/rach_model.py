@@ -2844,8 +2844,11 @@ def build_stall_loop(rounds=STALL_LOOP_ROUNDS):
 
 
 # Slot spacing, slot count and LLR stalls (start, length) from the first slot
-# start, with the port ready for 560 cycles between the stalls
+# start. At 700 cycles the port is ready for 560 cycles between the stalls. At
+# 1,300 cycles it is ready for 2,001, the shortest time for which the
+# specification's stall sum stays below a slot.
 TWO_STALLS = (700, 10, ((3 * 700 + 200, 690), (3 * 700 + 200 + 690 + 560, 690)))
+SPACED_STALLS = (1300, 12, ((3 * 1300 + 200, 690), (3 * 1300 + 200 + 690 + 2001, 690)))
 STALL_CANDIDATES = {0: 8, 1: 21, 2: 33, 3: 45}
 
 
@@ -2889,8 +2892,13 @@ def build_two_stalls():
     return stalls_case("two_stalls", 1515, *TWO_STALLS)
 
 
+def build_spaced_stalls():
+    return stalls_case("spaced_stalls", 1616, *SPACED_STALLS)
+
+
 # The assertion bench's own cases, which the sign-off's bench does not run
-BUILDERS += (build_long_stall, build_short_stall, build_stall_loop, build_two_stalls)
+BUILDERS += (build_long_stall, build_short_stall, build_stall_loop, build_two_stalls,
+              build_spaced_stalls)
 
 
 if __name__ == "__main__":
