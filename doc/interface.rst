@@ -188,8 +188,8 @@ cycles of its start at a steady pace (Sorrel-RACH Specification, section
 11.4). Stalls that follow each other lose no data while their sum, less the
 recovery between them that the same section allows, stays below one slot. No
 recovery is allowed at slot starts up to 1,248 cycles apart at four carriers,
-so there two stalls that add up to a slot or more are not covered while the
-slots keep coming. After a longer stall the LLR values of the slots in
+so at such a pace two stalls that add up to a slot or more are not covered
+while the slots keep coming. After a longer stall the LLR values of the slots in
 progress are undefined, but every slot of the Msg3 still sends its 18 beats,
 ``llr_tlast`` marks the last of them, and the end report follows it.
 
