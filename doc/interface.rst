@@ -180,12 +180,13 @@ order 0, 1, 2, 4, 5, 6, and within a symbol from x(0) to x(11), which gives
 last slot. A rejected Msg3 sends no beats. Beats of Msg3s on different
 carriers may interleave at any beat. A single stall of ``llr_tready`` loses no
 data while it is shorter than one slot of the stalled carrier at the tone port,
-with the slot starts of every carrier at least 640 cycles apart. This holds when
-slot *n* + 3 of every carrier starts at least one slot plus 1,090 cycles after
-the last pilot tone of its slot *n*, which a steady pace of 1,090 cycles or
-more meets, and when the four carriers send every slot in one burst within 336
-cycles of its start at a steady pace (Sorrel-RACH Specification, section
-11.4). Stalls that follow each other lose no data while their sum, less the
+with the slot starts of every carrier at least 640 cycles apart. The
+specification derives this when slot *n* + 3 of every carrier starts at least
+one slot plus 1,570 cycles after the last pilot tone of its slot *n*, which a
+steady pace of 1,570 cycles or more meets, and when the four carriers send
+every slot in one burst within 336 cycles of its start at a steady pace of 906
+cycles or more (Sorrel-RACH Specification, section 11.4). Between 640 and 906
+cycles it is measured, not derived. Stalls that follow each other lose no data while their sum, less the
 recovery between them that the same section allows, stays below one slot. No
 recovery is allowed at slot starts up to 1,248 cycles apart at four carriers,
 so at such a pace two stalls that add up to a slot or more are not covered

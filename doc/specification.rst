@@ -949,28 +949,33 @@ be issued before slot *n* + 3 starts. After such a stall the sequencer reads
 the waiting slots in order, and every carrier's run follows at most three runs
 of the other carriers, which takes at most 610 cycles for the six runs of slot
 *n* (576 for the 288 data tones of four carriers at two combiner cycles each,
-and 34 for the loop and the pipeline). A run also waits in every cycle in
-which ingest writes the buffer that it starts on. Those writes are beats of
+and 34 for the loop and the pipeline). A run also loses up to two cycles for
+every beat that ingest writes into the buffer that it reads or starts on, as
+counted below for stalls that follow each other. Those writes are beats of
 slots *n* + 1 and *n* + 2 that go to the two buffers of slot *n*'s halves. A
 carrier whose ingest slot count (section 6) agrees modulo 3 with that of slot
 *n*'s carrier writes at most 84 of them (slot *n* + 1's half B and slot *n* + 2's half A),
 any other carrier at most 132, so there are at most 480. The last tone of slot
-*n* is therefore issued no later than the length of the stall plus 1,090
-cycles after the last pilot tone of slot *n*, and no data is lost when slot
-*n* + 3 starts at least one slot of the stalled carrier plus 1,090 cycles after
-the last pilot tone of slot *n*.
+*n* is therefore issued no later than the length of the stall plus 1,570
+cycles (610 + 2 x 480) after the last pilot tone of slot *n*, and no data is
+lost when slot *n* + 3 starts at least one slot of the stalled carrier plus
+1,570 cycles after the last pilot tone of slot *n*.
 
 With the slots of every carrier at a steady pace of *T* cycles and the last
 pilot tone of each slot *p* cycles after the slot starts, the condition is
-*p* + *T* + 1,090 <= 3 *T*, which holds for every *p* below *T* when *T* is at
-least 1,090. When the four carriers send each slot in one burst, with all its
+*p* + *T* + 1,570 <= 3 *T*, which holds for every *p* below *T* when *T* is at
+least 1,570. When the four carriers send each slot in one burst, with all its
 beats within 336 cycles of its start, the stall ends before cycle *p* of slot
 *n* + 1. Only the writes of that slot's later beats (at most 336 - *p*) and of
 slot *n* + 2 (at most 36 of each carrier whose ingest slot count agrees with
 that of slot *n*'s carrier and 84 of any other, 288 in all) can then follow it. The
-condition becomes *p* + *T* + 610 + (336 - *p*) + 288 <= 3 *T*, or
-*T* >= 617, so the spacing of 640 cycles that the demodulator needs to keep up
-also meets the stall limit.
+condition becomes *p* + *T* + 610 + 2 (336 - *p*) + 2 x 288 <= 3 *T*, or
+2 *T* >= 1,858 - *p*. A carrier's last pilot tone comes at least 47 cycles
+into a burst, so a pace of 906 cycles or more meets the stall limit. Between
+the 640 cycles that the demodulator needs to keep up and 906 cycles, this
+count does not establish the limit. The ``short_stall`` run of ``make
+assertions`` passes at 640, 700, 760 and 870 cycles, so the limit is measured
+there but not derived.
 
 Stalls that follow each other add up while the sequencer is behind, because it
 catches up only with the cycles that the slots leave spare. A stall leaves it

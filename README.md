@@ -62,7 +62,7 @@ global routing, from run G1 on the RTL before the three-slot storage.
 |---|---|
 | Sign-off's bench, coverage and mutants | bench 16 of 16; lines 99.90%, branches 99.16%; mutants 30 of 30, 18 of 20 in control logic |
 | Loop and pass figures | loop 24 cycles, rep_cycles 384 at 1 lane |
-| `make assertions` | 14 of 15 runs pass, `short_stall` at slot starts 640, 700, 760 and 870 cycles apart included; `stall_loop` is open (LOOP_MAX 989); 18 of 18 forced faults caught |
+| `make assertions` | 15 of 17 runs pass, `short_stall` at slot starts 640, 700, 760 and 870 cycles apart and `spaced_stalls` included; `stall_loop` (LOOP_MAX 989) and `two_stalls` are open; 18 of 18 forced faults caught |
 | Final revision's bench | 16 of 16, on its rebased patches |
 | Synthesis | 100,518 cells (90,325 in Release 1.0) |
 | Placement | 55.40% of the core less the SRAMs, WNS -3.297 ns on estimates (CI, 2 threads) |
@@ -174,13 +174,18 @@ The open rows stand in `signoff/pending` with their figures and reasons.
   first tone of an earlier slot ends the next slot's measurement (one
   sample read 5 cycles). Specification section 12 defines the loop per
   slot, so this is a defect of the register; it is not mended.
-- Two stalls of `llr_tready`, each shorter than a slot, can lose data: at
-  slot starts 700 cycles apart, two stalls of 690 cycles 560 cycles apart
-  stopped the estimate checker ("combiner reads the estimate of carrier 2
-  slot 6 for a tone of slot 3"), in a run outside the bench. Interface
-  section 3 promises no loss for a stall shorter than a slot, and the
-  derivation in Specification 11.4 covers one stall from a reader that has
-  caught up. The miss is not mended and no committed run shows it.
+- Two stalls of `llr_tready`, each shorter than a slot, lose data when
+  they follow each other at close slot starts: run `two_stalls` of `make
+  assertions` (slot starts 700 cycles apart, two stalls of 690 cycles 560
+  ready cycles apart) stops the estimate checker ("combiner reads the
+  estimate of carrier 3 slot 6 for a tone of slot 3") and is open in
+  `signoff/pending` as `assertions_two_stalls`. Interface section 3 now
+  gives the one-slot limit for a single stall that finds the sequencer
+  caught up, and for stalls that follow each other the condition of
+  Specification 11.4, which this case breaks; run `spaced_stalls`, at that
+  condition's boundary (slot starts 1,300 cycles apart, 2,001 ready cycles
+  between two stalls of 690), passes with every LLR checked. The design is
+  not changed.
 - Base utilization 55.40% against 50% at placement in CI
   (`base_utilization`): the repairs add 10,200 cells in the outline that the
   freeze fixed; nothing is cut. The
@@ -257,17 +262,32 @@ The open rows stand in `signoff/pending` with their figures and reasons.
 ## Weaknesses found and not yet mended
 
 - The stall limit of Interface section 3 rests on a worst-case count, not
-  a proof: slot n + 3 must start at least one slot plus 1,090 cycles after
-  slot n's last pilot tone, or the four carriers must send each slot in one
-  burst at a steady pace of 640 cycles or more (Specification 11.4). The
-  `short_stall` run tries four spacings with the stall 200 cycles into the
-  fourth slot; no wider sweep is committed.
+  a proof, and the count establishes it only where slot n + 3 starts at
+  least one slot plus 1,570 cycles after slot n's last pilot tone, or where
+  the four carriers send each slot in one burst at a steady pace of 906
+  cycles or more (Specification 11.4, counting two lost cycles for each
+  ingest write). Between 640 and 906 cycles the limit rests on the
+  `short_stall` run alone, which tries four spacings (640, 700, 760 and
+  870 cycles) with the stall 200 cycles into the fourth slot; no wider
+  sweep is committed.
+- At slot starts 700 cycles apart with four carriers in bursts, the
+  sequencer does not catch up after a stall of 500 cycles or more: a trace
+  outside the bench showed it settle at a fixed backlog, each slot ending
+  about 1,072 cycles later than before, so any later stall longer than
+  about 400 cycles loses data however far away it comes (two stalls of 690
+  cycles still failed 3,000 ready cycles apart). The condition of
+  Specification 11.4 for stalls that follow each other counts no recovery
+  at that pace, so it does not promise such cases, and run `two_stalls`
+  of `make assertions` shows one (open as `assertions_two_stalls`). The
+  condition is sufficient, not tight: pairs of stalls just under a slot
+  passed back to back at 800 to 1,300 cycles in runs outside the bench.
 - After a stall of a slot or more, the estimate checker of `make
   assertions` leaves that carrier alone until its Msg3 ends, which is
   looser than the specification's "slots in progress".
 - The random power-up start runs only in `make power-up`, not in the
   sign-off's bench. The sign-off's bench takes at most 12 runs, so
-  `long_stall`, `short_stall` and `stall_loop` run only in `make assertions`, and the new
+  `long_stall`, `short_stall`, `stall_loop`, `two_stalls` and `spaced_stalls`
+  run only in `make assertions`, and the new
   checks of the repairs are phases of existing runs.
 - The index of a Msg3's first pilot relies on `msg3_ctx` and `refine`
   taking four cycles from the arm to the first pilot setup, which only a
@@ -495,7 +515,7 @@ its Python module, Python 3, GNU make and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make route`, `make eco`, `make final gds views` | the rest of the flow: resize (with a buffer at each SRAM read-data pin and at each far-driven SRAM input), clock trees, repair, global and detailed routing, two eco rounds on extracted parasitics, fill and supply connections, extraction at three corners, GDS and hand-off views (LEF, Liberty, netlist, SPEF, SDC) |
 | `make signoff` | both revisions from a clean checkout to GDS, the own checks (scan flush, reset, utilization, clocks, and each of them on a bad input), and `signoff run` of each; the final revision's layout runs beside the base's sign-off, and its own sign-off goes to `build/signoff/rach_final`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make check-floorplan-case`, `make check-cases` | show the own checks failing on bad inputs |
-| `make assertions`, `make assertion-cases` | every run of the bench, and the runs `long_stall`, `short_stall` and `stall_loop`, with the checkers of `tb/rach_assertions.sv` bound into the RTL; a failing run that `signoff/pending` lists is reported as open; and each checker stopping a run on a forced fault |
+| `make assertions`, `make assertion-cases` | every run of the bench, and the runs `long_stall`, `short_stall`, `stall_loop`, `two_stalls` and `spaced_stalls`, with the checkers of `tb/rach_assertions.sv` bound into the RTL; a failing run that `signoff/pending` lists is reported as open; and each checker stopping a run on a forced fault |
 | `make power-up` | the reset-value run from random power-up states (24 seeds), with no report allowed |
 | `python3 scripts/hop_pattern.py` | regenerates `rtl/hop_pattern.sv`, the Gold-sequence table of the pilot index |
 | `make picture`, `make picture-routed` | the pictures of `doc/images/` |
