@@ -55,8 +55,9 @@ chain 0 is checked at sign-off. On run G3's routed database of the base,
 that hold reads +0.493 ns at the fast corner (read outside the flow).
 
 Main's own figures are given in the following table, from CI on commit
-eb99594 (a clean clone with an empty HOME, 10.2 minutes, passed) and, for
-global routing, from run G1 on the RTL before the three-slot storage.
+de01e94 (a clean clone with an empty HOME, 12.8 minutes, passed; its RTL
+equals that of eb99594) and, for global routing, from run G1 on the RTL
+before the three-slot storage.
 
 | Item | Figure |
 |---|---|
@@ -144,7 +145,7 @@ the same pins and limits.
 | Refinement loop | at most 24 cycles | 21 in the workload, 24 with four carriers' pilots back to back (bench) | 21 in the workload (S12's bench figures) | met in Release 1.0, whose bench left out carriers interleaved beat by beat (43 cycles there); main: 24 with them in the bench, 989 after stalls longer than a slot (`stall_loop`), 351 after one stall shorter than a slot at slot starts 700 apart (open items) |
 | Release bars | `signoff run --release` passes | SIGNOFF PASS, 30 items, on R13's build (run RL4; RL2 on R12's) | SIGNOFF PASS, 31 items, on R12's build (run RL3); not run on R13's rebuild | met |
 | Flow run time | whole `make signoff` within about six hours with both revisions | R13: base to GDS 1 h 37 min on 14 threads; base sign-off 5,519 s on 4 jobs (DRC 5,510 s), ended at 3 h 9 min; final revision's layout on 10 threads beside it, GDS at 3 h 53 min | final revision's sign-off 5,629 s on 14 jobs (DRC 5,619 s), ended at 5 h 26 min; whole run 5 h 26 min 26 s | met |
-| CI | about 20 minutes | 10.2 minutes on a clean clone of eb99594 with an empty HOME at reduced priority beside a layout run, passed (earlier: 9.1 minutes on 5921723, 10.1 minutes on a5b4334) | | closed |
+| CI | about 20 minutes | 12.8 minutes on a clean clone of de01e94 with an empty HOME at reduced priority beside a layout run, passed (earlier: 10.2 minutes on eb99594, 9.1 minutes on 5921723) | | closed |
 
 ## Open items
 
