@@ -359,7 +359,7 @@ Addr     Name          Access   Held in         Reset            Fields
                                                                  [23:16] drops mod 256
 0x0A     PASS_MAX      RO       core mirror     0x0000_0000      [15:0] longest pass interval in cycles,
                                                                  saturating
-0x0B     LOOP_MAX      RO       core mirror     0x0000_0000      [15:0] longest refinement loop in cycles
+0x0B     LOOP_MAX      RO       core mirror     0x0000_0000      [15:0] longest loop of a slot in cycles
 0x0C     PASSES        RO       core mirror     0x0000_0000      passes completed, mod 2^32
 0x0D     CAPS          RO       ring            0x0000_1042      [3:0] LANES, [7:4] carriers (4),
                                                                  [15:8] table entries (16)
@@ -428,10 +428,10 @@ following table. Latencies not listed here are free.
 =====================================  ==============================================================
 Item                                   Rule
 =====================================  ==============================================================
-Refinement loop                        at most 24 cycles, read as LOOP_MAX; a stall of ``llr_tready``
-                                       that still holds back the carrier's data two slots back, or
-                                       the previous slot's tone 1, when the loop result comes
-                                       lengthens that slot's loop
+Refinement loop                        at most 24 cycles in every slot, read as LOOP_MAX; a stall of
+                                       ``llr_tready`` that still holds back the carrier's data two
+                                       slots back, or the previous slot's tone 1, when the loop
+                                       result comes lengthens that slot's loop
 Pass interval                          192 cycles at two lanes and 384 at one between passes that
                                        run back to back, read as PASS_MAX
 Detection reports                      in the order of the passes and, within a pass, of the

@@ -1084,9 +1084,19 @@ follows its 72 data tones, which drain the queue, so it never holds more than
 three tones.
 
 LOOP_MAX holds the longest loop over every slot that has a residual (slot 2
-onwards). If the handshake of the slot's last pilot tone (symbol 3, tone 11) is
-cycle 0, the loop count is the number of the cycle in which the slot's first
-data tone (symbol 0, tone 0) is valid at the derotator output. The workload
+onwards), and each slot is measured on its own. If the handshake of the slot's
+last pilot tone (symbol 3, tone 11) is cycle 0, the loop count is the number of
+the cycle in which the first data tone (symbol 0, tone 0) of that same slot,
+derotated with the slot's new frequency, is valid at the derotator output.
+After a stall of the LLR port the slots of one carrier can overlap, so that
+the last pilot tones of later slots arrive before the first data tone of an
+earlier slot. Refinement therefore keeps the cycle of each slot's last pilot
+tone in three entries per carrier, indexed by the slot count modulo 3 like the
+estimates and phase entries (section 11.2), and the first data tone carries
+its slot index to the measurement. Up to three slots of a carrier can so be
+outstanding. A slot whose first data tone is derotated only after the last
+pilot tone of slot *n* + 3 of its carrier, which takes a stall of the LLR port
+longer than a slot, leaves LOOP_MAX undefined until it is cleared. The workload
 ends with four Msg3s whose NPUSCH beats come beat by beat in carrier order,
 with the four pilots back to back, and mixed at random. The testbench reads
 LOOP_MAX over the ring at the end of the workload, prints it as
