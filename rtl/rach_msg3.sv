@@ -306,6 +306,7 @@ module rach_msg3 (
     .slot_fw            (slot_fw),
     .dr_valid           (dr_valid),
     .dr_carrier         (dr_carrier),
+    .dr_slot            (dr_slot),
     .dr_first           (dr_first),
     .dr_last            (dr_last),
     .demod_active       (demod_active)

@@ -68,6 +68,7 @@ module refine (
 
   input  logic         dr_valid,
   input  logic [1:0]   dr_carrier,
+  input  logic [1:0]   dr_slot,
   input  logic         dr_first,
   input  logic         dr_last,
 
@@ -138,8 +139,9 @@ module refine (
   logic [15:0]       theta        [4];
   logic [15:0]       base         [4];
   logic [1:0]        slot_index   [4];
-  logic [15:0]       stamp        [4];
-  logic              measure      [4];
+  logic [2:0]        stamp_take   [4];
+  logic [2:0][15:0]  stamp        [4];
+  logic [2:0]        measure      [4];
   logic              end_pending  [4];
   logic              end_code     [4];
   logic [2:0][15:0]  table_theta  [4];
@@ -343,18 +345,20 @@ module refine (
         state[c]       <= IDLE;
         pilots_done[c] <= '0;
         slot_index[c]  <= 2'd0;
-        measure[c]     <= 1'b0;
+        stamp_take[c]  <= '0;
+        measure[c]     <= '0;
         end_pending[c] <= 1'b0;
         end_code[c]    <= 1'b0;
         pilot_setup[c] <= 1'b0;
       end else begin
         pilot_setup[c] <= 1'b0;
+        stamp_take[c]  <= '0;
 
         if (ctx_arm_valid && (ctx_arm_carrier == 2'(c))) begin
           state[c]       <= ARMED;
           pilots_done[c] <= '0;
           slot_index[c]  <= 2'd0;
-          measure[c]     <= 1'b0;
+          measure[c]     <= '0;
         end
 
         if (init_valid && (init_carrier == 2'(c))) begin
@@ -366,8 +370,8 @@ module refine (
         end
 
         if (pilot_open[c] && last_pilot) begin
-          pilots_done[c] <= pilots_done[c] + 7'd1;
-          measure[c]     <= pilots_done[c] != 7'd0;
+          pilots_done[c]               <= pilots_done[c] + 7'd1;
+          stamp_take[c][slot_index[c]] <= pilots_done[c] != 7'd0;
         end
 
         // Slot count modulo 3, the index of the slot's estimate and tables
@@ -379,8 +383,16 @@ module refine (
           pilot_setup[c] <= 1'b1;
         end
 
+        // A slot's own first data tone ends its measurement. A new stamp on
+        // the same entry wins, because the sample has already read the old one.
         if (first_data) begin
-          measure[c] <= 1'b0;
+          measure[c][dr_slot] <= 1'b0;
+        end
+
+        for (int i = 0; i < 3; i++) begin
+          if (stamp_take[c][i]) begin
+            measure[c][i] <= 1'b1;
+          end
         end
 
         // Re-score after the first pilot, then normal end after the last tone
@@ -417,8 +429,10 @@ module refine (
         score[c] <= score_value;
       end
 
-      if (pilot_open[c] && last_pilot) begin
-        stamp[c] <= now;
+      for (int i = 0; i < 3; i++) begin
+        if (stamp_take[c][i]) begin
+          stamp[c][i] <= now;
+        end
       end
 
       if (update_valid && (update_carrier == 2'(c))) begin
@@ -469,17 +483,22 @@ module refine (
   // Loop measurement
   // ---------------------------------------------------------------------------
 
-  // Counted from the port handshake of the last pilot tone, two cycles before
-  // its event reaches this unit.
+  // The stamp is taken three cycles after the port handshake of the slot's
+  // last pilot tone, and the sample one cycle after its first data tone, so
+  // the count adds 2.
+  logic        stamp_valid;
+  logic [15:0] stamp_read;
   logic        sample_valid;
   logic [15:0] sample;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      stamp_valid  <= 1'b0;
       sample_valid <= 1'b0;
       loop_max     <= '0;
     end else begin
-      sample_valid <= dr_valid && dr_first && measure[dr_carrier];
+      stamp_valid  <= dr_valid && dr_first && measure[dr_carrier][dr_slot];
+      sample_valid <= stamp_valid;
       if (stats_clear) begin
         loop_max <= '0;
       end else if (sample_valid && (sample > loop_max)) begin
@@ -489,7 +508,8 @@ module refine (
   end
 
   always_ff @(posedge clk) begin
-    sample <= now - stamp[dr_carrier] + 16'd2;
+    stamp_read <= stamp[dr_carrier][dr_slot];
+    sample     <= now - stamp_read + 16'd2;
   end
 
   // ---------------------------------------------------------------------------
