@@ -473,7 +473,8 @@ ASSERT_CASES := queue_count:queue.over \
                 pack_credits:packer.credits \
                 pack_overflow:packer.takes.a.value \
                 run_switch:switches.inside.a.run \
-                rejoin_collision:meets.a.derotated.tone
+                rejoin_collision:meets.a.derotated.tone \
+                loop_max:while.the.longest.loop
 
 assertion-cases: $(ASSERT_BENCH)
 	@status=0; \

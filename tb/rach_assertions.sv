@@ -535,6 +535,177 @@ module dmrs_index_check (
 endmodule
 
 // ============================================================================
+// Refinement loop of every slot
+// ============================================================================
+
+module loop_measure_check #(
+  parameter int LATENCY = 4
+) (
+  input logic        clk,
+  input logic        rst_n,
+
+  input logic        tone_tvalid,
+  input logic        tone_tready,
+  input logic [15:0] tone_tuser,
+
+  input logic        ctx_arm_valid,
+  input logic [1:0]  ctx_arm_carrier,
+  input logic        ctx_start_valid,
+  input logic [1:0]  ctx_start_carrier,
+  input logic [6:0]  ctx_start_slots,
+  input logic [3:0]  ctx_busy,
+
+  input logic        dr_valid,
+  input logic [1:0]  dr_carrier,
+  input logic [1:0]  dr_slot,
+  input logic        dr_first,
+
+  input logic        stats_clear,
+  input logic [15:0] loop_max
+);
+
+  longint cycle = 0;
+  bit     armed = 1'b0;
+
+  // Port beats of the Msg3 channel, judged two cycles late like ingest, so
+  // that an arm in between still takes the beat
+  logic [1:0]       beat_valid;
+  logic [1:0][1:0]  beat_carrier;
+  logic [1:0][2:0]  beat_symbol;
+  logic [1:0][3:0]  beat_tone;
+  longint           beat_cycle [2];
+
+  bit     waiting     [4];
+  bit     running     [4];
+  int     slots       [4];
+  int     pilots      [4];
+  int     firsts      [4];
+  longint pilot_cycle [4][$];
+  bit     pilot_alone [4][$];
+
+  // The longest loop of the slots measured alone, and of every slot. A slot
+  // whose entry a later slot took before its first data tone, and that later
+  // slot, may each read short or not at all.
+  int     longest;
+  int     longest_carrier;
+  int     longest_slot;
+  int     bound;
+  int     recent;
+  longint changed;
+  longint sampled;
+
+  always @(posedge clk) begin
+    if (!rst_n) armed <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    cycle++;
+
+    if (!rst_n) begin
+      beat_valid = '0;
+      for (int c = 0; c < 4; c++) begin
+        waiting[c] = 1'b0;
+        running[c] = 1'b0;
+        pilot_cycle[c].delete();
+        pilot_alone[c].delete();
+      end
+      longest = 0;
+      bound   = 0;
+      changed = cycle;
+      sampled = 0;
+    end else begin
+
+      // Arm, length and end of each carrier's Msg3
+      if (ctx_arm_valid) begin
+        waiting[ctx_arm_carrier] = 1'b1;
+        running[ctx_arm_carrier] = 1'b0;
+        pilot_cycle[ctx_arm_carrier].delete();
+        pilot_alone[ctx_arm_carrier].delete();
+      end
+      if (ctx_start_valid) slots[ctx_start_carrier] = int'(ctx_start_slots);
+      for (int c = 0; c < 4; c++) begin
+        if (!ctx_busy[c] && !(ctx_arm_valid && ctx_arm_carrier == 2'(c))) running[c] = 1'b0;
+      end
+
+      // Slot start and last pilot tone at the port
+      if (beat_valid[1]) begin
+        automatic int c = int'(beat_carrier[1]);
+        if (waiting[c] && beat_symbol[1] == 3'd0 && beat_tone[1] == 4'd0) begin
+          waiting[c] = 1'b0;
+          running[c] = 1'b1;
+          pilots[c]  = 0;
+          firsts[c]  = 0;
+        end
+        if (running[c] && beat_symbol[1] == 3'd3 && beat_tone[1] == 4'd11 && pilots[c] < slots[c]) begin
+          automatic int size = pilot_cycle[c].size();
+          pilot_cycle[c].push_back(beat_cycle[1]);
+          pilot_alone[c].push_back(1'b1);
+          if (size >= 3) begin
+            $display("note: carrier %0d slot %0d takes the entry of slot %0d before its first data tone", c,
+                     pilots[c], pilots[c] - 3);
+            pilot_alone[c][size - 3] = 1'b0;
+            pilot_alone[c][size]     = 1'b0;
+          end
+          pilots[c]++;
+        end
+      end
+
+      // First data tone of a slot at the derotator output
+      if (armed && dr_valid && dr_first) begin
+        automatic int c = int'(dr_carrier);
+        if (pilot_cycle[c].size() == 0) begin
+          $error("first data tone of carrier %0d slot index %0d without a last pilot tone", c, dr_slot);
+        end else begin
+          automatic int loop  = int'(cycle - pilot_cycle[c].pop_front());
+          automatic bit alone = pilot_alone[c].pop_front();
+          if (int'(dr_slot) != firsts[c] % 3) begin
+            $error("first data tone of carrier %0d slot %0d carries slot index %0d", c, firsts[c], dr_slot);
+          end
+          if (firsts[c] >= 1) begin
+            recent  = (cycle - sampled > LATENCY || loop > recent) ? loop : recent;
+            sampled = cycle;
+            changed = cycle;
+            if (loop > bound) bound = loop;
+            if (alone && loop > longest) begin
+              longest         = loop;
+              longest_carrier = c;
+              longest_slot    = firsts[c];
+            end
+          end
+          firsts[c]++;
+        end
+      end
+
+      // A sample that meets a clear may go either way
+      if (stats_clear) begin
+        longest = 0;
+        bound   = (cycle - sampled <= LATENCY) ? recent : 0;
+        changed = cycle;
+      end
+
+      if (armed && cycle - changed > LATENCY && (int'(loop_max) < longest || int'(loop_max) > bound)) begin
+        $error("LOOP_MAX %0d, while the longest loop from the tone port to the derotator is %0d (carrier %0d slot %0d)%s",
+               loop_max, longest, longest_carrier, longest_slot,
+               (bound > longest) ? $sformatf(", or up to %0d with overlapping slots", bound) : "");
+        changed = cycle;
+      end
+
+      beat_valid[1]   = beat_valid[0];
+      beat_carrier[1] = beat_carrier[0];
+      beat_symbol[1]  = beat_symbol[0];
+      beat_tone[1]    = beat_tone[0];
+      beat_cycle[1]   = beat_cycle[0];
+      beat_valid[0]   = tone_tvalid && tone_tready && tone_tuser[13];
+      beat_carrier[0] = tone_tuser[15:14];
+      beat_symbol[0]  = tone_tuser[8:6];
+      beat_tone[0]    = tone_tuser[3:0];
+      beat_cycle[0]   = cycle;
+    end
+  end
+
+endmodule
+
+// ============================================================================
 // Bindings
 // ============================================================================
 
@@ -640,4 +811,24 @@ bind first_tone_hold first_hold_check hold_check (
   .rejoin   (rejoin_pipe[REJOIN_DELAY-1]),
   .dr_valid (dr_valid),
   .dr_first (dr_first)
+);
+
+bind rach_top loop_measure_check loop_check (
+  .clk               (clk_core),
+  .rst_n             (core_rst_n),
+  .tone_tvalid       (tone_tvalid),
+  .tone_tready       (tone_tready),
+  .tone_tuser        (tone_tuser),
+  .ctx_arm_valid     (msg3.ctx_arm_valid),
+  .ctx_arm_carrier   (msg3.ctx_arm_carrier),
+  .ctx_start_valid   (msg3.ctx_start_valid),
+  .ctx_start_carrier (msg3.ctx_start_carrier),
+  .ctx_start_slots   (msg3.ctx_start_slots),
+  .ctx_busy          (msg3.ctx_busy),
+  .dr_valid          (msg3.dr_valid),
+  .dr_carrier        (msg3.dr_carrier),
+  .dr_slot           (msg3.dr_slot),
+  .dr_first          (msg3.dr_first),
+  .stats_clear       (stats_clear),
+  .loop_max          (loop_max)
 );

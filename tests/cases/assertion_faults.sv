@@ -206,6 +206,14 @@ module assertion_faults;
         release rach_tb.dut.msg3.first_hold.rejoin_pipe[4];
       end
 
+      // The register held above every loop once a slot has been measured
+      "loop_max": begin
+        do hold_cycle(); while (rach_tb.dut.loop_max == 16'd0);
+        force rach_tb.dut.loop_max = 16'hffff;
+        repeat (8) hold_cycle();
+        release rach_tb.dut.loop_max;
+      end
+
       default: begin
       end
     endcase
