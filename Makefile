@@ -433,8 +433,9 @@ $(ASSERT_BENCH): $(DESIGN_JSON) $(RTL) $(BENCH_FILES) $(ASSERT_FILES)
 # LLR values undefined, which the sign-off's bench has no run for, and the
 # short stall runs four carriers in bursts at slot starts 640 to 870 cycles
 # apart beside it. The stall-loop run reads LOOP_MAX after stalls longer than
-# a slot, with the beats of four carriers mixed.
-ASSERT_EXTRA  := +test=long_stall +test=short_stall +test=stall_loop
+# a slot, with the beats of four carriers mixed, and the short-stall-loop run
+# after one stall shorter than a slot at slot starts 700 cycles apart.
+ASSERT_EXTRA  := +test=long_stall +test=short_stall +test=stall_loop +test=short_stall_loop
 
 assertions: $(ASSERT_BENCH)
 	@{ python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))'; \

@@ -1105,9 +1105,11 @@ of these patterns and of the rest of the workload. The pilots run checks the
 same bound with four carriers beat by beat under a stall of the LLR port that
 is shorter than a slot. The stall_loop run of the assertion bench reads
 LOOP_MAX against the same bound after stalls longer than a slot, with the
-beats of four carriers interleaved one by one and mixed at random. The
-assertion bench also measures every slot's loop itself at the tone port and
-the derotator output and holds LOOP_MAX to the longest of them in every run.
+beats of four carriers interleaved one by one and mixed at random, and the
+short_stall_loop run after one stall shorter than a slot at slot starts 700
+cycles apart. The assertion bench also measures every slot's loop itself at
+the tone port and the derotator output and holds LOOP_MAX to the longest of
+them in every run.
 
 The loop filter and phase stages are kept to about 60% of the clock period in
 the base revision, so that the final revision can add its rate term without an

@@ -2760,6 +2760,30 @@ def build_short_stall(rounds=SHORT_STALL_ROUNDS):
     # after the fourth slot starts. No data may be lost. Each round is one
     # occasion with two detections per carrier, one for each spacing.
     case = Case("short_stall", 1313)
+    short_stalls(case, rounds)
+    case.op(OP_WAIT_QUIET, 1000)
+    case.op(OP_EXPECT_STATUS, 0)
+    case.end_phase()
+    return case
+
+
+SHORT_STALL_LOOP_ROUNDS = (((700,), {0: (4,), 1: (15,), 2: (27,), 3: (38,)}),)
+
+
+def build_short_stall_loop(rounds=SHORT_STALL_LOOP_ROUNDS):
+    # The short stall at slot starts 700 cycles apart, with LOOP_MAX held to
+    # the specification's 24 cycles
+    case = Case("short_stall_loop", 1515)
+    short_stalls(case, rounds)
+    case.op(OP_WAIT_QUIET, 1000)
+    case.op(OP_EXPECT_STATUS, 0)
+    case.op(OP_FIGURES, 0)
+    case.op(OP_LOOP_BOUND, 24)
+    case.end_phase()
+    return case
+
+
+def short_stalls(case, rounds):
     config = Config(cells=TEST_CELLS, reps=(1, 1, 1, 1), demap_shift=13)
     case.configure(config, clear_stats=True)
     case.op(OP_RPT_READY, READY_HIGH)
@@ -2774,10 +2798,6 @@ def build_short_stall(rounds=SHORT_STALL_ROUNDS):
         for i, spacing in enumerate(spacings):
             placements = [(c, find(case, found, c, candidates[c][i]), users[c][i]) for c in range(CARRIERS)]
             stalled_slots(case, spacing, 200, spacing - 10, placements)
-    case.op(OP_WAIT_QUIET, 1000)
-    case.op(OP_EXPECT_STATUS, 0)
-    case.end_phase()
-    return case
 
 
 # Slot spacing, slot count and LLR stalls (start, length) of each round of the
@@ -2844,7 +2864,7 @@ def build_stall_loop(rounds=STALL_LOOP_ROUNDS):
 
 
 # The assertion bench's own cases, which the sign-off's bench does not run
-BUILDERS += (build_long_stall, build_short_stall, build_stall_loop)
+BUILDERS += (build_long_stall, build_short_stall, build_stall_loop, build_short_stall_loop)
 
 
 if __name__ == "__main__":
