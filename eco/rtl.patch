@@ -132,8 +132,8 @@ diff -ruN a/rtl/rach_msg3.sv b/rtl/rach_msg3.sv
 +    .slot_quadratic     (slot_quadratic),
      .dr_valid           (dr_valid),
      .dr_carrier         (dr_carrier),
-     .dr_first           (dr_first),
-@@ -450,31 +456,32 @@
+     .dr_slot            (dr_slot),
+@@ -451,31 +457,32 @@
    logic signed [11:0] rot_sin;
  
    phase_gen phase_generator (
@@ -270,7 +270,7 @@ diff -ruN a/rtl/refine.sv b/rtl/refine.sv
  
    input  logic         dr_valid,
    input  logic [1:0]   dr_carrier,
-@@ -85,9 +88,8 @@
+@@ -86,9 +89,8 @@
    // ---------------------------------------------------------------------------
  
    // Sklansky adders, written out so that each carry takes log2 levels. They
@@ -282,7 +282,7 @@ diff -ruN a/rtl/refine.sv b/rtl/refine.sv
    logic [ADDERS-1:0][15:0] add_a;
    logic [ADDERS-1:0][15:0] add_b;
    logic [ADDERS-1:0][15:0] add_sum;
-@@ -145,6 +147,15 @@
+@@ -147,6 +149,15 @@
    logic [2:0][15:0]  table_theta  [4];
    logic [2:0][15:0]  table_fw     [4];
  
@@ -298,7 +298,7 @@ diff -ruN a/rtl/refine.sv b/rtl/refine.sv
    for (genvar c = 0; c < 4; c++) begin : export_context
      assign ctx_busy[c]               = (state[c] != IDLE) || end_pending[c];
      assign ctx_armed[c]              = state[c] == ARMED;
-@@ -157,6 +168,7 @@
+@@ -159,6 +170,7 @@
      assign ctx_fw[16*c +: 16]        = frequency[c];
      assign slot_theta[48*c +: 48]    = table_theta[c];
      assign slot_fw[48*c +: 48]       = table_fw[c];
@@ -306,7 +306,7 @@ diff -ruN a/rtl/refine.sv b/rtl/refine.sv
    end
  
    // ---------------------------------------------------------------------------
-@@ -253,55 +265,146 @@
+@@ -255,55 +267,146 @@
    end
  
    // ---------------------------------------------------------------------------
@@ -482,7 +482,7 @@ diff -ruN a/rtl/refine.sv b/rtl/refine.sv
    // ---------------------------------------------------------------------------
    // Context state
    // ---------------------------------------------------------------------------
-@@ -375,7 +478,8 @@
+@@ -379,7 +482,8 @@
            slot_index[c] <= (slot_index[c] == 2'd2) ? 2'd0 : slot_index[c] + 2'd1;
          end
  
@@ -492,7 +492,7 @@ diff -ruN a/rtl/refine.sv b/rtl/refine.sv
            pilot_setup[c] <= 1'b1;
          end
  
-@@ -400,16 +504,18 @@
+@@ -412,16 +516,18 @@
  
      always_ff @(posedge clk) begin
        if (ctx_start_valid && (ctx_start_carrier == 2'(c))) begin
@@ -518,8 +518,8 @@ diff -ruN a/rtl/refine.sv b/rtl/refine.sv
        end
  
        // The re-score replaces the detection score once it is formed
-@@ -421,18 +527,41 @@
-         stamp[c] <= now;
+@@ -435,18 +541,41 @@
+         end
        end
  
 -      if (update_valid && (update_carrier == 2'(c))) begin
