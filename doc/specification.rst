@@ -1120,9 +1120,19 @@ follows its 72 data tones, which drain the queue, so it never holds more than
 three tones.
 
 LOOP_MAX holds the longest loop over every slot that has a residual (slot 2
-onwards). If the handshake of the slot's last pilot tone (symbol 3, tone 11) is
-cycle 0, the loop count is the number of the cycle in which the slot's first
-data tone (symbol 0, tone 0) is valid at the derotator output. The workload
+onwards), and each slot is measured on its own. If the handshake of the slot's
+last pilot tone (symbol 3, tone 11) is cycle 0, the loop count is the number of
+the cycle in which the first data tone (symbol 0, tone 0) of that same slot,
+derotated with the slot's new frequency, is valid at the derotator output.
+After a stall of the LLR port the slots of one carrier can overlap, so that
+the last pilot tones of later slots arrive before the first data tone of an
+earlier slot. Refinement therefore keeps the cycle of each slot's last pilot
+tone in three entries per carrier, indexed by the slot count modulo 3 like the
+estimates and phase entries (section 11.2), and the first data tone carries
+its slot index to the measurement. Up to three slots of a carrier can so be
+outstanding. A slot whose first data tone is derotated only after the last
+pilot tone of slot *n* + 3 of its carrier, which takes a stall of the LLR port
+longer than a slot, leaves LOOP_MAX undefined until it is cleared. The workload
 ends with four Msg3s whose NPUSCH beats come beat by beat in carrier order,
 with the four pilots back to back, and mixed at random. The testbench reads
 LOOP_MAX over the ring at the end of the workload, prints it as
@@ -1131,7 +1141,11 @@ of these patterns and of the rest of the workload. The pilots run checks the
 same bound with four carriers beat by beat under a stall of the LLR port that
 is shorter than a slot. The stall_loop run of the assertion bench reads
 LOOP_MAX against the same bound after stalls longer than a slot, with the
-beats of four carriers interleaved one by one and mixed at random.
+beats of four carriers interleaved one by one and mixed at random, and the
+short_stall_loop run after one stall shorter than a slot at slot starts 700
+cycles apart. The assertion bench also measures every slot's loop itself at
+the tone port and the derotator output and holds LOOP_MAX to the longest of
+them in every run.
 
 The loop filter and phase stages are kept to about 60% of the clock period in
 the base revision, so that the final revision can add its rate term without an
