@@ -63,6 +63,7 @@ P8     2026-12-27  178fc45      global placement    -2.581     -7,426.2     n/a 
 G1     2026-12-27  178fc45      global route        +0.045     0.0          +0.095  0         n/a       2,088,175 (2)
 G2     2026-12-27  6e5da23      eco round 1         -1.384     -65.4        +0.025  0         0 (3)     2,089,461 (2)
 R14    2026-12-27  575d5dc      GDS                 -0.968     -27.5        +0.061  0         0 (3)     2,092,504 (2)
+R15    2026-12-27  d2582c7      GDS, sign-off       +0.068     0.0          +0.062  0         0 (3)     2,097,396 (2)
 =====  ==========  ===========  ==================  =========  ===========  ======  ========  ========  ===============
 
 (1) Synthesized area with the seven SRAMs. (2) Placed standard-cell area, no
@@ -106,6 +107,8 @@ Each run has its record, named here by its title:
 - P5 to P8 and G1 to G3: "Runs P5 to P8 and G1 to G3: layout trials of the
   port-defect repairs"
 - R14: "Run R14: whole make signoff of the port-defect repairs, stopped"
+- R15: "Run R15: whole make signoff of the port-defect repairs, base not
+  signed off"
 
 RL1 is the sign-off's release check on R10's build, and D1 equals R10's
 databases. F3's figures are its final stage's; its sign-off read -5.685 ns of
@@ -178,3 +181,6 @@ holds. Their WNS and TNS are the flow's placement and global-route reports.
 R14's figures are the base's final report, with ``scan_en`` at 0 as the
 sign-off's func mode has it; the run was stopped before the sign-off's
 slack check.
+R15's figures are the base's final report with ``scan_en`` at 0; its
+sign-off failed the RTL check, and its DRC had not ended when it was
+recorded.

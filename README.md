@@ -18,19 +18,33 @@ routed database, in the same outline with the same pins.
 ## Status
 
 Main carries the repairs of ten defects found at the ports of `rach_top`,
-and of two checks that were weaker than the specification, on top of
-Release 1.0. The repairs change the RTL of both revisions. Run R14, the
-whole `make signoff` of commit 575d5dc, was stopped after the base's GDS:
-its eco rounds left the base at -0.968 ns, and the final revision's patch
-stopped on a cell that it could not seed (record "Run R14: whole make
-signoff of the port-defect repairs, stopped"). Run R15, the whole run of
-commit d2582c7, which takes the fixes of both, was in progress at this
-commit. Those commits hold every repair but the last, the three-slot
-storage of slot estimates, phase entries and buffer records (commit
-2f64b37), which came after R14 started and has been taken only to
-placement, by CI. **Neither revision of main is signed off.** Until a whole
-run of main passes, **Release 1.0**, the flow and RTL of commit a68123b,
-remains the signed-off design, and the targets table gives its figures.
+of two checks that were weaker than the specification, and of two defects
+found since (the two-slot storage and the LOOP_MAX register), on top of
+Release 1.0. The repairs change the RTL of both revisions.
+
+Run R15, the whole `make signoff` of commit d2582c7, laid out the base
+revision of the RTL that holds every repair but the last two (record "Run
+R15: whole make signoff of the port-defect repairs, base not signed off").
+Its sign-off **fails** the RTL check: 12 registers of the transform
+decoding (`msg3.decoding`) differ from the RTL in their next state, and 890
+registers of `corr_ctrl`, `tone_ingest` and their neighbours find no partner
+in the final netlist, so their fan-out is not proved. Every other item that
+had ended at this commit passed: slack 36 of 36 (the flow's final report
+reads +0.068 ns of func setup and +0.062 ns of hold with `scan_en` at 0),
+electrical, clocks, LVS, routing, power, IR drop, gate-level simulation,
+bench, coverage and mutants. Its DRC had not ended. Its own checks pass the
+scan flush and the reset check and miss the `clk_core` insertion delay
+(2.536 ns against 2.5 ns) and the utilization (54.12% against 50%). The
+final revision of that commit was in its first eco round at this commit.
+Run R14 before it was stopped after the base's GDS (record "Run R14: whole
+make signoff of the port-defect repairs, stopped").
+
+Main's RTL adds the three-slot storage of slot estimates, phase entries and
+buffer records (commit 2f64b37) and the per-slot LOOP_MAX (commit 931b729),
+which have been placed only, by CI. **Neither revision of main is signed
+off**, and no new release is declared: **Release 1.0**, the flow and RTL of
+commit a68123b, remains the released pair, and the targets table gives its
+figures. The next whole run lays out main.
 
 The repairs are listed in the following table, each with the bench run
 that fails without it.
@@ -46,28 +60,30 @@ that fails without it.
 | The loop took 43 cycles with carriers interleaved beat by beat | whole-symbol runs, the first data tone on its loop result ahead of everything, and a first-tone hold that puts it back into its run | `workload` (loop patterns), `pilots` |
 | Two clock-gate enables were 0 during a core reset | both reset to 1 | `make power-up` |
 | An own checker stopped a legal simulation | it holds only within the stall limit | `long_stall` |
-| The func hand-off views left `scan_en` free | the views and the final report hold it at 0 | read on a floorplan database only |
+| The func hand-off views left `scan_en` free | the views and the final report hold it at 0 | R15's final report reads +0.068 ns of func setup with it held |
+| LOOP_MAX counted from the carrier's latest last pilot tone, so that it read low after a stall | each slot is stamped on its own entry, indexed by the slot count modulo 3, and sampled at its own first data tone | `make assertions` (the loop check stops `backpressure`, `long_stall`, `short_stall` and `stall_loop` without it) |
 
 The bench's loop figure now covers four carriers interleaved beat by beat,
 pilots back to back and random interleaving (24 cycles), and the shift
 constraints time `scan_en` on `clk_ring` as well, so that its hold into
-chain 0 is checked at sign-off. On run G3's routed database of the base,
-that hold reads +0.493 ns at the fast corner (read outside the flow).
+chain 0 is checked at sign-off. R15's sign-off passes hold in the shift
+mode at both corners (worst +0.079 ns at the fast corner), and a read of
+R15's final database outside the flow gives +0.493 ns from `scan_en` into
+chain 0.
 
 Main's own figures are given in the following table, from CI on commit
-de01e94 (a clean clone with an empty HOME, 12.8 minutes, passed; its RTL
-equals that of eb99594) and, for global routing, from run G1 on the RTL
-before the three-slot storage.
+13b6e4d (a clean clone with an empty HOME, 11.9 minutes, passed).
+Global routing has not run on main's RTL.
 
 | Item | Figure |
 |---|---|
 | Sign-off's bench, coverage and mutants | bench 16 of 16; lines 99.90%, branches 99.16%; mutants 30 of 30, 18 of 20 in control logic |
 | Loop and pass figures | loop 24 cycles, rep_cycles 384 at 1 lane |
-| `make assertions` | 15 of 17 runs pass, `short_stall` at slot starts 640, 700, 760 and 870 cycles apart and `spaced_stalls` included; `stall_loop` (LOOP_MAX 989) and `two_stalls` are open; 18 of 18 forced faults caught |
+| `make assertions` | 15 of 18 runs pass, `short_stall` at slot starts 640, 700, 760 and 870 cycles apart and `spaced_stalls` included; `stall_loop` (LOOP_MAX 2,116), `short_stall_loop` (1,045) and `two_stalls` are open; 19 of 19 forced faults caught |
 | Final revision's bench | 16 of 16, on its rebased patches |
-| Synthesis | 100,518 cells (90,325 in Release 1.0) |
-| Placement | 55.40% of the core less the SRAMs, WNS -3.297 ns on estimates (CI, 2 threads) |
-| Global route | setup +0.045 ns, hold +0.095 ns, overflow 0, 131,198 cells (G1 and R14, RTL of 575d5dc) |
+| Synthesis | 101,020 cells (90,318 in Release 1.0) |
+| Placement | 55.84% of the core less the SRAMs, WNS -5.458 ns on estimates before the repair stages, in `msg3_ctx` from `end_ready[1]` to `rq_data[24]` (CI, 2 threads; -3.297 ns on eb99594) |
+| Global route | not run; on the RTL of 575d5dc: setup +0.045 ns, hold +0.095 ns, overflow 0, 131,198 cells (G1, R14 and R15) |
 
 Release 1.0 stays as it was declared:
 
@@ -142,39 +158,52 @@ the same pins and limits.
 | Scan flush, reset | every chain flushed, no control output unknown after reset | 8 chains, 2,105 shift cycles; outputs known 200 cycles after reset | 8 chains, 2,334 shift cycles; outputs known 200 cycles after reset (R12's netlist, checked separately; R13's rebuild passes both inside `make signoff`) | met |
 | Bench, coverage, mutants | the bench passes; 90% of lines and branches; 26 of 30 mutants, 14 of 20 in control logic | bench 16 of 16, coverage 3 of 3, mutants 2 of 2 items | bench 16 of 16, coverage 3 of 3, mutants 2 of 2 items | met |
 | Correlator lanes, rep_cycles x lanes | 1 or 2 lanes; at most 384 | 1 lane, 384 x 1 = 384 | as the base | met |
-| Refinement loop | at most 24 cycles | 21 in the workload, 24 with four carriers' pilots back to back (bench) | 21 in the workload (S12's bench figures) | met in Release 1.0, whose bench left out carriers interleaved beat by beat (43 cycles there); main: 24 with them in the bench, 989 after stalls longer than a slot (`stall_loop`), 351 after one stall shorter than a slot at slot starts 700 apart (open items) |
+| Refinement loop | at most 24 cycles | 21 in the workload, 24 with four carriers' pilots back to back (bench) | 21 in the workload (S12's bench figures) | met in Release 1.0, whose bench left out carriers interleaved beat by beat (43 cycles there); main: 24 with them in the bench's loop figure, 2,116 after stalls longer than a slot (`stall_loop`), 1,045 after one stall shorter than a slot at slot starts 700 apart (`short_stall_loop`), up to 5,316 in the bench's `backpressure` run by the assertion bench's own measure (open items) |
 | Release bars | `signoff run --release` passes | SIGNOFF PASS, 30 items, on R13's build (run RL4; RL2 on R12's) | SIGNOFF PASS, 31 items, on R12's build (run RL3); not run on R13's rebuild | met |
 | Flow run time | whole `make signoff` within about six hours with both revisions | R13: base to GDS 1 h 37 min on 14 threads; base sign-off 5,519 s on 4 jobs (DRC 5,510 s), ended at 3 h 9 min; final revision's layout on 10 threads beside it, GDS at 3 h 53 min | final revision's sign-off 5,629 s on 14 jobs (DRC 5,619 s), ended at 5 h 26 min; whole run 5 h 26 min 26 s | met |
-| CI | about 20 minutes | 12.8 minutes on a clean clone of de01e94 with an empty HOME at reduced priority beside a layout run, passed (earlier: 10.2 minutes on eb99594, 9.1 minutes on 5921723) | | closed |
+| CI | about 20 minutes | 11.9 minutes on a clean clone of 13b6e4d with an empty HOME at reduced priority beside a layout run, passed (earlier: 12.8 minutes on de01e94, 10.2 minutes on eb99594) | | closed |
 
 ## Open items
 
 The open rows stand in `signoff/pending` with their figures and reasons.
 
-- Main's RTL is not signed off. Run R15 lays out commit d2582c7, which
-  lacks the three-slot storage, and main needs one more whole run after it.
-  The clock, insertion-delay and utilization items further below are
-  Release 1.0's.
-- The refinement loop exceeds 24 cycles after a stall of `llr_tready`
-  longer than a slot, because a slot's data tones are derotated only when
-  the sequencer reads the slot, and the reader is then one or two slots
-  behind. Run `stall_loop` of `make assertions` (four carriers interleaved,
-  stalls of 1,100, 900 and 2,500 cycles) reads LOOP_MAX 989 against 24 and
-  is open in `signoff/pending` as `assertions_stall_loop`; the same input
-  without its stalls reads 24 and passes (a run outside the bench).
-- The loop also exceeds 24 cycles after one stall shorter than a slot when
-  the slots are close: at slot starts 700 cycles apart a stall of 690
-  cycles read LOOP_MAX 351, with every LLR right, while at 1,000 apart a
-  stall of 990 cycles kept every loop at 21 to 24. This was read in a run
-  outside the bench, and no committed run shows it, so the bench's figure
-  of 24 holds only for stalls at wide slot spacing.
-- LOOP_MAX reads too low after a stall. A probe on `refine`, outside the
-  bench, read the slots' own loops (tone port to derotator) at 870 to
-  2,140 cycles where the register held 989: the register counts from the
-  carrier's latest last pilot tone, not from the slot's own, and a late
-  first tone of an earlier slot ends the next slot's measurement (one
-  sample read 5 cycles). Specification section 12 defines the loop per
-  slot, so this is a defect of the register; it is not mended.
+- The sign-off's RTL check fails on run R15's base (`rach:rtl`): 12
+  registers of `msg3.decoding` (`active_row`, `coming_load`,
+  `coming_term`, `high_read`, `high_select`, `coming_row`, `position`,
+  `tone_final`) differ from the RTL in their next state, 890 registers of
+  the RTL (the pass queue of `corr_ctrl`, the addend FIFO of `tone_ingest`
+  and others) are not matched with the final netlist, 161 registers of the
+  netlist have no partner (`detect.control.hush` among them), and 25 are
+  undecided. The bench passes on the final netlist (gate-level simulation
+  24 of 24) and equivalence with the synthesized netlist passes, so the
+  difference lies between the RTL and its synthesis as the check reads
+  them; it has not been traced. The layout and the RTL are of the same
+  commit. The check's list of points is the sign-off's `rtl/points.txt`.
+- Main's RTL is not signed off. Run R15 signed off the base revision of
+  commit d2582c7, which lacks the three-slot storage and the per-slot
+  LOOP_MAX, and its final revision had not ended its eco rounds at this
+  commit (its patch read -0.883 ns of setup and -0.613 ns of hold on
+  estimates, 137,116 cells and 2,196,741 um2). Main needs one more whole
+  run. The final revision's clock and utilization items further below are
+  Release 1.0's, and R15's base insertion delay reads 2.536 ns
+  (`clock_insertion`).
+- The refinement loop exceeds 24 cycles after a stall of `llr_tready`,
+  because a slot's data tones are derotated only when the sequencer reads
+  the slot, and the reader is then one or two slots behind. LOOP_MAX now
+  measures every slot's own loop, and the assertion bench holds it to its
+  own measurement of every slot from the tone port to the derotator. Run
+  `stall_loop` of `make assertions` (four carriers interleaved, stalls of
+  1,100, 900 and 2,500 cycles) reads 2,116 and run `short_stall_loop` (one
+  stall of 690 cycles at slot starts 700 apart, every LLR right) reads
+  1,045, against 24; both are open in `signoff/pending`. The same
+  measurement reads loops of up to 5,316 cycles in the bench's
+  `backpressure` run, 990 in `short_stall` and 1,304 in `long_stall`, runs
+  that do not hold LOOP_MAX to the bound. The bench's loop figure of 24
+  comes from the workload, whose loop patterns have no stall, so it covers
+  no stall at all. Without its stalls, the `stall_loop` input reads 24 (a
+  run outside the bench). Meeting the bound under stalls needs the first
+  data tone of a slot derotated and held while the reader is behind, which
+  the design does not do.
 - Two stalls of `llr_tready`, each shorter than a slot, lose data when
   they follow each other at close slot starts: run `two_stalls` of `make
   assertions` (slot starts 700 cycles apart, two stalls of 690 cycles 560
@@ -187,15 +216,14 @@ The open rows stand in `signoff/pending` with their figures and reasons.
   condition's boundary (slot starts 1,300 cycles apart, 2,001 ready cycles
   between two stalls of 690), passes with every LLR checked. The design is
   not changed.
-- Base utilization 55.40% against 50% at placement in CI
-  (`base_utilization`): the repairs add 10,200 cells in the outline that the
-  freeze fixed; nothing is cut. The
+- Base utilization 55.84% against 50% at placement in CI on 13b6e4d
+  (`base_utilization`): the repairs add 10,702 cells in the outline that the
+  freeze fixed; nothing is cut. Run R15's base, without the three-slot
+  storage and the LOOP_MAX repair, reads 54.12% in the own utilization
+  check. The
   final revision's own check (54% within one point) will read its figure
   from the next whole run; the drop adds about 4.9% of cells, so it is
   expected above 55%.
-- The hold of `scan_en` into chain 0, which the shift constraints now time
-  on `clk_ring`, has been read on run G3's routed base only (+0.493 ns at
-  the fast corner, outside the flow), not yet at sign-off.
 
 - `clk_core` insertion delay of the base: 2.506 ns against 2.5 ns at the
   slow corner (R10, R11 and R12; R9 read 2.502 ns). The latest registers lie
@@ -287,8 +315,8 @@ The open rows stand in `signoff/pending` with their figures and reasons.
   looser than the specification's "slots in progress".
 - The random power-up start runs only in `make power-up`, not in the
   sign-off's bench. The sign-off's bench takes at most 12 runs, so
-  `long_stall`, `short_stall`, `stall_loop`, `two_stalls` and `spaced_stalls`
-  run only in `make assertions`, and the new
+  `long_stall`, `short_stall`, `stall_loop`, `short_stall_loop`,
+  `two_stalls` and `spaced_stalls` run only in `make assertions`, and the new
   checks of the repairs are phases of existing runs.
 - The index of a Msg3's first pilot relies on `msg3_ctx` and `refine`
   taking four cycles from the arm to the first pilot setup, which only a
@@ -480,6 +508,7 @@ RTL changes after the freeze, each with its reason:
 | 1243d6d, e0cabf0, 07820ff, a7ca81b, 20528e0 | whole-symbol runs, the first-tone hold, slot counts through any LLR stall, the combiner queue at its bound of 8 | long LLR stalls broke the framing; the loop took 43 cycles with interleaved carriers (bench runs `backpressure`, `long_stall`, `workload`) |
 | 4a69018, 2f64b37 | payload words stay three slots; slot estimates, phase entries and buffer records stay three slots, indexed by the slot count modulo 3 | a stall shorter than a slot lost data (bench run `backpressure`, `make assertions` run `short_stall`) |
 | 61d8f7f | every pass releases its carrier | the tone port stopped at a new occasion (bench run `contexts`) |
+| 931b729 | LOOP_MAX stamps each slot on its own entry and samples it at the slot's own first data tone | the register read low after a stall (`make assertions`, loop check) |
 | c8441c0 | two clock-gate enables reset to 1 | the gates' flops kept their power-up values (`make power-up`) |
 
 The bench passes on every one of them, and coverage and mutants stay above
@@ -516,7 +545,7 @@ its Python module, Python 3, GNU make and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make route`, `make eco`, `make final gds views` | the rest of the flow: resize (with a buffer at each SRAM read-data pin and at each far-driven SRAM input), clock trees, repair, global and detailed routing, two eco rounds on extracted parasitics, fill and supply connections, extraction at three corners, GDS and hand-off views (LEF, Liberty, netlist, SPEF, SDC) |
 | `make signoff` | both revisions from a clean checkout to GDS, the own checks (scan flush, reset, utilization, clocks, and each of them on a bad input), and `signoff run` of each; the final revision's layout runs beside the base's sign-off, and its own sign-off goes to `build/signoff/rach_final`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make check-floorplan-case`, `make check-cases` | show the own checks failing on bad inputs |
-| `make assertions`, `make assertion-cases` | every run of the bench, and the runs `long_stall`, `short_stall`, `stall_loop`, `two_stalls` and `spaced_stalls`, with the checkers of `tb/rach_assertions.sv` bound into the RTL; a failing run that `signoff/pending` lists is reported as open; and each checker stopping a run on a forced fault |
+| `make assertions`, `make assertion-cases` | every run of the bench, and the runs `long_stall`, `short_stall`, `stall_loop`, `short_stall_loop`, `two_stalls` and `spaced_stalls`, with the checkers of `tb/rach_assertions.sv` bound into the RTL; a failing run that `signoff/pending` lists is reported as open; and each checker stopping a run on a forced fault |
 | `make power-up` | the reset-value run from random power-up states (24 seeds), with no report allowed |
 | `python3 scripts/hop_pattern.py` | regenerates `rtl/hop_pattern.sv`, the Gold-sequence table of the pilot index |
 | `make picture`, `make picture-routed` | the pictures of `doc/images/` |
