@@ -129,12 +129,16 @@ pins) and wrote the following report::
 The patched database reads -0.883 ns of setup and -0.613 ns of hold on
 estimates (137,116 cells, 2,196,741 um2, against R13's final revision at
 2,043,392 um2). Its first eco round started at 19:05 from -0.861 ns of
-setup and -0.646 ns of hold, and was still running when this record was
-written.
+setup and -0.646 ns of hold and ended at 20:47 after 6,144 s, having routed
+3,095 nets again with no violation and taken 67 chained repair buffers out.
+Its routed result, the second round's start, reads -3.456 ns of setup
+(TNS -130.3 ns) and -0.016 ns of hold, 137,388 cells and 2,200,818 um2, far
+from R13's -0.337 ns at the same point. The second round was running when
+this record was written.
 
 3. Not run
 ==========
 
-The base's DRC had not ended, and the final revision's eco rounds, GDS,
+The base's DRC had not ended, and the final revision's second and third eco rounds, GDS,
 sign-off and own checks had not run, when this record was written. No
 release check ran.

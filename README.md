@@ -35,7 +35,9 @@ electrical, clocks, LVS, routing, power, IR drop, gate-level simulation,
 bench, coverage and mutants. Its DRC had not ended. Its own checks pass the
 scan flush and the reset check and miss the `clk_core` insertion delay
 (2.536 ns against 2.5 ns) and the utilization (54.12% against 50%). The
-final revision of that commit was in its first eco round at this commit.
+final revision of that commit was in its second eco round at this commit,
+after a first round whose routed result reads -3.456 ns of setup (TNS
+-130.3 ns) and -0.016 ns of hold.
 Run R14 before it was stopped after the base's GDS (record "Run R14: whole
 make signoff of the port-defect repairs, stopped").
 
