@@ -1082,6 +1082,8 @@ class Case:
         tone = user & 15
         if symbol >= SLOT_SYMBOLS or tone >= SLOT_TONES:
             return
+        if not (self.config.enable >> carrier) & 1:
+            return
         for record in self.msg3:
             if record["carrier"] != carrier or record["done"]:
                 continue
@@ -2916,9 +2918,193 @@ def build_spaced_stalls():
     return stalls_case("spaced_stalls", 1616, *SPACED_STALLS)
 
 
+# Placement flag of the script: the bench expects the Msg3 from the edge of
+# the command's handshake
+PLACE_EXACT = 2
+
+# Cycles from the first beat of a burst to the first command's handshake
+# when four placements follow the burst's start at once, read from the bench
+MEET_DELAY = 0
+
+# Offset of each carrier's slot start from its command, in cycles, for the
+# four placements of each round. The Msg3 starts with that slot where the
+# offset is positive and with the next slot otherwise, and an offset of 0 may
+# go either way.
+MEET_ROUNDS = ((-1, 0, 1, 2), (-3, 1, 0, -1), (0, -1, 2, 1), (-2, 2, -1, 0))
+MEET_CANDIDATES = ({0: (8, 30), 1: (21, 3), 2: (33, 14), 3: (45, 27)},
+                   {0: (19, 41), 1: (6, 35), 2: (24, 2), 3: (12, 39)})
+MEET_SLOTS = 4
+MEET_SPACING = 640
+
+
+def placed_burst(parts, starts):
+    # One burst in which part i begins at beat starts[i], the beats between
+    # taken in turn from the parts already begun
+    positions = [0] * len(parts)
+    begun = []
+    merged = []
+    total = sum(len(part) for part in parts)
+    turn = 0
+    while len(merged) < total:
+        due = [i for i in range(len(parts)) if i not in begun and starts[i] == len(merged)]
+        live = [i for i in begun if positions[i] < len(parts[i])]
+        if due:
+            i = due[0]
+            begun.append(i)
+        elif live:
+            i = live[turn % len(live)]
+            turn += 1
+        else:
+            raise ValueError(f"burst has no beat for position {len(merged)}")
+        merged.append(parts[i][positions[i]])
+        positions[i] += 1
+    return merged
+
+
+def meeting_round(case, placements, offsets):
+    # Four placements back to back while every carrier sends slots in bursts.
+    # Carrier c's command comes 2c cycles after the first, so its slot start
+    # goes to the beat of the first burst that gives it the planned offset.
+    marks = [offset + 2 * c for c, offset in enumerate(offsets)]
+    lead = -MEET_DELAY - min(marks)
+    if lead < 0:
+        raise ValueError(f"{case.name}: offsets {offsets} need the commands ahead of the burst")
+    starts = [mark + MEET_DELAY + lead for mark in marks]
+    early = [c for c, offset in enumerate(offsets) if offset > 0]
+
+    first = len(case.ops)
+    records = {c: case.place(detection, user, MEET_SLOTS) for c, detection, user in placements if c in early}
+    parts = [case.msg3_slot_beats(records[c]) if c in early else case.idle_slot_beats(c) for c in range(CARRIERS)]
+    case.tones(placed_burst(parts, starts), PACE_BURST)
+    records.update({c: case.place(detection, user, MEET_SLOTS) for c, detection, user in placements
+                    if c not in early})
+
+    # Burst first, then the commands in carrier order, each expected by the
+    # bench from its own handshake (PLACE_EXACT)
+    ops = case.ops[first:]
+    del case.ops[first:]
+    places = {case.msg3[op[1]]["carrier"]: op for op in ops if op[0] == OP_PLACE}
+    case.ops += [op for op in ops if op[0] != OP_PLACE]
+    if lead:
+        case.op(OP_WAIT_CYCLES, lead)
+    case.ops += [(OP_PLACE, places[c][1], PLACE_EXACT, 0) for c in range(CARRIERS)]
+
+    for k in range(1, MEET_SLOTS + 1):
+        case.op(OP_WAIT_CYCLES, MEET_SPACING - (lead if k == 1 else 0))
+        parts = []
+        for c in range(CARRIERS):
+            slot = k if c in early else k - 1
+            parts.append(case.msg3_slot_beats(records[c]) if slot < MEET_SLOTS else case.idle_slot_beats(c))
+        case.tones(merge_slots(parts), PACE_BURST)
+    case.op(OP_WAIT_CYCLES, MEET_SPACING)
+    case.op(OP_WAIT_TONES)
+    for c in range(CARRIERS):
+        case.wait_msg3(records[c])
+
+
+def build_command_slot():
+    # Placements that meet a slot start of their carrier at the tone port in
+    # the cycle of the command, one cycle either side and further away
+    case = Case("command_slot", 1717)
+    config = Config(cells=TEST_CELLS, reps=(1, 1, 1, 1), demap_shift=13)
+    case.configure(config, clear_stats=True)
+    case.op(OP_RPT_READY, READY_HIGH)
+    case.op(OP_LLR_READY, READY_HIGH)
+    for round_index, offsets in enumerate(MEET_ROUNDS):
+        if round_index % 2 == 0:
+            candidates = MEET_CANDIDATES[round_index // 2]
+            users = {c: [make_user(case, c, k, int(case.rng.integers(-6000, 6000)),
+                                   int(case.rng.integers(-12000, 12000)), 5000 + 400 * i)
+                         for i, k in enumerate(candidates[c])] for c in range(CARRIERS)}
+            found = case.tones(interleave([case.occasion_beats(c, users[c], 2) for c in range(CARRIERS)]),
+                               PACE_BURST)
+            expect_candidates(case, found, [(c, k) for c in range(CARRIERS) for k in candidates[c]])
+            case.wait_detections()
+        i = round_index % 2
+        placements = [(c, find(case, found, c, candidates[c][i]), users[c][i]) for c in range(CARRIERS)]
+        meeting_round(case, placements, offsets)
+    case.op(OP_WAIT_QUIET, 1000)
+    case.op(OP_EXPECT_STATUS, 0)
+    case.op(OP_FIGURES, 0)
+    case.op(OP_LOOP_BOUND, 24)
+    case.end_phase()
+    return case
+
+
+# Carrier, slot spacing, Msg3 slots, and for each round the slots sent before
+# the carrier is disabled and the cycles of the active loads of CTRL from the
+# first slot start. Two slots are sent while the carrier is disabled.
+ENABLE_CARRIER = 2
+ENABLE_SPACING = 700
+ENABLE_SLOTS = 6
+ENABLE_ROUNDS = ((3, 1600, 3000), (5, 2950, 4350))
+ENABLE_CANDIDATES = (17, 40)
+
+# Cycles from the start of a write of CTRL to the load of the active
+# registers, and that write's and its commit's whole time, read from the bench
+ENABLE_COMMIT_DELAY = 141
+ENABLE_COMMIT_TIME = 374
+
+
+def build_enable_gap():
+    # A Msg3 whose carrier is disabled for 1,400 cycles while its slots go on
+    # arriving. Ingest drops the two slots sent meanwhile, so the slots that
+    # it keeps form the whole Msg3 that the model demodulates. The bench's
+    # own capture at the tone port takes the dropped slots, so the LLR values
+    # are left unchecked from the first slot after the gap.
+    case = Case("enable_gap", 1818)
+    config = Config(cells=TEST_CELLS, reps=(1, 1, 1, 1), demap_shift=13)
+    disabled = replace(config, enable=config.enable & ~(1 << ENABLE_CARRIER))
+    case.configure(config, clear_stats=True)
+    case.op(OP_RPT_READY, READY_HIGH)
+    case.op(OP_LLR_READY, READY_HIGH)
+    users = [make_user(case, ENABLE_CARRIER, k, int(case.rng.integers(-6000, 6000)),
+                       int(case.rng.integers(-12000, 12000)), 5000 + 400 * i)
+             for i, k in enumerate(ENABLE_CANDIDATES)]
+    found = case.tones(case.occasion_beats(ENABLE_CARRIER, users, 2), PACE_BURST)
+    expect_candidates(case, found, [(ENABLE_CARRIER, k) for k in ENABLE_CANDIDATES])
+    case.wait_detections()
+
+    for (kept, disable, enable), user, candidate in zip(ENABLE_ROUNDS, users, ENABLE_CANDIDATES):
+        record = case.place(find(case, found, ENABLE_CARRIER, candidate), user, ENABLE_SLOTS)
+        case.op(OP_LLR_UNDEFINED, record, kept)
+
+        # Slots and commits in time order. A commit holds the script for its
+        # whole time, which the next wait leaves out.
+        events = [(k * ENABLE_SPACING, "slot", k) for k in range(ENABLE_SLOTS + 2)]
+        events += [(disable - ENABLE_COMMIT_DELAY, "commit", disabled.enable),
+                   (enable - ENABLE_COMMIT_DELAY, "commit", config.enable)]
+        now = 0
+        for time, kind, value in sorted(events):
+            if time < now:
+                raise ValueError(f"{case.name}: event at cycle {time} falls inside a commit")
+            if time > now:
+                case.op(OP_WAIT_CYCLES, time - now)
+                now = time
+            if kind == "commit":
+                case.ring_write(REG_CTRL, value)
+                case.op(OP_COMMIT)
+                now += ENABLE_COMMIT_TIME
+            elif kept <= value < kept + 2:
+                case.model_reset_config(disabled)
+                case.tones(case.idle_slot_beats(ENABLE_CARRIER), PACE_BURST)
+                case.model_reset_config(config)
+            else:
+                case.tones(case.msg3_slot_beats(record), PACE_BURST)
+        case.op(OP_WAIT_CYCLES, ENABLE_SPACING)
+        case.op(OP_WAIT_TONES)
+        case.wait_msg3(record)
+
+    case.op(OP_WAIT_QUIET, 1000)
+    case.op(OP_EXPECT_STATUS, 0)
+    case.op(OP_LOOP_BOUND, 24)
+    case.end_phase()
+    return case
+
+
 # The assertion bench's own cases, which the sign-off's bench does not run
 BUILDERS += (build_long_stall, build_short_stall, build_stall_loop, build_short_stall_loop,
-              build_two_stalls, build_spaced_stalls)
+              build_two_stalls, build_spaced_stalls, build_command_slot, build_enable_gap)
 
 
 if __name__ == "__main__":

@@ -456,7 +456,7 @@ module rach_tb;
     end
   endtask
 
-  task automatic op_place(input int index);
+  task automatic op_place(input int index, input bit exact);
     int detection;
     int slots;
     int id;
@@ -471,7 +471,12 @@ module rach_tb;
     tag = scoreboard.det_tag[detection];
     carrier = 2'(scoreboard.det_carrier(detection));
     id = commands.enqueue({2'd1, carrier, tag, 6'(slots - 1), 11'h0, 5'(scoreboard.msg3_first_slot(index))});
-    wait_until_accepted(id);
+
+    // The polling loop sees the handshake a cycle late, which would miss a
+    // slot start in the next cycle. An exact placement is expected from the
+    // handshake's own edge.
+    if (exact) wait (commands.accepted >= id);
+    else wait_until_accepted(id);
     scoreboard.expect_msg3(index, detection, tag);
   endtask
 
@@ -605,7 +610,7 @@ module rach_tb;
           end
         end
 
-        OP_PLACE: op_place(a);
+        OP_PLACE: op_place(a, b[1]);
 
         OP_COMMAND: op_command(a, b, c);
 
