@@ -437,9 +437,11 @@ $(ASSERT_BENCH): $(DESIGN_JSON) $(RTL) $(BENCH_FILES) $(ASSERT_FILES)
 # after one stall shorter than a slot at slot starts 700 cycles apart. The
 # two-stall runs hold two stalls shorter than a slot at slot starts 700 cycles
 # apart, outside the stall sum of the specification, and 1,300 cycles apart,
-# at its limit.
+# at its limit. The command-slot run places Msg3s that meet a slot start of
+# their carrier in the cycle of the command and close to it, and the
+# enable-gap run disables a carrier in the middle of its Msg3.
 ASSERT_EXTRA  := +test=long_stall +test=short_stall +test=stall_loop +test=short_stall_loop \
-                 +test=two_stalls +test=spaced_stalls
+                 +test=two_stalls +test=spaced_stalls +test=command_slot +test=enable_gap
 
 assertions: $(ASSERT_BENCH)
 	@{ python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))'; \
@@ -479,6 +481,7 @@ ASSERT_CASES := queue_count:queue.over \
                 pack_overflow:packer.takes.a.value \
                 run_switch:switches.inside.a.run \
                 rejoin_collision:meets.a.derotated.tone \
+                ingest_beat:which.is.not.the.port.beat \
                 loop_max:while.the.longest.loop
 
 assertion-cases: $(ASSERT_BENCH)

@@ -1145,7 +1145,9 @@ beats of four carriers interleaved one by one and mixed at random, and the
 short_stall_loop run after one stall shorter than a slot at slot starts 700
 cycles apart. The assertion bench also measures every slot's loop itself at
 the tone port and the derotator output and holds LOOP_MAX to the longest of
-them in every run.
+them in every run. It counts only the beats that ingest takes, and where a
+command meets symbol 0, tone 0 of its carrier in one cycle it follows the slot
+with which the context starts the Msg3 (Sorrel-RACH Interface, section 10).
 
 The loop filter and phase stages are kept to about 60% of the clock period in
 the base revision, so that the final revision can add its rate term without an

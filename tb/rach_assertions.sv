@@ -548,12 +548,22 @@ module loop_measure_check #(
   input logic        tone_tready,
   input logic [15:0] tone_tuser,
 
+  input logic        cmd_valid,
+  input logic        cmd_ready,
+  input logic [1:0]  cmd_carrier,
+
+  input logic        m3_valid,
+  input logic [1:0]  m3_carrier,
+  input logic [2:0]  m3_symbol,
+  input logic [3:0]  m3_tone,
+
   input logic        ctx_arm_valid,
   input logic [1:0]  ctx_arm_carrier,
   input logic        ctx_start_valid,
   input logic [1:0]  ctx_start_carrier,
   input logic [6:0]  ctx_start_slots,
   input logic [3:0]  ctx_busy,
+  input logic [3:0]  ctx_armed,
 
   input logic        dr_valid,
   input logic [1:0]  dr_carrier,
@@ -567,13 +577,23 @@ module loop_measure_check #(
   longint cycle = 0;
   bit     armed = 1'b0;
 
-  // Port beats of the Msg3 channel, judged two cycles late like ingest, so
-  // that an arm in between still takes the beat
+  // Port beats of the Msg3 channel, judged two cycles late in the cycle in
+  // which ingest takes or drops them, so that an arm in between still takes
+  // the beat and a dropped beat counts for nothing
   logic [1:0]       beat_valid;
   logic [1:0][1:0]  beat_carrier;
   logic [1:0][2:0]  beat_symbol;
   logic [1:0][3:0]  beat_tone;
   longint           beat_cycle [2];
+  bit               taken;
+
+  // A slot start accepted in the cycle of its carrier's command may start
+  // the Msg3 or not. The checker starts it and, a cycle later, follows the
+  // context's choice.
+  longint command_cycle [4];
+  longint placed        [4];
+  bit     either        [4];
+  longint either_cycle  [4];
 
   bit     waiting     [4];
   bit     running     [4];
@@ -606,6 +626,8 @@ module loop_measure_check #(
       for (int c = 0; c < 4; c++) begin
         waiting[c] = 1'b0;
         running[c] = 1'b0;
+        either[c]  = 1'b0;
+        command_cycle[c] = 0;
         pilot_cycle[c].delete();
         pilot_alone[c].delete();
       end
@@ -619,22 +641,52 @@ module loop_measure_check #(
       if (ctx_arm_valid) begin
         waiting[ctx_arm_carrier] = 1'b1;
         running[ctx_arm_carrier] = 1'b0;
+        either[ctx_arm_carrier]  = 1'b0;
+        placed[ctx_arm_carrier]  = command_cycle[ctx_arm_carrier];
         pilot_cycle[ctx_arm_carrier].delete();
         pilot_alone[ctx_arm_carrier].delete();
       end
+      if (cmd_valid && cmd_ready) command_cycle[cmd_carrier] = cycle;
       if (ctx_start_valid) slots[ctx_start_carrier] = int'(ctx_start_slots);
       for (int c = 0; c < 4; c++) begin
         if (!ctx_busy[c] && !(ctx_arm_valid && ctx_arm_carrier == 2'(c))) running[c] = 1'b0;
       end
 
-      // Slot start and last pilot tone at the port
-      if (beat_valid[1]) begin
+      // Context's choice on a slot start that met its command
+      for (int c = 0; c < 4; c++) begin
+        if (either[c] && cycle > either_cycle[c]) begin
+          either[c] = 1'b0;
+          $display("note: carrier %0d command and slot start in cycle %0d, the Msg3 starts with %s", c,
+                   placed[c], ctx_armed[c] ? "the next slot" : "that slot");
+          if (ctx_armed[c]) begin
+            waiting[c] = 1'b1;
+            running[c] = 1'b0;
+            pilot_cycle[c].delete();
+            pilot_alone[c].delete();
+          end
+        end
+      end
+
+      // Ingest's take or drop of the judged beat
+      taken = beat_valid[1] && m3_valid;
+      if (armed && m3_valid && !(taken && beat_carrier[1] == m3_carrier && beat_symbol[1] == m3_symbol
+                                 && beat_tone[1] == m3_tone)) begin
+        $error("ingest takes carrier %0d symbol %0d tone %0d, which is not the port beat of two cycles before",
+               m3_carrier, m3_symbol, m3_tone);
+      end
+
+      // Slot start and last pilot tone at the port, of the beats that ingest takes
+      if (taken) begin
         automatic int c = int'(beat_carrier[1]);
-        if (waiting[c] && beat_symbol[1] == 3'd0 && beat_tone[1] == 4'd0) begin
+        if (waiting[c] && beat_symbol[1] == 3'd0 && beat_tone[1] == 4'd0 && beat_cycle[1] >= placed[c]) begin
           waiting[c] = 1'b0;
           running[c] = 1'b1;
           pilots[c]  = 0;
           firsts[c]  = 0;
+          if (beat_cycle[1] == placed[c]) begin
+            either[c]       = 1'b1;
+            either_cycle[c] = cycle;
+          end
         end
         if (running[c] && beat_symbol[1] == 3'd3 && beat_tone[1] == 4'd11 && pilots[c] < slots[c]) begin
           automatic int size = pilot_cycle[c].size();
@@ -819,12 +871,20 @@ bind rach_top loop_measure_check loop_check (
   .tone_tvalid       (tone_tvalid),
   .tone_tready       (tone_tready),
   .tone_tuser        (tone_tuser),
+  .cmd_valid         (cmd_valid),
+  .cmd_ready         (cmd_ready),
+  .cmd_carrier       (cmd_data[29:28]),
+  .m3_valid          (m3_valid),
+  .m3_carrier        (m3_carrier),
+  .m3_symbol         (m3_symbol),
+  .m3_tone           (m3_tone),
   .ctx_arm_valid     (msg3.ctx_arm_valid),
   .ctx_arm_carrier   (msg3.ctx_arm_carrier),
   .ctx_start_valid   (msg3.ctx_start_valid),
   .ctx_start_carrier (msg3.ctx_start_carrier),
   .ctx_start_slots   (msg3.ctx_start_slots),
   .ctx_busy          (msg3.ctx_busy),
+  .ctx_armed         (msg3.ctx_armed),
   .dr_valid          (msg3.dr_valid),
   .dr_carrier        (msg3.dr_carrier),
   .dr_slot           (msg3.dr_slot),

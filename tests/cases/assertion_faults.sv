@@ -206,6 +206,14 @@ module assertion_faults;
         release rach_tb.dut.msg3.first_hold.rejoin_pipe[4];
       end
 
+      // A Msg3 beat of ingest that differs from the port beat behind it
+      "ingest_beat": begin
+        do hold_cycle(); while (!(rach_tb.dut.m3_valid && rach_tb.dut.m3_symbol == 3'd1 && rach_tb.dut.m3_tone == 4'd5));
+        force rach_tb.dut.m3_tone = 4'd6;
+        hold_cycle();
+        release rach_tb.dut.m3_tone;
+      end
+
       // The register held above every loop once a slot has been measured
       "loop_max": begin
         do hold_cycle(); while (rach_tb.dut.loop_max == 16'd0);
