@@ -111,6 +111,8 @@ module corr_ctrl #(
 
   assign quiet_next = !((queue_count != 0 && !head_waits) || req_valid || run || done_count != 0);
 
+  assign bank_idle = pre_quiet;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pre_phase <= 1'b0;
@@ -273,7 +275,6 @@ module corr_ctrl #(
       pass_done       <= 1'b0;
       any_hit         <= 1'b0;
       pass_busy       <= 1'b0;
-      bank_idle       <= 1'b1;
       release_carrier <= '0;
       est_push        <= 1'b0;
       estimator_held  <= '0;
@@ -295,7 +296,6 @@ module corr_ctrl #(
 
       // A pass waiting for the estimator is neither busy nor counted
       pass_busy <= !quiet_next;
-      bank_idle <= quiet_next;
 
       // Every pass releases its carrier at the port. A last pass with
       // detections hands them to the estimator, which holds the carrier's

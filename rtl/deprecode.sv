@@ -123,64 +123,58 @@ module deprecode (
   // Row, term and load of the next tone, kept ready from the position count
   logic [2:0]         coming_row;
   logic [1:0]         coming_term;
+  logic               coming_term_high;
   logic               coming_load;
+
+  // The term (-k) mod 4 has the position's low bit
+  assign coming_term = {coming_term_high, position[0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      coming_row  <= 3'b001;
-      coming_term <= 2'd0;
-      coming_load <= 1'b1;
+      coming_row       <= 3'b001;
+      coming_term_high <= 1'b0;
+      coming_load      <= 1'b1;
     end else if (v_valid) begin
-      coming_row  <= row_of(position_next);
-      coming_term <= 2'(-position_next);
-      coming_load <= position_next < 4'd3;
+      coming_row       <= row_of(position_next);
+      coming_term_high <= position_next[1] ^ position_next[0];
+      coming_load      <= position_next < 4'd3;
     end
   end
 
   // Every select of an accumulation cycle, row and column one-hot, is a
   // register loaded the cycle before, since the tone's valid comes a cycle
-  // ahead of its value. The reads have selects of their own, which are zero
-  // for the first tone of a row. A quarter q turns the tone by j^q, which swaps I and
-  // Q for odd q and negates I for q = 1 or 2 and Q for q = 2 or 3.
+  // ahead of its value. Columns c and c + 2 share one select, and the reads
+  // have selects of their own, which are zero for the first tone of a row.
+  // A quarter q turns the tone by j^q, which swaps I and Q for odd q and
+  // negates I for q = 1 or 2 and Q for q = 2 or 3. Both halves swap alike.
   logic [2:0]         active_row;
   logic [1:0]         active_term;
   logic               active_load;
-  logic [2:0][1:0]    low_select;
-  logic [2:0][1:0]    high_select;
-  logic [2:0][1:0]    low_read;
-  logic [2:0][1:0]    high_read;
-  logic               low_swap;
+  logic [2:0][1:0]    sum_select;
+  logic [2:0][1:0]    sum_read;
   logic               low_negate_i;
   logic               low_negate_q;
-  logic               high_swap;
+  logic               swap;
   logic               high_negate_i;
   logic               high_negate_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      low_select  <= '0;
-      high_select <= '0;
-      low_read    <= '0;
-      high_read   <= '0;
+      sum_select <= '0;
+      sum_read   <= '0;
     end else if (z_valid) begin
       for (int r = 0; r < 3; r++) begin
-        low_select[r]  <= {1'b0, coming_row[r]};
-        high_select[r] <= {1'b0, coming_row[r]};
-        low_read[r]    <= {1'b0, coming_row[r] && !coming_load};
-        high_read[r]   <= {1'b0, coming_row[r] && !coming_load};
+        sum_select[r] <= {1'b0, coming_row[r]};
+        sum_read[r]   <= {1'b0, coming_row[r] && !coming_load};
       end
     end else if (v_valid) begin
       for (int r = 0; r < 3; r++) begin
-        low_select[r]  <= {active_row[r], 1'b0};
-        high_select[r] <= {active_row[r], 1'b0};
-        low_read[r]    <= {active_row[r] && !active_load, 1'b0};
-        high_read[r]   <= {active_row[r] && !active_load, 1'b0};
+        sum_select[r] <= {active_row[r], 1'b0};
+        sum_read[r]   <= {active_row[r] && !active_load, 1'b0};
       end
     end else begin
-      low_select  <= '0;
-      high_select <= '0;
-      low_read    <= '0;
-      high_read   <= '0;
+      sum_select <= '0;
+      sum_read   <= '0;
     end
   end
 
@@ -189,17 +183,15 @@ module deprecode (
       active_row    <= coming_row;
       active_term   <= coming_term;
       active_load   <= coming_load;
-      low_swap      <= 1'b0;
       low_negate_i  <= 1'b0;
       low_negate_q  <= 1'b0;
-      high_swap     <= 1'b0;
+      swap          <= 1'b0;
       high_negate_i <= coming_term[0];
       high_negate_q <= coming_term[0];
     end else if (v_valid) begin
-      low_swap      <= active_term[0];
       low_negate_i  <= active_term[0] ^ active_term[1];
       low_negate_q  <= active_term[1];
-      high_swap     <= active_term[0];
+      swap          <= active_term[0];
       high_negate_i <= active_term[1];
       high_negate_q <= active_term[1] ^ active_term[0];
     end
@@ -211,10 +203,10 @@ module deprecode (
   logic signed [13:0] high_operand_i;
   logic signed [13:0] high_operand_q;
 
-  assign low_operand_i  = 14'(low_swap ? v_q : v_i) ^ {14{low_negate_i}};
-  assign low_operand_q  = 14'(low_swap ? v_i : v_q) ^ {14{low_negate_q}};
-  assign high_operand_i = 14'(high_swap ? v_q : v_i) ^ {14{high_negate_i}};
-  assign high_operand_q = 14'(high_swap ? v_i : v_q) ^ {14{high_negate_q}};
+  assign low_operand_i  = 14'(swap ? v_q : v_i) ^ {14{low_negate_i}};
+  assign low_operand_q  = 14'(swap ? v_i : v_q) ^ {14{low_negate_q}};
+  assign high_operand_i = 14'(swap ? v_q : v_i) ^ {14{high_negate_i}};
+  assign high_operand_q = 14'(swap ? v_i : v_q) ^ {14{high_negate_q}};
 
   // Sums of the selected row, or zero for the row's first tone
   logic signed [13:0] low_base_i;
@@ -229,11 +221,11 @@ module deprecode (
     high_base_q = '0;
     for (int r = 0; r < 3; r++) begin
       for (int c = 0; c < 2; c++) begin
-        if (low_read[r][c]) begin
+        if (sum_read[r][c]) begin
           low_base_i = low_base_i | sum_i[r][c];
           low_base_q = low_base_q | sum_q[r][c];
         end
-        if (high_read[r][c]) begin
+        if (sum_read[r][c]) begin
           high_base_i = high_base_i | sum_i[r][c + 2];
           high_base_q = high_base_q | sum_q[r][c + 2];
         end
@@ -254,11 +246,11 @@ module deprecode (
   always_ff @(posedge clk) begin
     for (int r = 0; r < 3; r++) begin
       for (int c = 0; c < 2; c++) begin
-        if (low_select[r][c]) begin
+        if (sum_select[r][c]) begin
           sum_i[r][c] <= low_i;
           sum_q[r][c] <= low_q;
         end
-        if (high_select[r][c]) begin
+        if (sum_select[r][c]) begin
           sum_i[r][c + 2] <= high_i;
           sum_q[r][c + 2] <= high_q;
         end

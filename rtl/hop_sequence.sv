@@ -11,6 +11,7 @@ module hop_sequence (
   input  logic            start_valid,
   input  logic            advance_valid,
   input  logic [1:0]      carrier,
+  input  logic [1:0]      start_carrier,
 
   output logic [3:0][3:0] hop_next
 );
@@ -60,7 +61,6 @@ module hop_sequence (
   // Registered, so the beat's stall logic sees no extra load
   logic [3:0] start_pulse;
   logic [3:0] advance_pulse;
-  logic [1:0] start_carrier;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -70,10 +70,6 @@ module hop_sequence (
       start_pulse   <= start_valid ? 4'(1) << carrier : 4'd0;
       advance_pulse <= advance_valid ? 4'(1) << carrier : 4'd0;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    start_carrier <= carrier;
   end
 
   // --------------------------------------------------------------------------

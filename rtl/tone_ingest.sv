@@ -249,7 +249,8 @@ module tone_ingest (
     end
   end
 
-  // Offset f(t) of the next repetition, TS 36.211 section 10.1.6.1
+  // Offset f(t) of the next repetition, TS 36.211 section 10.1.6.1. The
+  // strobes take the carrier registered for the same beat in m3_carrier.
   hop_sequence hops (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -257,6 +258,7 @@ module tone_ingest (
     .start_valid   (prach_takes && !stall && occasion_start),
     .advance_valid (repetition_request),
     .carrier       (carrier),
+    .start_carrier (m3_carrier),
     .hop_next      (hop_next)
   );
 
