@@ -64,6 +64,11 @@ G1     2026-12-27  178fc45      global route        +0.045     0.0          +0.0
 G2     2026-12-27  6e5da23      eco round 1         -1.384     -65.4        +0.025  0         0 (3)     2,089,461 (2)
 R14    2026-12-27  575d5dc      GDS                 -0.968     -27.5        +0.061  0         0 (3)     2,092,504 (2)
 R15    2026-12-27  d2582c7      GDS, sign-off       +0.068     0.0          +0.062  0         0 (3)     2,097,396 (2)
+G4     2026-12-27  6793e66      global route        -0.001     -0.001       +0.085  0         n/a       2,163,086 (2)
+K1     2026-12-27  13b6e4d      RTL check           n/a        n/a          n/a     n/a       n/a       n/a
+K2     2026-12-27  13b6e4d (4)  RTL check           n/a        n/a          n/a     n/a       n/a       n/a
+K3     2026-12-27  34af11e      RTL check           n/a        n/a          n/a     n/a       n/a       n/a
+K4     2026-12-27  34af11e      RTL check (final)   n/a        n/a          n/a     n/a       n/a       n/a
 =====  ==========  ===========  ==================  =========  ===========  ======  ========  ========  ===============
 
 (1) Synthesized area with the seven SRAMs. (2) Placed standard-cell area, no
@@ -109,6 +114,8 @@ Each run has its record, named here by its title:
 - R14: "Run R14: whole make signoff of the port-defect repairs, stopped"
 - R15: "Run R15: whole make signoff of the port-defect repairs, base not
   signed off"
+- G4 and K1 to K4: "Runs G4 and K1 to K4: global route of main and the RTL
+  check"
 
 RL1 is the sign-off's release check on R10's build, and D1 equals R10's
 databases. F3's figures are its final stage's; its sign-off read -5.685 ns of
@@ -184,3 +191,7 @@ slack check.
 R15's figures are the base's final report with ``scan_en`` at 0; its
 sign-off failed the RTL check, and its DRC had not ended when it was
 recorded.
+G4 took main's RTL of 6793e66 to global routing. K1 to K4 ran the
+sign-off's RTL check alone on placed or scanned netlists standing in for the
+final database; K2's synthesis kept every register by an attribute that no
+commit holds, to confirm that merged registers caused K1's failure.
