@@ -42,7 +42,10 @@ module combiner (
   // opens each group, so tones on their way are never missed. Every group
   // waits for the flag, which lags the issue by two cycles, and at least two
   // tones go between group openings, so the count stays within SPACE + 4.
-  // A threshold of 4 keeps the rate at one tone per two cycles.
+  // The flag leaves out a tone that starts now, because its second read
+  // follows in the next cycle, before the group that the flag opens is
+  // counted. The group then reaches the queue as the last counted tone
+  // leaves, which keeps the rate at one tone per two cycles.
   localparam int SPACE       = 4;
   localparam int DEPTH       = SPACE + 4;
   localparam int POINTER     = $clog2(DEPTH);
@@ -118,7 +121,7 @@ module combiner (
       queue_filled <= (queue_count_next != 5'd0);
       credit_open  <= (credit_count_next != 5'd0);
       second       <= start;
-      dr_space     <= (issued_count_next <= 5'(SPACE));
+      dr_space     <= (issued_count_next - {4'd0, start} <= 5'(SPACE));
     end
   end
 

@@ -28,6 +28,7 @@ module demod_seq (
   output logic [1:0]  rd_sel,
   output logic [8:0]  rd_addr,
   input  logic        rd_grant,
+  input  logic [2:0]  rd_pending,
   input  logic [63:0] rd_data,
 
   output logic        tone_valid,
@@ -134,8 +135,12 @@ module demod_seq (
   // Slot being read is the last of the Msg3
   logic [3:0] reading_last;
 
+  // Ingest already in a later slot than the reader
+  logic [3:0] reader_behind;
+
   for (genvar c = 0; c < 4; c++) begin : last_slot
     assign reading_last[c] = final_known[c] && (read_slot[c] + 7'd1 == loops[c]);
+    assign reader_behind[c] = write_done[c] || (write_slot[c] != read_slot[c]);
   end
 
   function automatic logic [1:0] index_after(input logic [1:0] index);
@@ -264,14 +269,15 @@ module demod_seq (
       after_tone   = read_tone[run_carrier];
     end
 
-    // Contexts whose next run may start. A run is not started on the buffer
-    // that ingest writes now, because ingest tends to stay on one buffer for a
-    // symbol and would hold the run's first read.
+    // Contexts whose next run may start. A run is not started on a buffer
+    // that holds writes, which may be words of its own symbol, nor on the
+    // buffer that is read and written now, whose write joins the held ones
+    // only in the next cycle.
     for (int c = 0; c < 4; c++) begin
       start_sel[c] = (read_symbol[c] < 3'd3) ? buffer_early[c][read_index[c]] : buffer_late[c][read_index[c]];
       ready[c] = running[c] && (loops[c] != read_slot[c]) && !(issued && (request_carrier == 2'(c))) &&
-                 !(event_valid && (event_buf == start_sel[c])) &&
-                 written(2'(c), read_symbol[c], 4'd11);
+                 !(event_valid && rd_valid && (event_buf == start_sel[c]) && (rd_sel == start_sel[c])) &&
+                 !rd_pending[start_sel[c]] && written(2'(c), read_symbol[c], 4'd11);
     end
 
     // First data tone in the cycle after its loop result, with the reader
@@ -324,9 +330,8 @@ module demod_seq (
     end
   end
 
-  // The request is chosen afresh every cycle. A refused run start may so give
-  // way to another carrier, and an open run takes up again from its carrier's
-  // read position after a first tone has gone ahead of it.
+  // The request is chosen afresh every cycle, so an open run takes up again
+  // from its carrier's read position after a first tone has gone ahead of it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_valid  <= 1'b0;
@@ -341,8 +346,14 @@ module demod_seq (
         run_active  <= request_tone != 4'd11;
         run_carrier <= request_carrier;
       end
+      // A carrier keeps the turn for the runs of its slot, so the carriers
+      // stand at different halves and a burst of ingest writes into one
+      // buffer leaves runs in another. While ingest is still in the reader's
+      // slot the turn passes on after symbol 0 as well, so every reader is
+      // past tone 1 when the next loop results come.
       if (issued && request_start) begin
-        round_robin <= request_carrier + 2'd1;
+        round_robin <= (((request_symbol == 3'd0) && !reader_behind[request_carrier]) || (request_symbol == 3'd5)) ?
+                       request_carrier + 2'd1 : request_carrier;
       end
     end
   end

@@ -1,5 +1,5 @@
 // ============================================================================
-// pay_port.sv    Payload buffer port, ingest writes before reads
+// pay_port.sv    Payload buffer port, reads before held ingest writes
 // ============================================================================
 
 module pay_port (
@@ -15,6 +15,7 @@ module pay_port (
   input  logic [1:0]  rd_sel,
   input  logic [8:0]  rd_addr,
   output logic        rd_grant,
+  output logic [2:0]  rd_pending,
   output logic [63:0] rd_data,
 
   output logic        pay_buf0_en,
@@ -35,13 +36,14 @@ module pay_port (
 );
 
   // ---------------------------------------------------------------------------
-  // Request arbitration
+  // Ingest writes
   // ---------------------------------------------------------------------------
 
   // Ingest writes are registered here first, because ingest sits across the
-  // band, and the read grant then depends on local flops only. A write reaches
-  // its buffer one cycle after the ingest event, still ahead of any read of
-  // the word, since the sequencer takes the events a cycle late as well.
+  // band, and the read grant then depends on local flops only. A write that
+  // is not held reaches its buffer one cycle after the ingest event, still
+  // ahead of any read of the word, since the sequencer takes the events a
+  // cycle late as well.
   logic        write_valid;
   logic [1:0]  write_sel;
   logic [8:0]  write_addr;
@@ -61,28 +63,110 @@ module pay_port (
     write_data  <= pay_wdata;
   end
 
-  logic [2:0] write_hit;
-  logic [2:0] read_hit;
+  // ---------------------------------------------------------------------------
+  // Held writes
+  // ---------------------------------------------------------------------------
 
-  assign rd_grant = rd_valid && !(write_valid && (write_sel == rd_sel));
+  // A read takes its buffer ahead of ingest, and a write that meets it waits
+  // in the hold queue until its buffer is free. A run starts only on a buffer
+  // with no held write, and its words are all written by then, so no read
+  // ever needs a held word. Only writes that meet a read of the open run
+  // enter the queue, which therefore never holds more than one run of 12.
+  localparam int HOLD        = 12;
+  localparam int POINTER     = $clog2(HOLD);
+  localparam int ENTRY_WIDTH = 75;
 
-  for (genvar k = 0; k < 3; k++) begin : select
-    assign write_hit[k] = write_valid && (write_sel == 2'(k));
-    assign read_hit[k]  = rd_valid && (rd_sel == 2'(k)) && !write_hit[k];
+  logic [ENTRY_WIDTH-1:0] hold [HOLD];
+  logic [POINTER-1:0]     hold_in;
+  logic [HOLD-1:0]        hold_out;
+  logic [3:0]             hold_count;
+  logic [2:0][3:0]        buffer_count;
+  logic                   hold_full;
+  logic [ENTRY_WIDTH-1:0] head;
+  logic [1:0]             head_sel;
+  logic [8:0]             head_addr;
+  logic [63:0]            head_data;
+  logic [2:0]             read_hit;
+  logic                   write_direct;
+  logic                   write_held;
+  logic                   head_write;
+
+  assign hold_full = hold_count == 4'(HOLD);
+
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < HOLD; i++) begin
+      head = head | (hold[i] & {ENTRY_WIDTH{hold_out[i]}});
+    end
   end
 
-  assign pay_buf0_en    = write_hit[0] || read_hit[0];
-  assign pay_buf0_we    = write_hit[0];
-  assign pay_buf0_addr  = write_hit[0] ? write_addr : rd_addr;
-  assign pay_buf0_wdata = write_data;
-  assign pay_buf1_en    = write_hit[1] || read_hit[1];
-  assign pay_buf1_we    = write_hit[1];
-  assign pay_buf1_addr  = write_hit[1] ? write_addr : rd_addr;
-  assign pay_buf1_wdata = write_data;
-  assign pay_buf2_en    = write_hit[2] || read_hit[2];
-  assign pay_buf2_we    = write_hit[2];
-  assign pay_buf2_addr  = write_hit[2] ? write_addr : rd_addr;
-  assign pay_buf2_wdata = write_data;
+  assign {head_sel, head_addr, head_data} = head;
+
+  // A full queue that cannot pass its oldest write on gives the buffer back
+  // to ingest
+  assign rd_grant = rd_valid && !(hold_full && write_valid && (write_sel == rd_sel) && (head_sel == rd_sel));
+
+  for (genvar k = 0; k < 3; k++) begin : select
+    assign read_hit[k]   = rd_grant && (rd_sel == 2'(k));
+    assign rd_pending[k] = buffer_count[k] != 4'd0;
+  end
+
+  // A new write goes first when its buffer is free, then the oldest held one
+  assign write_direct = write_valid && !read_hit[write_sel];
+  assign write_held   = write_valid && read_hit[write_sel];
+  assign head_write   = (hold_count != 4'd0) && !read_hit[head_sel] && !(write_direct && (write_sel == head_sel));
+
+  always_ff @(posedge clk) begin
+    if (write_held) begin
+      hold[hold_in] <= {write_sel, write_addr, write_data};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_in      <= '0;
+      hold_out     <= HOLD'(1);
+      hold_count   <= '0;
+      buffer_count <= '0;
+    end else begin
+      if (write_held) begin
+        hold_in <= (hold_in == POINTER'(HOLD - 1)) ? '0 : hold_in + 1'b1;
+      end
+      if (head_write) begin
+        hold_out <= {hold_out[HOLD-2:0], hold_out[HOLD-1]};
+      end
+      hold_count <= hold_count + {3'd0, write_held} - {3'd0, head_write};
+      for (int k = 0; k < 3; k++) begin
+        buffer_count[k] <= buffer_count[k] + {3'd0, write_held && (write_sel == 2'(k))}
+                                           - {3'd0, head_write && (head_sel == 2'(k))};
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Buffer requests
+  // ---------------------------------------------------------------------------
+
+  logic [2:0] direct_hit;
+  logic [2:0] head_hit;
+
+  for (genvar k = 0; k < 3; k++) begin : request
+    assign direct_hit[k] = write_direct && (write_sel == 2'(k));
+    assign head_hit[k]   = head_write && (head_sel == 2'(k));
+  end
+
+  assign pay_buf0_en    = direct_hit[0] || head_hit[0] || read_hit[0];
+  assign pay_buf0_we    = direct_hit[0] || head_hit[0];
+  assign pay_buf0_addr  = direct_hit[0] ? write_addr : (head_hit[0] ? head_addr : rd_addr);
+  assign pay_buf0_wdata = direct_hit[0] ? write_data : head_data;
+  assign pay_buf1_en    = direct_hit[1] || head_hit[1] || read_hit[1];
+  assign pay_buf1_we    = direct_hit[1] || head_hit[1];
+  assign pay_buf1_addr  = direct_hit[1] ? write_addr : (head_hit[1] ? head_addr : rd_addr);
+  assign pay_buf1_wdata = direct_hit[1] ? write_data : head_data;
+  assign pay_buf2_en    = direct_hit[2] || head_hit[2] || read_hit[2];
+  assign pay_buf2_we    = direct_hit[2] || head_hit[2];
+  assign pay_buf2_addr  = direct_hit[2] ? write_addr : (head_hit[2] ? head_addr : rd_addr);
+  assign pay_buf2_wdata = direct_hit[2] ? write_data : head_data;
 
   // ---------------------------------------------------------------------------
   // Read data, three cycles after the grant

@@ -49,6 +49,35 @@ module combiner_queue_check #(
 endmodule
 
 // ============================================================================
+// Payload reads
+// ============================================================================
+
+// A read is never refused, since the writes that it meets wait in the hold
+// queue, which one run of 12 reads cannot fill
+module payload_read_check (
+  input logic       clk,
+  input logic       rst_n,
+  input logic       rd_valid,
+  input logic       rd_grant,
+  input logic [1:0] rd_sel,
+  input logic [3:0] hold_count
+);
+
+  bit armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) armed <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (armed && rst_n && rd_valid && !rd_grant) begin
+      $error("payload read of buffer %0d refused with %0d writes held", rd_sel, hold_count);
+    end
+  end
+
+endmodule
+
+// ============================================================================
 // Candidate update inputs
 // ============================================================================
 
@@ -719,6 +748,15 @@ bind combiner combiner_queue_check #(
   .second       (second),
   .queue_count  (queue_count),
   .issued_count (issued_count)
+);
+
+bind pay_port payload_read_check read_check (
+  .clk        (clk),
+  .rst_n      (rst_n),
+  .rd_valid   (rd_valid),
+  .rd_grant   (rd_grant),
+  .rd_sel     (rd_sel),
+  .hold_count (hold_count)
 );
 
 bind cand_update cand_update_check #(

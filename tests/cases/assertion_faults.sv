@@ -207,6 +207,13 @@ module assertion_faults;
       end
 
       // The register held above every loop once a slot has been measured
+      "read_refused": begin
+        do hold_cycle(); while (!rach_tb.dut.msg3.payload_port.rd_valid);
+        force rach_tb.dut.msg3.payload_port.rd_grant = 1'b0;
+        hold_cycle();
+        release rach_tb.dut.msg3.payload_port.rd_grant;
+      end
+
       "loop_max": begin
         do hold_cycle(); while (rach_tb.dut.loop_max == 16'd0);
         force rach_tb.dut.loop_max = 16'hffff;
