@@ -436,10 +436,15 @@ $(ASSERT_BENCH): $(DESIGN_JSON) $(RTL) $(BENCH_FILES) $(ASSERT_FILES)
 # a slot, with the beats of four carriers mixed, and the short-stall-loop run
 # after one stall shorter than a slot at slot starts 700 cycles apart. The
 # two-stall runs hold two stalls shorter than a slot at slot starts 700 cycles
-# apart, outside the stall sum of the specification, and 1,300 cycles apart,
-# at its limit.
+# apart, 560 ready cycles between them, and 1,300 cycles apart. The recover
+# run holds two stalls of 546 and 477 cycles, 15,590 cycles apart, at slot
+# starts 700 cycles apart with the carriers' beats mixed, and its draws
+# repeat it at random stalls of 370 to 580 cycles. The recovery-pace runs
+# hold two stalls of 10 cycles less than a slot, separated by the recovery
+# time, at slot starts 700 and 640 cycles apart.
 ASSERT_EXTRA  := +test=long_stall +test=short_stall +test=stall_loop +test=short_stall_loop \
-                 +test=two_stalls +test=spaced_stalls
+                 +test=two_stalls +test=spaced_stalls +test=recover +test=recover_draws_1 \
+                 +test=recover_draws_2 +test=recover_draws_3 +test=recover_pace +test=recover_close
 
 assertions: $(ASSERT_BENCH)
 	@{ python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))'; \
@@ -479,7 +484,8 @@ ASSERT_CASES := queue_count:queue.over \
                 pack_overflow:packer.takes.a.value \
                 run_switch:switches.inside.a.run \
                 rejoin_collision:meets.a.derotated.tone \
-                loop_max:while.the.longest.loop
+                loop_max:while.the.longest.loop \
+                read_refused:payload.read.of.buffer
 
 assertion-cases: $(ASSERT_BENCH)
 	@status=0; \

@@ -2916,9 +2916,97 @@ def build_spaced_stalls():
     return stalls_case("spaced_stalls", 1616, *SPACED_STALLS)
 
 
+# Recovery after a stall. Four carriers send 40-slot Msg3s with each slot's
+# beats in one burst, the carriers mixed at random, and the LLR port stalls
+# twice, each time for less than a slot: first from about 200 cycles after the
+# fourth slot starts, then again after the given ready time.
+RECOVER_SLOTS = 40
+RECOVER = (700, 200, 546, 15590, 477)
+RECOVER_DRAWS = 3
+RECOVER_DRAW_SLOTS = 36
+RECOVER_PACE = (700, 200, 690, 16 * 700, 690)
+RECOVER_CLOSE = (640, 200, 630, 16 * 640, 630)
+
+
+def recover_round(case, slots, spacing, start, first, ready, second):
+    users = {c: make_user(case, c, int(case.rng.integers(0, 48)), int(case.rng.integers(-6000, 6000)),
+                          int(case.rng.integers(-12000, 12000)), 5000 + 300 * c) for c in range(CARRIERS)}
+    found = case.tones(interleave([case.occasion_beats(c, [users[c]], 2) for c in range(CARRIERS)]), PACE_BURST)
+    expect_candidates(case, found, [(c, users[c].candidate) for c in range(CARRIERS)])
+    case.wait_detections()
+
+    case.op(OP_LLR_READY, READY_HIGH)
+    records = [case.place(find(case, found, c, users[c].candidate), users[c], slots) for c in range(CARRIERS)]
+    events = []
+    for slot in range(slots):
+        parts = [case.msg3_slot_beats(record) for record in records]
+        events.append((slot * spacing, shuffle_streams(parts, case.rng)))
+    stall = 3 * spacing + start
+    for begin, length in ((stall, first), (stall + first + ready, second)):
+        events += [(begin, (OP_LLR_READY, READY_LOW)), (begin + length, (OP_LLR_READY, READY_HIGH))]
+    case.timed(events)
+    case.op(OP_WAIT_CYCLES, spacing)
+    case.op(OP_WAIT_TONES)
+    for record in records:
+        case.wait_msg3(record)
+
+
+def recover_case(name, seed, slots, rounds):
+    case = Case(name, seed)
+    config = Config(cells=TEST_CELLS, reps=(1, 1, 1, 1), demap_shift=13)
+    case.configure(config, clear_stats=True)
+    case.op(OP_RPT_READY, READY_HIGH)
+    for spacing, start, first, ready, second in rounds(case):
+        recover_round(case, slots, spacing, start, first, ready, second)
+    case.op(OP_WAIT_QUIET, 1000)
+    case.op(OP_EXPECT_STATUS, 0)
+    case.end_phase()
+    return case
+
+
+def build_recover():
+    # Slot starts 700 cycles apart, stalls of 546 and 477 cycles 15,590 apart
+    return recover_case("recover", 1717, RECOVER_SLOTS, lambda case: [RECOVER])
+
+
+def recover_draws(name, seed):
+    # Three draws of 36-slot Msg3s at random stall starts and lengths of 370
+    # to 580 cycles
+    def rounds(case):
+        spacing, start, _, ready, _ = RECOVER
+        return [(spacing, start + int(case.rng.integers(-100, 101)), int(case.rng.integers(370, 581)), ready,
+                 int(case.rng.integers(370, 581))) for _ in range(RECOVER_DRAWS)]
+    return recover_case(name, seed, RECOVER_DRAW_SLOTS, rounds)
+
+
+def build_recover_draws_1():
+    return recover_draws("recover_draws_1", 1818)
+
+
+def build_recover_draws_2():
+    return recover_draws("recover_draws_2", 1819)
+
+
+def build_recover_draws_3():
+    return recover_draws("recover_draws_3", 1820)
+
+
+def build_recover_pace():
+    # Slot starts 700 cycles apart, two stalls of 10 cycles less than a slot
+    # separated by the recovery time of the LLR port
+    return recover_case("recover_pace", 1919, RECOVER_SLOTS, lambda case: [RECOVER_PACE])
+
+
+def build_recover_close():
+    # The same at slot starts 640 cycles apart
+    return recover_case("recover_close", 72, RECOVER_SLOTS, lambda case: [RECOVER_CLOSE])
+
+
 # The assertion bench's own cases, which the sign-off's bench does not run
 BUILDERS += (build_long_stall, build_short_stall, build_stall_loop, build_short_stall_loop,
-              build_two_stalls, build_spaced_stalls)
+              build_two_stalls, build_spaced_stalls, build_recover,
+              build_recover_draws_1, build_recover_draws_2, build_recover_draws_3, build_recover_pace,
+              build_recover_close)
 
 
 if __name__ == "__main__":
