@@ -182,15 +182,20 @@ carriers may interleave at any beat. A single stall of ``llr_tready`` loses no
 data while it is shorter than one slot of the stalled carrier at the tone port,
 with the slot starts of every carrier at least 640 cycles apart. The
 specification derives this when slot *n* + 3 of every carrier starts at least
-one slot plus 1,570 cycles after the last pilot tone of its slot *n*, which a
-steady pace of 1,570 cycles or more meets, and when the four carriers send
-every slot in one burst within 336 cycles of its start at a steady pace of 906
-cycles or more (Sorrel-RACH Specification, section 11.4). Between 640 and 906
-cycles it is measured, not derived. Stalls that follow each other lose no data while their sum, less the
-recovery between them that the same section allows, stays below one slot. No
-recovery is allowed at slot starts up to 1,248 cycles apart at four carriers,
-so at such a pace two stalls that add up to a slot or more are not covered
-while the slots keep coming. After a longer stall the LLR values of the slots in
+one slot plus 1,546 cycles after the last pilot tone of its slot *n*, which a
+steady pace of 1,546 cycles or more meets, and when the four carriers send
+every slot in one burst within 336 cycles of its start at a steady pace of 845
+cycles or more (Sorrel-RACH Specification, section 11.4). Between 640 and 845
+cycles it is measured, not derived.
+
+After the end of a stall, the next stall shorter than a slot again loses no data
+when it starts at least 16 slots of the stalled carrier later, with the slot
+starts of every carrier at least 700 cycles apart. The specification derives
+this recovery time from slot starts 1,035 cycles apart and measures it from 700
+cycles. Below 700 cycles no recovery time is given, and a second stall within
+16 slots can lose data.
+
+After a longer stall the LLR values of the slots in
 progress are undefined, but every slot of the Msg3 still sends its 18 beats,
 ``llr_tlast`` marks the last of them, and the end report follows it.
 

@@ -345,6 +345,22 @@ Msg3's own slot count modulo 3 (section 11.2). A region is written again by
 the same half of slot *n* + 3, so the words of slot *n* stay until slot
 *n* + 3 starts. Section 11.4 gives the stall of the LLR port that this allows.
 
+Ingest and the demodulator share the single port of each payload buffer. A
+demodulator read always takes its buffer. An ingest write that meets a read of
+its buffer waits in a hold queue of 12 entries (buffer, address and data), and
+the oldest held write goes to its buffer in the next cycle in which that buffer
+is neither read nor written by a new beat. Ingest is therefore never stalled. A
+run of the sequencer (section 11.3) starts only on a buffer that holds no write
+and that is not read and written in the cycle of its choice, so every word of
+its symbol is in the buffer when it starts, and only writes that meet the open
+run's reads enter the queue. The queue grows only when it is empty or when its
+oldest held write belongs to the buffer being read. Every held write has then
+met a read of the open run, which has at most 12 reads, so the queue never
+holds more than 12 writes. A full queue that could pass no write on would give
+the buffer back to ingest, which by this bound never happens. A write costs a run start that waits on its buffer
+at most one cycle, either the cycle in which it is written or, if it was held,
+the cycle in which it leaves the queue.
+
 The SRAM hold time on address and data is about 1 ns at the slow corner. Each
 macro clock pin is therefore tapped about 1 ns ahead of the leaves of its own
 wrapper registers (about 0.45 ns at the fast corner), which meets hold without
@@ -775,7 +791,16 @@ carrier is issued between them. The only exception is the first data tone of a
 slot (symbol 0, tone 0) taken on its loop result (section 12), which can be
 issued at any point, also inside another carrier's run. The run of its symbol
 then starts at tone 1. A run starts only when its whole symbol has been written
-into the payload buffer, so it never waits for ingest.
+into the payload buffer and its buffer holds no write (section 6), and its reads
+never wait for ingest.
+
+The carriers take turns by slot. A carrier keeps the turn for the runs of its
+slot, and it passes the turn on after symbol 0 as well while ingest is still in
+the slot that its reader reads, so that every reader is past tone 1 when the
+next loop results come (section 12). A carrier that holds the turn but cannot
+start gives way to the next carrier that can. The readers of the four carriers
+therefore stand in different halves, and a burst of ingest writes into one
+buffer leaves runs to start in another.
 
 An issued tone reaches the first-tone hold six cycles later (four phase stages
 and two derotation stages), and the combiner one cycle after that. The hold
@@ -789,13 +814,16 @@ Space in the combiner is counted in groups of four tones. The count grows by 4
 when the tone that opens a group is issued (tone 0, 4 or 8 of a run, or tone 1
 of a run whose tone 0 went ahead on its loop result) and falls by 1 as each
 tone leaves the queue. Every group waits for the combiner's space flag, which
-is set while at most 4 tones are counted and lags the issue by two cycles. A
-first tone on its loop result waits for nothing, and it is counted only when
-its group opens. At least two tones are issued between two group openings, so
+is set while at most 4 tones are counted besides a tone that enters the
+multiplier in that cycle, and lags the issue by two cycles. That tone leaves in
+the next cycle, before the group that the flag opens is counted. A first tone
+on its loop result waits for nothing, and it is counted only when its group
+opens. At least two tones are issued between two group openings, so
 the count that a group waits on already holds every earlier group. The count
 therefore never exceeds 4 + 4 = 8, and the queue holds 8 tones of 68 bits, the
-tone in the multiplier included. The threshold of 4 keeps the combiner at one
-tone every two cycles while ``llr_tready`` stays high. The bound holds for a
+tone in the multiplier included. A group opened by the flag reaches the queue
+as the last counted tone leaves it, so the threshold of 4 keeps the combiner at
+one tone every two cycles while ``llr_tready`` stays high. The bound holds for a
 stall of any length, so a stalled LLR port only stops the sequencer.
 
 A queued tone carries its carrier and slot index. The combiner reads
@@ -946,66 +974,63 @@ keeps its payload words and buffer records at least until slot *n* + 3 starts
 (section 6), and its estimate and phase entries until the last pilot tone and
 the loop result of slot *n* + 3 (section 11.2), so every tone of slot *n* must
 be issued before slot *n* + 3 starts. After such a stall the sequencer reads
-the waiting slots in order, and every carrier's run follows at most three runs
-of the other carriers, which takes at most 610 cycles for the six runs of slot
-*n* (576 for the 288 data tones of four carriers at two combiner cycles each,
-and 34 for the loop and the pipeline). A run also loses up to two cycles for
-every beat that ingest writes into the buffer that it reads or starts on, as
-counted below for stalls that follow each other. Those writes are beats of
-slots *n* + 1 and *n* + 2 that go to the two buffers of slot *n*'s halves. A
-carrier whose ingest slot count (section 6) agrees modulo 3 with that of slot
-*n*'s carrier writes at most 84 of them (slot *n* + 1's half B and slot *n* + 2's half A),
-any other carrier at most 132, so there are at most 480. The last tone of slot
-*n* is therefore issued no later than the length of the stall plus 1,570
-cycles (610 + 2 x 480) after the last pilot tone of slot *n*, and no data is
-lost when slot *n* + 3 starts at least one slot of the stalled carrier plus
-1,570 cycles after the last pilot tone of slot *n*.
+the waiting slots in order. The 288 data tones of slot *n* on four carriers
+take 576 cycles at two combiner cycles each, and the loop and the pipeline add
+34, which gives 610 cycles. A carrier that takes the turn while the others
+cannot start keeps it for its slot (section 11.3), which can put up to three
+slots *n* + 1 of other carriers, 432 cycles, ahead of the last tone of slot
+*n*. Reads never wait, and each beat that ingest writes into a buffer on which a
+run start waits costs that start at most one cycle (section 6). Those writes
+are beats of slots *n* + 1 and *n* + 2 that go to the two buffers of slot *n*'s
+halves. A carrier whose ingest slot count (section 6) agrees modulo 3 with that
+of slot *n*'s carrier writes at most 84 of them (slot *n* + 1's half B and slot
+*n* + 2's half A), any other carrier at most 132, so there are at most 480. A
+run start also waits one cycle when its buffer is read and written in the cycle
+of its choice, at most once for each of the 24 runs of slot *n*. The last tone
+of slot *n* is therefore issued no later than the length of the stall plus
+1,546 cycles (610 + 432 + 480 + 24) after the last pilot tone of slot *n*, and
+no data is lost when slot *n* + 3 starts at least one slot of the stalled
+carrier plus 1,546 cycles after the last pilot tone of slot *n*.
 
 With the slots of every carrier at a steady pace of *T* cycles and the last
 pilot tone of each slot *p* cycles after the slot starts, the condition is
-*p* + *T* + 1,570 <= 3 *T*, which holds for every *p* below *T* when *T* is at
-least 1,570. When the four carriers send each slot in one burst, with all its
+*p* + *T* + 1,546 <= 3 *T*, which holds for every *p* below *T* when *T* is at
+least 1,546. When the four carriers send each slot in one burst, with all its
 beats within 336 cycles of its start, the stall ends before cycle *p* of slot
 *n* + 1. Only the writes of that slot's later beats (at most 336 - *p*) and of
 slot *n* + 2 (at most 36 of each carrier whose ingest slot count agrees with
-that of slot *n*'s carrier and 84 of any other, 288 in all) can then follow it. The
-condition becomes *p* + *T* + 610 + 2 (336 - *p*) + 2 x 288 <= 3 *T*, or
-2 *T* >= 1,858 - *p*. A carrier's last pilot tone comes at least 47 cycles
-into a burst, so a pace of 906 cycles or more meets the stall limit. Between
-the 640 cycles that the demodulator needs to keep up and 906 cycles, this
-count does not establish the limit. The ``short_stall`` run of ``make
-assertions`` passes at 640, 700, 760 and 870 cycles, so the limit is measured
-there but not derived.
+that of slot *n*'s carrier and 84 of any other, 288 in all) can then follow it.
+The condition becomes *p* + *T* + 1,066 + (336 - *p*) + 288 <= 3 *T*, or
+*T* >= 845, so a pace of 845 cycles or more meets the stall limit for every
+*p*. Between the 640 cycles that the demodulator needs to keep up and 845
+cycles, this count does not establish the limit. The ``short_stall`` run of
+``make assertions`` passes at 640, 700, 760 and 870 cycles, so the limit is
+measured there but not derived.
 
-Stalls that follow each other add up while the sequencer is behind, because it
-catches up only with the cycles that the slots leave spare. A stall leaves it
-behind by at most the stall's length. While the port is ready, each slot of
-each of *N* carriers brings 144 cycles of combiner work (72 data tones at two
-cycles) and 84 beats. A beat holds the sequencer for at most two cycles. A
-read loses its grant in the cycle in which ingest writes its buffer, and a run
-start that is refused in that cycle is tried again only in the next one. A hold
-of the sequencer delays the combiner by at most as many cycles, so at a steady
-pace of *T* cycles the sequencer gains at least *T* - 312 *N* cycles per slot,
-or *T* - 1,248 at four carriers, and none is counted below that pace. With
-stall *k* of *s*\ :sub:`k` cycles following *g*\ :sub:`k` ready cycles, the
-backlog at its end is at most *E*\ :sub:`k` as follows.
-
-::
-
-    E(k) = max(0, E(k-1) - r g(k)) + s(k)      r = max(0, T - 312 N) / T
-
-*E* is 0 while no Msg3 is in progress. The sequencer then stands where a single
-stall of *E*\ :sub:`k` would leave a sequencer that had caught up, so stalls
-that follow each other lose no data when *E*\ :sub:`k` stays below one slot
-(*T*) at every stall and the pace meets the condition above. At slot starts
-up to 1,248 cycles apart at four carriers the limit of one slot therefore
-applies to the sum of all stalls while the slots keep coming. At 1,300 cycles,
-for example, two stalls of 690 cycles need at least 2,001 ready cycles between
-them (*E* = 690 - 80.04 + 690 = 1,299.96). At 700 cycles the same two stalls
-add up to 1,380 cycles at any distance, which the block does not promise. The
-sequencer is then still behind from the first stall when the second one comes,
-and the estimate of slot *n* + 3 can replace that of slot *n* before every tone
-of slot *n* has been combined.
+A stall leaves the sequencer behind by at most its own length of combiner
+work. A later stall shorter than a slot loses no data when the sequencer has
+caught up by the time it starts, and the recovery time is the ready time after
+the end of a stall that this takes. While the sequencer is behind, it keeps
+the combiner at one tone every two cycles, except for the 34 cycles of the
+loop and the pipeline per slot and the waits of run starts on a buffer that
+ingest writes. Counted as above, those waits take at most one cycle for each of
+the 336 beats of a slot of four carriers and one for each of its 24 runs, so
+the sequencer gains at least *T* - 970 cycles per slot at a steady pace of *T*
+cycles. A backlog of less than one slot (*T*) is then worked off within
+*T* / (*T* - 970) slots, which is at most 16 slots from *T* = 1,035 onwards.
+The recovery time of 16 slots of the stalled carrier that the Sorrel-RACH
+Interface, section 3, states is therefore derived from slot starts 1,035 cycles
+apart. Below that pace the count leaves no gain, because it charges every beat
+to a waiting run start, while the turns of section 11.3 leave runs in another
+buffer for most beats. From 700 to 1,035 cycles the recovery time is measured,
+not derived: the ``recover`` run (stalls of 546 and 477 cycles, 15,590 ready
+cycles apart), the three ``recover_draws`` runs (nine pairs of stalls of 370 to
+580 cycles) and the ``recover_pace`` run (two stalls of 690 cycles, 16 slots
+apart) lose no data at 700 cycles. At 640 cycles the combiner's spare time of
+64 cycles per slot can be taken by those waits, and the sequencer can then
+stay about a slot behind. The ``recover_close`` run (two stalls of 630 cycles,
+16 slots apart) loses data there, so no recovery time is stated below 700
+cycles.
 
 After a longer stall the LLRs of the slots in progress are undefined, because
 their payload words and then their channel estimates can be rewritten before
