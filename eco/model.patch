@@ -20,7 +20,7 @@ diff -ruN a/model/rach_model.py b/model/rach_model.py
          self.detector = Detector(config)
          self.beats = []
          self.segments = []
-@@ -1135,6 +1139,11 @@
+@@ -1137,6 +1141,11 @@
              raise ValueError(f"{self.name}: fixed-point LLR signs differ from the transmitted bits")
          record["fw_final"] = self.fw_bound(record, result)
          record["rescore"] = result.rescore
@@ -32,7 +32,7 @@ diff -ruN a/model/rach_model.py b/model/rach_model.py
  
      def fw_bound(self, record, result):
          # The final word is checked within FW_TOLERANCE, so the loop must keep every start error
-@@ -1161,7 +1170,8 @@
+@@ -1163,7 +1172,8 @@
              raise ValueError(f"{self.name}: final frequency word may move {worst} units")
          return result.fw_final
  
@@ -42,7 +42,7 @@ diff -ruN a/model/rach_model.py b/model/rach_model.py
          detection = self.detections[detection_index]["detection"]
          code = 0 if (detection.score16 >> 1) >= self.config.pilot_threshold else 1
          if code == 0 and detection.empty_class and any(word != (0, 0) for word in detection.words):
-@@ -1172,7 +1182,7 @@
+@@ -1174,7 +1184,7 @@
                        bits=bits, silent=silent, started=False, done=False, slots_seen=[], fw_final=0,
                        next_slot=0, mask_start=len(self.masks), pilot_threshold=self.config.pilot_threshold,
                        rescore=0, wrong_variants=wrong_variants, rate=self.placement_rate(), first_slot=first_slot,
@@ -51,7 +51,7 @@ diff -ruN a/model/rach_model.py b/model/rach_model.py
          self.msg3.append(record)
          for slot in range(slots if code == 0 else 0):
              self.masks.extend(slot_bits_order(bits[144 * slot:144 * (slot + 1)]))
-@@ -1292,6 +1302,13 @@
+@@ -1294,6 +1304,13 @@
              handle.write(header)
              handle.write(f"{len(self.msg3):042x}\n")
              for record in self.msg3:
@@ -65,7 +65,7 @@ diff -ruN a/model/rach_model.py b/model/rach_model.py
                  handle.write(f"{record['first_slot']:02x}{record['cell']:08x}{record['reference']:04x}{record['slots']:02x}{record['code']:02x}"
                               f"{to_unsigned16(record['fw_final']):04x}{record['pilot_threshold']:04x}"
                               f"{record['mask_start']:08x}{record['carrier']:02x}{record['rescore']:04x}"
-@@ -1387,18 +1404,27 @@
+@@ -1389,18 +1406,27 @@
      return head + pilots + tail
  
  
@@ -95,7 +95,7 @@ diff -ruN a/model/rach_model.py b/model/rach_model.py
      case.op(OP_RING_STATUS, REG_ID, 0, 2)
      case.op(OP_RING_STATUS, REG_COMMIT, 1, 2)
      case.op(OP_RING_STATUS, REG_CELL[3] + 1, 1, 2)
-@@ -2571,6 +2597,262 @@
+@@ -2573,6 +2599,262 @@
      return case
  
  # ------------------------------------------------------------------------------
@@ -358,7 +358,7 @@ diff -ruN a/model/rach_model.py b/model/rach_model.py
  # Rate tracking check
  # ------------------------------------------------------------------------------
  
-@@ -2713,6 +2995,8 @@
+@@ -2715,6 +2997,8 @@
  
  BUILDERS = (build_workload, build_reset_traffic, build_reset_short, build_reset_commit, build_reset_defaults,
              build_backpressure, build_hops, build_contexts, build_pilots, build_table, build_ranges)
@@ -367,7 +367,7 @@ diff -ruN a/model/rach_model.py b/model/rach_model.py
  
  
  def write_dmrs_table(folder, command):
-@@ -2728,15 +3012,18 @@
+@@ -2730,15 +3014,18 @@
      parser.add_argument("--out", default="tests/cases", help="folder for the case files")
      parser.add_argument("--only", nargs="*", help="case names to build")
      parser.add_argument("--check-rate", action="store_true", help="check the rate tracking loop and stop")

@@ -405,7 +405,7 @@ diff -ruN a/tb/rach_tb.sv b/tb/rach_tb.sv
      phase_start.push_back(0);
      for (int pc = 0; pc < MAX_OPS; pc++) begin
        if (script[pc][95:88] == OP_STOP) break;
-@@ -1197,19 +1213,103 @@
+@@ -1202,19 +1218,103 @@
      play_phase(3);
    endtask
  
@@ -513,7 +513,7 @@ diff -ruN a/tb/rach_tb.sv b/tb/rach_tb.sv
        default:          test_script_only();
      endcase
  
-@@ -1221,6 +1321,17 @@
+@@ -1226,6 +1326,17 @@
        if (scoreboard.end_queue[c].size() != 0) fail($sformatf("Msg3 of carrier %0d still open at the end", c));
      end
      if (!tones.idle() || !commands.idle()) fail("drivers still busy at the end");
