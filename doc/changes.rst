@@ -10,10 +10,23 @@ Changes since run R13
 =====================
 
 - The RTL of both revisions carries the repairs of the defects found at the
-  ports, and the bench checks each of them (README, status). Run R15 lays
-  out the RTL of commit d2582c7; the three-slot storage of slot estimates,
-  phase entries and buffer records came after it, and only CI has placed
-  it.
+  ports, and the bench checks each of them (README, status). Run R15 laid
+  out the RTL of commit d2582c7, before the three-slot storage of slot
+  estimates, phase entries and buffer records, and run R16 lays out main's
+  RTL of commit 494aabc.
+- Four groups of equal registers that synthesis merged into registers of
+  other names are kept once in the RTL (``corr_ctrl``'s ``bank_idle``,
+  ``hop_sequence``'s strobe carrier, the selects and swap of both halves of
+  ``deprecode``, and the low bit of its coming term), because the
+  sign-off's RTL check left the merged-away registers without a partner
+  and failed every register that they feed (runs R15 and K1 to K3).
+- Payload reads take their buffer ahead of ingest writes, which wait in a
+  hold queue of 12, and carriers keep the sequencer's turn for a slot, so
+  that the demodulator works off a stall's backlog from slot starts 700
+  cycles apart (``make assertions`` runs ``recover`` and ``recover_pace``).
+- The assertion bench's loop checker follows the slot with which a context
+  starts its Msg3 and counts only the beats that ingest takes (runs
+  ``command_slot`` and ``enable_gap``).
 - The base's eco rounds buffer, time the nets that they change on scaled
   estimates, keep the routers off Metal4 over the SRAMs and route again any
   wire that misses a pin, as the final revision's first two rounds do. In

@@ -17,36 +17,30 @@ routed database, in the same outline with the same pins.
 
 ## Status
 
-Main carries the repairs of ten defects found at the ports of `rach_top`,
-of two checks that were weaker than the specification, and of two defects
-found since (the two-slot storage and the LOOP_MAX register), on top of
-Release 1.0. The repairs change the RTL of both revisions.
+Main carries, on top of Release 1.0, the repairs of ten defects found at the
+ports of `rach_top`, of two checks that were weaker than the specification,
+and of the defects found since: the two-slot storage, the LOOP_MAX register,
+the demodulator that did not work off a stall's backlog, the loop checker
+that stopped legal simulations, and the registers that the sign-off's RTL
+check could not pair. The repairs change the RTL of both revisions.
 
-Run R15, the whole `make signoff` of commit d2582c7, laid out the base
-revision of the RTL that holds every repair but the last two (record "Run
-R15: whole make signoff of the port-defect repairs, base not signed off").
-Its sign-off **fails** the RTL check: 12 registers of the transform
-decoding (`msg3.decoding`) differ from the RTL in their next state, and 890
-registers of `corr_ctrl`, `tone_ingest` and their neighbours find no partner
-in the final netlist, so their fan-out is not proved. Every other item that
-had ended at this commit passed: slack 36 of 36 (the flow's final report
-reads +0.068 ns of func setup and +0.062 ns of hold with `scan_en` at 0),
-electrical, clocks, LVS, routing, power, IR drop, gate-level simulation,
-bench, coverage and mutants. Its DRC had not ended. Its own checks pass the
-scan flush and the reset check and miss the `clk_core` insertion delay
-(2.536 ns against 2.5 ns) and the utilization (54.12% against 50%). The
-final revision of that commit was in its second eco round at this commit,
-after a first round whose routed result reads -3.456 ns of setup (TNS
--130.3 ns) and -0.016 ns of hold.
-Run R14 before it was stopped after the base's GDS (record "Run R14: whole
-make signoff of the port-defect repairs, stopped").
+Run R16, the whole `make signoff THREADS=12 SIGNOFF_ARGS=--record` of commit
+494aabc, was started at 23:51 on 2026-12-27 on a clean clone with an empty
+build folder and lays out both revisions of main's RTL. It had not ended at this commit, so none of its figures are given here.
+**Neither revision of main is signed off**, and no new release is declared:
+**Release 1.0**, the flow and RTL of commit a68123b, remains the released
+pair, and the targets table gives its figures.
 
-Main's RTL adds the three-slot storage of slot estimates, phase entries and
-buffer records (commit 2f64b37) and the per-slot LOOP_MAX (commit 931b729),
-which have been placed only, by CI. **Neither revision of main is signed
-off**, and no new release is declared: **Release 1.0**, the flow and RTL of
-commit a68123b, remains the released pair, and the targets table gives its
-figures. The next whole run lays out main.
+Run R15, the whole run of commit d2582c7 (record "Run R15: whole make
+signoff of the port-defect repairs, base not signed off"), laid out the
+base revision of the RTL before the three-slot storage. Its sign-off failed
+only the RTL check (902 of 15,433 registers), and every other item that had
+ended passed, with the flow's final report at +0.068 ns of func setup and
++0.062 ns of hold. The RTL check was traced to four groups of equal
+registers that synthesis merged into registers of other names; with those
+registers kept once in the RTL, the check passes on the scanned netlists of
+both revisions (record "Runs G4 and K1 to K5: global route of main and the
+RTL check").
 
 The repairs are listed in the following table, each with the bench run
 that fails without it.
@@ -64,6 +58,9 @@ that fails without it.
 | An own checker stopped a legal simulation | it holds only within the stall limit | `long_stall` |
 | The func hand-off views left `scan_en` free | the views and the final report hold it at 0 | R15's final report reads +0.068 ns of func setup with it held |
 | LOOP_MAX counted from the carrier's latest last pilot tone, so that it read low after a stall | each slot is stamped on its own entry, indexed by the slot count modulo 3, and sampled at its own first data tone | `make assertions` (the loop check stops `backpressure`, `long_stall`, `short_stall` and `stall_loop` without it) |
+| After one stall of `llr_tready` shorter than a slot, at slot starts 700 cycles apart on four carriers, the demodulator never caught up, so a later stall shorter than a slot lost data | payload reads take their buffer ahead of ingest writes, which wait in a hold queue of 12 and are written when the buffer is free; the combiner's space flag no longer idles a cycle per group; a carrier keeps the sequencer's turn for a slot | `make assertions`: `recover`, `recover_draws_1` to `recover_draws_3`, `recover_pace`, `two_stalls` |
+| The assertion bench's loop checker stopped legal simulations (a command meeting its carrier's slot start, a carrier disabled in a Msg3) | it follows the slot with which the context starts the Msg3 and counts only the beats that ingest takes | `make assertions`: `command_slot`, `enable_gap` |
+| The sign-off's RTL check failed 902 registers in run R15 | four groups of equal registers that synthesis merged into registers of other names are kept once in the RTL | RTL check trials K1 to K5 on scanned netlists |
 
 The bench's loop figure now covers four carriers interleaved beat by beat,
 pilots back to back and random interleaving (24 cycles), and the shift
@@ -74,18 +71,20 @@ R15's final database outside the flow gives +0.493 ns from `scan_en` into
 chain 0.
 
 Main's own figures are given in the following table, from CI on commit
-13b6e4d (a clean clone with an empty HOME, 11.9 minutes, passed).
-Global routing has not run on main's RTL.
+494aabc (a clean clone with an empty HOME, 11.8 minutes, passed), unless a
+cell names a run.
 
 | Item | Figure |
 |---|---|
-| Sign-off's bench, coverage and mutants | bench 16 of 16; lines 99.90%, branches 99.16%; mutants 30 of 30, 18 of 20 in control logic |
+| Sign-off's bench, coverage and mutants | bench 16 of 16; coverage 3 of 3 items; mutants 2 of 2 items, with survivors 7 (the hold queue's full fallback in `pay_port`), 92 and 106 |
 | Loop and pass figures | loop 24 cycles, rep_cycles 384 at 1 lane |
-| `make assertions` | 15 of 18 runs pass, `short_stall` at slot starts 640, 700, 760 and 870 cycles apart and `spaced_stalls` included; `stall_loop` (LOOP_MAX 2,116), `short_stall_loop` (1,045) and `two_stalls` are open; 19 of 19 forced faults caught |
+| `make assertions` | 23 of 26 runs pass, `two_stalls`, `recover`, its three draws, `recover_pace`, `command_slot` and `enable_gap` included; `stall_loop` (LOOP_MAX 2,541), `short_stall_loop` (1,074) and `recover_close` are open; 21 of 21 forced faults caught |
+| `make power-up` | 24 of 24 seeds |
 | Final revision's bench | 16 of 16, on its rebased patches |
-| Synthesis | 101,020 cells (90,318 in Release 1.0) |
-| Placement | 55.84% of the core less the SRAMs, WNS -5.458 ns on estimates before the repair stages, in `msg3_ctx` from `end_ready[1]` to `rq_data[24]` (CI, 2 threads; -3.297 ns on eb99594) |
-| Global route | not run; on the RTL of 575d5dc: setup +0.045 ns, hold +0.095 ns, overflow 0, 131,198 cells (G1, R14 and R15) |
+| Synthesis | 105,978 cells (101,020 on 13b6e4d, before the hold queue; 90,318 in Release 1.0) |
+| Placement | 58.74% of the core less the SRAMs (CI, 2 threads; 55.84% before the hold queue) |
+| Global route | run G4 on the RTL of 6793e66, before the hold queue: setup -0.001 ns, hold +0.085 ns, overflow 0, 134,896 cells |
+| RTL check | passes on the scanned netlists of both revisions (runs K3 to K5); not yet run on a routed database of main |
 
 Release 1.0 stays as it was declared:
 
@@ -169,63 +168,43 @@ the same pins and limits.
 
 The open rows stand in `signoff/pending` with their figures and reasons.
 
-- The sign-off's RTL check fails on run R15's base (`rach:rtl`): 12
-  registers of `msg3.decoding` (`active_row`, `coming_load`,
-  `coming_term`, `high_read`, `high_select`, `coming_row`, `position`,
-  `tone_final`) differ from the RTL in their next state, 890 registers of
-  the RTL (the pass queue of `corr_ctrl`, the addend FIFO of `tone_ingest`
-  and others) are not matched with the final netlist, 161 registers of the
-  netlist have no partner (`detect.control.hush` among them), and 25 are
-  undecided. The bench passes on the final netlist (gate-level simulation
-  24 of 24) and equivalence with the synthesized netlist passes, so the
-  difference lies between the RTL and its synthesis as the check reads
-  them; it has not been traced. The layout and the RTL are of the same
-  commit. The check's list of points is the sign-off's `rtl/points.txt`.
-- Main's RTL is not signed off. Run R15 signed off the base revision of
-  commit d2582c7, which lacks the three-slot storage and the per-slot
-  LOOP_MAX, and its final revision had not ended its eco rounds at this
-  commit (its patch read -0.883 ns of setup and -0.613 ns of hold on
-  estimates, 137,116 cells and 2,196,741 um2). Main needs one more whole
-  run. The final revision's clock and utilization items further below are
-  Release 1.0's, and R15's base insertion delay reads 2.536 ns
-  (`clock_insertion`).
+- Main's RTL is not signed off. Run R16 lays out both revisions of commit
+  494aabc and had not ended at this commit. The final revision's clock and
+  utilization items further below are Release 1.0's, and R15's base
+  insertion delay reads 2.536 ns (`clock_insertion`).
 - The refinement loop exceeds 24 cycles after a stall of `llr_tready`,
   because a slot's data tones are derotated only when the sequencer reads
-  the slot, and the reader is then one or two slots behind. LOOP_MAX now
+  the slot, and the reader is then one or two slots behind. LOOP_MAX
   measures every slot's own loop, and the assertion bench holds it to its
   own measurement of every slot from the tone port to the derotator. Run
   `stall_loop` of `make assertions` (four carriers interleaved, stalls of
-  1,100, 900 and 2,500 cycles) reads 2,116 and run `short_stall_loop` (one
+  1,100, 900 and 2,500 cycles) reads 2,541 and run `short_stall_loop` (one
   stall of 690 cycles at slot starts 700 apart, every LLR right) reads
-  1,045, against 24; both are open in `signoff/pending`. The same
-  measurement reads loops of up to 5,316 cycles in the bench's
-  `backpressure` run, 990 in `short_stall` and 1,304 in `long_stall`, runs
-  that do not hold LOOP_MAX to the bound. The bench's loop figure of 24
-  comes from the workload, whose loop patterns have no stall, so it covers
-  no stall at all. Without its stalls, the `stall_loop` input reads 24 (a
-  run outside the bench). Meeting the bound under stalls needs the first
-  data tone of a slot derotated and held while the reader is behind, which
-  the design does not do.
-- Two stalls of `llr_tready`, each shorter than a slot, lose data when
-  they follow each other at close slot starts: run `two_stalls` of `make
-  assertions` (slot starts 700 cycles apart, two stalls of 690 cycles 560
-  ready cycles apart) stops the estimate checker ("combiner reads the
-  estimate of carrier 3 slot 6 for a tone of slot 3") and is open in
-  `signoff/pending` as `assertions_two_stalls`. Interface section 3 now
-  gives the one-slot limit for a single stall that finds the sequencer
-  caught up, and for stalls that follow each other the condition of
-  Specification 11.4, which this case breaks; run `spaced_stalls`, at that
-  condition's boundary (slot starts 1,300 cycles apart, 2,001 ready cycles
-  between two stalls of 690), passes with every LLR checked. The design is
-  not changed.
-- Base utilization 55.84% against 50% at placement in CI on 13b6e4d
-  (`base_utilization`): the repairs add 10,702 cells in the outline that the
-  freeze fixed; nothing is cut. Run R15's base, without the three-slot
-  storage and the LOOP_MAX repair, reads 54.12% in the own utilization
-  check. The
-  final revision's own check (54% within one point) will read its figure
-  from the next whole run; the drop adds about 4.9% of cells, so it is
-  expected above 55%.
+  1,074, against 24; both are open in `signoff/pending`. The turn that a
+  carrier keeps for a slot lengthened both (2,116 and 1,045 before). The
+  bench's loop figure of 24 comes from the workload, whose loop patterns
+  have no stall. Meeting the bound under stalls needs the first data tone
+  of a slot derotated and held while the reader is behind, which the
+  design does not do.
+- At slot starts 640 cycles apart the demodulator does not reliably work
+  off a stall's backlog: run `recover_close` of `make assertions` (two
+  stalls of 630 cycles, 16 slots apart, four carriers mixed at random)
+  stops the estimate checker ("combiner reads the estimate of carrier 0
+  slot 21 for a tone of slot 18") and is open as `assertions_recover_close`.
+  Interface section 3 states the recovery time of 16 slots from slot
+  starts 700 cycles apart, derived in Specification 11.4 from 1,035 cycles
+  and measured by `recover_pace` and the `recover` runs between 700 and
+  1,035. In draws outside the bench, 3 of 18 lost data at 640 with the
+  stalls 16 slots apart and 2 at 32 slots. A turn held for the whole slot
+  recovered every draw but lengthened the loop of the `pilots` run to 621
+  cycles, so it was not taken.
+- Base utilization 58.74% against 50% at placement in CI on 494aabc
+  (`base_utilization`): the repairs after RTL freeze add 15,660 cells
+  (105,978 synthesized against 90,318) in the outline that the freeze
+  fixed, the payload hold queue about 3,100 of them (a synthesis of
+  `pay_port` alone); nothing is cut. The final revision's own check (54%
+  within one point) will read its figure from R16; the drop adds about
+  4.9% of cells, so it is expected near 61%.
 
 - `clk_core` insertion delay of the base: 2.506 ns against 2.5 ns at the
   slow corner (R10, R11 and R12; R9 read 2.502 ns). The latest registers lie
@@ -512,6 +491,8 @@ RTL changes after the freeze, each with its reason:
 | 61d8f7f | every pass releases its carrier | the tone port stopped at a new occasion (bench run `contexts`) |
 | 931b729 | LOOP_MAX stamps each slot on its own entry and samples it at the slot's own first data tone | the register read low after a stall (`make assertions`, loop check) |
 | c8441c0 | two clock-gate enables reset to 1 | the gates' flops kept their power-up values (`make power-up`) |
+| 34af11e | `bank_idle` is `pre_quiet`, the hop strobes' carrier is `m3_carrier`, one set of `deprecode` selects and swap for both halves, the low bit of its coming term is the position's | synthesis merged these equal registers into registers of other names, which the RTL check left unpaired (runs R15, K1 to K3) |
+| 57d099e | payload reads before ingest writes, which wait in a hold queue of 12; the combiner's space flag; the sequencer's turn by slot | after a stall the demodulator did not work off its backlog at slot starts 700 cycles apart (`make assertions` runs `recover`, `recover_pace`, `two_stalls`) |
 
 The bench passes on every one of them, and coverage and mutants stay above
 their bars. The refinement loop reads 24 cycles in the workload, which runs
@@ -547,7 +528,7 @@ its Python module, Python 3, GNU make and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make route`, `make eco`, `make final gds views` | the rest of the flow: resize (with a buffer at each SRAM read-data pin and at each far-driven SRAM input), clock trees, repair, global and detailed routing, two eco rounds on extracted parasitics, fill and supply connections, extraction at three corners, GDS and hand-off views (LEF, Liberty, netlist, SPEF, SDC) |
 | `make signoff` | both revisions from a clean checkout to GDS, the own checks (scan flush, reset, utilization, clocks, and each of them on a bad input), and `signoff run` of each; the final revision's layout runs beside the base's sign-off, and its own sign-off goes to `build/signoff/rach_final`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make check-floorplan-case`, `make check-cases` | show the own checks failing on bad inputs |
-| `make assertions`, `make assertion-cases` | every run of the bench, and the runs `long_stall`, `short_stall`, `stall_loop`, `short_stall_loop`, `two_stalls` and `spaced_stalls`, with the checkers of `tb/rach_assertions.sv` bound into the RTL; a failing run that `signoff/pending` lists is reported as open; and each checker stopping a run on a forced fault |
+| `make assertions`, `make assertion-cases` | every run of the bench, and the runs `long_stall`, `short_stall`, `stall_loop`, `short_stall_loop`, `two_stalls`, `spaced_stalls`, `recover`, `recover_draws_1` to `recover_draws_3`, `recover_pace`, `recover_close`, `command_slot` and `enable_gap`, with the checkers of `tb/rach_assertions.sv` bound into the RTL; a failing run that `signoff/pending` lists is reported as open; and each checker stopping a run on a forced fault |
 | `make power-up` | the reset-value run from random power-up states (24 seeds), with no report allowed |
 | `python3 scripts/hop_pattern.py` | regenerates `rtl/hop_pattern.sv`, the Gold-sequence table of the pilot index |
 | `make picture`, `make picture-routed` | the pictures of `doc/images/` |
