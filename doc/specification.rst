@@ -1026,11 +1026,18 @@ buffer for most beats. From 700 to 1,035 cycles the recovery time is measured,
 not derived: the ``recover`` run (stalls of 546 and 477 cycles, 15,590 ready
 cycles apart), the three ``recover_draws`` runs (nine pairs of stalls of 370 to
 580 cycles) and the ``recover_pace`` run (two stalls of 690 cycles, 16 slots
-apart) lose no data at 700 cycles. At 640 cycles the combiner's spare time of
-64 cycles per slot can be taken by those waits, and the sequencer can then
-stay about a slot behind. The ``recover_close`` run (two stalls of 630 cycles,
-16 slots apart) loses data there, so no recovery time is stated below 700
-cycles.
+apart) lose no data at 700 cycles. At 640 cycles the combiner has 64 spare
+cycles per slot. Half A of slot *n* lies in the buffer that half B of slot
+*n* + 1 fills at the end of its burst (section 6), and with the four carriers
+in step that buffer then takes a beat in nearly every cycle. A held write
+leaves the queue only in a cycle in which its buffer takes no new beat, so a
+run of slot *n*'s half A that has met the burst leaves held writes that stay
+until the burst ends, and every reader that stands at half A of slot *n* waits
+for them. In the ``recover_close`` run (two stalls of 630 cycles, 16 slots
+apart) these waits take nearly all of the spare time while the sequencer is
+behind, and turn passing, run boundaries and the first tones on their loop
+results take almost none, so the sequencer stays one to two slots behind and
+the run loses data. No recovery time is therefore stated below 700 cycles.
 
 After a longer stall the LLRs of the slots in progress are undefined, because
 their payload words and then their channel estimates can be rewritten before
