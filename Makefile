@@ -490,7 +490,8 @@ ASSERT_CASES := queue_count:queue.over \
                 rejoin_collision:meets.a.derotated.tone \
                 ingest_beat:which.is.not.the.port.beat \
                 loop_max:while.the.longest.loop \
-                read_refused:payload.read.of.buffer
+                read_refused:payload.read.of.buffer \
+                hold_count:payload.hold.queue.holds
 
 assertion-cases: $(ASSERT_BENCH)
 	@status=0; \

@@ -77,6 +77,42 @@ module payload_read_check (
 
 endmodule
 
+// Occupancy of the hold queue, counted from the writes that enter and leave it
+module payload_hold_check #(
+  parameter int HOLD = 12
+) (
+  input logic       clk,
+  input logic       rst_n,
+  input logic       write_held,
+  input logic       head_write,
+  input logic [3:0] hold_count
+);
+
+  int  held = 0;
+  int  most = 0;
+  bit  armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) armed <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      held = 0;
+    end else if (armed) begin
+      held = held + int'(write_held) - int'(head_write);
+      if (held > most) begin
+        most = held;
+        $display("note: payload hold queue at %0d writes (%0t)", most, $time);
+      end
+      if (held > HOLD || int'(hold_count) > HOLD) begin
+        $error("payload hold queue holds %0d writes (count %0d), above %0d", held, hold_count, HOLD);
+      end
+    end
+  end
+
+endmodule
+
 // ============================================================================
 // Candidate update inputs
 // ============================================================================
@@ -568,7 +604,8 @@ endmodule
 // ============================================================================
 
 module loop_measure_check #(
-  parameter int LATENCY = 4
+  parameter int LATENCY = 4,
+  parameter int LIMIT   = 24
 ) (
   input logic        clk,
   input logic        rst_n,
@@ -752,6 +789,9 @@ module loop_measure_check #(
               longest_carrier = c;
               longest_slot    = firsts[c];
             end
+            if (loop > LIMIT) begin
+              $display("note: loop of carrier %0d slot %0d measured at %0d cycles (cycle %0d)", c, firsts[c], loop, cycle);
+            end
           end
           firsts[c]++;
         end
@@ -808,6 +848,16 @@ bind pay_port payload_read_check read_check (
   .rd_valid   (rd_valid),
   .rd_grant   (rd_grant),
   .rd_sel     (rd_sel),
+  .hold_count (hold_count)
+);
+
+bind pay_port payload_hold_check #(
+  .HOLD (HOLD)
+) hold_check (
+  .clk        (clk),
+  .rst_n      (rst_n),
+  .write_held (write_held),
+  .head_write (head_write),
   .hold_count (hold_count)
 );
 

@@ -214,7 +214,6 @@ module assertion_faults;
         release rach_tb.dut.m3_tone;
       end
 
-      // The register held above every loop once a slot has been measured
       "read_refused": begin
         do hold_cycle(); while (!rach_tb.dut.msg3.payload_port.rd_valid);
         force rach_tb.dut.msg3.payload_port.rd_grant = 1'b0;
@@ -222,6 +221,14 @@ module assertion_faults;
         release rach_tb.dut.msg3.payload_port.rd_grant;
       end
 
+      "hold_count": begin
+        do hold_cycle(); while (!rach_tb.dut.msg3.payload_port.rd_valid);
+        force rach_tb.dut.msg3.payload_port.hold_count = 4'd13;
+        hold_cycle();
+        release rach_tb.dut.msg3.payload_port.hold_count;
+      end
+
+      // The register held above every loop once a slot has been measured
       "loop_max": begin
         do hold_cycle(); while (rach_tb.dut.loop_max == 16'd0);
         force rach_tb.dut.loop_max = 16'hffff;
