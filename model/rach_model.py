@@ -3188,11 +3188,253 @@ def build_recover_close():
     return recover_case("recover_close", 72, RECOVER_SLOTS, lambda case: [RECOVER_CLOSE])
 
 
+# ------------------------------------------------------------------------------
+# Beat-exact timelines
+# ------------------------------------------------------------------------------
+
+# Slot starts of one carrier may come this close and no closer
+PAYLOAD_PACE = 640
+
+
+def beat_timeline(case, chunks, pace=PAYLOAD_PACE):
+    # Chunks of beats (cycle, beats) at one beat per cycle from their cycle.
+    # Chunks may not meet, and two runs of beats are at least two cycles
+    # apart, because the tone source idles a cycle between segments.
+    placed = {}
+    for cycle, beats in chunks:
+        for k, beat in enumerate(beats):
+            if cycle + k in placed:
+                raise ValueError(f"{case.name}: two beats in cycle {cycle + k}")
+            placed[cycle + k] = beat
+    cycles = sorted(placed)
+
+    starts = {}
+    for cycle in cycles:
+        user = placed[cycle][0]
+        carrier = (user >> 14) & 3
+        if (user >> 6) & 7 == 0 and user & 15 == 0:
+            if carrier in starts and cycle - starts[carrier] < pace:
+                raise ValueError(f"{case.name}: carrier {carrier} slot starts {cycle - starts[carrier]} cycles apart")
+            starts[carrier] = cycle
+
+    events = []
+    run = []
+    for index, cycle in enumerate(cycles):
+        run.append(placed[cycle])
+        following = cycles[index + 1] if index + 1 < len(cycles) else None
+        if following == cycle + 1:
+            continue
+        if following is not None and following == cycle + 2:
+            raise ValueError(f"{case.name}: runs of beats one cycle apart at cycle {cycle + 1}")
+        events.append((cycle + 1 - len(run) - cycles[0], run))
+        run = []
+    case.timed(events)
+
+
+def parts_of(beats):
+    # Symbols 0 to 2, the pilot, and symbols 4 to 6 of one slot
+    return beats[:36], beats[36:48], beats[48:]
+
+
+# Rounds of the close-pilots case. Each gives carrier C0 last pilot tones
+# 84 cycles apart (a late pilot, symbols 4 to 6, then the next slot's symbols 0
+# to 3 at once) while C2 and C3 have moved their ingest into the next slot and
+# so keep the turn for the runs of their slots, and C1 has just passed it on.
+# The gaps are idle cycles between the C1 pilot and the C2 group, the C2 and
+# C3 groups, and the C3 and C0 groups, and the roles map to carriers in turn.
+CLOSE_ROUNDS = (((0, 0, 0), (0, 1, 2, 3)),
+                ((0, 0, 12), (0, 1, 2, 3)),
+                ((0, 12, 0), (0, 1, 2, 3)),
+                ((0, 24, 0), (0, 1, 2, 3)),
+                ((0, 36, 0), (0, 1, 2, 3)),
+                ((6, 0, 24), (0, 1, 2, 3)),
+                ((0, 0, 0), (2, 3, 0, 1)),
+                ((0, 12, 0), (1, 2, 3, 0)))
+CLOSE_CANDIDATES = ({0: (8, 30, 19), 1: (21, 3, 41), 2: (33, 14, 6), 3: (45, 27, 12)},
+                    {0: (24, 2, 39), 1: (35, 17, 10), 2: (44, 28, 4), 3: (16, 38, 25)},
+                    {0: (11, 36, 1), 1: (26, 7, 46), 2: (20, 42, 9), 3: (3, 31, 18)})
+CLOSE_SLOTS = 4
+
+
+def close_round(case, placements, gaps, roles):
+    # Cycle 0 is the end of the C2 pilot. C0's slot 1 ends with its pilot at
+    # cycle 87 plus the gaps and goes on into slot 2 at once.
+    c0, c1, c2, c3 = roles
+    g1, g2, g3 = gaps
+    records = {c: case.place(detection, user, CLOSE_SLOTS) for c, detection, user in placements}
+    slots = {c: [parts_of(case.msg3_slot_beats(records[c])) for _ in range(CLOSE_SLOTS)] for c in range(CARRIERS)}
+
+    c2_pilot = -11 + g1
+    c3_pilot = c2_pilot + 49 + g2
+    c0_pilot = c3_pilot + 49 + g3
+    c0_next = c0_pilot + 48
+    chunks = []
+
+    # Slot 0 of every carrier in one burst, long before
+    first = merge_slots([head + pilot + tail for head, pilot, tail in (slots[c][0] for c in range(CARRIERS))])
+    chunks.append((-1800, first))
+
+    # Slot 1 heads, each at least a pace ahead of its carrier's slot 2 start
+    head_cycles = {c1: -700, c2: -640, c3: -580, c0: -520}
+    for c, cycle in head_cycles.items():
+        chunks.append((cycle, slots[c][1][0]))
+
+    # The window, one beat per cycle
+    chunks.append((c2_pilot - 12 - g1, slots[c1][1][1]))
+    chunks.append((c2_pilot, slots[c2][1][1] + slots[c2][1][2] + slots[c2][2][0][:1]))
+    chunks.append((c3_pilot, slots[c3][1][1] + slots[c3][1][2] + slots[c3][2][0][:1]))
+    chunks.append((c0_pilot, slots[c0][1][1] + slots[c0][1][2] + slots[c0][2][0] + slots[c0][2][1]
+                   + slots[c0][2][2]))
+    c1_tail = c0_next + 84
+    chunks.append((c1_tail, slots[c1][1][2]))
+
+    # The rest of slot 2 and slot 3, each a pace or more after its slot start
+    c1_start = head_cycles[c1] + PAYLOAD_PACE + 300
+    chunks.append((c1_tail + 100, slots[c2][2][0][1:] + slots[c2][2][1] + slots[c2][2][2]))
+    chunks.append((c1_tail + 200, slots[c3][2][0][1:] + slots[c3][2][1] + slots[c3][2][2]))
+    chunks.append((max(c1_start, c1_tail + 300), sum(slots[c1][2], [])))
+    third = [(c2, c2_pilot + 48 + PAYLOAD_PACE), (c3, c3_pilot + 48 + PAYLOAD_PACE + 90),
+             (c0, c0_next + PAYLOAD_PACE + 180), (c1, max(c1_start, c1_tail + 300) + PAYLOAD_PACE)]
+    for c, cycle in third:
+        chunks.append((cycle, sum(slots[c][3], [])))
+
+    beat_timeline(case, chunks)
+    case.op(OP_WAIT_CYCLES, PAYLOAD_PACE)
+    case.op(OP_WAIT_TONES)
+    for c in range(CARRIERS):
+        case.wait_msg3(records[c])
+    case.op(OP_FIGURES, 0)
+
+
+def build_close_pilots():
+    # Four Msg3s at one beat per cycle with llr_tready high and slot starts of
+    # every carrier at least 640 cycles apart, arranged so that one carrier's
+    # last pilot tones come 84 cycles apart while two others keep the
+    # sequencer's turn. Every loop must stay within the specification's 24
+    # cycles and every LLR must be right.
+    case = Case("close_pilots", 2121)
+    config = Config(cells=TEST_CELLS, reps=(1, 1, 1, 1), demap_shift=13)
+    case.configure(config, clear_stats=True)
+    case.op(OP_RPT_READY, READY_HIGH)
+    case.op(OP_LLR_READY, READY_HIGH)
+    per_occasion = len(CLOSE_CANDIDATES[0][0])
+    for round_index, (gaps, roles) in enumerate(CLOSE_ROUNDS):
+        i = round_index % per_occasion
+        if i == 0:
+            candidates = CLOSE_CANDIDATES[round_index // per_occasion]
+            users = {c: [make_user(case, c, k, int(case.rng.integers(-6000, 6000)),
+                                   int(case.rng.integers(-12000, 12000)), 5000 + 300 * n)
+                         for n, k in enumerate(candidates[c])] for c in range(CARRIERS)}
+            found = case.tones(interleave([case.occasion_beats(c, users[c], 2) for c in range(CARRIERS)]),
+                               PACE_BURST)
+            expect_candidates(case, found, [(c, k) for c in range(CARRIERS) for k in candidates[c]])
+            case.wait_detections()
+        placements = [(c, find(case, found, c, candidates[c][i]), users[c][i]) for c in range(CARRIERS)]
+        close_round(case, placements, gaps, roles)
+    case.op(OP_WAIT_QUIET, 1000)
+    case.op(OP_EXPECT_STATUS, 0)
+    case.op(OP_LOOP_BOUND, 24)
+    case.end_phase()
+    return case
+
+
+# Hold queue under loop results in consecutive cycles. Carrier R starts its
+# Msg3 a slot after the other three, so its half A shares a buffer with their
+# half B, and every beat that follows the pilots until R's symbols 4 to 6 is
+# written into the buffer that R's runs read. In the first slots R's pilot
+# comes first with LEAD of the others' head beats after it, then the others'
+# pilots beat by beat. In the later slots the four pilots go beat by beat
+# with R at the given position, so that the four last pilot tones and loop
+# results come in consecutive cycles.
+HOLD_LEADS = (0, 8, 16, 32)
+HOLD_POSITIONS = (0, 1, 2, 3)
+HOLD_CANDIDATES = {0: (5, 29, 17), 1: (18, 40, 2), 2: (31, 9, 45), 3: (44, 22, 33)}
+
+# Rounds with every carrier at the same slot count and each slot sent beat by
+# beat, at slot starts 700 cycles apart. One stall of llr_tready, 10 cycles
+# shorter than a slot, ends the given cycles after the last pilot tones of
+# slot 3, so that the readers are at the symbols 0 to 2 of slot 2 when slot
+# 3's loop results come, in the buffer that slot 3's symbols 4 to 6 are
+# written into.
+HOLD_SPACING = 700
+HOLD_SLOTS = 6
+HOLD_STALL_SLOT = 3
+HOLD_STALL_ENDS = (-12, 4)
+
+
+def hold_round(case, placements, late):
+    others = [c for c in range(CARRIERS) if c != late]
+    layouts = [("lead", lead) for lead in HOLD_LEADS] + [("position", position) for position in HOLD_POSITIONS]
+    slots = len(layouts) + 1
+    records = {c: case.place(detection, user, slots if c != late else slots - 1) for c, detection, user in placements}
+    events = []
+    for k in range(slots):
+        parts = {c: parts_of(case.msg3_slot_beats(records[c])) for c in others}
+        heads = interleave([parts[c][0] for c in others])
+        pilots = [parts[c][1] for c in others]
+        tails = interleave([parts[c][2] for c in others])
+        if k == 0:
+            events.append((0, heads + interleave(pilots) + tails))
+            continue
+        kind, value = layouts[k - 1]
+        head, pilot, tail = parts_of(case.msg3_slot_beats(records[late]))
+        if kind == "lead":
+            split = len(heads) - value
+            beats = head + heads[:split] + pilot + heads[split:] + interleave(pilots)
+        else:
+            beats = head + heads + interleave(pilots[:value] + [pilot] + pilots[value:])
+        events.append((k * PAYLOAD_PACE, beats + tails + tail))
+    case.timed(events)
+    case.op(OP_WAIT_CYCLES, PAYLOAD_PACE)
+    case.op(OP_WAIT_TONES)
+    for c in range(CARRIERS):
+        case.wait_msg3(records[c])
+
+
+def build_hold_queue():
+    # Loop results of four carriers in consecutive cycles while a run reads
+    # a buffer that ingest writes on every read. No payload read may be
+    # refused and the hold queue never holds more than 12 writes.
+    case = Case("hold_queue", 2222)
+    config = Config(cells=TEST_CELLS, reps=(1, 1, 1, 1), demap_shift=13)
+    case.configure(config, clear_stats=True)
+    case.op(OP_RPT_READY, READY_HIGH)
+    case.op(OP_LLR_READY, READY_HIGH)
+    users = {c: [make_user(case, c, k, int(case.rng.integers(-6000, 6000)), int(case.rng.integers(-12000, 12000)),
+                           4800 + 300 * n) for n, k in enumerate(HOLD_CANDIDATES[c])] for c in range(CARRIERS)}
+    found = case.tones(interleave([case.occasion_beats(c, users[c], 2) for c in range(CARRIERS)]), PACE_BURST)
+    expect_candidates(case, found, [(c, k) for c in range(CARRIERS) for k in HOLD_CANDIDATES[c]])
+    case.wait_detections()
+
+    placements = [(c, find(case, found, c, HOLD_CANDIDATES[c][0]), users[c][0]) for c in range(CARRIERS)]
+    hold_round(case, placements, 0)
+
+    for round_index, end in enumerate(HOLD_STALL_ENDS):
+        records = [case.place(find(case, found, c, HOLD_CANDIDATES[c][round_index + 1]), users[c][round_index + 1],
+                              HOLD_SLOTS) for c in range(CARRIERS)]
+        events = [(k * HOLD_SPACING, interleave([case.msg3_slot_beats(record) for record in records]))
+                  for k in range(HOLD_SLOTS)]
+        last_pilot = HOLD_STALL_SLOT * HOLD_SPACING + CARRIERS * 48 - 1
+        stall_end = last_pilot + end
+        events += [(stall_end - HOLD_SPACING + 10, (OP_LLR_READY, READY_LOW)), (stall_end, (OP_LLR_READY, READY_HIGH))]
+        case.timed(events)
+        case.op(OP_WAIT_CYCLES, HOLD_SPACING)
+        case.op(OP_WAIT_TONES)
+        for record in records:
+            case.wait_msg3(record)
+    case.op(OP_WAIT_QUIET, 1000)
+    case.op(OP_EXPECT_STATUS, 0)
+    case.op(OP_FIGURES, 0)
+    case.end_phase()
+    return case
+
+
 # The assertion bench's own cases, which the sign-off's bench does not run
 BUILDERS += (build_long_stall, build_short_stall, build_stall_loop, build_short_stall_loop,
               build_two_stalls, build_spaced_stalls, build_recover,
               build_recover_draws_1, build_recover_draws_2, build_recover_draws_3, build_recover_pace,
-              build_recover_close, build_command_slot, build_enable_gap)
+              build_recover_close, build_command_slot, build_enable_gap, build_close_pilots,
+              build_hold_queue)
 
 
 if __name__ == "__main__":
