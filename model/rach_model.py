@@ -3350,16 +3350,26 @@ HOLD_LEADS = (0, 8, 16, 32)
 HOLD_POSITIONS = (0, 1, 2, 3)
 HOLD_CANDIDATES = {0: (5, 29, 17), 1: (18, 40, 2), 2: (31, 9, 45), 3: (44, 22, 33)}
 
-# Rounds with every carrier at the same slot count and each slot sent beat by
-# beat, at slot starts 700 cycles apart. One stall of llr_tready, 10 cycles
-# shorter than a slot, ends the given cycles after the last pilot tones of
-# slot 3, so that the readers are at the symbols 0 to 2 of slot 2 when slot
-# 3's loop results come, in the buffer that slot 3's symbols 4 to 6 are
-# written into.
+# Rounds of four Msg3s started together, at slot starts 700 cycles apart.
+# One stall of llr_tready, 10 cycles shorter than a slot, ends the given
+# cycles after the last pilot tones of slot 3, so that the readers are at the
+# symbols 0 to 2 of slot 2 when slot 3's loop results come, in the buffer
+# that slot 3's symbols 4 to 6 are written into.
 HOLD_SPACING = 700
 HOLD_SLOTS = 6
 HOLD_STALL_SLOT = 3
 HOLD_STALL_ENDS = (-12, 4)
+
+
+def hold_slot(parts, late):
+    # One slot of four carriers with the heads and pilots beat by beat. The
+    # late carrier's ingest counts one slot less than the others', so its
+    # symbols 4 to 6 go to another buffer and follow the others' at the end.
+    others = [c for c in range(CARRIERS) if c != late]
+    heads = interleave([part[0] for part in parts])
+    pilots = interleave([part[1] for part in parts])
+    tails = interleave([parts[c][2] for c in others])
+    return heads + pilots + tails + parts[late][2]
 
 
 def hold_round(case, placements, late):
@@ -3412,7 +3422,7 @@ def build_hold_queue():
     for round_index, end in enumerate(HOLD_STALL_ENDS):
         records = [case.place(find(case, found, c, HOLD_CANDIDATES[c][round_index + 1]), users[c][round_index + 1],
                               HOLD_SLOTS) for c in range(CARRIERS)]
-        events = [(k * HOLD_SPACING, interleave([case.msg3_slot_beats(record) for record in records]))
+        events = [(k * HOLD_SPACING, hold_slot([parts_of(case.msg3_slot_beats(record)) for record in records], 0))
                   for k in range(HOLD_SLOTS)]
         last_pilot = HOLD_STALL_SLOT * HOLD_SPACING + CARRIERS * 48 - 1
         stall_end = last_pilot + end
