@@ -272,33 +272,32 @@ The open rows stand in `signoff/pending` with their figures and reasons.
 ## Weaknesses found and not yet mended
 
 - The stall limit of Interface section 3 rests on a worst-case count, not
-  a proof, and the count establishes it only where slot n + 3 starts at
-  least one slot plus 1,570 cycles after slot n's last pilot tone, or where
-  the four carriers send each slot in one burst at a steady pace of 906
-  cycles or more (Specification 11.4, counting two lost cycles for each
-  ingest write). Between 640 and 906 cycles the limit rests on the
-  `short_stall` run alone, which tries four spacings (640, 700, 760 and
-  870 cycles) with the stall 200 cycles into the fourth slot; no wider
-  sweep is committed.
-- At slot starts 700 cycles apart with four carriers in bursts, the
-  sequencer does not catch up after a stall of 500 cycles or more: a trace
-  outside the bench showed it settle at a fixed backlog, each slot ending
-  about 1,072 cycles later than before, so any later stall longer than
-  about 400 cycles loses data however far away it comes (two stalls of 690
-  cycles still failed 3,000 ready cycles apart). The condition of
-  Specification 11.4 for stalls that follow each other counts no recovery
-  at that pace, so it does not promise such cases, and run `two_stalls`
-  of `make assertions` shows one (open as `assertions_two_stalls`). The
-  condition is sufficient, not tight: pairs of stalls just under a slot
-  passed back to back at 800 to 1,300 cycles in runs outside the bench.
+  a proof, and Specification 11.4 says for which paces the count
+  establishes it and the recovery time after a stall. Below those paces
+  both rest on runs of `make assertions` (`short_stall` at 640, 700, 760
+  and 870 cycles, the `recover` runs at 700); no wider sweep is committed.
+- The payload hold queue fills to exactly 12 in 13 of the runs of `make
+  assertions`, so there is no margin above its bound, and its fallback for
+  a full queue (the read gives its buffer back to ingest) never acts in a
+  legal run: mutant 7, which removes it, survives, and the argument that
+  the queue never exceeds 12 is the review's (design review, section 3),
+  not a proof. A held write leaves the queue only in a cycle in which no
+  new beat takes its buffer, so a dense burst keeps a buffer closed to run
+  starts for up to about 190 cycles; at slot starts 640 cycles apart this
+  is what keeps the sequencer behind (`recover_close`).
+- Run `two_stalls` of `make assertions` (two stalls of 690 cycles, 560
+  ready cycles apart, at slot starts 700 apart) checks more than Interface
+  section 3 promises, which allows a second stall within the recovery time
+  to lose data; it passes on main with little margin (one carrier three
+  slots behind when slot 6 starts).
 - After a stall of a slot or more, the estimate checker of `make
   assertions` leaves that carrier alone until its Msg3 ends, which is
   looser than the specification's "slots in progress".
 - The random power-up start runs only in `make power-up`, not in the
-  sign-off's bench. The sign-off's bench takes at most 12 runs, so
-  `long_stall`, `short_stall`, `stall_loop`, `short_stall_loop`,
-  `two_stalls` and `spaced_stalls` run only in `make assertions`, and the new
-  checks of the repairs are phases of existing runs.
+  sign-off's bench. The sign-off's bench takes at most 12 runs, so the
+  stall, recovery, loop-checker and hold-queue runs run only in `make
+  assertions`, not in the gate-level simulation, and the new checks of the
+  repairs are phases of existing runs.
 - The index of a Msg3's first pilot relies on `msg3_ctx` and `refine`
   taking four cycles from the arm to the first pilot setup, which only a
   checker of `make assertions` guards; `dmrs_index` runs on the ungated
