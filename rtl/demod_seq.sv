@@ -138,9 +138,17 @@ module demod_seq (
   // Ingest already in a later slot than the reader
   logic [3:0] reader_behind;
 
+  // Reader in the slot of the latest loop result
+  logic [3:0] reader_level;
+
+  // First data tone gone ahead on its loop result, tone 1 not yet issued
+  logic [3:0] first_waiting;
+
   for (genvar c = 0; c < 4; c++) begin : last_slot
     assign reading_last[c] = final_known[c] && (read_slot[c] + 7'd1 == loops[c]);
     assign reader_behind[c] = write_done[c] || (write_slot[c] != read_slot[c]);
+    assign reader_level[c] = loops[c] == read_slot[c] + 7'd1;
+    assign first_waiting[c] = running[c] && reader_level[c] && (read_symbol[c] == 3'd0) && (read_tone[c] == 4'd1);
   end
 
   function automatic logic [1:0] index_after(input logic [1:0] index);
@@ -176,6 +184,7 @@ module demod_seq (
   logic        request_held;
   logic        request_fast;
   logic        request_start;
+  logic        request_overtake;
   logic        request_rejoin;
   logic        request_group;
   logic        request_last;
@@ -238,6 +247,7 @@ module demod_seq (
   logic       next_held;
   logic       next_fast;
   logic       next_start;
+  logic       next_overtake;
   logic [1:0] next_slot;
   logic [1:0] next_sel;
 
@@ -253,7 +263,11 @@ module demod_seq (
     logic            fast_now;
     logic            fast_ahead;
     logic            fast_ready;
+    logic [1:0]      in_turn;
+    logic [1:0]      out_of_turn;
     logic [1:0]      candidate;
+    logic [3:0]      urgent;
+    logic            overtake;
 
     // Run tone after the one issued now, or the next one of the open run
     run_issued = issued && !request_fast;
@@ -291,12 +305,29 @@ module demod_seq (
     fast_ready   = loop_early && running[fast_carrier] && (fast_now || fast_ahead) &&
                    first_held[fast_carrier] && (first_slot[fast_carrier] == loops[fast_carrier]);
 
-    candidate = round_robin;
+    // A reader whose first data tone went ahead starts its symbol 0 run at
+    // the next run boundary ahead of the carrier in turn, so that its tone 1
+    // is out before the next loop result of its carrier. A carrier in turn
+    // that has the loop result of a later slot waiting is behind after a
+    // stall and keeps its place.
+    urgent = ready & first_waiting;
+
+    in_turn = round_robin;
     for (int step = 3; step >= 0; step--) begin
       if (ready[round_robin + 2'(step)]) begin
-        candidate = round_robin + 2'(step);
+        in_turn = round_robin + 2'(step);
       end
     end
+
+    out_of_turn = round_robin;
+    for (int step = 3; step >= 0; step--) begin
+      if (urgent[round_robin + 2'(step)]) begin
+        out_of_turn = round_robin + 2'(step);
+      end
+    end
+
+    overtake  = (urgent != 4'd0) && reader_level[in_turn];
+    candidate = overtake ? out_of_turn : in_turn;
 
     next_valid   = 1'b0;
     next_carrier = owner;
@@ -306,6 +337,7 @@ module demod_seq (
     next_held    = 1'b0;
     next_fast    = 1'b0;
     next_start   = 1'b0;
+    next_overtake = 1'b0;
     next_slot    = read_index[owner];
 
     if (fast_ready) begin
@@ -321,6 +353,7 @@ module demod_seq (
     end else if (dr_space && (ready != 4'd0)) begin
       next_valid   = 1'b1;
       next_start   = 1'b1;
+      next_overtake = overtake && (out_of_turn != in_turn);
       next_carrier = candidate;
       next_symbol  = read_symbol[candidate];
       next_tone    = read_tone[candidate];
@@ -350,8 +383,9 @@ module demod_seq (
       // stand at different halves and a burst of ingest writes into one
       // buffer leaves runs in another. While ingest is still in the reader's
       // slot the turn passes on after symbol 0 as well, so every reader is
-      // past tone 1 when the next loop results come.
-      if (issued && request_start) begin
+      // past tone 1 when the next loop results come. A symbol 0 run started
+      // out of turn leaves the turn where it was.
+      if (issued && request_start && !request_overtake) begin
         round_robin <= (((request_symbol == 3'd0) && !reader_behind[request_carrier]) || (request_symbol == 3'd5)) ?
                        request_carrier + 2'd1 : request_carrier;
       end
@@ -365,6 +399,7 @@ module demod_seq (
     request_held    <= next_held;
     request_fast    <= next_fast;
     request_start   <= next_start;
+    request_overtake <= next_overtake;
     request_rejoin  <= !next_fast && (next_symbol == 3'd0) && (next_tone == 4'd1);
     request_group   <= !next_fast && ((next_tone[1:0] == 2'd0) || (next_start && (next_tone == 4'd1)));
     request_slot    <= next_slot;
