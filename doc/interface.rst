@@ -182,16 +182,17 @@ carriers may interleave at any beat. A single stall of ``llr_tready`` loses no
 data while it is shorter than one slot of the stalled carrier at the tone port,
 with the slot starts of every carrier at least 640 cycles apart. The
 specification derives this when slot *n* + 3 of every carrier starts at least
-one slot plus 1,546 cycles after the last pilot tone of its slot *n*, which a
-steady pace of 1,546 cycles or more meets, and when the four carriers send
-every slot in one burst within 336 cycles of its start at a steady pace of 845
-cycles or more (Sorrel-RACH Specification, section 11.4). Between 640 and 845
-cycles it is measured, not derived.
+one slot plus 1,810 cycles after the last pilot tone of its slot *n*, which a
+steady pace of 1,810 cycles or more meets, and when the four carriers send
+every slot in one burst within 336 cycles of its start at a steady pace of 905
+cycles or more (Sorrel-RACH Specification, section 11.4). Below those paces,
+down to 640 cycles, it is measured, not derived.
 
 After the end of a stall, the next stall shorter than a slot again loses no data
 when it starts at least 16 slots of the stalled carrier later, with the slot
 starts of every carrier at least 700 cycles apart. The specification derives
-this recovery time from slot starts 1,035 cycles apart and measures it from 700
+this recovery time from slot starts 1,035 cycles apart for slots sent in one
+burst and from 1,810 cycles apart for other traffic, and measures it from 700
 cycles. Below 700 cycles no recovery time is given, and a second stall within
 16 slots can lose data.
 

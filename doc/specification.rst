@@ -354,12 +354,18 @@ run of the sequencer (section 11.3) starts only on a buffer that holds no write
 and that is not read and written in the cycle of its choice, so every word of
 its symbol is in the buffer when it starts, and only writes that meet the open
 run's reads enter the queue. The queue grows only when it is empty or when its
-oldest held write belongs to the buffer being read. Every held write has then
-met a read of the open run, which has at most 12 reads, so the queue never
+oldest held write belongs to the buffer being read, and otherwise a write
+enters only as another leaves. A run has at most 12 reads, so the queue never
 holds more than 12 writes. A full queue that could pass no write on would give
-the buffer back to ingest, which by this bound never happens. A write costs a run start that waits on its buffer
-at most one cycle, either the cycle in which it is written or, if it was held,
-the cycle in which it leaves the queue.
+the buffer back to ingest, which by this bound never happens.
+
+The held writes leave oldest first, over all three buffers, so a held write
+can wait behind held writes for another buffer, and a run start that waits on
+its buffer can wait for them too. In every cycle of such a wait a held write
+leaves the queue or ingest writes a new beat into the buffer of the oldest
+one. A run start therefore waits at most one cycle for each beat that ingest
+writes, into any buffer, while it waits, and one more when its buffer is read
+and written in the cycle of its choice.
 
 The SRAM hold time on address and data is about 1 ns at the slow corner. Each
 macro clock pin is therefore tapped about 1 ns ahead of the leaves of its own
@@ -796,11 +802,18 @@ never wait for ingest.
 
 The carriers take turns by slot. A carrier keeps the turn for the runs of its
 slot, and it passes the turn on after symbol 0 as well while ingest is still in
-the slot that its reader reads, so that every reader is past tone 1 when the
-next loop results come (section 12). A carrier that holds the turn but cannot
-start gives way to the next carrier that can. The readers of the four carriers
+the slot that its reader reads. A carrier that holds the turn but cannot start
+gives way to the next carrier that can. The readers of the four carriers
 therefore stand in different halves, and a burst of ingest writes into one
 buffer leaves runs to start in another.
+
+One run is taken out of turn. A carrier whose first data tone went ahead on its
+loop result, and whose reader therefore waits at tone 1 of symbol 0 of the slot
+of its latest loop result, starts that run at the first run boundary at which
+it can start, ahead of the carrier in turn. The turn stays where it was. The
+carrier in turn keeps its place only when its own reader has the loop result of
+a later slot waiting, as after a stall of the LLR port. Section 12 gives the
+wait for tone 1 that this rule leaves.
 
 An issued tone reaches the first-tone hold six cycles later (four phase stages
 and two derotation stages), and the combiner one cycle after that. The hold
@@ -963,81 +976,85 @@ report with code 0 follows the last LLR beat of the last slot. The entry is
 freed when its end report is queued.
 
 The demodulator keeps up when the slot starts of every carrier are at least
-640 cycles apart (four carriers of 72 data tones at two combiner cycles each,
-plus the pipeline), which the air rate of 59,000 cycles per slot exceeds by
-far.
+640 cycles apart, which the air rate of 59,000 cycles per slot exceeds by far.
+A slot of four carriers takes 576 cycles for its 288 data tones at two
+combiner cycles each, and 34 cycles for the loop and the pipeline, which
+leaves 30 cycles of 640 spare.
 
 A single stall of ``llr_tready`` that is shorter than one slot of the stalled
 carrier at the tone port, and that finds the sequencer caught up, stops the
-demodulator without loss of data. Slot *n*
-keeps its payload words and buffer records at least until slot *n* + 3 starts
-(section 6), and its estimate and phase entries until the last pilot tone and
-the loop result of slot *n* + 3 (section 11.2), so every tone of slot *n* must
-be issued before slot *n* + 3 starts. After such a stall the sequencer reads
-the waiting slots in order. The 288 data tones of slot *n* on four carriers
-take 576 cycles at two combiner cycles each, and the loop and the pipeline add
-34, which gives 610 cycles. A carrier that takes the turn while the others
-cannot start keeps it for its slot (section 11.3), which can put up to three
-slots *n* + 1 of other carriers, 432 cycles, ahead of the last tone of slot
-*n*. Reads never wait, and each beat that ingest writes into a buffer on which a
-run start waits costs that start at most one cycle (section 6). Those writes
-are beats of slots *n* + 1 and *n* + 2 that go to the two buffers of slot *n*'s
-halves. A carrier whose ingest slot count (section 6) agrees modulo 3 with that
-of slot *n*'s carrier writes at most 84 of them (slot *n* + 1's half B and slot
-*n* + 2's half A), any other carrier at most 132, so there are at most 480. A
-run start also waits one cycle when its buffer is read and written in the cycle
-of its choice, at most once for each of the 24 runs of slot *n*. The last tone
-of slot *n* is therefore issued no later than the length of the stall plus
-1,546 cycles (610 + 432 + 480 + 24) after the last pilot tone of slot *n*, and
-no data is lost when slot *n* + 3 starts at least one slot of the stalled
-carrier plus 1,546 cycles after the last pilot tone of slot *n*.
+demodulator without loss of data. Slot *n* keeps its payload words and buffer
+records at least until slot *n* + 3 starts (section 6), and its estimate and
+phase entries until the last pilot tone and the loop result of slot *n* + 3
+(section 11.2), so every tone of slot *n* must be issued before slot *n* + 3
+starts. After such a stall the sequencer reads the waiting slots in order. The
+288 data tones of slot *n* on four carriers take 576 cycles, and the loop and
+the pipeline add 34, which gives 610 cycles. A carrier that takes the turn
+while the others cannot start keeps it for its slot (section 11.3), which can
+put up to three slots *n* + 1 of other carriers, 432 cycles, ahead of the last
+tone of slot *n*. A carrier whose reader has caught up with its loop results
+can also put the symbol 0 run of its slot *n* + 2 ahead of it out of turn,
+which adds up to three runs of 24 cycles. Reads never wait, and a run start
+waits at most one cycle for each beat that ingest writes meanwhile, into any
+buffer, because held writes leave the queue oldest first (section 6). The beats
+that can follow the stall are those of slots *n* + 1 and *n* + 2, 672 on four
+carriers. A run start also waits one cycle when its buffer is read and written
+in the cycle of its choice, at most once for each of the 24 runs of slot *n*.
+The last tone of slot *n* is therefore issued no later than the length of the
+stall plus 1,810 cycles (610 + 432 + 72 + 672 + 24) after the last pilot tone
+of slot *n*, and no data is lost when slot *n* + 3 starts at least one slot of
+the stalled carrier plus 1,810 cycles after the last pilot tone of slot *n*.
 
 With the slots of every carrier at a steady pace of *T* cycles and the last
 pilot tone of each slot *p* cycles after the slot starts, the condition is
-*p* + *T* + 1,546 <= 3 *T*, which holds for every *p* below *T* when *T* is at
-least 1,546. When the four carriers send each slot in one burst, with all its
+*p* + *T* + 1,810 <= 3 *T*, which holds for every *p* below *T* when *T* is at
+least 1,810. When the four carriers send each slot in one burst, with all its
 beats within 336 cycles of its start, the stall ends before cycle *p* of slot
-*n* + 1. Only the writes of that slot's later beats (at most 336 - *p*) and of
-slot *n* + 2 (at most 36 of each carrier whose ingest slot count agrees with
-that of slot *n*'s carrier and 84 of any other, 288 in all) can then follow it.
-The condition becomes *p* + *T* + 1,066 + (336 - *p*) + 288 <= 3 *T*, or
-*T* >= 845, so a pace of 845 cycles or more meets the stall limit for every
-*p*. Between the 640 cycles that the demodulator needs to keep up and 845
-cycles, this count does not establish the limit. The ``short_stall`` run of
-``make assertions`` passes at 640, 700, 760 and 870 cycles, so the limit is
-measured there but not derived.
+*n* + 1. Only that slot's later beats (at most 336 - *p*) and the 336 beats of
+slot *n* + 2 can then follow it. The condition becomes
+*p* + *T* + 1,138 + (336 - *p*) + 336 <= 3 *T*, or *T* >= 905, so a pace of
+905 cycles or more meets the stall limit for every *p*. These two paces are
+derived. Between the 640 cycles that the demodulator needs to keep up and 905
+cycles for burst slots, or 1,810 cycles for other traffic, the count does not
+establish the limit. The ``short_stall`` run of ``make assertions`` passes at
+640, 700, 760 and 870 cycles with burst slots, so the limit is measured there
+but not derived.
 
-A stall leaves the sequencer behind by at most its own length of combiner
-work. A later stall shorter than a slot loses no data when the sequencer has
-caught up by the time it starts, and the recovery time is the ready time after
-the end of a stall that this takes. While the sequencer is behind, it keeps
-the combiner at one tone every two cycles, except for the 34 cycles of the
-loop and the pipeline per slot and the waits of run starts on a buffer that
-ingest writes. Counted as above, those waits take at most one cycle for each of
-the 336 beats of a slot of four carriers and one for each of its 24 runs, so
-the sequencer gains at least *T* - 970 cycles per slot at a steady pace of *T*
-cycles. A backlog of less than one slot (*T*) is then worked off within
-*T* / (*T* - 970) slots, which is at most 16 slots from *T* = 1,035 onwards.
-The recovery time of 16 slots of the stalled carrier that the Sorrel-RACH
-Interface, section 3, states is therefore derived from slot starts 1,035 cycles
-apart. Below that pace the count leaves no gain, because it charges every beat
-to a waiting run start, while the turns of section 11.3 leave runs in another
-buffer for most beats. From 700 to 1,035 cycles the recovery time is measured,
-not derived: the ``recover`` run (stalls of 546 and 477 cycles, 15,590 ready
-cycles apart), the three ``recover_draws`` runs (nine pairs of stalls of 370 to
-580 cycles) and the ``recover_pace`` run (two stalls of 690 cycles, 16 slots
-apart) lose no data at 700 cycles. At 640 cycles the combiner has 64 spare
-cycles per slot. Half A of slot *n* lies in the buffer that half B of slot
-*n* + 1 fills at the end of its burst (section 6), and with the four carriers
-in step that buffer then takes a beat in nearly every cycle. A held write
-leaves the queue only in a cycle in which its buffer takes no new beat, so a
-run of slot *n*'s half A that has met the burst leaves held writes that stay
-until the burst ends, and every reader that stands at half A of slot *n* waits
-for them. In the ``recover_close`` run (two stalls of 630 cycles, 16 slots
-apart) these waits take nearly all of the spare time while the sequencer is
-behind, and turn passing, run boundaries and the first tones on their loop
-results take almost none, so the sequencer stays one to two slots behind and
-the run loses data. No recovery time is therefore stated below 700 cycles.
+A stall leaves the sequencer behind by at most its own length of combiner work.
+A later stall shorter than a slot loses no data when the sequencer has caught
+up by the time it starts, and the recovery time is the ready time after the end
+of a stall that this takes. While the sequencer is behind, it keeps the
+combiner at one tone every two cycles, except for the 34 cycles of the loop and
+the pipeline per slot and the waits of run starts on a buffer that ingest
+writes. Counted as above, those waits take at most one cycle for each of the
+336 beats of a slot of four carriers and one for each of its 24 runs, so the
+sequencer gains at least *T* - 970 cycles per slot at a steady pace of *T*
+cycles. A backlog of less than one slot (*T*) is then worked off within *T* /
+(*T* - 970) slots, which is at most 16 slots from *T* = 1,035 onwards. The
+second stall also needs the single-stall limit above, which is derived from 905
+cycles for burst slots and from 1,810 cycles for other traffic. The recovery
+time of 16 slots of the stalled carrier that the Sorrel-RACH Interface, section
+3, states is therefore derived from slot starts 1,035 cycles apart for burst
+slots, and from 1,810 cycles apart for other traffic, where the backlog is
+worked off within 1,810 / 840, less than 3 slots. Below 1,035 cycles the count
+leaves no gain, because it charges every beat to a waiting run start, while the
+turns of section 11.3 leave runs in another buffer for most beats. From 700
+cycles up to those paces the recovery time is measured, not derived: the
+``recover`` run (stalls of 546 and 477 cycles, 15,590 ready cycles apart), the
+three ``recover_draws`` runs (nine pairs of stalls of 370 to 580 cycles) and
+the ``recover_pace`` run (two stalls of 690 cycles, 16 slots apart) lose no
+data at 700 cycles. At 640 cycles the combiner has 30 spare cycles per slot.
+Half A of slot *n* lies in the buffer that half B of slot *n* + 1 fills at the
+end of its burst (section 6), and with the four carriers in step that buffer
+then takes a beat in nearly every cycle. A held write leaves the queue only in
+a cycle in which its buffer takes no new beat, so a run of slot *n*'s half A
+that has met the burst leaves held writes that stay until the burst ends, and
+every reader that stands at half A of slot *n* waits for them. In the
+``recover_close`` run (two stalls of 630 cycles, 16 slots apart) these waits
+take nearly all of the spare time while the sequencer is behind, and turn
+passing, run boundaries and the first tones on their loop results take almost
+none, so the sequencer stays one to two slots behind and the run loses data. No
+recovery time is therefore stated below 700 cycles.
 
 After a longer stall the LLRs of the slots in progress are undefined, because
 their payload words and then their channel estimates can be rewritten before
@@ -1129,10 +1146,49 @@ at the arctangent unit, so the loop never waits for the estimator.
 The first tone takes this path when its carrier's reader waits at the start of
 the slot, or is still in the previous slot after that slot's tone 1, whose
 first tone has then left the hold. The reader then skips tone 0 when it
-reaches the slot. The demodulator keeps up (section 11.4), so the path is
-free unless a stall of the LLR port holds the reader two slots back or at the
-previous slot's tone 1 when the loop result comes. The first tone then
-follows the earlier data in order, and that slot's loop is longer.
+reaches the slot. Otherwise the first tone follows the earlier data in order,
+and that slot's loop is longer. The path is therefore free for slot *n* + 1
+when tone 1 of slot *n* has been issued before the loop result of slot
+*n* + 1 comes.
+
+The shortest time between two loop results of one carrier follows from the
+tone port. Between the last pilot tones of slots *n* and *n* + 1 lie the 36
+beats of symbols 4 to 6 of slot *n* and the 48 beats of symbols 0 to 3 of slot
+*n* + 1, and the port takes at most one beat per cycle, so the two tones are at
+least 84 cycles apart. With the last pilot tone of slot *n* in cycle 0, its
+first data tone is issued in cycle 15, six cycles ahead of the derotator
+output, and the loop result of slot *n* + 1 comes in cycle 98 or later. Tone 1
+of slot *n* must therefore be issued within 82 cycles of its first tone. With
+``llr_tready`` high the wait is counted as follows.
+
+====================================================  ======
+Wait after the first tone of slot *n*                 Cycles
+====================================================  ======
+Rest of the open run, 11 tones at two cycles each     22
+First tones of the other three carriers               3
+Two runs of other carriers at blocked run starts      48
+Free cycle ahead of tone 1 and the space flag         3
+Total                                                 76
+====================================================  ======
+
+At the first run boundary after its first tone the carrier takes the run out of
+turn (section 11.3). It cannot start only while its buffer holds a write or is
+read and written in that cycle (section 6), and then the carrier in turn runs
+one symbol of 24 cycles before the next boundary. The 76 cycles leave 6 cycles
+of the 82, so the bound holds when the run starts at one of the first three
+boundaries. That is derived for a buffer that holds no write at the second
+boundary, which is the case when the writes held by the open run have left the
+queue within the 24 cycles of the next run. Those writes leave the queue oldest
+first, each in a cycle in which its buffer takes no new beat (section 6), so
+the time they take depends on how the other carriers' beats fall into the
+buffers, and it is measured, not derived. The ``close_pilots`` run of ``make
+assertions`` measures it with four Msg3s at one beat per cycle, two carriers
+that keep the turn for their slots, and the last pilot tones of one carrier 84
+cycles apart, and reads LOOP_MAX 22. The count does not cover a carrier in turn
+that has the loop result of a later slot waiting, which keeps its place for the
+runs of its slot. Without a stall this needs the last pilot tones of that
+carrier to have come close together as well, and no run of the testbench brings
+two such carriers within one slot of combiner work.
 
 The channel sum takes two cycles. The first compresses each correlation term
 to two rows and the carry out of its low 11 bits, and the second adds them to
