@@ -141,6 +141,9 @@ module demod_seq (
   // Reader in the slot of the latest loop result
   logic [3:0] reader_level;
 
+  // Reader with no loop result of a later slot waiting
+  logic [3:0] caught_up;
+
   // First data tone gone ahead on its loop result, tone 1 not yet issued
   logic [3:0] first_waiting;
 
@@ -148,6 +151,7 @@ module demod_seq (
     assign reading_last[c] = final_known[c] && (read_slot[c] + 7'd1 == loops[c]);
     assign reader_behind[c] = write_done[c] || (write_slot[c] != read_slot[c]);
     assign reader_level[c] = loops[c] == read_slot[c] + 7'd1;
+    assign caught_up[c] = !running[c] || reader_level[c] || (loops[c] == read_slot[c]);
     assign first_waiting[c] = running[c] && reader_level[c] && (read_symbol[c] == 3'd0) && (read_tone[c] == 4'd1);
   end
 
@@ -224,6 +228,34 @@ module demod_seq (
   assign tone_last    = request_last;
   assign tone_rejoin  = issued && request_rejoin;
   assign tone_group   = issued && request_group;
+
+  // ---------------------------------------------------------------------------
+  // Stall of the LLR port
+  // ---------------------------------------------------------------------------
+
+  // With llr_tready high the space flag drops for at most about ten cycles
+  // at a time. A drop of 31 cycles is taken as a stall, after which the
+  // sequencer is catching up until no reader has a later loop result waiting.
+  logic [4:0] space_wait;
+  logic       catching_up;
+
+  always_ff @(posedge clk_gated or negedge rst_n) begin
+    if (!rst_n) begin
+      space_wait  <= '0;
+      catching_up <= 1'b0;
+    end else begin
+      if (dr_space) begin
+        space_wait <= '0;
+      end else if (space_wait != 5'd31) begin
+        space_wait <= space_wait + 5'd1;
+      end
+      if (space_wait == 5'd31) begin
+        catching_up <= 1'b1;
+      end else if (caught_up == 4'hf) begin
+        catching_up <= 1'b0;
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Next request
@@ -307,9 +339,9 @@ module demod_seq (
 
     // A reader whose first data tone went ahead starts its symbol 0 run at
     // the next run boundary ahead of the carrier in turn, so that its tone 1
-    // is out before the next loop result of its carrier. A carrier in turn
-    // that has the loop result of a later slot waiting is behind after a
-    // stall and keeps its place.
+    // is out before the next loop result of its carrier. While catching up
+    // after a stall, a carrier in turn that has the loop result of a later
+    // slot waiting keeps its place.
     urgent = ready & first_waiting;
 
     in_turn = round_robin;
@@ -326,7 +358,7 @@ module demod_seq (
       end
     end
 
-    overtake  = (urgent != 4'd0) && reader_level[in_turn];
+    overtake  = (urgent != 4'd0) && !(catching_up && !reader_level[in_turn]);
     candidate = overtake ? out_of_turn : in_turn;
 
     next_valid   = 1'b0;
