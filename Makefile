@@ -446,12 +446,14 @@ $(ASSERT_BENCH): $(DESIGN_JSON) $(RTL) $(BENCH_FILES) $(ASSERT_FILES)
 # and close to it, and the enable-gap run disables a carrier in the middle of
 # its Msg3. The close-pilots run brings one carrier's last pilot tones 84
 # cycles apart while two others keep the sequencer's turn, and holds LOOP_MAX
-# to 24 cycles. The hold-queue run brings four loop results in consecutive
-# cycles while the open run meets an ingest write on its reads.
+# to 24 cycles, and the close-pilot-pairs run does so for two carriers in a
+# row. The hold-queue run brings four loop results in consecutive cycles
+# while the open run meets an ingest write on its reads.
 ASSERT_EXTRA  := +test=long_stall +test=short_stall +test=stall_loop +test=short_stall_loop \
                  +test=two_stalls +test=spaced_stalls +test=recover +test=recover_draws_1 \
                  +test=recover_draws_2 +test=recover_draws_3 +test=recover_pace +test=recover_close \
-                 +test=command_slot +test=enable_gap +test=close_pilots +test=hold_queue
+                 +test=command_slot +test=enable_gap +test=close_pilots +test=hold_queue \
+                 +test=close_pilot_pairs
 
 assertions: $(ASSERT_BENCH)
 	@{ python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))'; \

@@ -3256,17 +3256,20 @@ CLOSE_CANDIDATES = ({0: (8, 30, 19), 1: (21, 3, 41), 2: (33, 14, 6), 3: (45, 27,
 CLOSE_SLOTS = 4
 
 
-def close_round(case, placements, gaps, roles):
+def close_round(case, placements, gaps, roles, pair=False):
     # Cycle 0 is the end of the C2 pilot. C0's slot 1 ends with its pilot at
-    # cycle 87 plus the gaps and goes on into slot 2 at once.
+    # cycle 87 plus the gaps and goes on into slot 2 at once. With pair set,
+    # C3 does the same right ahead of C0.
     c0, c1, c2, c3 = roles
     g1, g2, g3 = gaps
     records = {c: case.place(detection, user, CLOSE_SLOTS) for c, detection, user in placements}
     slots = {c: [parts_of(case.msg3_slot_beats(records[c])) for _ in range(CLOSE_SLOTS)] for c in range(CARRIERS)}
+    c3_next = slots[c3][2][0] + slots[c3][2][1] if pair else slots[c3][2][0][:1]
+    c3_rest = slots[c3][2][2] if pair else slots[c3][2][0][1:] + slots[c3][2][1] + slots[c3][2][2]
 
     c2_pilot = -11 + g1
     c3_pilot = c2_pilot + 49 + g2
-    c0_pilot = c3_pilot + 49 + g3
+    c0_pilot = c3_pilot + 48 + len(c3_next) + g3
     c0_next = c0_pilot + 48
     chunks = []
 
@@ -3282,7 +3285,7 @@ def close_round(case, placements, gaps, roles):
     # The window, one beat per cycle
     chunks.append((c2_pilot - 12 - g1, slots[c1][1][1]))
     chunks.append((c2_pilot, slots[c2][1][1] + slots[c2][1][2] + slots[c2][2][0][:1]))
-    chunks.append((c3_pilot, slots[c3][1][1] + slots[c3][1][2] + slots[c3][2][0][:1]))
+    chunks.append((c3_pilot, slots[c3][1][1] + slots[c3][1][2] + c3_next))
     chunks.append((c0_pilot, slots[c0][1][1] + slots[c0][1][2] + slots[c0][2][0] + slots[c0][2][1]
                    + slots[c0][2][2]))
     c1_tail = c0_next + 84
@@ -3291,7 +3294,7 @@ def close_round(case, placements, gaps, roles):
     # The rest of slot 2 and slot 3, each a pace or more after its slot start
     c1_start = head_cycles[c1] + PAYLOAD_PACE + 300
     chunks.append((c1_tail + 100, slots[c2][2][0][1:] + slots[c2][2][1] + slots[c2][2][2]))
-    chunks.append((c1_tail + 200, slots[c3][2][0][1:] + slots[c3][2][1] + slots[c3][2][2]))
+    chunks.append((c1_tail + 200, c3_rest))
     chunks.append((max(c1_start, c1_tail + 300), sum(slots[c1][2], [])))
     third = [(c2, c2_pilot + 48 + PAYLOAD_PACE), (c3, c3_pilot + 48 + PAYLOAD_PACE + 90),
              (c0, c0_next + PAYLOAD_PACE + 180), (c1, max(c1_start, c1_tail + 300) + PAYLOAD_PACE)]
@@ -3306,19 +3309,19 @@ def close_round(case, placements, gaps, roles):
     case.op(OP_FIGURES, 0)
 
 
-def build_close_pilots():
+def close_case(name, seed, rounds, pair):
     # Four Msg3s at one beat per cycle with llr_tready high and slot starts of
     # every carrier at least 640 cycles apart, arranged so that one carrier's
-    # last pilot tones come 84 cycles apart while two others keep the
-    # sequencer's turn. Every loop must stay within the specification's 24
-    # cycles and every LLR must be right.
-    case = Case("close_pilots", 2121)
+    # last pilot tones come 84 cycles apart while others keep the sequencer's
+    # turn. Every loop must stay within the specification's 24 cycles and
+    # every LLR must be right.
+    case = Case(name, seed)
     config = Config(cells=TEST_CELLS, reps=(1, 1, 1, 1), demap_shift=13)
     case.configure(config, clear_stats=True)
     case.op(OP_RPT_READY, READY_HIGH)
     case.op(OP_LLR_READY, READY_HIGH)
     per_occasion = len(CLOSE_CANDIDATES[0][0])
-    for round_index, (gaps, roles) in enumerate(CLOSE_ROUNDS):
+    for round_index, (gaps, roles) in enumerate(rounds):
         i = round_index % per_occasion
         if i == 0:
             candidates = CLOSE_CANDIDATES[round_index // per_occasion]
@@ -3330,12 +3333,30 @@ def build_close_pilots():
             expect_candidates(case, found, [(c, k) for c in range(CARRIERS) for k in candidates[c]])
             case.wait_detections()
         placements = [(c, find(case, found, c, candidates[c][i]), users[c][i]) for c in range(CARRIERS)]
-        close_round(case, placements, gaps, roles)
+        close_round(case, placements, gaps, roles, pair)
     case.op(OP_WAIT_QUIET, 1000)
     case.op(OP_EXPECT_STATUS, 0)
     case.op(OP_LOOP_BOUND, 24)
     case.end_phase()
     return case
+
+
+def build_close_pilots():
+    return close_case("close_pilots", 2121, CLOSE_ROUNDS, False)
+
+
+# Rounds of the close-pilot-pairs case: C3 and then C0 each bring their last
+# pilot tones 84 cycles apart, back to back or with the given gap between
+CLOSE_PAIR_ROUNDS = (((0, 0, 0), (0, 1, 2, 3)),
+                     ((0, 12, 0), (0, 1, 2, 3)),
+                     ((6, 0, 0), (1, 2, 3, 0)),
+                     ((0, 0, 12), (0, 1, 2, 3)),
+                     ((0, 12, 12), (2, 3, 0, 1)),
+                     ((6, 0, 12), (1, 2, 3, 0)))
+
+
+def build_close_pilot_pairs():
+    return close_case("close_pilot_pairs", 2323, CLOSE_PAIR_ROUNDS, True)
 
 
 # Hold queue under loop results in consecutive cycles. Carrier R starts its
@@ -3444,7 +3465,7 @@ BUILDERS += (build_long_stall, build_short_stall, build_stall_loop, build_short_
               build_two_stalls, build_spaced_stalls, build_recover,
               build_recover_draws_1, build_recover_draws_2, build_recover_draws_3, build_recover_pace,
               build_recover_close, build_command_slot, build_enable_gap, build_close_pilots,
-              build_hold_queue)
+              build_hold_queue, build_close_pilot_pairs)
 
 
 if __name__ == "__main__":
