@@ -359,13 +359,13 @@ enters only as another leaves. A run has at most 12 reads, so the queue never
 holds more than 12 writes. A full queue that could pass no write on would give
 the buffer back to ingest, which by this bound never happens.
 
-The held writes leave oldest first, over all three buffers, so a held write
-can wait behind held writes for another buffer, and a run start that waits on
-its buffer can wait for them too. In every cycle of such a wait a held write
-leaves the queue or ingest writes a new beat into the buffer of the oldest
-one. A run start therefore waits at most one cycle for each beat that ingest
-writes, into any buffer, while it waits, and one more when its buffer is read
-and written in the cycle of its choice.
+The held writes leave oldest first, over all three buffers, so a held write can
+wait behind held writes for another buffer, and a run start that waits on its
+buffer can wait for them too. In every cycle of such a wait a held write leaves
+the queue or ingest writes a new beat into the buffer of the oldest one. A run
+start therefore waits at most one cycle for each beat that ingest writes, into
+any buffer, while it waits, and one more when its buffer is read and written in
+the cycle of its choice.
 
 The SRAM hold time on address and data is about 1 ns at the slow corner. Each
 macro clock pin is therefore tapped about 1 ns ahead of the leaves of its own
@@ -810,10 +810,15 @@ buffer leaves runs to start in another.
 One run is taken out of turn. A carrier whose first data tone went ahead on its
 loop result, and whose reader therefore waits at tone 1 of symbol 0 of the slot
 of its latest loop result, starts that run at the first run boundary at which
-it can start, ahead of the carrier in turn. The turn stays where it was. The
-carrier in turn keeps its place only when its own reader has the loop result of
-a later slot waiting, as after a stall of the LLR port. Section 12 gives the
-wait for tone 1 that this rule leaves.
+it can start, ahead of the carrier in turn. The turn stays where it was. After
+a stall of the LLR port the carriers whose readers have fallen behind come
+first instead. The sequencer takes a drop of the combiner's space flag of 31
+cycles as a stall, because with ``llr_tready`` high the flag drops only while
+four counted tones leave the combiner's queue, for about ten cycles (at most 12
+in the runs of the testbench without a stall). From then on, until no reader
+has the loop result of a later slot waiting, a carrier in turn that has such a
+loop result waiting keeps its place. Section 12 gives the wait for tone 1 that
+this rule leaves.
 
 An issued tone reaches the first-tone hold six cycles later (four phase stages
 and two derotation stages), and the combiner one cycle after that. The hold
@@ -1181,14 +1186,15 @@ boundary, which is the case when the writes held by the open run have left the
 queue within the 24 cycles of the next run. Those writes leave the queue oldest
 first, each in a cycle in which its buffer takes no new beat (section 6), so
 the time they take depends on how the other carriers' beats fall into the
-buffers, and it is measured, not derived. The ``close_pilots`` run of ``make
-assertions`` measures it with four Msg3s at one beat per cycle, two carriers
-that keep the turn for their slots, and the last pilot tones of one carrier 84
-cycles apart, and reads LOOP_MAX 22. The count does not cover a carrier in turn
-that has the loop result of a later slot waiting, which keeps its place for the
-runs of its slot. Without a stall this needs the last pilot tones of that
-carrier to have come close together as well, and no run of the testbench brings
-two such carriers within one slot of combiner work.
+buffers, and it is measured, not derived. The ``close_pilots`` run of
+``make assertions`` measures it with four Msg3s at one beat per cycle, two
+carriers that keep the turn for their slots, and the last pilot tones of one
+carrier 84 cycles apart, and reads LOOP_MAX 22. The ``close_pilot_pairs`` run
+does the same for two carriers whose last pilot tones come 84 cycles apart one
+after the other, so that the carrier in turn can have the loop result of a
+later slot waiting, and also reads LOOP_MAX 22. After a stall the count does
+not hold, because a carrier in turn that has fallen behind keeps its place
+(section 11.3).
 
 The channel sum takes two cycles. The first compresses each correlation term
 to two rows and the carry out of its low 11 bits, and the second adds them to
