@@ -811,14 +811,14 @@ One run is taken out of turn. A carrier whose first data tone went ahead on its
 loop result, and whose reader therefore waits at tone 1 of symbol 0 of the slot
 of its latest loop result, starts that run at the first run boundary at which
 it can start, ahead of the carrier in turn. The turn stays where it was. After
-a stall of the LLR port the carriers whose readers have fallen behind come
-first instead. The sequencer takes a drop of the combiner's space flag of 31
-cycles as a stall, because with ``llr_tready`` high the flag drops only while
-four counted tones leave the combiner's queue, for about ten cycles (at most 12
-in the runs of the testbench without a stall). From then on, until no reader
-has the loop result of a later slot waiting, a carrier in turn that has such a
-loop result waiting keeps its place. Section 12 gives the wait for tone 1 that
-this rule leaves.
+a stall of the LLR port, however, a carrier in turn whose reader has fallen
+behind keeps its place. The sequencer takes a drop of the combiner's space flag
+of 31 cycles as a stall, because with ``llr_tready`` high the flag drops only
+while four counted tones leave the combiner's queue, for about ten cycles (at
+most 12 in the runs of the testbench without a stall). A reader has fallen
+behind when it has the loop result of a later slot waiting, and the sequencer
+counts the stall as over when no reader has. Section 12 gives the wait for tone
+1 that this rule leaves.
 
 An issued tone reaches the first-tone hold six cycles later (four phase stages
 and two derotation stages), and the combiner one cycle after that. The hold
