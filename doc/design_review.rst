@@ -322,3 +322,110 @@ final revision's sign-off. The cases are listed in the following table.
        drift after 28 slots.
      - Model check (poles and settling of the reset shifts)
      - closed
+
+=======================
+3. Payload hold queue
+=======================
+
+Case A2 is a later change of the architecture, made after the repairs at the
+ports. It was reviewed after its RTL, by someone with no part in it, who read
+only the requirements and the specification and worked concrete cases through
+it. Cases E1 to E6 are the faults found. The cases are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 30 18 6
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - A2
+     - Four carriers, slot starts 700 cycles apart, beats mixed at random,
+       ``llr_tready`` low for 546 cycles and 15,590 cycles later for 477.
+       Every ingest write into the buffer that the sequencer read held it
+       for up to two cycles, so the sequencer gained nothing on its backlog
+       below slot starts 1,248 cycles apart, and the second stall lost data.
+     - high
+     - Reads take their buffer ahead of ingest writes, which wait in a hold
+       queue of 12 and are written when their buffer is free. A run starts
+       only on a buffer without held writes. The combiner's space flag no
+       longer idles a cycle per group, and a carrier keeps the sequencer's
+       turn for the runs of its slot (sections 6, 11.3 and 11.4).
+     - ``+test=recover``, ``recover_draws_1`` to ``recover_draws_3``,
+       ``recover_pace`` and ``two_stalls`` of ``make assertions``
+     - closed from slot starts 700 cycles apart; ``recover_close`` (640
+       cycles) open
+   * - E1
+     - One carrier's last pilot tones come 84 cycles apart (a late pilot,
+       symbols 4 to 6, then the next slot's symbols 0 to 3), while carriers
+       whose ingest has left their slot keep the turn for a whole slot. The
+       first carrier's reader is still at tone 1 of the earlier slot when
+       the later slot's loop result comes, and its first data tone misses
+       the fast path, with ``llr_tready`` high throughout.
+     - high
+     - A reader whose first data tone went ahead on its loop result starts
+       its symbol 0 run at the next run boundary at which it can start,
+       ahead of the carrier in turn, which keeps its place only while the
+       sequencer catches up after a stall (sections 11.3 and 12). The wait
+       for tone 1 is derived in section 12 in part; how long held writes
+       bar the carrier's own buffer is measured.
+     - ``+test=close_pilots`` and ``close_pilot_pairs`` of ``make
+       assertions`` (LOOP_MAX 1,138 and 525 before the fix, 22 after)
+     - closed
+   * - E2
+     - The hold queue drains oldest first across all three buffers. Writes
+       held for one buffer during a burst into it keep a held write for
+       another buffer from draining, and a run on that other buffer waits
+       about 60 cycles for one write into its own buffer, where the count of
+       section 11.4 charged one cycle.
+     - medium
+     - No change to the RTL. Section 6 says that a held write can wait
+       behind writes for other buffers, and the single-stall count of
+       section 11.4 charges every beat of slots *n* + 1 and *n* + 2, which
+       gives 1,810 cycles and a burst pace of 905 (1,546 and 845 before).
+     - ``+test=hold_queue`` of ``make assertions`` (occupancy checker)
+     - closed
+   * - E3
+     - Interface section 10 still gave the ingest write first and the read
+       later on a payload buffer, against section 6.
+     - medium
+     - The row gives the read first, the held write, and run starts only on
+       a buffer without held writes.
+     - Interface section 10
+     - closed
+   * - E4
+     - The recovery time was called derived from slot starts 1,035 cycles
+       apart, but the single-stall limit that it rests on is derived there
+       only for slots sent in bursts (steady pace 1,035 with the last pilot
+       tone 900 cycles into the slot breaks it).
+     - low
+     - Section 11.4 and Interface section 3 derive the recovery time from
+       slot starts 1,035 cycles apart for slots sent in one burst and from
+       1,810 for other traffic, and measure it from 700.
+     - Specification section 11.4
+     - closed
+   * - E5
+     - Three pipeline overheads were used for one thing: 64 cycles in the
+       pace of 640, 34 in the single-stall count, and 64 spare cycles in the
+       640-cycle case.
+     - low
+     - One figure, 34 cycles per slot for the loop and the pipeline, is
+       used throughout, so the margin at 640 cycles is about 30 cycles per
+       slot. The 34 cycles themselves are not derived.
+     - Specification section 11.4
+     - closed
+   * - E6
+     - A tone that a loop result displaces from a run could be read again,
+       so that four carriers' loop results in consecutive cycles during a
+       run that meets a write on every read would hold 16 writes.
+     - low
+     - No change. The assertion bench counts the queue's occupancy and
+       stops above 12, and a directed run places three loop results in
+       consecutive cycles inside a run that meets a write on every read.
+     - ``+test=hold_queue`` of ``make assertions`` (at most 11 held there;
+       12 in 13 other runs, never more)
+     - closed by the runs, not proved

@@ -60,6 +60,7 @@ that fails without it.
 | LOOP_MAX counted from the carrier's latest last pilot tone, so that it read low after a stall | each slot is stamped on its own entry, indexed by the slot count modulo 3, and sampled at its own first data tone | `make assertions` (the loop check stops `backpressure`, `long_stall`, `short_stall` and `stall_loop` without it) |
 | After one stall of `llr_tready` shorter than a slot, at slot starts 700 cycles apart on four carriers, the demodulator never caught up, so a later stall shorter than a slot lost data | payload reads take their buffer ahead of ingest writes, which wait in a hold queue of 12 and are written when the buffer is free; the combiner's space flag no longer idles a cycle per group; a carrier keeps the sequencer's turn for a slot | `make assertions`: `recover`, `recover_draws_1` to `recover_draws_3`, `recover_pace`, `two_stalls` |
 | The assertion bench's loop checker stopped legal simulations (a command meeting its carrier's slot start, a carrier disabled in a Msg3) | it follows the slot with which the context starts the Msg3 and counts only the beats that ingest takes | `make assertions`: `command_slot`, `enable_gap` |
+| With `llr_tready` high, a carrier whose last pilot tones came 84 cycles apart missed the fast path while other carriers kept the turn for their slots (LOOP_MAX up to 1,138), a fault that the turn by slot brought in and a review of it found | a reader whose first data tone went ahead starts its symbol 0 run at the next run boundary, ahead of the carrier in turn | `make assertions`: `close_pilots`, `close_pilot_pairs` |
 | The sign-off's RTL check failed 902 registers in run R15 | four groups of equal registers that synthesis merged into registers of other names are kept once in the RTL | RTL check trials K1 to K5 on scanned netlists |
 
 The bench's loop figure now covers four carriers interleaved beat by beat,
@@ -78,7 +79,7 @@ cell names a run.
 |---|---|
 | Sign-off's bench, coverage and mutants | bench 16 of 16; coverage 3 of 3 items; mutants 2 of 2 items, with survivors 7 (the hold queue's full fallback in `pay_port`), 92 and 106 |
 | Loop and pass figures | loop 24 cycles, rep_cycles 384 at 1 lane |
-| `make assertions` | 23 of 26 runs pass, `two_stalls`, `recover`, its three draws, `recover_pace`, `command_slot` and `enable_gap` included; `stall_loop` (LOOP_MAX 2,541), `short_stall_loop` (1,074) and `recover_close` are open; 21 of 21 forced faults caught |
+| `make assertions` | 26 of 29 runs pass, `two_stalls`, `recover`, its three draws, `recover_pace`, `command_slot`, `enable_gap`, `hold_queue`, `close_pilots` and `close_pilot_pairs` (LOOP_MAX 22 with no stall) included; `stall_loop` (LOOP_MAX 2,541), `short_stall_loop` (1,238) and `recover_close` are open; 22 of 22 forced faults caught (figures of the branch before its merge) |
 | `make power-up` | 24 of 24 seeds |
 | Final revision's bench | 16 of 16, on its rebased patches |
 | Synthesis | 105,978 cells (101,020 on 13b6e4d, before the hold queue; 90,318 in Release 1.0) |
@@ -180,8 +181,9 @@ The open rows stand in `signoff/pending` with their figures and reasons.
   `stall_loop` of `make assertions` (four carriers interleaved, stalls of
   1,100, 900 and 2,500 cycles) reads 2,541 and run `short_stall_loop` (one
   stall of 690 cycles at slot starts 700 apart, every LLR right) reads
-  1,074, against 24; both are open in `signoff/pending`. The turn that a
-  carrier keeps for a slot lengthened both (2,116 and 1,045 before). The
+  1,238, against 24; both are open in `signoff/pending`. The turn that a
+  carrier keeps for a slot and the symbol 0 run out of turn lengthened them
+  (2,116 and 1,045 before). The
   bench's loop figure of 24 comes from the workload, whose loop patterns
   have no stall. Meeting the bound under stalls needs the first data tone
   of a slot derotated and held while the reader is behind, which the
@@ -189,12 +191,15 @@ The open rows stand in `signoff/pending` with their figures and reasons.
 - At slot starts 640 cycles apart the demodulator does not reliably work
   off a stall's backlog: run `recover_close` of `make assertions` (two
   stalls of 630 cycles, 16 slots apart, four carriers mixed at random)
-  stops the estimate checker ("combiner reads the estimate of carrier 0
+  stops the estimate checker ("combiner reads the estimate of carrier 2
   slot 21 for a tone of slot 18") and is open as `assertions_recover_close`.
   Interface section 3 states the recovery time of 16 slots from slot
   starts 700 cycles apart, derived in Specification 11.4 from 1,035 cycles
-  and measured by `recover_pace` and the `recover` runs between 700 and
-  1,035. In draws outside the bench, 3 of 18 lost data at 640 with the
+  for slots sent in one burst and from 1,810 for other traffic, and
+  measured by `recover_pace` and the `recover` runs from 700. A probe
+  outside the bench counted why the combiner idles at 640: run starts that
+  wait on held writes while a burst of ingest writes takes their buffer
+  (Specification 11.4). In draws outside the bench, 3 of 18 lost data at 640 with the
   stalls 16 slots apart and 2 at 32 slots. A turn held for the whole slot
   recovered every draw but lengthened the loop of the `pilots` run to 621
   cycles, so it was not taken.
