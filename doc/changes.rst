@@ -12,8 +12,8 @@ Changes since run R13
 - The RTL of both revisions carries the repairs of the defects found at the
   ports, and the bench checks each of them (README, status). Run R15 laid
   out the RTL of commit d2582c7, before the three-slot storage of slot
-  estimates, phase entries and buffer records, and run R16 lays out main's
-  RTL of commit 494aabc.
+  estimates, phase entries and buffer records, and run R17 lays out main's
+  RTL of commit 78f72a6.
 - Four groups of equal registers that synthesis merged into registers of
   other names are kept once in the RTL (``corr_ctrl``'s ``bank_idle``,
   ``hop_sequence``'s strobe carrier, the selects and swap of both halves of
@@ -24,6 +24,10 @@ Changes since run R13
   hold queue of 12, and carriers keep the sequencer's turn for a slot, so
   that the demodulator works off a stall's backlog from slot starts 700
   cycles apart (``make assertions`` runs ``recover`` and ``recover_pace``).
+- A reader whose first data tone went ahead on its loop result starts its
+  symbol 0 run at the next run boundary, ahead of the carrier in turn,
+  because the turn by slot let a carrier whose last pilot tones came 84
+  cycles apart miss the fast path (``close_pilots``, LOOP_MAX 1,138 before).
 - The assertion bench's loop checker follows the slot with which a context
   starts its Msg3 and counts only the beats that ingest takes (runs
   ``command_slot`` and ``enable_gap``).

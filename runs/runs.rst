@@ -70,11 +70,13 @@ K2     2026-12-27  13b6e4d (4)  RTL check           n/a        n/a          n/a 
 K3     2026-12-27  34af11e      RTL check           n/a        n/a          n/a     n/a       n/a       n/a
 K4     2026-12-27  34af11e      RTL check (final)   n/a        n/a          n/a     n/a       n/a       n/a
 K5     2026-12-27  b088379      RTL check           n/a        n/a          n/a     n/a       n/a       n/a
+R16    2026-12-27  494aabc      global route (5)    -0.615     -0.679       +0.072  0         n/a       2,273,382 (2)
 =====  ==========  ===========  ==================  =========  ===========  ======  ========  ========  ===============
 
 (1) Synthesized area with the seven SRAMs. (2) Placed standard-cell area, no
 SRAMs. (3) The detailed router's own count; the sign-off DRC of the GDS is in
 the run's record. (4) With a change that no commit holds, see the notes below.
+(5) Stopped in detailed routing.
 Hold, overflow and DRC are not measured before the clock tree and routing.
 
 Each run has its record, named here by its title:
@@ -117,6 +119,7 @@ Each run has its record, named here by its title:
   signed off"
 - G4 and K1 to K5: "Runs G4 and K1 to K5: global route of main and the RTL
   check"
+- R16: "Run R16: whole make signoff of the payload hold queue, stopped"
 
 RL1 is the sign-off's release check on R10's build, and D1 equals R10's
 databases. F3's figures are its final stage's; its sign-off read -5.685 ns of

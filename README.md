@@ -24,9 +24,12 @@ the demodulator that did not work off a stall's backlog, the loop checker
 that stopped legal simulations, and the registers that the sign-off's RTL
 check could not pair. The repairs change the RTL of both revisions.
 
-Run R16, the whole `make signoff THREADS=12 SIGNOFF_ARGS=--record` of commit
-494aabc, was started at 23:51 on 2026-12-27 on a clean clone with an empty
+Run R17, the whole `make signoff THREADS=14 SIGNOFF_ARGS=--record` of commit
+78f72a6, was started at 01:22 on 2026-12-28 on a clean clone with an empty
 build folder and lays out both revisions of main's RTL. It had not ended at this commit, so none of its figures are given here.
+Run R16, the same of commit 494aabc, was stopped in detailed routing when a
+review of the hold queue showed the loop fault that commit cc59e05 repairs
+(record "Run R16: whole make signoff of the payload hold queue, stopped").
 **Neither revision of main is signed off**, and no new release is declared:
 **Release 1.0**, the flow and RTL of commit a68123b, remains the released
 pair, and the targets table gives its figures.
@@ -169,8 +172,8 @@ the same pins and limits.
 
 The open rows stand in `signoff/pending` with their figures and reasons.
 
-- Main's RTL is not signed off. Run R16 lays out both revisions of commit
-  494aabc and had not ended at this commit. The final revision's clock and
+- Main's RTL is not signed off. Run R17 lays out both revisions of commit
+  78f72a6 and had not ended at this commit. The final revision's clock and
   utilization items further below are Release 1.0's, and R15's base
   insertion delay reads 2.536 ns (`clock_insertion`).
 - The refinement loop exceeds 24 cycles after a stall of `llr_tready`,
@@ -208,7 +211,7 @@ The open rows stand in `signoff/pending` with their figures and reasons.
   (105,978 synthesized against 90,318) in the outline that the freeze
   fixed, the payload hold queue about 3,100 of them (a synthesis of
   `pay_port` alone); nothing is cut. The final revision's own check (54%
-  within one point) will read its figure from R16; the drop adds about
+  within one point) will read its figure from R17; the drop adds about
   4.9% of cells, so it is expected near 61%.
 
 - `clk_core` insertion delay of the base: 2.506 ns against 2.5 ns at the
@@ -497,6 +500,7 @@ RTL changes after the freeze, each with its reason:
 | c8441c0 | two clock-gate enables reset to 1 | the gates' flops kept their power-up values (`make power-up`) |
 | 34af11e | `bank_idle` is `pre_quiet`, the hop strobes' carrier is `m3_carrier`, one set of `deprecode` selects and swap for both halves, the low bit of its coming term is the position's | synthesis merged these equal registers into registers of other names, which the RTL check left unpaired (runs R15, K1 to K3) |
 | 57d099e | payload reads before ingest writes, which wait in a hold queue of 12; the combiner's space flag; the sequencer's turn by slot | after a stall the demodulator did not work off its backlog at slot starts 700 cycles apart (`make assertions` runs `recover`, `recover_pace`, `two_stalls`) |
+| d3684bf, b815be3 | a reader whose first data tone went ahead starts its symbol 0 run out of turn | the turn by slot let a carrier miss the fast path with `llr_tready` high (`make assertions` runs `close_pilots`, `close_pilot_pairs`) |
 
 The bench passes on every one of them, and coverage and mutants stay above
 their bars. The refinement loop reads 24 cycles in the workload, which runs
