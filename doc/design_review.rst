@@ -423,7 +423,9 @@ table.
        so that four carriers' loop results in consecutive cycles during a
        run that meets a write on every read would hold 16 writes.
      - low
-     - No change. The assertion bench counts the queue's occupancy and
+     - No change. A displaced tone leaves the request register before it
+       is read and is requested again, so a run reads each tone once
+       (section 12). The assertion bench counts the queue's occupancy and
        stops above 12, and a directed run places three loop results in
        consecutive cycles inside a run that meets a write on every read.
      - ``+test=hold_queue`` of ``make assertions`` (at most 11 held there;

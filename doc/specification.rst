@@ -1145,7 +1145,8 @@ the sequencer loads that tone into its request register, ahead of any tone
 waiting there and inside another carrier's run if need be, and issues it in the
 next cycle with the new correction. It waits neither for space in the combiner
 nor for the sequencer, so loop results in consecutive cycles each meet their
-bound. A tone that it displaces is issued again later. Refinement has priority
+bound. A tone that it displaces has not been read yet and is requested again
+later, so every tone of a run is read once. Refinement has priority
 at the arctangent unit, so the loop never waits for the estimator.
 
 The first tone takes this path when its carrier's reader waits at the start of
