@@ -1,5 +1,5 @@
 ###############################################################
-Runs G4 and K1 to K5: global route of main and the RTL check
+Runs G4 and K1 to K6: global route of main and the RTL check
 ###############################################################
 
 1. Global route of main (G4)
@@ -27,7 +27,7 @@ Utilization         54.12% (P8)          55.84%
 The worst path after global routing runs from the input ``rpt_ready`` to
 ``detect.reports.rq_room``. The stages to global route took 24 minutes.
 
-2. RTL check (K1 to K5)
+2. RTL check (K1 to K6)
 =======================
 
 Run R15's sign-off failed the RTL check with 902 of 15,433 registers. K1
@@ -61,8 +61,9 @@ K2 synthesized the same RTL with every register kept (a ``keep`` attribute
 on each flip-flop, outside the flow) and passed the check, which confirms
 the cause. K3 kept the flow as it is and removed the four duplicates from
 the RTL (commit 34af11e). K4 is K3's RTL in the final revision's patched
-tree, and K5 the base RTL after the payload hold queue was merged (commit
-b088379). Each was checked on its scanned netlist.
+tree, K5 the base RTL after the payload hold queue was merged (commit
+b088379), and K6 the base RTL of the sequencer's turn repair (commit
+cc59e05). Each was checked on its scanned netlist.
 
 =====  ==========================================  =====================================
 Run    Netlist                                     RTL check
@@ -72,12 +73,13 @@ K2     scanned, 13b6e4d, no register merged        every item passes (1)
 K3     scanned, 34af11e                            every item passes (1)
 K4     scanned, final revision of 34af11e          7 of 7
 K5     scanned, RTL of b088379 (hold queue)        7 of 7
+K6     scanned, RTL of cc59e05 (turn repair)       7 of 7
 =====  ==========================================  =====================================
 
 (1) The only failing item is the pending row ``rach:rtl``, which no longer
 fails and was removed.
 
-In K3 to K5, 14 of about 50,000 compare points rest on 20,000 random
+In K3 to K6, 14 of about 50,000 compare points rest on 20,000 random
 cycles (``detect.estimate.angle``), as the check notes. The bench passes on
 34af11e (sign-off bench 16 of 16). The check has not yet run on a routed
 database of this RTL, which the next whole run gives.

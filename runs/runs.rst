@@ -70,6 +70,7 @@ K2     2026-12-27  13b6e4d (4)  RTL check           n/a        n/a          n/a 
 K3     2026-12-27  34af11e      RTL check           n/a        n/a          n/a     n/a       n/a       n/a
 K4     2026-12-27  34af11e      RTL check (final)   n/a        n/a          n/a     n/a       n/a       n/a
 K5     2026-12-27  b088379      RTL check           n/a        n/a          n/a     n/a       n/a       n/a
+K6     2026-12-28  cc59e05      RTL check           n/a        n/a          n/a     n/a       n/a       n/a
 R16    2026-12-27  494aabc      global route (5)    -0.615     -0.679       +0.072  0         n/a       2,273,382 (2)
 =====  ==========  ===========  ==================  =========  ===========  ======  ========  ========  ===============
 
@@ -117,7 +118,7 @@ Each run has its record, named here by its title:
 - R14: "Run R14: whole make signoff of the port-defect repairs, stopped"
 - R15: "Run R15: whole make signoff of the port-defect repairs, base not
   signed off"
-- G4 and K1 to K5: "Runs G4 and K1 to K5: global route of main and the RTL
+- G4 and K1 to K6: "Runs G4 and K1 to K6: global route of main and the RTL
   check"
 - R16: "Run R16: whole make signoff of the payload hold queue, stopped"
 
@@ -195,7 +196,7 @@ slack check.
 R15's figures are the base's final report with ``scan_en`` at 0; its
 sign-off failed the RTL check, and its DRC had not ended when it was
 recorded.
-G4 took main's RTL of 6793e66 to global routing. K1 to K5 ran the
+G4 took main's RTL of 6793e66 to global routing. K1 to K6 ran the
 sign-off's RTL check alone on placed or scanned netlists standing in for the
 final database; K2's synthesis kept every register by an attribute that no
 commit holds, to confirm that merged registers caused K1's failure.

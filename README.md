@@ -42,7 +42,7 @@ ended passed, with the flow's final report at +0.068 ns of func setup and
 +0.062 ns of hold. The RTL check was traced to four groups of equal
 registers that synthesis merged into registers of other names; with those
 registers kept once in the RTL, the check passes on the scanned netlists of
-both revisions (record "Runs G4 and K1 to K5: global route of main and the
+both revisions (record "Runs G4 and K1 to K6: global route of main and the
 RTL check").
 
 The repairs are listed in the following table, each with the bench run
@@ -64,7 +64,7 @@ that fails without it.
 | After one stall of `llr_tready` shorter than a slot, at slot starts 700 cycles apart on four carriers, the demodulator never caught up, so a later stall shorter than a slot lost data | payload reads take their buffer ahead of ingest writes, which wait in a hold queue of 12 and are written when the buffer is free; the combiner's space flag no longer idles a cycle per group; a carrier keeps the sequencer's turn for a slot | `make assertions`: `recover`, `recover_draws_1` to `recover_draws_3`, `recover_pace`, `two_stalls` |
 | The assertion bench's loop checker stopped legal simulations (a command meeting its carrier's slot start, a carrier disabled in a Msg3) | it follows the slot with which the context starts the Msg3 and counts only the beats that ingest takes | `make assertions`: `command_slot`, `enable_gap` |
 | With `llr_tready` high, a carrier whose last pilot tones came 84 cycles apart missed the fast path while other carriers kept the turn for their slots (LOOP_MAX up to 1,138), a fault that the turn by slot brought in and a review of it found | a reader whose first data tone went ahead starts its symbol 0 run at the next run boundary, ahead of the carrier in turn | `make assertions`: `close_pilots`, `close_pilot_pairs` |
-| The sign-off's RTL check failed 902 registers in run R15 | four groups of equal registers that synthesis merged into registers of other names are kept once in the RTL | RTL check trials K1 to K5 on scanned netlists |
+| The sign-off's RTL check failed 902 registers in run R15 | four groups of equal registers that synthesis merged into registers of other names are kept once in the RTL | RTL check trials K1 to K6 on scanned netlists |
 
 The bench's loop figure now covers four carriers interleaved beat by beat,
 pilots back to back and random interleaving (24 cycles), and the shift
@@ -88,7 +88,7 @@ cell names a run.
 | Synthesis | 105,978 cells (101,020 on 13b6e4d, before the hold queue; 90,318 in Release 1.0) |
 | Placement | 58.74% of the core less the SRAMs (CI, 2 threads; 55.84% before the hold queue) |
 | Global route | run G4 on the RTL of 6793e66, before the hold queue: setup -0.001 ns, hold +0.085 ns, overflow 0, 134,896 cells |
-| RTL check | passes on the scanned netlists of both revisions (runs K3 to K5); not yet run on a routed database of main |
+| RTL check | passes on the scanned netlists of both revisions (runs K3 to K6); not yet run on a routed database of main |
 
 Release 1.0 stays as it was declared:
 
