@@ -284,6 +284,18 @@ The open rows stand in `signoff/pending` with their figures and reasons.
   establishes it and the recovery time after a stall. Below those paces
   both rest on runs of `make assertions` (`short_stall` at 640, 700, 760
   and 870 cycles, the `recover` runs at 700); no wider sweep is committed.
+- The final revision's first eco round in run R15 ended at -3.456 ns, worse
+  than its patch's -0.861 ns on estimates. A read of that round's database
+  and extraction outside the flow finds the new nets long and wide: of the
+  nets above 0.15 pF, the patch's carry a median of 0.050 pF per 100 um of
+  their pins' half perimeter against 0.022 pF for the base's, and two-pin
+  new nets span 400 to 575 um, tie nets among them (`eco_tie_net_171`,
+  502 um, 0.43 pF). The worst path ends in such a net (`eco_062420_`,
+  0.35 pF behind an sg13g2_o21ai_1, 5.2 ns of slew). The patch seeds a new
+  cell at the mean of its neighbours and then spreads the new cells at the
+  base's density, which in the full `msg3` area moves them far from their
+  loads; the second round splits such nets. Not yet repaired; run R17 will
+  show it again on main's RTL.
 - The payload hold queue fills to exactly 12 in 13 of the runs of `make
   assertions`, so there is no margin above its bound, and its fallback for
   a full queue (the read gives its buffer back to ingest) never acts in a
