@@ -293,8 +293,9 @@ The open rows stand in `signoff/pending` with their figures and reasons.
   502 um, 0.43 pF). The worst path ends in such a net (`eco_062420_`,
   0.35 pF behind an sg13g2_o21ai_1, 5.2 ns of slew). The patch seeds a new
   cell at the mean of its neighbours and then spreads the new cells at the
-  base's density, which in the full `msg3` area moves them far from their
-  loads; the second round splits such nets. Not yet repaired; run R17 will
+  base's density, which is taken to move them far from their loads in the
+  full `msg3` area (not traced cell by cell); the second round splits such
+  nets. Not yet repaired; run R17 will
   show it again on main's RTL.
 - The payload hold queue fills to exactly 12 in 13 of the runs of `make
   assertions`, so there is no margin above its bound, and its fallback for
