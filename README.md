@@ -75,18 +75,18 @@ R15's final database outside the flow gives +0.493 ns from `scan_en` into
 chain 0.
 
 Main's own figures are given in the following table, from CI on commit
-494aabc (a clean clone with an empty HOME, 11.8 minutes, passed), unless a
-cell names a run.
+78f72a6 (a clean clone with an empty HOME, 13.6 minutes at reduced priority
+beside run R17, passed), unless a cell names a run.
 
 | Item | Figure |
 |---|---|
 | Sign-off's bench, coverage and mutants | bench 16 of 16; coverage 3 of 3 items; mutants 2 of 2 items, with survivors 7 (the hold queue's full fallback in `pay_port`), 92 and 106 |
 | Loop and pass figures | loop 24 cycles, rep_cycles 384 at 1 lane |
-| `make assertions` | 26 of 29 runs pass, `two_stalls`, `recover`, its three draws, `recover_pace`, `command_slot`, `enable_gap`, `hold_queue`, `close_pilots` and `close_pilot_pairs` (LOOP_MAX 22 with no stall) included; `stall_loop` (LOOP_MAX 2,541), `short_stall_loop` (1,238) and `recover_close` are open; 22 of 22 forced faults caught (figures of the branch before its merge) |
+| `make assertions` | 26 of 29 runs pass, `two_stalls`, `recover`, its three draws, `recover_pace`, `command_slot`, `enable_gap`, `hold_queue`, `close_pilots` and `close_pilot_pairs` (LOOP_MAX 22 with no stall) included; `stall_loop` (LOOP_MAX 2,541), `short_stall_loop` (1,238) and `recover_close` are open; 22 of 22 forced faults caught |
 | `make power-up` | 24 of 24 seeds |
 | Final revision's bench | 16 of 16, on its rebased patches |
-| Synthesis | 105,978 cells (101,020 on 13b6e4d, before the hold queue; 90,318 in Release 1.0) |
-| Placement | 58.74% of the core less the SRAMs (CI, 2 threads; 55.84% before the hold queue) |
+| Synthesis | 106,052 cells (101,020 on 13b6e4d, before the hold queue; 90,318 in Release 1.0) |
+| Placement | 58.78% of the core less the SRAMs (CI, 2 threads; 55.84% before the hold queue) |
 | Global route | run G4 on the RTL of 6793e66, before the hold queue: setup -0.001 ns, hold +0.085 ns, overflow 0, 134,896 cells |
 | RTL check | passes on the scanned netlists of both revisions (runs K3 to K6); not yet run on a routed database of main |
 
@@ -206,9 +206,9 @@ The open rows stand in `signoff/pending` with their figures and reasons.
   stalls 16 slots apart and 2 at 32 slots. A turn held for the whole slot
   recovered every draw but lengthened the loop of the `pilots` run to 621
   cycles, so it was not taken.
-- Base utilization 58.74% against 50% at placement in CI on 494aabc
-  (`base_utilization`): the repairs after RTL freeze add 15,660 cells
-  (105,978 synthesized against 90,318) in the outline that the freeze
+- Base utilization 58.78% against 50% at placement in CI on 78f72a6
+  (`base_utilization`): the repairs after RTL freeze add 15,734 cells
+  (106,052 synthesized against 90,318) in the outline that the freeze
   fixed, the payload hold queue about 3,100 of them (a synthesis of
   `pay_port` alone); nothing is cut. The final revision's own check (54%
   within one point) will read its figure from R17; the drop adds about
