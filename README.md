@@ -154,7 +154,7 @@ the same pins and limits.
 | Gate-level simulation | the bench on the netlist | gatesim 24 of 24 items | gatesim 24 of 24 items | met |
 | Size | planned 92,000 cells; size check at most 1.5 times | 90,318 cells synthesized; size 2 of 2 items | size 2 of 2 items | met |
 | Outline | die area 4,250,000 to 4,290,000 um2, aspect 3.6 to 4.4 | 4,284,071 um2, aspect 3.965 (goals 6 of 6 items) | the base's outline (frozen) | met |
-| Utilization | 50% of the core less the SRAMs (base); near 54% (final) | 50.00% | 52.36% (the own check asks 54% within one point and fails; F3, F7 and F8 read the same) | base met, final open; main's base 54.12% at placement (P8), open |
+| Utilization | 50% of the core less the SRAMs (base); near 54% (final) | 50.00% | 52.36% (the own check asks 54% within one point and fails; F3, F7 and F8 read the same) | base met, final open; main's base 58.78% at placement (CI on 78f72a6), open |
 | `clk_core` skew | at most 0.30 ns | 0.281 ns slow, 0.171 ns fast | 0.592 ns slow, 0.320 ns fast (R13's rebuild: 0.545 ns slow, 0.286 ns fast) | base met, final open |
 | `clk_core` insertion delay | at most 2.5 ns | 2.506 ns (slow) | 2.759 ns (slow; R13's rebuild the same) | open |
 | SRAM clock lead | 0.70 to 1.30 ns ahead of the input registers at the slow corner, 0.30 to 0.70 at the fast | 0.950 to 1.271 ns slow, 0.413 to 0.550 ns fast | 0.932 to 1.322 ns slow (`pay_buf2` 1.322 ns over; R13's rebuild 1.333 ns), 0.404 to 0.576 ns fast | base met, final open |
@@ -163,10 +163,10 @@ the same pins and limits.
 | Scan flush, reset | every chain flushed, no control output unknown after reset | 8 chains, 2,105 shift cycles; outputs known 200 cycles after reset | 8 chains, 2,334 shift cycles; outputs known 200 cycles after reset (R12's netlist, checked separately; R13's rebuild passes both inside `make signoff`) | met |
 | Bench, coverage, mutants | the bench passes; 90% of lines and branches; 26 of 30 mutants, 14 of 20 in control logic | bench 16 of 16, coverage 3 of 3, mutants 2 of 2 items | bench 16 of 16, coverage 3 of 3, mutants 2 of 2 items | met |
 | Correlator lanes, rep_cycles x lanes | 1 or 2 lanes; at most 384 | 1 lane, 384 x 1 = 384 | as the base | met |
-| Refinement loop | at most 24 cycles | 21 in the workload, 24 with four carriers' pilots back to back (bench) | 21 in the workload (S12's bench figures) | met in Release 1.0, whose bench left out carriers interleaved beat by beat (43 cycles there); main: 24 with them in the bench's loop figure, 2,116 after stalls longer than a slot (`stall_loop`), 1,045 after one stall shorter than a slot at slot starts 700 apart (`short_stall_loop`), up to 5,316 in the bench's `backpressure` run by the assertion bench's own measure (open items) |
+| Refinement loop | at most 24 cycles | 21 in the workload, 24 with four carriers' pilots back to back (bench) | 21 in the workload (S12's bench figures) | met in Release 1.0, whose bench left out carriers interleaved beat by beat (43 cycles there); main: 24 in the bench's loop figure with them, 22 in `close_pilots` and `close_pilot_pairs` (1,138 before the out-of-turn run), 2,541 after stalls longer than a slot (`stall_loop`), 1,238 after one stall shorter than a slot at slot starts 700 apart (`short_stall_loop`) (open items) |
 | Release bars | `signoff run --release` passes | SIGNOFF PASS, 30 items, on R13's build (run RL4; RL2 on R12's) | SIGNOFF PASS, 31 items, on R12's build (run RL3); not run on R13's rebuild | met |
 | Flow run time | whole `make signoff` within about six hours with both revisions | R13: base to GDS 1 h 37 min on 14 threads; base sign-off 5,519 s on 4 jobs (DRC 5,510 s), ended at 3 h 9 min; final revision's layout on 10 threads beside it, GDS at 3 h 53 min | final revision's sign-off 5,629 s on 14 jobs (DRC 5,619 s), ended at 5 h 26 min; whole run 5 h 26 min 26 s | met |
-| CI | about 20 minutes | 11.9 minutes on a clean clone of 13b6e4d with an empty HOME at reduced priority beside a layout run, passed (earlier: 12.8 minutes on de01e94, 10.2 minutes on eb99594) | | closed |
+| CI | about 20 minutes | 13.6 minutes on a clean clone of 78f72a6 with an empty HOME at reduced priority beside run R17, passed (earlier: 11.8 minutes on 494aabc, 11.9 minutes on 13b6e4d) | | closed |
 
 ## Open items
 
