@@ -72,6 +72,9 @@ K4     2026-12-27  34af11e      RTL check (final)   n/a        n/a          n/a 
 K5     2026-12-27  b088379      RTL check           n/a        n/a          n/a     n/a       n/a       n/a
 K6     2026-12-28  cc59e05      RTL check           n/a        n/a          n/a     n/a       n/a       n/a
 R16    2026-12-27  494aabc      global route (5)    -0.615     -0.679       +0.072  0         n/a       2,273,382 (2)
+D3     2026-12-28  c8488b9      patch (final rev.)  -0.883     -50.0        -0.613  n/a       n/a       n/a
+D4     2026-12-28  c8488b9 (4)  patch (final rev.)  -0.765     -35.6        -0.357  n/a       n/a       n/a
+D5     2026-12-28  c8488b9 (4)  patch (final rev.)  -1.198     -76.9        -0.613  n/a       n/a       n/a
 =====  ==========  ===========  ==================  =========  ===========  ======  ========  ========  ===============
 
 (1) Synthesized area with the seven SRAMs. (2) Placed standard-cell area, no
@@ -121,6 +124,8 @@ Each run has its record, named here by its title:
 - G4 and K1 to K6: "Runs G4 and K1 to K6: global route of main and the RTL
   check"
 - R16: "Run R16: whole make signoff of the payload hold queue, stopped"
+- D3 to D5: "Runs D3 to D5: the final revision's patch on run R15's base,
+  again"
 
 RL1 is the sign-off's release check on R10's build, and D1 equals R10's
 databases. F3's figures are its final stage's; its sign-off read -5.685 ns of
@@ -200,3 +205,7 @@ G4 took main's RTL of 6793e66 to global routing. K1 to K6 ran the
 sign-off's RTL check alone on placed or scanned netlists standing in for the
 final database; K2's synthesis kept every register by an attribute that no
 commit holds, to confirm that merged registers caused K1's failure.
+D3 to D5 ran the final revision's patch stage alone on R15's base database,
+D4 with a new-cell density of 0.50 and D5 with the tie cells put onto their
+loads, changes that no commit holds; their figures are the patch's reports
+on estimates.
