@@ -295,8 +295,12 @@ The open rows stand in `signoff/pending` with their figures and reasons.
   cell at the mean of its neighbours and then spreads the new cells at the
   base's density, which is taken to move them far from their loads in the
   full `msg3` area (not traced cell by cell); the second round splits such
-  nets. Not yet repaired; run R17 will
-  show it again on main's RTL.
+  nets. The patch stage alone, run again on R15's base (record "Runs D3 to
+  D5: the final revision's patch on run R15's base, again"), repeats R15's
+  patch; a denser spread of the new cells shortens their nets by 14% on
+  estimates but has no routed run, and tie cells put onto their loads end
+  about 200 um away again after legalization. Not yet repaired; run R17
+  will show it again on main's RTL.
 - The payload hold queue fills to exactly 12 in 13 of the runs of `make
   assertions`, so there is no margin above its bound, and its fallback for
   a full queue (the read gives its buffer back to ingest) never acts in a
