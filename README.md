@@ -87,7 +87,7 @@ beside run R17, passed), unless a cell names a run.
 | Final revision's bench | 16 of 16, on its rebased patches |
 | Synthesis | 106,052 cells (101,020 on 13b6e4d, before the hold queue; 90,318 in Release 1.0) |
 | Placement | 58.78% of the core less the SRAMs (CI, 2 threads; 55.84% before the hold queue) |
-| Global route | run G4 on the RTL of 6793e66, before the hold queue: setup -0.001 ns, hold +0.085 ns, overflow 0, 134,896 cells |
+| Global route | run R17 on 78f72a6: setup -0.275 ns (TNS -0.841 ns), hold +0.056 ns, overflow 0, 142,064 cells, 2,277,613 um2; the worst path runs about 45 logic levels from the hold queue's head pointer (`msg3.payload_port.hold_out[0]`) to `msg3.sequencer.request_last`; run G4 on 6793e66, before the hold queue: -0.001 ns, +0.085 ns, overflow 0 |
 | RTL check | passes on the scanned netlists of both revisions (runs K3 to K6); not yet run on a routed database of main |
 
 Release 1.0 stays as it was declared:
