@@ -112,8 +112,7 @@ module demod_seq (
   logic [1:0]      write_index  [4];
   logic [6:0]      write_count  [4];
   logic            write_done   [4];
-  logic [2:0][1:0] buffer_early [4];
-  logic [2:0][1:0] buffer_late  [4];
+  logic [2:0][1:0] slot_buffer  [4];
   logic [6:0]      read_slot    [4];
   logic [1:0]      read_index   [4];
   logic [2:0]      read_symbol  [4];
@@ -198,20 +197,12 @@ module demod_seq (
   logic        issued;
   logic        held_issued;
 
-  // The buffer and the half give the region of a slot half: halves A lie in
-  // the upper words of buffer 1 only, and halves B in those of buffers 0 and 2
-  logic request_upper;
-
-  assign request_upper = (request_symbol < 3'd3) ? (request_sel == 2'd1) : (request_sel != 2'd1);
-
   // Tone 1 of a slot follows its tone 0 into the combiner, which first_tone_hold
   // puts back in the cycle ahead of it. That cycle must carry no other tone.
   assign blocked  = request_rejoin && previous_plain;
   assign rd_valid = request_valid && !request_held && !blocked;
   assign rd_sel   = request_sel;
-  assign rd_addr  = {request_upper, request_carrier,
-                     (request_symbol < 3'd3) ? request_symbol[1:0] : 2'(request_symbol - 3'd2),
-                     request_tone};
+  assign rd_addr  = {request_carrier, symbol_of(request_symbol), request_tone};
   assign issued   = request_valid && !blocked && (request_held || rd_grant);
 
   // A held tone goes without the port, so its issue is known without the grant
@@ -320,7 +311,7 @@ module demod_seq (
     // buffer that is read and written now, whose write joins the held ones
     // only in the next cycle.
     for (int c = 0; c < 4; c++) begin
-      start_sel[c] = (read_symbol[c] < 3'd3) ? buffer_early[c][read_index[c]] : buffer_late[c][read_index[c]];
+      start_sel[c] = slot_buffer[c][read_index[c]];
       ready[c] = running[c] && (loops[c] != read_slot[c]) && !(issued && (request_carrier == 2'(c))) &&
                  !(event_valid && rd_valid && (event_buf == start_sel[c]) && (rd_sel == start_sel[c])) &&
                  !rd_pending[start_sel[c]] && written(2'(c), read_symbol[c], 4'd11);
@@ -470,11 +461,11 @@ module demod_seq (
                            (event_armed[c] || (running[c] && !final_known[c] && !first_held[c] &&
                                              (first_use[c] == 3'd0) && !held_here));
 
-    // Buffer of each slot half, by slot index. Slots after the last one of
-    // the Msg3 are not recorded, so they never hide the buffers of its last
-    // slot from a reader that is behind.
-    assign recording   = event_here && !write_done[c] && !(slot_start && final_known[c]);
-    assign event_index = (event_armed[c] && slot_start) ? 2'd0 : (slot_start ? index_after(write_index[c]) : write_index[c]);
+    // Buffer of each slot, by slot index. Slots after the last one of the
+    // Msg3 are not recorded, so they never hide the buffer of its last slot
+    // from a reader that is behind.
+    assign recording   = slot_start && !write_done[c] && !final_known[c];
+    assign event_index = event_armed[c] ? 2'd0 : index_after(write_index[c]);
 
     always_ff @(posedge clk_gated or negedge rst_n) begin
       if (!rst_n) begin
@@ -575,11 +566,7 @@ module demod_seq (
         first_tone[c] <= event_data;
       end
       if (recording) begin
-        if (event_symbol < 3'd3) begin
-          buffer_early[c][event_index] <= event_buf;
-        end else begin
-          buffer_late[c][write_index[c]] <= event_buf;
-        end
+        slot_buffer[c][event_index] <= event_buf;
       end
     end
   end

@@ -300,32 +300,14 @@ module tone_ingest (
   // Msg3 tones
   // ==========================================================================
 
-  // Half h of slot n goes to region (2n + h) mod 6: buffer region mod 3, and
-  // the upper 256 words for regions 3 to 5. A word then stays three slots.
+  // Slot n of a carrier goes whole to buffer n mod 3, so a word stays three
+  // slots and the slot that ingest writes never shares a buffer with the
+  // two before it
   logic [1:0] slot_now;
-  logic [1:0] pusch_buffer;
-  logic [1:0] half_symbol;
-  logic       pusch_upper;
 
   always_comb begin
     slot_next = (!pusch_sync[carrier] || slot_index[carrier] == 2'd2) ? 2'd0 : slot_index[carrier] + 2'd1;
     slot_now  = slot_start ? slot_next : slot_index[carrier];
-    if (pusch_symbol < 3'd3) begin
-      half_symbol = pusch_symbol[1:0];
-      case (slot_now)
-        2'd1:    pusch_buffer = 2'd2;
-        2'd2:    pusch_buffer = 2'd1;
-        default: pusch_buffer = 2'd0;
-      endcase
-    end else begin
-      half_symbol = 2'(pusch_symbol - 3'd3);
-      case (slot_now)
-        2'd1:    pusch_buffer = 2'd0;
-        2'd2:    pusch_buffer = 2'd2;
-        default: pusch_buffer = 2'd1;
-      endcase
-    end
-    pusch_upper = (slot_now == 2'd2) || (slot_now == 2'd1 && pusch_symbol >= 3'd3);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -341,8 +323,8 @@ module tone_ingest (
     m3_symbol  <= pusch_symbol;
     m3_tone    <= pusch_tone;
     m3_data    <= beat_data;
-    m3_buf     <= pusch_buffer;
-    m3_addr    <= {pusch_upper, carrier, half_symbol, pusch_tone};
+    m3_buf     <= slot_now;
+    m3_addr    <= {carrier, pusch_symbol, pusch_tone};
   end
 
   assign pay_we    = m3_valid;
