@@ -1223,7 +1223,7 @@ class Case:
             self.op(OP_WAIT_CYCLES, spacing)
         return found
 
-    def timed(self, events):
+    def timed(self, events, pacing=PACE_BURST):
         # Operations at given cycles from now, tone blocks as (cycle, beats)
         now = 0
         for cycle, item in sorted(events, key=lambda event: event[0]):
@@ -1231,7 +1231,7 @@ class Case:
                 self.op(OP_WAIT_CYCLES, cycle - now)
                 now = cycle
             if isinstance(item, list):
-                self.tones(item, PACE_BURST)
+                self.tones(item, pacing)
             else:
                 self.op(*item)
 
@@ -3188,6 +3188,73 @@ def build_recover_close():
     return recover_case("recover_close", 72, RECOVER_SLOTS, lambda case: [RECOVER_CLOSE])
 
 
+# One stall of llr_tready shorter than a slot at slot starts 640 cycles apart.
+# Four carriers send 14-slot Msg3s with the carriers' beats mixed at random,
+# and the port is stalled once from about 178 cycles after the fourth slot
+# starts. Each draw takes its own seed for the mixing, the stall's start and
+# its length. The first draws of each case lost data, or had the combiner read
+# an estimate while it was written, with the payload buffers rotating by slot
+# half, and the others are random. In the paced draw the tone source leaves
+# random gaps between the beats instead of sending each slot in one burst. A
+# case holds at most five draws, which the tone source's 65,536 beats allow.
+STALL_DRAW_SPACING = 640
+STALL_DRAW_SLOTS = 14
+STALL_DRAW_LENGTHS = (600, 639)
+STALL_DRAW_STARTS = (160, 196)
+STALL_DRAWS_1 = (42, 121, 76, 134, 163)
+STALL_DRAWS_2 = (115, 101, 7, 58)
+STALL_DRAW_PACED = (1, (478, 478), (178, 178))
+
+
+def stall_draw(case, seed, pacing=PACE_BURST, lengths=STALL_DRAW_LENGTHS, starts=STALL_DRAW_STARTS):
+    draw = np.random.default_rng(seed)
+    spacing = STALL_DRAW_SPACING
+    users = {c: make_user(case, c, int(case.rng.integers(0, 48)), int(case.rng.integers(-6000, 6000)),
+                          int(case.rng.integers(-12000, 12000)), 5000 + 300 * c) for c in range(CARRIERS)}
+    found = case.tones(interleave([case.occasion_beats(c, [users[c]], 2) for c in range(CARRIERS)]), PACE_BURST)
+    expect_candidates(case, found, [(c, users[c].candidate) for c in range(CARRIERS)])
+    case.wait_detections()
+
+    case.op(OP_LLR_READY, READY_HIGH)
+    records = [case.place(find(case, found, c, users[c].candidate), users[c], STALL_DRAW_SLOTS)
+               for c in range(CARRIERS)]
+    events = []
+    for slot in range(STALL_DRAW_SLOTS):
+        parts = [case.msg3_slot_beats(record) for record in records]
+        events.append((slot * spacing, shuffle_streams(parts, draw)))
+    start = 3 * spacing + int(draw.integers(starts[0], starts[1] + 1))
+    length = int(draw.integers(lengths[0], lengths[1] + 1))
+    events += [(start, (OP_LLR_READY, READY_LOW)), (start + length, (OP_LLR_READY, READY_HIGH))]
+    case.timed(events, pacing)
+    case.op(OP_WAIT_CYCLES, spacing)
+    case.op(OP_WAIT_TONES)
+    for record in records:
+        case.wait_msg3(record)
+
+
+def stall_draws_case(name, seed, draws, paced):
+    case = Case(name, seed)
+    config = Config(cells=TEST_CELLS, reps=(1, 1, 1, 1), demap_shift=13)
+    case.configure(config, clear_stats=True)
+    case.op(OP_RPT_READY, READY_HIGH)
+    for draw in draws:
+        stall_draw(case, draw)
+    for draw, lengths, starts in paced:
+        stall_draw(case, draw, PACE_RANDOM, lengths, starts)
+    case.op(OP_WAIT_QUIET, 1000)
+    case.op(OP_EXPECT_STATUS, 0)
+    case.end_phase()
+    return case
+
+
+def build_short_stall_draws_1():
+    return stall_draws_case("short_stall_draws_1", 2424, STALL_DRAWS_1, ())
+
+
+def build_short_stall_draws_2():
+    return stall_draws_case("short_stall_draws_2", 2425, STALL_DRAWS_2, (STALL_DRAW_PACED,))
+
+
 # ------------------------------------------------------------------------------
 # Beat-exact timelines
 # ------------------------------------------------------------------------------
@@ -3465,7 +3532,8 @@ BUILDERS += (build_long_stall, build_short_stall, build_stall_loop, build_short_
               build_two_stalls, build_spaced_stalls, build_recover,
               build_recover_draws_1, build_recover_draws_2, build_recover_draws_3, build_recover_pace,
               build_recover_close, build_command_slot, build_enable_gap, build_close_pilots,
-              build_hold_queue, build_close_pilot_pairs)
+              build_hold_queue, build_close_pilot_pairs, build_short_stall_draws_1,
+              build_short_stall_draws_2)
 
 
 if __name__ == "__main__":
