@@ -134,9 +134,6 @@ module demod_seq (
   // Slot being read is the last of the Msg3
   logic [3:0] reading_last;
 
-  // Ingest already in a later slot than the reader
-  logic [3:0] reader_behind;
-
   // Reader in the slot of the latest loop result
   logic [3:0] reader_level;
 
@@ -148,7 +145,6 @@ module demod_seq (
 
   for (genvar c = 0; c < 4; c++) begin : last_slot
     assign reading_last[c] = final_known[c] && (read_slot[c] + 7'd1 == loops[c]);
-    assign reader_behind[c] = write_done[c] || (write_slot[c] != read_slot[c]);
     assign reader_level[c] = loops[c] == read_slot[c] + 7'd1;
     assign caught_up[c] = !running[c] || reader_level[c] || (loops[c] == read_slot[c]);
     assign first_waiting[c] = running[c] && reader_level[c] && (read_symbol[c] == 3'd0) && (read_tone[c] == 4'd1);
@@ -402,15 +398,10 @@ module demod_seq (
         run_active  <= request_tone != 4'd11;
         run_carrier <= request_carrier;
       end
-      // A carrier keeps the turn for the runs of its slot, so the carriers
-      // stand at different halves and a burst of ingest writes into one
-      // buffer leaves runs in another. While ingest is still in the reader's
-      // slot the turn passes on after symbol 0 as well, so every reader is
-      // past tone 1 when the next loop results come. A symbol 0 run started
-      // out of turn leaves the turn where it was.
+      // The turn passes on with every run. A symbol 0 run started out of
+      // turn leaves it where it was.
       if (issued && request_start && !request_overtake) begin
-        round_robin <= (((request_symbol == 3'd0) && !reader_behind[request_carrier]) || (request_symbol == 3'd5)) ?
-                       request_carrier + 2'd1 : request_carrier;
+        round_robin <= request_carrier + 2'd1;
       end
     end
   end
