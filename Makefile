@@ -441,11 +441,12 @@ $(ASSERT_BENCH): $(DESIGN_JSON) $(RTL) $(BENCH_FILES) $(ASSERT_FILES)
 # starts 700 cycles apart with the carriers' beats mixed, and its draws
 # repeat it at random stalls of 370 to 580 cycles. The recovery-pace runs
 # hold two stalls of 10 cycles less than a slot, separated by the recovery
-# time, at slot starts 700 and 640 cycles apart. The command-slot run places
+# time, at slot starts 700 and 640 cycles apart (16 and 22 slots), and the
+# close-recovery run holds them 16 slots apart at 640. The command-slot run places
 # Msg3s that meet a slot start of their carrier in the cycle of the command
 # and close to it, and the enable-gap run disables a carrier in the middle of
 # its Msg3. The close-pilots run brings one carrier's last pilot tones 84
-# cycles apart while two others keep the sequencer's turn, and holds LOOP_MAX
+# cycles apart while two others have moved into their next slot, and holds LOOP_MAX
 # to 24 cycles, and the close-pilot-pairs run does so for two carriers in a
 # row. The hold-queue run brings four loop results in consecutive cycles
 # while the open run meets an ingest write on its reads. The stall-draw runs
@@ -456,7 +457,8 @@ ASSERT_EXTRA  := +test=long_stall +test=short_stall +test=stall_loop +test=short
                  +test=two_stalls +test=spaced_stalls +test=recover +test=recover_draws_1 \
                  +test=recover_draws_2 +test=recover_draws_3 +test=recover_pace +test=recover_close \
                  +test=command_slot +test=enable_gap +test=close_pilots +test=hold_queue \
-                 +test=close_pilot_pairs +test=short_stall_draws_1 +test=short_stall_draws_2
+                 +test=close_pilot_pairs +test=short_stall_draws_1 +test=short_stall_draws_2 \
+                 +test=recover_close_pace
 
 assertions: $(ASSERT_BENCH)
 	@{ python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))'; \

@@ -3112,9 +3112,10 @@ RECOVER_DRAWS = 3
 RECOVER_DRAW_SLOTS = 36
 RECOVER_PACE = (700, 200, 690, 16 * 700, 690)
 RECOVER_CLOSE = (640, 200, 630, 16 * 640, 630)
+RECOVER_CLOSE_PACE = (640, 200, 630, 22 * 640, 630)
 
 
-def recover_round(case, slots, spacing, start, first, ready, second):
+def recover_round(case, slots, spacing, start, first, ready, second, pacing=PACE_BURST):
     users = {c: make_user(case, c, int(case.rng.integers(0, 48)), int(case.rng.integers(-6000, 6000)),
                           int(case.rng.integers(-12000, 12000)), 5000 + 300 * c) for c in range(CARRIERS)}
     found = case.tones(interleave([case.occasion_beats(c, [users[c]], 2) for c in range(CARRIERS)]), PACE_BURST)
@@ -3130,7 +3131,7 @@ def recover_round(case, slots, spacing, start, first, ready, second):
     stall = 3 * spacing + start
     for begin, length in ((stall, first), (stall + first + ready, second)):
         events += [(begin, (OP_LLR_READY, READY_LOW)), (begin + length, (OP_LLR_READY, READY_HIGH))]
-    case.timed(events)
+    case.timed(events, pacing)
     case.op(OP_WAIT_CYCLES, spacing)
     case.op(OP_WAIT_TONES)
     for record in records:
@@ -3142,8 +3143,8 @@ def recover_case(name, seed, slots, rounds):
     config = Config(cells=TEST_CELLS, reps=(1, 1, 1, 1), demap_shift=13)
     case.configure(config, clear_stats=True)
     case.op(OP_RPT_READY, READY_HIGH)
-    for spacing, start, first, ready, second in rounds(case):
-        recover_round(case, slots, spacing, start, first, ready, second)
+    for round_plan in rounds(case):
+        recover_round(case, slots, *round_plan)
     case.op(OP_WAIT_QUIET, 1000)
     case.op(OP_EXPECT_STATUS, 0)
     case.end_phase()
@@ -3186,6 +3187,14 @@ def build_recover_pace():
 def build_recover_close():
     # The same at slot starts 640 cycles apart
     return recover_case("recover_close", 72, RECOVER_SLOTS, lambda case: [RECOVER_CLOSE])
+
+
+def build_recover_close_pace():
+    # Slot starts 640 cycles apart, two stalls of 10 cycles less than a slot
+    # separated by the recovery time of the LLR port at that pace, with each
+    # slot in one burst and then paced at random
+    return recover_case("recover_close_pace", 60, RECOVER_SLOTS,
+                        lambda case: [RECOVER_CLOSE_PACE, RECOVER_CLOSE_PACE + (PACE_RANDOM,)])
 
 
 # One stall of llr_tready shorter than a slot at slot starts 640 cycles apart.
@@ -3306,7 +3315,7 @@ def parts_of(beats):
 # Rounds of the close-pilots case. Each gives carrier C0 last pilot tones
 # 84 cycles apart (a late pilot, symbols 4 to 6, then the next slot's symbols 0
 # to 3 at once) while C2 and C3 have moved their ingest into the next slot and
-# so keep the turn for the runs of their slots, and C1 has just passed it on.
+# C1 brings its pilot just ahead of theirs.
 # The gaps are idle cycles between the C1 pilot and the C2 group, the C2 and
 # C3 groups, and the C3 and C0 groups, and the roles map to carriers in turn.
 CLOSE_ROUNDS = (((0, 0, 0), (0, 1, 2, 3)),
@@ -3427,9 +3436,11 @@ def build_close_pilot_pairs():
 
 
 # Hold queue under loop results in consecutive cycles. Carrier R starts its
-# Msg3 a slot after the other three, so its half A shares a buffer with their
-# half B, and every beat that follows the pilots until R's symbols 4 to 6 is
-# written into the buffer that R's runs read. In the first slots R's pilot
+# Msg3 a slot after the other three, so its slot count stays one behind
+# theirs and its slots lie in other buffers. In every slot the other three
+# carriers' symbols 4 to 6 follow the pilots beat by beat into the buffer
+# that their own symbol 0 runs read, so every read of those runs meets a
+# write. In the first slots R's pilot
 # comes first with LEAD of the others' head beats after it, then the others'
 # pilots beat by beat. In the later slots the four pilots go beat by beat
 # with R at the given position, so that the four last pilot tones and loop
@@ -3441,8 +3452,9 @@ HOLD_CANDIDATES = {0: (5, 29, 17), 1: (18, 40, 2), 2: (31, 9, 45), 3: (44, 22, 3
 # Rounds of four Msg3s started together, at slot starts 700 cycles apart.
 # One stall of llr_tready, 10 cycles shorter than a slot, ends the given
 # cycles after the last pilot tones of slot 3, so that the readers are at the
-# symbols 0 to 2 of slot 2 when slot 3's loop results come, in the buffer
-# that slot 3's symbols 4 to 6 are written into.
+# symbols 0 to 2 of slot 2 when slot 3's loop results come. Carrier 0's count
+# is still a slot behind, so the other readers' slot 2 shares its buffer with
+# carrier 0's slot 3, whose symbols 4 to 6 come last.
 HOLD_SPACING = 700
 HOLD_SLOTS = 6
 HOLD_STALL_SLOT = 3
@@ -3452,7 +3464,8 @@ HOLD_STALL_ENDS = (-12, 4)
 def hold_slot(parts, late):
     # One slot of four carriers with the heads and pilots beat by beat. The
     # late carrier's ingest counts one slot less than the others', so its
-    # symbols 4 to 6 go to another buffer and follow the others' at the end.
+    # slot lies in another buffer and its symbols 4 to 6 follow the others'
+    # at the end.
     others = [c for c in range(CARRIERS) if c != late]
     heads = interleave([part[0] for part in parts])
     pilots = interleave([part[1] for part in parts])
@@ -3533,7 +3546,7 @@ BUILDERS += (build_long_stall, build_short_stall, build_stall_loop, build_short_
               build_recover_draws_1, build_recover_draws_2, build_recover_draws_3, build_recover_pace,
               build_recover_close, build_command_slot, build_enable_gap, build_close_pilots,
               build_hold_queue, build_close_pilot_pairs, build_short_stall_draws_1,
-              build_short_stall_draws_2)
+              build_short_stall_draws_2, build_recover_close_pace)
 
 
 if __name__ == "__main__":
