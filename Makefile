@@ -441,8 +441,10 @@ $(ASSERT_BENCH): $(DESIGN_JSON) $(RTL) $(BENCH_FILES) $(ASSERT_FILES)
 # starts 700 cycles apart with the carriers' beats mixed, and its draws
 # repeat it at random stalls of 370 to 580 cycles. The recovery-pace runs
 # hold two stalls of 10 cycles less than a slot, separated by the recovery
-# time, at slot starts 700 and 640 cycles apart (16 and 22 slots), and the
-# close-recovery run holds them 16 slots apart at 640. The command-slot run places
+# time, at slot starts 700 and 640 cycles apart (16 and 22 slots), the
+# close-recovery run holds them 16 slots apart at 640, and the close-counts
+# run 22 slots apart at 640 with the carriers' slot counts set apart by idle
+# slots. The command-slot run places
 # Msg3s that meet a slot start of their carrier in the cycle of the command
 # and close to it, and the enable-gap run disables a carrier in the middle of
 # its Msg3. The close-pilots run brings one carrier's last pilot tones 84
@@ -458,7 +460,7 @@ ASSERT_EXTRA  := +test=long_stall +test=short_stall +test=stall_loop +test=short
                  +test=recover_draws_2 +test=recover_draws_3 +test=recover_pace +test=recover_close \
                  +test=command_slot +test=enable_gap +test=close_pilots +test=hold_queue \
                  +test=close_pilot_pairs +test=short_stall_draws_1 +test=short_stall_draws_2 \
-                 +test=recover_close_pace
+                 +test=recover_close_pace +test=recover_close_counts
 
 assertions: $(ASSERT_BENCH)
 	@{ python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))'; \

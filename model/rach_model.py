@@ -3115,7 +3115,13 @@ RECOVER_CLOSE = (640, 200, 630, 16 * 640, 630)
 RECOVER_CLOSE_PACE = (640, 200, 630, 22 * 640, 630)
 
 
-def recover_round(case, slots, spacing, start, first, ready, second, pacing=PACE_BURST):
+def recover_round(case, slots, spacing, start, first, ready, second, pacing=PACE_BURST, idle=(0, 0, 0, 0)):
+    # Idle slots ahead of the round set the carriers' slot counts apart
+    for carrier, count in enumerate(idle):
+        for _ in range(count):
+            case.tones(case.idle_slot_beats(carrier), PACE_BURST)
+            case.op(OP_WAIT_TONES)
+            case.op(OP_WAIT_CYCLES, spacing)
     users = {c: make_user(case, c, int(case.rng.integers(0, 48)), int(case.rng.integers(-6000, 6000)),
                           int(case.rng.integers(-12000, 12000)), 5000 + 300 * c) for c in range(CARRIERS)}
     found = case.tones(interleave([case.occasion_beats(c, [users[c]], 2) for c in range(CARRIERS)]), PACE_BURST)
@@ -3195,6 +3201,13 @@ def build_recover_close_pace():
     # slot in one burst and then paced at random
     return recover_case("recover_close_pace", 60, RECOVER_SLOTS,
                         lambda case: [RECOVER_CLOSE_PACE, RECOVER_CLOSE_PACE + (PACE_RANDOM,)])
+
+
+def build_recover_close_counts():
+    # The same in bursts with the carriers' slot counts set apart, so that
+    # their slots of one number lie in different buffers
+    return recover_case("recover_close_counts", 61, RECOVER_SLOTS,
+                        lambda case: [RECOVER_CLOSE_PACE + (PACE_BURST, (0, 1, 2, 1))])
 
 
 # One stall of llr_tready shorter than a slot at slot starts 640 cycles apart.
@@ -3546,7 +3559,8 @@ BUILDERS += (build_long_stall, build_short_stall, build_stall_loop, build_short_
               build_recover_draws_1, build_recover_draws_2, build_recover_draws_3, build_recover_pace,
               build_recover_close, build_command_slot, build_enable_gap, build_close_pilots,
               build_hold_queue, build_close_pilot_pairs, build_short_stall_draws_1,
-              build_short_stall_draws_2, build_recover_close_pace)
+              build_short_stall_draws_2, build_recover_close_pace,
+              build_recover_close_counts)
 
 
 if __name__ == "__main__":
