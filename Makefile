@@ -444,17 +444,17 @@ $(ASSERT_BENCH): $(DESIGN_JSON) $(RTL) $(BENCH_FILES) $(ASSERT_FILES)
 # time, at slot starts 700 and 640 cycles apart (16 and 22 slots), the
 # close-recovery run holds them 16 slots apart at 640, and the close-counts
 # run 22 slots apart at 640 with the carriers' slot counts set apart by idle
-# slots. The command-slot run places
-# Msg3s that meet a slot start of their carrier in the cycle of the command
-# and close to it, and the enable-gap run disables a carrier in the middle of
-# its Msg3. The close-pilots run brings one carrier's last pilot tones 84
-# cycles apart while two others have moved into their next slot, and holds LOOP_MAX
-# to 24 cycles, and the close-pilot-pairs run does so for two carriers in a
-# row. The hold-queue run brings four loop results in consecutive cycles
-# while the open run meets an ingest write on its reads. The stall-draw runs
-# hold one stall of 600 to 639 cycles at slot starts 640 cycles apart, with
-# the carriers' beats mixed at random, in nine draws and one draw of slots
-# paced at random with a stall of 478 cycles.
+# slots. The command-slot run places Msg3s that meet a slot start of their
+# carrier in the cycle of the command and close to it, and the enable-gap run
+# disables a carrier in the middle of its Msg3. The close-pilots run brings
+# one carrier's last pilot tones 84 cycles apart while two others have moved
+# into their next slot, and holds LOOP_MAX to 24 cycles, and the
+# close-pilot-pairs run does so for two carriers in a row. The hold-queue run
+# brings four loop results in consecutive cycles while the open run meets an
+# ingest write on its reads. The stall-draw runs hold one stall of 600 to 639
+# cycles at slot starts 640 cycles apart, with the carriers' beats mixed at
+# random, in nine draws and one draw of slots paced at random with a stall of
+# 478 cycles.
 ASSERT_EXTRA  := +test=long_stall +test=short_stall +test=stall_loop +test=short_stall_loop \
                  +test=two_stalls +test=spaced_stalls +test=recover +test=recover_draws_1 \
                  +test=recover_draws_2 +test=recover_draws_3 +test=recover_pace +test=recover_close \

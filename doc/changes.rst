@@ -9,6 +9,12 @@ document keeps what was changed on the way.
 Changes since run R13
 =====================
 
+- Payload buffers hold whole slots, slot *n* of a carrier in buffer *n* mod 3
+  at 64 carrier + 16 symbol + tone, and the sequencer's turn passes on with
+  every run, so that a stall of ``llr_tready`` shorter than a slot loses no
+  data from slot starts 640 cycles apart (``make assertions`` runs
+  ``short_stall_draws_1`` and ``_2``, ``recover_close`` and
+  ``recover_close_pace``).
 - The RTL of both revisions carries the repairs of the defects found at the
   ports, and the bench checks each of them (README, status). Run R15 laid
   out the RTL of commit d2582c7, before the three-slot storage of slot

@@ -330,8 +330,9 @@ final revision's sign-off. The cases are listed in the following table.
 Case A2 is a later change of the architecture, made after the repairs at the
 ports. It was reviewed after its RTL, by someone with no part in it, who read
 only the requirements and the specification and worked concrete cases through
-it. Cases E1 to E6 are the faults found. The cases are listed in the following
-table.
+it. Cases E1 to E6 are the faults found. Case A3 changes the payload buffers'
+layout and the sequencer's turn again, and it has not yet been reviewed in
+this way. The cases are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -357,8 +358,7 @@ table.
        turn for the runs of its slot (sections 6, 11.3 and 11.4).
      - ``+test=recover``, ``recover_draws_1`` to ``recover_draws_3``,
        ``recover_pace`` and ``two_stalls`` of ``make assertions``
-     - closed from slot starts 700 cycles apart; ``recover_close`` (640
-       cycles) open
+     - closed from slot starts 700 cycles apart, and from 640 by case A3
    * - E1
      - One carrier's last pilot tones come 84 cycles apart (a late pilot,
        symbols 4 to 6, then the next slot's symbols 0 to 3), while carriers
@@ -428,6 +428,27 @@ table.
        (section 12). The assertion bench counts the queue's occupancy and
        stops above 12, and a directed run places three loop results in
        consecutive cycles inside a run that meets a write on every read.
-     - ``+test=hold_queue`` of ``make assertions`` (at most 11 held there;
-       12 in 13 other runs, never more)
+     - ``+test=hold_queue`` of ``make assertions`` (at most 12 held there,
+       in ``close_pilot_pairs`` and in ``stall_loop``, 11 or fewer in the
+       other runs)
      - closed by the runs, not proved
+   * - A3
+     - Four carriers, slot starts 640 cycles apart, beats mixed at random,
+       ``llr_tready`` low once for 600 to 639 cycles from about 178 cycles
+       after the fourth slot starts. Half A of slot *n* shared a buffer with
+       half B of slot *n* + 1, so readers standing one slot behind met the
+       four carriers' burst into it, and run starts waited on held writes for
+       about 58 cycles per slot against 30 spare. The sequencer stayed behind
+       and lost data in 8 of 200 draws (``recover_close`` too).
+     - high
+     - Slot *n* of a carrier is written whole into buffer *n* mod 3, so a
+       reader up to two slots behind ingest never meets its writes when the
+       carriers' counts are equal, and the turn passes on with every run
+       (sections 6 and 11.3). Section 11.4 counts the single-stall limit
+       (628 cycles for burst slots, 920 for other traffic in step) and the
+       recovery time (22 slots from 640 cycles) anew, in place of the counts
+       of E2 and E4, and measures the rest.
+     - ``+test=short_stall_draws_1``, ``short_stall_draws_2``,
+       ``recover_close``, ``recover_close_pace`` and
+       ``recover_close_counts`` of ``make assertions``
+     - closed by the runs; not reviewed

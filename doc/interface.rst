@@ -180,21 +180,19 @@ order 0, 1, 2, 4, 5, 6, and within a symbol from x(0) to x(11), which gives
 last slot. A rejected Msg3 sends no beats. Beats of Msg3s on different
 carriers may interleave at any beat. A single stall of ``llr_tready`` loses no
 data while it is shorter than one slot of the stalled carrier at the tone port,
-with the slot starts of every carrier at least 640 cycles apart. The
-specification derives this when slot *n* + 3 of every carrier starts at least
-one slot plus 1,810 cycles after the last pilot tone of its slot *n*, which a
-steady pace of 1,810 cycles or more meets, and when the four carriers send
-every slot in one burst within 336 cycles of its start at a steady pace of 905
-cycles or more (Sorrel-RACH Specification, section 11.4). Below those paces,
-down to 640 cycles, it is measured, not derived.
+with the slot starts of every carrier at least 640 cycles apart. After the end
+of such a stall, the next stall shorter than a slot again loses no data when it
+starts at least 22 slots of the stalled carrier later, or at least 16 slots
+later with the slot starts of every carrier at least 700 cycles apart.
 
-After the end of a stall, the next stall shorter than a slot again loses no data
-when it starts at least 16 slots of the stalled carrier later, with the slot
-starts of every carrier at least 700 cycles apart. The specification derives
-this recovery time from slot starts 1,035 cycles apart for slots sent in one
-burst and from 1,810 cycles apart for other traffic, and measures it from 700
-cycles. Below 700 cycles no recovery time is given, and a second stall within
-16 slots can lose data.
+The specification derives both for carriers in step, whose beats of one slot
+number all come before any beat of the next, and whose slot counts are equal,
+as they are when the carriers send every slot from the same core reset or
+enable. It derives them from slot starts 640 cycles apart when the four
+carriers send every slot in one burst within 336 cycles of its start, and from
+920 cycles apart for other traffic in step. Below 920 cycles for other
+traffic, and for carriers whose counts differ, they are measured, not derived
+(Sorrel-RACH Specification, sections 6 and 11.4).
 
 After a longer stall the LLR values of the slots in
 progress are undefined, but every slot of the Msg3 still sends its 18 beats,

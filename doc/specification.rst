@@ -308,10 +308,9 @@ Instance       Contents                                   Address
 ``pre_buf0``   group sums of groups 0 and 2               128 carrier + 64 (group / 2) + tone,
                                                           384 words used
 ``pre_buf1``   group sums of groups 1 and 3               same as ``pre_buf0``
-``pay_buf0``   NPUSCH tones in the port's TDATA layout    256 u + 64 carrier + 16 h + tone, where u
-``pay_buf1``                                              selects the region (see below) and h is the
-``pay_buf2``                                              symbol (slot half A) or the symbol minus 3
-                                                          (slot half B), 512 words used
+``pay_buf0``   NPUSCH tones in the port's TDATA layout    64 carrier + 16 symbol + tone,
+``pay_buf1``                                              448 words used
+``pay_buf2``
 ``acc_bank0``  hop-class words of even candidates         96 carrier + 4 (candidate / 2) + class
                                                           for words 0 to 383, and candidate entries at
                                                           384 + 24 carrier + candidate / 2
@@ -323,29 +322,21 @@ saturating. The classes are numbered 0 (hop +1), 1 (hop -1), 2 (hop +6) and 3
 (hop -6). A candidate entry holds the unsigned saturating score in bits [31:0]
 and the detected flag in bit 32, and bits [63:33] are 0.
 
-The payload buffers rotate by slot half over six regions of 256 words, two in
-each buffer. Each carrier counts its slots *n* modulo 3. Half *h* of slot *n*
-(*h* = 0 for symbols 0 to 2, half A, and 1 for symbols 3 to 6, half B) goes to
-region *r* = (2 *n* + *h*) mod 6, which lies in buffer *r* mod 3 with
-*u* = 1 for *r* of 3 or more. The assignment is listed in the following table.
+Each carrier counts its NPUSCH slots *n* modulo 3, from 0 at the first slot
+that ingest takes after a core reset or after the carrier is enabled, and
+slot *n* is written whole into buffer *n* mod 3. The count advances with every
+slot of the carrier, whether a Msg3 is placed on it or not, so carriers in
+step that send every slot from the same core reset or enable keep equal
+counts and write their slots *n* into the same buffer. A buffer is written
+again by slot *n* + 3, so the words of slot *n* stay until slot *n* + 3
+starts, and the slot that ingest writes never shares a buffer with the two
+slots of its carrier before it. The demodulator records
+the buffer that ingest reports for each slot, indexed by the Msg3's own slot
+count modulo 3 (section 11.2), and needs no copy of the ingest slot count.
+Section 11.4 gives the stall of the LLR port that this allows.
 
-===========  ===============  ===============
-*n* mod 3    Half A           Half B
-===========  ===============  ===============
-0            buffer 0, u = 0  buffer 1, u = 0
-1            buffer 2, u = 0  buffer 0, u = 1
-2            buffer 1, u = 1  buffer 2, u = 1
-===========  ===============  ===============
-
-The buffer and the half give *u*, which is 1 for a half A in buffer 1 and for
-a half B in buffers 0 and 2, so the demodulator addresses a half from the
-buffer that ingest reports for it and needs no copy of the ingest slot count.
-It records the buffers of the last three slots of each carrier, indexed by the
-Msg3's own slot count modulo 3 (section 11.2). A region is written again by
-the same half of slot *n* + 3, so the words of slot *n* stay until slot
-*n* + 3 starts. Section 11.4 gives the stall of the LLR port that this allows.
-
-Ingest and the demodulator share the single port of each payload buffer. A
+Ingest and the demodulator share the single port of each payload buffer, and
+they meet only on the buffer of a slot that ingest is still writing. A
 demodulator read always takes its buffer. An ingest write that meets a read of
 its buffer waits in a hold queue of 12 entries (buffer, address and data), and
 the oldest held write goes to its buffer in the next cycle in which that buffer
@@ -760,10 +751,11 @@ The sum of the three shifts approximates r / 7 within 0.2%, so the loop gain is
 2\ :sup:`-LOOP.shift` on the phase drift per symbol.
 
 Slot *n*'s pilot corrects slot *n*'s own data, including symbols 0 to 2, which
-wait in buffer A. Each data tone's phase is counted from the phase used at that
-pilot, theta_p, plus the new frequency times the symbol distance from the
-pilot. The channel estimate H\ :sub:`a`\ (n) absorbs any phase error at the
-pilot, so the data and their channel estimate always refer to the same phase.
+wait in the payload buffer. Each data tone's phase is counted from the phase
+used at that pilot, theta_p, plus the new frequency times the symbol distance
+from the pilot. The channel estimate H\ :sub:`a`\ (n) absorbs any phase error
+at the pilot, so the data and their channel estimate always refer to the same
+phase.
 
 Each carrier keeps H\ :sub:`0`\ (n) and H\ :sub:`1`\ (n), and fw' and
 theta_p of slot *n* for its data phases, in three entries indexed by *n*
@@ -800,12 +792,10 @@ then starts at tone 1. A run starts only when its whole symbol has been written
 into the payload buffer and its buffer holds no write (section 6), and its reads
 never wait for ingest.
 
-The carriers take turns by slot. A carrier keeps the turn for the runs of its
-slot, and it passes the turn on after symbol 0 as well while ingest is still in
-the slot that its reader reads. A carrier that holds the turn but cannot start
-gives way to the next carrier that can. The readers of the four carriers
-therefore stand in different halves, and a burst of ingest writes into one
-buffer leaves runs to start in another.
+The carriers take turns by run. The turn passes to the next carrier with
+every run started in turn, and a carrier that holds the turn but cannot start
+gives way to the next carrier that can. While a carrier can start, at most
+three runs of other carriers in turn therefore come between two of its runs.
 
 One run is taken out of turn. A carrier whose first data tone went ahead on its
 loop result, and whose reader therefore waits at tone 1 of symbol 0 of the slot
@@ -989,77 +979,81 @@ leaves 30 cycles of 640 spare.
 A single stall of ``llr_tready`` that is shorter than one slot of the stalled
 carrier at the tone port, and that finds the sequencer caught up, stops the
 demodulator without loss of data. Slot *n* keeps its payload words and buffer
-records at least until slot *n* + 3 starts (section 6), and its estimate and
+record at least until slot *n* + 3 starts (section 6), and its estimate and
 phase entries until the last pilot tone and the loop result of slot *n* + 3
 (section 11.2), so every tone of slot *n* must be issued before slot *n* + 3
-starts. After such a stall the sequencer reads the waiting slots in order. The
-288 data tones of slot *n* on four carriers take 576 cycles, and the loop and
-the pipeline add 34, which gives 610 cycles. A carrier that takes the turn
-while the others cannot start keeps it for its slot (section 11.3), which can
-put up to three slots *n* + 1 of other carriers, 432 cycles, ahead of the last
-tone of slot *n*. A carrier whose reader has caught up with its loop results
-can also put the symbol 0 run of its slot *n* + 2 ahead of it out of turn,
-which adds up to three runs of 24 cycles. Reads never wait, and a run start
-waits at most one cycle for each beat that ingest writes meanwhile, into any
-buffer, because held writes leave the queue oldest first (section 6). The beats
-that can follow the stall are those of slots *n* + 1 and *n* + 2, 672 on four
-carriers. A run start also waits one cycle when its buffer is read and written
-in the cycle of its choice, at most once for each of the 24 runs of slot *n*.
-The last tone of slot *n* is therefore issued no later than the length of the
-stall plus 1,810 cycles (610 + 432 + 72 + 672 + 24) after the last pilot tone
-of slot *n*, and no data is lost when slot *n* + 3 starts at least one slot of
-the stalled carrier plus 1,810 cycles after the last pilot tone of slot *n*.
+starts. After such a stall the sequencer reads the waiting slots in order.
 
-With the slots of every carrier at a steady pace of *T* cycles and the last
-pilot tone of each slot *p* cycles after the slot starts, the condition is
-*p* + *T* + 1,810 <= 3 *T*, which holds for every *p* below *T* when *T* is at
-least 1,810. When the four carriers send each slot in one burst, with all its
-beats within 336 cycles of its start, the stall ends before cycle *p* of slot
-*n* + 1. Only that slot's later beats (at most 336 - *p*) and the 336 beats of
-slot *n* + 2 can then follow it. The condition becomes
-*p* + *T* + 1,138 + (336 - *p*) + 336 <= 3 *T*, or *T* >= 905, so a pace of
-905 cycles or more meets the stall limit for every *p*. These two paces are
-derived. Between the 640 cycles that the demodulator needs to keep up and 905
-cycles for burst slots, or 1,810 cycles for other traffic, the count does not
-establish the limit. The ``short_stall`` run of ``make assertions`` passes at
-640, 700, 760 and 870 cycles with burst slots, so the limit is measured there
-but not derived.
+The count of this limit holds for carriers in step, whose beats of slot *n*
+all come before any beat of slot *n* + 1, and whose slot counts are equal, so
+that slot *n* of every carrier lies in one buffer (section 6). Once the last
+beat of slot *n* has been taken, no carrier writes into that buffer until
+slot *n* + 3 starts. Its held writes are older than every held write of a
+later slot, and the buffers of the older ones take no new beats either. The
+oldest held write therefore leaves the queue at the first cycle in which its
+buffer is not read, and because the sequencer reads a buffer in at most eight
+cycles in a row (two groups of four tones, section 11.3), the queue holds no
+write for the buffer of slot *n* 108 cycles after its last beat. From then on
+a reader of slot *n* can start at every turn. The stall delays the sequencer
+by its own length, and the work from that point to the last tone of slot *n*
+of a carrier is counted in the following table.
+
+================================================================  ======
+Work ahead of the last tone of slot *n* of a carrier              Cycles
+================================================================  ======
+Its own runs of slot *n*, at most 6                               144
+Runs of other carriers in turn, three between two of its runs     432
+Symbol 0 runs of slots *n* + 1 and *n* + 2 out of turn            144
+Run open at the start of the count                                24
+Loop, pipeline and first data tones of two slots, 34 each         68
+Total                                                             812
+================================================================  ======
+
+With the slots of every carrier at a steady pace of *T* cycles, the last beat
+of slot *n* comes before slot *n* + 1 starts, and the stall is shorter than
+*T*, so the last tone of slot *n* is issued before cycle
+*T* + 108 + *T* + 812 of the slot. That is before slot *n* + 3 starts, at cycle
+3 *T*, when *T* is at least 920. When the four carriers send each slot in one
+burst, with all its beats within 336 cycles of its start, the last tone comes
+before cycle 336 + 108 + *T* + 812, and *T* of 628 or more suffices. The
+single-stall limit is therefore derived from slot starts 628 cycles apart for
+burst slots and from 920 cycles apart for other traffic in step. For other
+traffic in step between 640 and 920 cycles, and for carriers whose counts
+differ, it is measured, not derived. With differing counts a later slot of
+another carrier can share the buffer of slot *n*, and its beats can then hold
+the reader of slot *n* as section 6 allows. The paced draw of the
+``short_stall_draws_2`` run of ``make assertions`` (a stall of 478 cycles at
+640 cycles), the ``hold_queue`` run (stalls of 690 cycles at 700 cycles with
+carrier 0 counting one slot behind the others) and the first stall of the
+``recover_close_counts`` run below lose no data.
 
 A stall leaves the sequencer behind by at most its own length of combiner work.
 A later stall shorter than a slot loses no data when the sequencer has caught
 up by the time it starts, and the recovery time is the ready time after the end
-of a stall that this takes. While the sequencer is behind, it keeps the
-combiner at one tone every two cycles, except for the 34 cycles of the loop and
-the pipeline per slot and the waits of run starts on a buffer that ingest
-writes. Counted as above, those waits take at most one cycle for each of the
-336 beats of a slot of four carriers and one for each of its 24 runs, so the
-sequencer gains at least *T* - 970 cycles per slot at a steady pace of *T*
-cycles. A backlog of less than one slot (*T*) is then worked off within *T* /
-(*T* - 970) slots, which is at most 16 slots from *T* = 1,035 onwards. The
-second stall also needs the single-stall limit above, which is derived from 905
-cycles for burst slots and from 1,810 cycles for other traffic. The recovery
-time of 16 slots of the stalled carrier that the Sorrel-RACH Interface, section
-3, states is therefore derived from slot starts 1,035 cycles apart for burst
-slots, and from 1,810 cycles apart for other traffic, where the backlog is
-worked off within 1,810 / 840, less than 3 slots. Below 1,035 cycles the count
-leaves no gain, because it charges every beat to a waiting run start, while the
-turns of section 11.3 leave runs in another buffer for most beats. From 700
-cycles up to those paces the recovery time is measured, not derived: the
+of a stall that this takes. For carriers in step, a reader that stands in a
+slot whose last beat came at least 108 cycles earlier starts at every turn, as
+counted above. While any reader is behind in this way, the combiner therefore
+idles only for the 34 cycles of the loop and the pipeline per slot, and the
+sequencer gains at least *T* - 610 cycles per slot. When no reader is behind
+in this way, every reader stands in a slot that ingest is writing or has just
+left, and a stall then finds the sequencer caught up. A backlog of less than
+one slot (*T*) is thus worked off within *T* / (*T* - 610) slots, which is
+less than 22 slots from *T* = 640 onwards and less than 8 from *T* = 700. The
+second stall also needs the single-stall limit above. The recovery time of 22
+slots of the stalled carrier from slot starts 640 cycles apart, and 16 slots
+from 700 cycles apart, that the Sorrel-RACH Interface, section 3, states is
+therefore derived for burst slots in step, and for other traffic in step from
+920 cycles. Below that pace for other traffic, and for carriers whose counts
+differ, it is measured: the ``recover_close_pace`` run (two stalls of 630
+cycles, 22 slots apart at 640 cycles, with burst slots and with slots paced at
+random) and the ``recover_close_counts`` run (the same with burst slots after
+idle slots that set the carriers' counts one and two slots apart) lose no
+data. The
 ``recover`` run (stalls of 546 and 477 cycles, 15,590 ready cycles apart), the
-three ``recover_draws`` runs (nine pairs of stalls of 370 to 580 cycles) and
-the ``recover_pace`` run (two stalls of 690 cycles, 16 slots apart) lose no
-data at 700 cycles. At 640 cycles the combiner has 30 spare cycles per slot.
-Half A of slot *n* lies in the buffer that half B of slot *n* + 1 fills at the
-end of its burst (section 6), and with the four carriers in step that buffer
-then takes a beat in nearly every cycle. A held write leaves the queue only in
-a cycle in which its buffer takes no new beat, so a run of slot *n*'s half A
-that has met the burst leaves held writes that stay until the burst ends, and
-every reader that stands at half A of slot *n* waits for them. In the
-``recover_close`` run (two stalls of 630 cycles, 16 slots apart) these waits
-take nearly all of the spare time while the sequencer is behind, and turn
-passing, run boundaries and the first tones on their loop results take almost
-none, so the sequencer stays one to two slots behind and the run loses data. No
-recovery time is therefore stated below 700 cycles.
+three ``recover_draws`` runs (nine pairs of stalls of 370 to 580 cycles), the
+``recover_pace`` run (two stalls of 690 cycles, 16 slots apart at 700 cycles)
+and the ``recover_close`` run (two stalls of 630 cycles, 16 slots apart at
+640 cycles) repeat the burst case.
 
 After a longer stall the LLRs of the slots in progress are undefined, because
 their payload words and then their channel estimates can be rewritten before
@@ -1189,11 +1183,11 @@ first, each in a cycle in which its buffer takes no new beat (section 6), so
 the time they take depends on how the other carriers' beats fall into the
 buffers, and it is measured, not derived. The ``close_pilots`` run of
 ``make assertions`` measures it with four Msg3s at one beat per cycle, two
-carriers that keep the turn for their slots, and the last pilot tones of one
-carrier 84 cycles apart, and reads LOOP_MAX 22. The ``close_pilot_pairs`` run
-does the same for two carriers whose last pilot tones come 84 cycles apart one
-after the other, so that the carrier in turn can have the loop result of a
-later slot waiting, and also reads LOOP_MAX 22. After a stall the count does
+carriers whose ingest has moved into their next slot, and the last pilot
+tones of one carrier 84 cycles apart, and reads LOOP_MAX 22. The
+``close_pilot_pairs`` run does the same for two carriers whose last pilot
+tones come 84 cycles apart one after the other, so that the carrier in turn
+can have the loop result of a later slot waiting, and also reads LOOP_MAX 22. After a stall the count does
 not hold, because a carrier in turn that has fallen behind keeps its place
 (section 11.3).
 
