@@ -989,25 +989,27 @@ all come before any beat of slot *n* + 1, and whose slot counts are equal, so
 that slot *n* of every carrier lies in one buffer (section 6). Once the last
 beat of slot *n* has been taken, no carrier writes into that buffer until
 slot *n* + 3 starts. Its held writes are older than every held write of a
-later slot, and the buffers of the older ones take no new beats either. The
+later slot, and the only older ones belong to slot *n* - 1, whose buffer
+takes no new beats either. The held writes of slot *n* - 2, whose buffer
+slot *n* + 1 fills, have left the queue in the same way a slot earlier. The
 oldest held write therefore leaves the queue at the first cycle in which its
-buffer is not read, and because the sequencer reads a buffer in at most eight
-cycles in a row (two groups of four tones, section 11.3), the queue holds no
-write for the buffer of slot *n* 108 cycles after its last beat. From then on
-a reader of slot *n* can start at every turn. The stall delays the sequencer
+buffer is not read. The sequencer reads a buffer in at most eight cycles in
+a row (two groups of four tones, section 11.3), so the queue holds no write
+for the buffer of slot *n* 108 cycles after its last beat. From then on a
+reader of slot *n* can start at every turn. The stall delays the sequencer
 by its own length, and the work from that point to the last tone of slot *n*
 of a carrier is counted in the following table.
 
-================================================================  ======
-Work ahead of the last tone of slot *n* of a carrier              Cycles
-================================================================  ======
-Its own runs of slot *n*, at most 6                               144
-Runs of other carriers in turn, three between two of its runs     432
-Symbol 0 runs of slots *n* + 1 and *n* + 2 out of turn            144
-Run open at the start of the count                                24
-Loop, pipeline and first data tones of two slots, 34 each         68
-Total                                                             812
-================================================================  ======
+=====================================================================  ======
+Work ahead of the last tone of slot *n* of a carrier                   Cycles
+=====================================================================  ======
+Its own runs of slot *n*, at most 6                                    144
+Runs of other carriers in turn, three between two of its runs          432
+Symbol 0 runs of slots *n* + 1 and *n* + 2 of the others, out of turn  144
+Run open at the start of the count                                     24
+Loop, pipeline and first data tones of two slots, 34 each              68
+Total                                                                  812
+=====================================================================  ======
 
 With the slots of every carrier at a steady pace of *T* cycles, the last beat
 of slot *n* comes before slot *n* + 1 starts, and the stall is shorter than
@@ -1048,12 +1050,11 @@ differ, it is measured: the ``recover_close_pace`` run (two stalls of 630
 cycles, 22 slots apart at 640 cycles, with burst slots and with slots paced at
 random) and the ``recover_close_counts`` run (the same with burst slots after
 idle slots that set the carriers' counts one and two slots apart) lose no
-data. The
-``recover`` run (stalls of 546 and 477 cycles, 15,590 ready cycles apart), the
-three ``recover_draws`` runs (nine pairs of stalls of 370 to 580 cycles), the
-``recover_pace`` run (two stalls of 690 cycles, 16 slots apart at 700 cycles)
-and the ``recover_close`` run (two stalls of 630 cycles, 16 slots apart at
-640 cycles) repeat the burst case.
+data. The ``recover`` run (stalls of 546 and 477 cycles, 15,590 ready cycles
+apart), the three ``recover_draws`` runs (nine pairs of stalls of 370 to 580
+cycles), the ``recover_pace`` run (two stalls of 690 cycles, 16 slots apart at
+700 cycles) and the ``recover_close`` run (two stalls of 630 cycles, 16 slots
+apart at 640 cycles) repeat the burst case.
 
 After a longer stall the LLRs of the slots in progress are undefined, because
 their payload words and then their channel estimates can be rewritten before
