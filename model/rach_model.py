@@ -3453,11 +3453,10 @@ def build_close_pilot_pairs():
 # theirs and its slots lie in other buffers. In every slot the other three
 # carriers' symbols 4 to 6 follow the pilots beat by beat into the buffer
 # that their own symbol 0 runs read, so every read of those runs meets a
-# write. In the first slots R's pilot
-# comes first with LEAD of the others' head beats after it, then the others'
-# pilots beat by beat. In the later slots the four pilots go beat by beat
-# with R at the given position, so that the four last pilot tones and loop
-# results come in consecutive cycles.
+# write. In the first slots R's pilot comes first with LEAD of the others'
+# head beats after it, then the others' pilots beat by beat. In the later
+# slots the four pilots go beat by beat with R at the given position, so that
+# the four last pilot tones and loop results come in consecutive cycles.
 HOLD_LEADS = (0, 8, 16, 32)
 HOLD_POSITIONS = (0, 1, 2, 3)
 HOLD_CANDIDATES = {0: (5, 29, 17), 1: (18, 40, 2), 2: (31, 9, 45), 3: (44, 22, 33)}
