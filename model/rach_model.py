@@ -1223,7 +1223,7 @@ class Case:
             self.op(OP_WAIT_CYCLES, spacing)
         return found
 
-    def timed(self, events):
+    def timed(self, events, pacing=PACE_BURST):
         # Operations at given cycles from now, tone blocks as (cycle, beats)
         now = 0
         for cycle, item in sorted(events, key=lambda event: event[0]):
@@ -1231,7 +1231,7 @@ class Case:
                 self.op(OP_WAIT_CYCLES, cycle - now)
                 now = cycle
             if isinstance(item, list):
-                self.tones(item, PACE_BURST)
+                self.tones(item, pacing)
             else:
                 self.op(*item)
 
@@ -3112,9 +3112,16 @@ RECOVER_DRAWS = 3
 RECOVER_DRAW_SLOTS = 36
 RECOVER_PACE = (700, 200, 690, 16 * 700, 690)
 RECOVER_CLOSE = (640, 200, 630, 16 * 640, 630)
+RECOVER_CLOSE_PACE = (640, 200, 630, 22 * 640, 630)
 
 
-def recover_round(case, slots, spacing, start, first, ready, second):
+def recover_round(case, slots, spacing, start, first, ready, second, pacing=PACE_BURST, idle=(0, 0, 0, 0)):
+    # Idle slots ahead of the round set the carriers' slot counts apart
+    for carrier, count in enumerate(idle):
+        for _ in range(count):
+            case.tones(case.idle_slot_beats(carrier), PACE_BURST)
+            case.op(OP_WAIT_TONES)
+            case.op(OP_WAIT_CYCLES, spacing)
     users = {c: make_user(case, c, int(case.rng.integers(0, 48)), int(case.rng.integers(-6000, 6000)),
                           int(case.rng.integers(-12000, 12000)), 5000 + 300 * c) for c in range(CARRIERS)}
     found = case.tones(interleave([case.occasion_beats(c, [users[c]], 2) for c in range(CARRIERS)]), PACE_BURST)
@@ -3130,7 +3137,7 @@ def recover_round(case, slots, spacing, start, first, ready, second):
     stall = 3 * spacing + start
     for begin, length in ((stall, first), (stall + first + ready, second)):
         events += [(begin, (OP_LLR_READY, READY_LOW)), (begin + length, (OP_LLR_READY, READY_HIGH))]
-    case.timed(events)
+    case.timed(events, pacing)
     case.op(OP_WAIT_CYCLES, spacing)
     case.op(OP_WAIT_TONES)
     for record in records:
@@ -3142,8 +3149,8 @@ def recover_case(name, seed, slots, rounds):
     config = Config(cells=TEST_CELLS, reps=(1, 1, 1, 1), demap_shift=13)
     case.configure(config, clear_stats=True)
     case.op(OP_RPT_READY, READY_HIGH)
-    for spacing, start, first, ready, second in rounds(case):
-        recover_round(case, slots, spacing, start, first, ready, second)
+    for round_plan in rounds(case):
+        recover_round(case, slots, *round_plan)
     case.op(OP_WAIT_QUIET, 1000)
     case.op(OP_EXPECT_STATUS, 0)
     case.end_phase()
@@ -3186,6 +3193,88 @@ def build_recover_pace():
 def build_recover_close():
     # The same at slot starts 640 cycles apart
     return recover_case("recover_close", 72, RECOVER_SLOTS, lambda case: [RECOVER_CLOSE])
+
+
+def build_recover_close_pace():
+    # Slot starts 640 cycles apart, two stalls of 10 cycles less than a slot
+    # separated by the recovery time of the LLR port at that pace, with each
+    # slot in one burst and then paced at random
+    return recover_case("recover_close_pace", 60, RECOVER_SLOTS,
+                        lambda case: [RECOVER_CLOSE_PACE, RECOVER_CLOSE_PACE + (PACE_RANDOM,)])
+
+
+def build_recover_close_counts():
+    # The same in bursts with the carriers' slot counts set apart, so that
+    # their slots of one number lie in different buffers
+    return recover_case("recover_close_counts", 61, RECOVER_SLOTS,
+                        lambda case: [RECOVER_CLOSE_PACE + (PACE_BURST, (0, 1, 2, 1))])
+
+
+# One stall of llr_tready shorter than a slot at slot starts 640 cycles apart.
+# Four carriers send 14-slot Msg3s with the carriers' beats mixed at random,
+# and the port is stalled once from about 178 cycles after the fourth slot
+# starts. Each draw takes its own seed for the mixing, the stall's start and
+# its length. The first draws of each case lost data, or had the combiner read
+# an estimate while it was written, with the payload buffers rotating by slot
+# half, and the others are random. In the paced draw the tone source leaves
+# random gaps between the beats instead of sending each slot in one burst. A
+# case holds at most five draws, which the tone source's 65,536 beats allow.
+STALL_DRAW_SPACING = 640
+STALL_DRAW_SLOTS = 14
+STALL_DRAW_LENGTHS = (600, 639)
+STALL_DRAW_STARTS = (160, 196)
+STALL_DRAWS_1 = (42, 121, 76, 134, 163)
+STALL_DRAWS_2 = (115, 101, 7, 58)
+STALL_DRAW_PACED = (1, (478, 478), (178, 178))
+
+
+def stall_draw(case, seed, pacing=PACE_BURST, lengths=STALL_DRAW_LENGTHS, starts=STALL_DRAW_STARTS):
+    draw = np.random.default_rng(seed)
+    spacing = STALL_DRAW_SPACING
+    users = {c: make_user(case, c, int(case.rng.integers(0, 48)), int(case.rng.integers(-6000, 6000)),
+                          int(case.rng.integers(-12000, 12000)), 5000 + 300 * c) for c in range(CARRIERS)}
+    found = case.tones(interleave([case.occasion_beats(c, [users[c]], 2) for c in range(CARRIERS)]), PACE_BURST)
+    expect_candidates(case, found, [(c, users[c].candidate) for c in range(CARRIERS)])
+    case.wait_detections()
+
+    case.op(OP_LLR_READY, READY_HIGH)
+    records = [case.place(find(case, found, c, users[c].candidate), users[c], STALL_DRAW_SLOTS)
+               for c in range(CARRIERS)]
+    events = []
+    for slot in range(STALL_DRAW_SLOTS):
+        parts = [case.msg3_slot_beats(record) for record in records]
+        events.append((slot * spacing, shuffle_streams(parts, draw)))
+    start = 3 * spacing + int(draw.integers(starts[0], starts[1] + 1))
+    length = int(draw.integers(lengths[0], lengths[1] + 1))
+    events += [(start, (OP_LLR_READY, READY_LOW)), (start + length, (OP_LLR_READY, READY_HIGH))]
+    case.timed(events, pacing)
+    case.op(OP_WAIT_CYCLES, spacing)
+    case.op(OP_WAIT_TONES)
+    for record in records:
+        case.wait_msg3(record)
+
+
+def stall_draws_case(name, seed, draws, paced):
+    case = Case(name, seed)
+    config = Config(cells=TEST_CELLS, reps=(1, 1, 1, 1), demap_shift=13)
+    case.configure(config, clear_stats=True)
+    case.op(OP_RPT_READY, READY_HIGH)
+    for draw in draws:
+        stall_draw(case, draw)
+    for draw, lengths, starts in paced:
+        stall_draw(case, draw, PACE_RANDOM, lengths, starts)
+    case.op(OP_WAIT_QUIET, 1000)
+    case.op(OP_EXPECT_STATUS, 0)
+    case.end_phase()
+    return case
+
+
+def build_short_stall_draws_1():
+    return stall_draws_case("short_stall_draws_1", 2424, STALL_DRAWS_1, ())
+
+
+def build_short_stall_draws_2():
+    return stall_draws_case("short_stall_draws_2", 2425, STALL_DRAWS_2, (STALL_DRAW_PACED,))
 
 
 # ------------------------------------------------------------------------------
@@ -3239,7 +3328,7 @@ def parts_of(beats):
 # Rounds of the close-pilots case. Each gives carrier C0 last pilot tones
 # 84 cycles apart (a late pilot, symbols 4 to 6, then the next slot's symbols 0
 # to 3 at once) while C2 and C3 have moved their ingest into the next slot and
-# so keep the turn for the runs of their slots, and C1 has just passed it on.
+# C1 brings its pilot just ahead of theirs.
 # The gaps are idle cycles between the C1 pilot and the C2 group, the C2 and
 # C3 groups, and the C3 and C0 groups, and the roles map to carriers in turn.
 CLOSE_ROUNDS = (((0, 0, 0), (0, 1, 2, 3)),
@@ -3360,13 +3449,14 @@ def build_close_pilot_pairs():
 
 
 # Hold queue under loop results in consecutive cycles. Carrier R starts its
-# Msg3 a slot after the other three, so its half A shares a buffer with their
-# half B, and every beat that follows the pilots until R's symbols 4 to 6 is
-# written into the buffer that R's runs read. In the first slots R's pilot
-# comes first with LEAD of the others' head beats after it, then the others'
-# pilots beat by beat. In the later slots the four pilots go beat by beat
-# with R at the given position, so that the four last pilot tones and loop
-# results come in consecutive cycles.
+# Msg3 a slot after the other three, so its slot count stays one behind
+# theirs and its slots lie in other buffers. In every slot the other three
+# carriers' symbols 4 to 6 follow the pilots beat by beat into the buffer
+# that their own symbol 0 runs read, so every read of those runs meets a
+# write. In the first slots R's pilot comes first with LEAD of the others'
+# head beats after it, then the others' pilots beat by beat. In the later
+# slots the four pilots go beat by beat with R at the given position, so that
+# the four last pilot tones and loop results come in consecutive cycles.
 HOLD_LEADS = (0, 8, 16, 32)
 HOLD_POSITIONS = (0, 1, 2, 3)
 HOLD_CANDIDATES = {0: (5, 29, 17), 1: (18, 40, 2), 2: (31, 9, 45), 3: (44, 22, 33)}
@@ -3374,8 +3464,9 @@ HOLD_CANDIDATES = {0: (5, 29, 17), 1: (18, 40, 2), 2: (31, 9, 45), 3: (44, 22, 3
 # Rounds of four Msg3s started together, at slot starts 700 cycles apart.
 # One stall of llr_tready, 10 cycles shorter than a slot, ends the given
 # cycles after the last pilot tones of slot 3, so that the readers are at the
-# symbols 0 to 2 of slot 2 when slot 3's loop results come, in the buffer
-# that slot 3's symbols 4 to 6 are written into.
+# symbols 0 to 2 of slot 2 when slot 3's loop results come. Carrier 0's count
+# is still a slot behind, so the other readers' slot 2 shares its buffer with
+# carrier 0's slot 3, whose symbols 4 to 6 come last.
 HOLD_SPACING = 700
 HOLD_SLOTS = 6
 HOLD_STALL_SLOT = 3
@@ -3385,7 +3476,8 @@ HOLD_STALL_ENDS = (-12, 4)
 def hold_slot(parts, late):
     # One slot of four carriers with the heads and pilots beat by beat. The
     # late carrier's ingest counts one slot less than the others', so its
-    # symbols 4 to 6 go to another buffer and follow the others' at the end.
+    # slot lies in another buffer and its symbols 4 to 6 follow the others'
+    # at the end.
     others = [c for c in range(CARRIERS) if c != late]
     heads = interleave([part[0] for part in parts])
     pilots = interleave([part[1] for part in parts])
@@ -3465,7 +3557,9 @@ BUILDERS += (build_long_stall, build_short_stall, build_stall_loop, build_short_
               build_two_stalls, build_spaced_stalls, build_recover,
               build_recover_draws_1, build_recover_draws_2, build_recover_draws_3, build_recover_pace,
               build_recover_close, build_command_slot, build_enable_gap, build_close_pilots,
-              build_hold_queue, build_close_pilot_pairs)
+              build_hold_queue, build_close_pilot_pairs, build_short_stall_draws_1,
+              build_short_stall_draws_2, build_recover_close_pace,
+              build_recover_close_counts)
 
 
 if __name__ == "__main__":
