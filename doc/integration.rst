@@ -165,10 +165,7 @@ the Sorrel-RACH Interface, sections 6 and 7.
 
 The front end sends the tones of each carrier in symbol order and, within a
 symbol, in tone order. The slot starts of every carrier are at least 640
-``clk_core`` cycles apart, which the air rate meets with a wide margin. The
-limits on stalls of the LLR port are derived for carriers that send every
-NPUSCH slot in step, whether a Msg3 is placed on it or not, so the front end
-should do so (Sorrel-RACH Interface, section 3).
+``clk_core`` cycles apart, which the air rate meets with a wide margin.
 
 The scheduler takes the reports without long stalls. A full report queue holds
 back detections and closes the command port. Tags are void after a core reset
