@@ -80,18 +80,19 @@ module pay_port (
   logic [POINTER-1:0]     hold_in;
   logic [HOLD-1:0]        hold_out;
   logic [3:0]             hold_count;
+  logic [3:0]             hold_next;
   logic [2:0][3:0]        buffer_count;
+  logic [2:0][3:0]        buffer_next;
   logic                   hold_full;
   logic [ENTRY_WIDTH-1:0] head;
-  logic [1:0]             head_sel;
   logic [8:0]             head_addr;
   logic [63:0]            head_data;
+  logic [1:0]             head_sel;
+  logic [1:0]             second_sel;
   logic [2:0]             read_hit;
   logic                   write_direct;
   logic                   write_held;
   logic                   head_write;
-
-  assign hold_full = hold_count == 4'(HOLD);
 
   always_comb begin
     head = '0;
@@ -100,15 +101,22 @@ module pay_port (
     end
   end
 
-  assign {head_sel, head_addr, head_data} = head;
+  assign {head_addr, head_data} = head[ENTRY_WIDTH-3:0];
+
+  // Buffer of the entry behind the head
+  always_comb begin
+    second_sel = '0;
+    for (int i = 0; i < HOLD; i++) begin
+      second_sel = second_sel | (hold[i][ENTRY_WIDTH-1 -: 2] & {2{hold_out[(i + HOLD - 1) % HOLD]}});
+    end
+  end
 
   // A full queue that cannot pass its oldest write on gives the buffer back
   // to ingest
   assign rd_grant = rd_valid && !(hold_full && write_valid && (write_sel == rd_sel) && (head_sel == rd_sel));
 
   for (genvar k = 0; k < 3; k++) begin : select
-    assign read_hit[k]   = rd_grant && (rd_sel == 2'(k));
-    assign rd_pending[k] = buffer_count[k] != 4'd0;
+    assign read_hit[k] = rd_grant && (rd_sel == 2'(k));
   end
 
   // A new write goes first when its buffer is free, then the oldest held one
@@ -122,12 +130,24 @@ module pay_port (
     end
   end
 
+  // Queue and buffer counts
+  always_comb begin
+    hold_next = hold_count + {3'd0, write_held} - {3'd0, head_write};
+    for (int k = 0; k < 3; k++) begin
+      buffer_next[k] = buffer_count[k] + {3'd0, write_held && (write_sel == 2'(k))}
+                                       - {3'd0, head_write && (head_sel == 2'(k))};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_in      <= '0;
       hold_out     <= HOLD'(1);
+      head_sel     <= '0;
       hold_count   <= '0;
+      hold_full    <= 1'b0;
       buffer_count <= '0;
+      rd_pending   <= '0;
     end else begin
       if (write_held) begin
         hold_in <= (hold_in == POINTER'(HOLD - 1)) ? '0 : hold_in + 1'b1;
@@ -135,10 +155,21 @@ module pay_port (
       if (head_write) begin
         hold_out <= {hold_out[HOLD-2:0], hold_out[HOLD-1]};
       end
-      hold_count <= hold_count + {3'd0, write_held} - {3'd0, head_write};
+      // The head entry's buffer is kept in its own register, taken from the
+      // entry behind the head or from a write into an emptied queue, so that
+      // the grant and the head write depend on flops only
+      if (head_write && (hold_count != 4'd1)) begin
+        head_sel <= second_sel;
+      end else if (write_held && ((hold_count == 4'd0) || head_write)) begin
+        head_sel <= write_sel;
+      end
+      // The full and pending flags are decoded from the next counts, because
+      // the sequencer's next request depends on them in the same cycle
+      hold_count   <= hold_next;
+      hold_full    <= hold_next == 4'(HOLD);
+      buffer_count <= buffer_next;
       for (int k = 0; k < 3; k++) begin
-        buffer_count[k] <= buffer_count[k] + {3'd0, write_held && (write_sel == 2'(k))}
-                                           - {3'd0, head_write && (head_sel == 2'(k))};
+        rd_pending[k] <= buffer_next[k] != 4'd0;
       end
     end
   end
