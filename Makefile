@@ -448,12 +448,18 @@ $(ASSERT_BENCH): $(DESIGN_JSON) $(RTL) $(BENCH_FILES) $(ASSERT_FILES)
 # cycles apart while two others keep the sequencer's turn, and holds LOOP_MAX
 # to 24 cycles, and the close-pilot-pairs run does so for two carriers in a
 # row. The hold-queue run brings four loop results in consecutive cycles
-# while the open run meets an ingest write on its reads.
+# while the open run meets an ingest write on its reads. The six
+# short-stall-loop draw runs hold eight draws each of one stall of 600 to 690
+# cycles at slot starts 700 cycles apart, with the carriers' beats mixed, and
+# hold each draw's LOOP_MAX to the figure of the sequencer without the hold
+# queue and the turn by slot.
 ASSERT_EXTRA  := +test=long_stall +test=short_stall +test=stall_loop +test=short_stall_loop \
                  +test=two_stalls +test=spaced_stalls +test=recover +test=recover_draws_1 \
                  +test=recover_draws_2 +test=recover_draws_3 +test=recover_pace +test=recover_close \
                  +test=command_slot +test=enable_gap +test=close_pilots +test=hold_queue \
-                 +test=close_pilot_pairs
+                 +test=close_pilot_pairs +test=short_stall_loop_draws_1 +test=short_stall_loop_draws_2 \
+                 +test=short_stall_loop_draws_3 +test=short_stall_loop_draws_4 +test=short_stall_loop_draws_5 \
+                 +test=short_stall_loop_draws_6
 
 assertions: $(ASSERT_BENCH)
 	@{ python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))'; \

@@ -3114,6 +3114,25 @@ RECOVER_PACE = (700, 200, 690, 16 * 700, 690)
 RECOVER_CLOSE = (640, 200, 630, 16 * 640, 630)
 
 
+def shuffled_msg3s(case, placements, slots, spacing, stalls):
+    # A Msg3 on each carrier, every slot in one burst with the carriers' beats
+    # mixed at random, and the LLR port stalled at the given (start, length)
+    # from the first slot start
+    case.op(OP_LLR_READY, READY_HIGH)
+    records = [case.place(detection, user, slots) for detection, user in placements]
+    events = []
+    for slot in range(slots):
+        parts = [case.msg3_slot_beats(record) for record in records]
+        events.append((slot * spacing, shuffle_streams(parts, case.rng)))
+    for begin, length in stalls:
+        events += [(begin, (OP_LLR_READY, READY_LOW)), (begin + length, (OP_LLR_READY, READY_HIGH))]
+    case.timed(events)
+    case.op(OP_WAIT_CYCLES, spacing)
+    case.op(OP_WAIT_TONES)
+    for record in records:
+        case.wait_msg3(record)
+
+
 def recover_round(case, slots, spacing, start, first, ready, second):
     users = {c: make_user(case, c, int(case.rng.integers(0, 48)), int(case.rng.integers(-6000, 6000)),
                           int(case.rng.integers(-12000, 12000)), 5000 + 300 * c) for c in range(CARRIERS)}
@@ -3121,20 +3140,9 @@ def recover_round(case, slots, spacing, start, first, ready, second):
     expect_candidates(case, found, [(c, users[c].candidate) for c in range(CARRIERS)])
     case.wait_detections()
 
-    case.op(OP_LLR_READY, READY_HIGH)
-    records = [case.place(find(case, found, c, users[c].candidate), users[c], slots) for c in range(CARRIERS)]
-    events = []
-    for slot in range(slots):
-        parts = [case.msg3_slot_beats(record) for record in records]
-        events.append((slot * spacing, shuffle_streams(parts, case.rng)))
+    placements = [(find(case, found, c, users[c].candidate), users[c]) for c in range(CARRIERS)]
     stall = 3 * spacing + start
-    for begin, length in ((stall, first), (stall + first + ready, second)):
-        events += [(begin, (OP_LLR_READY, READY_LOW)), (begin + length, (OP_LLR_READY, READY_HIGH))]
-    case.timed(events)
-    case.op(OP_WAIT_CYCLES, spacing)
-    case.op(OP_WAIT_TONES)
-    for record in records:
-        case.wait_msg3(record)
+    shuffled_msg3s(case, placements, slots, spacing, ((stall, first), (stall + first + ready, second)))
 
 
 def recover_case(name, seed, slots, rounds):
@@ -3186,6 +3194,76 @@ def build_recover_pace():
 def build_recover_close():
     # The same at slot starts 640 cycles apart
     return recover_case("recover_close", 72, RECOVER_SLOTS, lambda case: [RECOVER_CLOSE])
+
+
+# Loop after one stall shorter than a slot. Each draw places a 10-slot Msg3 on
+# four carriers at slot starts 700 cycles apart, each slot in one burst with
+# the carriers' beats mixed at random, and stalls the LLR port once for 600 to
+# 690 cycles from 200 cycles after the fourth slot starts. Two draws share an
+# occasion with two detections per carrier. LOOP_MAX is cleared ahead of each
+# draw and read after its Msg3s against the bound of that draw, the figure
+# that the sequencer without the payload hold queue and the turn by slot
+# reads on it.
+STALL_DRAW_SLOTS = 10
+STALL_DRAW_SPACING = 700
+STALL_DRAW_START = 200
+STALL_DRAW_BOUNDS = {
+    "short_stall_loop_draws_1": (1034, 1059, 1047, 1057, 1057, 1042, 1051, 1062),
+    "short_stall_loop_draws_2": (1043, 1042, 1048, 1057, 1054, 1050, 1043, 1060),
+    "short_stall_loop_draws_3": (1041, 1065, 1070, 1055, 1052, 1058, 1060, 1065),
+    "short_stall_loop_draws_4": (1046, 1042, 1058, 1048, 1065, 1060, 1059, 1036),
+    "short_stall_loop_draws_5": (1055, 1055, 1050, 1041, 1067, 1068, 1055, 1039),
+    "short_stall_loop_draws_6": (1040, 1041, 1037, 1057, 1054, 1039, 1043, 1027),
+}
+
+
+def stall_loop_draws(name, seed):
+    case = Case(name, seed)
+    config = Config(cells=TEST_CELLS, reps=(1, 1, 1, 1), demap_shift=13)
+    case.configure(config)
+    case.op(OP_RPT_READY, READY_HIGH)
+    bounds = STALL_DRAW_BOUNDS[name]
+    for pair in range(0, len(bounds), 2):
+        users = {c: [make_user(case, c, int(k), int(case.rng.integers(-6000, 6000)),
+                               int(case.rng.integers(-12000, 12000)), 5000 + 400 * i)
+                     for i, k in enumerate(case.rng.choice(48, 2, replace=False))] for c in range(CARRIERS)}
+        found = case.tones(interleave([case.occasion_beats(c, users[c], 2) for c in range(CARRIERS)]), PACE_BURST)
+        expect_candidates(case, found, [(c, user.candidate) for c in range(CARRIERS) for user in users[c]])
+        case.wait_detections()
+        for i, bound in enumerate(bounds[pair:pair + 2]):
+            case.configure(config, clear_stats=True)
+            placements = [(find(case, found, c, users[c][i].candidate), users[c][i]) for c in range(CARRIERS)]
+            stall = (3 * STALL_DRAW_SPACING + STALL_DRAW_START, int(case.rng.integers(600, 691)))
+            shuffled_msg3s(case, placements, STALL_DRAW_SLOTS, STALL_DRAW_SPACING, (stall,))
+            case.op(OP_WAIT_QUIET, 1000)
+            case.op(OP_LOOP_BOUND, bound)
+    case.op(OP_EXPECT_STATUS, 0)
+    case.end_phase()
+    return case
+
+
+def build_short_stall_loop_draws_1():
+    return stall_loop_draws("short_stall_loop_draws_1", 3501)
+
+
+def build_short_stall_loop_draws_2():
+    return stall_loop_draws("short_stall_loop_draws_2", 3502)
+
+
+def build_short_stall_loop_draws_3():
+    return stall_loop_draws("short_stall_loop_draws_3", 3503)
+
+
+def build_short_stall_loop_draws_4():
+    return stall_loop_draws("short_stall_loop_draws_4", 3504)
+
+
+def build_short_stall_loop_draws_5():
+    return stall_loop_draws("short_stall_loop_draws_5", 3505)
+
+
+def build_short_stall_loop_draws_6():
+    return stall_loop_draws("short_stall_loop_draws_6", 3506)
 
 
 # ------------------------------------------------------------------------------
@@ -3465,7 +3543,9 @@ BUILDERS += (build_long_stall, build_short_stall, build_stall_loop, build_short_
               build_two_stalls, build_spaced_stalls, build_recover,
               build_recover_draws_1, build_recover_draws_2, build_recover_draws_3, build_recover_pace,
               build_recover_close, build_command_slot, build_enable_gap, build_close_pilots,
-              build_hold_queue, build_close_pilot_pairs)
+              build_hold_queue, build_close_pilot_pairs, build_short_stall_loop_draws_1,
+              build_short_stall_loop_draws_2, build_short_stall_loop_draws_3, build_short_stall_loop_draws_4,
+              build_short_stall_loop_draws_5, build_short_stall_loop_draws_6)
 
 
 if __name__ == "__main__":
