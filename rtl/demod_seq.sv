@@ -146,23 +146,12 @@ module demod_seq (
   // First data tone gone ahead on its loop result, tone 1 not yet issued
   logic [3:0] first_waiting;
 
-  // First data tone of the latest loop result's slot not issued, so that
-  // the loop waits for the reader
-  logic [3:0] first_late;
-
-  // Loop results of two later slots waiting
-  logic [3:0] far_behind;
-
   for (genvar c = 0; c < 4; c++) begin : last_slot
     assign reading_last[c] = final_known[c] && (read_slot[c] + 7'd1 == loops[c]);
     assign reader_behind[c] = write_done[c] || (write_slot[c] != read_slot[c]);
     assign reader_level[c] = loops[c] == read_slot[c] + 7'd1;
     assign caught_up[c] = !running[c] || reader_level[c] || (loops[c] == read_slot[c]);
     assign first_waiting[c] = running[c] && reader_level[c] && (read_symbol[c] == 3'd0) && (read_tone[c] == 4'd1);
-    assign far_behind[c] = running[c] && !caught_up[c] && (loops[c] != read_slot[c] + 7'd2);
-    assign first_late[c] = running[c] &&
-                           ((!caught_up[c] && !(early_next[c] && (loops[c] == read_slot[c] + 7'd2))) ||
-                            (reader_level[c] && (read_symbol[c] == 3'd0) && (read_tone[c] == 4'd0)));
   end
 
   function automatic logic [1:0] index_after(input logic [1:0] index);
@@ -301,9 +290,6 @@ module demod_seq (
     logic [1:0]      out_of_turn;
     logic [1:0]      candidate;
     logic [3:0]      urgent;
-    logic [3:0]      late;
-    logic [3:0]      far;
-    logic [3:0]      preferred;
     logic            overtake;
 
     // Run tone after the one issued now, or the next one of the open run
@@ -342,17 +328,12 @@ module demod_seq (
     fast_ready   = loop_early && running[fast_carrier] && (fast_now || fast_ahead) &&
                    first_held[fast_carrier] && (first_slot[fast_carrier] == loops[fast_carrier]);
 
-    // Runs out of turn, first to last. A reader with the loop results of two
-    // later slots waiting goes first, since its slot is rewritten when slot
-    // n + 3 starts. A reader whose first data tone waits for it comes next,
-    // since that loop is already running. A reader whose first data tone
-    // went ahead starts its symbol 0 run at the next run boundary, so that
-    // its tone 1 is out before the next loop result of its carrier. While
-    // catching up after a stall, a carrier in turn that has the loop result
-    // of a later slot waiting keeps its place against the last two.
+    // A reader whose first data tone went ahead starts its symbol 0 run at
+    // the next run boundary ahead of the carrier in turn, so that its tone 1
+    // is out before the next loop result of its carrier. While catching up
+    // after a stall, a carrier in turn that has the loop result of a later
+    // slot waiting keeps its place.
     urgent = ready & first_waiting;
-    late   = ready & first_late;
-    far    = ready & far_behind;
 
     in_turn = round_robin;
     for (int step = 3; step >= 0; step--) begin
@@ -361,16 +342,14 @@ module demod_seq (
       end
     end
 
-    preferred = (far != 4'd0) ? far : ((late != 4'd0) ? late : urgent);
-
     out_of_turn = round_robin;
     for (int step = 3; step >= 0; step--) begin
-      if (preferred[round_robin + 2'(step)]) begin
+      if (urgent[round_robin + 2'(step)]) begin
         out_of_turn = round_robin + 2'(step);
       end
     end
 
-    overtake  = (far != 4'd0) || ((preferred != 4'd0) && !(catching_up && !reader_level[in_turn]));
+    overtake  = (urgent != 4'd0) && !(catching_up && !reader_level[in_turn]);
     candidate = overtake ? out_of_turn : in_turn;
 
     next_valid   = 1'b0;
