@@ -1223,7 +1223,7 @@ class Case:
             self.op(OP_WAIT_CYCLES, spacing)
         return found
 
-    def timed(self, events):
+    def timed(self, events, pacing=PACE_BURST):
         # Operations at given cycles from now, tone blocks as (cycle, beats)
         now = 0
         for cycle, item in sorted(events, key=lambda event: event[0]):
@@ -1231,7 +1231,7 @@ class Case:
                 self.op(OP_WAIT_CYCLES, cycle - now)
                 now = cycle
             if isinstance(item, list):
-                self.tones(item, PACE_BURST)
+                self.tones(item, pacing)
             else:
                 self.op(*item)
 
@@ -3112,37 +3112,36 @@ RECOVER_DRAWS = 3
 RECOVER_DRAW_SLOTS = 36
 RECOVER_PACE = (700, 200, 690, 16 * 700, 690)
 RECOVER_CLOSE = (640, 200, 630, 16 * 640, 630)
+RECOVER_CLOSE_PACE = (640, 200, 630, 22 * 640, 630)
 
 
-def shuffled_msg3s(case, placements, slots, spacing, stalls):
-    # A Msg3 on each carrier, every slot in one burst with the carriers' beats
-    # mixed at random, and the LLR port stalled at the given (start, length)
-    # from the first slot start
-    case.op(OP_LLR_READY, READY_HIGH)
-    records = [case.place(detection, user, slots) for detection, user in placements]
-    events = []
-    for slot in range(slots):
-        parts = [case.msg3_slot_beats(record) for record in records]
-        events.append((slot * spacing, shuffle_streams(parts, case.rng)))
-    for begin, length in stalls:
-        events += [(begin, (OP_LLR_READY, READY_LOW)), (begin + length, (OP_LLR_READY, READY_HIGH))]
-    case.timed(events)
-    case.op(OP_WAIT_CYCLES, spacing)
-    case.op(OP_WAIT_TONES)
-    for record in records:
-        case.wait_msg3(record)
-
-
-def recover_round(case, slots, spacing, start, first, ready, second):
+def recover_round(case, slots, spacing, start, first, ready, second, pacing=PACE_BURST, idle=(0, 0, 0, 0)):
+    # Idle slots ahead of the round set the carriers' slot counts apart
+    for carrier, count in enumerate(idle):
+        for _ in range(count):
+            case.tones(case.idle_slot_beats(carrier), PACE_BURST)
+            case.op(OP_WAIT_TONES)
+            case.op(OP_WAIT_CYCLES, spacing)
     users = {c: make_user(case, c, int(case.rng.integers(0, 48)), int(case.rng.integers(-6000, 6000)),
                           int(case.rng.integers(-12000, 12000)), 5000 + 300 * c) for c in range(CARRIERS)}
     found = case.tones(interleave([case.occasion_beats(c, [users[c]], 2) for c in range(CARRIERS)]), PACE_BURST)
     expect_candidates(case, found, [(c, users[c].candidate) for c in range(CARRIERS)])
     case.wait_detections()
 
-    placements = [(find(case, found, c, users[c].candidate), users[c]) for c in range(CARRIERS)]
+    case.op(OP_LLR_READY, READY_HIGH)
+    records = [case.place(find(case, found, c, users[c].candidate), users[c], slots) for c in range(CARRIERS)]
+    events = []
+    for slot in range(slots):
+        parts = [case.msg3_slot_beats(record) for record in records]
+        events.append((slot * spacing, shuffle_streams(parts, case.rng)))
     stall = 3 * spacing + start
-    shuffled_msg3s(case, placements, slots, spacing, ((stall, first), (stall + first + ready, second)))
+    for begin, length in ((stall, first), (stall + first + ready, second)):
+        events += [(begin, (OP_LLR_READY, READY_LOW)), (begin + length, (OP_LLR_READY, READY_HIGH))]
+    case.timed(events, pacing)
+    case.op(OP_WAIT_CYCLES, spacing)
+    case.op(OP_WAIT_TONES)
+    for record in records:
+        case.wait_msg3(record)
 
 
 def recover_case(name, seed, slots, rounds):
@@ -3150,8 +3149,8 @@ def recover_case(name, seed, slots, rounds):
     config = Config(cells=TEST_CELLS, reps=(1, 1, 1, 1), demap_shift=13)
     case.configure(config, clear_stats=True)
     case.op(OP_RPT_READY, READY_HIGH)
-    for spacing, start, first, ready, second in rounds(case):
-        recover_round(case, slots, spacing, start, first, ready, second)
+    for round_plan in rounds(case):
+        recover_round(case, slots, *round_plan)
     case.op(OP_WAIT_QUIET, 1000)
     case.op(OP_EXPECT_STATUS, 0)
     case.end_phase()
@@ -3196,18 +3195,99 @@ def build_recover_close():
     return recover_case("recover_close", 72, RECOVER_SLOTS, lambda case: [RECOVER_CLOSE])
 
 
+def build_recover_close_pace():
+    # Slot starts 640 cycles apart, two stalls of 10 cycles less than a slot
+    # separated by the recovery time of the LLR port at that pace, with each
+    # slot in one burst and then paced at random
+    return recover_case("recover_close_pace", 60, RECOVER_SLOTS,
+                        lambda case: [RECOVER_CLOSE_PACE, RECOVER_CLOSE_PACE + (PACE_RANDOM,)])
+
+
+def build_recover_close_counts():
+    # The same in bursts with the carriers' slot counts set apart, so that
+    # their slots of one number lie in different buffers
+    return recover_case("recover_close_counts", 61, RECOVER_SLOTS,
+                        lambda case: [RECOVER_CLOSE_PACE + (PACE_BURST, (0, 1, 2, 1))])
+
+
+# One stall of llr_tready shorter than a slot at slot starts 640 cycles apart.
+# Four carriers send 14-slot Msg3s with the carriers' beats mixed at random,
+# and the port is stalled once from about 178 cycles after the fourth slot
+# starts. Each draw takes its own seed for the mixing, the stall's start and
+# its length. The first draws of each case lost data, or had the combiner read
+# an estimate while it was written, with the payload buffers rotating by slot
+# half, and the others are random. In the paced draw the tone source leaves
+# random gaps between the beats instead of sending each slot in one burst. A
+# case holds at most five draws, which the tone source's 65,536 beats allow.
+STALL_DRAW_SPACING = 640
+STALL_DRAW_SLOTS = 14
+STALL_DRAW_LENGTHS = (600, 639)
+STALL_DRAW_STARTS = (160, 196)
+STALL_DRAWS_1 = (42, 121, 76, 134, 163)
+STALL_DRAWS_2 = (115, 101, 7, 58)
+STALL_DRAW_PACED = (1, (478, 478), (178, 178))
+
+
+def stall_draw(case, seed, pacing=PACE_BURST, lengths=STALL_DRAW_LENGTHS, starts=STALL_DRAW_STARTS):
+    draw = np.random.default_rng(seed)
+    spacing = STALL_DRAW_SPACING
+    users = {c: make_user(case, c, int(case.rng.integers(0, 48)), int(case.rng.integers(-6000, 6000)),
+                          int(case.rng.integers(-12000, 12000)), 5000 + 300 * c) for c in range(CARRIERS)}
+    found = case.tones(interleave([case.occasion_beats(c, [users[c]], 2) for c in range(CARRIERS)]), PACE_BURST)
+    expect_candidates(case, found, [(c, users[c].candidate) for c in range(CARRIERS)])
+    case.wait_detections()
+
+    case.op(OP_LLR_READY, READY_HIGH)
+    records = [case.place(find(case, found, c, users[c].candidate), users[c], STALL_DRAW_SLOTS)
+               for c in range(CARRIERS)]
+    events = []
+    for slot in range(STALL_DRAW_SLOTS):
+        parts = [case.msg3_slot_beats(record) for record in records]
+        events.append((slot * spacing, shuffle_streams(parts, draw)))
+    start = 3 * spacing + int(draw.integers(starts[0], starts[1] + 1))
+    length = int(draw.integers(lengths[0], lengths[1] + 1))
+    events += [(start, (OP_LLR_READY, READY_LOW)), (start + length, (OP_LLR_READY, READY_HIGH))]
+    case.timed(events, pacing)
+    case.op(OP_WAIT_CYCLES, spacing)
+    case.op(OP_WAIT_TONES)
+    for record in records:
+        case.wait_msg3(record)
+
+
+def stall_draws_case(name, seed, draws, paced):
+    case = Case(name, seed)
+    config = Config(cells=TEST_CELLS, reps=(1, 1, 1, 1), demap_shift=13)
+    case.configure(config, clear_stats=True)
+    case.op(OP_RPT_READY, READY_HIGH)
+    for draw in draws:
+        stall_draw(case, draw)
+    for draw, lengths, starts in paced:
+        stall_draw(case, draw, PACE_RANDOM, lengths, starts)
+    case.op(OP_WAIT_QUIET, 1000)
+    case.op(OP_EXPECT_STATUS, 0)
+    case.end_phase()
+    return case
+
+
+def build_short_stall_draws_1():
+    return stall_draws_case("short_stall_draws_1", 2424, STALL_DRAWS_1, ())
+
+
+def build_short_stall_draws_2():
+    return stall_draws_case("short_stall_draws_2", 2425, STALL_DRAWS_2, (STALL_DRAW_PACED,))
+
+
 # Loop after one stall shorter than a slot. Each draw places a 10-slot Msg3 on
 # four carriers at slot starts 700 cycles apart, each slot in one burst with
 # the carriers' beats mixed at random, and stalls the LLR port once for 600 to
 # 690 cycles from 200 cycles after the fourth slot starts. Two draws share an
 # occasion with two detections per carrier. LOOP_MAX is cleared ahead of each
 # draw and read after its Msg3s against the bound of that draw, the figure
-# that the sequencer without the payload hold queue and the turn by slot
-# reads on it.
-STALL_DRAW_SLOTS = 10
-STALL_DRAW_SPACING = 700
-STALL_DRAW_START = 200
-STALL_DRAW_BOUNDS = {
+# that the sequencer read on it before the payload hold queue.
+LOOP_DRAW_SLOTS = 10
+LOOP_DRAW_SPACING = 700
+LOOP_DRAW_START = 200
+LOOP_DRAW_BOUNDS = {
     "short_stall_loop_draws_1": (1034, 1059, 1047, 1057, 1057, 1042, 1051, 1062),
     "short_stall_loop_draws_2": (1043, 1042, 1048, 1057, 1054, 1050, 1043, 1060),
     "short_stall_loop_draws_3": (1041, 1065, 1070, 1055, 1052, 1058, 1060, 1065),
@@ -3217,12 +3297,28 @@ STALL_DRAW_BOUNDS = {
 }
 
 
-def stall_loop_draws(name, seed):
+def loop_draw(case, placements, length):
+    case.op(OP_LLR_READY, READY_HIGH)
+    records = [case.place(detection, user, LOOP_DRAW_SLOTS) for detection, user in placements]
+    events = []
+    for slot in range(LOOP_DRAW_SLOTS):
+        parts = [case.msg3_slot_beats(record) for record in records]
+        events.append((slot * LOOP_DRAW_SPACING, shuffle_streams(parts, case.rng)))
+    start = 3 * LOOP_DRAW_SPACING + LOOP_DRAW_START
+    events += [(start, (OP_LLR_READY, READY_LOW)), (start + length, (OP_LLR_READY, READY_HIGH))]
+    case.timed(events)
+    case.op(OP_WAIT_CYCLES, LOOP_DRAW_SPACING)
+    case.op(OP_WAIT_TONES)
+    for record in records:
+        case.wait_msg3(record)
+
+
+def loop_draws_case(name, seed):
     case = Case(name, seed)
     config = Config(cells=TEST_CELLS, reps=(1, 1, 1, 1), demap_shift=13)
     case.configure(config)
     case.op(OP_RPT_READY, READY_HIGH)
-    bounds = STALL_DRAW_BOUNDS[name]
+    bounds = LOOP_DRAW_BOUNDS[name]
     for pair in range(0, len(bounds), 2):
         users = {c: [make_user(case, c, int(k), int(case.rng.integers(-6000, 6000)),
                                int(case.rng.integers(-12000, 12000)), 5000 + 400 * i)
@@ -3233,8 +3329,7 @@ def stall_loop_draws(name, seed):
         for i, bound in enumerate(bounds[pair:pair + 2]):
             case.configure(config, clear_stats=True)
             placements = [(find(case, found, c, users[c][i].candidate), users[c][i]) for c in range(CARRIERS)]
-            stall = (3 * STALL_DRAW_SPACING + STALL_DRAW_START, int(case.rng.integers(600, 691)))
-            shuffled_msg3s(case, placements, STALL_DRAW_SLOTS, STALL_DRAW_SPACING, (stall,))
+            loop_draw(case, placements, int(case.rng.integers(600, 691)))
             case.op(OP_WAIT_QUIET, 1000)
             case.op(OP_LOOP_BOUND, bound)
     case.op(OP_EXPECT_STATUS, 0)
@@ -3243,27 +3338,27 @@ def stall_loop_draws(name, seed):
 
 
 def build_short_stall_loop_draws_1():
-    return stall_loop_draws("short_stall_loop_draws_1", 3501)
+    return loop_draws_case("short_stall_loop_draws_1", 3501)
 
 
 def build_short_stall_loop_draws_2():
-    return stall_loop_draws("short_stall_loop_draws_2", 3502)
+    return loop_draws_case("short_stall_loop_draws_2", 3502)
 
 
 def build_short_stall_loop_draws_3():
-    return stall_loop_draws("short_stall_loop_draws_3", 3503)
+    return loop_draws_case("short_stall_loop_draws_3", 3503)
 
 
 def build_short_stall_loop_draws_4():
-    return stall_loop_draws("short_stall_loop_draws_4", 3504)
+    return loop_draws_case("short_stall_loop_draws_4", 3504)
 
 
 def build_short_stall_loop_draws_5():
-    return stall_loop_draws("short_stall_loop_draws_5", 3505)
+    return loop_draws_case("short_stall_loop_draws_5", 3505)
 
 
 def build_short_stall_loop_draws_6():
-    return stall_loop_draws("short_stall_loop_draws_6", 3506)
+    return loop_draws_case("short_stall_loop_draws_6", 3506)
 
 
 # ------------------------------------------------------------------------------
@@ -3317,7 +3412,7 @@ def parts_of(beats):
 # Rounds of the close-pilots case. Each gives carrier C0 last pilot tones
 # 84 cycles apart (a late pilot, symbols 4 to 6, then the next slot's symbols 0
 # to 3 at once) while C2 and C3 have moved their ingest into the next slot and
-# so keep the turn for the runs of their slots, and C1 has just passed it on.
+# C1 brings its pilot just ahead of theirs.
 # The gaps are idle cycles between the C1 pilot and the C2 group, the C2 and
 # C3 groups, and the C3 and C0 groups, and the roles map to carriers in turn.
 CLOSE_ROUNDS = (((0, 0, 0), (0, 1, 2, 3)),
@@ -3438,9 +3533,11 @@ def build_close_pilot_pairs():
 
 
 # Hold queue under loop results in consecutive cycles. Carrier R starts its
-# Msg3 a slot after the other three, so its half A shares a buffer with their
-# half B, and every beat that follows the pilots until R's symbols 4 to 6 is
-# written into the buffer that R's runs read. In the first slots R's pilot
+# Msg3 a slot after the other three, so its slot count stays one behind
+# theirs and its slots lie in other buffers. In every slot the other three
+# carriers' symbols 4 to 6 follow the pilots beat by beat into the buffer
+# that their own symbol 0 runs read, so every read of those runs meets a
+# write. In the first slots R's pilot
 # comes first with LEAD of the others' head beats after it, then the others'
 # pilots beat by beat. In the later slots the four pilots go beat by beat
 # with R at the given position, so that the four last pilot tones and loop
@@ -3452,8 +3549,9 @@ HOLD_CANDIDATES = {0: (5, 29, 17), 1: (18, 40, 2), 2: (31, 9, 45), 3: (44, 22, 3
 # Rounds of four Msg3s started together, at slot starts 700 cycles apart.
 # One stall of llr_tready, 10 cycles shorter than a slot, ends the given
 # cycles after the last pilot tones of slot 3, so that the readers are at the
-# symbols 0 to 2 of slot 2 when slot 3's loop results come, in the buffer
-# that slot 3's symbols 4 to 6 are written into.
+# symbols 0 to 2 of slot 2 when slot 3's loop results come. Carrier 0's count
+# is still a slot behind, so the other readers' slot 2 shares its buffer with
+# carrier 0's slot 3, whose symbols 4 to 6 come last.
 HOLD_SPACING = 700
 HOLD_SLOTS = 6
 HOLD_STALL_SLOT = 3
@@ -3463,7 +3561,8 @@ HOLD_STALL_ENDS = (-12, 4)
 def hold_slot(parts, late):
     # One slot of four carriers with the heads and pilots beat by beat. The
     # late carrier's ingest counts one slot less than the others', so its
-    # symbols 4 to 6 go to another buffer and follow the others' at the end.
+    # slot lies in another buffer and its symbols 4 to 6 follow the others'
+    # at the end.
     others = [c for c in range(CARRIERS) if c != late]
     heads = interleave([part[0] for part in parts])
     pilots = interleave([part[1] for part in parts])
@@ -3543,9 +3642,11 @@ BUILDERS += (build_long_stall, build_short_stall, build_stall_loop, build_short_
               build_two_stalls, build_spaced_stalls, build_recover,
               build_recover_draws_1, build_recover_draws_2, build_recover_draws_3, build_recover_pace,
               build_recover_close, build_command_slot, build_enable_gap, build_close_pilots,
-              build_hold_queue, build_close_pilot_pairs, build_short_stall_loop_draws_1,
-              build_short_stall_loop_draws_2, build_short_stall_loop_draws_3, build_short_stall_loop_draws_4,
-              build_short_stall_loop_draws_5, build_short_stall_loop_draws_6)
+              build_hold_queue, build_close_pilot_pairs, build_short_stall_draws_1,
+              build_short_stall_draws_2, build_recover_close_pace,
+              build_recover_close_counts,
+              build_short_stall_loop_draws_1, build_short_stall_loop_draws_2, build_short_stall_loop_draws_3,
+              build_short_stall_loop_draws_4, build_short_stall_loop_draws_5, build_short_stall_loop_draws_6)
 
 
 if __name__ == "__main__":
