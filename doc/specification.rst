@@ -1232,9 +1232,14 @@ is shorter than a slot. The stall_loop run of the assertion bench reads
 LOOP_MAX against the same bound after stalls longer than a slot, with the
 beats of four carriers interleaved one by one and mixed at random, and the
 short_stall_loop run after one stall shorter than a slot at slot starts 700
-cycles apart. The assertion bench also measures every slot's loop itself at
-the tone port and the derotator output and holds LOOP_MAX to the longest of
-them in every run. It counts only the beats that ingest takes, and where a
+cycles apart. The six short_stall_loop_draws runs hold such a stall, of 600 to
+690 cycles from 200 cycles after the fourth slot starts, in 48 draws with each
+slot in one burst and the carriers' beats mixed at random. Each draw clears
+LOOP_MAX ahead of its Msg3s and holds it to a bound of its own, 1,027 to 1,070
+cycles as the reference model lists them, and the runs read 22 to 771 cycles.
+The assertion bench also measures every slot's loop itself at the tone port
+and the derotator output and holds LOOP_MAX to the longest of them in every
+run. It counts only the beats that ingest takes, and where a
 command meets symbol 0, tone 0 of its carrier in one cycle it follows the slot
 with which the context starts the Msg3 (Sorrel-RACH Interface, section 10).
 
