@@ -454,13 +454,18 @@ $(ASSERT_BENCH): $(DESIGN_JSON) $(RTL) $(BENCH_FILES) $(ASSERT_FILES)
 # ingest write on its reads. The stall-draw runs hold one stall of 600 to 639
 # cycles at slot starts 640 cycles apart, with the carriers' beats mixed at
 # random, in nine draws and one draw of slots paced at random with a stall of
-# 478 cycles.
+# 478 cycles. The six short-stall-loop draw runs hold eight draws each of one
+# stall of 600 to 690 cycles at slot starts 700 cycles apart, with the
+# carriers' beats mixed, and hold each draw's LOOP_MAX to the figure that the
+# sequencer read on it before the payload hold queue.
 ASSERT_EXTRA  := +test=long_stall +test=short_stall +test=stall_loop +test=short_stall_loop \
                  +test=two_stalls +test=spaced_stalls +test=recover +test=recover_draws_1 \
                  +test=recover_draws_2 +test=recover_draws_3 +test=recover_pace +test=recover_close \
                  +test=command_slot +test=enable_gap +test=close_pilots +test=hold_queue \
                  +test=close_pilot_pairs +test=short_stall_draws_1 +test=short_stall_draws_2 \
-                 +test=recover_close_pace +test=recover_close_counts
+                 +test=recover_close_pace +test=recover_close_counts +test=short_stall_loop_draws_1 \
+                 +test=short_stall_loop_draws_2 +test=short_stall_loop_draws_3 +test=short_stall_loop_draws_4 \
+                 +test=short_stall_loop_draws_5 +test=short_stall_loop_draws_6
 
 assertions: $(ASSERT_BENCH)
 	@{ python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))'; \

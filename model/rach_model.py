@@ -3277,6 +3277,90 @@ def build_short_stall_draws_2():
     return stall_draws_case("short_stall_draws_2", 2425, STALL_DRAWS_2, (STALL_DRAW_PACED,))
 
 
+# Loop after one stall shorter than a slot. Each draw places a 10-slot Msg3 on
+# four carriers at slot starts 700 cycles apart, each slot in one burst with
+# the carriers' beats mixed at random, and stalls the LLR port once for 600 to
+# 690 cycles from 200 cycles after the fourth slot starts. Two draws share an
+# occasion with two detections per carrier. LOOP_MAX is cleared ahead of each
+# draw and read after its Msg3s against the bound of that draw, the figure
+# that the sequencer read on it before the payload hold queue.
+LOOP_DRAW_SLOTS = 10
+LOOP_DRAW_SPACING = 700
+LOOP_DRAW_START = 200
+LOOP_DRAW_BOUNDS = {
+    "short_stall_loop_draws_1": (1034, 1059, 1047, 1057, 1057, 1042, 1051, 1062),
+    "short_stall_loop_draws_2": (1043, 1042, 1048, 1057, 1054, 1050, 1043, 1060),
+    "short_stall_loop_draws_3": (1041, 1065, 1070, 1055, 1052, 1058, 1060, 1065),
+    "short_stall_loop_draws_4": (1046, 1042, 1058, 1048, 1065, 1060, 1059, 1036),
+    "short_stall_loop_draws_5": (1055, 1055, 1050, 1041, 1067, 1068, 1055, 1039),
+    "short_stall_loop_draws_6": (1040, 1041, 1037, 1057, 1054, 1039, 1043, 1027),
+}
+
+
+def loop_draw(case, placements, length):
+    case.op(OP_LLR_READY, READY_HIGH)
+    records = [case.place(detection, user, LOOP_DRAW_SLOTS) for detection, user in placements]
+    events = []
+    for slot in range(LOOP_DRAW_SLOTS):
+        parts = [case.msg3_slot_beats(record) for record in records]
+        events.append((slot * LOOP_DRAW_SPACING, shuffle_streams(parts, case.rng)))
+    start = 3 * LOOP_DRAW_SPACING + LOOP_DRAW_START
+    events += [(start, (OP_LLR_READY, READY_LOW)), (start + length, (OP_LLR_READY, READY_HIGH))]
+    case.timed(events)
+    case.op(OP_WAIT_CYCLES, LOOP_DRAW_SPACING)
+    case.op(OP_WAIT_TONES)
+    for record in records:
+        case.wait_msg3(record)
+
+
+def loop_draws_case(name, seed):
+    case = Case(name, seed)
+    config = Config(cells=TEST_CELLS, reps=(1, 1, 1, 1), demap_shift=13)
+    case.configure(config)
+    case.op(OP_RPT_READY, READY_HIGH)
+    bounds = LOOP_DRAW_BOUNDS[name]
+    for pair in range(0, len(bounds), 2):
+        users = {c: [make_user(case, c, int(k), int(case.rng.integers(-6000, 6000)),
+                               int(case.rng.integers(-12000, 12000)), 5000 + 400 * i)
+                     for i, k in enumerate(case.rng.choice(48, 2, replace=False))] for c in range(CARRIERS)}
+        found = case.tones(interleave([case.occasion_beats(c, users[c], 2) for c in range(CARRIERS)]), PACE_BURST)
+        expect_candidates(case, found, [(c, user.candidate) for c in range(CARRIERS) for user in users[c]])
+        case.wait_detections()
+        for i, bound in enumerate(bounds[pair:pair + 2]):
+            case.configure(config, clear_stats=True)
+            placements = [(find(case, found, c, users[c][i].candidate), users[c][i]) for c in range(CARRIERS)]
+            loop_draw(case, placements, int(case.rng.integers(600, 691)))
+            case.op(OP_WAIT_QUIET, 1000)
+            case.op(OP_LOOP_BOUND, bound)
+    case.op(OP_EXPECT_STATUS, 0)
+    case.end_phase()
+    return case
+
+
+def build_short_stall_loop_draws_1():
+    return loop_draws_case("short_stall_loop_draws_1", 3501)
+
+
+def build_short_stall_loop_draws_2():
+    return loop_draws_case("short_stall_loop_draws_2", 3502)
+
+
+def build_short_stall_loop_draws_3():
+    return loop_draws_case("short_stall_loop_draws_3", 3503)
+
+
+def build_short_stall_loop_draws_4():
+    return loop_draws_case("short_stall_loop_draws_4", 3504)
+
+
+def build_short_stall_loop_draws_5():
+    return loop_draws_case("short_stall_loop_draws_5", 3505)
+
+
+def build_short_stall_loop_draws_6():
+    return loop_draws_case("short_stall_loop_draws_6", 3506)
+
+
 # ------------------------------------------------------------------------------
 # Beat-exact timelines
 # ------------------------------------------------------------------------------
@@ -3559,7 +3643,9 @@ BUILDERS += (build_long_stall, build_short_stall, build_stall_loop, build_short_
               build_recover_close, build_command_slot, build_enable_gap, build_close_pilots,
               build_hold_queue, build_close_pilot_pairs, build_short_stall_draws_1,
               build_short_stall_draws_2, build_recover_close_pace,
-              build_recover_close_counts)
+              build_recover_close_counts,
+              build_short_stall_loop_draws_1, build_short_stall_loop_draws_2, build_short_stall_loop_draws_3,
+              build_short_stall_loop_draws_4, build_short_stall_loop_draws_5, build_short_stall_loop_draws_6)
 
 
 if __name__ == "__main__":
