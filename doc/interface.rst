@@ -467,11 +467,11 @@ buffer                                       NPRACH beat of the carrier in the p
                                              writes a word that a pass reads.
 Ingest and the demodulator on a payload      The read goes first. The ingest write waits in a hold queue of at
 buffer                                       most 12 words and is written in a later cycle in which its buffer is
-                                             free, and a run starts only on a buffer that holds no waiting write.
-                                             The tone port is never stalled by this. A word is rewritten when
-                                             slot *n* + 3 of its carrier starts. Within the stall limit of
-                                             section 3 every word is read before, and after a longer stall the
-                                             LLRs of the slots in progress are undefined.
+                                             free, and a run that reads starts only on a buffer that holds no
+                                             waiting write. The tone port is never stalled by this. A word is
+                                             rewritten when slot *n* + 3 of its carrier starts. Within the stall
+                                             limit of section 3 every word is read before, and after a longer
+                                             stall the LLRs of the slots in progress are undefined.
 Correlator and estimator on a bank           The estimator starts the reads of a hit only when no pass is running
                                              or ready to start. A pass that is requested during those reads
                                              starts after them. The ring never reaches the banks.

@@ -344,11 +344,13 @@ is neither read nor written by a new beat. Ingest is therefore never stalled. A
 run of the sequencer (section 11.3) starts only on a buffer that holds no write
 and that is not read and written in the cycle of its choice, so every word of
 its symbol is in the buffer when it starts, and only writes that meet the open
-run's reads enter the queue. The queue grows only when it is empty or when its
-oldest held write belongs to the buffer being read, and otherwise a write
-enters only as another leaves. A run has at most 12 reads, so the queue never
-holds more than 12 writes. A full queue that could pass no write on would give
-the buffer back to ingest, which by this bound never happens.
+run's reads enter the queue. A run on a symbol that ingest has already
+overwritten takes no read at all (section 11.4). The queue grows only when it
+is empty or when its oldest held write belongs to the buffer being read, and
+otherwise a write enters only as another leaves. A run has at most 12 reads,
+so the queue never holds more than 12 writes. A full queue that could pass no
+write on would give the buffer back to ingest, which by this bound never
+happens.
 
 The held writes leave oldest first, over all three buffers, so a held write can
 wait behind held writes for another buffer, and a run start that waits on its
@@ -790,7 +792,8 @@ slot (symbol 0, tone 0) taken on its loop result (section 12), which can be
 issued at any point, also inside another carrier's run. The run of its symbol
 then starts at tone 1. A run starts only when its whole symbol has been written
 into the payload buffer and its buffer holds no write (section 6), and its reads
-never wait for ingest.
+never wait for ingest. A run on an overwritten symbol after a longer stall
+(section 11.4) reads nothing and starts without these conditions.
 
 The carriers take turns by run. The turn passes to the next carrier with
 every run started in turn, and a carrier that holds the turn but cannot start
@@ -1067,6 +1070,19 @@ have been overwritten. Every slot of the Msg3 therefore sends its 18 beats,
 the release of the context follow it. The writer stops counting after the last
 slot of the Msg3, which has at most 64, so the counts never wrap for a stall of
 any length.
+
+A run on a symbol of slot *n* that ingest has already overwritten takes no
+payload read, and its tones go to the combiner with undefined data. This is
+the case when ingest has started slot *n* + 4 of the carrier, or when it has
+started slot *n* + 3 and written tone 1 of that symbol in it. The symbol's
+LLRs are then wrong whatever is read, because the inverse DFT of section 11.3
+mixes all 12 tones. Such a run starts without waiting for held writes or for
+a buffer that is read and written in the cycle of its choice. For carriers in
+step its buffer takes the burst of slot *n* + 3 of every carrier at that
+time, and the held writes of that burst would otherwise keep the reader
+waiting until the burst ends. The choice is made at the start of the run and
+holds for all its tones. Within the stall limits above no reader meets this
+case, since every tone of slot *n* is issued before slot *n* + 3 starts.
 
 11.5 Pilot sequence index
 -------------------------

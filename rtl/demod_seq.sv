@@ -140,6 +140,10 @@ module demod_seq (
   // Reader with no loop result of a later slot waiting
   logic [3:0] caught_up;
 
+  // Symbol to be read already overwritten by slot n + 3 of its carrier, up
+  // to its tone 1 at least
+  logic [3:0] overwritten;
+
   // First data tone gone ahead on its loop result, tone 1 not yet issued
   logic [3:0] first_waiting;
 
@@ -148,6 +152,9 @@ module demod_seq (
     assign reader_level[c] = loops[c] == read_slot[c] + 7'd1;
     assign caught_up[c] = !running[c] || reader_level[c] || (loops[c] == read_slot[c]);
     assign first_waiting[c] = running[c] && reader_level[c] && (read_symbol[c] == 3'd0) && (read_tone[c] == 4'd1);
+    assign overwritten[c] = (write_slot[c] > read_slot[c] + 7'd3) ||
+                            ((write_slot[c] == read_slot[c] + 7'd3) &&
+                             (position_of(read_symbol[c], 4'd1) < write_count[c]));
   end
 
   function automatic logic [1:0] index_after(input logic [1:0] index);
@@ -181,6 +188,7 @@ module demod_seq (
   logic [1:0]  request_slot;
   logic [11:0] request_select;
   logic        request_held;
+  logic        request_skip;
   logic        request_fast;
   logic        request_start;
   logic        request_overtake;
@@ -195,11 +203,13 @@ module demod_seq (
 
   // Tone 1 of a slot follows its tone 0 into the combiner, which first_tone_hold
   // puts back in the cycle ahead of it. That cycle must carry no other tone.
+  // A run that starts on an overwritten symbol carries undefined tones, so
+  // they are issued without a payload read
   assign blocked  = request_rejoin && previous_plain;
-  assign rd_valid = request_valid && !request_held && !blocked;
+  assign rd_valid = request_valid && !request_held && !request_skip && !blocked;
   assign rd_sel   = request_sel;
   assign rd_addr  = {request_carrier, symbol_of(request_symbol), request_tone};
-  assign issued   = request_valid && !blocked && (request_held || rd_grant);
+  assign issued   = request_valid && !blocked && (request_held || request_skip || rd_grant);
 
   // A held tone goes without the port, so its issue is known without the grant
   assign held_issued = request_valid && !blocked && request_held;
@@ -258,12 +268,14 @@ module demod_seq (
   // 1, which then opens the group in its place.
   logic       run_active;
   logic [1:0] run_carrier;
+  logic       run_skip;
   logic [1:0] round_robin;
   logic       next_valid;
   logic [1:0] next_carrier;
   logic [2:0] next_symbol;
   logic [3:0] next_tone;
   logic       next_held;
+  logic       next_skip;
   logic       next_fast;
   logic       next_start;
   logic       next_overtake;
@@ -305,12 +317,14 @@ module demod_seq (
     // Contexts whose next run may start. A run is not started on a buffer
     // that holds writes, which may be words of its own symbol, nor on the
     // buffer that is read and written now, whose write joins the held ones
-    // only in the next cycle.
+    // only in the next cycle. A run on an overwritten symbol reads nothing
+    // and waits for neither.
     for (int c = 0; c < 4; c++) begin
       start_sel[c] = slot_buffer[c][read_index[c]];
       ready[c] = running[c] && (loops[c] != read_slot[c]) && !(issued && (request_carrier == 2'(c))) &&
-                 !(event_valid && rd_valid && (event_buf == start_sel[c]) && (rd_sel == start_sel[c])) &&
-                 !rd_pending[start_sel[c]] && written(2'(c), read_symbol[c], 4'd11);
+                 (overwritten[c] ||
+                  (!(event_valid && rd_valid && (event_buf == start_sel[c]) && (rd_sel == start_sel[c])) &&
+                   !rd_pending[start_sel[c]] && written(2'(c), read_symbol[c], 4'd11)));
     end
 
     // First data tone in the cycle after its loop result, with the reader
@@ -354,6 +368,7 @@ module demod_seq (
     next_tone    = after_tone;
     next_sel     = run_issued ? request_sel : start_sel[owner];
     next_held    = 1'b0;
+    next_skip    = run_issued ? request_skip : run_skip;
     next_fast    = 1'b0;
     next_start   = 1'b0;
     next_overtake = 1'b0;
@@ -365,6 +380,7 @@ module demod_seq (
       next_symbol  = 3'd0;
       next_tone    = 4'd0;
       next_held    = 1'b1;
+      next_skip    = 1'b0;
       next_fast    = 1'b1;
       next_slot    = loop_index[fast_carrier];
     end else if (continuing) begin
@@ -378,6 +394,7 @@ module demod_seq (
       next_tone    = read_tone[candidate];
       next_sel     = start_sel[candidate];
       next_held    = held_tone(candidate, read_symbol[candidate], read_tone[candidate]);
+      next_skip    = overwritten[candidate];
       next_slot    = read_index[candidate];
     end
   end
@@ -390,6 +407,7 @@ module demod_seq (
       previous_plain <= 1'b0;
       run_active     <= 1'b0;
       run_carrier    <= 2'd0;
+      run_skip       <= 1'b0;
       round_robin    <= 2'd0;
     end else begin
       request_valid  <= next_valid;
@@ -397,6 +415,7 @@ module demod_seq (
       if (issued && !request_fast) begin
         run_active  <= request_tone != 4'd11;
         run_carrier <= request_carrier;
+        run_skip    <= request_skip;
       end
       // The turn passes on with every run. A symbol 0 run started out of
       // turn leaves it where it was.
@@ -411,6 +430,7 @@ module demod_seq (
     request_symbol  <= next_symbol;
     request_tone    <= next_tone;
     request_held    <= next_held;
+    request_skip    <= next_skip;
     request_fast    <= next_fast;
     request_start   <= next_start;
     request_overtake <= next_overtake;
