@@ -433,8 +433,10 @@ $(ASSERT_BENCH): $(DESIGN_JSON) $(RTL) $(BENCH_FILES) $(ASSERT_FILES)
 # LLR values undefined, which the sign-off's bench has no run for, and the
 # short stall runs four carriers in bursts at slot starts 640 to 870 cycles
 # apart beside it. The stall-loop run reads LOOP_MAX after stalls longer than
-# a slot, with the beats of four carriers mixed, and the short-stall-loop run
-# after one stall shorter than a slot at slot starts 700 cycles apart. The
+# a slot, with the beats of four carriers mixed, and the stall-loop-bound run
+# holds it on the same input to the figure that the sequencer read before
+# the payload hold queue. The short-stall-loop run reads LOOP_MAX after one
+# stall shorter than a slot at slot starts 700 cycles apart. The
 # two-stall runs hold two stalls shorter than a slot at slot starts 700 cycles
 # apart, 560 ready cycles between them, and 1,300 cycles apart. The recover
 # run holds two stalls of 546 and 477 cycles, 15,590 cycles apart, at slot
@@ -458,7 +460,7 @@ $(ASSERT_BENCH): $(DESIGN_JSON) $(RTL) $(BENCH_FILES) $(ASSERT_FILES)
 # stall of 600 to 690 cycles at slot starts 700 cycles apart, with the
 # carriers' beats mixed, and hold each draw's LOOP_MAX to the figure that the
 # sequencer read on it before the payload hold queue.
-ASSERT_EXTRA  := +test=long_stall +test=short_stall +test=stall_loop +test=short_stall_loop \
+ASSERT_EXTRA  := +test=long_stall +test=short_stall +test=stall_loop +test=stall_loop_bound +test=short_stall_loop \
                  +test=two_stalls +test=spaced_stalls +test=recover +test=recover_draws_1 \
                  +test=recover_draws_2 +test=recover_draws_3 +test=recover_pace +test=recover_close \
                  +test=command_slot +test=enable_gap +test=close_pilots +test=hold_queue \

@@ -1249,7 +1249,9 @@ is shorter than a slot. The stall_loop run of the assertion bench reads
 LOOP_MAX against the same bound after stalls longer than a slot, with the
 beats of four carriers interleaved one by one and mixed at random, and the
 short_stall_loop run after one stall shorter than a slot at slot starts 700
-cycles apart. The six short_stall_loop_draws runs hold such a stall, of 600 to
+cycles apart. The stall_loop_bound run holds the same input to 2,116 cycles,
+the figure that the sequencer read on it before the payload hold queue, and
+reads 1,944. The six short_stall_loop_draws runs hold such a stall, of 600 to
 690 cycles from 200 cycles after the fourth slot starts, in 48 draws with each
 slot in one burst and the carriers' beats mixed at random. Each draw clears
 LOOP_MAX ahead of its Msg3s and holds it to a bound of its own, 1,027 to 1,070

@@ -2836,13 +2836,27 @@ def mixed_slots(case, spacing, stalls, placements, slots):
         case.wait_msg3(record)
 
 
-def build_stall_loop(rounds=STALL_LOOP_ROUNDS):
+# LOOP_MAX that the sequencer read on the stall-loop case before the payload
+# hold queue
+STALL_LOOP_BOUND = 2116
+
+
+def build_stall_loop():
+    return stall_loop_case("stall_loop", 24)
+
+
+def build_stall_loop_bound():
+    return stall_loop_case("stall_loop_bound", STALL_LOOP_BOUND)
+
+
+def stall_loop_case(name, bound, rounds=STALL_LOOP_ROUNDS):
     # Four carriers whose beats are mixed, and the LLR port stalled for longer
     # than a slot: at slot starts 700 cycles apart for 1,100 cycles from just
     # ahead of the fourth slot's pilots, and again 150 cycles after that,
     # while the readers are still two slots back; at 1,000 cycles apart for
-    # 2,500 cycles. LOOP_MAX is held to the specification's 24 cycles.
-    case = Case("stall_loop", 1414)
+    # 2,500 cycles. LOOP_MAX is held to the given bound, the specification's
+    # 24 cycles in the stall-loop run.
+    case = Case(name, 1414)
     config = Config(cells=TEST_CELLS, reps=(1, 1, 1, 1), demap_shift=13)
     case.configure(config, clear_stats=True)
     case.op(OP_RPT_READY, READY_HIGH)
@@ -2860,7 +2874,7 @@ def build_stall_loop(rounds=STALL_LOOP_ROUNDS):
     case.op(OP_WAIT_QUIET, 1000)
     case.op(OP_EXPECT_STATUS, 0)
     case.op(OP_FIGURES, 0)
-    case.op(OP_LOOP_BOUND, 24)
+    case.op(OP_LOOP_BOUND, bound)
     case.end_phase()
     return case
 
@@ -3637,7 +3651,7 @@ def build_hold_queue():
 
 
 # The assertion bench's own cases, which the sign-off's bench does not run
-BUILDERS += (build_long_stall, build_short_stall, build_stall_loop, build_short_stall_loop,
+BUILDERS += (build_long_stall, build_short_stall, build_stall_loop, build_stall_loop_bound, build_short_stall_loop,
               build_two_stalls, build_spaced_stalls, build_recover,
               build_recover_draws_1, build_recover_draws_2, build_recover_draws_3, build_recover_pace,
               build_recover_close, build_command_slot, build_enable_gap, build_close_pilots,
