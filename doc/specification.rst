@@ -1073,7 +1073,7 @@ any length.
 
 A run on a symbol of slot *n* that ingest has already overwritten takes no
 payload read, and its tones go to the combiner with undefined data. This is
-the case when ingest has started slot *n* + 4 of the carrier, or when it has
+the case when ingest has started slot *n* + 4 of the Msg3, or when it has
 started slot *n* + 3 and written tone 1 of that symbol in it. The symbol's
 LLRs are then wrong whatever is read, because the inverse DFT of section 11.3
 mixes all 12 tones. Such a run starts without waiting for held writes or for
