@@ -83,11 +83,11 @@ module pay_port (
   logic [3:0]             hold_next;
   logic [2:0][3:0]        buffer_count;
   logic [2:0][3:0]        buffer_next;
-  logic                   hold_full;
   logic [ENTRY_WIDTH-1:0] head;
   logic [8:0]             head_addr;
   logic [63:0]            head_data;
   logic [1:0]             head_sel;
+  logic [1:0]             head_next;
   logic [1:0]             second_sel;
   logic [2:0]             read_hit;
   logic                   write_direct;
@@ -112,8 +112,19 @@ module pay_port (
   end
 
   // A full queue that cannot pass its oldest write on gives the buffer back
-  // to ingest
-  assign rd_grant = rd_valid && !(hold_full && write_valid && (write_sel == rd_sel) && (head_sel == rd_sel));
+  // to ingest. The refusal of each buffer is decoded a cycle ahead, from the
+  // ingest write before its register, so that the grant, which the
+  // sequencer's next request waits for, depends on flops only.
+  logic [2:0] refused;
+
+  always_comb begin
+    case (rd_sel)
+      2'd0:    rd_grant = rd_valid && !refused[0];
+      2'd1:    rd_grant = rd_valid && !refused[1];
+      2'd2:    rd_grant = rd_valid && !refused[2];
+      default: rd_grant = rd_valid;
+    endcase
+  end
 
   for (genvar k = 0; k < 3; k++) begin : select
     assign read_hit[k] = rd_grant && (rd_sel == 2'(k));
@@ -130,8 +141,16 @@ module pay_port (
     end
   end
 
-  // Queue and buffer counts
+  // Queue and buffer counts. The head entry's buffer is kept in its own
+  // register, taken from the entry behind the head or from a write into an
+  // emptied queue, so that the head write depends on flops only.
   always_comb begin
+    head_next = head_sel;
+    if (head_write && (hold_count != 4'd1)) begin
+      head_next = second_sel;
+    end else if (write_held && ((hold_count == 4'd0) || head_write)) begin
+      head_next = write_sel;
+    end
     hold_next = hold_count + {3'd0, write_held} - {3'd0, head_write};
     for (int k = 0; k < 3; k++) begin
       buffer_next[k] = buffer_count[k] + {3'd0, write_held && (write_sel == 2'(k))}
@@ -145,9 +164,9 @@ module pay_port (
       hold_out     <= HOLD'(1);
       head_sel     <= '0;
       hold_count   <= '0;
-      hold_full    <= 1'b0;
       buffer_count <= '0;
       rd_pending   <= '0;
+      refused      <= '0;
     end else begin
       if (write_held) begin
         hold_in <= (hold_in == POINTER'(HOLD - 1)) ? '0 : hold_in + 1'b1;
@@ -155,21 +174,14 @@ module pay_port (
       if (head_write) begin
         hold_out <= {hold_out[HOLD-2:0], hold_out[HOLD-1]};
       end
-      // The head entry's buffer is kept in its own register, taken from the
-      // entry behind the head or from a write into an emptied queue, so that
-      // the grant and the head write depend on flops only
-      if (head_write && (hold_count != 4'd1)) begin
-        head_sel <= second_sel;
-      end else if (write_held && ((hold_count == 4'd0) || head_write)) begin
-        head_sel <= write_sel;
-      end
-      // The full and pending flags are decoded from the next counts, because
-      // the sequencer's next request depends on them in the same cycle
+      // The refusals and pending flags are decoded from the next counts,
+      // because the sequencer's next request depends on them in the same cycle
+      head_sel     <= head_next;
       hold_count   <= hold_next;
-      hold_full    <= hold_next == 4'(HOLD);
       buffer_count <= buffer_next;
       for (int k = 0; k < 3; k++) begin
         rd_pending[k] <= buffer_next[k] != 4'd0;
+        refused[k]    <= (hold_next == 4'(HOLD)) && pay_we && (pay_sel == 2'(k)) && (head_next == 2'(k));
       end
     end
   end
