@@ -15,6 +15,13 @@ Changes since run R13
   data from slot starts 640 cycles apart (``make assertions`` runs
   ``short_stall_draws_1`` and ``_2``, ``recover_close`` and
   ``recover_close_pace``).
+- A run of the sequencer on a symbol that ingest has already overwritten
+  issues its tones without a payload read and waits for no held write, so
+  the loop after stalls longer than a slot is no longer than before the hold
+  queue (``make assertions`` run ``stall_loop_bound``).
+- The hold queue's head buffer, pending flags and refusals come from
+  registers, because runs R17 and R18 ended their worst setup paths in the
+  sequencer's request registers, from the hold queue and the ingest write.
 - The RTL of both revisions carries the repairs of the defects found at the
   ports, and the bench checks each of them (README, status). Run R15 laid
   out the RTL of commit d2582c7, before the three-slot storage of slot

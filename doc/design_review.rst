@@ -331,8 +331,8 @@ Case A2 is a later change of the architecture, made after the repairs at the
 ports. It was reviewed after its RTL, by someone with no part in it, who read
 only the requirements and the specification and worked concrete cases through
 it. Cases E1 to E6 are the faults found. Case A3 changes the payload buffers'
-layout and the sequencer's turn again, and it has not yet been reviewed in
-this way. The cases are listed in the following table.
+layout and the sequencer's turn again, and case A4 the runs of a reader whose
+symbol has been overwritten. Neither has yet been reviewed in this way. The cases are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -451,4 +451,20 @@ this way. The cases are listed in the following table.
      - ``+test=short_stall_draws_1``, ``short_stall_draws_2``,
        ``recover_close``, ``recover_close_pace`` and
        ``recover_close_counts`` of ``make assertions``
+     - closed by the runs; not reviewed
+   * - A4
+     - Four carriers interleaved, slot starts 700 and 1,000 cycles apart,
+       ``llr_tready`` low for 1,100 and 900 cycles and then for 2,500
+       (``stall_loop``). A reader three slots behind ingest, whose symbol
+       slot *n* + 3 had already overwritten, waited on held writes into the
+       buffer of that burst for up to about 600 cycles per round, and
+       LOOP_MAX read 2,400 against 2,116 before the hold queue.
+     - medium
+     - A run that starts on a symbol that ingest has already overwritten
+       (slot *n* + 4 of the Msg3 begun, or slot *n* + 3 past the symbol's
+       tone 1) issues its tones without a payload read and waits for no
+       held write. Its LLRs are undefined in any case (section 11.4). The
+       choice is made once per run, at its start.
+     - ``+test=stall_loop_bound`` of ``make assertions`` (LOOP_MAX 1,944
+       against the bound of 2,116)
      - closed by the runs; not reviewed

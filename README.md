@@ -60,17 +60,20 @@ that fails without it.
 | The Msg3 pilot was one fixed table | each slot's pilot is the cell's NPUSCH base sequence, with group hopping from the slot number that the command gives (`dmrs_index`) | `pilots` |
 | NPUSCH transform precoding was never undone | a 12-point inverse DFT of every data symbol ahead of the demapper, scaled by a slot exponent ahead of it and by DEMAP.shift after it (`deprecode`); the decoder undoes the scrambling | `contexts`, `ranges` |
 | A stall of `llr_tready` longer than a slot broke the Msg3's framing and the next Msg3 | the sequencer counts written, opened and read slots per carrier | `backpressure`, `long_stall` |
-| A stall shorter than a slot lost data | payload words stay three slots (six regions), and so do each carrier's slot estimates, phase entries and buffer records, indexed by the slot count modulo 3 | `backpressure`, `short_stall` |
+| A stall shorter than a slot lost data | payload words stay three slots (slot *n* of a carrier whole in buffer *n* mod 3), and so do each carrier's slot estimates, phase entries and buffer records, indexed by the slot count modulo 3 | `backpressure`, `short_stall` |
 | The tone port stopped at a new occasion while the estimator held hits | every pass releases its carrier, and only the new occasion's first pass waits | `contexts` |
 | The loop took 43 cycles with carriers interleaved beat by beat | whole-symbol runs, the first data tone on its loop result ahead of everything, and a first-tone hold that puts it back into its run | `workload` (loop patterns), `pilots` |
 | Two clock-gate enables were 0 during a core reset | both reset to 1 | `make power-up` |
 | An own checker stopped a legal simulation | it holds only within the stall limit | `long_stall` |
 | The func hand-off views left `scan_en` free | the views and the final report hold it at 0 | R15's final report reads +0.068 ns of func setup with it held |
 | LOOP_MAX counted from the carrier's latest last pilot tone, so that it read low after a stall | each slot is stamped on its own entry, indexed by the slot count modulo 3, and sampled at its own first data tone | `make assertions` (the loop check stops `backpressure`, `long_stall`, `short_stall` and `stall_loop` without it) |
-| After one stall of `llr_tready` shorter than a slot, at slot starts 700 cycles apart on four carriers, the demodulator never caught up, so a later stall shorter than a slot lost data | payload reads take their buffer ahead of ingest writes, which wait in a hold queue of 12 and are written when the buffer is free; the combiner's space flag no longer idles a cycle per group; a carrier keeps the sequencer's turn for a slot | `make assertions`: `recover`, `recover_draws_1` to `recover_draws_3`, `recover_pace`, `two_stalls` |
+| After one stall of `llr_tready` shorter than a slot, at slot starts 700 cycles apart on four carriers, the demodulator never caught up, so a later stall shorter than a slot lost data | payload reads take their buffer ahead of ingest writes, which wait in a hold queue of 12 and are written when the buffer is free; the combiner's space flag no longer idles a cycle per group | `make assertions`: `recover`, `recover_draws_1` to `recover_draws_3`, `recover_pace`, `two_stalls` |
 | The assertion bench's loop checker stopped legal simulations (a command meeting its carrier's slot start, a carrier disabled in a Msg3) | it follows the slot with which the context starts the Msg3 and counts only the beats that ingest takes | `make assertions`: `command_slot`, `enable_gap` |
 | With `llr_tready` high, a carrier whose last pilot tones came 84 cycles apart missed the fast path while other carriers kept the turn for their slots (LOOP_MAX up to 1,138), a fault that the turn by slot brought in and a review of it found | a reader whose first data tone went ahead starts its symbol 0 run at the next run boundary, ahead of the carrier in turn | `make assertions`: `close_pilots`, `close_pilot_pairs` |
 | The sign-off's RTL check failed 902 registers in run R15 | four groups of equal registers that synthesis merged into registers of other names are kept once in the RTL | RTL check trials K1 to K6 on scanned netlists |
+| A single stall of `llr_tready` shorter than a slot lost data at slot starts 640 cycles apart (6 of 384 draws), because run starts waited on held writes into the buffer that ingest's burst filled, and a second stall 16 slots after a first did too | each slot of a carrier lies whole in buffer *n* mod 3, so a reader up to two slots behind ingest never meets its writes, and the sequencer's turn passes on with every run | `make assertions`: `short_stall_draws_1`, `short_stall_draws_2`, `recover_close`, `recover_close_pace` |
+| The loop after one stall shorter than a slot was about 200 cycles longer than before the hold queue (48 draws: median 1,237, at most 1,474, against 1,053 and 1,070) | the same repair: with the turn by run a late reader waits one run of each other carrier, not their whole slots | `make assertions`: `short_stall_loop_draws_1` to `short_stall_loop_draws_6`, each draw held to its figure before the hold queue |
+| The loop after stalls longer than a slot read 2,400 cycles in `stall_loop`, above the 2,116 listed before the hold queue | a run on a symbol that ingest has already overwritten, whose LLRs are undefined, issues its tones without a payload read and waits for no held write | `make assertions`: `stall_loop_bound` |
 
 The bench's loop figure now covers four carriers interleaved beat by beat,
 pilots back to back and random interleaving (24 cycles), and the shift
@@ -524,6 +527,9 @@ RTL changes after the freeze, each with its reason:
 | 34af11e | `bank_idle` is `pre_quiet`, the hop strobes' carrier is `m3_carrier`, one set of `deprecode` selects and swap for both halves, the low bit of its coming term is the position's | synthesis merged these equal registers into registers of other names, which the RTL check left unpaired (runs R15, K1 to K3) |
 | 57d099e | payload reads before ingest writes, which wait in a hold queue of 12; the combiner's space flag; the sequencer's turn by slot | after a stall the demodulator did not work off its backlog at slot starts 700 cycles apart (`make assertions` runs `recover`, `recover_pace`, `two_stalls`) |
 | d3684bf, b815be3 | a reader whose first data tone went ahead starts its symbol 0 run out of turn | the turn by slot let a carrier miss the fast path with `llr_tready` high (`make assertions` runs `close_pilots`, `close_pilot_pairs`) |
+| e61295d, 34ca952 | each slot of a carrier whole in payload buffer *n* mod 3; the sequencer's turn passes on with every run | one stall shorter than a slot lost data at slot starts 640 cycles apart, and the loop after it was longer than before the hold queue (`make assertions` runs `short_stall_draws_1` and `_2`, `recover_close`, `recover_close_pace`, `short_stall_loop_draws_1` to `_6`) |
+| 6fbec01 | a run on an overwritten symbol issues its tones without a payload read | the loop after longer stalls exceeded its figure before the hold queue (`make assertions` run `stall_loop_bound`) |
+| 7339429, e139e0f | the hold queue's head buffer, the pending flags and each buffer's refusal by a full queue come from registers | the worst setup paths of runs R17 (-0.318 ns in its final report) and R18's global route (-0.302 ns) ran from the hold queue into the sequencer's request registers |
 
 The bench passes on every one of them, and coverage and mutants stay above
 their bars. The refinement loop reads 24 cycles in the workload, which runs
@@ -559,7 +565,7 @@ its Python module, Python 3, GNU make and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make route`, `make eco`, `make final gds views` | the rest of the flow: resize (with a buffer at each SRAM read-data pin and at each far-driven SRAM input), clock trees, repair, global and detailed routing, two eco rounds on extracted parasitics, fill and supply connections, extraction at three corners, GDS and hand-off views (LEF, Liberty, netlist, SPEF, SDC) |
 | `make signoff` | both revisions from a clean checkout to GDS, the own checks (scan flush, reset, utilization, clocks, and each of them on a bad input), and `signoff run` of each; the final revision's layout runs beside the base's sign-off, and its own sign-off goes to `build/signoff/rach_final`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make check-floorplan-case`, `make check-cases` | show the own checks failing on bad inputs |
-| `make assertions`, `make assertion-cases` | every run of the bench, and the runs `long_stall`, `short_stall`, `stall_loop`, `short_stall_loop`, `two_stalls`, `spaced_stalls`, `recover`, `recover_draws_1` to `recover_draws_3`, `recover_pace`, `recover_close`, `command_slot` and `enable_gap`, with the checkers of `tb/rach_assertions.sv` bound into the RTL; a failing run that `signoff/pending` lists is reported as open; and each checker stopping a run on a forced fault |
+| `make assertions`, `make assertion-cases` | every run of the bench and the stall, recovery, loop-checker, loop-draw and hold-queue runs that the Makefile lists in `ASSERT_EXTRA` (40 runs), with the checkers of `tb/rach_assertions.sv` bound into the RTL; a failing run that `signoff/pending` lists is reported as open; and each checker stopping a run on a forced fault |
 | `make power-up` | the reset-value run from random power-up states (24 seeds), with no report allowed |
 | `python3 scripts/hop_pattern.py` | regenerates `rtl/hop_pattern.sv`, the Gold-sequence table of the pilot index |
 | `make picture`, `make picture-routed` | the pictures of `doc/images/` |
