@@ -390,10 +390,12 @@ if {[dict size $seeded] < [llength $new_cells]} {
 # and the eco rounds detoured the new nets around it (0.55 pF on a net of
 # 334 um between its pins, -5.9 ns). At 0.35 a bin at the core's mean of 0.50
 # ends near 0.68, under the base's own placement target. The bins that the
-# locked cells already fill keep the overflow near 0.12, and the placer
-# diverged when asked for its default of 0.10 (GPL-0305), so it stops at 0.15.
+# locked cells already fill keep the overflow up, and the placer diverges
+# when asked for less than it can reach (GPL-0305). On run R15's base it
+# reached 0.12; on run R17's base, fuller since the port repairs, it held
+# near 0.17 and diverged at a target of 0.15, so it stops at 0.20 (run D6).
 set new_cell_density 0.35
-global_placement -skip_initial_place -density $new_cell_density -overflow 0.15 -skip_io
+global_placement -skip_initial_place -density $new_cell_density -overflow 0.20 -skip_io
 
 # The new cells are legalized before their loads, scan links and clock leaves
 # are chosen by place. In run F7 the one legalization came after the clock
