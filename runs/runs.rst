@@ -75,12 +75,18 @@ R16    2026-12-27  494aabc      global route (5)    -0.615     -0.679       +0.0
 D3     2026-12-28  c8488b9      patch (final rev.)  -0.883     -50.0        -0.613  n/a       n/a       n/a
 D4     2026-12-28  c8488b9 (4)  patch (final rev.)  -0.765     -35.6        -0.357  n/a       n/a       n/a
 D5     2026-12-28  c8488b9 (4)  patch (final rev.)  -1.198     -76.9        -0.613  n/a       n/a       n/a
+R17    2026-12-28  78f72a6      GDS, sign-off (6)   -0.318     -3.691       +0.058  0         0 (3)     2,299,186 (2)
+R18    2026-12-28  8127d92      global route (7)    -0.302     -0.302       +0.098  0         n/a       2,270,832 (2)
+R19    2026-12-28  995bf1b      global route (6)    +0.030     0.0          +0.077  0         n/a       2,272,393 (2)
+D6     2026-12-28  f2c1ccd (4)  patch (final rev.)  -1.866     -177.3       -0.381  n/a       n/a       n/a
+D7     2026-12-28  f2c1ccd (4)  patch (final rev.)  -2.468     -240.6       -0.387  n/a       n/a       n/a
 =====  ==========  ===========  ==================  =========  ===========  ======  ========  ========  ===============
 
 (1) Synthesized area with the seven SRAMs. (2) Placed standard-cell area, no
 SRAMs. (3) The detailed router's own count; the sign-off DRC of the GDS is in
 the run's record. (4) With a change that no commit holds, see the notes below.
-(5) Stopped in detailed routing.
+(5) Stopped in detailed routing. (6) Still running when recorded; the stage
+named is the last one with figures. (7) Stopped after global routing.
 Hold, overflow and DRC are not measured before the clock tree and routing.
 
 Each run has its record, named here by its title:
@@ -126,6 +132,10 @@ Each run has its record, named here by its title:
 - R16: "Run R16: whole make signoff of the payload hold queue, stopped"
 - D3 to D5: "Runs D3 to D5: the final revision's patch on run R15's base,
   again"
+- R17: "Run R17: whole make signoff of the hold queue's repairs, base short
+  of setup"
+- R18 and R19: "Runs R18 and R19: whole make signoff of the stall repairs"
+- D6 and D7: "Runs D6 and D7: the final revision's patch on run R17's base"
 
 RL1 is the sign-off's release check on R10's build, and D1 equals R10's
 databases. F3's figures are its final stage's; its sign-off read -5.685 ns of
@@ -209,3 +219,9 @@ D3 to D5 ran the final revision's patch stage alone on R15's base database,
 D4 with a new-cell density of 0.50 and D5 with the tie cells put onto their
 loads, changes that no commit holds; their figures are the patch's reports
 on estimates.
+R17's figures are the base's final report with ``scan_en`` at 0. R18's and
+R19's are their global-route reports.
+D6 and D7 ran the final revision's patch stage alone on R17's base
+database, D6 with the stop at an overflow of 0.20 that commit 719647b takes
+and D7 with a new-cell density of 0.50; their figures are the patch's
+reports on estimates.

@@ -21,21 +21,31 @@ Main carries, on top of Release 1.0, the repairs of ten defects found at the
 ports of `rach_top`, of two checks that were weaker than the specification,
 and of the defects found since: the two-slot storage, the LOOP_MAX register,
 the demodulator that did not work off a stall's backlog, the loop checker
-that stopped legal simulations, and the registers that the sign-off's RTL
-check could not pair. The repairs change the RTL of both revisions.
+that stopped legal simulations, the registers that the sign-off's RTL check
+could not pair, the single stall that lost data at slot starts 640 cycles
+apart, and the loops after stalls that grew with the payload hold queue. The
+repairs change the RTL of both revisions.
 
-Run R17, the whole `make signoff THREADS=14 SIGNOFF_ARGS=--record` of commit
-78f72a6, was started at 01:22 on 2026-12-28 on a clean clone with an empty
-build folder and lays out both revisions of main's RTL. At this commit it
-was in the base's first eco round: detailed routing took 68 minutes and
-ended with no violation, and the round's start on the routed extraction
-reads -2.008 ns of setup (TNS -253.3 ns) and +0.041 ns of hold, 142,347
-cells. The worst path starts at `detect.ingest.m3_addr[6]`, which drives
-0.604 pF at a slew of 1.9 ns, and ends in `msg3.channel_estimate`; the eco
-rounds buffer such nets. Its sign-off has not run.
-Run R16, the same of commit 494aabc, was stopped in detailed routing when a
-review of the hold queue showed the loop fault that commit cc59e05 repairs
-(record "Run R16: whole make signoff of the payload hold queue, stopped").
+Run R19, the whole `make signoff THREADS=14 SIGNOFF_ARGS=--record` of commit
+995bf1b, was started at 06:44 on 2026-12-28 on a clean clone with an empty
+build folder and lays out both revisions of main's RTL. Its global route
+meets setup (+0.030 ns, TNS 0) and hold (+0.077 ns) with no overflow, on
+142,011 cells and 2,272,393 um2. At this commit it was in detailed
+routing; its eco rounds, final report, GDS and sign-off had not run
+(record "Runs R18 and R19: whole make signoff of the stall repairs").
+Run R18, the same of commit 8127d92, was stopped after its global route
+(-0.302 ns on one path, from the ingest write's buffer register through the
+payload grant into `msg3.sequencer.request_held`), which commit e139e0f
+cuts. Run R17, the same of commit 78f72a6, routed the base with no
+violation and ended its flow 0.318 ns short of setup (hold +0.058 ns), on
+paths from the hold queue's head pointer into the sequencer, which commit
+7339429 cuts. Its sign-off reads those paths 0.026 ns short on one
+endpoint and fails the slack item; every other item that had ended passed,
+LVS, the RTL check, gate-level simulation, and the electrical, routing,
+parasitics, IR and bench items included. Its
+final revision stopped in its patch stage, which commit 719647b mends
+(record "Run R17: whole make signoff of the hold queue's repairs, base
+short of setup").
 **Neither revision of main is signed off**, and no new release is declared:
 **Release 1.0**, the flow and RTL of commit a68123b, remains the released
 pair, and the targets table gives its figures.
@@ -84,20 +94,20 @@ R15's final database outside the flow gives +0.493 ns from `scan_en` into
 chain 0.
 
 Main's own figures are given in the following table, from CI on commit
-78f72a6 (a clean clone with an empty HOME, 13.6 minutes at reduced priority
-beside run R17, passed), unless a cell names a run.
+995bf1b (a clean clone with an empty HOME, 14.4 minutes at reduced priority
+beside runs R17 and R19, passed), unless a cell names a run.
 
 | Item | Figure |
 |---|---|
-| Sign-off's bench, coverage and mutants | bench 16 of 16; coverage 3 of 3 items; mutants 2 of 2 items, with survivors 7 (the hold queue's full fallback in `pay_port`), 92 and 106 |
+| Sign-off's bench, coverage and mutants | bench 16 of 16; coverage 3 of 3 items; mutants 2 of 2 items, with survivors 18 (the hold queue's full fallback in `pay_port`), 92 and 106 |
 | Loop and pass figures | loop 24 cycles, rep_cycles 384 at 1 lane |
-| `make assertions` | 26 of 29 runs pass, `two_stalls`, `recover`, its three draws, `recover_pace`, `command_slot`, `enable_gap`, `hold_queue`, `close_pilots` and `close_pilot_pairs` (LOOP_MAX 22 with no stall) included; `stall_loop` (LOOP_MAX 2,541), `short_stall_loop` (1,238) and `recover_close` are open; 22 of 22 forced faults caught |
+| `make assertions` | 38 of 40 runs pass, the stall-draw, recovery, loop-draw, `stall_loop_bound`, loop-checker and hold-queue runs included (LOOP_MAX 21 to 24 with no stall); `stall_loop` (LOOP_MAX 1,944) and `short_stall_loop` (671) are open against 24 cycles; 22 of 22 forced faults caught |
 | `make power-up` | 24 of 24 seeds |
 | Final revision's bench | 16 of 16, on its rebased patches |
-| Synthesis | 106,052 cells (101,020 on 13b6e4d, before the hold queue; 90,318 in Release 1.0) |
-| Placement | 58.78% of the core less the SRAMs (CI, 2 threads; 55.84% before the hold queue) |
-| Global route | run R17 on 78f72a6: setup -0.275 ns (TNS -0.841 ns), hold +0.056 ns, overflow 0, 142,064 cells, 2,277,613 um2; the worst path runs about 45 logic levels from the hold queue's head pointer (`msg3.payload_port.hold_out[0]`) to `msg3.sequencer.request_last`; run G4 on 6793e66, before the hold queue: -0.001 ns, +0.085 ns, overflow 0 |
-| RTL check | passes on the scanned netlists of both revisions (runs K3 to K6); not yet run on a routed database of main |
+| Synthesis | 106,178 cells (101,020 on 13b6e4d, before the hold queue; 90,318 in Release 1.0) |
+| Placement | 58.79% of the core less the SRAMs (CI, 2 threads; 55.84% before the hold queue) |
+| Global route | run R19 on 995bf1b: setup +0.030 ns (TNS 0), hold +0.077 ns, overflow 0, 142,011 cells, 2,272,393 um2, worst path from `msg3.sequencer.previous_plain` to `msg3.sequencer.request_select[3]`; run R18 on 8127d92: -0.302 ns on one path into `msg3.sequencer.request_held`; run R17 on 78f72a6: -0.275 ns (TNS -0.841 ns), +0.056 ns, from the hold queue's head pointer into the sequencer |
+| RTL check | the sign-off's `rtl` item passes, 7 of 7, on run R17's routed base of 78f72a6; on the scanned netlists of both revisions in runs K3 to K6; not yet run on a routed database of 995bf1b |
 
 Release 1.0 stays as it was declared:
 
@@ -191,36 +201,21 @@ The open rows stand in `signoff/pending` with their figures and reasons.
   measures every slot's own loop, and the assertion bench holds it to its
   own measurement of every slot from the tone port to the derotator. Run
   `stall_loop` of `make assertions` (four carriers interleaved, stalls of
-  1,100, 900 and 2,500 cycles) reads 2,541 and run `short_stall_loop` (one
-  stall of 690 cycles at slot starts 700 apart, every LLR right) reads
-  1,238, against 24; both are open in `signoff/pending`. The turn that a
-  carrier keeps for a slot and the symbol 0 run out of turn lengthened them
-  (2,116 and 1,045 before). The
-  bench's loop figure of 24 comes from the workload, whose loop patterns
-  have no stall. Meeting the bound under stalls needs the first data tone
-  of a slot derotated and held while the reader is behind, which the
-  design does not do.
-- At slot starts 640 cycles apart the demodulator does not reliably work
-  off a stall's backlog: run `recover_close` of `make assertions` (two
-  stalls of 630 cycles, 16 slots apart, four carriers mixed at random)
-  stops the estimate checker ("combiner reads the estimate of carrier 2
-  slot 21 for a tone of slot 18") and is open as `assertions_recover_close`.
-  Interface section 3 states the recovery time of 16 slots from slot
-  starts 700 cycles apart, derived in Specification 11.4 from 1,035 cycles
-  for slots sent in one burst and from 1,810 for other traffic, and
-  measured by `recover_pace` and the `recover` runs from 700. A probe
-  outside the bench counted why the combiner idles at 640: run starts that
-  wait on held writes while a burst of ingest writes takes their buffer
-  (Specification 11.4). In draws outside the bench, 3 of 18 lost data at 640 with the
-  stalls 16 slots apart and 2 at 32 slots. A turn held for the whole slot
-  recovered every draw but lengthened the loop of the `pilots` run to 621
-  cycles, so it was not taken.
-- Base utilization 58.78% against 50% at placement in CI on 78f72a6
-  (`base_utilization`): the repairs after RTL freeze add 15,734 cells
-  (106,052 synthesized against 90,318) in the outline that the freeze
+  1,100, 900 and 2,500 cycles) reads 1,944 and run `short_stall_loop` (one
+  stall of 690 cycles at slot starts 700 apart, every LLR right) reads 671,
+  against 24; both are open in `signoff/pending`. Before the payload hold
+  queue they read 2,116 and 1,045, and the runs `stall_loop_bound` and
+  `short_stall_loop_draws_1` to `_6` hold the loops after stalls to those
+  earlier figures. The bench's loop figure of 24 comes from the workload,
+  whose loop patterns have no stall. Meeting the bound under stalls needs
+  the first data tone of a slot derotated and held while the reader is
+  behind, which the design does not do.
+- Base utilization 58.79% against 50% at placement in CI on 995bf1b
+  (`base_utilization`): the repairs after RTL freeze add 15,860 cells
+  (106,178 synthesized against 90,318) in the outline that the freeze
   fixed, the payload hold queue about 3,100 of them (a synthesis of
   `pay_port` alone); nothing is cut. The final revision's own check (54%
-  within one point) will read its figure from R17; the drop adds about
+  within one point) reads its figure only from a whole run of main; the drop adds about
   4.9% of cells, so it is expected near 61%.
 
 - `clk_core` insertion delay of the base: 2.506 ns against 2.5 ns at the
@@ -308,22 +303,57 @@ The open rows stand in `signoff/pending` with their figures and reasons.
   D5: the final revision's patch on run R15's base, again"), repeats R15's
   patch; a denser spread of the new cells shortens their nets by 14% on
   estimates but has no routed run, and tie cells put onto their loads end
-  about 200 um away again after legalization. Not yet repaired; run R17
-  will show it again on main's RTL.
-- The payload hold queue fills to exactly 12 in 13 of the runs of `make
-  assertions`, so there is no margin above its bound, and its fallback for
-  a full queue (the read gives its buffer back to ingest) never acts in a
-  legal run: mutant 7, which removes it, survives, and the argument that
-  the queue never exceeds 12 is the review's (design review, section 3),
-  not a proof. A held write leaves the queue only in a cycle in which no
-  new beat takes its buffer, so a dense burst keeps a buffer closed to run
-  starts for up to about 190 cycles; at slot starts 640 cycles apart this
-  is what keeps the sequencer behind (`recover_close`).
+  about 200 um away again after legalization. Not yet repaired. Run R17's
+  final revision stopped in its patch, whose global placement of the new
+  cells diverged (GPL-0305) on R17's fuller base; the patch now stops at an
+  overflow of 0.20 (record "Runs D6 and D7: the final revision's patch on
+  run R17's base"), and on R17's base it then ends at -1.866 ns of setup and
+  -0.381 ns of hold on estimates, with the worst paths in
+  `msg3.loop_filter.product`. No eco round of the final revision has run on
+  main's RTL.
+- The payload hold queue fills to exactly 12 in `close_pilot_pairs`,
+  `hold_queue` and `stall_loop` of `make assertions`, so there is no margin
+  above its bound, and its fallback for a full queue (the read gives its
+  buffer back to ingest) never acts in a legal run: mutant 18 of CI on
+  995bf1b, which breaks the fallback's decode, survives, and the argument
+  that the queue never exceeds 12 is the review's (design review, section
+  3), not a proof. Registering the head buffer, the pending flags and the
+  refusals (commits 7339429, e139e0f) is argued to change no signal in any
+  cycle; every run of `make assertions`, the forced faults and the power-up
+  seeds read the same figures before and after, and a bounded comparison of
+  the two versions of `pay_port` outside the repository covered only the
+  first 11 cycles after reset before it was stopped.
+- The stall limit and the recovery time of Interface section 3 are derived
+  in Specification 11.4 only for carriers in step with equal slot counts.
+  For carriers whose counts differ, a later slot of one carrier can share
+  the buffer of a lagging reader's slot, and only three runs measure that
+  case (`hold_queue`, `recover_close_counts`, and the paced draw of
+  `short_stall_draws_2`); the paced draw and `recover_close_counts` pass on
+  the RTL before the whole-slot buffers too, so they do not show the repair.
+  `hold_queue`'s LOOP_MAX after its stall rose from 659 to 902 cycles with
+  the whole-slot buffers (the run has no bound on it); its carrier 0 counts
+  a slot behind the others, and this was not traced further.
+- After stalls longer than a slot, LOOP_MAX leaves out a slot whose first
+  data tone comes after the last pilot tone of slot *n* + 3, since the
+  slot's stamp has been replaced by then; a probe outside the bench read
+  loops of about 2,300 cycles in `stall_loop` where LOOP_MAX reads 1,944.
+  The overwritten-symbol runs are exercised only by `make assertions`, as
+  the sign-off's bench has no stall longer than a slot, and their rule is
+  conservative: a symbol overwritten at tone 0 but not at tone 1, or
+  overwritten after the Msg3's last slot, still waits as before.
+- The loop after one stall shorter than a slot still reads 650 to 771
+  cycles in the draws: the loop result finds its reader at tone 1 of the
+  previous slot, whose first tone is still in the first-tone hold, so the
+  fast path is not taken.
+- Two draws of the single-stall input at 640 cycles, outside the bench,
+  stop the output checker on the RTL before and after the repair, with or
+  without a stall ("no frequency word within the arctangent's error gives
+  the received LLRs"). The cause, the checker's tolerance or the model's, is
+  not traced.
 - Run `two_stalls` of `make assertions` (two stalls of 690 cycles, 560
   ready cycles apart, at slot starts 700 apart) checks more than Interface
   section 3 promises, which allows a second stall within the recovery time
-  to lose data; it passes on main with little margin (one carrier three
-  slots behind when slot 6 starts).
+  to lose data; it passes.
 - After a stall of a slot or more, the estimate checker of `make
   assertions` leaves that carrier alone until its Msg3 ends, which is
   looser than the specification's "slots in progress".
