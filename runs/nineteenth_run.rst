@@ -47,9 +47,16 @@ worst path runs from ``msg3.sequencer.previous_plain`` to
 3. State when recorded
 ======================
 
-Detailed routing of R19 started at 07:16. R19 had not reached its eco rounds
-when this record was written; its routed figures, sign-off and final
-revision follow in this record once they exist. The clone of R19 was moved
+Detailed routing of R19 took 5,094 s from 07:16, on 14 threads beside run
+R17's sign-off, and ended with no violation and no antenna violation. The
+first eco round's start on the routed extraction reads -2.403 ns of setup
+(TNS -260.5 ns) and +0.046 ns of hold, 142,372 cells and 2,288,798 um2, in
+the func mode with ``scan_en`` at 0. Its worst paths start at
+``detect.ingest.m3_addr[7]``, whose fanout buffer drives 0.497 pF at a slew
+of 1.3 ns, and end in ``msg3.channel_estimate``, as in run R17, whose eco
+rounds buffered such nets. R19 was in its first eco round when this record
+was written; its later figures, sign-off and final revision are not known
+here. The clone of R19 was moved
 to commit 719647b at 07:43, before its final revision's patch stage runs,
 so that the patch takes the stop at an overflow of 0.20 (record "Runs D6
 and D7: the final revision's patch on run R17's base"); the base's stages

@@ -77,7 +77,7 @@ D4     2026-12-28  c8488b9 (4)  patch (final rev.)  -0.765     -35.6        -0.3
 D5     2026-12-28  c8488b9 (4)  patch (final rev.)  -1.198     -76.9        -0.613  n/a       n/a       n/a
 R17    2026-12-28  78f72a6      GDS, sign-off (6)   -0.318     -3.691       +0.058  0         0 (3)     2,299,186 (2)
 R18    2026-12-28  8127d92      global route (7)    -0.302     -0.302       +0.098  0         n/a       2,270,832 (2)
-R19    2026-12-28  995bf1b      global route (6)    +0.030     0.0          +0.077  0         n/a       2,272,393 (2)
+R19    2026-12-28  995bf1b      eco round 1 (6)     -2.403     -260.5       +0.046  0         0 (3)     2,288,798 (2)
 D6     2026-12-28  f2c1ccd (4)  patch (final rev.)  -1.866     -177.3       -0.381  n/a       n/a       n/a
 D7     2026-12-28  f2c1ccd (4)  patch (final rev.)  -2.468     -240.6       -0.387  n/a       n/a       n/a
 =====  ==========  ===========  ==================  =========  ===========  ======  ========  ========  ===============
@@ -219,8 +219,9 @@ D3 to D5 ran the final revision's patch stage alone on R15's base database,
 D4 with a new-cell density of 0.50 and D5 with the tie cells put onto their
 loads, changes that no commit holds; their figures are the patch's reports
 on estimates.
-R17's figures are the base's final report with ``scan_en`` at 0. R18's and
-R19's are their global-route reports.
+R17's figures are the base's final report with ``scan_en`` at 0. R18's are
+its global-route report, and R19's the start of its first eco round on the
+routed extraction; its global route read +0.030 ns and +0.077 ns.
 D6 and D7 ran the final revision's patch stage alone on R17's base
 database, D6 with the stop at an overflow of 0.20 that commit 719647b takes
 and D7 with a new-cell density of 0.50; their figures are the patch's

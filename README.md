@@ -30,9 +30,13 @@ Run R19, the whole `make signoff THREADS=14 SIGNOFF_ARGS=--record` of commit
 995bf1b, was started at 06:44 on 2026-12-28 on a clean clone with an empty
 build folder and lays out both revisions of main's RTL. Its global route
 meets setup (+0.030 ns, TNS 0) and hold (+0.077 ns) with no overflow, on
-142,011 cells and 2,272,393 um2. At this commit it was in detailed
-routing; its eco rounds, final report, GDS and sign-off had not run
-(record "Runs R18 and R19: whole make signoff of the stall repairs").
+142,011 cells and 2,272,393 um2. Detailed routing ended with no
+violation, and the first eco round starts on the routed extraction at
+-2.403 ns of setup (TNS -260.5 ns) and +0.046 ns of hold, with the worst
+paths behind a long net from `detect.ingest.m3_addr[7]`, as in run R17. At
+this commit R19 was in that round; its final report, GDS, sign-off and
+final revision had not run (record "Runs R18 and R19: whole make signoff
+of the stall repairs").
 Run R18, the same of commit 8127d92, was stopped after its global route
 (-0.302 ns on one path, from the ingest write's buffer register through the
 payload grant into `msg3.sequencer.request_held`), which commit e139e0f
