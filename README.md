@@ -189,7 +189,7 @@ the same pins and limits.
 | Refinement loop | at most 24 cycles | 21 in the workload, 24 with four carriers' pilots back to back (bench) | 21 in the workload (S12's bench figures) | met in Release 1.0, whose bench left out carriers interleaved beat by beat (43 cycles there); main: 24 in the bench's loop figure with them, 22 in `close_pilots` and `close_pilot_pairs` (1,138 before the out-of-turn run), 2,541 after stalls longer than a slot (`stall_loop`), 1,238 after one stall shorter than a slot at slot starts 700 apart (`short_stall_loop`) (open items) |
 | Release bars | `signoff run --release` passes | SIGNOFF PASS, 30 items, on R13's build (run RL4; RL2 on R12's) | SIGNOFF PASS, 31 items, on R12's build (run RL3); not run on R13's rebuild | met |
 | Flow run time | whole `make signoff` within about six hours with both revisions | R13: base to GDS 1 h 37 min on 14 threads; base sign-off 5,519 s on 4 jobs (DRC 5,510 s), ended at 3 h 9 min; final revision's layout on 10 threads beside it, GDS at 3 h 53 min | final revision's sign-off 5,629 s on 14 jobs (DRC 5,619 s), ended at 5 h 26 min; whole run 5 h 26 min 26 s | met |
-| CI | about 20 minutes | 13.6 minutes on a clean clone of 78f72a6 with an empty HOME at reduced priority beside run R17, passed (earlier: 11.8 minutes on 494aabc, 11.9 minutes on 13b6e4d) | | closed |
+| CI | about 20 minutes | 13.8 minutes on a clean clone of 6fd9c21 with an empty HOME at reduced priority beside runs R17 and R19, passed (earlier: 14.4 minutes on 995bf1b, 13.6 minutes on 78f72a6) | | closed |
 
 ## Open items
 
