@@ -195,8 +195,9 @@ the same pins and limits.
 
 The open rows stand in `signoff/pending` with their figures and reasons.
 
-- Main's RTL is not signed off. Run R17 lays out both revisions of commit
-  78f72a6 and had not ended at this commit. The final revision's clock and
+- Main's RTL is not signed off. Run R19 lays out both revisions of commit
+  995bf1b and had not ended at this commit; R17's base of 78f72a6 missed
+  the sign-off's slack item by 0.026 ns (status). The final revision's clock and
   utilization items further below are Release 1.0's, and R15's base
   insertion delay reads 2.536 ns (`clock_insertion`).
 - The refinement loop exceeds 24 cycles after a stall of `llr_tready`,
