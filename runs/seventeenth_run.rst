@@ -117,11 +117,20 @@ iterations in which the overflow stayed near 0.17 against the stop of 0.15
 (record "Runs D6 and D7: the final revision's patch on run R17's base"), so
 no later stage of the final revision ran.
 
+The base's own checks: the scan flush of 8 chains in 2,443 shift cycles
+passed; control outputs were known 200 cycles after reset; utilization
+read 58.78% against 50% and failed (pending ``base_utilization``); the
+clock check passed the skew (0.268 ns slow, 0.155 ns fast), the
+``clk_ring`` tree and every SRAM clock lead at both corners (0.978 to
+1.285 ns slow, 0.454 to 0.587 ns fast), and failed the ``clk_core``
+insertion delay, 2.528 ns against 2.5 ns (mean 2.349 ns, earliest
+2.260 ns; pending ``clock_insertion``). Each check also failed on its bad
+input, as it must.
+
 4. What was not run
 ===================
 
 The base's DRC had not ended when this record was written, so R17's
 verdict is not known here, and its line in ``runs/signoff.csv`` lies only in
 the run's own clone. The final revision's layout after the patch, its own
-checks and its sign-off did not run. The base's own checks ran beside the
-sign-off and were not read for this record.
+checks and its sign-off did not run.

@@ -198,8 +198,8 @@ The open rows stand in `signoff/pending` with their figures and reasons.
 - Main's RTL is not signed off. Run R19 lays out both revisions of commit
   995bf1b and had not ended at this commit; R17's base of 78f72a6 missed
   the sign-off's slack item by 0.026 ns (status). The final revision's clock and
-  utilization items further below are Release 1.0's, and R15's base
-  insertion delay reads 2.536 ns (`clock_insertion`).
+  utilization items further below are Release 1.0's, and R17's base
+  insertion delay reads 2.528 ns (`clock_insertion`; R15 2.536 ns).
 - The refinement loop exceeds 24 cycles after a stall of `llr_tready`,
   because a slot's data tones are derotated only when the sequencer reads
   the slot, and the reader is then one or two slots behind. LOOP_MAX
