@@ -72,7 +72,7 @@ The routed base is shown below, drawn from R17's GDS by
 
 The base's sign-off started at 06:13 on 4 jobs, beside the final revision's
 layout and the base's own checks, all at reduced priority beside run R19,
-run R18's end, CI and the patch trials D6 and D7. Its lines up to 08:17, shortened::
+run R18's end, CI and the patch trials D6 and D7. Its lines, shortened::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  design       14 of 14 items passed, 6 s
@@ -104,12 +104,15 @@ run R18's end, CI and the patch trials D6 and D7. Its lines up to 08:17, shorten
     PASS  gatesim      24 of 24 items passed, 6461 s
     PASS  rtl          7 of 7 items passed, 6824 s
     PASS  mutants      2 of 2 items passed, 6978 s
+    PASS  drc          3 of 3 items passed, 9343 s
+    SIGNOFF FAIL rach (not signed off): 28 passed; failed: slack
 
 The sign-off's extraction reads the flow's worst path 0.29 ns better, so
 only one endpoint misses. The RTL check passes on the routed database of
 main's RTL, with the merged registers of run R15 kept once in the RTL
 (commit 34af11e). The mutants' survivors are 7 (the hold queue's full
-fallback), 92 and 106. The DRC had not ended when this record was written.
+fallback), 92 and 106. The DRC passed after 2 h 36 min on 4 jobs at
+reduced priority, so the slack item is the base's only failure.
 
 The final revision's layout started beside the sign-off. Its patch stopped
 in the global placement of the new cells with GPL-0305, after 2,540
@@ -130,7 +133,8 @@ input, as it must.
 4. What was not run
 ===================
 
-The base's DRC had not ended when this record was written, so R17's
-verdict is not known here, and its line in ``runs/signoff.csv`` lies only in
-the run's own clone. The final revision's layout after the patch, its own
-checks and its sign-off did not run.
+The final revision's layout after the patch, its own checks and its
+sign-off did not run, and ``make signoff`` ended with status 2 after 4 h
+16 min from its resumption. R17's record line in ``runs/signoff.csv`` lies
+only in the run's own clone and was not taken into the repository, since the
+base was not signed off.

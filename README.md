@@ -44,9 +44,8 @@ cuts. Run R17, the same of commit 78f72a6, routed the base with no
 violation and ended its flow 0.318 ns short of setup (hold +0.058 ns), on
 paths from the hold queue's head pointer into the sequencer, which commit
 7339429 cuts. Its sign-off reads those paths 0.026 ns short on one
-endpoint and fails the slack item; every other item that had ended passed,
-LVS, the RTL check, gate-level simulation, and the electrical, routing,
-parasitics, IR and bench items included. Its
+endpoint and fails the slack item, and its 28 other items pass, DRC, LVS,
+the RTL check and gate-level simulation included. Its
 final revision stopped in its patch stage, which commit 719647b mends
 (record "Run R17: whole make signoff of the hold queue's repairs, base
 short of setup").
