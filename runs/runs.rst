@@ -75,7 +75,7 @@ R16    2026-12-27  494aabc      global route (5)    -0.615     -0.679       +0.0
 D3     2026-12-28  c8488b9      patch (final rev.)  -0.883     -50.0        -0.613  n/a       n/a       n/a
 D4     2026-12-28  c8488b9 (4)  patch (final rev.)  -0.765     -35.6        -0.357  n/a       n/a       n/a
 D5     2026-12-28  c8488b9 (4)  patch (final rev.)  -1.198     -76.9        -0.613  n/a       n/a       n/a
-R17    2026-12-28  78f72a6      GDS, sign-off (6)   -0.318     -3.691       +0.058  0         0 (3)     2,299,186 (2)
+R17    2026-12-28  78f72a6      GDS, sign-off       -0.318     -3.691       +0.058  0         0 (3)     2,299,186 (2)
 R18    2026-12-28  8127d92      global route (7)    -0.302     -0.302       +0.098  0         n/a       2,270,832 (2)
 R19    2026-12-28  995bf1b      eco round 1 (6)     -2.403     -260.5       +0.046  0         0 (3)     2,288,798 (2)
 D6     2026-12-28  f2c1ccd (4)  patch (final rev.)  -1.866     -177.3       -0.381  n/a       n/a       n/a
