@@ -459,7 +459,11 @@ $(ASSERT_BENCH): $(DESIGN_JSON) $(RTL) $(BENCH_FILES) $(ASSERT_FILES)
 # 478 cycles. The six short-stall-loop draw runs hold eight draws each of one
 # stall of 600 to 690 cycles at slot starts 700 cycles apart, with the
 # carriers' beats mixed, and hold each draw's LOOP_MAX to the figure that the
-# sequencer read on it before the payload hold queue.
+# sequencer read on it before the payload hold queue. The offset runs hold
+# two stalls shorter than a slot, 22 slots or more apart, at slot starts 640
+# cycles apart with each carrier's first slot start set apart from the
+# others' by a fraction of a slot: the stall runs at set starts and stalls,
+# and five draw runs of two random draws each.
 ASSERT_EXTRA  := +test=long_stall +test=short_stall +test=stall_loop +test=stall_loop_bound +test=short_stall_loop \
                  +test=two_stalls +test=spaced_stalls +test=recover +test=recover_draws_1 \
                  +test=recover_draws_2 +test=recover_draws_3 +test=recover_pace +test=recover_close \
@@ -467,7 +471,9 @@ ASSERT_EXTRA  := +test=long_stall +test=short_stall +test=stall_loop +test=stall
                  +test=close_pilot_pairs +test=short_stall_draws_1 +test=short_stall_draws_2 \
                  +test=recover_close_pace +test=recover_close_counts +test=short_stall_loop_draws_1 \
                  +test=short_stall_loop_draws_2 +test=short_stall_loop_draws_3 +test=short_stall_loop_draws_4 \
-                 +test=short_stall_loop_draws_5 +test=short_stall_loop_draws_6
+                 +test=short_stall_loop_draws_5 +test=short_stall_loop_draws_6 +test=offset_stalls \
+                 +test=offset_pairs +test=offset_draws_1 +test=offset_draws_2 +test=offset_draws_3 \
+                 +test=offset_draws_4 +test=offset_draws_5
 
 assertions: $(ASSERT_BENCH)
 	@{ python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))'; \

@@ -133,7 +133,7 @@ diff -ruN a/rtl/rach_msg3.sv b/rtl/rach_msg3.sv
      .dr_valid           (dr_valid),
      .dr_carrier         (dr_carrier),
      .dr_slot            (dr_slot),
-@@ -454,31 +460,32 @@
+@@ -451,31 +457,32 @@
    logic signed [11:0] rot_sin;
  
    phase_gen phase_generator (

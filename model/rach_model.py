@@ -3224,6 +3224,105 @@ def build_recover_close_counts():
                         lambda case: [RECOVER_CLOSE_PACE + (PACE_BURST, (0, 1, 2, 1))])
 
 
+# Two stalls shorter than a slot with the carriers' slots offset by fractions
+# of a slot. Each carrier starts its Msg3 at its own cycle, and its slots then
+# follow 640 cycles apart in one burst each, so that the carriers' bursts
+# fall at different points of a slot and a later slot of one carrier shares
+# the buffer of a slot that another carrier's reader has not finished. A
+# round gives each carrier's first slot start, the start of the first stall
+# and its length, the ready time and the length of the second stall, all in
+# cycles from the earliest first slot start.
+OFFSET_SPACING = 640
+OFFSET_SLOTS = 64
+OFFSET_STALLS = ((1162, 0, 1886, 868), 2201, 630, 16102, 333)
+OFFSET_PAIRS = ((0, 290, 1274, 1748), 2201, 637, 23 * 640, 441)
+OFFSET_DRAW_SLOTS = 40
+OFFSET_DRAWS = 2
+
+
+def offset_round(case, slots, starts, stall, first, ready, second):
+    users = {c: make_user(case, c, int(case.rng.integers(0, 48)), int(case.rng.integers(-6000, 6000)),
+                          int(case.rng.integers(-12000, 12000)), 5000 + 300 * c) for c in range(CARRIERS)}
+    found = case.tones(interleave([case.occasion_beats(c, [users[c]], 2) for c in range(CARRIERS)]), PACE_BURST)
+    expect_candidates(case, found, [(c, users[c].candidate) for c in range(CARRIERS)])
+    case.wait_detections()
+
+    case.op(OP_LLR_READY, READY_HIGH)
+    records = [case.place(find(case, found, c, users[c].candidate), users[c], slots) for c in range(CARRIERS)]
+    events = []
+    for slot in range(slots):
+        for c in range(CARRIERS):
+            events.append((starts[c] + slot * OFFSET_SPACING, case.msg3_slot_beats(records[c])))
+    for begin, length in ((stall, first), (stall + first + ready, second)):
+        events += [(begin, (OP_LLR_READY, READY_LOW)), (begin + length, (OP_LLR_READY, READY_HIGH))]
+    case.timed(events)
+    case.op(OP_WAIT_CYCLES, OFFSET_SPACING)
+    case.op(OP_WAIT_TONES)
+    for record in records:
+        case.wait_msg3(record)
+
+
+def offset_case(name, seed, slots, rounds):
+    case = Case(name, seed)
+    config = Config(cells=TEST_CELLS, reps=(1, 1, 1, 1), demap_shift=13)
+    case.configure(config, clear_stats=True)
+    case.op(OP_RPT_READY, READY_HIGH)
+    for round_plan in rounds(case):
+        offset_round(case, slots, *round_plan)
+    case.op(OP_WAIT_QUIET, 1000)
+    case.op(OP_EXPECT_STATUS, 0)
+    case.end_phase()
+    return case
+
+
+def build_offset_stalls():
+    # Stalls of 630 and 333 cycles, 16,102 ready cycles apart, with first
+    # slot starts at 0, 868, 1,162 and 1,886 cycles on carriers 1, 3, 0 and 2
+    return offset_case("offset_stalls", 3939, OFFSET_SLOTS, lambda case: [OFFSET_STALLS])
+
+
+def build_offset_pairs():
+    # Stalls of 637 and 441 cycles, 23 slots apart, with first slot starts
+    # at 0, 290, 1,274 and 1,748 cycles
+    return offset_case("offset_pairs", 3940, OFFSET_SLOTS, lambda case: [OFFSET_PAIRS])
+
+
+def offset_draws(name, seed):
+    # Two draws of 40-slot Msg3s with each carrier's first slot start at
+    # random within two slots, a first stall of 600 to 639 cycles from 160 to
+    # 320 cycles after the fourth slot of the earliest carrier, and a second
+    # of 300 to 639 cycles 22 slots after the end of the first
+    def rounds(case):
+        plans = []
+        for _ in range(OFFSET_DRAWS):
+            starts = [int(case.rng.integers(0, 2 * OFFSET_SPACING)) for _ in range(CARRIERS)]
+            starts = tuple(start - min(starts) for start in starts)
+            plans.append((starts, 3 * OFFSET_SPACING + int(case.rng.integers(160, 321)),
+                          int(case.rng.integers(600, 640)), 22 * OFFSET_SPACING, int(case.rng.integers(300, 640))))
+        return plans
+    return offset_case(name, seed, OFFSET_DRAW_SLOTS, rounds)
+
+
+def build_offset_draws_1():
+    return offset_draws("offset_draws_1", 5000)
+
+
+def build_offset_draws_2():
+    return offset_draws("offset_draws_2", 5008)
+
+
+def build_offset_draws_3():
+    return offset_draws("offset_draws_3", 5025)
+
+
+def build_offset_draws_4():
+    return offset_draws("offset_draws_4", 5026)
+
+
+def build_offset_draws_5():
+    return offset_draws("offset_draws_5", 5030)
+
+
 # One stall of llr_tready shorter than a slot at slot starts 640 cycles apart.
 # Four carriers send 14-slot Msg3s with the carriers' beats mixed at random,
 # and the port is stalled once from about 178 cycles after the fourth slot
@@ -3615,7 +3714,7 @@ def hold_round(case, placements, late):
 def build_hold_queue():
     # Loop results of four carriers in consecutive cycles while a run reads
     # a buffer that ingest writes on every read. No payload read may be
-    # refused and the hold queue never holds more than 12 writes.
+    # refused while the hold queue has room, and the queue never overflows.
     case = Case("hold_queue", 2222)
     config = Config(cells=TEST_CELLS, reps=(1, 1, 1, 1), demap_shift=13)
     case.configure(config, clear_stats=True)
@@ -3659,7 +3758,9 @@ BUILDERS += (build_long_stall, build_short_stall, build_stall_loop, build_stall_
               build_short_stall_draws_2, build_recover_close_pace,
               build_recover_close_counts,
               build_short_stall_loop_draws_1, build_short_stall_loop_draws_2, build_short_stall_loop_draws_3,
-              build_short_stall_loop_draws_4, build_short_stall_loop_draws_5, build_short_stall_loop_draws_6)
+              build_short_stall_loop_draws_4, build_short_stall_loop_draws_5, build_short_stall_loop_draws_6,
+              build_offset_stalls, build_offset_pairs, build_offset_draws_1, build_offset_draws_2,
+              build_offset_draws_3, build_offset_draws_4, build_offset_draws_5)
 
 
 if __name__ == "__main__":

@@ -28,7 +28,6 @@ module demod_seq (
   output logic [1:0]  rd_sel,
   output logic [8:0]  rd_addr,
   input  logic        rd_grant,
-  input  logic [2:0]  rd_pending,
   input  logic [63:0] rd_data,
 
   output logic        tone_valid,
@@ -314,17 +313,12 @@ module demod_seq (
       after_tone   = read_tone[run_carrier];
     end
 
-    // Contexts whose next run may start. A run is not started on a buffer
-    // that holds writes, which may be words of its own symbol, nor on the
-    // buffer that is read and written now, whose write joins the held ones
-    // only in the next cycle. A run on an overwritten symbol reads nothing
-    // and waits for neither.
+    // Contexts whose next run may start, once the whole symbol is written.
+    // A word still held from ingest is read from the hold queue.
     for (int c = 0; c < 4; c++) begin
       start_sel[c] = slot_buffer[c][read_index[c]];
       ready[c] = running[c] && (loops[c] != read_slot[c]) && !(issued && (request_carrier == 2'(c))) &&
-                 (overwritten[c] ||
-                  (!(event_valid && rd_valid && (event_buf == start_sel[c]) && (rd_sel == start_sel[c])) &&
-                   !rd_pending[start_sel[c]] && written(2'(c), read_symbol[c], 4'd11)));
+                 (overwritten[c] || written(2'(c), read_symbol[c], 4'd11));
     end
 
     // First data tone in the cycle after its loop result, with the reader

@@ -15,7 +15,6 @@ module pay_port (
   input  logic [1:0]  rd_sel,
   input  logic [8:0]  rd_addr,
   output logic        rd_grant,
-  output logic [2:0]  rd_pending,
   output logic [63:0] rd_data,
 
   output logic        pay_buf0_en,
@@ -68,21 +67,21 @@ module pay_port (
   // ---------------------------------------------------------------------------
 
   // A read takes its buffer ahead of ingest, and a write that meets it waits
-  // in the hold queue until its buffer is free. A run starts only on a buffer
-  // with no held write, and its words are all written by then, so no read
-  // ever needs a held word. Only writes that meet a read of the open run
-  // enter the queue, which therefore never holds more than one run of 12.
-  localparam int HOLD        = 12;
+  // in the hold queue until its buffer is free. A read of a word that waits
+  // there takes it from the queue, so a run never waits for held writes. The
+  // queue takes four runs of reads into a buffer that a burst fills, and a
+  // full queue gives the buffer of a new write back to ingest for that cycle.
+  localparam int HOLD        = 48;
   localparam int POINTER     = $clog2(HOLD);
+  localparam int COUNT       = $clog2(HOLD + 1);
   localparam int ENTRY_WIDTH = 75;
 
   logic [ENTRY_WIDTH-1:0] hold [HOLD];
+  logic [HOLD-1:0]        hold_valid;
   logic [POINTER-1:0]     hold_in;
   logic [HOLD-1:0]        hold_out;
-  logic [3:0]             hold_count;
-  logic [3:0]             hold_next;
-  logic [2:0][3:0]        buffer_count;
-  logic [2:0][3:0]        buffer_next;
+  logic [COUNT-1:0]       hold_count;
+  logic [COUNT-1:0]       hold_next;
   logic [ENTRY_WIDTH-1:0] head;
   logic [8:0]             head_addr;
   logic [63:0]            head_data;
@@ -111,10 +110,9 @@ module pay_port (
     end
   end
 
-  // A full queue that cannot pass its oldest write on gives the buffer back
-  // to ingest. The refusal of each buffer is decoded a cycle ahead, from the
-  // ingest write before its register, so that the grant, which the
-  // sequencer's next request waits for, depends on flops only.
+  // The refusal of each buffer is decoded a cycle ahead, from the ingest
+  // write before its register, so that the grant, which the sequencer's next
+  // request waits for, depends on flops only
   logic [2:0] refused;
 
   always_comb begin
@@ -133,7 +131,7 @@ module pay_port (
   // A new write goes first when its buffer is free, then the oldest held one
   assign write_direct = write_valid && !read_hit[write_sel];
   assign write_held   = write_valid && read_hit[write_sel];
-  assign head_write   = (hold_count != 4'd0) && !read_hit[head_sel] && !(write_direct && (write_sel == head_sel));
+  assign head_write   = (hold_count != '0) && !read_hit[head_sel] && !(write_direct && (write_sel == head_sel));
 
   always_ff @(posedge clk) begin
     if (write_held) begin
@@ -141,32 +139,27 @@ module pay_port (
     end
   end
 
-  // Queue and buffer counts. The head entry's buffer is kept in its own
-  // register, taken from the entry behind the head or from a write into an
-  // emptied queue, so that the head write depends on flops only.
+  // Queue count. The head entry's buffer is kept in its own register, taken
+  // from the entry behind the head or from a write into an emptied queue, so
+  // that the head write depends on flops only.
   always_comb begin
     head_next = head_sel;
-    if (head_write && (hold_count != 4'd1)) begin
+    if (head_write && (hold_count != COUNT'(1))) begin
       head_next = second_sel;
-    end else if (write_held && ((hold_count == 4'd0) || head_write)) begin
+    end else if (write_held && ((hold_count == '0) || head_write)) begin
       head_next = write_sel;
     end
-    hold_next = hold_count + {3'd0, write_held} - {3'd0, head_write};
-    for (int k = 0; k < 3; k++) begin
-      buffer_next[k] = buffer_count[k] + {3'd0, write_held && (write_sel == 2'(k))}
-                                       - {3'd0, head_write && (head_sel == 2'(k))};
-    end
+    hold_next = hold_count + COUNT'(write_held) - COUNT'(head_write);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold_in      <= '0;
-      hold_out     <= HOLD'(1);
-      head_sel     <= '0;
-      hold_count   <= '0;
-      buffer_count <= '0;
-      rd_pending   <= '0;
-      refused      <= '0;
+      hold_in    <= '0;
+      hold_out   <= HOLD'(1);
+      hold_valid <= '0;
+      head_sel   <= '0;
+      hold_count <= '0;
+      refused    <= '0;
     end else begin
       if (write_held) begin
         hold_in <= (hold_in == POINTER'(HOLD - 1)) ? '0 : hold_in + 1'b1;
@@ -174,16 +167,53 @@ module pay_port (
       if (head_write) begin
         hold_out <= {hold_out[HOLD-2:0], hold_out[HOLD-1]};
       end
-      // The refusals and pending flags are decoded from the next counts,
-      // because the sequencer's next request depends on them in the same cycle
-      head_sel     <= head_next;
-      hold_count   <= hold_next;
-      buffer_count <= buffer_next;
+      for (int i = 0; i < HOLD; i++) begin
+        if (write_held && (hold_in == POINTER'(i))) begin
+          hold_valid[i] <= 1'b1;
+        end else if (head_write && hold_out[i]) begin
+          hold_valid[i] <= 1'b0;
+        end
+      end
+      head_sel   <= head_next;
+      hold_count <= hold_next;
+      // Decoded from the next count, because the sequencer's next request
+      // depends on the refusal in the same cycle
       for (int k = 0; k < 3; k++) begin
-        rd_pending[k] <= buffer_next[k] != 4'd0;
-        refused[k]    <= (hold_next == 4'(HOLD)) && pay_we && (pay_sel == 2'(k)) && (head_next == 2'(k));
+        refused[k] <= (hold_next == COUNT'(HOLD)) && pay_we && (pay_sel == 2'(k));
       end
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reads of held words
+  // ---------------------------------------------------------------------------
+
+  // The word that a granted read finds in the queue is taken in the cycle of
+  // the read, since its entry can leave the queue before the read data come.
+  // A matching entry never leaves in that cycle, because its buffer is read.
+  logic [HOLD-1:0] match;
+  logic [63:0]     match_data;
+  logic [2:0]      forward_hit;
+  logic [2:0][63:0] forward_data;
+
+  always_comb begin
+    match_data = '0;
+    for (int i = 0; i < HOLD; i++) begin
+      match[i]   = hold_valid[i] && (hold[i][ENTRY_WIDTH-1 -: 11] == {rd_sel, rd_addr});
+      match_data = match_data | (hold[i][63:0] & {64{match[i]}});
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      forward_hit <= '0;
+    end else begin
+      forward_hit <= {forward_hit[1:0], (rd_grant && (match != '0))};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    forward_data <= {forward_data[1:0], match_data};
   end
 
   // ---------------------------------------------------------------------------
@@ -222,11 +252,15 @@ module pay_port (
   end
 
   always_comb begin
-    case (read_sel[2])
-      2'd0:    rd_data = pay_buf0_rdata;
-      2'd1:    rd_data = pay_buf1_rdata;
-      default: rd_data = pay_buf2_rdata;
-    endcase
+    if (forward_hit[2]) begin
+      rd_data = forward_data[2];
+    end else begin
+      case (read_sel[2])
+        2'd0:    rd_data = pay_buf0_rdata;
+        2'd1:    rd_data = pay_buf1_rdata;
+        default: rd_data = pay_buf2_rdata;
+      endcase
+    end
   end
 
 endmodule

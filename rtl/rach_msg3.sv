@@ -360,7 +360,6 @@ module rach_msg3 (
   logic [1:0]  rd_sel;
   logic [8:0]  rd_addr;
   logic        rd_grant;
-  logic [2:0]  rd_pending;
   logic [63:0] rd_data;
 
   pay_port payload_port (
@@ -374,7 +373,6 @@ module rach_msg3 (
     .rd_sel         (rd_sel),
     .rd_addr        (rd_addr),
     .rd_grant       (rd_grant),
-    .rd_pending     (rd_pending),
     .rd_data        (rd_data),
     .pay_buf0_en    (pay_buf0_en),
     .pay_buf0_we    (pay_buf0_we),
@@ -429,7 +427,6 @@ module rach_msg3 (
     .rd_sel             (rd_sel),
     .rd_addr            (rd_addr),
     .rd_grant           (rd_grant),
-    .rd_pending         (rd_pending),
     .rd_data            (rd_data),
     .tone_valid         (tone_valid),
     .tone_carrier       (tone_carrier),

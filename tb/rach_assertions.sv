@@ -52,15 +52,20 @@ endmodule
 // Payload reads
 // ============================================================================
 
-// A read is never refused, since the writes that it meets wait in the hold
-// queue, which one run of 12 reads cannot fill
-module payload_read_check (
+// A read is refused only while the hold queue is full and ingest writes its
+// buffer in the same cycle
+module payload_read_check #(
+  parameter int HOLD  = 48,
+  parameter int COUNT = 6
+) (
   input logic       clk,
   input logic       rst_n,
   input logic       rd_valid,
   input logic       rd_grant,
   input logic [1:0] rd_sel,
-  input logic [3:0] hold_count
+  input logic       write_valid,
+  input logic [1:0] write_sel,
+  input logic [COUNT-1:0] hold_count
 );
 
   bit armed = 1'b0;
@@ -70,7 +75,8 @@ module payload_read_check (
   end
 
   always @(posedge clk) begin
-    if (armed && rst_n && rd_valid && !rd_grant) begin
+    if (armed && rst_n && rd_valid && !rd_grant &&
+        !(int'(hold_count) == HOLD && write_valid && write_sel == rd_sel)) begin
       $error("payload read of buffer %0d refused with %0d writes held", rd_sel, hold_count);
     end
   end
@@ -79,13 +85,14 @@ endmodule
 
 // Occupancy of the hold queue, counted from the writes that enter and leave it
 module payload_hold_check #(
-  parameter int HOLD = 12
+  parameter int HOLD  = 48,
+  parameter int COUNT = 6
 ) (
   input logic       clk,
   input logic       rst_n,
   input logic       write_held,
   input logic       head_write,
-  input logic [3:0] hold_count
+  input logic [COUNT-1:0] hold_count
 );
 
   int  held = 0;
@@ -842,17 +849,23 @@ bind combiner combiner_queue_check #(
   .issued_count (issued_count)
 );
 
-bind pay_port payload_read_check read_check (
-  .clk        (clk),
-  .rst_n      (rst_n),
-  .rd_valid   (rd_valid),
-  .rd_grant   (rd_grant),
-  .rd_sel     (rd_sel),
-  .hold_count (hold_count)
+bind pay_port payload_read_check #(
+  .HOLD  (HOLD),
+  .COUNT (COUNT)
+) read_check (
+  .clk         (clk),
+  .rst_n       (rst_n),
+  .rd_valid    (rd_valid),
+  .rd_grant    (rd_grant),
+  .rd_sel      (rd_sel),
+  .write_valid (write_valid),
+  .write_sel   (write_sel),
+  .hold_count  (hold_count)
 );
 
 bind pay_port payload_hold_check #(
-  .HOLD (HOLD)
+  .HOLD  (HOLD),
+  .COUNT (COUNT)
 ) hold_check (
   .clk        (clk),
   .rst_n      (rst_n),

@@ -13,7 +13,7 @@ module tone_source (
 );
 
   localparam int MAX_BEATS    = 65536;
-  localparam int MAX_SEGMENTS = 128;
+  localparam int MAX_SEGMENTS = 512;
   localparam int PACE_BURST   = 0;
 
   logic [79:0] beats    [MAX_BEATS + 1];

@@ -223,7 +223,7 @@ module assertion_faults;
 
       "hold_count": begin
         do hold_cycle(); while (!rach_tb.dut.msg3.payload_port.rd_valid);
-        force rach_tb.dut.msg3.payload_port.hold_count = 4'd13;
+        force rach_tb.dut.msg3.payload_port.hold_count = 6'd49;
         hold_cycle();
         release rach_tb.dut.msg3.payload_port.hold_count;
       end
