@@ -188,19 +188,27 @@ module pay_port (
   // Reads of held words
   // ---------------------------------------------------------------------------
 
-  // The word that a granted read finds in the queue is taken in the cycle of
-  // the read, since its entry can leave the queue before the read data come.
-  // A matching entry never leaves in that cycle, because its buffer is read.
-  logic [HOLD-1:0] match;
-  logic [63:0]     match_data;
-  logic [2:0]      forward_hit;
-  logic [2:0][63:0] forward_data;
+  // A granted read that finds its word in the queue records the entry, and
+  // the word is taken from it in the next cycle, a stage that the compare
+  // across all entries needs. The entry keeps its word until then, because it
+  // cannot leave in the cycle of the read, whose buffer is read, and a new
+  // write cannot take its place while it is valid.
+  logic [HOLD-1:0]  match;
+  logic [HOLD-1:0]  match_entry;
+  logic [63:0]      match_data;
+  logic [2:0]       forward_hit;
+  logic [1:0][63:0] forward_data;
+
+  always_comb begin
+    for (int i = 0; i < HOLD; i++) begin
+      match[i] = hold_valid[i] && (hold[i][ENTRY_WIDTH-1 -: 11] == {rd_sel, rd_addr});
+    end
+  end
 
   always_comb begin
     match_data = '0;
     for (int i = 0; i < HOLD; i++) begin
-      match[i]   = hold_valid[i] && (hold[i][ENTRY_WIDTH-1 -: 11] == {rd_sel, rd_addr});
-      match_data = match_data | (hold[i][63:0] & {64{match[i]}});
+      match_data = match_data | (hold[i][63:0] & {64{match_entry[i]}});
     end
   end
 
@@ -213,7 +221,8 @@ module pay_port (
   end
 
   always_ff @(posedge clk) begin
-    forward_data <= {forward_data[1:0], match_data};
+    match_entry  <= match;
+    forward_data <= {forward_data[0], match_data};
   end
 
   // ---------------------------------------------------------------------------
@@ -253,7 +262,7 @@ module pay_port (
 
   always_comb begin
     if (forward_hit[2]) begin
-      rd_data = forward_data[2];
+      rd_data = forward_data[1];
     end else begin
       case (read_sel[2])
         2'd0:    rd_data = pay_buf0_rdata;
