@@ -9,6 +9,11 @@ document keeps what was changed on the way.
 Changes since run R13
 =====================
 
+- A payload read of a word that still waits in the hold queue takes it from
+  the queue, the sequencer no longer waits on held writes, and the queue
+  holds 48 writes, so that two stalls shorter than a slot lose no data when
+  the carriers' first slots are offset by fractions of a slot (``make
+  assertions`` runs ``offset_stalls`` and ``offset_draws_1`` to ``_5``).
 - Payload buffers hold whole slots, slot *n* of a carrier in buffer *n* mod 3
   at 64 carrier + 16 symbol + tone, and the sequencer's turn passes on with
   every run, so that a stall of ``llr_tready`` shorter than a slot loses no
@@ -16,11 +21,10 @@ Changes since run R13
   ``short_stall_draws_1`` and ``_2``, ``recover_close`` and
   ``recover_close_pace``).
 - A run of the sequencer on a symbol that ingest has already overwritten
-  issues its tones without a payload read and waits for no held write, so
+  issues its tones without a payload read, so
   the loop after stalls longer than a slot is no longer than before the hold
   queue (``make assertions`` run ``stall_loop_bound``).
-- The hold queue's head buffer, pending flags and refusals come from
-  registers, because runs R17 and R18 ended their worst setup paths in the
+- The hold queue's head buffer and refusals come from registers, because runs R17 and R18 ended their worst setup paths in the
   sequencer's request registers, from the hold queue and the ingest write.
 - The RTL of both revisions carries the repairs of the defects found at the
   ports, and the bench checks each of them (README, status). Run R15 laid
@@ -34,7 +38,7 @@ Changes since run R13
   sign-off's RTL check left the merged-away registers without a partner
   and failed every register that they feed (runs R15 and K1 to K3).
 - Payload reads take their buffer ahead of ingest writes, which wait in a
-  hold queue of 12, and carriers keep the sequencer's turn for a slot, so
+  hold queue, and carriers keep the sequencer's turn for a slot, so
   that the demodulator works off a stall's backlog from slot starts 700
   cycles apart (``make assertions`` runs ``recover`` and ``recover_pace``).
 - A reader whose first data tone went ahead on its loop result starts its

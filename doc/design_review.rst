@@ -331,8 +331,9 @@ Case A2 is a later change of the architecture, made after the repairs at the
 ports. It was reviewed after its RTL, by someone with no part in it, who read
 only the requirements and the specification and worked concrete cases through
 it. Cases E1 to E6 are the faults found. Case A3 changes the payload buffers'
-layout and the sequencer's turn again, and case A4 the runs of a reader whose
-symbol has been overwritten. Neither has yet been reviewed in this way. The cases are listed in the following table.
+layout and the sequencer's turn again, case A4 the runs of a reader whose
+symbol has been overwritten, and case A5 lets a read take its word from the
+hold queue. None of them has yet been reviewed in this way. The cases are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -465,6 +466,29 @@ symbol has been overwritten. Neither has yet been reviewed in this way. The case
        tone 1) issues its tones without a payload read and waits for no
        held write. Its LLRs are undefined in any case (section 11.4). The
        choice is made once per run, at its start.
-     - ``+test=stall_loop_bound`` of ``make assertions`` (LOOP_MAX 1,944
+     - ``+test=stall_loop_bound`` of ``make assertions`` (LOOP_MAX
        against the bound of 2,116)
+     - closed by the runs; not reviewed
+   * - A5
+     - Four carriers, slot starts 640 cycles apart in bursts, first slot
+       starts at 0, 868, 1,162 and 1,886 cycles on carriers 1, 3, 0 and 2,
+       ``llr_tready`` low for 630 cycles and, 16,102 cycles later, for 333.
+       Carrier 3's reader stood two to three slots behind its writer in the
+       buffer that carrier 1's burst filled, and its run starts waited 62 to
+       64 cycles per slot on held writes against 30 spare, so it never
+       caught up and the second stall lost data (5 of 40 cases of two random draws of
+       offsets and stalls).
+     - high
+     - A read of a word that waits in the hold queue takes it from the
+       queue in the cycle of the read, so no run waits for held writes, and
+       the queue grows to 48 entries. A full queue lets the new write go
+       first, and the read of its buffer waits a cycle (section 6). With 12
+       or 24 entries and the same forwarding, draws still lost data, and a
+       start condition on the held writes of the reader's own carrier with
+       24 and 48 entries broke ``close_pilots`` (LOOP_MAX 622) (record
+       "Trials O1 to O7: hold queue depth for carriers offset by a fraction
+       of a slot").
+     - ``+test=offset_stalls``, ``offset_pairs`` and ``offset_draws_1`` to
+       ``offset_draws_5`` of ``make assertions``; 160 draws of the same
+       generator outside the repository
      - closed by the runs; not reviewed

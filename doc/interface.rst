@@ -190,8 +190,9 @@ number all come before any beat of the next, and whose slot counts are equal,
 as they are when the carriers send every slot from the same core reset or
 enable. It derives them from slot starts 640 cycles apart when the four
 carriers send every slot in one burst within 336 cycles of its start, and from
-920 cycles apart for other traffic in step. Below 920 cycles for other
-traffic, and for carriers whose counts differ, they are measured, not derived
+812 cycles apart for other traffic in step. Below 812 cycles for other
+traffic, for carriers whose counts differ, and for carriers whose slot starts
+are set apart by a fraction of a slot, they are measured, not derived
 (Sorrel-RACH Specification, sections 6 and 11.4).
 
 After a longer stall the LLR values of the slots in
@@ -466,9 +467,10 @@ buffer                                       NPRACH beat of the carrier in the p
                                              with ``tone_tready`` low, until the pass has ended, so ingest never
                                              writes a word that a pass reads.
 Ingest and the demodulator on a payload      The read goes first. The ingest write waits in a hold queue of at
-buffer                                       most 12 words and is written in a later cycle in which its buffer is
-                                             free, and a run that reads starts only on a buffer that holds no
-                                             waiting write. The tone port is never stalled by this. A word is
+buffer                                       most 48 words and is written in a later cycle in which its buffer is
+                                             free, and a read of a waiting word takes it from the queue. While the
+                                             queue is full, a new write goes first and the read waits a cycle.
+                                             The tone port is never stalled by this. A word is
                                              rewritten when slot *n* + 3 of its carrier starts. Within the stall
                                              limit of section 3 every word is read before, and after a longer
                                              stall the LLRs of the slots in progress are undefined.

@@ -335,30 +335,26 @@ the buffer that ingest reports for each slot, indexed by the Msg3's own slot
 count modulo 3 (section 11.2), and needs no copy of the ingest slot count.
 Section 11.4 gives the stall of the LLR port that this allows.
 
-Ingest and the demodulator share the single port of each payload buffer, and
-they meet only on the buffer of a slot that ingest is still writing. A
-demodulator read always takes its buffer. An ingest write that meets a read of
-its buffer waits in a hold queue of 12 entries (buffer, address and data), and
-the oldest held write goes to its buffer in the next cycle in which that buffer
-is neither read nor written by a new beat. Ingest is therefore never stalled. A
-run of the sequencer (section 11.3) starts only on a buffer that holds no write
-and that is not read and written in the cycle of its choice, so every word of
-its symbol is in the buffer when it starts, and only writes that meet the open
-run's reads enter the queue. A run on a symbol that ingest has already
-overwritten takes no read at all (section 11.4). The queue grows only when it
-is empty or when its oldest held write belongs to the buffer being read, and
-otherwise a write enters only as another leaves. A run has at most 12 reads,
-so the queue never holds more than 12 writes. A full queue that could pass no
-write on would give the buffer back to ingest, which by this bound never
-happens.
+Ingest and the demodulator share the single port of each payload buffer. They
+meet on a buffer that ingest is filling, either in the slot that the reader
+reads or, when the carriers' slot counts or slot starts differ, in a later slot
+of another carrier. A demodulator read always takes its buffer. An ingest write
+that meets a read of its buffer waits in a hold queue of 48 entries (buffer,
+address and data), and the oldest held write goes to its buffer in the next
+cycle in which that buffer is neither read nor written by a new beat. A read
+whose word still waits in the queue takes it from there, in the cycle of the
+read, so a run of the sequencer (section 11.3) starts as soon as ingest has
+taken every beat of its symbol and never waits for held writes. A run on a
+symbol that ingest has already overwritten takes no read at all (section 11.4).
 
-The held writes leave oldest first, over all three buffers, so a held write can
-wait behind held writes for another buffer, and a run start that waits on its
-buffer can wait for them too. In every cycle of such a wait a held write leaves
-the queue or ingest writes a new beat into the buffer of the oldest one. A run
-start therefore waits at most one cycle for each beat that ingest writes, into
-any buffer, while it waits, and one more when its buffer is read and written in
-the cycle of its choice.
+The queue grows by one in each cycle in which a read meets a write of its
+buffer. While it is full, a new write goes to its buffer first and a read of
+that buffer waits a cycle, so ingest is never stalled. The held writes leave
+oldest first, over all three buffers, so a held write can wait behind held
+writes for another buffer, which delays no read. The depth is measured, not
+derived. With 12 and 24 entries, draws with the carriers' slot starts set apart
+by fractions of a slot lost data after two stalls shorter than a slot (section
+11.4), and with 48 none did.
 
 The SRAM hold time on address and data is about 1 ns at the slow corner. Each
 macro clock pin is therefore tapped about 1 ns ahead of the leaves of its own
@@ -991,17 +987,10 @@ The count of this limit holds for carriers in step, whose beats of slot *n*
 all come before any beat of slot *n* + 1, and whose slot counts are equal, so
 that slot *n* of every carrier lies in one buffer (section 6). Once the last
 beat of slot *n* has been taken, no carrier writes into that buffer until
-slot *n* + 3 starts. Its held writes are older than every held write of a
-later slot, and the only older ones belong to slot *n* - 1, whose buffer
-takes no new beats either. The held writes of slot *n* - 2, whose buffer
-slot *n* + 1 fills, have left the queue in the same way a slot earlier. The
-oldest held write therefore leaves the queue at the first cycle in which its
-buffer is not read. The sequencer reads a buffer in at most eight cycles in
-a row (two groups of four tones, section 11.3), so the queue holds no write
-for the buffer of slot *n* 108 cycles after its last beat. From then on a
-reader of slot *n* can start at every turn. The stall delays the sequencer
-by its own length, and the work from that point to the last tone of slot *n*
-of a carrier is counted in the following table.
+slot *n* + 3 starts, so its reads are never refused, and a reader of slot *n*
+can start at every turn. The stall delays the sequencer by its own length, and
+the work from that point to the last tone of slot *n* of a carrier is counted
+in the following table.
 
 =====================================================================  ======
 Work ahead of the last tone of slot *n* of a carrier                   Cycles
@@ -1016,17 +1005,18 @@ Total                                                                  812
 
 With the slots of every carrier at a steady pace of *T* cycles, the last beat
 of slot *n* comes before slot *n* + 1 starts, and the stall is shorter than
-*T*, so the last tone of slot *n* is issued before cycle
-*T* + 108 + *T* + 812 of the slot. That is before slot *n* + 3 starts, at cycle
-3 *T*, when *T* is at least 920. When the four carriers send each slot in one
-burst, with all its beats within 336 cycles of its start, the last tone comes
-before cycle 336 + 108 + *T* + 812, and *T* of 628 or more suffices. The
-single-stall limit is therefore derived from slot starts 628 cycles apart for
-burst slots and from 920 cycles apart for other traffic in step. For other
-traffic in step between 640 and 920 cycles, and for carriers whose counts
-differ, it is measured, not derived. With differing counts a later slot of
-another carrier can share the buffer of slot *n*, and its beats can then hold
-the reader of slot *n* as section 6 allows. The paced draw of the
+*T*, so the last tone of slot *n* is issued before cycle *T* + *T* + 812 of
+the slot. That is before slot *n* + 3 starts, at cycle 3 *T*, when *T* is at
+least 812. When the four carriers send each slot in one burst, with all its
+beats within 336 cycles of its start, the last tone comes before cycle
+336 + *T* + 812, and *T* of 574 or more suffices. The single-stall limit is
+therefore derived from slot starts 574 cycles apart for burst slots and from
+812 cycles apart for other traffic in step. For other traffic in step between
+640 and 812 cycles, for carriers whose counts differ, and for carriers whose
+slot starts are set apart by a fraction of a slot, it is measured, not
+derived. In the last two cases a later slot of another carrier can share the
+buffer of slot *n*, and the reads of slot *n* then meet its beats as section 6
+describes. The paced draw of the
 ``short_stall_draws_2`` run of ``make assertions`` (a stall of 478 cycles at
 640 cycles), the ``hold_queue`` run (stalls of 690 cycles at 700 cycles with
 carrier 0 counting one slot behind the others) and the first stall of the
@@ -1036,8 +1026,7 @@ A stall leaves the sequencer behind by at most its own length of combiner work.
 A later stall shorter than a slot loses no data when the sequencer has caught
 up by the time it starts, and the recovery time is the ready time after the end
 of a stall that this takes. For carriers in step, a reader that stands in a
-slot whose last beat came at least 108 cycles earlier starts at every turn, as
-counted above. While any reader is behind in this way, the combiner therefore
+slot whose last beat has come starts at every turn, as counted above. While any reader is behind in this way, the combiner therefore
 idles only for the 34 cycles of the loop and the pipeline per slot, and the
 sequencer gains at least *T* - 610 cycles per slot. When no reader is behind
 in this way, every reader stands in a slot that ingest is writing or has just
@@ -1048,8 +1037,9 @@ second stall also needs the single-stall limit above. The recovery time of 22
 slots of the stalled carrier from slot starts 640 cycles apart, and 16 slots
 from 700 cycles apart, that the Sorrel-RACH Interface, section 3, states is
 therefore derived for burst slots in step, and for other traffic in step from
-920 cycles. Below that pace for other traffic, and for carriers whose counts
-differ, it is measured: the ``recover_close_pace`` run (two stalls of 630
+812 cycles. Below that pace for other traffic, for carriers whose counts
+differ, and for carriers whose slot starts are set apart by a fraction of a
+slot, it is measured: the ``recover_close_pace`` run (two stalls of 630
 cycles, 22 slots apart at 640 cycles, with burst slots and with slots paced at
 random) and the ``recover_close_counts`` run (the same with burst slots after
 idle slots that set the carriers' counts one and two slots apart) lose no
@@ -1057,7 +1047,14 @@ data. The ``recover`` run (stalls of 546 and 477 cycles, 15,590 ready cycles
 apart), the three ``recover_draws`` runs (nine pairs of stalls of 370 to 580
 cycles), the ``recover_pace`` run (two stalls of 690 cycles, 16 slots apart at
 700 cycles) and the ``recover_close`` run (two stalls of 630 cycles, 16 slots
-apart at 640 cycles) repeat the burst case.
+apart at 640 cycles) repeat the burst case. The ``offset_stalls`` run (first
+slot starts at 0, 868, 1,162 and 1,886 cycles on carriers 1, 3, 0 and 2, and
+stalls of 630 and 333 cycles, 16,102 ready cycles apart), the ``offset_pairs``
+run (first slot starts at 0, 290, 1,274 and 1,748 cycles, and stalls of 637 and
+441 cycles, 23 slots apart) and the five ``offset_draws`` runs (ten draws of
+first slot starts within two slots, a stall of 600 to 639 cycles, and a second
+of 300 to 639 cycles 22 slots later) hold 64-slot and 40-slot Msg3s at slot
+starts 640 cycles apart in bursts, and lose no data.
 
 After a longer stall the LLRs of the slots in progress are undefined, because
 their payload words and then their channel estimates can be rewritten before
@@ -1076,11 +1073,9 @@ payload read, and its tones go to the combiner with undefined data. This is
 the case when ingest has started slot *n* + 4 of the Msg3, or when it has
 started slot *n* + 3 and written tone 1 of that symbol in it. The symbol's
 LLRs are then wrong whatever is read, because the inverse DFT of section 11.3
-mixes all 12 tones. Such a run starts without waiting for held writes or for
-a buffer that is read and written in the cycle of its choice. For carriers in
-step its buffer takes the burst of slot *n* + 3 of every carrier at that
-time, and the held writes of that burst would otherwise keep the reader
-waiting until the burst ends. The choice is made at the start of the run and
+mixes all 12 tones. Such a run starts without waiting for the words of its
+symbol, and its reads meet no beat of the burst that fills its buffer. The
+choice is made at the start of the run and
 holds for all its tones. Within the stall limits above no reader meets this
 case, since every tone of slot *n* is issued before slot *n* + 3 starts.
 
@@ -1250,12 +1245,13 @@ LOOP_MAX against the same bound after stalls longer than a slot, with the
 beats of four carriers interleaved one by one and mixed at random, and the
 short_stall_loop run after one stall shorter than a slot at slot starts 700
 cycles apart. The stall_loop_bound run holds the same input to 2,116 cycles,
-the figure that the sequencer read on it before the payload hold queue, and
-reads 1,944. The six short_stall_loop_draws runs hold such a stall, of 600 to
+the figure that the sequencer read on it before the payload hold queue. The
+figures that these runs read are given once, in the targets table of the
+README. The six short_stall_loop_draws runs hold such a stall, of 600 to
 690 cycles from 200 cycles after the fourth slot starts, in 48 draws with each
 slot in one burst and the carriers' beats mixed at random. Each draw clears
 LOOP_MAX ahead of its Msg3s and holds it to a bound of its own, 1,027 to 1,070
-cycles as the reference model lists them, and the runs read 22 to 771 cycles.
+cycles as the reference model lists them.
 The assertion bench also measures every slot's loop itself at the tone port
 and the derotator output and holds LOOP_MAX to the longest of them in every
 run. It counts only the beats that ingest takes, and where a

@@ -77,16 +77,18 @@ D4     2026-12-28  c8488b9 (4)  patch (final rev.)  -0.765     -35.6        -0.3
 D5     2026-12-28  c8488b9 (4)  patch (final rev.)  -1.198     -76.9        -0.613  n/a       n/a       n/a
 R17    2026-12-28  78f72a6      GDS, sign-off       -0.318     -3.691       +0.058  0         0 (3)     2,299,186 (2)
 R18    2026-12-28  8127d92      global route (7)    -0.302     -0.302       +0.098  0         n/a       2,270,832 (2)
-R19    2026-12-28  995bf1b      eco round 1 (6)     -2.403     -260.5       +0.046  0         0 (3)     2,288,798 (2)
+R19    2026-12-28  995bf1b      eco round 1 (8)     -2.403     -260.5       +0.046  0         0 (3)     2,288,798 (2)
 D6     2026-12-28  f2c1ccd (4)  patch (final rev.)  -1.866     -177.3       -0.381  n/a       n/a       n/a
 D7     2026-12-28  f2c1ccd (4)  patch (final rev.)  -2.468     -240.6       -0.387  n/a       n/a       n/a
+Q1-Q8  2026-12-29  5283e27 (4)  assertion bench     n/a        n/a          n/a     n/a       n/a       n/a
 =====  ==========  ===========  ==================  =========  ===========  ======  ========  ========  ===============
 
 (1) Synthesized area with the seven SRAMs. (2) Placed standard-cell area, no
 SRAMs. (3) The detailed router's own count; the sign-off DRC of the GDS is in
 the run's record. (4) With a change that no commit holds, see the notes below.
 (5) Stopped in detailed routing. (6) Still running when recorded; the stage
-named is the last one with figures. (7) Stopped after global routing.
+named is the last one with figures. (7) Stopped after global routing. (8)
+Stopped when its session ended.
 Hold, overflow and DRC are not measured before the clock tree and routing.
 
 Each run has its record, named here by its title:
@@ -136,6 +138,8 @@ Each run has its record, named here by its title:
   of setup"
 - R18 and R19: "Runs R18 and R19: whole make signoff of the stall repairs"
 - D6 and D7: "Runs D6 and D7: the final revision's patch on run R17's base"
+- Q1 to Q8: "Trials Q1 to Q8: hold queue depth for carriers offset by part of
+  a slot"
 
 RL1 is the sign-off's release check on R10's build, and D1 equals R10's
 databases. F3's figures are its final stage's; its sign-off read -5.685 ns of

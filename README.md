@@ -17,52 +17,25 @@ routed database, in the same outline with the same pins.
 
 ## Status
 
-Main carries, on top of Release 1.0, the repairs of ten defects found at the
-ports of `rach_top`, of two checks that were weaker than the specification,
-and of the defects found since: the two-slot storage, the LOOP_MAX register,
-the demodulator that did not work off a stall's backlog, the loop checker
-that stopped legal simulations, the registers that the sign-off's RTL check
-could not pair, the single stall that lost data at slot starts 640 cycles
-apart, and the loops after stalls that grew with the payload hold queue. The
-repairs change the RTL of both revisions.
+Main carries, on top of Release 1.0, the repairs of the defects found at the
+ports of `rach_top` since that release and of two checks that were weaker than
+the specification. They change the RTL of both revisions; the last, at commit
+6f60d88, lets a payload read take a word that still waits in the hold queue,
+so that a reader behind its carrier's writer no longer waits on another
+carrier's burst when the carriers' slots are offset by a fraction of a slot.
 
-Run R19, the whole `make signoff THREADS=14 SIGNOFF_ARGS=--record` of commit
-995bf1b, was started at 06:44 on 2026-12-28 on a clean clone with an empty
-build folder and lays out both revisions of main's RTL. Its global route
-meets setup (+0.030 ns, TNS 0) and hold (+0.077 ns) with no overflow, on
-142,011 cells and 2,272,393 um2. Detailed routing ended with no
-violation, and the first eco round starts on the routed extraction at
--2.403 ns of setup (TNS -260.5 ns) and +0.046 ns of hold, with the worst
-paths behind a long net from `detect.ingest.m3_addr[7]`, as in run R17. At
-this commit R19 was in that round; its final report, GDS, sign-off and
-final revision had not run (record "Runs R18 and R19: whole make signoff
-of the stall repairs").
-Run R18, the same of commit 8127d92, was stopped after its global route
-(-0.302 ns on one path, from the ingest write's buffer register through the
-payload grant into `msg3.sequencer.request_held`), which commit e139e0f
-cuts. Run R17, the same of commit 78f72a6, routed the base with no
-violation and ended its flow 0.318 ns short of setup (hold +0.058 ns), on
-paths from the hold queue's head pointer into the sequencer, which commit
-7339429 cuts. Its sign-off reads those paths 0.026 ns short on one
-endpoint and fails the slack item, and its 28 other items pass, DRC, LVS,
-the RTL check and gate-level simulation included. Its
-final revision stopped in its patch stage, which commit 719647b mends
-(record "Run R17: whole make signoff of the hold queue's repairs, base
-short of setup").
-**Neither revision of main is signed off**, and no new release is declared:
-**Release 1.0**, the flow and RTL of commit a68123b, remains the released
-pair, and the targets table gives its figures.
-
-Run R15, the whole run of commit d2582c7 (record "Run R15: whole make
-signoff of the port-defect repairs, base not signed off"), laid out the
-base revision of the RTL before the three-slot storage. Its sign-off failed
-only the RTL check (902 of 15,433 registers), and every other item that had
-ended passed, with the flow's final report at +0.068 ns of func setup and
-+0.062 ns of hold. The RTL check was traced to four groups of equal
-registers that synthesis merged into registers of other names; with those
-registers kept once in the RTL, the check passes on the scanned netlists of
-both revisions (record "Runs G4 and K1 to K6: global route of main and the
-RTL check").
+**Neither revision of main's RTL is signed off.** Run R20, the whole
+`make signoff THREADS=12 SIGNOFF_ARGS=--record` of commit 6f60d88 on a clean
+clone with an empty build folder, lays out both revisions of it with the
+restored scan-enable constraint of the shift mode; the open items give how far
+it got. No layout of main's RTL has finished with a sign-off: run R17 (commit
+78f72a6) routed its base and missed only the sign-off's slack item, by 0.026 ns,
+and run R19 (commit 995bf1b) stopped in its first eco round when its session
+ended (records "Run R17: whole make signoff of the hold queue's repairs, base
+short of setup" and "Runs R18 and R19: whole make signoff of the stall
+repairs"). The last layout that finished and signed off is **Release 1.0**,
+commit a68123b, which remains the released pair; the targets table gives its
+figures.
 
 The repairs are listed in the following table, each with the bench run
 that fails without it.
@@ -80,37 +53,36 @@ that fails without it.
 | An own checker stopped a legal simulation | it holds only within the stall limit | `long_stall` |
 | The func hand-off views left `scan_en` free | the views and the final report hold it at 0 | R15's final report reads +0.068 ns of func setup with it held |
 | LOOP_MAX counted from the carrier's latest last pilot tone, so that it read low after a stall | each slot is stamped on its own entry, indexed by the slot count modulo 3, and sampled at its own first data tone | `make assertions` (the loop check stops `backpressure`, `long_stall`, `short_stall` and `stall_loop` without it) |
-| After one stall of `llr_tready` shorter than a slot, at slot starts 700 cycles apart on four carriers, the demodulator never caught up, so a later stall shorter than a slot lost data | payload reads take their buffer ahead of ingest writes, which wait in a hold queue of 12 and are written when the buffer is free; the combiner's space flag no longer idles a cycle per group | `make assertions`: `recover`, `recover_draws_1` to `recover_draws_3`, `recover_pace`, `two_stalls` |
+| After one stall of `llr_tready` shorter than a slot, at slot starts 700 cycles apart on four carriers, the demodulator never caught up, so a later stall shorter than a slot lost data | payload reads take their buffer ahead of ingest writes, which wait in a hold queue and are written when the buffer is free; the combiner's space flag no longer idles a cycle per group | `make assertions`: `recover`, `recover_draws_1` to `recover_draws_3`, `recover_pace`, `two_stalls` |
 | The assertion bench's loop checker stopped legal simulations (a command meeting its carrier's slot start, a carrier disabled in a Msg3) | it follows the slot with which the context starts the Msg3 and counts only the beats that ingest takes | `make assertions`: `command_slot`, `enable_gap` |
 | With `llr_tready` high, a carrier whose last pilot tones came 84 cycles apart missed the fast path while other carriers kept the turn for their slots (LOOP_MAX up to 1,138), a fault that the turn by slot brought in and a review of it found | a reader whose first data tone went ahead starts its symbol 0 run at the next run boundary, ahead of the carrier in turn | `make assertions`: `close_pilots`, `close_pilot_pairs` |
 | The sign-off's RTL check failed 902 registers in run R15 | four groups of equal registers that synthesis merged into registers of other names are kept once in the RTL | RTL check trials K1 to K6 on scanned netlists |
 | A single stall of `llr_tready` shorter than a slot lost data at slot starts 640 cycles apart (6 of 384 draws), because run starts waited on held writes into the buffer that ingest's burst filled, and a second stall 16 slots after a first did too | each slot of a carrier lies whole in buffer *n* mod 3, so a reader up to two slots behind ingest never meets its writes, and the sequencer's turn passes on with every run | `make assertions`: `short_stall_draws_1`, `short_stall_draws_2`, `recover_close`, `recover_close_pace` |
 | The loop after one stall shorter than a slot was about 200 cycles longer than before the hold queue (48 draws: median 1,237, at most 1,474, against 1,053 and 1,070) | the same repair: with the turn by run a late reader waits one run of each other carrier, not their whole slots | `make assertions`: `short_stall_loop_draws_1` to `short_stall_loop_draws_6`, each draw held to its figure before the hold queue |
-| The loop after stalls longer than a slot read 2,400 cycles in `stall_loop`, above the 2,116 listed before the hold queue | a run on a symbol that ingest has already overwritten, whose LLRs are undefined, issues its tones without a payload read and waits for no held write | `make assertions`: `stall_loop_bound` |
+| The loop after stalls longer than a slot read 2,400 cycles in `stall_loop`, above the 2,116 listed before the hold queue | a run on a symbol that ingest has already overwritten, whose LLRs are undefined, issues its tones without a payload read | `make assertions`: `stall_loop_bound` |
+| Two stalls of `llr_tready` shorter than a slot, 22 slots or more apart at slot starts 640 cycles apart, lost data when the carriers' first slots were offset by fractions of a slot (5 of 40 cases of two random draws), because a reader that stood two to three slots behind shared its buffer with another carrier's burst and its run starts waited on held writes every slot | a read of a word that waits in the hold queue takes it from the queue, so no run waits for held writes, and the queue holds 48 writes | `make assertions`: `offset_stalls`, `offset_draws_1` to `offset_draws_5` (`offset_pairs` passes before the repair too) |
 
-The bench's loop figure now covers four carriers interleaved beat by beat,
-pilots back to back and random interleaving (24 cycles), and the shift
-constraints time `scan_en` on `clk_ring` as well, so that its hold into
-chain 0 is checked at sign-off. R15's sign-off passes hold in the shift
-mode at both corners (worst +0.079 ns at the fast corner), and a read of
-R15's final database outside the flow gives +0.493 ns from `scan_en` into
-chain 0.
+The bench's loop figure covers four carriers interleaved beat by beat,
+pilots back to back and random interleaving (24 cycles). The shift
+constraints time `scan_en` on `clk_ring` as well as on `clk_core`, so that
+its hold into chain 0 is checked at sign-off; no signed-off layout of main's
+RTL has met it yet (open items).
 
 Main's own figures are given in the following table, from CI on commit
-995bf1b (a clean clone with an empty HOME, 14.4 minutes at reduced priority
-beside runs R17 and R19, passed), unless a cell names a run.
+6f60d88 (a clean clone with an empty HOME, 10.8 minutes at reduced priority
+beside run R20, passed), unless a cell names a run.
 
 | Item | Figure |
 |---|---|
-| Sign-off's bench, coverage and mutants | bench 16 of 16; coverage 3 of 3 items; mutants 2 of 2 items, with survivors 18 (the hold queue's full fallback in `pay_port`), 92 and 106 |
+| Sign-off's bench, coverage and mutants | bench 16 of 16; coverage 3 of 3 items; mutants 2 of 2 items, with survivors 92 and 106 |
 | Loop and pass figures | loop 24 cycles, rep_cycles 384 at 1 lane |
-| `make assertions` | 38 of 40 runs pass, the stall-draw, recovery, loop-draw, `stall_loop_bound`, loop-checker and hold-queue runs included (LOOP_MAX 21 to 24 with no stall); `stall_loop` (LOOP_MAX 1,944) and `short_stall_loop` (671) are open against 24 cycles; 22 of 22 forced faults caught |
+| `make assertions` | 45 of 47 runs pass, the stall-draw, recovery, offset, loop-draw, `stall_loop_bound`, loop-checker and hold-queue runs included (LOOP_MAX 21 to 24 with no stall); `stall_loop` and `short_stall_loop` are open against 24 cycles (targets table); 22 of 22 forced faults caught |
 | `make power-up` | 24 of 24 seeds |
-| Final revision's bench | 16 of 16, on its rebased patches |
-| Synthesis | 106,178 cells (101,020 on 13b6e4d, before the hold queue; 90,318 in Release 1.0) |
-| Placement | 58.79% of the core less the SRAMs (CI, 2 threads; 55.84% before the hold queue) |
-| Global route | run R19 on 995bf1b: setup +0.030 ns (TNS 0), hold +0.077 ns, overflow 0, 142,011 cells, 2,272,393 um2, worst path from `msg3.sequencer.previous_plain` to `msg3.sequencer.request_select[3]`; run R18 on 8127d92: -0.302 ns on one path into `msg3.sequencer.request_held`; run R17 on 78f72a6: -0.275 ns (TNS -0.841 ns), +0.056 ns, from the hold queue's head pointer into the sequencer |
-| RTL check | the sign-off's `rtl` item passes, 7 of 7, on run R17's routed base of 78f72a6; on the scanned netlists of both revisions in runs K3 to K6; not yet run on a routed database of 995bf1b |
+| Final revision's bench | 16 of 16, on its patches |
+| Synthesis | 122,614 cells (106,178 on 995bf1b, before the 48-entry hold queue and its forwarding; 90,318 in Release 1.0) |
+| Placement | 68.41% of the core less the SRAMs (CI, 2 threads; 58.79% on 995bf1b) |
+| Layout | run R20 of 6f60d88: open items |
+| RTL check | the sign-off's `rtl` item passed, 7 of 7, on run R17's routed base of 78f72a6; not run on main's present RTL |
 
 Release 1.0 stays as it was declared:
 
@@ -185,7 +157,7 @@ the same pins and limits.
 | Scan flush, reset | every chain flushed, no control output unknown after reset | 8 chains, 2,105 shift cycles; outputs known 200 cycles after reset | 8 chains, 2,334 shift cycles; outputs known 200 cycles after reset (R12's netlist, checked separately; R13's rebuild passes both inside `make signoff`) | met |
 | Bench, coverage, mutants | the bench passes; 90% of lines and branches; 26 of 30 mutants, 14 of 20 in control logic | bench 16 of 16, coverage 3 of 3, mutants 2 of 2 items | bench 16 of 16, coverage 3 of 3, mutants 2 of 2 items | met |
 | Correlator lanes, rep_cycles x lanes | 1 or 2 lanes; at most 384 | 1 lane, 384 x 1 = 384 | as the base | met |
-| Refinement loop | at most 24 cycles | 21 in the workload, 24 with four carriers' pilots back to back (bench) | 21 in the workload (S12's bench figures) | met in Release 1.0, whose bench left out carriers interleaved beat by beat (43 cycles there); main: 24 in the bench's loop figure with them, 22 in `close_pilots` and `close_pilot_pairs` (1,138 before the out-of-turn run), 2,541 after stalls longer than a slot (`stall_loop`), 1,238 after one stall shorter than a slot at slot starts 700 apart (`short_stall_loop`) (open items) |
+| Refinement loop | at most 24 cycles | 21 in the workload, 24 with four carriers' pilots back to back (bench) | 21 in the workload (S12's bench figures) | met in Release 1.0, whose bench left out carriers interleaved beat by beat (43 cycles there); main: 24 in the bench's loop figure with them, 22 in `close_pilots` and `close_pilot_pairs` (1,138 before the out-of-turn run), 1,986 after stalls longer than a slot (`stall_loop`), 599 after one stall shorter than a slot at slot starts 700 apart (`short_stall_loop`), 22 to 703 in the 48 draws of `short_stall_loop_draws_1` to `_6` (`make assertions` on commit 6f60d88; open items) |
 | Release bars | `signoff run --release` passes | SIGNOFF PASS, 30 items, on R13's build (run RL4; RL2 on R12's) | SIGNOFF PASS, 31 items, on R12's build (run RL3); not run on R13's rebuild | met |
 | Flow run time | whole `make signoff` within about six hours with both revisions | R13: base to GDS 1 h 37 min on 14 threads; base sign-off 5,519 s on 4 jobs (DRC 5,510 s), ended at 3 h 9 min; final revision's layout on 10 threads beside it, GDS at 3 h 53 min | final revision's sign-off 5,629 s on 14 jobs (DRC 5,619 s), ended at 5 h 26 min; whole run 5 h 26 min 26 s | met |
 | CI | about 20 minutes | 13.8 minutes on a clean clone of 6fd9c21 with an empty HOME at reduced priority beside runs R17 and R19, passed (earlier: 14.4 minutes on 995bf1b, 13.6 minutes on 78f72a6) | | closed |
@@ -203,24 +175,25 @@ The open rows stand in `signoff/pending` with their figures and reasons.
   because a slot's data tones are derotated only when the sequencer reads
   the slot, and the reader is then one or two slots behind. LOOP_MAX
   measures every slot's own loop, and the assertion bench holds it to its
-  own measurement of every slot from the tone port to the derotator. Run
+  own measurement of every slot from the tone port to the derotator. Runs
   `stall_loop` of `make assertions` (four carriers interleaved, stalls of
-  1,100, 900 and 2,500 cycles) reads 1,944 and run `short_stall_loop` (one
-  stall of 690 cycles at slot starts 700 apart, every LLR right) reads 671,
-  against 24; both are open in `signoff/pending`. Before the payload hold
-  queue they read 2,116 and 1,045, and the runs `stall_loop_bound` and
+  1,100, 900 and 2,500 cycles) and `short_stall_loop` (one stall of 690
+  cycles at slot starts 700 apart, every LLR right) read above 24, as the
+  targets table gives; both are open in `signoff/pending`. Before the
+  payload hold queue they read 2,116 and 1,045, and the runs `stall_loop_bound` and
   `short_stall_loop_draws_1` to `_6` hold the loops after stalls to those
   earlier figures. The bench's loop figure of 24 comes from the workload,
   whose loop patterns have no stall. Meeting the bound under stalls needs
   the first data tone of a slot derotated and held while the reader is
   behind, which the design does not do.
-- Base utilization 58.79% against 50% at placement in CI on 995bf1b
-  (`base_utilization`): the repairs after RTL freeze add 15,860 cells
-  (106,178 synthesized against 90,318) in the outline that the freeze
-  fixed, the payload hold queue about 3,100 of them (a synthesis of
-  `pay_port` alone); nothing is cut. The final revision's own check (54%
-  within one point) reads its figure only from a whole run of main; the drop adds about
-  4.9% of cells, so it is expected near 61%.
+- Base utilization 68.41% against 50% at placement in CI on 6f60d88
+  (`base_utilization`): the repairs after RTL freeze add 32,296 cells
+  (122,614 synthesized against 90,318) in the outline that the freeze
+  fixed, the hold queue of 48 entries with its forwarding about 16,400 of
+  them (122,614 against 106,178 on 995bf1b); nothing is cut. The final
+  revision's own check (54% within one point) reads its figure only from a
+  whole run of main; the drop adds about 4.9% of cells, so it is expected
+  above 70%.
 
 - `clk_core` insertion delay of the base: 2.506 ns against 2.5 ns at the
   slow corner (R10, R11 and R12; R9 read 2.502 ns). The latest registers lie
@@ -315,38 +288,37 @@ The open rows stand in `signoff/pending` with their figures and reasons.
   -0.381 ns of hold on estimates, with the worst paths in
   `msg3.loop_filter.product`. No eco round of the final revision has run on
   main's RTL.
-- The payload hold queue fills to exactly 12 in `close_pilot_pairs`,
-  `hold_queue` and `stall_loop` of `make assertions`, so there is no margin
-  above its bound, and its fallback for a full queue (the read gives its
-  buffer back to ingest) never acts in a legal run: mutant 18 of CI on
-  995bf1b, which breaks the fallback's decode, survives, and the argument
-  that the queue never exceeds 12 is the review's (design review, section
-  3), not a proof. Registering the head buffer, the pending flags and the
-  refusals (commits 7339429, e139e0f) is argued to change no signal in any
-  cycle; every run of `make assertions`, the forced faults and the power-up
-  seeds read the same figures before and after, and a bounded comparison of
-  the two versions of `pay_port` outside the repository covered only the
-  first 11 cycles after reset before it was stopped.
+- The hold queue's depth of 48 rests on draws, not on a bound: with 12 and
+  24 entries, draws with carriers offset by fractions of a slot lost data,
+  and with 48 none of 80 two-draw cases did (record "Trials Q1 to Q8: hold
+  queue depth for carriers offset by part of a slot"). The queue fills to
+  48 in most runs of `make assertions` with bursts, where a full queue
+  lets the new write go first and the read waits a cycle. Registering the
+  head buffer and the refusals (commits 7339429, e139e0f) is argued to
+  change no signal in any cycle; a bounded comparison of the two versions
+  of `pay_port` outside the repository covered only the first 11 cycles
+  after reset.
 - The stall limit and the recovery time of Interface section 3 are derived
   in Specification 11.4 only for carriers in step with equal slot counts.
-  For carriers whose counts differ, a later slot of one carrier can share
-  the buffer of a lagging reader's slot, and only three runs measure that
-  case (`hold_queue`, `recover_close_counts`, and the paced draw of
-  `short_stall_draws_2`); the paced draw and `recover_close_counts` pass on
-  the RTL before the whole-slot buffers too, so they do not show the repair.
-  `hold_queue`'s LOOP_MAX after its stall rose from 659 to 902 cycles with
-  the whole-slot buffers (the run has no bound on it); its carrier 0 counts
-  a slot behind the others, and this was not traced further.
+  For carriers whose counts differ or whose slot starts are set apart by a
+  fraction of a slot, a later slot of one carrier can share the buffer of a
+  lagging reader's slot, and runs measure that case: `hold_queue`,
+  `recover_close_counts`, the paced draw of `short_stall_draws_2`, and the
+  offset runs (`offset_stalls`, `offset_pairs`, `offset_draws_1` to `_5`),
+  with 80 cases of the offset generator outside the repository. The paced
+  draw, `recover_close_counts` and `offset_pairs` pass on the RTL before
+  their repairs too, so they do not show them.
 - After stalls longer than a slot, LOOP_MAX leaves out a slot whose first
   data tone comes after the last pilot tone of slot *n* + 3, since the
   slot's stamp has been replaced by then; a probe outside the bench read
-  loops of about 2,300 cycles in `stall_loop` where LOOP_MAX reads 1,944.
+  loops of about 2,300 cycles in `stall_loop` where LOOP_MAX read 1,944
+  (commit 995bf1b; not repeated on 6f60d88).
   The overwritten-symbol runs are exercised only by `make assertions`, as
   the sign-off's bench has no stall longer than a slot, and their rule is
   conservative: a symbol overwritten at tone 0 but not at tone 1, or
   overwritten after the Msg3's last slot, still waits as before.
-- The loop after one stall shorter than a slot still reads 650 to 771
-  cycles in the draws: the loop result finds its reader at tone 1 of the
+- The loop after one stall shorter than a slot still reads far above 24
+  cycles in some draws (targets table): the loop result finds its reader at tone 1 of the
   previous slot, whose first tone is still in the first-tone hold, so the
   fast path is not taken.
 - Two draws of the single-stall input at 640 cycles, outside the bench,
