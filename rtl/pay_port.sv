@@ -93,22 +93,18 @@ module pay_port (
   logic                   write_held;
   logic                   head_write;
 
+  // Entry behind the head
+  logic [ENTRY_WIDTH-1:0] second;
+
   always_comb begin
-    head = '0;
+    second = '0;
     for (int i = 0; i < HOLD; i++) begin
-      head = head | (hold[i] & {ENTRY_WIDTH{hold_out[i]}});
+      second = second | (hold[i] & {ENTRY_WIDTH{hold_out[(i + HOLD - 1) % HOLD]}});
     end
   end
 
+  assign second_sel = second[ENTRY_WIDTH-1 -: 2];
   assign {head_addr, head_data} = head[ENTRY_WIDTH-3:0];
-
-  // Buffer of the entry behind the head
-  always_comb begin
-    second_sel = '0;
-    for (int i = 0; i < HOLD; i++) begin
-      second_sel = second_sel | (hold[i][ENTRY_WIDTH-1 -: 2] & {2{hold_out[(i + HOLD - 1) % HOLD]}});
-    end
-  end
 
   // The refusal of each buffer is decoded a cycle ahead, from the ingest
   // write before its register, so that the grant, which the sequencer's next
@@ -137,11 +133,16 @@ module pay_port (
     if (write_held) begin
       hold[hold_in] <= {write_sel, write_addr, write_data};
     end
+    if (head_write && (hold_count != COUNT'(1))) begin
+      head <= second;
+    end else if (write_held && ((hold_count == '0) || head_write)) begin
+      head <= {write_sel, write_addr, write_data};
+    end
   end
 
-  // Queue count. The head entry's buffer is kept in its own register, taken
-  // from the entry behind the head or from a write into an emptied queue, so
-  // that the head write depends on flops only.
+  // Queue count. The head entry is kept in its own registers, taken from the
+  // entry behind the head or from a write into an emptied queue, so that the
+  // head write and its word depend on flops only.
   always_comb begin
     head_next = head_sel;
     if (head_write && (hold_count != COUNT'(1))) begin
@@ -229,6 +230,9 @@ module pay_port (
   // Buffer requests
   // ---------------------------------------------------------------------------
 
+  // A buffer that a new write meets takes that word or nothing, since a held
+  // write waits while a new one or a read takes its buffer, so the write data
+  // do not depend on the read
   logic [2:0] direct_hit;
   logic [2:0] head_hit;
 
@@ -240,15 +244,15 @@ module pay_port (
   assign pay_buf0_en    = direct_hit[0] || head_hit[0] || read_hit[0];
   assign pay_buf0_we    = direct_hit[0] || head_hit[0];
   assign pay_buf0_addr  = direct_hit[0] ? write_addr : (head_hit[0] ? head_addr : rd_addr);
-  assign pay_buf0_wdata = direct_hit[0] ? write_data : head_data;
+  assign pay_buf0_wdata = (write_valid && (write_sel == 2'd0)) ? write_data : head_data;
   assign pay_buf1_en    = direct_hit[1] || head_hit[1] || read_hit[1];
   assign pay_buf1_we    = direct_hit[1] || head_hit[1];
   assign pay_buf1_addr  = direct_hit[1] ? write_addr : (head_hit[1] ? head_addr : rd_addr);
-  assign pay_buf1_wdata = direct_hit[1] ? write_data : head_data;
+  assign pay_buf1_wdata = (write_valid && (write_sel == 2'd1)) ? write_data : head_data;
   assign pay_buf2_en    = direct_hit[2] || head_hit[2] || read_hit[2];
   assign pay_buf2_we    = direct_hit[2] || head_hit[2];
   assign pay_buf2_addr  = direct_hit[2] ? write_addr : (head_hit[2] ? head_addr : rd_addr);
-  assign pay_buf2_wdata = direct_hit[2] ? write_data : head_data;
+  assign pay_buf2_wdata = (write_valid && (write_sel == 2'd2)) ? write_data : head_data;
 
   // ---------------------------------------------------------------------------
   // Read data, three cycles after the grant
