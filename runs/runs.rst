@@ -81,6 +81,8 @@ R19    2026-12-28  995bf1b      eco round 1 (8)     -2.403     -260.5       +0.0
 D6     2026-12-28  f2c1ccd (4)  patch (final rev.)  -1.866     -177.3       -0.381  n/a       n/a       n/a
 D7     2026-12-28  f2c1ccd (4)  patch (final rev.)  -2.468     -240.6       -0.387  n/a       n/a       n/a
 Q1-Q8  2026-12-29  5283e27 (4)  assertion bench     n/a        n/a          n/a     n/a       n/a       n/a
+R20    2026-12-29  6f60d88      global route (9)    -0.739     -96.178      +0.096  n/a       n/a       2,649,479 (2)
+R21    2026-12-29  a196361      global route (9)    -0.963     -215.886     +0.096  n/a       n/a       2,645,216 (2)
 =====  ==========  ===========  ==================  =========  ===========  ======  ========  ========  ===============
 
 (1) Synthesized area with the seven SRAMs. (2) Placed standard-cell area, no
@@ -88,7 +90,8 @@ SRAMs. (3) The detailed router's own count; the sign-off DRC of the GDS is in
 the run's record. (4) With a change that no commit holds, see the notes below.
 (5) Stopped in detailed routing. (6) Still running when recorded; the stage
 named is the last one with figures. (7) Stopped after global routing. (8)
-Stopped when its session ended.
+Stopped when its session ended. (9) Stopped in the global router's extra
+iterations against overflow; figures after the repair stage.
 Hold, overflow and DRC are not measured before the clock tree and routing.
 
 Each run has its record, named here by its title:
@@ -140,6 +143,8 @@ Each run has its record, named here by its title:
 - D6 and D7: "Runs D6 and D7: the final revision's patch on run R17's base"
 - Q1 to Q8: "Trials Q1 to Q8: hold queue depth for carriers offset by part of
   a slot"
+- R20 and R21: "Runs R20 and R21: whole make signoff of the offset repair,
+  stopped"
 
 RL1 is the sign-off's release check on R10's build, and D1 equals R10's
 databases. F3's figures are its final stage's; its sign-off read -5.685 ns of

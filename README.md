@@ -19,23 +19,24 @@ routed database, in the same outline with the same pins.
 
 Main carries, on top of Release 1.0, the repairs of the defects found at the
 ports of `rach_top` since that release and of two checks that were weaker than
-the specification. They change the RTL of both revisions; the last, at commit
-6f60d88, lets a payload read take a word that still waits in the hold queue,
+the specification. They change the RTL of both revisions; the last, at commits
+3089266 to a196361, lets a payload read take a word that still waits in the hold queue,
 so that a reader behind its carrier's writer no longer waits on another
 carrier's burst when the carriers' slots are offset by a fraction of a slot.
 
-**Neither revision of main's RTL is signed off.** Run R20, the whole
-`make signoff THREADS=12 SIGNOFF_ARGS=--record` of commit 6f60d88 on a clean
-clone with an empty build folder, lays out both revisions of it with the
-restored scan-enable constraint of the shift mode; the open items give how far
-it got. No layout of main's RTL has finished with a sign-off: run R17 (commit
-78f72a6) routed its base and missed only the sign-off's slack item, by 0.026 ns,
-and run R19 (commit 995bf1b) stopped in its first eco round when its session
-ended (records "Run R17: whole make signoff of the hold queue's repairs, base
-short of setup" and "Runs R18 and R19: whole make signoff of the stall
-repairs"). The last layout that finished and signed off is **Release 1.0**,
-commit a68123b, which remains the released pair; the targets table gives its
-figures.
+**Neither revision of main's RTL is signed off, and the layout of main did
+not finish.** Runs R20 (commit 6f60d88) and R21 (commit a196361, main's
+present RTL) were whole `make signoff THREADS=12 SIGNOFF_ARGS=--record`
+runs on clean clones; both were stopped in global routing, whose extra
+iterations against overflow had not ended after 1 h 45 min at 68.5% of the
+core less the SRAMs (record "Runs R20 and R21: whole make signoff of the
+offset repair, stopped"). No layout of main's RTL has been signed off, and
+the scan-enable hold into chain 0 in the shift mode, which the constraints
+time, is met in no signed-off layout of it. The last layout that finished
+and signed off is **Release 1.0**, commit a68123b, which remains the
+released pair; the targets table gives its figures. The scripts and
+patches of the final revision's ECO stay in the tree and run in `make
+signoff`.
 
 The repairs are listed in the following table, each with the bench run
 that fails without it.
@@ -69,19 +70,19 @@ its hold into chain 0 is checked at sign-off; no signed-off layout of main's
 RTL has met it yet (open items).
 
 Main's own figures are given in the following table, from CI on commit
-6f60d88 (a clean clone with an empty HOME, 10.8 minutes at reduced priority
+a196361 (a clean clone with an empty HOME, 10.3 minutes at reduced priority
 beside run R20, passed), unless a cell names a run.
 
 | Item | Figure |
 |---|---|
-| Sign-off's bench, coverage and mutants | bench 16 of 16; coverage 3 of 3 items; mutants 2 of 2 items, with survivors 92 and 106 |
+| Sign-off's bench, coverage and mutants | bench 16 of 16; coverage 3 of 3 items; mutants 2 of 2 items, with survivors 16 (the refusal's buffer decode in `pay_port`), 92 and 106 |
 | Loop and pass figures | loop 24 cycles, rep_cycles 384 at 1 lane |
-| `make assertions` | 45 of 47 runs pass, the stall-draw, recovery, offset, loop-draw, `stall_loop_bound`, loop-checker and hold-queue runs included (LOOP_MAX 21 to 24 with no stall); `stall_loop` and `short_stall_loop` are open against 24 cycles (targets table); 22 of 22 forced faults caught |
+| `make assertions` | 45 of 47 runs pass on 6f60d88 and on a196361, the stall-draw, recovery, offset, loop-draw, `stall_loop_bound`, loop-checker and hold-queue runs included (LOOP_MAX 21 to 24 with no stall); `stall_loop` and `short_stall_loop` are open against 24 cycles (targets table); 22 of 22 forced faults caught |
 | `make power-up` | 24 of 24 seeds |
 | Final revision's bench | 16 of 16, on its patches |
-| Synthesis | 122,614 cells (106,178 on 995bf1b, before the 48-entry hold queue and its forwarding; 90,318 in Release 1.0) |
-| Placement | 68.41% of the core less the SRAMs (CI, 2 threads; 58.79% on 995bf1b) |
-| Layout | run R20 of 6f60d88: open items |
+| Synthesis | 122,569 cells in run R21 (106,178 on 995bf1b, before the 48-entry hold queue and its forwarding; 90,318 in Release 1.0) |
+| Placement | 68.56% of the core less the SRAMs (CI, 2 threads; 58.79% on 995bf1b) |
+| Layout | runs R20 and R21 stopped in global routing (status) |
 | RTL check | the sign-off's `rtl` item passed, 7 of 7, on run R17's routed base of 78f72a6; not run on main's present RTL |
 
 Release 1.0 stays as it was declared:
@@ -166,11 +167,13 @@ the same pins and limits.
 
 The open rows stand in `signoff/pending` with their figures and reasons.
 
-- Main's RTL is not signed off. Run R19 lays out both revisions of commit
-  995bf1b and had not ended at this commit; R17's base of 78f72a6 missed
-  the sign-off's slack item by 0.026 ns (status). The final revision's clock and
-  utilization items further below are Release 1.0's, and R17's base
-  insertion delay reads 2.528 ns (`clock_insertion`; R15 2.536 ns).
+- Main's RTL is not signed off, and its layout did not finish: runs R20 and
+  R21 stopped in the global router's extra iterations against overflow at
+  68.5% of the core less the SRAMs (status). The scan-enable hold into
+  chain 0 in the shift mode is met in no signed-off layout of main's RTL.
+  The final revision's clock and utilization items further below are
+  Release 1.0's, and R17's base insertion delay reads 2.528 ns
+  (`clock_insertion`; R15 2.536 ns).
 - The refinement loop exceeds 24 cycles after a stall of `llr_tready`,
   because a slot's data tones are derotated only when the sequencer reads
   the slot, and the reader is then one or two slots behind. LOOP_MAX
@@ -186,11 +189,11 @@ The open rows stand in `signoff/pending` with their figures and reasons.
   whose loop patterns have no stall. Meeting the bound under stalls needs
   the first data tone of a slot derotated and held while the reader is
   behind, which the design does not do.
-- Base utilization 68.41% against 50% at placement in CI on 6f60d88
-  (`base_utilization`): the repairs after RTL freeze add 32,296 cells
-  (122,614 synthesized against 90,318) in the outline that the freeze
+- Base utilization 68.56% against 50% at placement in CI on a196361
+  (`base_utilization`): the repairs after RTL freeze add 32,251 cells
+  (122,569 synthesized against 90,318) in the outline that the freeze
   fixed, the hold queue of 48 entries with its forwarding about 16,400 of
-  them (122,614 against 106,178 on 995bf1b); nothing is cut. The final
+  them (against 106,178 on 995bf1b); nothing is cut. The final
   revision's own check (54% within one point) reads its figure only from a
   whole run of main; the drop adds about 4.9% of cells, so it is expected
   above 70%.
@@ -288,6 +291,12 @@ The open rows stand in `signoff/pending` with their figures and reasons.
   -0.381 ns of hold on estimates, with the worst paths in
   `msg3.loop_filter.product`. No eco round of the final revision has run on
   main's RTL.
+- Mutant 16 of CI on a196361, which refuses a read of any buffer while the
+  hold queue is full, survives the sign-off's bench, whose runs bind no
+  checker. The assertion bench's read check stops it in `close_pilots`
+  and `offset_draws_1` ("payload read of buffer 1 refused with 48 writes
+  held"), outside the sign-off's mutants; no run of the sign-off's bench
+  kills it yet.
 - The hold queue's depth of 48 rests on draws, not on a bound: with 12 and
   24 entries, draws with carriers offset by fractions of a slot lost data,
   and with 48 none of 80 two-draw cases did (record "Trials Q1 to Q8: hold
